@@ -1,0 +1,29 @@
+// ============================================================================
+// fakeram_256x64.sv
+// Simulation model of the 256x64 single-port bank
+// ============================================================================
+
+// The kit's model ORs write data into the array; this one overwrites, as the
+// macro is specified. A read returns the old word on a write cycle, and the
+// output holds when the macro is not enabled.
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [63:0] mem [0:255];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
