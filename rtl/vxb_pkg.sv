@@ -24,6 +24,13 @@ package vxb_pkg;
 
   // Fixed latencies
   localparam int READ_LATENCY   = 2;
+  localparam int ISSUE_TO_INDEX = 3;
+  localparam int WRITE_TO_DONE  = 2;
+
+  // Credited buffer depths
+  localparam int REQ_STAGE_DEPTH = 4;
+  localparam int RSP_STAGE_DEPTH = 4;
+  localparam int WORD_FIFO_DEPTH = 8;
 
   // Scan chains
   localparam int PAIR_CORE_CHAINS = 4;
