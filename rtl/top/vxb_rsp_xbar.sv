@@ -1,0 +1,166 @@
+// ============================================================================
+// vxb_rsp_xbar.sv
+// Response crossbar from owner lanes to response buffers
+// ============================================================================
+
+module vxb_rsp_xbar
+  import vxb_pkg::*;
+(
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            scan_en,
+  input  logic [SEW_W-1:0]                sew,
+
+  // Owner lanes
+  input  logic [NUM_LANES-1:0]            owner_alive,
+  input  logic [NUM_LANES-1:0]            owner_valid,
+  input  logic [NUM_LANES*XBAR_RSP_W-1:0] owner_payload,
+  output logic [NUM_LANES-1:0]            owner_credit,
+
+  // Response buffer write ports, credited by the destination word FIFOs
+  input  logic [NUM_LANES-1:0]            word_credit,
+  output logic [NUM_LANES-1:0]            write,
+  output logic [NUM_LANES*WORD_W-1:0]     write_word,
+  output logic [NUM_LANES*8-1:0]          write_mask,
+  output logic [NUM_LANES*DATA_W-1:0]     write_data,
+
+  // Responses that lost an arbitration this cycle
+  output logic [NUM_LANES-1:0]            loss
+);
+
+  localparam int WORD_CREDIT_W = $clog2(WORD_FIFO_DEPTH + 1);
+
+  xbar_rsp_t                        head      [NUM_LANES];
+  logic      [7:0]                  head_mask [NUM_LANES];
+  logic      [NUM_LANES-1:0]        head_valid;
+  logic      [NUM_LANES-1:0]        granted;
+  logic      [NUM_LANES-1:0]        credit_available;
+  logic      [NUM_LANES-1:0]        request   [NUM_LANES];
+  logic      [NUM_LANES-1:0]        grant     [NUM_LANES];
+
+  // --------------------------------------------------------------------------
+  // Owner stages
+  // --------------------------------------------------------------------------
+
+  for (genvar owner = 0; owner < NUM_LANES; owner++) begin : g_owner
+    xbar_rsp_t             arrival;
+    xbar_rsp_t             replicated;
+    logic [XBAR_RSP_W-1:0] head_bits;
+
+    // The element is copied into every slot of its width on arrival, so
+    // that the byte mask alone places it in the buffer entry.
+    assign arrival = xbar_rsp_t'(owner_payload[owner*XBAR_RSP_W +: XBAR_RSP_W]);
+
+    always_comb begin
+      replicated = arrival;
+      case (sew)
+        2'd0:    replicated.data = {8{arrival.data[7:0]}};
+        2'd1:    replicated.data = {4{arrival.data[15:0]}};
+        2'd2:    replicated.data = {2{arrival.data[31:0]}};
+        default: replicated.data = arrival.data;
+      endcase
+    end
+
+    vxb_xbar_stage #(
+      .WIDTH (XBAR_RSP_W),
+      .DEPTH (RSP_STAGE_DEPTH)
+    ) u_stage (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .peer_alive (owner_alive[owner]),
+      .in_valid   (owner_valid[owner]),
+      .in_data    (replicated),
+      .credit     (owner_credit[owner]),
+      .head_valid (head_valid[owner]),
+      .head_data  (head_bits),
+      .granted    (granted[owner])
+    );
+
+    assign head[owner] = xbar_rsp_t'(head_bits);
+
+    // Formed beside the arbiters, ahead of the grant
+    always_comb begin
+      case (sew)
+        2'd0:    head_mask[owner] = 8'b0000_0001 << head[owner].dest_offset;
+        2'd1:    head_mask[owner] = 8'b0000_0011 << {head[owner].dest_offset[2:1], 1'b0};
+        2'd2:    head_mask[owner] = 8'b0000_1111 << {head[owner].dest_offset[2], 2'b00};
+        default: head_mask[owner] = 8'b1111_1111;
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Arbitration per destination
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    for (int destination = 0; destination < NUM_LANES; destination++) begin
+      for (int owner = 0; owner < NUM_LANES; owner++) begin
+        request[destination][owner] = head_valid[owner]
+                                   && (head[owner].lane == LANE_W'(destination))
+                                   && credit_available[destination];
+      end
+      write[destination] = (request[destination] != '0);
+    end
+  end
+
+  for (genvar destination = 0; destination < NUM_LANES; destination++) begin : g_destination
+    vxb_rr_arbiter #(
+      .N (NUM_LANES)
+    ) u_arbiter (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .request (request[destination]),
+      .grant   (grant[destination])
+    );
+
+    vxb_credit_counter #(
+      .WIDTH (WORD_CREDIT_W)
+    ) u_credit (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .credit_in (word_credit[destination]),
+      .take      (write[destination]),
+      .available (credit_available[destination])
+    );
+  end
+
+  always_comb begin
+    for (int owner = 0; owner < NUM_LANES; owner++) begin
+      granted[owner] = 1'b0;
+      loss[owner]    = 1'b0;
+      for (int destination = 0; destination < NUM_LANES; destination++) begin
+        granted[owner] = granted[owner] | grant[destination][owner];
+        loss[owner]    = loss[owner] | (request[destination][owner] & ~grant[destination][owner]);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Winner toward each response buffer
+  // --------------------------------------------------------------------------
+
+  logic [WORD_W-1:0] winner_word [NUM_LANES];
+  logic [7:0]        winner_mask [NUM_LANES];
+  logic [DATA_W-1:0] winner_data [NUM_LANES];
+
+  always_comb begin
+    for (int destination = 0; destination < NUM_LANES; destination++) begin
+      winner_word[destination] = '0;
+      winner_mask[destination] = '0;
+      winner_data[destination] = '0;
+      for (int owner = 0; owner < NUM_LANES; owner++) begin
+        if (grant[destination][owner]) begin
+          winner_word[destination] = winner_word[destination] | head[owner].dest_word;
+          winner_mask[destination] = winner_mask[destination] | head_mask[owner];
+          winner_data[destination] = winner_data[destination] | head[owner].data;
+        end
+      end
+      write_word[destination*WORD_W +: WORD_W] = winner_word[destination];
+      write_mask[destination*8 +: 8]           = winner_mask[destination];
+      write_data[destination*DATA_W +: DATA_W] = winner_data[destination];
+    end
+  end
+
+endmodule
