@@ -1,0 +1,742 @@
+.. ============================================================================
+.. interface.rst
+.. Ports, transfers and ordering rules of the block
+.. ============================================================================
+
+=======================
+Spadebill-VXB Interface
+=======================
+
+1 Design
+========
+
+Spadebill-VXB is the vector register file and register-gather crossbar of one
+vector core. It holds 32 registers of 16,384 bits in eight lanes and serves
+three neighbours: the arithmetic lanes on the south edge, the load-store unit
+on the north edge and the scalar core on the west edge, which issues gathers.
+A register ring on the west edge carries mode bits and event counters. The
+block is the top level ``vxb_top`` with four instances of the partition
+``vxb_lane_pair`` (``u_pair0`` to ``u_pair3``, lanes 2k and 2k+1 in
+``u_pair<k>``).
+
+1.1 Conventions
+---------------
+
+Rising edges of a clock are numbered. A transfer is accepted at edge N when
+its valid and its ready are both 1 at edge N. A registered output is said to
+rise or fall at the edge at which its register changes, and the neighbour
+samples the new value one edge later. Per-lane and per-port fields are packed
+into one vector with lane 0 (port 0) in the low bits. Read port j (0 to 2) of
+lane l has the index p = 3l + j, so its address is
+``arith_rd_addr[10p+9:10p]``.
+
+1.2 Constants
+-------------
+
+The constants below are defined in ``vxb_pkg`` and in the partition's
+parameter list. The rest of this document refers to them by name.
+
+=====================  =====  ==================================================
+Name                   Value  Meaning
+=====================  =====  ==================================================
+READ_LATENCY           2      Edges from the acceptance of an arithmetic read to its data
+ISSUE_TO_INDEX         3      Edges from issue acceptance to the first index read
+WRITE_TO_DONE          2      Edges from the last destination write to issue_done_valid
+REQUEST_QUEUE_DEPTH    8      Request queue entries per lane (partition parameter, 4 to 12)
+REQ_STAGE_DEPTH        4      Top request stage entries per source lane
+RSP_STAGE_DEPTH        4      Top response stage entries per owner lane
+WORD_FIFO_DEPTH        8      Destination word FIFO entries per lane
+TOP_SCAN_CHAINS        25     Scan chains of ``vxb_top``
+PAIR_SCAN_CHAINS       5      Scan chains of ``vxb_lane_pair``
+=====================  =====  ==================================================
+
+2 Top-level ports
+=================
+
+2.1 Clocks, resets and test
+---------------------------
+
+Clock, reset and test ports are on the west edge. The clocks run in two
+modes, listed in the next table.
+
+=====  ========  =========  =======  ==========  ==================================
+Mode   clk_core  clk_ring   scan_en  test_mode   Use
+=====  ========  =========  =======  ==========  ==================================
+func   1.0 GHz   200 MHz    0        0           Normal operation
+shift  100 MHz   100 MHz    1        1           Scan shift through every chain
+=====  ========  =========  =======  ==========  ==================================
+
+The two clocks are asynchronous to each other in both modes. The ports are
+listed below.
+
+==========  ===  =====  =========  ===================================================
+Port        Dir  Width  Clock      Meaning
+==========  ===  =====  =========  ===================================================
+clk_core    in   1      (clock)    Core clock of the register file, crossbars and sequencer
+rst_core_n  in   1      async      Core reset, active low
+clk_ring    in   1      (clock)    Register ring clock
+rst_ring_n  in   1      async      Ring reset, active low
+scan_en     in   1      static     Scan shift enable, also the test enable of every clock gate
+test_mode   in   1      static     1 bypasses the reset synchronizers, so that scan controls the resets
+scan_in     in   25     per chain  Scan chain inputs
+scan_out    out  25     per chain  Scan chain outputs, tied low in the RTL and connected by the flow
+==========  ===  =====  =========  ===================================================
+
+The scan port bits map to chains as follows.
+
+===============  =====================  ==========  ==========================
+Bits             Level                  Clock       Chains
+===============  =====================  ==========  ==========================
+[3:0]            ``vxb_top``            clk_core    4
+[4]              ``vxb_top``            clk_ring    1
+[5+5k+3:5+5k]    ``u_pair<k>``          clk_core    4 (partition chains 0 to 3)
+[5+5k+4]         ``u_pair<k>``          clk_ring    1 (partition chain 4)
+===============  =====================  ==========  ==========================
+
+2.2 Arithmetic lanes (``arith_``)
+---------------------------------
+
+Each lane has three read ports and one write port on the south edge. Widths
+are for all eight lanes.
+
+===============  ===  =====  ========  ========================================================
+Port             Dir  Width  Clock     Meaning
+===============  ===  =====  ========  ========================================================
+arith_rd_valid   in   24     clk_core  Read request of port p
+arith_rd_ready   out  24     clk_core  Read port p can accept
+arith_rd_addr    in   240    clk_core  Lane-local word address {reg[4:0], word[4:0]} of port p
+arith_rd_rvalid  out  24     clk_core  Read data of port p valid, one cycle per accepted read
+arith_rd_rdata   out  1536   clk_core  Read data of port p, 64 bits
+arith_wr_valid   in   8      clk_core  Write request of lane l
+arith_wr_ready   out  8      clk_core  Write port of lane l can accept
+arith_wr_addr    in   80     clk_core  Lane-local word address {reg[4:0], word[4:0]} of lane l
+arith_wr_wdata   in   512    clk_core  Write data of lane l, 64 bits
+===============  ===  =====  ========  ========================================================
+
+2.3 Load-store unit (``lsu_``)
+------------------------------
+
+Each lane has one port for a read or a write on the north edge.
+
+==============  ===  =====  ========  ========================================================
+Port            Dir  Width  Clock     Meaning
+==============  ===  =====  ========  ========================================================
+lsu_req_valid   in   8      clk_core  Access request of lane l
+lsu_req_ready   out  8      clk_core  Lane l can accept an access
+lsu_req_write   in   8      clk_core  1 for a write, 0 for a read
+lsu_req_addr    in   80     clk_core  Lane-local word address {reg[4:0], word[4:0]}
+lsu_req_wdata   in   512    clk_core  Write data, ignored for a read
+lsu_rsp_valid   out  8      clk_core  Response of lane l, one per accepted access, read or write
+lsu_rsp_rdata   out  512    clk_core  Read data, 0 in the response to a write
+==============  ===  =====  ========  ========================================================
+
+2.4 Gather issue (``issue_``)
+-----------------------------
+
+The scalar core issues gathers and takes their completion on the west edge.
+The fields are sampled at the acceptance edge.
+
+================  ===  =====  ========  ==========================================================
+Port              Dir  Width  Clock     Meaning
+================  ===  =====  ========  ==========================================================
+issue_valid       in   1      clk_core  Gather request
+issue_ready       out  1      clk_core  The block can accept a gather
+issue_vd          in   5      clk_core  Destination register
+issue_vs2         in   5      clk_core  Source data register
+issue_vs1         in   5      clk_core  Index register, the first of the group
+issue_sew         in   2      clk_core  Element width, 0: 8, 1: 16, 2: 32, 3: 64 bits
+issue_vl          in   12     clk_core  Vector length in elements
+issue_vta         in   1      clk_core  Tail agnostic
+issue_ei16        in   1      clk_core  1 for vrgatherei16.vv (16-bit indices), 0 for vrgather.vv
+issue_done_valid  out  1      clk_core  Completion, held until taken
+issue_done_ready  in   1      clk_core  The scalar core takes the completion
+issue_done_error  out  1      clk_core  1 when the encoding was reserved and nothing was written
+================  ===  =====  ========  ==========================================================
+
+2.5 Register ring (``ring_``)
+-----------------------------
+
+The ring enters and leaves on the west edge.
+
+==============  ===  =====  ========  ===================================================
+Port            Dir  Width  Clock     Meaning
+==============  ===  =====  ========  ===================================================
+ring_in_valid   in   1      clk_ring  Packet into the ring
+ring_in_ready   out  1      clk_ring  The ring can accept a packet
+ring_in_write   in   1      clk_ring  1 for a write, 0 for a read
+ring_in_addr    in   8      clk_ring  Node (bits 7:5) and register (bits 4:0)
+ring_in_data    in   16     clk_ring  Write data, or any value for a read
+ring_out_valid  out  1      clk_ring  Packet out of the ring, held until taken
+ring_out_ready  in   1      clk_ring  The outside takes the packet
+ring_out_write  out  1      clk_ring  As entered
+ring_out_addr   out  8      clk_ring  As entered
+ring_out_data   out  16     clk_ring  Read value for a read, the entered data for a write
+==============  ===  =====  ========  ===================================================
+
+3 Operand transfers
+===================
+
+3.1 Handshake
+-------------
+
+Every request port uses valid and ready. Every ready is driven by a register,
+gated by the synchronized reset of its level, and never depends on a valid in
+the same cycle. The block never relies on an input valid being held: a
+request is taken only at an edge at which its valid and ready are both 1. The
+outputs that have a ready (issue_done_valid, ring_out_valid) hold their valid
+and payload until taken. The read response channels (arith_rd_rvalid and
+lsu_rsp_valid) have no ready, and the neighbours take a response in every
+cycle.
+
+In this revision arith_rd_ready and arith_wr_ready are 1 whenever the lane is
+out of reset, so arithmetic accesses are never delayed. A later revision may
+lower arith_rd_ready for single cycles, so the testbench must honour it.
+
+3.2 Addressing and the bank rule
+--------------------------------
+
+Operand ports address one 64-bit word of one lane with ``{reg, word}``. Word
+w of register r is stored in bank (w + r) mod 4 at row 8r + (w div 4), which
+is ``(addr[1:0] + addr[6:5]) mod 4`` and row ``{addr[9:5], addr[4:2]}``. The
+requests that the arithmetic lanes present to one lane in one cycle (up to
+three reads and one write) must address distinct banks. Breaking this rule is
+a protocol error, and the testbench asserts that it never happens. The
+load-store port has no bank rule.
+
+Register contents are not reset. A word reads as undefined until it has been
+written.
+
+3.3 Arithmetic read and write
+-----------------------------
+
+An arithmetic read is read from its bank at the edge after acceptance and its
+data leave through an output register, so the read latency is READ_LATENCY.
+An arithmetic write is written at the edge after acceptance. The table below
+follows a read and a write accepted at edge N.
+
+=====  ===========================================  ===========================================
+Edge   Read accepted at N                           Write accepted at N
+=====  ===========================================  ===========================================
+N      Address captured by the port register        Address and data captured
+N+1    Bank reads the word                          Bank writes the word
+N+2    arith_rd_rvalid and arith_rd_rdata rise
+N+3    The lane samples the data
+=====  ===========================================  ===========================================
+
+A read accepted at N+1 or later returns the data of a write accepted at N.
+Reads accepted at consecutive edges return their data at consecutive edges,
+and arith_rd_rvalid stays high between them.
+
+3.4 Load-store access
+---------------------
+
+An access is accepted into a two-entry queue per lane, and lsu_req_ready is
+registered as not full. The head of the queue takes its bank in a cycle in
+which no arithmetic access accepted at the previous edge uses that bank. When
+the bank is accessed at edge G, lsu_rsp_valid (and lsu_rsp_rdata for a read)
+rise at edge G+1, as for an arithmetic read. The latency from acceptance to
+the rise of lsu_rsp_valid is READ_LATENCY at least, and it has no upper bound
+while arithmetic accesses keep the bank busy. Responses come in the order of
+the requests, one per request.
+
+4 Gather
+========
+
+4.1 Semantics
+-------------
+
+The block executes vrgather.vv and vrgatherei16.vv of RVV 1.0, unmasked, at
+LMUL 1 and SEW 8 to 64. For every element i below vl,
+
+    vd[i] = 0 if idx[i] >= VLMAX, else vs2[idx[i]]
+
+where VLMAX = 16384 / SEW. The index idx[i] is element i of the index group
+at EEW = SEW (vrgather.vv) or EEW = 16 (vrgatherei16.vv). It is unsigned and
+compared at its full width. The index group is vs1, except for
+vrgatherei16.vv at SEW 8, where it is vs1 and vs1+1 and element i lies in
+register vs1 + (i div 1024) at position i mod 1024. The sizes per SEW are
+given in the next table.
+
+=========  ====  ==================  =====  ==========================
+issue_sew  SEW   Elements per word   VLMAX  Elements per lane at VLMAX
+=========  ====  ==================  =====  ==========================
+0          8     8                   2048   256
+1          16    4                   1024   128
+2          32    2                   512    64
+3          64    1                   256    32
+=========  ====  ==================  =====  ==========================
+
+Element i of a register at element width s bits lies in lane i mod 8, in slot
+k = i div 8 of that lane, in word w = k div (64/s), at byte offset
+(k mod (64/s)) * s/8 within the word. Lane l holds n_l elements of a gather,
+with n_l = ceil((vl - l) / 8) when vl > l and n_l = 0 otherwise.
+
+4.2 Tails
+---------
+
+Elements at and above vl are the tail. In each lane, a word that holds no
+element below vl is never written. The last word of a lane that holds both
+elements below vl and tail elements is written with its tail bytes unchanged
+when vta = 0 and set to all ones when vta = 1. A lane with n_l = 0 writes
+nothing.
+
+4.3 Reserved encodings and vl = 0
+---------------------------------
+
+A gather with any of the encodings below completes with issue_done_error = 1,
+writes nothing and sends no command to the lanes.
+
+* vl > VLMAX for its SEW.
+* vd = vs2.
+* vd inside the index group (vd = vs1, or vd = vs1+1 when the group has two
+  registers).
+* vrgatherei16.vv at SEW 8 with an odd vs1.
+
+A gather with vl = 0 that is not reserved completes with issue_done_error = 0
+and writes nothing. Both cases raise issue_done_valid at the edge after
+acceptance. The sources may overlap each other (vs1 = vs2 is allowed).
+
+4.4 Issue and completion
+------------------------
+
+One gather runs at a time. issue_ready is 1 when no gather is running, the
+block is out of reset and every lane can take a command. It falls at the
+acceptance edge and stays low until the completion has been handed over
+(issue_done_valid and issue_done_ready both 1). It can rise at that handover
+edge, so the next gather can be accepted at the edge after it.
+
+issue_done_valid rises when every lane has written its last element to its
+bank. issue_done_error is valid with it. The issue ports see the gather path
+through registers with the fixed timing below, for a gather accepted at edge
+N. The first index read is at
+edge N + ISSUE_TO_INDEX when the last word is whole or vta = 1 and no operand
+or load-store access takes the bank. With vta = 0 and a partial last word,
+the lane first reads the old last word, which adds one cycle.
+
+=========================  ===================================================
+Edge                       Event
+=========================  ===================================================
+N                          Issue accepted
+N+1                        Command registered by the sequencer toward the lanes
+N+2                        Command captured by the partitions' port registers
+N + ISSUE_TO_INDEX         First index word read by its bank
+W                          Last element written to its destination bank
+W+1                        The lanes' completion registered by the sequencer
+W + WRITE_TO_DONE          issue_done_valid rises
+=========================  ===================================================
+
+4.5 Latency and rate figures
+----------------------------
+
+The latency figure and the rate figure are taken from the issue ports. Let
+C = D - N, where N is the acceptance edge and D the edge at which
+issue_done_valid rises (the testbench first samples it high at D+1).
+
+The latency figure is L = C - ISSUE_TO_INDEX - WRITE_TO_DONE. It is the
+largest L over runs with vl from 1 to 8 (one element per lane), vta = 1, every
+SEW and both index widths, indices whose owning lanes (idx mod 8) are
+distinct, no operand or load-store traffic and issue_done_ready held at 1.
+The specification's limit is 16 cycles, and the gather path of the
+*Spadebill-VXB Specification* (section 6) gives 12.
+
+The rate figure is R = vl / (C - C1 + 1), where C1 is C of the latency run
+with vl = 8 at the same SEW and index width. It removes the fill and drain of
+the pipeline, which a gather of one element per lane takes alone. The runs
+use vl = VLMAX, vta = 1, indices drawn uniformly from 0 to
+min(VLMAX, 2^EEW) - 1, no operand or load-store traffic and issue_done_ready
+held at 1, at SEW 8, 32 and 64 with both index widths. The figure is the
+lowest R of these six runs, and the specification's limit is at least 4.0
+elements per cycle.
+
+5 Register ring
+===============
+
+5.1 Packets and node order
+--------------------------
+
+A packet is a valid, a write bit, an 8-bit address and 16 bits of data. It
+passes through five nodes in the order u_pair0, u_pair1, top, u_pair2 and
+u_pair3, and leaves at ring_out. Each node is a two-entry queue with a
+registered ready and adds one clk_ring cycle when it is not stalled. A packet
+accepted at edge E leaves with ring_out_valid rising at edge E+4 at the
+earliest. Every packet leaves in the order in which it entered.
+
+Bits 7:5 of the address select the node: pair k answers to k and the top to
+4. A node acts on a packet for it when the packet enters the node. A write
+changes the register and leaves with its data unchanged. A read leaves with
+its data replaced by the register value. A packet for node 5, 6 or 7 passes
+unchanged.
+
+5.2 Registers
+-------------
+
+Every node has the registers below at address bits 4:0.
+
+=============  ==========  ======  ===================================================
+Address        Name        Access  Meaning
+=============  ==========  ======  ===================================================
+0x00           ID          RO      Bits 2:0 the node number, bit 3 set at the top, other bits 0
+0x01           CONTROL     RW      Bit 0 COUNT_ENABLE, bit 1 SNAPSHOT, other bits 0
+0x02           COUNTER0    RO      Holding register of counter 0 as of the last snapshot
+0x03           COUNTER1    RO      Holding register of counter 1
+0x04           COUNTER2    RO      Holding register of counter 2
+0x05           COUNTER3    RO      Holding register of counter 3
+0x06 to 0x1F   (none)      RO      Read as 0
+=============  ==========  ======  ===================================================
+
+A write to a read-only register is ignored. The ID reads 0x000k in u_pair<k>
+and 0x000C at the top. The fields of CONTROL are described below.
+
+=====  =============  =====  ==========================================================
+Bit    Field          Reset  Meaning
+=====  =============  =====  ==========================================================
+0      COUNT_ENABLE   0      The node's counters count while 1
+1      SNAPSHOT       0      Write 1 to copy the counters into the holding registers. Reads 1 while the copy runs
+=====  =============  =====  ==========================================================
+
+Writing 0 to SNAPSHOT has no effect, and writing 1 while a copy runs is
+ignored.
+
+5.3 Counters
+------------
+
+Each node has four 16-bit counters in the core domain. They wrap, and they
+are cleared by the core reset only. The counters of each node are listed
+below.
+
+========  =========================  =============================================================
+Register  Partition u_pair<k>        Top
+========  =========================  =============================================================
+COUNTER0  Lane 2k source reads       Gathers completed, those with error and with vl = 0 included
+COUNTER1  Lane 2k conflict cycles    Request crossbar losses, one per losing source lane per cycle
+COUNTER2  Lane 2k+1 source reads     Response crossbar losses, one per losing owner lane per cycle
+COUNTER3  Lane 2k+1 conflict cycles  Gathers completed with error
+========  =========================  =============================================================
+
+A source read is a bank read granted to a queued gather request. A conflict
+cycle is a cycle in which a queued request waited although the lane held a
+response credit, because its bank was taken. A level counts the events of a
+gather only when COUNT_ENABLE of its node was 1 as the core saw it when that
+level took the gather.
+
+5.4 Snapshot
+------------
+
+Writing SNAPSHOT = 1 starts a four-phase handshake with the core. The ring
+raises a request, the core copies its counters into a snapshot register and
+raises an acknowledge, the ring captures the snapshot register into the
+holding registers when the synchronized acknowledge arrives and then drops
+the request. SNAPSHOT reads 0 again when the synchronized acknowledge has
+fallen. The outside polls CONTROL until SNAPSHOT reads 0 and then reads the
+counters. A copy takes a few clk_ring cycles and has no fixed length.
+
+6 Resets
+========
+
+6.1 Reset gating of ports
+-------------------------
+
+rst_core_n and rst_ring_n are asynchronous and active low. Each level has its
+own two-stage reset synchronizer per clock, which asserts at once and
+releases at the second edge of its clock. Every ready and every output valid
+is the AND of its register and the synchronized reset of its level and
+domain, so it falls as soon as the reset input falls and no port accepts a
+transfer while the logic behind it is in reset. Both clocks run while either
+reset is asserted, and a reset is held for at least two cycles of its own
+clock. The testbench changes a reset away from the rising edges of its clock.
+
+6.2 Core reset alone
+--------------------
+
+While rst_core_n is low the following holds.
+
+* Every core-domain register of both levels is cleared. A running gather is
+  abandoned and never completes.
+* arith_rd_ready, arith_wr_ready, lsu_req_ready and issue_ready are low.
+  arith_rd_rvalid, lsu_rsp_valid and issue_done_valid are low.
+* Read data and load-store responses still in flight are lost.
+* An arithmetic or load-store write accepted before the reset may or may not
+  be written. The words of vd of an abandoned gather are undefined. All other
+  register contents are kept.
+* The ring keeps running. Reads of the holding registers return the last
+  snapshot. CONTROL keeps its value and reaches the core again through its
+  synchronizer after the reset.
+* A snapshot cut by the reset completes after it. When the core had not yet
+  acknowledged, the copy is made after the reset and every counter reads 0.
+  When it had acknowledged, each holding register receives either the copied
+  value or 0.
+
+6.3 Ring reset alone
+--------------------
+
+While rst_ring_n is low the following holds.
+
+* Every ring node clears. COUNT_ENABLE and the holding registers return to 0.
+* Packets inside the ring are lost.
+* ring_in_ready and ring_out_valid are low. They stay low until every node is
+  out of reset.
+* The core keeps running. A running gather is unaffected and is still counted
+  if its level took it with COUNT_ENABLE = 1. Gathers taken after
+  COUNT_ENABLE = 0 has reached the core are not counted. The counters keep
+  their values.
+* A snapshot cut by the reset is abandoned. A SNAPSHOT write after the reset
+  starts its copy once the core has dropped the acknowledge of the cut
+  handshake, and SNAPSHOT reads 1 until that copy is done.
+
+6.4 First cycle after a reset
+-----------------------------
+
+Let R1 be the first rising edge of the clock after the reset input rises, and
+R2, R3 and so on the edges after it. The synchronized reset releases at R2.
+arith_rd_ready, arith_wr_ready and lsu_req_ready rise at R3, so the first
+access is accepted at R4. An access accepted at R4 behaves as in normal
+operation. issue_ready rises once the sequencer and every lane are out of
+reset and has no fixed edge. The credits between the partitions and the top
+are given out after both levels are out of reset, and a gather accepted in
+the first cycle of issue_ready waits for them without error.
+
+After the ring reset, every node reports that it is out of reset at R3 and
+the top registers the AND of these reports at R4. ring_in_ready rises at R4,
+so the first packet is accepted at R5.
+
+7 Ordering
+==========
+
+The table below gives the outcome wherever two requests can meet on one word,
+register or resource, or states that their order is free. A write is seen by
+a read when the read returns the written data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - Arithmetic reads and write of one lane in one cycle
+     - They address distinct banks (section 3.2), so they never meet.
+   * - Arithmetic write, then arithmetic read of the same word
+     - A read accepted at or after the edge after the write's acceptance sees
+       the write.
+   * - Arithmetic write and load-store read of one word
+     - A load-store read accepted at or after the write's acceptance edge sees
+       the write. A write accepted after the read's acceptance edge and before
+       the edge at which the read's lsu_rsp_valid is sampled may or may not be
+       seen. The order is free.
+   * - Load-store write and arithmetic read of one word
+     - A read accepted at or before the write's acceptance edge does not see
+       it. A read accepted at or after the edge at which the write's
+       lsu_rsp_valid is sampled sees it. Between those edges the order is
+       free.
+   * - Load-store write and arithmetic write of one word
+     - The word ends with the load-store data when the arithmetic write was
+       accepted at or before the load-store acceptance edge, and with the
+       arithmetic data when it was accepted at or after the edge at which the
+       load-store lsu_rsp_valid is sampled. Between those edges the order is
+       free.
+   * - Two load-store accesses of one lane
+     - They act in the order of acceptance.
+   * - Operand or load-store access to vd, vs1 or vs2 while a gather runs
+     - Not allowed. No arithmetic or load-store access to these registers is
+       accepted after the issue acceptance edge and before the edge at which
+       issue_done_valid is first sampled high, and no load-store access to
+       them is outstanding at the acceptance edge. The testbench treats a
+       breach as its own error. Inside the window the bytes of vd below vl
+       are transiently wrong, because words are written whole as their
+       elements arrive.
+   * - Operand writes before a gather, operand reads after it
+     - An arithmetic write accepted at or before the issue acceptance edge is
+       seen by the gather. An access accepted at or after the edge at which
+       issue_done_valid is first sampled high sees the gather's results.
+   * - Operand and load-store traffic to other registers during a gather
+     - Allowed. It takes its banks ahead of the gather and delays it.
+   * - Two owner lanes' elements for one destination word
+     - Both reach the word. Their order of arrival is free, and the word is
+       written once for each element, with the bytes of earlier elements
+       kept.
+   * - Two destination elements with the same index
+     - Both receive the source element. Their order is free.
+   * - A gather issued while another runs
+     - Not possible. issue_ready is low (section 4.4).
+   * - Two ring packets for one register
+     - They act in the order in which they entered the ring.
+   * - CONTROL write of COUNT_ENABLE and a gather
+     - A gather accepted after the edge at which ring_out_valid of the write
+       is sampled uses the new value at every level. An earlier gather may
+       use either value.
+   * - SNAPSHOT write and a COUNTERn read
+     - A COUNTERn read that enters the node after a CONTROL read returned
+       SNAPSHOT = 0, both after the SNAPSHOT write, returns the new copy.
+       A read during the copy returns the old or the new value. The order is
+       free.
+   * - A counter event and the snapshot copy in one core cycle
+     - The event may or may not be in the copy. The order is free.
+   * - SNAPSHOT write while a copy runs, or CONTROL write with SNAPSHOT = 0
+     - Ignored by the copy (section 5.2).
+   * - Core reset in mid-traffic, and the first access after it
+     - As in sections 6.2 and 6.4.
+   * - Ring reset in mid-traffic, and the first packet after it
+     - As in sections 6.3 and 6.4.
+
+8 Partition ports
+=================
+
+``vxb_lane_pair`` carries lanes 2k and 2k+1 of ``u_pair<k>``. Per-lane
+fields are packed with lane 2k in the low bits. The partition connects to
+port slices of the top as follows: read ports [6k+5:6k] and lanes [2k+1:2k]
+of the ``arith_`` and ``lsu_`` ports. The partition derives its lane numbers
+(2k and 2k+1) and its ring node number (k) from ``pair_id``. Every port of
+the partition is registered inside it.
+
+8.1 Clocks, resets, test and pair number
+----------------------------------------
+
+The ports below have the same meaning as at the top, apart from the chain
+count and the pair number.
+
+==========  ===  =====  =========  ===================================================
+Port        Dir  Width  Clock      Meaning
+==========  ===  =====  =========  ===================================================
+clk_core    in   1      (clock)    Core clock
+rst_core_n  in   1      async      Core reset, active low
+clk_ring    in   1      (clock)    Ring clock
+rst_ring_n  in   1      async      Ring reset, active low
+scan_en     in   1      static     Scan shift enable and clock gate test enable
+test_mode   in   1      static     Reset synchronizer bypass
+scan_in     in   5      per chain  Chains 0 to 3 on clk_core, chain 4 on clk_ring
+scan_out    out  5      per chain  Tied low in the RTL and connected by the flow
+pair_id     in   2      static     Pair number k, tied at the top
+==========  ===  =====  =========  ===================================================
+
+8.2 Operand and load-store ports
+--------------------------------
+
+The ``arith_`` and ``lsu_`` ports behave as at the top (sections 3.3 and
+3.4), for two lanes. Their widths are given below.
+
+===============  ===  =====     ===============  ===  =====
+Port             Dir  Width     Port             Dir  Width
+===============  ===  =====     ===============  ===  =====
+arith_rd_valid   in   6         lsu_req_valid    in   2
+arith_rd_ready   out  6         lsu_req_ready    out  2
+arith_rd_addr    in   60        lsu_req_write    in   2
+arith_rd_rvalid  out  6         lsu_req_addr     in   20
+arith_rd_rdata   out  384       lsu_req_wdata    in   128
+arith_wr_valid   in   2         lsu_rsp_valid    out  2
+arith_wr_ready   out  2         lsu_rsp_rdata    out  128
+arith_wr_addr    in   20
+arith_wr_wdata   in   128
+===============  ===  =====     ===============  ===  =====
+
+8.3 Sequencer ports (``seq_``)
+------------------------------
+
+The sequencer broadcasts each dispatched gather to the four partitions and
+collects one done pulse per lane.
+
+==============  ===  =====  ========  ==========================================================
+Port            Dir  Width  Clock     Meaning
+==============  ===  =====  ========  ==========================================================
+seq_top_alive   in   1      clk_core  The top is out of core reset (registered)
+seq_pair_alive  out  1      clk_core  The partition is out of core reset (registered)
+seq_cmd_valid   in   1      clk_core  Gather command
+seq_cmd_ready   out  1      clk_core  The partition can take a command (registered)
+seq_cmd_vd      in   5      clk_core  As issue_vd
+seq_cmd_vs1     in   5      clk_core  As issue_vs1
+seq_cmd_vs2     in   5      clk_core  As issue_vs2
+seq_cmd_sew     in   2      clk_core  As issue_sew
+seq_cmd_vl      in   12     clk_core  As issue_vl
+seq_cmd_vta     in   1      clk_core  As issue_vta
+seq_cmd_ei16    in   1      clk_core  As issue_ei16
+seq_done        out  2      clk_core  One-cycle pulse per lane when the lane has finished
+==============  ===  =====  ========  ==========================================================
+
+The command is a valid and ready transfer. The top holds seq_cmd_valid to a
+partition until that partition has taken the command. Because issue_ready
+requires every seq_cmd_ready, all four normally take it at the same edge. A
+lane with elements raises seq_done at the edge at which its last element is
+written to its bank. A lane with n_l = 0 raises it at the edge after the
+partition takes the command.
+
+8.4 Crossbar ports (``xbar_``)
+------------------------------
+
+The crossbar links are credited. A sender drives a valid for one cycle per
+request, response or word, and only while it holds a credit for the
+receiver's buffer. A receiver drives one credit pulse per cycle for each
+freed entry. After reset it first gives out one pulse per entry of its
+buffer, one per cycle, once its own synchronized reset has released and the
+peer's alive signal is 1. Every credit count starts at 0. The ports are
+listed below.
+
+====================  ===  =====  ========  =============================================================
+Port                  Dir  Width  Clock     Meaning
+====================  ===  =====  ========  =============================================================
+xbar_req_out_valid    out  2      clk_core  Request of a source lane toward the top
+xbar_req_out_payload  out  48     clk_core  Request payload, lane field = owner lane
+xbar_req_out_credit   in   2      clk_core  Credit for the top request stage (REQ_STAGE_DEPTH entries)
+xbar_req_in_valid     in   2      clk_core  Request from the top to an owner lane
+xbar_req_in_payload   in   48     clk_core  Request payload, lane field = destination lane
+xbar_req_in_credit    out  2      clk_core  Credit for the owner's request queue (REQUEST_QUEUE_DEPTH)
+xbar_rsp_out_valid    out  2      clk_core  Element from an owner lane toward the top
+xbar_rsp_out_payload  out  150    clk_core  Response payload
+xbar_rsp_out_credit   in   2      clk_core  Credit for the top response stage (RSP_STAGE_DEPTH entries)
+xbar_word_in_valid    in   2      clk_core  Accumulated word from the top to a destination lane
+xbar_word_in_payload  in   138    clk_core  Word payload
+xbar_word_in_credit   out  2      clk_core  Credit for the destination word FIFO (WORD_FIFO_DEPTH)
+====================  ===  =====  ========  =============================================================
+
+A request payload is 24 bits per lane, laid out as below. Offsets count bytes
+within a 64-bit word.
+
+=======  ===========  ===========================================================
+Bits     Field        Meaning
+=======  ===========  ===========================================================
+[23:21]  lane         Owner lane (out), destination lane (in)
+[20:19]  bank         Bank of the source word in the owner lane
+[18:11]  row          Row of the source word in that bank
+[10:8]   src_offset   Byte offset of the element in the source word
+[7:3]    dest_word    Word of vd in the destination lane
+[2:0]    dest_offset  Byte offset of the element in the destination word
+=======  ===========  ===========================================================
+
+A response payload is 75 bits per lane.
+
+=======  ===========  ===========================================================
+Bits     Field        Meaning
+=======  ===========  ===========================================================
+[74:72]  lane         Destination lane
+[71:67]  dest_word    Word of vd in the destination lane
+[66:64]  dest_offset  Byte offset of the element in the destination word
+[63:0]   data         Element, right-aligned with the upper bits 0 (0 for an index at or above VLMAX)
+=======  ===========  ===========================================================
+
+A word payload is 69 bits per lane. Bits [68:64] give the word of vd and
+bits [63:0] the accumulated word. Bytes of the word whose elements have not
+arrived yet hold any value, and a later word for the same destination word
+replaces them.
+
+8.5 Ring ports
+--------------
+
+The ring ports of the partition have the same meaning as at the top. They connect the partition's node to its neighbours in the ring
+order of section 5.1.
+
+==============  ===  =====  ========  ===================================================
+Port            Dir  Width  Clock     Meaning
+==============  ===  =====  ========  ===================================================
+ring_alive      out  1      clk_ring  The partition is out of ring reset (registered)
+ring_in_valid   in   1      clk_ring  Packet from the previous node
+ring_in_ready   out  1      clk_ring  The node can accept a packet
+ring_in_write   in   1      clk_ring  Write bit
+ring_in_addr    in   8      clk_ring  Address
+ring_in_data    in   16     clk_ring  Data
+ring_out_valid  out  1      clk_ring  Packet to the next node
+ring_out_ready  in   1      clk_ring  The next node takes the packet
+ring_out_write  out  1      clk_ring  Write bit
+ring_out_addr   out  8      clk_ring  Address
+ring_out_data   out  16     clk_ring  Data
+==============  ===  =====  ========  ===================================================
+
+The top registers the AND of its own ring reset release and the four
+ring_alive inputs, and gates both ring_in_ready at its port and the
+ring_in_valid into u_pair0 with it.
