@@ -394,8 +394,9 @@ Bit    Field          Reset  Meaning
 1      SNAPSHOT       0      Write 1 to copy the counters into the holding registers. Reads 1 while the copy runs
 =====  =============  =====  ==========================================================
 
-Writing 0 to SNAPSHOT has no effect, and writing 1 while a copy runs is
-ignored.
+Writing 0 to SNAPSHOT has no effect. A write of 1 while SNAPSHOT reads 1
+either joins the copy in progress or starts one more copy after it, and
+SNAPSHOT reads 1 until the last of them is done.
 
 5.3 Counters
 ------------
@@ -463,8 +464,8 @@ While rst_core_n is low the following holds.
   synchronizer after the reset.
 * A snapshot cut by the reset completes after it. When the core had not yet
   acknowledged, the copy is made after the reset and every counter reads 0.
-  When it had acknowledged, each holding register receives either the copied
-  value or 0.
+  When it had acknowledged, the holding registers receive either the values
+  copied before the reset or 0 in every counter.
 
 6.3 Ring reset alone
 --------------------
@@ -564,14 +565,15 @@ a read when the read returns the written data.
        is sampled uses the new value at every level. An earlier gather may
        use either value.
    * - SNAPSHOT write and a COUNTERn read
-     - A COUNTERn read that enters the node after a CONTROL read returned
-       SNAPSHOT = 0, both after the SNAPSHOT write, returns the new copy.
-       A read during the copy returns the old or the new value. The order is
-       free.
+     - A COUNTERn read that enters the node after a CONTROL read has
+       returned SNAPSHOT = 0, both following a SNAPSHOT write made while
+       SNAPSHOT read 0, returns a copy taken after that write. A read during
+       the copy returns the old or the new value. The order is free.
    * - A counter event and the snapshot copy in one core cycle
      - The event may or may not be in the copy. The order is free.
    * - SNAPSHOT write while a copy runs, or CONTROL write with SNAPSHOT = 0
-     - Ignored by the copy (section 5.2).
+     - A write of 1 joins the copy or starts one more copy after it
+       (section 5.2). A write of 0 leaves the copy alone.
    * - Core reset in mid-traffic, and the first access after it
      - As in sections 6.2 and 6.4.
    * - Ring reset in mid-traffic, and the first packet after it
