@@ -1,0 +1,653 @@
+.. ============================================================================
+.. spec.rst
+.. Block specification, floorplan and clocking
+.. ============================================================================
+
+===========================
+Spadebill-VXB Specification
+===========================
+
+1 Design
+========
+
+Spadebill-VXB is the vector register file and register-gather crossbar of one
+vector core of a long-vector HPC processor. Each of the die's 16 vector cores
+carries one. It holds 32 registers of 16,384 bits in eight lanes, the register
+length and lane count of the vector unit in "Short reasons for long vectors in
+HPC CPUs" (section 2, Experimental Setup). Each lane keeps its own slice of
+every register, and lanes exchange data only for gathers, as in the vector
+execution unit of "Tarantula: a vector extension to the Alpha architecture"
+(section Vector Execution Unit).
+
+The block serves the arithmetic lanes with up to three 64-bit reads and one
+write per lane and cycle, and the load-store unit with one read or write per
+lane and cycle. It executes unmasked vrgather.vv and vrgatherei16.vv (RVV
+1.0, LMUL 1, SEW 8 to 64). Each owning lane gives every bank that operand
+traffic leaves free to the oldest queued request that does not conflict,
+which is the packing of non-conflicting requests into one cycle that
+Tarantula applies to gathers (section Gathers and Scatters).
+
+The block is built in ASAP7 at 1.0 GHz from four copies of the partition
+``vxb_lane_pair`` (two lanes and eight banks each) and the top level
+``vxb_top``, which holds the sequencer, the two 8x8 crossbars, the response
+buffers and one ring node. The ports, transfer rules and registers are given
+in *Spadebill-VXB Interface*.
+
+2 Targets
+=========
+
+The block is designed to the targets below, at the SS corner (0.63 V,
+100 C) with hold also checked at FF.
+
+==============================  ===========================================================
+Target                          Value
+==============================  ===========================================================
+Core clock                      1.0 GHz
+Ring clock                      200 MHz, asynchronous to the core clock
+Scan shift                      100 MHz, full scan and clock gating
+Clock uncertainty               30 ps setup, 8 ps hold
+On-chip variation               5% derate with extracted parasitics
+Port delay, ``arith_``          350 ps in and out, south edge
+Port delay, ``lsu_``            400 ps in and out, north edge
+Port delay, ``issue_``          550 ps in and out, west edge
+Port delay, ``ring_``           2.5 ns in and out, west edge
+Port driver and load            BUFx4_ASAP7_75t_R, 5 fF
+Outline                         Strip of about 3.7:1
+Partition utilization           52% at the start
+Channels between partitions     10 um at most
+Routing layers                  M1 to M6 in the partition, M1 to M7 at the top
+SLVT cells                      25% of cells at most
+Static IR drop                  3% per rail (3 mW per bank, 1 mW per buffer macro)
+Gather latency                  16 cycles at most from an element's index read to its destination bank write, absent conflicts
+Gather peak rate                8 elements per cycle
+Gather rate, random indices     4.0 elements per cycle at least, 8 queue entries, no operand traffic
+Size, partition                 About 22,000 cells and 8 bank macros
+Size, top                       About 16,000 cells and 16 buffer macros
+ECO                             400 cells added or moved per partition at most
+==============================  ===========================================================
+
+3 Register file
+===============
+
+Lane l holds every element i with i mod 8 = l. Element i of a register at SEW
+s sits in slot k = i div 8 of its lane, in word w = k div (64/s), at byte
+offset (k mod (64/s)) * s/8. A register has 32 words in each lane. Each lane
+keeps its slice in four single-port banks (``fakeram_256x64``, 256 rows of 64
+bits, no write mask), mapped as below.
+
+========================  ============================
+Item                      Value
+========================  ============================
+Bank of word w of reg r   (w + r) mod 4
+Row                       8r + (w div 4)
+Operand address           {r[4:0], w[4:0]}
+Storage per lane          4 banks x 256 x 64 bits
+========================  ============================
+
+A sequential stream of words touches the four banks in turn, and each
+register starts on a different bank, so that the three reads and one write
+that the arithmetic lanes present in a cycle can fall on distinct banks.
+Per cycle and lane the banks can be asked for up to four operand accesses,
+one load-store access and three gather accesses (an index read, a source read
+and a destination write). Their order is set by the bank grant (section 8).
+
+4 Partition
+===========
+
+4.1 Units
+---------
+
+Each lane of ``vxb_lane_pair`` contains the units below. The partition adds
+one ring node, one reset synchronizer per clock and the command register that
+both lanes share.
+
+======================  ==========================================================================
+Unit                    Function
+======================  ==========================================================================
+Operand ports           Port registers of three reads and one write, output registers of read data
+Load-store port         Two-entry request queue, in-order response pipe
+Banks                   Four ``vxb_bank`` wrappers of ``fakeram_256x64``
+Bank grant              Per-bank priority, bank multiplexers and the grant loop of section 8
+Gather plan             Element count n_l, last word and VLMAX from the command and the lane number
+Index unit              Tail read, one index read per element, decode, request toward the top
+Request queue           REQUEST_QUEUE_DEPTH entries of requests for which this lane is the owner
+Response output         Element extraction, zero elements, response register toward the top
+Destination write       Word FIFO, tail merge, whole-word writes to vd, written count and done
+======================  ==========================================================================
+
+The operand pipeline is the one of *Spadebill-VXB Interface* (section 3.3).
+Its port registers sit in the south band of the partition, next to the
+``arith_`` pins, and the bank grant and multiplexers sit in the channel
+between the lane's facing banks.
+
+4.2 Index decode
+----------------
+
+The index unit reads the index word again for every element that it issues,
+at most one element per cycle. An index at or above VLMAX becomes a zero
+element, which enters the lane's own response output and makes no request.
+Any other index idx is split as below, with s the SEW of vs2 and r the
+number of vs2.
+
+================  ==========================================
+Field             Value
+================  ==========================================
+Owner lane        idx mod 8
+Slot              k = idx div 8
+Word              w = k div (64/s)
+Byte offset       (k mod (64/s)) * s/8
+Bank              (w + r) mod 4
+Row               8r + (w div 4)
+================  ==========================================
+
+With vta = 0 and a partial last word, the lane first reads the old last word
+of vd and keeps its tail bytes for the merge.
+
+5 Top
+=====
+
+The top level contains the units below.
+
+======================  ==========================================================================
+Unit                    Function
+======================  ==========================================================================
+Sequencer               Issue register, encoding checks, command broadcast, completion
+Request crossbar        Eight input stages (one per source lane), eight 8:1 round-robin arbiters
+Response crossbar       Eight input stages (one per owner lane), eight 8:1 round-robin arbiters
+Response buffers        Two ``vxb_rsp_ram`` wrappers of ``fakeregfile_32x46`` per destination lane
+Ring node               Node 4 with the top's counters
+Reset and alive         One reset synchronizer per clock, alive registers toward the partitions
+======================  ==========================================================================
+
+Both arbiters of each crossbar arbitrate on arrival. A request or response
+that arrives when its input stage is empty competes in the cycle of its
+arrival, and only a loser is written into the stage. Each response buffer
+entry holds one destination word, with its 64 data bits split across the two
+macros. An element is written into its word's entry under the byte mask of
+its SEW and offset, the entry is read in the next cycle, and the accumulated
+word goes to the destination lane. The entries keep data only. Bytes that
+have not arrived hold stale data, which the word's later writes replace, and
+the tail bytes are merged in the destination lane.
+
+6 Gather path
+=============
+
+6.1 Stages
+----------
+
+The table below follows one element through the block. Edge 0 is the edge at
+which the bank captures its index read. The four long hops between a
+partition and the top are marked, and each takes one register-to-register
+cycle.
+
+=====  =========  =============================================================
+Edge   Level      Event
+=====  =========  =============================================================
+0      Partition  Index word read captured by the bank (destination lane)
+1      Partition  Index decoded, request registered toward the top
+2      Top        Request arbitrated on arrival, registered toward the owner (hop 1 to 2)
+3      Partition  Request captured by the owner's port register (hop 2 to 3)
+4      Partition  Request written into the queue, or granted from the input
+5      Partition  Source word read captured by the bank (grant)
+6      Partition  Element extracted and registered toward the top
+7      Top        Response arbitrated on arrival, written into the response buffer (hop 6 to 7)
+8      Top        Response buffer entry read
+9      Top        Accumulated word registered toward the destination
+10     Partition  Word captured by the destination's port register (hop 9 to 10)
+11     Partition  Word in the word FIFO, granted its bank
+12     Partition  Word written whole to vd
+=====  =========  =============================================================
+
+6.2 Latency
+-----------
+
+An element reaches its destination bank 12 cycles after its index read when
+no other traffic takes its banks and no other element wins its arbiters. The
+bound of section 2 leaves 4 cycles of margin, which covers one extra register
+on each of the four long hops if the top floorplan needs one.
+
+The bound holds at every SEW and both index widths because every element has
+its own index read and every arriving element's word is written to vd at
+once. Reading one index word for several elements, or writing a word only
+when all its elements had arrived, would push the last element of a word
+past the bound at SEW 8 and SEW 16. The fixed overheads seen at the issue
+ports, and how the latency figure is taken from them, are given in
+*Spadebill-VXB Interface* (section 4.5).
+
+6.3 Rate
+--------
+
+At peak, every lane issues one element per cycle, so the block moves eight
+elements per cycle and a 256-element gather at SEW 64 streams in 32 cycles.
+A lane then makes up to three bank accesses per element (its index read, a
+source read as owner and a destination write), and the peak holds where these
+streams fall on distinct banks. Both crossbars are input-queued, so uniform
+random indices lose rate to head-of-line blocking at both arbiters. The cycle
+model of section 14 must show the random-index rate of section 2 for this
+case.
+
+One gather runs at a time, so back-to-back gathers do not overlap and each
+pays the fill and drain of the pipeline. With S cycles of streaming, a gather
+takes S + 16 cycles from acceptance to the rise of issue_done_valid and the
+next gather can be accepted 2 cycles later. A sequence of gathers that each
+stream at 4.0 elements per cycle therefore averages about 3.1 elements per
+cycle at SEW 64 (256 elements in 82 cycles) and 3.9 at SEW 8 (2048 elements
+in 530 cycles). These figures are derived here and come from no run. The
+rate figure of the interface measures the streaming rate.
+
+7 Credits
+=========
+
+Every crossbar link is credited, and the table below lists them with the
+edges of the stage table. A credit is spent at the edge given with the
+sender and returned when the receiver frees the entry (column Frees). The
+receiver registers the credit pulse at the edge the entry frees (a request or
+response that wins on arrival frees its stage entry at the edge it is
+forwarded), and the pulse crosses the long hop in one cycle.
+A partition captures an arriving pulse in its port register and adds it to
+its count at the next edge. The top adds it at the edge it arrives. The
+round trip is the number of cycles from spending a credit to the earliest
+edge at which the same credit is spent again.
+
+=================  ================================  ===============================  =====================  =====  ==========
+Link               Sender, edge of spending          Receiver                         Depth (start value)    Frees  Round trip
+=================  ================================  ===============================  =====================  =====  ==========
+Request stage      Source lane, index read (0)       Top request stage of the source  REQ_STAGE_DEPTH (4)    2      5
+Request queue      Top arbiter of the owner (2)      Owner's request queue            REQUEST_QUEUE_DEPTH    5      5
+Response stage     Owner lane, bank grant (5)        Top response stage of the owner  RSP_STAGE_DEPTH (4)    7      5
+Word FIFO          Top arbiter of the destination    Destination word FIFO            WORD_FIFO_DEPTH (8)    12     7
+                   (7)
+=================  ================================  ===============================  =====================  =====  ==========
+
+Every receiver buffer must be at least as deep as its round trip, plus the
+entries that the cycle model shows are needed under contention. The request
+queue (8 entries) and the word FIFO (8 entries) meet this. REQ_STAGE_DEPTH
+and RSP_STAGE_DEPTH start at 4, one below their round trip, which holds a
+lane to four requests, and an owner to four responses, in five cycles. That
+caps the peak at 6.4 elements per cycle and stretches the 256-element SEW 64
+gather to 40 cycles of streaming, so both must be raised to at least 5. The
+cycle model sets their final values. A request queue depth of 4, the lowest
+that the plan allows, is below its round trip in the same way.
+
+Every credit count starts at 0. After reset each receiver sends one pulse per
+entry of its buffer, one per cycle, once its own synchronized reset has
+released and the peer level reports alive (seq_pair_alive toward the top,
+seq_top_alive toward the partition). It then sends one pulse per freed entry.
+
+Besides these links, each index read also reserves a slot in the lane's zero
+element buffer, which the decode returns when the element makes a request.
+The sequencer command and the ring are valid and ready links with registered
+readies.
+
+8 Bank grant
+============
+
+Each bank is granted once per cycle in the order below.
+
+====  ===================================================================
+Rank  Access
+====  ===================================================================
+1     Arithmetic write
+2     Arithmetic reads
+3     Load-store access (the head of the lane's queue)
+4     Gather destination word write
+5     The lane's own index read or tail read
+6     The oldest queued source request whose bank is still free
+====  ===================================================================
+
+The arithmetic lanes present distinct banks, so ranks 1 and 2 never compete.
+At most one source read is granted per lane and cycle, and only while the
+lane holds a response credit. An arriving request can be granted in the
+cycle in which it is written into the queue.
+
+The source request grant is a one-cycle loop. The queue's valid and bank
+fields select the oldest entry whose bank is free, the selection drives the
+bank's enable, row and write controls, and the same selection removes the
+entry from the queue for the next cycle. The loop ends at the SRAM control
+pins. It is placed in the vertical channel between each lane's facing banks
+to keep it short. Its path was estimated at about 750 ps of the 1,000 ps
+cycle at the slow corner with derates, in the review of the plan
+(*Spadebill-VXB Design Review*, section 3). That figure is an estimate,
+because the bank macro has a typical timing view only.
+
+9 Register ring
+===============
+
+The ring runs on clk_ring through five nodes: u_pair0, u_pair1, the top,
+u_pair2 and u_pair3. Each node is a two-entry queue with a registered ready,
+and it holds a CONTROL register and four holding registers. The four
+partitions are one netlist, so each takes its node number and lane numbers
+from its ``pair_id`` pins, which the top ties to k. The packet format, the
+address map and the registers are given in *Spadebill-VXB Interface*
+(section 5).
+
+COUNT_ENABLE is written in the ring domain and reaches the core through a
+two-flop synchronizer. It is quasi-static, and each level samples it only
+when it takes a gather. Counters are read through a four-phase handshake. The
+ring raises a request, the core copies its counters into a snapshot register
+and raises an acknowledge, and the ring captures the snapshot into the
+holding registers when the synchronized acknowledge arrives. The core holds
+its acknowledge low for a guard time after a core reset, and its snapshot
+register has no reset, because the ring may still be sampling an acknowledge
+that the reset cut.
+
+10 Clocks, resets and test
+==========================
+
+10.1 Clocks
+-----------
+
+Each level has one clk_core tree and one small clk_ring tree. The top's
+clk_core tree is balanced to the partition's insertion delay, which is read
+from the partition's timing view. The macros' clock pins hang on the register
+tree. The clocks are listed below.
+
+========  ========  ========  ===================================================
+Clock     func      shift     Domain
+========  ========  ========  ===================================================
+clk_core  1.0 GHz   100 MHz   Register file, crossbars, sequencer, counters
+clk_ring  200 MHz   100 MHz   Ring nodes, holding registers, snapshot request
+========  ========  ========  ===================================================
+
+Both modes use the uncertainty of section 2. In func mode scan_en and
+test_mode are 0, and in shift mode both are 1. No port runs on a divided
+clock.
+
+10.2 Crossings
+--------------
+
+The two clocks are asynchronous, and every signal that crosses between them
+is listed below.
+
+==========================  ============  ===============================================
+Signal                      Direction     Structure
+==========================  ============  ===============================================
+COUNT_ENABLE                ring to core  Two-flop synchronizer (``vxb_sync``), quasi-static
+Snapshot request            ring to core  Two-flop synchronizer
+Snapshot acknowledge        core to ring  Two-flop synchronizer
+Snapshot data, 4 x 16 bits  core to ring  Held stable while the acknowledge is high
+==========================  ============  ===============================================
+
+The crossing paths are bounded to one core cycle, and hold is not checked on
+them, because each one ends in a synchronizer or is held stable by the
+handshake. The reset inputs are bounded to one core cycle to every clear pin
+with no hold check, because they assert asynchronously and release through
+synchronizers. No path inside one clock has a multicycle or false path
+exception. Each exception carries its reason in the constraints.
+
+10.3 Resets
+-----------
+
+rst_core_n and rst_ring_n are asynchronous and active low. Each level has one
+two-stage reset synchronizer (``vxb_reset_sync``) per clock, which asserts
+asynchronously and releases synchronously, and which test_mode bypasses so
+that scan controls the resets. Every other flip-flop uses the synchronized
+reset synchronously. The gating of the ports by the synchronized reset and
+what a reset of one domain alone does are given in *Spadebill-VXB
+Interface* (section 6).
+
+10.4 Clock gates and scan
+-------------------------
+
+Clock gates are ``vxb_clock_gate`` wrappers of ``ICGx1_ASAP7_75t_R``, with
+their test enable on scan_en. They gate wide registers that load rarely,
+such as the command register, queue and FIFO entries and the response
+registers.
+
+Every flip-flop is a scan flip-flop. Each clock domain has its own chains,
+and no chain ends on the first stage of a synchronizer. The RTL carries the
+scan ports and ties scan_out low, and the flow replaces and stitches the
+flip-flops. The chains are listed below.
+
+===============  ========  =========  ==========================
+Level            clk_core  clk_ring   Top scan port bits
+===============  ========  =========  ==========================
+``vxb_top``      4         1          [3:0] and [4]
+``u_pair<k>``    4         1          [5+5k+3:5+5k] and [5+5k+4]
+Total at top     20        5          25
+===============  ========  =========  ==========================
+
+11 Floorplan
+============
+
+11.1 Arrangement
+----------------
+
+The die is a strip with the arithmetic lanes along the south edge and the
+load-store unit along the north edge. From west to east it holds u_pair0,
+u_pair1, the top's center, u_pair2 and u_pair3. u_pair2 and u_pair3 are
+mirrored about the vertical axis, so that the crossbar pins of every
+partition face the center. The channels between neighbours are 10 um.
+
+M7 runs vertically in ASAP7, so no top-level wire can cross a partition from
+east to west. A corridor along the north edge, above all four partitions,
+carries the crossbar, sequencer and ring wires of every partition to the
+center on M4 and M6, together with the issue wires from the west edge. It
+also holds the buffers of the ``lsu_`` ports, whose wires cross it
+vertically on M5 and M7. A band of a few rows along the south edge holds the
+buffers of the ``arith_`` ports.
+
+In each partition the two lanes sit side by side, lane 2k to the west. Each
+lane's four banks form two pairs stacked north to south. The bank macro has
+all its signal pins on one 42 um edge on M4, so the two banks of a pair face
+each other across a vertical channel, the western one mirrored. That channel
+holds the lane's bank grant and multiplexers. The request queues, the index
+units and the destination write paths sit in the north band, and the
+arithmetic port registers in the south band.
+
+11.2 Sizes
+----------
+
+The first sizes below follow from the estimates of section 2 and the macro
+sizes. They will be recomputed after the first synthesis. M4 (48 nm pitch)
+and M6 (64 nm pitch) give 36.5 horizontal tracks per um of corridor height,
+and M5 and M7 give the same number of vertical tracks per um of width.
+
+=================================  ======================================  ======================
+Item                               Derivation                              Figure
+=================================  ======================================  ======================
+Bank area                          8 x 16.72 x 42.0 um                     5,618 um2
+Partition cells                    22,000 x 0.17 um2                       3,740 um2
+Partition core at 52%              (5,618 + 3,740) / 0.52                  17,996 um2
+Partition outline                  2 lanes of 70 um, 84 um banks + 46 um   140 x 130 um (51.4%)
+Buffer macros                      16 x 6.08 x 16.80 um                    1,634 um2
+Top cells                          16,000 x 0.17 um2                       2,720 um2
+Center by area at 52%              (1,634 + 2,720) / 0.52 / 130 um         64 um wide
+Center by opening                  2,200 wires / (36.5 per um x 80%)       75 um wide
+Center outline                     the wider of the two                    75 x 130 um (44.7%)
+Corridor                           1,150 wires / (36.5 per um x 70%)       45 um high
+South band                         a few rows                              4 um high
+Die width                          4 x 140 + 75 + 4 x 10                   675 um
+Die height                         130 + 45 + 4 + 2 x 1 um edge margin     181 um
+Aspect ratio                       675 / 181                               3.7:1
+=================================  ======================================  ======================
+
+The partition height takes two stacked bank pairs (84 um) and leaves 46 um
+for the north and south bands. Each 70 um lane column holds a bank pair of
+33.4 um and leaves 36.6 um for the grant channel and the halos.
+
+The corridor is sized at its fullest cut, beside the center on the west side,
+where the wires of two partitions and the west-edge interfaces pass. The
+plan's 1,150 wires are an estimate made before the payloads were fixed. The
+final port lists give the counts below, where one partition sends 438 wires
+to the center (400 of ``xbar_``, 37 of ``seq_`` and ring_alive). Against them
+the 45 um corridor is 61% full and the 75 um center opening 68% full. Both
+sizes are kept until the first global route shows the overflow.
+
+====================================================  =====
+Wires                                                 Count
+====================================================  =====
+One partition to the center                           438
+West cut: u_pair0 and u_pair1                         876
+West cut: ring from u_pair1 to the top node           27
+West cut: ring from u_pair3 to ring_out               27
+West cut: issue ports                                 36
+West cut: scan of the top, u_pair2 and u_pair3        30
+West cut: resets, scan_en, test_mode, ring gate       5
+West cut, total                                       1,001
+Center opening: four partitions                       1,752
+Center opening: ring to and from the top node         54
+Center opening: issue, top scan, resets and test      51
+Center opening, total                                 1,857
+====================================================  =====
+
+11.3 Pins
+---------
+
+The pins per edge follow from the port lists, as below. Partition pins are on
+M5. Top-level pins on the north and south edges are on M5 and M7, and those
+on the west edge on M4 and M6.
+
+==============  =====  =====  ==============================================================
+Level           Edge   Pins   Ports
+==============  =====  =====  ==============================================================
+``vxb_top``     South  2,456  ``arith_``
+``vxb_top``     North  1,136  ``lsu_``
+``vxb_top``     West   146    ``issue_`` 36, ``ring_`` 54, clocks, resets and test 56
+``vxb_top``     East   0      none
+Partition       South  614    ``arith_``
+Partition       North  794    ``lsu_`` 284, ``xbar_`` 400, ``seq_`` 37, ``ring_`` 55, clocks, resets, test and ``pair_id`` 18
+Partition       East   0      none
+Partition       West   0      none
+==============  =====  =====  ==============================================================
+
+On the partition's south edge 614 pins share 140 um, 4.4 per um against 20.8
+M5 tracks per um. On its north edge the ``lsu_`` pins sit above their lane's
+channel and the ``xbar_``, ``seq_`` and ``ring_`` pins at the end nearest the
+center. The pins must escape between macros whose own pins crowd M4 to M6, so
+channel congestion and pin access are expected to limit the partition before
+timing does.
+
+11.4 Layers and power
+---------------------
+
+Partitions route on M1 to M6 and carry their supply pins on M6. The top
+routes on M1 to M7 and feeds the partitions from vertical M7 straps. Its
+supply sources stand for the chip's M8 straps at the pitch set in the top's
+power grid script. The static drop limit of 3% per rail is shared between the
+levels, because their drops add: 1.5% for the partition and 1.5% for the
+top. The drop is computed with 3 mW per bank (24 mW per partition) and 1 mW
+per buffer macro (16 mW at the top).
+
+12 Partition port budgets
+=========================
+
+The input and output delays of the partition's ports are derived from the
+top floorplan's wire lengths. For every interface the budget is the part of
+the cycle spent outside the partition: the top-level wire between the
+partition pin and its driver or receiver, the top's logic on that path and
+the neighbour's budget where the path leaves the die. The budgets are derived
+again from the wire lengths of the first top placement and are then held by
+the flat timing check across the hierarchy.
+
+The first derivation starts from the hop budget of the plan's review
+(*Spadebill-VXB Design Review*, section 3). The table below gives it for one
+long hop.
+
+========================================================  =======
+Item                                                      Time
+========================================================  =======
+Clock period                                              1000 ps
+Setup uncertainty                                         30 ps
+Long hop of 400 um, flip-flop and arbiter included        550 ps
+Slack of the long hop                                     420 ps
+========================================================  =======
+
+Taking about 250 ps of the hop for the flip-flop and the arbiter leaves about
+300 ps for 400 um of buffered wire, or about 0.75 ps per um. The first
+budgets follow below.
+
+==============  ========  ========  ====================================================================
+Interface       Input     Output    Basis
+==============  ========  ========  ====================================================================
+``arith_``      400 ps    400 ps    Die budget of 350 ps plus the south band buffer and wire, 50 ps
+``lsu_``        450 ps    450 ps    Die budget of 400 ps plus the corridor crossing and buffer, 50 ps
+``seq_``        500 ps    600 ps    Long hop. Inputs: top flip-flop and wire. Outputs: wire, arbiter, setup
+``xbar_``       500 ps    600 ps    As ``seq_``
+``ring_``       3.0 ns    3.0 ns    Die budget of 2.5 ns plus up to 600 um of wire across the die, 0.5 ns
+==============  ========  ========  ====================================================================
+
+An output budget of 600 ps leaves the partition 370 ps for its port
+register's clock-to-output delay and the wire to its pin, and an input
+budget of 500 ps leaves 470 ps from the pin to the port register's setup.
+
+13 ECO provisions
+=================
+
+After netlist freeze the partition takes one functional ECO, which waits for
+the arithmetic lanes to accept a new stall on their read ports. Each lane
+gets a wait counter for its oldest queued request. Once that request has
+waited 16 cycles, it takes its bank ahead of the arithmetic reads for one
+cycle, and the read port concerned drops ready. The change adds a counter and
+a new term in the bank grant beside the macros, on the partition's tightest
+path. All four instances inherit it and the top database is untouched.
+Macros, pins, power grid and clock tree stay frozen, at most 400 cells per
+partition are added or moved, and new flip-flops join existing clock leaves
+and scan chains.
+
+The base revision keeps three things for it.
+
+* A real, registered ready on every arithmetic read port, which the ECO can
+  drive low.
+* Setup slack on the bank grant paths for the extra term.
+* Free placement sites near each grant channel for about 50 new cells per
+  lane.
+
+Because ready is registered and never depends on valid, the ECO must lower
+ready one cycle ahead, before the addresses of the forced cycle are known.
+Which read ports it lowers (the one that will use the bank, or all three of
+the lane) is settled with the ECO's own design.
+
+14 Performance and protocol models
+==================================
+
+A cycle-level model of the gather path, with every hop and credit latency of
+sections 6 and 7, comes before the crossbar RTL. The credit, ordering and
+entry rules are the block's link protocol. They are model-checked in Murphi
+before their RTL, at two lanes, two queue entries and one credit, with one
+model of the messages, in which a message that a state does not expect is an
+error, and one of the pipeline, cycle by cycle. The models must show the
+results below, which are recorded in the model report of the model
+directory.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Model
+     - Must show
+     - Result
+   * - Cycle model
+     - At least 4.0 elements per cycle with uniform random indices, no
+       operand traffic and 8 queue entries, at SEW 8, 32 and 64 and both
+       index widths
+     - See the model report
+   * - Cycle model
+     - An identity gather of 256 elements at SEW 64 streaming in 32 cycles
+     - See the model report
+   * - Cycle model
+     - The depths REQ_STAGE_DEPTH, RSP_STAGE_DEPTH and WORD_FIFO_DEPTH,
+       each at least its round trip of section 7
+     - See the model report
+   * - Cycle model
+     - 12 cycles from index read to destination write for an element
+       without conflicts
+     - See the model report
+   * - Protocol model, messages
+     - No deadlock, no lost or duplicated element, every element in its
+       destination byte, no unexpected message
+     - See the model report
+   * - Protocol model, pipeline
+     - The same properties with the stage tables, stalls and bypasses of
+       sections 6 to 8
+     - See the model report
+
+Every counterexample that a model finds becomes a testbench case.
+
+15 References
+=============
+
+* "Short reasons for long vectors in HPC CPUs: a study based on RISC-V",
+  section 2 (Experimental Setup).
+* "Tarantula: a vector extension to the Alpha architecture", sections Vector
+  Execution Unit and Gathers and Scatters.
