@@ -1,0 +1,331 @@
+// ============================================================================
+// vxb_index_unit.sv
+// Index reads, decode and gather requests of one lane
+// ============================================================================
+
+module vxb_index_unit
+  import vxb_pkg::*;
+#(
+  parameter int ZERO_SLOTS = 4
+) (
+  input  logic                             clk,
+  input  logic                             rst_n,
+  input  logic                             scan_en,
+
+  // Command and its plan
+  input  logic                             cmd_new,
+  input  logic [REG_W-1:0]                 cmd_vs1,
+  input  logic [REG_W-1:0]                 cmd_vs2,
+  input  logic [SEW_W-1:0]                 cmd_sew,
+  input  logic                             cmd_ei16,
+  input  logic                             plan_no_elements,
+  input  logic [VL_W-LANE_W-1:0]           plan_element_count,
+  input  logic                             plan_tail_first,
+  input  logic [NUM_BANKS-1:0]             plan_tail_bank,
+  input  logic [ROW_W-1:0]                 plan_tail_row,
+
+  // Bank access
+  output logic [NUM_BANKS-1:0]             index_bank,
+  output logic [NUM_BANKS-1:0]             index_bank_held,
+  output logic [ROW_W-1:0]                 index_row,
+  input  logic                             index_grant,
+  input  logic [NUM_BANKS-1:0][DATA_W-1:0] bank_rdata,
+  output logic [DATA_W-1:0]                read_word,
+  output logic                             tail_valid,
+
+  // Requests toward the owners
+  output logic                             req_out_valid,
+  output xbar_req_t                        req_out,
+  input  logic                             req_out_credit,
+
+  // Zero elements
+  output logic                             zero_push,
+  output logic [WORD_W-1:0]                zero_word,
+  output logic [OFFSET_W-1:0]              zero_offset,
+  input  logic                             zero_release
+);
+
+  localparam int SLOT_W     = VL_W - LANE_W;
+  localparam int ELEMENT_W  = SLOT_W - 1;
+  localparam int CREDIT_W   = $clog2(REQ_STAGE_DEPTH + 1);
+  localparam int ZERO_W     = $clog2(ZERO_SLOTS + 1);
+
+  // --------------------------------------------------------------------------
+  // Index word address
+  // --------------------------------------------------------------------------
+
+  // Index width code: 16-bit indices for ei16, SEW-wide otherwise. With ei16
+  // at SEW 8 the group is two registers and the word count passes 31.
+  logic [SEW_W-1:0]  index_code;
+  logic [REG_W-1:0]  vs1_next;
+
+  assign index_code = cmd_ei16 ? SEW_W'(1) : cmd_sew;
+  assign vs1_next   = cmd_vs1 + 1'b1;
+
+  function automatic logic [OFFSET_W-1:0] byte_of(input logic [ELEMENT_W-1:0] element,
+                                                  input logic [SEW_W-1:0] code);
+    logic [OFFSET_W-1:0] position;
+    position = element[OFFSET_W-1:0] & (3'b111 >> code);
+    byte_of  = position << code;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Read sequence
+  // --------------------------------------------------------------------------
+
+  logic                   tail_pending;
+  logic [SLOT_W-1:0]      reads_left;
+  logic [ELEMENT_W-1:0]   next_element;
+  logic [NUM_BANKS-1:0]   request_bank;
+  logic [ROW_W-1:0]       request_row;
+  logic                   credits_ok;
+
+  logic                   first_wanted;
+  logic [NUM_BANKS-1:0]   first_bank;
+  logic [ROW_W-1:0]       first_row;
+  logic                   reading_tail;
+  logic [ELEMENT_W-1:0]   element;
+  logic                   index_read;
+  logic                   tail_read;
+
+  // The first read of a gather is decoded from the command register in the
+  // cycle after it is taken: the tail word when one is needed, else the
+  // first index word (word 0 of vs1).
+  assign first_wanted = !plan_no_elements && (plan_tail_first || credits_ok);
+  assign first_bank   = !first_wanted ? '0 : plan_tail_first ? plan_tail_bank : NUM_BANKS'(1) << cmd_vs1[BANK_W-1:0];
+  assign first_row    = plan_tail_first ? plan_tail_row : {cmd_vs1, 3'b000};
+
+  assign index_bank      = cmd_new ? first_bank : request_bank;
+  assign index_row       = cmd_new ? first_row : request_row;
+  assign index_bank_held = request_bank;
+  assign reading_tail    = cmd_new ? plan_tail_first : tail_pending;
+  assign element         = cmd_new ? '0 : next_element;
+  assign index_read      = index_grant && !reading_tail;
+  assign tail_read       = index_grant && reading_tail;
+
+  // --------------------------------------------------------------------------
+  // Credits
+  // --------------------------------------------------------------------------
+
+  // Each index read holds a request credit and a zero slot until its decode,
+  // which hands back the one that the element does not use. The decode
+  // results come back from their registers, to keep the macro output out of
+  // the request path.
+  logic                   credit_in;
+  logic                   zero_returned;
+  logic [CREDIT_W-1:0]    request_credits;
+  logic [CREDIT_W-1:0]    request_credits_base;
+  logic [ZERO_W-1:0]      zero_space;
+  logic [ZERO_W-1:0]      zero_space_base;
+  logic                   ok_stay;
+  logic                   ok_step;
+  logic                   request_decoded;
+  logic                   zero_decoded;
+
+  assign request_credits_base = request_credits + CREDIT_W'(credit_in) + CREDIT_W'(zero_returned);
+  assign zero_space_base      = zero_space + ZERO_W'(req_out_valid) + ZERO_W'(zero_release);
+  assign ok_stay              = (request_credits_base != '0) && (zero_space_base != '0);
+  assign ok_step              = (request_credits_base > CREDIT_W'(1)) && (zero_space_base > ZERO_W'(1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_in       <= 1'b0;
+      zero_returned   <= 1'b0;
+      request_credits <= '0;
+      zero_space      <= ZERO_W'(ZERO_SLOTS);
+      credits_ok      <= 1'b0;
+    end else begin
+      credit_in       <= req_out_credit;
+      zero_returned   <= zero_decoded;
+      request_credits <= request_credits_base - CREDIT_W'(index_read);
+      zero_space      <= zero_space_base - ZERO_W'(index_read);
+      credits_ok      <= index_read ? ok_step : ok_stay;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Next request
+  // --------------------------------------------------------------------------
+
+  // The next request is prepared for both outcomes of this cycle's grant,
+  // which then only picks one. The grant depends on the operand requests of
+  // the cycle and arrives late.
+  logic [SLOT_W-1:0]      reads_left_start;
+  logic [ELEMENT_W-1:0]   element_step;
+  logic [NUM_BANKS-1:0]   bank_stay;
+  logic [NUM_BANKS-1:0]   bank_step;
+  logic [ROW_W-1:0]       row_stay;
+  logic [ROW_W-1:0]       row_step;
+
+  assign reads_left_start = !cmd_new ? reads_left : plan_no_elements ? '0 : plan_element_count;
+  assign element_step     = element + 1'b1;
+
+  vxb_index_address u_address_stay (
+    .element    (element),
+    .index_code (index_code),
+    .vs1        (cmd_vs1),
+    .vs1_next   (vs1_next),
+    .wanted     ((reads_left_start != '0) && ok_stay),
+    .bank       (bank_stay),
+    .row        (row_stay)
+  );
+
+  vxb_index_address u_address_step (
+    .element    (element_step),
+    .index_code (index_code),
+    .vs1        (cmd_vs1),
+    .vs1_next   (vs1_next),
+    .wanted     ((reads_left_start > SLOT_W'(1)) && ok_step),
+    .bank       (bank_step),
+    .row        (row_step)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail_pending <= 1'b0;
+      reads_left   <= '0;
+      next_element <= '0;
+      request_bank <= '0;
+    end else begin
+      tail_pending <= reading_tail && !index_grant;
+      reads_left   <= reads_left_start - SLOT_W'(index_read);
+      next_element <= index_read ? element_step : element;
+      if (reading_tail && !index_grant) begin
+        request_bank <= index_bank;
+      end else if (index_read) begin
+        request_bank <= bank_step;
+      end else begin
+        request_bank <= bank_stay;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reading_tail && !index_grant) begin
+      request_row <= index_row;
+    end else if (index_read) begin
+      request_row <= row_step;
+    end else begin
+      request_row <= row_stay;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Read pipeline
+  // --------------------------------------------------------------------------
+
+  logic                   read_valid;
+  logic [NUM_BANKS-1:0]   read_bank;
+  logic [OFFSET_W-1:0]    read_byte;
+  logic [WORD_W-1:0]      read_dest_word;
+  logic [OFFSET_W-1:0]    read_dest_offset;
+  logic [ELEMENT_W-1:0]   dest_word_wide;
+
+  assign dest_word_wide = element >> (3 - cmd_sew);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      tail_valid <= 1'b0;
+    end else begin
+      read_valid <= index_read;
+      tail_valid <= tail_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_bank        <= index_bank;
+    read_byte        <= byte_of(element, index_code);
+    read_dest_word   <= dest_word_wide[WORD_W-1:0];
+    read_dest_offset <= byte_of(element, cmd_sew);
+  end
+
+  always_comb begin
+    read_word = '0;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      read_word = read_word | (read_bank[bank] ? bank_rdata[bank] : '0);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Decode
+  // --------------------------------------------------------------------------
+
+  // Indices are compared at their full width: every bit from log2(VLMAX)
+  // up to the index width must be zero. VLMAX = 2^(11 - sew).
+  logic [DATA_W-1:0]      index_shifted;
+  logic [DATA_W-1:0]      index_mask;
+  logic [DATA_W-1:0]      range_mask;
+  logic [10:0]            index_value;
+  logic                   out_of_range;
+  logic [WORD_W-1:0]      source_word;
+  logic [OFFSET_W-1:0]    source_offset;
+  logic [BANK_W-1:0]      source_bank;
+  xbar_req_t              request;
+
+  assign index_shifted = read_word >> {read_byte, 3'b000};
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < DATA_W; bit_index++) begin
+      index_mask[bit_index] = (bit_index < (8 << index_code));
+      range_mask[bit_index] = index_mask[bit_index] && (bit_index >= 11 - int'(cmd_sew));
+    end
+  end
+
+  assign index_value  = index_shifted[10:0] & index_mask[10:0];
+  assign out_of_range = |(index_shifted & range_mask);
+
+  always_comb begin
+    case (cmd_sew)
+      2'd0:    source_word = index_value[10:6];
+      2'd1:    source_word = index_value[9:5];
+      2'd2:    source_word = index_value[8:4];
+      default: source_word = index_value[7:3];
+    endcase
+  end
+
+  assign source_offset = (index_value[5:3] & (3'b111 >> cmd_sew)) << cmd_sew;
+  assign source_bank   = source_word[BANK_W-1:0] + cmd_vs2[BANK_W-1:0];
+
+  assign request.lane        = index_value[LANE_W-1:0];
+  assign request.bank        = source_bank;
+  assign request.row         = {cmd_vs2, source_word[WORD_W-1:BANK_W]};
+  assign request.src_offset  = source_offset;
+  assign request.dest_word   = read_dest_word;
+  assign request.dest_offset = read_dest_offset;
+
+  assign request_decoded = read_valid && !out_of_range;
+  assign zero_decoded    = read_valid && out_of_range;
+
+  // --------------------------------------------------------------------------
+  // Request register and zero elements
+  // --------------------------------------------------------------------------
+
+  logic request_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_out_valid <= 1'b0;
+    end else begin
+      req_out_valid <= request_decoded;
+    end
+  end
+
+  vxb_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    req_out <= request;
+  end
+
+  // A zero element enters the response path from the registers, one cycle
+  // after its decode, which keeps the range check off the buffer's counters.
+  assign zero_push   = zero_returned;
+  assign zero_word   = req_out.dest_word;
+  assign zero_offset = req_out.dest_offset;
+
+endmodule
