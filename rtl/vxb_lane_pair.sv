@@ -87,4 +87,303 @@ module vxb_lane_pair
   output logic [RING_DATA_W-1:0]                     ring_out_data
 );
 
+  // --------------------------------------------------------------------------
+  // Resets, test and partition number
+  // --------------------------------------------------------------------------
+
+  logic core_rst_n;
+  logic ring_rst_n;
+
+  vxb_reset_sync u_core_reset (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_rst_n)
+  );
+
+  vxb_reset_sync u_ring_reset (
+    .clk       (clk_ring),
+    .rst_in_n  (rst_ring_n),
+    .test_mode (test_mode),
+    .rst_out_n (ring_rst_n)
+  );
+
+  // Chains are stitched by the flow
+  assign scan_out = '0;
+
+  // The pair number is tied at the top. The core copy keeps the tie port out
+  // of the lanes' paths; the ring node compares it directly at 200 MHz.
+  logic [1:0] pair_number;
+
+  always_ff @(posedge clk_core) begin
+    pair_number <= pair_id;
+  end
+
+  // --------------------------------------------------------------------------
+  // Alive signals
+  // --------------------------------------------------------------------------
+
+  logic pair_alive;
+  logic top_alive;
+  logic ring_node_alive;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      pair_alive <= 1'b0;
+      top_alive  <= 1'b0;
+    end else begin
+      pair_alive <= 1'b1;
+      top_alive  <= seq_top_alive;
+    end
+  end
+
+  always_ff @(posedge clk_ring) begin
+    if (!ring_rst_n) begin
+      ring_node_alive <= 1'b0;
+    end else begin
+      ring_node_alive <= 1'b1;
+    end
+  end
+
+  assign seq_pair_alive = pair_alive && core_rst_n;
+  assign ring_alive     = ring_node_alive && ring_rst_n;
+
+  // --------------------------------------------------------------------------
+  // Command port register
+  // --------------------------------------------------------------------------
+
+  logic                      cmd_ready;
+  logic                      cmd_accept;
+  logic                      cmd_new;
+  logic                      cmd_clk;
+  logic [REG_W-1:0]          cmd_vd;
+  logic [REG_W-1:0]          cmd_vs1;
+  logic [REG_W-1:0]          cmd_vs2;
+  logic [SEW_W-1:0]          cmd_sew;
+  logic [VL_W-1:0]           cmd_vl;
+  logic                      cmd_vta;
+  logic                      cmd_ei16;
+  logic [LANES_PER_PAIR-1:0] lane_done;
+  logic [LANES_PER_PAIR-1:0] done_seen;
+  logic                      busy;
+  logic                      busy_next;
+
+  assign seq_cmd_ready = cmd_ready && core_rst_n;
+  assign cmd_accept    = seq_cmd_valid && seq_cmd_ready;
+  assign busy_next     = cmd_accept || (busy && !(&(done_seen | lane_done)));
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      cmd_new   <= 1'b0;
+      cmd_ready <= 1'b0;
+      busy      <= 1'b0;
+      done_seen <= '0;
+    end else begin
+      cmd_new   <= cmd_accept;
+      cmd_ready <= !busy_next;
+      busy      <= busy_next;
+      done_seen <= cmd_accept ? '0 : (done_seen | lane_done);
+    end
+  end
+
+  // The fields stay in place for the whole gather
+  vxb_clock_gate u_cmd_gate (
+    .clk         (clk_core),
+    .enable      (cmd_accept),
+    .test_enable (scan_en),
+    .gated_clk   (cmd_clk)
+  );
+
+  always_ff @(posedge cmd_clk) begin
+    cmd_vd   <= seq_cmd_vd;
+    cmd_vs1  <= seq_cmd_vs1;
+    cmd_vs2  <= seq_cmd_vs2;
+    cmd_sew  <= seq_cmd_sew;
+    cmd_vl   <= seq_cmd_vl;
+    cmd_vta  <= seq_cmd_vta;
+    cmd_ei16 <= seq_cmd_ei16;
+  end
+
+  assign seq_done = lane_done & {LANES_PER_PAIR{core_rst_n}};
+
+  // --------------------------------------------------------------------------
+  // Lanes
+  // --------------------------------------------------------------------------
+
+  logic [LANES_PER_PAIR*READ_PORTS-1:0] rd_ready;
+  logic [LANES_PER_PAIR*READ_PORTS-1:0] rd_rvalid;
+  logic [LANES_PER_PAIR-1:0]            wr_ready;
+  logic [LANES_PER_PAIR-1:0]            lsu_ready;
+  logic [LANES_PER_PAIR-1:0]            lsu_valid;
+  logic [LANES_PER_PAIR-1:0]            req_out_valid;
+  logic [LANES_PER_PAIR-1:0]            req_in_credit;
+  logic [LANES_PER_PAIR-1:0]            rsp_out_valid;
+  logic [LANES_PER_PAIR-1:0]            word_in_credit;
+  logic [2*LANES_PER_PAIR-1:0]          lane_events;
+
+  vxb_lane #(
+    .REQUEST_QUEUE_DEPTH (REQUEST_QUEUE_DEPTH)
+  ) u_lane0 (
+    .clk             (clk_core),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .lane_number     ({pair_number, 1'b0}),
+    .top_alive       (top_alive),
+    .cmd_new         (cmd_new),
+    .cmd_vd          (cmd_vd),
+    .cmd_vs1         (cmd_vs1),
+    .cmd_vs2         (cmd_vs2),
+    .cmd_sew         (cmd_sew),
+    .cmd_vl          (cmd_vl),
+    .cmd_vta         (cmd_vta),
+    .cmd_ei16        (cmd_ei16),
+    .done            (lane_done[0]),
+    .arith_rd_valid  (arith_rd_valid[0*READ_PORTS +: READ_PORTS]),
+    .arith_rd_ready  (rd_ready[0*READ_PORTS +: READ_PORTS]),
+    .arith_rd_addr   (arith_rd_addr[0*READ_PORTS*ADDR_W +: READ_PORTS*ADDR_W]),
+    .arith_rd_rvalid (rd_rvalid[0*READ_PORTS +: READ_PORTS]),
+    .arith_rd_rdata  (arith_rd_rdata[0*READ_PORTS*DATA_W +: READ_PORTS*DATA_W]),
+    .arith_wr_valid  (arith_wr_valid[0]),
+    .arith_wr_ready  (wr_ready[0]),
+    .arith_wr_addr   (arith_wr_addr[0*ADDR_W +: ADDR_W]),
+    .arith_wr_wdata  (arith_wr_wdata[0*DATA_W +: DATA_W]),
+    .lsu_req_valid   (lsu_req_valid[0]),
+    .lsu_req_ready   (lsu_ready[0]),
+    .lsu_req_write   (lsu_req_write[0]),
+    .lsu_req_addr    (lsu_req_addr[0*ADDR_W +: ADDR_W]),
+    .lsu_req_wdata   (lsu_req_wdata[0*DATA_W +: DATA_W]),
+    .lsu_rsp_valid   (lsu_valid[0]),
+    .lsu_rsp_rdata   (lsu_rsp_rdata[0*DATA_W +: DATA_W]),
+    .req_out_valid   (req_out_valid[0]),
+    .req_out         (xbar_req_out_payload[0*XBAR_REQ_W +: XBAR_REQ_W]),
+    .req_out_credit  (xbar_req_out_credit[0]),
+    .req_in_valid    (xbar_req_in_valid[0]),
+    .req_in          (xbar_req_in_payload[0*XBAR_REQ_W +: XBAR_REQ_W]),
+    .req_in_credit   (req_in_credit[0]),
+    .rsp_out_valid   (rsp_out_valid[0]),
+    .rsp_out         (xbar_rsp_out_payload[0*XBAR_RSP_W +: XBAR_RSP_W]),
+    .rsp_out_credit  (xbar_rsp_out_credit[0]),
+    .word_in_valid   (xbar_word_in_valid[0]),
+    .word_in         (xbar_word_in_payload[0*XBAR_WORD_W +: XBAR_WORD_W]),
+    .word_in_credit  (word_in_credit[0]),
+    .source_read     (lane_events[0*2]),
+    .conflict        (lane_events[0*2+1])
+  );
+
+  vxb_lane #(
+    .REQUEST_QUEUE_DEPTH (REQUEST_QUEUE_DEPTH)
+  ) u_lane1 (
+    .clk             (clk_core),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .lane_number     ({pair_number, 1'b1}),
+    .top_alive       (top_alive),
+    .cmd_new         (cmd_new),
+    .cmd_vd          (cmd_vd),
+    .cmd_vs1         (cmd_vs1),
+    .cmd_vs2         (cmd_vs2),
+    .cmd_sew         (cmd_sew),
+    .cmd_vl          (cmd_vl),
+    .cmd_vta         (cmd_vta),
+    .cmd_ei16        (cmd_ei16),
+    .done            (lane_done[1]),
+    .arith_rd_valid  (arith_rd_valid[1*READ_PORTS +: READ_PORTS]),
+    .arith_rd_ready  (rd_ready[1*READ_PORTS +: READ_PORTS]),
+    .arith_rd_addr   (arith_rd_addr[1*READ_PORTS*ADDR_W +: READ_PORTS*ADDR_W]),
+    .arith_rd_rvalid (rd_rvalid[1*READ_PORTS +: READ_PORTS]),
+    .arith_rd_rdata  (arith_rd_rdata[1*READ_PORTS*DATA_W +: READ_PORTS*DATA_W]),
+    .arith_wr_valid  (arith_wr_valid[1]),
+    .arith_wr_ready  (wr_ready[1]),
+    .arith_wr_addr   (arith_wr_addr[1*ADDR_W +: ADDR_W]),
+    .arith_wr_wdata  (arith_wr_wdata[1*DATA_W +: DATA_W]),
+    .lsu_req_valid   (lsu_req_valid[1]),
+    .lsu_req_ready   (lsu_ready[1]),
+    .lsu_req_write   (lsu_req_write[1]),
+    .lsu_req_addr    (lsu_req_addr[1*ADDR_W +: ADDR_W]),
+    .lsu_req_wdata   (lsu_req_wdata[1*DATA_W +: DATA_W]),
+    .lsu_rsp_valid   (lsu_valid[1]),
+    .lsu_rsp_rdata   (lsu_rsp_rdata[1*DATA_W +: DATA_W]),
+    .req_out_valid   (req_out_valid[1]),
+    .req_out         (xbar_req_out_payload[1*XBAR_REQ_W +: XBAR_REQ_W]),
+    .req_out_credit  (xbar_req_out_credit[1]),
+    .req_in_valid    (xbar_req_in_valid[1]),
+    .req_in          (xbar_req_in_payload[1*XBAR_REQ_W +: XBAR_REQ_W]),
+    .req_in_credit   (req_in_credit[1]),
+    .rsp_out_valid   (rsp_out_valid[1]),
+    .rsp_out         (xbar_rsp_out_payload[1*XBAR_RSP_W +: XBAR_RSP_W]),
+    .rsp_out_credit  (xbar_rsp_out_credit[1]),
+    .word_in_valid   (xbar_word_in_valid[1]),
+    .word_in         (xbar_word_in_payload[1*XBAR_WORD_W +: XBAR_WORD_W]),
+    .word_in_credit  (word_in_credit[1]),
+    .source_read     (lane_events[1*2]),
+    .conflict        (lane_events[1*2+1])
+  );
+
+  // Readies, valids and credit pulses fall with the reset at once
+  assign arith_rd_ready      = rd_ready & {LANES_PER_PAIR*READ_PORTS{core_rst_n}};
+  assign arith_rd_rvalid     = rd_rvalid & {LANES_PER_PAIR*READ_PORTS{core_rst_n}};
+  assign arith_wr_ready      = wr_ready & {LANES_PER_PAIR{core_rst_n}};
+  assign lsu_req_ready       = lsu_ready & {LANES_PER_PAIR{core_rst_n}};
+  assign lsu_rsp_valid       = lsu_valid & {LANES_PER_PAIR{core_rst_n}};
+  assign xbar_req_out_valid  = req_out_valid & {LANES_PER_PAIR{core_rst_n}};
+  assign xbar_req_in_credit  = req_in_credit & {LANES_PER_PAIR{core_rst_n}};
+  assign xbar_rsp_out_valid  = rsp_out_valid & {LANES_PER_PAIR{core_rst_n}};
+  assign xbar_word_in_credit = word_in_credit & {LANES_PER_PAIR{core_rst_n}};
+
+  // --------------------------------------------------------------------------
+  // Counters
+  // --------------------------------------------------------------------------
+
+  // Counter 2k is lane k's source reads, counter 2k+1 its conflict cycles
+  localparam int NUM_COUNTERS = 2 * LANES_PER_PAIR;
+
+  logic                         count_enable;
+  logic                         counting;
+  logic [NUM_COUNTERS*16-1:0]   counters;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      counting <= 1'b0;
+    end else if (cmd_accept) begin
+      counting <= count_enable;
+    end
+  end
+
+  for (genvar index = 0; index < NUM_COUNTERS; index++) begin : g_counter
+    always_ff @(posedge clk_core) begin
+      if (!core_rst_n) begin
+        counters[index*16 +: 16] <= '0;
+      end else if (counting && lane_events[index]) begin
+        counters[index*16 +: 16] <= counters[index*16 +: 16] + 1'b1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Register ring node
+  // --------------------------------------------------------------------------
+
+  vxb_ring_node #(
+    .NUM_COUNTERS (NUM_COUNTERS)
+  ) u_ring_node (
+    .clk_ring     (clk_ring),
+    .ring_rst_n   (ring_rst_n),
+    .clk_core     (clk_core),
+    .core_rst_n   (core_rst_n),
+    .node_number  ({1'b0, pair_id}),
+    .node_is_top  (1'b0),
+    .in_valid     (ring_in_valid),
+    .in_ready     (ring_in_ready),
+    .in_write     (ring_in_write),
+    .in_addr      (ring_in_addr),
+    .in_data      (ring_in_data),
+    .out_valid    (ring_out_valid),
+    .out_ready    (ring_out_ready),
+    .out_write    (ring_out_write),
+    .out_addr     (ring_out_addr),
+    .out_data     (ring_out_data),
+    .count_enable (count_enable),
+    .counters     (counters)
+  );
+
 endmodule
