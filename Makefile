@@ -1,0 +1,149 @@
+# ============================================================================
+# Makefile
+# Synthesis, floorplan and placement of every level
+# ============================================================================
+# A stage reruns when the content of its inputs changes: each keeps a stamp
+# with a hash of its input files and settings, rewritten only when the hash
+# moves, and its outputs depend on that stamp alone.
+
+include tools/tools.mk
+
+BUILD        ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+VTS          ?= RVT LVT
+SYNTH_EFFORT ?= medium
+
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.PHONY: all synth floorplan place model ci ci-flow ci-equiv ci-early clean FORCE \
+        synth-vxb_lane_pair synth-vxb_top floorplan-vxb_lane_pair floorplan-vxb_top \
+        pdn-vxb_lane_pair pdn-vxb_top place-vxb_lane_pair place-vxb_top
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+LIB_DIR   := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR   := $(PLATFORM_DIR)/lef
+TECH_LEF  := $(LEF_DIR)/asap7_tech_1x_201209.lef
+
+vt_tag     = $(patsubst %VT,%,$(1))
+cell_libs  = $(foreach vt,$(1),\
+               $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+               $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+cell_lefs  = $(foreach vt,$(1),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+
+CELL_LIBS := $(call cell_libs,$(VTS))
+CELL_LEFS := $(call cell_lefs,$(VTS))
+
+# Small cells with poor pin access, flops without a scan twin (DFFHQx4,
+# DFFLQx4), latches, and scan flops and clock gates, which the flow places
+# itself.
+DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL* SDF* ICG*
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+PACKAGE     := rtl/vxb_pkg.sv
+SHARED_RTL  := $(PACKAGE) $(filter-out $(PACKAGE) rtl/vxb_lane_pair.sv rtl/vxb_top.sv,$(sort $(wildcard rtl/*.sv)))
+PAIR_RTL    := $(SHARED_RTL) $(sort $(wildcard rtl/lane/*.sv)) rtl/vxb_lane_pair.sv
+TOP_RTL     := $(PAIR_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/vxb_top.sv
+
+vxb_lane_pair_RTL        := $(PAIR_RTL)
+vxb_lane_pair_BLACKBOXES :=
+vxb_lane_pair_MACROS     := fakeram_256x64
+
+# The partition is a black box at the top until its timing view exists.
+vxb_top_RTL              := $(TOP_RTL)
+vxb_top_BLACKBOXES       := vxb_lane_pair
+vxb_top_MACROS           := fakeregfile_32x46
+
+macro_libs = $(foreach macro,$($(1)_MACROS),$(LIB_DIR)/$(macro).lib)
+macro_lefs = $(foreach macro,$($(1)_MACROS),$(LEF_DIR)/$(macro).lef)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+define synthesis_rules
+$(BUILD)/$(1)/synth/inputs.sha: FORCE
+	@scripts/input_hash.sh $$@ $$($(1)_RTL) tools/synth.tcl constraints/$(1).func.sdc \
+	  $(CELL_LIBS) $(call macro_libs,$(1)) -- "$(DONT_USE)" "$(SYNTH_EFFORT)" "$$($(1)_BLACKBOXES)"
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
+	rm -rf $(BUILD)/$(1)/synth/stages
+	SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1)/synth SYNTH_THREADS=$(THREADS) \
+	SYNTH_CELL_LIBS="$(CELL_LIBS)" SYNTH_MACRO_LIBS="$(call macro_libs,$(1))" \
+	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEFS) $(call macro_lefs,$(1))" \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" \
+	SYNTH_RTL="$$($(1)_RTL)" SYNTH_SDC=constraints/$(1).func.sdc SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	$$(call run_synthesis,$(BUILD)/$(1)/synth/synth.log)
+
+synth-$(1): $(BUILD)/$(1)/synth/$(1).v
+endef
+
+$(foreach level,vxb_lane_pair vxb_top,$(eval $(call synthesis_rules,$(level))))
+
+synth: synth-vxb_lane_pair synth-vxb_top
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+# Stages run in order, each from the database of the one before, and each
+# writes its database and a DEF under build/LEVEL/STAGE/.
+STAGES       := floorplan pdn place
+COMMON_FLOW  := $(sort $(wildcard flow/common/*.tcl))
+
+floorplan_FROM := synth
+pdn_FROM       := floorplan
+place_FROM     := pdn
+
+floorplan_EXTRA := scripts/scan_swap.tcl
+
+stage_input = $(if $(filter synth,$($(2)_FROM)),$(BUILD)/$(1)/synth/$(1).v,$(BUILD)/$(1)/$($(2)_FROM)/$(1).odb)
+
+layout_env = FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
+             FLOW_INPUT=$(call stage_input,$(1),$(2)) FLOW_SDC=constraints/$(1).func.sdc \
+             FLOW_LIBS="$(CELL_LIBS) $(call macro_libs,$(1))" \
+             FLOW_LEFS="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(1))" \
+             FLOW_DONT_USE="$(DONT_USE)"
+
+define layout_rules
+$(BUILD)/$(1)/$(2)/inputs.sha: $(call stage_input,$(1),$(2)) FORCE
+	@scripts/input_hash.sh $$@ $(call stage_input,$(1),$(2)) $(COMMON_FLOW) flow/$(1)/$(2).tcl \
+	  $($(2)_EXTRA) constraints/$(1).func.sdc -- "$(DONT_USE)" "$(VTS)"
+
+$(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha
+	$(layout_env) $$(call run_layout,flow/$(1)/$(2).tcl,$(BUILD)/$(1)/$(2)/$(2).log)
+
+$(2)-$(1): $(BUILD)/$(1)/$(2)/$(1).odb
+endef
+
+$(foreach level,vxb_lane_pair vxb_top,$(foreach stage,$(STAGES),$(eval $(call layout_rules,$(level),$(stage)))))
+
+floorplan: floorplan-vxb_lane_pair floorplan-vxb_top
+place: place-vxb_lane_pair place-vxb_top
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# The partition through global placement; its stages stop on an unconstrained
+# endpoint, a constraint that matches nothing, an illegal macro or an
+# unconnected supply pin.
+ci-flow: place-vxb_lane_pair
+
+ci: ci-flow
+
+# ----------------------------------------------------------------------------
+# Models and cleaning
+# ----------------------------------------------------------------------------
+model:
+	$(MAKE) -C model murphi
+
+clean:
+	rm -rf $(BUILD)/vxb_lane_pair $(BUILD)/vxb_top
+
+FORCE:

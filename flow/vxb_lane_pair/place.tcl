@@ -1,0 +1,40 @@
+# ============================================================================
+# place.tcl
+# Timing-driven global placement of the lane pair
+# ============================================================================
+
+source flow/common/setup.tcl
+
+set_routing_layers -signal M2-M6 -clock M2-M6
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+# Cells spread to 60% in the free rows, which leaves the grant channels room
+# for the hold buffers at the bank pins and for the clock tree.
+global_placement -timing_driven -density 0.60
+
+# ----------------------------------------------------------------------------
+# Electrical repair and legalization
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Timing at the slow corner, ideal clocks
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+check_constraints $stage_dir/check_setup.rpt {rst_core_n rst_ring_n}
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $stage_dir/setup_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $stage_dir/hold_paths.rpt
+report_worst_slack -max -digits 1 > $stage_dir/summary.rpt
+report_worst_slack -min -digits 1 >> $stage_dir/summary.rpt
+report_tns -digits 1 >> $stage_dir/summary.rpt
+report_design_area >> $stage_dir/summary.rpt
+report_cell_usage -verbose > $stage_dir/cells.rpt
+
+write_verilog $stage_dir/$level.v
+save_stage
