@@ -181,7 +181,7 @@ ring_out_data   out  16     clk_ring  Read value for a read, the entered data fo
 
 Every request port uses valid and ready. Every ready is driven by a register,
 gated by the synchronized reset of its level, and never depends on a valid in
-the same cycle. The block never relies on an input valid being held: a
+the same cycle. The block never relies on an input valid being held, and a
 request is taken only at an edge at which its valid and ready are both 1. The
 outputs that have a ready (issue_done_valid, ring_out_valid) hold their valid
 and payload until taken. The read response channels (arith_rd_rvalid and
@@ -209,7 +209,7 @@ written.
 3.3 Arithmetic read and write
 -----------------------------
 
-An arithmetic read is read from its bank at the edge after acceptance and its
+An arithmetic read accesses its bank at the edge after acceptance and its
 data leave through an output register, so the read latency is READ_LATENCY.
 An arithmetic write is written at the edge after acceptance. The table below
 follows a read and a write accepted at edge N.
@@ -268,8 +268,9 @@ issue_sew  SEW   Elements per word   VLMAX  Elements per lane at VLMAX
 
 Element i of a register at element width s bits lies in lane i mod 8, in slot
 k = i div 8 of that lane, in word w = k div (64/s), at byte offset
-(k mod (64/s)) * s/8 within the word. Lane l holds n_l elements of a gather,
-with n_l = ceil((vl - l) / 8) when vl > l and n_l = 0 otherwise.
+(k mod (64/s)) * s/8 within the word, where byte b is bits 8b+7 to 8b. Lane
+l holds n_l elements of a gather, with n_l = ceil((vl - l) / 8) when vl > l
+and n_l = 0 otherwise.
 
 4.2 Tails
 ---------
