@@ -1,0 +1,1006 @@
+// ============================================================================
+// gather_model.cpp
+// Cycle-level model of the gather path
+// ============================================================================
+
+#include <algorithm>
+#include <array>
+#include <cstdint>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <deque>
+#include <random>
+#include <string>
+#include <thread>
+#include <vector>
+
+// ----------------------------------------------------------------------------
+// Geometry
+// ----------------------------------------------------------------------------
+
+constexpr int NUM_LANES     = 8;
+constexpr int NUM_BANKS     = 4;
+constexpr int WORDS         = 32;
+constexpr int LANE_START    = 2;   // first index grant cycle after issue edge 0
+constexpr int WRITE_TO_DONE = 2;
+
+// Slot markers in the modelled register contents
+constexpr int ZERO  = -1;
+constexpr int STALE = -2;
+constexpr int OLD   = -3;
+constexpr int ONES  = -4;
+
+struct Settings {
+  int sew         = 64;
+  int ei16        = 0;
+  int vl          = -1;      // -1: VLMAX
+  int vta         = 1;
+  int vd          = 4;
+  int vs1         = 0;
+  int vs2         = 2;
+  int queue       = 8;
+  int req_stage   = 4;
+  int rsp_stage   = 4;
+  int word_fifo   = 8;
+  int zero_depth  = 2;
+  int credit_bypass = 0;   // 1: a credit in the input register is spent at once
+  std::string pattern = "random";
+  double zero_share   = 0.0;
+  unsigned seed       = 1;
+  std::string fault   = "none";
+};
+
+struct Element {
+  int index      = 0;   // destination element number
+  int source     = 0;   // source element number, or ZERO
+  int owner      = 0;
+  int bank       = 0;
+  int dest_lane  = 0;
+  int dest_word  = 0;
+  int dest_slot  = 0;
+  int index_edge = 0;
+};
+
+struct Slot {
+  bool    valid = false;
+  Element element;
+};
+
+struct Word {
+  int word = 0;
+  int index_edge = 0;
+  std::array<int, 8> slots;
+};
+
+struct WordSlot {
+  bool valid = false;
+  Word word;
+};
+
+struct Lane {
+  // Index unit
+  int  count        = 0;
+  int  next         = 0;
+  bool tail_pending = false;
+  int  req_credit   = 0;
+  int  req_credit_in = 0;
+  int  zero_free    = 0;
+  Slot index_capture;
+  Slot req_out;
+  std::deque<Element> zero_fifo;
+
+  // Owner side
+  Slot req_in_port;
+  std::vector<Element> queue;
+  int  queue_credit_out = 0;
+  int  rsp_credit       = 0;
+  int  rsp_credit_in    = 0;
+  Slot source_capture;
+  Slot rsp_out;
+
+  // Destination side
+  WordSlot word_in_port;
+  std::deque<Word> word_fifo;
+  int  word_credit_out = 0;
+  int  written         = 0;
+  int  last_write      = -1;
+  std::vector<std::array<int, 8>> vd;
+  std::array<int, 8> tail_old;
+};
+
+struct Top {
+  std::deque<Element> req_stage[NUM_LANES];
+  int  req_stage_credit_out[NUM_LANES] = {};
+  int  req_pointer[NUM_LANES]          = {};
+  int  queue_credit[NUM_LANES]         = {};
+  int  queue_credit_in[NUM_LANES]      = {};
+  Slot req_to_owner[NUM_LANES];
+
+  std::deque<Element> rsp_stage[NUM_LANES];
+  int  rsp_stage_credit_out[NUM_LANES] = {};
+  int  rsp_pointer[NUM_LANES]          = {};
+  int  word_credit[NUM_LANES]          = {};
+  int  word_credit_in[NUM_LANES]       = {};
+  Slot buffer_write[NUM_LANES];
+  WordSlot buffer_read[NUM_LANES];
+  WordSlot word_out[NUM_LANES];
+  std::vector<std::array<int, 8>> buffer[NUM_LANES];
+};
+
+struct Result {
+  bool   ok             = true;
+  std::string message;
+  int    elements       = 0;
+  int    cycles         = 0;
+  double rate           = 0.0;
+  double steady         = 0.0;
+  int    min_latency    = 1 << 30;
+  int    max_latency    = 0;
+  long   req_losses     = 0;
+  long   rsp_losses     = 0;
+  long   bank_conflicts = 0;
+  long   credit_stalls[4] = {};   // request, queue, response, word credits
+};
+
+// ----------------------------------------------------------------------------
+// Address helpers
+// ----------------------------------------------------------------------------
+
+static int vlmax(int sew) { return 16384 / sew; }
+static int per_word(int sew) { return 64 / sew; }
+
+static int bank_of(int reg, int word) { return (word + reg) % NUM_BANKS; }
+
+static int index_bank(const Settings& s, int slot) {
+  if (s.ei16) {
+    int reg = s.vs1 + slot / 128;
+    return bank_of(reg, (slot % 128) / 4);
+  }
+  return bank_of(s.vs1, slot / per_word(s.sew));
+}
+
+static int lane_count(int vl, int lane) { return vl > lane ? (vl - lane + 7) / 8 : 0; }
+
+// ----------------------------------------------------------------------------
+// Index patterns
+// ----------------------------------------------------------------------------
+
+static std::vector<int> make_indices(const Settings& s, int vl, std::mt19937& random) {
+  int limit = vlmax(s.sew);
+  int index_limit = s.ei16 ? 65536 : (s.sew == 64 ? limit * 2 : std::min(limit * 2, 1 << s.sew));
+  std::vector<int> indices(vl);
+  std::uniform_int_distribution<int> in_range(0, limit - 1);
+  std::uniform_int_distribution<int> out_range(limit, std::max(limit, index_limit - 1));
+  std::uniform_real_distribution<double> share(0.0, 1.0);
+  for (int i = 0; i < vl; i++) {
+    if (s.pattern == "identity") {
+      indices[i] = i;
+    } else if (s.pattern == "reverse") {
+      indices[i] = vl - 1 - i;
+    } else if (s.pattern == "rotate") {
+      indices[i] = (i + 1) % limit;
+    } else if (s.pattern == "same") {
+      indices[i] = 0;
+    } else {
+      indices[i] = in_range(random);
+    }
+    if (s.zero_share > 0.0 && share(random) < s.zero_share) {
+      indices[i] = out_range(random);
+    }
+  }
+  return indices;
+}
+
+// ----------------------------------------------------------------------------
+// One gather
+// ----------------------------------------------------------------------------
+
+static Result run_gather(const Settings& s) {
+  Result result;
+  std::mt19937 random(s.seed);
+  int vl = s.vl < 0 ? vlmax(s.sew) : s.vl;
+  int E = per_word(s.sew);
+  std::vector<int> indices = make_indices(s, vl, random);
+
+  Lane lanes[NUM_LANES];
+  Top top;
+  std::vector<int> delivered(vl, 0);
+
+  // Credits as they stand once the initial pulses have arrived
+  for (int l = 0; l < NUM_LANES; l++) {
+    Lane& lane = lanes[l];
+    lane.count = lane_count(vl, l);
+    lane.tail_pending = (s.vta == 0) && (lane.count % E != 0);
+    lane.req_credit = s.req_stage;
+    lane.rsp_credit = s.rsp_stage;
+    lane.zero_free = s.zero_depth;
+    std::array<int, 8> old_word;
+    old_word.fill(OLD);
+    lane.vd.assign(WORDS, old_word);
+    top.queue_credit[l] = s.queue;
+    top.word_credit[l] = s.word_fifo;
+    std::array<int, 8> stale_word;
+    stale_word.fill(STALE);
+    top.buffer[l].assign(WORDS, stale_word);
+  }
+
+  std::vector<int> writes_at;
+  int total = vl;
+  int done_count = 0;
+  int cycle = 0;
+  const int limit_cycles = 200000;
+
+  for (cycle = 0; cycle < limit_cycles; cycle++) {
+    int edge = cycle + 1;
+    bool started = cycle >= LANE_START;
+
+    // ------------------------------------------------------------------------
+    // Lane decisions
+    // ------------------------------------------------------------------------
+
+    struct LaneNext {
+      Slot index_capture, req_out, source_capture, rsp_out, req_in_port;
+      WordSlot word_in_port;
+      bool pop_word = false;
+      bool grant_tail = false;
+      bool grant_index = false;
+      int  grant_queue = -1;
+      bool push_zero = false;
+      bool pop_zero = false;
+      Element zero_element;
+      int  req_use = 0, req_return = 0, rsp_use = 0, zero_take = 0, zero_give = 0;
+      int  queue_credit_out = 0, word_credit_out = 0;
+    } next[NUM_LANES];
+
+    for (int l = 0; l < NUM_LANES; l++) {
+      Lane& lane = lanes[l];
+      LaneNext& n = next[l];
+      bool busy[NUM_BANKS] = {false, false, false, false};
+
+      // Destination word write
+      if (!lane.word_fifo.empty()) {
+        const Word& w = lane.word_fifo.front();
+        busy[bank_of(s.vd, w.word)] = true;
+        n.pop_word = true;
+        n.word_credit_out = 1;
+      }
+
+      // Tail read, then index reads
+      if (started && lane.tail_pending) {
+        int bank = bank_of(s.vd, (lane.count - 1) / E);
+        if (!busy[bank]) {
+          busy[bank] = true;
+          n.grant_tail = true;
+        }
+      } else if (started && lane.next < lane.count) {
+        int slot = lane.next;
+        int bank = index_bank(s, slot);
+        bool credit = lane.req_credit + s.credit_bypass * lane.req_credit_in > 0;
+        bool zero_room = lane.zero_free > 0;
+        if (!credit) result.credit_stalls[0]++;
+        if (credit && zero_room && !busy[bank]) {
+          busy[bank] = true;
+          n.grant_index = true;
+          n.req_use = 1;
+          n.zero_take = 1;
+          Element& e = n.index_capture.element;
+          n.index_capture.valid = true;
+          e.index = slot * 8 + l;
+          int idx = indices[e.index];
+          e.dest_lane = l;
+          e.dest_word = slot / E;
+          e.dest_slot = slot % E;
+          e.index_edge = edge;
+          if (idx >= vlmax(s.sew)) {
+            e.source = ZERO;
+            e.owner = l;
+            e.bank = 0;
+          } else {
+            e.source = idx;
+            e.owner = idx % 8;
+            e.bank = bank_of(s.vs2, (idx / 8) / E);
+          }
+        }
+      }
+
+      // Oldest queued request whose bank is free
+      bool queue_blocked = false;
+      for (size_t q = 0; q < lane.queue.size(); q++) {
+        if (lane.rsp_credit + s.credit_bypass * lane.rsp_credit_in == 0) {
+          result.credit_stalls[2]++;
+          break;
+        }
+        if (!busy[lane.queue[q].bank]) {
+          busy[lane.queue[q].bank] = true;
+          n.grant_queue = static_cast<int>(q);
+          n.rsp_use = 1;
+          n.queue_credit_out = 1;
+          n.source_capture.valid = true;
+          n.source_capture.element = lane.queue[q];
+          break;
+        }
+        queue_blocked = true;
+      }
+      if (queue_blocked && n.grant_queue < 0) result.bank_conflicts++;
+
+      // Index decode
+      if (lane.index_capture.valid) {
+        const Element& e = lane.index_capture.element;
+        if (e.source == ZERO) {
+          n.push_zero = true;
+          n.zero_element = e;
+          n.req_return = 1;
+        } else {
+          n.req_out.valid = true;
+          n.req_out.element = e;
+          n.zero_give++;
+        }
+      }
+
+      // Response output, bank responses first
+      if (lane.source_capture.valid) {
+        n.rsp_out = lane.source_capture;
+      } else if (!lane.zero_fifo.empty() && lane.rsp_credit + s.credit_bypass * lane.rsp_credit_in - n.rsp_use > 0) {
+        n.rsp_out.valid = true;
+        n.rsp_out.element = lane.zero_fifo.front();
+        n.pop_zero = true;
+        n.rsp_use++;
+        n.zero_give++;
+      }
+
+      // Port registers from the top
+      n.req_in_port = top.req_to_owner[l];
+      n.word_in_port = top.word_out[l];
+    }
+
+    // ------------------------------------------------------------------------
+    // Top decisions
+    // ------------------------------------------------------------------------
+
+    Slot req_to_owner_next[NUM_LANES];
+    Slot buffer_write_next[NUM_LANES];
+    int  req_credit_out_next[NUM_LANES] = {};
+    int  rsp_credit_out_next[NUM_LANES] = {};
+    int  queue_use[NUM_LANES] = {};
+    int  word_use[NUM_LANES] = {};
+
+    // Request crossbar, arbitration on arrival
+    {
+      const Element* candidate[NUM_LANES] = {};
+      bool from_stage[NUM_LANES] = {};
+      bool won[NUM_LANES] = {};
+      for (int d = 0; d < NUM_LANES; d++) {
+        if (!top.req_stage[d].empty()) {
+          candidate[d] = &top.req_stage[d].front();
+          from_stage[d] = true;
+        } else if (lanes[d].req_out.valid) {
+          candidate[d] = &lanes[d].req_out.element;
+        }
+      }
+      for (int o = 0; o < NUM_LANES; o++) {
+        int requesters = 0;
+        int winner = -1;
+        for (int k = 0; k < NUM_LANES; k++) {
+          int d = (top.req_pointer[o] + k) % NUM_LANES;
+          if (candidate[d] && candidate[d]->owner == o) {
+            requesters++;
+            if (winner < 0) winner = d;
+          }
+        }
+        if (winner < 0) continue;
+        if (top.queue_credit[o] + s.credit_bypass * top.queue_credit_in[o] == 0) {
+          result.credit_stalls[1]++;
+          result.req_losses += requesters;
+          continue;
+        }
+        result.req_losses += requesters - 1;
+        won[winner] = true;
+        queue_use[o] = 1;
+        top.req_pointer[o] = (winner + 1) % NUM_LANES;
+        req_to_owner_next[o].valid = true;
+        req_to_owner_next[o].element = *candidate[winner];
+        req_credit_out_next[winner] = 1;
+      }
+      for (int d = 0; d < NUM_LANES; d++) {
+        if (from_stage[d] && won[d]) top.req_stage[d].pop_front();
+        if (lanes[d].req_out.valid && !(won[d] && !from_stage[d])) {
+          top.req_stage[d].push_back(lanes[d].req_out.element);
+          if (static_cast<int>(top.req_stage[d].size()) > s.req_stage) {
+            result.ok = false;
+            result.message = "request stage overflow";
+          }
+        }
+      }
+    }
+
+    // Response crossbar, arbitration on arrival
+    {
+      const Element* candidate[NUM_LANES] = {};
+      bool from_stage[NUM_LANES] = {};
+      bool won[NUM_LANES] = {};
+      for (int o = 0; o < NUM_LANES; o++) {
+        if (!top.rsp_stage[o].empty()) {
+          candidate[o] = &top.rsp_stage[o].front();
+          from_stage[o] = true;
+        } else if (lanes[o].rsp_out.valid) {
+          candidate[o] = &lanes[o].rsp_out.element;
+        }
+      }
+      for (int d = 0; d < NUM_LANES; d++) {
+        int requesters = 0;
+        int winner = -1;
+        for (int k = 0; k < NUM_LANES; k++) {
+          int o = (top.rsp_pointer[d] + k) % NUM_LANES;
+          if (candidate[o] && candidate[o]->dest_lane == d) {
+            requesters++;
+            if (winner < 0) winner = o;
+          }
+        }
+        if (winner < 0) continue;
+        if (top.word_credit[d] + s.credit_bypass * top.word_credit_in[d] == 0) {
+          result.credit_stalls[3]++;
+          result.rsp_losses += requesters;
+          continue;
+        }
+        result.rsp_losses += requesters - 1;
+        won[winner] = true;
+        word_use[d] = 1;
+        top.rsp_pointer[d] = (winner + 1) % NUM_LANES;
+        buffer_write_next[d].valid = true;
+        buffer_write_next[d].element = *candidate[winner];
+        rsp_credit_out_next[winner] = 1;
+      }
+      for (int o = 0; o < NUM_LANES; o++) {
+        if (from_stage[o] && won[o]) top.rsp_stage[o].pop_front();
+        if (lanes[o].rsp_out.valid && !(won[o] && !from_stage[o])) {
+          top.rsp_stage[o].push_back(lanes[o].rsp_out.element);
+          if (static_cast<int>(top.rsp_stage[o].size()) > s.rsp_stage) {
+            result.ok = false;
+            result.message = "response stage overflow";
+          }
+        }
+      }
+    }
+
+    // Response buffer read and word output
+    WordSlot buffer_read_next[NUM_LANES];
+    WordSlot word_out_next[NUM_LANES];
+    for (int d = 0; d < NUM_LANES; d++) {
+      word_out_next[d] = top.buffer_read[d];
+      if (top.buffer_write[d].valid) {
+        const Element& e = top.buffer_write[d].element;
+        buffer_read_next[d].valid = true;
+        buffer_read_next[d].word.word = e.dest_word;
+        buffer_read_next[d].word.index_edge = e.index_edge;
+        buffer_read_next[d].word.slots = top.buffer[d][e.dest_word];
+      }
+    }
+
+    // ------------------------------------------------------------------------
+    // Edge: lanes
+    // ------------------------------------------------------------------------
+
+    int writes_this_edge = 0;
+    for (int l = 0; l < NUM_LANES; l++) {
+      Lane& lane = lanes[l];
+      LaneNext& n = next[l];
+
+      if (n.pop_word) {
+        Word w = lane.word_fifo.front();
+        lane.word_fifo.pop_front();
+        int last_word = (lane.count - 1) / E;
+        int tail_from = (lane.count - 1) % E + 1;
+        for (int k = 0; k < E; k++) {
+          bool tail = (w.word == last_word) && (k >= tail_from);
+          if (tail) {
+            lane.vd[w.word][k] = s.vta ? ONES : lane.tail_old[k];
+          } else {
+            lane.vd[w.word][k] = w.slots[k];
+          }
+        }
+        lane.written++;
+        lane.last_write = edge;
+        writes_this_edge++;
+        int latency = edge - w.index_edge;
+        result.min_latency = std::min(result.min_latency, latency);
+        result.max_latency = std::max(result.max_latency, latency);
+        if (lane.written == lane.count) done_count++;
+      }
+
+      if (n.grant_tail) {
+        lane.tail_pending = false;
+        lane.tail_old = lane.vd[(lane.count - 1) / E];
+      }
+      if (n.grant_index) lane.next++;
+      if (n.grant_queue >= 0) lane.queue.erase(lane.queue.begin() + n.grant_queue);
+      if (lane.req_in_port.valid) {
+        lane.queue.push_back(lane.req_in_port.element);
+        if (static_cast<int>(lane.queue.size()) > s.queue) {
+          result.ok = false;
+          result.message = "request queue overflow";
+        }
+      }
+      if (lane.word_in_port.valid) {
+        lane.word_fifo.push_back(lane.word_in_port.word);
+        if (static_cast<int>(lane.word_fifo.size()) > s.word_fifo) {
+          result.ok = false;
+          result.message = "word FIFO overflow";
+        }
+      }
+      if (n.pop_zero) lane.zero_fifo.pop_front();
+      if (n.push_zero) lane.zero_fifo.push_back(n.zero_element);
+
+      lane.req_credit = lane.req_credit - n.req_use + n.req_return + lane.req_credit_in;
+      lane.req_credit_in = top.req_stage_credit_out[l];
+      lane.rsp_credit = lane.rsp_credit - n.rsp_use + lane.rsp_credit_in;
+      lane.rsp_credit_in = top.rsp_stage_credit_out[l];
+      lane.zero_free = lane.zero_free - n.zero_take + n.zero_give;
+
+      lane.index_capture = n.index_capture;
+      lane.req_out = n.req_out;
+      lane.source_capture = n.source_capture;
+      lane.rsp_out = n.rsp_out;
+      lane.req_in_port = n.req_in_port;
+      lane.word_in_port = n.word_in_port;
+      lane.queue_credit_out = n.queue_credit_out;
+      lane.word_credit_out = n.word_credit_out;
+    }
+
+    // ------------------------------------------------------------------------
+    // Edge: top
+    // ------------------------------------------------------------------------
+
+    for (int o = 0; o < NUM_LANES; o++) {
+      top.queue_credit[o] = top.queue_credit[o] - queue_use[o] + top.queue_credit_in[o];
+      top.queue_credit_in[o] = lanes[o].queue_credit_out;
+      top.word_credit[o] = top.word_credit[o] - word_use[o] + top.word_credit_in[o];
+      top.word_credit_in[o] = lanes[o].word_credit_out;
+      top.req_stage_credit_out[o] = req_credit_out_next[o];
+      top.rsp_stage_credit_out[o] = rsp_credit_out_next[o];
+      top.req_to_owner[o] = req_to_owner_next[o];
+      top.buffer_read[o] = buffer_read_next[o];
+      top.word_out[o] = word_out_next[o];
+      top.buffer_write[o] = buffer_write_next[o];
+
+      // Element written into its buffer entry at this edge
+      if (buffer_write_next[o].valid) {
+        const Element& e = buffer_write_next[o].element;
+        int value = e.source;
+        if (s.fault == "placement" && e.index == vl / 2) value = e.source + 1;
+        if (s.fault == "drop" && e.index == vl / 2) {
+          top.buffer_write[o].valid = false;
+          top.word_credit[o] += 1;
+          continue;
+        }
+        top.buffer[o][e.dest_word][e.dest_slot] = value;
+        delivered[e.index]++;
+        if (e.dest_lane != e.index % 8 || e.dest_word != (e.index / 8) / E || e.dest_slot != (e.index / 8) % E) {
+          result.ok = false;
+          result.message = "element routed to the wrong word";
+        }
+      }
+    }
+
+    if (writes_this_edge) {
+      writes_at.resize(edge + 1, 0);
+      writes_at[edge] = writes_this_edge;
+    }
+
+    if (done_count == NUM_LANES - std::count_if(lanes, lanes + NUM_LANES, [](const Lane& x) { return x.count == 0; })) {
+      break;
+    }
+    if (!result.ok) break;
+  }
+
+  if (cycle >= limit_cycles) {
+    result.ok = false;
+    result.message = "no completion (deadlock)";
+    return result;
+  }
+
+  // ----------------------------------------------------------------------------
+  // Checks and figures
+  // ----------------------------------------------------------------------------
+
+  int last_write = 0;
+  for (int l = 0; l < NUM_LANES; l++) last_write = std::max(last_write, lanes[l].last_write);
+  for (int i = 0; i < vl && result.ok; i++) {
+    if (delivered[i] != 1) {
+      result.ok = false;
+      result.message = "element " + std::to_string(i) + " delivered " + std::to_string(delivered[i]) + " times";
+    }
+  }
+  for (int l = 0; l < NUM_LANES && result.ok; l++) {
+    const Lane& lane = lanes[l];
+    for (int w = 0; w < WORDS && result.ok; w++) {
+      for (int k = 0; k < E; k++) {
+        int slot = w * E + k;
+        int expect;
+        if (slot < lane.count) {
+          int i = slot * 8 + l;
+          expect = indices[i] >= vlmax(s.sew) ? ZERO : indices[i];
+        } else if (w == (lane.count - 1) / E && lane.count > 0) {
+          expect = s.vta ? ONES : OLD;
+        } else {
+          expect = OLD;
+        }
+        if (lane.vd[w][k] != expect) {
+          result.ok = false;
+          result.message = "lane " + std::to_string(l) + " word " + std::to_string(w) + " slot " +
+                           std::to_string(k) + " holds " + std::to_string(lane.vd[w][k]) +
+                           ", expected " + std::to_string(expect);
+          break;
+        }
+      }
+    }
+  }
+
+  result.elements = vl;
+  result.cycles = (vl > 0 ? last_write : 0) + WRITE_TO_DONE;
+  result.rate = static_cast<double>(vl) / result.cycles;
+
+  // Steady state: bank writes between the 10% and 90% marks
+  int low = std::max(1, total / 10);
+  int high = std::max(low + 1, total - total / 10);
+  int sum = 0;
+  int low_edge = -1;
+  int high_edge = -1;
+  for (int e = 0; e < static_cast<int>(writes_at.size()); e++) {
+    sum += writes_at[e];
+    if (low_edge < 0 && sum >= low) low_edge = e;
+    if (high_edge < 0 && sum >= high) high_edge = e;
+  }
+  if (high_edge > low_edge && low_edge >= 0) {
+    int between = 0;
+    for (int e = low_edge + 1; e <= high_edge; e++) between += writes_at[e];
+    result.steady = static_cast<double>(between) / (high_edge - low_edge);
+  } else {
+    result.steady = result.rate;
+  }
+  return result;
+}
+
+// ----------------------------------------------------------------------------
+// Suites
+// ----------------------------------------------------------------------------
+
+struct Summary {
+  double rate_mean = 0, rate_min = 1e9, steady_mean = 0, steady_min = 1e9;
+  double cycles_mean = 0;
+  int    runs = 0;
+  bool   ok = true;
+  std::string message;
+  long   req_losses = 0, rsp_losses = 0, conflicts = 0;
+  long   stalls[4] = {};
+};
+
+static const int PHASE_VD[4] = {4, 5, 6, 7};
+
+static Summary run_many(Settings s, int seeds) {
+  Summary sum;
+  for (int phase = 0; phase < 4; phase++) {
+    s.vd = PHASE_VD[phase];
+    for (int seed = 1; seed <= seeds; seed++) {
+      s.seed = static_cast<unsigned>(seed * 7919 + phase);
+      Result r = run_gather(s);
+      if (!r.ok && sum.ok) {
+        sum.ok = false;
+        sum.message = r.message;
+      }
+      sum.rate_mean += r.rate;
+      sum.steady_mean += r.steady;
+      sum.cycles_mean += r.cycles;
+      sum.rate_min = std::min(sum.rate_min, r.rate);
+      sum.steady_min = std::min(sum.steady_min, r.steady);
+      sum.req_losses += r.req_losses;
+      sum.rsp_losses += r.rsp_losses;
+      sum.conflicts += r.bank_conflicts;
+      for (int k = 0; k < 4; k++) sum.stalls[k] += r.credit_stalls[k];
+      sum.runs++;
+    }
+  }
+  sum.rate_mean /= sum.runs;
+  sum.steady_mean /= sum.runs;
+  sum.cycles_mean /= sum.runs;
+  return sum;
+}
+
+struct Case {
+  int sew;
+  int ei16;
+};
+
+static const Case CASES[] = {{8, 0}, {8, 1}, {16, 0}, {32, 0}, {32, 1}, {64, 0}, {64, 1}};
+
+static const char* instruction(int ei16) { return ei16 ? "vrgatherei16.vv" : "vrgather.vv"; }
+
+static int suite_rate(Settings base, int seeds, double target) {
+  bool pass = true;
+  std::printf("Gather rate, uniform random in-range indices, no operand traffic, vl = VLMAX\n");
+  std::printf("stages: request %d, response %d, word FIFO %d; %d runs a row (4 vd phases x %d seeds)\n\n",
+              base.req_stage, base.rsp_stage, base.word_fifo, 4 * seeds, seeds);
+  std::printf("%-5s %-4s %-16s %8s %8s %8s %8s %8s  %s\n", "queue", "SEW", "instruction", "cycles",
+              "rate", "rate_min", "steady", "st_min", "check");
+  for (int queue : {4, 8, 12}) {
+    for (const Case& c : CASES) {
+      Settings s = base;
+      s.queue = queue;
+      s.sew = c.sew;
+      s.ei16 = c.ei16;
+      Summary r = run_many(s, seeds);
+      const char* check = r.ok ? "ok" : r.message.c_str();
+      if (!r.ok) pass = false;
+      std::printf("%-5d %-4d %-16s %8.1f %8.3f %8.3f %8.3f %8.3f  %s\n", queue, c.sew,
+                  instruction(c.ei16), r.cycles_mean, r.rate_mean, r.rate_min, r.steady_mean,
+                  r.steady_min, check);
+      if (queue == 8 && c.sew != 16 && r.steady_mean < target) {
+        std::printf("      MISS: steady rate %.3f below %.1f elements per cycle\n", r.steady_mean, target);
+        pass = false;
+      }
+    }
+  }
+  std::printf("\n");
+  return pass ? 0 : 1;
+}
+
+static int suite_identity(Settings base) {
+  bool pass = true;
+  std::printf("Identity gather, SEW = 64, vl = 256, vrgather.vv (vs1 = 0, vs2 = 2)\n\n");
+  std::printf("%-4s %-7s %8s %8s %8s %8s  %s\n", "vd", "queue", "cycles", "rate", "lat_min", "lat_max", "check");
+  for (int vd : PHASE_VD) {
+    Settings s = base;
+    s.sew = 64;
+    s.ei16 = 0;
+    s.vd = vd;
+    s.pattern = "identity";
+    Result r = run_gather(s);
+    if (!r.ok) pass = false;
+    std::printf("%-4d %-7d %8d %8.3f %8d %8d  %s\n", vd, s.queue, r.cycles, r.rate, r.min_latency,
+                r.max_latency, r.ok ? "ok" : r.message.c_str());
+  }
+  std::printf("\n");
+  return pass ? 0 : 1;
+}
+
+static int suite_latency(Settings base) {
+  bool pass = true;
+  std::printf("Index read to bank write, one element a lane (vl = 8), no conflicts\n\n");
+  std::printf("%-4s %-16s %-9s %8s %8s %8s  %s\n", "SEW", "instruction", "pattern", "lat_min", "lat_max",
+              "figure", "check");
+  for (int sew : {8, 16, 32, 64}) {
+    for (int ei16 : {0, 1}) {
+      for (const char* pattern : {"identity", "rotate", "reverse"}) {
+        Settings s = base;
+        s.sew = sew;
+        s.ei16 = ei16;
+        s.vl = 8;
+        s.pattern = pattern;
+        Result r = run_gather(s);
+        // Port figure: done edge minus issue edge minus both fixed overheads
+        int figure = r.cycles - 3 - WRITE_TO_DONE;
+        bool good = r.ok && r.min_latency == 12 && r.max_latency == 12 && figure == 12;
+        if (!good) pass = false;
+        std::printf("%-4d %-16s %-9s %8d %8d %8d  %s\n", sew, instruction(ei16), pattern, r.min_latency,
+                    r.max_latency, figure, r.ok ? (good ? "ok" : "MISS") : r.message.c_str());
+      }
+    }
+  }
+  std::printf("\n");
+  return pass ? 0 : 1;
+}
+
+// Every case of one setting, split over two threads
+static const int NUM_CASES = sizeof(CASES) / sizeof(CASES[0]);
+
+static void run_cases(const Settings& base, int seeds, Summary out[NUM_CASES]) {
+  auto work = [&](int first) {
+    for (int k = first; k < NUM_CASES; k += 2) {
+      Settings s = base;
+      s.sew = CASES[k].sew;
+      s.ei16 = CASES[k].ei16;
+      out[k] = run_many(s, seeds);
+    }
+  };
+  std::thread other(work, 1);
+  work(0);
+  other.join();
+}
+
+// Worst share of the deep reference over every case
+static double worst_share(const Settings& s, int seeds, const double ref[NUM_CASES], bool& ok) {
+  Summary r[NUM_CASES];
+  run_cases(s, seeds, r);
+  double worst = 1e9;
+  ok = true;
+  for (int k = 0; k < NUM_CASES; k++) {
+    ok = ok && r[k].ok;
+    worst = std::min(worst, r[k].steady_mean / ref[k]);
+  }
+  return worst;
+}
+
+static int suite_sweep(Settings base, int seeds) {
+  const int deep = 32;
+  Settings reference = base;
+  reference.req_stage = deep;
+  reference.rsp_stage = deep;
+  reference.word_fifo = deep;
+  double ref[NUM_CASES];
+  Summary r[NUM_CASES];
+  std::printf("Stage depth sweep at queue depth %d, %d runs a point\n\n", base.queue, 4 * seeds);
+  std::printf("reference, every stage %d deep:\n", deep);
+  run_cases(reference, seeds, r);
+  for (int k = 0; k < NUM_CASES; k++) {
+    ref[k] = r[k].steady_mean;
+    std::printf("  SEW %-3d %-16s steady %.3f  whole %.3f\n", CASES[k].sew, instruction(CASES[k].ei16),
+                r[k].steady_mean, r[k].rate_mean);
+  }
+  std::printf("\n");
+
+  // One stage at a time, the others deep
+  const char* names[3] = {"REQ_STAGE_DEPTH", "RSP_STAGE_DEPTH", "WORD_FIFO_DEPTH"};
+  int chosen[3] = {deep, deep, deep};
+  for (int which = 0; which < 3; which++) {
+    std::printf("%s alone, worst steady rate as a share of the reference:\n", names[which]);
+    for (int depth = 1; depth <= deep; depth++) {
+      Settings s = reference;
+      if (which == 0) s.req_stage = depth;
+      if (which == 1) s.rsp_stage = depth;
+      if (which == 2) s.word_fifo = depth;
+      bool ok = true;
+      double worst = worst_share(s, seeds, ref, ok);
+      std::printf("  %2d  %6.4f%s\n", depth, worst, ok ? "" : "  check failed");
+      if (worst >= 0.99 && ok) {
+        chosen[which] = depth;
+        break;
+      }
+    }
+    std::printf("\n");
+  }
+
+  // Together; deepen the stage that gains most until the 1% holds
+  Settings s = base;
+  s.req_stage = chosen[0];
+  s.rsp_stage = chosen[1];
+  s.word_fifo = chosen[2];
+  bool ok = true;
+  double worst = worst_share(s, seeds, ref, ok);
+  std::printf("together: request %d, response %d, word FIFO %d  share %.4f%s\n", s.req_stage, s.rsp_stage,
+              s.word_fifo, worst, ok ? "" : "  check failed");
+  while ((worst < 0.99 || !ok) && s.req_stage + s.rsp_stage + s.word_fifo < 3 * deep) {
+    double best = -1.0;
+    int pick = 0;
+    for (int which = 0; which < 3; which++) {
+      Settings trial = s;
+      if (which == 0) trial.req_stage++;
+      if (which == 1) trial.rsp_stage++;
+      if (which == 2) trial.word_fifo++;
+      bool trial_ok = true;
+      double share = worst_share(trial, seeds, ref, trial_ok);
+      if (trial_ok && share > best) {
+        best = share;
+        pick = which;
+      }
+    }
+    if (pick == 0) s.req_stage++;
+    if (pick == 1) s.rsp_stage++;
+    if (pick == 2) s.word_fifo++;
+    worst = best;
+    ok = best >= 0.0;
+    std::printf("together: request %d, response %d, word FIFO %d  share %.4f\n", s.req_stage, s.rsp_stage,
+                s.word_fifo, worst);
+  }
+  std::printf("\n");
+  return (worst >= 0.99 && ok) ? 0 : 1;
+}
+
+// Steady rate against the two crossbar stage depths
+static int suite_grid(Settings base, int seeds) {
+  std::printf("Worst steady rate over every case, queue depth %d, word FIFO %d, %d runs a point\n\n", base.queue,
+              base.word_fifo, 4 * seeds);
+  std::printf("%-14s", "req \\ rsp");
+  const int rsp_depths[] = {4, 5, 6, 8, 10, 12, 16};
+  for (int rsp : rsp_depths) std::printf(" %6d", rsp);
+  std::printf("\n");
+  for (int req : {4, 5, 6, 7, 8}) {
+    std::printf("%-14d", req);
+    for (int rsp : rsp_depths) {
+      Settings s = base;
+      s.req_stage = req;
+      s.rsp_stage = rsp;
+      Summary r[NUM_CASES];
+      run_cases(s, seeds, r);
+      double worst = 1e9;
+      for (int k = 0; k < NUM_CASES; k++) worst = std::min(worst, r[k].steady_mean);
+      std::printf(" %6.3f", worst);
+    }
+    std::printf("\n");
+  }
+  std::printf("\n");
+  return 0;
+}
+
+static int suite_blocking(Settings base, int seeds) {
+  std::printf("Where the random gather waits, queue %d, stages %d/%d/%d (counts a run)\n\n", base.queue,
+              base.req_stage, base.rsp_stage, base.word_fifo);
+  std::printf("%-4s %-16s %10s %10s %10s %10s %10s %10s %10s\n", "SEW", "instruction", "req_loss", "rsp_loss",
+              "bank_wait", "req_cred", "queue_cred", "rsp_cred", "word_cred");
+  for (const Case& c : CASES) {
+    Settings s = base;
+    s.sew = c.sew;
+    s.ei16 = c.ei16;
+    Summary r = run_many(s, seeds);
+    std::printf("%-4d %-16s %10ld %10ld %10ld %10ld %10ld %10ld %10ld\n", c.sew, instruction(c.ei16),
+                r.req_losses / r.runs, r.rsp_losses / r.runs, r.conflicts / r.runs, r.stalls[0] / r.runs,
+                r.stalls[1] / r.runs, r.stalls[2] / r.runs, r.stalls[3] / r.runs);
+  }
+  std::printf("\n");
+  return 0;
+}
+
+// ----------------------------------------------------------------------------
+// Command line
+// ----------------------------------------------------------------------------
+
+static void usage() {
+  std::fprintf(stderr,
+               "usage: gather_model SUITE [--queue N] [--req N] [--rsp N] [--word N] [--seeds N]\n"
+               "       [--sew N] [--ei16 0|1] [--vl N] [--vta 0|1] [--pattern P] [--zero-share X]\n"
+               "       [--fault none|drop|placement] [--credit-bypass 0|1]\n"
+               "suites: rate identity latency sweep grid blocking single\n");
+}
+
+int main(int argc, char** argv) {
+  if (argc < 2) {
+    usage();
+    return 2;
+  }
+  std::string suite = argv[1];
+  Settings s;
+  int seeds = 25;
+  double target = 4.0;
+  for (int a = 2; a < argc; a++) {
+    std::string key = argv[a];
+    if (a + 1 >= argc) {
+      usage();
+      return 2;
+    }
+    std::string value = argv[++a];
+    if (key == "--queue") s.queue = std::stoi(value);
+    else if (key == "--req") s.req_stage = std::stoi(value);
+    else if (key == "--rsp") s.rsp_stage = std::stoi(value);
+    else if (key == "--word") s.word_fifo = std::stoi(value);
+    else if (key == "--seeds") seeds = std::stoi(value);
+    else if (key == "--sew") s.sew = std::stoi(value);
+    else if (key == "--ei16") s.ei16 = std::stoi(value);
+    else if (key == "--vl") s.vl = std::stoi(value);
+    else if (key == "--vta") s.vta = std::stoi(value);
+    else if (key == "--vd") s.vd = std::stoi(value);
+    else if (key == "--pattern") s.pattern = value;
+    else if (key == "--zero-share") s.zero_share = std::stod(value);
+    else if (key == "--fault") s.fault = value;
+    else if (key == "--credit-bypass") s.credit_bypass = std::stoi(value);
+    else if (key == "--target") target = std::stod(value);
+    else {
+      usage();
+      return 2;
+    }
+  }
+
+  if (suite == "rate") return suite_rate(s, seeds, target);
+  if (suite == "identity") return suite_identity(s);
+  if (suite == "latency") return suite_latency(s);
+  if (suite == "sweep") return suite_sweep(s, seeds);
+  if (suite == "blocking") return suite_blocking(s, seeds);
+  if (suite == "grid") return suite_grid(s, seeds);
+  if (suite == "single") {
+    Result r = run_gather(s);
+    if (r.max_latency == 0) r.min_latency = 0;
+    std::printf("elements %d cycles %d rate %.3f steady %.3f latency %d..%d %s\n", r.elements, r.cycles, r.rate,
+                r.steady, r.min_latency, r.max_latency, r.ok ? "ok" : r.message.c_str());
+    return r.ok ? 0 : 1;
+  }
+  usage();
+  return 2;
+}
