@@ -13,7 +13,9 @@ module vxb_gather_plan
   input  logic                     vta,
 
   output logic                     no_elements,
+  output logic                     several_elements,
   output logic [VL_W-LANE_W-1:0]   element_count,
+  output logic [VL_W-LANE_W-1:0]   last_slot,
   output logic [WORD_W-1:0]        last_word,
   output logic [DATA_W/8-1:0]      tail_bytes,
   output logic                     tail_first,
@@ -30,16 +32,18 @@ module vxb_gather_plan
   // Element vl-1-lane is the last one, so its slot is (vl - lane - 1) / 8.
   // The extra top bit is the borrow, set when the lane has no element.
   logic [VL_W:0]          past_lane;
-  logic [SLOT_W-1:0]      last_slot;
   logic [OFFSET_W-1:0]    position_mask;
   logic [OFFSET_W-1:0]    last_position;
   logic                   tail_partial;
   logic [OFFSET_W:0]      tail_start;
 
-  assign past_lane     = {1'b0, vl} - (VL_W + 1)'(lane_number) - 1'b1;
-  assign no_elements   = past_lane[VL_W];
-  assign last_slot     = past_lane[VL_W-1:LANE_W];
-  assign element_count = last_slot + 1'b1;
+  // The two counts that the first cycle of a gather needs come from plain
+  // compares, which are shorter than the subtraction.
+  assign past_lane        = {1'b0, vl} - (VL_W + 1)'(lane_number) - 1'b1;
+  assign no_elements      = (vl <= VL_W'(lane_number));
+  assign several_elements = (vl > VL_W'(lane_number) + VL_W'(8));
+  assign last_slot        = past_lane[VL_W-1:LANE_W];
+  assign element_count    = last_slot + 1'b1;
 
   // --------------------------------------------------------------------------
   // Last word and its tail bytes

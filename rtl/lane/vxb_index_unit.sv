@@ -19,7 +19,9 @@ module vxb_index_unit
   input  logic [SEW_W-1:0]                 cmd_sew,
   input  logic                             cmd_ei16,
   input  logic                             plan_no_elements,
+  input  logic                             plan_several_elements,
   input  logic [VL_W-LANE_W-1:0]           plan_element_count,
+  input  logic [VL_W-LANE_W-1:0]           plan_last_slot,
   input  logic                             plan_tail_first,
   input  logic [NUM_BANKS-1:0]             plan_tail_bank,
   input  logic [ROW_W-1:0]                 plan_tail_row,
@@ -64,9 +66,9 @@ module vxb_index_unit
 
   function automatic logic [OFFSET_W-1:0] byte_of(input logic [ELEMENT_W-1:0] element,
                                                   input logic [SEW_W-1:0] code);
-    logic [OFFSET_W-1:0] position;
-    position = element[OFFSET_W-1:0] & (3'b111 >> code);
-    byte_of  = position << code;
+    logic [OFFSET_W-1:0] slot;
+    slot    = element[OFFSET_W-1:0] & (3'b111 >> code);
+    byte_of = slot << code;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -99,7 +101,7 @@ module vxb_index_unit
   assign index_row       = cmd_new ? first_row : request_row;
   assign index_bank_held = request_bank;
   assign reading_tail    = cmd_new ? plan_tail_first : tail_pending;
-  assign element         = cmd_new ? '0 : next_element;
+  assign element         = next_element;
   assign index_read      = index_grant && !reading_tail;
   assign tail_read       = index_grant && reading_tail;
 
@@ -149,47 +151,81 @@ module vxb_index_unit
 
   // The next request is prepared for both outcomes of this cycle's grant,
   // which then only picks one. The grant depends on the operand requests of
-  // the cycle and arrives late.
-  logic [SLOT_W-1:0]      reads_left_start;
-  logic [ELEMENT_W-1:0]   element_step;
+  // the cycle and arrives late. The index word of the next element and the
+  // word after it are kept in registers, with the element's position in its
+  // word, so that both addresses are a register select and a 2-bit add. All
+  // three return to the first element after the last read, which needs no
+  // knowledge of the next gather.
+  logic [WORD_W:0]        word_stay;
+  logic [WORD_W:0]        word_after;
+  logic [OFFSET_W-1:0]    position;
+  logic                   position_last;
+  logic                   left_stay;
+  logic                   left_step;
+  logic [SLOT_W-1:0]      reads_left_stay;
+  logic [SLOT_W-1:0]      reads_left_step;
+  logic [NUM_BANKS-1:0]   word_bank;
+  logic [NUM_BANKS-1:0]   after_bank;
   logic [NUM_BANKS-1:0]   bank_stay;
   logic [NUM_BANKS-1:0]   bank_step;
   logic [ROW_W-1:0]       row_stay;
   logic [ROW_W-1:0]       row_step;
+  logic [ROW_W-1:0]       row_after;
 
-  assign reads_left_start = !cmd_new ? reads_left : plan_no_elements ? '0 : plan_element_count;
-  assign element_step     = element + 1'b1;
+  assign position_last   = (position == (3'b111 >> index_code));
+  assign left_stay       = cmd_new ? !plan_no_elements : (reads_left != '0);
+  assign left_step       = cmd_new ? plan_several_elements : (reads_left > SLOT_W'(1));
+  assign reads_left_stay = !cmd_new ? reads_left : plan_no_elements ? '0 : plan_element_count;
+  assign reads_left_step = !cmd_new ? reads_left - 1'b1 : plan_last_slot;
 
   vxb_index_address u_address_stay (
-    .element    (element),
-    .index_code (index_code),
+    .word_count (word_stay),
     .vs1        (cmd_vs1),
     .vs1_next   (vs1_next),
-    .wanted     ((reads_left_start != '0) && ok_stay),
-    .bank       (bank_stay),
+    .bank       (word_bank),
     .row        (row_stay)
   );
 
-  vxb_index_address u_address_step (
-    .element    (element_step),
-    .index_code (index_code),
+  vxb_index_address u_address_after (
+    .word_count (word_after),
     .vs1        (cmd_vs1),
     .vs1_next   (vs1_next),
-    .wanted     ((reads_left_start > SLOT_W'(1)) && ok_step),
-    .bank       (bank_step),
-    .row        (row_step)
+    .bank       (after_bank),
+    .row        (row_after)
   );
+
+  // The next element shares the word unless this one is the word's last
+  assign bank_stay = (left_stay && ok_stay) ? word_bank : '0;
+  assign bank_step = !(left_step && ok_step) ? '0 : position_last ? after_bank : word_bank;
+  assign row_step  = position_last ? row_after : row_stay;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tail_pending <= 1'b0;
       reads_left   <= '0;
       next_element <= '0;
+      word_stay    <= '0;
+      word_after   <= (WORD_W + 1)'(1);
+      position     <= '0;
       request_bank <= '0;
     end else begin
       tail_pending <= reading_tail && !index_grant;
-      reads_left   <= reads_left_start - SLOT_W'(index_read);
-      next_element <= index_read ? element_step : element;
+      reads_left   <= index_read ? reads_left_step : reads_left_stay;
+      if (index_read && !left_step) begin
+        next_element <= '0;
+        word_stay    <= '0;
+        word_after   <= (WORD_W + 1)'(1);
+        position     <= '0;
+      end else if (index_read) begin
+        next_element <= next_element + 1'b1;
+        if (position_last) begin
+          word_stay  <= word_after;
+          word_after <= word_after + 1'b1;
+          position   <= '0;
+        end else begin
+          position <= position + 1'b1;
+        end
+      end
       if (reading_tail && !index_grant) begin
         request_bank <= index_bank;
       end else if (index_read) begin
@@ -235,7 +271,7 @@ module vxb_index_unit
 
   always_ff @(posedge clk) begin
     read_bank        <= index_bank;
-    read_byte        <= byte_of(element, index_code);
+    read_byte        <= position << index_code;
     read_dest_word   <= dest_word_wide[WORD_W-1:0];
     read_dest_offset <= byte_of(element, cmd_sew);
   end

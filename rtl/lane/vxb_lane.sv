@@ -169,7 +169,9 @@ module vxb_lane
   // --------------------------------------------------------------------------
 
   logic                         plan_no_elements;
+  logic                         plan_several_elements;
   logic [VL_W-LANE_W-1:0]       plan_element_count;
+  logic [VL_W-LANE_W-1:0]       plan_last_slot;
   logic [WORD_W-1:0]            plan_last_word;
   logic [DATA_W/8-1:0]          plan_tail_bytes;
   logic                         plan_tail_first;
@@ -177,18 +179,20 @@ module vxb_lane
   logic [ROW_W-1:0]             plan_tail_row;
 
   vxb_gather_plan u_plan (
-    .lane_number   (lane_number),
-    .vd            (cmd_vd),
-    .sew           (cmd_sew),
-    .vl            (cmd_vl),
-    .vta           (cmd_vta),
-    .no_elements   (plan_no_elements),
-    .element_count (plan_element_count),
-    .last_word     (plan_last_word),
-    .tail_bytes    (plan_tail_bytes),
-    .tail_first    (plan_tail_first),
-    .tail_bank     (plan_tail_bank),
-    .tail_row      (plan_tail_row)
+    .lane_number      (lane_number),
+    .vd               (cmd_vd),
+    .sew              (cmd_sew),
+    .vl               (cmd_vl),
+    .vta              (cmd_vta),
+    .no_elements      (plan_no_elements),
+    .several_elements (plan_several_elements),
+    .element_count    (plan_element_count),
+    .last_slot        (plan_last_slot),
+    .last_word        (plan_last_word),
+    .tail_bytes       (plan_tail_bytes),
+    .tail_first       (plan_tail_first),
+    .tail_bank        (plan_tail_bank),
+    .tail_row         (plan_tail_row)
   );
 
   logic [NUM_BANKS-1:0]         index_bank;
@@ -205,33 +209,35 @@ module vxb_lane
   vxb_index_unit #(
     .ZERO_SLOTS (ZERO_SLOTS)
   ) u_index (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .scan_en            (scan_en),
-    .cmd_new            (cmd_new),
-    .cmd_vs1            (cmd_vs1),
-    .cmd_vs2            (cmd_vs2),
-    .cmd_sew            (cmd_sew),
-    .cmd_ei16           (cmd_ei16),
-    .plan_no_elements   (plan_no_elements),
-    .plan_element_count (plan_element_count),
-    .plan_tail_first    (plan_tail_first),
-    .plan_tail_bank     (plan_tail_bank),
-    .plan_tail_row      (plan_tail_row),
-    .index_bank         (index_bank),
-    .index_bank_held    (index_bank_held),
-    .index_row          (index_row),
-    .index_grant        (index_grant),
-    .bank_rdata         (bank_rdata),
-    .read_word          (read_word),
-    .tail_valid         (tail_valid),
-    .req_out_valid      (req_out_valid),
-    .req_out            (req_out),
-    .req_out_credit     (req_out_credit),
-    .zero_push          (zero_push),
-    .zero_word          (zero_word),
-    .zero_offset        (zero_offset),
-    .zero_release       (zero_release)
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .scan_en               (scan_en),
+    .cmd_new               (cmd_new),
+    .cmd_vs1               (cmd_vs1),
+    .cmd_vs2               (cmd_vs2),
+    .cmd_sew               (cmd_sew),
+    .cmd_ei16              (cmd_ei16),
+    .plan_no_elements      (plan_no_elements),
+    .plan_several_elements (plan_several_elements),
+    .plan_element_count    (plan_element_count),
+    .plan_last_slot        (plan_last_slot),
+    .plan_tail_first       (plan_tail_first),
+    .plan_tail_bank        (plan_tail_bank),
+    .plan_tail_row         (plan_tail_row),
+    .index_bank            (index_bank),
+    .index_bank_held       (index_bank_held),
+    .index_row             (index_row),
+    .index_grant           (index_grant),
+    .bank_rdata            (bank_rdata),
+    .read_word             (read_word),
+    .tail_valid            (tail_valid),
+    .req_out_valid         (req_out_valid),
+    .req_out               (req_out),
+    .req_out_credit        (req_out_credit),
+    .zero_push             (zero_push),
+    .zero_word             (zero_word),
+    .zero_offset           (zero_offset),
+    .zero_release          (zero_release)
   );
 
   // --------------------------------------------------------------------------
