@@ -189,18 +189,13 @@ module vxb_dest_write
   // --------------------------------------------------------------------------
 
   // Every arriving word carries one new element, so the lane is done when
-  // it has written as many words as it has elements.
+  // it has written as many words as it has elements. The counts are
+  // prepared ahead of the bank grant, which then only selects.
   logic [SLOT_W-1:0]    words_left;
-  logic [SLOT_W-1:0]    words_left_next;
   logic                 last_left;
+  logic                 second_left;
 
-  always_comb begin
-    if (cmd_new) begin
-      words_left_next = plan_no_elements ? '0 : plan_element_count;
-    end else begin
-      words_left_next = words_left - SLOT_W'(dest_grant);
-    end
-  end
+  assign second_left = (words_left == SLOT_W'(2));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -208,9 +203,14 @@ module vxb_dest_write
       last_left  <= 1'b0;
       done       <= 1'b0;
     end else begin
-      words_left <= words_left_next;
-      last_left  <= (words_left_next == SLOT_W'(1));
-      done       <= (cmd_new && plan_no_elements) || (dest_grant && last_left);
+      done <= (cmd_new && plan_no_elements) || (dest_grant && last_left);
+      if (cmd_new) begin
+        words_left <= plan_no_elements ? '0 : plan_element_count;
+        last_left  <= !plan_no_elements && (plan_element_count == SLOT_W'(1));
+      end else if (dest_grant) begin
+        words_left <= words_left - 1'b1;
+        last_left  <= second_left;
+      end
     end
   end
 

@@ -194,26 +194,31 @@ module vxb_request_queue
 
   // The rest of the granted entry is read in the next cycle, which keeps the
   // grant nets light. A freed slot is written at the end of that cycle at
-  // the earliest, so its contents still hold.
+  // the earliest, so its contents still hold. Valid and bank, which select
+  // the macro output, are registered on their own.
   logic [DEPTH-1:0] source_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      source_slot <= '0;
+      source_slot  <= '0;
+      source_valid <= 1'b0;
     end else begin
-      source_slot <= grant;
+      source_slot  <= grant;
+      source_valid <= granted;
     end
   end
 
+  always_ff @(posedge clk) begin
+    source_bank <= grant_bank;
+  end
+
   always_comb begin
-    source_bank        = '0;
     source_offset      = '0;
     source_dest_lane   = '0;
     source_dest_word   = '0;
     source_dest_offset = '0;
     for (int index = 0; index < DEPTH; index++) begin
       if (source_slot[index]) begin
-        source_bank        = source_bank | entries[index].bank;
         source_offset      = source_offset | entries[index].src_offset;
         source_dest_lane   = source_dest_lane | entries[index].dest_lane;
         source_dest_word   = source_dest_word | entries[index].dest_word;
@@ -221,8 +226,6 @@ module vxb_request_queue
       end
     end
   end
-
-  assign source_valid = |source_slot;
 
   // --------------------------------------------------------------------------
   // Valid bits and credits

@@ -99,15 +99,17 @@ module vxb_response_out
   // when it is sent. A zero element uses the output only in a cycle without
   // a bank response, and then has the first claim on the credits, so that
   // its send does not wait for the queue's late grant.
+  // The count is prepared for both outcomes of the queue's grant, which
+  // arrives late and only selects.
   logic                credit_in;
   logic [CREDIT_W-1:0] credits;
-  logic [CREDIT_W-1:0] credits_next;
+  logic [CREDIT_W-1:0] credits_base;
   logic                credits_one;
   logic                credits_two;
 
   assign zero_send    = zero_valid && !source_valid && credits_one;
   assign queue_credit = credits_two || (credits_one && !(zero_valid && !source_valid));
-  assign credits_next = credits + CREDIT_W'(credit_in) - CREDIT_W'(granted) - CREDIT_W'(zero_send);
+  assign credits_base = credits + CREDIT_W'(credit_in) - CREDIT_W'(zero_send);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -116,10 +118,16 @@ module vxb_response_out
       credits_one <= 1'b0;
       credits_two <= 1'b0;
     end else begin
-      credit_in   <= rsp_out_credit;
-      credits     <= credits_next;
-      credits_one <= (credits_next != '0);
-      credits_two <= (credits_next >= CREDIT_W'(2));
+      credit_in <= rsp_out_credit;
+      if (granted) begin
+        credits     <= credits_base - 1'b1;
+        credits_one <= (credits_base >= CREDIT_W'(2));
+        credits_two <= (credits_base >= CREDIT_W'(3));
+      end else begin
+        credits     <= credits_base;
+        credits_one <= (credits_base >= CREDIT_W'(1));
+        credits_two <= (credits_base >= CREDIT_W'(2));
+      end
     end
   end
 
