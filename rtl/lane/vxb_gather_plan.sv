@@ -23,15 +23,13 @@ module vxb_gather_plan
   output logic [ROW_W-1:0]         tail_row
 );
 
-  localparam int SLOT_W = VL_W - LANE_W;
-
   // --------------------------------------------------------------------------
   // Last element of the lane
   // --------------------------------------------------------------------------
 
   // Element vl-1-lane is the last one, so its slot is (vl - lane - 1) / 8.
-  // The extra top bit is the borrow, set when the lane has no element.
-  logic [VL_W:0]          past_lane;
+  // The difference is meaningful only when the lane has elements.
+  logic [VL_W-1:0]        past_lane;
   logic [OFFSET_W-1:0]    position_mask;
   logic [OFFSET_W-1:0]    last_position;
   logic                   tail_partial;
@@ -39,7 +37,7 @@ module vxb_gather_plan
 
   // The two counts that the first cycle of a gather needs come from plain
   // compares, which are shorter than the subtraction.
-  assign past_lane        = {1'b0, vl} - (VL_W + 1)'(lane_number) - 1'b1;
+  assign past_lane        = vl - VL_W'(lane_number) - 1'b1;
   assign no_elements      = (vl <= VL_W'(lane_number));
   assign several_elements = (vl > VL_W'(lane_number) + VL_W'(8));
   assign last_slot        = past_lane[VL_W-1:LANE_W];
