@@ -288,18 +288,19 @@ module vxb_index_unit
   // --------------------------------------------------------------------------
 
   // Indices are compared at their full width: every bit from log2(VLMAX)
-  // up to the index width must be zero. VLMAX = 2^(11 - sew).
-  logic [DATA_W-1:0]      index_shifted;
+  // up to the index width must be zero. VLMAX = 2^(11 - sew). The range
+  // mask is moved to the element's place in the word instead of moving the
+  // word, which keeps the shifter off the path from the macro output.
   logic [DATA_W-1:0]      index_mask;
   logic [DATA_W-1:0]      range_mask;
+  logic [DATA_W-1:0]      range_mask_placed;
+  logic [10:0]            index_shifted;
   logic [10:0]            index_value;
   logic                   out_of_range;
   logic [WORD_W-1:0]      source_word;
   logic [OFFSET_W-1:0]    source_offset;
   logic [BANK_W-1:0]      source_bank;
   xbar_req_t              request;
-
-  assign index_shifted = read_word >> {read_byte, 3'b000};
 
   always_comb begin
     for (int bit_index = 0; bit_index < DATA_W; bit_index++) begin
@@ -308,8 +309,10 @@ module vxb_index_unit
     end
   end
 
-  assign index_value  = index_shifted[10:0] & index_mask[10:0];
-  assign out_of_range = |(index_shifted & range_mask);
+  assign range_mask_placed = range_mask << {read_byte, 3'b000};
+  assign out_of_range      = |(read_word & range_mask_placed);
+  assign index_shifted     = 11'(read_word >> {read_byte, 3'b000});
+  assign index_value       = index_shifted & index_mask[10:0];
 
   always_comb begin
     case (cmd_sew)
