@@ -25,13 +25,23 @@ run_layout = laypnr -no_splash -threads $(THREADS) -log $(2) -exit $(1) > /dev/n
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
-# $(call run_reference,TOP,OUT,LOG,SOURCES): the RTL as a reference for the
-# equivalence check, with the macros as boxes.
-run_reference = gatesyn ref --top $(1) --threads $(THREADS) $(foreach box,$(EQUIV_BOXES),--blackbox $(box)) \
-                -o $(2) $(4) > $(3) 2>&1 || { tail -n 40 $(3); exit 1; }
-
-# $(call run_equivalence,FOLDER,JOB,LOG): the job runs in the real folder with
-# its inputs one folder below, as the checker refuses links and inputs beside
-# the job.
-run_equivalence = cd $$(realpath $(1)) && eqcheck --config $(2) --threads $(THREADS) > $(3) 2>&1 \
-                  || { tail -n 40 $(3); exit 1; }
+# $(call run_equivalence,FOLDER,TOP,NETLIST,STAGES,LIBS,SOURCES): the RTL is
+# written as a reference, with library cells and macros as boxes, and the job
+# of tools/eqcheck/TOP.yaml proves the netlist against it. The checker refuses
+# links and inputs beside its job, so it runs in the real folder with every
+# input copied one folder below, the Liberty files unpacked.
+define run_equivalence
+rm -rf $(1) && mkdir -p $(1)/in/lib
+for lib in $(5); do \
+  case $$lib in *.gz) gzip -dc $$lib > $(1)/in/lib/$$(basename $$lib .gz) ;; *) cp $$lib $(1)/in/lib/ ;; esac; \
+done
+gatesyn ref --top $(2) --threads $(THREADS) $$(for lib in $(1)/in/lib/*.lib; do echo --lib $$lib; done) \
+  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(6) > $(1)/ref.log 2>&1 || { tail -n 20 $(1)/ref.log; exit 1; }
+cp $(3) $(1)/in/$(2).v
+cp -r $(4) $(1)/in/stages
+{ cat tools/eqcheck/$(2).yaml; \
+  echo "liberty_files: [$$(cd $(1) && ls in/lib/*.lib | sed "s/.*/'&'/" | paste -sd, -)]"; \
+  echo "threads: $(THREADS)"; } > $(1)/job.yaml
+cd $$(realpath $(1)) && eqcheck --config job.yaml > run.log 2>&1 || { tail -n 20 run.log; exit 1; }
+grep -h "Verdict" $(1)/run.log
+endef
