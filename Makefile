@@ -15,7 +15,7 @@ SYNTH_EFFORT ?= medium
 
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: all synth floorplan place model ci ci-flow ci-equiv ci-early clean FORCE \
+.PHONY: all synth floorplan place model ci ci-flow ci-equiv clean FORCE equiv-vxb_lane_pair \
         synth-vxb_lane_pair synth-vxb_top floorplan-vxb_lane_pair floorplan-vxb_top \
         pdn-vxb_lane_pair pdn-vxb_top place-vxb_lane_pair place-vxb_top
 
@@ -128,14 +128,34 @@ floorplan: floorplan-vxb_lane_pair floorplan-vxb_top
 place: place-vxb_lane_pair place-vxb_top
 
 # ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# The last netlist of the partition's flow against its RTL.
+PAIR_PLACED := $(BUILD)/vxb_lane_pair/place/vxb_lane_pair.odb
+PAIR_EQUIV  := $(BUILD)/vxb_lane_pair/equiv
+
+$(PAIR_EQUIV).sha: $(PAIR_PLACED) FORCE
+	@scripts/input_hash.sh $@ $(BUILD)/vxb_lane_pair/place/vxb_lane_pair.v $(PAIR_RTL) \
+	  tools/eqcheck/vxb_lane_pair.yaml $(CELL_LIBS) $(call macro_libs,vxb_lane_pair)
+
+$(PAIR_EQUIV).passed: $(PAIR_EQUIV).sha
+	$(call run_equivalence,$(PAIR_EQUIV),vxb_lane_pair,$(BUILD)/vxb_lane_pair/place/vxb_lane_pair.v,\
+	  $(BUILD)/vxb_lane_pair/synth/stages,$(CELL_LIBS) $(call macro_libs,vxb_lane_pair),$(PAIR_RTL))
+	touch $@
+
+equiv-vxb_lane_pair: $(PAIR_EQUIV).passed
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The partition through global placement; its stages stop on an unconstrained
 # endpoint, a constraint that matches nothing, an illegal macro or an
-# unconnected supply pin.
+# unconnected supply pin. Its last netlist is then proved equal to the RTL.
 ci-flow: place-vxb_lane_pair
 
-ci: ci-flow
+ci-equiv: equiv-vxb_lane_pair
+
+ci: ci-flow ci-equiv
 
 # ----------------------------------------------------------------------------
 # Models and cleaning

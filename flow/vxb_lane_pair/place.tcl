@@ -27,9 +27,10 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 check_constraints $stage_dir/check_setup.rpt {rst_core_n rst_ring_n}
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+report_checks -path_delay max -sort_by_slack -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 1 > $stage_dir/setup_paths.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $stage_dir/hold_paths.rpt
+report_checks -path_delay max -sort_by_slack -group_path_count 200 -format end -digits 1 > $stage_dir/setup_ends.rpt
+report_checks -path_delay min -sort_by_slack -group_path_count 10 -digits 1 > $stage_dir/hold_paths.rpt
 report_worst_slack -max -digits 1 > $stage_dir/summary.rpt
 report_worst_slack -min -digits 1 >> $stage_dir/summary.rpt
 report_tns -digits 1 >> $stage_dir/summary.rpt
