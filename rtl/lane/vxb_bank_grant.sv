@@ -32,6 +32,7 @@ module vxb_bank_grant
   input  logic [NUM_BANKS-1:0]                  index_bank_held,
   input  logic [ROW_W-1:0]                      index_row,
   output logic                                  index_grant,
+  output logic [NUM_BANKS-1:0]                  index_blocked,
 
   // Request queue
   output logic [NUM_BANKS-1:0]                  queue_taken,
@@ -52,7 +53,6 @@ module vxb_bank_grant
   logic [NUM_BANKS-1:0] lsu_take;
   logic [NUM_BANKS-1:0] dest_blocked;
   logic [NUM_BANKS-1:0] dest_take;
-  logic [NUM_BANKS-1:0] index_blocked;
   logic [NUM_BANKS-1:0] index_take;
   logic [NUM_BANKS-1:0] higher_bank;
 

@@ -16,7 +16,8 @@ module vxb_dest_write
   input  logic [REG_W-1:0]           cmd_vd,
   input  logic                       cmd_vta,
   input  logic                       plan_no_elements,
-  input  logic [VL_W-LANE_W-1:0]     plan_element_count,
+  input  logic                       plan_several_elements,
+  input  logic [VL_W-LANE_W-1:0]     plan_last_slot,
   input  logic [WORD_W-1:0]          plan_last_word,
   input  logic [DATA_W/8-1:0]        plan_tail_bytes,
 
@@ -189,27 +190,25 @@ module vxb_dest_write
   // --------------------------------------------------------------------------
 
   // Every arriving word carries one new element, so the lane is done when
-  // it has written as many words as it has elements. The counts are
-  // prepared ahead of the bank grant, which then only selects.
-  logic [SLOT_W-1:0]    words_left;
+  // it has written as many words as it has elements. words_after counts the
+  // writes that follow the next one, and both counts are prepared ahead of
+  // the bank grant, which then only selects.
+  logic [SLOT_W-1:0]    words_after;
   logic                 last_left;
-  logic                 second_left;
-
-  assign second_left = (words_left == SLOT_W'(2));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      words_left <= '0;
-      last_left  <= 1'b0;
-      done       <= 1'b0;
+      words_after <= '0;
+      last_left   <= 1'b0;
+      done        <= 1'b0;
     end else begin
       done <= (cmd_new && plan_no_elements) || (dest_grant && last_left);
       if (cmd_new) begin
-        words_left <= plan_no_elements ? '0 : plan_element_count;
-        last_left  <= !plan_no_elements && (plan_element_count == SLOT_W'(1));
+        words_after <= plan_last_slot;
+        last_left   <= !plan_no_elements && !plan_several_elements;
       end else if (dest_grant) begin
-        words_left <= words_left - 1'b1;
-        last_left  <= second_left;
+        words_after <= words_after - 1'b1;
+        last_left   <= (words_after == SLOT_W'(1));
       end
     end
   end

@@ -14,8 +14,8 @@ module vxb_gather_plan
 
   output logic                     no_elements,
   output logic                     several_elements,
-  output logic [VL_W-LANE_W-1:0]   element_count,
   output logic [VL_W-LANE_W-1:0]   last_slot,
+  output logic [VL_W-LANE_W-1:0]   last_slot_less,
   output logic [WORD_W-1:0]        last_word,
   output logic [DATA_W/8-1:0]      tail_bytes,
   output logic                     tail_first,
@@ -30,6 +30,7 @@ module vxb_gather_plan
   // Element vl-1-lane is the last one, so its slot is (vl - lane - 1) / 8.
   // The difference is meaningful only when the lane has elements.
   logic [VL_W-1:0]        past_lane;
+  logic [VL_W-1:0]        past_next_lane;
   logic [OFFSET_W-1:0]    position_mask;
   logic [OFFSET_W-1:0]    last_position;
   logic                   tail_partial;
@@ -41,7 +42,11 @@ module vxb_gather_plan
   assign no_elements      = (vl <= VL_W'(lane_number));
   assign several_elements = (vl > VL_W'(lane_number) + VL_W'(8));
   assign last_slot        = past_lane[VL_W-1:LANE_W];
-  assign element_count    = last_slot + 1'b1;
+
+  // The same count less one, from its own subtraction, for a first read
+  // that is granted in the first cycle
+  assign past_next_lane = vl - VL_W'(lane_number) - VL_W'(9);
+  assign last_slot_less = past_next_lane[VL_W-1:LANE_W];
 
   // --------------------------------------------------------------------------
   // Last word and its tail bytes

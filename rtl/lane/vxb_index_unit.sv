@@ -20,8 +20,8 @@ module vxb_index_unit
   input  logic                             cmd_ei16,
   input  logic                             plan_no_elements,
   input  logic                             plan_several_elements,
-  input  logic [VL_W-LANE_W-1:0]           plan_element_count,
   input  logic [VL_W-LANE_W-1:0]           plan_last_slot,
+  input  logic [VL_W-LANE_W-1:0]           plan_last_slot_less,
   input  logic                             plan_tail_first,
   input  logic [NUM_BANKS-1:0]             plan_tail_bank,
   input  logic [ROW_W-1:0]                 plan_tail_row,
@@ -31,6 +31,7 @@ module vxb_index_unit
   output logic [NUM_BANKS-1:0]             index_bank_held,
   output logic [ROW_W-1:0]                 index_row,
   input  logic                             index_grant,
+  input  logic [NUM_BANKS-1:0]             index_blocked,
   input  logic [NUM_BANKS-1:0][DATA_W-1:0] bank_rdata,
   output logic [DATA_W-1:0]                read_word,
   output logic                             tail_valid,
@@ -76,7 +77,8 @@ module vxb_index_unit
   // --------------------------------------------------------------------------
 
   logic                   tail_pending;
-  logic [SLOT_W-1:0]      reads_left;
+  logic                   reading;
+  logic [SLOT_W-1:0]      reads_after;
   logic [ELEMENT_W-1:0]   next_element;
   logic [NUM_BANKS-1:0]   request_bank;
   logic [ROW_W-1:0]       request_row;
@@ -102,8 +104,17 @@ module vxb_index_unit
   assign index_bank_held = request_bank;
   assign reading_tail    = cmd_new ? plan_tail_first : tail_pending;
   assign element         = next_element;
-  assign index_read      = index_grant && !reading_tail;
   assign tail_read       = index_grant && reading_tail;
+
+  // In the first cycle the read of element 0 is granted when its bank, bank
+  // vs1 mod 4, is not blocked. Taking that from the vs1 bank rather than from
+  // the shared grant keeps the tail address off the element registers.
+  logic first_index_wanted;
+  logic first_index_free;
+
+  assign first_index_wanted = !plan_no_elements && !plan_tail_first && credits_ok;
+  assign first_index_free   = !index_blocked[cmd_vs1[BANK_W-1:0]];
+  assign index_read         = cmd_new ? (first_index_wanted && first_index_free) : (index_grant && !tail_pending);
 
   // --------------------------------------------------------------------------
   // Credits
@@ -162,8 +173,8 @@ module vxb_index_unit
   logic                   position_last;
   logic                   left_stay;
   logic                   left_step;
-  logic [SLOT_W-1:0]      reads_left_stay;
-  logic [SLOT_W-1:0]      reads_left_step;
+  logic [SLOT_W-1:0]      reads_after_stay;
+  logic [SLOT_W-1:0]      reads_after_step;
   logic [NUM_BANKS-1:0]   word_bank;
   logic [NUM_BANKS-1:0]   after_bank;
   logic [NUM_BANKS-1:0]   bank_stay;
@@ -173,10 +184,12 @@ module vxb_index_unit
   logic [ROW_W-1:0]       row_after;
 
   assign position_last   = (position == (3'b111 >> index_code));
-  assign left_stay       = cmd_new ? !plan_no_elements : (reads_left != '0);
-  assign left_step       = cmd_new ? plan_several_elements : (reads_left > SLOT_W'(1));
-  assign reads_left_stay = !cmd_new ? reads_left : plan_no_elements ? '0 : plan_element_count;
-  assign reads_left_step = !cmd_new ? reads_left - 1'b1 : plan_last_slot;
+  // reads_after counts the reads that follow the next one, so that a new
+  // gather loads the plan's last slot and needs no increment.
+  assign left_stay        = cmd_new ? !plan_no_elements : reading;
+  assign left_step        = cmd_new ? plan_several_elements : (reading && reads_after != '0);
+  assign reads_after_stay = cmd_new ? plan_last_slot : reads_after;
+  assign reads_after_step = cmd_new ? plan_last_slot_less : reads_after - 1'b1;
 
   vxb_index_address u_address_stay (
     .word_count (word_stay),
@@ -202,7 +215,8 @@ module vxb_index_unit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tail_pending <= 1'b0;
-      reads_left   <= '0;
+      reading      <= 1'b0;
+      reads_after  <= '0;
       next_element <= '0;
       word_stay    <= '0;
       word_after   <= (WORD_W + 1)'(1);
@@ -210,7 +224,8 @@ module vxb_index_unit
       request_bank <= '0;
     end else begin
       tail_pending <= reading_tail && !index_grant;
-      reads_left   <= index_read ? reads_left_step : reads_left_stay;
+      reading      <= index_read ? left_step : left_stay;
+      reads_after  <= index_read ? reads_after_step : reads_after_stay;
       if (index_read && !left_step) begin
         next_element <= '0;
         word_stay    <= '0;

@@ -170,8 +170,8 @@ module vxb_lane
 
   logic                         plan_no_elements;
   logic                         plan_several_elements;
-  logic [VL_W-LANE_W-1:0]       plan_element_count;
   logic [VL_W-LANE_W-1:0]       plan_last_slot;
+  logic [VL_W-LANE_W-1:0]       plan_last_slot_less;
   logic [WORD_W-1:0]            plan_last_word;
   logic [DATA_W/8-1:0]          plan_tail_bytes;
   logic                         plan_tail_first;
@@ -186,8 +186,8 @@ module vxb_lane
     .vta              (cmd_vta),
     .no_elements      (plan_no_elements),
     .several_elements (plan_several_elements),
-    .element_count    (plan_element_count),
     .last_slot        (plan_last_slot),
+    .last_slot_less   (plan_last_slot_less),
     .last_word        (plan_last_word),
     .tail_bytes       (plan_tail_bytes),
     .tail_first       (plan_tail_first),
@@ -199,6 +199,7 @@ module vxb_lane
   logic [NUM_BANKS-1:0]         index_bank_held;
   logic [ROW_W-1:0]             index_row;
   logic                         index_grant;
+  logic [NUM_BANKS-1:0]         index_blocked;
   logic [DATA_W-1:0]            read_word;
   logic                         tail_valid;
   logic                         zero_push;
@@ -219,8 +220,8 @@ module vxb_lane
     .cmd_ei16              (cmd_ei16),
     .plan_no_elements      (plan_no_elements),
     .plan_several_elements (plan_several_elements),
-    .plan_element_count    (plan_element_count),
     .plan_last_slot        (plan_last_slot),
+    .plan_last_slot_less   (plan_last_slot_less),
     .plan_tail_first       (plan_tail_first),
     .plan_tail_bank        (plan_tail_bank),
     .plan_tail_row         (plan_tail_row),
@@ -228,6 +229,7 @@ module vxb_lane
     .index_bank_held       (index_bank_held),
     .index_row             (index_row),
     .index_grant           (index_grant),
+    .index_blocked         (index_blocked),
     .bank_rdata            (bank_rdata),
     .read_word             (read_word),
     .tail_valid            (tail_valid),
@@ -336,27 +338,28 @@ module vxb_lane
   logic                         dest_grant;
 
   vxb_dest_write u_dest (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .scan_en            (scan_en),
-    .peer_alive         (top_alive),
-    .cmd_new            (cmd_new),
-    .cmd_vd             (cmd_vd),
-    .cmd_vta            (cmd_vta),
-    .plan_no_elements   (plan_no_elements),
-    .plan_element_count (plan_element_count),
-    .plan_last_word     (plan_last_word),
-    .plan_tail_bytes    (plan_tail_bytes),
-    .tail_valid         (tail_valid),
-    .read_word          (read_word),
-    .word_in_valid      (word_in_valid),
-    .word_in            (word_in),
-    .word_in_credit     (word_in_credit),
-    .dest_bank          (dest_bank),
-    .dest_row           (dest_row),
-    .dest_data          (dest_data),
-    .dest_grant         (dest_grant),
-    .done               (done)
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .scan_en               (scan_en),
+    .peer_alive            (top_alive),
+    .cmd_new               (cmd_new),
+    .cmd_vd                (cmd_vd),
+    .cmd_vta               (cmd_vta),
+    .plan_no_elements      (plan_no_elements),
+    .plan_several_elements (plan_several_elements),
+    .plan_last_slot        (plan_last_slot),
+    .plan_last_word        (plan_last_word),
+    .plan_tail_bytes       (plan_tail_bytes),
+    .tail_valid            (tail_valid),
+    .read_word             (read_word),
+    .word_in_valid         (word_in_valid),
+    .word_in               (word_in),
+    .word_in_credit        (word_in_credit),
+    .dest_bank             (dest_bank),
+    .dest_row              (dest_row),
+    .dest_data             (dest_data),
+    .dest_grant            (dest_grant),
+    .done                  (done)
   );
 
   // --------------------------------------------------------------------------
@@ -383,6 +386,7 @@ module vxb_lane
     .index_bank_held (index_bank_held),
     .index_row       (index_row),
     .index_grant     (index_grant),
+    .index_blocked   (index_blocked),
     .queue_taken     (queue_taken),
     .queue_bank      (grant_bank),
     .queue_row       (grant_row),
