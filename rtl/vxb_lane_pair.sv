@@ -6,7 +6,7 @@
 module vxb_lane_pair
   import vxb_pkg::*;
 #(
-  parameter int REQUEST_QUEUE_DEPTH = 8
+  parameter int REQUEST_QUEUE_DEPTH = 12
 ) (
   // Clocks, resets and test
   input  logic                                       clk_core,

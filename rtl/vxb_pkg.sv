@@ -28,8 +28,8 @@ package vxb_pkg;
   localparam int WRITE_TO_DONE  = 2;
 
   // Credited buffer depths
-  localparam int REQ_STAGE_DEPTH = 4;
-  localparam int RSP_STAGE_DEPTH = 4;
+  localparam int REQ_STAGE_DEPTH = 6;
+  localparam int RSP_STAGE_DEPTH = 8;
   localparam int WORD_FIFO_DEPTH = 8;
 
   // Scan chains
