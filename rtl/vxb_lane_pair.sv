@@ -92,20 +92,24 @@ module vxb_lane_pair
   // --------------------------------------------------------------------------
 
   logic core_rst_n;
+  logic port_rst_n;
   logic ring_rst_n;
+  logic ring_port_rst_n;
 
   vxb_reset_sync u_core_reset (
-    .clk       (clk_core),
-    .rst_in_n  (rst_core_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_rst_n)
+    .clk        (clk_core),
+    .rst_in_n   (rst_core_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (core_rst_n),
+    .rst_port_n (port_rst_n)
   );
 
   vxb_reset_sync u_ring_reset (
-    .clk       (clk_ring),
-    .rst_in_n  (rst_ring_n),
-    .test_mode (test_mode),
-    .rst_out_n (ring_rst_n)
+    .clk        (clk_ring),
+    .rst_in_n   (rst_ring_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (ring_rst_n),
+    .rst_port_n (ring_port_rst_n)
   );
 
   // Chains are stitched by the flow
@@ -145,8 +149,8 @@ module vxb_lane_pair
     end
   end
 
-  assign seq_pair_alive = pair_alive && core_rst_n;
-  assign ring_alive     = ring_node_alive && ring_rst_n;
+  assign seq_pair_alive = pair_alive && port_rst_n;
+  assign ring_alive     = ring_node_alive && ring_port_rst_n;
 
   // --------------------------------------------------------------------------
   // Command port register
@@ -168,7 +172,7 @@ module vxb_lane_pair
   logic                      busy;
   logic                      busy_next;
 
-  assign seq_cmd_ready = cmd_ready && core_rst_n;
+  assign seq_cmd_ready = cmd_ready && port_rst_n;
   assign cmd_accept    = seq_cmd_valid && seq_cmd_ready;
   assign busy_next     = cmd_accept || (busy && !(&(done_seen | lane_done)));
 
@@ -204,7 +208,7 @@ module vxb_lane_pair
     cmd_ei16 <= seq_cmd_ei16;
   end
 
-  assign seq_done = lane_done & {LANES_PER_PAIR{core_rst_n}};
+  assign seq_done = lane_done & {LANES_PER_PAIR{port_rst_n}};
 
   // --------------------------------------------------------------------------
   // Lanes
@@ -320,15 +324,15 @@ module vxb_lane_pair
   );
 
   // Readies, valids and credit pulses fall with the reset at once
-  assign arith_rd_ready      = rd_ready & {LANES_PER_PAIR*READ_PORTS{core_rst_n}};
-  assign arith_rd_rvalid     = rd_rvalid & {LANES_PER_PAIR*READ_PORTS{core_rst_n}};
-  assign arith_wr_ready      = wr_ready & {LANES_PER_PAIR{core_rst_n}};
-  assign lsu_req_ready       = lsu_ready & {LANES_PER_PAIR{core_rst_n}};
-  assign lsu_rsp_valid       = lsu_valid & {LANES_PER_PAIR{core_rst_n}};
-  assign xbar_req_out_valid  = req_out_valid & {LANES_PER_PAIR{core_rst_n}};
-  assign xbar_req_in_credit  = req_in_credit & {LANES_PER_PAIR{core_rst_n}};
-  assign xbar_rsp_out_valid  = rsp_out_valid & {LANES_PER_PAIR{core_rst_n}};
-  assign xbar_word_in_credit = word_in_credit & {LANES_PER_PAIR{core_rst_n}};
+  assign arith_rd_ready      = rd_ready & {LANES_PER_PAIR*READ_PORTS{port_rst_n}};
+  assign arith_rd_rvalid     = rd_rvalid & {LANES_PER_PAIR*READ_PORTS{port_rst_n}};
+  assign arith_wr_ready      = wr_ready & {LANES_PER_PAIR{port_rst_n}};
+  assign lsu_req_ready       = lsu_ready & {LANES_PER_PAIR{port_rst_n}};
+  assign lsu_rsp_valid       = lsu_valid & {LANES_PER_PAIR{port_rst_n}};
+  assign xbar_req_out_valid  = req_out_valid & {LANES_PER_PAIR{port_rst_n}};
+  assign xbar_req_in_credit  = req_in_credit & {LANES_PER_PAIR{port_rst_n}};
+  assign xbar_rsp_out_valid  = rsp_out_valid & {LANES_PER_PAIR{port_rst_n}};
+  assign xbar_word_in_credit = word_in_credit & {LANES_PER_PAIR{port_rst_n}};
 
   // --------------------------------------------------------------------------
   // Counters
