@@ -73,7 +73,9 @@ module vxb_top
   // --------------------------------------------------------------------------
 
   logic core_rst_n_sync;
+  logic core_port_rst_n;
   logic ring_rst_n_sync;
+  logic ring_port_rst_n;
   logic top_alive_q;
   logic top_alive;
   logic ring_open_q;
@@ -83,17 +85,19 @@ module vxb_top
   logic [NUM_PAIRS-1:0] pair_ring_alive;
 
   vxb_reset_sync u_core_reset_sync (
-    .clk       (clk_core),
-    .rst_in_n  (rst_core_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_rst_n_sync)
+    .clk        (clk_core),
+    .rst_in_n   (rst_core_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (core_rst_n_sync),
+    .rst_port_n (core_port_rst_n)
   );
 
   vxb_reset_sync u_ring_reset_sync (
-    .clk       (clk_ring),
-    .rst_in_n  (rst_ring_n),
-    .test_mode (test_mode),
-    .rst_out_n (ring_rst_n_sync)
+    .clk        (clk_ring),
+    .rst_in_n   (rst_ring_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (ring_rst_n_sync),
+    .rst_port_n (ring_port_rst_n)
   );
 
   always_ff @(posedge clk_core) begin
@@ -113,8 +117,9 @@ module vxb_top
     end
   end
 
-  assign top_alive = top_alive_q && core_rst_n_sync;
-  assign ring_open = ring_open_q && ring_rst_n_sync;
+  // Ports are gated by the light copy of each synchronized reset
+  assign top_alive = top_alive_q && core_port_rst_n;
+  assign ring_open = ring_open_q && ring_port_rst_n;
 
   // --------------------------------------------------------------------------
   // Sequencer
@@ -138,6 +143,7 @@ module vxb_top
   vxb_sequencer u_sequencer (
     .clk              (clk_core),
     .rst_n            (core_rst_n_sync),
+    .port_rst_n       (core_port_rst_n),
     .scan_en          (scan_en),
     .issue_valid      (issue_valid),
     .issue_ready      (issue_ready),
@@ -189,6 +195,7 @@ module vxb_top
   vxb_req_xbar u_req_xbar (
     .clk            (clk_core),
     .rst_n          (core_rst_n_sync),
+    .port_rst_n     (core_port_rst_n),
     .scan_en        (scan_en),
     .source_alive   (lane_alive),
     .source_valid   (source_valid),
@@ -219,6 +226,7 @@ module vxb_top
   vxb_rsp_xbar u_rsp_xbar (
     .clk           (clk_core),
     .rst_n         (core_rst_n_sync),
+    .port_rst_n    (core_port_rst_n),
     .scan_en       (scan_en),
     .sew           (cmd_sew),
     .owner_alive   (lane_alive),
@@ -237,6 +245,7 @@ module vxb_top
     vxb_rsp_buffer u_buffer (
       .clk          (clk_core),
       .rst_n        (core_rst_n_sync),
+      .port_rst_n   (core_port_rst_n),
       .scan_en      (scan_en),
       .write        (buffer_write[lane]),
       .write_word   (buffer_word[lane*WORD_W +: WORD_W]),

@@ -8,6 +8,7 @@ module vxb_req_xbar
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            port_rst_n,
   input  logic                            scan_en,
 
   // Source lanes
@@ -28,8 +29,10 @@ module vxb_req_xbar
   // Holds up to 15 credits, above the largest queue depth allowed (12)
   localparam int OWNER_CREDIT_W = 4;
 
+  xbar_req_t                        arrival   [NUM_LANES];
+  xbar_req_t                        stored    [NUM_LANES];
   xbar_req_t                        head      [NUM_LANES];
-  logic      [NUM_LANES-1:0]        head_valid;
+  logic      [NUM_LANES-1:0]        stored_valid;
   logic      [NUM_LANES-1:0]        granted;
   logic      [NUM_LANES-1:0]        credit_available;
   logic      [NUM_LANES-1:0]        any_grant;
@@ -41,37 +44,42 @@ module vxb_req_xbar
   // --------------------------------------------------------------------------
 
   for (genvar source = 0; source < NUM_LANES; source++) begin : g_source
-    logic [XBAR_REQ_W-1:0] head_bits;
+    logic [XBAR_REQ_W-1:0] stored_bits;
 
     vxb_xbar_stage #(
       .WIDTH (XBAR_REQ_W),
       .DEPTH (REQ_STAGE_DEPTH)
     ) u_stage (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .scan_en    (scan_en),
-      .peer_alive (source_alive[source]),
-      .in_valid   (source_valid[source]),
-      .in_data    (source_payload[source*XBAR_REQ_W +: XBAR_REQ_W]),
-      .credit     (source_credit[source]),
-      .head_valid (head_valid[source]),
-      .head_data  (head_bits),
-      .granted    (granted[source])
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .port_rst_n   (port_rst_n),
+      .scan_en      (scan_en),
+      .peer_alive   (source_alive[source]),
+      .in_valid     (source_valid[source]),
+      .in_data      (source_payload[source*XBAR_REQ_W +: XBAR_REQ_W]),
+      .credit       (source_credit[source]),
+      .stored_valid (stored_valid[source]),
+      .stored_data  (stored_bits),
+      .granted      (granted[source])
     );
 
-    assign head[source] = xbar_req_t'(head_bits);
+    assign arrival[source] = xbar_req_t'(source_payload[source*XBAR_REQ_W +: XBAR_REQ_W]);
+    assign stored[source]  = xbar_req_t'(stored_bits);
+    assign head[source]    = stored_valid[source] ? stored[source] : arrival[source];
   end
 
   // --------------------------------------------------------------------------
   // Arbitration per owner
   // --------------------------------------------------------------------------
 
+  // The stored head is decoded from registers, and the arrival on its own,
+  // so that an arrival passes one gate before the arbiter.
   always_comb begin
     for (int owner = 0; owner < NUM_LANES; owner++) begin
       for (int source = 0; source < NUM_LANES; source++) begin
-        request[owner][source] = head_valid[source]
-                              && (head[source].lane == LANE_W'(owner))
-                              && credit_available[owner];
+        request[owner][source] = credit_available[owner]
+                              && (stored_valid[source] ? (stored[source].lane == LANE_W'(owner))
+                                                       : (source_valid[source] && (arrival[source].lane == LANE_W'(owner))));
       end
       any_grant[owner] = (request[owner] != '0);
     end
@@ -156,7 +164,7 @@ module vxb_req_xbar
       payload_q <= winner[owner];
     end
 
-    assign owner_valid[owner]                             = valid_q && rst_n;
+    assign owner_valid[owner]                             = valid_q && port_rst_n;
     assign owner_payload[owner*XBAR_REQ_W +: XBAR_REQ_W] = payload_q;
   end
 

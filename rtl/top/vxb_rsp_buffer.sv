@@ -8,6 +8,7 @@ module vxb_rsp_buffer
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   port_rst_n,
   input  logic                   scan_en,
 
   // Winning element, copied across the word
@@ -118,7 +119,7 @@ module vxb_rsp_buffer
     word_q.data <= {high_rdata[DATA_W-RAM_W-1:0], low_rdata};
   end
 
-  assign word_valid   = valid_q && rst_n;
+  assign word_valid   = valid_q && port_rst_n;
   assign word_payload = word_q;
 
 endmodule

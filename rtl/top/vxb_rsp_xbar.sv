@@ -8,6 +8,7 @@ module vxb_rsp_xbar
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            port_rst_n,
   input  logic                            scan_en,
   input  logic [SEW_W-1:0]                sew,
 
@@ -30,9 +31,11 @@ module vxb_rsp_xbar
 
   localparam int WORD_CREDIT_W = $clog2(WORD_FIFO_DEPTH + 1);
 
+  xbar_rsp_t                        arrival   [NUM_LANES];
+  xbar_rsp_t                        stored    [NUM_LANES];
   xbar_rsp_t                        head      [NUM_LANES];
   logic      [7:0]                  head_mask [NUM_LANES];
-  logic      [NUM_LANES-1:0]        head_valid;
+  logic      [NUM_LANES-1:0]        stored_valid;
   logic      [NUM_LANES-1:0]        granted;
   logic      [NUM_LANES-1:0]        credit_available;
   logic      [NUM_LANES-1:0]        request   [NUM_LANES];
@@ -43,21 +46,17 @@ module vxb_rsp_xbar
   // --------------------------------------------------------------------------
 
   for (genvar owner = 0; owner < NUM_LANES; owner++) begin : g_owner
-    xbar_rsp_t             arrival;
-    xbar_rsp_t             replicated;
-    logic [XBAR_RSP_W-1:0] head_bits;
+    logic [XBAR_RSP_W-1:0] stored_bits;
 
     // The element is copied into every slot of its width on arrival, so
     // that the byte mask alone places it in the buffer entry.
-    assign arrival = xbar_rsp_t'(owner_payload[owner*XBAR_RSP_W +: XBAR_RSP_W]);
-
     always_comb begin
-      replicated = arrival;
+      arrival[owner] = xbar_rsp_t'(owner_payload[owner*XBAR_RSP_W +: XBAR_RSP_W]);
       case (sew)
-        2'd0:    replicated.data = {8{arrival.data[7:0]}};
-        2'd1:    replicated.data = {4{arrival.data[15:0]}};
-        2'd2:    replicated.data = {2{arrival.data[31:0]}};
-        default: replicated.data = arrival.data;
+        2'd0:    arrival[owner].data = {8{arrival[owner].data[7:0]}};
+        2'd1:    arrival[owner].data = {4{arrival[owner].data[15:0]}};
+        2'd2:    arrival[owner].data = {2{arrival[owner].data[31:0]}};
+        default: arrival[owner].data = arrival[owner].data;
       endcase
     end
 
@@ -65,19 +64,21 @@ module vxb_rsp_xbar
       .WIDTH (XBAR_RSP_W),
       .DEPTH (RSP_STAGE_DEPTH)
     ) u_stage (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .scan_en    (scan_en),
-      .peer_alive (owner_alive[owner]),
-      .in_valid   (owner_valid[owner]),
-      .in_data    (replicated),
-      .credit     (owner_credit[owner]),
-      .head_valid (head_valid[owner]),
-      .head_data  (head_bits),
-      .granted    (granted[owner])
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .port_rst_n   (port_rst_n),
+      .scan_en      (scan_en),
+      .peer_alive   (owner_alive[owner]),
+      .in_valid     (owner_valid[owner]),
+      .in_data      (arrival[owner]),
+      .credit       (owner_credit[owner]),
+      .stored_valid (stored_valid[owner]),
+      .stored_data  (stored_bits),
+      .granted      (granted[owner])
     );
 
-    assign head[owner] = xbar_rsp_t'(head_bits);
+    assign stored[owner] = xbar_rsp_t'(stored_bits);
+    assign head[owner]   = stored_valid[owner] ? stored[owner] : arrival[owner];
 
     // Formed beside the arbiters, ahead of the grant
     always_comb begin
@@ -94,12 +95,14 @@ module vxb_rsp_xbar
   // Arbitration per destination
   // --------------------------------------------------------------------------
 
+  // The stored head is decoded from registers, and the arrival on its own,
+  // so that an arrival passes one gate before the arbiter.
   always_comb begin
     for (int destination = 0; destination < NUM_LANES; destination++) begin
       for (int owner = 0; owner < NUM_LANES; owner++) begin
-        request[destination][owner] = head_valid[owner]
-                                   && (head[owner].lane == LANE_W'(destination))
-                                   && credit_available[destination];
+        request[destination][owner] = credit_available[destination]
+                                   && (stored_valid[owner] ? (stored[owner].lane == LANE_W'(destination))
+                                                           : (owner_valid[owner] && (arrival[owner].lane == LANE_W'(destination))));
       end
       write[destination] = (request[destination] != '0);
     end

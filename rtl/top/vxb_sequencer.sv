@@ -8,6 +8,7 @@ module vxb_sequencer
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 port_rst_n,
   input  logic                 scan_en,
 
   // Issue and completion
@@ -154,9 +155,9 @@ module vxb_sequencer
     end
   end
 
-  assign issue_ready      = ready_q && rst_n;
-  assign issue_done_valid = done_valid && rst_n;
+  assign issue_ready      = ready_q && port_rst_n;
+  assign issue_done_valid = done_valid && port_rst_n;
   assign issue_done_error = done_error;
-  assign cmd_valid        = cmd_valid_q & {NUM_PAIRS{rst_n}};
+  assign cmd_valid        = cmd_valid_q & {NUM_PAIRS{port_rst_n}};
 
 endmodule

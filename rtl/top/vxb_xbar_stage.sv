@@ -9,6 +9,7 @@ module vxb_xbar_stage #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
   input  logic             scan_en,
   input  logic             peer_alive,
 
@@ -16,8 +17,8 @@ module vxb_xbar_stage #(
   input  logic [WIDTH-1:0] in_data,
   output logic             credit,
 
-  output logic             head_valid,
-  output logic [WIDTH-1:0] head_data,
+  output logic             stored_valid,
+  output logic [WIDTH-1:0] stored_data,
   input  logic             granted
 );
 
@@ -32,14 +33,14 @@ module vxb_xbar_stage #(
   logic               pop;
 
   // --------------------------------------------------------------------------
-  // Candidate
+  // Oldest stored entry
   // --------------------------------------------------------------------------
 
   // An arrival that finds the stage empty is offered to the arbiters in the
   // same cycle, and enters the stage only if it loses.
-  assign head_valid = occupied || in_valid;
-  assign head_data  = occupied ? entries[read_ptr] : in_data;
-  assign pop        = occupied && granted;
+  assign stored_valid = occupied;
+  assign stored_data  = entries[read_ptr];
+  assign pop          = occupied && granted;
 
   // --------------------------------------------------------------------------
   // Storage
@@ -103,21 +104,23 @@ module vxb_xbar_stage #(
   // --------------------------------------------------------------------------
 
   logic [COUNT_W-1:0] initial_left;
-  logic               send_initial;
+  logic               initial_due;
   logic               credit_q;
 
   // The initial credits go out one a cycle once the sender is alive, and
   // give way to a returned credit.
-  assign send_initial = peer_alive && (initial_left != '0) && !granted;
-  assign credit       = credit_q && rst_n;
+  assign initial_due = peer_alive && (initial_left != '0);
+  assign credit      = credit_q && port_rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       initial_left <= COUNT_W'(DEPTH);
       credit_q     <= 1'b0;
     end else begin
-      initial_left <= initial_left - COUNT_W'(send_initial);
-      credit_q     <= granted || send_initial;
+      if (initial_due && !granted) begin
+        initial_left <= initial_left - 1'b1;
+      end
+      credit_q <= granted || initial_due;
     end
   end
 
