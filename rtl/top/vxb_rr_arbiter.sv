@@ -16,8 +16,8 @@ module vxb_rr_arbiter #(
   // Grant
   // --------------------------------------------------------------------------
 
-  // Bit i of the priority mask is set for the requesters after the last
-  // winner. The masked and the plain search run side by side.
+  // Bit i of the priority mask is set while requester i comes after the
+  // last winner. The masked and the plain search run side by side.
   logic [N-1:0] priority_mask;
   logic [N-1:0] masked;
   logic [N-1:0] masked_below;
@@ -44,12 +44,15 @@ module vxb_rr_arbiter #(
   // --------------------------------------------------------------------------
 
   // The requesters below the winner are those below the first bit of the
-  // vector that won, which are known as early as the grant.
+  // vector that won, which are known as early as the grant. Nothing is
+  // below requester 0, so its mask bit is the constant 0.
+  assign priority_mask[0] = 1'b0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      priority_mask <= '0;
+      priority_mask[N-1:1] <= '0;
     end else if (request != '0) begin
-      priority_mask <= (masked != '0) ? masked_below : request_below;
+      priority_mask[N-1:1] <= (masked != '0) ? masked_below[N-1:1] : request_below[N-1:1];
     end
   end
 
