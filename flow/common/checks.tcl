@@ -120,23 +120,28 @@ proc check_macros {site_width row_height} {
 # ----------------------------------------------------------------------------
 # Supplies
 # ----------------------------------------------------------------------------
-# Every supply pin of every instance is on its net, and each net forms one
-# grid.
-proc check_supplies {nets} {
+# Every supply pin of every instance is on the grid's net of its kind, and
+# each net forms one grid that reaches every pin.
+proc check_supplies {power ground} {
   set block [ord::get_db_block]
   set faults {}
   foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
-      if {[$iterm getNet] eq "NULL"} {
-        lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+      set kind [[$iterm getMTerm] getSigType]
+      if {$kind ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {$net eq "NULL"} {
+        lappend faults "$pin is unconnected"
+      } elseif {[$net getName] ne [expr {$kind eq "POWER" ? $power : $ground}]} {
+        lappend faults "$pin is on [$net getName]"
       }
     }
   }
   if {[llength $faults]} {
     error "unconnected supply pins: [llength $faults], first:\n[join [lrange $faults 0 20] \n]"
   }
-  foreach net $nets {
+  foreach net [list $power $ground] {
     check_power_grid -net $net
   }
 }
