@@ -15,7 +15,7 @@ SYNTH_EFFORT ?= medium
 
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: all synth floorplan place model ci ci-flow ci-equiv clean FORCE equiv-vxb_lane_pair \
+.PHONY: all synth floorplan place model ci ci-flow ci-equiv ci-early picture clean FORCE equiv-vxb_lane_pair \
         synth-vxb_lane_pair synth-vxb_top floorplan-vxb_lane_pair floorplan-vxb_top \
         pdn-vxb_lane_pair pdn-vxb_top place-vxb_lane_pair place-vxb_top
 
@@ -155,7 +155,27 @@ ci-flow: place-vxb_lane_pair
 
 ci-equiv: equiv-vxb_lane_pair
 
-ci: ci-flow ci-equiv
+# The sign-off command's early checks, on the partition's placed DEF and on
+# the top's synthesized netlist.
+ci-early: $(PAIR_PLACED) $(BUILD)/vxb_top/synth/vxb_top.v
+	signoff run signoff/vxb_lane_pair.toml --early $(BUILD)/vxb_lane_pair/place/vxb_lane_pair.def
+	signoff run signoff/vxb_top.toml --early $(BUILD)/vxb_top/synth/vxb_top.v
+
+ci: ci-flow ci-equiv ci-early
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+# The placed partition, without its supply straps, for the documents; 16
+# colours keep the file near 70 kB.
+runs/vxb_lane_pair_placed.png: $(PAIR_PLACED) scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/vxb_lane_pair/place/vxb_lane_pair.def \
+	PICTURE_PNG=$(BUILD)/vxb_lane_pair/placed.png \
+	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,vxb_lane_pair)" \
+	openroad -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/vxb_lane_pair/picture.log 2>&1
+	convert $(BUILD)/vxb_lane_pair/placed.png -colors 16 PNG8:$@
+
+picture: runs/vxb_lane_pair_placed.png
 
 # ----------------------------------------------------------------------------
 # Models and cleaning

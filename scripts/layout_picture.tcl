@@ -13,4 +13,4 @@ set hidden {}
 foreach control {Nets/Power Nets/Ground} {
   lappend hidden -display_option [list $control false]
 }
-save_image -width 1400 {*}$hidden $::env(PICTURE_PNG)
+save_image -width 700 {*}$hidden $::env(PICTURE_PNG)
