@@ -42,9 +42,9 @@ Name                   Value  Meaning
 READ_LATENCY           2      Edges from the acceptance of an arithmetic read to its data
 ISSUE_TO_INDEX         3      Edges from issue acceptance to the first index read
 WRITE_TO_DONE          2      Edges from the last destination write to issue_done_valid
-REQUEST_QUEUE_DEPTH    8      Request queue entries per lane (partition parameter, 4 to 12)
-REQ_STAGE_DEPTH        4      Top request stage entries per source lane
-RSP_STAGE_DEPTH        4      Top response stage entries per owner lane
+REQUEST_QUEUE_DEPTH    12     Request queue entries per lane (partition parameter, 4 to 12)
+REQ_STAGE_DEPTH        6      Top request stage entries per source lane
+RSP_STAGE_DEPTH        8      Top response stage entries per owner lane
 WORD_FIFO_DEPTH        8      Destination word FIFO entries per lane
 TOP_SCAN_CHAINS        25     Scan chains of ``vxb_top``
 PAIR_SCAN_CHAINS       5      Scan chains of ``vxb_lane_pair``
@@ -289,13 +289,15 @@ writes nothing and sends no command to the lanes.
 
 * vl > VLMAX for its SEW.
 * vd = vs2.
-* vd inside the index group (vd = vs1, or vd = vs1+1 when the group has two
-  registers).
-* vrgatherei16.vv at SEW 8 with an odd vs1.
+* vd = vs1, for either index width and every SEW.
+* vrgatherei16.vv at SEW 8, where the index group has two registers, with an
+  odd vs1 or with vd = vs1+1.
 
-A gather with vl = 0 that is not reserved completes with issue_done_error = 0
-and writes nothing. Both cases raise issue_done_valid at the edge after
-acceptance. The sources may overlap each other (vs1 = vs2 is allowed).
+The checks are made on the issue fields alone, and a reserved encoding with
+vl = 0 also completes with issue_done_error = 1. A gather with vl = 0 that is
+not reserved completes with issue_done_error = 0 and writes nothing. Both
+cases raise issue_done_valid at the edge after acceptance. The sources may
+overlap each other (vs1 = vs2 is allowed).
 
 4.4 Issue and completion
 ------------------------
@@ -331,23 +333,24 @@ W + WRITE_TO_DONE          issue_done_valid rises
 
 The latency figure and the rate figure are taken from the issue ports. Let
 C = D - N, where N is the acceptance edge and D the edge at which
-issue_done_valid rises (the testbench first samples it high at D+1).
+issue_done_valid rises (the testbench first samples it high at D+1). C does
+not depend on issue_done_ready, which only delays the handover.
 
 The latency figure is L = C - ISSUE_TO_INDEX - WRITE_TO_DONE. It is the
-largest L over runs with vl from 1 to 8 (one element per lane), vta = 1, every
-SEW and both index widths, indices whose owning lanes (idx mod 8) are
-distinct, no operand or load-store traffic and issue_done_ready held at 1.
-The specification's limit is 16 cycles, and the gather path of the
-*Spadebill-VXB Specification* (section 6) gives 12.
+largest L over runs with vl of at most 8 (one element per lane), vta = 1,
+every SEW and both index widths, indices whose owning lanes (idx mod 8) are
+distinct and no operand or load-store traffic. The specification's limit is
+16 cycles, and the gather path of the *Spadebill-VXB Specification*
+(section 6) gives 12.
 
-The rate figure is R = vl / (C - C1 + 1), where C1 is C of the latency run
-with vl = 8 at the same SEW and index width. It removes the fill and drain of
-the pipeline, which a gather of one element per lane takes alone. The runs
-use vl = VLMAX, vta = 1, indices drawn uniformly from 0 to
-min(VLMAX, 2^EEW) - 1, no operand or load-store traffic and issue_done_ready
-held at 1, at SEW 8, 32 and 64 with both index widths. The figure is the
-lowest R of these six runs, and the specification's limit is at least 4.0
-elements per cycle.
+The rate figure is the whole-gather rate at SEW 8. Its runs use vl = VLMAX
+(2048 elements), vta = 1, indices drawn uniformly from 0 to
+min(VLMAX, 2^EEW) - 1 and no operand or load-store traffic, with both index
+widths. For each index width the rate is the number of elements of its runs
+divided by the sum of their C, and the figure is the lower of the two. It
+includes the issue and completion overheads and the fill and drain of the
+pipeline. The specification's limit is at least 4.0 elements per cycle, so a
+2048-element gather must reach issue_done_valid with C of at most 512.
 
 5 Register ring
 ===============
@@ -395,9 +398,14 @@ Bit    Field          Reset  Meaning
 1      SNAPSHOT       0      Write 1 to copy the counters into the holding registers. Reads 1 while the copy runs
 =====  =============  =====  ==========================================================
 
-Writing 0 to SNAPSHOT has no effect. A write of 1 while SNAPSHOT reads 1
-either joins the copy in progress or starts one more copy after it, and
-SNAPSHOT reads 1 until the last of them is done.
+A write to CONTROL always sets COUNT_ENABLE to bit 0 of its data. Writing 0
+to SNAPSHOT has no effect. A write of 1 while SNAPSHOT reads 1 depends on the
+phase of the handshake that it finds (section 5.4). While the request is
+raised, the write joins that copy and no further copy is made. After the
+request has dropped and while the synchronized acknowledge is still high, the
+write is held pending and raises a new request once the acknowledge has
+fallen. SNAPSHOT reads 1 while the request is raised, while a write is
+pending and while the synchronized acknowledge is high.
 
 5.3 Counters
 ------------
@@ -416,10 +424,23 @@ COUNTER3  Lane 2k+1 conflict cycles  Gathers completed with error
 ========  =========================  =============================================================
 
 A source read is a bank read granted to a queued gather request. A conflict
-cycle is a cycle in which a queued request waited although the lane held a
-response credit, because its bank was taken. A level counts the events of a
-gather only when COUNT_ENABLE of its node was 1 as the core saw it when that
-level took the gather.
+cycle is a cycle in which the lane's queue may grant and at least one valid
+queue entry finds its bank asked for by higher-ranked traffic, whether or not
+another entry is granted. The queue may grant when a response credit is left
+after the zero element sent in that cycle, if any, and the cycle is not the
+first one after the partition took the command. Higher-ranked traffic is an
+arithmetic access accepted at the previous edge, the head of the load-store
+queue, a destination word write and the lane's next index or tail read.
+
+A crossbar loss is counted for a source lane (or owner lane) whose stage
+head, or whose arrival when its stage is empty, asks for an owner (or
+destination) that holds a credit and is not granted. A head that waits
+because its owner or destination has no credit is not a loss.
+
+A level counts the events of a gather only when COUNT_ENABLE of its node was
+1 as the core saw it when that level took the gather. The top samples its
+synchronized copy at the issue acceptance edge, and each partition samples
+its own at the edge at which it takes the command.
 
 5.4 Snapshot
 ------------
@@ -429,8 +450,9 @@ raises a request, the core copies its counters into a snapshot register and
 raises an acknowledge, the ring captures the snapshot register into the
 holding registers when the synchronized acknowledge arrives and then drops
 the request. SNAPSHOT reads 0 again when the synchronized acknowledge has
-fallen. The outside polls CONTROL until SNAPSHOT reads 0 and then reads the
-counters. A copy takes a few clk_ring cycles and has no fixed length.
+fallen and no write is pending. The outside polls CONTROL until SNAPSHOT
+reads 0 and then reads the counters. A copy takes a few clk_ring cycles and
+has no fixed length.
 
 6 Resets
 ========
@@ -439,13 +461,19 @@ counters. A copy takes a few clk_ring cycles and has no fixed length.
 -------------------------
 
 rst_core_n and rst_ring_n are asynchronous and active low. Each level has its
-own two-stage reset synchronizer per clock, which asserts at once and
-releases at the second edge of its clock. Every ready and every output valid
-is the AND of its register and the synchronized reset of its level and
-domain, so it falls as soon as the reset input falls and no port accepts a
-transfer while the logic behind it is in reset. Both clocks run while either
-reset is asserted, and a reset is held for at least two cycles of its own
-clock. The testbench changes a reset away from the rising edges of its clock.
+own reset synchronizer per clock. Its second stage resets the logic and
+releases at the second edge of the clock after the reset input rises. A third
+stage, which releases one edge later, gates the ports. Both stages assert at
+once when the reset input falls. Every ready, every output valid, every
+credit pulse and every alive signal is the AND of its register and the third
+stage of its level and domain, so it falls as soon as the reset input falls.
+The gate opens at the edge at which the first register behind the port can
+leave its reset value, so no port accepts a transfer while the logic behind
+it is in reset. The ring node's own ready and valid are gated by the second
+stage, and they stay low until the same edge because their registers do.
+Both clocks run while either reset is asserted, and a reset is held for at
+least two cycles of its own clock. The testbench changes a reset away from
+the rising edges of its clock.
 
 6.2 Core reset alone
 --------------------
@@ -463,6 +491,9 @@ While rst_core_n is low the following holds.
 * The ring keeps running. Reads of the holding registers return the last
   snapshot. CONTROL keeps its value and reaches the core again through its
   synchronizer after the reset.
+* After the reset, the core keeps its snapshot acknowledge low for 31 core
+  cycles, so it can rise at edge R34 (section 6.4) at the earliest. The
+  core's snapshot register has no reset.
 * A snapshot cut by the reset completes after it. When the core had not yet
   acknowledged, the copy is made after the reset and every counter reads 0.
   When it had acknowledged, the holding registers receive either the values
@@ -489,17 +520,36 @@ While rst_ring_n is low the following holds.
 -----------------------------
 
 Let R1 be the first rising edge of the clock after the reset input rises, and
-R2, R3 and so on the edges after it. The synchronized reset releases at R2.
-arith_rd_ready, arith_wr_ready and lsu_req_ready rise at R3, so the first
-access is accepted at R4. An access accepted at R4 behaves as in normal
-operation. issue_ready rises once the sequencer and every lane are out of
-reset and has no fixed edge. The credits between the partitions and the top
-are given out after both levels are out of reset, and a gather accepted in
-the first cycle of issue_ready waits for them without error.
+R2, R3 and so on the edges after it. The logic's synchronized reset releases
+at R2, so its registers can first leave their reset values at R3, the edge
+at which the port gates open. The edges after a core reset are given below.
 
-After the ring reset, every node reports that it is out of reset at R3 and
-the top registers the AND of these reports at R4. ring_in_ready rises at R4,
-so the first packet is accepted at R5.
+=====  ==================================================================
+Edge   Event
+=====  ==================================================================
+R3     arith_rd_ready, arith_wr_ready and lsu_req_ready rise. Both levels
+       report alive (seq_pair_alive, seq_top_alive).
+R4     The first operand or load-store access can be accepted.
+       issue_ready rises. The top's stages send their first credit pulses.
+R5     The first gather can be accepted
+R6     The partitions' queues and word FIFOs send their first credit pulses
+R34    The earliest edge at which the core's snapshot acknowledge rises
+=====  ==================================================================
+
+An access accepted at R4 behaves as in normal operation. The initial credits
+are given out one per cycle, and a gather accepted at R5 may wait for them,
+without error.
+
+The edges after a ring reset are given below.
+
+=====  ==================================================================
+Edge   Event
+=====  ==================================================================
+R3     Every partition reports that it is out of ring reset (ring_alive)
+R4     The top registers the AND of these reports with its own release.
+       ring_in_ready rises.
+R5     The first packet can be accepted
+=====  ==================================================================
 
 7 Ordering
 ==========
@@ -658,7 +708,9 @@ partition until that partition has taken the command. Because issue_ready
 requires every seq_cmd_ready, all four normally take it at the same edge. A
 lane with elements raises seq_done at the edge at which its last element is
 written to its bank. A lane with n_l = 0 raises it at the edge after the
-partition takes the command.
+partition takes the command. seq_cmd_ready falls at the edge at which the
+partition takes a command, and rises again at the edge after the later of
+its two lanes' seq_done pulses has risen.
 
 8.4 Crossbar ports (``xbar_``)
 ------------------------------
@@ -721,8 +773,9 @@ replaces them.
 8.5 Ring ports
 --------------
 
-The ring ports of the partition have the same meaning as at the top. They connect the partition's node to its neighbours in the ring
-order of section 5.1.
+The ring ports of the partition have the same meaning as at the top. They
+connect the partition's node to its neighbours in the ring order of section
+5.1.
 
 ==============  ===  =====  ========  ===================================================
 Port            Dir  Width  Clock     Meaning
@@ -741,5 +794,6 @@ ring_out_data   out  16     clk_ring  Data
 ==============  ===  =====  ========  ===================================================
 
 The top registers the AND of its own ring reset release and the four
-ring_alive inputs, and gates both ring_in_ready at its port and the
-ring_in_valid into u_pair0 with it.
+ring_alive inputs. It gates with it ring_in_ready and ring_out_valid at its
+own ports, the ring_in_valid into u_pair0 and the ring_out_ready into
+u_pair3.
