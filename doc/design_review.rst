@@ -12,12 +12,14 @@ Spadebill-VXB Design Review
 
 The plan was reviewed before design work against the requirements alone. Each
 finding below comes with a case that fails under the plan as it stood, the
-fix now in the plan, and the test or run that must cover it. A cell reads
-open where that test or run does not exist yet.
+fix now in the plan, and the test or run that must cover it. The last
+column names the test or run that covers the finding so far, and reads open
+where none exists yet or where a part of the required coverage is still
+missing.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 7 25 20 10
+   :widths: 5 30 7 22 18 18
 
    * - No.
      - Failing case
@@ -37,7 +39,8 @@ open where that test or run does not exist yet.
        cycle model shows, with every hop and credit latency in the model.
      - Cycle model at 8 entries. Testbench identity gather at SEW 64 with its
        cycle count printed. Rate of the workload run.
-     - open
+     - Cycle model (*Gather Models*, section 1.4) and *Run Record: Gather
+       Cycle Model*. Testbench runs open.
    * - R2
      - Eight open words in the destination lane cap SEW 64 at 8 elements in
        flight per lane, 8/13 per cycle, and leave 3 cycles for all queueing
@@ -46,7 +49,7 @@ open where that test or run does not exist yet.
      - Assembly in the response buffer, one entry per destination word,
        written under the macros' write mask. No open-word limit remains.
      - Workload runs at SEW 32 and 64. Cycle model.
-     - open
+     - Cycle model (*Gather Models*, section 1.4). Workload runs open.
    * - R3
      - The 16-cycle bound at SEW 8. One index word read at edge 0 fed
        requests at edges 1 to 8, and the word was written only when
@@ -57,7 +60,8 @@ open where that test or run does not exist yet.
        edge 12.
      - Testbench latency runs at SEW 8, 16, 32 and 64 and both index widths,
        printing the largest latency.
-     - open
+     - Cycle model, 12 cycles (*Gather Models*, section 1.4). Testbench
+       runs open.
    * - R4
      - Overlapping gathers. A = vrgather v8, v1, v2, then
        B = vrgather v2, v3, v4. Lane 3 starts B and writes word 0 of v2 while
@@ -122,7 +126,7 @@ open where that test or run does not exist yet.
 2 Answers that differ from the plan
 ===================================
 
-The design answers four findings in its own way, as listed below.
+The design answers six findings in its own way, as listed below.
 
 .. list-table::
    :header-rows: 1
@@ -133,8 +137,10 @@ The design answers four findings in its own way, as listed below.
    * - R1
      - The stage depths are parameters that the cycle model sets. With the
        credit timing of the *Spadebill-VXB Specification* (section 7), the
-       request and response stages have a round trip of 5 cycles, and their
-       start depth of 4 is one short of it.
+       request and response stages have a round trip of 5 cycles. Their
+       start depth of 4 was one short of it, and the cycle model set them to
+       6 and 8 entries (*Run Record: Gather Cycle Model*, section 3). The
+       request queue is built with 12 entries, the top of the plan's range.
    * - R2
      - The response buffer keeps data only, with no byte valids. Each
        element write is followed by a read of its entry, and the word is
@@ -149,11 +155,17 @@ The design answers four findings in its own way, as listed below.
      - Each level also reports that it is out of reset to the other
        (seq_pair_alive, seq_top_alive, ring_alive), and a receiver gives out
        its initial credits only after its own reset and the peer's report.
+       The ports are gated by a third stage of the reset synchronizer, which
+       opens them at the edge at which the first register behind a port can
+       leave its reset value.
    * - R8, R9
      - The final port lists give about 1,000 wires at the corridor cut and
-       1,860 at the center opening, below the plan's estimates. The center's
-       width is set by its opening, because its area at 52% would give only
-       64 um.
+       1,860 at the center opening, below the plan's estimates. With the
+       plan's 16,000 top cells the center's width is set by its opening,
+       because its area at 52% would give only 64 um. The top's trial
+       synthesis gave 21,924 cells, for which the area at 52% gives about
+       79 um, so the area sets the width (*Spadebill-VXB Specification*,
+       section 11.2).
 
 3 Budgets recomputed
 ====================
