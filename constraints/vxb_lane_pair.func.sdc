@@ -46,7 +46,8 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 # ----------------------------------------------------------------------------
 set core [at_mean_arrival clk_core]
 
-# Arithmetic lanes, south edge
+# Arithmetic lanes, south edge, at the top's 350 ps plus 50 ps for its south
+# band buffer and wire
 set arith_in  [get_ports -filter "direction == input"  arith_*]
 set arith_out [get_ports -filter "direction == output" arith_*]
 set_input_delay  {*}$core -max 400 $arith_in
@@ -54,7 +55,8 @@ set_input_delay  {*}$core -min 0   $arith_in
 set_output_delay {*}$core -max 400 $arith_out
 set_output_delay {*}$core -min 0   $arith_out
 
-# Load-store unit, north edge
+# Load-store unit, north edge, at the top's 400 ps plus 50 ps for the wire
+# across the top's corridor
 set lsu_in  [get_ports -filter "direction == input"  lsu_*]
 set lsu_out [get_ports -filter "direction == output" lsu_*]
 set_input_delay  {*}$core -max 450 $lsu_in
@@ -62,7 +64,9 @@ set_input_delay  {*}$core -min 0   $lsu_in
 set_output_delay {*}$core -max 450 $lsu_out
 set_output_delay {*}$core -min 0   $lsu_out
 
-# Sequencer, crossbars and pair number, north edge toward the center
+# Sequencer, crossbars and pair number, north edge toward the center. Each
+# hop to the top's center is one cycle over up to 400 um, and the top keeps
+# 500 ps of it on the way in and 600 ps on the way out.
 set hop_in  [get_ports -filter "direction == input"  {seq_* xbar_* pair_id*}]
 set hop_out [get_ports -filter "direction == output" {seq_* xbar_*}]
 set_input_delay  {*}$core -max 500 $hop_in
@@ -83,7 +87,7 @@ set_output_delay {*}$core -min 0   $core_scan_out
 # ----------------------------------------------------------------------------
 set ring [at_mean_arrival clk_ring]
 
-# Register ring
+# Register ring, with 3000 ps on each side of the hop to the next node
 set ring_in  [get_ports -filter "direction == input"  ring_*]
 set ring_out [get_ports -filter "direction == output" ring_*]
 set_input_delay  {*}$ring -max 3000 $ring_in
@@ -91,18 +95,18 @@ set_input_delay  {*}$ring -min 0    $ring_in
 set_output_delay {*}$ring -max 3000 $ring_out
 set_output_delay {*}$ring -min 0    $ring_out
 
-# Scan chain 4
-set_input_delay  {*}$ring -max 3000 [get_ports {scan_in[4]}]
-set_input_delay  {*}$ring -min 0    [get_ports {scan_in[4]}]
-set_output_delay {*}$ring -max 3000 [get_ports {scan_out[4]}]
-set_output_delay {*}$ring -min 0    [get_ports {scan_out[4]}]
+# Scan chain 4, with the same delays as the core chains
+set_input_delay  {*}$ring -max 500 [get_ports {scan_in[4]}]
+set_input_delay  {*}$ring -min 0   [get_ports {scan_in[4]}]
+set_output_delay {*}$ring -max 500 [get_ports {scan_out[4]}]
+set_output_delay {*}$ring -min 0   [get_ports {scan_out[4]}]
 
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
 # The core reset asserts asynchronously at its synchronizers, which release
-# it through two flops, and its assertion clears the port readies and valids
-# at once. Only that wire and gating is timed, to one core cycle.
+# it on the clock, and its assertion clears the port readies and valids at
+# once. Only that wire and gating is timed, to one core cycle.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n]
 # The ring reset alike, to one ring cycle.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_ring_n]
@@ -112,14 +116,14 @@ set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 # ----------------------------------------------------------------------------
 # Clock crossings
 # ----------------------------------------------------------------------------
-# Core to ring: counter snapshots are held while the synchronized acknowledge
-# captures them, and handshake bits enter two-flop synchronizers, so the path
-# is bounded to one core cycle and hold does not apply.
+# Counter snapshots cross from core to ring held stable while the synchronized
+# acknowledge captures them, and handshake bits enter two-flop synchronizers,
+# so the path is bounded to one core cycle and hold does not apply.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # Hold is not checked across the asynchronous clocks, for the reason above.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
-# Ring to core: mode bits and the snapshot request enter two-flop
+# Mode bits and the snapshot request cross from ring to core into two-flop
 # synchronizers, so the path is bounded to one core cycle and hold does not
 # apply.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]

@@ -44,7 +44,7 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 # ----------------------------------------------------------------------------
 # clk_core interfaces
 # ----------------------------------------------------------------------------
-# The tester drives every port, the resets included, on the shift clock; a
+# The tester drives every port, the resets included, on the shift clock. A
 # delay of 3000 ps leaves room for the chain wires across the die.
 set core [at_mean_arrival clk_core]
 

@@ -70,7 +70,7 @@ set_input_delay  {*}$core -min 0   $issue_in
 set_output_delay {*}$core -max 550 $issue_out
 set_output_delay {*}$core -min 0   $issue_out
 
-# Scan chains on clk_core: the top's 0 to 3 and chains 0 to 3 of each
+# Scan chains on clk_core, the top's 0 to 3 and chains 0 to 3 of each
 # partition (5 + 5k + j)
 set core_chains {0 1 2 3}
 foreach pair {0 1 2 3} {
@@ -96,21 +96,22 @@ set_input_delay  {*}$ring -min 0    $ring_in
 set_output_delay {*}$ring -max 2500 $ring_out
 set_output_delay {*}$ring -min 0    $ring_out
 
-# Scan chains on clk_ring: the top's chain 4 and chain 4 of each partition
+# Scan chains on clk_ring, the top's chain 4 and chain 4 of each partition,
+# with the same delays as the core chains
 set ring_chains {4 9 14 19 24}
 set ring_scan_in  [get_ports [lmap chain $ring_chains {format {scan_in[%d]} $chain}]]
 set ring_scan_out [get_ports [lmap chain $ring_chains {format {scan_out[%d]} $chain}]]
-set_input_delay  {*}$ring -max 2500 $ring_scan_in
-set_input_delay  {*}$ring -min 0    $ring_scan_in
-set_output_delay {*}$ring -max 2500 $ring_scan_out
-set_output_delay {*}$ring -min 0    $ring_scan_out
+set_input_delay  {*}$ring -max 500 $ring_scan_in
+set_input_delay  {*}$ring -min 0   $ring_scan_in
+set_output_delay {*}$ring -max 500 $ring_scan_out
+set_output_delay {*}$ring -min 0   $ring_scan_out
 
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
 # The core reset asserts asynchronously at its synchronizers, which release
-# it through two flops, and its assertion clears the port readies and valids
-# at once. Only that wire and gating is timed, to one core cycle.
+# it on the clock, and its assertion clears the port readies and valids at
+# once. Only that wire and gating is timed, to one core cycle.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n]
 # The ring reset alike, to one ring cycle.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_ring_n]
@@ -120,14 +121,14 @@ set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 # ----------------------------------------------------------------------------
 # Clock crossings
 # ----------------------------------------------------------------------------
-# Core to ring: counter snapshots are held while the synchronized acknowledge
-# captures them, and handshake bits enter two-flop synchronizers, so the path
-# is bounded to one core cycle and hold does not apply.
+# Counter snapshots cross from core to ring held stable while the synchronized
+# acknowledge captures them, and handshake bits enter two-flop synchronizers,
+# so the path is bounded to one core cycle and hold does not apply.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # Hold is not checked across the asynchronous clocks, for the reason above.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
-# Ring to core: mode bits and the snapshot request enter two-flop
+# Mode bits and the snapshot request cross from ring to core into two-flop
 # synchronizers, so the path is bounded to one core cycle and hold does not
 # apply.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]

@@ -115,7 +115,7 @@ foreach lane {0 1} {
 }
 
 set bank_count [check_macros $site_width $row_height]
-puts "floorplan: $bank_count banks placed, grant channels $channel_width um wide"
+puts [format "floorplan: %d banks placed, grant channels %.3f um wide" $bank_count $channel_width]
 
 # ----------------------------------------------------------------------------
 # Rows and taps
