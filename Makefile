@@ -122,7 +122,11 @@ $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha
 $(2)-$(1): $(BUILD)/$(1)/$(2)/$(1).odb
 endef
 
-$(foreach level,vxb_lane_pair vxb_top,$(foreach stage,$(STAGES),$(eval $(call layout_rules,$(level),$(stage)))))
+$(foreach stage,$(STAGES),$(eval $(call layout_rules,vxb_lane_pair,$(stage))))
+
+# The top's stages, which take the partition's abstract views, have rules of
+# their own.
+-include flow/vxb_top/stages.mk
 
 floorplan: floorplan-vxb_lane_pair floorplan-vxb_top
 place: place-vxb_lane_pair place-vxb_top
