@@ -2,8 +2,8 @@
 # synth.tcl
 # gatesyn script for one level of the design
 # ============================================================================
-# Run by tools.mk as: gatesyn tools/synth.tcl; every input comes from the
-# environment that the Makefile sets.
+# Run by tools.mk. Every input comes from the environment that the Makefile
+# sets.
 
 set top       $::env(SYNTH_TOP)
 set out_dir   $::env(SYNTH_OUT)
@@ -14,7 +14,7 @@ set_thread_count $threads
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
-# Standard cells first, since the first library sets the time unit (ps); the
+# Standard cells first, since the first library sets the time unit (ps). The
 # macros' views, in ns, come last.
 foreach lib $::env(SYNTH_CELL_LIBS)  { read_liberty $lib }
 foreach lib $::env(SYNTH_MACRO_LIBS) { read_liberty $lib }

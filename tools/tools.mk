@@ -2,7 +2,8 @@
 # tools.mk
 # Commands of the synthesis, layout and equivalence tools
 # ============================================================================
-# The Makefile calls these macros only; every tool name and option is here.
+# The Makefile calls these macros only, and every tool name and option is
+# here.
 
 THREADS ?= 4
 
