@@ -2,9 +2,9 @@
 # Makefile
 # Synthesis, floorplan and placement of every level
 # ============================================================================
-# A stage reruns when the content of its inputs changes: each keeps a stamp
-# with a hash of its input files and settings, rewritten only when the hash
-# moves, and its outputs depend on that stamp alone.
+# A stage reruns when the content of its inputs changes, never for a date
+# alone. Each keeps a stamp with a hash of its input files and settings,
+# rewritten only when the hash moves, and its outputs depend on that stamp.
 
 include tools/tools.mk
 
@@ -152,7 +152,7 @@ equiv-vxb_lane_pair: $(PAIR_EQUIV).passed
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The partition through global placement; its stages stop on an unconstrained
+# The partition through global placement. Its stages stop on an unconstrained
 # endpoint, a constraint that matches nothing, an illegal macro or an
 # unconnected supply pin. Its last netlist is then proved equal to the RTL.
 ci-flow: place-vxb_lane_pair
@@ -170,7 +170,7 @@ ci: ci-flow ci-equiv ci-early
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
-# The placed partition, without its supply straps, for the documents; 16
+# The placed partition, without its supply straps, for the documents. Sixteen
 # colours keep the file near 70 kB.
 runs/vxb_lane_pair_placed.png: $(PAIR_PLACED) scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/vxb_lane_pair/place/vxb_lane_pair.def \

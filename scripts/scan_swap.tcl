@@ -5,7 +5,7 @@
 # Sourced by a floorplan stage. DFFHQNx1 to x3 become SDFHx1 to x3 of the
 # same threshold voltage, under the same name, so that equivalence still pairs
 # them. SE joins scan_en. SI joins the flop's own D net until the chains are
-# stitched by location after placement; with scan_en low it is never read.
+# stitched by location after placement, and with scan_en low it is never read.
 # The flops of the reset synchronizers have an asynchronous clear, which no
 # scan flop offers, and stay as they are.
 

@@ -1,6 +1,6 @@
 # ============================================================================
 # floorplan.tcl
-# Outline, banks, pins, taps and scan flops of the lane pair
+# Outline, banks, pins, taps and scan flops
 # ============================================================================
 
 source flow/common/setup.tcl
@@ -37,9 +37,9 @@ set bank_height [ord::dbu_to_microns [$bank_master_db getHeight]]
 # Outline
 # ----------------------------------------------------------------------------
 # The core holds the cells, counted at their scan size, and the banks at 52%
-# utilization. Its height is the strip's: the south band for the arithmetic
-# port registers, two bank pairs with a gap, and the north band for queues,
-# index unit and destination path. The width follows from the area. Sizes are
+# utilization. Its height is the strip's, which holds the south band for the
+# arithmetic port registers, two bank pairs with a gap, and the north band for
+# queues, index unit and destination path. The width follows from the area. Sizes are
 # multiples of 2.16 um in y and 0.432 um in x, which keep rows, sites and the
 # M3 to M5 tracks in step.
 set utilization 0.52
@@ -70,7 +70,7 @@ puts [format "floorplan: cells %.1f um2 (scan size), banks %.1f um2, core %.3f x
   $cell_area $macro_area $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-# The die is the core: the partition has no ring, and its neighbours abut
+# The die is the core, as the partition has no ring and its neighbours abut
 # across the top's channels.
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $core_width $core_height] \
@@ -81,7 +81,7 @@ source $platform/openRoad/make_tracks.tcl
 # Banks
 # ----------------------------------------------------------------------------
 # Lane 0 is to the west. In each lane the banks of a pair face each other
-# across the grant channel: the even bank is mirrored (pins east), the odd one
+# across the grant channel. The even bank is mirrored (pins east), the odd one
 # not (pins west). Banks 0 and 1 form the north pair, 2 and 3 the south pair.
 # The north pair is also flipped upside down, so that the control pins of all
 # four banks (address, enables and clock, at the top of an upright bank) meet

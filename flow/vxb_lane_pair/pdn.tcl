@@ -17,7 +17,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------------
 # Rails on M1 and M2 follow the rows. M5 straps run north to south over cells
-# and banks alike and take the banks' M4 supply bars; M6 straps across them
+# and banks alike and take the banks' M4 supply bars. M6 straps across them
 # are the partition's supply pins, which the top joins from M7. Both pitches
 # are 5.4 um (20 rows), and the M5 pair takes 6% of the M5 tracks, which the
 # arithmetic and load-store wires need for their vertical escape.
