@@ -15,7 +15,8 @@ SYNTH_EFFORT ?= medium
 
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: all synth floorplan place model ci ci-flow ci-equiv ci-early picture clean FORCE equiv-vxb_lane_pair \
+.PHONY: all synth floorplan place model ci ci-flow ci-equiv ci-floorplan ci-early picture clean FORCE \
+        equiv-vxb_lane_pair \
         synth-vxb_lane_pair synth-vxb_top floorplan-vxb_lane_pair floorplan-vxb_top \
         pdn-vxb_lane_pair pdn-vxb_top place-vxb_lane_pair place-vxb_top
 
@@ -165,7 +166,18 @@ ci-early: $(PAIR_PLACED) $(BUILD)/vxb_top/synth/vxb_top.v
 	signoff run signoff/vxb_lane_pair.toml --early $(BUILD)/vxb_lane_pair/place/vxb_lane_pair.def
 	signoff run signoff/vxb_top.toml --early $(BUILD)/vxb_top/synth/vxb_top.v
 
-ci: ci-flow ci-equiv ci-early
+# The placed partition held to the floorplan and scan targets, with the
+# check's own test on broken copies of the same DEF.
+FLOORPLAN_CHECK_ARGS = $(foreach lef,$(CELL_LEFS) $(call macro_lefs,vxb_lane_pair),--lef $(lef)) \
+                       --flow flow/vxb_lane_pair/place.tcl
+
+ci-floorplan: $(PAIR_PLACED)
+	python3 scripts/check_floorplan.py vxb_lane_pair $(BUILD)/vxb_lane_pair/place/vxb_lane_pair.def \
+	  $(FLOORPLAN_CHECK_ARGS)
+	scripts/check_floorplan_selftest.sh $(BUILD)/vxb_lane_pair/place/vxb_lane_pair.def \
+	  $(BUILD)/vxb_lane_pair/floorplan_check -- $(FLOORPLAN_CHECK_ARGS)
+
+ci: ci-flow ci-equiv ci-floorplan ci-early
 
 # ----------------------------------------------------------------------------
 # Pictures
