@@ -1,0 +1,189 @@
+# ============================================================================
+# groute.tcl
+# Global route, corridor load and partition wire lengths
+# ============================================================================
+
+source flow/vxb_top/setup.tcl
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# A route that overflows is an error. It is then made again with the
+# overflow kept, so that the overflow can be read and placed; the stage
+# fails once its reports are written.
+proc route_globally {args} {
+  global stage_dir
+  set report $stage_dir/congestion.rpt
+  file delete -force $report
+  if {[catch {global_route -congestion_report_file $report {*}$args} message]} {
+    puts "global route: $message"
+    global_route -congestion_report_file $report -allow_congestion {*}$args
+    return 1
+  }
+  return 0
+}
+
+# Overflowing gcell edges of the congestion report, in a box and outside.
+proc overflow_in {box} {
+  global stage_dir
+  lassign $box x0 y0 x1 y1
+  set inside {0 0}
+  set outside {0 0}
+  set report $stage_dir/congestion.rpt
+  if {![file exists $report]} { return [list $inside $outside] }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set pattern {congestion:(\d+)\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)}
+  foreach {match tracks ex0 ey0 ex1 ey1} [regexp -all -inline $pattern $text] {
+    set x [expr {500.0 * ($ex0 + $ex1)}]
+    set y [expr {500.0 * ($ey0 + $ey1)}]
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      set inside [list [expr {[lindex $inside 0] + 1}] [expr {[lindex $inside 1] + $tracks}]]
+    } else {
+      set outside [list [expr {[lindex $outside 0] + 1}] [expr {[lindex $outside 1] + $tracks}]]
+    }
+  }
+  return [list $inside $outside]
+}
+
+set overflow [route_globally]
+
+# ----------------------------------------------------------------------------
+# Timing repair on global routes
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+repair_timing -setup
+detailed_placement
+global_route -start_incremental
+if {[catch {global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt} message]} {
+  puts "incremental global route: $message"
+  set overflow [route_globally]
+}
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Corridor cut
+# ----------------------------------------------------------------------------
+# Nets whose horizontal routes cross the vertical line beside the center,
+# on its west and east sides, within the corridor, by layer, against the
+# tracks that the corridor holds there.
+lassign [corridor_box] corridor_x0 corridor_y0 corridor_x1 corridor_y1
+lassign [center_box] center_x0 center_y0 center_x1 center_y1
+
+set report [open $stage_dir/corridor.rpt w]
+puts $report [format "%-6s %-6s %8s %8s %7s" side layer nets tracks use]
+foreach side {west east} cut_x [list $center_x0 $center_x1] {
+  foreach layer {M2 M4 M6} {
+    set crossing($layer) 0
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set layers {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set layer [[$guide getLayer] getName]
+      if {$layer ni {M2 M4 M6}} continue
+      if {[$box xMin] >= $cut_x || [$box xMax] <= $cut_x} continue
+      if {[$box yMax] <= $corridor_y0 || [$box yMin] >= $corridor_y1} continue
+      lappend layers $layer
+    }
+    foreach layer [lsort -unique $layers] {
+      incr crossing($layer)
+    }
+  }
+  foreach layer {M2 M4 M6} {
+    set pitch [[[$db getTech] findLayer $layer] getPitchY]
+    set tracks [expr {($corridor_y1 - $corridor_y0) / $pitch}]
+    puts $report [format "%-6s %-6s %8d %8d %6.1f%%" $side $layer $crossing($layer) $tracks \
+      [expr {100.0 * $crossing($layer) / $tracks}]]
+  }
+}
+lassign [overflow_in [corridor_box]] corridor_overflow other_overflow
+puts $report [format "overflow in the corridor: %d tracks on %d gcell edges" \
+  [lindex $corridor_overflow 1] [lindex $corridor_overflow 0]]
+puts $report [format "overflow elsewhere:       %d tracks on %d gcell edges" \
+  [lindex $other_overflow 1] [lindex $other_overflow 0]]
+close $report
+
+# ----------------------------------------------------------------------------
+# Wires between partition pins and the center
+# ----------------------------------------------------------------------------
+# For every crossbar, sequencer and ring pin of a partition, the worst path
+# through it gives the top's register or macro at the other end. The report
+# holds the distance along x and y from the pin to that cell, and the share
+# of the period that the top takes: clock to pin for the partition's inputs,
+# and pin to capture with setup and uncertainty for its outputs. The
+# partition's port budgets are the period less that share.
+proc cell_xy {pin} {
+  set db_pin [sta::sta_to_db_pin $pin]
+  if {$db_pin ne "NULL"} {
+    set box [[$db_pin getInst] getBBox]
+  } else {
+    set box [[lindex [[[ord::get_db_block] findBTerm [get_full_name $pin]] getBPins] 0] getBBox]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set wires [open $stage_dir/partition_wires.rpt w]
+puts $wires [format "%-8s %-14s %5s %8s %8s %8s %9s" partition interface pins \
+  min_um median_um max_um top_ps]
+foreach k {0 1 2 3} {
+  foreach interface {xbar_req_out xbar_req_in xbar_rsp_out xbar_word_in seq ring} {
+    set distances {}
+    set top_time 0.0
+    foreach pin [get_pins u_pair$k/${interface}_*] {
+      set path [lindex [find_timing_paths -through $pin -path_delay max -sort_by_slack] 0]
+      if {$path eq ""} continue
+      set output [expr {[get_property $pin direction] eq "output"}]
+      set far [expr {$output ? [get_property $path endpoint] : [get_property $path startpoint]}]
+      lassign [cell_xy $pin] pin_x pin_y
+      lassign [cell_xy $far] far_x far_y
+      lappend distances [expr {1e-3 * (abs($far_x - $pin_x) + abs($far_y - $pin_y))}]
+      set pin_arrival 0.0
+      foreach point [get_property $path points] {
+        if {[get_full_name [get_property $point pin]] eq [get_full_name $pin]} {
+          set pin_arrival [get_property $point arrival]
+        }
+      }
+      if {$output} {
+        set period [get_property [get_property $path endpoint_clock] period]
+        set share [expr {[get_property $path arrival] - $pin_arrival + $period - [get_property $path required]}]
+      } else {
+        set share $pin_arrival
+      }
+      set top_time [expr {max($top_time, $share)}]
+    }
+    if {![llength $distances]} continue
+    set distances [lsort -real $distances]
+    puts $wires [format "%-8s %-14s %5d %8.1f %8.1f %8.1f %9.1f" u_pair$k $interface \
+      [llength $distances] [lindex $distances 0] [lindex $distances [expr {[llength $distances] / 2}]] \
+      [lindex $distances end] $top_time]
+  }
+}
+close $wires
+
+# ----------------------------------------------------------------------------
+# Timing at the slow corner on global routes, ideal clocks
+# ----------------------------------------------------------------------------
+check_constraints $stage_dir/check_setup.rpt {rst_core_n rst_ring_n}
+report_checks -path_delay max -sort_by_slack -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $stage_dir/setup_paths.rpt
+report_checks -path_delay max -sort_by_slack -group_path_count 200 -format end -digits 1 > $stage_dir/setup_ends.rpt
+report_checks -path_delay min -sort_by_slack -group_path_count 10 -digits 1 > $stage_dir/hold_paths.rpt
+set summary [open $stage_dir/summary.rpt w]
+foreach group {clk_core clk_ring} {
+  set path [lindex [find_timing_paths -path_group $group -sort_by_slack -group_path_count 1] 0]
+  puts $summary [format "worst slack %s %.1f" $group [get_property $path slack]]
+}
+close $summary
+report_worst_slack -max -digits 1 >> $stage_dir/summary.rpt
+report_tns -digits 1 >> $stage_dir/summary.rpt
+report_design_area >> $stage_dir/summary.rpt
+report_wire_length -summary -global_route >> $stage_dir/summary.rpt
+
+write_verilog $stage_dir/$level.v
+if {$overflow} {
+  error "the global route overflows, see $stage_dir/congestion.rpt"
+}
+save_stage

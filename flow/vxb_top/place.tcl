@@ -1,0 +1,78 @@
+# ============================================================================
+# place.tcl
+# Timing-driven global placement of the top
+# ============================================================================
+
+source flow/vxb_top/setup.tcl
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+# The target density is the partition's 0.60, which leaves room beside the
+# crossbar logic for repair and the clock tree.
+global_placement -timing_driven -routability_driven -density 0.60
+
+# ----------------------------------------------------------------------------
+# Electrical repair and legalization
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Center utilization
+# ----------------------------------------------------------------------------
+# Cells, taps and buffer macros whose origin lies in the center, over its
+# area, and where the rest of the top's cell area stands.
+lassign [center_box] center_x0 center_y0 center_x1 center_y1
+lassign [corridor_box] corridor_x0 corridor_y0 corridor_x1 corridor_y1
+set center_area [expr {1e-6 * ($center_x1 - $center_x0) * ($center_y1 - $center_y0)}]
+foreach region {center above_center corridor band} { set area($region) 0.0 }
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq "vxb_lane_pair"} continue
+  set box [$inst getBBox]
+  set x [$box xMin]
+  set y [$box yMin]
+  set inside [expr {$x >= $center_x0 && $x < $center_x1}]
+  if {$y >= $corridor_y0} {
+    set region [expr {$inside ? "above_center" : "corridor"}]
+  } elseif {$inside} {
+    set region center
+  } else {
+    set region band
+  }
+  set area($region) [expr {$area($region) + 1e-6 * [$master getWidth] * [$master getHeight]}]
+}
+set summary [open $stage_dir/summary.rpt w]
+puts $summary [format "center %.2f x %.2f um, utilization %.1f%%" \
+  [expr {1e-3 * ($center_x1 - $center_x0)}] [expr {1e-3 * ($center_y1 - $center_y0)}] \
+  [expr {100.0 * $area(center) / $center_area}]]
+puts $summary [format "cell and macro area: center %.0f, corridor above the center %.0f, rest of the corridor %.0f, south band %.0f um2" \
+  $area(center) $area(above_center) $area(corridor) $area(band)]
+close $summary
+
+# ----------------------------------------------------------------------------
+# Timing at the slow corner, ideal clocks
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+check_constraints $stage_dir/check_setup.rpt {rst_core_n rst_ring_n}
+report_checks -path_delay max -sort_by_slack -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $stage_dir/setup_paths.rpt
+report_checks -path_delay max -sort_by_slack -group_path_count 200 -format end -digits 1 > $stage_dir/setup_ends.rpt
+report_checks -path_delay min -sort_by_slack -group_path_count 10 -digits 1 > $stage_dir/hold_paths.rpt
+set summary [open $stage_dir/summary.rpt a]
+foreach group {clk_core clk_ring} {
+  set path [lindex [find_timing_paths -path_group $group -sort_by_slack -group_path_count 1] 0]
+  puts $summary [format "worst slack %s %.1f" $group [get_property $path slack]]
+}
+close $summary
+report_worst_slack -max -digits 1 >> $stage_dir/summary.rpt
+report_worst_slack -min -digits 1 >> $stage_dir/summary.rpt
+report_tns -digits 1 >> $stage_dir/summary.rpt
+report_design_area >> $stage_dir/summary.rpt
+report_cell_usage -verbose > $stage_dir/cells.rpt
+
+write_verilog $stage_dir/$level.v
+save_stage
