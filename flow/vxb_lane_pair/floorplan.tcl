@@ -57,7 +57,11 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 
-set core_height 129.60
+# The height is the strip's share: with the top's center and corridor, four
+# partitions of this area come to a die of about 3.7:1 at 120.96 um (the
+# Block Specification, section on the floorplan, derives it). The bands then
+# take 15.12 um in the south and 15.24 um in the north.
+set core_height 120.96
 set south_band   15.12
 set pair_gap      6.60
 
