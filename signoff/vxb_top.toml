@@ -1,0 +1,56 @@
+# ============================================================================
+# vxb_top.toml
+# Sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/vxb_top.limits.toml"
+design  = "designs/vxb_top.json"
+
+[files]
+synth = "build/vxb_top/synth/vxb_top.v"
+def   = "build/vxb_top/final/vxb_top.def"
+gds   = "build/vxb_top/final/vxb_top.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/vxb_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vxb_top.shift.sdc"]
+
+# Port budgets of the test ports, which the specification leaves to the block
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# Macros
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["rtl/models/fakeregfile_32x46.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "vxb_lane_pair"
+lef  = "build/vxb_lane_pair/abstract/vxb_lane_pair.lef"
+gds  = "build/vxb_lane_pair/final/vxb_lane_pair.gds"
+lib  = { slow = "build/vxb_lane_pair/abstract/vxb_lane_pair_SS.lib", typical = "build/vxb_lane_pair/abstract/vxb_lane_pair_TT.lib", fast = "build/vxb_lane_pair/abstract/vxb_lane_pair_FF.lib" }
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped after the floorplan and chains stitched by location after placement"
