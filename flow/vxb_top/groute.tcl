@@ -109,8 +109,9 @@ close $report
 # ----------------------------------------------------------------------------
 # Wires between partition pins and the center
 # ----------------------------------------------------------------------------
-# For every crossbar, sequencer and ring pin of a partition, the worst path
-# through it gives the top's register or macro at the other end. The report
+# For every crossbar, sequencer and ring pin of a partition, the worst
+# clocked path through it gives the top's register or macro at the other
+# end; paths from the reset ports are left out. The report
 # holds the distance along x and y from the pin to that cell, and the share
 # of the period that the top takes: clock to pin for the partition's inputs,
 # and pin to capture with setup and uncertainty for its outputs. The
@@ -133,7 +134,7 @@ foreach k {0 1 2 3} {
     set distances {}
     set top_time 0.0
     foreach pin [get_pins u_pair$k/${interface}_*] {
-      set path [lindex [find_timing_paths -through $pin -path_delay max -sort_by_slack] 0]
+      set path [lindex [find_timing_paths -from [all_clocks] -through $pin -path_delay max -sort_by_slack] 0]
       if {$path eq ""} continue
       set output [expr {[get_property $pin direction] eq "output"}]
       set far [expr {$output ? [get_property $path endpoint] : [get_property $path startpoint]}]
