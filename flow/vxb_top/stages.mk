@@ -38,16 +38,22 @@ abstract-vxb_lane_pair: $(PAIR_VIEWS)/vxb_lane_pair.lef $(PAIR_LIBS)
 # Top stages
 # ----------------------------------------------------------------------------
 # As the partition's stages, with the partition's LEF and slow view beside
-# the kit's. groute adds the global route that the corridor's overflow and
-# the partition port budgets are read from.
-TOP_STAGES  := floorplan pdn place groute
-groute_FROM := place
-TOP_FLOW    := $(COMMON_FLOW) flow/vxb_top/setup.tcl
+# the kit's, on ideal clocks at the slow corner. groute follows placement
+# here and adds the global route that the corridor's load and the partition
+# port budgets are read from. The layout takes the top's flow constraints
+# once they exist, the functional ones until then.
+TOP_STAGES          := floorplan pdn place groute
+TOP_FLOW            := $(COMMON_FLOW) flow/vxb_top/setup.tcl
+TOP_SDC             := $(firstword $(wildcard constraints/vxb_top.flow.sdc) constraints/vxb_top.func.sdc)
+vxb_top_groute_FROM := place
+vxb_top_place_FROM  := pdn
+vxb_top_pdn_FROM    := floorplan
+vxb_top_floorplan_EXTRA := scripts/scan_swap.tcl
 
-top_input = $(if $(filter synth,$($(1)_FROM)),$(BUILD)/vxb_top/synth/vxb_top.v,$(BUILD)/vxb_top/$($(1)_FROM)/vxb_top.odb)
+top_input = $(if $(filter floorplan,$(1)),$(BUILD)/vxb_top/synth/vxb_top.v,$(BUILD)/vxb_top/$(vxb_top_$(1)_FROM)/vxb_top.odb)
 
 top_env = FLOW_LEVEL=vxb_top FLOW_STAGE=$(1) FLOW_BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
-          FLOW_INPUT=$(call top_input,$(1)) FLOW_SDC=constraints/vxb_top.func.sdc \
+          FLOW_INPUT=$(call top_input,$(1)) FLOW_SDC=$(TOP_SDC) FLOW_CORNERS=slow \
           FLOW_LIBS="$(CELL_LIBS) $(call macro_libs,vxb_top) $(PAIR_VIEWS)/vxb_lane_pair_SS.lib" \
           FLOW_LEFS="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,vxb_top) $(PAIR_VIEWS)/vxb_lane_pair.lef" \
           FLOW_DONT_USE="$(DONT_USE)"
@@ -55,7 +61,7 @@ top_env = FLOW_LEVEL=vxb_top FLOW_STAGE=$(1) FLOW_BUILD=$(BUILD) PLATFORM_DIR=$(
 define top_stage_rules
 $(BUILD)/vxb_top/$(1)/inputs.sha: $(call top_input,$(1)) $(PAIR_VIEWS)/vxb_lane_pair.lef $(PAIR_LIBS) FORCE
 	@scripts/input_hash.sh $$@ $(call top_input,$(1)) $(TOP_FLOW) flow/vxb_top/$(1).tcl \
-	  $($(1)_EXTRA) constraints/vxb_top.func.sdc $(PAIR_VIEWS)/vxb_lane_pair.lef \
+	  $(vxb_top_$(1)_EXTRA) $(TOP_SDC) $(PAIR_VIEWS)/vxb_lane_pair.lef \
 	  $(PAIR_VIEWS)/vxb_lane_pair_SS.lib -- "$(DONT_USE)" "$(VTS)"
 
 $(BUILD)/vxb_top/$(1)/vxb_top.odb: $(BUILD)/vxb_top/$(1)/inputs.sha
