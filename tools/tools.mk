@@ -5,7 +5,8 @@
 # The Makefile calls these macros only, and every tool name and option is
 # here.
 
-THREADS ?= 4
+THREADS        ?= 4
+LAYOUT_THREADS ?= 8
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -20,15 +21,16 @@ run_synthesis = gatesyn --run-record $(1).record tools/synth.tcl > $(1) 2>&1 \
 # ----------------------------------------------------------------------------
 # $(call run_layout,SCRIPT,LOG): one stage of the flow, with the thread count
 # pinned so that runs repeat exactly.
-run_layout = laypnr -no_splash -threads $(THREADS) -log $(2) -exit $(1) > /dev/null 2>&1 \
+run_layout = laypnr -no_splash -threads $(LAYOUT_THREADS) -log $(2) -exit $(1) > /dev/null 2>&1 \
              || { tail -n 40 $(2); exit 1; }
 
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
-# $(call run_equivalence,FOLDER,TOP,NETLIST,STAGES,LIBS,SOURCES): the RTL is
-# written as a reference, with library cells and macros as boxes, and the job
-# of tools/eqcheck/TOP.yaml proves the netlist against it. The checker refuses
+# $(call run_equivalence,FOLDER,TOP,NETLIST,STAGES,LIBS,SOURCES,REMOVED): the
+# RTL is written as a reference, with library cells and macros as boxes and
+# without the output ports REMOVED, which the netlist lacks, and the job of
+# tools/eqcheck/TOP.yaml proves the netlist against it. The checker refuses
 # links and inputs beside its job, so it runs in the real folder with every
 # input copied one folder below, the Liberty files unpacked.
 define run_equivalence
@@ -37,6 +39,7 @@ for lib in $(5); do \
   case $$lib in *.gz) gzip -dc $$lib > $(1)/in/lib/$$(basename $$lib .gz) ;; *) cp $$lib $(1)/in/lib/ ;; esac; \
 done
 gatesyn ref --top $(2) --threads $(THREADS) $$(for lib in $(1)/in/lib/*.lib; do echo --lib $$lib; done) \
+  $(foreach port,$(7),--remove-port $(port)) \
   --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(6) > $(1)/ref.log 2>&1 || { tail -n 20 $(1)/ref.log; exit 1; }
 cp $(3) $(1)/in/$(2).v
 cp -r $(4) $(1)/in/stages
