@@ -16,9 +16,10 @@ SYNTH_EFFORT ?= medium
 .DELETE_ON_ERROR:
 .SUFFIXES:
 .PHONY: all synth floorplan place model ci ci-flow ci-equiv ci-floorplan ci-early picture clean FORCE \
-        equiv-vxb_lane_pair \
+        equiv-vxb_lane_pair gds-vxb_lane_pair views-vxb_lane_pair handoff-vxb_lane_pair \
         synth-vxb_lane_pair synth-vxb_top floorplan-vxb_lane_pair floorplan-vxb_top \
-        pdn-vxb_lane_pair pdn-vxb_top place-vxb_lane_pair place-vxb_top
+        pdn-vxb_lane_pair pdn-vxb_top place-vxb_lane_pair place-vxb_top \
+        cts-vxb_lane_pair groute-vxb_lane_pair route-vxb_lane_pair final-vxb_lane_pair
 
 all: place
 
@@ -31,15 +32,17 @@ TECH_LEF  := $(LEF_DIR)/asap7_tech_1x_201209.lef
 
 vt_tag     = $(patsubst %VT,%,$(1))
 cell_libs  = $(foreach vt,$(1),\
-               $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-               $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-               $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-               $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
-               $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+               $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(2)_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(2)_nldm_220122.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(2)_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(2)_nldm_220123.lib \
+               $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(2)_nldm_211120.lib.gz)
 cell_lefs  = $(foreach vt,$(1),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
 
-CELL_LIBS := $(call cell_libs,$(VTS))
-CELL_LEFS := $(call cell_lefs,$(VTS))
+CELL_LIBS      := $(call cell_libs,$(VTS),SS)
+CELL_LIBS_FAST := $(call cell_libs,$(VTS),FF)
+CELL_LEFS      := $(call cell_lefs,$(VTS))
+CELL_GDS       := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 
 # Small cells with poor pin access, flops without a scan twin (DFFHQx4,
 # DFFLQx4), latches, and scan flops and clock gates, which the flow places
@@ -94,28 +97,49 @@ synth: synth-vxb_lane_pair synth-vxb_top
 # Layout stages
 # ----------------------------------------------------------------------------
 # Stages run in order, each from the database of the one before, and each
-# writes its database and a DEF under build/LEVEL/STAGE/.
-STAGES       := floorplan pdn place
-COMMON_FLOW  := $(sort $(wildcard flow/common/*.tcl))
+# writes its database and a DEF under build/LEVEL/STAGE/. From the clock
+# tree on, the slow and fast corners are timed together, and from global
+# routing on the port delays count from the tree's mean arrival.
+STAGES         := floorplan pdn place cts groute route final
+CORNER_STAGES  := cts groute route final
+CLOCKED_STAGES := groute route final
+COMMON_FLOW    := $(sort $(wildcard flow/common/*.tcl))
 
 floorplan_FROM := synth
 pdn_FROM       := floorplan
 place_FROM     := pdn
+cts_FROM       := place
+groute_FROM    := cts
+route_FROM     := groute
+final_FROM     := route
 
-floorplan_EXTRA := scripts/scan_swap.tcl
+floorplan_EXTRA := scripts/scan_swap.tcl flow/vxb_lane_pair/straps.tcl
+pdn_EXTRA       := flow/vxb_lane_pair/straps.tcl
+place_EXTRA     := scripts/scan_stitch.tcl
+cts_EXTRA       := flow/vxb_lane_pair/reports.tcl
+groute_EXTRA    := flow/vxb_lane_pair/reports.tcl
+route_EXTRA     := flow/vxb_lane_pair/reports.tcl
+final_EXTRA     := flow/vxb_lane_pair/reports.tcl
 
 stage_input = $(if $(filter synth,$($(2)_FROM)),$(BUILD)/$(1)/synth/$(1).v,$(BUILD)/$(1)/$($(2)_FROM)/$(1).odb)
+stage_corners = $(if $(filter $(1),$(CORNER_STAGES)),slow fast,slow)
 
+# The layout reads the functional constraints with scan_en left free, so
+# that shift paths are timed and repaired too.
 layout_env = FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
-             FLOW_INPUT=$(call stage_input,$(1),$(2)) FLOW_SDC=constraints/$(1).func.sdc \
+             FLOW_INPUT=$(call stage_input,$(1),$(2)) FLOW_SDC=constraints/$(1).flow.sdc \
+             FLOW_CORNERS="$(call stage_corners,$(2))" FLOW_CLOCKED_STAGES="$(CLOCKED_STAGES)" \
              FLOW_LIBS="$(CELL_LIBS) $(call macro_libs,$(1))" \
+             FLOW_LIBS_SLOW="$(CELL_LIBS) $(call macro_libs,$(1))" \
+             FLOW_LIBS_FAST="$(CELL_LIBS_FAST) $(call macro_libs,$(1))" \
              FLOW_LEFS="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(1))" \
              FLOW_DONT_USE="$(DONT_USE)"
 
 define layout_rules
 $(BUILD)/$(1)/$(2)/inputs.sha: $(call stage_input,$(1),$(2)) FORCE
 	@scripts/input_hash.sh $$@ $(call stage_input,$(1),$(2)) $(COMMON_FLOW) flow/$(1)/$(2).tcl \
-	  $($(2)_EXTRA) constraints/$(1).func.sdc -- "$(DONT_USE)" "$(VTS)"
+	  $($(2)_EXTRA) constraints/$(1).flow.sdc constraints/$(1).func.sdc \
+	  -- "$(DONT_USE)" "$(VTS)" "$(call stage_corners,$(2))" "$(CLOCKED_STAGES)"
 
 $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha
 	$(layout_env) $$(call run_layout,flow/$(1)/$(2).tcl,$(BUILD)/$(1)/$(2)/$(2).log)
@@ -124,6 +148,58 @@ $(2)-$(1): $(BUILD)/$(1)/$(2)/$(1).odb
 endef
 
 $(foreach stage,$(STAGES),$(eval $(call layout_rules,vxb_lane_pair,$(stage))))
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the partition
+# ----------------------------------------------------------------------------
+# The GDS merges the kit's cell layouts into the final DEF, with the cells
+# kept as instances. The kit ships the bank as LEF alone, so it stays an
+# empty cell, a black box to the layout checks.
+PAIR_FINAL     := $(BUILD)/vxb_lane_pair/final
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+
+$(PAIR_FINAL)/vxb_lane_pair.gds: $(PAIR_FINAL)/vxb_lane_pair.odb flow/common/stream_gds.py
+	$(PYTHON_KLAYOUT) flow/common/stream_gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(PAIR_FINAL)/vxb_lane_pair.def vxb_lane_pair $@ \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,vxb_lane_pair) --gds $(CELL_GDS) \
+	  --black-box $(vxb_lane_pair_MACROS) > $(PAIR_FINAL)/gds.log 2>&1 \
+	  || { tail -n 20 $(PAIR_FINAL)/gds.log; exit 1; }
+
+gds-vxb_lane_pair: $(PAIR_FINAL)/vxb_lane_pair.gds
+
+# The top's abstract LEF and a timing view per corner, each corner from a
+# session of its own, from the final layout and its parasitics. These rules
+# take the place of the pattern rule in the top's stages for the same files.
+PAIR_VIEW_DIR     := $(BUILD)/vxb_lane_pair/abstract
+PAIR_VIEW_CORNERS := SS TT FF
+
+$(PAIR_VIEW_DIR)/views.sha: $(PAIR_FINAL)/vxb_lane_pair.odb FORCE
+	@scripts/input_hash.sh $@ $(PAIR_FINAL)/vxb_lane_pair.odb $(PAIR_FINAL)/vxb_lane_pair.spef \
+	  $(COMMON_FLOW) flow/vxb_lane_pair/abstract.tcl constraints/vxb_lane_pair.func.sdc
+
+$(PAIR_VIEW_DIR)/vxb_lane_pair.sdc: $(PAIR_VIEW_DIR)/views.sha
+	grep -v '^\s*set_driving_cell' constraints/vxb_lane_pair.func.sdc > $@
+
+define view_rules
+$(PAIR_VIEW_DIR)/vxb_lane_pair_$(1).lib: $(PAIR_VIEW_DIR)/vxb_lane_pair.sdc
+	FLOW_LEVEL=vxb_lane_pair FLOW_STAGE=abstract FLOW_BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLOW_INPUT=$(PAIR_FINAL)/vxb_lane_pair.odb FLOW_SDC=$(PAIR_VIEW_DIR)/vxb_lane_pair.sdc \
+	FLOW_CORNERS=$(1) FLOW_CLOCKED_STAGES=abstract FLOW_DONT_USE="$(DONT_USE)" \
+	FLOW_LIBS="$(call cell_libs,$(VTS),$(1)) $(call macro_libs,vxb_lane_pair)" \
+	VIEW_CORNER=$(1) VIEW_SPEF=$(PAIR_FINAL)/vxb_lane_pair.spef \
+	$$(call run_layout,flow/vxb_lane_pair/abstract.tcl,$(PAIR_VIEW_DIR)/abstract_$(1).log)
+endef
+
+$(foreach corner,$(PAIR_VIEW_CORNERS),$(eval $(call view_rules,$(corner))))
+
+$(PAIR_VIEW_DIR)/vxb_lane_pair.lef: $(PAIR_VIEW_DIR)/vxb_lane_pair_SS.lib
+
+views-vxb_lane_pair: $(PAIR_VIEW_DIR)/vxb_lane_pair.lef \
+                     $(foreach corner,$(PAIR_VIEW_CORNERS),$(PAIR_VIEW_DIR)/vxb_lane_pair_$(corner).lib)
+
+# Everything that sign-off and the top read from the partition
+handoff-vxb_lane_pair: final-vxb_lane_pair gds-vxb_lane_pair views-vxb_lane_pair
+
 
 # The top's stages, which take the partition's abstract views, have rules of
 # their own.
@@ -135,17 +211,20 @@ place: place-vxb_lane_pair place-vxb_top
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
-# The last netlist of the partition's flow against its RTL.
-PAIR_PLACED := $(BUILD)/vxb_lane_pair/place/vxb_lane_pair.odb
-PAIR_EQUIV  := $(BUILD)/vxb_lane_pair/equiv
+# The last netlist of the partition's CI flow against its RTL, in functional
+# mode: scan_en is held low, and the stitched scan outputs, which the RTL
+# ties low, are left out of both sides.
+PAIR_PLACED     := $(BUILD)/vxb_lane_pair/place/vxb_lane_pair.odb
+PAIR_FUNCTIONAL := $(BUILD)/vxb_lane_pair/place/vxb_lane_pair_functional.v
+PAIR_EQUIV      := $(BUILD)/vxb_lane_pair/equiv
 
 $(PAIR_EQUIV).sha: $(PAIR_PLACED) FORCE
-	@scripts/input_hash.sh $@ $(BUILD)/vxb_lane_pair/place/vxb_lane_pair.v $(PAIR_RTL) \
+	@scripts/input_hash.sh $@ $(PAIR_FUNCTIONAL) $(PAIR_RTL) \
 	  tools/eqcheck/vxb_lane_pair.yaml $(CELL_LIBS) $(call macro_libs,vxb_lane_pair)
 
 $(PAIR_EQUIV).passed: $(PAIR_EQUIV).sha
-	$(call run_equivalence,$(PAIR_EQUIV),vxb_lane_pair,$(BUILD)/vxb_lane_pair/place/vxb_lane_pair.v,\
-	  $(BUILD)/vxb_lane_pair/synth/stages,$(CELL_LIBS) $(call macro_libs,vxb_lane_pair),$(PAIR_RTL))
+	$(call run_equivalence,$(PAIR_EQUIV),vxb_lane_pair,$(PAIR_FUNCTIONAL),\
+	  $(BUILD)/vxb_lane_pair/synth/stages,$(CELL_LIBS) $(call macro_libs,vxb_lane_pair),$(PAIR_RTL),scan_out)
 	touch $@
 
 equiv-vxb_lane_pair: $(PAIR_EQUIV).passed
@@ -191,7 +270,15 @@ runs/vxb_lane_pair_placed.png: $(PAIR_PLACED) scripts/layout_picture.tcl
 	openroad -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/vxb_lane_pair/picture.log 2>&1
 	convert $(BUILD)/vxb_lane_pair/placed.png -colors 16 PNG8:$@
 
-picture: runs/vxb_lane_pair_placed.png
+# The routed partition, from the final DEF, alike.
+runs/vxb_lane_pair_routed.png: $(PAIR_FINAL)/vxb_lane_pair.odb scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PAIR_FINAL)/vxb_lane_pair.def \
+	PICTURE_PNG=$(PAIR_FINAL)/routed.png \
+	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,vxb_lane_pair)" \
+	openroad -no_splash -exit scripts/layout_picture.tcl > $(PAIR_FINAL)/picture.log 2>&1
+	convert $(PAIR_FINAL)/routed.png -colors 16 PNG8:$@
+
+picture: runs/vxb_lane_pair_placed.png runs/vxb_lane_pair_routed.png
 
 # ----------------------------------------------------------------------------
 # Models and cleaning

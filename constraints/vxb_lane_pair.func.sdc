@@ -123,6 +123,12 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cl
 # Hold is not checked across the asynchronous clocks, for the reason above.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
+# The pair number is tied at the top. Besides the core register that the
+# lanes read, the ring node decodes it directly on clk_ring. It never moves
+# once the supply is up, so that path is bounded to one ring cycle, as the
+# ring reset is, in place of the core-to-ring bound above.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports pair_id*] -to [get_clocks clk_ring]
+
 # Mode bits and the snapshot request cross from ring to core into two-flop
 # synchronizers, so the path is bounded to one core cycle and hold does not
 # apply.

@@ -80,6 +80,12 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cl
 # Hold is not checked across the asynchronous clocks, for the reason above.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
+# The pair number is tied at the top and also reaches ring registers, whose
+# D inputs stay timed while the scan inputs are selected. It never moves
+# once the supply is up, so that path is bounded to one shift cycle in place
+# of the core-to-ring bound above.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports pair_id*] -to [get_clocks clk_ring]
+
 # Ring to core, bounded and without hold for the same reason.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # Hold is not checked across the asynchronous clocks, for the reason above.

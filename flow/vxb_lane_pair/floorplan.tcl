@@ -90,14 +90,16 @@ source $platform/openRoad/make_tracks.tcl
 # The north pair is also flipped upside down, so that the control pins of all
 # four banks (address, enables and clock, at the top of an upright bank) meet
 # at the gap between the pairs, where the grant logic sits. The outer banks
-# lie flush with the core edges and the two lanes' inner banks back onto each
-# other at the middle.
+# lie flush with the core edges. The two lanes' inner banks back onto each
+# other at the middle, 1.08 um apart: abutted, their M4 supply bars broke
+# the M4 spacing rule against each other.
 #
 # An upright bank has its pins on M4 tracks at y = 0 mod 2.16 um, a flipped
 # one at y = 1.08 mod 2.16 um.
 proc on_sites {x} { expr {0.054 * floor($x / 0.054 + 1e-6)} }
 
-set channel_width [expr {($core_width - 4 * $bank_width) / 2}]
+set middle_gap 1.08
+set channel_width [expr {($core_width - 4 * $bank_width - $middle_gap) / 2}]
 set south_y $south_band
 set north_y [expr {$south_band + $bank_height + $pair_gap}]
 proc on_step {y step} { expr {abs($y / $step - round($y / $step)) < 1e-6} }
@@ -107,8 +109,8 @@ if {![on_step [expr {$north_y - 1.08}] 2.16] || ![on_step $south_y 2.16]} {
 
 foreach lane {0 1} {
   set lane_x [expr {$lane * $core_width / 2}]
-  set west_x [on_sites $lane_x]
-  set east_x [on_sites [expr {$lane_x + $core_width / 2 - $bank_width}]]
+  set west_x [on_sites [expr {$lane_x + $lane * $middle_gap / 2}]]
+  set east_x [on_sites [expr {$lane_x + $core_width / 2 - $bank_width - (1 - $lane) * $middle_gap / 2}]]
   foreach {bank x y orientation} [list \
       0 $west_x $north_y R180  1 $east_x $north_y MX \
       2 $west_x $south_y MY  3 $east_x $south_y R0] {
@@ -163,6 +165,34 @@ foreach lane {0 1} {
     -region [format "bottom:%.3f-%.3f" [expr {$lane * $middle + 0.5}] [expr {($lane + 1) * $middle - 0.5}]]
 }
 
+# No pin may stand on or beside an M5 strap pair, where the router found
+# shorts and end-of-line faults against the straps and their via stacks at
+# the die edge. A region's length is counted without these stretches.
+source flow/vxb_lane_pair/straps.tcl
+set strap_clearance 0.20
+set strap_exclusions {}
+set excluded {}
+set excluded_width [expr {2 * $m5_strap_width + $m5_strap_spacing + 2 * $strap_clearance}]
+for {set x $m5_strap_offset} {$x < $core_width} {set x [expr {$x + $m5_strap_pitch}]} {
+  set from [expr {max(0.0, $x - $strap_clearance)}]
+  set to   [expr {min($core_width, $x + $excluded_width - $strap_clearance)}]
+  lappend excluded [list $from $to]
+  foreach edge {top bottom} {
+    lappend strap_exclusions -exclude [format "%s:%.3f-%.3f" $edge $from $to]
+  }
+}
+
+proc free_length {start end} {
+  global excluded
+  set length [expr {$end - $start}]
+  foreach stretch $excluded {
+    lassign $stretch from to
+    set overlap [expr {min($end, $to) - max($start, $from)}]
+    if {$overlap > 0} { set length [expr {$length - $overlap}] }
+  }
+  return $length
+}
+
 set pin_pitch [expr {2 * 0.048 * 1.1}]
 set north_groups [list \
   [port_names {xbar_* seq_* ring_* pair_id*}] \
@@ -171,13 +201,17 @@ set north_groups [list \
   [lane_bits 0 lsu_*]]
 set region_end [expr {$core_width - 0.3}]
 foreach pins $north_groups {
-  set region_start [expr {$region_end - max(2.0, [llength $pins] * $pin_pitch)}]
+  set needed [expr {max(2.0, [llength $pins] * $pin_pitch)}]
+  set region_start [expr {$region_end - $needed}]
+  while {[free_length $region_start $region_end] < $needed} {
+    set region_start [expr {$region_start - 0.048}]
+  }
   if {$pins eq [lindex $north_groups end]} { set region_start 0.3 }
   set_io_pin_constraint -pin_names $pins -region [format "top:%.3f-%.3f" $region_start $region_end]
   set region_end [expr {$region_start - 1.0}]
 }
 
-place_pins -hor_layers M4 -ver_layers M5 -exclude left:* -exclude right:*
+place_pins -hor_layers M4 -ver_layers M5 -exclude left:* -exclude right:* {*}$strap_exclusions
 write_pin_placement $stage_dir/pins.tcl
 
 # ----------------------------------------------------------------------------
@@ -191,8 +225,8 @@ set eco_width  9.72
 set eco_height 5.40
 set eco_y [expr {$south_band + $bank_height + $pair_gap / 2 - $eco_height / 2}]
 foreach lane {0 1} {
-  set channel_start [expr {$lane * $middle + $bank_width + 1.08}]
-  set channel_end   [expr {$channel_start + $channel_width - 2.16}]
+  set channel_start [expr {[ord::dbu_to_microns [[$banks($lane,0) getBBox] xMax]] + 1.08}]
+  set channel_end   [expr {[ord::dbu_to_microns [[$banks($lane,1) getBBox] xMin]] - 1.08}]
   set columns [list $channel_start $channel_end]
   foreach inst [$block getInsts] {
     if {![string match TAPCELL* [[$inst getMaster] getName]]} continue

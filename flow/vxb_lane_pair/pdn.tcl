@@ -20,12 +20,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # and banks alike and take the banks' M4 supply bars. M6 straps across them
 # are the partition's supply pins, which the top joins from M7. Both pitches
 # are 5.4 um (20 rows), and the M5 pair takes 6% of the M5 tracks, which the
-# arithmetic and load-store wires need for their vertical escape.
+# arithmetic and load-store wires need for their vertical escape. The
+# floorplan keeps the edge pins clear of the M5 straps.
+source flow/vxb_lane_pair/straps.tcl
+
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 1.296
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40 -offset 1.350
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+  -pitch $m5_strap_pitch -offset $m5_strap_offset
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
+  -pitch $m6_strap_pitch -offset $m6_strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

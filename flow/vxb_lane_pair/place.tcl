@@ -1,6 +1,6 @@
 # ============================================================================
 # place.tcl
-# Timing-driven global placement of the lane pair
+# Global placement and scan chains of the lane pair
 # ============================================================================
 
 source flow/common/setup.tcl
@@ -13,6 +13,22 @@ set_routing_layers -signal M2-M6 -clock M2-M6
 # Cells spread to 60% in the free rows, which leaves the grant channels room
 # for the hold buffers at the bank pins and for the clock tree.
 global_placement -timing_driven -density 0.60
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+set scan_chain_file $stage_dir/scan_chains.txt
+source scripts/scan_stitch.tcl
+global_connect
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every port that switches meets a buffer of its own, which also gives the
+# top one known load and drive at each pin. Clock and constant ports are
+# left as they are.
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Electrical repair and legalization
@@ -39,3 +55,13 @@ report_cell_usage -verbose > $stage_dir/cells.rpt
 
 write_verilog $stage_dir/$level.v
 save_stage
+
+# ----------------------------------------------------------------------------
+# Functional netlist
+# ----------------------------------------------------------------------------
+# The same netlist less the scan outputs, which the RTL ties low, for the
+# equivalence check in functional mode. The saved database keeps them.
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_out*} [$bterm getName]]} { odb::dbBTerm_destroy $bterm }
+}
+write_verilog $stage_dir/${level}_functional.v
