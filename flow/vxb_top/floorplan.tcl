@@ -62,9 +62,7 @@ set corridor [expr {$corridor_rows * $row_height}]
 
 # The center holds the top's cells, counted at their scan size, and the
 # buffer macros at the partitions' 52% utilization, over the partitions'
-# height and the south band. It is made no narrower than three columns of
-# buffer macros (see below), which keep every lane within three slots of the
-# corridor.
+# height and the south band.
 set cell_area 0.0
 set buffer_area 0.0
 foreach inst [$block getInsts] {
@@ -79,10 +77,8 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + 1e-6 * [$master getWidth] * [$master getHeight]}]
 }
-set least_channel [expr {14000 + 2 * $halo + 2 * $site_width}]
 set center_height [expr {$south_band + $pair_height}]
 set center_width  [expr {($cell_area + $buffer_area) / 0.52 / (1e-3 * $center_height) * 1e3}]
-set center_width  [expr {max($center_width, 3 * (2 * $buffer_width + $least_channel))}]
 set center_width  [expr {int(ceil($center_width / 432.0)) * 432}]
 
 # ----------------------------------------------------------------------------
@@ -167,23 +163,20 @@ foreach k {0 1 2 3} {
 # ----------------------------------------------------------------------------
 # Each destination lane's two macros face each other across a channel that
 # holds its byte mask logic and word register; the channel keeps rows of
-# 14 um and more between the halos, so that they get taps. As many such
-# columns as the center holds, up to four, stand side by side, back to back,
-# and the lanes hang in them from the corridor down, in lane order from west
-# to east. The write paths run from the arbiters near the corridor to the
-# macro pins, so a shallow stack keeps them short. Macros stack at 2.16 um
-# steps, which keep their M4 pins on track and their edges on rows.
+# 14 um and more between the halos, so that they get taps. Lanes 0 to 3,
+# whose words go to the western partitions, hang in a column on the west
+# half of the center, and lanes 4 to 7 on the east half, from the corridor
+# down. The two columns stand back to back in the middle. Macros stack at
+# 2.16 um steps, which keep their M4 pins on track and their edges on rows.
 proc site_above {x} { global site_width; expr {int(ceil(double($x) / $site_width)) * $site_width} }
 proc site_below {x} { global site_width; expr {int(floor(double($x) / $site_width)) * $site_width} }
 
 set center_end [site_below [expr {$center_x + $center_width}]]
-set columns [expr {min(4, ($center_end - $center_x) / (2 * $buffer_width + $least_channel))}]
-if {$columns < 2} {
-  error "the center of [expr {1e-3 * ($center_end - $center_x)}] um holds under two buffer columns"
-}
-set column_width [expr {($center_end - $center_x) / $columns}]
+set column_width [expr {($center_end - $center_x) / 2}]
 set buffer_channel [expr {$column_width - 2 * $buffer_width}]
-set lanes_per_column [expr {int(ceil(8.0 / $columns))}]
+if {$buffer_channel < 14000 + 2 * $halo + 2 * $site_width} {
+  error "buffer channels of [expr {1e-3 * $buffer_channel}] um leave rows under 14 um"
+}
 set buffer_step [expr {int(ceil(double($buffer_height) / 2160)) * 2160}]
 set column_top [expr {(($south_band + $pair_height) / 2160) * 2160}]
 
@@ -192,8 +185,8 @@ foreach inst [$block getInsts] {
   if {![regexp {g_buffer\\?\[(\d)\\?\]\.u_buffer\.u_(low|high)_ram} [$inst getName] -> lane half]} {
     error "buffer macro [$inst getName] names no lane"
   }
-  set column [expr {$lane * $columns / 8}]
-  set slot [expr {$lane - ($column * 8 + $columns - 1) / $columns}]
+  set column [expr {$lane / 4}]
+  set slot [expr {$lane % 4}]
   set column_x [expr {$center_x + $column * $column_width}]
   if {$half eq "low"} {
     set x [site_above $column_x]
@@ -207,8 +200,7 @@ foreach inst [$block getInsts] {
     -location [list [expr {1e-3 * $x}] [expr {1e-3 * $y}]]
   $inst setPlacementStatus FIRM
 }
-puts [format "floorplan: %d buffer columns, channels %.2f um, %d lanes deep" \
-  $columns [expr {1e-3 * $buffer_channel}] $lanes_per_column]
+puts [format "floorplan: buffer channels %.2f um" [expr {1e-3 * $buffer_channel}]]
 
 set macro_count [check_macros 0.054 0.270]
 puts "floorplan: $macro_count macros placed"
