@@ -172,14 +172,16 @@ report_checks -path_delay max -sort_by_slack -group_path_count 10 -format full_c
   -fields {slew cap input_pins fanout} -digits 1 > $stage_dir/setup_paths.rpt
 report_checks -path_delay max -sort_by_slack -group_path_count 200 -format end -digits 1 > $stage_dir/setup_ends.rpt
 report_checks -path_delay min -sort_by_slack -group_path_count 10 -digits 1 > $stage_dir/hold_paths.rpt
-# The worst slack by clock, and at registers and macros alone, apart from
-# the port paths that cross the strip.
+# The worst slack by clock, and between registers alone (the partitions and
+# buffer macros count as registers), apart from the port paths that cross
+# the strip.
 set summary [open $stage_dir/summary.rpt w]
 foreach group {clk_core clk_ring} {
   set path [lindex [find_timing_paths -path_group $group -sort_by_slack -group_path_count 1] 0]
   puts $summary [format "worst slack %s %.1f" $group [get_property $path slack]]
-  set path [lindex [find_timing_paths -path_group $group -to [all_registers -data_pins] -sort_by_slack -group_path_count 1] 0]
-  puts $summary [format "worst slack %s at registers and macros %.1f" $group [get_property $path slack]]
+  set path [lindex [find_timing_paths -path_group $group -from [all_registers -clock_pins] \
+    -to [all_registers -data_pins] -sort_by_slack -group_path_count 1] 0]
+  puts $summary [format "worst slack %s between registers %.1f" $group [get_property $path slack]]
 }
 close $summary
 report_worst_slack -max -digits 1 >> $stage_dir/summary.rpt

@@ -66,8 +66,9 @@ set summary [open $stage_dir/summary.rpt a]
 foreach group {clk_core clk_ring} {
   set path [lindex [find_timing_paths -path_group $group -sort_by_slack -group_path_count 1] 0]
   puts $summary [format "worst slack %s %.1f" $group [get_property $path slack]]
-  set path [lindex [find_timing_paths -path_group $group -to [all_registers -data_pins] -sort_by_slack -group_path_count 1] 0]
-  puts $summary [format "worst slack %s at registers and macros %.1f" $group [get_property $path slack]]
+  set path [lindex [find_timing_paths -path_group $group -from [all_registers -clock_pins] \
+    -to [all_registers -data_pins] -sort_by_slack -group_path_count 1] 0]
+  puts $summary [format "worst slack %s between registers %.1f" $group [get_property $path slack]]
 }
 close $summary
 report_worst_slack -max -digits 1 >> $stage_dir/summary.rpt
