@@ -26,6 +26,14 @@ if {[llength [$block getTrackGrids]]} {
 set_wire_rc -signal -layers {M4 M5}
 
 # ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Port paths that cross the strip (the far partitions' scan chains) miss by
+# more than repair can reach, and repair then stops at the worst end. It is
+# told to go on and close the ends within reach.
+set_opt_config -close_reachable 1
+
+# ----------------------------------------------------------------------------
 # Floorplan regions
 # ----------------------------------------------------------------------------
 # Later stages find the center and the corridor from the partitions that
