@@ -70,15 +70,19 @@ set least_width [expr {4 * $bank_width + 2 * $least_channel}]
 set area_width  [expr {($cell_area + $macro_area) / $utilization / $core_height}]
 set core_width  [expr {0.432 * ceil(max($least_width, $area_width) / 0.432)}]
 
-puts [format "floorplan: cells %.1f um2 (scan size), banks %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
+puts [format "floorplan: cells %.1f um2 (scan size), banks %.1f um2, die %.3f x %.3f um, utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-# The die is the core, as the partition has no ring and its neighbours abut
-# across the top's channels.
+# The partition has no ring, and its neighbours abut across the top's
+# channels. The rows stop one row short of the north and south edges,
+# because the supply rails straddle the rows' outer edges: with rows up to
+# the edge, rails, vias and the abstract's obstructions stood 23 nm outside
+# the die. Rows keep their pitch from the die's origin.
+set edge_row 0.270
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $core_width $core_height] \
-  -core_area [list 0 0 $core_width $core_height]
+  -core_area [list 0 $edge_row $core_width [expr {$core_height - $edge_row}]]
 source $platform/openRoad/make_tracks.tcl
 
 # ----------------------------------------------------------------------------
