@@ -4,11 +4,13 @@ Runs
 
 Each row below is a run of the flow that decided something. Its record,
 named in the first column, gives the cause, the fix and the figures.
-Timing is read at the slow corner (SS, 0.63 V, 100 C) with the derates and
-uncertainty of the constraints, on ideal clocks and with wires estimated
-from placement. Bank timing rests on the typical-only view of
-``fakeram_256x64`` and is an estimate. A dash marks a figure that the run
-did not reach.
+Timing is read with the derates and uncertainty of the constraints. WNS
+is read at the slow corner (SS, 0.63 V, 100 C), on ideal clocks and wires
+estimated from placement up to placement, on the built tree after it, and
+on extracted wires once routed. Hold is the worse of the slow and the fast
+corner (FF) from the clock tree on. Bank timing rests on the typical-only
+view of ``fakeram_256x64`` and is an estimate. A dash marks a figure that
+the run did not reach.
 
 1 Table
 =======
@@ -24,15 +26,28 @@ Record                      Level           Commit    Stage        WNS (ps)  TNS
 `first_placement`_          vxb_lane_pair   5c81ea7   placement    +56.4     0.0       -9.1       \-        \-     8,351
 `first_placement`_          vxb_top         5c81ea7   synthesis    \-        \-        \-         \-        \-     5,026
 `early_signoff`_            both            5c81ea7   placement    \-        \-        \-         \-        \-     \-
+`pair_clock_tree`_          vxb_lane_pair   4ad236c   clock tree   -167.3    -11,429   -26.7      \-        \-     8,723
+`pair_clock_tree`_          vxb_lane_pair   4ad236c   clock tree   +24.1     0.0       +6.8       \-        \-     8,539
+`pair_first_route`_         vxb_lane_pair   4ad236c   routing      \-        \-        \-         0         629    \-
+`pair_first_route`_         vxb_lane_pair   c9dab40   routing      +53.3     0.0       +5.6       0         0      8,655
+`pair_signoff`_             vxb_lane_pair   c9dab40   sign-off     +61.7     0.0       +5.3       0         0      8,592
 ==========================  ==============  ========  ===========  ========  ========  =========  ========  =====  ===========
 
-Area is the cell and macro area of the level: after placement for the
-partition, and of the synthesized netlist for the top, without the
-partitions. Hold is read on ideal clocks before any hold repair. Overflow
-and DRC need global and detailed routing, which no run has reached yet.
+Area is the cell and macro area of the level: after the stage named for
+the partition, and of the synthesized netlist for the top, without the
+partitions. The sign-off row leaves out taps and fillers, the others count
+taps. Up to placement, hold is read on ideal clocks before any hold repair.
+The partition's clock tree rows are the first and third runs of their
+record, on a scratch build of the files that commit 4ad236c then took.
+Overflow counts gcell edges over capacity with no free track after global
+routing. DRC counts the router's markers after detailed routing, those
+among cells included, and sign-off's DRC deck at the sign-off row.
 
 .. _reset_bounds: reset_bounds.rst
 .. _equivalence_first: equivalence_first.rst
 .. _ci_checks: ci_checks.rst
 .. _first_placement: first_placement.rst
 .. _early_signoff: early_signoff.rst
+.. _pair_clock_tree: pair_clock_tree.rst
+.. _pair_first_route: pair_first_route.rst
+.. _pair_signoff: pair_signoff.rst

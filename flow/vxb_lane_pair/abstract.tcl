@@ -38,6 +38,3 @@ foreach clock {clk_core clk_ring} {
 }
 close $report
 report_clock_latency -digits 1 >> $stage_dir/insertion_$corner.rpt
-foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] -filter "name == clk"] {
-  report_arrival $pin >> $stage_dir/insertion_$corner.rpt
-}

@@ -1,0 +1,13 @@
+name,figure,value
+vxb_lane_pair,cell_area_um2,2973.68
+vxb_lane_pair,core_area_um2,15762.5
+vxb_lane_pair,die_area_um2,15833.2
+vxb_lane_pair,excepted_endpoints,1588
+vxb_lane_pair,exceptions,17
+vxb_lane_pair,hold_slack_ns,0.005287
+vxb_lane_pair,max_delays_ns,16
+vxb_lane_pair,period_ns,1
+vxb_lane_pair,setup_slack_ns,0.061687
+vxb_lane_pair,synth_cells,14367
+vxb_lane_pair,timed_endpoints,19676
+vxb_lane_pair,wire_length_um,204240
