@@ -1,0 +1,1116 @@
+// ============================================================================
+// vxb_env_pkg.sv
+// Port drivers, monitors and scoreboard of the testbench
+// ============================================================================
+
+package vxb_env_pkg;
+  import vxb_pkg::*;
+  import vxb_ref_pkg::*;
+
+  localparam int  READ_PORT_COUNT = NUM_LANES * READ_PORTS;
+  localparam int  READ_QUEUES     = 32;
+  localparam int  TAGS            = 1024;
+  localparam int  MAX_ERRORS      = 20;
+  localparam int  LSU_TIMEOUT     = 2000;
+  localparam int  LATENCY_LIMIT   = 16;
+  localparam real RATE_LIMIT      = 4.0;
+
+  // Operand requests and their expected responses
+  typedef struct packed {
+    bit [2:0]       rd_valid;
+    bit [2:0][9:0]  rd_addr;
+    bit [2:0][31:0] rd_tag;
+    bit             wr_valid;
+    bit [9:0]       wr_addr;
+    bit [63:0]      wr_data;
+    bit             probe;
+  } arith_bundle_t;
+
+  typedef struct packed {
+    int             count;
+    bit [3:0][63:0] value;
+    bit [3:0][7:0]  known;
+  } allowed_t;
+
+  typedef struct packed {
+    int       due;
+    int       tag;
+    bit [9:0] addr;
+    allowed_t allowed;
+  } read_expect_t;
+
+  typedef struct packed {
+    bit        write;
+    bit [9:0]  addr;
+    bit [63:0] wdata;
+    int        tag;
+  } lsu_request_t;
+
+  typedef struct packed {
+    bit        write;
+    bit [9:0]  addr;
+    bit [63:0] wdata;
+    int        accepted;
+    int        tag;
+    allowed_t  allowed;
+    bit [63:0] old_value;
+    bit [7:0]  old_known;
+  } lsu_expect_t;
+
+  typedef struct packed {
+    int       accepted;
+    int       lane;
+    bit [9:0] addr;
+  } write_record_t;
+
+  // Gathers
+  typedef struct packed {
+    int vd;
+    int vs1;
+    int vs2;
+    int sew;
+    int vl;
+    bit vta;
+    bit ei16;
+  } gather_t;
+
+  // Ring packets
+  typedef struct packed {
+    bit        write;
+    bit [7:0]  addr;
+    bit [15:0] data;
+    int        tag;
+  } ring_packet_t;
+
+  typedef struct packed {
+    bit        write;
+    bit [7:0]  addr;
+    bit [15:0] data;
+    bit [15:0] mask;
+    int        tag;
+  } ring_expect_t;
+
+  class vxb_env;
+
+    // ------------------------------------------------------------------------
+    // Bench state
+    // ------------------------------------------------------------------------
+
+    virtual vxb_tb_if  ports;
+    string             test_name;
+    int                seed;
+    vxb_random         rng;
+    vxb_register_model registers;
+    vxb_counter_model  counters;
+
+    int errors    = 0;
+    bit checks_on = 1'b0;
+
+    function void fail(string message);
+      if (errors >= MAX_ERRORS) return;
+      errors++;
+      $display("ERROR cycle %0d: %s", ports.cycle, message);
+      if (errors >= MAX_ERRORS) begin
+        $display("too many errors");
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endfunction
+
+    // Tagged results for tests that look at returned data
+    bit [63:0] tag_value  [TAGS];
+    bit        tag_done   [TAGS];
+    int        tag_accept [TAGS];
+    int        tag_finish [TAGS];
+    int        next_tag = 0;
+
+    function int new_tag();
+      int tag = next_tag;
+      next_tag = (next_tag + 1) % TAGS;
+      tag_done[tag]   = 1'b0;
+      tag_accept[tag] = -1;
+      tag_finish[tag] = -1;
+      tag_value[tag]  = '0;
+      return tag;
+    endfunction
+
+    function void finish_tag(int tag, bit [63:0] value);
+      if (tag < 0) return;
+      tag_value[tag]  = value;
+      tag_done[tag]   = 1'b1;
+      tag_finish[tag] = ports.cycle;
+    endfunction
+
+    function new(virtual vxb_tb_if ports, string test_name, int seed);
+      this.ports     = ports;
+      this.test_name = test_name;
+      this.seed      = seed;
+      rng            = new(64'(seed));
+      registers      = new();
+      counters       = new();
+      issue_slot     = '0;
+      running        = '0;
+      ring_held      = '0;
+      for (int n = 0; n < NODE_COUNT; n++) control_enable[n] = 1'b0;
+      for (int n = 0; n < NODE_COUNT; n++)
+        for (int c = 0; c < COUNTER_COUNT; c++) holding[n][c] = '0;
+      for (int t = 0; t < TAGS; t++) begin
+        tag_value[t]      = '0;
+        tag_done[t]       = 1'b0;
+        tag_accept[t]     = -1;
+        tag_finish[t]     = -1;
+        ring_tag_value[t] = '0;
+        ring_tag_done[t]  = 1'b0;
+        ring_tag_lost[t]  = 1'b0;
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Operand and load-store traffic
+    // ------------------------------------------------------------------------
+
+
+
+
+
+
+
+    arith_bundle_t arith_queue     [NUM_LANES][$];
+    // Sized to a power of two: the simulator misindexes an array of queues of other sizes
+    read_expect_t  read_expect     [READ_QUEUES][$];
+    lsu_request_t  lsu_queue       [NUM_LANES][$];
+    lsu_expect_t   lsu_outstanding [NUM_LANES][$];
+    write_record_t recent_writes   [$];
+
+    bit arith_ready_up      = 1'b0;
+    int probe_bundles       = 0;
+    int core_release        = -1;
+    int ring_release        = -1;
+    bit core_reset_active   = 1'b1;
+    int arith_writes_done   = 0;
+    int arith_reads_done    = 0;
+    int lsu_done            = 0;
+    int same_bank_errors    = 0;
+
+    // Random traffic, on registers outside the running gather
+    bit        traffic_on       = 1'b0;
+    bit [31:0] arith_registers  = '0;
+    bit [31:0] lsu_registers    = '0;
+    int        arith_percent    = 40;
+    int        lsu_percent      = 40;
+
+    function int reg_of(bit [9:0] addr);
+      return int'(addr[9:5]);
+    endfunction
+
+    function int word_of(bit [9:0] addr);
+      return int'(addr[4:0]);
+    endfunction
+
+    function allowed_t allowed_single(bit [63:0] value, bit [7:0] known);
+      allowed_t allowed;
+      allowed       = '0;
+      allowed.count = 1;
+      allowed.value[0] = value;
+      allowed.known[0] = known;
+      return allowed;
+    endfunction
+
+    function allowed_t allowed_add(allowed_t allowed, bit [63:0] value, bit [7:0] known);
+      allowed_t result = allowed;
+      if (result.count < 4) begin
+        result.value[result.count] = value;
+        result.known[result.count] = known;
+        result.count++;
+      end else begin
+        // More outcomes than slots: keep the check on the bytes that all agree on
+        result.known[3] = '0;
+      end
+      return result;
+    endfunction
+
+    function bit allowed_match(allowed_t allowed, bit [63:0] value);
+      for (int a = 0; a < allowed.count; a++) begin
+        bit [63:0] mask = expand_mask(allowed.known[a]);
+        if (((value ^ allowed.value[a]) & mask) == 0) return 1;
+      end
+      return 0;
+    endfunction
+
+    function string allowed_text(allowed_t allowed);
+      string text = "";
+      for (int a = 0; a < allowed.count; a++)
+        text = {text, $sformatf(" %016h/%02h", allowed.value[a], allowed.known[a])};
+      return text;
+    endfunction
+
+    function int pick_register(bit [31:0] set);
+      int count = $countones(set);
+      int choice;
+      if (count == 0) return -1;
+      choice = rng.below(count);
+      for (int r = 0; r < REGISTER_COUNT; r++) begin
+        if (set[r]) begin
+          if (choice == 0) return r;
+          choice--;
+        end
+      end
+      return -1;
+    endfunction
+
+    // Random word of a register set that lies in the given bank
+    function bit [9:0] pick_address_in_bank(bit [31:0] set, int bank);
+      int register = pick_register(set);
+      int word     = ((bank - register) % NUM_BANKS + NUM_BANKS) % NUM_BANKS + NUM_BANKS * rng.below(8);
+      return word_address(register, word);
+    endfunction
+
+    function void generate_traffic();
+      if (!traffic_on) return;
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        if (arith_queue[lane].size() == 0 && arith_registers != 0 && rng.chance(arith_percent)) begin
+          arith_bundle_t bundle = '0;
+          int            banks [4] = '{0, 1, 2, 3};
+          int            reads = rng.below(4);
+          for (int b = 3; b > 0; b--) begin
+            int other = rng.below(b + 1);
+            int keep  = banks[b];
+            banks[b]     = banks[other];
+            banks[other] = keep;
+          end
+          for (int j = 0; j < reads; j++) begin
+            bundle.rd_valid[j] = 1'b1;
+            bundle.rd_addr[j]  = pick_address_in_bank(arith_registers, banks[j]);
+            bundle.rd_tag[j]   = -1;
+          end
+          for (int j = reads; j < 3; j++) bundle.rd_tag[j] = -1;
+          if (rng.chance(50)) begin
+            bundle.wr_valid = 1'b1;
+            bundle.wr_addr  = pick_address_in_bank(arith_registers, banks[3]);
+            bundle.wr_data  = rng.next();
+          end
+          if (bundle.rd_valid != 0 || bundle.wr_valid) arith_queue[lane].push_back(bundle);
+        end
+        if (lsu_queue[lane].size() == 0 && lsu_outstanding[lane].size() < 3 && lsu_registers != 0 &&
+            rng.chance(lsu_percent)) begin
+          lsu_request_t request;
+          request.write = rng.chance(50);
+          request.addr  = pick_address_in_bank(lsu_registers, rng.below(NUM_BANKS));
+          request.wdata = rng.next();
+          request.tag   = -1;
+          lsu_queue[lane].push_back(request);
+        end
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Gather issue and completion
+    // ------------------------------------------------------------------------
+
+
+    gather_t issue_slot;
+    bit      issue_pending     = 1'b0;
+    gather_t running;
+    bit      gather_running    = 1'b0;
+    bit      running_error     = 1'b0;
+    int      accept_edge       = 0;
+    int      done_seen         = -1;
+    bit      done_last_error   = 1'b0;
+    int      done_low_check    = -1;
+    int      done_ready_percent = 100;
+    bit      done_ready_drive  = 1'b0;
+    int      completions       = 0;
+    int      abandoned         = 0;
+
+    // Figures of the last completed gather
+    int      last_accept_edge  = 0;
+    int      last_done_edge    = 0;
+    bit      last_error        = 1'b0;
+
+    // ------------------------------------------------------------------------
+    // Core-side checks and drivers
+    // ------------------------------------------------------------------------
+
+    function void core_reset_asserted();
+      for (int p = 0; p < READ_PORT_COUNT; p++) read_expect[p].delete();
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        foreach (lsu_outstanding[lane][i]) begin
+          if (lsu_outstanding[lane][i].write)
+            registers.forget_word(reg_of(lsu_outstanding[lane][i].addr), lane,
+                                  word_of(lsu_outstanding[lane][i].addr));
+          finish_tag(lsu_outstanding[lane][i].tag, '0);
+        end
+        lsu_outstanding[lane].delete();
+      end
+      foreach (recent_writes[i]) begin
+        if (recent_writes[i].accepted >= ports.cycle - 2)
+          registers.forget_word(reg_of(recent_writes[i].addr), recent_writes[i].lane,
+                                word_of(recent_writes[i].addr));
+      end
+      if (gather_running) begin
+        if (!running_error && running.vl > 0) registers.forget_gather(running.vd, running.sew, running.vl);
+        gather_running = 1'b0;
+        abandoned++;
+      end
+      done_seen      = -1;
+      done_low_check = -1;
+      arith_ready_up = 1'b0;
+      counters.clear();
+    endfunction
+
+    function void check_reset_outputs();
+      if (ports.arith_rd_ready != 0 || ports.arith_wr_ready != 0 || ports.lsu_req_ready != 0 || ports.issue_ready !== 1'b0)
+        fail($sformatf("ready high in core reset: rd %h wr %h lsu %h issue %b",
+                       ports.arith_rd_ready, ports.arith_wr_ready, ports.lsu_req_ready, ports.issue_ready));
+      if (ports.arith_rd_rvalid != 0 || ports.lsu_rsp_valid != 0 || ports.issue_done_valid !== 1'b0)
+        fail($sformatf("output valid in core reset: rvalid %h lsu %h done %b",
+                       ports.arith_rd_rvalid, ports.lsu_rsp_valid, ports.issue_done_valid));
+    endfunction
+
+    // Readies after a core reset: operand and load-store at R3, issue at R4
+    function void check_release_edges();
+      int edge_number = ports.cycle - core_release;
+      bit operand_up  = (&ports.arith_rd_ready) && (&ports.arith_wr_ready) && (&ports.lsu_req_ready);
+      bit operand_any = (|ports.arith_rd_ready) || (|ports.arith_wr_ready) || (|ports.lsu_req_ready);
+      if (core_release < 0) return;
+      if (edge_number < 3 && (operand_any || ports.issue_ready === 1'b1))
+        fail($sformatf("port ready at R%0d after the core reset", edge_number));
+      if (edge_number == 3 && !operand_up)
+        fail($sformatf("operand readies not all up at R3: rd %h wr %h lsu %h", ports.arith_rd_ready, ports.arith_wr_ready,
+                       ports.lsu_req_ready));
+      if (edge_number == 3 && ports.issue_ready === 1'b1) fail("issue ready at R3 after the core reset");
+      if (edge_number == 4) begin
+        if (ports.issue_ready !== 1'b1) fail("issue ready not up at R4 after the core reset");
+        core_release = -1;
+      end
+    endfunction
+
+    function void check_arith_ready();
+      bit all_up = (&ports.arith_rd_ready) && (&ports.arith_wr_ready);
+      if (arith_ready_up && !all_up)
+        fail($sformatf("arithmetic ready dropped out of reset: rd %h wr %h", ports.arith_rd_ready, ports.arith_wr_ready));
+      if (all_up) arith_ready_up = 1'b1;
+    endfunction
+
+    function void check_read_data();
+      for (int p = 0; p < READ_PORT_COUNT; p++) begin
+        bit        valid = ports.arith_rd_rvalid[p];
+        bit [63:0] data  = ports.arith_rd_rdata[p*DATA_W +: DATA_W];
+        if (read_expect[p].size() > 0 && read_expect[p][0].due < ports.cycle) begin
+          fail($sformatf("read port %0d: no data for address %h", p, read_expect[p][0].addr));
+          void'(read_expect[p].pop_front());
+        end
+        if (read_expect[p].size() > 0 && read_expect[p][0].due == ports.cycle) begin
+          read_expect_t expect_entry = read_expect[p].pop_front();
+          if (valid !== 1'b1) begin
+            fail($sformatf("read port %0d: rvalid low %0d cycles after acceptance", p, READ_LATENCY));
+          end else if (!allowed_match(expect_entry.allowed, data)) begin
+            fail($sformatf("read port %0d lane %0d reg %0d word %0d: got %016h, expected%s", p,
+                           p / READ_PORTS, reg_of(expect_entry.addr), word_of(expect_entry.addr), data,
+                           allowed_text(expect_entry.allowed)));
+          end
+          finish_tag(expect_entry.tag, data);
+          arith_reads_done++;
+        end else if (valid !== 1'b0) begin
+          fail($sformatf("read port %0d: rvalid without a read", p));
+        end
+      end
+    endfunction
+
+    function void check_lsu_responses();
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        bit [63:0] data = ports.lsu_rsp_rdata[lane*DATA_W +: DATA_W];
+        if (ports.lsu_rsp_valid[lane] === 1'b1) begin
+          if (lsu_outstanding[lane].size() == 0) begin
+            fail($sformatf("lsu lane %0d: response without a request", lane));
+          end else begin
+            lsu_expect_t entry = lsu_outstanding[lane].pop_front();
+            if (ports.cycle < entry.accepted + READ_LATENCY)
+              fail($sformatf("lsu lane %0d: response %0d cycles after acceptance", lane, ports.cycle - entry.accepted));
+            if (entry.write && data !== 64'h0)
+              fail($sformatf("lsu lane %0d reg %0d word %0d: write of %016h answered with data %016h", lane,
+                             reg_of(entry.addr), word_of(entry.addr), entry.wdata, data));
+            if (!entry.write && !allowed_match(entry.allowed, data))
+              fail($sformatf("lsu lane %0d reg %0d word %0d: got %016h, expected%s", lane, reg_of(entry.addr),
+                             word_of(entry.addr), data, allowed_text(entry.allowed)));
+            finish_tag(entry.tag, data);
+            lsu_done++;
+          end
+        end else if (ports.lsu_rsp_valid[lane] !== 1'b0) begin
+          fail($sformatf("lsu lane %0d: response valid unknown", lane));
+        end
+        if (lsu_outstanding[lane].size() > 0 && ports.cycle - lsu_outstanding[lane][0].accepted > LSU_TIMEOUT) begin
+          fail($sformatf("lsu lane %0d: no response after %0d cycles", lane, LSU_TIMEOUT));
+          void'(lsu_outstanding[lane].pop_front());
+        end
+      end
+    endfunction
+
+    function void check_completion();
+      if (done_low_check == ports.cycle && ports.issue_done_valid !== 1'b0)
+        fail("completion still valid after it was taken");
+      if (gather_running && ports.cycle >= accept_edge && ports.issue_ready !== 1'b0)
+        fail("issue ready while a gather runs");
+      done_ready_drive = rng.chance(done_ready_percent);
+      if (ports.issue_done_valid === 1'b1) begin
+        if (!gather_running) begin
+          fail("completion without a running gather");
+          return;
+        end
+        if (done_seen < 0) begin
+          done_seen       = ports.cycle;
+          done_last_error = ports.issue_done_error;
+          if ((running_error || running.vl == 0) && ports.cycle != accept_edge + 1)
+            fail($sformatf("completion without dispatch rose %0d edges after acceptance, specified 1", ports.cycle - accept_edge));
+          // Read vd from the first edge allowed, unless the next gather is already waiting for it
+        if (!running_error && running.vl > 0 && !issue_pending) push_register_check(running.vd, 1'b1);
+          if (ports.issue_done_error !== running_error)
+            fail($sformatf("gather vd %0d vs1 %0d vs2 %0d sew %0d vl %0d ei16 %0d: error %b, expected %b",
+                           running.vd, running.vs1, running.vs2, sew_bits(running.sew), running.vl,
+                           running.ei16, ports.issue_done_error, running_error));
+        end else if (ports.issue_done_error !== done_last_error) begin
+          fail("completion error changed while held");
+        end
+        if (done_ready_drive) begin
+          gather_running   = 1'b0;
+          last_accept_edge = accept_edge;
+          last_done_edge   = done_seen;
+          last_error       = done_last_error;
+          done_low_check   = ports.cycle + 1;
+          done_seen        = -1;
+          completions++;
+        end
+      end else if (ports.issue_done_valid !== 1'b0) begin
+        fail("completion valid unknown");
+      end else if (done_seen >= 0) begin
+        fail("completion dropped before it was taken");
+        done_seen = -1;
+      end
+    endfunction
+
+    function void check_bundle_banks(int lane, arith_bundle_t bundle);
+      bit [3:0] used = '0;
+      for (int j = 0; j < 3; j++) begin
+        if (bundle.rd_valid[j]) begin
+          int bank = bank_of(reg_of(bundle.rd_addr[j]), word_of(bundle.rd_addr[j]));
+          if (used[bank]) same_bank_errors++;
+          used[bank] = 1'b1;
+        end
+      end
+      if (bundle.wr_valid) begin
+        int bank = bank_of(reg_of(bundle.wr_addr), word_of(bundle.wr_addr));
+        if (used[bank]) same_bank_errors++;
+      end
+      if (same_bank_errors != 0) begin
+        $display("ERROR bench driver: lane %0d presents two accesses to one bank", lane);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endfunction
+
+    function void accept_arith_writes();
+      int edge_number = ports.cycle + 1;
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        if (ports.arith_wr_valid[lane] && ports.arith_wr_ready[lane] === 1'b1) begin
+          arith_bundle_t bundle   = arith_queue[lane][0];
+          int            register = reg_of(bundle.wr_addr);
+          int            word     = word_of(bundle.wr_addr);
+          bit            pending_lsu_write = 1'b0;
+          foreach (lsu_outstanding[lane][i]) begin
+            if (lsu_outstanding[lane][i].addr == bundle.wr_addr) begin
+              if (lsu_outstanding[lane][i].write) pending_lsu_write = 1'b1;
+              else lsu_outstanding[lane][i].allowed = allowed_add(lsu_outstanding[lane][i].allowed,
+                                                                  bundle.wr_data, 8'hff);
+            end
+          end
+          registers.write_word(register, lane, word, bundle.wr_data);
+          // Order of the two writes is free until the load-store response
+          if (pending_lsu_write) registers.forget_word(register, lane, word);
+          recent_writes.push_back('{accepted: edge_number, lane: lane, addr: bundle.wr_addr});
+          arith_queue[lane][0].wr_valid = 1'b0;
+          arith_writes_done++;
+        end
+      end
+      while (recent_writes.size() > 0 && recent_writes[0].accepted < ports.cycle - 4) void'(recent_writes.pop_front());
+    endfunction
+
+    function void accept_lsu();
+      int edge_number = ports.cycle + 1;
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        if (ports.lsu_req_valid[lane] && ports.lsu_req_ready[lane] === 1'b1) begin
+          lsu_request_t request  = lsu_queue[lane].pop_front();
+          int           register = reg_of(request.addr);
+          int           word     = word_of(request.addr);
+          lsu_expect_t  entry;
+          entry           = '0;
+          entry.write     = request.write;
+          entry.addr      = request.addr;
+          entry.wdata     = request.wdata;
+          entry.accepted  = edge_number;
+          entry.tag       = request.tag;
+          entry.old_value = registers.data[register][lane][word];
+          entry.old_known = registers.known[register][lane][word];
+          entry.allowed   = allowed_single(entry.old_value, entry.old_known);
+          if (request.write) registers.write_word(register, lane, word, request.wdata);
+          if (request.tag >= 0) tag_accept[request.tag] = edge_number;
+          lsu_outstanding[lane].push_back(entry);
+        end
+      end
+    endfunction
+
+    function void accept_arith_reads();
+      int edge_number = ports.cycle + 1;
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        for (int j = 0; j < READ_PORTS; j++) begin
+          int p = lane * READ_PORTS + j;
+          if (ports.arith_rd_valid[p] && ports.arith_rd_ready[p] === 1'b1) begin
+            arith_bundle_t bundle   = arith_queue[lane][0];
+            bit [9:0]      addr     = bundle.rd_addr[j];
+            int            register = reg_of(addr);
+            int            word     = word_of(addr);
+            read_expect_t  entry;
+            entry.due     = edge_number + READ_LATENCY;
+            entry.tag     = int'(bundle.rd_tag[j]);
+            entry.addr    = addr;
+            entry.allowed = allowed_single(registers.data[register][lane][word], registers.known[register][lane][word]);
+            foreach (lsu_outstanding[lane][i]) begin
+              if (lsu_outstanding[lane][i].write && lsu_outstanding[lane][i].addr == addr)
+                entry.allowed = allowed_add(entry.allowed, lsu_outstanding[lane][i].old_value,
+                                            lsu_outstanding[lane][i].old_known);
+            end
+            if (entry.tag >= 0) tag_accept[entry.tag] = edge_number;
+            read_expect[p].push_back(entry);
+            arith_queue[lane][0].rd_valid[j] = 1'b0;
+          end
+        end
+        if (arith_queue[lane].size() > 0 && arith_queue[lane][0].rd_valid == 0 && !arith_queue[lane][0].wr_valid) begin
+          probe_bundles -= arith_queue[lane][0].probe;
+          void'(arith_queue[lane].pop_front());
+        end
+      end
+    endfunction
+
+    function void accept_issue();
+      if (ports.issue_valid && ports.issue_ready === 1'b1) begin
+        gather_t g = issue_slot;
+        bit      error = gather_reserved(g.vd, g.vs1, g.vs2, g.sew, g.vl, g.ei16);
+        counters.count_gather(registers, g.vs1, g.sew, g.vl, g.ei16, error);
+        if (!error && g.vl > 0) registers.gather(g.vd, g.vs1, g.vs2, g.sew, g.vl, g.vta, g.ei16);
+        running        = g;
+        running_error  = error;
+        gather_running = 1'b1;
+        accept_edge    = ports.cycle + 1;
+        done_seen      = -1;
+        issue_pending  = 1'b0;
+      end
+    endfunction
+
+    function void drive_core_inputs();
+      ports.arith_rd_valid = '0;
+      ports.arith_wr_valid = '0;
+      ports.lsu_req_valid  = '0;
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        if (arith_queue[lane].size() > 0) begin
+          arith_bundle_t bundle = arith_queue[lane][0];
+          check_bundle_banks(lane, bundle);
+          for (int j = 0; j < READ_PORTS; j++) begin
+            int p = lane * READ_PORTS + j;
+            ports.arith_rd_valid[p]                 = bundle.rd_valid[j];
+            ports.arith_rd_addr[p*ADDR_W +: ADDR_W] = bundle.rd_valid[j] ? bundle.rd_addr[j] : 10'(rng.next());
+          end
+          ports.arith_wr_valid[lane]                 = bundle.wr_valid;
+          ports.arith_wr_addr[lane*ADDR_W +: ADDR_W] = bundle.wr_addr;
+          ports.arith_wr_wdata[lane*DATA_W +: DATA_W] = bundle.wr_data;
+        end
+        if (lsu_queue[lane].size() > 0) begin
+          lsu_request_t request = lsu_queue[lane][0];
+          ports.lsu_req_valid[lane]                 = 1'b1;
+          ports.lsu_req_write[lane]                 = request.write;
+          ports.lsu_req_addr[lane*ADDR_W +: ADDR_W] = request.addr;
+          ports.lsu_req_wdata[lane*DATA_W +: DATA_W] = request.wdata;
+        end
+      end
+      // No gather while reads of the last one's vd are still to be accepted
+      ports.issue_valid = issue_pending && probe_bundles == 0;
+      if (issue_pending) begin
+        ports.issue_vd   = 5'(issue_slot.vd);
+        ports.issue_vs1  = 5'(issue_slot.vs1);
+        ports.issue_vs2  = 5'(issue_slot.vs2);
+        ports.issue_sew  = 2'(issue_slot.sew);
+        ports.issue_vl   = 12'(issue_slot.vl);
+        ports.issue_vta  = issue_slot.vta;
+        ports.issue_ei16 = issue_slot.ei16;
+      end
+      ports.issue_done_ready = done_ready_drive;
+    endfunction
+
+    function void core_step();
+      bit in_reset = (ports.rst_core_n == 1'b0);
+      if (in_reset && !core_reset_active) begin
+        core_reset_active = 1'b1;
+        core_reset_asserted();
+      end
+      if (!in_reset) core_reset_active = 1'b0;
+
+      // Checks of this cycle
+      if (checks_on) begin
+        if (in_reset) begin
+          check_reset_outputs();
+        end else begin
+          check_release_edges();
+          check_arith_ready();
+          check_read_data();
+          check_lsu_responses();
+        end
+        check_completion();
+      end
+
+      // Requests for the next edge
+      generate_traffic();
+      drive_core_inputs();
+      if (!in_reset) begin
+        // A load-store read sees an arithmetic write of its own edge, an arithmetic read does not see a load-store write of its edge
+        accept_arith_writes();
+        accept_arith_reads();
+        accept_lsu();
+        accept_issue();
+      end
+    endfunction
+
+
+    // ------------------------------------------------------------------------
+    // Register ring
+    // ------------------------------------------------------------------------
+
+
+
+    ring_packet_t ring_queue    [$];
+    ring_expect_t ring_expected [$];
+
+    bit        ring_reset_active  = 1'b1;
+    bit        ring_checks_on     = 1'b0;
+    int        ring_ready_percent = 100;
+    bit        ring_ready_drive   = 1'b0;
+    bit        ring_stalled       = 1'b0;
+    bit [24:0] ring_held          = '0;
+    bit        control_enable [NODE_COUNT];
+    bit [15:0] ring_tag_value [TAGS];
+    bit        ring_tag_done  [TAGS];
+    bit        ring_tag_lost  [TAGS];
+    int        ring_next_tag  = 0;
+    int        ring_packets   = 0;
+
+    function int ring_new_tag();
+      int tag = ring_next_tag;
+      ring_next_tag       = (ring_next_tag + 1) % TAGS;
+      ring_tag_done[tag]  = 1'b0;
+      ring_tag_lost[tag]  = 1'b0;
+      ring_tag_value[tag] = '0;
+      return tag;
+    endfunction
+
+    function ring_expect_t ring_model_access(ring_packet_t packet);
+      ring_expect_t result;
+      int           node     = int'(packet.addr[7:5]);
+      int           register = int'(packet.addr[4:0]);
+      result.write = packet.write;
+      result.addr  = packet.addr;
+      result.data  = packet.data;
+      result.mask  = 16'hffff;
+      result.tag   = packet.tag;
+      if (node < NODE_COUNT) begin
+        if (packet.write) begin
+          if (register == 1) control_enable[node] = packet.data[0];
+        end else begin
+          case (register)
+            0:       result.data = node_id(node);
+            1: begin
+              result.data = {15'h0, control_enable[node]};
+              result.mask = 16'hfffd;
+            end
+            2, 3, 4, 5: result.mask = 16'h0000;
+            default: result.data = 16'h0;
+          endcase
+        end
+      end
+      return result;
+    endfunction
+
+    function void ring_reset_asserted();
+      foreach (ring_expected[i]) begin
+        if (ring_expected[i].tag >= 0) begin
+          ring_tag_lost[ring_expected[i].tag] = 1'b1;
+          ring_tag_done[ring_expected[i].tag] = 1'b1;
+        end
+      end
+      ring_expected.delete();
+      for (int n = 0; n < NODE_COUNT; n++) control_enable[n] = 1'b0;
+      ring_stalled = 1'b0;
+    endfunction
+
+    function void ring_step();
+      bit in_reset = (ports.rst_ring_n == 1'b0);
+      if (in_reset && !ring_reset_active) begin
+        ring_reset_active = 1'b1;
+        ring_reset_asserted();
+      end
+      if (!in_reset) ring_reset_active = 1'b0;
+
+      // Ring input ready after a ring reset rises at R4
+      if (ring_checks_on && !in_reset && ring_release >= 0) begin
+        if (ports.ring_cycle - ring_release < 4 && ports.ring_in_ready !== 1'b0)
+          fail($sformatf("ring input ready at R%0d after the ring reset", ports.ring_cycle - ring_release));
+        if (ports.ring_cycle - ring_release == 4) begin
+          if (ports.ring_in_ready !== 1'b1) fail("ring input ready not up at R4 after the ring reset");
+          ring_release = -1;
+        end
+      end
+
+      // Output side
+      ring_ready_drive = rng.chance(ring_ready_percent);
+      if (ring_checks_on && in_reset) begin
+        if (ports.ring_in_ready !== 1'b0 || ports.ring_out_valid !== 1'b0)
+          fail($sformatf("ring port active in ring reset: in_ready %b out_valid %b", ports.ring_in_ready, ports.ring_out_valid));
+      end else if (ring_checks_on) begin
+        if (ports.ring_out_valid === 1'b1) begin
+          bit [24:0] payload = {ports.ring_out_write, ports.ring_out_addr, ports.ring_out_data};
+          if (ring_stalled && payload != ring_held)
+            fail($sformatf("ring output changed while stalled: %h then %h", ring_held, payload));
+          if (ring_ready_drive) begin
+            if (ring_expected.size() == 0) begin
+              fail($sformatf("ring output without an input: %h", payload));
+            end else begin
+              ring_expect_t expect_entry = ring_expected.pop_front();
+              if (ports.ring_out_write !== expect_entry.write || ports.ring_out_addr !== expect_entry.addr ||
+                  ((ports.ring_out_data ^ expect_entry.data) & expect_entry.mask) != 0)
+                fail($sformatf("ring output %b %h %h, expected %b %h %h mask %h", ports.ring_out_write, ports.ring_out_addr,
+                               ports.ring_out_data, expect_entry.write, expect_entry.addr, expect_entry.data,
+                               expect_entry.mask));
+              if (expect_entry.tag >= 0) begin
+                ring_tag_value[expect_entry.tag] = ports.ring_out_data;
+                ring_tag_done[expect_entry.tag]  = 1'b1;
+              end
+              ring_packets++;
+            end
+            ring_stalled = 1'b0;
+          end else begin
+            ring_stalled = 1'b1;
+            ring_held    = payload;
+          end
+        end else if (ports.ring_out_valid !== 1'b0) begin
+          fail("ring output valid unknown");
+        end else if (ring_stalled) begin
+          fail("ring output valid dropped before it was taken");
+          ring_stalled = 1'b0;
+        end
+      end
+      ports.ring_out_ready = ring_ready_drive;
+
+      // Input side
+      ports.ring_in_valid = (ring_queue.size() > 0);
+      if (ring_queue.size() > 0) begin
+        ports.ring_in_write = ring_queue[0].write;
+        ports.ring_in_addr  = ring_queue[0].addr;
+        ports.ring_in_data  = ring_queue[0].data;
+        if (!in_reset && ports.ring_in_ready === 1'b1) begin
+          ring_packet_t packet = ring_queue.pop_front();
+          ring_expected.push_back(ring_model_access(packet));
+        end
+      end
+    endfunction
+
+
+    // ------------------------------------------------------------------------
+    // Test helpers
+    // ------------------------------------------------------------------------
+
+    bit [63:0] scratch [NUM_LANES][WORD_COUNT];
+
+    task core_wait(int count);
+      repeat (count) @(negedge ports.clk_core);
+    endtask
+
+    task ring_wait(int count);
+      repeat (count) @(negedge ports.clk_ring);
+    endtask
+
+    function bit core_idle();
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        if (arith_queue[lane].size() != 0 || lsu_queue[lane].size() != 0 || lsu_outstanding[lane].size() != 0)
+          return 0;
+      for (int p = 0; p < READ_PORT_COUNT; p++)
+        if (read_expect[p].size() != 0) return 0;
+      return !issue_pending && !gather_running;
+    endfunction
+
+    task drain();
+      @(negedge ports.clk_core);
+      while (!core_idle()) @(negedge ports.clk_core);
+    endtask
+
+    task wait_gather();
+      @(negedge ports.clk_core);
+      while (issue_pending || gather_running) @(negedge ports.clk_core);
+    endtask
+
+    function void push_write(int lane, int register, int word, bit [63:0] value);
+      arith_bundle_t bundle = '0;
+      bundle.rd_tag   = {32'hffffffff, 32'hffffffff, 32'hffffffff};
+      bundle.wr_valid = 1'b1;
+      bundle.wr_addr  = word_address(register, word);
+      bundle.wr_data  = value;
+      arith_queue[lane].push_back(bundle);
+    endfunction
+
+    function void push_read(int lane, int register, int word, int tag);
+      arith_bundle_t bundle = '0;
+      bundle.rd_tag      = {32'hffffffff, 32'hffffffff, 32'(tag)};
+      bundle.rd_valid[0] = 1'b1;
+      bundle.rd_addr[0]  = word_address(register, word);
+      arith_queue[lane].push_back(bundle);
+    endfunction
+
+    function void push_lsu(int lane, bit write, int register, int word, bit [63:0] value, int tag);
+      lsu_request_t request;
+      request.write = write;
+      request.addr  = word_address(register, word);
+      request.wdata = value;
+      request.tag   = tag;
+      lsu_queue[lane].push_back(request);
+    endfunction
+
+    function void write_scratch(int register);
+      for (int w = 0; w < WORD_COUNT; w++)
+        for (int lane = 0; lane < NUM_LANES; lane++) push_write(lane, register, w, scratch[lane][w]);
+    endfunction
+
+    function void fill_scratch_random();
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        for (int w = 0; w < WORD_COUNT; w++) scratch[lane][w] = rng.next();
+    endfunction
+
+    task write_random(int register);
+      fill_scratch_random();
+      write_scratch(register);
+      drain();
+    endtask
+
+    // Element of a register image at element width eew_bits
+    function void scratch_element(int index, int eew_bits, bit [63:0] value);
+      int        per_word = 64 / eew_bits;
+      int        lane     = index % NUM_LANES;
+      int        slot     = index / NUM_LANES;
+      int        word     = slot / per_word;
+      int        offset   = (slot % per_word) * eew_bits;
+      bit [63:0] mask     = (eew_bits == 64) ? '1 : ((64'h1 << eew_bits) - 1);
+      scratch[lane][word] = (scratch[lane][word] & ~(mask << offset)) | ((value & mask) << offset);
+    endfunction
+
+    // Three reads a cycle per lane, on three consecutive words and so three banks
+    function void push_register_check(int register, bit probe = 1'b0);
+      for (int w = 0; w < WORD_COUNT; w += 3) begin
+        for (int lane = 0; lane < NUM_LANES; lane++) begin
+          arith_bundle_t bundle = '0;
+          bundle.rd_tag = {32'hffffffff, 32'hffffffff, 32'hffffffff};
+          bundle.probe  = probe;
+          probe_bundles += probe;
+          for (int j = 0; j < 3 && w + j < WORD_COUNT; j++) begin
+            bundle.rd_valid[j] = 1'b1;
+            bundle.rd_addr[j]  = word_address(register, w + j);
+          end
+          arith_queue[lane].push_back(bundle);
+        end
+      end
+    endfunction
+
+    task check_register(int register);
+      push_register_check(register);
+      drain();
+    endtask
+
+    task check_all_registers();
+      for (int r = 0; r < REGISTER_COUNT; r++) push_register_check(r);
+      drain();
+    endtask
+
+    // Every register random, half through the arithmetic write ports and half through the load-store unit
+    task preload_all();
+      for (int r = 0; r < REGISTER_COUNT / 2; r++) begin
+        fill_scratch_random();
+        write_scratch(r);
+      end
+      for (int r = REGISTER_COUNT / 2; r < REGISTER_COUNT; r++)
+        for (int w = 0; w < WORD_COUNT; w++)
+          for (int lane = 0; lane < NUM_LANES; lane++) push_lsu(lane, 1'b1, r, w, rng.next(), -1);
+      drain();
+    endtask
+
+    task issue(int vd, int vs1, int vs2, int sew, int vl, bit vta, bit ei16);
+      while (issue_pending) @(negedge ports.clk_core);
+      issue_slot.vd   = vd;
+      issue_slot.vs1  = vs1;
+      issue_slot.vs2  = vs2;
+      issue_slot.sew  = sew;
+      issue_slot.vl   = vl;
+      issue_slot.vta  = vta;
+      issue_slot.ei16 = ei16;
+      issue_pending   = 1'b1;
+    endtask
+
+    task run_gather(int vd, int vs1, int vs2, int sew, int vl, bit vta, bit ei16);
+      issue(vd, vs1, vs2, sew, vl, vta, ei16);
+      wait_gather();
+    endtask
+
+    // Index register images
+    function bit [63:0] index_limit(int sew, bit ei16);
+      int eew = ei16 ? 16 : sew_bits(sew);
+      return (eew == 64) ? 64'hffff_ffff_ffff_ffff : ((64'h1 << eew) - 1);
+    endfunction
+
+    function bit [63:0] random_span(int sew, bit ei16);
+      bit [63:0] top = index_limit(sew, ei16);
+      return (top < 64'(vlmax(sew))) ? top + 1 : 64'(vlmax(sew));
+    endfunction
+
+    function bit [63:0] random_in_range(int sew, bit ei16);
+      return 64'(rng.below(int'(random_span(sew, ei16))));
+    endfunction
+
+    // Indices at and near the bound, and above it with in-range low bits
+    function bit [63:0] special_index(int choice, int sew, bit ei16);
+      bit [63:0] limit = 64'(vlmax(sew));
+      bit [63:0] top   = index_limit(sew, ei16);
+      bit [63:0] value;
+      case (choice % 10)
+        0: value = limit - 1;
+        1: value = limit;
+        2: value = limit + 1;
+        3: value = 2 * limit;
+        4: value = (top >> 1) + 1 + 3;
+        5: value = top;
+        6: value = 0;
+        7: value = 64'h1_0000_0005;
+        8: value = (top >> 1) + limit - 1;
+        default: value = limit + 64'(rng.below(8));
+      endcase
+      if (value > top) value = random_in_range(sew, ei16);
+      return value;
+    endfunction
+
+    // Index group of one or two registers
+    task write_index_group(int vs1, int sew, bit ei16, int pattern);
+      int eew    = ei16 ? 16 : sew_bits(sew);
+      int groups = two_register_index(sew, ei16) ? 2 : 1;
+      int count  = NUM_LANES * WORD_COUNT * (64 / eew);
+      for (int g = 0; g < groups; g++) begin
+        fill_scratch_random();
+        for (int e = 0; e < count; e++) begin
+          int        i = g * count + e;
+          bit [63:0] value;
+          case (pattern)
+            0: value = (i < 16 || i % 7 == 0) ? special_index(i + 3 * g, sew, ei16) : random_in_range(sew, ei16);
+            1: value = (i < 16 || i % 5 == 0) ? special_index(i + 5, sew, ei16) : random_in_range(sew, ei16);
+            2: value = random_in_range(sew, ei16);
+            3: value = 64'(i % vlmax(sew));
+            4: value = 0;
+            6: value = 64'((3 * i + 1) % NUM_LANES + NUM_LANES * rng.below(int'(random_span(sew, ei16)) / NUM_LANES));
+            default: value = (rng.chance(15)) ? special_index(rng.below(10), sew, ei16) : random_in_range(sew, ei16);
+          endcase
+          scratch_element(e, eew, value);
+        end
+        write_scratch(vs1 + g);
+      end
+      drain();
+    endtask
+
+    // Ring access, waiting for the packet to come out
+    task ring_access(bit write, bit [7:0] addr, bit [15:0] data, output bit [15:0] result);
+      ring_packet_t packet;
+      int           tag = ring_new_tag();
+      packet.write = write;
+      packet.addr  = addr;
+      packet.data  = data;
+      packet.tag   = tag;
+      ring_queue.push_back(packet);
+      while (!ring_tag_done[tag]) @(negedge ports.clk_ring);
+      if (ring_tag_lost[tag]) fail($sformatf("ring packet to %h lost", addr));
+      result = ring_tag_value[tag];
+    endtask
+
+    function bit [7:0] ring_address(int node, int register);
+      return {3'(node), 5'(register)};
+    endfunction
+
+    task set_count_enable(int node, bit enable);
+      bit [15:0] result;
+      ring_access(1'b1, ring_address(node, 1), {15'h0, enable}, result);
+      counters.enabled[node] = enable;
+    endtask
+
+    bit [15:0] holding [NODE_COUNT][COUNTER_COUNT];
+
+    task snapshot(int node);
+      bit [15:0] result;
+      int        polls = 0;
+      ring_access(1'b1, ring_address(node, 1), {14'h0, 1'b1, control_enable[node]}, result);
+      do begin
+        ring_access(1'b0, ring_address(node, 1), 16'h0, result);
+        polls++;
+      end while (result[1] && polls < 200);
+      if (result[1]) fail($sformatf("snapshot of node %0d never completed", node));
+      for (int c = 0; c < COUNTER_COUNT; c++) ring_access(1'b0, ring_address(node, 2 + c), 16'h0, holding[node][c]);
+    endtask
+
+    task check_counter(int node, int counter, int expected);
+      if (holding[node][counter] !== 16'(expected))
+        fail($sformatf("node %0d counter %0d: %0d, expected %0d", node, counter, holding[node][counter],
+                       16'(expected)));
+    endtask
+
+    task check_snapshot_exact(int node);
+      snapshot(node);
+      if (node == TOP_NODE) begin
+        check_counter(node, 0, counters.value[node][0]);
+        check_counter(node, 3, counters.value[node][3]);
+      end else begin
+        check_counter(node, 0, counters.value[node][0]);
+        check_counter(node, 2, counters.value[node][2]);
+      end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Reset and start
+    // ------------------------------------------------------------------------
+
+    task start_bench();
+      ports.rst_core_n = 1'b0;
+      ports.rst_ring_n = 1'b0;
+      ring_wait(4);
+      @(negedge ports.clk_core);
+      checks_on      = 1'b1;
+      ring_checks_on = 1'b1;
+      core_wait(2);
+      @(negedge ports.clk_ring);
+      ports.rst_ring_n   = 1'b1;
+      ring_release = ports.ring_cycle;
+      @(negedge ports.clk_core);
+      ports.rst_core_n   = 1'b1;
+      core_release = ports.cycle;
+      while (!arith_ready_up || ports.issue_ready !== 1'b1) @(negedge ports.clk_core);
+    endtask
+
+    task finish_bench();
+      check_all_registers();
+      while (ring_queue.size() != 0 || ring_expected.size() != 0) @(negedge ports.clk_ring);
+      $display("FIGURE cycles %0d", ports.cycle);
+      $display("summary: %0d gathers, %0d abandoned, %0d reads, %0d writes, %0d load-store, %0d ring packets",
+               completions, abandoned, arith_reads_done, arith_writes_done, lsu_done, ring_packets);
+      if (errors == 0) $display("BENCH PASS");
+      else             $display("BENCH FAIL");
+      $finish;
+    endtask
+
+  endclass
+
+endpackage

@@ -1,0 +1,285 @@
+// ============================================================================
+// vxb_ref_pkg.sv
+// Reference model of registers, gathers and ring
+// ============================================================================
+
+package vxb_ref_pkg;
+
+  localparam int REGISTER_COUNT      = 32;
+  localparam int LANE_COUNT     = 8;
+  localparam int WORD_COUNT     = 32;
+  localparam int BANK_COUNT     = 4;
+  localparam int NODE_COUNT     = 5;
+  localparam int COUNTER_COUNT = 4;
+  localparam int TOP_NODE      = 4;
+
+  // ==========================================================================
+  // Geometry
+  // ==========================================================================
+
+  function automatic int sew_bits(int sew_code);
+    return 8 << sew_code;
+  endfunction
+
+  function automatic int vlmax(int sew_code);
+    return 2048 >> sew_code;
+  endfunction
+
+  function automatic int bank_of(int register, int word);
+    return (word + register) % BANK_COUNT;
+  endfunction
+
+  function automatic int lane_element_count(int vl, int lane);
+    return (vl > lane) ? (vl - lane + 7) / 8 : 0;
+  endfunction
+
+  function automatic bit [9:0] word_address(int register, int word);
+    return {register[4:0], word[4:0]};
+  endfunction
+
+  // Index group is two registers only for 16-bit indices at SEW 8
+  function automatic bit two_register_index(int sew_code, bit ei16);
+    return ei16 && (sew_code == 0);
+  endfunction
+
+  function automatic bit gather_reserved(int vd, int vs1, int vs2, int sew_code, int vl, bit ei16);
+    bit two = two_register_index(sew_code, ei16);
+    if (vl > vlmax(sew_code)) return 1;
+    if (vd == vs2) return 1;
+    if (vd == vs1) return 1;
+    if (two && (vd == vs1 + 1)) return 1;
+    if (two && (vs1 % 2 == 1)) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit [7:0] byte_mask(int byte_offset, int bytes);
+    bit [7:0] mask = 0;
+    for (int b = 0; b < bytes; b++) mask[byte_offset + b] = 1'b1;
+    return mask;
+  endfunction
+
+  function automatic bit [63:0] expand_mask(bit [7:0] bytes);
+    bit [63:0] bits;
+    for (int b = 0; b < 8; b++) bits[8*b +: 8] = {8{bytes[b]}};
+    return bits;
+  endfunction
+
+  // Words of one lane that a gather of this shape writes
+  function automatic int lane_written_words(int vl, int lane, int sew_code);
+    int count = lane_element_count(vl, lane);
+    int per_word = 64 / sew_bits(sew_code);
+    return (count + per_word - 1) / per_word;
+  endfunction
+
+  // ==========================================================================
+  // Random numbers
+  // ==========================================================================
+
+  // Own generator, so that a run repeats in every simulator
+  class vxb_random;
+    bit [63:0] state;
+
+    function new(bit [63:0] seed);
+      state = seed ^ 64'h9e37_79b9_7f4a_7c15;
+      if (state == 0) state = 64'h1;
+      void'(next());
+      void'(next());
+    endfunction
+
+    function bit [63:0] next();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 7);
+      state = state ^ (state << 17);
+      return state;
+    endfunction
+
+    function int below(int limit);
+      bit [63:0] value = next();
+      if (limit <= 1) return 0;
+      return int'(value[62:0] % 63'(limit));
+    endfunction
+
+    function bit chance(int percent);
+      return below(100) < percent;
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Register file
+  // ==========================================================================
+
+  class vxb_register_model;
+    bit [63:0] data  [REGISTER_COUNT][LANE_COUNT][WORD_COUNT];
+    bit [7:0]  known [REGISTER_COUNT][LANE_COUNT][WORD_COUNT];
+
+    function new();
+      for (int r = 0; r < REGISTER_COUNT; r++)
+        for (int l = 0; l < LANE_COUNT; l++)
+          for (int w = 0; w < WORD_COUNT; w++) begin
+            data[r][l][w]  = '0;
+            known[r][l][w] = '0;
+          end
+    endfunction
+
+    function void write_word(int register, int lane, int word, bit [63:0] value);
+      data[register][lane][word]  = value;
+      known[register][lane][word] = 8'hff;
+    endfunction
+
+    function void forget_word(int register, int lane, int word);
+      known[register][lane][word] = 8'h00;
+    endfunction
+
+    function void forget_register(int register);
+      for (int l = 0; l < LANE_COUNT; l++)
+        for (int w = 0; w < WORD_COUNT; w++) known[register][l][w] = 8'h00;
+    endfunction
+
+    function bit register_known(int register);
+      for (int l = 0; l < LANE_COUNT; l++)
+        for (int w = 0; w < WORD_COUNT; w++)
+          if (known[register][l][w] != 8'hff) return 0;
+      return 1;
+    endfunction
+
+    // Element of a register at element width eew_bits, zero-extended
+    function bit [63:0] element(int register, int index, int eew_bits, output bit is_known);
+      int per_word = 64 / eew_bits;
+      int lane     = index % LANE_COUNT;
+      int slot     = index / LANE_COUNT;
+      int word     = slot / per_word;
+      int offset   = (slot % per_word) * eew_bits / 8;
+      bit [7:0]  mask  = byte_mask(offset, eew_bits / 8);
+      bit [63:0] value = data[register][lane][word] >> (8 * offset);
+      if (eew_bits < 64) value = value & ((64'h1 << eew_bits) - 1);
+      is_known = ((known[register][lane][word] & mask) == mask);
+      return value;
+    endfunction
+
+    // Index element i of a gather's index group
+    function bit [63:0] index_element(int vs1, int index, int sew_code, bit ei16, output bit is_known);
+      if (ei16) begin
+        return element(vs1 + index / 1024, index % 1024, 16, is_known);
+      end
+      return element(vs1, index, sew_bits(sew_code), is_known);
+    endfunction
+
+    // vrgather.vv and vrgatherei16.vv, unmasked, applied to vd
+    function void gather(int vd, int vs1, int vs2, int sew_code, int vl, bit vta, bit ei16);
+      int        sew      = sew_bits(sew_code);
+      int        per_word = 64 / sew;
+      int        limit    = vlmax(sew_code);
+      bit [63:0] result [LANE_COUNT][WORD_COUNT];
+      bit [7:0]  valid  [LANE_COUNT][WORD_COUNT];
+      bit [63:0] index;
+      bit [63:0] value;
+      bit        index_known;
+      bit        value_known;
+
+      for (int l = 0; l < LANE_COUNT; l++)
+        for (int w = 0; w < WORD_COUNT; w++) begin
+          result[l][w] = data[vd][l][w];
+          valid[l][w]  = known[vd][l][w];
+        end
+
+      // Body elements
+      for (int i = 0; i < vl; i++) begin
+        int lane   = i % LANE_COUNT;
+        int slot   = i / LANE_COUNT;
+        int word   = slot / per_word;
+        int offset = (slot % per_word) * sew / 8;
+        bit [7:0]  mask = byte_mask(offset, sew / 8);
+        bit [63:0] bits = expand_mask(mask);
+        index = index_element(vs1, i, sew_code, ei16, index_known);
+        if (index >= 64'(limit)) begin
+          value       = '0;
+          value_known = 1;
+        end else begin
+          value = element(vs2, int'(index), sew, value_known);
+        end
+        value_known = value_known && index_known;
+        result[lane][word] = (result[lane][word] & ~bits) | ((value << (8 * offset)) & bits);
+        valid[lane][word]  = value_known ? (valid[lane][word] | mask) : (valid[lane][word] & ~mask);
+      end
+
+      // Tail bytes of the last partial word
+      for (int l = 0; l < LANE_COUNT; l++) begin
+        int count = lane_element_count(vl, l);
+        if (count > 0 && count % per_word != 0 && vta) begin
+          int word  = (count - 1) / per_word;
+          int first = (count % per_word) * sew / 8;
+          bit [7:0] mask = byte_mask(first, 8 - first);
+          result[l][word] = result[l][word] | expand_mask(mask);
+          valid[l][word]  = valid[l][word] | mask;
+        end
+      end
+
+      for (int l = 0; l < LANE_COUNT; l++)
+        for (int w = 0; w < WORD_COUNT; w++) begin
+          data[vd][l][w]  = result[l][w];
+          known[vd][l][w] = valid[l][w];
+        end
+    endfunction
+
+    // Abandoned gather: every word that it may have written is unknown
+    function void forget_gather(int vd, int sew_code, int vl);
+      for (int l = 0; l < LANE_COUNT; l++)
+        for (int w = 0; w < lane_written_words(vl, l, sew_code); w++) forget_word(vd, l, w);
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Register ring
+  // ==========================================================================
+
+  function automatic bit [15:0] node_id(int node_number);
+    return (node_number == TOP_NODE) ? 16'h000c : 16'(node_number);
+  endfunction
+
+  // Core-domain counters, as the enables sampled at each gather's acceptance allow
+  class vxb_counter_model;
+    int unsigned value   [NODE_COUNT][COUNTER_COUNT];
+    bit          enabled [NODE_COUNT];
+
+    function new();
+      clear();
+      for (int n = 0; n < NODE_COUNT; n++) enabled[n] = 0;
+    endfunction
+
+    function void clear();
+      for (int n = 0; n < NODE_COUNT; n++)
+        for (int c = 0; c < COUNTER_COUNT; c++) value[n][c] = 0;
+    endfunction
+
+    function bit [15:0] read(int node_number, int counter);
+      return 16'(value[node_number][counter]);
+    endfunction
+
+    // Source reads granted, per owner lane, and the completion itself
+    function void count_gather(vxb_register_model registers, int vs1, int sew_code, int vl,
+                               bit ei16, bit error);
+      bit [63:0] index;
+      bit        index_known;
+      int        reads [LANE_COUNT];
+      for (int l = 0; l < LANE_COUNT; l++) reads[l] = 0;
+      if (!error) begin
+        for (int i = 0; i < vl; i++) begin
+          index = registers.index_element(vs1, i, sew_code, ei16, index_known);
+          if (index < 64'(vlmax(sew_code))) reads[int'(index) % LANE_COUNT]++;
+        end
+      end
+      for (int pair = 0; pair < 4; pair++) begin
+        if (enabled[pair]) begin
+          value[pair][0] += reads[2*pair];
+          value[pair][2] += reads[2*pair + 1];
+        end
+      end
+      // Every completion counts, with error and with vl = 0 too
+      if (enabled[TOP_NODE]) begin
+        value[TOP_NODE][0]++;
+        if (error) value[TOP_NODE][3]++;
+      end
+    endfunction
+  endclass
+
+endpackage

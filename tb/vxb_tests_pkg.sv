@@ -1,0 +1,715 @@
+// ============================================================================
+// vxb_tests_pkg.sv
+// Test sequences of the testbench runs
+// ============================================================================
+
+package vxb_tests_pkg;
+  import vxb_pkg::*;
+  import vxb_ref_pkg::*;
+  import vxb_env_pkg::*;
+
+  class vxb_tests extends vxb_env;
+
+    function new(virtual vxb_tb_if ports, string test_name, int seed);
+      super.new(ports, test_name, seed);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Tests
+    // ------------------------------------------------------------------------
+
+    // Register sets of the traffic generator
+    function bit [31:0] register_set(int first, int last);
+      bit [31:0] set = '0;
+      for (int r = first; r <= last; r++) set[r] = 1'b1;
+      return set;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Every SEW, both index widths, lengths and tail policies
+    // ------------------------------------------------------------------------
+
+    task test_gather();
+      int count = 0;
+      preload_all();
+      for (int sew = 0; sew < 4; sew++) begin
+        for (int ei16 = 0; ei16 < 2; ei16++) begin
+          int limit      = vlmax(sew);
+          int lengths[8] = '{0, 1, 3, 7, 13, limit / 2 + 3, limit - 1, limit};
+          write_index_group(2, sew, ei16[0], 0);
+          write_index_group(4, sew, ei16[0], 1);
+          write_random(6);
+          foreach (lengths[k]) begin
+            for (int vta = 0; vta < 2; vta++) begin
+              int vd = 8 + count % 8;
+              count++;
+              write_random(vd);
+              run_gather(vd, vta ? 4 : 2, 6, sew, lengths[k], vta[0], ei16[0]);
+              check_register(vd);
+            end
+          end
+
+          // Index group used as data too
+          run_gather(16, 2, 2, sew, limit / 3, 1'b0, ei16[0]);
+          check_register(16);
+          if (two_register_index(sew, ei16[0])) begin
+            run_gather(17, 4, 5, sew, limit - 9, 1'b1, 1'b1);
+            check_register(17);
+          end
+          for (int r = 2; r <= 6; r++) push_register_check(r);
+          drain();
+        end
+      end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Reserved encodings and vl = 0
+    // ------------------------------------------------------------------------
+
+    task test_reserved();
+      preload_all();
+      write_index_group(2, 0, 1'b1, 2);
+      write_index_group(6, 1, 1'b1, 2);
+      done_ready_percent = 50;
+
+      // vd on vs2, on the index group, odd vs1 of a two-register group
+      run_gather(5, 2, 5, 2, 100, 1'b0, 1'b0);
+      run_gather(2, 2, 7, 1, 50, 1'b1, 1'b0);
+      run_gather(2, 2, 7, 0, 10, 1'b0, 1'b1);
+      run_gather(3, 2, 7, 0, 10, 1'b1, 1'b1);
+      run_gather(9, 3, 7, 0, 10, 1'b0, 1'b1);
+      run_gather(9, 31, 7, 0, 2048, 1'b1, 1'b1);
+      run_gather(7, 2, 7, 3, 0, 1'b0, 1'b0);
+
+      // vl above VLMAX at every SEW
+      for (int sew = 0; sew < 4; sew++) begin
+        run_gather(9, 2, 7, sew, vlmax(sew) + 1, 1'b0, 1'b0);
+        run_gather(10, 2, 7, sew, 4095, 1'b1, 1'b1);
+      end
+
+      // vl = 0 writes nothing and reports no error
+      for (int sew = 0; sew < 4; sew++) begin
+        run_gather(11, 2, 7, sew, 0, sew[0], sew[1]);
+      end
+      for (int r = 2; r <= 11; r++) push_register_check(r);
+      drain();
+
+      // Neighbours of reserved encodings that are legal
+      run_gather(7, 6, 8, 1, 300, 1'b0, 1'b1);
+      check_register(7);
+      run_gather(12, 7, 8, 2, 100, 1'b1, 1'b1);
+      check_register(12);
+      run_gather(13, 7, 8, 0, 200, 1'b0, 1'b0);
+      check_register(13);
+      run_gather(14, 2, 8, 0, 2048, 1'b1, 1'b1);
+      check_register(14);
+      run_gather(15, 9, 14, 3, 5, 1'b0, 1'b0);
+      check_register(15);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Dependent gathers presented back to back
+    // ------------------------------------------------------------------------
+
+    task dependent_pair(int sew, bit ei16, int a_vd, int a_vs1, int a_vs2,
+                                  int b_vd, int b_vs1, int b_vs2, int vl);
+      issue(a_vd, a_vs1, a_vs2, sew, vl, 1'b0, ei16);
+      issue(b_vd, b_vs1, b_vs2, sew, vl, 1'b1, ei16);
+      wait_gather();
+      push_register_check(a_vd);
+      push_register_check(b_vd);
+      drain();
+    endtask
+
+    task test_dependent();
+      int sews [4] = '{0, 1, 2, 3};
+      preload_all();
+      done_ready_percent = 60;
+      foreach (sews[k]) begin
+        int sew   = sews[k];
+        bit ei16  = (k % 2 == 1);
+        int limit = vlmax(sew);
+        int group = two_register_index(sew, ei16) ? 2 : 1;
+
+        // A = vrgather v8, v1, v2 then B = vrgather v2, v3, v4
+        write_index_group(16, sew, ei16, 2);
+        write_index_group(20, sew, ei16, 5);
+        write_random(2);
+        write_random(4);
+        write_random(8);
+        if (group == 1) begin
+          write_index_group(1, sew, ei16, 2);
+          write_index_group(3, sew, ei16, 5);
+          dependent_pair(sew, ei16, 8, 1, 2, 2, 3, 4, limit);
+        end else begin
+          dependent_pair(sew, ei16, 8, 16, 2, 2, 20, 4, limit);
+        end
+
+        // B reads A's result as data
+        dependent_pair(sew, ei16, 8, 16, 4, 9, 20, 8, limit - 5);
+
+        // B takes A's result as its indices
+        write_index_group(24, sew, 1'b0, 2);
+        issue(10, 16, 24, sew, limit, 1'b1, ei16);
+        issue(11, 10, 4, sew, limit, 1'b0, 1'b0);
+        wait_gather();
+        push_register_check(10);
+        push_register_check(11);
+        drain();
+
+        // Both write one register, and a chain of three
+        dependent_pair(sew, ei16, 12, 16, 4, 12, 20, 2, limit / 2 + 1);
+        issue(13, 16, 2, sew, limit, 1'b0, ei16);
+        issue(14, 20, 13, sew, limit - 1, 1'b0, ei16);
+        issue(2, 16, 14, sew, limit, 1'b1, ei16);
+        wait_gather();
+        for (int r = 12; r <= 14; r++) push_register_check(r);
+        push_register_check(2);
+        drain();
+      end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Operand and load-store traffic against gathers, order on one word
+    // ------------------------------------------------------------------------
+
+    // Every bank of a lane by the arithmetic ports for a number of cycles
+    function void push_saturation(int lane, int cycles, bit [31:0] set);
+      for (int c = 0; c < cycles; c++) begin
+        arith_bundle_t bundle = '0;
+        int            first  = rng.below(NUM_BANKS);
+        bundle.rd_tag = {32'hffffffff, 32'hffffffff, 32'hffffffff};
+        for (int j = 0; j < 3; j++) begin
+          bundle.rd_valid[j] = 1'b1;
+          bundle.rd_addr[j]  = pick_address_in_bank(set, (first + j) % NUM_BANKS);
+        end
+        bundle.wr_valid = 1'b1;
+        bundle.wr_addr  = pick_address_in_bank(set, (first + 3) % NUM_BANKS);
+        bundle.wr_data  = rng.next();
+        arith_queue[lane].push_back(bundle);
+      end
+    endfunction
+
+    task wait_tag_accepted(int tag);
+      while (tag_accept[tag] < 0) @(negedge ports.clk_core);
+    endtask
+
+    task wait_tag_done(int tag);
+      while (!tag_done[tag]) @(negedge ports.clk_core);
+    endtask
+
+    task order_on_one_word(int lane, int register, int word);
+      int        tag;
+      int        read_tag;
+      bit [63:0] lsu_value;
+      bit [63:0] arith_value;
+
+      // Arithmetic write, then a load-store read at the same edge and at the next
+      push_write(lane, register, word, rng.next());
+      push_lsu(lane, 1'b0, register, word, '0, -1);
+      drain();
+      push_write(lane, register, word, rng.next());
+      core_wait(1);
+      push_lsu(lane, 1'b0, register, word, '0, -1);
+      drain();
+
+      // Load-store read, then arithmetic writes before its response
+      tag = new_tag();
+      push_lsu(lane, 1'b0, register, word, '0, tag);
+      wait_tag_accepted(tag);
+      push_write(lane, register, word, rng.next());
+      push_write(lane, register, word, rng.next());
+      drain();
+
+      // Load-store write, arithmetic reads before and after its response
+      tag = new_tag();
+      push_lsu(lane, 1'b1, register, word, rng.next(), tag);
+      wait_tag_accepted(tag);
+      for (int c = 0; c < 6; c++) push_read(lane, register, word, -1);
+      wait_tag_done(tag);
+      read_tag = new_tag();
+      push_read(lane, register, word, read_tag);
+      drain();
+      if (tag_accept[read_tag] <= tag_finish[tag])
+        fail("read after the load-store response was accepted too early to test order");
+
+      // Load-store write then read of one word keep their order
+      push_lsu(lane, 1'b1, register, word, rng.next(), -1);
+      push_lsu(lane, 1'b0, register, word, '0, -1);
+      drain();
+
+      // Load-store write and an arithmetic write before its response: either may stay
+      lsu_value   = rng.next();
+      arith_value = rng.next();
+      tag = new_tag();
+      push_lsu(lane, 1'b1, register, word, lsu_value, tag);
+      wait_tag_accepted(tag);
+      push_write(lane, register, word, arith_value);
+      drain();
+      read_tag = new_tag();
+      push_read(lane, register, word, read_tag);
+      drain();
+      if (tag_value[read_tag] !== lsu_value && tag_value[read_tag] !== arith_value)
+        fail($sformatf("lane %0d reg %0d word %0d: %016h after load-store %016h and arithmetic %016h writes",
+                       lane, register, word, tag_value[read_tag], lsu_value, arith_value));
+      registers.write_word(register, lane, word, tag_value[read_tag]);
+
+      // Arithmetic write after the load-store response wins
+      tag = new_tag();
+      push_lsu(lane, 1'b1, register, word, rng.next(), tag);
+      wait_tag_done(tag);
+      push_write(lane, register, word, rng.next());
+      drain();
+      push_read(lane, register, word, -1);
+      drain();
+    endtask
+
+    task test_traffic();
+      preload_all();
+
+      // Gathers with moderate traffic on other registers
+      for (int k = 0; k < 6; k++) begin
+        int sew  = k % 4;
+        bit ei16 = (k >= 3);
+        write_index_group(20, sew, ei16, 5);
+        write_random(23);
+        arith_registers = (k % 2 == 0) ? register_set(0, 9) : register_set(10, 19);
+        lsu_registers   = (k % 2 == 0) ? register_set(10, 19) : register_set(0, 9);
+        arith_percent   = 20 + 15 * k;
+        lsu_percent     = 60;
+        traffic_on      = 1'b1;
+        run_gather(24 + k % 2, 20, 23, sew, vlmax(sew) - k, k[0], ei16);
+        traffic_on = 1'b0;
+        drain();
+        check_register(24 + k % 2);
+      end
+
+      // Arithmetic ports take every bank of lanes 0 and 5 while a gather runs
+      write_index_group(20, 0, 1'b1, 5);
+      issue(26, 20, 23, 0, 2048, 1'b0, 1'b1);
+      while (issue_pending) @(negedge ports.clk_core);
+      core_wait(20);
+      push_saturation(0, 60, register_set(0, 9));
+      push_saturation(5, 60, register_set(0, 9));
+      for (int lane = 0; lane < NUM_LANES; lane++) push_lsu(lane, 1'b1, 12, lane, rng.next(), -1);
+      wait_gather();
+      drain();
+      check_register(26);
+
+      // Order of operand and load-store accesses on one word
+      for (int lane = 0; lane < NUM_LANES; lane += 3) order_on_one_word(lane, 7 + lane, 5 + lane);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Register ring: identities, mode bits, counters
+    // ------------------------------------------------------------------------
+
+    task snapshot_all();
+      for (int node = 0; node < NODE_COUNT; node++) snapshot(node);
+    endtask
+
+    task check_all_counters_exact();
+      for (int pair = 0; pair < 4; pair++) begin
+        check_counter(pair, 0, counters.value[pair][0]);
+        check_counter(pair, 2, counters.value[pair][2]);
+      end
+      check_counter(TOP_NODE, 0, counters.value[TOP_NODE][0]);
+      check_counter(TOP_NODE, 3, counters.value[TOP_NODE][3]);
+    endtask
+
+    task test_ring();
+      bit [15:0] result;
+      bit [15:0] losses_before;
+      bit [15:0] conflicts_before;
+      preload_all();
+      ring_ready_percent = 60;
+
+      // Identity, mode bits and unused addresses of every node
+      for (int node = 0; node < 8; node++) begin
+        ring_access(1'b0, ring_address(node, 0), 16'ha5c3, result);
+        ring_access(1'b0, ring_address(node, 1), 16'h5a3c, result);
+        ring_access(1'b0, ring_address(node, 6), 16'h1234, result);
+        ring_access(1'b0, ring_address(node, 31), 16'hffff, result);
+        ring_access(1'b1, ring_address(node, 0), 16'hffff, result);
+        ring_access(1'b1, ring_address(node, 3), 16'hffff, result);
+        ring_access(1'b1, ring_address(node, 17), 16'hffff, result);
+        ring_access(1'b0, ring_address(node, 0), 16'h0000, result);
+        ring_access(1'b0, ring_address(node, 17), 16'h0000, result);
+      end
+      for (int node = 0; node < NODE_COUNT; node++) begin
+        for (int c = 0; c < COUNTER_COUNT; c++) begin
+          ring_access(1'b0, ring_address(node, 2 + c), 16'h0, result);
+          if (result !== 16'h0) fail($sformatf("node %0d holding register %0d is %0d before any snapshot", node, c, result));
+        end
+      end
+
+      // Counting off: snapshots stay zero
+      write_index_group(2, 2, 1'b0, 2);
+      write_random(6);
+      run_gather(8, 2, 6, 2, 300, 1'b1, 1'b0);
+      snapshot_all();
+      check_all_counters_exact();
+      for (int node = 0; node < NODE_COUNT; node++)
+        for (int c = 0; c < 4; c++) check_counter(node, c, 0);
+
+      // Mode bits written and read back in every node
+      for (int node = 0; node < NODE_COUNT; node++) set_count_enable(node, 1'b1);
+      for (int node = 0; node < NODE_COUNT; node++) ring_access(1'b0, ring_address(node, 1), 16'h0, result);
+
+      // Identity gather: no arbitration losses at either crossbar
+      write_index_group(10, 3, 1'b0, 3);
+      run_gather(12, 10, 6, 3, 256, 1'b1, 1'b0);
+      snapshot_all();
+      check_all_counters_exact();
+      check_counter(TOP_NODE, 1, 0);
+      check_counter(TOP_NODE, 2, 0);
+
+      // Every index on lane 0: requests collide, responses do not
+      write_index_group(10, 2, 1'b0, 4);
+      run_gather(12, 10, 6, 2, 200, 1'b0, 1'b0);
+      losses_before = holding[TOP_NODE][1];
+      snapshot_all();
+      check_all_counters_exact();
+      if (holding[TOP_NODE][1] <= losses_before) fail("no request arbitration loss counted");
+      check_counter(TOP_NODE, 2, 0);
+
+      // Lane 0 banks taken by the arithmetic ports while requests wait there
+      conflicts_before = holding[0][1];
+      write_index_group(10, 0, 1'b1, 4);
+      issue(12, 10, 6, 0, 600, 1'b1, 1'b1);
+      while (issue_pending) @(negedge ports.clk_core);
+      core_wait(15);
+      push_saturation(0, 80, register_set(20, 29));
+      wait_gather();
+      drain();
+      snapshot_all();
+      check_all_counters_exact();
+      if (holding[0][1] <= conflicts_before) fail("no bank conflict counted in lane 0");
+
+      // Reserved encodings are counted as errors
+      run_gather(6, 2, 6, 1, 10, 1'b0, 1'b0);
+      run_gather(9, 3, 6, 0, 10, 1'b0, 1'b1);
+      snapshot(TOP_NODE);
+      check_counter(TOP_NODE, 3, counters.value[TOP_NODE][3]);
+
+      // Counting off again: nothing moves
+      for (int node = 0; node < NODE_COUNT; node++) set_count_enable(node, 1'b0);
+      run_gather(8, 2, 6, 2, 300, 1'b0, 1'b0);
+      snapshot_all();
+      check_all_counters_exact();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Core reset alone, with a request held on every port
+    // ------------------------------------------------------------------------
+
+    function void hold_every_port();
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        arith_bundle_t bundle = '0;
+        int            word   = lane;
+        bundle.rd_tag = {32'hffffffff, 32'hffffffff, 32'hffffffff};
+        for (int j = 0; j < 3; j++) begin
+          bundle.rd_valid[j] = 1'b1;
+          bundle.rd_addr[j]  = word_address(26, word + j);
+        end
+        bundle.wr_valid = 1'b1;
+        bundle.wr_addr  = word_address(26, word + 3);
+        bundle.wr_data  = rng.next();
+        arith_queue[lane].push_back(bundle);
+        push_lsu(lane, lane % 2 == 0, 27 + lane % 2, lane, rng.next(), -1);
+      end
+    endfunction
+
+    task test_core_reset();
+      bit [15:0] result;
+      preload_all();
+      write_index_group(2, 0, 1'b1, 2);
+      write_index_group(12, 0, 1'b1, 3);
+      write_random(4);
+
+      // One counted gather and its snapshot
+      set_count_enable(TOP_NODE, 1'b1);
+      run_gather(8, 2, 4, 1, 500, 1'b0, 1'b1);
+      check_snapshot_exact(TOP_NODE);
+
+      // Reset in the middle of a gather with traffic
+      arith_registers = register_set(14, 19);
+      lsu_registers   = register_set(20, 25);
+      arith_percent   = 50;
+      lsu_percent     = 50;
+      traffic_on      = 1'b1;
+      issue(6, 2, 4, 0, 2048, 1'b0, 1'b1);
+      while (issue_pending) @(negedge ports.clk_core);
+      core_wait(40);
+      traffic_on = 1'b0;
+      @(negedge ports.clk_core);
+      ports.rst_core_n = 1'b0;
+      hold_every_port();
+      // An identity gather loses no arbitration, so the cut snapshot copies zeros
+      issue(7, 12, 4, 0, 1000, 1'b1, 1'b1);
+
+      // The ring keeps working, and a snapshot waits for the core
+      fork
+        begin
+          for (int node = 0; node < NODE_COUNT; node++) ring_access(1'b0, ring_address(node, 0), 16'h0, result);
+          ring_access(1'b1, ring_address(TOP_NODE, 1), 16'h0003, result);
+          ring_access(1'b0, ring_address(TOP_NODE, 1), 16'h0, result);
+          if (result[1] !== 1'b1) fail("snapshot finished while the core was in reset");
+        end
+        core_wait(30);
+      join
+      if (abandoned != 1) fail("running gather not abandoned by the core reset");
+      @(negedge ports.clk_core);
+      ports.rst_core_n   = 1'b1;
+      core_release = ports.cycle;
+
+      // Held requests go through once the ports are ready
+      wait_gather();
+      drain();
+      do ring_access(1'b0, ring_address(TOP_NODE, 1), 16'h0, result); while (result[1]);
+      for (int c = 0; c < COUNTER_COUNT; c++) begin
+        ring_access(1'b0, ring_address(TOP_NODE, 2 + c), 16'h0, result);
+        if (result !== 16'h0) fail($sformatf("snapshot cut by the core reset gave counter %0d = %0d", c, result));
+      end
+
+      // The block works again
+      write_index_group(2, 2, 1'b0, 5);
+      run_gather(9, 2, 4, 2, 512, 1'b0, 1'b0);
+      check_register(9);
+      snapshot(TOP_NODE);
+      if (holding[TOP_NODE][0] != 16'd1 && holding[TOP_NODE][0] != 16'd2)
+        fail($sformatf("gathers counted after the core reset: %0d", holding[TOP_NODE][0]));
+      check_register(7);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Ring reset alone, with the ring input held
+    // ------------------------------------------------------------------------
+
+    task test_ring_reset();
+      bit [15:0]    result;
+      ring_packet_t packet;
+      preload_all();
+      write_index_group(2, 0, 1'b1, 2);
+      write_index_group(8, 2, 1'b0, 2);
+      write_random(4);
+
+      // Counted gather before the reset
+      for (int node = 0; node < NODE_COUNT; node++) set_count_enable(node, 1'b1);
+      run_gather(10, 8, 4, 2, 400, 1'b0, 1'b0);
+      check_register(10);
+
+      // Ring reset while a gather and operand traffic run, and packets are in the ring
+      arith_registers = register_set(12, 19);
+      lsu_registers   = register_set(20, 27);
+      traffic_on      = 1'b1;
+      issue(6, 2, 4, 0, 2048, 1'b1, 1'b1);
+      while (issue_pending) @(negedge ports.clk_core);
+      core_wait(20);
+      for (int node = 0; node < NODE_COUNT; node++) begin
+        packet = '{write: 1'b0, addr: ring_address(node, 0), data: 16'h0, tag: -1};
+        ring_queue.push_back(packet);
+      end
+      ring_wait(3);
+      @(negedge ports.clk_ring);
+      ports.rst_ring_n = 1'b0;
+      ring_queue.delete();
+      packet = '{write: 1'b0, addr: ring_address(3, 0), data: 16'h0, tag: -1};
+      ring_queue.push_back(packet);
+      ring_wait(6);
+      @(negedge ports.clk_ring);
+      ports.rst_ring_n   = 1'b1;
+      ring_release = ports.ring_cycle;
+      for (int node = 0; node < NODE_COUNT; node++) counters.enabled[node] = 1'b0;
+
+      // Held packet first, then mode bits and holding registers are cleared
+      while (ring_queue.size() != 0 || ring_expected.size() != 0) @(negedge ports.clk_ring);
+      for (int node = 0; node < NODE_COUNT; node++) begin
+        ring_access(1'b0, ring_address(node, 1), 16'h0, result);
+        for (int c = 0; c < COUNTER_COUNT; c++) begin
+          ring_access(1'b0, ring_address(node, 2 + c), 16'h0, result);
+          if (result !== 16'h0) fail($sformatf("node %0d holding register %0d kept %0d over the ring reset", node, c, result));
+        end
+      end
+
+      // Core side went on
+      wait_gather();
+      traffic_on = 1'b0;
+      drain();
+      check_register(6);
+
+      // Counters kept, and gathers after the reset not counted
+      run_gather(11, 8, 4, 2, 300, 1'b1, 1'b0);
+      snapshot_all();
+      check_all_counters_exact();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Conflict-free latency from index read to bank write
+    // ------------------------------------------------------------------------
+
+    task test_latency();
+      int worst = 0;
+      int lengths[3] = '{1, 5, 8};
+      preload_all();
+      write_random(6);
+      for (int sew = 0; sew < 4; sew++) begin
+        for (int ei16 = 0; ei16 < 2; ei16++) begin
+          int worst_here = 0;
+          write_index_group(4, sew, ei16[0], 6);
+          foreach (lengths[k]) begin
+            int latency;
+            run_gather(9, 4, 6, sew, lengths[k], 1'b1, ei16[0]);
+            latency = last_done_edge - last_accept_edge - ISSUE_TO_INDEX - WRITE_TO_DONE;
+            if (latency > worst_here) worst_here = latency;
+            check_register(9);
+          end
+          $display("latency sew %0d ei16 %0d: %0d cycles", sew_bits(sew), ei16, worst_here);
+          if (worst_here > worst) worst = worst_here;
+        end
+      end
+      $display("FIGURE gather_latency_cycles %0d", worst);
+      if (worst > LATENCY_LIMIT) fail($sformatf("gather latency %0d above the limit of %0d", worst, LATENCY_LIMIT));
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Sustained uniform random gathers at SEW 8, also the power workload
+    // ------------------------------------------------------------------------
+
+    task test_workload();
+      int  elements [2] = '{0, 0};
+      int  cycles   [2] = '{0, 0};
+      real rate     [2];
+      real worst;
+      preload_all();
+      write_random(6);
+      $display("FIGURE workload_start_ns %0d", int'($realtime));
+      for (int k = 0; k < 8; k++) begin
+        bit ei16 = k[0];
+        int vd   = 8 + k % 2;
+        write_index_group(ei16 ? 2 : 4, 0, ei16, 2);
+        run_gather(vd, ei16 ? 2 : 4, 6, 0, 2048, 1'b1, ei16);
+        elements[ei16] += 2048;
+        cycles[ei16]   += last_done_edge - last_accept_edge;
+        check_register(vd);
+      end
+      $display("FIGURE workload_end_ns %0d", int'($realtime));
+      for (int w = 0; w < 2; w++) begin
+        rate[w] = real'(elements[w]) / real'(cycles[w]);
+        $display("gather rate, %0s indices: %0d elements in %0d cycles, %0.2f per cycle",
+                 w ? "16-bit" : "8-bit", elements[w], cycles[w], rate[w]);
+      end
+      worst = (rate[0] < rate[1]) ? rate[0] : rate[1];
+      $display("FIGURE gather_rate %0.2f", worst);
+      if (worst < RATE_LIMIT) fail($sformatf("gather rate %0.2f below the limit of %0.1f", worst, RATE_LIMIT));
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Identity gather at SEW 64
+    // ------------------------------------------------------------------------
+
+    task test_identity64();
+      preload_all();
+      write_random(6);
+      write_index_group(4, 3, 1'b0, 3);
+      run_gather(9, 4, 6, 3, 256, 1'b1, 1'b0);
+      check_register(9);
+      $display("FIGURE identity64_cycles %0d", last_done_edge - last_accept_edge);
+      write_index_group(2, 3, 1'b1, 3);
+      run_gather(10, 2, 6, 3, 256, 1'b0, 1'b1);
+      check_register(10);
+      $display("identity, 16-bit indices, SEW 64: %0d cycles", last_done_edge - last_accept_edge);
+      write_index_group(4, 0, 1'b1, 3);
+      run_gather(11, 4, 6, 0, 2048, 1'b1, 1'b1);
+      check_register(11);
+      $display("identity, 16-bit indices, SEW 8: %0d cycles", last_done_edge - last_accept_edge);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Random gathers, traffic, completion stalls and ring reads
+    // ------------------------------------------------------------------------
+
+    task test_random();
+      bit        ring_busy = 1'b1;
+      bit [15:0] result;
+      preload_all();
+      ring_ready_percent = 70;
+      done_ready_percent = 70;
+      fork
+        while (ring_busy) begin
+          int node = rng.below(NODE_COUNT);
+          ring_access(1'b0, ring_address(node, rng.below(2)), 16'(rng.next()), result);
+          ring_wait(rng.below(20));
+        end
+        begin
+          for (int k = 0; k < 24; k++) begin
+            int        sew   = rng.below(4);
+            bit        ei16  = rng.chance(50);
+            int        limit = vlmax(sew);
+            int        vl;
+            int        base  = 2 * rng.below(16);
+            int        vs1   = base;
+            int        group = two_register_index(sew, ei16) ? 2 : 1;
+            int        vs2;
+            int        vd;
+            bit [31:0] used  = '0;
+            case (rng.below(6))
+              0:       vl = rng.below(16);
+              1:       vl = limit - rng.below(4);
+              2:       vl = rng.chance(80) ? limit : limit + 1 + rng.below(50);
+              default: vl = 1 + rng.below(limit);
+            endcase
+            for (int g = 0; g < group; g++) used[base + g] = 1'b1;
+            do vs2 = rng.below(REGISTER_COUNT); while (used[vs2] && !rng.chance(10));
+            used[vs2] = 1'b1;
+            do vd = rng.below(REGISTER_COUNT); while (used[vd] && !rng.chance(5));
+            if (rng.chance(10) && group == 2) vs1 = base + 1;
+            write_index_group(base, sew, ei16, 5);
+            if (!used[vd]) write_random(vd);
+            used[vd] = 1'b1;
+            arith_registers = '0;
+            lsu_registers   = '0;
+            for (int r = 0; r < REGISTER_COUNT; r++) begin
+              if (!used[r]) begin
+                if (rng.chance(50)) arith_registers[r] = 1'b1;
+                else                lsu_registers[r]   = 1'b1;
+              end
+            end
+            arith_percent = rng.below(60);
+            lsu_percent   = rng.below(80);
+            traffic_on    = rng.chance(70);
+            run_gather(vd, vs1, vs2, sew, vl, rng.chance(50), ei16);
+            traffic_on = 1'b0;
+            drain();
+            check_register(vd);
+          end
+          ring_busy = 1'b0;
+        end
+      join
+    endtask
+
+    task run_test();
+      case (test_name)
+        "gather":     test_gather();
+        "reserved":   test_reserved();
+        "dependent":  test_dependent();
+        "traffic":    test_traffic();
+        "ring":       test_ring();
+        "core_reset": test_core_reset();
+        "ring_reset": test_ring_reset();
+        "latency":    test_latency();
+        "workload":   test_workload();
+        "identity64": test_identity64();
+        "random":     test_random();
+        default:      fail($sformatf("unknown test %s", test_name));
+      endcase
+    endtask
+
+    task run();
+      start_bench();
+      run_test();
+      finish_bench();
+    endtask
+  endclass
+
+endpackage
