@@ -16,7 +16,7 @@ SYNTH_EFFORT ?= medium
 .DELETE_ON_ERROR:
 .SUFFIXES:
 .PHONY: all synth floorplan place model ci ci-flow ci-equiv ci-floorplan ci-early picture clean FORCE \
-        equiv-vxb_lane_pair gds-vxb_lane_pair views-vxb_lane_pair handoff-vxb_lane_pair \
+        equiv-vxb_lane_pair gds-vxb_lane_pair views-vxb_lane_pair handoff-vxb_lane_pair scan-flush-vxb_lane_pair \
         synth-vxb_lane_pair synth-vxb_top floorplan-vxb_lane_pair floorplan-vxb_top \
         pdn-vxb_lane_pair pdn-vxb_top place-vxb_lane_pair place-vxb_top \
         cts-vxb_lane_pair groute-vxb_lane_pair route-vxb_lane_pair final-vxb_lane_pair
@@ -196,6 +196,28 @@ $(PAIR_VIEW_DIR)/vxb_lane_pair.lef: $(PAIR_VIEW_DIR)/vxb_lane_pair_SS.lib
 
 views-vxb_lane_pair: $(PAIR_VIEW_DIR)/vxb_lane_pair.lef \
                      $(foreach corner,$(PAIR_VIEW_CORNERS),$(PAIR_VIEW_DIR)/vxb_lane_pair_$(corner).lib)
+
+# ----------------------------------------------------------------------------
+# Scan shift test
+# ----------------------------------------------------------------------------
+# Random bits are shifted through every chain of the final netlist, each
+# compared at the chain's output exactly its length of edges later. The
+# kit's combinational cell models serve, and the test's own models give
+# the flops an output delay.
+SCAN_FLUSH := $(BUILD)/vxb_lane_pair/scan_flush
+KIT_MODELS := $(foreach group,AO INVBUF OA SIMPLE,$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group)_RVT_TT_201020.v)
+
+$(SCAN_FLUSH)/passed: $(PAIR_FINAL)/vxb_lane_pair.odb scripts/scan_flush_tb.sv scripts/scan_flush_cells.sv \
+                      scripts/scan_flush_prepare.py
+	python3 scripts/scan_flush_prepare.py $(SCAN_FLUSH) $(BUILD)/vxb_lane_pair/place/scan_chains.txt \
+	  $(PAIR_FINAL)/vxb_lane_pair.v --models $(KIT_MODELS) \
+	  --sources scripts/scan_flush_cells.sv rtl/models/fakeram_256x64.sv scripts/scan_flush_tb.sv
+	$(call run_simulation,$(SCAN_FLUSH)/files.f,scan_flush_tb,$$(cat $(SCAN_FLUSH)/plusargs),$(SCAN_FLUSH)/sim.log)
+	grep -h "^chain [0-9]*:" $(SCAN_FLUSH)/sim.log
+	grep -q "SCAN FLUSH DONE" $(SCAN_FLUSH)/sim.log
+	touch $@
+
+scan-flush-vxb_lane_pair: $(SCAN_FLUSH)/passed
 
 # Everything that sign-off and the top read from the partition
 handoff-vxb_lane_pair: final-vxb_lane_pair gds-vxb_lane_pair views-vxb_lane_pair
