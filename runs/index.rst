@@ -31,6 +31,7 @@ Record                      Level           Commit    Stage        WNS (ps)  TNS
 `pair_first_route`_         vxb_lane_pair   4ad236c   routing      \-        \-        \-         0         629    \-
 `pair_first_route`_         vxb_lane_pair   c9dab40   routing      +53.3     0.0       +5.6       0         0      8,655
 `pair_signoff`_             vxb_lane_pair   c9dab40   sign-off     +61.7     0.0       +5.3       0         0      8,592
+`pair_scan_flush`_          vxb_lane_pair   c9dab40   scan shift   \-        \-        \-         \-        \-     \-
 ==========================  ==============  ========  ===========  ========  ========  =========  ========  =====  ===========
 
 Area is the cell and macro area of the level: after the stage named for
@@ -51,3 +52,4 @@ among cells included, and sign-off's DRC deck at the sign-off row.
 .. _pair_clock_tree: pair_clock_tree.rst
 .. _pair_first_route: pair_first_route.rst
 .. _pair_signoff: pair_signoff.rst
+.. _pair_scan_flush: pair_scan_flush.rst
