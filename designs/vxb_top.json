@@ -90,7 +90,8 @@
   "model": "tb/vxb_ref_pkg.sv",
   "macros": [
     "fakeram_256x64",
-    "fakeregfile_32x46"
+    "fakeregfile_32x46",
+    "vxb_lane_pair"
   ],
   "platform": "asap7",
   "flow": {

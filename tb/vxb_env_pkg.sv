@@ -88,6 +88,7 @@ package vxb_env_pkg;
     bit [15:0] data;
     bit [15:0] mask;
     int        tag;
+    int        accepted;
   } ring_expect_t;
 
   class vxb_env;
@@ -334,7 +335,7 @@ package vxb_env_pkg;
     function void core_reset_asserted();
       for (int p = 0; p < READ_PORT_COUNT; p++) read_expect[p].delete();
       for (int lane = 0; lane < NUM_LANES; lane++) begin
-        foreach (lsu_outstanding[lane][i]) begin
+        for (int i = 0; i < lsu_outstanding[lane].size(); i++) begin
           if (lsu_outstanding[lane][i].write)
             registers.forget_word(reg_of(lsu_outstanding[lane][i].addr), lane,
                                   word_of(lsu_outstanding[lane][i].addr));
@@ -516,7 +517,7 @@ package vxb_env_pkg;
           int            register = reg_of(bundle.wr_addr);
           int            word     = word_of(bundle.wr_addr);
           bit            pending_lsu_write = 1'b0;
-          foreach (lsu_outstanding[lane][i]) begin
+          for (int i = 0; i < lsu_outstanding[lane].size(); i++) begin
             if (lsu_outstanding[lane][i].addr == bundle.wr_addr) begin
               if (lsu_outstanding[lane][i].write) pending_lsu_write = 1'b1;
               else lsu_outstanding[lane][i].allowed = allowed_add(lsu_outstanding[lane][i].allowed,
@@ -573,7 +574,7 @@ package vxb_env_pkg;
             entry.tag     = int'(bundle.rd_tag[j]);
             entry.addr    = addr;
             entry.allowed = allowed_single(registers.data[register][lane][word], registers.known[register][lane][word]);
-            foreach (lsu_outstanding[lane][i]) begin
+            for (int i = 0; i < lsu_outstanding[lane].size(); i++) begin
               if (lsu_outstanding[lane][i].write && lsu_outstanding[lane][i].addr == addr)
                 entry.allowed = allowed_add(entry.allowed, lsu_outstanding[lane][i].old_value,
                                             lsu_outstanding[lane][i].old_known);
@@ -781,6 +782,9 @@ package vxb_env_pkg;
               fail($sformatf("ring output without an input: %h", payload));
             end else begin
               ring_expect_t expect_entry = ring_expected.pop_front();
+              if (ports.ring_cycle < expect_entry.accepted + 4)
+                fail($sformatf("ring packet out %0d ring edges after it entered, at least 4 specified",
+                               ports.ring_cycle - expect_entry.accepted));
               if (ports.ring_out_write !== expect_entry.write || ports.ring_out_addr !== expect_entry.addr ||
                   ((ports.ring_out_data ^ expect_entry.data) & expect_entry.mask) != 0)
                 fail($sformatf("ring output %b %h %h, expected %b %h %h mask %h", ports.ring_out_write, ports.ring_out_addr,
@@ -814,7 +818,9 @@ package vxb_env_pkg;
         ports.ring_in_data  = ring_queue[0].data;
         if (!in_reset && ports.ring_in_ready === 1'b1) begin
           ring_packet_t packet = ring_queue.pop_front();
-          ring_expected.push_back(ring_model_access(packet));
+          ring_expect_t expect_entry = ring_model_access(packet);
+          expect_entry.accepted = ports.ring_cycle + 1;
+          ring_expected.push_back(expect_entry);
         end
       end
     endfunction

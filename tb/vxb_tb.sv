@@ -4,11 +4,11 @@
 // ============================================================================
 
 module vxb_tb;
-  import vxb_pkg::*;
-  import vxb_tests_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import vxb_pkg::*;
+  import vxb_tests_pkg::*;
 
   localparam real SETTLE_NS       = 0.01;
   localparam real RING_PERIOD_NS  = 5.0;
