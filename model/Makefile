@@ -13,7 +13,7 @@ SEEDS     ?= 50
 
 GATHER_MODEL := $(BUILD_DIR)/gather_model
 
-.PHONY: rate faults clean
+.PHONY: rate faults murphi murphi-faults clean
 
 $(GATHER_MODEL): gather_model.cpp
 	mkdir -p $(BUILD_DIR)
@@ -51,6 +51,63 @@ faults: $(GATHER_MODEL)
 	  fi; \
 	  echo "faults: $$fault detected: $$(cat $(BUILD_DIR)/fault_$$fault.txt)"; \
 	done
+
+# ----------------------------------------------------------------------------
+# Link protocol models
+# ----------------------------------------------------------------------------
+
+RUMUR        ?= rumur
+MURPHI_CC    ?= gcc
+MURPHI_DIR   := $(BUILD_DIR)/murphi
+MURPHI_LIMIT ?= 300
+MODELS       := link_messages link_pipeline
+
+$(MURPHI_DIR)/%: %.m
+	mkdir -p $(MURPHI_DIR)
+	$(RUMUR) --quiet --threads 2 --output $@.c $<
+	$(MURPHI_CC) -O2 -mcx16 -o $@ $@.c -lpthread
+
+# A time-out, an error or a missing verdict fails
+murphi: $(addprefix $(MURPHI_DIR)/,$(MODELS))
+	@status=0; \
+	for model in $(MODELS); do \
+	  start=$$(date +%s); \
+	  timeout $(MURPHI_LIMIT) $(MURPHI_DIR)/$$model > $(MURPHI_DIR)/$$model.txt 2>&1; \
+	  code=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  states=$$(grep -o '[0-9]* states, [0-9]* rules fired' $(MURPHI_DIR)/$$model.txt | tail -1); \
+	  if [ $$code -eq 0 ] && grep -q 'No error found' $(MURPHI_DIR)/$$model.txt; then \
+	    echo "murphi: $$model passed: $$states, $$seconds s"; \
+	  else \
+	    echo "murphi: $$model FAILED (exit $$code, $$seconds s): see $(MURPHI_DIR)/$$model.txt"; \
+	    sed -n '/error trace for the error/{n;n;s/^[[:space:]]*//;p;q;}' $(MURPHI_DIR)/$$model.txt; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# Each mutant must be rejected; an edit that does not apply fails too
+murphi-faults:
+	@mkdir -p $(MURPHI_DIR); \
+	status=0; \
+	mutant() { \
+	  name=$$1; model=$$2; \
+	  sed "$$3" $$model.m > $(MURPHI_DIR)/$$name.m; \
+	  if cmp -s $$model.m $(MURPHI_DIR)/$$name.m; then echo "murphi-faults: $$name did not apply"; status=1; return; fi; \
+	  $(RUMUR) --quiet --threads 2 --output $(MURPHI_DIR)/$$name.c $(MURPHI_DIR)/$$name.m && \
+	  $(MURPHI_CC) -O2 -mcx16 -o $(MURPHI_DIR)/$$name $(MURPHI_DIR)/$$name.c -lpthread || { status=1; return; }; \
+	  timeout $(MURPHI_LIMIT) $(MURPHI_DIR)/$$name > $(MURPHI_DIR)/$$name.txt 2>&1; code=$$?; \
+	  if [ $$code -eq 1 ] && grep -q 'error(s) found' $(MURPHI_DIR)/$$name.txt; then \
+	    echo "murphi-faults: $$name rejected: $$(sed -n '/error trace for the error/{n;n;s/^[[:space:]]*//;p;q;}' $(MURPHI_DIR)/$$name.txt)"; \
+	  else \
+	    echo "murphi-faults: $$name NOT rejected (exit $$code)"; status=1; \
+	  fi; \
+	}; \
+	mutant no_peer_rule link_messages 's/^  PEER_RULE      : true;/  PEER_RULE      : false;/'; \
+	mutant no_queue_credit link_messages 's/^  queue_credit\[owner\] := queue_credit\[owner\] - 1;//'; \
+	mutant no_buffer_write link_pipeline 's/^        top.buffer\[d\]\[top.buffer_write\[d\].slot\] := top.buffer_write\[d\].value;//'; \
+	mutant credits_before_alive link_pipeline 's/if p\[l\].queue_init > 0 & top_alive_in & /if p[l].queue_init > 0 \& /'; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)
