@@ -733,11 +733,10 @@ begin
 end;
 end;
 
--- Issue: the gather and its indices are chosen together. A vl of 2 is left
--- out to keep the run short; 3 covers its collisions.
+-- Issue: the gather and its indices are chosen together
 ruleset length : 1..MAX_VL; agnostic : boolean; i0 : index_t; i1 : index_t; i2 : index_t do
   rule "issue"
-    top_hold = 0 & top.phase = IDLE & pair_alive & !cmd_valid & length != 2 &
+    top_hold = 0 & top.phase = IDLE & pair_alive & !cmd_valid &
     (length > 0 | i0 = 0) & (length > 1 | i1 = 0) & (length > 2 | i2 = 0)
   ==>
   begin
