@@ -261,9 +261,9 @@ package vxb_env_pkg;
 
     // Random word of a register set that lies in the given bank
     function bit [9:0] pick_address_in_bank(bit [31:0] set, int bank);
-      int register = pick_register(set);
-      int word     = ((bank - register) % NUM_BANKS + NUM_BANKS) % NUM_BANKS + NUM_BANKS * rng.below(8);
-      return word_address(register, word);
+      int vreg = pick_register(set);
+      int word     = ((bank - vreg) % NUM_BANKS + NUM_BANKS) % NUM_BANKS + NUM_BANKS * rng.below(8);
+      return word_address(vreg, word);
     endfunction
 
     function void generate_traffic();
@@ -514,7 +514,7 @@ package vxb_env_pkg;
       for (int lane = 0; lane < NUM_LANES; lane++) begin
         if (ports.arith_wr_valid[lane] && ports.arith_wr_ready[lane] === 1'b1) begin
           arith_bundle_t bundle   = arith_queue[lane][0];
-          int            register = reg_of(bundle.wr_addr);
+          int            vreg = reg_of(bundle.wr_addr);
           int            word     = word_of(bundle.wr_addr);
           bit            pending_lsu_write = 1'b0;
           for (int i = 0; i < lsu_outstanding[lane].size(); i++) begin
@@ -524,9 +524,9 @@ package vxb_env_pkg;
                                                                   bundle.wr_data, 8'hff);
             end
           end
-          registers.write_word(register, lane, word, bundle.wr_data);
+          registers.write_word(vreg, lane, word, bundle.wr_data);
           // Order of the two writes is free until the load-store response
-          if (pending_lsu_write) registers.forget_word(register, lane, word);
+          if (pending_lsu_write) registers.forget_word(vreg, lane, word);
           recent_writes.push_back('{accepted: edge_number, lane: lane, addr: bundle.wr_addr});
           arith_queue[lane][0].wr_valid = 1'b0;
           arith_writes_done++;
@@ -540,7 +540,7 @@ package vxb_env_pkg;
       for (int lane = 0; lane < NUM_LANES; lane++) begin
         if (ports.lsu_req_valid[lane] && ports.lsu_req_ready[lane] === 1'b1) begin
           lsu_request_t request  = lsu_queue[lane].pop_front();
-          int           register = reg_of(request.addr);
+          int           vreg = reg_of(request.addr);
           int           word     = word_of(request.addr);
           lsu_expect_t  entry;
           entry           = '0;
@@ -549,10 +549,10 @@ package vxb_env_pkg;
           entry.wdata     = request.wdata;
           entry.accepted  = edge_number;
           entry.tag       = request.tag;
-          entry.old_value = registers.data[register][lane][word];
-          entry.old_known = registers.known[register][lane][word];
+          entry.old_value = registers.data[vreg][lane][word];
+          entry.old_known = registers.known[vreg][lane][word];
           entry.allowed   = allowed_single(entry.old_value, entry.old_known);
-          if (request.write) registers.write_word(register, lane, word, request.wdata);
+          if (request.write) registers.write_word(vreg, lane, word, request.wdata);
           if (request.tag >= 0) tag_accept[request.tag] = edge_number;
           lsu_outstanding[lane].push_back(entry);
         end
@@ -567,13 +567,13 @@ package vxb_env_pkg;
           if (ports.arith_rd_valid[p] && ports.arith_rd_ready[p] === 1'b1) begin
             arith_bundle_t bundle   = arith_queue[lane][0];
             bit [9:0]      addr     = bundle.rd_addr[j];
-            int            register = reg_of(addr);
+            int            vreg = reg_of(addr);
             int            word     = word_of(addr);
             read_expect_t  entry;
             entry.due     = edge_number + READ_LATENCY;
             entry.tag     = int'(bundle.rd_tag[j]);
             entry.addr    = addr;
-            entry.allowed = allowed_single(registers.data[register][lane][word], registers.known[register][lane][word]);
+            entry.allowed = allowed_single(registers.data[vreg][lane][word], registers.known[vreg][lane][word]);
             for (int i = 0; i < lsu_outstanding[lane].size(); i++) begin
               if (lsu_outstanding[lane][i].write && lsu_outstanding[lane][i].addr == addr)
                 entry.allowed = allowed_add(entry.allowed, lsu_outstanding[lane][i].old_value,
@@ -713,7 +713,7 @@ package vxb_env_pkg;
     function ring_expect_t ring_model_access(ring_packet_t packet);
       ring_expect_t result;
       int           node     = int'(packet.addr[7:5]);
-      int           register = int'(packet.addr[4:0]);
+      int           vreg = int'(packet.addr[4:0]);
       result.write = packet.write;
       result.addr  = packet.addr;
       result.data  = packet.data;
@@ -721,9 +721,9 @@ package vxb_env_pkg;
       result.tag   = packet.tag;
       if (node < NODE_COUNT) begin
         if (packet.write) begin
-          if (register == 1) control_enable[node] = packet.data[0];
+          if (vreg == 1) control_enable[node] = packet.data[0];
         end else begin
-          case (register)
+          case (vreg)
             0:       result.data = node_id(node);
             1: begin
               result.data = {15'h0, control_enable[node]};
@@ -859,35 +859,35 @@ package vxb_env_pkg;
       while (issue_pending || gather_running) @(negedge ports.clk_core);
     endtask
 
-    function void push_write(int lane, int register, int word, bit [63:0] value);
+    function void push_write(int lane, int vreg, int word, bit [63:0] value);
       arith_bundle_t bundle = '0;
       bundle.rd_tag   = {32'hffffffff, 32'hffffffff, 32'hffffffff};
       bundle.wr_valid = 1'b1;
-      bundle.wr_addr  = word_address(register, word);
+      bundle.wr_addr  = word_address(vreg, word);
       bundle.wr_data  = value;
       arith_queue[lane].push_back(bundle);
     endfunction
 
-    function void push_read(int lane, int register, int word, int tag);
+    function void push_read(int lane, int vreg, int word, int tag);
       arith_bundle_t bundle = '0;
       bundle.rd_tag      = {32'hffffffff, 32'hffffffff, 32'(tag)};
       bundle.rd_valid[0] = 1'b1;
-      bundle.rd_addr[0]  = word_address(register, word);
+      bundle.rd_addr[0]  = word_address(vreg, word);
       arith_queue[lane].push_back(bundle);
     endfunction
 
-    function void push_lsu(int lane, bit write, int register, int word, bit [63:0] value, int tag);
+    function void push_lsu(int lane, bit write, int vreg, int word, bit [63:0] value, int tag);
       lsu_request_t request;
       request.write = write;
-      request.addr  = word_address(register, word);
+      request.addr  = word_address(vreg, word);
       request.wdata = value;
       request.tag   = tag;
       lsu_queue[lane].push_back(request);
     endfunction
 
-    function void write_scratch(int register);
+    function void write_scratch(int vreg);
       for (int w = 0; w < WORD_COUNT; w++)
-        for (int lane = 0; lane < NUM_LANES; lane++) push_write(lane, register, w, scratch[lane][w]);
+        for (int lane = 0; lane < NUM_LANES; lane++) push_write(lane, vreg, w, scratch[lane][w]);
     endfunction
 
     function void fill_scratch_random();
@@ -895,9 +895,9 @@ package vxb_env_pkg;
         for (int w = 0; w < WORD_COUNT; w++) scratch[lane][w] = rng.next();
     endfunction
 
-    task write_random(int register);
+    task write_random(int vreg);
       fill_scratch_random();
-      write_scratch(register);
+      write_scratch(vreg);
       drain();
     endtask
 
@@ -913,7 +913,7 @@ package vxb_env_pkg;
     endfunction
 
     // Three reads a cycle per lane, on three consecutive words and so three banks
-    function void push_register_check(int register, bit probe = 1'b0);
+    function void push_register_check(int vreg, bit probe = 1'b0);
       for (int w = 0; w < WORD_COUNT; w += 3) begin
         for (int lane = 0; lane < NUM_LANES; lane++) begin
           arith_bundle_t bundle = '0;
@@ -922,15 +922,15 @@ package vxb_env_pkg;
           probe_bundles += probe;
           for (int j = 0; j < 3 && w + j < WORD_COUNT; j++) begin
             bundle.rd_valid[j] = 1'b1;
-            bundle.rd_addr[j]  = word_address(register, w + j);
+            bundle.rd_addr[j]  = word_address(vreg, w + j);
           end
           arith_queue[lane].push_back(bundle);
         end
       end
     endfunction
 
-    task check_register(int register);
-      push_register_check(register);
+    task check_register(int vreg);
+      push_register_check(vreg);
       drain();
     endtask
 
@@ -1020,7 +1020,7 @@ package vxb_env_pkg;
             2: value = random_in_range(sew, ei16);
             3: value = 64'(i % vlmax(sew));
             4: value = 0;
-            6: value = 64'((3 * i + 1) % NUM_LANES + NUM_LANES * rng.below(int'(random_span(sew, ei16)) / NUM_LANES));
+            6: value = 64'((3 * i + 1) % NUM_LANES + NUM_LANES * rng.below(int'(random_span(sew, ei16)) / 8));
             default: value = (rng.chance(15)) ? special_index(rng.below(10), sew, ei16) : random_in_range(sew, ei16);
           endcase
           scratch_element(e, eew, value);
@@ -1044,8 +1044,8 @@ package vxb_env_pkg;
       result = ring_tag_value[tag];
     endtask
 
-    function bit [7:0] ring_address(int node, int register);
-      return {3'(node), 5'(register)};
+    function bit [7:0] ring_address(int node, int vreg);
+      return {3'(node), 5'(vreg)};
     endfunction
 
     task set_count_enable(int node, bit enable);

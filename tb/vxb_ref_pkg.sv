@@ -25,16 +25,16 @@ package vxb_ref_pkg;
     return 2048 >> sew_code;
   endfunction
 
-  function automatic int bank_of(int register, int word);
-    return (word + register) % BANK_COUNT;
+  function automatic int bank_of(int vreg, int word);
+    return (word + vreg) % BANK_COUNT;
   endfunction
 
   function automatic int lane_element_count(int vl, int lane);
     return (vl > lane) ? (vl - lane + 7) / 8 : 0;
   endfunction
 
-  function automatic bit [9:0] word_address(int register, int word);
-    return {register[4:0], word[4:0]};
+  function automatic bit [9:0] word_address(int vreg, int word);
+    return {vreg[4:0], word[4:0]};
   endfunction
 
   // Index group is two registers only for 16-bit indices at SEW 8
@@ -121,38 +121,38 @@ package vxb_ref_pkg;
           end
     endfunction
 
-    function void write_word(int register, int lane, int word, bit [63:0] value);
-      data[register][lane][word]  = value;
-      known[register][lane][word] = 8'hff;
+    function void write_word(int vreg, int lane, int word, bit [63:0] value);
+      data[vreg][lane][word]  = value;
+      known[vreg][lane][word] = 8'hff;
     endfunction
 
-    function void forget_word(int register, int lane, int word);
-      known[register][lane][word] = 8'h00;
+    function void forget_word(int vreg, int lane, int word);
+      known[vreg][lane][word] = 8'h00;
     endfunction
 
-    function void forget_register(int register);
+    function void forget_register(int vreg);
       for (int l = 0; l < LANE_COUNT; l++)
-        for (int w = 0; w < WORD_COUNT; w++) known[register][l][w] = 8'h00;
+        for (int w = 0; w < WORD_COUNT; w++) known[vreg][l][w] = 8'h00;
     endfunction
 
-    function bit register_known(int register);
+    function bit register_known(int vreg);
       for (int l = 0; l < LANE_COUNT; l++)
         for (int w = 0; w < WORD_COUNT; w++)
-          if (known[register][l][w] != 8'hff) return 0;
+          if (known[vreg][l][w] != 8'hff) return 0;
       return 1;
     endfunction
 
     // Element of a register at element width eew_bits, zero-extended
-    function bit [63:0] element(int register, int index, int eew_bits, output bit is_known);
+    function bit [63:0] element(int vreg, int index, int eew_bits, output bit is_known);
       int per_word = 64 / eew_bits;
       int lane     = index % LANE_COUNT;
       int slot     = index / LANE_COUNT;
       int word     = slot / per_word;
       int offset   = (slot % per_word) * eew_bits / 8;
       bit [7:0]  mask  = byte_mask(offset, eew_bits / 8);
-      bit [63:0] value = data[register][lane][word] >> (8 * offset);
+      bit [63:0] value = data[vreg][lane][word] >> (8 * offset);
       if (eew_bits < 64) value = value & ((64'h1 << eew_bits) - 1);
-      is_known = ((known[register][lane][word] & mask) == mask);
+      is_known = ((known[vreg][lane][word] & mask) == mask);
       return value;
     endfunction
 

@@ -44,7 +44,7 @@ package vxb_tests_pkg;
               int vd = 8 + count % 8;
               count++;
               write_random(vd);
-              run_gather(vd, vta ? 4 : 2, 6, sew, lengths[k], vta[0], ei16[0]);
+              run_gather(vd, (vta != 0) ? 4 : 2, 6, sew, lengths[k], vta[0], ei16[0]);
               check_register(vd);
             end
           end
@@ -157,7 +157,7 @@ package vxb_tests_pkg;
         push_register_check(11);
         drain();
 
-        // Both write one register, and a chain of three
+        // Both write one vreg, and a chain of three
         dependent_pair(sew, ei16, 12, 16, 4, 12, 20, 2, limit / 2 + 1);
         issue(13, 16, 2, sew, limit, 1'b0, ei16);
         issue(14, 20, 13, sew, limit - 1, 1'b0, ei16);
@@ -198,69 +198,69 @@ package vxb_tests_pkg;
       while (!tag_done[tag]) @(negedge ports.clk_core);
     endtask
 
-    task order_on_one_word(int lane, int register, int word);
+    task order_on_one_word(int lane, int vreg, int word);
       int        tag;
       int        read_tag;
       bit [63:0] lsu_value;
       bit [63:0] arith_value;
 
       // Arithmetic write, then a load-store read at the same edge and at the next
-      push_write(lane, register, word, rng.next());
-      push_lsu(lane, 1'b0, register, word, '0, -1);
+      push_write(lane, vreg, word, rng.next());
+      push_lsu(lane, 1'b0, vreg, word, '0, -1);
       drain();
-      push_write(lane, register, word, rng.next());
+      push_write(lane, vreg, word, rng.next());
       core_wait(1);
-      push_lsu(lane, 1'b0, register, word, '0, -1);
+      push_lsu(lane, 1'b0, vreg, word, '0, -1);
       drain();
 
       // Load-store read, then arithmetic writes before its response
       tag = new_tag();
-      push_lsu(lane, 1'b0, register, word, '0, tag);
+      push_lsu(lane, 1'b0, vreg, word, '0, tag);
       wait_tag_accepted(tag);
-      push_write(lane, register, word, rng.next());
-      push_write(lane, register, word, rng.next());
+      push_write(lane, vreg, word, rng.next());
+      push_write(lane, vreg, word, rng.next());
       drain();
 
       // Load-store write, arithmetic reads before and after its response
       tag = new_tag();
-      push_lsu(lane, 1'b1, register, word, rng.next(), tag);
+      push_lsu(lane, 1'b1, vreg, word, rng.next(), tag);
       wait_tag_accepted(tag);
-      for (int c = 0; c < 6; c++) push_read(lane, register, word, -1);
+      for (int c = 0; c < 6; c++) push_read(lane, vreg, word, -1);
       wait_tag_done(tag);
       read_tag = new_tag();
-      push_read(lane, register, word, read_tag);
+      push_read(lane, vreg, word, read_tag);
       drain();
       if (tag_accept[read_tag] <= tag_finish[tag])
         fail("read after the load-store response was accepted too early to test order");
 
       // Load-store write then read of one word keep their order
-      push_lsu(lane, 1'b1, register, word, rng.next(), -1);
-      push_lsu(lane, 1'b0, register, word, '0, -1);
+      push_lsu(lane, 1'b1, vreg, word, rng.next(), -1);
+      push_lsu(lane, 1'b0, vreg, word, '0, -1);
       drain();
 
       // Load-store write and an arithmetic write before its response: either may stay
       lsu_value   = rng.next();
       arith_value = rng.next();
       tag = new_tag();
-      push_lsu(lane, 1'b1, register, word, lsu_value, tag);
+      push_lsu(lane, 1'b1, vreg, word, lsu_value, tag);
       wait_tag_accepted(tag);
-      push_write(lane, register, word, arith_value);
+      push_write(lane, vreg, word, arith_value);
       drain();
       read_tag = new_tag();
-      push_read(lane, register, word, read_tag);
+      push_read(lane, vreg, word, read_tag);
       drain();
       if (tag_value[read_tag] !== lsu_value && tag_value[read_tag] !== arith_value)
         fail($sformatf("lane %0d reg %0d word %0d: %016h after load-store %016h and arithmetic %016h writes",
-                       lane, register, word, tag_value[read_tag], lsu_value, arith_value));
-      registers.write_word(register, lane, word, tag_value[read_tag]);
+                       lane, vreg, word, tag_value[read_tag], lsu_value, arith_value));
+      registers.write_word(vreg, lane, word, tag_value[read_tag]);
 
       // Arithmetic write after the load-store response wins
       tag = new_tag();
-      push_lsu(lane, 1'b1, register, word, rng.next(), tag);
+      push_lsu(lane, 1'b1, vreg, word, rng.next(), tag);
       wait_tag_done(tag);
-      push_write(lane, register, word, rng.next());
+      push_write(lane, vreg, word, rng.next());
       drain();
-      push_read(lane, register, word, -1);
+      push_read(lane, vreg, word, -1);
       drain();
     endtask
 
@@ -339,7 +339,7 @@ package vxb_tests_pkg;
       for (int node = 0; node < NODE_COUNT; node++) begin
         for (int c = 0; c < COUNTER_COUNT; c++) begin
           ring_access(1'b0, ring_address(node, 2 + c), 16'h0, result);
-          if (result !== 16'h0) fail($sformatf("node %0d holding register %0d is %0d before any snapshot", node, c, result));
+          if (result !== 16'h0) fail($sformatf("node %0d holding vreg %0d is %0d before any snapshot", node, c, result));
         end
       end
 
@@ -528,7 +528,7 @@ package vxb_tests_pkg;
         ring_access(1'b0, ring_address(node, 1), 16'h0, result);
         for (int c = 0; c < COUNTER_COUNT; c++) begin
           ring_access(1'b0, ring_address(node, 2 + c), 16'h0, result);
-          if (result !== 16'h0) fail($sformatf("node %0d holding register %0d kept %0d over the ring reset", node, c, result));
+          if (result !== 16'h0) fail($sformatf("node %0d holding vreg %0d kept %0d over the ring reset", node, c, result));
         end
       end
 
@@ -597,7 +597,7 @@ package vxb_tests_pkg;
       for (int w = 0; w < 2; w++) begin
         rate[w] = real'(elements[w]) / real'(cycles[w]);
         $display("gather rate, %0s indices: %0d elements in %0d cycles, %0.2f per cycle",
-                 w ? "16-bit" : "8-bit", elements[w], cycles[w], rate[w]);
+                 (w != 0) ? "16-bit" : "8-bit", elements[w], cycles[w], rate[w]);
       end
       worst = (rate[0] < rate[1]) ? rate[0] : rate[1];
       $display("FIGURE gather_rate %0.2f", worst);
