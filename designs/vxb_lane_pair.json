@@ -94,7 +94,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/vxb_lane_pair/config.mk",
+    "config": "Makefile",
     "sdc": [
       "constraints/vxb_lane_pair.func.sdc",
       "constraints/vxb_lane_pair.shift.sdc"

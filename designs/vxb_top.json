@@ -95,7 +95,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/vxb_top/config.mk",
+    "config": "flow/vxb_top/stages.mk",
     "sdc": [
       "constraints/vxb_top.func.sdc",
       "constraints/vxb_top.shift.sdc"

@@ -74,6 +74,12 @@ name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# Power workload: the sustained gather run, between the figures it prints
+[power]
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
+
 # Macros
 [[macro]]
 name  = "fakeram_256x64"

@@ -24,14 +24,20 @@ sdc  = ["constraints/vxb_top.shift.sdc"]
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.500]
-output_ns = [0.0, 0.500]
+input_ns  = [0.0, 0.100]
+output_ns = [0.0, 0.100]
 
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
 input_ns  = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+# Power workload: the sustained gather run, between the figures it prints
+[power]
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
 
 # Macros
 [[macro]]
