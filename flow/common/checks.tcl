@@ -54,8 +54,29 @@ proc read_constraints {sdc} {
 # Unconstrained endpoints
 # ----------------------------------------------------------------------------
 # check_setup only warns, so its report must come out empty, but for the
-# asynchronous inputs, which carry a bound and no input delay.
-proc check_constraints {report asynchronous_inputs} {
+# asynchronous inputs, which carry a bound and no input delay. The timer's
+# own warnings land in the same report when the check is the first timing
+# step of the session, as at the floorplan. Each is a fault unless the
+# caller names its code and every instance pin that it lists, with a reason
+# there.
+proc accepted_warning {code text accepted_warnings} {
+  set pins {}
+  foreach word [split $text] {
+    set word [string trimright $word ",."]
+    if {[string first / $word] > 0} { lappend pins $word }
+  }
+  if {![llength $pins]} { return 0 }
+  foreach pin $pins {
+    set matched 0
+    foreach {accepted_code pattern} $accepted_warnings {
+      if {$code eq $accepted_code && [string match $pattern $pin]} { set matched 1 }
+    }
+    if {!$matched} { return 0 }
+  }
+  return 1
+}
+
+proc check_constraints {report asynchronous_inputs {accepted_warnings {}}} {
   check_setup -verbose > $report
   set channel [open $report]
   set lines [split [read $channel] \n]
@@ -64,6 +85,10 @@ proc check_constraints {report asynchronous_inputs} {
   set section ""
   foreach line $lines {
     if {[string trim $line] eq ""} continue
+    if {[regexp {^\[WARNING (\S+)\] (.*)} $line -> code text]} {
+      if {![accepted_warning $code $text $accepted_warnings]} { lappend faults "$code: $text" }
+      continue
+    }
     if {[regexp {^Warning: (.*)} $line -> section]} continue
     set item [string trim $line]
     if {[string match "*input ports missing set_input_delay*" $section] && $item in $asynchronous_inputs} continue
