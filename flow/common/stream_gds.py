@@ -43,13 +43,17 @@ if top is None:
 # ----------------------------------------------------------------------------
 # Every cell but the top and the vias loses the abstract that the LEF gave
 # it, and the kit's GDS fills it in. Cells keep their names, so that the
-# layout holds each standard cell as an instance.
+# layout holds each standard cell as an instance. A hardened block's GDS
+# holds the kit's cells again: each later copy replaces the earlier one,
+# where the reader would otherwise add its shapes a second time.
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
         cell.clear()
 
+gds_options = db.LoadLayoutOptions()
+gds_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 for gds in args.gds:
-    layout.read(gds)
+    layout.read(gds, gds_options)
 
 # ----------------------------------------------------------------------------
 # Checks and output
