@@ -71,16 +71,18 @@ set_output_delay {*}$core -max 550 $issue_out
 set_output_delay {*}$core -min 0   $issue_out
 
 # Scan chains on clk_core, the top's 0 to 3 and chains 0 to 3 of each
-# partition (5 + 5k + j)
+# partition (5 + 5k + j). scan_en is 0 in this mode, so the chains carry no
+# functional data, and the ports get a token 100 ps each way, which the
+# wires of the far partitions' chains can meet across the strip.
 set core_chains {0 1 2 3}
 foreach pair {0 1 2 3} {
   foreach chain {0 1 2 3} { lappend core_chains [expr {5 + 5 * $pair + $chain}] }
 }
 set core_scan_in  [get_ports [lmap chain $core_chains {format {scan_in[%d]} $chain}]]
 set core_scan_out [get_ports [lmap chain $core_chains {format {scan_out[%d]} $chain}]]
-set_input_delay  {*}$core -max 500 $core_scan_in
+set_input_delay  {*}$core -max 100 $core_scan_in
 set_input_delay  {*}$core -min 0   $core_scan_in
-set_output_delay {*}$core -max 500 $core_scan_out
+set_output_delay {*}$core -max 100 $core_scan_out
 set_output_delay {*}$core -min 0   $core_scan_out
 
 # ----------------------------------------------------------------------------
@@ -101,20 +103,26 @@ set_output_delay {*}$ring -min 0    $ring_out
 set ring_chains {4 9 14 19 24}
 set ring_scan_in  [get_ports [lmap chain $ring_chains {format {scan_in[%d]} $chain}]]
 set ring_scan_out [get_ports [lmap chain $ring_chains {format {scan_out[%d]} $chain}]]
-set_input_delay  {*}$ring -max 500 $ring_scan_in
+set_input_delay  {*}$ring -max 100 $ring_scan_in
 set_input_delay  {*}$ring -min 0   $ring_scan_in
-set_output_delay {*}$ring -max 500 $ring_scan_out
+set_output_delay {*}$ring -max 100 $ring_scan_out
 set_output_delay {*}$ring -min 0   $ring_scan_out
 
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
-# The core reset asserts asynchronously at its synchronizers, which release
-# it on the clock, and its assertion clears the port readies and valids at
-# once. Only that wire and gating is timed, to one core cycle.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n]
+# The core reset asserts asynchronously at the clears of the top's
+# synchronizer and at each partition's reset pin, and is released on the
+# clock behind them. The bound ends there, at one core cycle. What the
+# clears drive (the synchronized reset, the port gates) follows the
+# assertion at any time, so only its release, launched by the
+# synchronizers' clocks, is timed. The partitions bound their own reset
+# wiring.
+set core_reset_ends [get_pins {u_core_reset_sync.stage*/RESETN u_pair*/rst_core_n}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n] -to $core_reset_ends
 # The ring reset alike, to one ring cycle.
-set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_ring_n]
+set ring_reset_ends [get_pins {u_ring_reset_sync.stage*/RESETN u_pair*/rst_ring_n}]
+set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_ring_n] -to $ring_reset_ends
 # Hold is not checked on the asynchronous resets, for the reasons above.
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 
