@@ -61,19 +61,18 @@ Static IR drop                  3% per rail (3 mW per bank, 1 mW per buffer macr
 Gather latency                  16 cycles at most from an element's index read to its destination bank write, absent conflicts
 Gather peak rate                8 elements per cycle
 Gather rate, random indices     4.0 elements per cycle at least over a whole gather at SEW 8, 8 queue entries, no operand traffic
-Size, partition                 About 13,800 cells (trial synthesis at 8 queue entries) and 8 bank macros
-Size, top                       About 21,924 cells (trial synthesis) and 16 buffer macros
+Size, partition                 14,322 cells at 12 queue entries and 8 bank macros (first synthesis)
+Size, top                       21,198 cells and 16 buffer macros (first synthesis)
 ECO                             400 cells added or moved per partition at most
 ==============================  ===========================================================
 
 The plan estimated 22,000 cells for the partition and 16,000 for the top.
-These sizes are corrected to the figures of the first trial syntheses, which
-are given in the table. The partition was synthesized with 8 request queue
-entries, and the top with request and response stages of 6 and 8 entries
-(16,397 cells with stages of 4 and 4). The synthesis figures of the flow, once
-recorded in the run records, supersede these trial figures. The request queue
-is built with 12 entries, because the partition came out well below its
-planned size (section 7).
+The sizes in the table are those of the flow's first synthesis at full size
+(*First synthesis and placement at size*, section 1, commit 5c81ea7), with
+12 request queue entries in the partition and stages of 6, 8 and 8 entries at
+the top. Each count includes the level's macros. The request queue is built
+with 12 entries, because the partition came out well below its planned size
+(section 7). The floorplans as built are given in section 11.3.
 
 3 Register file
 ===============
@@ -243,32 +242,15 @@ path and WRITE_TO_DONE), and the next gather can be accepted 2 cycles later.
 
 The rate target applies to the whole-gather rate, which is the rate figure
 of *Spadebill-VXB Interface* (section 4.5). It is taken over C for gathers
-of 2048 elements at SEW 8. Such a gather meets 4.0 with C of at most 512, so
-its index reads must stream at about 4.13 elements per cycle (2048 in 496
-cycles). At SEW 32 and 64 the same overhead weighs on gathers of 512 and 256
-elements, and the cycle model gives a whole-gather rate below 4.0 there at
-every stage depth (3.35 at SEW 64 with every stage 32 deep, *Gather Models*,
-section 1.4). The target is therefore taken at SEW 8 only.
-
-The cycle model's whole-gather rate at SEW 8, with request and response
-stages of 4 and a word FIFO of 8, is given below (*Gather Models*, section
-1.4, mean of 200 runs).
-
-===================  ==================  ==================
-Instruction          8 queue entries     12 queue entries
-===================  ==================  ==================
-vrgather.vv          3.996               4.151
-vrgatherei16.vv      4.012               4.155
-===================  ==================  ==================
-
-The built stages (6, 8 and 8 entries) raise the model's worst steady rate at
-8 queue entries from 4.230 to 4.595 (100 runs a point), but their
-whole-gather rate has not been run in the model. The testbench's workload run
-measures the rate figure with the built depths and 12 queue entries. The
-target of section 2 is stated at 8 queue entries, so that run does not show
-the rate at 8 entries. The model's steady rate counts the elements written
-between 10% and 90% of a gather and leaves out fill and drain. It is kept as
-the model's secondary figure and is not taken at the ports.
+of 2048 elements at SEW 8, the case of the testbench's workload run. Such a
+gather meets 4.0 with C of at most 512, so its index reads must stream at
+about 4.13 elements per cycle (2048 in 496 cycles). In the cycle model the
+target also holds within a gather at every SEW. At SEW 32 and 64 the same
+fixed cost of about 17 cycles weighs on gathers of 512 and 256 elements, and
+the whole-gather rate stays below 4.0 at every queue and stage depth that the
+model ran. This follows from running one gather at a time and is an open
+point of the design. The model's figures are given in section 14.1 and the
+testbench's in section 15.2.
 
 7 Credits
 =========
@@ -310,21 +292,18 @@ at 8, above the 7 at which the sweep reached the deep rate. A request queue
 depth of 4, the lowest that the plan allows, would be below its round trip.
 
 REQUEST_QUEUE_DEPTH is the partition's parameter, accepted from 4 to 12, and
-the partition is built with 12. The plan chose 8, but a trial synthesis of the
-partition at 8 entries gave about 13,800 cells against the planned 22,000, so
-the queue was raised to the top of the range. In the cycle model this lifts
-the whole-gather rate at SEW 8 from about 4.00 to 4.15 (section 6.3).
-
-The cycle model registers every credit pulse at the sender before adding it,
-so its round trips for the request queue and the word FIFO are 6 and 8
-cycles, one more than in the RTL, whose top adds an arriving pulse at once
-(*Gather Models*, section 1.1). Its figures for these two links are taken
-with that extra cycle.
+the partition is built with 12. The plan chose 8, but the partition came out
+well below its planned 22,000 cells, so the queue was raised to the top of
+the range. At 12 entries the first synthesis gave 14,322 cells (section 2).
+In the cycle model the deeper queue lifts the whole-gather rate at SEW 8 from
+about 4.00 to 4.15 (section 14.1).
 
 Every credit count starts at 0. After reset each receiver sends one pulse per
 entry of its buffer, one per cycle, once its own synchronized reset has
 released and the peer level reports alive (seq_pair_alive toward the top,
 seq_top_alive toward the partition). It then sends one pulse per freed entry.
+It sends its initial credits once after each of its own resets, whatever the
+peer's alive signal does later (section 14.3).
 
 Besides these links, each index read reserves both a request credit and a
 slot of the lane's zero element buffer, which has four slots. The decode
@@ -490,7 +469,8 @@ The die is a strip with the arithmetic lanes along the south edge and the
 load-store unit along the north edge. From west to east it holds u_pair0,
 u_pair1, the top's center, u_pair2 and u_pair3. u_pair2 and u_pair3 are
 mirrored about the vertical axis, so that the crossbar pins of every
-partition face the center. The channels between neighbours are 10 um.
+partition face the center. The channels between neighbours are at most
+10 um wide.
 
 M7 runs vertically in ASAP7, so no top-level wire can cross a partition from
 east to west. A corridor along the north edge, above all four partitions,
@@ -539,34 +519,12 @@ The partition height takes two stacked bank pairs (84 um) and leaves 46 um
 for the north and south bands. Each 70 um lane column holds a bank pair of
 33.4 um and leaves 36.6 um for the grant channel and the halos.
 
-The flow recomputes these sizes from the synthesized areas. The partition's
-floorplan script (``flow/vxb_lane_pair/floorplan.tcl``) adds the cell area,
-with every flip-flop counted at the size of its scan version, to the bank
-area and sets the partition core at 52% utilization. The strip of about
-3.7:1 fixes the height of the row of partitions, so the script holds the core
-height at 129.6 um (two bank pairs, a gap of 6.6 um between them and the two
-bands) and lets the width follow from the area. The width is kept no smaller
-than the four banks and two grant channels of 20 um. The figures that the
-flow computes for both levels are recorded in the run records and supersede
-this table.
-
-The trial syntheses of section 2 show where the sizes move. At 13,800 cells
-and 0.17 um2 a cell, the partition core at 52% is about
-(5,618 + 2,346) / 0.52 = 15,300 um2, about 118 um wide at this height. At
-21,924 top cells the center by area at 52% is about
-(1,634 + 3,727) / 0.52 / 130 um = 79 um wide, so its area rather than its
-opening sets its width. With these widths the die would be about
-4 x 118 + 79 + 40 = 590 um long and 181 um high, about 3.3:1. These figures
-are estimates from trial synthesis, and the partition with 12 queue entries
-is larger than the one synthesized.
-
 The corridor is sized at its fullest cut, beside the center on the west side,
 where the wires of two partitions and the west-edge interfaces pass. The
 plan's 1,150 wires are an estimate made before the payloads were fixed. The
 final port lists give the counts below, where one partition sends 438 wires
-to the center (400 of ``xbar_``, 37 of ``seq_`` and ring_alive). Against them
-the 45 um corridor is 61% full and the 75 um center opening 68% full. Both
-sizes are kept until the first global route shows the overflow.
+to the center (400 of ``xbar_``, 37 of ``seq_`` and ring_alive). The flow
+sizes the corridor from its own count of the nets at the cut (section 11.3).
 
 ====================================================  =====
 Wires                                                 Count
@@ -585,7 +543,76 @@ Center opening: issue, top scan, resets and test      51
 Center opening, total                                 1,857
 ====================================================  =====
 
-11.3 Pins
+11.3 As built
+-------------
+
+The flow recomputes the sizes from the synthesized netlists. The partition's
+floorplan script adds the cell area, with every flip-flop counted at the size
+of its scan version, to the bank area and sets the width for 52%
+utilization. The width is kept no smaller than the four banks and two grant
+channels of 20 um. The height is fixed for the strip, as below.
+
+=================================  ========
+Band, north to south               Height
+=================================  ========
+North band                         15.24 um
+North bank pair                    42.00 um
+Gap between the pairs              6.60 um
+South bank pair                    42.00 um
+South band                         15.12 um
+Partition height                   120.96 um
+=================================  ========
+
+The first placement was made at a height of 129.6 um, with a north band of
+23.88 um, and gave a partition 122.256 um wide. With the top's center and
+corridor such partitions made a die well short of 3.7:1, so the height was
+lowered to 120.96 um and the width grew to 130.896 um. The north bank pair is
+flipped upside down, so that the address, enable and clock pins of all four
+banks of a lane lie at the gap between the pairs, where the grant logic sits.
+The two lanes' inner banks stand 1.08 um apart, because abutted their M4
+supply bars broke the spacing rule.
+
+The top's floorplan stage sizes the corridor from the 971 nets that it counts
+at the west cut before placement, at 70% of the 36.5 tracks per um of M4 and
+M6: 971 / (36.5 x 0.70) = 38.0 um, or 141 rows. It sizes the center from the
+top's cells at scan size (4,257 um2) and the buffer macros (1,634 um2) at
+52% over the 125.01 um below the corridor: 5,891 / 0.52 / 125.01 = 90.6 um,
+rounded to 90.72 um. The area, not the opening, sets the center's width. The
+buffer macros hang in two columns of four lanes, by destination side.
+
+The table below gives the sizes as built, with the run record that made
+each figure. The top's first placement and global route used the placed
+partition of commit b8ec1c0, and the routed partition of commit c9dab40,
+which went through sign-off, has the same outline. Its area figures are those
+that the third sign-off run recorded, without taps and fillers.
+
+==================================  ===========================================  ===========================================
+Item                                Figure                                       Run record
+==================================  ===========================================  ===========================================
+Partition cells, synthesis          14,322 (4,208 registers, 59 clock gates)     *First synthesis and placement at size*
+Partition, first floorplan          122.256 x 129.600 um, 51.8%                  *First synthesis and placement at size*
+Partition outline                   130.896 x 120.960 um (15,833 um2)            *Top floorplan, placement and global route*
+Partition cells and banks           8,592 um2, 54.5% of the 15,762 um2 core      *Runs* (sign-off row)
+Top cells, synthesis                21,198 (7,583 registers, 129 clock gates)    *First synthesis and placement at size*
+Top cells, placed                   21,223 and 14,295 repair buffers             *Top floorplan, placement and global route*
+Die                                 634.824 x 163.080 um, 3.89:1                 *Top floorplan, placement and global route*
+Channels between partitions         5.0 to 5.2 um                                *Top floorplan, placement and global route*
+Corridor                            38.07 um (141 rows)                          *Top floorplan, placement and global route*
+South band                          4.05 um (15 rows)                            *Top floorplan, placement and global route*
+Center, rows                        90.720 x 125.010 um                          *Top floorplan, placement and global route*
+Center, between partitions          100.872 x 125.010 um, 29.2% utilization      *Top floorplan, placement and global route*
+==================================  ===========================================  ===========================================
+
+The die is 3.89:1 rather than about 3.7:1, because the partition's height
+was derived with a corridor deeper than the one built. The top's global route
+reported no overflow at full track capacity, and used 54.7% of the M4 tracks
+and 50.7% of the M6 tracks in the corridor at the west cut. With the usual
+derating of 25% on every layer the same placement overflows by 112 tracks on
+105 gcell edges, 88 of those tracks in the corridor near the center's
+corners. No detailed route, clock tree or static drop analysis has been run
+at the top, so the corridor's margin is open.
+
+11.4 Pins
 ---------
 
 The pins per edge follow from the port lists, as below. Partition pins are on
@@ -612,7 +639,7 @@ center. The pins must escape between macros whose own pins crowd M4 to M6, so
 channel congestion and pin access are expected to limit the partition before
 timing does.
 
-11.4 Layers and power
+11.5 Layers and power
 ---------------------
 
 Partitions route on M1 to M6 and carry their supply pins on M6. The top
@@ -700,58 +727,347 @@ sections 6 and 7, comes before the crossbar RTL. The credit, ordering and
 entry rules are the block's link protocol. They are model-checked in Murphi
 before their RTL, at two lanes, two queue entries and one credit, with one
 model of the messages, in which a message that a state does not expect is an
-error, and one of the pipeline, cycle by cycle. The models must show the
-results below. The cycle model's results are those of *Gather Models*
-(section 1.4) and *Run Record: Gather Cycle Model*, and a result is open
-where no model has recorded one.
+error, and one of the pipeline, cycle by cycle. The models and their runs are
+described in *Gather Models* and in the run records *Run Record: Gather Cycle
+Model* and *Run Record: Link Protocol Models*.
+
+14.1 Cycle model
+----------------
+
+The cycle model must show at least 4.0 elements per cycle with uniform random
+indices, no operand traffic and 8 queue entries, at SEW 8, 32 and 64 and both
+index widths. It must also show an identity gather of 256 elements at SEW 64
+streaming in 32 cycles, a depth for each credited stage at least as large as
+its round trip, and 12 cycles from index read to destination write for an
+element without conflicts.
+
+The rates below come from ``make -C model rate`` at commit 8b34caf, as the
+mean of 200 runs of uniform random in-range indices at vl = VLMAX. They were
+taken at the start depths of the stages (request and response stages of 4, a
+word FIFO of 8), not at the built depths. The whole rate counts every cycle
+from the issue to the completion, and the steady rate counts the elements
+written between 10% and 90% of a gather.
+
+=====  ====  ===========  ===========  ============  ============
+Queue  SEW   Whole,       Whole,       Steady,       Steady,
+             vrgather     ei16         vrgather      ei16
+=====  ====  ===========  ===========  ============  ============
+4      8     3.397        3.413        3.596         3.609
+4      32    3.196        3.172        3.748         3.718
+4      64    2.883        2.855        3.756         3.703
+8      8     3.996        4.012        4.240         4.257
+8      32    3.656        3.646        4.356         4.346
+8      64    3.201        3.183        4.320         4.308
+12     8     4.151        4.155        4.406         4.419
+12     32    3.728        3.711        4.481         4.464
+12     64    3.219        3.206        4.391         4.378
+=====  ====  ===========  ===========  ============  ============
+
+At 8 queue entries the steady rate is 4.24 to 4.36, so the rate of 4.0 holds
+within a gather at every SEW. The whole-gather rate at SEW 8 is 3.996 and
+4.012 at 8 entries and 4.151 and 4.155 at the built 12. At SEW 32 and 64 the
+whole-gather rate stays below 4.0 at every depth, because about 17 cycles of
+issue, pipeline and completion are paid by every gather and one gather runs
+at a time. With every stage 32 deep it is 3.89 at SEW 32 and 3.35 at SEW 64.
+The target of section 2 is therefore held at SEW 8, the case of the
+testbench's workload run, and within a gather at every SEW. The
+whole-gather rate at SEW 32 and 64 is a consequence of running one gather at
+a time, and it is an open point of the design.
+
+The depth sweep at 8 queue entries found REQ_STAGE_DEPTH = 10,
+RSP_STAGE_DEPTH = 15 and WORD_FIFO_DEPTH = 7 as the smallest depths that keep
+every case within 1% of the rate with every stage 32 deep. The built depths
+of 6, 8 and 8 were chosen from the same sweep (section 7). Their whole-gather
+rate has not been run in the model.
+
+An identity gather at SEW 64 takes 57 cycles from issue to completion at the
+start depths (61 with vd = 5). With request and response stages of 5 or more
+it takes 48 cycles at vd = 6 or 7 (3 + 31 + 12 + 2), 50 at vd = 5 and 51 at
+vd = 4, where the destination writes take source banks. Without conflicts
+every element is written 12 edges after its index read, at every SEW and
+both index widths.
+
+14.2 Protocol models
+--------------------
+
+Both Murphi models have two lanes in one partition, a request queue of two
+entries per owner and one credit on every other link. Every lane is a
+source, an owner and a destination, and both elements of a lane share word 0
+of vd (SEW 32), so that their response buffer entry is written twice.
+Gathers run one after another, and the buffer is never cleared between
+them. The message model has one ordered channel per link and makes every
+arrival, arbitration and grant a step of its own, so that all interleavings
+are explored. A core reset of both levels, and a reset of either level
+alone, may each cut in once a run. The pipeline model takes one rule per
+clock edge and holds every register of the stage table and every credit
+register, with a bank stall in one lane per cycle. Its core reset may cut in
+at any edge, and each level leaves reset one to three edges after it.
+
+Both models check that every credit is held in exactly one place, that no
+credit or transfer finds its buffer full, that no message arrives in a state
+that does not expect it, that every element is written into the response
+buffer exactly once and ends in its own byte of vd, and that from every
+state a running gather can complete and a new one be issued. The runs of
+``make -C model murphi`` at commit ca15f8a, on two threads, gave the results
+below.
+
+================  ==========  ===========  ======  ==========================
+Model             States      Rules fired  Time    Result
+================  ==========  ===========  ======  ==========================
+link_messages     1,031,496   6,718,264    35 s    No error, liveness proved
+link_pipeline     318,886     3,670,621    101 s   No error, liveness proved
+================  ==========  ===========  ======  ==========================
+
+``make -C model murphi-faults`` runs four mutants of the models, and each was
+rejected, as listed below.
+
+====================  ==============================================  ==============================
+Mutant                Change                                          Rejected by
+====================  ==============================================  ==============================
+no_peer_rule          Surviving level keeps its link state            Stage credits conserved
+no_queue_credit       Top forwards a request without a queue credit   Queue credits conserved
+no_buffer_write       Element not written into its buffer entry       Element misplaced or stale
+credits_before_alive  Partition sends credits before the top is       Queue credits conserved
+                      alive
+====================  ==============================================  ==============================
+
+Normal operation showed no lost, duplicated or misplaced element, no credit
+beyond its depth and no deadlock. The one counterexample concerns a reset of
+one level alone (section 14.3).
+
+14.3 Rules taken by the models
+------------------------------
+
+The models had to take a rule on the points below, which the specification
+had left open. The rules are part of the specification. The table also gives
+what the RTL does.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 40 38
+   :widths: 50 50
 
-   * - Model
-     - Must show
-     - Result
-   * - Cycle model
-     - At least 4.0 elements per cycle with uniform random indices, no
-       operand traffic and 8 queue entries, at SEW 8, 32 and 64 and both
-       index widths
-     - Steady rate 4.24 to 4.36 at 8 entries with stages of 4, 4 and 8.
-       Whole-gather rate at SEW 8 of 3.996 and 4.012 at 8 entries, 4.151 and
-       4.155 at 12. Whole-gather rate at SEW 32 and 64 below 4.0 at every
-       depth.
-   * - Cycle model
-     - An identity gather of 256 elements at SEW 64 streaming in 32 cycles
-     - With stages of 5 or more, 48 cycles from issue to completion at vd = 6
-       or 7 (3 + 31 + 12 + 2), 50 at vd = 5 and 51 at vd = 4, where
-       destination writes take source banks. 57 to 61 cycles with stages of 4.
-   * - Cycle model
-     - The depths REQ_STAGE_DEPTH, RSP_STAGE_DEPTH and WORD_FIFO_DEPTH,
-       each at least its round trip of section 7
-     - Smallest depths within 1% of deep stages 10, 15 and 7. Built 6, 8 and
-       8 (section 7), worst steady rate 4.595 at 8 entries.
-   * - Cycle model
-     - 12 cycles from index read to destination write for an element
-       without conflicts
-     - 12 at every SEW and both index widths
-   * - Protocol model, messages
-     - No deadlock, no lost or duplicated element, every element in its
-       destination byte, no unexpected message
-     - Open
-   * - Protocol model, pipeline
-     - The same properties with the stage tables, stalls and bypasses of
-       sections 6 to 8
-     - Open
+   * - Rule
+     - RTL
+   * - A transfer or credit that reaches a level in reset is dropped.
+     - As the rule. A level's port registers and credit counters are held at
+       their reset values while its synchronized reset is asserted.
+   * - The elements of one word can reach the response buffer in any order,
+       because any queued request may take its bank first. The path from the
+       buffer to vd (buffer read, word register, port register, word FIFO)
+       keeps the order in which the buffer was written, because only the
+       last write of a word carries every element.
+     - As the rule. The entry is read in the cycle after each write, and the
+       words pass through fixed registers and an in-order word FIFO.
+   * - The response buffer is reused by the next gather without clearing.
+       Stale bytes reach vd only until the last element of their word
+       arrives.
+     - As the rule.
+   * - While a level's alive input is 0, the level holds its credit state
+       toward that peer cleared (counters, credit registers and stages),
+       drops what arrives from the peer and abandons a running gather
+       without completion. When the alive input rises again, it sends its
+       initial credits again.
+     - Not as the rule. Each receiver sends its initial credits once after
+       its own reset, and a level's counters and stages are cleared only by
+       its own reset. A reset of one level alone cannot occur in the block,
+       because both levels take rst_core_n from the same port of
+       ``vxb_top``.
+   * - Initial credits wait for the peer's alive signal.
+     - As the rule (section 7).
 
-The cycle model differs from the RTL in three points, so its figures are
-taken with the model's choices. Its zero element buffer has two slots, where
-the RTL has four. In the model a source read has the first claim on the last
-response credit, where in the RTL a waiting zero element has it. At the top
-it registers every credit pulse before adding it (section 7).
+Both levels leave reset through their own synchronizers, so their releases
+can fall on different edges. The pipeline model checked skews of up to two
+edges, and the credits_before_alive mutant shows that at two edges a credit
+sent before the peer's alive signal is lost.
 
-Every counterexample that a model finds becomes a testbench case.
+The counterexample and the trace of the credits_before_alive mutant each
+become a test (*Gather Models*, section 2.6). The first resets the partition
+alone, with the testbench acting as the top, and checks that the partition
+clears its link state, sends its initial credits again and waits for new
+request credits. The second releases the partition two edges before the top
+and checks that no credit pulse leaves before seq_top_alive is seen. The top-level testbench can neither reset one level
+alone nor skew the releases, so both tests need a partition-level testbench,
+which does not exist yet. They are open. The first test would not show that
+the top keeps its link state over a reset of the partition, because it
+drives the top's side itself.
 
-15 References
+14.4 Not modelled
+-----------------
+
+The cycle model leaves out operand and load-store traffic, the register ring,
+reset and the initial credit pulses (every counter starts full), and the
+handshake between gathers, so back-to-back gathers are not measured. It
+carries the number of each source element instead of its data. The message
+model leaves out vl = 4, whose run grew past two minutes, and holds one
+source element per owner without banks or rows. The pipeline model leaves out
+the register phases in which vs1, vs2 or vd share a bank, stalls of more than
+one bank per cycle, more than one word per lane, the issue and completion
+handshake and a reset of one level alone. Neither Murphi model has the ring,
+the load-store port or more than one reset in a run, and their liveness
+checks show that completion is reachable, not that round-robin arbitration is
+fair.
+
+14.5 Models and RTL
+-------------------
+
+The cycle model differs from the RTL in the points below, so its figures are
+taken with the model's choices.
+
+* Its stages are at the start depths of 4, 4 and 8 entries in the rate
+  tables, where the RTL has 6, 8 and 8.
+* Its zero element buffer has two slots, where the RTL has four. The
+  pipeline model also has two and the message model one.
+* A source read has the first claim on the last response credit, where in
+  the RTL a waiting zero element has it.
+* It registers every credit pulse at the sender before adding it, and spends
+  a credit only from the counter register. Its round trips for the request
+  queue and the word FIFO are therefore 6 and 8 cycles, one more than in the
+  RTL, whose top adds an arriving pulse at once (section 7). With a credit
+  that can be spent in the cycle it arrives every round trip is one cycle
+  shorter, and the sweep then chose depths of 8, 15 and 6.
+
+15 Verification
+===============
+
+15.1 Testbench
+--------------
+
+The self-checking testbench drives the ports of ``vxb_top`` as the
+neighbours do and keeps a reference model of the registers, the gathers and
+the counters. After each gather it reads vd, and where a run asks for it the
+sources, through the arithmetic read ports and compares every word with the
+model. Its monitors check the following in every cycle of every run.
+
+* Every arithmetic read returns its data exactly READ_LATENCY edges after
+  acceptance, and every load-store access returns one response, in order.
+  Data are compared with the model, or with the set of values that the
+  interface allows where the order is free.
+* While a reset is asserted every ready and output valid of its domain is
+  low. After a core reset the operand readies rise at R3 and issue_ready at
+  R4, and after a ring reset ring_in_ready rises at R4.
+* issue_ready is low while a gather runs. A completion is held until taken,
+  with a steady error flag that matches the reserved encodings, and a
+  gather that is not dispatched completes one edge after acceptance.
+* Every ring packet leaves in order, no earlier than 4 ring edges after it
+  entered, held while stalled and with the expected data.
+* arith_rd_ready and arith_wr_ready stay high once the lane is out of reset,
+  and scan_out stays low.
+* The testbench's own driver never presents two arithmetic accesses of one
+  lane to one bank.
+
+The sign-off configuration of each level runs the twelve runs below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Checks
+   * - gather
+     - Every SEW and both index widths at vl 0, 1, 3, 7, 13, VLMAX/2 + 3,
+       VLMAX - 1 and VLMAX, with both tail policies, so that partial last
+       words and lanes without elements occur. An index register also used
+       as data, and two-register index groups. The sources are checked
+       unchanged.
+   * - reserved
+     - vd = vs2, vd on the index group, an odd vs1 of a two-register group,
+       vl above VLMAX at every SEW and vl = 0 at every SEW, with the
+       registers checked unchanged. Legal neighbours of these encodings.
+       issue_done_ready is asserted in half of the cycles at random.
+   * - dependent
+     - Gathers presented back to back at every SEW, in both orders of the
+       plan's case (the second writes a source of the first, and reads the
+       first's vd as data or as indices), both writing one register, and a
+       chain of three.
+   * - traffic
+     - Six gathers with arithmetic and load-store traffic on other
+       registers. The arithmetic ports take every bank of lanes 0 and 5 for
+       60 cycles during a gather of 2048 elements. The order of arithmetic and
+       load-store accesses on one word, in lanes 0, 3 and 6.
+   * - ring
+     - ID, CONTROL and unused addresses of node numbers 0 to 7, and writes
+       to read-only registers. Holding registers zero before any snapshot
+       and while counting is off. Exact gather, error and source read counts.
+       No loss for an identity gather, request losses and no response loss
+       when every index names lane 0, and conflict cycles in lane 0 while the
+       arithmetic ports take its banks.
+   * - core_reset
+     - rst_core_n asserted 40 cycles into a gather with traffic, with a
+       request held on every operand, load-store and issue port through the
+       reset. The running gather is abandoned, the ring answers during the
+       reset, the held requests are taken after it, and the block runs a
+       gather again. A snapshot cut by the reset (*Spadebill-VXB
+       Interface*, section 6.2).
+   * - ring_reset
+     - rst_ring_n asserted while a gather with traffic runs and packets are
+       in the ring, with a packet held on ring_in. The held packet is taken
+       first after the release, CONTROL and the holding registers read 0,
+       the gather completes correctly and the counters keep their values.
+   * - latency
+     - vl of 1, 5 and 8 at every SEW and both index widths, with vta = 1 and
+       indices on distinct owning lanes. Prints the latency figure of
+       *Spadebill-VXB Interface* (section 4.5) and fails above 16.
+   * - workload
+     - Eight gathers of 2048 elements at SEW 8, four with each index width,
+       with uniform random indices, vta = 1 and no traffic. Prints the rate
+       of each index width and the lower as the rate figure, and fails below
+       4.0. Its window gives the activity for power.
+   * - identity64
+     - An identity gather of 256 elements at SEW 64 (vd = 9, vs1 = 4,
+       vs2 = 6), printing its C. The same with 16-bit indices, and an
+       identity gather of 2048 elements at SEW 8.
+   * - random, seeds 1 and 2
+     - 24 gathers each of random SEW, index width, vl and registers, some of
+       them reserved, with random traffic on the other registers, random
+       completion and ring stalls, and ring reads alongside.
+
+15.2 Results
+------------
+
+The figures below come from the bench check of the sign-off command
+(``signoff run signoff/vxb_top.toml --only bench``) on the RTL and the
+testbench of commit 1548ad5, the last commit that changed the testbench.
+Every run ended BENCH PASS, and the check passed 16 of 16 items. The lane
+pair's configuration, which runs the same twelve runs through the top, gave
+the same figures.
+
+======================  ======  ==========  ====================================================
+Figure                  Value   Run         Detail
+======================  ======  ==========  ====================================================
+gather_latency_cycles   12      latency     12 at every SEW and both index widths, limit 16
+gather_rate             4.41    workload    8,192 elements in 1,859 cycles with 16-bit
+                                            indices, 8,192 in 1,817 (4.51) with 8-bit
+identity64_cycles       50      identity64  53 with 16-bit indices, 326 for 2048 elements at SEW 8
+Workload window         \-      workload    578 ns to 4,846 ns
+======================  ======  ==========  ====================================================
+
+The rate figure is taken with the built 12 queue entries and stages of 6, 8
+and 8. The target is stated at 8 queue entries, and the testbench does not
+measure it there, nor at SEW 32 and 64. Those rates rest on the cycle model
+(section 14.1). The identity gather matches the cycle model, which gives 50
+cycles with stages of 5 or more at vd = 5, whose banks are in the same phase
+as those of vd = 9.
+
+15.3 Not covered
+----------------
+
+The testbench has the weaknesses below.
+
+* The partitions' conflict counters and the top's crossbar loss counters are
+  checked only as zero or as having grown, never against an exact count.
+* No counter is run up to its wrap at 16 bits.
+* A SNAPSHOT write while a copy runs, a snapshot cut by a ring reset and a
+  core reset that cuts a raised snapshot acknowledge are not exercised.
+* Credits, initial credit pulses and alive signals are not visible at the
+  top's ports, and are checked only through their effect on gathers. The
+  two cases of section 14.3 need a partition-level testbench and are open.
+* Where the order is free, a result is checked against the set of allowed
+  values, so the testbench does not show that each allowed outcome occurs.
+* A run fails when arith_rd_ready falls out of reset. The ECO lowers it, so
+  the ECO's patch of the testbench must relax that check.
+* No coverage, mutant or gate-level run with this testbench is recorded.
+
+16 References
 =============
 
 * "Short reasons for long vectors in HPC CPUs: a study based on RISC-V",
