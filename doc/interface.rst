@@ -490,14 +490,30 @@ While rst_core_n is low the following holds.
   register contents are kept.
 * The ring keeps running. Reads of the holding registers return the last
   snapshot. CONTROL keeps its value and reaches the core again through its
-  synchronizer after the reset.
+  synchronizer after the reset. The synchronizer is cleared by the reset, so
+  a gather accepted at R4 may or may not be counted.
 * After the reset, the core keeps its snapshot acknowledge low for 31 core
   cycles, so it can rise at edge R34 (section 6.4) at the earliest. The
   core's snapshot register has no reset.
-* A snapshot cut by the reset completes after it. When the core had not yet
-  acknowledged, the copy is made after the reset and every counter reads 0.
-  When it had acknowledged, the holding registers receive either the values
-  copied before the reset or 0 in every counter.
+
+A snapshot cut by the reset completes after it. A copy that the core makes
+after the reset is taken at the edge at which its acknowledge rises, R34 or
+later. The counters restart from 0 at the release, so such a copy holds
+every event counted between the release and that edge. When the core had not
+acknowledged before the reset, the holding registers receive such a copy.
+When it had, they receive either the values copied before the reset or such
+a copy.
+
+The testbench checks the first case (run core_reset). It writes SNAPSHOT = 1
+at the top's node while rst_core_n is low, checks that SNAPSHOT still reads 1
+while the core is in reset, and after the release polls CONTROL until
+SNAPSHOT reads 0. It then requires all four counters of the top to read 0.
+The only gather after the release is an identity gather of 1,000 elements at
+SEW 8, held on the issue port through the reset. It loses no arbitration, and
+with 125 elements per lane it completes long after R34, so no counter of the
+top has moved when the copy is made and 0 is the exact result. A counter event
+between the release and the copy, and a reset that cuts a raised
+acknowledge, are not exercised.
 
 6.3 Ring reset alone
 --------------------
