@@ -12,20 +12,19 @@ Spadebill-VXB Design Review
 
 The plan was reviewed before design work against the requirements alone. Each
 finding below comes with a case that fails under the plan as it stood, the
-fix now in the plan, and the test or run that must cover it. The last
-column names the test or run that covers the finding so far, and reads open
-where none exists yet or where a part of the required coverage is still
-missing.
+fix now in the plan, and the test or run that covers it. Testbench runs are
+named as in the *Spadebill-VXB Specification* (section 15), whose section
+15.2 gives the run that made their figures. Where part of the coverage is
+missing, the last column says so.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 7 22 18 18
+   :widths: 5 33 7 25 30
 
    * - No.
      - Failing case
      - Severity
      - Fix
-     - Coverage required
      - Covered by
    * - R1
      - Two-entry crossbar stages against credit loops of 4 and 5 cycles. An
@@ -37,10 +36,8 @@ missing.
      - Arbitration on arrival in both crossbars. Every credited receiver
        buffer at least as deep as its round trip plus the margin that the
        cycle model shows, with every hop and credit latency in the model.
-     - Cycle model at 8 entries. Testbench identity gather at SEW 64 with its
-       cycle count printed. Rate of the workload run.
-     - Cycle model (*Gather Models*, section 1.4) and *Run Record: Gather
-       Cycle Model*. Testbench runs open.
+     - Testbench runs identity64 (50 cycles) and workload (4.41 elements per
+       cycle). Cycle model at 8 queue entries (*Gather Models*, section 1.4).
    * - R2
      - Eight open words in the destination lane cap SEW 64 at 8 elements in
        flight per lane, 8/13 per cycle, and leave 3 cycles for all queueing
@@ -48,8 +45,9 @@ missing.
      - High
      - Assembly in the response buffer, one entry per destination word,
        written under the macros' write mask. No open-word limit remains.
-     - Workload runs at SEW 32 and 64. Cycle model.
-     - Cycle model (*Gather Models*, section 1.4). Workload runs open.
+     - Testbench run workload at SEW 8. Cycle model at SEW 32 and 64
+       (*Gather Models*, section 1.4). No testbench run measures the rate at
+       SEW 32 or 64.
    * - R3
      - The 16-cycle bound at SEW 8. One index word read at edge 0 fed
        requests at edges 1 to 8, and the word was written only when
@@ -58,10 +56,7 @@ missing.
      - The index word is read again for each element, and each arriving
        element's word is written to vd at once. The stage table ends at
        edge 12.
-     - Testbench latency runs at SEW 8, 16, 32 and 64 and both index widths,
-       printing the largest latency.
-     - Cycle model, 12 cycles (*Gather Models*, section 1.4). Testbench
-       runs open.
+     - Testbench run latency, 12 cycles at every SEW and both index widths.
    * - R4
      - Overlapping gathers. A = vrgather v8, v1, v2, then
        B = vrgather v2, v3, v4. Lane 3 starts B and writes word 0 of v2 while
@@ -69,9 +64,7 @@ missing.
      - High
      - The sequencer holds a gather whose vd overlaps a running gather's
        registers, or whose sources overlap the running gather's vd.
-     - Testbench runs of dependent back-to-back gathers in both orders,
-       checked against the reference model.
-     - open
+     - Testbench run dependent, in both orders, against the reference model.
    * - R5
      - Four identical partitions cannot own distinct ring addresses or lane
        numbers. A counter read in u_pair2 is answered by u_pair0, and the
@@ -79,8 +72,7 @@ missing.
      - Medium
      - A two-bit ``pair_id`` input on the partition, tied at the top, gives
        the ring node number and the lane numbers.
-     - Testbench ring access to every node. Gather at vl = 13.
-     - open
+     - Testbench runs ring (every node) and gather (vl = 13).
    * - R6
      - vl below 8 never completes. With vl = 3, lanes 3 to 7 have no last
        word and the completion hangs. vl = 0 writes nothing and never
@@ -88,9 +80,8 @@ missing.
      - High
      - Each lane computes its own element count and reports done at once
        when it is zero. vl = 0 completes at the sequencer.
-     - Testbench runs at vl 0, 1, 3 and 7 and with a partial last word, with
-       the tail words checked.
-     - open
+     - Testbench runs gather and reserved, at vl 0, 1, 3 and 7 and with
+       partial last words, tails checked.
    * - R7
      - Ports accept transfers at the reset edges. An ``lsu_`` write presented
        as rst_core_n asserts is retired by the unit and cleared by the
@@ -99,9 +90,7 @@ missing.
      - Medium
      - Every ready and output valid is gated by its level's synchronized
        reset. ring_in_ready stays low until every node is out of reset.
-     - Testbench runs that assert each reset alone with valid held on every
-       port, and an access in the first cycle after each reset.
-     - open
+     - Testbench runs core_reset and ring_reset.
    * - R8
      - The corridor at the cut beside the center. About 1,150 wires pass
        there (two partitions and the west-edge interfaces) against 728
@@ -109,9 +98,9 @@ missing.
      - High
      - Corridor sized at that cut, about 45 um at 70% use, and the outline
        recomputed.
-     - Top global route without overflow at the corridor, recorded in the
-       run records.
-     - open
+     - Top global route with no overflow, 54.7% of M4 used at the west cut
+       (*Top floorplan, placement and global route*, section 2). At 25%
+       derating 88 tracks overflow in the corridor. No detailed route.
    * - R9
      - The center at 40 x 136 um holds 16 buffer macros and 16,000 cells at
        80%, and its 60 um opening has 2,188 tracks on M5 and M7 for about
@@ -119,9 +108,9 @@ missing.
      - High
      - Center of about 75 x 130 um, at the partitions' utilization or
        below, with the buffer macros in facing pairs.
-     - Top placement and global route, with the center's utilization and
-       overflow recorded in the run records.
-     - open
+     - Top placement and global route, center 100.872 x 125.010 um at 29.2%
+       utilization, no overflow (*Top floorplan, placement and global
+       route*, sections 1 to 3).
 
 2 Answers that differ from the plan
 ===================================
@@ -157,15 +146,20 @@ The design answers six findings in its own way, as listed below.
        its initial credits only after its own reset and the peer's report.
        The ports are gated by a third stage of the reset synchronizer, which
        opens them at the edge at which the first register behind a port can
-       leave its reset value.
+       leave its reset value. A level does not clear its link state when
+       its peer alone is reset, because both levels share rst_core_n
+       (*Spadebill-VXB Specification*, section 14.3).
    * - R8, R9
      - The final port lists give about 1,000 wires at the corridor cut and
-       1,860 at the center opening, below the plan's estimates. With the
-       plan's 16,000 top cells the center's width is set by its opening,
-       because its area at 52% would give only 64 um. The top's trial
-       synthesis gave 21,924 cells, for which the area at 52% gives about
-       79 um, so the area sets the width (*Spadebill-VXB Specification*,
-       section 11.2).
+       1,860 at the center opening, below the plan's estimates. The floorplan
+       counts 971 nets at the cut and sizes the corridor at 38.07 um. The
+       top's synthesis gave 21,198 cells, for which the area at 52% sets the
+       center at 90.72 um between its rows and 100.872 um between the
+       partitions, so the area rather than the opening sets its width
+       (*Spadebill-VXB Specification*, section 11.3). The buffer macros hang
+       in two columns of four lanes, by destination side, which gave a
+       better worst slack than three columns in two of three placement draws
+       (*Top floorplan, placement and global route*, section 5).
 
 3 Budgets recomputed
 ====================
