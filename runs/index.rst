@@ -32,6 +32,11 @@ Record                      Level           Commit    Stage        WNS (ps)  TNS
 `pair_first_route`_         vxb_lane_pair   c9dab40   routing      +53.3     0.0       +5.6       0         0      8,655
 `pair_signoff`_             vxb_lane_pair   c9dab40   sign-off     +61.7     0.0       +5.3       0         0      8,592
 `pair_scan_flush`_          vxb_lane_pair   c9dab40   scan shift   \-        \-        \-         \-        \-     \-
+`model_rate`_               gather path     0ce6614   cycle model  \-        \-        \-         \-        \-     \-
+`model_murphi`_             link protocol   0b9dcfc   Murphi       \-        \-        \-         \-        \-     \-
+`top_placement`_            vxb_top         1046383   global rte   -286.2    -3,212    +47.5      0         \-     7,646
+`bench_rtl`_                both            1548ad5   RTL bench    \-        \-        \-         \-        \-     \-
+`model_rate_built`_         gather path     8b34caf   cycle model  \-        \-        \-         \-        \-     \-
 ==========================  ==============  ========  ===========  ========  ========  =========  ========  =====  ===========
 
 Area is the cell and macro area of the level: after the stage named for
@@ -53,3 +58,8 @@ among cells included, and sign-off's DRC deck at the sign-off row.
 .. _pair_first_route: pair_first_route.rst
 .. _pair_signoff: pair_signoff.rst
 .. _pair_scan_flush: pair_scan_flush.rst
+.. _model_rate: model_rate.rst
+.. _model_murphi: model_murphi.rst
+.. _top_placement: top_placement.rst
+.. _bench_rtl: bench_rtl.rst
+.. _model_rate_built: model_rate_built.rst
