@@ -93,8 +93,9 @@ South band                         17
 The center between the partitions is at 29.2% utilization, macros and taps
 included. The placer keeps the crossbar stages near the partition pins and
 the arbiters near the corridor, and leaves the lower center nearly empty.
-``top_placement.png`` shows the cell density of this run; ``make
-picture-vxb_top`` writes it with ``flow/vxb_top/picture.tcl``. Placement added 14,295 repair buffers
+The cell density picture of this run is no longer kept; ``make
+picture-vxb_top`` now draws the routed top (`top_layout <top_layout.rst>`_).
+Placement added 14,295 repair buffers
 (1,410 um2) to the 21,223 cells of synthesis.
 
 4 Timing at the slow corner

@@ -36,8 +36,12 @@ set south_band [expr {15 * $row_height}]
 
 # The corridor carries every wire that passes the cut beside the center
 # (both partitions of a side, the issue_ and ring wires and the test and
-# clock ports bound for the far side) on M4 and M6, whose 36.5 tracks per um
-# are planned at 70% use.
+# clock ports bound for the far side) on M4 and M6, 36.5 tracks per um. The
+# 971 wires of that cut fill 38 um at 70% use, but global route at the
+# platform's 25% derating then overflowed by 88 tracks at the center's
+# corners, where the wires turn down onto M5 and M7 and the cut count does
+# not see them. The corridor is therefore the 45 um of the plan, which puts
+# the cut at about 59% of its tracks and leaves the rest to the turns.
 set tracks_per_um [expr {1000.0 / 48 + 1000.0 / 64}]
 set cut_wires 0
 foreach net [$block getNets] {
@@ -57,8 +61,12 @@ foreach net [$block getNets] {
   }
   if {$west && $other} { incr cut_wires }
 }
-set corridor_rows [expr {int(ceil($cut_wires / ($tracks_per_um * 0.70) * 1000 / $row_height))}]
+set corridor_rows [expr {int(ceil(45000.0 / $row_height))}]
 set corridor [expr {$corridor_rows * $row_height}]
+set cut_use [expr {$cut_wires / ($tracks_per_um * 1e-3 * $corridor)}]
+if {$cut_use > 0.60} {
+  error [format "the corridor cut needs %.0f%% of its tracks" [expr {100 * $cut_use}]]
+}
 
 # The center holds the top's cells, counted at their scan size, and the
 # buffer macros at the partitions' 52% utilization, over the partitions'
@@ -136,11 +144,12 @@ foreach k {0 1 2 3} {
 set die_width  [expr {$pair_x(3) + $pair_width}]
 set die_height [expr {$south_band + $pair_height + $corridor}]
 
-puts [format "floorplan: %d wires at the corridor cut, corridor %d rows (%.2f um)" \
-  $cut_wires $corridor_rows [expr {1e-3 * $corridor}]]
+puts [format "floorplan: %d wires at the corridor cut, corridor %d rows (%.2f um), %.1f%% of its tracks" \
+  $cut_wires $corridor_rows [expr {1e-3 * $corridor}] [expr {100 * $cut_use}]]
 puts [format "floorplan: cells %.1f um2 (scan size), buffer macros %.1f um2, center %.3f x %.3f um" \
   $cell_area $buffer_area [expr {1e-3 * $center_width}] [expr {1e-3 * $center_height}]]
-puts [format "floorplan: die %.3f x %.3f um" [expr {1e-3 * $die_width}] [expr {1e-3 * $die_height}]]
+puts [format "floorplan: die %.3f x %.3f um, aspect %.2f : 1" [expr {1e-3 * $die_width}] \
+  [expr {1e-3 * $die_height}] [expr {double($die_width) / $die_height}]]
 
 # ----------------------------------------------------------------------------
 # Die, rows and tracks
@@ -287,5 +296,5 @@ write_pin_placement $stage_dir/pins.tcl
 # ----------------------------------------------------------------------------
 source scripts/scan_swap.tcl
 
-check_constraints $stage_dir/check_setup.rpt {rst_core_n rst_ring_n}
+check_top_constraints $stage_dir/check_setup.rpt
 save_stage

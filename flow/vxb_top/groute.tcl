@@ -1,9 +1,14 @@
 # ============================================================================
 # groute.tcl
-# Global route, corridor load and partition wire lengths
+# Global route, repair, corridor load and partition wire lengths
 # ============================================================================
 
 source flow/vxb_top/setup.tcl
+source flow/vxb_top/reports.tcl
+
+# Every layer is derated by the platform's usual quarter, which leaves the
+# detailed router room at pin access and around the straps.
+set_global_routing_layer_adjustment M2-M7 0.25
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -50,17 +55,31 @@ proc overflow_in {box} {
 set overflow [route_globally]
 
 # ----------------------------------------------------------------------------
-# Timing repair on global routes
+# Repair on global routes
 # ----------------------------------------------------------------------------
+# Hold is padded by buffers alone, and repair runs at high effort, as
+# behind the tree.
+set_effort high
 estimate_parasitics -global_routing
-repair_timing -setup
-detailed_placement
 global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
 if {[catch {global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt} message]} {
   puts "incremental global route: $message"
   set overflow [route_globally]
 }
 estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# The technology LEF states no antenna rule, so the check finds nothing to
+# repair, and a violation would stop the stage.
+set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
+if {$antennas} { error "$antennas antenna violations on global routes" }
 
 # ----------------------------------------------------------------------------
 # Corridor cut
@@ -99,10 +118,13 @@ foreach side {west east} cut_x [list $center_x0 $center_x1] {
       [expr {100.0 * $crossing($layer) / $tracks}]]
   }
 }
+# The router stops once no gcell edge is short of real tracks, and then
+# leaves a few edges over the derated capacity, which its report lists.
+# These are counted here; an edge short of real tracks fails the stage.
 lassign [overflow_in [corridor_box]] corridor_overflow other_overflow
-puts $report [format "overflow in the corridor: %d tracks on %d gcell edges" \
+puts $report [format "over the derated capacity in the corridor: %d tracks on %d gcell edges" \
   [lindex $corridor_overflow 1] [lindex $corridor_overflow 0]]
-puts $report [format "overflow elsewhere:       %d tracks on %d gcell edges" \
+puts $report [format "over the derated capacity elsewhere:       %d tracks on %d gcell edges" \
   [lindex $other_overflow 1] [lindex $other_overflow 0]]
 close $report
 
@@ -165,32 +187,15 @@ foreach k {0 1 2 3} {
 close $wires
 
 # ----------------------------------------------------------------------------
-# Timing at the slow corner on global routes, ideal clocks
+# Reports
 # ----------------------------------------------------------------------------
-check_constraints $stage_dir/check_setup.rpt {rst_core_n rst_ring_n}
-report_checks -path_delay max -sort_by_slack -group_path_count 10 -format full_clock_expanded \
-  -fields {slew cap input_pins fanout} -digits 1 > $stage_dir/setup_paths.rpt
-report_checks -path_delay max -sort_by_slack -group_path_count 200 -format end -digits 1 > $stage_dir/setup_ends.rpt
-report_checks -path_delay min -sort_by_slack -group_path_count 10 -digits 1 > $stage_dir/hold_paths.rpt
-# The worst slack by clock, and between registers alone (the partitions and
-# buffer macros count as registers), apart from the port paths that cross
-# the strip.
-set summary [open $stage_dir/summary.rpt w]
-foreach group {clk_core clk_ring} {
-  set path [lindex [find_timing_paths -path_group $group -sort_by_slack -group_path_count 1] 0]
-  puts $summary [format "worst slack %s %.1f" $group [get_property $path slack]]
-  set path [lindex [find_timing_paths -path_group $group -from [all_registers -clock_pins] \
-    -to [all_registers -data_pins] -sort_by_slack -group_path_count 1] 0]
-  puts $summary [format "worst slack %s between registers %.1f" $group [get_property $path slack]]
-}
-close $summary
-report_worst_slack -max -digits 1 >> $stage_dir/summary.rpt
-report_tns -digits 1 >> $stage_dir/summary.rpt
-report_design_area >> $stage_dir/summary.rpt
+check_top_constraints $stage_dir/check_setup.rpt
+clock_balance_report $stage_dir/clock_balance.rpt
+stage_reports
 report_wire_length -summary -global_route >> $stage_dir/summary.rpt
 
-write_verilog $stage_dir/$level.v
 if {$overflow} {
+  write_db $stage_dir/overflow.odb
   error "the global route overflows, see $stage_dir/congestion.rpt"
 }
 save_stage

@@ -37,8 +37,10 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 # ----------------------------------------------------------------------------
 # The partitions' supply pins are M6 straps, which the M7 straps cross. The
 # cut pitch spaces the V6 cuts as the kit's rules ask; the grid builder's
-# own pitch puts them too close.
-define_pdn_grid -name partitions -macro -cells vxb_lane_pair -voltage_domains CORE -halo 0
+# own pitch puts them too close. The core's M6 straps stop 1.08 um short of
+# each partition: ended at its edge, they broke M6 spacing to the ends of
+# its own straps of the other net.
+define_pdn_grid -name partitions -macro -cells vxb_lane_pair -voltage_domains CORE -halo 1.08
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # ----------------------------------------------------------------------------

@@ -1,6 +1,6 @@
 # ============================================================================
 # picture.tcl
-# Cell density picture of the placed top
+# Cell density picture of the top level
 # ============================================================================
 
 foreach lef $::env(PICTURE_LEFS) { read_lef $lef }

@@ -1,6 +1,6 @@
 # ============================================================================
 # place.tcl
-# Timing-driven global placement of the top
+# Global placement, scan chains and port buffers of the top
 # ============================================================================
 
 source flow/vxb_top/setup.tcl
@@ -8,9 +8,31 @@ source flow/vxb_top/setup.tcl
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
-# The target density is the partition's 0.60, which leaves room beside the
-# crossbar logic for repair and the clock tree.
-global_placement -timing_driven -routability_driven -density 0.60
+# The crossbar logic gathers in the corridor's lowest rows, beside the
+# partition pins and above the center, where the corridor's wires turn down
+# into the center. At the partition's 0.60 those rows came out 70 to 78%
+# full after repair, and global route overflowed there. At 0.45 the logic
+# spreads further into the center and up the corridor.
+global_placement -timing_driven -routability_driven -density 0.45
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# The top's own flops form chains 0 to 3 on clk_core and 4 on clk_ring. The
+# partitions' chains reach their scan ports straight from the top's, as the
+# netlist wires them.
+set scan_chain_file $stage_dir/scan_chains.txt
+source scripts/scan_stitch.tcl
+global_connect
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every port that switches meets a buffer of its own: the arith_ ports in
+# the south band, the lsu_ ports in the corridor, the west-edge ports beside
+# the edge. Clock and constant ports are left as they are.
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Electrical repair and legalization
@@ -57,7 +79,7 @@ close $summary
 # Timing at the slow corner, ideal clocks
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
-check_constraints $stage_dir/check_setup.rpt {rst_core_n rst_ring_n}
+check_top_constraints $stage_dir/check_setup.rpt
 report_checks -path_delay max -sort_by_slack -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 1 > $stage_dir/setup_paths.rpt
 report_checks -path_delay max -sort_by_slack -group_path_count 200 -format end -digits 1 > $stage_dir/setup_ends.rpt

@@ -26,14 +26,6 @@ if {[llength [$block getTrackGrids]]} {
 set_wire_rc -signal -layers {M4 M5}
 
 # ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-# Port paths that cross the strip (the far partitions' scan chains) miss by
-# more than repair can reach, and repair then stops at the worst end. It is
-# told to go on and close the ends within reach.
-set_opt_config -close_reachable 1
-
-# ----------------------------------------------------------------------------
 # Floorplan regions
 # ----------------------------------------------------------------------------
 # Later stages find the center and the corridor from the partitions that
@@ -51,4 +43,19 @@ proc corridor_box {} {
   set die [$block getDieArea]
   set pair [[$block findInst u_pair0] getBBox]
   return [list [$die xMin] [$pair yMax] [$die xMax] [$die yMax]]
+}
+
+# ----------------------------------------------------------------------------
+# Constraint check
+# ----------------------------------------------------------------------------
+# The resets are asynchronous inputs with a bound and no input delay. Two of
+# the timer's warnings stand by design. The reset bounds end at the
+# partitions' reset pins, and the paths on from them through the
+# partitions' port gates follow the assertion at any time, so the top times
+# them for hold alone (STA-7709). The pair number is tied at the top, and
+# the partition's view keeps every arc from it as if it switched, which
+# counts any path that the constants would remove (STA-3793).
+proc check_top_constraints {report} {
+  check_constraints $report {rst_core_n rst_ring_n} \
+    {STA-7709 u_pair*/rst_core_n STA-7709 u_pair*/rst_ring_n STA-3793 u_pair*/pair_id*}
 }

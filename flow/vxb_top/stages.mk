@@ -6,63 +6,62 @@
 # variables. Each stage keeps a stamp with a hash of its inputs, as the
 # partition's stages do.
 
-.PHONY: abstract-vxb_lane_pair floorplan-vxb_top pdn-vxb_top place-vxb_top \
-        groute-vxb_top picture-vxb_top
+.PHONY: floorplan-vxb_top pdn-vxb_top place-vxb_top cts-vxb_top groute-vxb_top \
+        route-vxb_top final-vxb_top gds-vxb_top picture-vxb_top flat-timing
 
 # ----------------------------------------------------------------------------
 # Partition views
 # ----------------------------------------------------------------------------
-# LEF and one timing view per corner from the partition's latest layout,
-# each corner in a session of its own. PAIR_STAGE names the stage of that
-# layout (place, cts or route), which sets how its clocks and wires are read.
-PAIR_STAGE   ?= place
-PAIR_LAYOUT  ?= $(BUILD)/vxb_lane_pair/$(PAIR_STAGE)/vxb_lane_pair.odb
-PAIR_VIEWS   := $(BUILD)/vxb_lane_pair/abstract
-PAIR_CORNERS := SS TT FF
-PAIR_LIBS    := $(foreach corner,$(PAIR_CORNERS),$(PAIR_VIEWS)/vxb_lane_pair_$(corner).lib)
-
-$(PAIR_VIEWS)/inputs.sha: $(PAIR_LAYOUT) FORCE
-	@scripts/input_hash.sh $@ $(PAIR_LAYOUT) scripts/abstract/abstract.tcl \
-	  constraints/vxb_lane_pair.func.sdc -- "$(PAIR_STAGE)"
-
-$(PAIR_VIEWS)/vxb_lane_pair_%.lib: $(PAIR_VIEWS)/inputs.sha
-	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$* ABSTRACT_DIR=$(PAIR_VIEWS) \
-	PAIR_LAYOUT=$(PAIR_LAYOUT) PAIR_STAGE=$(PAIR_STAGE) PAIR_SDC=constraints/vxb_lane_pair.func.sdc \
-	$(call run_layout,scripts/abstract/abstract.tcl,$(PAIR_VIEWS)/abstract_$*.log)
-
-$(PAIR_VIEWS)/vxb_lane_pair.lef: $(PAIR_VIEWS)/vxb_lane_pair_SS.lib
-
-abstract-vxb_lane_pair: $(PAIR_VIEWS)/vxb_lane_pair.lef $(PAIR_LIBS)
+# The LEF and one timing view per corner, each written from the routed
+# partition by the Makefile's view rules.
+PAIR_VIEWS := $(BUILD)/vxb_lane_pair/abstract
+PAIR_LEF   := $(PAIR_VIEWS)/vxb_lane_pair.lef
+PAIR_LIBS  := $(foreach corner,SS TT FF,$(PAIR_VIEWS)/vxb_lane_pair_$(corner).lib)
 
 # ----------------------------------------------------------------------------
 # Top stages
 # ----------------------------------------------------------------------------
-# As the partition's stages, with the partition's LEF and slow view beside
-# the kit's, on ideal clocks at the slow corner. groute follows placement
-# here and adds the global route that the corridor's load and the partition
-# port budgets are read from. The layout takes the top's flow constraints
-# once they exist, the functional ones until then.
-TOP_STAGES          := floorplan pdn place groute
-TOP_FLOW            := $(COMMON_FLOW) flow/vxb_top/setup.tcl
-TOP_SDC             := $(firstword $(wildcard constraints/vxb_top.flow.sdc) constraints/vxb_top.func.sdc)
-vxb_top_groute_FROM := place
-vxb_top_place_FROM  := pdn
-vxb_top_pdn_FROM    := floorplan
-vxb_top_floorplan_EXTRA := scripts/scan_swap.tcl
+# As the partition's stages, with the partition's LEF and timing views
+# beside the kit's. Up to placement the slow corner is timed alone; from the
+# clock tree on, slow and fast together, and from global routing on the
+# port delays count from the tree's mean arrival.
+TOP_STAGES         := floorplan pdn place cts groute route final
+TOP_CORNER_STAGES  := cts groute route final
+TOP_FLOW           := $(COMMON_FLOW) flow/vxb_top/setup.tcl
+TOP_SDC            := constraints/vxb_top.flow.sdc
+TOP_SDC_SOURCES    := constraints/vxb_top.flow.sdc constraints/vxb_top.func.sdc
 
-top_input = $(if $(filter floorplan,$(1)),$(BUILD)/vxb_top/synth/vxb_top.v,$(BUILD)/vxb_top/$(vxb_top_$(1)_FROM)/vxb_top.odb)
+vxb_top_pdn_FROM    := floorplan
+vxb_top_place_FROM  := pdn
+vxb_top_cts_FROM    := place
+vxb_top_groute_FROM := cts
+vxb_top_route_FROM  := groute
+vxb_top_final_FROM  := route
+
+vxb_top_floorplan_EXTRA := scripts/scan_swap.tcl
+vxb_top_place_EXTRA     := scripts/scan_stitch.tcl
+vxb_top_cts_EXTRA       := flow/vxb_top/reports.tcl
+vxb_top_groute_EXTRA    := flow/vxb_top/reports.tcl
+vxb_top_route_EXTRA     := flow/vxb_top/reports.tcl
+vxb_top_final_EXTRA     := flow/vxb_top/reports.tcl
+
+top_input   = $(if $(filter floorplan,$(1)),$(BUILD)/vxb_top/synth/vxb_top.v,$(BUILD)/vxb_top/$(vxb_top_$(1)_FROM)/vxb_top.odb)
+top_corners = $(if $(filter $(1),$(TOP_CORNER_STAGES)),slow fast,slow)
 
 top_env = FLOW_LEVEL=vxb_top FLOW_STAGE=$(1) FLOW_BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
-          FLOW_INPUT=$(call top_input,$(1)) FLOW_SDC=$(TOP_SDC) FLOW_CORNERS=slow \
+          FLOW_INPUT=$(call top_input,$(1)) FLOW_SDC=$(TOP_SDC) \
+          FLOW_CORNERS="$(call top_corners,$(1))" FLOW_CLOCKED_STAGES="$(CLOCKED_STAGES)" \
           FLOW_LIBS="$(CELL_LIBS) $(call macro_libs,vxb_top) $(PAIR_VIEWS)/vxb_lane_pair_SS.lib" \
-          FLOW_LEFS="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,vxb_top) $(PAIR_VIEWS)/vxb_lane_pair.lef" \
+          FLOW_LIBS_SLOW="$(CELL_LIBS) $(call macro_libs,vxb_top) $(PAIR_VIEWS)/vxb_lane_pair_SS.lib" \
+          FLOW_LIBS_FAST="$(CELL_LIBS_FAST) $(call macro_libs,vxb_top) $(PAIR_VIEWS)/vxb_lane_pair_FF.lib" \
+          FLOW_LEFS="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,vxb_top) $(PAIR_LEF)" \
           FLOW_DONT_USE="$(DONT_USE)"
 
 define top_stage_rules
-$(BUILD)/vxb_top/$(1)/inputs.sha: $(call top_input,$(1)) $(PAIR_VIEWS)/vxb_lane_pair.lef $(PAIR_LIBS) FORCE
+$(BUILD)/vxb_top/$(1)/inputs.sha: $(call top_input,$(1)) $(PAIR_LEF) $(PAIR_LIBS) FORCE
 	@scripts/input_hash.sh $$@ $(call top_input,$(1)) $(TOP_FLOW) flow/vxb_top/$(1).tcl \
-	  $(vxb_top_$(1)_EXTRA) $(TOP_SDC) $(PAIR_VIEWS)/vxb_lane_pair.lef \
-	  $(PAIR_VIEWS)/vxb_lane_pair_SS.lib -- "$(DONT_USE)" "$(VTS)"
+	  $(vxb_top_$(1)_EXTRA) $(TOP_SDC_SOURCES) $(PAIR_LEF) $(PAIR_LIBS) \
+	  -- "$(DONT_USE)" "$(VTS)" "$(call top_corners,$(1))" "$(CLOCKED_STAGES)"
 
 $(BUILD)/vxb_top/$(1)/vxb_top.odb: $(BUILD)/vxb_top/$(1)/inputs.sha
 	$(call top_env,$(1)) $$(call run_layout,flow/vxb_top/$(1).tcl,$(BUILD)/vxb_top/$(1)/$(1).log)
@@ -73,13 +72,55 @@ endef
 $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage_rules,$(stage))))
 
 # ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# The kit's cells and the partition's own GDS are merged into the final DEF
+# as instances. The kit ships both macros as LEF alone, so they stay
+# empty cells, black boxes to the layout checks. The reader takes a relative
+# LEF path from the DEF's folder, so the partition's LEF goes by full path.
+TOP_FINAL := $(BUILD)/vxb_top/final
+PAIR_GDS  := $(BUILD)/vxb_lane_pair/final/vxb_lane_pair.gds
+
+$(TOP_FINAL)/vxb_top.gds: $(TOP_FINAL)/vxb_top.odb $(PAIR_GDS) flow/common/stream_gds.py
+	$(PYTHON_KLAYOUT) flow/common/stream_gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(TOP_FINAL)/vxb_top.def vxb_top $@ \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,vxb_top) $(abspath $(PAIR_LEF)) \
+	  --gds $(CELL_GDS) $(PAIR_GDS) \
+	  --black-box $(vxb_top_MACROS) $(vxb_lane_pair_MACROS) > $(TOP_FINAL)/gds.log 2>&1 \
+	  || { tail -n 20 $(TOP_FINAL)/gds.log; exit 1; }
+
+gds-vxb_top: $(TOP_FINAL)/vxb_top.gds
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+# Both levels' final netlists and parasitics, each partition copy annotated
+# by its instance path, at the slow and fast corners in both modes. The
+# script stops on any missing input and on a failing figure.
+FLAT_DIR := $(BUILD)/vxb_top/flat
+
+flat-timing-%: $(TOP_FINAL)/vxb_top.odb $(BUILD)/vxb_lane_pair/final/vxb_lane_pair.odb
+	mkdir -p $(FLAT_DIR)
+	FLAT_MODE=$* FLAT_DIR=$(FLAT_DIR) FLAT_TOP=$(TOP_FINAL) FLAT_PAIR=$(BUILD)/vxb_lane_pair/final \
+	FLAT_LEFS="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,vxb_top) $(call macro_lefs,vxb_lane_pair)" \
+	FLAT_LIBS_SLOW="$(CELL_LIBS) $(call macro_libs,vxb_top) $(call macro_libs,vxb_lane_pair)" \
+	FLAT_LIBS_FAST="$(CELL_LIBS_FAST) $(call macro_libs,vxb_top) $(call macro_libs,vxb_lane_pair)" \
+	$(call run_layout,scripts/flat_timing.tcl,$(FLAT_DIR)/flat_timing_$*.log)
+
+flat-timing: flat-timing-func flat-timing-shift
+
+# ----------------------------------------------------------------------------
 # Layout picture
 # ----------------------------------------------------------------------------
-# The placed top as a cell density map, for the documents. The PNG is
-# committed with this rule and flow/vxb_top/picture.tcl, which make it.
-picture-vxb_top: $(BUILD)/vxb_top/place/vxb_top.odb
+# The routed top, from the final DEF with the partitions as outlines, for
+# the documents. The PNG is committed with this rule and
+# flow/vxb_top/picture.tcl, which make it.
+runs/vxb_top_routed.png: $(TOP_FINAL)/vxb_top.odb flow/vxb_top/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) \
-	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,vxb_top) $(PAIR_VIEWS)/vxb_lane_pair.lef" \
-	PICTURE_DEF=$(BUILD)/vxb_top/place/vxb_top.def PICTURE_PNG=runs/top_placement.png PICTURE_WIDTH=1200 \
-	openroad -no_splash -exit flow/vxb_top/picture.tcl > $(BUILD)/vxb_top/place/picture.log 2>&1 \
-	|| { tail -n 20 $(BUILD)/vxb_top/place/picture.log; exit 1; }
+	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,vxb_top) $(PAIR_LEF)" \
+	PICTURE_DEF=$(TOP_FINAL)/vxb_top.def PICTURE_PNG=$(TOP_FINAL)/routed.png PICTURE_WIDTH=1200 \
+	openroad -no_splash -exit flow/vxb_top/picture.tcl > $(TOP_FINAL)/picture.log 2>&1 \
+	|| { tail -n 20 $(TOP_FINAL)/picture.log; exit 1; }
+	convert $(TOP_FINAL)/routed.png -colors 16 PNG8:$@
+
+picture-vxb_top: runs/vxb_top_routed.png

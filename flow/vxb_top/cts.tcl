@@ -1,0 +1,192 @@
+# ============================================================================
+# cts.tcl
+# Clock trees, buffer macro clocks and repair after the tree
+# ============================================================================
+
+source flow/vxb_top/setup.tcl
+source flow/vxb_top/reports.tcl
+
+# The platform's clock wire value is an average of the low layers. Clock
+# nets route on M4 to M7, and M5's resistance is well under half of it.
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------------
+# Buffer macros off the tree
+# ----------------------------------------------------------------------------
+# The tree builder puts macros on a tree of their own, which clocks them
+# well before the registers that read and write them. Their clock pins
+# leave the clock net while the tree is built and join the register tree
+# after it.
+set buffer_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_32x46"} continue
+  set pins {}
+  foreach name {rclk wclk} {
+    set pin [$inst findITerm $name]
+    lappend pins $pin
+    set net [$pin getNet]
+    $pin disconnect
+  }
+  lappend buffer_clocks $inst $pins $net
+}
+if {[llength $buffer_clocks] != 48} { error "expected 16 buffer macros, found [expr {[llength $buffer_clocks] / 3}]" }
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+# The partitions stay on the trees as sinks with the insertion delay of
+# their timing views, so the tree reaches the top's registers as late as
+# the partitions' own registers. Skew is bounded, since every register on
+# a port path must lie within 30 ps of the mean arrival, and the tree may
+# not spend it on data paths. The tree is built of LVT buffers, whose
+# shorter insertion delay keeps the 5% derates between launch and capture
+# small.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -max_skew 20 -useful_skew 0
+
+# ----------------------------------------------------------------------------
+# Partition registers onto the top's mean
+# ----------------------------------------------------------------------------
+# The tree builder balances a partition's clock pin against the latest
+# register behind it (the view's max_clock_tree_path), which leaves the
+# partition's registers some 30 ps ahead of the top's on average, and flat
+# timing then reads every port budget that much early. Each partition pin
+# gets buffers in front of it, one at a time, until its registers' mean
+# (the pin's arrival plus the mean insertion that the partition's view
+# session reports) lies within half a buffer, 15 ps, of the top's mean at
+# the slow corner.
+# The late arrival is taken back to the nominal one through the 5% derate.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set dbu [$block getDbUnitsPerMicron]
+foreach clock {clk_core clk_ring} {
+  set insertion [partition_insertion SS $clock]
+  set top_mean [mean_clock_arrival $clock slow]
+  foreach k {0 1 2 3} {
+    set pin [get_pins u_pair$k/$clock]
+    lassign [[[$block findInst u_pair$k] findITerm $clock] getAvgXY] found pin_x pin_y
+    for {set added 0} {$added < 6} {incr added} {
+      set gap [expr {$top_mean - [get_property $pin arrival_max_rise] / 1.05 - $insertion}]
+      if {$gap < 15} break
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+        -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu + 1.0}]] \
+        -buffer_name u_pair${k}_${clock}_delay -net_name u_pair${k}_${clock}_delay
+      estimate_parasitics -placement
+    }
+    puts [format "partition clock: u_pair%d/%s, %d delay buffers, %.1f ps from the top's mean" \
+      $k $clock $added $gap]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Buffer macros onto the register tree
+# ----------------------------------------------------------------------------
+# Each macro gets a buffer of its own beside its clock pins, driven from the
+# net that feeds the nearest leaf buffer of the ungated clk_core register
+# tree, so that the macro is clocked one leaf stage below that net, as the
+# registers are.
+proc drives_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] ne "CLK"} continue
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
+# The clock port behind a net, through buffers alone, or "" behind a gate
+proc buffered_from {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return "" }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} { return "" }
+  }
+  return ""
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || ![drives_registers $net]} continue
+  if {[buffered_from $net] ne "clk_core"} continue
+  lappend leaves $inst
+}
+if {![llength $leaves]} { error "no ungated clk_core leaf buffer found" }
+
+set macro_buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
+foreach {macro pins old_net} $buffer_clocks {
+  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e30
+  foreach buffer $leaves {
+    lassign [$buffer getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $buffer
+    }
+  }
+
+  # The buffer stands just clear of the macro's pin edge, in the channel.
+  set box [$macro getBBox]
+  set x [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - round(2.2 * $dbu) : [$box xMax] + round(1.2 * $dbu)}]
+  set name "[string map {. _ [ _ ] _} [$macro getName]]_clock_buffer"
+  set buffer [odb::dbInst_create $block $macro_buffer_master $name]
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  set parent [[$best findITerm A] getNet]
+  [$buffer findITerm A] connect $parent
+  set macro_net [odb::dbNet_create $block "${name}_net"]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm Y] connect $macro_net
+  foreach pin $pins { $pin connect $macro_net }
+  puts [format "macro clock: %s from %s, beside leaf %s %.1f um away" [$macro getName] [$parent getName] \
+    [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Constraints behind the tree
+# ----------------------------------------------------------------------------
+# Port delays now count from the mean arrival at the registers, which the
+# tree has just set.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Hold is repaired at both corners with a small margin, by buffers alone.
+# The kit's delay cells stay barred here: the top's hold ends lie on port
+# and partition paths that are long at the slow corner too, and a delay
+# cell sized at the fast corner took about three times its delay there, so
+# that padding of 50 ps at the fast corner cost 170 ps of setup.
+#
+# Repair runs at high effort from here on. The longest paths, from the far
+# partitions' response outputs through arbitration on arrival to the other
+# owners' stages, stayed 15 to 40 ps short at normal effort.
+set_effort high
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+check_top_constraints $stage_dir/check_setup.rpt
+clock_balance_report $stage_dir/clock_balance.rpt
+stage_reports
+save_stage
