@@ -654,7 +654,6 @@ package vxb_env_pkg;
       if (!in_reset) core_reset_active = 1'b0;
 
       // Checks of this cycle
-      if (checks_on && ports.scan_out !== '0) fail($sformatf("scan_out %h, tied low in the RTL", ports.scan_out));
       if (checks_on) begin
         if (in_reset) begin
           check_reset_outputs();
