@@ -37,6 +37,9 @@ Record                      Level           Commit    Stage        WNS (ps)  TNS
 `top_placement`_            vxb_top         1046383   global rte   -286.2    -3,212    +47.5      0         \-     7,646
 `bench_rtl`_                both            1548ad5   RTL bench    \-        \-        \-         \-        \-     \-
 `model_rate_built`_         gather path     8b34caf   cycle model  \-        \-        \-         \-        \-     \-
+`top_layout`_               vxb_top         a5816ff   global rte   -117.2    -15,179   +5.9       0         \-     \-
+`top_layout`_               vxb_top         a5816ff   routing      \-        \-        \-         0         22     \-
+`top_layout`_               vxb_top         a5816ff   routing      +5.8      0.0       +8.5       0         0      72,114
 ==========================  ==============  ========  ===========  ========  ========  =========  ========  =====  ===========
 
 Area is the cell and macro area of the level: after the stage named for
@@ -63,3 +66,4 @@ among cells included, and sign-off's DRC deck at the sign-off row.
 .. _top_placement: top_placement.rst
 .. _bench_rtl: bench_rtl.rst
 .. _model_rate_built: model_rate_built.rst
+.. _top_layout: top_layout.rst
