@@ -38,7 +38,7 @@ run_simulation = poppy sim -f $(1) --top $(2) --timescale 1ns/1ps -nospecify $(3
 # $(call run_equivalence,FOLDER,TOP,NETLIST,STAGES,LIBS,SOURCES,REMOVED): the
 # RTL is written as a reference, with library cells and macros as boxes and
 # without the output ports REMOVED, which the netlist lacks, and the job of
-# tools/eqcheck/TOP.yaml proves the netlist against it. The checker refuses
+# tools/equivalence/TOP.yaml proves the netlist against it. The checker refuses
 # links and inputs beside its job, so it runs in the real folder with every
 # input copied one folder below, the Liberty files unpacked.
 define run_equivalence
@@ -51,7 +51,7 @@ gatesyn ref --top $(2) --threads $(THREADS) $$(for lib in $(1)/in/lib/*.lib; do 
   --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(6) > $(1)/ref.log 2>&1 || { tail -n 20 $(1)/ref.log; exit 1; }
 cp $(3) $(1)/in/$(2).v
 cp -r $(4) $(1)/in/stages
-{ cat tools/eqcheck/$(2).yaml; \
+{ cat tools/equivalence/$(2).yaml; \
   echo "liberty_files: [$$(cd $(1) && ls in/lib/*.lib | sed "s/.*/'&'/" | paste -sd, -)]"; \
   echo "threads: $(THREADS)"; } > $(1)/job.yaml
 cd $$(realpath $(1)) && eqcheck --config job.yaml > run.log 2>&1 || { tail -n 20 run.log; exit 1; }
