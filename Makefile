@@ -15,7 +15,7 @@ SYNTH_EFFORT ?= medium
 
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: all synth floorplan place model ci ci-flow ci-equiv ci-floorplan ci-early picture clean FORCE \
+.PHONY: all synth floorplan place model ci ci-function ci-flow ci-equiv ci-floorplan ci-early picture clean FORCE \
         equiv-vxb_lane_pair gds-vxb_lane_pair views-vxb_lane_pair handoff-vxb_lane_pair scan-flush-vxb_lane_pair \
         synth-vxb_lane_pair synth-vxb_top floorplan-vxb_lane_pair floorplan-vxb_top \
         pdn-vxb_lane_pair pdn-vxb_top place-vxb_lane_pair place-vxb_top \
@@ -242,7 +242,7 @@ PAIR_EQUIV      := $(BUILD)/vxb_lane_pair/equiv
 
 $(PAIR_EQUIV).sha: $(PAIR_PLACED) FORCE
 	@scripts/input_hash.sh $@ $(PAIR_FUNCTIONAL) $(PAIR_RTL) \
-	  tools/eqcheck/vxb_lane_pair.yaml $(CELL_LIBS) $(call macro_libs,vxb_lane_pair)
+	  tools/equivalence/vxb_lane_pair.yaml $(CELL_LIBS) $(call macro_libs,vxb_lane_pair)
 
 $(PAIR_EQUIV).passed: $(PAIR_EQUIV).sha
 	$(call run_equivalence,$(PAIR_EQUIV),vxb_lane_pair,$(PAIR_FUNCTIONAL),\
@@ -278,7 +278,24 @@ ci-floorplan: $(PAIR_PLACED)
 	scripts/check_floorplan_selftest.sh $(BUILD)/vxb_lane_pair/place/vxb_lane_pair.def \
 	  $(BUILD)/vxb_lane_pair/floorplan_check -- $(FLOORPLAN_CHECK_ARGS)
 
-ci: ci-flow ci-equiv ci-floorplan ci-early
+# The bench on the RTL and its mutants, with the lock and the design files,
+# by the sign-off command; each level writes to a folder of its own.
+ci-function:
+	signoff run signoff/vxb_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_vxb_top
+	signoff run signoff/vxb_lane_pair.toml --only lock,design,bench --out $(BUILD)/signoff/ci_vxb_lane_pair
+
+# Every step runs even when an earlier one fails, and the last line counts
+# them.
+CI_STEPS := ci-function ci-flow ci-equiv ci-floorplan ci-early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
 # Pictures
