@@ -12,6 +12,7 @@ package vxb_env_pkg;
   localparam int  TAGS            = 1024;
   localparam int  MAX_ERRORS      = 20;
   localparam int  LSU_TIMEOUT     = 2000;
+  localparam int  GATHER_TIMEOUT  = 20000;
   localparam int  LATENCY_LIMIT   = 16;
   localparam real RATE_LIMIT      = 4.0;
 
@@ -155,6 +156,10 @@ package vxb_env_pkg;
       for (int n = 0; n < NODE_COUNT; n++) control_enable[n] = 1'b0;
       for (int n = 0; n < NODE_COUNT; n++)
         for (int c = 0; c < COUNTER_COUNT; c++) holding[n][c] = '0;
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        hold_bank[lane] = -1;
+        hold_last[lane] = 0;
+      end
       for (int t = 0; t < TAGS; t++) begin
         tag_value[t]      = '0;
         tag_done[t]       = 1'b0;
@@ -163,6 +168,7 @@ package vxb_env_pkg;
         ring_tag_value[t] = '0;
         ring_tag_done[t]  = 1'b0;
         ring_tag_lost[t]  = 1'b0;
+        ring_tag_time[t]  = 0.0;
       end
     endfunction
 
@@ -300,6 +306,30 @@ package vxb_env_pkg;
           request.wdata = rng.next();
           request.tag   = -1;
           lsu_queue[lane].push_back(request);
+        end
+      end
+    endfunction
+
+    // One arithmetic read a cycle on a held bank of each lane, while the next gather waits and then up
+    // to the edge hold_last after its acceptance. A queued request on that bank then waits a known
+    // number of cycles.
+    int        hold_bank [NUM_LANES];
+    int        hold_last [NUM_LANES];
+    bit [31:0] hold_registers = '0;
+
+    function void generate_holds();
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        if (hold_bank[lane] < 0) continue;
+        if (!issue_pending && ports.cycle + 1 > accept_edge + hold_last[lane]) begin
+          hold_bank[lane] = -1;
+          continue;
+        end
+        if (arith_queue[lane].size() == 0) begin
+          arith_bundle_t bundle = '0;
+          bundle.rd_tag      = {32'hffffffff, 32'hffffffff, 32'hffffffff};
+          bundle.rd_valid[0] = 1'b1;
+          bundle.rd_addr[0]  = pick_address_in_bank(hold_registers, hold_bank[lane]);
+          arith_queue[lane].push_back(bundle);
         end
       end
     endfunction
@@ -452,6 +482,13 @@ package vxb_env_pkg;
         fail("completion still valid after it was taken");
       if (gather_running && ports.cycle >= accept_edge && ports.issue_ready !== 1'b0)
         fail("issue ready while a gather runs");
+      // A lost element leaves the gather running, so stop here rather than at the watchdog
+      if (gather_running && ports.cycle - accept_edge > GATHER_TIMEOUT) begin
+        $display("ERROR cycle %0d: gather vd %0d vs1 %0d vs2 %0d sew %0d vl %0d not complete %0d cycles after acceptance",
+                 ports.cycle, running.vd, running.vs1, running.vs2, sew_bits(running.sew), running.vl, GATHER_TIMEOUT);
+        $display("BENCH FAIL");
+        $finish;
+      end
       done_ready_drive = rng.chance(done_ready_percent);
       if (ports.issue_done_valid === 1'b1) begin
         if (!gather_running) begin
@@ -668,6 +705,7 @@ package vxb_env_pkg;
 
       // Requests for the next edge
       generate_traffic();
+      generate_holds();
       drive_core_inputs();
       if (!in_reset) begin
         // A load-store read sees an arithmetic write of its own edge, an arithmetic read does not see a load-store write of its edge
@@ -698,6 +736,7 @@ package vxb_env_pkg;
     bit [15:0] ring_tag_value [TAGS];
     bit        ring_tag_done  [TAGS];
     bit        ring_tag_lost  [TAGS];
+    real       ring_tag_time  [TAGS];
     int        ring_next_tag  = 0;
     int        ring_packets   = 0;
 
@@ -793,6 +832,7 @@ package vxb_env_pkg;
               if (expect_entry.tag >= 0) begin
                 ring_tag_value[expect_entry.tag] = ports.ring_out_data;
                 ring_tag_done[expect_entry.tag]  = 1'b1;
+                ring_tag_time[expect_entry.tag]  = $realtime;
               end
               ring_packets++;
             end
@@ -1004,6 +1044,16 @@ package vxb_env_pkg;
       return value;
     endfunction
 
+    // Lane whose own indices are all at or above VLMAX in pattern 7, and owner of every other element
+    int zero_lane = 0;
+
+    function bit [63:0] zero_index(int sew, bit ei16);
+      bit [63:0] limit = 64'(vlmax(sew));
+      bit [63:0] top   = index_limit(sew, ei16);
+      bit [63:0] value = rng.chance(25) ? top - 64'(rng.below(4)) : limit + 64'(rng.below(4096));
+      return (value > top) ? top : value;
+    endfunction
+
     // Index group of one or two registers
     task write_index_group(int vs1, int sew, bit ei16, int pattern);
       int eew    = ei16 ? 16 : sew_bits(sew);
@@ -1021,6 +1071,8 @@ package vxb_env_pkg;
             3: value = 64'(i % vlmax(sew));
             4: value = 0;
             6: value = 64'((3 * i + 1) % NUM_LANES + NUM_LANES * rng.below(int'(random_span(sew, ei16)) / 8));
+            7: value = (i % NUM_LANES == zero_lane) ? zero_index(sew, ei16)
+                                                    : 64'(zero_lane + NUM_LANES * rng.below(int'(random_span(sew, ei16)) / 8));
             default: value = (rng.chance(15)) ? special_index(rng.below(10), sew, ei16) : random_in_range(sew, ei16);
           endcase
           scratch_element(e, eew, value);
@@ -1030,8 +1082,8 @@ package vxb_env_pkg;
       drain();
     endtask
 
-    // Ring access, waiting for the packet to come out
-    task ring_access(bit write, bit [7:0] addr, bit [15:0] data, output bit [15:0] result);
+    // Ring packet queued without waiting
+    function int ring_post(bit write, bit [7:0] addr, bit [15:0] data);
       ring_packet_t packet;
       int           tag = ring_new_tag();
       packet.write = write;
@@ -1039,6 +1091,12 @@ package vxb_env_pkg;
       packet.data  = data;
       packet.tag   = tag;
       ring_queue.push_back(packet);
+      return tag;
+    endfunction
+
+    // Ring access, waiting for the packet to come out
+    task ring_access(bit write, bit [7:0] addr, bit [15:0] data, output bit [15:0] result);
+      int tag = ring_post(write, addr, data);
       while (!ring_tag_done[tag]) @(negedge ports.clk_ring);
       if (ring_tag_lost[tag]) fail($sformatf("ring packet to %h lost", addr));
       result = ring_tag_value[tag];

@@ -60,6 +60,18 @@ package vxb_tests_pkg;
           drain();
         end
       end
+
+      // Each lane in turn with only zero elements of its own, while it owns every other element. Its
+      // bank responses hold the response output, so its four zero slots fill and its index reads stop.
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        int sew  = (lane + 1) % 4;
+        bit ei16 = (sew == 0) || (lane >= 4);
+        zero_lane = lane;
+        write_index_group(2, sew, ei16, 7);
+        write_random(8);
+        run_gather(8, 2, 6, sew, 128, lane[0], ei16);
+        check_register(8);
+      end
     endtask
 
     // ------------------------------------------------------------------------
@@ -317,7 +329,42 @@ package vxb_tests_pkg;
       check_counter(TOP_NODE, 3, counters.value[TOP_NODE][3]);
     endtask
 
+    bit [15:0] marked [NODE_COUNT][COUNTER_COUNT];
+
+    task mark_counters();
+      snapshot_all();
+      marked = holding;
+    endtask
+
+    task check_counter_change(int node, int counter, int expected);
+      bit [15:0] change = holding[node][counter] - marked[node][counter];
+      if (change !== 16'(expected))
+        fail($sformatf("node %0d counter %0d moved by %0d, expected %0d", node, counter, change, 16'(expected)));
+    endtask
+
+    // Conflict cycles per lane and crossbar losses since mark_counters, all exact
+    task check_event_changes(int conflicts [NUM_LANES], int request_losses, int response_losses);
+      snapshot_all();
+      check_all_counters_exact();
+      for (int lane = 0; lane < NUM_LANES; lane++) check_counter_change(lane / 2, 1 + 2 * (lane % 2), conflicts[lane]);
+      check_counter_change(TOP_NODE, 1, request_losses);
+      check_counter_change(TOP_NODE, 2, response_losses);
+    endtask
+
+    // Index words 0 and 1 of every lane at SEW 8, each index owned by one lane and in word 0 of vs2
+    task write_owner_indices(int vs1, int owner);
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        for (int w = 0; w < 2; w++) begin
+          bit [63:0] value = '0;
+          for (int b = 0; b < 8; b++) value[8*b +: 8] = 8'(owner + NUM_LANES * rng.below(8));
+          push_write(lane, vs1, w, value);
+        end
+      end
+      drain();
+    endtask
+
     task test_ring();
+      int        conflicts [NUM_LANES];
       bit [15:0] result;
       bit [15:0] losses_before;
       bit [15:0] conflicts_before;
@@ -386,6 +433,81 @@ package vxb_tests_pkg;
       check_all_counters_exact();
       if (holding[0][1] <= conflicts_before) fail("no bank conflict counted in lane 0");
 
+      // Exact conflict cycles, one element per lane. The arithmetic ports read its source bank (bank 2
+      // or 3 of v6) up to edge ISSUE_TO_INDEX + 3 + c, and the request is queued at ISSUE_TO_INDEX + 4,
+      // so it waits exactly c cycles. Index reads and the destination write use banks 0 and 1.
+      fill_scratch_random();
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        conflicts[lane] = 2 + 3 * lane;
+        scratch_element(lane, 64, 64'(lane + NUM_LANES * (lane % 2)));
+      end
+      write_scratch(16);
+      drain();
+      mark_counters();
+      hold_registers = register_set(20, 29);
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        hold_bank[lane] = (lane % 2 + 6) % NUM_BANKS;
+        hold_last[lane] = ISSUE_TO_INDEX + 3 + conflicts[lane];
+      end
+      run_gather(17, 16, 6, 3, 8, 1'b1, 1'b0);
+      drain();
+      check_register(17);
+      check_event_changes(conflicts, 0, 0);
+
+      // Exact response losses. Lane d takes its first element from lane d+4 (mod 8) and its second from
+      // itself, and lanes 4 to 7 wait one cycle for their first bank. Their responses then meet those
+      // of lanes 0 to 3 at destinations 0 to 3, one loss each.
+      fill_scratch_random();
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        conflicts[lane] = (lane >= 4) ? 1 : 0;
+        scratch_element(lane, 64, 64'((lane + 4) % NUM_LANES));
+        scratch_element(lane + NUM_LANES, 64, 64'(lane + NUM_LANES));
+      end
+      write_scratch(16);
+      drain();
+      mark_counters();
+      for (int lane = 4; lane < NUM_LANES; lane++) begin
+        hold_bank[lane] = 6 % NUM_BANKS;
+        hold_last[lane] = ISSUE_TO_INDEX + 4;
+      end
+      run_gather(17, 16, 6, 3, 16, 1'b1, 1'b0);
+      drain();
+      check_register(17);
+      check_event_changes(conflicts, 0, 4);
+
+      // Exact request losses and their wrap. Eight sources send 16 requests each to one owner, and the
+      // round-robin arbiter serves one a cycle: 15 rounds of 7 losses and a last one of 28, 868 in all.
+      // The owner's source bank (bank 2) is never taken by its index reads or destination writes (banks
+      // 0 and 1), so its queue credits never run out. 76 gathers pass 65535.
+      mark_counters();
+      for (int k = 0; k < 76; k++) begin
+        write_owner_indices(16, k % NUM_LANES);
+        run_gather(24, 16, 6, 0, 128, k[0], 1'b0);
+      end
+      drain();
+      check_register(24);
+      for (int lane = 0; lane < NUM_LANES; lane++) conflicts[lane] = 0;
+      check_event_changes(conflicts, 76 * 868, 0);
+
+      // SNAPSHOT written again through a running copy
+      for (int node = 0; node < NODE_COUNT; node++) begin
+        int polls = 0;
+        snapshot(node);
+        for (int k = 0; k < 16; k++) void'(ring_post(1'b1, ring_address(node, 1), {14'h0, k % 3 != 2, 1'b1}));
+        while (ring_queue.size() != 0 || ring_expected.size() != 0) @(negedge ports.clk_ring);
+        do begin
+          ring_access(1'b0, ring_address(node, 1), 16'h0, result);
+          polls++;
+        end while (result[1] && polls < 200);
+        if (result !== 16'h0001) fail($sformatf("node %0d CONTROL %h after repeated SNAPSHOT writes", node, result));
+        for (int c = 0; c < COUNTER_COUNT; c++) begin
+          ring_access(1'b0, ring_address(node, 2 + c), 16'h0, result);
+          if (result !== holding[node][c])
+            fail($sformatf("node %0d counter %0d: %0d after repeated SNAPSHOT writes, %0d before", node, c, result,
+                           holding[node][c]));
+        end
+      end
+
       // Reserved encodings are counted as errors
       run_gather(6, 2, 6, 1, 10, 1'b0, 1'b0);
       run_gather(9, 3, 6, 0, 10, 1'b0, 1'b1);
@@ -420,7 +542,73 @@ package vxb_tests_pkg;
       end
     endfunction
 
+    // Ring order of a node: u_pair0, u_pair1, top, u_pair2, u_pair3
+    function int ring_position(int node);
+      if (node == TOP_NODE) return 2;
+      return (node < 2) ? node : node + 1;
+    endfunction
+
+    // Core reset with a snapshot requested in one node while it lasts. The acknowledge rises at R34 at
+    // the earliest and reaches the ring through two flops, so SNAPSHOT must still read 1 in a CONTROL
+    // read that enters the node up to two ring periods after R34.
+    task short_reset_snapshot(int node);
+      bit [15:0] result;
+      int        tags [$];
+      real       start;
+      real       core_period;
+      real       ring_period;
+      real       released;
+      real       horizon;
+      real       entered;
+      int        near = 0;
+      int        polls = 0;
+
+      @(negedge ports.clk_core);
+      start = $realtime;
+      @(negedge ports.clk_core);
+      core_period = $realtime - start;
+      @(negedge ports.clk_ring);
+      start = $realtime;
+      @(negedge ports.clk_ring);
+      ring_period = $realtime - start;
+
+      @(negedge ports.clk_core);
+      ports.rst_core_n = 1'b0;
+      ring_access(1'b1, ring_address(node, 1), {14'h0, 1'b1, control_enable[node]}, result);
+      @(negedge ports.clk_core);
+      ports.rst_core_n = 1'b1;
+      core_release = ports.cycle;
+      released     = $realtime;
+      horizon      = released + core_period / 2.0 + 33.0 * core_period + 2.0 * ring_period;
+      for (int k = 0; k < 16; k++) tags.push_back(ring_post(1'b0, ring_address(node, 1), 16'h0));
+      while (ring_queue.size() != 0 || ring_expected.size() != 0) @(negedge ports.clk_ring);
+
+      // Latest edge at which each read entered the node
+      foreach (tags[k]) begin
+        entered = ring_tag_time[tags[k]] - ring_period / 2.0 - real'(4 - ring_position(node)) * ring_period;
+        if (entered <= horizon) begin
+          if (entered > horizon - 2.0 * ring_period) near++;
+          if (ring_tag_value[tags[k]][1] !== 1'b1)
+            fail($sformatf("node %0d SNAPSHOT read 0 %0.1f ns after the core reset, before the acknowledge can arrive",
+                           node, entered - released));
+        end
+      end
+      if (near == 0) fail($sformatf("no CONTROL read of node %0d entered it close to R34", node));
+
+      do begin
+        ring_access(1'b0, ring_address(node, 1), 16'h0, result);
+        polls++;
+      end while (result[1] && polls < 200);
+      if (result[1]) fail($sformatf("snapshot of node %0d never completed after the core reset", node));
+      for (int c = 0; c < COUNTER_COUNT; c++) begin
+        ring_access(1'b0, ring_address(node, 2 + c), 16'h0, result);
+        if (result !== 16'h0) fail($sformatf("node %0d counter %0d is %0d in a copy made after the core reset", node, c, result));
+      end
+    endtask
+
     task test_core_reset();
+      int        kept;
+      int        zeroed;
       bit [15:0] result;
       preload_all();
       write_index_group(2, 0, 1'b1, 2);
@@ -480,6 +668,53 @@ package vxb_tests_pkg;
       if (holding[TOP_NODE][0] != 16'd1 && holding[TOP_NODE][0] != 16'd2)
         fail($sformatf("gathers counted after the core reset: %0d", holding[TOP_NODE][0]));
       check_register(7);
+
+      // Short core resets, one per node, each with a snapshot requested while it lasts
+      for (int node = 0; node < NODE_COUNT; node++) short_reset_snapshot(node);
+
+      // Core resets that cut a running snapshot, one every second cycle of its handshake. The holding
+      // registers must then get either the copy from before the reset or 0 in every counter.
+      for (int node = 0; node < NODE_COUNT; node++) set_count_enable(node, 1'b1);
+      kept = 0;
+      zeroed = 0;
+      for (int delay = 4; delay < 30; delay += 2) begin
+        int        node = (delay / 2) % NODE_COUNT;
+        int        polls = 0;
+        bit [15:0] reference [COUNTER_COUNT];
+        bit        same = 1'b1;
+        bit        zero = 1'b1;
+        run_gather(10, 2, 4, 2, 256, 1'b1, 1'b0);
+        snapshot(node);
+        reference = holding[node];
+        void'(ring_post(1'b1, ring_address(node, 1), {14'h0, 1'b1, control_enable[node]}));
+        while (ring_queue.size() != 0) @(negedge ports.clk_ring);
+        core_wait(delay);
+        @(negedge ports.clk_core);
+        ports.rst_core_n = 1'b0;
+        core_wait(3);
+        @(negedge ports.clk_core);
+        ports.rst_core_n = 1'b1;
+        core_release     = ports.cycle;
+        do begin
+          ring_access(1'b0, ring_address(node, 1), 16'h0, result);
+          polls++;
+        end while (result[1] && polls < 200);
+        if (result[1]) fail($sformatf("snapshot of node %0d cut by a core reset never completed", node));
+        for (int c = 0; c < COUNTER_COUNT; c++) begin
+          ring_access(1'b0, ring_address(node, 2 + c), 16'h0, holding[node][c]);
+          same = same && (holding[node][c] === reference[c]);
+          zero = zero && (holding[node][c] === 16'h0);
+        end
+        kept   += same;
+        zeroed += zero && !same;
+        if (!same && !zero)
+          fail($sformatf("node %0d copy cut by a core reset %0d cycles after the SNAPSHOT write: %h %h %h %h, before %h %h %h %h",
+                         node, delay, holding[node][0], holding[node][1], holding[node][2], holding[node][3],
+                         reference[0], reference[1], reference[2], reference[3]));
+      end
+      $display("snapshots cut by a core reset: %0d kept the copy, %0d read 0", kept, zeroed);
+      run_gather(9, 2, 4, 2, 512, 1'b1, 1'b0);
+      check_register(9);
     endtask
 
     // ------------------------------------------------------------------------
@@ -542,6 +777,25 @@ package vxb_tests_pkg;
       run_gather(11, 8, 4, 2, 300, 1'b1, 1'b0);
       snapshot_all();
       check_all_counters_exact();
+
+      // Snapshots cut by a ring reset 0 to 4 ring cycles after their SNAPSHOT write enters the node. A
+      // counted gather follows, and a new snapshot must complete with its counts, not a stale copy.
+      for (int cut = 0; cut < 5 * NODE_COUNT; cut++) begin
+        int node = cut % NODE_COUNT;
+        void'(ring_post(1'b1, ring_address(node, 1), 16'h0002));
+        while (ring_queue.size() != 0) @(negedge ports.clk_ring);
+        ring_wait(ring_position(node) + cut / NODE_COUNT);
+        @(negedge ports.clk_ring);
+        ports.rst_ring_n = 1'b0;
+        ring_wait(2);
+        @(negedge ports.clk_ring);
+        ports.rst_ring_n = 1'b1;
+        ring_release     = ports.ring_cycle;
+        for (int n = 0; n < NODE_COUNT; n++) counters.enabled[n] = 1'b0;
+        set_count_enable(node, 1'b1);
+        run_gather(11, 8, 4, 2, 24, 1'b1, 1'b0);
+        check_snapshot_exact(node);
+      end
     endtask
 
     // ------------------------------------------------------------------------
