@@ -1,4 +1,10 @@
 name,figure,value
+vxb_lane_pair,bench_cycles,5201
+vxb_lane_pair,bench_gather_latency_cycles,12
+vxb_lane_pair,bench_gather_rate,4.41
+vxb_lane_pair,bench_identity64_cycles,50
+vxb_lane_pair,bench_workload_end_ns,4846
+vxb_lane_pair,bench_workload_start_ns,578
 vxb_lane_pair,cell_area_um2,2973.68
 vxb_lane_pair,core_area_um2,15762.5
 vxb_lane_pair,die_area_um2,15833.2
@@ -7,6 +13,7 @@ vxb_lane_pair,exceptions,17
 vxb_lane_pair,hold_slack_ns,0.005287
 vxb_lane_pair,max_delays_ns,16
 vxb_lane_pair,period_ns,1
+vxb_lane_pair,power_mw,51.5156
 vxb_lane_pair,setup_slack_ns,0.061687
 vxb_lane_pair,synth_cells,14367
 vxb_lane_pair,timed_endpoints,19676
