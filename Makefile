@@ -15,7 +15,7 @@ SYNTH_EFFORT ?= medium
 
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: all synth floorplan place model ci ci-function ci-flow ci-equiv ci-floorplan ci-early picture clean FORCE \
+.PHONY: all synth floorplan place model handoff signoff check-targets ci ci-function ci-flow ci-equiv ci-floorplan ci-early picture clean FORCE \
         equiv-vxb_lane_pair gds-vxb_lane_pair views-vxb_lane_pair handoff-vxb_lane_pair scan-flush-vxb_lane_pair \
         synth-vxb_lane_pair synth-vxb_top floorplan-vxb_lane_pair floorplan-vxb_top \
         pdn-vxb_lane_pair pdn-vxb_top place-vxb_lane_pair place-vxb_top \
@@ -226,6 +226,36 @@ handoff-vxb_lane_pair: final-vxb_lane_pair gds-vxb_lane_pair views-vxb_lane_pair
 # The top's stages, which take the partition's abstract views, have rules of
 # their own.
 -include flow/vxb_top/stages.mk
+
+# ----------------------------------------------------------------------------
+# Targets that the sign-off command does not measure
+# ----------------------------------------------------------------------------
+# The SLVT share of both final netlists, the top's outline, channels and pin
+# sides, and the static drop of the two levels added per rail. Each check is
+# also run on a broken input of tests/cases/, where it must fail.
+TOP_FLOORPLAN_ARGS = $(foreach lef,$(CELL_LEFS) $(call macro_lefs,vxb_top) $(PAIR_LEF),--lef $(lef)) \
+                     --flow flow/vxb_top/setup.tcl
+
+check-targets: $(BUILD)/vxb_lane_pair/final/vxb_lane_pair.v $(TOP_FINAL)/vxb_top.def
+	python3 scripts/check_vt_share.py $(BUILD)/vxb_lane_pair/final/vxb_lane_pair.v $(TOP_FINAL)/vxb_top.v
+	! python3 scripts/check_vt_share.py tests/cases/vt_share_slvt_heavy.v > /dev/null
+	python3 scripts/check_floorplan.py vxb_top $(TOP_FINAL)/vxb_top.def $(TOP_FLOORPLAN_ARGS)
+	python3 scripts/check_ir_sum.py $(BUILD)/signoff/vxb_lane_pair/report.json $(BUILD)/signoff/vxb_top/report.json
+	! python3 scripts/check_ir_sum.py $(BUILD)/signoff/vxb_lane_pair/report.json tests/cases/ir_report_high.json > /dev/null
+
+# ----------------------------------------------------------------------------
+# Hand-off and sign-off
+# ----------------------------------------------------------------------------
+# GDS, netlist, DEF and SPEF of both levels, and the partition's LEF and
+# timing views; the SDC of each level is in constraints/.
+handoff: handoff-vxb_lane_pair final-vxb_top gds-vxb_top
+
+# Every level from its sources to GDS, the sign-off command on the partition
+# and then on the top, and the project's own checks.
+signoff: handoff scan-flush-vxb_lane_pair flat-timing
+	signoff run signoff/vxb_lane_pair.toml
+	signoff run signoff/vxb_top.toml
+	$(MAKE) --no-print-directory check-targets
 
 floorplan: floorplan-vxb_lane_pair floorplan-vxb_top
 place: place-vxb_lane_pair place-vxb_top
