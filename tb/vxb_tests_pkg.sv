@@ -435,10 +435,11 @@ package vxb_tests_pkg;
 
       // Exact conflict cycles, one element per lane. The arithmetic ports read its source bank (bank 2
       // or 3 of v6) up to edge ISSUE_TO_INDEX + 3 + c, and the request is queued at ISSUE_TO_INDEX + 4,
-      // so it waits exactly c cycles. Index reads and the destination write use banks 0 and 1.
+      // so it waits exactly c cycles. Index reads and the destination write use banks 0 and 1. Every c
+      // is below 16, the wait at which the planned ECO forces a grant.
       fill_scratch_random();
       for (int lane = 0; lane < NUM_LANES; lane++) begin
-        conflicts[lane] = 2 + 3 * lane;
+        conflicts[lane] = 3 + (5 * lane) % 11;
         scratch_element(lane, 64, 64'(lane + NUM_LANES * (lane % 2)));
       end
       write_scratch(16);
