@@ -524,7 +524,8 @@ where the wires of two partitions and the west-edge interfaces pass. The
 plan's 1,150 wires are an estimate made before the payloads were fixed. The
 final port lists give the counts below, where one partition sends 438 wires
 to the center (400 of ``xbar_``, 37 of ``seq_`` and ring_alive). The flow
-sizes the corridor from its own count of the nets at the cut (section 11.3).
+counts the nets at the cut itself and checks the corridor against that
+count (section 11.3).
 
 ====================================================  =====
 Wires                                                 Count
@@ -572,45 +573,91 @@ banks of a lane lie at the gap between the pairs, where the grant logic sits.
 The two lanes' inner banks stand 1.08 um apart, because abutted their M4
 supply bars broke the spacing rule.
 
-The top's floorplan stage sizes the corridor from the 971 nets that it counts
-at the west cut before placement, at 70% of the 36.5 tracks per um of M4 and
-M6: 971 / (36.5 x 0.70) = 38.0 um, or 141 rows. It sizes the center from the
-top's cells at scan size (4,257 um2) and the buffer macros (1,634 um2) at
-52% over the 125.01 um below the corridor: 5,891 / 0.52 / 125.01 = 90.6 um,
-rounded to 90.72 um. The area, not the opening, sets the center's width. The
-buffer macros hang in two columns of four lanes, by destination side.
+The top is built as a strip of 635.256 x 170.100 um (108,057 um2), whose
+die and core coincide, at an aspect of 3.73:1 (*Top from placement to
+routed GDS*, section 1). From south to north its height holds the south
+band of 4.05 um (15 rows), the partitions' 120.96 um and the corridor of
+45.09 um (167 rows). u_pair0 and u_pair1 sit at the west end, u_pair2 and
+u_pair3 mirrored at the east end, and the center between them is 101.3 x
+125.0 um.
+
+The corridor carries 971 wires past the cut beside the center, as counted
+by the top's floorplan stage before placement. At 70% of the 36.5 tracks
+per um of M4 and M6 they would need 971 / (36.5 x 0.70) = 38.0 um, and the
+top's first placement and global route were made with a corridor of
+38.07 um (141 rows). At the usual derating of 25% on every layer that
+global route overflowed by 112 tracks on 105 gcell edges, 88 of those
+tracks in the corridor at the center's corners, where the wires turn down
+onto M5 and M7 and the cut count does not see them (*Top floorplan,
+placement and global route*, section 2). The corridor is therefore built at
+the plan's 45 um, which puts the cut at 971 / (36.5 x 45.09) = 59.1% of
+its M4 and M6 tracks. The floorplan stage stops when the cut would need
+more than 60%.
+
+The center holds the top's cells at their scan size and the buffer macros
+at the partitions' 52% over the 125.01 um below the corridor. At the first
+placement this gave 5,891 / 0.52 / 125.01 = 90.6 um of rows, rounded to
+90.72 um, so the area and not the opening sets its width. The buffer macros
+hang in two columns of four lanes, by destination side. The channels
+between neighbours hold no rows and were 5.0 to 5.2 um wide at the first
+placement (*Top floorplan, placement and global route*, section 1). The
+floorplan stage sets them by the same rule in the final layout.
+
+The table below compares the outline of the first placement with the one
+that was routed (*Top from placement to routed GDS*, section 1).
+
+=============================  =====================  =====================
+Item                           First placement        Routed
+=============================  =====================  =====================
+Die and core                   634.824 x 163.080 um   635.256 x 170.100 um
+Aspect                         3.89:1                 3.73:1
+Corridor                       141 rows, 38.07 um     167 rows, 45.09 um
+Corridor cut, share of tracks  70%                    59.1%
+=============================  =====================  =====================
+
+The partition's height of 120.96 um gives about 3.7:1 only with the plan's
+corridor of about 45 um, so the shallower corridor of the first placement
+gave a die of 3.89:1.
 
 The table below gives the sizes as built, with the run record that made
-each figure. The top's first placement and global route used the placed
-partition of commit b8ec1c0, and the routed partition of commit c9dab40,
-which went through sign-off, has the same outline. Its area figures are those
-that the third sign-off run recorded, without taps and fillers.
+each figure. The top's final layout takes the routed partition of commit
+c9dab40, which went through sign-off and has the outline of the placed
+partition of commit b8ec1c0. The partition's area figures are those that
+its third sign-off run recorded, without taps and fillers.
 
 ==================================  ===========================================  ===========================================
 Item                                Figure                                       Run record
 ==================================  ===========================================  ===========================================
 Partition cells, synthesis          14,322 (4,208 registers, 59 clock gates)     *First synthesis and placement at size*
-Partition, first floorplan          122.256 x 129.600 um, 51.8%                  *First synthesis and placement at size*
-Partition outline                   130.896 x 120.960 um (15,833 um2)            *Top floorplan, placement and global route*
+Partition outline                   130.896 x 120.960 um (15,833 um2)            *Sign-off runs of the lane pair* (third run)
 Partition cells and banks           8,592 um2, 54.5% of the 15,762 um2 core      *Runs* (sign-off row)
 Top cells, synthesis                21,198 (7,583 registers, 129 clock gates)    *First synthesis and placement at size*
-Top cells, placed                   21,223 and 14,295 repair buffers             *Top floorplan, placement and global route*
-Die                                 634.824 x 163.080 um, 3.89:1                 *Top floorplan, placement and global route*
-Channels between partitions         5.0 to 5.2 um                                *Top floorplan, placement and global route*
-Corridor                            38.07 um (141 rows)                          *Top floorplan, placement and global route*
+Top cells, routed                   51,358 less fill and taps, 7,042 of them     *Top from placement to routed GDS*
+                                    hold buffers
+Die and core                        635.256 x 170.100 um (108,057 um2), 3.73:1   *Top from placement to routed GDS*
+Corridor                            45.09 um (167 rows)                          *Top from placement to routed GDS*
 South band                          4.05 um (15 rows)                            *Top floorplan, placement and global route*
-Center, rows                        90.720 x 125.010 um                          *Top floorplan, placement and global route*
-Center, between partitions          100.872 x 125.010 um, 29.2% utilization      *Top floorplan, placement and global route*
+Channels between partitions         5.0 to 5.2 um                                *Top floorplan, placement and global route*
+Center, between partitions          101.3 x 125.0 um                             *Top from placement to routed GDS*
+Center utilization                  26.5% placed, 28.6% in the final layout      *Top from placement to routed GDS*
 ==================================  ===========================================  ===========================================
 
-The die is 3.89:1 rather than about 3.7:1, because the partition's height
-was derived with a corridor deeper than the one built. The top's global route
-reported no overflow at full track capacity, and used 54.7% of the M4 tracks
-and 50.7% of the M6 tracks in the corridor at the west cut. With the usual
-derating of 25% on every layer the same placement overflows by 112 tracks on
-105 gcell edges, 88 of those tracks in the corridor near the center's
-corners. No detailed route, clock tree or static drop analysis has been run
-at the top, so the corridor's margin is open.
+The center's utilization counts its macros and taps. It is well below the
+52% that sized it. At the first placement the placer kept the crossbar
+stages near the partition pins and the arbiters near the corridor, and left
+the lower center nearly empty (*Top floorplan, placement and global route*,
+section 3).
+
+The final global route crossed the west cut on 52.9% of the M4 tracks and
+46.2% of the M6 tracks, and the east cut on 50.2% and 41.6% (*Top from
+placement to routed GDS*, section 3). No run overflowed the real tracks. At
+the 25% derating the final run still left 108 tracks on 84 gcell edges of
+the corridor over capacity, and that figure moved between 108 and 555
+tracks on reruns of one setup, so the runs do not show that the deeper
+corridor removed the derated overflow seen at 38 um. The detailed route
+ended with no violations, once the top's M6 grid was stopped 1.08 um short
+of each partition. Static IR drop, DRC and LVS of the top have not been
+run.
 
 11.4 Pins
 ---------
@@ -653,13 +700,16 @@ per buffer macro (16 mW at the top).
 12 Partition port budgets
 =========================
 
-The input and output delays of the partition's ports are derived from the
-top floorplan's wire lengths. For every interface the budget is the part of
-the cycle spent outside the partition: the top-level wire between the
-partition pin and its driver or receiver, the top's logic on that path and
-the neighbour's budget where the path leaves the die. The budgets are derived
-again from the wire lengths of the first top placement and are then held by
-the flat timing check across the hierarchy.
+The input and output delays of the partition's ports give the part of the
+cycle spent outside the partition: the top-level wire between the partition
+pin and its driver or receiver, the top's logic on that path and the
+neighbour's budget where the path leaves the die. The budgets in force are
+those of the first derivation below, which the partition's constraints and
+its sign-off runs use. Flat timing across the hierarchy checks the paths
+through both levels whole.
+
+12.1 First derivation
+---------------------
 
 The first derivation starts from the hop budget of the plan's review
 (*Spadebill-VXB Design Review*, section 3). The table below gives it for one
@@ -691,6 +741,53 @@ Interface       Input     Output    Basis
 An output budget of 600 ps leaves the partition 370 ps for its port
 register's clock-to-output delay and the wire to its pin, and an input
 budget of 500 ps leaves 470 ps from the pin to the port register's setup.
+
+12.2 Measured at the top
+------------------------
+
+The top's placement measured, for every crossbar, sequencer and ring pin of
+each partition, the largest share of the cycle that the top takes on the
+worst clocked path through the pin (*Top floorplan, placement and global
+route*, section 6). The table below gives these shares in ps against the
+share that the budgets leave the top, which is the partition's input or
+output delay. They were read on ideal clocks, with wires estimated from
+placement and the partition's view of a placed partition, and the buffer
+macro has a typical view only, so they are estimates.
+
+===================  ===========  =======  =======  =======  =======
+Interface            Budget       u_pair0  u_pair1  u_pair2  u_pair3
+===================  ===========  =======  =======  =======  =======
+``xbar_req_out``     600          810.0    704.4    690.2    802.6
+``xbar_rsp_out``     600          812.3    690.8    858.9    866.7
+``xbar_req_in``      500          662.0    511.1    466.1    677.9
+``xbar_word_in``     500          585.3    497.1    467.1    697.0
+``seq_``             500 and 600  653.2    512.2    635.6    778.9
+``ring_``            3,000        2,747.2  685.7    884.7    3,743.2
+===================  ===========  =======  =======  =======  =======
+
+The top took more than its 600 ps on the crossbar outputs of every
+partition, up to 810.0 and 812.3 ps at u_pair0 and 802.6 and 866.7 ps at
+u_pair3, the far partitions, and 858.9 ps on the response outputs of
+u_pair2. It took more than its 500 ps on the crossbar inputs of u_pair0,
+u_pair1 and u_pair3. The ``seq_`` row covers the pins of both directions.
+The ring pins of u_pair3, whose wires run to the west edge, took 3,743.2 ps
+of the 5 ns ring cycle against 3.0 ns. The first budgets therefore do not
+describe the top as placed.
+
+Flat timing of the final layouts still meets, with +5.8 ps of setup at SS
+and +8.5 ps of hold at FF in func mode (*Top from placement to routed
+GDS*, section 5). It reads each level's final netlist and extracted wires,
+and rests on the typical-only views of both memories, so its slacks are
+estimates. The paths close because the partition's output registers
+deliver well inside the 400 ps of the cycle that an output budget of
+600 ps leaves them. In the partition's view at the top's placement, for
+example, ``u_pair0/xbar_rsp_out_valid[1]`` arrived at its pin 226 ps after
+the clock (*Top floorplan, placement and global route*, section 4).
+
+The top's share in the final layout has not been measured pin by pin, and
+re-deriving the budgets from the final wire lengths is open. Until then a
+partition that meets its budgets can still fail across the boundary, so
+only flat timing shows that these paths meet.
 
 13 ECO provisions
 =================
@@ -950,8 +1047,7 @@ model. Its monitors check the following in every cycle of every run.
   gather that is not dispatched completes one edge after acceptance.
 * Every ring packet leaves in order, no earlier than 4 ring edges after it
   entered, held while stalled and with the expected data.
-* arith_rd_ready and arith_wr_ready stay high once the lane is out of reset,
-  and scan_out stays low.
+* arith_rd_ready and arith_wr_ready stay high once the lane is out of reset.
 * The testbench's own driver never presents two arithmetic accesses of one
   lane to one bank.
 
@@ -1026,10 +1122,12 @@ The sign-off configuration of each level runs the twelve runs below.
 
 The figures below come from the bench check of the sign-off command
 (``signoff run signoff/vxb_top.toml --only bench``) on the RTL and the
-testbench of commit 1548ad5, the last commit that changed the testbench.
+testbench of commit 1548ad5, which also checked that scan_out stays low.
 Every run ended BENCH PASS, and the check passed 16 of 16 items. The lane
 pair's configuration, which runs the same twelve runs through the top, gave
-the same figures.
+the same figures, and so did its bench check with the testbench of commit
+ecac2e8 (*Gate-level runs, power and drop, lane pair*). The testbench of
+commits 2734394 and ce6899d has no recorded bench check.
 
 ======================  ======  ==========  ====================================================
 Figure                  Value   Run         Detail
@@ -1065,9 +1163,64 @@ The testbench has the weaknesses below.
   values, so the testbench does not show that each allowed outcome occurs.
 * A run fails when arith_rd_ready falls out of reset. The ECO lowers it, so
   the ECO's patch of the testbench must relax that check.
-* No coverage, mutant or gate-level run with this testbench is recorded.
+* Twelve mutants survived the mutant checks of the testbench of commit
+  1548ad5 (*Testbench, coverage and mutants on RTL*, section 2). Commit
+  2734394 added exact checks of the conflict and loss counters, a counter
+  wrap, SNAPSHOT writes during a copy and snapshots cut by either reset, but
+  no mutant or coverage run of that testbench is recorded, so the first
+  three items above describe the testbench of the recorded runs.
 
-16 References
+16 RTL freeze
+=============
+
+The RTL is frozen at commit 1386f39 (Drop the arbiters' constant priority
+bit), the last commit that changed the RTL of either level. The runs below
+stand on it, either on the RTL itself or on netlists synthesized from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Run record
+     - Level
+     - Run
+   * - *Testbench, coverage and mutants on RTL*
+     - Both
+     - Bench, coverage and mutant checks of the sign-off command, with the
+       testbench of commit 1548ad5. All twelve runs pass at both levels.
+   * - *Sign-off runs of the lane pair*
+     - ``vxb_lane_pair``
+     - Whole sign-off runs of the routed partition of commits ce1836a and
+       c9dab40. The last ended SIGNOFF OPEN with 20 checks passed.
+   * - *Gate-level runs, power and drop, lane pair*
+     - ``vxb_lane_pair``
+     - Gate-level runs on the synthesized and final netlists, power and
+       static drop of the same layout, with the testbench of commit ecac2e8.
+   * - *Top floorplan, placement and global route*
+     - ``vxb_top``
+     - Floorplan, placement and global route with the flow of commit
+       1046383.
+   * - *Top from placement to routed GDS*
+     - ``vxb_top``
+     - Clock trees, routing, GDS and flat timing with the flow of commit
+       a5816ff and the partition of commit c9dab40.
+
+The testbench has changed since the bench run (commits ecac2e8, 2734394 and
+ce6899d), and no bench, coverage or mutant run of its current version is
+recorded.
+
+After freeze, the RTL is changed only for a reason given by a report, a
+review or a failing test. The change and its reason are recorded with it,
+together with the runs above that were made again on the changed RTL. The
+ECO of section 13 leaves the frozen RTL as it is, and its RTL change is a
+patch applied to a copy.
+
+The outline joins the sign-off targets at freeze. It is that of the top as
+routed (section 11.3): die and core of ``vxb_top`` 635.256 x 170.100 um
+(108,057 um2, 3.73:1), with the partition ``vxb_lane_pair`` at 130.896 x
+120.960 um.
+
+17 References
 =============
 
 * "Short reasons for long vectors in HPC CPUs: a study based on RISC-V",
