@@ -98,9 +98,13 @@ missing, the last column says so.
      - High
      - Corridor sized at that cut, about 45 um at 70% use, and the outline
        recomputed.
-     - Top global route with no overflow, 54.7% of M4 used at the west cut
-       (*Top floorplan, placement and global route*, section 2). At 25%
-       derating 88 tracks overflow in the corridor. No detailed route.
+     - Top's final layout, corridor of 45.09 um (*Top from placement to
+       routed GDS*, sections 1 and 3). The global route used 52.9% of M4,
+       46.2% of M6 and 42.4% of M2 at the west cut, and 50.2%, 41.6% and
+       36.3% at the east cut, with no overflow of the real tracks. At 25%
+       derating 108 tracks on 84 gcell edges of the corridor stay over
+       capacity, a figure that moved up to 555 on reruns of one setup. The
+       detailed route has no violations.
    * - R9
      - The center at 40 x 136 um holds 16 buffer macros and 16,000 cells at
        80%, and its 60 um opening has 2,188 tracks on M5 and M7 for about
@@ -108,9 +112,10 @@ missing, the last column says so.
      - High
      - Center of about 75 x 130 um, at the partitions' utilization or
        below, with the buffer macros in facing pairs.
-     - Top placement and global route, center 100.872 x 125.010 um at 29.2%
-       utilization, no overflow (*Top floorplan, placement and global
-       route*, sections 1 to 3).
+     - Top's final layout, center 101.3 x 125.0 um at 26.5% utilization
+       after placement and 28.6% in the final layout, macros and taps
+       included, with no overflow of the real tracks (*Top from placement
+       to routed GDS*, section 3).
 
 2 Answers that differ from the plan
 ===================================
@@ -151,11 +156,13 @@ The design answers six findings in its own way, as listed below.
        (*Spadebill-VXB Specification*, section 14.3).
    * - R8, R9
      - The final port lists give about 1,000 wires at the corridor cut and
-       1,860 at the center opening, below the plan's estimates. The floorplan
-       counts 971 nets at the cut and sizes the corridor at 38.07 um. The
-       top's synthesis gave 21,198 cells, for which the area at 52% sets the
-       center at 90.72 um between its rows and 100.872 um between the
-       partitions, so the area rather than the opening sets its width
+       1,860 at the center opening, below the plan's estimates. The
+       floorplan counts 971 nets at the cut. A corridor of 38.07 um, sized
+       for them at 70% use, overflowed the derated capacity at the center's
+       corners, so the corridor is built at the plan's 45 um (45.09 um, 59.1%
+       of the M4 and M6 tracks at the cut). The area of the top's cells and
+       buffer macros at 52% sets the center's width, not the opening, and
+       the center between the partitions is 101.3 um wide
        (*Spadebill-VXB Specification*, section 11.3). The buffer macros hang
        in two columns of four lanes, by destination side, which gave a
        better worst slack than three columns in two of three placement draws
