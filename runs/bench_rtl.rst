@@ -60,3 +60,36 @@ block's shared reset pin prevents (98). The others show behaviour that the
 bench does not yet check exactly: conflict counts (19, 110), the element
 mask at every SEW on every lane (9), and ring writes that reach a node
 other than their own (108, 93).
+
+3 Better tests for the top's survivors
+======================================
+
+The bench gained exact counter checks, zero-slot pressure, a snapshot guard
+check and cut-snapshot sweeps (commits 2734394 and ce6899d), and the top's
+checks were run again:
+
+::
+
+    signoff run signoff/vxb_top.toml --only bench,coverage,mutants --out build/signoff/tb2_check
+
+All bench items passed with the same figures (latency 12, rate 4.41,
+identity 50, bench cycles 5,201). Coverage stayed at 100% of lines and
+99.3% of branches; the branches missed are the test_mode arms of the reset
+synchronizers. Mutants caught rose to 29 of 30 (96.7%) over all modules and
+19 of 20 (95.0%) in control logic. Survivors 6, 19 and 97 are now caught by
+the gather, ring and core_reset runs. Two remain, and neither changes
+anything at the top's ports under any input that the specification allows:
+
+- Survivor 9 widens the element mask of one lane's response output at SEW
+  below 64, which leaves bits of the next source element above the element
+  in the partition's response payload. The top's response crossbar copies
+  only the element's own SEW bits into every slot before the byte-masked
+  buffer write, so the extra bits reach no buffer, bank or port. Only a
+  bench of the partition alone could see it.
+- Survivor 98 holds one partition's record of the top's alive signal at 1.
+  Both levels leave reset through identical synchronizers of the shared
+  reset pin, so the only effect is that the partition's first credit pulses
+  leave two edges earlier, well before the first request arrives.
+
+The partition's draw (section 2) was not run again with the new bench, and
+its seven survivors have no better test yet.
