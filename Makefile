@@ -223,6 +223,40 @@ scan-flush-vxb_lane_pair: $(SCAN_FLUSH)/passed
 handoff-vxb_lane_pair: final-vxb_lane_pair gds-vxb_lane_pair views-vxb_lane_pair
 
 
+# ----------------------------------------------------------------------------
+# Unknown control outputs
+# ----------------------------------------------------------------------------
+# Each level's final netlist runs four-state from an unknown start through a
+# reset of both domains, and every control output must be known. The top
+# takes the partition's final netlist as the model of its four instances.
+XCHECK         := $(BUILD)/xcheck
+XCHECK_SOURCES := scripts/scan_flush_cells.sv rtl/models/fakeram_256x64.sv
+
+$(XCHECK)/vxb_lane_pair/passed: $(PAIR_FINAL)/vxb_lane_pair.odb scripts/xcheck_tb.sv scripts/scan_flush_cells.sv \
+                                scripts/scan_flush_prepare.py
+	python3 scripts/scan_flush_prepare.py $(@D) $(BUILD)/vxb_lane_pair/place/scan_chains.txt \
+	  $(PAIR_FINAL)/vxb_lane_pair.v --models $(KIT_MODELS) --sources $(XCHECK_SOURCES) scripts/xcheck_tb.sv
+	$(call run_simulation,$(@D)/files.f,xcheck_tb,,$(@D)/sim.log)
+	grep -h "^XCHECK PASS" $(@D)/sim.log
+	touch $@
+
+$(XCHECK)/vxb_top/passed: $(BUILD)/vxb_top/final/vxb_top.odb $(PAIR_FINAL)/vxb_lane_pair.odb scripts/xcheck_tb.sv \
+                          scripts/scan_flush_cells.sv scripts/scan_flush_prepare.py
+	mkdir -p $(@D)
+	printf '`define XCHECK_TOP\n' > $(@D)/level.svh
+	python3 scripts/scan_flush_prepare.py $(@D) $(BUILD)/vxb_top/place/scan_chains.txt \
+	  $(BUILD)/vxb_top/final/vxb_top.v --models $(KIT_MODELS) \
+	  --sources $(XCHECK_SOURCES) rtl/models/fakeregfile_32x46.sv $(@D)/level.svh scripts/xcheck_tb.sv \
+	  $(PAIR_FINAL)/vxb_lane_pair.v
+	$(call run_simulation,$(@D)/files.f,xcheck_tb,,$(@D)/sim.log)
+	grep -h "^XCHECK PASS" $(@D)/sim.log
+	touch $@
+
+.PHONY: xcheck xcheck-vxb_lane_pair xcheck-vxb_top
+xcheck-vxb_lane_pair: $(XCHECK)/vxb_lane_pair/passed
+xcheck-vxb_top: $(XCHECK)/vxb_top/passed
+xcheck: xcheck-vxb_lane_pair xcheck-vxb_top
+
 # The top's stages, which take the partition's abstract views, have rules of
 # their own.
 -include flow/vxb_top/stages.mk
@@ -252,7 +286,7 @@ handoff: handoff-vxb_lane_pair final-vxb_top gds-vxb_top
 
 # Every level from its sources to GDS, the sign-off command on the partition
 # and then on the top, and the project's own checks.
-signoff: handoff scan-flush-vxb_lane_pair flat-timing
+signoff: handoff scan-flush-vxb_lane_pair xcheck flat-timing
 	signoff run signoff/vxb_lane_pair.toml
 	signoff run signoff/vxb_top.toml
 	$(MAKE) --no-print-directory check-targets
