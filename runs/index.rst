@@ -41,6 +41,7 @@ Record                      Level           Commit    Stage        WNS (ps)  TNS
 `top_layout`_               vxb_top         a5816ff   routing      \-        \-        \-         0         22     \-
 `top_layout`_               vxb_top         a5816ff   routing      +5.8      0.0       +8.5       0         0      72,114
 `pair_gatesim_power`_       vxb_lane_pair   ecac2e8   sign-off     \-        \-        \-         \-        \-     \-
+`xcheck`_                   both            42dadc7   four-state   \-        \-        \-         \-        \-     \-
 ==========================  ==============  ========  ===========  ========  ========  =========  ========  =====  ===========
 
 Area is the cell and macro area of the level: after the stage named for
@@ -69,3 +70,4 @@ among cells included, and sign-off's DRC deck at the sign-off row.
 .. _model_rate_built: model_rate_built.rst
 .. _top_layout: top_layout.rst
 .. _pair_gatesim_power: pair_gatesim_power.rst
+.. _xcheck: xcheck.rst
