@@ -3,7 +3,7 @@
 # scan_flush_prepare.py
 # Inputs of the scan shift test of one netlist
 # ============================================================================
-"""Usage: scan_flush_prepare.py OUT CHAINS NETLIST --models FILE... --sources FILE..."""
+"""Usage: scan_flush_prepare.py OUT CHAINS NETLIST [--partition CHAINS COUNT] --models FILE... --sources FILE..."""
 
 import argparse
 import collections
@@ -15,6 +15,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("out")
 parser.add_argument("chains")
 parser.add_argument("netlist")
+parser.add_argument("--partition", nargs=2, metavar=("CHAINS", "COUNT"))
 parser.add_argument("--models", nargs="+", required=True)
 parser.add_argument("--sources", nargs="+", required=True)
 args = parser.parse_args()
@@ -52,16 +53,31 @@ with open(out / "cells.v", "w") as cells:
 # ----------------------------------------------------------------------------
 # Chain lengths and file list
 # ----------------------------------------------------------------------------
-lengths = collections.Counter()
-for line in pathlib.Path(args.chains).read_text().splitlines():
-    if not line.strip() or line.startswith("#"):
-        continue
-    fields = line.split()
-    if len(fields) != 4:
-        sys.exit(f"scan_flush_prepare: unreadable line in {args.chains}: {line}")
-    lengths[int(fields[0])] += 1
-if not lengths:
-    sys.exit(f"scan_flush_prepare: no chain in {args.chains}")
+def read_lengths(path):
+    lengths = collections.Counter()
+    for line in pathlib.Path(path).read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) != 4:
+            sys.exit(f"scan_flush_prepare: unreadable line in {path}: {line}")
+        lengths[int(fields[0])] += 1
+    if not lengths:
+        sys.exit(f"scan_flush_prepare: no chain in {path}")
+    return lengths
+
+
+lengths = read_lengths(args.chains)
+
+# The partitions' chains follow the level's own on the scan ports, every
+# chain of instance 0 first, then those of instance 1 and so on.
+if args.partition:
+    partition = read_lengths(args.partition[0])
+    port = max(lengths) + 1
+    for instance in range(int(args.partition[1])):
+        for chain in sorted(partition):
+            lengths[port] = partition[chain]
+            port += 1
 
 (out / "plusargs").write_text(" ".join(f"+chain_length{chain}={lengths[chain]}" for chain in sorted(lengths)) + "\n")
 (out / "files.f").write_text("\n".join([str(out / "cells.v"), *args.sources, args.netlist]) + "\n")

@@ -1,13 +1,17 @@
 // ============================================================================
 // scan_flush_tb.sv
-// Shift test of every scan chain of the lane pair
+// Shift test of every scan chain of one level
 // ============================================================================
 
 `timescale 1ns/1ps
 
 module scan_flush_tb;
 
+`ifdef SCAN_FLUSH_TOP
+  localparam int CHAINS      = 25;
+`else
   localparam int CHAINS      = 5;
+`endif
   localparam int CHECKED     = 256;
   localparam int SHOWN       = 10;
 
@@ -20,6 +24,18 @@ module scan_flush_tb;
 
   // Every other input floats: with scan_en high each flop takes its scan
   // input alone.
+`ifdef SCAN_FLUSH_TOP
+  vxb_top dut (
+    .clk_core   (clk),
+    .clk_ring   (clk),
+    .rst_core_n (1'b1),
+    .rst_ring_n (1'b1),
+    .scan_en    (1'b1),
+    .test_mode  (1'b1),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+`else
   vxb_lane_pair dut (
     .clk_core   (clk),
     .clk_ring   (clk),
@@ -31,6 +47,7 @@ module scan_flush_tb;
     .scan_out   (scan_out),
     .pair_id    (2'b00)
   );
+`endif
 
   int length [CHAINS];
   int longest;
