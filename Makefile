@@ -224,6 +224,29 @@ handoff-vxb_lane_pair: final-vxb_lane_pair gds-vxb_lane_pair views-vxb_lane_pair
 
 
 # ----------------------------------------------------------------------------
+# Scan shift test of the top
+# ----------------------------------------------------------------------------
+# The top's own chains and the four partitions' are shifted through the
+# top's scan ports, with the partition's final netlist as its model.
+SCAN_FLUSH_TOP := $(BUILD)/vxb_top/scan_flush
+
+$(SCAN_FLUSH_TOP)/passed: $(BUILD)/vxb_top/final/vxb_top.odb $(PAIR_FINAL)/vxb_lane_pair.odb scripts/scan_flush_tb.sv \
+                          scripts/scan_flush_cells.sv scripts/scan_flush_prepare.py
+	mkdir -p $(@D)
+	printf '`define SCAN_FLUSH_TOP\n' > $(@D)/level.svh
+	python3 scripts/scan_flush_prepare.py $(@D) $(BUILD)/vxb_top/place/scan_chains.txt \
+	  $(BUILD)/vxb_top/final/vxb_top.v --partition $(BUILD)/vxb_lane_pair/place/scan_chains.txt 4 \
+	  --models $(KIT_MODELS) --sources scripts/scan_flush_cells.sv rtl/models/fakeram_256x64.sv \
+	  rtl/models/fakeregfile_32x46.sv $(@D)/level.svh scripts/scan_flush_tb.sv $(PAIR_FINAL)/vxb_lane_pair.v
+	$(call run_simulation,$(@D)/files.f,scan_flush_tb,$$(cat $(@D)/plusargs),$(@D)/sim.log)
+	grep -h "^chain [0-9]*:" $(@D)/sim.log
+	grep -q "SCAN FLUSH DONE" $(@D)/sim.log
+	touch $@
+
+.PHONY: scan-flush-vxb_top
+scan-flush-vxb_top: $(SCAN_FLUSH_TOP)/passed
+
+# ----------------------------------------------------------------------------
 # Unknown control outputs
 # ----------------------------------------------------------------------------
 # Each level's final netlist runs four-state from an unknown start through a
@@ -286,7 +309,7 @@ handoff: handoff-vxb_lane_pair final-vxb_top gds-vxb_top
 
 # Every level from its sources to GDS, the sign-off command on the partition
 # and then on the top, and the project's own checks.
-signoff: handoff scan-flush-vxb_lane_pair xcheck flat-timing
+signoff: handoff scan-flush-vxb_lane_pair scan-flush-vxb_top xcheck flat-timing
 	signoff run signoff/vxb_lane_pair.toml
 	signoff run signoff/vxb_top.toml
 	$(MAKE) --no-print-directory check-targets
