@@ -42,6 +42,7 @@ Record                      Level           Commit    Stage        WNS (ps)  TNS
 `top_layout`_               vxb_top         a5816ff   routing      +5.8      0.0       +8.5       0         0      72,114
 `pair_gatesim_power`_       vxb_lane_pair   ecac2e8   sign-off     \-        \-        \-         \-        \-     \-
 `xcheck`_                   both            42dadc7   four-state   \-        \-        \-         \-        \-     \-
+`top_scan_flush`_           vxb_top         fcf70a3   scan shift   \-        \-        \-         \-        \-     \-
 ==========================  ==============  ========  ===========  ========  ========  =========  ========  =====  ===========
 
 Area is the cell and macro area of the level: after the stage named for
@@ -71,3 +72,4 @@ among cells included, and sign-off's DRC deck at the sign-off row.
 .. _top_layout: top_layout.rst
 .. _pair_gatesim_power: pair_gatesim_power.rst
 .. _xcheck: xcheck.rst
+.. _top_scan_flush: top_scan_flush.rst
