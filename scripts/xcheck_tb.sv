@@ -196,7 +196,6 @@ module xcheck_tb;
       end
       begin
         repeat (RESET_RING_CYCLES) @(posedge clk_ring);
-        #1.2;
         @(negedge clk_core);
         in_reset   = 1'b0;
         #0.2;
