@@ -41,7 +41,7 @@ Record                      Level           Commit    Stage        WNS (ps)  TNS
 `top_layout`_               vxb_top         a5816ff   routing      \-        \-        \-         0         22     \-
 `top_layout`_               vxb_top         a5816ff   routing      +5.8      0.0       +8.5       0         0      72,114
 `pair_gatesim_power`_       vxb_lane_pair   ecac2e8   sign-off     \-        \-        \-         \-        \-     \-
-`xcheck`_                   both            42dadc7   four-state   \-        \-        \-         \-        \-     \-
+`xcheck`_                   both            e852755   four-state   \-        \-        \-         \-        \-     \-
 `top_scan_flush`_           vxb_top         fcf70a3   scan shift   \-        \-        \-         \-        \-     \-
 ==========================  ==============  ========  ===========  ========  ========  =========  ========  =====  ===========
 

@@ -3,7 +3,7 @@ Known control outputs of the final netlists
 ==================================================
 
 Both final netlists were run four-state in the simulator with ``make
-xcheck`` at commit 42dadc7, from an unknown start and with the cells'
+xcheck`` at commit e852755, from an unknown start and with the cells'
 timing checks off. The partition's netlist is that of the layout of
 commit c9dab40 (sha256 d8e0ce7193e1), and the top's that of the layout of
 commit a5816ff (sha256 46e45ca79469), with the partition's netlist as the
@@ -70,9 +70,9 @@ table shows.
 ==========================================================  ===============  ==============
 Broken input                                                Port named       Failed cycles
 ==========================================================  ===============  ==============
-Partition, D of the lane 0 lsu_rsp_valid flop undriven      lsu_rsp_valid    196 of 280
-Top, with that partition as the model of its instances      lsu_rsp_valid    196 of 280
-Partition, arith_wr_ready[0] output buffer tied high        arith_wr_ready   82 of 280
+Partition, D of the lane 0 lsu_rsp_valid flop undriven      lsu_rsp_valid    197 of 280
+Top, with that partition as the model of its instances      lsu_rsp_valid    197 of 280
+Partition, arith_wr_ready[0] output buffer tied high        arith_wr_ready   81 of 280
 ==========================================================  ===============  ==============
 
 The first two fail from the release on, since the output is gated low in
@@ -81,7 +81,7 @@ reset, and the third fails in every sampled cycle of the reset.
 ::
 
     xcheck: lsu_rsp_valid = 0x unknown at 102.0 ns
-    xcheck: lsu_rsp_valid failed in 196 of 280 cycles
+    xcheck: lsu_rsp_valid failed in 197 of 280 cycles
     xcheck: arith_wr_ready = 01 high in reset at 18.0 ns
 
 4 Not covered
