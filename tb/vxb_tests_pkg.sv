@@ -399,6 +399,12 @@ package vxb_tests_pkg;
       for (int node = 0; node < NODE_COUNT; node++)
         for (int c = 0; c < 4; c++) check_counter(node, c, 0);
 
+      // CONTROL writes change their own node only
+      for (int node = NODE_COUNT - 1; node > 0; node--) begin
+        set_count_enable(node, 1'b1);
+        for (int other = 0; other < node; other++) ring_access(1'b0, ring_address(other, 1), 16'h0, result);
+      end
+
       // Mode bits written and read back in every node
       for (int node = 0; node < NODE_COUNT; node++) set_count_enable(node, 1'b1);
       for (int node = 0; node < NODE_COUNT; node++) ring_access(1'b0, ring_address(node, 1), 16'h0, result);
@@ -520,6 +526,41 @@ package vxb_tests_pkg;
       run_gather(8, 2, 6, 2, 300, 1'b0, 1'b0);
       snapshot_all();
       check_all_counters_exact();
+
+      // CONTROL write held at a full ring
+      held_control_write();
+    endtask
+
+    // A plain store to the percentage here did not reach the ring driver in the simulator, which kept its
+    // 60 percent ready, so the stores go through this task.
+    task set_ring_ready(int percent);
+      ring_ready_percent = percent;
+      ring_wait(1);
+    endtask
+
+    // A node acts on a packet when the packet enters it. With ring_out stalled the five two-entry nodes
+    // fill, and a write of COUNT_ENABLE = 1 to node 0 then waits at ring_in through a whole gather, which
+    // must not be counted.
+    task held_control_write();
+      int tag;
+      set_ring_ready(0);
+      repeat (2 * NODE_COUNT) void'(ring_post(1'b0, ring_address(TOP_NODE, 0), 16'h0));
+      ring_wait(12 + 2 * NODE_COUNT);
+      if (ring_queue.size() != 0) fail("the stalled ring took fewer than two packets a node");
+      tag = ring_post(1'b1, ring_address(0, 1), 16'h0001);
+      ring_wait(12);
+      if (ring_queue.size() != 1) fail("CONTROL write taken by a full ring");
+      run_gather(8, 2, 6, 2, 300, 1'b1, 1'b0);
+      drain();
+      if (ring_queue.size() != 1) fail("CONTROL write taken while the ring was stalled");
+
+      set_ring_ready(60);
+      while (!ring_tag_done[tag]) @(negedge ports.clk_ring);
+      counters.enabled[0] = 1'b1;
+      snapshot(0);
+      check_counter(0, 0, counters.value[0][0]);
+      check_counter(0, 2, counters.value[0][2]);
+      set_count_enable(0, 1'b0);
     endtask
 
     // ------------------------------------------------------------------------
