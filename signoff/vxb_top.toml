@@ -60,3 +60,35 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan and chains stitched by location after placement"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.count_enable_ring", "u_ring_node.snapshot_request", "u_ring_node.snapshot_ack_core"]
+reason = "COUNT_ENABLE (ring to core), the snapshot request (ring to core) and its acknowledge (core to ring) each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.snapshot"]
+to     = ["u_ring_node.holding"]
+reason = "the holding registers load the core's snapshot only on the synchronized acknowledge, after the core has stopped writing it"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_core_n"]
+to     = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_core_reset_sync.stage3"]
+reason = "asynchronous core reset pin into its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_ring_n"]
+to     = ["u_ring_reset_sync.stage1", "u_ring_reset_sync.stage2", "u_ring_reset_sync.stage3"]
+reason = "asynchronous ring reset pin into its synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["rst_core_n", "rst_ring_n"]
+reason = "the synchronized reset asserts through the synchronizer's clear, at once, so that the ports stop accepting; every register behind it is held at its reset value from the next edge on, and the release is synchronous"
