@@ -135,7 +135,8 @@ foreach {macro pins old_net} $buffer_clocks {
   # The buffer stands just clear of the macro's pin edge, in the channel.
   set box [$macro getBBox]
   set x [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - round(2.2 * $dbu) : [$box xMax] + round(1.2 * $dbu)}]
-  set name "[string map {. _ [ _ ] _} [$macro getName]]_clock_buffer"
+  regsub -all {[^A-Za-z0-9_]} [$macro getName] _ name
+  append name _clock_buffer
   set buffer [odb::dbInst_create $block $macro_buffer_master $name]
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
