@@ -93,3 +93,27 @@ anything at the top's ports under any input that the specification allows:
 
 The partition's draw (section 2) was not run again with the new bench, and
 its seven survivors have no better test yet.
+
+4 Better tests for the partition's survivors
+============================================
+
+The partition's draw was run again with the bench of commits 00cacc9 and
+8078bed (``signoff run signoff/vxb_lane_pair.toml --only mutants``, into
+``build/signoff/tb3_check`` and ``tb3_check2``). With the exact counter
+checks, survivors 12, 108 and 110 were already caught, and a new step of
+the ring run (a CONTROL write held at a full ring through a counted gather)
+catches 93; a direct check that a CONTROL write changes only its own node
+was added for 108. The second draw caught 43, hung 4 and found 2
+equivalent; three survive:
+
+- Survivor 8 drops the reset of one lane's response output valid. The
+  port gate holds the output low through the reset, and the register's
+  inputs are cleared registers, so it is clear again by the second edge of
+  any reset; nothing else reads it.
+- Survivor 25 changes the last-word flag of a lane with no elements, which
+  never sees a word, and the next command rewrites the flag first.
+- Survivor 9 clears the ring synchronizer's second stage only by the clock,
+  so the partition's ring logic enters reset one ring edge late. No packet
+  moves in that edge, but COUNT_ENABLE = 0 reaches the core up to one ring
+  period later. The interface gives no bound on that delay, so the bench
+  has nothing to hold it to.
