@@ -1149,13 +1149,15 @@ as those of vd = 9.
 15.3 Not covered
 ----------------
 
-The testbench has the weaknesses below.
+The testbench has the weaknesses below. Its later commits (2734394,
+ce6899d, 8078bed) closed the earlier ones: exact conflict and loss counts in
+crafted gathers, a counter run through its 16-bit wrap, SNAPSHOT writes
+during a copy, snapshots cut by either reset, and CONTROL writes held at a
+full ring (*Testbench, coverage and mutants on RTL*, sections 3 and 4).
 
-* The partitions' conflict counters and the top's crossbar loss counters are
-  checked only as zero or as having grown, never against an exact count.
-* No counter is run up to its wrap at 16 bits.
-* A SNAPSHOT write while a copy runs, a snapshot cut by a ring reset and a
-  core reset that cuts a raised snapshot acknowledge are not exercised.
+* Exact counts are checked only in the crafted gathers; the random and
+  traffic runs check counters as zero or as having grown. Only the
+  request-loss counter is run through its wrap.
 * Credits, initial credit pulses and alive signals are not visible at the
   top's ports, and are checked only through their effect on gathers. The
   two cases of section 14.3 need a partition-level testbench and are open.
@@ -1163,12 +1165,11 @@ The testbench has the weaknesses below.
   values, so the testbench does not show that each allowed outcome occurs.
 * A run fails when arith_rd_ready falls out of reset. The ECO lowers it, so
   the ECO's patch of the testbench must relax that check.
-* Twelve mutants survived the mutant checks of the testbench of commit
-  1548ad5 (*Testbench, coverage and mutants on RTL*, section 2). Commit
-  2734394 added exact checks of the conflict and loss counters, a counter
-  wrap, SNAPSHOT writes during a copy and snapshots cut by either reset, but
-  no mutant or coverage run of that testbench is recorded, so the first
-  three items above describe the testbench of the recorded runs.
+* test_mode is never applied in a functional run.
+* Five mutants survive, with the reasons given in the record: 9 and 98 of
+  the top's draw change nothing at the top's ports, and 8, 9 and 25 of the
+  partition's draw change nothing at them or, for the ring synchronizer,
+  change a delay that this specification does not bound.
 
 16 RTL freeze
 =============
