@@ -43,6 +43,8 @@ Record                      Level           Commit    Stage        WNS (ps)  TNS
 `pair_gatesim_power`_       vxb_lane_pair   ecac2e8   sign-off     \-        \-        \-         \-        \-     \-
 `xcheck`_                   both            e852755   four-state   \-        \-        \-         \-        \-     \-
 `top_scan_flush`_           vxb_top         fcf70a3   scan shift   \-        \-        \-         \-        \-     \-
+`top_signoff`_              vxb_top         a5816ff   sign-off     \-        \-        \-         \-        0      \-
+`pair_signoff_pass`_        vxb_lane_pair   c9dab40   sign-off     +61.7     0.0       +5.3       0         0      8,592
 ==========================  ==============  ========  ===========  ========  ========  =========  ========  =====  ===========
 
 Area is the cell and macro area of the level: after the stage named for
@@ -73,3 +75,5 @@ among cells included, and sign-off's DRC deck at the sign-off row.
 .. _pair_gatesim_power: pair_gatesim_power.rst
 .. _xcheck: xcheck.rst
 .. _top_scan_flush: top_scan_flush.rst
+.. _top_signoff: top_signoff.rst
+.. _pair_signoff_pass: pair_signoff_pass.rst

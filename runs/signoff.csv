@@ -18,3 +18,14 @@ vxb_lane_pair,setup_slack_ns,0.061687
 vxb_lane_pair,synth_cells,14367
 vxb_lane_pair,timed_endpoints,19676
 vxb_lane_pair,wire_length_um,204240
+vxb_top,bench_cycles,5201
+vxb_top,bench_gather_latency_cycles,12
+vxb_top,bench_gather_rate,4.41
+vxb_top,bench_identity64_cycles,50
+vxb_top,bench_workload_end_ns,4846
+vxb_top,bench_workload_start_ns,578
+vxb_top,cell_area_um2,7013.75
+vxb_top,core_area_um2,108057
+vxb_top,die_area_um2,108057
+vxb_top,synth_cells,21510
+vxb_top,wire_length_um,657198
