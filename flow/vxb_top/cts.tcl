@@ -54,8 +54,10 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
 # timing then reads every port budget that much early. Each partition pin
 # gets buffers in front of it, one at a time, until its registers' mean
 # (the pin's arrival plus the mean insertion that the partition's view
-# session reports) lies within half a buffer, 15 ps, of the top's mean at
-# the slow corner.
+# session reports) lies within 15 ps of the top's mean at the slow corner.
+# The buffer is a strong one, about 25 ps: a BUFx2 overshot by up to 15 ps,
+# and routing moved the partitions' pins a further 10 to 25 ps later, onto
+# the response paths that close by a few ps.
 # The late arrival is taken back to the nominal one through the 5% derate.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
@@ -70,7 +72,7 @@ foreach clock {clk_core clk_ring} {
     for {set added 0} {$added < 6} {incr added} {
       set gap [expr {$top_mean - [get_property $pin arrival_max_rise] / 1.05 - $insertion}]
       if {$gap < 15} break
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin \
         -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu + 1.0}]] \
         -buffer_name u_pair${k}_${clock}_delay -net_name u_pair${k}_${clock}_delay
       estimate_parasitics -placement
