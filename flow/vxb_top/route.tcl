@@ -19,10 +19,11 @@ detailed_route -output_drc $stage_dir/drc.rpt {*}$route_args -verbose 1
 # fast corner. Only those that miss the earlier stages' 5 ps are padded
 # again, so that ends which meet keep their routes. Setup is repaired at
 # high effort, for any gain and with the extra rounds, since the last misses
-# lie within 2% of the period on a few long paths.
+# lie within 2% of the period on a few long paths. It aims at 15 ps, since
+# sign-off's extraction read those paths 8 ps later than this stage's.
 set_effort high
 set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
-repair_routed_timing -setup_margin 5 -all_gains -more_rounds -hold_margin 5 \
+repair_routed_timing -setup_margin 15 -all_gains -more_rounds -hold_margin 5 \
   -hold_args {-hold_missed_only} -extract_args $extract_args -route_args $route_args
 
 detailed_route -check_only -output_drc $stage_dir/drc_check.rpt
