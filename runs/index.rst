@@ -45,6 +45,9 @@ Record                      Level           Commit    Stage        WNS (ps)  TNS
 `top_scan_flush`_           vxb_top         fcf70a3   scan shift   \-        \-        \-         \-        \-     \-
 `top_signoff`_              vxb_top         a5816ff   sign-off     \-        \-        \-         \-        0      \-
 `pair_signoff_pass`_        vxb_lane_pair   c9dab40   sign-off     +61.7     0.0       +5.3       0         0      8,592
+`top_layout`_               vxb_top         531427f   routing      +13.2     0.0       +6.3       0         0      72,011
+`top_signoff`_              vxb_top         82276f3   sign-off     +2.2      0.0       +7.2       \-        0      71,981
+`top_signoff`_              vxb_top         da368e9   sign-off     -1.8      -4.0      +6.4       \-        0      71,876
 ==========================  ==============  ========  ===========  ========  ========  =========  ========  =====  ===========
 
 Area is the cell and macro area of the level: after the stage named for

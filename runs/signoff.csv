@@ -24,8 +24,16 @@ vxb_top,bench_gather_rate,4.41
 vxb_top,bench_identity64_cycles,50
 vxb_top,bench_workload_end_ns,4846
 vxb_top,bench_workload_start_ns,578
-vxb_top,cell_area_um2,7013.75
+vxb_top,cell_area_um2,6908.81
 vxb_top,core_area_um2,108057
 vxb_top,die_area_um2,108057
+vxb_top,excepted_endpoints,296
+vxb_top,exceptions,15
+vxb_top,hold_slack_ns,0.006442
+vxb_top,max_delays_ns,6
+vxb_top,period_ns,1
+vxb_top,power_mw,323.603
+vxb_top,setup_slack_ns,-0.001772
 vxb_top,synth_cells,21510
-vxb_top,wire_length_um,657198
+vxb_top,timed_endpoints,42400
+vxb_top,wire_length_um,664824

@@ -4,14 +4,14 @@ Top from placement to routed GDS
 
 The top was taken from synthesis to its routed GDS with ``make
 final-vxb_top gds-vxb_top flat-timing`` on six threads, with the flow of
-commit a5816ff and the constraints of commit a8c26eb. The partition enters
+commit 531427f and the constraints of commit a8c26eb. The partition enters
 as the routed layout, GDS and one-corner timing views of its own flow at
 commit c9dab40 (SS view sha256 4eb3b986d8ba, FF view e730c697bd19, GDS
 bcccc8c02079). Both memories have typical views only, so every slack below
 is an estimate. Timing is on extracted wires with the layout constraints
 (``scan_en`` free), and in the flat runs with the sign-off modes. The
 earlier runs of sections 3 and 4 were made on working copies of the same
-scripts, each differing from commit a5816ff as its row says.
+scripts, each differing from the final flow as its row says.
 
 1 Outline
 =========
@@ -48,7 +48,7 @@ warnings, which the constraints cause by design::
 The check now accepts a warning only by its code and the pins that the
 stage names. It was run on the floorplan with either entry left out, and
 failed both times. The reset path to ``u_pair3/rst_core_n`` meets its bound
-by 37.9 ps in the final run. The partition's view leaves the top about
+by 64.8 ps in the final run. The partition's view leaves the top about
 450 ps of the cycle there, since the partition's own bound takes the rest
 for its reset wiring behind the pin.
 
@@ -82,17 +82,17 @@ the center as follows (design review R8).
 ======  =====  =====  ======  =====
 Cut     Layer  Nets   Tracks  Use
 ======  =====  =====  ======  =====
-West    M2     531    1,252   42.4%
-West    M4     497    939     52.9%
-West    M6     325    704     46.2%
-East    M2     454    1,252   36.3%
-East    M4     471    939     50.2%
-East    M6     293    704     41.6%
+West    M2     506    1,252   40.4%
+West    M4     471    939     50.2%
+West    M6     321    704     45.6%
+East    M2     453    1,252   36.2%
+East    M4     485    939     51.7%
+East    M6     298    704     42.3%
 ======  =====  =====  ======  =====
 
-It left 108 tracks on 84 gcell edges in the corridor, and 10 on 10 edges
+It left 146 tracks on 135 gcell edges in the corridor, and 70 on 70 edges
 elsewhere, over the derated capacity. The center between the partitions
-(101.3 x 125.0 um) is at 26.5% utilization after placement and 28.6% in
+(101.3 x 125.0 um) is at 26.6% utilization after placement and 28.7% in
 the final layout, macros and taps included (design review R9).
 
 The first detailed route left 22 M6 spacing markers, each where a core M6
@@ -100,7 +100,24 @@ strap ended at a partition's edge beside the end of the partition's own
 strap of the other net. The core grid now stops 1.08 um short of each
 partition, and every later route was clean.
 
-4 Clock trees and timing
+4 Power grid
+============
+
+Sign-off's second run read a static drop of 12.4% on VDD at the buffer
+macros, against 1.5% for the top::
+
+  fail drop/VDD: 12.364 % (at most 1.5), 86.5 mV at g_buffer[1].u_buffer.u_high_ram.u_ram
+
+Each macro draws about 6.5 mW at sign-off's activity, and was fed by one
+thin M5 strap of each net that met the core's M6 straps once or twice. The
+macro grid now joins the macros' M4 bars to two M5 straps of each net and
+M6 straps every 2.16 um, and the core's M7 straps repeat every 5.4 um, so
+that both nets cross every macro. A check of power and drop alone then
+read 1.90% on VDD, at the ends of rows that stop at the macros' halo and
+were fed by an M5 strap on one side only; the core's M5 straps now repeat
+every 5.4 um too. M6 keeps its 10.8 um pitch for the corridor's tracks.
+
+5 Clock trees and timing
 ========================
 
 The tree builder balances each partition's clock pin against the latest
@@ -128,15 +145,24 @@ One delay buffer, delay cells for hold     -37.5     +9.2
 Buffers alone for hold                     -22.3     +9.4
 Routed repair for any gain                 -12.9     +9.4
 High effort in global route repair         -5.2      +9.3
-High effort in every repair (final)        +5.8      +8.5
+High effort in every repair                +5.8      +8.5
+Denser grid of section 4, BUFx2 delay      -24.1     +5.1
+Denser grid, BUFx4 delay                   +6.2      +6.3
+Routed repair aiming at 15 ps (final)      +13.2     +6.3
 =========================================  ========  ========
 
-The final run's clock balance, from ``clock_balance.rpt``, puts the
-partitions' registers 6 to 16 ps after the top's mean of 553.9 ps at SS,
-and 11 to 21 ps ahead of it (336.4 ps) at FF. On clk_ring they lie 10 to
-12 ps after the top's mean at SS and 14 to 16 ps ahead at FF.
+With the denser grid, the BUFx2 delay buffers overshot by up to 15 ps at
+the tree, and routing moved the far partitions' pins a further 10 to 25
+ps later, onto the response paths: 98 ends missed. A BUFx4, about 25 ps,
+takes their place. Sign-off's extraction then read the response paths 8 ps
+later than the route stage's own (record `top_signoff <top_signoff.rst>`_),
+so the routed repair aims at 15 ps; the stages before it are unchanged. The final run's clock balance, from
+``clock_balance.rpt``, puts the partitions' registers 4 to 24 ps after the
+top's mean of 550.3 ps at SS (pins read at their late arrival), and 6 to
+21 ps ahead of it (338.7 ps) at FF. On clk_ring they lie 4 to 22 ps after
+the top's mean at SS and 5 to 18 ps ahead at FF.
 
-5 Final figures
+6 Final figures
 ===============
 
 The table gives the final run's figures.
@@ -144,14 +170,14 @@ The table gives the final run's figures.
 ==============================  =============================================
 Figure                          Value
 ==============================  =============================================
-Setup, top alone                +5.8 ps SS, +212.7 ps FF
-Hold, top alone                 +32.3 ps SS, +8.5 ps FF
-Flat, func                      +5.8 / +34.8 ps SS, +211.7 / +8.5 ps FF
-Flat, shift                     +760.9 / +34.8 ps SS, +887.8 / +8.5 ps FF
+Setup, top alone                +13.2 ps SS, +194.4 ps FF
+Hold, top alone                 +31.4 ps SS, +6.3 ps FF
+Flat, func                      +11.0 / +33.2 ps SS, +184.2 / +6.4 ps FF
+Flat, shift                     +741.9 / +33.2 ps SS, +881.9 / +6.4 ps FF
 Router violations               0
 Limits (slew, capacitance)      none broken
-Cells, less fill and taps       51,358 (7,014 um2 with the 20 macros aside)
-Hold buffers                    7,042
+Cells, less fill and taps       49,986 (6,910 um2 with the 20 macros aside)
+Hold buffers                    5,355
 Scan chains of the top          4 x 1,863 flops on clk_core, 125 on clk_ring
 ==============================  =============================================
 
@@ -159,19 +185,22 @@ Flat figures are setup / hold. The flat script reads each level's final
 netlist, and each partition copy's SPEF under its instance path; it was
 seen to stop on a missing SPEF, and on the 16 scan output nets whose
 bracketed names the SPEF writer leaves unescaped, which it now escapes.
-Stage times were 15 s placement, 91 s clock tree, 67 s global route, 49 s
-detailed route and 8 s final, with 40 s for the GDS and about 40 s a mode
+Stage times were 16 s placement, 71 s clock tree, 49 s global route, 57 s
+detailed route and 5 s final, with 40 s for the GDS and about 40 s a mode
 for flat timing.
 
-6 Open and unchecked
+7 Open and unchecked
 ====================
 
-- Static IR drop, DRC and LVS of the GDS and the rest of sign-off are left
-  to the sign-off run.
+- Sign-off's own figures for this layout are in the record `top_signoff
+  <top_signoff.rst>`_.
 - The partition's views are of commit c9dab40; a newer partition layout
   needs the top run again.
-- The partitions' registers lie up to 21 ps off the top's mean, in opposite
+- The partitions' registers lie up to 24 ps off the top's mean, in opposite
   directions at SS and FF, since one buffer delay scales differently from
-  the tree's.
-- Setup at SS is met by 5.8 ps on the response arbitration paths, about the
-  spread between reruns.
+  the tree's, and routing moves the pins' arrival by 10 to 25 ps after the
+  buffers are chosen.
+- Setup at SS is met by 13.2 ps on the response arbitration paths, little
+  more than the spread between reruns of small changes (section 5).
+- The flow's own constraint check sees the timer's warnings at the
+  floorplan only, where the check is the first timing step.

@@ -1,63 +1,90 @@
-=========================
-First sign-off of the top
-=========================
+=================
+Top sign-off runs
+=================
 
-The top's first whole sign-off run was made on the layout of commit
-a5816ff (partition views of commit c9dab40), after the partition's own
-runs, with ``signoff run signoff/vxb_top.toml --record``. It ended
-``SIGNOFF FAIL``. The table gives each check's verdict.
+The top was signed off with ``signoff run signoff/vxb_top.toml --record``,
+whole and alone on the machine, three times. Each run took the layout
+that the record `top_layout <top_layout.rst>`_ describes at the commit in
+the table, and the partition's routed views and GDS of commit c9dab40,
+whose own whole run said SIGNOFF PASS on the same GDS before the second
+run.
 
-===========  =========  ====================================================
-Check        Verdict    Note
-===========  =========  ====================================================
-lock         pass
-design       pass
-bench        pass       twelve runs; latency 12, rate 4.41
-coverage     pass
-mutants      pass
-gatesim      pass       synthesized and final netlists
-size         pass
-equiv        pass
-rtl          pass
-structure    pass
-crossings    fail       2,206 crossings had no entry
-placement    pass
-macros       pass
-grid         pass
-routing      pass
-drc          pass
-lvs          pass
-goals        pass       gather rate and latency within the specification's
-levels       fail       the partition's report then read FAIL
-corners      error      see below
-parasitics   error      see below
-slack        error      see below
-clocks       error      see below
-electrical   error      see below
-sdc          error      see below
-constrained  error      see below
-exceptions   error      see below
-power        error      see below
-ir           error      see below
-===========  =========  ====================================================
+1 Runs
+======
 
-Every check that reads the extracted parasitics stopped on the same line::
+The table gives the verdict and the checks that did not pass in each run.
 
-  [ERROR STA-1670] .../parasitics/SS.spef line 27642, syntax error
+=====  ========  =======  =========================================================
+Run    Layout    Verdict  Checks that did not pass
+=====  ========  =======  =========================================================
+1      a5816ff   FAIL     parasitics and the nine checks that read them, crossings,
+                          levels
+2      82276f3   FAIL     ir
+3      da368e9   FAIL     slack
+=====  ========  =======  =========================================================
 
-The net there is the clock net of a buffer macro's own clock buffer, which
-the clock tree stage named after the macro's instance path, brackets
-included. The command's extraction wrote it as
-``g_buffer\_0\__u_buffer_u_high_ram_u_ram_clock_buffer_net`` and its
-reader refused it. The clock tree stage now names these buffers and nets
-in plain characters (commit 82276f3), and the top was rebuilt; the next
-whole run is to show the timing group, power and drop.
+2 First run
+===========
 
-The crossings were then listed in ``signoff/vxb_top.toml`` with the same
-schemes as the partition's, and ``--only crossings`` passed all 7 items.
-The partition's own whole run has since ended ``SIGNOFF PASS``, which the
-levels check needs.
+The command's extraction wrote the buffer macros' clock nets, named from
+the macros' escaped instance paths, into its SPEF and could not read them
+back::
 
-Until the timing group runs, the project's flat timing of both levels'
-final netlists stands in for the top's timing (record "Top from placement
-to routed GDS": +5.8 ps setup at SS, +8.5 ps hold at FF in func mode).
+  error run: openroad exited with 1: [ERROR STA-1670] .../parasitics/SS.spef line 27642, syntax error
+
+So parasitics, slack, clocks, electrical, sdc, constrained, exceptions,
+corners, power and ir did not run. The flow names these buffers in plain
+characters since commit 82276f3. Crossings failed for want of the top's
+``[[crossing]]`` entries, which the configuration has listed since commit
+a6d1ccc, and levels because the partition's run of that hour said FAIL.
+DRC (231 of 1,152 windows), LVS, routing, the bench, equivalence and the
+gate-level runs passed.
+
+3 Second run
+============
+
+Every check but the static drop passed, 28 in all, with 2.2 ps of setup
+slack and 7.2 ps of hold slack over both modes and corners, against 5.8 ps
+and 8.5 ps in the flow's own reports. The drop on each rail was eight times
+the top's share of the limit::
+
+  fail drop/VDD: 12.364 % (at most 1.5), 86.5 mV at g_buffer[1].u_buffer.u_high_ram.u_ram (314.512, 97.104)
+  fail drop/VSS: 12.417 % (at most 1.5), 86.9 mV at g_buffer[6].u_buffer.u_low_ram.u_ram (320.614, 79.056)
+
+Total power was 323.5 mW, of which the four partitions count 51.5 mW each
+from their own run. The grid changes of section 4 of the layout record
+followed, and a run of power and drop alone on the next layout read
+1.90% on VDD before the last of them.
+
+4 Third run
+===========
+
+The drop now passes, 1.19% on VDD (8.3 mV at a buffer macro) and 0.94% on
+VSS, and so do 27 other checks. Setup at SS missed by 1.8 ps on six ends,
+all from the far partition's response outputs through arbitration on
+arrival to another owner's stage::
+
+  fail setup/func/SS: -0.001772 ns (at least 0), u_pair3/xbar_rsp_out_valid[0] to u_rsp_xbar.g_owner[7].u_stage.write_ptr[0]$_DFFE_PP_/D; 6 of 19019 endpoints miss
+
+The route stage had read +6.2 ps on the same layout, so sign-off's
+extraction puts these paths about 8 ps later. The table gives the run's
+other figures.
+
+===========================  ===========================
+Figure                       Value
+===========================  ===========================
+Setup, func SS / TT / FF     -1.8 / +134.8 / +195.6 ps
+Setup, shift SS              +744.2 ps
+Hold, func and shift FF      +6.4 ps
+Clock latency, skew          563.0 ps, 49.2 ps
+Port skew, clock slew        18.6 ps, 24.6 ps
+Power                        323.6 mW (310.4 mW in macros)
+Static drop, VDD / VSS       1.19% / 0.94%
+DRC beyond stock rules       0 (231 windows)
+Router violations            0
+===========================  ===========================
+
+The macro power counts each partition at its own run's 51.5 mW and each
+buffer macro at its typical view's power plus 1 mW, so power and drop are
+estimates. The routed repair now aims at 15 ps, which left 13.2 ps in the
+route stage's reading of the next layout.
