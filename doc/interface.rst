@@ -133,14 +133,16 @@ lsu_rsp_rdata   out  512    clk_core  Read data, 0 in the response to a write
 2.4 Gather issue (``issue_``)
 -----------------------------
 
-The scalar core issues gathers and takes their completion on the west edge.
-The fields are sampled at the acceptance edge.
+The scalar core issues gathers and reshuffles and takes their completion on
+the west edge. The fields are sampled at the acceptance edge. A reshuffle
+(section 4.6) uses issue_vd, issue_sew and issue_old_sew and ignores the
+other fields.
 
 ================  ===  =====  ========  ==========================================================
 Port              Dir  Width  Clock     Meaning
 ================  ===  =====  ========  ==========================================================
-issue_valid       in   1      clk_core  Gather request
-issue_ready       out  1      clk_core  The block can accept a gather
+issue_valid       in   1      clk_core  Gather or reshuffle request
+issue_ready       out  1      clk_core  The block can accept a command
 issue_vd          in   5      clk_core  Destination register
 issue_vs2         in   5      clk_core  Source data register
 issue_vs1         in   5      clk_core  Index register, the first of the group
@@ -148,6 +150,8 @@ issue_sew         in   2      clk_core  Element width, 0: 8, 1: 16, 2: 32, 3: 64
 issue_vl          in   12     clk_core  Vector length in elements
 issue_vta         in   1      clk_core  Tail agnostic
 issue_ei16        in   1      clk_core  1 for vrgatherei16.vv (16-bit indices), 0 for vrgather.vv
+issue_reshuffle   in   1      clk_core  1 for a reshuffle of register issue_vd, 0 for a gather
+issue_old_sew     in   2      clk_core  Layout width of issue_vd before a reshuffle, coded as issue_sew
 issue_done_valid  out  1      clk_core  Completion, held until taken
 issue_done_ready  in   1      clk_core  The scalar core takes the completion
 issue_done_error  out  1      clk_core  1 when the encoding was reserved and nothing was written
@@ -272,6 +276,28 @@ k = i div 8 of that lane, in word w = k div (64/s), at byte offset
 l holds n_l elements of a gather, with n_l = ceil((vl - l) / 8) when vl > l
 and n_l = 0 otherwise.
 
+The placement of a register's bytes therefore depends on the element width
+at which it was written. Every register is laid out at one width, its layout
+width, which is the element width (EEW) of the access that last wrote it.
+Byte j of a register, numbered as in RVV 1.0 (byte j of element i at width s
+is register byte i * s/8 + j), lies where the formula above puts it for the
+layout width. The block keeps no record of layout widths. The vector core's
+dispatcher, which issues every access, keeps the layout width of each of the
+32 registers and issues a reshuffle (section 4.6) before any access at
+another width. For a gather this means the following.
+
+* vs2 and vd must be laid out at SEW, for both tail policies, since whole
+  tail words are not written and would keep bytes of the old layout.
+* Every register of the index group must be laid out at the index EEW (SEW,
+  or 16 for vrgatherei16.vv).
+* After the gather, vd is laid out at SEW.
+
+A gather whose operands are laid out at another width reads and keeps bytes
+from the wrong places. For example, v2 written at SEW 32 with element 0 =
+0x33221100 and element 1 = 0x77665544 has register byte 1 = 0x11 in lane 0,
+and a gather at SEW 8 that reads index 1 from it without a reshuffle returns
+0x44, the low byte of lane 1's word 0.
+
 4.2 Tails
 ---------
 
@@ -302,8 +328,9 @@ overlap each other (vs1 = vs2 is allowed).
 4.4 Issue and completion
 ------------------------
 
-One gather runs at a time. issue_ready is 1 when no gather is running, the
-block is out of reset and every lane can take a command. It falls at the
+One command, a gather or a reshuffle, runs at a time. issue_ready is 1 when
+no command is running, the block is out of reset and every lane can take a
+command. It falls at the
 acceptance edge and stays low until the completion has been handed over
 (issue_done_valid and issue_done_ready both 1). It can rise at that handover
 edge, so the next gather can be accepted at the edge after it.
@@ -351,6 +378,27 @@ divided by the sum of their C, and the figure is the lower of the two. It
 includes the issue and completion overheads and the fill and drain of the
 pipeline. The specification's limit is at least 4.0 elements per cycle, so a
 2048-element gather must reach issue_done_valid with C of at most 512.
+
+4.6 Reshuffle
+-------------
+
+A reshuffle rewrites register vd (issue_vd), laid out at width t
+(issue_old_sew), into the layout of width s (issue_sew). Every byte of the
+register keeps its RVV byte number and its value, and moves to the lane,
+word and offset that section 4.1 gives for width s. All 32 words of vd in
+every lane are written, each once, and only after every byte of the old
+layout has been read, so the register is converted in place. No other
+register is read or written.
+
+A reshuffle with t = s writes nothing and raises issue_done_valid at the
+edge after acceptance, as a gather with vl = 0. A reshuffle has no reserved
+encoding, and issue_done_error is 0. The fields issue_vs1, issue_vs2,
+issue_vl, issue_vta and issue_ei16 are ignored. As for a gather, the outside
+guarantees that no operand or load-store access touches vd while the
+reshuffle runs, and issue_done_valid rises once every lane has written its
+last word. A reshuffle has no latency figure and no rate target. Its cycle
+count from acceptance to completion is given in the *Spadebill-VXB
+Specification* (section 6.4).
 
 5 Register ring
 ===============
@@ -417,14 +465,14 @@ below.
 ========  =========================  =============================================================
 Register  Partition u_pair<k>        Top
 ========  =========================  =============================================================
-COUNTER0  Lane 2k source reads       Gathers completed, those with error and with vl = 0 included
+COUNTER0  Lane 2k source reads       Commands completed, reshuffles, errors and vl = 0 included
 COUNTER1  Lane 2k conflict cycles    Request crossbar losses, one per losing source lane per cycle
 COUNTER2  Lane 2k+1 source reads     Response crossbar losses, one per losing owner lane per cycle
 COUNTER3  Lane 2k+1 conflict cycles  Gathers completed with error
 ========  =========================  =============================================================
 
-A source read is a bank read granted to a queued gather request. A conflict
-cycle is a cycle in which the lane's queue may grant and at least one valid
+A source read is a bank read granted to a queued gather or reshuffle
+request. A conflict cycle is a cycle in which the lane's queue may grant and at least one valid
 queue entry finds its bank asked for by higher-ranked traffic, whether or not
 another entry is granted. The queue may grant when a response credit is left
 after the zero element sent in that cycle, if any, and the cycle is not the
@@ -699,25 +747,27 @@ arith_wr_wdata   in   128
 8.3 Sequencer ports (``seq_``)
 ------------------------------
 
-The sequencer broadcasts each dispatched gather to the four partitions and
-collects one done pulse per lane.
+The sequencer broadcasts each dispatched gather or reshuffle to the four
+partitions and collects one done pulse per lane.
 
-==============  ===  =====  ========  ==========================================================
-Port            Dir  Width  Clock     Meaning
-==============  ===  =====  ========  ==========================================================
-seq_top_alive   in   1      clk_core  The top is out of core reset (registered)
-seq_pair_alive  out  1      clk_core  The partition is out of core reset (registered)
-seq_cmd_valid   in   1      clk_core  Gather command
-seq_cmd_ready   out  1      clk_core  The partition can take a command (registered)
-seq_cmd_vd      in   5      clk_core  As issue_vd
-seq_cmd_vs1     in   5      clk_core  As issue_vs1
-seq_cmd_vs2     in   5      clk_core  As issue_vs2
-seq_cmd_sew     in   2      clk_core  As issue_sew
-seq_cmd_vl      in   12     clk_core  As issue_vl
-seq_cmd_vta     in   1      clk_core  As issue_vta
-seq_cmd_ei16    in   1      clk_core  As issue_ei16
-seq_done        out  2      clk_core  One-cycle pulse per lane when the lane has finished
-==============  ===  =====  ========  ==========================================================
+=================  ===  =====  ========  ==========================================================
+Port               Dir  Width  Clock     Meaning
+=================  ===  =====  ========  ==========================================================
+seq_top_alive      in   1      clk_core  The top is out of core reset (registered)
+seq_pair_alive     out  1      clk_core  The partition is out of core reset (registered)
+seq_cmd_valid      in   1      clk_core  Gather or reshuffle command
+seq_cmd_ready      out  1      clk_core  The partition can take a command (registered)
+seq_cmd_vd         in   5      clk_core  As issue_vd
+seq_cmd_vs1        in   5      clk_core  As issue_vs1
+seq_cmd_vs2        in   5      clk_core  As issue_vs2
+seq_cmd_sew        in   2      clk_core  As issue_sew
+seq_cmd_vl         in   12     clk_core  As issue_vl
+seq_cmd_vta        in   1      clk_core  As issue_vta
+seq_cmd_ei16       in   1      clk_core  As issue_ei16
+seq_cmd_reshuffle  in   1      clk_core  As issue_reshuffle
+seq_cmd_old_sew    in   2      clk_core  As issue_old_sew
+seq_done           out  2      clk_core  One-cycle pulse per lane when the lane has finished
+=================  ===  =====  ========  ==========================================================
 
 The command is a valid and ready transfer. The top holds seq_cmd_valid to a
 partition until that partition has taken the command. Because issue_ready
