@@ -29,7 +29,7 @@ run_layout = laypnr -no_splash -threads $(LAYOUT_THREADS) -log $(2) -exit $(1) >
 # ----------------------------------------------------------------------------
 # $(call run_simulation,FILES,TOP,PLUSARGS,LOG): one four-state run of a
 # netlist, with the cells' timing checks off. It fails on $error.
-run_simulation = poppy sim -f $(1) --top $(2) --timescale 1ns/1ps -nospecify $(3) > $(4) 2>&1 \
+run_simulation = poppy sim -f $(1) --top $(2) --timescale 1ns/1ps -nospecify --threads $(THREADS) $(3) > $(4) 2>&1 \
                  || { tail -n 30 $(4); exit 1; }
 
 # ----------------------------------------------------------------------------
