@@ -73,16 +73,15 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_pair0",
     "plusargs": [
-      "+test=gather",
+      "+test=gather+stale_tail",
       "+test=reserved",
       "+test=dependent",
       "+test=traffic",
       "+test=ring",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=latency",
+      "+test=core_reset+ring_reset",
+      "+test=latency+identity64",
       "+test=workload",
-      "+test=identity64",
+      "+test=phase_rate",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

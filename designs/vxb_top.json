@@ -72,16 +72,15 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=gather",
+      "+test=gather+stale_tail",
       "+test=reserved",
       "+test=dependent",
       "+test=traffic",
       "+test=ring",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=latency",
+      "+test=core_reset+ring_reset",
+      "+test=latency+identity64",
       "+test=workload",
-      "+test=identity64",
+      "+test=phase_rate",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -1051,7 +1051,11 @@ model. Its monitors check the following in every cycle of every run.
 * The testbench's own driver never presents two arithmetic accesses of one
   lane to one bank.
 
-The sign-off configuration of each level runs the twelve runs below.
+The sign-off configuration of each level runs the tests below in eleven
+runs. The sign-off command takes twelve runs at most, so a run can hold
+several tests joined by ``+`` (``+test=gather+stale_tail``,
+``+test=core_reset+ring_reset`` and ``+test=latency+identity64``), which
+then follow one another after one reset.
 
 .. list-table::
    :header-rows: 1
@@ -1065,6 +1069,13 @@ The sign-off configuration of each level runs the twelve runs below.
        words and lanes without elements occur. An index register also used
        as data, and two-register index groups. The sources are checked
        unchanged.
+   * - stale_tail
+     - A gather at SEW 64 leaves 0x5A in every byte of the response buffer
+       entry of word 0 in every lane. A gather of one element (vl = 1) into
+       v8 follows at SEW 8, 16 and 32 with each tail policy, over old bytes
+       of 0x3C. Word 0 of v8 in lane 0 must hold the element in its low
+       bytes and 0xFF (vta = 1) or 0x3C (vta = 0) in every other byte. The
+       word is compared with that value as well as with the model.
    * - reserved
      - vd = vs2, vd on the index group, an odd vs1 of a two-register group,
        vl above VLMAX at every SEW and vl = 0 at every SEW, with the
@@ -1108,6 +1119,11 @@ The sign-off configuration of each level runs the twelve runs below.
        with uniform random indices, vta = 1 and no traffic. Prints the rate
        of each index width and the lower as the rate figure, and fails below
        4.0. Its window gives the activity for power.
+   * - phase_rate
+     - The gathers of the workload run with vd one bank phase after vs1
+       (vd = vs1 + 1 mod 4, vd = 9 for the index register v4 and vd = 7 for
+       the group v2 and v3). Prints the rates in the same form and the lower
+       one as phase_gather_rate, and fails below 4.0.
    * - identity64
      - An identity gather of 256 elements at SEW 64 (vd = 9, vs1 = 4,
        vs2 = 6), printing its C. The same with 16-bit indices, and an

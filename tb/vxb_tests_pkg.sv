@@ -872,32 +872,113 @@ package vxb_tests_pkg;
     // Sustained uniform random gathers at SEW 8, also the power workload
     // ------------------------------------------------------------------------
 
-    task test_workload();
-      int  elements [2] = '{0, 0};
-      int  cycles   [2] = '{0, 0};
-      real rate     [2];
-      real worst;
-      preload_all();
-      write_random(6);
-      $display("FIGURE workload_start_ns %0d", int'($realtime));
+    // Four gathers of 2048 elements at SEW 8 per index width, vs2 = v6, with the index group at v4
+    // (8-bit) or v2 and v3 (16-bit) and vd as given for each width
+    task rate_gathers(int vd [2], output int elements [2], output int cycles [2]);
+      elements = '{0, 0};
+      cycles   = '{0, 0};
       for (int k = 0; k < 8; k++) begin
         bit ei16 = k[0];
-        int vd   = 8 + k % 2;
         write_index_group(ei16 ? 2 : 4, 0, ei16, 2);
-        run_gather(vd, ei16 ? 2 : 4, 6, 0, 2048, 1'b1, ei16);
+        run_gather(vd[ei16], ei16 ? 2 : 4, 6, 0, 2048, 1'b1, ei16);
         elements[ei16] += 2048;
         cycles[ei16]   += last_done_edge - last_accept_edge;
-        check_register(vd);
+        check_register(vd[ei16]);
       end
-      $display("FIGURE workload_end_ns %0d", int'($realtime));
+    endtask
+
+    function void report_rate(string figure, int elements [2], int cycles [2]);
+      real rate [2];
+      real worst;
       for (int w = 0; w < 2; w++) begin
         rate[w] = real'(elements[w]) / real'(cycles[w]);
         $display("gather rate, %0s indices: %0d elements in %0d cycles, %0.2f per cycle",
                  (w != 0) ? "16-bit" : "8-bit", elements[w], cycles[w], rate[w]);
       end
       worst = (rate[0] < rate[1]) ? rate[0] : rate[1];
-      $display("FIGURE gather_rate %0.2f", worst);
-      if (worst < RATE_LIMIT) fail($sformatf("gather rate %0.2f below the limit of %0.1f", worst, RATE_LIMIT));
+      $display("FIGURE %0s %0.2f", figure, worst);
+      if (worst < RATE_LIMIT) fail($sformatf("%0s %0.2f below the limit of %0.1f", figure, worst, RATE_LIMIT));
+    endfunction
+
+    task test_workload();
+      int elements [2];
+      int cycles   [2];
+      preload_all();
+      write_random(6);
+      $display("FIGURE workload_start_ns %0d", int'($realtime));
+      rate_gathers('{8, 9}, elements, cycles);
+      $display("FIGURE workload_end_ns %0d", int'($realtime));
+      report_rate("gather_rate", elements, cycles);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Rate with the banks of vd one phase after those of vs1
+    // ------------------------------------------------------------------------
+
+    // vd = 9 after v4 and vd = 7 after v2 and v3, so that vd = vs1 + 1 (mod 4) at both index widths
+    task test_phase_rate();
+      int elements [2];
+      int cycles   [2];
+      preload_all();
+      write_random(6);
+      rate_gathers('{9, 7}, elements, cycles);
+      report_rate("phase_gather_rate", elements, cycles);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Tail bytes over a response buffer entry left by the gather before
+    // ------------------------------------------------------------------------
+
+    function bit [63:0] repeated_byte(bit [7:0] value);
+      return {8{value}};
+    endfunction
+
+    function void fill_scratch(bit [63:0] value);
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        for (int w = 0; w < WORD_COUNT; w++) scratch[lane][w] = value;
+    endfunction
+
+    // A gather at SEW 64 leaves 0x5A in every byte of the buffer entry of word 0 in every lane. The next
+    // gather has one element (vl = 1), so lane 0 word 0 holds it in its low bytes and the rest is tail.
+    task test_stale_tail();
+      bit [63:0] expected;
+      bit [63:0] element_value;
+      int        tag;
+      preload_all();
+      for (int sew = 0; sew < 3; sew++) begin
+        int bytes = sew_bits(sew) / 8;
+        for (int vta = 0; vta < 2; vta++) begin
+          fill_scratch(repeated_byte(8'h5a));
+          write_scratch(6);
+          write_index_group(4, 3, 1'b0, 3);
+          run_gather(10, 4, 6, 3, 8, 1'b1, 1'b0);
+
+          // Element 5 of v7 as the source, index 5 in v2, old bytes 0x3C in v8
+          fill_scratch_random();
+          element_value = 64'h0000_0000_c3b2_a1d0 & ((64'h1 << sew_bits(sew)) - 1);
+          scratch_element(5, sew_bits(sew), element_value);
+          write_scratch(7);
+          fill_scratch('0);
+          scratch_element(0, sew_bits(sew), 64'd5);
+          write_scratch(2);
+          fill_scratch(repeated_byte(8'h3c));
+          write_scratch(8);
+          drain();
+
+          run_gather(8, 2, 7, sew, 1, vta[0], 1'b0);
+          tag = new_tag();
+          push_read(0, 8, 0, tag);
+          drain();
+          expected = (vta != 0) ? repeated_byte(8'hff) : repeated_byte(8'h3c);
+          for (int b = 0; b < bytes; b++) expected[8*b +: 8] = element_value[8*b +: 8];
+          $display("stale tail sew %0d vta %0d: v8 lane 0 word 0 %016h, expected %016h", sew_bits(sew), vta,
+                   tag_value[tag], expected);
+          if (tag_value[tag] !== expected)
+            fail($sformatf("v8 lane 0 word 0 after vl = 1 at SEW %0d, vta = %0d: %016h, expected %016h",
+                           sew_bits(sew), vta, tag_value[tag], expected));
+          check_register(8);
+        end
+      end
     endtask
 
     // ------------------------------------------------------------------------
@@ -984,9 +1065,10 @@ package vxb_tests_pkg;
       join
     endtask
 
-    task run_test();
-      case (test_name)
+    task run_one(string name);
+      case (name)
         "gather":     test_gather();
+        "stale_tail": test_stale_tail();
         "reserved":   test_reserved();
         "dependent":  test_dependent();
         "traffic":    test_traffic();
@@ -995,10 +1077,22 @@ package vxb_tests_pkg;
         "ring_reset": test_ring_reset();
         "latency":    test_latency();
         "workload":   test_workload();
+        "phase_rate": test_phase_rate();
         "identity64": test_identity64();
         "random":     test_random();
-        default:      fail($sformatf("unknown test %s", test_name));
+        default:      fail($sformatf("unknown test %s", name));
       endcase
+    endtask
+
+    // A run may name several tests joined by '+', which then follow one another after one reset
+    task run_test();
+      int first = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == "+") begin
+          run_one(test_name.substr(first, i - 1));
+          first = i + 1;
+        end
+      end
     endtask
 
     task run();
