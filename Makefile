@@ -280,6 +280,41 @@ xcheck-vxb_lane_pair: $(XCHECK)/vxb_lane_pair/passed
 xcheck-vxb_top: $(XCHECK)/vxb_top/passed
 xcheck: xcheck-vxb_lane_pair xcheck-vxb_top
 
+# ----------------------------------------------------------------------------
+# Core reset released late at one level
+# ----------------------------------------------------------------------------
+# The top's testbench under a wrapper that holds one level's reset
+# synchronizer back, which the sign-off bench may not do because it reaches
+# inside the design. The run is built with Verilator and run there and in
+# the simulator, and each log must end with BENCH PASS.
+RESET_SKEW         := $(BUILD)/reset_skew
+RESET_SKEW_BENCH   := tb/vxb_ref_pkg.sv tb/vxb_tb_if.sv tb/vxb_env_pkg.sv tb/vxb_tests_pkg.sv tb/vxb_tb.sv \
+                      tb/vxb_reset_skew_tb.sv
+RESET_SKEW_SOURCES := scripts/scan_flush_cells.sv $(TOP_RTL) rtl/models/fakeram_256x64.sv \
+                      rtl/models/fakeregfile_32x46.sv $(RESET_SKEW_BENCH)
+
+$(RESET_SKEW)/verilator.passed: $(RESET_SKEW_SOURCES)
+	rm -rf $(RESET_SKEW)/obj && mkdir -p $(RESET_SKEW)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+	  --Mdir $(RESET_SKEW)/obj --top-module vxb_reset_skew_tb -o bench $(RESET_SKEW_SOURCES) \
+	  > $(RESET_SKEW)/build.log 2>&1 || { tail -n 30 $(RESET_SKEW)/build.log; exit 1; }
+	$(RESET_SKEW)/obj/bench +test=reset_order +period_ns=1.0 > $(RESET_SKEW)/verilator.log 2>&1 || true
+	grep -h "^late release\|^ERROR" $(RESET_SKEW)/verilator.log
+	grep -v "^- " $(RESET_SKEW)/verilator.log | tail -n 1 | grep -qx "BENCH PASS"
+	touch $@
+
+$(RESET_SKEW)/simulator.passed: $(RESET_SKEW_SOURCES)
+	mkdir -p $(RESET_SKEW)
+	printf '%s\n' $(RESET_SKEW_SOURCES) > $(RESET_SKEW)/files.f
+	$(call run_simulation,$(RESET_SKEW)/files.f,vxb_reset_skew_tb,+test=reset_order +period_ns=1.0,\
+	  $(RESET_SKEW)/simulator.log)
+	grep -h "^late release\|^ERROR" $(RESET_SKEW)/simulator.log
+	tail -n 1 $(RESET_SKEW)/simulator.log | grep -qx "BENCH PASS"
+	touch $@
+
+.PHONY: reset-skew
+reset-skew: $(RESET_SKEW)/verilator.passed $(RESET_SKEW)/simulator.passed
+
 # The top's stages, which take the partition's abstract views, have rules of
 # their own.
 -include flow/vxb_top/stages.mk

@@ -982,11 +982,13 @@ become a test (*Gather Models*, section 2.6). The first resets the partition
 alone, with the testbench acting as the top, and checks that the partition
 clears its link state, sends its initial credits again and waits for new
 request credits. The second releases the partition two edges before the top
-and checks that no credit pulse leaves before seq_top_alive is seen. The top-level testbench can neither reset one level
-alone nor skew the releases, so both tests need a partition-level testbench,
-which does not exist yet. They are open. The first test would not show that
-the top keeps its link state over a reset of the partition, because it
-drives the top's side itself.
+and checks that no credit pulse leaves before seq_top_alive is seen. The
+top-level testbench cannot reset one level alone, so the first test needs a
+partition-level testbench, which does not exist yet, and is open. It would
+not show that the top keeps its link state over a reset of the partition,
+because it drives the top's side itself. The second is run at the top
+through its effect (run reset_order, section 15.1). The credit pulses are
+not seen there, but a lost credit makes the gathers after the release slower.
 
 14.4 Not modelled
 -----------------
@@ -1133,6 +1135,35 @@ then follow one another after one reset.
        them reserved, with random traffic on the other registers, random
        completion and ring stalls, and ring reads alongside.
 
+A second top module, ``vxb_reset_skew_tb``, wraps the same testbench and
+holds the first stage of one level's core reset synchronizer low for some
+edges after rst_core_n rises, so that this level leaves reset after the
+others. It reaches inside the design, which the sign-off command does not
+allow in the runs above, so ``make reset-skew`` builds it with Verilator and
+runs it there and in the simulator. The sign-off configuration of the top
+names it as a second bench, which counts for the coverage and mutant checks.
+Its one run is described below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Checks
+   * - reset_order
+     - Five core resets, each with a gather of 2048 elements at SEW 8 and
+       uniform random indices held on the issue port, so that it is
+       accepted at the first edge that issue_ready allows. The first
+       releases every level together, the others release u_pair3 2 and 5
+       edges after the top and the top 2 and 5 edges after the partitions.
+       Each lane's operand and load-store readies must stay low until R3 of
+       its own partition and be up at that edge, and issue_ready must stay
+       low until the ports of every level are open and be up by R4 of the
+       last level. After each reset the gather's data are checked, its C
+       may not exceed that of the aligned release, and an identity gather
+       of 256 elements at SEW 64 must take the same C as after the aligned
+       release, so that no credit has been lost.
+
 15.2 Results
 ------------
 
@@ -1176,7 +1207,9 @@ full ring (*Testbench, coverage and mutants on RTL*, sections 3 and 4).
   request-loss counter is run through its wrap.
 * Credits, initial credit pulses and alive signals are not visible at the
   top's ports, and are checked only through their effect on gathers. The
-  two cases of section 14.3 need a partition-level testbench and are open.
+  reset of one level alone (section 14.3) needs a partition-level testbench
+  and is open. A late release of one level is run at the top (reset_order),
+  where it shows only as lost rate or a wrong result.
 * Where the order is free, a result is checked against the set of allowed
   values, so the testbench does not show that each allowed outcome occurs.
 * A run fails when arith_rd_ready falls out of reset. The ECO lowers it, so

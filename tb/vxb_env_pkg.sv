@@ -398,20 +398,39 @@ package vxb_env_pkg;
                        ports.arith_rd_rvalid, ports.lsu_rsp_valid, ports.issue_done_valid));
     endfunction
 
-    // Readies after a core reset: operand and load-store at R3, issue at R4
+    // Edges by which each level leaves core reset after the others: u_pair0 to u_pair3, then the top
+    int level_delay [NUM_PAIRS + 1] = '{0, 0, 0, 0, 0};
+    bit issue_up_seen = 1'b0;
+
+    // Readies after a core reset: a lane's operand and load-store ports at R3 of its partition, issue at
+    // R4. With a level late, issue_ready stays low until every level's ports are open and rises by R4 of
+    // the last level.
     function void check_release_edges();
       int edge_number = ports.cycle - core_release;
-      bit operand_up  = (&ports.arith_rd_ready) && (&ports.arith_wr_ready) && (&ports.lsu_req_ready);
-      bit operand_any = (|ports.arith_rd_ready) || (|ports.arith_wr_ready) || (|ports.lsu_req_ready);
+      int last        = 0;
+      int issue_first;
       if (core_release < 0) return;
-      if (edge_number < 3 && (operand_any || ports.issue_ready === 1'b1))
-        fail($sformatf("port ready at R%0d after the core reset", edge_number));
-      if (edge_number == 3 && !operand_up)
-        fail($sformatf("operand readies not all up at R3: rd %h wr %h lsu %h", ports.arith_rd_ready, ports.arith_wr_ready,
-                       ports.lsu_req_ready));
-      if (edge_number == 3 && ports.issue_ready === 1'b1) fail("issue ready at R3 after the core reset");
-      if (edge_number == 4) begin
-        if (ports.issue_ready !== 1'b1) fail("issue ready not up at R4 after the core reset");
+      foreach (level_delay[level]) if (level_delay[level] > last) last = level_delay[level];
+      issue_first = (last == 0) ? 4 : 3 + last;
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        int opening = 3 + level_delay[lane / LANES_PER_PAIR];
+        bit up  = (&ports.arith_rd_ready[READ_PORTS*lane +: READ_PORTS]) && ports.arith_wr_ready[lane] &&
+                  ports.lsu_req_ready[lane];
+        bit any = (|ports.arith_rd_ready[READ_PORTS*lane +: READ_PORTS]) || ports.arith_wr_ready[lane] ||
+                  ports.lsu_req_ready[lane];
+        if (edge_number < opening && any)
+          fail($sformatf("lane %0d port ready at R%0d after the core reset, before R%0d", lane, edge_number, opening));
+        if (edge_number == opening && !up)
+          fail($sformatf("lane %0d operand readies not all up at R%0d: rd %h wr %b lsu %b", lane, edge_number,
+                         ports.arith_rd_ready[READ_PORTS*lane +: READ_PORTS], ports.arith_wr_ready[lane],
+                         ports.lsu_req_ready[lane]));
+      end
+      if (edge_number < issue_first && ports.issue_ready === 1'b1)
+        fail($sformatf("issue ready at R%0d after the core reset, before R%0d", edge_number, issue_first));
+      if (edge_number == issue_first) issue_up_seen = 1'b0;
+      if (ports.issue_ready === 1'b1) issue_up_seen = 1'b1;
+      if (edge_number == 4 + last) begin
+        if (!issue_up_seen) fail($sformatf("issue ready not up by R%0d after the core reset", edge_number));
         core_release = -1;
       end
     endfunction

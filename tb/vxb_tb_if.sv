@@ -134,6 +134,12 @@ interface vxb_tb_if;
     pin_ring_out_ready     = ring_out_ready;
   end
 
+  // Late reset release of one level, applied by the wrapper of vxb_reset_skew_tb, which marks itself
+  // present. Level 0 to 3 is u_pair<k>, level 4 the top.
+  bit                                     skew_present     = 1'b0;
+  int                                     late_level       = -1;
+  int                                     late_edges       = 0;
+
   // Rising edges counted per clock
   int                                     cycle            = 0;
   int                                     ring_cycle       = 0;

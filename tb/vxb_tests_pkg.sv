@@ -841,6 +841,75 @@ package vxb_tests_pkg;
     endtask
 
     // ------------------------------------------------------------------------
+    // Core reset released late at one level
+    // ------------------------------------------------------------------------
+
+    // A core reset with a gather of 2048 elements at SEW 8 held on the issue port and released with one
+    // level late, then an identity gather at SEW 64 once every initial credit has been sent
+    task late_release_gathers(int level, int edges, output int random_cycles, output int identity_cycles,
+                              output int issue_edge);
+      int release_edge;
+      @(negedge ports.clk_core);
+      ports.rst_core_n = 1'b0;
+      issue(8, 4, 6, 0, 2048, 1'b1, 1'b0);
+      core_wait(4);
+      ports.late_level = level;
+      ports.late_edges = edges;
+      foreach (level_delay[k]) level_delay[k] = (k == level) ? edges : 0;
+      @(negedge ports.clk_core);
+      ports.rst_core_n = 1'b1;
+      core_release     = ports.cycle;
+      release_edge     = ports.cycle;
+      while (issue_pending) @(negedge ports.clk_core);
+      issue_edge = accept_edge - release_edge;
+      wait_gather();
+      random_cycles = last_done_edge - last_accept_edge;
+      check_register(8);
+      ports.late_edges = 0;
+      foreach (level_delay[k]) level_delay[k] = 0;
+      run_gather(9, 2, 6, 3, 256, 1'b1, 1'b0);
+      identity_cycles = last_done_edge - last_accept_edge;
+      check_register(9);
+    endtask
+
+    task test_reset_order();
+      int    levels [4] = '{3, 3, 4, 4};
+      int    delays [4] = '{2, 5, 2, 5};
+      int    aligned_random;
+      int    aligned_identity;
+      int    aligned_issue;
+      int    random_cycles;
+      int    identity_cycles;
+      int    issue_edge;
+      string name;
+      if (!ports.skew_present) begin
+        fail("reset_order runs only under vxb_reset_skew_tb, which holds a level's reset back");
+        return;
+      end
+      preload_all();
+      write_random(6);
+      write_index_group(4, 0, 1'b0, 2);
+      write_index_group(2, 3, 1'b0, 3);
+
+      late_release_gathers(-1, 0, aligned_random, aligned_identity, aligned_issue);
+      $display("late release none: issue accepted at R%0d, C %0d for 2048 random elements at SEW 8, C %0d for the identity at SEW 64",
+               aligned_issue, aligned_random, aligned_identity);
+
+      foreach (levels[k]) begin
+        name = (levels[k] == 4) ? "top" : $sformatf("u_pair%0d", levels[k]);
+        late_release_gathers(levels[k], delays[k], random_cycles, identity_cycles, issue_edge);
+        $display("late release %0s by %0d edges: issue accepted at R%0d, C %0d for 2048 random elements at SEW 8, C %0d for the identity at SEW 64",
+                 name, delays[k], issue_edge, random_cycles, identity_cycles);
+        if (random_cycles > aligned_random)
+          fail($sformatf("random gather took %0d cycles with %0s %0d edges late, %0d with an aligned release",
+                         random_cycles, name, delays[k], aligned_random));
+        if (identity_cycles != aligned_identity)
+          fail($sformatf("identity gather took %0d cycles after %0s left reset %0d edges late, %0d after an aligned release",
+                         identity_cycles, name, delays[k], aligned_identity));
+      end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Conflict-free latency from index read to bank write
     // ------------------------------------------------------------------------
 
@@ -1067,20 +1136,21 @@ package vxb_tests_pkg;
 
     task run_one(string name);
       case (name)
-        "gather":     test_gather();
-        "stale_tail": test_stale_tail();
-        "reserved":   test_reserved();
-        "dependent":  test_dependent();
-        "traffic":    test_traffic();
-        "ring":       test_ring();
-        "core_reset": test_core_reset();
-        "ring_reset": test_ring_reset();
-        "latency":    test_latency();
-        "workload":   test_workload();
-        "phase_rate": test_phase_rate();
-        "identity64": test_identity64();
-        "random":     test_random();
-        default:      fail($sformatf("unknown test %s", name));
+        "gather":      test_gather();
+        "stale_tail":  test_stale_tail();
+        "reserved":    test_reserved();
+        "dependent":   test_dependent();
+        "traffic":     test_traffic();
+        "ring":        test_ring();
+        "core_reset":  test_core_reset();
+        "ring_reset":  test_ring_reset();
+        "reset_order": test_reset_order();
+        "latency":     test_latency();
+        "workload":    test_workload();
+        "phase_rate":  test_phase_rate();
+        "identity64":  test_identity64();
+        "random":      test_random();
+        default:       fail($sformatf("unknown test %s", name));
       endcase
     endtask
 
