@@ -3,6 +3,7 @@
   "files": [
     "rtl/vxb_pkg.sv",
     "rtl/lane/vxb_bank_grant.sv",
+    "rtl/lane/vxb_chunk_address.sv",
     "rtl/lane/vxb_credit_source.sv",
     "rtl/lane/vxb_dest_write.sv",
     "rtl/lane/vxb_gated_fifo.sv",

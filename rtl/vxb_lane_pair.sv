@@ -51,6 +51,8 @@ module vxb_lane_pair
   input  logic [VL_W-1:0]                            seq_cmd_vl,
   input  logic                                       seq_cmd_vta,
   input  logic                                       seq_cmd_ei16,
+  input  logic                                       seq_cmd_reshuffle,
+  input  logic [SEW_W-1:0]                           seq_cmd_old_sew,
   output logic [LANES_PER_PAIR-1:0]                   seq_done,
 
   // Request crossbar, this pair's lanes as sources
@@ -167,6 +169,9 @@ module vxb_lane_pair
   logic [VL_W-1:0]           cmd_vl;
   logic                      cmd_vta;
   logic                      cmd_ei16;
+  logic                      cmd_reshuffle;
+  logic [SEW_W-1:0]          cmd_old_sew;
+  logic [SEW_W-1:0]          cmd_chunk_sew;
   logic [LANES_PER_PAIR-1:0] lane_done;
   logic [LANES_PER_PAIR-1:0] done_seen;
   logic                      busy;
@@ -190,7 +195,13 @@ module vxb_lane_pair
     end
   end
 
-  // The fields stay in place for the whole gather
+  // A reshuffle reads no index, so its vl is taken as 0 and every lane's plan
+  // has no elements. Its data move in chunks of the smaller layout width.
+  logic [SEW_W-1:0] chunk_sew;
+
+  assign chunk_sew = (seq_cmd_reshuffle && (seq_cmd_old_sew < seq_cmd_sew)) ? seq_cmd_old_sew : seq_cmd_sew;
+
+  // The fields stay in place for the whole command
   vxb_clock_gate u_cmd_gate (
     .clk         (clk_core),
     .enable      (cmd_accept),
@@ -199,13 +210,16 @@ module vxb_lane_pair
   );
 
   always_ff @(posedge cmd_clk) begin
-    cmd_vd   <= seq_cmd_vd;
-    cmd_vs1  <= seq_cmd_vs1;
-    cmd_vs2  <= seq_cmd_vs2;
-    cmd_sew  <= seq_cmd_sew;
-    cmd_vl   <= seq_cmd_vl;
-    cmd_vta  <= seq_cmd_vta;
-    cmd_ei16 <= seq_cmd_ei16;
+    cmd_vd        <= seq_cmd_vd;
+    cmd_vs1       <= seq_cmd_vs1;
+    cmd_vs2       <= seq_cmd_vs2;
+    cmd_sew       <= seq_cmd_sew;
+    cmd_vl        <= seq_cmd_reshuffle ? '0 : seq_cmd_vl;
+    cmd_vta       <= seq_cmd_vta;
+    cmd_ei16      <= seq_cmd_ei16;
+    cmd_reshuffle <= seq_cmd_reshuffle;
+    cmd_old_sew   <= seq_cmd_old_sew;
+    cmd_chunk_sew <= chunk_sew;
   end
 
   assign seq_done = lane_done & {LANES_PER_PAIR{port_rst_n}};
@@ -241,6 +255,9 @@ module vxb_lane_pair
     .cmd_vl          (cmd_vl),
     .cmd_vta         (cmd_vta),
     .cmd_ei16        (cmd_ei16),
+    .cmd_reshuffle   (cmd_reshuffle),
+    .cmd_old_sew     (cmd_old_sew),
+    .cmd_chunk_sew   (cmd_chunk_sew),
     .done            (lane_done[0]),
     .arith_rd_valid  (arith_rd_valid[0*READ_PORTS +: READ_PORTS]),
     .arith_rd_ready  (rd_ready[0*READ_PORTS +: READ_PORTS]),
@@ -290,6 +307,9 @@ module vxb_lane_pair
     .cmd_vl          (cmd_vl),
     .cmd_vta         (cmd_vta),
     .cmd_ei16        (cmd_ei16),
+    .cmd_reshuffle   (cmd_reshuffle),
+    .cmd_old_sew     (cmd_old_sew),
+    .cmd_chunk_sew   (cmd_chunk_sew),
     .done            (lane_done[1]),
     .arith_rd_valid  (arith_rd_valid[1*READ_PORTS +: READ_PORTS]),
     .arith_rd_ready  (rd_ready[1*READ_PORTS +: READ_PORTS]),

@@ -36,7 +36,7 @@ module vxb_top
   output logic [NUM_LANES-1:0]                   lsu_rsp_valid,
   output logic [NUM_LANES*DATA_W-1:0]            lsu_rsp_rdata,
 
-  // Gather issue and completion, west edge
+  // Gather and reshuffle issue and completion, west edge
   input  logic                                   issue_valid,
   output logic                                   issue_ready,
   input  logic [REG_W-1:0]                       issue_vd,
@@ -46,6 +46,8 @@ module vxb_top
   input  logic [VL_W-1:0]                        issue_vl,
   input  logic                                   issue_vta,
   input  logic                                   issue_ei16,
+  input  logic                                   issue_reshuffle,
+  input  logic [SEW_W-1:0]                       issue_old_sew,
   output logic                                   issue_done_valid,
   input  logic                                   issue_done_ready,
   output logic                                   issue_done_error,
@@ -134,11 +136,17 @@ module vxb_top
   logic [VL_W-1:0]      cmd_vl;
   logic                 cmd_vta;
   logic                 cmd_ei16;
+  logic                 cmd_reshuffle;
+  logic [SEW_W-1:0]     cmd_old_sew;
+  logic [SEW_W-1:0]     cmd_chunk_sew;
   logic [NUM_LANES-1:0] lane_done;
   logic                 count_enable;
   logic                 count_active;
   logic                 completion;
   logic                 completion_error;
+  logic                 collected;
+  logic                 collecting;
+  logic                 drain_start;
 
   vxb_sequencer u_sequencer (
     .clk              (clk_core),
@@ -154,6 +162,8 @@ module vxb_top
     .issue_vl         (issue_vl),
     .issue_vta        (issue_vta),
     .issue_ei16       (issue_ei16),
+    .issue_reshuffle  (issue_reshuffle),
+    .issue_old_sew    (issue_old_sew),
     .issue_done_valid (issue_done_valid),
     .issue_done_ready (issue_done_ready),
     .issue_done_error (issue_done_error),
@@ -166,7 +176,13 @@ module vxb_top
     .cmd_vl           (cmd_vl),
     .cmd_vta          (cmd_vta),
     .cmd_ei16         (cmd_ei16),
+    .cmd_reshuffle    (cmd_reshuffle),
+    .cmd_old_sew      (cmd_old_sew),
+    .cmd_chunk_sew    (cmd_chunk_sew),
     .lane_done        (lane_done),
+    .collected        (collected),
+    .collecting       (collecting),
+    .drain_start      (drain_start),
     .count_enable     (count_enable),
     .count_active     (count_active),
     .completion       (completion),
@@ -221,40 +237,54 @@ module vxb_top
   logic [NUM_LANES-1:0]             word_valid;
   logic [NUM_LANES*XBAR_WORD_W-1:0] word_payload;
   logic [NUM_LANES-1:0]             word_credit;
+  logic [NUM_LANES-1:0]             word_credit_ready;
+  logic [NUM_LANES-1:0]             drain_read;
+  logic [NUM_LANES-1:0]             buffer_full;
   logic [NUM_LANES-1:0]             response_loss;
 
   vxb_rsp_xbar u_rsp_xbar (
-    .clk           (clk_core),
-    .rst_n         (core_rst_n_sync),
-    .port_rst_n    (core_port_rst_n),
-    .scan_en       (scan_en),
-    .sew           (cmd_sew),
-    .owner_alive   (lane_alive),
-    .owner_valid   (owner_rsp_valid),
-    .owner_payload (owner_rsp_payload),
-    .owner_credit  (owner_rsp_credit),
-    .word_credit   (word_credit),
-    .write         (buffer_write),
-    .write_word    (buffer_word),
-    .write_mask    (buffer_mask),
-    .write_data    (buffer_data),
-    .loss          (response_loss)
+    .clk               (clk_core),
+    .rst_n             (core_rst_n_sync),
+    .port_rst_n        (core_port_rst_n),
+    .scan_en           (scan_en),
+    .sew               (cmd_chunk_sew),
+    .collecting        (collecting),
+    .owner_alive       (lane_alive),
+    .owner_valid       (owner_rsp_valid),
+    .owner_payload     (owner_rsp_payload),
+    .owner_credit      (owner_rsp_credit),
+    .word_credit       (word_credit),
+    .word_credit_ready (word_credit_ready),
+    .drain_read        (drain_read),
+    .write             (buffer_write),
+    .write_word        (buffer_word),
+    .write_mask        (buffer_mask),
+    .write_data        (buffer_data),
+    .loss              (response_loss)
   );
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_buffer
     vxb_rsp_buffer u_buffer (
-      .clk          (clk_core),
-      .rst_n        (core_rst_n_sync),
-      .port_rst_n   (core_port_rst_n),
-      .scan_en      (scan_en),
-      .write        (buffer_write[lane]),
-      .write_word   (buffer_word[lane*WORD_W +: WORD_W]),
-      .write_mask   (buffer_mask[lane*8 +: 8]),
-      .write_data   (buffer_data[lane*DATA_W +: DATA_W]),
-      .word_valid   (word_valid[lane]),
-      .word_payload (word_payload[lane*XBAR_WORD_W +: XBAR_WORD_W])
+      .clk               (clk_core),
+      .rst_n             (core_rst_n_sync),
+      .port_rst_n        (core_port_rst_n),
+      .scan_en           (scan_en),
+      .write             (buffer_write[lane]),
+      .write_word        (buffer_word[lane*WORD_W +: WORD_W]),
+      .write_mask        (buffer_mask[lane*8 +: 8]),
+      .write_data        (buffer_data[lane*DATA_W +: DATA_W]),
+      .chunk_sew         (cmd_chunk_sew),
+      .collecting        (collecting),
+      .full              (buffer_full[lane]),
+      .drain_start       (drain_start),
+      .word_credit_ready (word_credit_ready[lane]),
+      .drain_read        (drain_read[lane]),
+      .word_valid        (word_valid[lane]),
+      .word_payload      (word_payload[lane*XBAR_WORD_W +: XBAR_WORD_W])
     );
   end
+
+  assign collected = &buffer_full;
 
   // --------------------------------------------------------------------------
   // Counters and ring node
@@ -362,6 +392,8 @@ module vxb_top
     .seq_cmd_vl           (cmd_vl),
     .seq_cmd_vta          (cmd_vta),
     .seq_cmd_ei16         (cmd_ei16),
+    .seq_cmd_reshuffle    (cmd_reshuffle),
+    .seq_cmd_old_sew      (cmd_old_sew),
     .seq_done             (lane_done[0*PAIR_LANES +: PAIR_LANES]),
     .xbar_req_out_valid   (source_valid[0*PAIR_LANES +: PAIR_LANES]),
     .xbar_req_out_payload (source_payload[0*PAIR_LANES*XBAR_REQ_W +: PAIR_LANES*XBAR_REQ_W]),
@@ -425,6 +457,8 @@ module vxb_top
     .seq_cmd_vl           (cmd_vl),
     .seq_cmd_vta          (cmd_vta),
     .seq_cmd_ei16         (cmd_ei16),
+    .seq_cmd_reshuffle    (cmd_reshuffle),
+    .seq_cmd_old_sew      (cmd_old_sew),
     .seq_done             (lane_done[1*PAIR_LANES +: PAIR_LANES]),
     .xbar_req_out_valid   (source_valid[1*PAIR_LANES +: PAIR_LANES]),
     .xbar_req_out_payload (source_payload[1*PAIR_LANES*XBAR_REQ_W +: PAIR_LANES*XBAR_REQ_W]),
@@ -488,6 +522,8 @@ module vxb_top
     .seq_cmd_vl           (cmd_vl),
     .seq_cmd_vta          (cmd_vta),
     .seq_cmd_ei16         (cmd_ei16),
+    .seq_cmd_reshuffle    (cmd_reshuffle),
+    .seq_cmd_old_sew      (cmd_old_sew),
     .seq_done             (lane_done[2*PAIR_LANES +: PAIR_LANES]),
     .xbar_req_out_valid   (source_valid[2*PAIR_LANES +: PAIR_LANES]),
     .xbar_req_out_payload (source_payload[2*PAIR_LANES*XBAR_REQ_W +: PAIR_LANES*XBAR_REQ_W]),
@@ -551,6 +587,8 @@ module vxb_top
     .seq_cmd_vl           (cmd_vl),
     .seq_cmd_vta          (cmd_vta),
     .seq_cmd_ei16         (cmd_ei16),
+    .seq_cmd_reshuffle    (cmd_reshuffle),
+    .seq_cmd_old_sew      (cmd_old_sew),
     .seq_done             (lane_done[3*PAIR_LANES +: PAIR_LANES]),
     .xbar_req_out_valid   (source_valid[3*PAIR_LANES +: PAIR_LANES]),
     .xbar_req_out_payload (source_payload[3*PAIR_LANES*XBAR_REQ_W +: PAIR_LANES*XBAR_REQ_W]),

@@ -68,7 +68,7 @@ module xcheck_tb;
   wire  [64*LANES-1:0]    lsu_rsp_rdata;
 
 `ifdef XCHECK_TOP
-  // Gather issue
+  // Gather and reshuffle issue
   logic        issue_valid      = 1'b0;
   logic [4:0]  issue_vd         = '0;
   logic [4:0]  issue_vs1        = '0;
@@ -77,6 +77,8 @@ module xcheck_tb;
   logic [11:0] issue_vl         = '0;
   logic        issue_ei16       = 1'b0;
   logic        issue_vta        = 1'b0;
+  logic        issue_reshuffle  = 1'b0;
+  logic [1:0]  issue_old_sew    = '0;
   logic        issue_done_ready = 1'b1;
   wire         issue_ready;
   wire         issue_done_valid;
@@ -94,6 +96,8 @@ module xcheck_tb;
   logic [11:0]  seq_cmd_vl          = '0;
   logic         seq_cmd_ei16        = 1'b0;
   logic         seq_cmd_vta         = 1'b0;
+  logic         seq_cmd_reshuffle   = 1'b0;
+  logic [1:0]   seq_cmd_old_sew     = '0;
   logic         seq_top_alive       = 1'b0;
   wire          seq_cmd_ready;
   wire  [1:0]   seq_done;

@@ -15,6 +15,7 @@ module vxb_dest_write
   input  logic                       cmd_new,
   input  logic [REG_W-1:0]           cmd_vd,
   input  logic                       cmd_vta,
+  input  logic                       cmd_reshuffle,
   input  logic                       plan_no_elements,
   input  logic                       plan_several_elements,
   input  logic [VL_W-LANE_W-1:0]     plan_last_slot,
@@ -42,6 +43,7 @@ module vxb_dest_write
   localparam int SLOT_W     = VL_W - LANE_W;
   localparam int BYTES      = DATA_W / 8;
   localparam int BUFFER_W   = WORD_W + DATA_W;
+  localparam int WORDS      = 1 << WORD_W;
 
   // --------------------------------------------------------------------------
   // Gather registers
@@ -58,9 +60,10 @@ module vxb_dest_write
     .gated_clk   (plan_clk)
   );
 
+  // A reshuffle writes whole words and keeps no tail
   always_ff @(posedge plan_clk) begin
     last_word  <= plan_last_word;
-    tail_bytes <= plan_tail_bytes;
+    tail_bytes <= cmd_reshuffle ? '0 : plan_tail_bytes;
   end
 
   // Old contents of the last word, for vta = 0
@@ -189,10 +192,11 @@ module vxb_dest_write
   // Completion
   // --------------------------------------------------------------------------
 
-  // Every arriving word carries one new element, so the lane is done when
-  // it has written as many words as it has elements. words_after counts the
-  // writes that follow the next one, and both counts are prepared ahead of
-  // the bank grant, which then only selects.
+  // Every arriving word of a gather carries one new element, so the lane is
+  // done when it has written as many words as it has elements. A reshuffle
+  // sends every word of vd once. words_after counts the writes that follow
+  // the next one, and both counts are prepared ahead of the bank grant, which
+  // then only selects.
   logic [SLOT_W-1:0]    words_after;
   logic                 last_left;
 
@@ -202,8 +206,11 @@ module vxb_dest_write
       last_left   <= 1'b0;
       done        <= 1'b0;
     end else begin
-      done <= (cmd_new && plan_no_elements) || (dest_grant && last_left);
-      if (cmd_new) begin
+      done <= (cmd_new && plan_no_elements && !cmd_reshuffle) || (dest_grant && last_left);
+      if (cmd_new && cmd_reshuffle) begin
+        words_after <= SLOT_W'(WORDS - 1);
+        last_left   <= 1'b0;
+      end else if (cmd_new) begin
         words_after <= plan_last_slot;
         last_left   <= !plan_no_elements && !plan_several_elements;
       end else if (dest_grant) begin

@@ -1,6 +1,6 @@
 // ============================================================================
 // vxb_index_unit.sv
-// Index reads, decode and gather requests of one lane
+// Index reads, decode and crossbar requests of one lane
 // ============================================================================
 
 module vxb_index_unit
@@ -11,13 +11,18 @@ module vxb_index_unit
   input  logic                             clk,
   input  logic                             rst_n,
   input  logic                             scan_en,
+  input  logic [LANE_W-1:0]                lane_number,
 
   // Command and its plan
   input  logic                             cmd_new,
+  input  logic [REG_W-1:0]                 cmd_vd,
   input  logic [REG_W-1:0]                 cmd_vs1,
   input  logic [REG_W-1:0]                 cmd_vs2,
   input  logic [SEW_W-1:0]                 cmd_sew,
   input  logic                             cmd_ei16,
+  input  logic                             cmd_reshuffle,
+  input  logic [SEW_W-1:0]                 cmd_old_sew,
+  input  logic [SEW_W-1:0]                 cmd_chunk_sew,
   input  logic                             plan_no_elements,
   input  logic                             plan_several_elements,
   input  logic [VL_W-LANE_W-1:0]           plan_last_slot,
@@ -134,11 +139,17 @@ module vxb_index_unit
   logic                   ok_step;
   logic                   request_decoded;
   logic                   zero_decoded;
+  logic                   chunk_send;
+  logic                   credit_taken;
 
   assign request_credits_base = request_credits + CREDIT_W'(credit_in) + CREDIT_W'(zero_returned);
   assign zero_space_base      = zero_space + ZERO_W'(req_out_valid) + ZERO_W'(zero_release);
   assign ok_stay              = (request_credits_base != '0) && (zero_space_base != '0);
   assign ok_step              = (request_credits_base > CREDIT_W'(1)) && (zero_space_base > ZERO_W'(1));
+
+  // A reshuffle chunk takes a credit and a zero slot as an index read does.
+  // Its slot comes back with req_out_valid one cycle later.
+  assign credit_taken = index_read || chunk_send;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -150,9 +161,9 @@ module vxb_index_unit
     end else begin
       credit_in       <= req_out_credit;
       zero_returned   <= zero_decoded;
-      request_credits <= request_credits_base - CREDIT_W'(index_read);
-      zero_space      <= zero_space_base - ZERO_W'(index_read);
-      credits_ok      <= index_read ? ok_step : ok_stay;
+      request_credits <= request_credits_base - CREDIT_W'(credit_taken);
+      zero_space      <= zero_space_base - ZERO_W'(credit_taken);
+      credits_ok      <= credit_taken ? ok_step : ok_stay;
     end
   end
 
@@ -352,6 +363,46 @@ module vxb_index_unit
   assign zero_decoded    = read_valid && out_of_range;
 
   // --------------------------------------------------------------------------
+  // Reshuffle chunks
+  // --------------------------------------------------------------------------
+
+  // A reshuffle reads no index. The lane asks for the 256 bytes of its own
+  // slice of vd in 256 >> chunk_sew chunks, one a cycle while a credit is left.
+  logic                   moving;
+  logic [7:0]             chunk;
+  logic [7:0]             chunk_last;
+  xbar_req_t              chunk_request;
+
+  assign chunk_last = 8'hff >> cmd_chunk_sew;
+  assign chunk_send = moving && credits_ok;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      moving <= 1'b0;
+      chunk  <= '0;
+    end else if (cmd_new) begin
+      moving <= cmd_reshuffle;
+    end else if (chunk_send) begin
+      if (chunk == chunk_last) begin
+        moving <= 1'b0;
+        chunk  <= '0;
+      end else begin
+        chunk <= chunk + 1'b1;
+      end
+    end
+  end
+
+  vxb_chunk_address u_chunk_address (
+    .chunk       (chunk),
+    .lane_number (lane_number),
+    .vd          (cmd_vd),
+    .sew         (cmd_sew),
+    .old_sew     (cmd_old_sew),
+    .chunk_sew   (cmd_chunk_sew),
+    .request     (chunk_request)
+  );
+
+  // --------------------------------------------------------------------------
   // Request register and zero elements
   // --------------------------------------------------------------------------
 
@@ -361,19 +412,19 @@ module vxb_index_unit
     if (!rst_n) begin
       req_out_valid <= 1'b0;
     end else begin
-      req_out_valid <= request_decoded;
+      req_out_valid <= request_decoded || chunk_send;
     end
   end
 
   vxb_clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (read_valid),
+    .enable      (read_valid || chunk_send),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
   );
 
   always_ff @(posedge request_clk) begin
-    req_out <= request;
+    req_out <= read_valid ? request : chunk_request;
   end
 
   // A zero element enters the response path from the registers, one cycle

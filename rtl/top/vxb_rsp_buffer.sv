@@ -17,6 +17,14 @@ module vxb_rsp_buffer
   input  logic [7:0]             write_mask,
   input  logic [DATA_W-1:0]      write_data,
 
+  // Reshuffle collection and drain
+  input  logic [SEW_W-1:0]       chunk_sew,
+  input  logic                   collecting,
+  output logic                   full,
+  input  logic                   drain_start,
+  input  logic                   word_credit_ready,
+  output logic                   drain_read,
+
   // Accumulated word toward the destination lane
   output logic                   word_valid,
   output logic [XBAR_WORD_W-1:0] word_payload
@@ -70,6 +78,54 @@ module vxb_rsp_buffer
   );
 
   // --------------------------------------------------------------------------
+  // Reshuffle count and drain
+  // --------------------------------------------------------------------------
+
+  // Each lane receives exactly 256 bytes, so the buffer is full after
+  // 256 >> chunk_sew writes, and every entry has been written whole.
+  logic [8:0]        chunk_count;
+  logic              draining;
+  logic [WORD_W-1:0] drain_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chunk_count <= '0;
+    end else if (!collecting) begin
+      chunk_count <= '0;
+    end else if (write) begin
+      chunk_count <= chunk_count + 1'b1;
+    end
+  end
+
+  always_comb begin
+    case (chunk_sew)
+      2'd0:    full = chunk_count[8];
+      2'd1:    full = chunk_count[7];
+      2'd2:    full = chunk_count[6];
+      default: full = chunk_count[5];
+    endcase
+  end
+
+  // Entries are read in order, one per word credit
+  assign drain_read = draining && word_credit_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      draining   <= 1'b0;
+      drain_word <= '0;
+    end else begin
+      if (drain_start) begin
+        draining <= 1'b1;
+      end else if (drain_read && (drain_word == '1)) begin
+        draining <= 1'b0;
+      end
+      if (drain_read) begin
+        drain_word <= drain_word + 1'b1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Read in the next cycle
   // --------------------------------------------------------------------------
 
@@ -81,13 +137,13 @@ module vxb_rsp_buffer
       read    <= 1'b0;
       fetched <= 1'b0;
     end else begin
-      read    <= write;
+      read    <= (write && !collecting) || drain_read;
       fetched <= read;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_word    <= write_word;
+    read_word    <= drain_read ? drain_word : write_word;
     fetched_word <= read_word;
   end
 

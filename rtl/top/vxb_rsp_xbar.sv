@@ -11,6 +11,7 @@ module vxb_rsp_xbar
   input  logic                            port_rst_n,
   input  logic                            scan_en,
   input  logic [SEW_W-1:0]                sew,
+  input  logic                            collecting,
 
   // Owner lanes
   input  logic [NUM_LANES-1:0]            owner_alive,
@@ -20,6 +21,8 @@ module vxb_rsp_xbar
 
   // Response buffer write ports, credited by the destination word FIFOs
   input  logic [NUM_LANES-1:0]            word_credit,
+  output logic [NUM_LANES-1:0]            word_credit_ready,
+  input  logic [NUM_LANES-1:0]            drain_read,
   output logic [NUM_LANES-1:0]            write,
   output logic [NUM_LANES*WORD_W-1:0]     write_word,
   output logic [NUM_LANES*8-1:0]          write_mask,
@@ -96,11 +99,12 @@ module vxb_rsp_xbar
   // --------------------------------------------------------------------------
 
   // The stored head is decoded from registers, and the arrival on its own,
-  // so that an arrival passes one gate before the arbiter.
+  // so that an arrival passes one gate before the arbiter. While a reshuffle
+  // collects its chunks, a write sends no word and needs no word credit.
   always_comb begin
     for (int destination = 0; destination < NUM_LANES; destination++) begin
       for (int owner = 0; owner < NUM_LANES; owner++) begin
-        request[destination][owner] = credit_available[destination]
+        request[destination][owner] = (credit_available[destination] || collecting)
                                    && (stored_valid[owner] ? (stored[owner].lane == LANE_W'(destination))
                                                            : (owner_valid[owner] && (arrival[owner].lane == LANE_W'(destination))));
       end
@@ -124,10 +128,12 @@ module vxb_rsp_xbar
       .clk       (clk),
       .rst_n     (rst_n),
       .credit_in (word_credit[destination]),
-      .take      (write[destination]),
+      .take      ((write[destination] && !collecting) || drain_read[destination]),
       .available (credit_available[destination])
     );
   end
+
+  assign word_credit_ready = credit_available;
 
   always_comb begin
     for (int owner = 0; owner < NUM_LANES; owner++) begin

@@ -1,6 +1,6 @@
 // ============================================================================
 // vxb_sequencer.sv
-// Gather issue, command broadcast and completion
+// Command issue, broadcast and completion
 // ============================================================================
 
 module vxb_sequencer
@@ -21,6 +21,8 @@ module vxb_sequencer
   input  logic [VL_W-1:0]      issue_vl,
   input  logic                 issue_vta,
   input  logic                 issue_ei16,
+  input  logic                 issue_reshuffle,
+  input  logic [SEW_W-1:0]     issue_old_sew,
   output logic                 issue_done_valid,
   input  logic                 issue_done_ready,
   output logic                 issue_done_error,
@@ -35,7 +37,15 @@ module vxb_sequencer
   output logic [VL_W-1:0]      cmd_vl,
   output logic                 cmd_vta,
   output logic                 cmd_ei16,
+  output logic                 cmd_reshuffle,
+  output logic [SEW_W-1:0]     cmd_old_sew,
+  output logic [SEW_W-1:0]     cmd_chunk_sew,
   input  logic [NUM_LANES-1:0] lane_done,
+
+  // Reshuffle phases of the response buffers
+  input  logic                 collected,
+  output logic                 collecting,
+  output logic                 drain_start,
 
   // Counter events
   input  logic                 count_enable,
@@ -61,15 +71,23 @@ module vxb_sequencer
     .gated_clk   (command_clk)
   );
 
-  // Held for the whole gather, so they also serve as the broadcast payload
+  // A reshuffle moves chunks of the smaller of its two layout widths
+  logic [SEW_W-1:0] chunk_sew;
+
+  assign chunk_sew = (issue_reshuffle && (issue_old_sew < issue_sew)) ? issue_old_sew : issue_sew;
+
+  // Held for the whole command, so they also serve as the broadcast payload
   always_ff @(posedge command_clk) begin
-    cmd_vd   <= issue_vd;
-    cmd_vs1  <= issue_vs1;
-    cmd_vs2  <= issue_vs2;
-    cmd_sew  <= issue_sew;
-    cmd_vl   <= issue_vl;
-    cmd_vta  <= issue_vta;
-    cmd_ei16 <= issue_ei16;
+    cmd_vd        <= issue_vd;
+    cmd_vs1       <= issue_vs1;
+    cmd_vs2       <= issue_vs2;
+    cmd_sew       <= issue_sew;
+    cmd_vl        <= issue_vl;
+    cmd_vta       <= issue_vta;
+    cmd_ei16      <= issue_ei16;
+    cmd_reshuffle <= issue_reshuffle;
+    cmd_old_sew   <= issue_old_sew;
+    cmd_chunk_sew <= chunk_sew;
   end
 
   // --------------------------------------------------------------------------
@@ -80,10 +98,12 @@ module vxb_sequencer
   logic vl_too_long;
   logic reserved;
   logic vl_zero;
+  logic same_layout;
 
   assign index_pair  = cmd_ei16 && (cmd_sew == 2'd0);
   assign vl_too_long = cmd_vl > (VL_W'(2048) >> cmd_sew);
   assign vl_zero     = (cmd_vl == '0);
+  assign same_layout = (cmd_old_sew == cmd_sew);
 
   // With two index registers vs1 must be even, and vd then overlaps the
   // group exactly when it matches vs1 above bit 0.
@@ -93,7 +113,7 @@ module vxb_sequencer
                  || (index_pair && (cmd_vs1[0] || (cmd_vd[REG_W-1:1] == cmd_vs1[REG_W-1:1])));
 
   // --------------------------------------------------------------------------
-  // Gather state
+  // Command state
   // --------------------------------------------------------------------------
 
   logic                 checking;
@@ -110,10 +130,12 @@ module vxb_sequencer
   logic [NUM_LANES-1:0] lane_done_q;
   logic [NUM_LANES-1:0] lanes_done;
 
-  assign dispatch         = checking && !reserved && !vl_zero;
+  // A reshuffle has no reserved encoding and ignores vl. With equal widths
+  // it completes at once, as a gather with vl = 0.
+  assign dispatch         = checking && (cmd_reshuffle ? !same_layout : (!reserved && !vl_zero));
   assign all_done         = &(lanes_done | lane_done_q);
   assign completion       = (checking && !dispatch) || (running && all_done);
-  assign completion_error = checking && reserved;
+  assign completion_error = checking && reserved && !cmd_reshuffle;
 
   assign checking_next   = accept;
   assign running_next    = dispatch || (running && !all_done);
@@ -152,6 +174,23 @@ module vxb_sequencer
       if (accept) begin
         count_active <= count_enable;
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Reshuffle phases
+  // --------------------------------------------------------------------------
+
+  // The buffers keep every chunk of a reshuffle until all have arrived, so
+  // that no word of vd is written while another lane may still read it. They
+  // then send their words.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      collecting  <= 1'b0;
+      drain_start <= 1'b0;
+    end else begin
+      collecting  <= (dispatch && cmd_reshuffle) || (collecting && !collected);
+      drain_start <= collecting && collected;
     end
   end
 
