@@ -82,6 +82,7 @@
       "+test=latency+identity64",
       "+test=workload",
       "+test=phase_rate",
+      "+test=layout+reshuffle",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -64,7 +64,7 @@ package vxb_env_pkg;
     bit [9:0] addr;
   } write_record_t;
 
-  // Gathers
+  // Gathers and reshuffles at the issue port
   typedef struct packed {
     int vd;
     int vs1;
@@ -73,6 +73,8 @@ package vxb_env_pkg;
     int vl;
     bit vta;
     bit ei16;
+    bit reshuffle;
+    int old_sew;
   } gather_t;
 
   // Ring packets
@@ -150,7 +152,6 @@ package vxb_env_pkg;
       rng            = new(64'(seed));
       registers      = new();
       counters       = new();
-      issue_slot     = '0;
       running        = '0;
       ring_held      = '0;
       for (int n = 0; n < NODE_COUNT; n++) control_enable[n] = 1'b0;
@@ -339,8 +340,13 @@ package vxb_env_pkg;
     // ------------------------------------------------------------------------
 
 
-    gather_t issue_slot;
+    // Commands in issue order, the head presented at the issue port
+    gather_t issue_queue [$];
     bit      issue_pending     = 1'b0;
+
+    // Layout width of each register as the dispatcher plans it, ahead of the commands still to run
+    int      planned_layout [REGISTER_COUNT];
+    int      reshuffles_issued = 0;
     gather_t running;
     bit      gather_running    = 1'b0;
     bit      running_error     = 1'b0;
@@ -379,7 +385,11 @@ package vxb_env_pkg;
                                 word_of(recent_writes[i].addr));
       end
       if (gather_running) begin
-        if (!running_error && running.vl > 0) registers.forget_gather(running.vd, running.sew, running.vl);
+        if (running.reshuffle && dispatched(running, 1'b0)) begin
+          registers.forget_register(running.vd);
+        end else if (!running.reshuffle && dispatched(running, running_error)) begin
+          registers.forget_gather(running.vd, running.sew, running.vl);
+        end
         gather_running = 1'b0;
         abandoned++;
       end
@@ -496,6 +506,12 @@ package vxb_env_pkg;
       end
     endfunction
 
+    // A command reaches the lanes unless it is reserved, a gather with vl = 0 or a reshuffle to its own width
+    function bit dispatched(gather_t command, bit error);
+      if (command.reshuffle) return command.sew != command.old_sew;
+      return !error && command.vl > 0;
+    endfunction
+
     function void check_completion();
       if (done_low_check == ports.cycle && ports.issue_done_valid !== 1'b0)
         fail("completion still valid after it was taken");
@@ -517,10 +533,10 @@ package vxb_env_pkg;
         if (done_seen < 0) begin
           done_seen       = ports.cycle;
           done_last_error = ports.issue_done_error;
-          if ((running_error || running.vl == 0) && ports.cycle != accept_edge + 1)
+          if (!dispatched(running, running_error) && ports.cycle != accept_edge + 1)
             fail($sformatf("completion without dispatch rose %0d edges after acceptance, specified 1", ports.cycle - accept_edge));
-          // Read vd from the first edge allowed, unless the next gather is already waiting for it
-        if (!running_error && running.vl > 0 && !issue_pending) push_register_check(running.vd, 1'b1);
+          // Read vd from the first edge allowed, unless the next command is already waiting for it
+          if (dispatched(running, running_error) && !issue_pending) push_register_check(running.vd, 1'b1);
           if (ports.issue_done_error !== running_error)
             fail($sformatf("gather vd %0d vs1 %0d vs2 %0d sew %0d vl %0d ei16 %0d: error %b, expected %b",
                            running.vd, running.vs1, running.vs2, sew_bits(running.sew), running.vl,
@@ -649,16 +665,24 @@ package vxb_env_pkg;
 
     function void accept_issue();
       if (ports.issue_valid && ports.issue_ready === 1'b1) begin
-        gather_t g = issue_slot;
-        bit      error = gather_reserved(g.vd, g.vs1, g.vs2, g.sew, g.vl, g.ei16);
-        counters.count_gather(registers, g.vs1, g.sew, g.vl, g.ei16, error);
-        if (!error && g.vl > 0) registers.gather(g.vd, g.vs1, g.vs2, g.sew, g.vl, g.vta, g.ei16);
+        gather_t g = issue_queue.pop_front();
+        bit      error = !g.reshuffle && gather_reserved(g.vd, g.vs1, g.vs2, g.sew, g.vl, g.ei16);
+        if (g.reshuffle) begin
+          if (registers.layout[g.vd] != 0 && registers.layout[g.vd] != sew_bits(g.old_sew))
+            fail($sformatf("reshuffle of v%0d from %0d bits, but the model holds it at %0d", g.vd,
+                           sew_bits(g.old_sew), registers.layout[g.vd]));
+          counters.count_reshuffle(g.sew != g.old_sew);
+          registers.relayout(g.vd, sew_bits(g.sew));
+        end else begin
+          counters.count_gather(registers, g.vs1, g.sew, g.vl, g.ei16, error);
+          if (!error && g.vl > 0) registers.gather(g.vd, g.vs1, g.vs2, g.sew, g.vl, g.vta, g.ei16);
+        end
         running        = g;
         running_error  = error;
         gather_running = 1'b1;
         accept_edge    = ports.cycle + 1;
         done_seen      = -1;
-        issue_pending  = 1'b0;
+        issue_pending  = (issue_queue.size() != 0);
       end
     endfunction
 
@@ -690,13 +714,15 @@ package vxb_env_pkg;
       // No gather while reads of the last one's vd are still to be accepted
       ports.issue_valid = issue_pending && probe_bundles == 0;
       if (issue_pending) begin
-        ports.issue_vd   = 5'(issue_slot.vd);
-        ports.issue_vs1  = 5'(issue_slot.vs1);
-        ports.issue_vs2  = 5'(issue_slot.vs2);
-        ports.issue_sew  = 2'(issue_slot.sew);
-        ports.issue_vl   = 12'(issue_slot.vl);
-        ports.issue_vta  = issue_slot.vta;
-        ports.issue_ei16 = issue_slot.ei16;
+        ports.issue_vd        = 5'(issue_queue[0].vd);
+        ports.issue_vs1       = 5'(issue_queue[0].vs1);
+        ports.issue_vs2       = 5'(issue_queue[0].vs2);
+        ports.issue_sew       = 2'(issue_queue[0].sew);
+        ports.issue_vl        = 12'(issue_queue[0].vl);
+        ports.issue_vta       = issue_queue[0].vta;
+        ports.issue_ei16      = issue_queue[0].ei16;
+        ports.issue_reshuffle = issue_queue[0].reshuffle;
+        ports.issue_old_sew   = 2'(issue_queue[0].old_sew);
       end
       ports.issue_done_ready = done_ready_drive;
     endfunction
@@ -944,7 +970,14 @@ package vxb_env_pkg;
       lsu_queue[lane].push_back(request);
     endfunction
 
-    function void write_scratch(int vreg);
+    // Layout width of a register written by the testbench, 0 for random bytes at no particular width
+    function void declare_layout(int vreg, int width_bits);
+      planned_layout[vreg]   = width_bits;
+      registers.layout[vreg] = width_bits;
+    endfunction
+
+    function void write_scratch(int vreg, int width_bits);
+      declare_layout(vreg, width_bits);
       for (int w = 0; w < WORD_COUNT; w++)
         for (int lane = 0; lane < NUM_LANES; lane++) push_write(lane, vreg, w, scratch[lane][w]);
     endfunction
@@ -954,9 +987,9 @@ package vxb_env_pkg;
         for (int w = 0; w < WORD_COUNT; w++) scratch[lane][w] = rng.next();
     endfunction
 
-    task write_random(int vreg);
+    task write_random(int vreg, int width_bits = 0);
       fill_scratch_random();
-      write_scratch(vreg);
+      write_scratch(vreg, width_bits);
       drain();
     endtask
 
@@ -1002,24 +1035,67 @@ package vxb_env_pkg;
     task preload_all();
       for (int r = 0; r < REGISTER_COUNT / 2; r++) begin
         fill_scratch_random();
-        write_scratch(r);
+        write_scratch(r, 0);
       end
-      for (int r = REGISTER_COUNT / 2; r < REGISTER_COUNT; r++)
+      for (int r = REGISTER_COUNT / 2; r < REGISTER_COUNT; r++) begin
+        declare_layout(r, 0);
         for (int w = 0; w < WORD_COUNT; w++)
           for (int lane = 0; lane < NUM_LANES; lane++) push_lsu(lane, 1'b1, r, w, rng.next(), -1);
+      end
       drain();
     endtask
 
+    function void present(gather_t command);
+      issue_queue.push_back(command);
+      issue_pending = 1'b1;
+    endfunction
+
+    // Reshuffle of a register from the width the dispatcher holds for it. The fields that a reshuffle
+    // ignores get random values.
+    task reshuffle(int vreg, int width_bits);
+      gather_t command;
+      command.reshuffle = 1'b1;
+      command.vd        = vreg;
+      command.sew       = $clog2(width_bits / 8);
+      command.old_sew   = $clog2(((planned_layout[vreg] == 0) ? 64 : planned_layout[vreg]) / 8);
+      command.vs1       = rng.below(REGISTER_COUNT);
+      command.vs2       = rng.below(REGISTER_COUNT);
+      command.vl        = rng.below(4096);
+      command.vta       = rng.chance(50);
+      command.ei16      = rng.chance(50);
+      planned_layout[vreg] = width_bits;
+      reshuffles_issued++;
+      present(command);
+    endtask
+
+    // The dispatcher's rule: vs2 and vd at SEW, the index group at its EEW, each reshuffled first when
+    // it is laid out at another width. A register of random bytes takes the width as it is.
     task issue(int vd, int vs1, int vs2, int sew, int vl, bit vta, bit ei16);
-      while (issue_pending) @(negedge ports.clk_core);
-      issue_slot.vd   = vd;
-      issue_slot.vs1  = vs1;
-      issue_slot.vs2  = vs2;
-      issue_slot.sew  = sew;
-      issue_slot.vl   = vl;
-      issue_slot.vta  = vta;
-      issue_slot.ei16 = ei16;
-      issue_pending   = 1'b1;
+      gather_t command;
+      int      operands [$];
+      int      widths   [$];
+      command = '{vd: vd, vs1: vs1, vs2: vs2, sew: sew, vl: vl, vta: vta, ei16: ei16, reshuffle: 1'b0, old_sew: 0};
+      if (!gather_reserved(vd, vs1, vs2, sew, vl, ei16) && vl > 0) begin
+        operands = '{vs2, vd};
+        widths   = '{sew_bits(sew), sew_bits(sew)};
+        for (int g = 0; g < (two_register_index(sew, ei16) ? 2 : 1); g++) begin
+          operands.push_back(vs1 + g);
+          widths.push_back(ei16 ? 16 : sew_bits(sew));
+        end
+        foreach (operands[a])
+          foreach (operands[b])
+            if (operands[a] == operands[b] && widths[a] != widths[b]) begin
+              fail($sformatf("gather vd %0d vs1 %0d vs2 %0d sew %0d ei16 %0d needs v%0d at %0d and %0d bits", vd, vs1,
+                             vs2, sew_bits(sew), ei16, operands[a], widths[a], widths[b]));
+              return;
+            end
+        foreach (operands[a]) begin
+          if (planned_layout[operands[a]] == 0) declare_layout(operands[a], widths[a]);
+          else if (planned_layout[operands[a]] != widths[a]) reshuffle(operands[a], widths[a]);
+        end
+        planned_layout[vd] = sew_bits(sew);
+      end
+      present(command);
     endtask
 
     task run_gather(int vd, int vs1, int vs2, int sew, int vl, bit vta, bit ei16);
@@ -1096,7 +1172,7 @@ package vxb_env_pkg;
           endcase
           scratch_element(e, eew, value);
         end
-        write_scratch(vs1 + g);
+        write_scratch(vs1 + g, eew);
       end
       drain();
     endtask
@@ -1146,7 +1222,10 @@ package vxb_env_pkg;
     endtask
 
     task check_counter(int node, int counter, int expected);
-      if (holding[node][counter] !== 16'(expected))
+      if (node != TOP_NODE && counter % 2 == 0 && counters.reads_unknown[node])
+        fail($sformatf("node %0d counter %0d counted a reshuffle, whose source reads have no specified number", node,
+                       counter));
+      else if (holding[node][counter] !== 16'(expected))
         fail($sformatf("node %0d counter %0d: %0d, expected %0d", node, counter, holding[node][counter],
                        16'(expected)));
     endtask
@@ -1187,8 +1266,8 @@ package vxb_env_pkg;
       check_all_registers();
       while (ring_queue.size() != 0 || ring_expected.size() != 0) @(negedge ports.clk_ring);
       $display("FIGURE cycles %0d", ports.cycle);
-      $display("summary: %0d gathers, %0d abandoned, %0d reads, %0d writes, %0d load-store, %0d ring packets",
-               completions, abandoned, arith_reads_done, arith_writes_done, lsu_done, ring_packets);
+      $display("summary: %0d commands completed, %0d reshuffles issued, %0d abandoned, %0d reads, %0d writes, %0d load-store, %0d ring packets",
+               completions, reshuffles_issued, abandoned, arith_reads_done, arith_writes_done, lsu_done, ring_packets);
       if (errors == 0) $display("BENCH PASS");
       else             $display("BENCH FAIL");
       $finish;

@@ -108,17 +108,72 @@ package vxb_ref_pkg;
   // Register file
   // ==========================================================================
 
+  // Register byte b at layout width width_bits: byte b mod (width_bits / 8) of element b div
+  // (width_bits / 8), placed by the element formula
+  function automatic void byte_place(int byte_number, int width_bits, output int lane, output int word,
+                                     output int offset);
+    int bytes    = width_bits / 8;
+    int element  = byte_number / bytes;
+    int per_word = 64 / width_bits;
+    int slot     = element / LANE_COUNT;
+    lane   = element % LANE_COUNT;
+    word   = slot / per_word;
+    offset = (slot % per_word) * bytes + byte_number % bytes;
+  endfunction
+
   class vxb_register_model;
-    bit [63:0] data  [REGISTER_COUNT][LANE_COUNT][WORD_COUNT];
-    bit [7:0]  known [REGISTER_COUNT][LANE_COUNT][WORD_COUNT];
+    localparam int REGISTER_BYTES = LANE_COUNT * WORD_COUNT * 8;
+
+    bit [63:0] data   [REGISTER_COUNT][LANE_COUNT][WORD_COUNT];
+    bit [7:0]  known  [REGISTER_COUNT][LANE_COUNT][WORD_COUNT];
+
+    // Layout width of each register in bits, 0 while it holds random bytes that the testbench has
+    // written at no particular width. Such a register takes the width of its first use as it is.
+    int        layout [REGISTER_COUNT];
 
     function new();
-      for (int r = 0; r < REGISTER_COUNT; r++)
+      for (int r = 0; r < REGISTER_COUNT; r++) begin
+        layout[r] = 0;
         for (int l = 0; l < LANE_COUNT; l++)
           for (int w = 0; w < WORD_COUNT; w++) begin
             data[r][l][w]  = '0;
             known[r][l][w] = '0;
           end
+      end
+    endfunction
+
+    // Byte of a register by its RVV number, through the register's layout
+    function bit [7:0] get_byte(int vreg, int byte_number, output bit is_known);
+      int lane;
+      int word;
+      int offset;
+      byte_place(byte_number, (layout[vreg] == 0) ? 64 : layout[vreg], lane, word, offset);
+      is_known = known[vreg][lane][word][offset];
+      return data[vreg][lane][word][8*offset +: 8];
+    endfunction
+
+    // The same bytes moved to the layout of another width, as a reshuffle does
+    function void relayout(int vreg, int width_bits);
+      bit [63:0] moved       [LANE_COUNT][WORD_COUNT];
+      bit [7:0]  moved_known [LANE_COUNT][WORD_COUNT];
+      int        lane;
+      int        word;
+      int        offset;
+      bit        is_known;
+      bit [7:0]  value;
+      if (layout[vreg] == 0 || layout[vreg] == width_bits) begin
+        layout[vreg] = width_bits;
+        return;
+      end
+      for (int b = 0; b < REGISTER_BYTES; b++) begin
+        value = get_byte(vreg, b, is_known);
+        byte_place(b, width_bits, lane, word, offset);
+        moved[lane][word][8*offset +: 8] = value;
+        moved_known[lane][word][offset]  = is_known;
+      end
+      data[vreg]   = moved;
+      known[vreg]  = moved_known;
+      layout[vreg] = width_bits;
     endfunction
 
     function void write_word(int vreg, int lane, int word, bit [63:0] value);
@@ -133,6 +188,7 @@ package vxb_ref_pkg;
     function void forget_register(int vreg);
       for (int l = 0; l < LANE_COUNT; l++)
         for (int w = 0; w < WORD_COUNT; w++) known[vreg][l][w] = 8'h00;
+      layout[vreg] = 0;
     endfunction
 
     function bit register_known(int vreg);
@@ -142,17 +198,15 @@ package vxb_ref_pkg;
       return 1;
     endfunction
 
-    // Element of a register at element width eew_bits, zero-extended
+    // Element of a register at element width eew_bits, zero-extended, from its RVV bytes
     function bit [63:0] element(int vreg, int index, int eew_bits, output bit is_known);
-      int per_word = 64 / eew_bits;
-      int lane     = index % LANE_COUNT;
-      int slot     = index / LANE_COUNT;
-      int word     = slot / per_word;
-      int offset   = (slot % per_word) * eew_bits / 8;
-      bit [7:0]  mask  = byte_mask(offset, eew_bits / 8);
-      bit [63:0] value = data[vreg][lane][word] >> (8 * offset);
-      if (eew_bits < 64) value = value & ((64'h1 << eew_bits) - 1);
-      is_known = ((known[vreg][lane][word] & mask) == mask);
+      bit [63:0] value = '0;
+      bit        byte_known;
+      is_known = 1'b1;
+      for (int j = 0; j < eew_bits / 8; j++) begin
+        value[8*j +: 8] = get_byte(vreg, index * eew_bits / 8 + j, byte_known);
+        is_known = is_known && byte_known;
+      end
       return value;
     endfunction
 
@@ -176,6 +230,8 @@ package vxb_ref_pkg;
       bit        index_known;
       bit        value_known;
 
+      // vd keeps its bytes outside the body and leaves laid out at SEW
+      relayout(vd, sew);
       for (int l = 0; l < LANE_COUNT; l++)
         for (int w = 0; w < WORD_COUNT; w++) begin
           result[l][w] = data[vd][l][w];
@@ -241,14 +297,27 @@ package vxb_ref_pkg;
     int unsigned value   [NODE_COUNT][COUNTER_COUNT];
     bit          enabled [NODE_COUNT];
 
+    // The interface counts a reshuffle's bank reads as source reads but gives no number for them, so a
+    // partition that counted a reshuffle has no exact source read count until the next core reset
+    bit          reads_unknown [NODE_COUNT];
+
     function new();
       clear();
       for (int n = 0; n < NODE_COUNT; n++) enabled[n] = 0;
     endfunction
 
     function void clear();
-      for (int n = 0; n < NODE_COUNT; n++)
+      for (int n = 0; n < NODE_COUNT; n++) begin
+        reads_unknown[n] = 1'b0;
         for (int c = 0; c < COUNTER_COUNT; c++) value[n][c] = 0;
+      end
+    endfunction
+
+    // Every completed command counts at the top, a reshuffle with no error
+    function void count_reshuffle(bit moves);
+      for (int pair = 0; pair < 4; pair++)
+        if (enabled[pair] && moves) reads_unknown[pair] = 1'b1;
+      if (enabled[TOP_NODE]) value[TOP_NODE][0]++;
     endfunction
 
     function bit [15:0] read(int node_number, int counter);

@@ -60,6 +60,8 @@ module vxb_tb;
     .issue_vl         (ports.pin_issue_vl),
     .issue_vta        (ports.pin_issue_vta),
     .issue_ei16       (ports.pin_issue_ei16),
+    .issue_reshuffle  (ports.pin_issue_reshuffle),
+    .issue_old_sew    (ports.pin_issue_old_sew),
     .issue_done_valid (ports.issue_done_valid),
     .issue_done_ready (ports.pin_issue_done_ready),
     .issue_done_error (ports.issue_done_error),

@@ -41,7 +41,7 @@ interface vxb_tb_if;
   logic [NUM_LANES-1:0]                   lsu_rsp_valid;
   logic [NUM_LANES*DATA_W-1:0]            lsu_rsp_rdata;
 
-  // Gather issue and completion
+  // Issue and completion
   logic                                   issue_valid      = 1'b0;
   logic                                   issue_ready;
   logic [REG_W-1:0]                       issue_vd         = '0;
@@ -51,6 +51,8 @@ interface vxb_tb_if;
   logic [VL_W-1:0]                        issue_vl         = '0;
   logic                                   issue_vta        = 1'b0;
   logic                                   issue_ei16       = 1'b0;
+  logic                                   issue_reshuffle  = 1'b0;
+  logic [SEW_W-1:0]                       issue_old_sew    = '0;
   logic                                   issue_done_valid;
   logic                                   issue_done_ready = 1'b0;
   logic                                   issue_done_error;
@@ -87,6 +89,8 @@ interface vxb_tb_if;
   logic [VL_W-1:0]                           pin_issue_vl           = '0;
   logic                                      pin_issue_vta          = 1'b0;
   logic                                      pin_issue_ei16         = 1'b0;
+  logic                                      pin_issue_reshuffle    = 1'b0;
+  logic [SEW_W-1:0]                          pin_issue_old_sew      = '0;
   logic                                      pin_issue_done_ready   = 1'b0;
   logic                                      pin_ring_in_valid      = 1'b0;
   logic                                      pin_ring_in_write      = 1'b0;
@@ -122,6 +126,8 @@ interface vxb_tb_if;
     pin_issue_vl           = issue_vl;
     pin_issue_vta          = issue_vta;
     pin_issue_ei16         = issue_ei16;
+    pin_issue_reshuffle    = issue_reshuffle;
+    pin_issue_old_sew      = issue_old_sew;
     pin_issue_done_ready   = issue_done_ready;
   end
 

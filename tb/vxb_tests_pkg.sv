@@ -49,11 +49,13 @@ package vxb_tests_pkg;
             end
           end
 
-          // Index group used as data too
-          run_gather(16, 2, 2, sew, limit / 3, 1'b0, ei16[0]);
-          check_register(16);
+          // Index register used as data too, where one layout serves both
+          if (!ei16[0] || sew == 1) begin
+            run_gather(16, 2, 2, sew, limit / 3, 1'b0, ei16[0]);
+            check_register(16);
+          end
           if (two_register_index(sew, ei16[0])) begin
-            run_gather(17, 4, 5, sew, limit - 9, 1'b1, 1'b1);
+            run_gather(17, 4, 6, sew, limit - 9, 1'b1, 1'b1);
             check_register(17);
           end
           for (int r = 2; r <= 6; r++) push_register_check(r);
@@ -143,12 +145,13 @@ package vxb_tests_pkg;
         int limit = vlmax(sew);
         int group = two_register_index(sew, ei16) ? 2 : 1;
 
-        // A = vrgather v8, v1, v2 then B = vrgather v2, v3, v4
+        // A = vrgather v8, v1, v2 then B = vrgather v2, v3, v4. The destinations get random bytes first,
+        // so that no reshuffle falls between the two gathers of a pair.
         write_index_group(16, sew, ei16, 2);
         write_index_group(20, sew, ei16, 5);
         write_random(2);
         write_random(4);
-        write_random(8);
+        for (int vd = 8; vd <= 14; vd++) write_random(vd);
         if (group == 1) begin
           write_index_group(1, sew, ei16, 2);
           write_index_group(3, sew, ei16, 5);
@@ -353,6 +356,7 @@ package vxb_tests_pkg;
 
     // Index words 0 and 1 of every lane at SEW 8, each index owned by one lane and in word 0 of vs2
     task write_owner_indices(int vs1, int owner);
+      declare_layout(vs1, 8);
       for (int lane = 0; lane < NUM_LANES; lane++) begin
         for (int w = 0; w < 2; w++) begin
           bit [63:0] value = '0;
@@ -409,8 +413,10 @@ package vxb_tests_pkg;
       for (int node = 0; node < NODE_COUNT; node++) set_count_enable(node, 1'b1);
       for (int node = 0; node < NODE_COUNT; node++) ring_access(1'b0, ring_address(node, 1), 16'h0, result);
 
-      // Identity gather: no arbitration losses at either crossbar
+      // Identity gather: no arbitration losses at either crossbar. The counted gathers below get their
+      // vs2 and vd written anew, so that no reshuffle is counted.
       write_index_group(10, 3, 1'b0, 3);
+      write_random(6);
       run_gather(12, 10, 6, 3, 256, 1'b1, 1'b0);
       snapshot_all();
       check_all_counters_exact();
@@ -419,6 +425,8 @@ package vxb_tests_pkg;
 
       // Every index on lane 0: requests collide, responses do not
       write_index_group(10, 2, 1'b0, 4);
+      write_random(6);
+      write_random(12);
       run_gather(12, 10, 6, 2, 200, 1'b0, 1'b0);
       losses_before = holding[TOP_NODE][1];
       snapshot_all();
@@ -429,6 +437,8 @@ package vxb_tests_pkg;
       // Lane 0 banks taken by the arithmetic ports while requests wait there
       conflicts_before = holding[0][1];
       write_index_group(10, 0, 1'b1, 4);
+      write_random(6);
+      write_random(12);
       issue(12, 10, 6, 0, 600, 1'b1, 1'b1);
       while (issue_pending) @(negedge ports.clk_core);
       core_wait(15);
@@ -448,8 +458,9 @@ package vxb_tests_pkg;
         conflicts[lane] = 3 + (5 * lane) % 11;
         scratch_element(lane, 64, 64'(lane + NUM_LANES * (lane % 2)));
       end
-      write_scratch(16);
+      write_scratch(16, 64);
       drain();
+      write_random(6);
       mark_counters();
       hold_registers = register_set(20, 29);
       for (int lane = 0; lane < NUM_LANES; lane++) begin
@@ -470,7 +481,7 @@ package vxb_tests_pkg;
         scratch_element(lane, 64, 64'((lane + 4) % NUM_LANES));
         scratch_element(lane + NUM_LANES, 64, 64'(lane + NUM_LANES));
       end
-      write_scratch(16);
+      write_scratch(16, 64);
       drain();
       mark_counters();
       for (int lane = 4; lane < NUM_LANES; lane++) begin
@@ -486,6 +497,7 @@ package vxb_tests_pkg;
       // round-robin arbiter serves one a cycle: 15 rounds of 7 losses and a last one of 28, 868 in all.
       // The owner's source bank (bank 2) is never taken by its index reads or destination writes (banks
       // 0 and 1), so its queue credits never run out. 76 gathers pass 65535.
+      write_random(6);
       mark_counters();
       for (int k = 0; k < 76; k++) begin
         write_owner_indices(16, k % NUM_LANES);
@@ -702,8 +714,9 @@ package vxb_tests_pkg;
         if (result !== 16'h0) fail($sformatf("snapshot cut by the core reset gave counter %0d = %0d", c, result));
       end
 
-      // The block works again
+      // The block works again, with v4 written anew so that no reshuffle is counted
       write_index_group(2, 2, 1'b0, 5);
+      write_random(4);
       run_gather(9, 2, 4, 2, 512, 1'b0, 1'b0);
       check_register(9);
       snapshot(TOP_NODE);
@@ -776,7 +789,9 @@ package vxb_tests_pkg;
       run_gather(10, 8, 4, 2, 400, 1'b0, 1'b0);
       check_register(10);
 
-      // Ring reset while a gather and operand traffic run, and packets are in the ring
+      // Ring reset while a gather and operand traffic run, and packets are in the ring. v4 is written anew
+      // so that no reshuffle is counted.
+      write_random(4);
       arith_registers = register_set(12, 19);
       lsu_registers   = register_set(20, 27);
       traffic_on      = 1'b1;
@@ -849,9 +864,11 @@ package vxb_tests_pkg;
     task late_release_gathers(int level, int edges, output int random_cycles, output int identity_cycles,
                               output int issue_edge);
       int release_edge;
+      int reshuffles = reshuffles_issued;
       @(negedge ports.clk_core);
       ports.rst_core_n = 1'b0;
       issue(8, 4, 6, 0, 2048, 1'b1, 1'b0);
+      if (reshuffles_issued != reshuffles) fail("the gather held through the reset needs a reshuffle first");
       core_wait(4);
       ports.late_level = level;
       ports.late_edges = edges;
@@ -867,7 +884,7 @@ package vxb_tests_pkg;
       check_register(8);
       ports.late_edges = 0;
       foreach (level_delay[k]) level_delay[k] = 0;
-      run_gather(9, 2, 6, 3, 256, 1'b1, 1'b0);
+      run_gather(9, 2, 7, 3, 256, 1'b1, 1'b0);
       identity_cycles = last_done_edge - last_accept_edge;
       check_register(9);
     endtask
@@ -887,7 +904,8 @@ package vxb_tests_pkg;
         return;
       end
       preload_all();
-      write_random(6);
+      write_random(6, 8);
+      write_random(7, 64);
       write_index_group(4, 0, 1'b0, 2);
       write_index_group(2, 3, 1'b0, 3);
 
@@ -1018,7 +1036,7 @@ package vxb_tests_pkg;
         int bytes = sew_bits(sew) / 8;
         for (int vta = 0; vta < 2; vta++) begin
           fill_scratch(repeated_byte(8'h5a));
-          write_scratch(6);
+          write_scratch(6, 64);
           write_index_group(4, 3, 1'b0, 3);
           run_gather(10, 4, 6, 3, 8, 1'b1, 1'b0);
 
@@ -1026,12 +1044,12 @@ package vxb_tests_pkg;
           fill_scratch_random();
           element_value = 64'h0000_0000_c3b2_a1d0 & ((64'h1 << sew_bits(sew)) - 1);
           scratch_element(5, sew_bits(sew), element_value);
-          write_scratch(7);
+          write_scratch(7, sew_bits(sew));
           fill_scratch('0);
           scratch_element(0, sew_bits(sew), 64'd5);
-          write_scratch(2);
+          write_scratch(2, sew_bits(sew));
           fill_scratch(repeated_byte(8'h3c));
-          write_scratch(8);
+          write_scratch(8, sew_bits(sew));
           drain();
 
           run_gather(8, 2, 7, sew, 1, vta[0], 1'b0);
@@ -1048,6 +1066,132 @@ package vxb_tests_pkg;
           check_register(8);
         end
       end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Layout width of a register written at SEW 32
+    // ------------------------------------------------------------------------
+
+    task read_word(int lane, int vreg, int word, output bit [63:0] value);
+      int tag = new_tag();
+      push_read(lane, vreg, word, tag);
+      drain();
+      value = tag_value[tag];
+    endtask
+
+    task expect_word(int lane, int vreg, int word, bit [63:0] expected, bit [7:0] bytes);
+      bit [63:0] value;
+      bit [63:0] mask = expand_mask(bytes);
+      read_word(lane, vreg, word, value);
+      $display("layout: v%0d lane %0d word %0d %016h, expected %016h under byte mask %02h", vreg, lane, word, value,
+               expected, bytes);
+      if (((value ^ expected) & mask) != 0)
+        fail($sformatf("v%0d lane %0d word %0d: %016h, expected %016h under byte mask %02h", vreg, lane, word, value,
+                       expected, bytes));
+    endtask
+
+    // Byte b of v2 is 0x11 * b (mod 256), written at SEW 32, so that element 0 is 0x33221100 and element 1
+    // is 0x77665544. A gather at SEW 8 with index 1 must return register byte 1, 0x11, after the
+    // dispatcher has reshuffled v2 to 8 bits, and v8 from the 64 bits at which it was written.
+    task test_layout();
+      bit [63:0] expected;
+      int        sews [3] = '{1, 3, 2};
+      preload_all();
+      for (int vta = 0; vta < 2; vta++) begin
+        fill_scratch('0);
+        for (int i = 0; i < vlmax(2); i++) begin
+          bit [31:0] value;
+          for (int j = 0; j < 4; j++) value[8*j +: 8] = 8'((17 * (4 * i + j)) % 256);
+          scratch_element(i, 32, 64'(value));
+        end
+        write_scratch(2, 32);
+        fill_scratch('0);
+        scratch_element(0, 8, 64'd1);
+        write_scratch(4, 8);
+        write_random(8, 64);
+        drain();
+        run_gather(8, 4, 2, 0, 1, vta[0], 1'b0);
+
+        // Element 0 of v8, its tail bytes, and bytes 0 and 1 of v2 after the reshuffle
+        expected = (vta != 0) ? 64'hffff_ffff_ffff_ff11 : 64'h11;
+        expect_word(0, 8, 0, expected, (vta != 0) ? 8'hff : 8'h01);
+        expect_word(0, 2, 0, 64'h0, 8'h01);
+        expect_word(1, 2, 0, 64'h11, 8'h01);
+        check_register(8);
+        check_register(2);
+      end
+
+      // The same register gathered at every other width in turn, each gather full and random
+      foreach (sews[k]) begin
+        write_index_group(4, sews[k], 1'b0, 2);
+        run_gather(9 + k, 4, 2, sews[k], vlmax(sews[k]), k[0], 1'b0);
+        check_register(9 + k);
+        check_register(2);
+      end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Reshuffle between every pair of widths
+    // ------------------------------------------------------------------------
+
+    // Random contents at width t, reshuffled to s and read back in full, half through the load-store
+    // port and half through the arithmetic read ports, with traffic on other registers in half of them.
+    // Every command is counted at the top.
+    task test_reshuffle();
+      int count    = 0;
+      int cuts [3] = '{40, 150, 260};
+      preload_all();
+      set_count_enable(TOP_NODE, 1'b1);
+      arith_registers = register_set(24, 31);
+      lsu_registers   = register_set(0, 7);
+      arith_percent   = 40;
+      lsu_percent     = 40;
+      for (int t = 0; t < 4; t++) begin
+        for (int s = 0; s < 4; s++) begin
+          int vreg = 8 + count;
+          write_random(vreg, sew_bits(t));
+          traffic_on = (count % 4 >= 2);
+          reshuffle(vreg, sew_bits(s));
+          wait_gather();
+          traffic_on = 1'b0;
+          drain();
+          if (count % 2 == 0) begin
+            for (int w = 0; w < WORD_COUNT; w++)
+              for (int lane = 0; lane < NUM_LANES; lane++) push_lsu(lane, 1'b0, vreg, w, '0, -1);
+            drain();
+          end else begin
+            check_register(vreg);
+          end
+          $display("reshuffle v%0d from %0d to %0d bits: C %0d", vreg, sew_bits(t), sew_bits(s),
+                   last_done_edge - last_accept_edge);
+          count++;
+        end
+      end
+      snapshot(TOP_NODE);
+      check_counter(TOP_NODE, 0, counters.value[TOP_NODE][0]);
+      check_counter(TOP_NODE, 3, 0);
+
+      // Core resets that cut a reshuffle early, midway and late. Its register is then
+      // undefined, and the next reshuffle must run normally.
+      foreach (cuts[k]) begin
+        write_random(24, 8);
+        reshuffle(24, 64);
+        while (issue_pending) @(negedge ports.clk_core);
+        core_wait(cuts[k]);
+        @(negedge ports.clk_core);
+        if (!gather_running) fail($sformatf("reshuffle complete before the core reset %0d cycles in", cuts[k]));
+        ports.rst_core_n = 1'b0;
+        core_wait(3);
+        @(negedge ports.clk_core);
+        ports.rst_core_n = 1'b1;
+        core_release     = ports.cycle;
+        write_random(25, 16);
+        reshuffle(25, 32);
+        wait_gather();
+        drain();
+        check_register(25);
+      end
+      if (abandoned != $size(cuts)) fail($sformatf("%0d commands abandoned by %0d core resets", abandoned, $size(cuts)));
     endtask
 
     // ------------------------------------------------------------------------
@@ -1099,6 +1243,7 @@ package vxb_tests_pkg;
             int        vs2;
             int        vd;
             bit [31:0] used  = '0;
+            bit        shared;
             case (rng.below(6))
               0:       vl = rng.below(16);
               1:       vl = limit - rng.below(4);
@@ -1106,12 +1251,18 @@ package vxb_tests_pkg;
               default: vl = 1 + rng.below(limit);
             endcase
             for (int g = 0; g < group; g++) used[base + g] = 1'b1;
-            do vs2 = rng.below(REGISTER_COUNT); while (used[vs2] && !rng.chance(10));
+
+            // vs2 shares the index group only where one layout serves both
+            do vs2 = rng.below(REGISTER_COUNT); while (used[vs2] && !((!ei16 || sew == 1) && rng.chance(10)));
+            shared    = used[vs2];
             used[vs2] = 1'b1;
             do vd = rng.below(REGISTER_COUNT); while (used[vd] && !rng.chance(5));
             if (rng.chance(10) && group == 2) vs1 = base + 1;
             write_index_group(base, sew, ei16, 5);
-            if (!used[vd]) write_random(vd);
+
+            // Data and destination written at random widths, for the dispatcher to reshuffle
+            if (!shared && vs2 != vd && rng.chance(50)) write_random(vs2, 8 << rng.below(4));
+            if (!used[vd]) write_random(vd, 8 << rng.below(4));
             used[vd] = 1'b1;
             arith_registers = '0;
             lsu_registers   = '0;
@@ -1149,6 +1300,8 @@ package vxb_tests_pkg;
         "workload":    test_workload();
         "phase_rate":  test_phase_rate();
         "identity64":  test_identity64();
+        "layout":      test_layout();
+        "reshuffle":   test_reshuffle();
         "random":      test_random();
         default:       fail($sformatf("unknown test %s", name));
       endcase
