@@ -1140,9 +1140,10 @@ holds the first stage of one level's core reset synchronizer low for some
 edges after rst_core_n rises, so that this level leaves reset after the
 others. It reaches inside the design, which the sign-off command does not
 allow in the runs above, so ``make reset-skew`` builds it with Verilator and
-runs it there and in the simulator. The sign-off configuration of the top
-names it as a second bench, which counts for the coverage and mutant checks.
-Its one run is described below.
+runs it there and in the simulator. It cannot serve as a second bench of
+the sign-off configuration either, because the mutant check simulates a
+flattened copy of the design in which the synchronizer stage does not
+exist. Its one run is described below.
 
 .. list-table::
    :header-rows: 1

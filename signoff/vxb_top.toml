@@ -39,16 +39,6 @@ workload = "test=workload"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
 
-# Second bench: the top's testbench with one level's core reset released
-# late, which reaches inside the design and so stays out of design.json. It
-# counts for coverage and mutants, and make reset-skew runs it as a test.
-[[extra_bench]]
-top       = "vxb_reset_skew_tb"
-files     = ["tb/vxb_ref_pkg.sv", "tb/vxb_tb_if.sv", "tb/vxb_env_pkg.sv", "tb/vxb_tests_pkg.sv",
-             "tb/vxb_tb.sv", "tb/vxb_reset_skew_tb.sv"]
-plusargs  = ["+test=reset_order"]
-timescale = "1ns/1ps"
-
 # Macros
 [[macro]]
 name  = "fakeregfile_32x46"
