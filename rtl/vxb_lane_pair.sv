@@ -195,13 +195,8 @@ module vxb_lane_pair
     end
   end
 
-  // A reshuffle reads no index, so its vl is taken as 0 and every lane's plan
-  // has no elements. Its data move in chunks of the smaller layout width.
-  logic [SEW_W-1:0] chunk_sew;
-
-  assign chunk_sew = (seq_cmd_reshuffle && (seq_cmd_old_sew < seq_cmd_sew)) ? seq_cmd_old_sew : seq_cmd_sew;
-
-  // The fields stay in place for the whole command
+  // The fields stay in place for the whole command. A reshuffle reads no
+  // index, so its vl is taken as 0 and every lane's plan has no elements.
   vxb_clock_gate u_cmd_gate (
     .clk         (clk_core),
     .enable      (cmd_accept),
@@ -219,8 +214,11 @@ module vxb_lane_pair
     cmd_ei16      <= seq_cmd_ei16;
     cmd_reshuffle <= seq_cmd_reshuffle;
     cmd_old_sew   <= seq_cmd_old_sew;
-    cmd_chunk_sew <= chunk_sew;
   end
+
+  // A reshuffle moves chunks of the smaller layout width. The width is formed
+  // behind the registers, to keep the compare off the sequencer's long hop.
+  assign cmd_chunk_sew = (cmd_reshuffle && (cmd_old_sew < cmd_sew)) ? cmd_old_sew : cmd_sew;
 
   assign seq_done = lane_done & {LANES_PER_PAIR{port_rst_n}};
 
