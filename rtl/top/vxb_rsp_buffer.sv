@@ -142,8 +142,10 @@ module vxb_rsp_buffer
     end
   end
 
+  // write_word is 0 without a write, and no chunk is written while the
+  // entries drain, so the drain's word is ORed in behind the late winner.
   always_ff @(posedge clk) begin
-    read_word    <= drain_read ? drain_word : write_word;
+    read_word    <= write_word | (drain_read ? drain_word : '0);
     fetched_word <= read_word;
   end
 

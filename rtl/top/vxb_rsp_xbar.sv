@@ -99,12 +99,11 @@ module vxb_rsp_xbar
   // --------------------------------------------------------------------------
 
   // The stored head is decoded from registers, and the arrival on its own,
-  // so that an arrival passes one gate before the arbiter. While a reshuffle
-  // collects its chunks, a write sends no word and needs no word credit.
+  // so that an arrival passes one gate before the arbiter.
   always_comb begin
     for (int destination = 0; destination < NUM_LANES; destination++) begin
       for (int owner = 0; owner < NUM_LANES; owner++) begin
-        request[destination][owner] = (credit_available[destination] || collecting)
+        request[destination][owner] = credit_available[destination]
                                    && (stored_valid[owner] ? (stored[owner].lane == LANE_W'(destination))
                                                            : (owner_valid[owner] && (arrival[owner].lane == LANE_W'(destination))));
       end
@@ -112,6 +111,9 @@ module vxb_rsp_xbar
     end
   end
 
+  // A reshuffle's writes send no word, so they take no credit, and each
+  // drained entry takes one. No word is outstanding while a reshuffle
+  // collects, so its writes find every destination's credits at home.
   for (genvar destination = 0; destination < NUM_LANES; destination++) begin : g_destination
     vxb_rr_arbiter #(
       .N (NUM_LANES)
