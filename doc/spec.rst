@@ -79,9 +79,12 @@ with 12 entries, because the partition came out well below its planned size
 
 Lane l holds every element i with i mod 8 = l. Element i of a register at SEW
 s sits in slot k = i div 8 of its lane, in word w = k div (64/s), at byte
-offset (k mod (64/s)) * s/8. A register has 32 words in each lane. Each lane
-keeps its slice in four single-port banks (``fakeram_256x64``, 256 rows of 64
-bits, no write mask), mapped as below.
+offset (k mod (64/s)) * s/8. A register has 32 words in each lane. The width
+that places its bytes is its layout width, the element width of the access
+that last wrote it, which the vector core's dispatcher keeps and the block
+does not. A reshuffle (section 6.4) moves a register to another layout width
+in place. Each lane keeps its slice in four single-port banks
+(``fakeram_256x64``, 256 rows of 64 bits, no write mask), mapped as below.
 
 ========================  ============================
 Item                      Value
@@ -117,9 +120,9 @@ Load-store port         Two-entry request queue, in-order response pipe
 Banks                   Four ``vxb_bank`` wrappers of ``fakeram_256x64``
 Bank grant              Per-bank priority, bank multiplexers and the grant loop of section 8
 Gather plan             Element count n_l, last word and VLMAX from the command and the lane number
-Index unit              Tail read, one index read per element, decode, request toward the top
+Index unit              Tail read, one index read per element, decode, request toward the top, reshuffle chunk requests
 Request queue           REQUEST_QUEUE_DEPTH entries of requests for which this lane is the owner
-Response output         Element extraction, four-slot zero element buffer, response register toward the top
+Response output         Element and chunk extraction, four-slot zero element buffer, response register toward the top
 Destination write       Word FIFO, tail merge, whole-word writes to vd, written count and done
 ======================  ==========================================================================
 
@@ -159,10 +162,10 @@ The top level contains the units below.
 ======================  ==========================================================================
 Unit                    Function
 ======================  ==========================================================================
-Sequencer               Issue register, encoding checks, command broadcast, completion
+Sequencer               Issue register, encoding checks, command broadcast, completion, reshuffle phases
 Request crossbar        Eight input stages (one per source lane), eight 8:1 round-robin arbiters
 Response crossbar       Eight input stages (one per owner lane), eight 8:1 round-robin arbiters
-Response buffers        Two ``vxb_rsp_ram`` wrappers of ``fakeregfile_32x46`` per destination lane
+Response buffers        Two ``vxb_rsp_ram`` wrappers of ``fakeregfile_32x46`` per destination lane, reshuffle write count and drain
 Ring node               Node 4 with the top's counters
 Reset and alive         One reset synchronizer per clock, alive registers toward the partitions
 ======================  ==========================================================================
@@ -175,7 +178,8 @@ macros. An element is written into its word's entry under the byte mask of
 its SEW and offset, the entry is read in the next cycle, and the accumulated
 word goes to the destination lane. The entries keep data only. Bytes that
 have not arrived hold stale data, which the word's later writes replace, and
-the tail bytes are merged in the destination lane.
+the tail bytes are merged in the destination lane. In a reshuffle the
+buffers hold their entries until every chunk has arrived (section 6.4).
 
 6 Gather path
 =============
@@ -251,6 +255,89 @@ the whole-gather rate stays below 4.0 at every queue and stage depth that the
 model ran. This follows from running one gather at a time and is an open
 point of the design. The model's figures are given in section 14.1 and the
 testbench's in section 15.2.
+
+6.4 Reshuffle
+-------------
+
+A reshuffle rewrites register vd from layout width t (issue_old_sew) to
+layout width s (issue_sew) through the gather path, in chunks of
+u = min(s, t) bits. A chunk is contiguous and aligned in both layouts, so it
+comes from one source word and goes into one destination word. A reshuffle
+has no reserved encoding. With t = s it completes at the edge after
+acceptance and sends no command. Otherwise the sequencer broadcasts it, and
+each partition takes vl as 0, so that its lanes read no index. Each lane
+then requests the 256 bytes of its own slice of vd at width s, in 256/U
+chunks of U = u/8 bytes, one per cycle while it holds a request credit. A
+chunk holds a request credit and a zero slot as an index read does.
+
+The table below gives the request of chunk c in destination lane d. Here a
+and b are the codes of s and t (0 to 3, as issue_sew), and B is the 11-bit
+number of a byte of the register.
+
+=============================  ======================================================
+Field                          Value
+=============================  ======================================================
+Destination position P         c * U, the byte of vd in lane d at width s
+Destination word and offset    P div 8 and P mod 8
+Register byte B                P with the bits of d inserted at bits a+2 to a
+Owner lane                     Bits b+2 to b of B
+Source position Q              B with bits b+2 to b removed
+Source word and offset         Q div 8 and Q mod 8
+Bank and row                   (Q div 8 + vd) mod 4 and 8 * vd + Q div 32
+=============================  ======================================================
+
+The owner queues the request, reads it as any source request (rank 6 of
+section 8) and extracts u bits. The response crossbar writes each chunk
+into its destination's buffer entry under a byte mask of width u. Every lane
+receives exactly 256 bytes, so every entry of every buffer is written whole,
+and each buffer counts its writes up to 256/U. While the reshuffle collects
+its chunks, a buffer write takes no word credit and its entry is not read,
+so nothing is forwarded. Once all eight buffers are full, each reads its 32
+entries in order, one per word credit, and sends them as words. The
+destination lane writes each word whole, without a tail merge, and raises
+seq_done after its 32nd write.
+
+The buffers forward nothing until the last chunk has arrived, because a
+word of vd must not be written while another lane may still have to read
+its old bytes. A chunk reaches the top only after its source read, so every
+source read has been made once all buffers are full. A chunk's source read
+counts as a source read, a chunk that loses an arbiter counts as a crossbar
+loss, and the top's COUNTER0 counts the reshuffle when it completes.
+
+With no operand or load-store traffic, C (from acceptance to the rise of
+issue_done_valid, as in *Spadebill-VXB Interface*, section 4.5) is
+256/U + 51 cycles. The fixed part covers ISSUE_TO_INDEX, the last chunk's
+path to its buffer as in section 6.1, the drain of 32 entries at one per
+cycle, the words' path to vd and WRITE_TO_DONE. Where s/t or t/s is 4 or 8,
+four or eight lanes ask one owner in the same cycle at the start, and the
+crossbar spreads them out within the first chunks at a cost of 2 or 6
+cycles.
+
+The table below gives C for every pair, one row per old width t. It was
+measured on the RTL of commit 14ed633 by a smoke test that is kept outside
+the repository, in the bench's simulator and in the four-state simulator. The test wrote random contents through the arithmetic write
+ports, issued each reshuffle with random values in the ignored fields, and
+read every word back through the read ports. It also checked that the next
+register kept its contents, that no word of vd was written before the last
+source read, that a gather at SEW 8 after a reshuffle of its source returned
+the right bytes, and that the block ran correctly after a core reset cut a
+reshuffle. The counts did not change with vd or the contents.
+
+=======  ======  ======  ======  ======
+t        s = 8   s = 16  s = 32  s = 64
+=======  ======  ======  ======  ======
+8        1       307     309     313
+16       307     1       179     181
+32       309     179     1       115
+64       313     181     115     1
+=======  ======  ======  ======  ======
+
+Operand and load-store traffic on other registers takes banks ahead of the
+chunk reads. With an arithmetic read on another register in three of four
+cycles per lane, the same test measured C from 140 (t = 32, s = 64) to 478
+(t = 8, s = 64) over three seeds. The testbench of section 15 has no
+reshuffle run yet, and the models of section 14 do not include the
+reshuffle.
 
 7 Credits
 =========
@@ -522,26 +609,26 @@ for the north and south bands. Each 70 um lane column holds a bank pair of
 The corridor is sized at its fullest cut, beside the center on the west side,
 where the wires of two partitions and the west-edge interfaces pass. The
 plan's 1,150 wires are an estimate made before the payloads were fixed. The
-final port lists give the counts below, where one partition sends 438 wires
-to the center (400 of ``xbar_``, 37 of ``seq_`` and ring_alive). The flow
+final port lists give the counts below, where one partition sends 441 wires
+to the center (400 of ``xbar_``, 40 of ``seq_`` and ring_alive). The flow
 counts the nets at the cut itself and checks the corridor against that
 count (section 11.3).
 
 ====================================================  =====
 Wires                                                 Count
 ====================================================  =====
-One partition to the center                           438
-West cut: u_pair0 and u_pair1                         876
+One partition to the center                           441
+West cut: u_pair0 and u_pair1                         882
 West cut: ring from u_pair1 to the top node           27
 West cut: ring from u_pair3 to ring_out               27
-West cut: issue ports                                 36
+West cut: issue ports                                 39
 West cut: scan of the top, u_pair2 and u_pair3        30
 West cut: resets, scan_en, test_mode, ring gate       5
-West cut, total                                       1,001
-Center opening: four partitions                       1,752
+West cut, total                                       1,010
+Center opening: four partitions                       1,764
 Center opening: ring to and from the top node         54
-Center opening: issue, top scan, resets and test      51
-Center opening, total                                 1,857
+Center opening: issue, top scan, resets and test      54
+Center opening, total                                 1,872
 ====================================================  =====
 
 11.3 As built
@@ -671,10 +758,10 @@ Level           Edge   Pins   Ports
 ==============  =====  =====  ==============================================================
 ``vxb_top``     South  2,456  ``arith_``
 ``vxb_top``     North  1,136  ``lsu_``
-``vxb_top``     West   146    ``issue_`` 36, ``ring_`` 54, clocks, resets and test 56
+``vxb_top``     West   149    ``issue_`` 39, ``ring_`` 54, clocks, resets and test 56
 ``vxb_top``     East   0      none
 Partition       South  614    ``arith_``
-Partition       North  794    ``lsu_`` 284, ``xbar_`` 400, ``seq_`` 37, ``ring_`` 55, clocks, resets, test and ``pair_id`` 18
+Partition       North  797    ``lsu_`` 284, ``xbar_`` 400, ``seq_`` 40, ``ring_`` 55, clocks, resets, test and ``pair_id`` 18
 Partition       East   0      none
 Partition       West   0      none
 ==============  =====  =====  ==============================================================
@@ -1174,9 +1261,10 @@ full ring (*Testbench, coverage and mutants on RTL*, sections 3 and 4).
 16 RTL freeze
 =============
 
-The RTL is frozen at commit 1386f39 (Drop the arbiters' constant priority
-bit), the last commit that changed the RTL of either level. The runs below
-stand on it, either on the RTL itself or on netlists synthesized from it.
+The RTL was frozen at commit 1386f39 (Drop the arbiters' constant priority
+bit), and it has been changed once since, for the reshuffle (below). The
+runs below stand on commit 1386f39, either on the RTL itself or on netlists
+synthesized from it.
 
 .. list-table::
    :header-rows: 1
@@ -1215,6 +1303,48 @@ review or a failing test. The change and its reason are recorded with it,
 together with the runs above that were made again on the changed RTL. The
 ECO of section 13 leaves the frozen RTL as it is, and its RTL change is a
 patch applied to a copy.
+
+Commit aac1369 changed the RTL of both levels for the reshuffle of section
+6.4, and commits eefc7e4 and 14ed633 shortened two paths that it had
+lengthened. A review found that a register's bytes lie where the element
+width of its last write puts them, so that a gather at another width read
+the wrong bytes (*Spadebill-VXB Interface*, section 4.1). The interface then
+made the layout width part of each register's state and added the reshuffle
+command with its ports.
+
+The runs below were made on the RTL of commit 14ed633 and are not recorded
+in the run records. Synthesis and the layouts were rebuilt with make in the
+same way for commit 3593696, the last one before the change.
+
+* The bench check at both levels, with the testbench of commit 8078bed.
+  All twelve runs passed with the figures of section 15.2.
+* CI, whose mutant check of the top passed at 28 of 30 and 16 of 20 with
+  six survivors. Three of them (18, 91 and 100 of the draw) lie in the
+  reshuffle logic, which no run of the testbench drives, and the smoke
+  test of section 6.4 catches all three when they are applied by hand. The
+  other three (9, 90 and 99) lie in logic that the change left as it was.
+* Synthesis, with 14,568 cells in the partition and 22,026 at the top,
+  against 14,375 and 21,530 for commit 3593696.
+* The partition from floorplan to its timing views. It routed with no DRC
+  marker, +73.2 ps of setup at SS and +6.2 ps of hold at FF, against
+  +53.3 ps and +5.6 ps for commit 3593696.
+* The top from floorplan to its final layout and flat timing. It routed
+  with no DRC marker. Flat timing in func mode read -2.6 ps of setup at SS
+  on one end, issue_ready, whose logic is unchanged and whose reset
+  synchronizer sees its clock 33 ps later than in the rebuild of commit
+  3593696, which read +11.0 ps. Hold read +2.1 ps at FF, against +6.4 ps.
+  Shift mode met. The floorplan check passed on both levels.
+
+The floorplan rules size both levels from their cells, so with this RTL
+they give a partition of 131.328 x 120.960 um and a top of 638.280 x
+170.100 um (3.75:1), and the frozen outline below no longer follows from
+the flow. The corridor cut carries 977 wires, 59.4% of its tracks.
+
+The testbench leaves issue_reshuffle and issue_old_sew unconnected. The
+bench check's simulator reads them as 0, but a four-state simulator leaves
+them unknown, and the gather run then fails. The whole sign-off runs,
+gate-level runs, coverage, power, drop and the project's own checks of the
+final netlists have not been made again on the changed RTL.
 
 The outline joins the sign-off targets at freeze. It is that of the top as
 routed (section 11.3): die and core of ``vxb_top`` 635.256 x 170.100 um
