@@ -671,7 +671,7 @@ package vxb_env_pkg;
           if (registers.layout[g.vd] != 0 && registers.layout[g.vd] != sew_bits(g.old_sew))
             fail($sformatf("reshuffle of v%0d from %0d bits, but the model holds it at %0d", g.vd,
                            sew_bits(g.old_sew), registers.layout[g.vd]));
-          counters.count_reshuffle(g.sew != g.old_sew);
+          counters.count_reshuffle(g.old_sew, g.sew);
           registers.relayout(g.vd, sew_bits(g.sew));
         end else begin
           counters.count_gather(registers, g.vs1, g.sew, g.vl, g.ei16, error);
@@ -1222,10 +1222,7 @@ package vxb_env_pkg;
     endtask
 
     task check_counter(int node, int counter, int expected);
-      if (node != TOP_NODE && counter % 2 == 0 && counters.reads_unknown[node])
-        fail($sformatf("node %0d counter %0d counted a reshuffle, whose source reads have no specified number", node,
-                       counter));
-      else if (holding[node][counter] !== 16'(expected))
+      if (holding[node][counter] !== 16'(expected))
         fail($sformatf("node %0d counter %0d: %0d, expected %0d", node, counter, holding[node][counter],
                        16'(expected)));
     endtask

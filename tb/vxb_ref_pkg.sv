@@ -297,26 +297,27 @@ package vxb_ref_pkg;
     int unsigned value   [NODE_COUNT][COUNTER_COUNT];
     bit          enabled [NODE_COUNT];
 
-    // The interface counts a reshuffle's bank reads as source reads but gives no number for them, so a
-    // partition that counted a reshuffle has no exact source read count until the next core reset
-    bit          reads_unknown [NODE_COUNT];
-
     function new();
       clear();
       for (int n = 0; n < NODE_COUNT; n++) enabled[n] = 0;
     endfunction
 
     function void clear();
-      for (int n = 0; n < NODE_COUNT; n++) begin
-        reads_unknown[n] = 1'b0;
+      for (int n = 0; n < NODE_COUNT; n++)
         for (int c = 0; c < COUNTER_COUNT; c++) value[n][c] = 0;
-      end
     endfunction
 
-    // Every completed command counts at the top, a reshuffle with no error
-    function void count_reshuffle(bit moves);
-      for (int pair = 0; pair < 4; pair++)
-        if (enabled[pair] && moves) reads_unknown[pair] = 1'b1;
+    // Every owner lane reads its 256 bytes of vd once, in chunks of the smaller width, and the top
+    // counts the reshuffle as a command with no error
+    function void count_reshuffle(int old_sew_code, int sew_code);
+      int chunk_bytes = sew_bits((old_sew_code < sew_code) ? old_sew_code : sew_code) / 8;
+      int reads       = (old_sew_code == sew_code) ? 0 : 256 / chunk_bytes;
+      for (int pair = 0; pair < 4; pair++) begin
+        if (enabled[pair]) begin
+          value[pair][0] += reads;
+          value[pair][2] += reads;
+        end
+      end
       if (enabled[TOP_NODE]) value[TOP_NODE][0]++;
     endfunction
 

@@ -1134,42 +1134,61 @@ package vxb_tests_pkg;
     // Reshuffle between every pair of widths
     // ------------------------------------------------------------------------
 
-    // Random contents at width t, reshuffled to s and read back in full, half through the load-store
-    // port and half through the arithmetic read ports, with traffic on other registers in half of them.
-    // Every command is counted at the top.
+    // Random contents at width t, reshuffled to s and read back in full, through the load-store port
+    // or the arithmetic read ports
+    task reshuffle_pair(int vreg, int t, int s, bit traffic, bit load_store);
+      string busy = traffic ? " with traffic" : "";
+      write_random(vreg, sew_bits(t));
+      traffic_on = traffic;
+      reshuffle(vreg, sew_bits(s));
+      wait_gather();
+      traffic_on = 1'b0;
+      drain();
+      if (load_store) begin
+        for (int w = 0; w < WORD_COUNT; w++)
+          for (int lane = 0; lane < NUM_LANES; lane++) push_lsu(lane, 1'b0, vreg, w, '0, -1);
+        drain();
+      end else begin
+        check_register(vreg);
+      end
+      $display("reshuffle v%0d from %0d to %0d bits%0s: C %0d", vreg, sew_bits(t), sew_bits(s), busy,
+               last_done_edge - last_accept_edge);
+    endtask
+
+    // Cycles from acceptance to completion without traffic: 256/U chunks of U bytes, 51 cycles of path and
+    // drain, and 2 or 6 more where four or eight lanes start on one owner
+    function int reshuffle_cycles(int t, int s);
+      int chunk_bytes = sew_bits((t < s) ? t : s) / 8;
+      int ratio       = (t > s) ? t - s : s - t;
+      if (t == s) return 1;
+      return 256 / chunk_bytes + 51 + ((ratio == 2) ? 2 : 0) + ((ratio == 3) ? 6 : 0);
+    endfunction
+
+    // Every pair of widths on v8 to v23 without traffic, with its cycle count checked, then four pairs
+    // with traffic on other registers. Every level counts.
     task test_reshuffle();
-      int count    = 0;
-      int cuts [3] = '{40, 150, 260};
+      int count       = 0;
+      int cuts [3]    = '{40, 150, 260};
+      int busy_t [4]  = '{0, 3, 1, 2};
+      int busy_s [4]  = '{3, 0, 2, 1};
       preload_all();
-      set_count_enable(TOP_NODE, 1'b1);
+      for (int node = 0; node < NODE_COUNT; node++) set_count_enable(node, 1'b1);
       arith_registers = register_set(24, 31);
       lsu_registers   = register_set(0, 7);
       arith_percent   = 40;
       lsu_percent     = 40;
       for (int t = 0; t < 4; t++) begin
         for (int s = 0; s < 4; s++) begin
-          int vreg = 8 + count;
-          write_random(vreg, sew_bits(t));
-          traffic_on = (count % 4 >= 2);
-          reshuffle(vreg, sew_bits(s));
-          wait_gather();
-          traffic_on = 1'b0;
-          drain();
-          if (count % 2 == 0) begin
-            for (int w = 0; w < WORD_COUNT; w++)
-              for (int lane = 0; lane < NUM_LANES; lane++) push_lsu(lane, 1'b0, vreg, w, '0, -1);
-            drain();
-          end else begin
-            check_register(vreg);
-          end
-          $display("reshuffle v%0d from %0d to %0d bits: C %0d", vreg, sew_bits(t), sew_bits(s),
-                   last_done_edge - last_accept_edge);
+          reshuffle_pair(8 + count, t, s, 1'b0, count % 2 == 0);
+          if (last_done_edge - last_accept_edge != reshuffle_cycles(t, s))
+            fail($sformatf("reshuffle from %0d to %0d bits took %0d cycles, specified %0d", sew_bits(t), sew_bits(s),
+                           last_done_edge - last_accept_edge, reshuffle_cycles(t, s)));
           count++;
         end
       end
-      snapshot(TOP_NODE);
-      check_counter(TOP_NODE, 0, counters.value[TOP_NODE][0]);
-      check_counter(TOP_NODE, 3, 0);
+      foreach (busy_t[k]) reshuffle_pair(8 + 4 * k, busy_t[k], busy_s[k], 1'b1, k % 2 == 0);
+      snapshot_all();
+      check_all_counters_exact();
 
       // Core resets that cut a reshuffle early, midway and late. Its register is then
       // undefined, and the next reshuffle must run normally.
