@@ -335,9 +335,9 @@ t        s = 8   s = 16  s = 32  s = 64
 Operand and load-store traffic on other registers takes banks ahead of the
 chunk reads. With an arithmetic read on another register in three of four
 cycles per lane, the same test measured C from 140 (t = 32, s = 64) to 478
-(t = 8, s = 64) over three seeds. The testbench of section 15 has no
-reshuffle run yet, and the models of section 14 do not include the
-reshuffle.
+(t = 8, s = 64) over three seeds. The testbench's reshuffle run (section
+15.1) holds every pair to the table above, and the models of section 14 do
+not include the reshuffle.
 
 7 Credits
 =========
@@ -1120,31 +1120,49 @@ taken with the model's choices.
 
 The self-checking testbench drives the ports of ``vxb_top`` as the
 neighbours do and keeps a reference model of the registers, the gathers and
-the counters. After each gather it reads vd, and where a run asks for it the
-sources, through the arithmetic read ports and compares every word with the
-model. Its monitors check the following in every cycle of every run.
+the counters. After each gather or reshuffle it reads vd, and where a run
+asks for it the sources, through the arithmetic read ports and compares
+every word with the model.
+
+The model holds a layout width for each register and takes every element
+from the register's bytes in RVV numbering (*Spadebill-VXB Interface*,
+section 4.1), so that a gather of a register laid out at another width
+gives the RVV result and not the bytes that the element formula happens to
+find. A reshuffle moves the model's bytes to the new layout, and a gather
+leaves vd laid out at SEW. The testbench acts as the vector core's
+dispatcher. It plans the layout of every register from the width at which
+it writes the register and from each gather's SEW, and issues a reshuffle
+before any gather whose vs2, vd or index registers lie at another width,
+with either tail policy. Random fill takes the width of the register's
+first use, so it needs no reshuffle. Commands wait in issue order, and the
+fields that a reshuffle ignores are driven with random values.
+
+Its monitors check the following in every cycle of every run.
 
 * Every arithmetic read returns its data exactly READ_LATENCY edges after
   acceptance, and every load-store access returns one response, in order.
   Data are compared with the model, or with the set of values that the
   interface allows where the order is free.
 * While a reset is asserted every ready and output valid of its domain is
-  low. After a core reset the operand readies rise at R3 and issue_ready at
-  R4, and after a ring reset ring_in_ready rises at R4.
-* issue_ready is low while a gather runs. A completion is held until taken,
-  with a steady error flag that matches the reserved encodings, and a
-  gather that is not dispatched completes one edge after acceptance.
+  low. After a core reset each lane's operand readies rise at R3 of its
+  partition and issue_ready at R4, and after a ring reset ring_in_ready
+  rises at R4.
+* issue_ready is low while a command runs. A completion is held until
+  taken, with a steady error flag that matches the reserved encodings, and
+  a command that is not dispatched (a reserved gather, vl = 0, or a
+  reshuffle to its own width) completes one edge after acceptance.
 * Every ring packet leaves in order, no earlier than 4 ring edges after it
   entered, held while stalled and with the expected data.
 * arith_rd_ready and arith_wr_ready stay high once the lane is out of reset.
 * The testbench's own driver never presents two arithmetic accesses of one
   lane to one bank.
 
-The sign-off configuration of each level runs the tests below in eleven
+The sign-off configuration of each level runs the tests below in twelve
 runs. The sign-off command takes twelve runs at most, so a run can hold
 several tests joined by ``+`` (``+test=gather+stale_tail``,
-``+test=core_reset+ring_reset`` and ``+test=latency+identity64``), which
-then follow one another after one reset.
+``+test=core_reset+ring_reset``, ``+test=latency+identity64`` and
+``+test=layout+reshuffle``), which then follow one another after one
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -1156,8 +1174,8 @@ then follow one another after one reset.
      - Every SEW and both index widths at vl 0, 1, 3, 7, 13, VLMAX/2 + 3,
        VLMAX - 1 and VLMAX, with both tail policies, so that partial last
        words and lanes without elements occur. An index register also used
-       as data, and two-register index groups. The sources are checked
-       unchanged.
+       as data where the index EEW equals SEW, and two-register index
+       groups. The sources are checked unchanged.
    * - stale_tail
      - A gather at SEW 64 leaves 0x5A in every byte of the response buffer
        entry of word 0 in every lane. A gather of one element (vl = 1) into
@@ -1217,10 +1235,33 @@ then follow one another after one reset.
      - An identity gather of 256 elements at SEW 64 (vd = 9, vs1 = 4,
        vs2 = 6), printing its C. The same with 16-bit indices, and an
        identity gather of 2048 elements at SEW 8.
+   * - layout
+     - v2 written at SEW 32 with register byte b = 0x11 * b (mod 256), so
+       that element 0 is 0x33221100 and element 1 is 0x77665544, and v8 at
+       SEW 64. A gather at SEW 8 with index 1 and vl = 1, with each tail
+       policy, after which element 0 of v8 must be 0x11, its tail 0xFF for
+       vta = 1, and v2 must hold byte 1 (0x11) at byte 0 of lane 1's word 0.
+       These bytes are compared with the literal values as well as with the
+       model. Full gathers from v2 at SEW 16, 64 and 32 follow, each after a
+       reshuffle.
+   * - reshuffle
+     - Each of the 16 pairs of widths (t, s) on a register of random
+       contents written at t, among v8 to v23 so that every bank phase
+       occurs, without traffic. Each C must equal that of section 6.4, and a
+       reshuffle with t = s must complete at the edge after acceptance and
+       change nothing. Four pairs (8 to 64, 64 to 8, 16 to 32, 32 to 16)
+       follow with traffic on other registers. Every register is read back
+       in full, through the load-store port or through the arithmetic read
+       ports. Every node counts, and the source reads (256/U per lane) and
+       commands must be exact. Three core resets then cut a reshuffle from
+       8 to 64 bits after 40, 150 and 260 cycles, and a reshuffle of another
+       register must then run correctly.
    * - random, seeds 1 and 2
      - 24 gathers each of random SEW, index width, vl and registers, some of
        them reserved, with random traffic on the other registers, random
-       completion and ring stalls, and ring reads alongside.
+       completion and ring stalls, and ring reads alongside. Data and
+       destination registers are written at random widths, so that about
+       26 reshuffles run in each.
 
 A second top module, ``vxb_reset_skew_tb``, wraps the same testbench and
 holds the first stage of one level's core reset synchronizer low for some
@@ -1256,30 +1297,50 @@ exist. Its one run is described below.
 ------------
 
 The figures below come from the bench check of the sign-off command
-(``signoff run signoff/vxb_top.toml --only bench``) on the RTL and the
-testbench of commit 1548ad5, which also checked that scan_out stays low.
-Every run ended BENCH PASS, and the check passed 16 of 16 items. The lane
-pair's configuration, which runs the same twelve runs through the top, gave
-the same figures, and so did its bench check with the testbench of commit
-ecac2e8 (*Gate-level runs, power and drop, lane pair*). The testbench of
-commits 2734394 and ce6899d has no recorded bench check.
+(``signoff run signoff/vxb_top.toml --only design,bench,mutants``) on the
+testbench of commit f9ef5c9 and the RTL of commit 14ed633, which it
+contains. Every run ended BENCH PASS, and the check passed 16 of 16 items,
+with 9.5 s of simulation in all. The lane pair's configuration, which
+runs the same twelve runs through the top, gave the same figures. Each run
+was also made in the simulator, with the same result and figures, and
+``make reset-skew`` passed in both simulators on the same commit. The
+mutant check of the same run caught 29 of 30 mutants over all modules and
+19 of 20 in control logic, with survivors 9 and 99 (section 15.3).
 
-======================  ======  ==========  ====================================================
-Figure                  Value   Run         Detail
-======================  ======  ==========  ====================================================
-gather_latency_cycles   12      latency     12 at every SEW and both index widths, limit 16
-gather_rate             4.41    workload    8,192 elements in 1,859 cycles with 16-bit
-                                            indices, 8,192 in 1,817 (4.51) with 8-bit
-identity64_cycles       50      identity64  53 with 16-bit indices, 326 for 2048 elements at SEW 8
-Workload window         \-      workload    578 ns to 4,846 ns
-======================  ======  ==========  ====================================================
+======================  ======  ============  ====================================================
+Figure                  Value   Run           Detail
+======================  ======  ============  ====================================================
+gather_latency_cycles   12      latency       12 at every SEW and both index widths, limit 16
+gather_rate             4.41    workload      8,192 elements in 1,859 cycles with 16-bit
+                                              indices, 8,192 in 1,817 (4.51) with 8-bit
+phase_gather_rate       4.43    phase_rate    8,192 elements in 1,851 cycles with 8-bit indices,
+                                              8,192 in 1,846 (4.44) with 16-bit
+identity64_cycles       50      identity64    53 with 16-bit indices, 326 for 2048 elements at SEW 8
+Workload window         \-      workload      578 ns to 4,846 ns
+Gathered byte           0x11    layout        Register byte 1 of v2, with either tail policy
+Reshuffles              \-      random        26 and 27 in the runs of seeds 1 and 2
+======================  ======  ============  ====================================================
 
-The rate figure is taken with the built 12 queue entries and stages of 6, 8
-and 8. The target is stated at 8 queue entries, and the testbench does not
-measure it there, nor at SEW 32 and 64. Those rates rest on the cycle model
-(section 14.1). The identity gather matches the cycle model, which gives 50
-cycles with stages of 5 or more at vd = 5, whose banks are in the same phase
-as those of vd = 9.
+The rate figures are taken with the built 12 queue entries and stages of 6,
+8 and 8. The target is stated at 8 queue entries, which the sign-off runs
+cannot set because they keep the design's parameters. A copy of the RTL of
+commit f9ef5c9 with REQUEST_QUEUE_DEPTH set to 8, run by hand, gave 4.35
+in the workload run and 4.32 in the phase_rate run. With 4 entries it gave
+3.52 and 3.31, and both runs failed, as they must. SEW 32 and 64 are not
+measured by the testbench, and their rates rest on the cycle model (section
+14.1). The identity gather matches the cycle model, which gives 50 cycles
+with stages of 5 or more at vd = 5, whose banks are in the same phase as
+those of vd = 9.
+
+In the reshuffle run every C without traffic equalled the table of
+section 6.4, from 115 to 313 cycles and 1 for equal widths. With traffic on
+other registers the four pairs took 461 (8 to 64), 463 (64 to 8), 237 (16
+to 32) and 238 (32 to 16) cycles.
+
+The reset_order run gave the same cycles at every release order, in both
+simulators: the gather of 2048 elements took C = 457 from its acceptance at
+R5 (aligned), R7 and R10 (u_pair3 2 and 5 edges late) and R6 and R9 (the
+top 2 and 5 edges late), and the identity gather after it took 49.
 
 15.3 Not covered
 ----------------
@@ -1306,7 +1367,28 @@ full ring (*Testbench, coverage and mutants on RTL*, sections 3 and 4).
 * Five mutants survive, with the reasons given in the record: 9 and 98 of
   the top's draw change nothing at the top's ports, and 8, 9 and 25 of the
   partition's draw change nothing at them or, for the ring synchronizer,
-  change a delay that this specification does not bound.
+  change a delay that this specification does not bound. On commit f9ef5c9
+  the top's draw leaves 9 and 99, the latter being u_pair3's record of the
+  top's alive signal stuck at 1. The reset_order run catches 99 when it is
+  forced by hand, with the top 5 edges late (C 467 and 61), but the mutant
+  check cannot run that bench.
+* A gather that needs one register at two layout widths has no legal
+  layout under *Spadebill-VXB Interface* (section 4.1): vs1 = vs2 with
+  16-bit indices at SEW 8, 32 or 64, or vs2 in a two-register index group.
+  The interface does not reserve these encodings or say what they return,
+  so the testbench refuses to issue them, and the gather and random runs
+  use an index register as data only where the index EEW equals SEW.
+* The crossbar losses of a reshuffle's chunks are counted but not
+  predicted, so the runs with exact loss counts write their registers anew
+  where a counted reshuffle would otherwise fall. A reshuffle's C is
+  checked only without traffic.
+* Only reshuffles of v8 to v23, and those that the dispatcher issues, are
+  run. A reshuffle cut by a core reset is run at three points of one
+  conversion, from 8 to 64 bits.
+* The late release is run for u_pair3 and for the top, each 2 and 5 edges
+  late. A partition that sends its initial credits before seeing the top
+  alive was caught by hand with the top 5 edges late, where both gathers
+  slowed (C 486 and 54), but not with 2, 3 or 4 edges.
 
 16 RTL freeze
 =============
@@ -1345,8 +1427,9 @@ synthesized from it.
        a5816ff and the partition of commit c9dab40.
 
 The testbench has changed since the bench run (commits ecac2e8, 2734394 and
-ce6899d), and no bench, coverage or mutant run of its current version is
-recorded.
+ce6899d, and the reshuffle and late-release tests up to commit f9ef5c9),
+and no run record holds a bench, coverage or mutant run of its current
+version. Section 15.2 gives the bench and mutant checks of commit f9ef5c9.
 
 After freeze, the RTL is changed only for a reason given by a report, a
 review or a failing test. The change and its reason are recorded with it,
@@ -1390,11 +1473,10 @@ they give a partition of 131.328 x 120.960 um and a top of 638.280 x
 170.100 um (3.75:1), and the frozen outline below no longer follows from
 the flow. The corridor cut carries 977 wires, 59.4% of its tracks.
 
-The testbench leaves issue_reshuffle and issue_old_sew unconnected. The
-bench check's simulator reads them as 0, but a four-state simulator leaves
-them unknown, and the gather run then fails. The whole sign-off runs,
-gate-level runs, coverage, power, drop and the project's own checks of the
-final netlists have not been made again on the changed RTL.
+The testbench drives issue_reshuffle and issue_old_sew from commit 2ee0821
+on, and its runs pass in both simulators on this RTL (section 15.2). The
+whole sign-off runs, gate-level runs, power, drop and the project's own
+checks of the final netlists have not been made again on the changed RTL.
 
 The outline joins the sign-off targets at freeze. It is that of the top as
 routed (section 11.3): die and core of ``vxb_top`` 635.256 x 170.100 um
