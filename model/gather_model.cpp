@@ -5,6 +5,7 @@
 
 #include <algorithm>
 #include <array>
+#include <atomic>
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
@@ -69,6 +70,7 @@ struct Slot {
 
 struct Word {
   int word = 0;
+  int slot = 0;         // slot of the element that made this write
   int index_edge = 0;
   std::array<int, 8> slots;
 };
@@ -141,6 +143,10 @@ struct Result {
   long   rsp_losses     = 0;
   long   bank_conflicts = 0;
   long   credit_stalls[4] = {};   // request, queue, response, word credits
+  long   index_waits    = 0;      // index read ready, bank taken by the word write
+  long   write_cycles   = 0;      // word writes while index reads remain
+  long   write_on_index = 0;      // of which on the bank of the next index read
+  long   lag_sum        = 0;      // index slot ahead of the written slot
 };
 
 // ----------------------------------------------------------------------------
@@ -158,6 +164,18 @@ static int index_bank(const Settings& s, int slot) {
     return bank_of(reg, (slot % 128) / 4);
   }
   return bank_of(s.vs1, slot / per_word(s.sew));
+}
+
+// Register numbers as RVV 1.0 allows them at LMUL 1
+static std::string illegal_registers(const Settings& s) {
+  int index_regs = (s.ei16 && s.sew == 8) ? 2 : 1;
+  if (s.vd < 0 || s.vd > 31 || s.vs2 < 0 || s.vs2 > 31 || s.vs1 < 0 || s.vs1 + index_regs - 1 > 31) {
+    return "register number out of range";
+  }
+  if (index_regs == 2 && s.vs1 % 2 != 0) return "index group must start on an even register";
+  if (s.vd == s.vs2) return "vd overlaps vs2";
+  if (s.vd >= s.vs1 && s.vd < s.vs1 + index_regs) return "vd overlaps the index group";
+  return "";
 }
 
 static int lane_count(int vl, int lane) { return vl > lane ? (vl - lane + 7) / 8 : 0; }
@@ -198,6 +216,13 @@ static std::vector<int> make_indices(const Settings& s, int vl, std::mt19937& ra
 
 static Result run_gather(const Settings& s) {
   Result result;
+  std::string illegal = illegal_registers(s);
+  if (!illegal.empty()) {
+    result.ok = false;
+    result.message = illegal;
+    return result;
+  }
+
   std::mt19937 random(s.seed);
   int vl = s.vl < 0 ? vlmax(s.sew) : s.vl;
   int E = per_word(s.sew);
@@ -264,6 +289,11 @@ static Result run_gather(const Settings& s) {
         busy[bank_of(s.vd, w.word)] = true;
         n.pop_word = true;
         n.word_credit_out = 1;
+        if (started && !lane.tail_pending && lane.next < lane.count) {
+          result.write_cycles++;
+          if (bank_of(s.vd, w.word) == index_bank(s, lane.next)) result.write_on_index++;
+          result.lag_sum += lane.next - w.slot;
+        }
       }
 
       // Tail read, then index reads
@@ -279,6 +309,7 @@ static Result run_gather(const Settings& s) {
         bool credit = lane.req_credit + s.credit_bypass * lane.req_credit_in > 0;
         bool zero_room = lane.zero_free > 0;
         if (!credit) result.credit_stalls[0]++;
+        if (credit && zero_room && busy[bank]) result.index_waits++;
         if (credit && zero_room && !busy[bank]) {
           busy[bank] = true;
           n.grant_index = true;
@@ -472,6 +503,7 @@ static Result run_gather(const Settings& s) {
         const Element& e = top.buffer_write[d].element;
         buffer_read_next[d].valid = true;
         buffer_read_next[d].word.word = e.dest_word;
+        buffer_read_next[d].word.slot = e.dest_word * E + e.dest_slot;
         buffer_read_next[d].word.index_edge = e.index_edge;
         buffer_read_next[d].word.slots = top.buffer[d][e.dest_word];
       }
@@ -673,7 +705,35 @@ struct Summary {
   std::string message;
   long   req_losses = 0, rsp_losses = 0, conflicts = 0;
   long   stalls[4] = {};
+  long   index_waits = 0, write_cycles = 0, write_on_index = 0, lag_sum = 0;
 };
+
+static void add_run(Summary& sum, const Result& r) {
+  if (!r.ok && sum.ok) {
+    sum.ok = false;
+    sum.message = r.message;
+  }
+  sum.rate_mean += r.rate;
+  sum.steady_mean += r.steady;
+  sum.cycles_mean += r.cycles;
+  sum.rate_min = std::min(sum.rate_min, r.rate);
+  sum.steady_min = std::min(sum.steady_min, r.steady);
+  sum.req_losses += r.req_losses;
+  sum.rsp_losses += r.rsp_losses;
+  sum.conflicts += r.bank_conflicts;
+  for (int k = 0; k < 4; k++) sum.stalls[k] += r.credit_stalls[k];
+  sum.index_waits += r.index_waits;
+  sum.write_cycles += r.write_cycles;
+  sum.write_on_index += r.write_on_index;
+  sum.lag_sum += r.lag_sum;
+  sum.runs++;
+}
+
+static void finish(Summary& sum) {
+  sum.rate_mean /= sum.runs;
+  sum.steady_mean /= sum.runs;
+  sum.cycles_mean /= sum.runs;
+}
 
 static const int PHASE_VD[4] = {4, 5, 6, 7};
 
@@ -683,26 +743,10 @@ static Summary run_many(Settings s, int seeds) {
     s.vd = PHASE_VD[phase];
     for (int seed = 1; seed <= seeds; seed++) {
       s.seed = static_cast<unsigned>(seed * 7919 + phase);
-      Result r = run_gather(s);
-      if (!r.ok && sum.ok) {
-        sum.ok = false;
-        sum.message = r.message;
-      }
-      sum.rate_mean += r.rate;
-      sum.steady_mean += r.steady;
-      sum.cycles_mean += r.cycles;
-      sum.rate_min = std::min(sum.rate_min, r.rate);
-      sum.steady_min = std::min(sum.steady_min, r.steady);
-      sum.req_losses += r.req_losses;
-      sum.rsp_losses += r.rsp_losses;
-      sum.conflicts += r.bank_conflicts;
-      for (int k = 0; k < 4; k++) sum.stalls[k] += r.credit_stalls[k];
-      sum.runs++;
+      add_run(sum, run_gather(s));
     }
   }
-  sum.rate_mean /= sum.runs;
-  sum.steady_mean /= sum.runs;
-  sum.cycles_mean /= sum.runs;
+  finish(sum);
   return sum;
 }
 
@@ -940,15 +984,195 @@ static int suite_blocking(Settings base, int seeds) {
 }
 
 // ----------------------------------------------------------------------------
+// Register phases
+// ----------------------------------------------------------------------------
+
+struct RegisterCase {
+  int sew, ei16, vd, vs1, vs2;
+  Summary sum;
+};
+
+constexpr size_t SETS_PER_WIDTH = 64;   // 4 vd x 4 vs1 x 4 vs2
+
+// Every residue of vd, vs1 and vs2 modulo 4 at every SEW and index width.
+// The SEW 8 index group of vrgatherei16.vv needs an even vs1, so vs1 steps by
+// two there and its second register gives the odd residues.
+static std::vector<RegisterCase> register_cases() {
+  std::vector<RegisterCase> cases;
+  for (int sew : {8, 16, 32, 64}) {
+    for (int ei16 : {0, 1}) {
+      bool pairs = ei16 && sew == 8;
+      for (int vd = 24; vd < 28; vd++) {
+        for (int k = 0; k < 4; k++) {
+          int vs1 = pairs ? 8 + 2 * k : 8 + k;
+          for (int vs2 = 16; vs2 < 20; vs2++) {
+            RegisterCase c{sew, ei16, vd, vs1, vs2, Summary()};
+            cases.push_back(c);
+          }
+        }
+      }
+    }
+  }
+  return cases;
+}
+
+static void run_register_cases(const Settings& base, int seeds, int threads, std::vector<RegisterCase>& cases) {
+  std::atomic<size_t> next_case{0};
+  auto work = [&]() {
+    for (size_t k = next_case++; k < cases.size(); k = next_case++) {
+      RegisterCase& c = cases[k];
+      Settings s = base;
+      s.sew = c.sew;
+      s.ei16 = c.ei16;
+      s.vd = c.vd;
+      s.vs1 = c.vs1;
+      s.vs2 = c.vs2;
+      for (int seed = 1; seed <= seeds; seed++) {
+        s.seed = static_cast<unsigned>(seed * 7919 + c.vd * 1031 + c.vs1 * 37 + c.vs2);
+        add_run(c.sum, run_gather(s));
+      }
+      finish(c.sum);
+    }
+  };
+  std::vector<std::thread> pool;
+  for (int t = 1; t < threads; t++) pool.emplace_back(work);
+  work();
+  for (std::thread& t : pool) t.join();
+}
+
+static int suite_registers(Settings base, int seeds, int threads, double target) {
+  std::vector<RegisterCase> cases = register_cases();
+  run_register_cases(base, seeds, threads, cases);
+
+  std::printf("Register phases, uniform random in-range indices, no operand traffic, vl = VLMAX\n");
+  std::printf("queue %d, stages: request %d, response %d, word FIFO %d; %d seeds a case\n", base.queue,
+              base.req_stage, base.rsp_stage, base.word_fifo, seeds);
+  std::printf("idx_wait: index reads lost to the word write a run; on_idx: share of word writes on the\n"
+              "bank of the next index read; lag: index reads ahead of the written element\n\n");
+  std::printf("%-4s %-16s %3s %3s %3s %7s %7s %7s %7s %8s %6s %6s  %s\n", "SEW", "instruction", "vd", "vs1",
+              "vs2", "whole", "w_min", "steady", "s_min", "idx_wait", "on_idx", "lag", "check");
+
+  bool pass = true;
+  std::vector<std::string> misses;
+  for (const RegisterCase& c : cases) {
+    const Summary& r = c.sum;
+    double on_index = r.write_cycles ? static_cast<double>(r.write_on_index) / r.write_cycles : 0.0;
+    double lag = r.write_cycles ? static_cast<double>(r.lag_sum) / r.write_cycles : 0.0;
+    std::printf("%-4d %-16s %3d %3d %3d %7.3f %7.3f %7.3f %7.3f %8.1f %6.3f %6.1f  %s\n", c.sew,
+                instruction(c.ei16), c.vd, c.vs1, c.vs2, r.rate_mean, r.rate_min, r.steady_mean, r.steady_min,
+                static_cast<double>(r.index_waits) / r.runs, on_index, lag, r.ok ? "ok" : r.message.c_str());
+    char line[160];
+    if (!r.ok) {
+      pass = false;
+      std::snprintf(line, sizeof line, "SEW %d %s vd %d vs1 %d vs2 %d: %s", c.sew, instruction(c.ei16), c.vd,
+                    c.vs1, c.vs2, r.message.c_str());
+      misses.push_back(line);
+    }
+    if (r.steady_mean < target) {
+      pass = false;
+      std::snprintf(line, sizeof line, "SEW %d %s vd %d vs1 %d vs2 %d: steady rate %.3f below %.1f", c.sew,
+                    instruction(c.ei16), c.vd, c.vs1, c.vs2, r.steady_mean, target);
+      misses.push_back(line);
+    }
+    if (c.sew == 8 && r.rate_mean < target) {
+      pass = false;
+      std::snprintf(line, sizeof line, "SEW %d %s vd %d vs1 %d vs2 %d: whole-gather rate %.3f below %.1f", c.sew,
+                    instruction(c.ei16), c.vd, c.vs1, c.vs2, r.rate_mean, target);
+      misses.push_back(line);
+    }
+  }
+
+  // Worst case of each SEW and index width
+  std::printf("\nWorst case per SEW and instruction, mean over %d seeds\n\n", seeds);
+  std::printf("%-4s %-16s %7s %-12s %7s %-12s %7s %-12s\n", "SEW", "instruction", "whole", "vd/vs1/vs2",
+              "steady", "vd/vs1/vs2", "best", "vd/vs1/vs2");
+  std::vector<std::pair<const RegisterCase*, const RegisterCase*>> extremes;
+  for (size_t first = 0; first < cases.size(); first += SETS_PER_WIDTH) {
+    size_t last = first + SETS_PER_WIDTH;
+    const RegisterCase* whole = &cases[first];
+    const RegisterCase* steady = &cases[first];
+    const RegisterCase* best = &cases[first];
+    for (size_t k = first; k < last; k++) {
+      if (cases[k].sum.rate_mean < whole->sum.rate_mean) whole = &cases[k];
+      if (cases[k].sum.steady_mean < steady->sum.steady_mean) steady = &cases[k];
+      if (cases[k].sum.steady_mean > best->sum.steady_mean) best = &cases[k];
+    }
+    auto registers = [](const RegisterCase* c) {
+      return std::to_string(c->vd) + "/" + std::to_string(c->vs1) + "/" + std::to_string(c->vs2);
+    };
+    std::printf("%-4d %-16s %7.3f %-12s %7.3f %-12s %7.3f %-12s\n", cases[first].sew,
+                instruction(cases[first].ei16), whole->sum.rate_mean, registers(whole).c_str(),
+                steady->sum.steady_mean, registers(steady).c_str(), best->sum.steady_mean,
+                registers(best).c_str());
+    extremes.push_back({steady, best});
+  }
+  std::printf("\n");
+
+  // Means by the phase of vd against vs1
+  std::printf("Mean over the cases of each phase of vd against vs1 (vd - vs1 mod 4)\n\n");
+  std::printf("%-4s %-16s %5s %7s %7s %8s %8s %6s %6s\n", "SEW", "instruction", "phase", "whole", "steady",
+              "idx_wait", "req_crd", "on_idx", "lag");
+  for (size_t first = 0; first < cases.size(); first += SETS_PER_WIDTH) {
+    for (int phase = 0; phase < 4; phase++) {
+      Summary total;
+      int count = 0;
+      for (size_t k = first; k < first + SETS_PER_WIDTH; k++) {
+        const RegisterCase& c = cases[k];
+        if (((c.vd - c.vs1) % 4 + 4) % 4 != phase) continue;
+        total.rate_mean += c.sum.rate_mean;
+        total.steady_mean += c.sum.steady_mean;
+        total.index_waits += c.sum.index_waits;
+        total.stalls[0] += c.sum.stalls[0];
+        total.write_cycles += c.sum.write_cycles;
+        total.write_on_index += c.sum.write_on_index;
+        total.lag_sum += c.sum.lag_sum;
+        total.runs += c.sum.runs;
+        count++;
+      }
+      std::printf("%-4d %-16s %5d %7.3f %7.3f %8.1f %8.1f %6.3f %6.1f\n", cases[first].sew,
+                  instruction(cases[first].ei16), phase, total.rate_mean / count, total.steady_mean / count,
+                  static_cast<double>(total.index_waits) / total.runs,
+                  static_cast<double>(total.stalls[0]) / total.runs,
+                  static_cast<double>(total.write_on_index) / total.write_cycles,
+                  static_cast<double>(total.lag_sum) / total.write_cycles);
+    }
+  }
+  std::printf("\n");
+
+  // Waits of the lowest and highest steady case
+  std::printf("Where the lowest and highest steady cases wait (counts a run)\n\n");
+  std::printf("%-4s %-16s %-7s %-10s %8s %8s %8s %8s %8s %8s %8s %6s\n", "SEW", "instruction", "case",
+              "vd/vs1/vs2", "idx_wait", "bank", "req_crd", "queue_crd", "rsp_crd", "word_crd", "req_loss",
+              "on_idx");
+  for (const auto& pair : extremes) {
+    for (const RegisterCase* c : {pair.first, pair.second}) {
+      const Summary& r = c->sum;
+      std::string registers = std::to_string(c->vd) + "/" + std::to_string(c->vs1) + "/" + std::to_string(c->vs2);
+      std::printf("%-4d %-16s %-7s %-10s %8ld %8ld %8ld %8ld %8ld %8ld %8ld %6.3f\n", c->sew,
+                  instruction(c->ei16), c == pair.first ? "lowest" : "highest", registers.c_str(),
+                  r.index_waits / r.runs, r.conflicts / r.runs, r.stalls[0] / r.runs, r.stalls[1] / r.runs,
+                  r.stalls[2] / r.runs, r.stalls[3] / r.runs, r.req_losses / r.runs,
+                  r.write_cycles ? static_cast<double>(r.write_on_index) / r.write_cycles : 0.0);
+    }
+  }
+  std::printf("\n");
+
+  for (const std::string& miss : misses) std::printf("MISS: %s\n", miss.c_str());
+  std::printf("registers: %zu cases, %zu misses, %s\n\n", cases.size(), misses.size(), pass ? "PASS" : "FAIL");
+  return pass ? 0 : 1;
+}
+
+// ----------------------------------------------------------------------------
 // Command line
 // ----------------------------------------------------------------------------
 
 static void usage() {
   std::fprintf(stderr,
                "usage: gather_model SUITE [--queue N] [--req N] [--rsp N] [--word N] [--seeds N]\n"
-               "       [--sew N] [--ei16 0|1] [--vl N] [--vta 0|1] [--pattern P] [--zero-share X]\n"
-               "       [--fault none|drop|placement] [--credit-bypass 0|1]\n"
-               "suites: rate identity latency sweep grid blocking single\n");
+               "       [--sew N] [--ei16 0|1] [--vl N] [--vta 0|1] [--vd N] [--vs1 N] [--vs2 N]\n"
+               "       [--seed N] [--pattern P] [--zero-share X] [--fault none|drop|placement]\n"
+               "       [--credit-bypass 0|1] [--target X] [--threads N]\n"
+               "suites: rate identity latency sweep grid blocking registers single\n");
 }
 
 int main(int argc, char** argv) {
@@ -959,6 +1183,7 @@ int main(int argc, char** argv) {
   std::string suite = argv[1];
   Settings s;
   int seeds = 25;
+  int threads = 4;
   double target = 4.0;
   for (int a = 2; a < argc; a++) {
     std::string key = argv[a];
@@ -977,6 +1202,10 @@ int main(int argc, char** argv) {
     else if (key == "--vl") s.vl = std::stoi(value);
     else if (key == "--vta") s.vta = std::stoi(value);
     else if (key == "--vd") s.vd = std::stoi(value);
+    else if (key == "--vs1") s.vs1 = std::stoi(value);
+    else if (key == "--vs2") s.vs2 = std::stoi(value);
+    else if (key == "--seed") s.seed = static_cast<unsigned>(std::stoul(value));
+    else if (key == "--threads") threads = std::max(1, std::stoi(value));
     else if (key == "--pattern") s.pattern = value;
     else if (key == "--zero-share") s.zero_share = std::stod(value);
     else if (key == "--fault") s.fault = value;
@@ -994,6 +1223,7 @@ int main(int argc, char** argv) {
   if (suite == "sweep") return suite_sweep(s, seeds);
   if (suite == "blocking") return suite_blocking(s, seeds);
   if (suite == "grid") return suite_grid(s, seeds);
+  if (suite == "registers") return suite_registers(s, seeds, threads, target);
   if (suite == "single") {
     Result r = run_gather(s);
     if (r.max_latency == 0) r.min_latency = 0;
