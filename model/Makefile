@@ -10,6 +10,7 @@ CXXFLAGS  ?= -O2 -std=c++17 -Wall -Wextra -pthread
 PACKAGE   := $(CURDIR)/../rtl/vxb_pkg.sv
 PAIR      := $(CURDIR)/../rtl/vxb_lane_pair.sv
 SEEDS     ?= 50
+THREADS   ?= 4
 
 GATHER_MODEL := $(BUILD_DIR)/gather_model
 
@@ -37,6 +38,7 @@ rate: $(GATHER_MODEL)
 	$(GATHER_MODEL) latency $$depths                 | tee -a $(BUILD_DIR)/rate.txt; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	$(GATHER_MODEL) identity $$depths                | tee -a $(BUILD_DIR)/rate.txt; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	$(GATHER_MODEL) rate $$depths --seeds $(SEEDS)   | tee -a $(BUILD_DIR)/rate.txt; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	$(GATHER_MODEL) registers $$depths --seeds $(SEEDS) --threads $(THREADS) | tee -a $(BUILD_DIR)/rate.txt; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	$(GATHER_MODEL) blocking $$depths --seeds $(SEEDS) | tee -a $(BUILD_DIR)/rate.txt; \
 	$(GATHER_MODEL) sweep --queue $$queue --seeds $(SEEDS) | tee -a $(BUILD_DIR)/rate.txt; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	$(GATHER_MODEL) grid --queue $$queue --word $$word --seeds 25 | tee -a $(BUILD_DIR)/rate.txt; \
