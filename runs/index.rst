@@ -48,6 +48,7 @@ Record                      Level           Commit    Stage        WNS (ps)  TNS
 `top_layout`_               vxb_top         531427f   routing      +13.2     0.0       +6.3       0         0      72,011
 `top_signoff`_              vxb_top         82276f3   sign-off     +2.2      0.0       +7.2       \-        0      71,981
 `top_signoff`_              vxb_top         da368e9   sign-off     -1.8      -4.0      +6.4       \-        0      71,876
+`model_registers`_          gather path     ede55fd   cycle model  \-        \-        \-         \-        \-     \-
 ==========================  ==============  ========  ===========  ========  ========  =========  ========  =====  ===========
 
 Area is the cell and macro area of the level: after the stage named for
@@ -80,3 +81,4 @@ among cells included, and sign-off's DRC deck at the sign-off row.
 .. _top_scan_flush: top_scan_flush.rst
 .. _top_signoff: top_signoff.rst
 .. _pair_signoff_pass: pair_signoff_pass.rst
+.. _model_registers: model_registers.rst
