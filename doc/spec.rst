@@ -971,6 +971,41 @@ vd = 4, where the destination writes take source banks. Without conflicts
 every element is written 12 edges after its index read, at every SEW and
 both index widths.
 
+The rates above average vd over four phases with vs1 = 0 and vs2 = 2.
+Because the bank of a word follows its register (section 3), the model was
+also run over every combination of vd, vs1 and vs2 modulo 4, at the built
+depths (12 queue entries, stages of 6, 8 and 8) with 50 seeds of uniform
+random in-range indices in each case. The table below gives the lowest case
+of each SEW and index width with its registers (vd/vs1/vs2), from ``make -C
+model rate`` at commit ede55fd.
+
+====  ================  =====  ==========  ======  ==========
+SEW   Instruction       Whole  Registers   Steady  Registers
+====  ================  =====  ==========  ======  ==========
+8     vrgather.vv       4.327  25/8/16     4.655   24/10/17
+8     vrgatherei16.vv   4.384  27/10/16    4.697   26/14/19
+16    vrgather.vv       4.193  26/11/16    4.699   25/10/17
+16    vrgatherei16.vv   4.193  26/11/16    4.699   25/10/17
+32    vrgather.vv       3.844  24/11/19    4.688   26/10/16
+32    vrgatherei16.vv   3.834  26/10/18    4.671   26/10/18
+64    vrgather.vv       3.313  25/9/16     4.566   26/8/16
+64    vrgatherei16.vv   3.280  26/8/16     4.527   26/8/16
+====  ================  =====  ==========  ======  ==========
+
+Every case holds 4.0 in the steady rate, and every case at SEW 8 in the
+whole-gather rate. The whole-gather rate at SEW 32 and 64 stays below 4.0,
+as above. For vrgather.vv at SEW 8 the lowest cases have vd - vs1 of 1 or 2
+(mod 4), where a word write can fall on the bank of an index read one or two
+words ahead. About half the word writes do, because the written elements
+trail the index reads by about 13 elements, and the index grants they take
+mostly fall in cycles in which the lane would have waited for a request
+credit. The steady rate in these two phases is therefore only about 2% below
+that of the other two. At 8 queue entries the lowest cases at SEW 8 are 4.221 for the
+whole gather (27/10/19) and 4.528 for the steady rate (26/9/18), from
+``gather_model registers --queue 8 --req 6 --rsp 8 --word 8 --seeds 50`` at
+the same commit. The runs are described in *Run Record: Register Phases in
+the Cycle Model*.
+
 14.2 Protocol models
 --------------------
 
