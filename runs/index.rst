@@ -48,6 +48,7 @@ Record                      Level           Commit    Stage        WNS (ps)  TNS
 `top_layout`_               vxb_top         531427f   routing      +13.2     0.0       +6.3       0         0      72,011
 `top_signoff`_              vxb_top         82276f3   sign-off     +2.2      0.0       +7.2       \-        0      71,981
 `top_signoff`_              vxb_top         da368e9   sign-off     -1.8      -4.0      +6.4       \-        0      71,876
+`top_signoff`_              vxb_top         afaf4ac   sign-off     +8.7      0.0       +6.4       \-        0      71,877
 `model_registers`_          gather path     ede55fd   cycle model  \-        \-        \-         \-        \-     \-
 ==========================  ==============  ========  ===========  ========  ========  =========  ========  =====  ===========
 

@@ -3,7 +3,7 @@ Top sign-off runs
 =================
 
 The top was signed off with ``signoff run signoff/vxb_top.toml --record``,
-whole and alone on the machine, three times. Each run took the layout
+whole and alone on the machine, four times. Each run took the layout
 that the record `top_layout <top_layout.rst>`_ describes at the commit in
 the table, and the partition's routed views and GDS of commit c9dab40,
 whose own whole run said SIGNOFF PASS on the same GDS before the second
@@ -21,6 +21,7 @@ Run    Layout    Verdict  Checks that did not pass
                           levels
 2      82276f3   FAIL     ir
 3      da368e9   FAIL     slack
+4      afaf4ac   FAIL     none but the stale pending row vxb_top:slack
 =====  ========  =======  =========================================================
 
 2 First run
@@ -88,3 +89,46 @@ The macro power counts each partition at its own run's 51.5 mW and each
 buffer macro at its typical view's power plus 1 mW, so power and drop are
 estimates. The routed repair now aims at 15 ps, which left 13.2 ps in the
 route stage's reading of the next layout.
+
+5 Fourth run, from a clean checkout
+===================================
+
+``make signoff`` was run on a clean clone of commit afaf4ac (flow of
+531427f), with an empty build folder and no copy of the locked limits
+beside it, so the lock check did not apply. It rebuilt both levels from
+synthesis to GDS, ran the scan shift and four-state runs on both final
+netlists, flat timing, and the sign-off command on each level, in 85
+minutes. The partition ended ``SIGNOFF PASS`` (27 checks). The top ended::
+
+  FAIL  slack        45 of 46 items passed, 1012 s
+          fail pending/*: nothing fails under the pending row vxb_top:slack: remove the row
+  SIGNOFF FAIL vxb_top (not signed off): 28 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Every timing item passed, and the one failure is the pending row that the
+third run had left, which the command refuses once nothing fails under it.
+The row was removed. ``make check-targets`` was then run on the same build
+and passed: SLVT 0.0% of 68,554 cells, aspect 3.73:1 and center 101.3 um,
+and the drop summed over the levels at 1.53% on VDD and 1.28% on VSS. The
+table gives the run's figures for the top.
+
+===========================  ===========================
+Figure                       Value
+===========================  ===========================
+Setup, func SS / TT / FF     +8.7 / +134.6 / +195.6 ps
+Setup, shift SS              +744.2 ps
+Hold, func and shift FF      +6.4 ps
+Clock latency, skew          563.0 ps, 49.2 ps
+Port skew, clock slew        18.5 ps, 24.5 ps
+Power                        323.6 mW (310.4 mW in macros)
+Static drop, VDD / VSS       1.19% / 0.94%
+Mutants                      29 of 30, control 19 of 20
+Coverage                     100% lines, 99.3% branches
+DRC beyond stock rules       0 (231 windows)
+Router violations            0
+===========================  ===========================
+
+The bank and buffer macros have typical views only, so the timing, power
+and drop figures are estimates. The run was made on the RTL before the
+reshuffle command (section 6.4 of the *Spadebill-VXB Specification*),
+which changed both levels after it, so its layouts are not those of the
+current RTL.
