@@ -774,7 +774,9 @@ partition until that partition has taken the command. Because issue_ready
 requires every seq_cmd_ready, all four normally take it at the same edge. A
 lane with elements raises seq_done at the edge at which its last element is
 written to its bank. A lane with n_l = 0 raises it at the edge after the
-partition takes the command. seq_cmd_ready falls at the edge at which the
+partition takes the command. For a reshuffle the partition ignores
+seq_cmd_vs1, seq_cmd_vs2, seq_cmd_vl, seq_cmd_vta and seq_cmd_ei16, and each
+lane raises seq_done at the edge at which it writes its 32nd word. seq_cmd_ready falls at the edge at which the
 partition takes a command, and rises again at the edge after the later of
 its two lanes' seq_done pulses has risen.
 
