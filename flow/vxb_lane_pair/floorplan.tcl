@@ -39,9 +39,9 @@ set bank_height [ord::dbu_to_microns [$bank_master_db getHeight]]
 # The core holds the cells, counted at their scan size, and the banks at 52%
 # utilization. Its height is the strip's, which holds the south band for the
 # arithmetic port registers, two bank pairs with a gap, and the north band for
-# queues, index unit and destination path. The width follows from the area. Sizes are
-# multiples of 2.16 um in y and 0.432 um in x, which keep rows, sites and the
-# M3 to M5 tracks in step.
+# queues, index unit and destination path. The width followed from the area
+# until the freeze. Sizes are multiples of 2.16 um in y and 0.432 um in x,
+# which keep rows, sites and the M3 to M5 tracks in step.
 set utilization 0.52
 set cell_area  0.0
 set macro_area 0.0
@@ -68,7 +68,14 @@ set pair_gap      6.60
 set least_channel 20.0
 set least_width [expr {4 * $bank_width + 2 * $least_channel}]
 set area_width  [expr {($cell_area + $macro_area) / $utilization / $core_height}]
-set core_width  [expr {0.432 * ceil(max($least_width, $area_width) / 0.432)}]
+
+# The outline was frozen with the RTL, when this area gave 130.896 um. Later
+# RTL changes keep it, and the start utilization moves instead.
+set core_width 130.896
+if {$core_width < $least_width} {
+  error [format "the frozen width %.3f um is below the banks' least %.3f um" $core_width $least_width]
+}
+puts [format "floorplan: width at 52%% would be %.3f um, frozen at %.3f um" $area_width $core_width]
 
 puts [format "floorplan: cells %.1f um2 (scan size), banks %.1f um2, die %.3f x %.3f um, utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height \

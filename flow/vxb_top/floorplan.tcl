@@ -86,8 +86,14 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + 1e-6 * [$master getWidth] * [$master getHeight]}]
 }
 set center_height [expr {$south_band + $pair_height}]
-set center_width  [expr {($cell_area + $buffer_area) / 0.52 / (1e-3 * $center_height) * 1e3}]
-set center_width  [expr {int(ceil($center_width / 432.0)) * 432}]
+
+# The outline was frozen with the RTL, when this area gave a center of
+# 91.152 um. Later RTL changes keep it, so the die stays 635.256 um wide, and
+# the center's utilization moves instead.
+set center_width 91152
+puts [format "floorplan: center at 52%% would be %.3f um wide, frozen at %.3f um (%.1f%%)" \
+  [expr {($cell_area + $buffer_area) / 0.52 / (1e-3 * $center_height)}] [expr {1e-3 * $center_width}] \
+  [expr {100.0 * ($cell_area + $buffer_area) / (1e-3 * $center_width) / (1e-3 * $center_height)}]]
 
 # ----------------------------------------------------------------------------
 # Partition columns
