@@ -286,11 +286,17 @@ dispatcher, which issues every access, keeps the layout width of each of the
 32 registers and issues a reshuffle (section 4.6) before any access at
 another width. For a gather this means the following.
 
-* vs2 and vd must be laid out at SEW, for both tail policies, since whole
-  tail words are not written and would keep bytes of the old layout.
+* vs2 must be laid out at SEW.
+* vd must be laid out at SEW, for both tail policies, unless vl = VLMAX,
+  because whole tail words are not written and would keep bytes of the old
+  layout.
 * Every register of the index group must be laid out at the index EEW (SEW,
   or 16 for vrgatherei16.vv).
 * After the gather, vd is laid out at SEW.
+
+A register that is read at two widths by one gather is a reserved encoding
+(section 4.3). A mask register, written with EEW 1, is laid out at width 8,
+so that mask bit j is bit j mod 8 of register byte j div 8.
 
 A gather whose operands are laid out at another width reads and keeps bytes
 from the wrong places. For example, v2 written at SEW 32 with element 0 =
@@ -318,12 +324,16 @@ writes nothing and sends no command to the lanes.
 * vd = vs1, for either index width and every SEW.
 * vrgatherei16.vv at SEW 8, where the index group has two registers, with an
   odd vs1 or with vd = vs1+1.
+* vrgatherei16.vv at SEW 8, 32 or 64 with vs2 in the index group (vs2 = vs1,
+  or vs2 = vs1+1 at SEW 8), because that register would be read at two
+  element widths, which RVV 1.0 reserves and no layout width can serve.
 
 The checks are made on the issue fields alone, and a reserved encoding with
 vl = 0 also completes with issue_done_error = 1. A gather with vl = 0 that is
 not reserved completes with issue_done_error = 0 and writes nothing. Both
-cases raise issue_done_valid at the edge after acceptance. The sources may
-overlap each other (vs1 = vs2 is allowed).
+cases raise issue_done_valid at the edge after acceptance. Otherwise the
+sources may overlap each other (vs1 = vs2 is allowed for vrgather.vv at every
+SEW and for vrgatherei16.vv at SEW 16).
 
 4.4 Issue and completion
 ------------------------
@@ -528,14 +538,15 @@ the rising edges of its clock.
 
 While rst_core_n is low the following holds.
 
-* Every core-domain register of both levels is cleared. A running gather is
-  abandoned and never completes.
+* Every core-domain register of both levels is cleared. A running gather or
+  reshuffle is abandoned and never completes.
 * arith_rd_ready, arith_wr_ready, lsu_req_ready and issue_ready are low.
   arith_rd_rvalid, lsu_rsp_valid and issue_done_valid are low.
 * Read data and load-store responses still in flight are lost.
 * An arithmetic or load-store write accepted before the reset may or may not
-  be written. The words of vd of an abandoned gather are undefined. All other
-  register contents are kept.
+  be written. The words of vd of an abandoned gather or reshuffle are
+  undefined, so the dispatcher must treat vd's contents as lost and write it
+  again before reading it. All other register contents are kept.
 * The ring keeps running. Reads of the holding registers return the last
   snapshot. CONTROL keeps its value and reaches the core again through its
   synchronizer after the reset. The synchronizer is cleared by the reset, so
@@ -651,6 +662,12 @@ a read when the read returns the written data.
        free.
    * - Two load-store accesses of one lane
      - They act in the order of acceptance.
+   * - Operand or load-store access to vd while a reshuffle runs
+     - Not allowed, as for a gather's registers in the row below: none is
+       accepted from the issue acceptance edge until issue_done_valid is
+       first sampled high, and no load-store access to vd is outstanding at
+       the acceptance edge. Inside the window the words of vd may hold either
+       layout.
    * - Operand or load-store access to vd, vs1 or vs2 while a gather runs
      - Not allowed. No arithmetic or load-store access to these registers is
        accepted after the issue acceptance edge and before the edge at which

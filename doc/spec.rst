@@ -308,7 +308,11 @@ With no operand or load-store traffic, C (from acceptance to the rise of
 issue_done_valid, as in *Spadebill-VXB Interface*, section 4.5) is
 256/U + 51 cycles. The fixed part covers ISSUE_TO_INDEX, the last chunk's
 path to its buffer as in section 6.1, the drain of 32 entries at one per
-cycle, the words' path to vd and WRITE_TO_DONE. Where s/t or t/s is 4 or 8,
+cycle, the words' path to vd and WRITE_TO_DONE, which the stage table puts
+at 48 cycles. Of the other three, two are the sequencer's register of the
+buffers' full flags (drain_start) and each buffer's drain state, which let
+the first drained entry be read two edges later than a gather's entry would
+be. The third was measured and has not been traced. Where s/t or t/s is 4 or 8,
 four or eight lanes ask one owner in the same cycle at the start, and the
 crossbar spreads them out within the first chunks at a cost of 2 or 6
 cycles.

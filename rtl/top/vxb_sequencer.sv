@@ -96,6 +96,7 @@ module vxb_sequencer
 
   logic index_pair;
   logic vl_too_long;
+  logic two_widths;
   logic reserved;
   logic vl_zero;
   logic same_layout;
@@ -105,9 +106,17 @@ module vxb_sequencer
   assign vl_zero     = (cmd_vl == '0);
   assign same_layout = (cmd_old_sew == cmd_sew);
 
+  // RVV reserves a register read at two element widths by one instruction,
+  // which vrgatherei16.vv does when vs2 lies in its index group at SEW other
+  // than 16. No layout width can serve both reads.
+  assign two_widths = cmd_ei16
+                   && (cmd_sew != 2'd1)
+                   && (index_pair ? (cmd_vs2[REG_W-1:1] == cmd_vs1[REG_W-1:1]) : (cmd_vs2 == cmd_vs1));
+
   // With two index registers vs1 must be even, and vd then overlaps the
   // group exactly when it matches vs1 above bit 0.
   assign reserved = vl_too_long
+                 || two_widths
                  || (cmd_vd == cmd_vs2)
                  || (cmd_vd == cmd_vs1)
                  || (index_pair && (cmd_vs1[0] || (cmd_vd[REG_W-1:1] == cmd_vs1[REG_W-1:1])));
