@@ -42,6 +42,13 @@ package vxb_ref_pkg;
     return ei16 && (sew_code == 0);
   endfunction
 
+  // vs2 in the index group of vrgatherei16.vv is read at SEW and at 16 bits, which no layout serves
+  // unless SEW is 16
+  function automatic bit reads_two_widths(int vs1, int vs2, int sew_code, bit ei16);
+    if (!ei16 || sew_code == 1) return 0;
+    return (vs2 == vs1) || (two_register_index(sew_code, ei16) && (vs2 == vs1 + 1));
+  endfunction
+
   function automatic bit gather_reserved(int vd, int vs1, int vs2, int sew_code, int vl, bit ei16);
     bit two = two_register_index(sew_code, ei16);
     if (vl > vlmax(sew_code)) return 1;
@@ -49,6 +56,7 @@ package vxb_ref_pkg;
     if (vd == vs1) return 1;
     if (two && (vd == vs1 + 1)) return 1;
     if (two && (vs1 % 2 == 1)) return 1;
+    if (reads_two_widths(vs1, vs2, sew_code, ei16)) return 1;
     return 0;
   endfunction
 

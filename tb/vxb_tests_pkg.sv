@@ -81,6 +81,8 @@ package vxb_tests_pkg;
     // ------------------------------------------------------------------------
 
     task test_reserved();
+      int layout_before [REGISTER_COUNT];
+      int reshuffles_before;
       preload_all();
       write_index_group(2, 0, 1'b1, 2);
       write_index_group(6, 1, 1'b1, 2);
@@ -108,6 +110,24 @@ package vxb_tests_pkg;
       for (int r = 2; r <= 11; r++) push_register_check(r);
       drain();
 
+      // vs2 in a 16-bit index group at SEW 8, 32 and 64
+      foreach (layout_before[r]) layout_before[r] = planned_layout[r];
+      reshuffles_before = reshuffles_issued;
+      run_gather(9, 2, 2, 0, 2048, 1'b1, 1'b1);
+      run_gather(10, 2, 3, 0, 700, 1'b0, 1'b1);
+      run_gather(11, 2, 3, 0, 0, 1'b1, 1'b1);
+      run_gather(9, 6, 6, 2, 512, 1'b0, 1'b1);
+      run_gather(10, 6, 6, 3, 37, 1'b1, 1'b1);
+      run_gather(11, 6, 6, 2, 0, 1'b0, 1'b1);
+      if (reshuffles_issued != reshuffles_before)
+        fail($sformatf("%0d reshuffles planned for reserved gathers", reshuffles_issued - reshuffles_before));
+      foreach (layout_before[r])
+        if (planned_layout[r] != layout_before[r] || registers.layout[r] != layout_before[r])
+          fail($sformatf("reserved gathers moved v%0d from a layout width of %0d to %0d, model %0d", r,
+                         layout_before[r], planned_layout[r], registers.layout[r]));
+      for (int r = 2; r <= 11; r++) push_register_check(r);
+      drain();
+
       // Neighbours of reserved encodings that are legal
       run_gather(7, 6, 8, 1, 300, 1'b0, 1'b1);
       check_register(7);
@@ -119,6 +139,20 @@ package vxb_tests_pkg;
       check_register(14);
       run_gather(15, 9, 14, 3, 5, 1'b0, 1'b0);
       check_register(15);
+
+      // vs2 on the index register at SEW 16, or beside a 16-bit index group
+      run_gather(16, 6, 6, 1, 1000, 1'b0, 1'b1);
+      check_register(16);
+      run_gather(17, 2, 4, 0, 1500, 1'b1, 1'b1);
+      check_register(17);
+      run_gather(18, 2, 1, 0, 2048, 1'b0, 1'b1);
+      check_register(18);
+      run_gather(19, 6, 7, 2, 200, 1'b1, 1'b1);
+      check_register(19);
+      run_gather(20, 6, 6, 3, 256, 1'b0, 1'b0);
+      check_register(20);
+      for (int r = 1; r <= 7; r++) push_register_check(r);
+      drain();
     endtask
 
     // ------------------------------------------------------------------------
