@@ -1069,7 +1069,9 @@ package vxb_env_pkg;
     endtask
 
     // The dispatcher's rule: vs2 and vd at SEW, the index group at its EEW, each reshuffled first when
-    // it is laid out at another width. A register of random bytes takes the width as it is.
+    // it is laid out at another width. A register of random bytes takes the width as it is. A reserved
+    // gather plans nothing, and every gather that needs one register at two widths is reserved, so the
+    // conflict below means that gather_reserved has missed a case.
     task issue(int vd, int vs1, int vs2, int sew, int vl, bit vta, bit ei16);
       gather_t command;
       int      operands [$];
@@ -1085,7 +1087,7 @@ package vxb_env_pkg;
         foreach (operands[a])
           foreach (operands[b])
             if (operands[a] == operands[b] && widths[a] != widths[b]) begin
-              fail($sformatf("gather vd %0d vs1 %0d vs2 %0d sew %0d ei16 %0d needs v%0d at %0d and %0d bits", vd, vs1,
+              fail($sformatf("legal gather vd %0d vs1 %0d vs2 %0d sew %0d ei16 %0d needs v%0d at %0d and %0d bits", vd, vs1,
                              vs2, sew_bits(sew), ei16, operands[a], widths[a], widths[b]));
               return;
             end

@@ -1305,8 +1305,9 @@ package vxb_tests_pkg;
             endcase
             for (int g = 0; g < group; g++) used[base + g] = 1'b1;
 
-            // vs2 shares the index group only where one layout serves both
-            do vs2 = rng.below(REGISTER_COUNT); while (used[vs2] && !((!ei16 || sew == 1) && rng.chance(10)));
+            // vs2 in the index group now and then, which is reserved where it needs two layout widths
+            if (rng.chance(15)) vs2 = base + rng.below(group);
+            else do vs2 = rng.below(REGISTER_COUNT); while (used[vs2]);
             shared    = used[vs2];
             used[vs2] = 1'b1;
             do vd = rng.below(REGISTER_COUNT); while (used[vd] && !rng.chance(5));
@@ -1328,6 +1329,9 @@ package vxb_tests_pkg;
             arith_percent = rng.below(60);
             lsu_percent   = rng.below(80);
             traffic_on    = rng.chance(70);
+            if (gather_reserved(vd, vs1, vs2, sew, vl, ei16))
+              $display("reserved gather vd %0d vs1 %0d vs2 %0d sew %0d vl %0d ei16 %0d, vs2 at two widths %0d", vd,
+                       vs1, vs2, sew_bits(sew), vl, ei16, reads_two_widths(vs1, vs2, sew, ei16));
             run_gather(vd, vs1, vs2, sew, vl, rng.chance(50), ei16);
             traffic_on = 1'b0;
             drain();
