@@ -1172,9 +1172,11 @@ leaves vd laid out at SEW. The testbench acts as the vector core's
 dispatcher. It plans the layout of every register from the width at which
 it writes the register and from each gather's SEW, and issues a reshuffle
 before any gather whose vs2, vd or index registers lie at another width,
-with either tail policy. Random fill takes the width of the register's
-first use, so it needs no reshuffle. Commands wait in issue order, and the
-fields that a reshuffle ignores are driven with random values.
+with either tail policy. A reserved gather is issued as it is and plans no
+reshuffle and no layout width. Random fill takes the width of the
+register's first use, so it needs no reshuffle. Commands wait in issue
+order, and the fields that a reshuffle ignores are driven with random
+values.
 
 Its monitors check the following in every cycle of every run.
 
@@ -1225,8 +1227,14 @@ reset.
    * - reserved
      - vd = vs2, vd on the index group, an odd vs1 of a two-register group,
        vl above VLMAX at every SEW and vl = 0 at every SEW, with the
-       registers checked unchanged. Legal neighbours of these encodings.
-       issue_done_ready is asserted in half of the cycles at random.
+       registers checked unchanged. vrgatherei16.vv with vs2 in the index
+       group at SEW 8 (vs2 = vs1 and vs2 = vs1+1), 32 and 64, two of them
+       with vl = 0, after which no reshuffle may have been planned and
+       every layout width must be as before. Legal neighbours of these
+       encodings, among them vs2 = vs1 with 16-bit indices at SEW 16, vs2
+       just above and just below a two-register group and vs2 = vs1+1 with
+       one index register. issue_done_ready is asserted in half of the
+       cycles at random.
    * - dependent
      - Gathers presented back to back at every SEW, in both orders of the
        plan's case (the second writes a source of the first, and reads the
@@ -1298,9 +1306,11 @@ reset.
    * - random, seeds 1 and 2
      - 24 gathers each of random SEW, index width, vl and registers, some of
        them reserved, with random traffic on the other registers, random
-       completion and ring stalls, and ring reads alongside. Data and
-       destination registers are written at random widths, so that about
-       26 reshuffles run in each.
+       completion and ring stalls, and ring reads alongside. vs2 is taken
+       from the index group in 15% of the gathers, which is reserved with
+       16-bit indices at SEW 8, 32 and 64. Every reserved gather is printed.
+       Data and destination registers are written at random widths, so that
+       about 29 reshuffles run in each.
 
 A second top module, ``vxb_reset_skew_tb``, wraps the same testbench and
 holds the first stage of one level's core reset synchronizer low for some
@@ -1337,12 +1347,13 @@ exist. Its one run is described below.
 
 The figures below come from the bench check of the sign-off command
 (``signoff run signoff/vxb_top.toml --only design,bench,mutants``) on the
-testbench of commit f9ef5c9 and the RTL of commit 14ed633, which it
-contains. Every run ended BENCH PASS, and the check passed 16 of 16 items,
-with 9.5 s of simulation in all. The lane pair's configuration, which
-runs the same twelve runs through the top, gave the same figures. Each run
-was also made in the simulator, with the same result and figures, and
-``make reset-skew`` passed in both simulators on the same commit. The
+testbench of commit b410369 and the RTL of commit 6d1f875, which it
+contains. Every run ended BENCH PASS, and the check passed 16 of 16 items.
+A run of the bench check alone on the same commit took 10.6 s of
+simulation in all. The lane pair's configuration, which runs the same
+twelve runs through the top, gave the same figures in its bench check.
+Each run was also made in the simulator, with the same result and figures,
+and ``make reset-skew`` passed in both simulators on the same commit. The
 mutant check of the same run caught 29 of 30 mutants over all modules and
 19 of 20 in control logic, with survivors 9 and 99 (section 15.3).
 
@@ -1357,7 +1368,9 @@ phase_gather_rate       4.43    phase_rate    8,192 elements in 1,851 cycles wit
 identity64_cycles       50      identity64    53 with 16-bit indices, 326 for 2048 elements at SEW 8
 Workload window         \-      workload      578 ns to 4,846 ns
 Gathered byte           0x11    layout        Register byte 1 of v2, with either tail policy
-Reshuffles              \-      random        26 and 27 in the runs of seeds 1 and 2
+Reshuffles              \-      random        29 in each of the runs of seeds 1 and 2
+Reserved gathers        \-      random        1 and 3 in the runs of seeds 1 and 2, all with vs2
+                                              in a 16-bit index group
 ======================  ======  ============  ====================================================
 
 The rate figures are taken with the built 12 queue entries and stages of 6,
@@ -1370,6 +1383,16 @@ measured by the testbench, and their rates rest on the cycle model (section
 14.1). The identity gather matches the cycle model, which gives 50 cycles
 with stages of 5 or more at vd = 5, whose banks are in the same phase as
 those of vd = 9.
+
+A copy of the RTL of commit 6d1f875 without the sequencer's term for a
+register read at two widths was run by hand through the same bench check.
+The reserved run failed on all six of its gathers with vs2 in a 16-bit
+index group (error 0, expected 1, and where vl > 0 a completion 24 to 472
+edges after acceptance and a changed vd), and the random run of seed 2
+failed on its gather at SEW 32 (vd 11, vs1 = vs2 = 4, vl 480). The other
+ten runs passed. A copy of the testbench whose model lacks the rule failed
+the same two runs at the dispatcher, which found a legal gather needing one
+register at two widths.
 
 In the reshuffle run every C without traffic equalled the table of
 section 6.4, from 115 to 313 cycles and 1 for equal widths. With traffic on
@@ -1406,17 +1429,18 @@ full ring (*Testbench, coverage and mutants on RTL*, sections 3 and 4).
 * Five mutants survive, with the reasons given in the record: 9 and 98 of
   the top's draw change nothing at the top's ports, and 8, 9 and 25 of the
   partition's draw change nothing at them or, for the ring synchronizer,
-  change a delay that this specification does not bound. On commit f9ef5c9
-  the top's draw leaves 9 and 99, the latter being u_pair3's record of the
-  top's alive signal stuck at 1. The reset_order run catches 99 when it is
-  forced by hand, with the top 5 edges late (C 467 and 61), but the mutant
-  check cannot run that bench.
-* A gather that needs one register at two layout widths has no legal
-  layout under *Spadebill-VXB Interface* (section 4.1): vs1 = vs2 with
-  16-bit indices at SEW 8, 32 or 64, or vs2 in a two-register index group.
-  The interface does not reserve these encodings or say what they return,
-  so the testbench refuses to issue them, and the gather and random runs
-  use an index register as data only where the index EEW equals SEW.
+  change a delay that this specification does not bound. On commits
+  f9ef5c9 and b410369 the top's draw leaves 9 and 99, the latter being
+  u_pair3's record of the top's alive signal stuck at 1. The reset_order
+  run catches 99 when it is forced by hand, with the top 5 edges late (C
+  467 and 61), but the mutant check cannot run that bench.
+* The random runs draw their encodings from a generator that also
+  decides the traffic and the completion stalls in every cycle, so a
+  change of the design's timing changes which gathers are drawn. On
+  commit b410369 the one gather of seed 1 with vs2 in a 16-bit index group
+  also has an odd vs1 and vl above VLMAX, and only seed 2 draws this
+  encoding reserved for the two widths alone. The gather run uses an
+  index register as data only where the index EEW equals SEW.
 * The crossbar losses of a reshuffle's chunks are counted but not
   predicted, so the runs with exact loss counts write their registers anew
   where a counted reshuffle would otherwise fall. A reshuffle's C is
@@ -1466,9 +1490,10 @@ synthesized from it.
        a5816ff and the partition of commit c9dab40.
 
 The testbench has changed since the bench run (commits ecac2e8, 2734394 and
-ce6899d, and the reshuffle and late-release tests up to commit f9ef5c9),
-and no run record holds a bench, coverage or mutant run of its current
-version. Section 15.2 gives the bench and mutant checks of commit f9ef5c9.
+ce6899d, the reshuffle and late-release tests up to commit f9ef5c9, and the
+gathers that read vs2 at two widths in commits a71d68b and b410369), and no
+run record holds a bench, coverage or mutant run of its current version.
+Section 15.2 gives the bench and mutant checks of commit b410369.
 
 After freeze, the RTL is changed only for a reason given by a report, a
 review or a failing test. The change and its reason are recorded with it,
