@@ -344,7 +344,7 @@ handoff: handoff-vxb_lane_pair final-vxb_top gds-vxb_top
 
 # Every level from its sources to GDS, the sign-off command on the partition
 # and then on the top, and the project's own checks.
-signoff: handoff scan-flush-vxb_lane_pair scan-flush-vxb_top xcheck flat-timing
+signoff: handoff reset-skew scan-flush-vxb_lane_pair scan-flush-vxb_top xcheck flat-timing
 	signoff run signoff/vxb_lane_pair.toml
 	signoff run signoff/vxb_top.toml
 	$(MAKE) --no-print-directory check-targets
@@ -408,7 +408,7 @@ ci-function:
 
 # Every step runs even when an earlier one fails, and the last line counts
 # them.
-CI_STEPS := ci-function ci-flow ci-equiv ci-floorplan ci-early
+CI_STEPS := ci-function reset-skew ci-flow ci-equiv ci-floorplan ci-early
 
 ci:
 	@passed=0; failed=0; \
