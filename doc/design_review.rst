@@ -168,7 +168,137 @@ The design answers six findings in its own way, as listed below.
        better worst slack than three columns in two of three placement draws
        (*Top floorplan, placement and global route*, section 5).
 
-3 Budgets recomputed
+3 Second review of the plan
+===========================
+
+A second review of the plan worked four more cases. Three of them held for
+the plan as the architecture wrote it, and are listed below with the design's
+answer and the run that covers each. The fourth, a rate of about 3.56
+elements per cycle at SEW 8 when vd = vs1 + 1 (mod 4), did not hold: the
+cycle model gives at least 4.327 whole and 4.655 steady over every phase of
+vd, vs1 and vs2 (*Run Record: Register Phases in the Cycle Model*), and the
+testbench's phase_rate run gives 4.43.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 25 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R10
+     - The register layout depends on SEW. v2 written at SEW 32 (element 0
+       = 0x33221100, element 1 = 0x77665544) holds RVV byte 1 = 0x11 in
+       lane 0, but a gather at SEW 8 reading index 1 finds 0x44 in lane 1.
+       A tail kept with vta = 0 is misplaced in the same way, and a
+       reference model built from the same element formula agrees with the
+       wrong result.
+     - High
+     - Each register's layout width is part of its state, kept by the
+       vector core's dispatcher. A reshuffle command converts a register
+       in place through the crossbars before any access at another width,
+       vd included (*Spadebill-VXB Interface*, sections 4.1 and 4.6).
+     - Testbench run layout+reshuffle: the example above returns 0x11, and
+       every (t, s) pair is read back in full. The reference model holds a
+       layout width per register and numbers bytes as RVV does.
+   * - R11
+     - Initial credits lost when a receiver leaves reset after its sender.
+       With the top released before u_pair3, the top's initial credits for
+       lanes 6 and 7 arrive while their counters are held at zero, and the
+       first gather hangs.
+     - High
+     - Already answered by the design (R7 of section 2): a receiver sends its
+       initial credits only after the peer's alive signal, and issue_ready
+       needs every partition's command ready.
+     - Late-release bench (``make reset-skew``, in CI): u_pair3 or the top
+       released 2 or 5 edges late, both orders, in both simulators, with
+       the same gather cycle counts as an aligned release.
+   * - R12
+     - With vta = 1, tail bytes of the last partial word take stale data
+       from an earlier gather, because the buffer entry is written whole.
+       RVV allows an agnostic tail only to keep its value or become all
+       ones.
+     - Medium
+     - Already answered by the design: the destination lane fills the tail
+       bytes of the last partial word with all ones when vta = 1
+       (*Spadebill-VXB Interface*, section 4.2).
+     - Testbench run gather+stale_tail: after a gather that leaves 0x5A in
+       the entry, vl = 1 gives ff..ffd0 with vta = 1 and the old bytes with
+       vta = 0, at SEW 8, 16 and 32.
+
+4 Review of the reshuffle
+=========================
+
+The layout width and the reshuffle change the architecture, so they were
+reviewed in the same way before the layouts were rebuilt. The review found
+the chunk addresses, the in-place order, the credits, the counters and the
+resets to hold, and the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 25 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13
+     - vrgatherei16.vv at SEW 32 with vs2 = vs1 reads one register at
+       width 32 as data and at width 16 as indices. No layout width serves
+       both, and the gather completed without error.
+     - High
+     - Reserved, as RVV 1.0 reserves a register read at two widths by one
+       instruction: at SEW 8, 32 and 64 with vs2 in the index group
+       (*Spadebill-VXB Interface*, section 4.3).
+     - Testbench run reserved.
+   * - R14
+     - The reshuffle had no testbench run, three mutants survived in its
+       logic, and its new issue ports were left unconnected in the bench.
+     - High
+     - Testbench runs for the reshuffle, written from the interface.
+     - Testbench run layout+reshuffle and the random runs, which issue
+       reshuffles as the dispatcher would. Mutant survivors are listed in
+       the *Spadebill-VXB Specification*, section 15.3.
+   * - R15
+     - The reshuffle changed the crossbar's credit rules (buffer writes
+       without word credits, then a drain) without a protocol model.
+     - Medium
+     - The link protocol models take the reshuffle (*Gather Models*).
+     - ``make model``.
+   * - R16
+     - The flow sized both outlines from cell area, so the added cells
+       widened the die from 635.256 to 638.280 um after the freeze.
+     - Medium
+     - The floorplans keep the frozen outline, and the utilization moves.
+     - Partition 52.1% and center 52.6% at the floorplan of the rebuilt
+       layouts.
+   * - R17
+     - The rules left open what vd holds after a core reset cuts a
+       reshuffle, whether access to vd is allowed while one runs, and the
+       layout width of a mask.
+     - Low
+     - Stated in the interface (sections 4.1, 6.2 and 7).
+     - Testbench run layout+reshuffle cuts three reshuffles with a core
+       reset.
+   * - R18
+     - The rule asked for a reshuffle of vd even at vl = VLMAX, where the
+       gather writes every word of vd.
+     - Low
+     - vd needs no reshuffle when vl = VLMAX.
+     - Interface section 4.1.
+   * - R19
+     - The stage table gives 256/U + 48 cycles for a reshuffle, three fewer
+       than the specification's count of 256/U + 51.
+     - Low
+     - The specification accounts for two of the three cycles and states
+       that the third was measured and not traced.
+     - Testbench run layout+reshuffle holds every pair to the measured
+       count.
+
+5 Budgets recomputed
 ====================
 
 Three budgets were recomputed in the review and found to close. These
