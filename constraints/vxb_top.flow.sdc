@@ -19,6 +19,16 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$core -max 0   [get_ports scan_en]
 set_input_delay {*}$core -min 0   [get_ports scan_en]
 
+# The ring's flops take scan_en on their own clock. The bound on paths from
+# clk_core to clk_ring is for data crossing between the domains, and scan_en
+# is one static pin: counted from the core's mean arrival it left about
+# 150 ps for a tree that spans the strip, and the repair resized the whole
+# top for it. Each domain therefore times scan_en on its own clock only.
+set_input_delay {*}$ring -max 0 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_ring]
+set_false_path -from [get_clocks clk_ring] -through [get_ports scan_en] -to [get_clocks clk_core]
+
 # ----------------------------------------------------------------------------
 # Reset removal
 # ----------------------------------------------------------------------------

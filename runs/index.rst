@@ -49,6 +49,8 @@ Record                      Level           Commit    Stage        WNS (ps)  TNS
 `top_signoff`_              vxb_top         82276f3   sign-off     +2.2      0.0       +7.2       \-        0      71,981
 `top_signoff`_              vxb_top         da368e9   sign-off     -1.8      -4.0      +6.4       \-        0      71,876
 `top_signoff`_              vxb_top         afaf4ac   sign-off     +8.7      0.0       +6.4       \-        0      71,877
+`top_scan_enable`_          vxb_top         6d1f875   routing      -181.5    \-        \-         1,825     167    \-
+`top_scan_enable`_          vxb_top         6d1f875   routing      +21.8     0.0       +7.4       793       0      72,276
 `model_registers`_          gather path     ede55fd   cycle model  \-        \-        \-         \-        \-     \-
 ==========================  ==============  ========  ===========  ========  ========  =========  ========  =====  ===========
 
@@ -81,5 +83,6 @@ among cells included, and sign-off's DRC deck at the sign-off row.
 .. _xcheck: xcheck.rst
 .. _top_scan_flush: top_scan_flush.rst
 .. _top_signoff: top_signoff.rst
+.. _top_scan_enable: top_scan_enable.rst
 .. _pair_signoff_pass: pair_signoff_pass.rst
 .. _model_registers: model_registers.rst
