@@ -1532,15 +1532,26 @@ same way for commit 3593696, the last one before the change.
   3593696, which read +11.0 ps. Hold read +2.1 ps at FF, against +6.4 ps.
   Shift mode met. The floorplan check passed on both levels.
 
-The floorplan rules size both levels from their cells, so with this RTL
-they give a partition of 131.328 x 120.960 um and a top of 638.280 x
-170.100 um (3.75:1), and the frozen outline below no longer follows from
-the flow. The corridor cut carries 977 wires, 59.4% of its tracks.
+The floorplan rules then sized both levels from their cells, which gave a
+partition of 131.328 x 120.960 um and a top of 638.280 x 170.100 um. Since
+commit 7656fd2 the floorplans keep the frozen outline below, and the
+partition starts at 52.1% and the center at 52.6% utilization. The corridor
+cut carries 977 wires, 59.4% of its tracks.
 
-The testbench drives issue_reshuffle and issue_old_sew from commit 2ee0821
-on, and its runs pass in both simulators on this RTL (section 15.2). The
-whole sign-off runs, gate-level runs, power, drop and the project's own
-checks of the final netlists have not been made again on the changed RTL.
+Commit 6d1f875 changed the sequencer once more, for a review of the
+reshuffle (*Spadebill-VXB Design Review*, R13): vrgatherei16.vv with vs2 in
+its index group at SEW 8, 32 or 64 reads one register at two widths, which
+RVV 1.0 reserves, and it now completes with the error flag (*Spadebill-VXB
+Interface*, section 4.3). The testbench drives issue_reshuffle and
+issue_old_sew from commit 2ee0821 on and the new reserved gathers from
+commit b410369, and its runs pass in both simulators on this RTL (section
+15.2).
+
+Both levels were then rebuilt from commit cb9ceb6, whose layout constraints
+time scan_en on each domain's own clock (*Top rebuilt after the
+reshuffle*). The partition routed with no violation at +68.9 ps of setup at
+SS and +6.8 ps of hold at FF, the top at +21.8 ps and +7.4 ps, and flat
+timing across both levels read +22.7 ps and +7.6 ps in func mode.
 
 The outline joins the sign-off targets at freeze. It is that of the top as
 routed (section 11.3): die and core of ``vxb_top`` 635.256 x 170.100 um
