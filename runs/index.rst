@@ -51,6 +51,8 @@ Record                      Level           Commit    Stage        WNS (ps)  TNS
 `top_signoff`_              vxb_top         afaf4ac   sign-off     +8.7      0.0       +6.4       \-        0      71,877
 `top_scan_enable`_          vxb_top         6d1f875   routing      -181.5    \-        \-         1,825     167    \-
 `top_scan_enable`_          vxb_top         cb9ceb6   routing      +21.8     0.0       +7.4       793       0      72,276
+`top_signoff`_              vxb_lane_pair   3cd33a0   sign-off     +74.5     0.0       +7.3       \-        0      8,621
+`top_signoff`_              vxb_top         3cd33a0   sign-off     +20.1     0.0       +5.4       \-        0      72,142
 `model_registers`_          gather path     ede55fd   cycle model  \-        \-        \-         \-        \-     \-
 ==========================  ==============  ========  ===========  ========  ========  =========  ========  =====  ===========
 

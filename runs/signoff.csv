@@ -3,37 +3,39 @@ vxb_lane_pair,bench_cycles,5201
 vxb_lane_pair,bench_gather_latency_cycles,12
 vxb_lane_pair,bench_gather_rate,4.41
 vxb_lane_pair,bench_identity64_cycles,50
+vxb_lane_pair,bench_phase_gather_rate,4.43
 vxb_lane_pair,bench_workload_end_ns,4846
 vxb_lane_pair,bench_workload_start_ns,578
-vxb_lane_pair,cell_area_um2,2973.68
+vxb_lane_pair,cell_area_um2,3003.13
 vxb_lane_pair,core_area_um2,15762.5
 vxb_lane_pair,die_area_um2,15833.2
-vxb_lane_pair,excepted_endpoints,1588
+vxb_lane_pair,excepted_endpoints,1624
 vxb_lane_pair,exceptions,17
-vxb_lane_pair,hold_slack_ns,0.005287
+vxb_lane_pair,hold_slack_ns,0.007297
 vxb_lane_pair,max_delays_ns,16
 vxb_lane_pair,period_ns,1
-vxb_lane_pair,power_mw,51.5156
-vxb_lane_pair,setup_slack_ns,0.061687
-vxb_lane_pair,synth_cells,14367
-vxb_lane_pair,timed_endpoints,19676
-vxb_lane_pair,wire_length_um,204240
+vxb_lane_pair,power_mw,51.5543
+vxb_lane_pair,setup_slack_ns,0.074468
+vxb_lane_pair,synth_cells,14560
+vxb_lane_pair,timed_endpoints,19760
+vxb_lane_pair,wire_length_um,202086
 vxb_top,bench_cycles,5201
 vxb_top,bench_gather_latency_cycles,12
 vxb_top,bench_gather_rate,4.41
 vxb_top,bench_identity64_cycles,50
+vxb_top,bench_phase_gather_rate,4.43
 vxb_top,bench_workload_end_ns,4846
 vxb_top,bench_workload_start_ns,578
-vxb_top,cell_area_um2,6908.81
+vxb_top,cell_area_um2,7175.47
 vxb_top,core_area_um2,108057
 vxb_top,die_area_um2,108057
 vxb_top,excepted_endpoints,296
 vxb_top,exceptions,15
-vxb_top,hold_slack_ns,0.006442
+vxb_top,hold_slack_ns,0.005359
 vxb_top,max_delays_ns,6
 vxb_top,period_ns,1
-vxb_top,power_mw,323.603
-vxb_top,setup_slack_ns,-0.001772
-vxb_top,synth_cells,21510
-vxb_top,timed_endpoints,42400
-vxb_top,wire_length_um,664824
+vxb_top,power_mw,323.871
+vxb_top,setup_slack_ns,0.02013
+vxb_top,synth_cells,22131
+vxb_top,timed_endpoints,42932
+vxb_top,wire_length_um,667076

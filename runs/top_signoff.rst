@@ -3,7 +3,7 @@ Top sign-off runs
 =================
 
 The top was signed off with ``signoff run signoff/vxb_top.toml --record``,
-whole and alone on the machine, four times. Each run took the layout
+whole and alone on the machine, five times. Each run took the layout
 that the record `top_layout <top_layout.rst>`_ describes at the commit in
 the table, and the partition's routed views and GDS of commit c9dab40,
 whose own whole run said SIGNOFF PASS on the same GDS before the second
@@ -22,6 +22,7 @@ Run    Layout    Verdict  Checks that did not pass
 2      82276f3   FAIL     ir
 3      da368e9   FAIL     slack
 4      afaf4ac   FAIL     none but the stale pending row vxb_top:slack
+5      3cd33a0   PASS     none
 =====  ========  =======  =========================================================
 
 2 First run
@@ -132,3 +133,50 @@ and drop figures are estimates. The run was made on the RTL before the
 reshuffle command (section 6.4 of the *Spadebill-VXB Specification*),
 which changed both levels after it, so its layouts are not those of the
 current RTL.
+
+6 Fifth run, reshuffle RTL
+==========================
+
+The reshuffle and the two-width reservation changed the RTL of both levels
+(*Spadebill-VXB Specification*, section 16), and the layouts were rebuilt
+(record *Top rebuilt after the reshuffle*). ``make signoff`` was run on a
+clean clone of commit 3cd33a0 with a copy of the locked limits beside it.
+It rebuilt both levels, passed the late-release bench, the scan shift and
+four-state runs and flat timing, and stopped at the partition's sign-off
+run, which failed only its record check::
+
+  fail listed: 1 figures are not in runs/signoff.csv (--record writes them): bench_phase_gather_rate
+  fail excepted_endpoints: 1624, recorded as 1588 (within 0.02)
+
+The new figure is the phase_rate run's, and the exceptions now cover 36
+more ends, those of the chunk address registers. Both levels were then
+signed off on the same build with ``--record``, which wrote the figures now
+in ``runs/signoff.csv``, and ``make check-targets`` followed::
+
+  SIGNOFF PASS vxb_lane_pair: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+  SIGNOFF PASS vxb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  check_vt_share: PASS SLVT share 0.0% of 70952 cells, limit 25%
+  check_ir_sum: VDD partition 0.34% + top 1.19% = 1.53% ok
+
+The table gives both levels' figures from these runs.
+
+============================  =========================  ============================
+Figure                        vxb_lane_pair              vxb_top
+============================  =========================  ============================
+Setup, func SS / TT / FF      +74.5 / +200.6 / +244.2    +20.1 / +155.3 / +213.8
+Setup, shift SS               +744.2                     +765.5
+Hold, worst (FF)              +7.3                       +5.4
+Clock latency, skew           228.7, 19.4                582.8, 28.2
+Power                         51.6 mW                    323.9 mW (310.6 in macros)
+Static drop                   0.34%                      1.19% VDD, 0.92% VSS
+Synthesized cells             14,560                     22,131
+Coverage, lines / branches    100% / 99.2%               100% / 99.4%
+Mutants, all / control        90% / 100%                 96.7% / 95%
+DRC beyond stock rules        0                          0 (231 windows)
+Router violations             0                          0
+============================  =========================  ============================
+
+Slacks and clock figures are in ps. The bank and buffer macros have typical views only, so
+timing, power and drop are estimates. A whole ``make signoff`` with the
+recorded figures committed is the run that signs the design off; its
+outcome is in the README.
