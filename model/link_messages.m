@@ -7,12 +7,15 @@
 
 const
   LANES       : 2;
-  SLOTS       : 2;        -- elements of a lane, all in word 0
+  SLOTS       : 2;        -- units of a word; a gather's elements are all in word 0
+  WORDS       : 2;        -- words of vd in a lane, all moved by a reshuffle
   SOURCES     : 2;        -- one source element per owner; SOURCES is out of range
   MAX_VL      : 3;        -- vl of 4 is left out to keep the run short
   QUEUE_DEPTH : 2;
   CREDITS     : 1;        -- request stage, response stage and word FIFO
   ZERO_DEPTH  : 1;
+  CHUNKS      : WORDS * SLOTS;      -- chunks received by each lane
+  UNITS       : LANES * CHUNKS;     -- units of the register
 
   -- A reset of one side while the other keeps running
   ONE_SIDE_RESET : true;
@@ -22,27 +25,44 @@ const
 type
   lane_t     : 0..LANES-1;
   slot_t     : 0..SLOTS-1;
+  word_index_t : 0..WORDS-1;
   index_t    : 0..SOURCES;
   source_t   : 0..SOURCES-1;
-  kind_t     : enum { K_OLD, K_STALE, K_ONES, K_ZERO, K_DATA };
+  unit_t     : 0..UNITS-1;
+  width_t    : 1..SLOTS;  -- layout width in units: 1 narrow, SLOTS wide
+  kind_t     : enum { K_OLD, K_STALE, K_ONES, K_ZERO, K_DATA, K_UNIT };
 
+  -- K_DATA carries a source element, K_UNIT a unit of the register
   value_t : record
     kind   : kind_t;
-    source : source_t;
+    source : unit_t;
   end;
 
-  word_t : array [slot_t] of value_t;
+  word_t  : array [slot_t] of value_t;
+  words_t : array [word_index_t] of word_t;
 
+  -- A chunk request names its owner's word and slot instead of an index
   request_t : record
-    dest   : lane_t;
-    slot   : slot_t;
-    index  : source_t;
+    dest        : lane_t;
+    word        : word_index_t;
+    slot        : slot_t;
+    owner       : lane_t;
+    chunk       : boolean;
+    index       : source_t;
+    source_word : word_index_t;
+    source_slot : slot_t;
   end;
 
   response_t : record
     dest  : lane_t;
+    word  : word_index_t;
     slot  : slot_t;
     value : value_t;
+  end;
+
+  word_message_t : record
+    number : word_index_t;
+    data   : word_t;
   end;
 
   request_fifo_t : record
@@ -62,14 +82,17 @@ type
 
   word_fifo_t : record
     count : 0..CREDITS;
-    items : array [0..CREDITS-1] of word_t;
+    items : array [0..CREDITS-1] of word_message_t;
   end;
 
   lane_state_t : record
     active      : boolean;
+    shuffle     : boolean;
+    widen       : boolean;
+    chunk       : 0..CHUNKS;
     count       : 0..SLOTS;
     next        : 0..SLOTS;
-    written     : 0..SLOTS;
+    written     : 0..CHUNKS;
     index       : array [slot_t] of index_t;
     tail_old    : word_t;
     req_credit  : 0..CREDITS;
@@ -79,7 +102,7 @@ type
     words       : word_fifo_t;
     queue_init  : 0..QUEUE_DEPTH;
     word_init   : 0..CREDITS;
-    vd          : word_t;
+    vd          : words_t;
   end;
 
 var
@@ -90,10 +113,15 @@ var
 
   -- Sequencer
   running   : boolean;
+  reshuffle : boolean;
+  widen     : boolean;   -- reshuffle from narrow to wide, else wide to narrow
   vl        : 1..MAX_VL;
   vta       : boolean;
   lane_done : array [lane_t] of boolean;
-  delivered : array [lane_t] of array [slot_t] of boolean;
+  delivered : array [lane_t] of array [word_index_t] of array [slot_t] of boolean;
+
+  -- Source reads that a running reshuffle has still to make
+  reads_left : 0..UNITS;
 
   -- Links between the top and the partition
   cmd_valid      : boolean;
@@ -110,7 +138,11 @@ var
   rsp_stage    : array [lane_t] of response_fifo_t;
   word_credit  : array [lane_t] of 0..CREDITS;
   rsp_init     : array [lane_t] of 0..CREDITS;
-  buffer       : array [lane_t] of word_t;
+  buffer       : array [lane_t] of words_t;
+  collecting   : boolean;
+  chunk_count  : array [lane_t] of 0..CHUNKS;
+  draining     : array [lane_t] of boolean;
+  drain_word   : array [lane_t] of word_index_t;
 
   -- Partition
   lane : array [lane_t] of lane_state_t;
@@ -132,10 +164,58 @@ begin
   if a.kind != b.kind then
     return false;
   end;
-  if a.kind = K_DATA then
+  if a.kind = K_DATA | a.kind = K_UNIT then
     return a.source = b.source;
   end;
   return true;
+end;
+
+-- Layouts: unit j of the register at width e is element j / e, which lies
+-- in lane (j / e) mod LANES at position ((j / e) / LANES) * e + j mod e
+function new_width(grow : boolean) : width_t;
+begin
+  if grow then return SLOTS; end;
+  return 1;
+end;
+
+function old_width(grow : boolean) : width_t;
+begin
+  if grow then return 1; end;
+  return SLOTS;
+end;
+
+function register_unit(e : width_t; l : lane_t; w : word_index_t; k : slot_t) : unit_t;
+var position : 0..CHUNKS-1;
+begin
+  position := w * SLOTS + k;
+  return ((position / e) * LANES + l) * e + position % e;
+end;
+
+function unit_lane(e : width_t; j : unit_t) : lane_t;
+begin
+  return (j / e) % LANES;
+end;
+
+function unit_position(e : width_t; j : unit_t) : 0..CHUNKS-1;
+begin
+  return ((j / e) / LANES) * e + j % e;
+end;
+
+-- Chunk c of lane l fills unit c of the lane's slice at the new width
+function chunk_request(l : lane_t; c : 0..CHUNKS-1; grow : boolean) : request_t;
+var r : request_t;
+    j : unit_t;
+begin
+  j := register_unit(new_width(grow), l, c / SLOTS, c % SLOTS);
+  r.dest := l;
+  r.word := c / SLOTS;
+  r.slot := c % SLOTS;
+  r.owner := unit_lane(old_width(grow), j);
+  r.chunk := true;
+  undefine r.index;
+  r.source_word := unit_position(old_width(grow), j) / SLOTS;
+  r.source_slot := unit_position(old_width(grow), j) % SLOTS;
+  return r;
 end;
 
 procedure push_request(var f : request_fifo_t; r : request_t; depth : 0..QUEUE_DEPTH; message : 0..3);
@@ -183,7 +263,7 @@ begin
   undefine f.items[f.count];
 end;
 
-procedure push_word(var f : word_fifo_t; w : word_t; message : 0..1);
+procedure push_word(var f : word_fifo_t; w : word_message_t; message : 0..1);
 begin
   if f.count >= CREDITS then
     if message = 0 then error "word sent beyond its credits"; end;
@@ -251,13 +331,22 @@ begin
     req_init[l] := 0;
     rsp_init[l] := 0;
     lane_done[l] := false;
-    for k : slot_t do
-      delivered[l][k] := false;
+    for w : word_index_t do
+      for k : slot_t do
+        delivered[l][w][k] := false;
+      end;
     end;
+    chunk_count[l] := 0;
+    draining[l] := false;
+    drain_word[l] := 0;
   end;
   running := false;
+  reshuffle := false;
+  undefine widen;
   undefine vl;
   undefine vta;
+  collecting := false;
+  reads_left := 0;
 end;
 
 -- Partition state; register contents are kept
@@ -265,6 +354,9 @@ procedure clear_pair();
 begin
   for l : lane_t do
     lane[l].active := false;
+    lane[l].shuffle := false;
+    undefine lane[l].widen;
+    undefine lane[l].chunk;
     undefine lane[l].count;
     undefine lane[l].next;
     undefine lane[l].written;
@@ -305,13 +397,13 @@ end;
 procedure age_contents();
 begin
   for l : lane_t do
-    for k : slot_t do
-      if lane[l].vd[k].kind != K_OLD then
-        lane[l].vd[k].kind := K_OLD;
-        undefine lane[l].vd[k].source;
+    for w : word_index_t do
+      for k : slot_t do
+        lane[l].vd[w][k].kind := K_OLD;
+        undefine lane[l].vd[w][k].source;
+        buffer[l][w][k].kind := K_STALE;
+        undefine buffer[l][w][k].source;
       end;
-      buffer[l][k].kind := K_STALE;
-      undefine buffer[l][k].source;
     end;
   end;
 end;
@@ -328,12 +420,6 @@ begin
   clear_top_links();
   clear_pair();
   clear_links();
-  for l : lane_t do
-    for k : slot_t do
-      lane[l].vd[k].kind := K_OLD;
-      undefine lane[l].vd[k].source;
-    end;
-  end;
   age_contents();
 end;
 
@@ -462,16 +548,41 @@ end;
 -- ----------------------------------------------------------------------------
 
 ruleset length : 1..MAX_VL; agnostic : boolean do
-  rule "issue"
+  rule "issue gather"
     !running & !top_reset & !pair_reset & !cmd_valid
   ==>
   begin
     running := true;
+    reshuffle := false;
     vl := length;
     vta := agnostic;
     cmd_valid := true;
     for l : lane_t do
       lane_done[l] := false;
+    end;
+  end;
+end;
+
+-- The register's units are numbered where the old width puts them
+ruleset grow : boolean do
+  rule "issue reshuffle"
+    !running & !top_reset & !pair_reset & !cmd_valid
+  ==>
+  begin
+    running := true;
+    reshuffle := true;
+    widen := grow;
+    collecting := true;
+    reads_left := UNITS;
+    cmd_valid := true;
+    for l : lane_t do
+      lane_done[l] := false;
+      for w : word_index_t do
+        for k : slot_t do
+          lane[l].vd[w][k].kind := K_UNIT;
+          lane[l].vd[w][k].source := register_unit(old_width(grow), l, w, k);
+        end;
+      end;
     end;
   end;
 end;
@@ -484,18 +595,25 @@ begin
   for l : lane_t do
     if lane[l].active then error "command for a busy lane"; end;
     lane[l].active := true;
-    lane[l].count := lane_count(vl, l);
+    lane[l].shuffle := reshuffle;
     lane[l].next := 0;
     lane[l].written := 0;
-    lane[l].tail_old := lane[l].vd;
-    if lane[l].count = 0 then
-      lane[l].active := false;
-      undefine lane[l].count;
-      undefine lane[l].next;
-      undefine lane[l].written;
-      undefine lane[l].tail_old;
-      if done_ch[l] then error "done reported twice"; end;
-      done_ch[l] := true;
+    if reshuffle then
+      lane[l].widen := widen;
+      lane[l].chunk := 0;
+      lane[l].count := 0;
+    else
+      lane[l].count := lane_count(vl, l);
+      lane[l].tail_old := lane[l].vd[0];
+      if lane[l].count = 0 then
+        lane[l].active := false;
+        undefine lane[l].count;
+        undefine lane[l].next;
+        undefine lane[l].written;
+        undefine lane[l].tail_old;
+        if done_ch[l] then error "done reported twice"; end;
+        done_ch[l] := true;
+      end;
     end;
   end;
 end;
@@ -511,18 +629,26 @@ ruleset l : lane_t do
   end;
 end;
 
-rule "gather completes"
+rule "command completes"
   running & forall l : lane_t do lane_done[l] endforall
 ==>
 begin
   for l : lane_t do
-    for k : slot_t do
-      if (k * LANES + l < vl) != delivered[l][k] then error "element lost"; end;
-      delivered[l][k] := false;
+    for w : word_index_t do
+      for k : slot_t do
+        if reshuffle then
+          if !delivered[l][w][k] then error "chunk lost"; end;
+        else
+          if (w = 0 & k * LANES + l < vl) != delivered[l][w][k] then error "element lost"; end;
+        end;
+        delivered[l][w][k] := false;
+      end;
     end;
     lane_done[l] := false;
   end;
   running := false;
+  reshuffle := false;
+  undefine widen;
   undefine vl;
   undefine vta;
   age_contents();
@@ -543,6 +669,7 @@ ruleset l : lane_t; index : index_t do
     lane[l].index[lane[l].next] := index;
     if index = SOURCES then
       z.dest := l;
+      z.word := 0;
       z.slot := lane[l].next;
       z.value.kind := K_ZERO;
       undefine z.value.source;
@@ -551,11 +678,29 @@ ruleset l : lane_t; index : index_t do
     else
       lane[l].req_credit := lane[l].req_credit - 1;
       r.dest := l;
+      r.word := 0;
       r.slot := lane[l].next;
+      r.owner := index % LANES;
+      r.chunk := false;
       r.index := index;
+      undefine r.source_word;
+      undefine r.source_slot;
       push_request(req_ch[l], r, CREDITS, 0);
     end;
     lane[l].next := lane[l].next + 1;
+  end;
+end;
+
+-- A chunk holds a request credit and a zero slot as an index read does
+ruleset l : lane_t do
+  rule "chunk requested"
+    !pair_reset & lane[l].active & lane[l].shuffle & lane[l].chunk < CHUNKS &
+    lane[l].req_credit > 0 & lane[l].zero.count < ZERO_DEPTH
+  ==>
+  begin
+    lane[l].req_credit := lane[l].req_credit - 1;
+    push_request(req_ch[l], chunk_request(l, lane[l].chunk, lane[l].widen), CREDITS, 0);
+    lane[l].chunk := lane[l].chunk + 1;
   end;
 end;
 
@@ -578,7 +723,7 @@ end;
 procedure forward_request(source : lane_t; r : request_t);
 var owner : lane_t;
 begin
-  owner := r.index % LANES;
+  owner := r.owner;
   queue_credit[owner] := queue_credit[owner] - 1;
   push_request(own_ch[owner], r, QUEUE_DEPTH, 3);
   credit_request_stage(source);
@@ -588,7 +733,7 @@ ruleset s : lane_t do
 
   rule "request wins on arrival"
     !top_reset & req_ch[s].count > 0 & req_stage[s].count = 0 &
-    queue_credit[req_ch[s].items[0].index % LANES] > 0
+    queue_credit[req_ch[s].items[0].owner] > 0
   ==>
   var r : request_t;
   begin
@@ -607,7 +752,7 @@ ruleset s : lane_t do
 
   rule "stage head wins"
     !top_reset & req_stage[s].count > 0 &
-    queue_credit[req_stage[s].items[0].index % LANES] > 0
+    queue_credit[req_stage[s].items[0].owner] > 0
   ==>
   var r : request_t;
   begin
@@ -627,7 +772,7 @@ ruleset o : lane_t do
     !pair_reset & own_ch[o].count > 0
   ==>
   begin
-    if own_ch[o].items[0].index % LANES != o then error "request at the wrong owner"; end;
+    if own_ch[o].items[0].owner != o then error "request at the wrong owner"; end;
     push_request(lane[o].queue, own_ch[o].items[0], QUEUE_DEPTH, 2);
     pop_request(own_ch[o], 0);
   end;
@@ -645,9 +790,16 @@ ruleset o : lane_t; position : 0..QUEUE_DEPTH-1 do
     pop_request(lane[o].queue, position);
     lane[o].rsp_credit := lane[o].rsp_credit - 1;
     p.dest := r.dest;
+    p.word := r.word;
     p.slot := r.slot;
-    p.value.kind := K_DATA;
-    p.value.source := r.index;
+    if r.chunk then
+      if reads_left = 0 then error "chunk read beyond the reshuffle"; end;
+      reads_left := reads_left - 1;
+      p.value := lane[o].vd[r.source_word][r.source_slot];
+    else
+      p.value.kind := K_DATA;
+      p.value.source := r.index;
+    end;
     push_response(rsp_ch[o], p, 0);
     credit_queue(o);
   end;
@@ -658,13 +810,25 @@ end;
 -- ----------------------------------------------------------------------------
 
 procedure forward_response(owner : lane_t; p : response_t);
+var m : word_message_t;
 begin
-  if delivered[p.dest][p.slot] then error "element delivered twice"; end;
-  if !running then error "response outside a gather"; end;
-  delivered[p.dest][p.slot] := true;
-  word_credit[p.dest] := word_credit[p.dest] - 1;
-  buffer[p.dest][p.slot] := p.value;
-  push_word(word_ch[p.dest], buffer[p.dest], 0);
+  if !running then error "response outside a command"; end;
+  if reshuffle then
+    -- Chunk: kept in the buffer, no word sent and no word credit taken
+    if !collecting then error "chunk arrived after the drain started"; end;
+    if delivered[p.dest][p.word][p.slot] then error "chunk delivered twice"; end;
+    delivered[p.dest][p.word][p.slot] := true;
+    buffer[p.dest][p.word][p.slot] := p.value;
+    chunk_count[p.dest] := chunk_count[p.dest] + 1;
+  else
+    if delivered[p.dest][p.word][p.slot] then error "element delivered twice"; end;
+    delivered[p.dest][p.word][p.slot] := true;
+    word_credit[p.dest] := word_credit[p.dest] - 1;
+    buffer[p.dest][p.word][p.slot] := p.value;
+    m.number := p.word;
+    m.data := buffer[p.dest][p.word];
+    push_word(word_ch[p.dest], m, 0);
+  end;
   credit_response_stage(owner);
 end;
 
@@ -703,6 +867,41 @@ ruleset o : lane_t do
 end;
 
 -- ----------------------------------------------------------------------------
+-- Reshuffle drain
+-- ----------------------------------------------------------------------------
+
+rule "buffers full, drain starts"
+  !top_reset & collecting & forall l : lane_t do chunk_count[l] = CHUNKS endforall
+==>
+begin
+  collecting := false;
+  for l : lane_t do
+    chunk_count[l] := 0;
+    draining[l] := true;
+  end;
+end;
+
+-- Entries leave in order, one per word credit
+ruleset d : lane_t do
+  rule "entry drained"
+    !top_reset & draining[d] & word_credit[d] > 0
+  ==>
+  var m : word_message_t;
+  begin
+    word_credit[d] := word_credit[d] - 1;
+    m.number := drain_word[d];
+    m.data := buffer[d][drain_word[d]];
+    push_word(word_ch[d], m, 0);
+    if drain_word[d] = WORDS - 1 then
+      draining[d] := false;
+      drain_word[d] := 0;
+    else
+      drain_word[d] := drain_word[d] + 1;
+    end;
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
 -- Destination
 -- ----------------------------------------------------------------------------
 
@@ -720,50 +919,80 @@ ruleset d : lane_t do
   rule "word written to vd"
     !pair_reset & lane[d].words.count > 0
   ==>
-  var w : word_t;
+  var m : word_message_t;
       expect : value_t;
   begin
-    w := lane[d].words.items[0];
+    m := lane[d].words.items[0];
     pop_word(lane[d].words);
-    for k : slot_t do
-      if k < lane[d].count then
-        lane[d].vd[k] := w[k];
-      elsif vta then
-        lane[d].vd[k].kind := K_ONES;
-        undefine lane[d].vd[k].source;
-      else
-        lane[d].vd[k] := lane[d].tail_old[k];
-      end;
-    end;
     credit_word_fifo(d);
-    lane[d].written := lane[d].written + 1;
 
-    -- Every element in place once the last word is written
-    if lane[d].written = lane[d].count then
+    -- Reshuffle: whole words in order, once every source read is made
+    if lane[d].shuffle then
+      if m.number != lane[d].written then error "word written out of order"; end;
+      if reads_left > 0 then error "vd written before the last source read"; end;
+      lane[d].vd[m.number] := m.data;
+      lane[d].written := lane[d].written + 1;
+      if lane[d].written = WORDS then
+        for w : word_index_t do
+          for k : slot_t do
+            expect.kind := K_UNIT;
+            expect.source := register_unit(new_width(lane[d].widen), d, w, k);
+            if !same_value(lane[d].vd[w][k], expect) then error "chunk misplaced or stale in vd"; end;
+          end;
+        end;
+        if done_ch[d] then error "done reported twice"; end;
+        done_ch[d] := true;
+        lane[d].active := false;
+        lane[d].shuffle := false;
+        undefine lane[d].widen;
+        undefine lane[d].chunk;
+        undefine lane[d].count;
+        undefine lane[d].next;
+        undefine lane[d].written;
+      end;
+
+    -- Gather: word 0 with its tail merged
+    else
+      if m.number != 0 then error "gather word beyond word 0"; end;
       for k : slot_t do
         if k < lane[d].count then
-          if lane[d].index[k] = SOURCES then
-            expect.kind := K_ZERO;
-            undefine expect.source;
-          else
-            expect.kind := K_DATA;
-            expect.source := lane[d].index[k];
-          end;
-          if !same_value(lane[d].vd[k], expect) then error "element misplaced or stale in vd"; end;
+          lane[d].vd[0][k] := m.data[k];
         elsif vta then
-          if lane[d].vd[k].kind != K_ONES then error "tail not all ones"; end;
+          lane[d].vd[0][k].kind := K_ONES;
+          undefine lane[d].vd[0][k].source;
         else
-          if !same_value(lane[d].vd[k], lane[d].tail_old[k]) then error "tail changed"; end;
+          lane[d].vd[0][k] := lane[d].tail_old[k];
         end;
       end;
-      if done_ch[d] then error "done reported twice"; end;
-      done_ch[d] := true;
-      lane[d].active := false;
-      undefine lane[d].count;
-      undefine lane[d].next;
-      undefine lane[d].written;
-      undefine lane[d].index;
-      undefine lane[d].tail_old;
+      lane[d].written := lane[d].written + 1;
+
+      -- Every element in place once the last word is written
+      if lane[d].written = lane[d].count then
+        for k : slot_t do
+          if k < lane[d].count then
+            if lane[d].index[k] = SOURCES then
+              expect.kind := K_ZERO;
+              undefine expect.source;
+            else
+              expect.kind := K_DATA;
+              expect.source := lane[d].index[k];
+            end;
+            if !same_value(lane[d].vd[0][k], expect) then error "element misplaced or stale in vd"; end;
+          elsif vta then
+            if lane[d].vd[0][k].kind != K_ONES then error "tail not all ones"; end;
+          else
+            if !same_value(lane[d].vd[0][k], lane[d].tail_old[k]) then error "tail changed"; end;
+          end;
+        end;
+        if done_ch[d] then error "done reported twice"; end;
+        done_ch[d] := true;
+        lane[d].active := false;
+        undefine lane[d].count;
+        undefine lane[d].next;
+        undefine lane[d].written;
+        undefine lane[d].index;
+        undefine lane[d].tail_old;
+      end;
     end;
   end;
 
@@ -798,9 +1027,33 @@ invariant "word credits conserved"
     word_credit[l] + lane[l].word_init + word_ch[l].count + lane[l].words.count = CREDITS
   endforall;
 
--- Once no reset is left, a running gather can always complete
-liveness "gather completes"
+-- No word leaves a buffer while a reshuffle collects its chunks
+invariant "nothing forwarded while collecting"
+  !collecting |
+  forall l : lane_t do
+    word_ch[l].count = 0 & lane[l].words.count = 0 & !draining[l]
+  endforall;
+
+-- Between commands every entry is empty, so each credit is at its counter
+-- or still to be sent, and the buffers are out of the reshuffle
+invariant "link idle between commands"
+  (top_reset | pair_reset) | running | cmd_valid |
+  (!collecting & reads_left = 0 &
+   forall l : lane_t do
+     req_ch[l].count = 0 & req_stage[l].count = 0 & own_ch[l].count = 0 &
+     lane[l].queue.count = 0 & lane[l].zero.count = 0 & rsp_ch[l].count = 0 &
+     rsp_stage[l].count = 0 & word_ch[l].count = 0 & lane[l].words.count = 0 &
+     lane[l].req_credit + req_init[l] = CREDITS &
+     queue_credit[l] + lane[l].queue_init = QUEUE_DEPTH &
+     lane[l].rsp_credit + rsp_init[l] = CREDITS &
+     word_credit[l] + lane[l].word_init = CREDITS &
+     chunk_count[l] = 0 & !draining[l] & drain_word[l] = 0 &
+     !lane[l].active & !done_ch[l]
+   endforall);
+
+-- Once no reset is left, a running command can always complete
+liveness "command completes"
   !running | resets_left > 0;
 
-liveness "gather can be issued"
+liveness "command can be issued"
   running | resets_left > 0 | (!top_reset & !pair_reset & !cmd_valid);
