@@ -64,6 +64,10 @@ MURPHI_DIR   := $(BUILD_DIR)/murphi
 MURPHI_LIMIT ?= 300
 MODELS       := link_messages link_pipeline
 
+# First error of a verifier log: an error trace or a violated liveness property
+murphi_reason = sed -n -e '/error trace for the error/{n;n;s/^[[:space:]]*//;p;q;}' \
+  -e '/liveness property .* violated/{s/^[[:space:]]*//;s/:$$//;p;q;}' $(1)
+
 $(MURPHI_DIR)/%: %.m
 	mkdir -p $(MURPHI_DIR)
 	$(RUMUR) --quiet --threads 2 --output $@.c $<
@@ -82,7 +86,7 @@ murphi: $(addprefix $(MURPHI_DIR)/,$(MODELS))
 	    echo "murphi: $$model passed: $$states, $$seconds s"; \
 	  else \
 	    echo "murphi: $$model FAILED (exit $$code, $$seconds s): see $(MURPHI_DIR)/$$model.txt"; \
-	    sed -n '/error trace for the error/{n;n;s/^[[:space:]]*//;p;q;}' $(MURPHI_DIR)/$$model.txt; \
+	    $(call murphi_reason,$(MURPHI_DIR)/$$model.txt); \
 	    status=1; \
 	  fi; \
 	done; \
@@ -100,15 +104,25 @@ murphi-faults:
 	  $(MURPHI_CC) -O2 -mcx16 -o $(MURPHI_DIR)/$$name $(MURPHI_DIR)/$$name.c -lpthread || { status=1; return; }; \
 	  timeout $(MURPHI_LIMIT) $(MURPHI_DIR)/$$name > $(MURPHI_DIR)/$$name.txt 2>&1; code=$$?; \
 	  if [ $$code -eq 1 ] && grep -q 'error(s) found' $(MURPHI_DIR)/$$name.txt; then \
-	    echo "murphi-faults: $$name rejected: $$(sed -n '/error trace for the error/{n;n;s/^[[:space:]]*//;p;q;}' $(MURPHI_DIR)/$$name.txt)"; \
+	    echo "murphi-faults: $$name rejected: $$($(call murphi_reason,$(MURPHI_DIR)/$$name.txt))"; \
 	  else \
 	    echo "murphi-faults: $$name NOT rejected (exit $$code)"; status=1; \
 	  fi; \
 	}; \
 	mutant no_peer_rule link_messages 's/^  PEER_RULE      : true;/  PEER_RULE      : false;/'; \
 	mutant no_queue_credit link_messages 's/^  queue_credit\[owner\] := queue_credit\[owner\] - 1;//'; \
-	mutant no_buffer_write link_pipeline 's/^        top.buffer\[d\]\[top.buffer_write\[d\].slot\] := top.buffer_write\[d\].value;//'; \
+	mutant no_buffer_write link_pipeline 's/^        top.buffer\[d\]\[top.buffer_write\[d\].word\]\[top.buffer_write\[d\].slot\] := top.buffer_write\[d\].value;//'; \
 	mutant credits_before_alive link_pipeline 's/if p\[l\].queue_init > 0 & top_alive_in & /if p[l].queue_init > 0 \& /'; \
+	mutant chunk_resent link_messages 's/^    lane\[l\].chunk := lane\[l\].chunk + 1;//'; \
+	mutant chunk_skipped link_messages 's/lane\[l\].chunk < CHUNKS \&/lane[l].chunk < CHUNKS - 1 \&/'; \
+	mutant source_at_new_width link_messages 's/unit_position(old_width(grow), j)/unit_position(new_width(grow), j)/g'; \
+	mutant drain_own_buffer link_messages 's/!top_reset \& draining\[d\] \& /!top_reset \& (draining[d] | chunk_count[d] = CHUNKS) \& /'; \
+	mutant chunks_short link_messages 's/lane\[l\].chunk < CHUNKS \&/lane[l].chunk < CHUNKS - 1 \&/; s/chunk_count\[l\] = CHUNKS endforall/chunk_count[l] = CHUNKS - 1 endforall/'; \
+	mutant chunk_not_written link_pipeline 's/^        top.buffer\[d\]\[chunk_write\[d\].word\]\[chunk_write\[d\].slot\] := chunk_write\[d\].value;//'; \
+	mutant drain_before_full link_pipeline 's/c.chunk_count\[l\] = CHUNKS endforall/c.chunk_count[l] = CHUNKS - 1 endforall/'; \
+	mutant chunk_takes_credit link_pipeline 's/^          chunk_write\[d\] := cand_rsp\[winner\];/&\n          top.word_credit[d] := c.word_credit[d] - 1;/'; \
+	mutant drain_reversed link_pipeline 's/top.drain_fetch\[d\].number := c.drain_word\[d\];/top.drain_fetch[d].number := WORDS - 1 - c.drain_word[d];/'; \
+	mutant drain_kept_by_reset link_pipeline 's/^    top.draining\[l\] := false;/    if isundefined(top.draining[l]) then top.draining[l] := false; end;/'; \
 	exit $$status
 
 clean:
