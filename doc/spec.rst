@@ -340,8 +340,8 @@ Operand and load-store traffic on other registers takes banks ahead of the
 chunk reads. With an arithmetic read on another register in three of four
 cycles per lane, the same test measured C from 140 (t = 32, s = 64) to 478
 (t = 8, s = 64) over three seeds. The testbench's reshuffle run (section
-15.1) holds every pair to the table above, and the models of section 14 do
-not include the reshuffle.
+15.1) holds every pair to the table above, and the protocol models of
+section 14.2 include the reshuffle at their smallest size.
 
 7 Credits
 =========
@@ -1015,48 +1015,77 @@ the Cycle Model*.
 
 Both Murphi models have two lanes in one partition, a request queue of two
 entries per owner and one credit on every other link. Every lane is a
-source, an owner and a destination, and both elements of a lane share word 0
-of vd (SEW 32), so that their response buffer entry is written twice.
-Gathers run one after another, and the buffer is never cleared between
-them. The message model has one ordered channel per link and makes every
-arrival, arbitration and grant a step of its own, so that all interleavings
-are explored. A core reset of both levels, and a reset of either level
-alone, may each cut in once a run. The pipeline model takes one rule per
-clock edge and holds every register of the stage table and every credit
-register, with a bank stall in one lane per cycle. Its core reset may cut in
-at any edge, and each level leaves reset one to three edges after it.
+source, an owner and a destination, and vd has two words of two units in
+each lane. A command is a gather or a reshuffle, and commands run one after
+another. A gather places both elements of a lane in word 0 (SEW 32), so that
+their response buffer entry is written twice. A reshuffle converts vd
+between a layout of one unit an element and one of two units, in either
+direction and in chunks of one unit, so that every word of vd gives a unit
+to the other lane and takes one from it. The buffer is never cleared
+between commands. The message model has one ordered channel per link and
+makes every arrival, arbitration and grant a step of its own, so that all
+interleavings are explored. A core reset of both levels, and a reset of
+either level alone, may each cut in once a run. The pipeline model takes
+one rule per clock edge and holds every register of the stage table, every
+credit register and the reshuffle's chunk counts and drain registers, with
+a bank stall in one lane per cycle. Its core reset may cut in at any edge,
+and each level leaves reset one to three edges after it. The reshuffle was
+added to both models after its RTL (section 16), and the pipeline model
+follows the RTL's registers for it.
 
 Both models check that every credit is held in exactly one place, that no
-credit or transfer finds its buffer full, that no message arrives in a state
-that does not expect it, that every element is written into the response
-buffer exactly once and ends in its own byte of vd, and that from every
-state a running gather can complete and a new one be issued. The runs of
-``make -C model murphi`` at commit ca15f8a, on two threads, gave the results
-below.
+credit or transfer finds its buffer full, that no message arrives in a
+state that does not expect it, that every element or chunk is written into
+the response buffer exactly once and ends in its own byte of vd, and that
+from every state a running command can complete and a new one be issued.
+For the reshuffle they also check that no word leaves a buffer and no word
+credit is spent while chunks are collected, that the words of a buffer
+reach vd in order, and that no word of vd is written before the edge of the
+reshuffle's last source read. Between commands, after a completion or a
+reset, every stage, queue and FIFO must be empty and no buffer may hold a
+chunk count or a drain. The runs of ``make -C model murphi`` at commit
+c576ac4, on two threads, gave the results below.
 
 ================  ==========  ===========  ======  ==========================
 Model             States      Rules fired  Time    Result
 ================  ==========  ===========  ======  ==========================
-link_messages     1,031,496   6,718,264    35 s    No error, liveness proved
-link_pipeline     318,886     3,670,621    101 s   No error, liveness proved
+link_messages     3,567,440   24,897,396   173 s   No error, liveness proved
+link_pipeline     341,484     3,930,746    128 s   No error, liveness proved
 ================  ==========  ===========  ======  ==========================
 
-``make -C model murphi-faults`` runs four mutants of the models, and each was
-rejected, as listed below.
+Building the two verifiers takes about four minutes more. ``make -C model
+murphi-faults`` runs fourteen mutants of the models, and each was rejected,
+as listed below. The first four change gather rules and the others
+reshuffle rules.
 
-====================  ==============================================  ==============================
+====================  ==============================================  =====================================
 Mutant                Change                                          Rejected by
-====================  ==============================================  ==============================
-no_peer_rule          Surviving level keeps its link state            Stage credits conserved
+====================  ==============================================  =====================================
+no_peer_rule          Surviving level keeps its link state            A credits conserved invariant
 no_queue_credit       Top forwards a request without a queue credit   Queue credits conserved
 no_buffer_write       Element not written into its buffer entry       Element misplaced or stale
 credits_before_alive  Partition sends credits before the top is       Queue credits conserved
                       alive
-====================  ==============================================  ==============================
+chunk_resent          Lane sends its first chunk again and again      Chunk delivered twice
+chunk_skipped         Lane never sends its last chunk                 Deadlock
+source_at_new_width   Owner reads the chunk where the new width       Chunk misplaced or stale
+                      places it
+drain_own_buffer      A full buffer drains while others collect       Nothing forwarded while collecting
+chunks_short          Lanes and buffers both stop one chunk short     vd written before the last source read
+chunk_not_written     Chunk not written into its buffer entry         Chunk misplaced or stale
+drain_before_full     Drain starts when every buffer lacks one chunk  Chunk arrived after the drain started
+chunk_takes_credit    Chunk write takes a word credit                 Word credits conserved
+drain_reversed        Buffer drains its last entry first              Word written out of order
+drain_kept_by_reset   Core reset leaves the drain flag as it was      Link idle between commands
+====================  ==============================================  =====================================
 
-Normal operation showed no lost, duplicated or misplaced element, no credit
-beyond its depth and no deadlock. The one counterexample concerns a reset of
-one level alone (section 14.3).
+Normal operation showed no lost, duplicated or misplaced element or chunk,
+no credit beyond its depth, no early write of vd and no deadlock, for
+gathers and reshuffles alike. The one counterexample concerns a reset of one
+level alone (section 14.3). In its first form the reshuffle's placement
+check compared the kind of a unit but not its number, and the
+source_at_new_width mutant survived it. The check was corrected before the
+runs above (*Run Record: Reshuffle in the Link Protocol Models*).
 
 14.3 Rules taken by the models
 ------------------------------
@@ -1087,7 +1116,7 @@ what the RTL does.
      - As the rule.
    * - While a level's alive input is 0, the level holds its credit state
        toward that peer cleared (counters, credit registers and stages),
-       drops what arrives from the peer and abandons a running gather
+       drops what arrives from the peer and abandons a running command
        without completion. When the alive input rises again, it sends its
        initial credits again.
      - Not as the rule. Each receiver sends its initial credits once after
@@ -1097,6 +1126,23 @@ what the RTL does.
        ``vxb_top``.
    * - Initial credits wait for the peer's alive signal.
      - As the rule (section 7).
+   * - A reshuffle chunk waits for a word credit at its destination but
+       takes none. No word is in flight while chunks are collected, so a
+       chunk can wait only for a credit still on its way back from the last
+       command or, after a reset, for the destination's first initial word
+       credit.
+     - As the rule. The response arbiter's request includes the
+       destination's credit, and the counter is not decremented for a chunk
+       write.
+   * - A chunk has no decode, so its zero slot comes back at the edge after
+       its request register is loaded.
+     - As the rule.
+   * - No word of vd is written before the edge of the reshuffle's last
+       source read. A write in that same edge is allowed, because it falls
+       in another lane or another bank than the read.
+     - As the rule. The buffers forward nothing until every chunk has
+       arrived, so the first write of vd comes several edges after the last
+       source read (section 6.4).
 
 Both levels leave reset through their own synchronizers, so their releases
 can fall on different edges. The pipeline model checked skews of up to two
@@ -1125,12 +1171,19 @@ handshake between gathers, so back-to-back gathers are not measured. It
 carries the number of each source element instead of its data. The message
 model leaves out vl = 4, whose run grew past two minutes, and holds one
 source element per owner without banks or rows. The pipeline model leaves out
-the register phases in which vs1, vs2 or vd share a bank, stalls of more than
-one bank per cycle, more than one word per lane, the issue and completion
-handshake and a reset of one level alone. Neither Murphi model has the ring,
-the load-store port or more than one reset in a run, and their liveness
-checks show that completion is reachable, not that round-robin arbitration is
-fair.
+the register phases in which vs1, vs2 or vd of a gather share a bank, stalls
+of more than one bank per cycle, more than one word per lane in a gather, the
+issue and completion handshake and a reset of one level alone. Neither Murphi
+model has the ring, the load-store port or more than one reset in a run, and
+their liveness checks show that completion is reachable, not that round-robin
+arbitration is fair.
+
+Both Murphi models take the reshuffle with two layout widths, chunks of the
+narrower one and two words a lane. They do not check chunks wider than the
+narrowest width, widths four or eight times apart (where four or eight lanes
+ask one owner at once), a reshuffle with t = s, or the reshuffle's counter
+event. The contents of vd are numbered again at every reshuffle, so a gather
+that reads a reshuffled register is not checked in the models.
 
 14.5 Models and RTL
 -------------------
@@ -1150,6 +1203,10 @@ taken with the model's choices.
   RTL, whose top adds an arriving pulse at once (section 7). With a credit
   that can be spent in the cycle it arrives every round trip is one cycle
   shorter, and the sweep then chose depths of 8, 15 and 6.
+
+The pipeline model's reshuffle follows the registers of the RTL of commit
+14ed633, at the model's size: two words a lane, two layout widths and chunks
+of one unit, where the RTL has 32 words, four widths and chunks of u bits.
 
 15 Verification
 ===============
