@@ -54,6 +54,7 @@ Record                      Level           Commit    Stage        WNS (ps)  TNS
 `top_signoff`_              vxb_lane_pair   3cd33a0   sign-off     +74.5     0.0       +7.3       \-        0      8,621
 `top_signoff`_              vxb_top         3cd33a0   sign-off     +20.1     0.0       +5.4       \-        0      72,142
 `model_registers`_          gather path     ede55fd   cycle model  \-        \-        \-         \-        \-     \-
+`model_reshuffle`_          link protocol   c576ac4   Murphi       \-        \-        \-         \-        \-     \-
 ==========================  ==============  ========  ===========  ========  ========  =========  ========  =====  ===========
 
 Area is the cell and macro area of the level: after the stage named for
@@ -88,3 +89,4 @@ among cells included, and sign-off's DRC deck at the sign-off row.
 .. _top_scan_enable: top_scan_enable.rst
 .. _pair_signoff_pass: pair_signoff_pass.rst
 .. _model_registers: model_registers.rst
+.. _model_reshuffle: model_reshuffle.rst
