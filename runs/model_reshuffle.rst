@@ -128,7 +128,8 @@ Chunks wider than the narrowest layout width, widths four or eight times
 apart (where four or eight lanes ask one owner at once), a reshuffle with
 equal widths, the reshuffle's counter event and a gather that reads a
 reshuffled register were not checked. Operand traffic is modelled only as a
-bank stall in one lane a cycle, as before. The testbench has no reshuffle
-run (*Spadebill-VXB Specification*, section 15). The verifiers run on two
+bank stall in one lane a cycle, as before. These cases are run by the
+testbench's layout+reshuffle and random runs instead (*Spadebill-VXB
+Specification*, section 15.1). The verifiers run on two
 threads, so a mutant that breaks more than one check can be reported
 through another of them in a later run.
