@@ -267,7 +267,8 @@ resets to hold, and the faults below.
        without word credits, then a drain) without a protocol model.
      - Medium
      - The link protocol models take the reshuffle (*Gather Models*).
-     - ``make model``.
+     - ``make model``: both models check gathers and reshuffles with no
+       counterexample, and all ten new mutants are rejected (*Run Record: Reshuffle in the Link Protocol Models*).
    * - R16
      - The flow sized both outlines from cell area, so the added cells
        widened the die from 635.256 to 638.280 um after the freeze.
