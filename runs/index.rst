@@ -53,6 +53,8 @@ Record                      Level           Commit    Stage        WNS (ps)  TNS
 `top_scan_enable`_          vxb_top         cb9ceb6   routing      +21.8     0.0       +7.4       793       0      72,276
 `top_signoff`_              vxb_lane_pair   3cd33a0   sign-off     +74.5     0.0       +7.3       \-        0      8,621
 `top_signoff`_              vxb_top         3cd33a0   sign-off     +20.1     0.0       +5.4       \-        0      72,142
+`top_signoff`_              vxb_lane_pair   fc2ec48   sign-off     +74.5     0.0       +7.3       \-        0      8,621
+`top_signoff`_              vxb_top         fc2ec48   sign-off     +20.1     0.0       +5.4       \-        0      72,142
 `model_registers`_          gather path     ede55fd   cycle model  \-        \-        \-         \-        \-     \-
 `model_reshuffle`_          link protocol   c576ac4   Murphi       \-        \-        \-         \-        \-     \-
 ==========================  ==============  ========  ===========  ========  ========  =========  ========  =====  ===========

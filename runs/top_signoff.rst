@@ -3,7 +3,7 @@ Top sign-off runs
 =================
 
 The top was signed off with ``signoff run signoff/vxb_top.toml --record``,
-whole and alone on the machine, five times. Each run took the layout
+whole and alone on the machine, six times. Each run took the layout
 that the record `top_layout <top_layout.rst>`_ describes at the commit in
 the table, and the partition's routed views and GDS of commit c9dab40,
 whose own whole run said SIGNOFF PASS on the same GDS before the second
@@ -22,7 +22,8 @@ Run    Layout    Verdict  Checks that did not pass
 2      82276f3   FAIL     ir
 3      da368e9   FAIL     slack
 4      afaf4ac   FAIL     none but the stale pending row vxb_top:slack
-5      3cd33a0   PASS     none
+5      3cd33a0   PASS     none (with --record)
+6      fc2ec48   PASS     none (make signoff from a clean checkout)
 =====  ========  =======  =========================================================
 
 2 First run
@@ -180,3 +181,23 @@ Slacks and clock figures are in ps. The bank and buffer macros have typical view
 timing, power and drop are estimates. A whole ``make signoff`` with the
 recorded figures committed is the run that signs the design off; its
 outcome is in the README.
+
+7 Sixth run, make signoff from a clean checkout
+===============================================
+
+``make signoff`` was run on a clean clone of commit fc2ec48, which holds
+the figures that section 6 recorded, with an empty build folder and a copy
+of the locked limits beside it. It rebuilt both levels from synthesis to
+GDS, passed the late-release bench, the scan shift and four-state runs and
+flat timing, and ended in 1 hour 20 minutes with::
+
+  SIGNOFF PASS vxb_lane_pair: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+  SIGNOFF PASS vxb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  check_floorplan: vxb_top PASS
+  check_ir_sum: VDD partition 0.34% + top 1.19% = 1.53% ok
+  check_ir_sum: PASS, limit 3.0% per rail
+
+The record checks passed at both levels, so the rebuilt layouts gave the
+figures of section 6 within their tolerances. This is the run that signs
+off the base revision. Its timing, power and drop rest on typical-only
+views of both memories and are estimates.
