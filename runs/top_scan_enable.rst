@@ -66,6 +66,13 @@ Flat, func             \-                +22.7 / +7.6
 Flat, shift            \-                +741.1 / +7.6
 =====================  ================  ================
 
+At the frozen outline the floorplans of this RTL put the partition at
+52.1% and the center at 52.6% utilization, counting cells at their scan
+size::
+
+  floorplan: cells 2627.9 um2 (scan size), banks 5617.9 um2, die 130.896 x 120.960 um, utilization 52.1%
+  floorplan: center at 52% would be 92.290 um wide, frozen at 91.152 um (52.6%)
+
 Overflow counts tracks over the platform's derated capacity, and every
 gcell edge still had free tracks. The partition of the same RTL routed
 with no violation at +68.9 ps of setup at SS and +6.8 ps of hold at FF.
