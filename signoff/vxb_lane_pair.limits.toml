@@ -31,3 +31,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline held since RTL freeze: 130.896 x 120.960 um
+[[goal]]
+figure = "die_area_um2"
+max = 15834

@@ -68,5 +68,14 @@ figure = "bench_gather_rate"
 min = 4.0
 
 [[goal]]
+figure = "bench_gather_stream_rate"
+min = 4.0
+
+[[goal]]
 figure = "bench_gather_latency_cycles"
 max = 16
+
+# Outline held since RTL freeze: 635.256 x 170.100 um
+[[goal]]
+figure = "die_area_um2"
+max = 108058
