@@ -15,7 +15,7 @@ SYNTH_EFFORT ?= medium
 
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: all synth floorplan place model handoff signoff check-targets ci ci-function ci-flow ci-equiv ci-floorplan ci-early picture clean FORCE \
+.PHONY: all synth floorplan place model handoff signoff check-targets pin-order ci ci-function ci-flow ci-equiv ci-floorplan ci-early picture clean FORCE \
         equiv-vxb_lane_pair gds-vxb_lane_pair views-vxb_lane_pair handoff-vxb_lane_pair scan-flush-vxb_lane_pair \
         synth-vxb_lane_pair synth-vxb_top floorplan-vxb_lane_pair floorplan-vxb_top \
         pdn-vxb_lane_pair pdn-vxb_top place-vxb_lane_pair place-vxb_top \
@@ -323,8 +323,9 @@ reset-skew: $(RESET_SKEW)/verilator.passed $(RESET_SKEW)/simulator.passed
 # Targets that the sign-off command does not measure
 # ----------------------------------------------------------------------------
 # The SLVT share of both final netlists, the top's outline, channels and pin
-# sides, and the static drop of the two levels added per rail. Each check is
-# also run on a broken input of tests/cases/, where it must fail.
+# sides, the static drop of the two levels added per rail, and the committed
+# pin orders against the final layouts. Each check is also run on a broken
+# input, from tests/cases/ or made here, where it must fail.
 TOP_FLOORPLAN_ARGS = $(foreach lef,$(CELL_LEFS) $(call macro_lefs,vxb_top) $(PAIR_LEF),--lef $(lef)) \
                      --flow flow/vxb_top/setup.tcl
 
@@ -334,6 +335,15 @@ check-targets: $(BUILD)/vxb_lane_pair/final/vxb_lane_pair.v $(TOP_FINAL)/vxb_top
 	python3 scripts/check_floorplan.py vxb_top $(TOP_FINAL)/vxb_top.def $(TOP_FLOORPLAN_ARGS)
 	python3 scripts/check_ir_sum.py $(BUILD)/signoff/vxb_lane_pair/report.json $(BUILD)/signoff/vxb_top/report.json
 	! python3 scripts/check_ir_sum.py $(BUILD)/signoff/vxb_lane_pair/report.json tests/cases/ir_report_high.json > /dev/null
+	python3 scripts/pin_order.py check $(PAIR_FINAL)/vxb_lane_pair.def doc/pins/vxb_lane_pair.csv
+	python3 scripts/pin_order.py check $(TOP_FINAL)/vxb_top.def doc/pins/vxb_top.csv
+	sed '3d' doc/pins/vxb_top.csv > $(BUILD)/pins_one_missing.csv
+	! python3 scripts/pin_order.py check $(TOP_FINAL)/vxb_top.def $(BUILD)/pins_one_missing.csv > /dev/null 2>&1
+
+# The committed edge pin orders, written again from the final layouts
+pin-order: $(PAIR_FINAL)/vxb_lane_pair.def $(TOP_FINAL)/vxb_top.def
+	python3 scripts/pin_order.py write $(PAIR_FINAL)/vxb_lane_pair.def doc/pins/vxb_lane_pair.csv
+	python3 scripts/pin_order.py write $(TOP_FINAL)/vxb_top.def doc/pins/vxb_top.csv
 
 # ----------------------------------------------------------------------------
 # Hand-off and sign-off
