@@ -15,7 +15,7 @@ SYNTH_EFFORT ?= medium
 
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: all synth floorplan place model handoff signoff check-targets pin-order ci ci-function ci-flow ci-equiv ci-floorplan ci-early picture clean FORCE \
+.PHONY: all synth floorplan place model handoff handoff-folder views-vxb_top signoff check-targets pin-order ci ci-function ci-flow ci-equiv ci-floorplan ci-early picture clean FORCE \
         equiv-vxb_lane_pair gds-vxb_lane_pair views-vxb_lane_pair handoff-vxb_lane_pair scan-flush-vxb_lane_pair \
         synth-vxb_lane_pair synth-vxb_top floorplan-vxb_lane_pair floorplan-vxb_top \
         pdn-vxb_lane_pair pdn-vxb_top place-vxb_lane_pair place-vxb_top \
@@ -350,7 +350,48 @@ pin-order: $(PAIR_FINAL)/vxb_lane_pair.def $(TOP_FINAL)/vxb_top.def
 # ----------------------------------------------------------------------------
 # GDS, netlist, DEF and SPEF of both levels, and the partition's LEF and
 # timing views; the SDC of each level is in constraints/.
-handoff: handoff-vxb_lane_pair final-vxb_top gds-vxb_top
+handoff: handoff-vxb_lane_pair final-vxb_top gds-vxb_top handoff-folder
+
+# The top's LEF and timing views, one corner a session, as the partition's
+TOP_VIEW_DIR := $(BUILD)/vxb_top/abstract
+
+$(TOP_VIEW_DIR)/views.sha: $(TOP_FINAL)/vxb_top.odb FORCE
+	@scripts/input_hash.sh $@ $(TOP_FINAL)/vxb_top.odb $(TOP_FINAL)/vxb_top.spef $(PAIR_LIBS) \
+	  $(COMMON_FLOW) flow/vxb_top/abstract.tcl constraints/vxb_top.func.sdc
+
+$(TOP_VIEW_DIR)/vxb_top.sdc: $(TOP_VIEW_DIR)/views.sha
+	grep -v '^\s*set_driving_cell' constraints/vxb_top.func.sdc > $@
+
+define top_view_rules
+$(TOP_VIEW_DIR)/vxb_top_$(1).lib: $(TOP_VIEW_DIR)/vxb_top.sdc
+	FLOW_LEVEL=vxb_top FLOW_STAGE=abstract FLOW_BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLOW_INPUT=$(TOP_FINAL)/vxb_top.odb FLOW_SDC=$(TOP_VIEW_DIR)/vxb_top.sdc \
+	FLOW_CORNERS=$(1) FLOW_CLOCKED_STAGES=abstract FLOW_DONT_USE="$(DONT_USE)" \
+	FLOW_LIBS="$(call cell_libs,$(VTS),$(1)) $(call macro_libs,vxb_top) $(PAIR_VIEW_DIR)/vxb_lane_pair_$(1).lib" \
+	VIEW_CORNER=$(1) VIEW_SPEF=$(TOP_FINAL)/vxb_top.spef \
+	$$(call run_layout,flow/vxb_top/abstract.tcl,$(TOP_VIEW_DIR)/abstract_$(1).log)
+endef
+
+$(foreach corner,$(PAIR_VIEW_CORNERS),$(eval $(call top_view_rules,$(corner))))
+
+$(TOP_VIEW_DIR)/vxb_top.lef: $(TOP_VIEW_DIR)/vxb_top_SS.lib
+
+views-vxb_top: $(TOP_VIEW_DIR)/vxb_top.lef \
+               $(foreach corner,$(PAIR_VIEW_CORNERS),$(TOP_VIEW_DIR)/vxb_top_$(corner).lib)
+
+# One folder per revision and level: GDS, LEF, Liberty by corner, netlist,
+# SPEF and SDC by mode.
+HANDOFF_DIR := $(BUILD)/handoff/base
+
+handoff-folder: handoff-vxb_lane_pair gds-vxb_top views-vxb_top
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/vxb_lane_pair $(HANDOFF_DIR)/vxb_top
+	cp $(PAIR_FINAL)/vxb_lane_pair.gds $(PAIR_FINAL)/vxb_lane_pair.v $(PAIR_FINAL)/vxb_lane_pair.spef \
+	   $(PAIR_VIEW_DIR)/vxb_lane_pair.lef $(PAIR_VIEW_DIR)/vxb_lane_pair_*.lib $(HANDOFF_DIR)/vxb_lane_pair/
+	cp constraints/vxb_lane_pair.func.sdc constraints/vxb_lane_pair.shift.sdc $(HANDOFF_DIR)/vxb_lane_pair/
+	cp $(TOP_FINAL)/vxb_top.gds $(TOP_FINAL)/vxb_top.v $(TOP_FINAL)/vxb_top.spef \
+	   $(TOP_VIEW_DIR)/vxb_top.lef $(TOP_VIEW_DIR)/vxb_top_*.lib $(HANDOFF_DIR)/vxb_top/
+	cp constraints/vxb_top.func.sdc constraints/vxb_top.shift.sdc $(HANDOFF_DIR)/vxb_top/
+	cd $(HANDOFF_DIR) && ls -l vxb_lane_pair vxb_top > contents.txt && sha256sum */* > sha256.txt
 
 # Every level from its sources to GDS, the sign-off command on the partition
 # and then on the top, and the project's own checks.
