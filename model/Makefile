@@ -11,10 +11,14 @@ PACKAGE   := $(CURDIR)/../rtl/vxb_pkg.sv
 PAIR      := $(CURDIR)/../rtl/vxb_lane_pair.sv
 SEEDS     ?= 50
 THREADS   ?= 4
+GATHERS   ?= 8
+
+# The stream rate is stated at 8 queue entries; the built depth is run too
+STATED_QUEUE := 8
 
 GATHER_MODEL := $(BUILD_DIR)/gather_model
 
-.PHONY: rate faults murphi murphi-faults clean
+.PHONY: rate stream faults murphi murphi-faults clean
 
 $(GATHER_MODEL): gather_model.cpp
 	mkdir -p $(BUILD_DIR)
@@ -25,13 +29,15 @@ $(GATHER_MODEL): gather_model.cpp
 # ----------------------------------------------------------------------------
 
 # Depths come from the RTL, so the report follows the package
-rate: $(GATHER_MODEL)
-	@req=$$(sed -n 's/.*localparam int REQ_STAGE_DEPTH *= *\([0-9]*\);.*/\1/p' $(PACKAGE)); \
+rtl_depths = req=$$(sed -n 's/.*localparam int REQ_STAGE_DEPTH *= *\([0-9]*\);.*/\1/p' $(PACKAGE)); \
 	rsp=$$(sed -n 's/.*localparam int RSP_STAGE_DEPTH *= *\([0-9]*\);.*/\1/p' $(PACKAGE)); \
 	word=$$(sed -n 's/.*localparam int WORD_FIFO_DEPTH *= *\([0-9]*\);.*/\1/p' $(PACKAGE)); \
 	queue=$$(sed -n 's/.*parameter int REQUEST_QUEUE_DEPTH *= *\([0-9]*\).*/\1/p' $(PAIR)); \
 	if [ -z "$$req" ] || [ -z "$$rsp" ] || [ -z "$$word" ] || [ -z "$$queue" ]; then \
-	  echo "rate: stage depths not found in the RTL"; exit 1; fi; \
+	  echo "$(1): stage depths not found in the RTL"; exit 1; fi
+
+rate: $(GATHER_MODEL)
+	@$(call rtl_depths,rate); \
 	depths="--queue $$queue --req $$req --rsp $$rsp --word $$word"; \
 	echo "RTL depths: $$depths" | tee $(BUILD_DIR)/rate.txt; echo | tee -a $(BUILD_DIR)/rate.txt; \
 	status=0; \
@@ -45,14 +51,47 @@ rate: $(GATHER_MODEL)
 	echo "report: $(BUILD_DIR)/rate.txt"; \
 	exit $$status
 
-# The model's own checks must reject a lost and a misplaced element
+# ----------------------------------------------------------------------------
+# Streams of back-to-back gathers
+# ----------------------------------------------------------------------------
+
+stream: $(GATHER_MODEL)
+	@$(call rtl_depths,stream); \
+	stages="--req $$req --rsp $$rsp --word $$word"; \
+	report=$(BUILD_DIR)/stream.txt; \
+	echo "RTL depths: --queue $$queue $$stages" | tee $$report; echo | tee -a $$report; \
+	status=0; \
+	$(GATHER_MODEL) stream-identity --queue $$queue $$stages --gathers $(GATHERS) | tee -a $$report; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	for depth in $$(printf '%s\n' $(STATED_QUEUE) $$queue | sort -nu); do \
+	  $(GATHER_MODEL) stream --queue $$depth $$stages --gathers $(GATHERS) --seeds $(SEEDS) --threads $(THREADS) | tee -a $$report; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	done; \
+	$(GATHER_MODEL) hazard --queue $$queue $$stages | tee -a $$report; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	echo "report: $$report"; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Checks of the model itself
+# ----------------------------------------------------------------------------
+
+# A lost and a misplaced element must be rejected, and so must a stream
+# without the entry gate in the one case known to need it
 faults: $(GATHER_MODEL)
 	@for fault in drop placement; do \
 	  if $(GATHER_MODEL) single --fault $$fault > $(BUILD_DIR)/fault_$$fault.txt; then \
 	    echo "faults: $$fault was not detected"; exit 1; \
 	  fi; \
 	  echo "faults: $$fault detected: $$(cat $(BUILD_DIR)/fault_$$fault.txt)"; \
-	done
+	done; \
+	$(call rtl_depths,faults); \
+	depths="--queue $$queue --req $$req --rsp $$rsp --word $$word"; \
+	if ! $(GATHER_MODEL) hazard $$depths > $(BUILD_DIR)/hazard.txt; then \
+	  echo "faults: the hazard case fails without a fault: $$(cat $(BUILD_DIR)/hazard.txt)"; exit 1; \
+	fi; \
+	if $(GATHER_MODEL) hazard $$depths --fault gate > $(BUILD_DIR)/fault_gate.txt; then \
+	  echo "faults: gate was not detected"; exit 1; \
+	fi; \
+	echo "faults: gate detected: $$(tail -1 $(BUILD_DIR)/fault_gate.txt)"
 
 # ----------------------------------------------------------------------------
 # Link protocol models

@@ -20,11 +20,11 @@
 // Geometry
 // ----------------------------------------------------------------------------
 
-constexpr int NUM_LANES     = 8;
-constexpr int NUM_BANKS     = 4;
-constexpr int WORDS         = 32;
-constexpr int LANE_START    = 2;   // first index grant cycle after issue edge 0
-constexpr int WRITE_TO_DONE = 2;
+constexpr int NUM_LANES      = 8;
+constexpr int NUM_BANKS      = 4;
+constexpr int WORDS          = 32;
+constexpr int ISSUE_TO_INDEX = 3;
+constexpr int WRITE_TO_DONE  = 2;
 
 // Slot markers in the modelled register contents
 constexpr int ZERO  = -1;
@@ -53,6 +53,7 @@ struct Settings {
 };
 
 struct Element {
+  int command    = 0;
   int index      = 0;   // destination element number
   int source     = 0;   // source element number, or ZERO
   int owner      = 0;
@@ -63,16 +64,27 @@ struct Element {
   int index_edge = 0;
 };
 
+// Slot contents, tagged with the gather that put them there
+struct Value {
+  int command = 0;
+  int element = 0;
+  bool operator==(const Value& other) const { return command == other.command && element == other.element; }
+  bool operator!=(const Value& other) const { return !(*this == other); }
+};
+
+using WordValues = std::array<Value, 8>;
+
 struct Slot {
   bool    valid = false;
   Element element;
 };
 
 struct Word {
+  int command = 0;
   int word = 0;
   int slot = 0;         // slot of the element that made this write
   int index_edge = 0;
-  std::array<int, 8> slots;
+  WordValues slots;
 };
 
 struct WordSlot {
@@ -80,8 +92,19 @@ struct WordSlot {
   Word word;
 };
 
+// One gather as one destination lane sees it
+struct LaneWork {
+  int count      = 0;
+  int written    = 0;
+  int last_write = -1;
+  std::array<int, WORDS> word_writes = {};
+  std::vector<WordValues> vd;
+  WordValues tail_old;
+};
+
 struct Lane {
   // Index unit
+  int  command      = -1;
   int  count        = 0;
   int  next         = 0;
   bool tail_pending = false;
@@ -105,10 +128,8 @@ struct Lane {
   WordSlot word_in_port;
   std::deque<Word> word_fifo;
   int  word_credit_out = 0;
-  int  written         = 0;
   int  last_write      = -1;
-  std::vector<std::array<int, 8>> vd;
-  std::array<int, 8> tail_old;
+  std::vector<LaneWork> work;
 };
 
 struct Top {
@@ -127,7 +148,20 @@ struct Top {
   Slot buffer_write[NUM_LANES];
   WordSlot buffer_read[NUM_LANES];
   WordSlot word_out[NUM_LANES];
-  std::vector<std::array<int, 8>> buffer[NUM_LANES];
+  std::vector<WordValues> buffer[NUM_LANES];
+  int  entry_command[NUM_LANES][WORDS];
+};
+
+// Issue slot, running gather and completions, all in edges
+struct Sequencer {
+  bool ready    = false;
+  int  holding  = -1;
+  int  running  = -1;
+  int  accepted = 0;
+  int  collected = 0;
+  std::vector<int> accept_edge;
+  std::vector<int> dispatch_edge;
+  std::vector<int> done_edge;
 };
 
 struct Result {
@@ -147,6 +181,11 @@ struct Result {
   long   write_cycles   = 0;      // word writes while index reads remain
   long   write_on_index = 0;      // of which on the bank of the next index read
   long   lag_sum        = 0;      // index slot ahead of the written slot
+  long   gate_waits     = 0;      // index read held until the earlier gather's word is complete
+  long   command_waits  = 0;      // index unit idle, next gather not yet at the partition
+  std::vector<int> accept_edge;
+  std::vector<int> dispatch_edge;
+  std::vector<int> done_edge;
 };
 
 // ----------------------------------------------------------------------------
@@ -166,9 +205,11 @@ static int index_bank(const Settings& s, int slot) {
   return bank_of(s.vs1, slot / per_word(s.sew));
 }
 
+static int index_registers(const Settings& s) { return (s.ei16 && s.sew == 8) ? 2 : 1; }
+
 // Register numbers as RVV 1.0 allows them at LMUL 1
 static std::string illegal_registers(const Settings& s) {
-  int index_regs = (s.ei16 && s.sew == 8) ? 2 : 1;
+  int index_regs = index_registers(s);
   if (s.vd < 0 || s.vd > 31 || s.vs2 < 0 || s.vs2 > 31 || s.vs1 < 0 || s.vs1 + index_regs - 1 > 31) {
     return "register number out of range";
   }
@@ -178,7 +219,24 @@ static std::string illegal_registers(const Settings& s) {
   return "";
 }
 
+static bool uses_register(const Settings& s, int reg) {
+  return reg == s.vd || reg == s.vs2 || (reg >= s.vs1 && reg < s.vs1 + index_registers(s));
+}
+
+// Neither gather writes a register that the other reads or writes
+static bool independent(const Settings& next, const Settings& running) {
+  return !uses_register(running, next.vd) && !uses_register(next, running.vd);
+}
+
 static int lane_count(int vl, int lane) { return vl > lane ? (vl - lane + 7) / 8 : 0; }
+
+static int word_elements(int count, int per, int word) { return std::max(0, std::min(per, count - word * per)); }
+
+static std::string value_text(const Value& v, int command) {
+  std::string text = std::to_string(v.element);
+  if (v.command != command) text += " of gather " + std::to_string(v.command);
+  return text;
+}
 
 // ----------------------------------------------------------------------------
 // Index patterns
@@ -211,54 +269,81 @@ static std::vector<int> make_indices(const Settings& s, int vl, std::mt19937& ra
 }
 
 // ----------------------------------------------------------------------------
-// One gather
+// A stream of gathers, issued back to back
 // ----------------------------------------------------------------------------
 
-static Result run_gather(const Settings& s) {
+// Link depths, seed and fault come from s, the gathers' fields from commands
+static Result run_stream(const Settings& s, const std::vector<Settings>& commands) {
   Result result;
-  std::string illegal = illegal_registers(s);
-  if (!illegal.empty()) {
-    result.ok = false;
-    result.message = illegal;
-    return result;
+  const int num_commands = static_cast<int>(commands.size());
+  for (const Settings& c : commands) {
+    std::string illegal = illegal_registers(c);
+    if (illegal.empty() && c.vl == 0) illegal = "vl = 0 is not modelled";
+    if (!illegal.empty()) {
+      result.ok = false;
+      result.message = illegal;
+      return result;
+    }
   }
 
   std::mt19937 random(s.seed);
-  int vl = s.vl < 0 ? vlmax(s.sew) : s.vl;
-  int E = per_word(s.sew);
-  std::vector<int> indices = make_indices(s, vl, random);
+  std::vector<int> vls(num_commands);
+  std::vector<int> per(num_commands);
+  std::vector<std::vector<int>> indices(num_commands);
+  std::vector<std::vector<int>> delivered(num_commands);
+  for (int c = 0; c < num_commands; c++) {
+    vls[c] = commands[c].vl < 0 ? vlmax(commands[c].sew) : commands[c].vl;
+    per[c] = per_word(commands[c].sew);
+    indices[c] = make_indices(commands[c], vls[c], random);
+    delivered[c].assign(vls[c], 0);
+  }
 
   Lane lanes[NUM_LANES];
   Top top;
-  std::vector<int> delivered(vl, 0);
+  Sequencer seq;
 
   // Credits as they stand once the initial pulses have arrived
   for (int l = 0; l < NUM_LANES; l++) {
     Lane& lane = lanes[l];
-    lane.count = lane_count(vl, l);
-    lane.tail_pending = (s.vta == 0) && (lane.count % E != 0);
     lane.req_credit = s.req_stage;
     lane.rsp_credit = s.rsp_stage;
     lane.zero_free = s.zero_depth;
-    std::array<int, 8> old_word;
-    old_word.fill(OLD);
-    lane.vd.assign(WORDS, old_word);
+    lane.work.resize(num_commands);
+    for (int c = 0; c < num_commands; c++) {
+      LaneWork& work = lane.work[c];
+      work.count = lane_count(vls[c], l);
+      WordValues old_word;
+      old_word.fill(Value{c, OLD});
+      work.vd.assign(WORDS, old_word);
+    }
     top.queue_credit[l] = s.queue;
     top.word_credit[l] = s.word_fifo;
-    std::array<int, 8> stale_word;
-    stale_word.fill(STALE);
+    WordValues stale_word;
+    stale_word.fill(Value{-1, STALE});
     top.buffer[l].assign(WORDS, stale_word);
+    for (int w = 0; w < WORDS; w++) top.entry_command[l][w] = -1;
+  }
+  std::vector<std::array<std::array<int, WORDS>, NUM_LANES>> arrived(num_commands);
+  for (auto& lanes_of : arrived) {
+    for (auto& words : lanes_of) words.fill(0);
   }
 
+  // First gather accepted at edge 0
+  seq.accept_edge.assign(num_commands, -1);
+  seq.dispatch_edge.assign(num_commands, -1);
+  seq.done_edge.assign(num_commands, -1);
+  seq.accept_edge[0] = 0;
+  seq.holding = 0;
+  seq.accepted = 1;
+
   std::vector<int> writes_at;
-  int total = vl;
-  int done_count = 0;
+  int total = 0;
+  for (int c = 0; c < num_commands; c++) total += vls[c];
   int cycle = 0;
   const int limit_cycles = 200000;
 
   for (cycle = 0; cycle < limit_cycles; cycle++) {
     int edge = cycle + 1;
-    bool started = cycle >= LANE_START;
 
     // ------------------------------------------------------------------------
     // Lane decisions
@@ -283,54 +368,87 @@ static Result run_gather(const Settings& s) {
       LaneNext& n = next[l];
       bool busy[NUM_BANKS] = {false, false, false, false};
 
+      // Next gather into the index unit once the partition holds it
+      if (lane.next >= lane.count && !lane.tail_pending && lane.command + 1 < num_commands) {
+        int c = lane.command + 1;
+        if (seq.dispatch_edge[c] >= 0 && cycle > seq.dispatch_edge[c]) {
+          lane.command = c;
+          lane.count = lane.work[c].count;
+          lane.next = 0;
+          lane.tail_pending = (commands[c].vta == 0) && (lane.count % per[c] != 0);
+        } else if (lane.command >= 0) {
+          result.command_waits++;
+        }
+      }
+      bool started = lane.command >= 0;
+      const Settings& indexed = commands[std::max(lane.command, 0)];
+      int E = per[std::max(lane.command, 0)];
+
       // Destination word write
       if (!lane.word_fifo.empty()) {
         const Word& w = lane.word_fifo.front();
-        busy[bank_of(s.vd, w.word)] = true;
+        int bank = bank_of(commands[w.command].vd, w.word);
+        busy[bank] = true;
         n.pop_word = true;
         n.word_credit_out = 1;
         if (started && !lane.tail_pending && lane.next < lane.count) {
           result.write_cycles++;
-          if (bank_of(s.vd, w.word) == index_bank(s, lane.next)) result.write_on_index++;
-          result.lag_sum += lane.next - w.slot;
+          if (bank == index_bank(indexed, lane.next)) result.write_on_index++;
+          if (w.command == lane.command) result.lag_sum += lane.next - w.slot;
         }
       }
 
       // Tail read, then index reads
       if (started && lane.tail_pending) {
-        int bank = bank_of(s.vd, (lane.count - 1) / E);
+        int bank = bank_of(indexed.vd, (lane.count - 1) / E);
         if (!busy[bank]) {
           busy[bank] = true;
           n.grant_tail = true;
         }
       } else if (started && lane.next < lane.count) {
         int slot = lane.next;
-        int bank = index_bank(s, slot);
+        int bank = index_bank(indexed, slot);
+
+        // Word k of the later gather waits for word k of the earlier one,
+        // because both use response buffer entry k
+        bool gate_open = true;
+        if (lane.command > 0 && s.fault != "gate") {
+          int before = lane.command - 1;
+          const LaneWork& work = lane.work[before];
+          int word = slot / E;
+          gate_open = work.word_writes[word] >= word_elements(work.count, per[before], word);
+        }
+
         bool credit = lane.req_credit + s.credit_bypass * lane.req_credit_in > 0;
         bool zero_room = lane.zero_free > 0;
-        if (!credit) result.credit_stalls[0]++;
-        if (credit && zero_room && busy[bank]) result.index_waits++;
-        if (credit && zero_room && !busy[bank]) {
+        if (!gate_open) {
+          result.gate_waits++;
+        } else {
+          if (!credit) result.credit_stalls[0]++;
+          if (credit && zero_room && busy[bank]) result.index_waits++;
+        }
+        if (gate_open && credit && zero_room && !busy[bank]) {
           busy[bank] = true;
           n.grant_index = true;
           n.req_use = 1;
           n.zero_take = 1;
           Element& e = n.index_capture.element;
           n.index_capture.valid = true;
+          e.command = lane.command;
           e.index = slot * 8 + l;
-          int idx = indices[e.index];
+          int idx = indices[lane.command][e.index];
           e.dest_lane = l;
           e.dest_word = slot / E;
           e.dest_slot = slot % E;
           e.index_edge = edge;
-          if (idx >= vlmax(s.sew)) {
+          if (idx >= vlmax(indexed.sew)) {
             e.source = ZERO;
             e.owner = l;
             e.bank = 0;
           } else {
             e.source = idx;
             e.owner = idx % 8;
-            e.bank = bank_of(s.vs2, (idx / 8) / E);
+            e.bank = bank_of(indexed.vs2, (idx / 8) / E);
           }
         }
       }
@@ -502,8 +620,9 @@ static Result run_gather(const Settings& s) {
       if (top.buffer_write[d].valid) {
         const Element& e = top.buffer_write[d].element;
         buffer_read_next[d].valid = true;
+        buffer_read_next[d].word.command = e.command;
         buffer_read_next[d].word.word = e.dest_word;
-        buffer_read_next[d].word.slot = e.dest_word * E + e.dest_slot;
+        buffer_read_next[d].word.slot = e.dest_word * per[e.command] + e.dest_slot;
         buffer_read_next[d].word.index_edge = e.index_edge;
         buffer_read_next[d].word.slots = top.buffer[d][e.dest_word];
       }
@@ -521,28 +640,32 @@ static Result run_gather(const Settings& s) {
       if (n.pop_word) {
         Word w = lane.word_fifo.front();
         lane.word_fifo.pop_front();
-        int last_word = (lane.count - 1) / E;
-        int tail_from = (lane.count - 1) % E + 1;
+        LaneWork& work = lane.work[w.command];
+        int E = per[w.command];
+        int last_word = (work.count - 1) / E;
+        int tail_from = (work.count - 1) % E + 1;
         for (int k = 0; k < E; k++) {
           bool tail = (w.word == last_word) && (k >= tail_from);
           if (tail) {
-            lane.vd[w.word][k] = s.vta ? ONES : lane.tail_old[k];
+            work.vd[w.word][k] = commands[w.command].vta ? Value{w.command, ONES} : work.tail_old[k];
           } else {
-            lane.vd[w.word][k] = w.slots[k];
+            work.vd[w.word][k] = w.slots[k];
           }
         }
-        lane.written++;
+        work.written++;
+        work.word_writes[w.word]++;
+        work.last_write = edge;
         lane.last_write = edge;
         writes_this_edge++;
         int latency = edge - w.index_edge;
         result.min_latency = std::min(result.min_latency, latency);
         result.max_latency = std::max(result.max_latency, latency);
-        if (lane.written == lane.count) done_count++;
       }
 
       if (n.grant_tail) {
+        LaneWork& work = lane.work[lane.command];
         lane.tail_pending = false;
-        lane.tail_old = lane.vd[(lane.count - 1) / E];
+        work.tail_old = work.vd[(lane.count - 1) / per[lane.command]];
       }
       if (n.grant_index) lane.next++;
       if (n.grant_queue >= 0) lane.queue.erase(lane.queue.begin() + n.grant_queue);
@@ -599,15 +722,30 @@ static Result run_gather(const Settings& s) {
       if (buffer_write_next[o].valid) {
         const Element& e = buffer_write_next[o].element;
         int value = e.source;
-        if (s.fault == "placement" && e.index == vl / 2) value = e.source + 1;
-        if (s.fault == "drop" && e.index == vl / 2) {
+        bool marked = e.command == 0 && e.index == vls[0] / 2;
+        if (s.fault == "placement" && marked) value = e.source + 1;
+        if (s.fault == "drop" && marked) {
           top.buffer_write[o].valid = false;
           top.word_credit[o] += 1;
           continue;
         }
-        top.buffer[o][e.dest_word][e.dest_slot] = value;
-        delivered[e.index]++;
-        if (e.dest_lane != e.index % 8 || e.dest_word != (e.index / 8) / E || e.dest_slot != (e.index / 8) % E) {
+
+        // The entry must not hold a word of another gather still in progress
+        int& owner = top.entry_command[o][e.dest_word];
+        if (owner >= 0 && owner != e.command &&
+            arrived[owner][o][e.dest_word] < word_elements(lanes[o].work[owner].count, per[owner], e.dest_word)) {
+          result.ok = false;
+          result.message = "lane " + std::to_string(o) + " buffer entry " + std::to_string(e.dest_word) +
+                           " taken by gather " + std::to_string(e.command) + " while gather " +
+                           std::to_string(owner) + " fills it";
+        }
+        owner = e.command;
+        arrived[e.command][o][e.dest_word]++;
+
+        top.buffer[o][e.dest_word][e.dest_slot] = Value{e.command, value};
+        delivered[e.command][e.index]++;
+        if (e.dest_lane != e.index % 8 || e.dest_word != (e.index / 8) / per[e.command] ||
+            e.dest_slot != (e.index / 8) % per[e.command]) {
           result.ok = false;
           result.message = "element routed to the wrong word";
         }
@@ -619,11 +757,64 @@ static Result run_gather(const Settings& s) {
       writes_at[edge] = writes_this_edge;
     }
 
-    if (done_count == NUM_LANES - std::count_if(lanes, lanes + NUM_LANES, [](const Lane& x) { return x.count == 0; })) {
-      break;
+    // ------------------------------------------------------------------------
+    // Edge: sequencer
+    // ------------------------------------------------------------------------
+
+    // Completions in issue order, once every lane has written its last word.
+    // A lane reports its gathers in order, so a gather's figure is also held
+    // behind the one before it.
+    while (seq.collected < num_commands) {
+      int c = seq.collected;
+      int last = -1;
+      bool complete = true;
+      for (int l = 0; l < NUM_LANES; l++) {
+        const LaneWork& work = lanes[l].work[c];
+        if (work.written < work.count) complete = false;
+        last = std::max(last, work.last_write);
+      }
+      if (!complete) break;
+      int done = last + WRITE_TO_DONE;
+      if (c > 0) done = std::max(done, seq.done_edge[c - 1] + 1);
+      seq.done_edge[c] = done;
+      seq.collected++;
     }
+
+    // Handover of the running gather's completion (issue_done_ready held at 1)
+    if (seq.running >= 0 && seq.done_edge[seq.running] >= 0 && seq.done_edge[seq.running] + 1 == edge) {
+      seq.running = -1;
+      if (seq.holding >= 0 && seq.dispatch_edge[seq.holding] >= 0) {
+        seq.running = seq.holding;
+        seq.holding = -1;
+      }
+    }
+
+    // Dispatch of the held gather: alone, or beside an independent running one
+    if (seq.holding >= 0 && seq.dispatch_edge[seq.holding] < 0 && seq.accept_edge[seq.holding] < edge) {
+      if (seq.running < 0) {
+        seq.dispatch_edge[seq.holding] = edge;
+        seq.running = seq.holding;
+        seq.holding = -1;
+      } else if (independent(commands[seq.holding], commands[seq.running])) {
+        seq.dispatch_edge[seq.holding] = edge;
+      }
+    }
+
+    // Acceptance into the free holding slot; ready is registered
+    if (seq.ready && seq.accepted < num_commands) {
+      seq.holding = seq.accepted;
+      seq.accept_edge[seq.accepted] = edge;
+      seq.accepted++;
+    }
+    seq.ready = seq.holding < 0;
+
+    if (seq.collected == num_commands) break;
     if (!result.ok) break;
   }
+
+  result.accept_edge = seq.accept_edge;
+  result.dispatch_edge = seq.dispatch_edge;
+  result.done_edge = seq.done_edge;
 
   if (cycle >= limit_cycles) {
     result.ok = false;
@@ -635,42 +826,50 @@ static Result run_gather(const Settings& s) {
   // Checks and figures
   // ----------------------------------------------------------------------------
 
-  int last_write = 0;
-  for (int l = 0; l < NUM_LANES; l++) last_write = std::max(last_write, lanes[l].last_write);
-  for (int i = 0; i < vl && result.ok; i++) {
-    if (delivered[i] != 1) {
-      result.ok = false;
-      result.message = "element " + std::to_string(i) + " delivered " + std::to_string(delivered[i]) + " times";
+  for (int c = 0; c < num_commands && result.ok; c++) {
+    for (int i = 0; i < vls[c] && result.ok; i++) {
+      if (delivered[c][i] != 1) {
+        result.ok = false;
+        result.message = "element " + std::to_string(i) + " delivered " + std::to_string(delivered[c][i]) + " times";
+        if (num_commands > 1) result.message += " in gather " + std::to_string(c);
+      }
     }
   }
-  for (int l = 0; l < NUM_LANES && result.ok; l++) {
-    const Lane& lane = lanes[l];
-    for (int w = 0; w < WORDS && result.ok; w++) {
-      for (int k = 0; k < E; k++) {
-        int slot = w * E + k;
-        int expect;
-        if (slot < lane.count) {
-          int i = slot * 8 + l;
-          expect = indices[i] >= vlmax(s.sew) ? ZERO : indices[i];
-        } else if (w == (lane.count - 1) / E && lane.count > 0) {
-          expect = s.vta ? ONES : OLD;
-        } else {
-          expect = OLD;
-        }
-        if (lane.vd[w][k] != expect) {
-          result.ok = false;
-          result.message = "lane " + std::to_string(l) + " word " + std::to_string(w) + " slot " +
-                           std::to_string(k) + " holds " + std::to_string(lane.vd[w][k]) +
-                           ", expected " + std::to_string(expect);
-          break;
+  for (int c = 0; c < num_commands && result.ok; c++) {
+    int E = per[c];
+    for (int l = 0; l < NUM_LANES && result.ok; l++) {
+      const LaneWork& work = lanes[l].work[c];
+      for (int w = 0; w < WORDS && result.ok; w++) {
+        for (int k = 0; k < E; k++) {
+          int slot = w * E + k;
+          int expect;
+          if (slot < work.count) {
+            int i = slot * 8 + l;
+            expect = indices[c][i] >= vlmax(commands[c].sew) ? ZERO : indices[c][i];
+          } else if (w == (work.count - 1) / E && work.count > 0) {
+            expect = commands[c].vta ? ONES : OLD;
+          } else {
+            expect = OLD;
+          }
+          if (work.vd[w][k] != Value{c, expect}) {
+            result.ok = false;
+            result.message = "lane " + std::to_string(l) + " word " + std::to_string(w) + " slot " +
+                             std::to_string(k) + " holds " + value_text(work.vd[w][k], c) + ", expected " +
+                             std::to_string(expect);
+            if (num_commands > 1) result.message = "gather " + std::to_string(c) + " " + result.message;
+            break;
+          }
         }
       }
     }
   }
 
-  result.elements = vl;
-  result.cycles = (vl > 0 ? last_write : 0) + WRITE_TO_DONE;
-  result.rate = static_cast<double>(vl) / result.cycles;
+  // A run stopped by a failed check is timed to its last write
+  int last_write = 0;
+  for (int l = 0; l < NUM_LANES; l++) last_write = std::max(last_write, lanes[l].last_write);
+  result.elements = total;
+  result.cycles = seq.collected == num_commands ? seq.done_edge[num_commands - 1] : last_write + WRITE_TO_DONE;
+  result.rate = static_cast<double>(total) / result.cycles;
 
   // Steady state: bank writes between the 10% and 90% marks
   int low = std::max(1, total / 10);
@@ -692,6 +891,9 @@ static Result run_gather(const Settings& s) {
   }
   return result;
 }
+
+static Result run_gather(const Settings& s) { return run_stream(s, {s}); }
+
 
 // ----------------------------------------------------------------------------
 // Suites
@@ -822,7 +1024,7 @@ static int suite_latency(Settings base) {
         s.pattern = pattern;
         Result r = run_gather(s);
         // Port figure: done edge minus issue edge minus both fixed overheads
-        int figure = r.cycles - 3 - WRITE_TO_DONE;
+        int figure = r.cycles - ISSUE_TO_INDEX - WRITE_TO_DONE;
         bool good = r.ok && r.min_latency == 12 && r.max_latency == 12 && figure == 12;
         if (!good) pass = false;
         std::printf("%-4d %-16s %-9s %8d %8d %8d  %s\n", sew, instruction(ei16), pattern, r.min_latency,
@@ -1163,6 +1365,247 @@ static int suite_registers(Settings base, int seeds, int threads, double target)
 }
 
 // ----------------------------------------------------------------------------
+// Streams of back-to-back gathers
+// ----------------------------------------------------------------------------
+
+// Odd gathers write vd + 4 and read the same sources, so consecutive gathers
+// are independent and every gather has the residues of the first
+static std::vector<Settings> alternating(const Settings& first, int gathers) {
+  Settings second = first;
+  second.vd = first.vd + 4;
+  std::vector<Settings> commands;
+  for (int g = 0; g < gathers; g++) commands.push_back(g % 2 ? second : first);
+  return commands;
+}
+
+static double acceptance_interval(const Result& r) {
+  int n = static_cast<int>(r.accept_edge.size());
+  if (n < 3) return 0.0;
+  return static_cast<double>(r.accept_edge[n - 1] - r.accept_edge[1]) / (n - 2);
+}
+
+struct StreamCase {
+  int    sew = 0, ei16 = 0, vd = 0, vs1 = 0, vs2 = 0;
+  int    runs = 0;
+  bool   ok = true;
+  std::string message;
+  double rate_mean = 0, rate_min = 1e9, steady_mean = 0, cycles_mean = 0, interval_mean = 0;
+  long   gate_waits = 0, gate_runs = 0, gate_max = 0, command_waits = 0;
+  long   index_waits = 0, conflicts = 0, req_losses = 0, stalls[4] = {};
+};
+
+static void run_stream_cases(const Settings& base, int seeds, int threads, int gathers,
+                             std::vector<StreamCase>& cases) {
+  std::atomic<size_t> next_case{0};
+  auto work = [&]() {
+    for (size_t k = next_case++; k < cases.size(); k = next_case++) {
+      StreamCase& c = cases[k];
+      Settings s = base;
+      s.sew = c.sew;
+      s.ei16 = c.ei16;
+      s.vd = c.vd;
+      s.vs1 = c.vs1;
+      s.vs2 = c.vs2;
+      std::vector<Settings> commands = alternating(s, gathers);
+      for (int seed = 1; seed <= seeds; seed++) {
+        s.seed = static_cast<unsigned>(seed * 7919 + c.vd * 1031 + c.vs1 * 37 + c.vs2);
+        Result r = run_stream(s, commands);
+        if (!r.ok && c.ok) {
+          c.ok = false;
+          c.message = r.message;
+        }
+        c.rate_mean += r.rate;
+        c.rate_min = std::min(c.rate_min, r.rate);
+        c.steady_mean += r.steady;
+        c.cycles_mean += r.cycles;
+        c.interval_mean += acceptance_interval(r);
+        c.gate_waits += r.gate_waits;
+        c.gate_runs += r.gate_waits > 0;
+        c.gate_max = std::max(c.gate_max, r.gate_waits);
+        c.command_waits += r.command_waits;
+        c.index_waits += r.index_waits;
+        c.conflicts += r.bank_conflicts;
+        c.req_losses += r.req_losses;
+        for (int j = 0; j < 4; j++) c.stalls[j] += r.credit_stalls[j];
+        c.runs++;
+      }
+      c.rate_mean /= c.runs;
+      c.steady_mean /= c.runs;
+      c.cycles_mean /= c.runs;
+      c.interval_mean /= c.runs;
+    }
+  };
+  std::vector<std::thread> pool;
+  for (int t = 1; t < threads; t++) pool.emplace_back(work);
+  work();
+  for (std::thread& t : pool) t.join();
+}
+
+static int suite_stream(Settings base, int seeds, int threads, int gathers, double target) {
+  std::vector<StreamCase> cases;
+  for (const RegisterCase& r : register_cases()) {
+    StreamCase c;
+    c.sew = r.sew;
+    c.ei16 = r.ei16;
+    c.vd = r.vd;
+    c.vs1 = r.vs1;
+    c.vs2 = r.vs2;
+    cases.push_back(c);
+  }
+  run_stream_cases(base, seeds, threads, gathers, cases);
+
+  std::printf("Stream of %d back-to-back gathers, uniform random in-range indices, vl = VLMAX\n", gathers);
+  std::printf("queue %d, stages: request %d, response %d, word FIFO %d; %d seeds a case\n", base.queue,
+              base.req_stage, base.rsp_stage, base.word_fifo, seeds);
+  std::printf("rate: elements over the cycles from the first acceptance to the last completion;\n"
+              "interval: mean cycles between acceptances after the second; gate: index reads held by\n"
+              "the entry gate a run (gated: runs with any); cmd_wait: lane cycles without a gather a run\n\n");
+  std::printf("%-4s %-16s %3s %3s %3s %7s %7s %7s %8s %8s %7s %6s %8s  %s\n", "SEW", "instruction", "vd", "vs1",
+              "vs2", "rate", "r_min", "steady", "cycles", "interval", "gate", "gated", "cmd_wait", "check");
+
+  bool pass = true;
+  std::vector<std::string> misses;
+  for (const StreamCase& c : cases) {
+    std::printf("%-4d %-16s %3d %3d %3d %7.3f %7.3f %7.3f %8.1f %8.1f %7.1f %6ld %8.1f  %s\n", c.sew,
+                instruction(c.ei16), c.vd, c.vs1, c.vs2, c.rate_mean, c.rate_min, c.steady_mean, c.cycles_mean,
+                c.interval_mean, static_cast<double>(c.gate_waits) / c.runs, c.gate_runs,
+                static_cast<double>(c.command_waits) / c.runs, c.ok ? "ok" : c.message.c_str());
+    char line[160];
+    if (!c.ok) {
+      pass = false;
+      std::snprintf(line, sizeof line, "SEW %d %s vd %d vs1 %d vs2 %d: %s", c.sew, instruction(c.ei16), c.vd,
+                    c.vs1, c.vs2, c.message.c_str());
+      misses.push_back(line);
+    }
+    if (c.rate_mean < target) {
+      pass = false;
+      std::snprintf(line, sizeof line, "SEW %d %s vd %d vs1 %d vs2 %d: stream rate %.3f below %.1f", c.sew,
+                    instruction(c.ei16), c.vd, c.vs1, c.vs2, c.rate_mean, target);
+      misses.push_back(line);
+    }
+  }
+
+  // Lowest and highest case of each SEW and index width
+  std::printf("\nLowest and highest case per SEW and instruction, mean over %d seeds\n\n", seeds);
+  std::printf("%-4s %-16s %7s %-12s %7s %7s %-12s %7s %9s %7s\n", "SEW", "instruction", "lowest", "vd/vs1/vs2",
+              "r_min", "highest", "vd/vs1/vs2", "steady", "interval", "gated");
+  auto registers = [](const StreamCase* c) {
+    return std::to_string(c->vd) + "/" + std::to_string(c->vs1) + "/" + std::to_string(c->vs2);
+  };
+  std::vector<const StreamCase*> lowest_cases;
+  for (size_t first = 0; first < cases.size(); first += SETS_PER_WIDTH) {
+    const StreamCase* lowest = &cases[first];
+    const StreamCase* highest = &cases[first];
+    double seed_min = 1e9, steady = 0, interval = 0;
+    long gated = 0, runs = 0;
+    for (size_t k = first; k < first + SETS_PER_WIDTH; k++) {
+      if (cases[k].rate_mean < lowest->rate_mean) lowest = &cases[k];
+      if (cases[k].rate_mean > highest->rate_mean) highest = &cases[k];
+      seed_min = std::min(seed_min, cases[k].rate_min);
+      steady += cases[k].steady_mean / SETS_PER_WIDTH;
+      interval += cases[k].interval_mean / SETS_PER_WIDTH;
+      gated += cases[k].gate_runs;
+      runs += cases[k].runs;
+    }
+    std::printf("%-4d %-16s %7.3f %-12s %7.3f %7.3f %-12s %7.3f %9.1f %3ld/%ld\n", cases[first].sew,
+                instruction(cases[first].ei16), lowest->rate_mean, registers(lowest).c_str(), seed_min,
+                highest->rate_mean, registers(highest).c_str(), steady, interval, gated, runs);
+    lowest_cases.push_back(lowest);
+  }
+
+  // Entry gate over the whole suite
+  long gate_total = 0, gate_runs = 0, gate_max = 0, runs = 0;
+  for (const StreamCase& c : cases) {
+    gate_total += c.gate_waits;
+    gate_runs += c.gate_runs;
+    gate_max = std::max(gate_max, c.gate_max);
+    runs += c.runs;
+  }
+  std::printf("\nEntry gate: %ld held index reads in %ld runs; %ld runs with any, at most %ld in one run\n\n",
+              gate_total, runs, gate_runs, gate_max);
+
+  // Waits of the lowest case of each width
+  std::printf("Where the lowest cases wait (counts a run, summed over the lanes)\n\n");
+  std::printf("%-4s %-16s %-10s %8s %8s %8s %9s %8s %8s %8s %8s %8s\n", "SEW", "instruction", "vd/vs1/vs2",
+              "idx_wait", "bank", "req_crd", "queue_crd", "rsp_crd", "word_crd", "req_loss", "gate", "cmd_wait");
+  for (const StreamCase* c : lowest_cases) {
+    std::printf("%-4d %-16s %-10s %8ld %8ld %8ld %9ld %8ld %8ld %8ld %8ld %8ld\n", c->sew, instruction(c->ei16),
+                registers(c).c_str(), c->index_waits / c->runs, c->conflicts / c->runs, c->stalls[0] / c->runs,
+                c->stalls[1] / c->runs, c->stalls[2] / c->runs, c->stalls[3] / c->runs, c->req_losses / c->runs,
+                c->gate_waits / c->runs, c->command_waits / c->runs);
+  }
+  std::printf("\n");
+
+  for (const std::string& miss : misses) std::printf("MISS: %s\n", miss.c_str());
+  std::printf("stream: %zu cases, %zu misses, %s\n\n", cases.size(), misses.size(), pass ? "PASS" : "FAIL");
+  return pass ? 0 : 1;
+}
+
+// Back-to-back identity gathers at SEW 64, against one gather at a time
+static int suite_stream_identity(Settings base, int gathers) {
+  bool pass = true;
+  std::printf("Stream of %d identity gathers, SEW = 64, vl = 256, vrgather.vv (vs1 = 0, vs2 = 2)\n", gathers);
+  std::printf("queue %d, stages: request %d, response %d, word FIFO %d\n\n", base.queue, base.req_stage,
+              base.rsp_stage, base.word_fifo);
+  std::printf("%-5s %-11s %8s %8s %8s %8s %8s %8s %8s  %s\n", "vd", "stream", "single", "serial", "interval",
+              "period", "total", "rate", "lat_max", "check");
+  for (int vd : PHASE_VD) {
+    for (int dependent = 0; dependent < 2; dependent++) {
+      Settings s = base;
+      s.sew = 64;
+      s.ei16 = 0;
+      s.vd = vd;
+      s.pattern = "identity";
+      Result single = run_gather(s);
+      std::vector<Settings> commands = dependent ? std::vector<Settings>(gathers, s) : alternating(s, gathers);
+      Result r = run_stream(s, commands);
+      int n = static_cast<int>(r.done_edge.size());
+      double period = n > 1 ? static_cast<double>(r.done_edge[n - 1] - r.done_edge[0]) / (n - 1) : 0.0;
+      int serial = gathers * (single.cycles + 2) - 2;
+      std::string label = dependent ? std::to_string(vd) : std::to_string(vd) + "/" + std::to_string(vd + 4);
+      if (!r.ok || !single.ok) pass = false;
+      std::printf("%-5s %-11s %8d %8d %8.1f %8.1f %8d %8.3f %8d  %s\n", label.c_str(),
+                  dependent ? "dependent" : "independent", single.cycles, serial, acceptance_interval(r), period,
+                  r.cycles, r.rate, r.max_latency, r.ok ? "ok" : r.message.c_str());
+      std::printf("      accepted:");
+      for (int e : r.accept_edge) std::printf(" %d", e);
+      std::printf("\n      done:    ");
+      for (int e : r.done_edge) std::printf(" %d", e);
+      std::printf("\n");
+    }
+  }
+  std::printf("\n");
+  return pass ? 0 : 1;
+}
+
+// A short SEW 8 gather whose elements all queue at owner 0, where the source
+// bank is also that of lane 0's index reads, then an identity gather at SEW 64.
+// Without the entry gate its word 0 reaches the response buffer first.
+static int suite_hazard(Settings base) {
+  Settings slow = base;
+  slow.sew = 8;
+  slow.ei16 = 0;
+  slow.vl = 64;
+  slow.vd = 8;
+  slow.vs1 = 0;
+  slow.vs2 = 4;
+  slow.pattern = "same";
+  Settings fast = slow;
+  fast.sew = 64;
+  fast.vl = -1;
+  fast.vd = 12;
+  fast.pattern = "identity";
+  Result r = run_stream(base, {slow, fast});
+  std::printf("hazard: SEW 8 gather at one owner, then an identity gather at SEW 64: cycles %d, gate %ld, %s\n",
+              r.cycles, r.gate_waits, r.ok ? "ok" : r.message.c_str());
+  if (r.ok && r.gate_waits == 0) {
+    std::printf("hazard: the entry gate never held an index read, so the case does not test it\n");
+    return 1;
+  }
+  return r.ok ? 0 : 1;
+}
+
+// ----------------------------------------------------------------------------
 // Command line
 // ----------------------------------------------------------------------------
 
@@ -1170,9 +1613,10 @@ static void usage() {
   std::fprintf(stderr,
                "usage: gather_model SUITE [--queue N] [--req N] [--rsp N] [--word N] [--seeds N]\n"
                "       [--sew N] [--ei16 0|1] [--vl N] [--vta 0|1] [--vd N] [--vs1 N] [--vs2 N]\n"
-               "       [--seed N] [--pattern P] [--zero-share X] [--fault none|drop|placement]\n"
-               "       [--credit-bypass 0|1] [--target X] [--threads N]\n"
-               "suites: rate identity latency sweep grid blocking registers single\n");
+               "       [--seed N] [--pattern P] [--zero-share X] [--fault none|drop|placement|gate]\n"
+               "       [--credit-bypass 0|1] [--target X] [--threads N] [--gathers N]\n"
+               "suites: rate identity latency sweep grid blocking registers single\n"
+               "        stream stream-identity hazard\n");
 }
 
 int main(int argc, char** argv) {
@@ -1185,6 +1629,7 @@ int main(int argc, char** argv) {
   int seeds = 25;
   int threads = 4;
   double target = 4.0;
+  int gathers = 8;
   for (int a = 2; a < argc; a++) {
     std::string key = argv[a];
     if (a + 1 >= argc) {
@@ -1211,6 +1656,7 @@ int main(int argc, char** argv) {
     else if (key == "--fault") s.fault = value;
     else if (key == "--credit-bypass") s.credit_bypass = std::stoi(value);
     else if (key == "--target") target = std::stod(value);
+    else if (key == "--gathers") gathers = std::max(1, std::stoi(value));
     else {
       usage();
       return 2;
@@ -1224,6 +1670,9 @@ int main(int argc, char** argv) {
   if (suite == "blocking") return suite_blocking(s, seeds);
   if (suite == "grid") return suite_grid(s, seeds);
   if (suite == "registers") return suite_registers(s, seeds, threads, target);
+  if (suite == "stream") return suite_stream(s, seeds, threads, gathers, target);
+  if (suite == "stream-identity") return suite_stream_identity(s, gathers);
+  if (suite == "hazard") return suite_hazard(s);
   if (suite == "single") {
     Result r = run_gather(s);
     if (r.max_latency == 0) r.min_latency = 0;
