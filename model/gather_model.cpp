@@ -1378,10 +1378,12 @@ static std::vector<Settings> alternating(const Settings& first, int gathers) {
   return commands;
 }
 
+// From the third gather on, each acceptance follows a completion, so the
+// first two intervals are left out
 static double acceptance_interval(const Result& r) {
   int n = static_cast<int>(r.accept_edge.size());
-  if (n < 3) return 0.0;
-  return static_cast<double>(r.accept_edge[n - 1] - r.accept_edge[1]) / (n - 2);
+  if (n < 4) return 0.0;
+  return static_cast<double>(r.accept_edge[n - 1] - r.accept_edge[2]) / (n - 3);
 }
 
 struct StreamCase {
@@ -1458,7 +1460,7 @@ static int suite_stream(Settings base, int seeds, int threads, int gathers, doub
   std::printf("queue %d, stages: request %d, response %d, word FIFO %d; %d seeds a case\n", base.queue,
               base.req_stage, base.rsp_stage, base.word_fifo, seeds);
   std::printf("rate: elements over the cycles from the first acceptance to the last completion;\n"
-              "interval: mean cycles between acceptances after the second; gate: index reads held by\n"
+              "interval: mean cycles between acceptances from the third on; gate: index reads held by\n"
               "the entry gate a run (gated: runs with any); cmd_wait: lane cycles without a gather a run\n\n");
   std::printf("%-4s %-16s %3s %3s %3s %7s %7s %7s %8s %8s %7s %6s %8s  %s\n", "SEW", "instruction", "vd", "vs1",
               "vs2", "rate", "r_min", "steady", "cycles", "interval", "gate", "gated", "cmd_wait", "check");
