@@ -3,15 +3,16 @@
 # Gather cycle model and link protocol models
 # ============================================================================
 
-SHELL     := /bin/bash
-BUILD_DIR ?= $(CURDIR)/../build/model
-CXX       ?= g++
-CXXFLAGS  ?= -O2 -std=c++17 -Wall -Wextra -pthread
-PACKAGE   := $(CURDIR)/../rtl/vxb_pkg.sv
-PAIR      := $(CURDIR)/../rtl/vxb_lane_pair.sv
-SEEDS     ?= 50
-THREADS   ?= 4
-GATHERS   ?= 8
+SHELL         := /bin/bash
+BUILD_DIR     ?= $(CURDIR)/../build/model
+CXX           ?= g++
+CXXFLAGS      ?= -O2 -std=c++17 -Wall -Wextra -pthread
+PACKAGE       := $(CURDIR)/../rtl/vxb_pkg.sv
+PAIR          := $(CURDIR)/../rtl/vxb_lane_pair.sv
+SEEDS         ?= 50
+THREADS       ?= 4
+GATHERS       ?= 8
+MIXED_STREAMS ?= 400
 
 # The stream rate is stated at 8 queue entries; the built depth is run too
 STATED_QUEUE := 8
@@ -67,6 +68,7 @@ stream: $(GATHER_MODEL)
 	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	done; \
 	$(GATHER_MODEL) hazard --queue $$queue $$stages | tee -a $$report; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	$(GATHER_MODEL) mixed --queue $$queue $$stages --seeds $(MIXED_STREAMS) | tee -a $$report; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	echo "report: $$report"; \
 	exit $$status
 
@@ -74,8 +76,8 @@ stream: $(GATHER_MODEL)
 # Checks of the model itself
 # ----------------------------------------------------------------------------
 
-# A lost and a misplaced element must be rejected, and so must a stream
-# without the entry gate in the one case known to need it
+# A lost and a misplaced element must be rejected, and so must streams
+# without the entry gate
 faults: $(GATHER_MODEL)
 	@for fault in drop placement; do \
 	  if $(GATHER_MODEL) single --fault $$fault > $(BUILD_DIR)/fault_$$fault.txt; then \
@@ -91,7 +93,11 @@ faults: $(GATHER_MODEL)
 	if $(GATHER_MODEL) hazard $$depths --fault gate > $(BUILD_DIR)/fault_gate.txt; then \
 	  echo "faults: gate was not detected"; exit 1; \
 	fi; \
-	echo "faults: gate detected: $$(tail -1 $(BUILD_DIR)/fault_gate.txt)"
+	echo "faults: gate detected: $$(tail -1 $(BUILD_DIR)/fault_gate.txt)"; \
+	if $(GATHER_MODEL) mixed $$depths --seeds $(MIXED_STREAMS) --fault gate > $(BUILD_DIR)/fault_gate_mixed.txt; then \
+	  echo "faults: gate was not detected in mixed streams"; exit 1; \
+	fi; \
+	echo "faults: gate detected in mixed streams: $$(tail -1 $(BUILD_DIR)/fault_gate_mixed.txt)"
 
 # ----------------------------------------------------------------------------
 # Link protocol models

@@ -1607,6 +1607,57 @@ static int suite_hazard(Settings base) {
   return r.ok ? 0 : 1;
 }
 
+// Streams of random gathers at any SEW, width, vl, tail policy and registers,
+// dependent neighbours included
+static int suite_mixed(Settings base, int seeds) {
+  std::mt19937 pick(12345);
+  const int sews[4] = {8, 16, 32, 64};
+  int failed = 0, dependent = 0, beside = 0;
+  long gate = 0;
+  for (int seed = 1; seed <= seeds; seed++) {
+    std::vector<Settings> commands;
+    int gathers = 2 + pick() % 7;
+    while (static_cast<int>(commands.size()) < gathers) {
+      Settings c = base;
+      c.sew = sews[pick() % 4];
+      c.ei16 = pick() % 2;
+      c.vl = 1 + pick() % vlmax(c.sew);
+      c.vta = pick() % 2;
+      c.vd = pick() % 32;
+      c.vs1 = pick() % 32;
+      c.vs2 = pick() % 32;
+      c.zero_share = (pick() % 3) * 0.2;
+      c.pattern = pick() % 4 == 0 ? "same" : "random";
+      if (!illegal_registers(c).empty()) continue;
+      if (!commands.empty() && !independent(c, commands.back())) dependent++;
+      commands.push_back(c);
+    }
+
+    Settings s = base;
+    s.seed = static_cast<unsigned>(seed);
+    Result r = run_stream(s, commands);
+    gate += r.gate_waits;
+    std::string fault = r.ok ? "" : r.message;
+    for (int k = 1; k < gathers && fault.empty(); k++) {
+      if (r.dispatch_edge[k] < r.done_edge[k - 1]) beside++;
+      if (r.done_edge[k] <= r.done_edge[k - 1]) fault = "gather " + std::to_string(k) + " completed out of order";
+      if (!independent(commands[k], commands[k - 1]) && r.dispatch_edge[k] <= r.done_edge[k - 1]) {
+        fault = "dependent gather " + std::to_string(k) + " sent beside the one before it";
+      }
+      if (k >= 2 && r.dispatch_edge[k] <= r.done_edge[k - 2]) {
+        fault = "gather " + std::to_string(k) + " sent with two gathers in flight";
+      }
+    }
+    if (!fault.empty()) {
+      failed++;
+      if (failed <= 5) std::printf("mixed: stream %d: %s\n", seed, fault.c_str());
+    }
+  }
+  std::printf("mixed: %d streams, %d failed; %d dependent neighbours, %d gathers sent beside a running one, "
+              "%ld gate waits\n", seeds, failed, dependent, beside, gate);
+  return failed ? 1 : 0;
+}
+
 // ----------------------------------------------------------------------------
 // Command line
 // ----------------------------------------------------------------------------
@@ -1618,7 +1669,7 @@ static void usage() {
                "       [--seed N] [--pattern P] [--zero-share X] [--fault none|drop|placement|gate]\n"
                "       [--credit-bypass 0|1] [--target X] [--threads N] [--gathers N]\n"
                "suites: rate identity latency sweep grid blocking registers single\n"
-               "        stream stream-identity hazard\n");
+               "        stream stream-identity hazard mixed\n");
 }
 
 int main(int argc, char** argv) {
@@ -1675,6 +1726,7 @@ int main(int argc, char** argv) {
   if (suite == "stream") return suite_stream(s, seeds, threads, gathers, target);
   if (suite == "stream-identity") return suite_stream_identity(s, gathers);
   if (suite == "hazard") return suite_hazard(s);
+  if (suite == "mixed") return suite_mixed(s, seeds);
   if (suite == "single") {
     Result r = run_gather(s);
     if (r.max_latency == 0) r.min_latency = 0;
