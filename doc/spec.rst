@@ -1010,6 +1010,61 @@ whole gather (27/10/19) and 4.528 for the steady rate (26/9/18), from
 the same commit. The runs are described in *Run Record: Register Phases in
 the Cycle Model*.
 
+14.1.1 Streams of gathers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cycle model also runs streams of back-to-back gathers with the overlap
+rules of the design. At most two gathers are in flight, and the next one is
+sent to the partitions at once when it is independent of the running one.
+Each lane starts the next gather's index reads after its last index read of
+the running one, and reads no index of word k of the next gather until word
+k of the running one is complete at that lane. Completions are reported in
+issue order, with ISSUE_TO_INDEX, WRITE_TO_DONE and 2 cycles from a
+completion to the next acceptance as for a single gather (*Gather Models*,
+section 1.6). The stream rate is the number of elements over the cycles from
+the first acceptance to the last completion.
+
+The table below gives the lowest stream rate of each SEW and index width over
+the 64 register phases, with its registers (vd/vs1/vs2). Each case is the
+mean of 50 streams of 8 gathers at vl = VLMAX with uniform random in-range
+indices and no operand traffic, at the built stage depths (6, 8 and 8), from
+``make -C model stream`` at commit 8195907. The odd gathers of a stream
+write vd + 4, so consecutive gathers are independent and keep the phase.
+
+====  ================  ==========  ==========  ===========  ==========
+SEW   Instruction       8 entries   Registers   12 entries   Registers
+====  ================  ==========  ==========  ===========  ==========
+8     vrgather.vv       4.452       24/11/19    4.601        24/11/16
+8     vrgatherei16.vv   4.547       27/14/17    4.641        26/8/18
+16    vrgather.vv       4.528       25/10/19    4.617        25/10/16
+16    vrgatherei16.vv   4.528       25/10/19    4.617        25/10/16
+32    vrgather.vv       4.506       26/11/16    4.567        25/8/16
+32    vrgatherei16.vv   4.492       26/11/16    4.565        27/10/16
+64    vrgather.vv       4.390       25/8/16     4.452        25/8/16
+64    vrgatherei16.vv   4.384       27/9/17     4.443        26/9/19
+====  ================  ==========  ==========  ===========  ==========
+
+Every case holds 4.0 at both depths, and the lowest single stream is 4.047
+(SEW 64, vrgatherei16.vv, 8 entries). SEW 64 is the lowest because its gathers
+are the shortest. The fill and drain of the stream weigh most on them, and a
+lane can finish its index reads before the next gather arrives. That gather's
+first index read comes at the earliest 5 edges after the completion of the
+gather two ahead of it. The entry gate held no index read at SEW 8 to 32. At
+SEW 64 it held 110 index reads in 25,600 streams at 8 entries and 3,312 at 12
+entries, at most 33 in one stream. It is still needed, because the model's
+hazard case (a short gather whose elements all queue at one owner, then an
+identity gather) writes a buffer entry that the first gather still fills when
+the gate is removed.
+
+Identity gathers at SEW 64 (256 elements) are accepted every 32 cycles once
+the stream is full, and 8 of them take 272 cycles at vd = 6 or 7, 274 at
+vd = 5 and 275 at vd = 4, against 398 to 422 cycles one at a time. At 4
+queue entries, the lowest depth that the plan allows, the stream rate falls
+to 3.33 (SEW 8, vrgather.vv), held by request queue credits, in
+``gather_model stream --queue 4 --req 6 --rsp 8 --word 8 --seeds 10`` at the
+same commit. The runs are described in *Run Record: Streams of Gathers in
+the Cycle Model*.
+
 14.2 Protocol models
 --------------------
 

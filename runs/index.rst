@@ -57,6 +57,7 @@ Record                      Level           Commit    Stage        WNS (ps)  TNS
 `top_signoff`_              vxb_top         fc2ec48   sign-off     +20.1     0.0       +5.4       \-        0      72,142
 `model_registers`_          gather path     ede55fd   cycle model  \-        \-        \-         \-        \-     \-
 `model_reshuffle`_          link protocol   c576ac4   Murphi       \-        \-        \-         \-        \-     \-
+`model_stream`_             gather path     8195907   cycle model  \-        \-        \-         \-        \-     \-
 ==========================  ==============  ========  ===========  ========  ========  =========  ========  =====  ===========
 
 Area is the cell and macro area of the level: after the stage named for
@@ -92,3 +93,4 @@ among cells included, and sign-off's DRC deck at the sign-off row.
 .. _pair_signoff_pass: pair_signoff_pass.rst
 .. _model_registers: model_registers.rst
 .. _model_reshuffle: model_reshuffle.rst
+.. _model_stream: model_stream.rst
