@@ -1028,7 +1028,7 @@ The table below gives the lowest stream rate of each SEW and index width over
 the 64 register phases, with its registers (vd/vs1/vs2). Each case is the
 mean of 50 streams of 8 gathers at vl = VLMAX with uniform random in-range
 indices and no operand traffic, at the built stage depths (6, 8 and 8), from
-``make -C model stream`` at commit 8195907. The odd gathers of a stream
+``make -C model stream`` at commit 0c3cd13. The odd gathers of a stream
 write vd + 4, so consecutive gathers are independent and keep the phase.
 
 ====  ================  ==========  ==========  ===========  ==========

@@ -57,7 +57,7 @@ Record                      Level           Commit    Stage        WNS (ps)  TNS
 `top_signoff`_              vxb_top         fc2ec48   sign-off     +20.1     0.0       +5.4       \-        0      72,142
 `model_registers`_          gather path     ede55fd   cycle model  \-        \-        \-         \-        \-     \-
 `model_reshuffle`_          link protocol   c576ac4   Murphi       \-        \-        \-         \-        \-     \-
-`model_stream`_             gather path     8195907   cycle model  \-        \-        \-         \-        \-     \-
+`model_stream`_             gather path     0c3cd13   cycle model  \-        \-        \-         \-        \-     \-
 ==========================  ==============  ========  ===========  ========  ========  =========  ========  =====  ===========
 
 Area is the cell and macro area of the level: after the stage named for

@@ -20,7 +20,7 @@ at every SEW and how often the entry gate holds a lane.
 2 Runs
 ======
 
-The model of commit 8195907 was run at that commit on four threads.
+The model of commit 0c3cd13 was run at that commit on four threads.
 
 * ``make -C model stream`` read the RTL's depths (queue 12, request stage 6,
   response stage 8, word FIFO 8). It ran the stream suite at 8 and 12 queue
