@@ -313,3 +313,369 @@ Bank grant loop at the slow corner          About 750 ps of 1,000 ps
 Long hop of 400 um, flip-flop and arbiter   About 550 ps
 Static drop of the partition                About 2 to 3 mV of about 10 mV
 ==========================================  =================================
+
+6 Review of overlapped gathers
+==============================
+
+Overlapped gathers change the architecture, so they were reviewed against
+the requirements, the *Spadebill-VXB Specification* and the
+*Spadebill-VXB Interface* of commit 9e4960c. The review read neither the RTL
+nor the testbench nor the models, and it ran nothing, so every cycle count
+below is derived from the documents. A is the older and B the newer command,
+registers are given as (vd, vs2, vs1), and a section without a title is one
+of the specification. Rows R20 to R33 are faults, where the specification is
+wrong or silent, and rows R34 to R48 are cases that it handles, with the rule
+that answers each. No recorded run has two commands in flight, so most rows
+are still to be covered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 33 25
+
+   * - No.
+     - Case
+     - Result
+     - Finding and fix, or the rule that holds
+     - Covered by
+   * - R20
+     - A waiting index read blocks the bank that its own wait needs. A
+       (v8, v2, v1) and B (v9, v3, v6), both at SEW 64 with vl = 1 and
+       index 0, are accepted at N and N+3. In lane 0, A's element reads its
+       index at N+3 and its request for word 0 of v2 (bank 2) enters lane
+       0's own queue at N+7. B's start cycle begins at N+5, and its first
+       index read (word 0 of v6, also bank 2) waits on the count of word 0.
+     - High
+     - The specification does not say whether a read held by the word count
+       asks for its bank. If it does, as the rank 5 access that the queue's
+       bank-free rule sees, bank 2 is never free for A's request, the count
+       never returns to 0 and both commands hang. Section 6.5 must state
+       that a waiting read asks for no bank and is not higher-ranked traffic
+       for the conflict count (*Spadebill-VXB Interface*, section 5.3).
+     - To be covered by a testbench run of this pair.
+   * - R21
+     - The generation bit at the corridor cut. Four payloads grow by one bit
+       per lane (``xbar_req_out``, ``xbar_req_in``, ``xbar_rsp_out`` and
+       ``xbar_word_in``), which adds 8 pins to each partition, not the 6 of
+       section 6.5. The west cut carried 977 wires at 59.4% of its tracks
+       (section 16), and u_pair0 and u_pair1 bring it to 993, which is
+       993 / (36.5 x 45.09) = 60.3%.
+     - High
+     - The floorplan stage stops above 60% (section 11.3), so by the
+       specification's own rule the top cannot be rebuilt at the frozen
+       outline. Six wires per partition would still give 989 and 60.1%. A
+       corridor of 168 rows (45.36 um) gives 59.98% but changes the frozen
+       outline by 0.27 um, and a higher stop needs a written reason from the
+       routed congestion. Sections 6.5, 11.2 and 11.4 need 8 pins, 449 wires
+       per partition and 408 ``xbar_`` pins.
+     - To be covered by the top's floorplan stage on the changed netlists.
+   * - R22
+     - The first read of B after a wait. With A and B as in R20 but B's
+       indices in v5 (bank 1), B's start cycle runs from N+5 to N+6, A's
+       element is written at N+15, and B's first read can be made at N+15 at
+       the earliest.
+     - Medium
+     - Section 6.5 says the first read is made in the start cycle, decoded
+       from the command slot, and that the queue is held off only then. It
+       does not say where a delayed first read comes from. Decoded from the
+       slot outside a start cycle, it is not seen by the queue's bank-free
+       rule, and the queue can grant the same single-port bank in that
+       cycle. The specification must say that a waiting first read is taken
+       from the registered request, or that the start cycle moves to the
+       cycle of the first read. The conflict count depends on the same rule.
+     - To be covered.
+   * - R23
+     - A dependent command accepted after the older completion has risen.
+       A (v8, v2, v1) at SEW 64 and vl = 8 is accepted at N, and its
+       issue_done_valid rises at N+17 (C = S + 16 with S = 1).
+       issue_done_ready is held low. B (v9, v8, v3) reads A's vd and is
+       accepted at N+20, because the holding slot is free.
+     - Medium
+     - The interface (section 4.4) dispatches B at the edge at which A's
+       issue_done_valid rises, which is N+17 and already past, and runs B as
+       if accepted at N+16. A reshuffle behind A meets the same rule. It
+       should dispatch at the later of that edge and the edge after
+       acceptance.
+     - To be covered.
+   * - R24
+     - A partition's free slot while its lanes still own requests of that
+       generation. During A (generation 0, SEW 8, vl = 2048) lanes 0 and 1
+       write their last elements early, so u_pair0 frees slot 0 and raises
+       seq_cmd_ready while lane 1, as owner, still queues requests of A from
+       lane 6.
+     - Medium
+     - In the block no third command is sent before A's handover, so no
+       request meets a changed slot. The partition's port
+       (*Spadebill-VXB Interface*, section 8.3) gives seq_cmd_ready as the
+       only condition, and a partition-level testbench (section 14.3) may
+       then send a command of generation 0 whose SEW lane 1's response
+       output would use for A's requests. Section 8.3 must add that a
+       command for slot g is sent only after every lane of the block has
+       reported generation g.
+     - To be covered by the partition-level testbench, which does not exist
+       yet.
+   * - R25
+     - The link protocol of two commands in flight has no model. The
+       generation bit, the shared buffer entries, the word counts and the
+       in-order done change the ordering rules of the crossbar links, and
+       section 6.5 states that the protocol models run one command at a
+       time. The RTL of the change is already committed.
+     - Medium
+     - The requirements ask for the link protocol to be model-checked before
+       its RTL. A pipeline model with two commands, the word counts and an
+       index read and a source read of one lane on one bank is the smallest
+       that reaches R20. Each counterexample becomes a test.
+     - To be covered by ``make model`` with two commands.
+   * - R26
+     - The stream target and the testbench. Section 2 sets 4.0 elements per
+       cycle over a stream of independent gathers at every SEW, but the
+       cycle model does not overlap gathers (section 14.1) and no run of
+       section 15.1 issues such a stream. The monitors of section 15.1 still
+       require issue_ready to be low while a command runs and a command that
+       is not dispatched to complete one edge after acceptance.
+     - Medium
+     - The interface (section 4.4) raises issue_ready at N+2 and completes a
+       command that is not dispatched, behind a running one, at the edge
+       after the older handover, so the monitors as described fail on a
+       correct design. The stream figure (gather_stream_rate) needs a run
+       and a pending row until then. Section 15.1 needs the monitors of
+       section 4.4 and runs with the cases of R34 to R48.
+     - To be covered.
+   * - R27
+     - Latency with a start cycle. A is at SEW 64 with vl = 16. An
+       arithmetic read on another register holds lane 1's second index read
+       (bank 2) until N+7, so lane 1's start cycle of B runs from N+7 to
+       N+8. Lane 0's first element (index 9, source bank 3 of lane 1, read
+       at N+3) enters lane 1's queue at N+7 and would be granted in that
+       cycle.
+     - Low
+     - The queue is held off in the start cycle, so the element is written
+       at N+16, 13 cycles after its index read, although none of its own
+       banks or arbiters was taken. Section 6.2 gives 12, and the interface
+       (section 4.4) says every element keeps its latency. An element meets
+       at most one start cycle, so the bound of 16 still holds. The
+       specification should count the start cycle as a conflict or give 13.
+     - To be covered.
+   * - R28
+     - Streams of short gathers. A third command is accepted only after the
+       first one's handover, so a gather's first read comes R + S + 18 after
+       the first read R of the gather two before it, for reads that span S
+       cycles. With vl = 64 at SEW 64 (S = 8 at the peak) the lanes read no
+       index for 10 cycles after every second gather.
+     - Low
+     - The stream target is defined at vl = VLMAX, where S is at least 32,
+       so it is not affected. Sections 6.3 and 6.5 say without condition
+       that a stream pays the fill and drain once, and should give the
+       condition S of at least 18.
+     - To be covered.
+   * - R29
+     - COUNT_ENABLE between two commands. A is accepted with COUNT_ENABLE =
+       1, a CONTROL write of 0 is sampled at ring_out, and B is accepted
+       after it.
+     - Low
+     - The partitions stop counting A's source reads and conflict cycles at
+       the edge at which they take B, and the top does not count A's
+       completion (*Spadebill-VXB Interface*, section 5.3). A's events are
+       split between the two values, where the interface's ordering table
+       (section 7) says an earlier gather uses either value. The row should
+       say so, and exact counts hold only with COUNT_ENABLE steady over both
+       commands.
+     - To be covered.
+   * - R30
+     - Done counts at the sequencer. Lane 0 reports A at W and B at W+3, and
+       lane 7 reports A at W+20. Between W+3 and W+20 the sequencer must
+       keep both reports of lane 0.
+     - Low
+     - Each lane needs three states (none, the older, both), 16 flip-flops
+       for eight lanes, where the cost table of section 6.5 counts 8.
+     - To be covered by synthesis of the changed RTL.
+   * - R31
+     - The ECO's forced grant in a start cycle. Lane 3's oldest queued
+       request of A reaches 16 cycles of waiting in lane 3's start cycle of
+       B.
+     - Low
+     - The ECO (section 13) was planned when the held-off cycle found the
+       queue empty. If the forced grant wins, it can take the bank of the
+       first read, which comes from the command slot and is not seen by the
+       queue. If the hold-off wins, a read port has dropped ready for
+       nothing. Section 13 should name the start cycle and the ECO's design
+       choose between them.
+     - To be covered by the ECO's testbench patch.
+   * - R32
+     - Generation sources that the unit table leaves out. Section 6.5 has
+       every unit read a command's fields from the slot that gen names, but
+       the top has no slots, and its response crossbar needs each
+       generation's SEW, and for a reshuffle the chunk width u. A zero
+       element has no queued request, from which the table takes the
+       response output's generation.
+     - Low
+     - The specification should state that the top keeps the SEW and chunk
+       width of each generation from dispatch until that generation's
+       handover, and that a zero element carries the generation of its index
+       read through the zero element buffer.
+     - To be covered.
+   * - R33
+     - Text left from one command at a time. Section 2 of this document
+       still answers R4 with one gather at a time and no generation bit.
+       Section 16 says the RTL has changed once since freeze and records no
+       run of this change. The interface (section 4.4) says issue_ready
+       rises at N+2 when the command is dispatched, while its table
+       registers the command at N+1 and the partitions take it at N+2.
+     - Low
+     - Update the answer to R4, record the change and its runs in section
+       16, and say "taken" at N+2.
+     - Documents only.
+   * - R34
+     - Entry reuse by vrgather.vv at SEW 8, 16, 32 and 64. A (v8, v2, v1)
+       and B (v12, v3, v4) at one SEW and vl = VLMAX. Lane 0 reads B's
+       first element of word 0 after A's word 31, long after A's word 0 was
+       written. With vl = 8 at SEW 64, B's only element in each lane waits
+       about 12 cycles for A's.
+     - Holds
+     - The count of word k holds elements of A alone when B enters it, and
+       B's first read of the word waits until it is 0, so no element finds
+       its entry in use by the other command. At SEW 8, 16 and 32 B's first
+       element leaves the bytes of 7, 3 or 1 elements of A in the word sent
+       to vd, which B's later elements replace, and at SEW 64 the element
+       fills the word. The 4-bit count holds the 8 elements of a word at
+       SEW 8. A short B gains nothing from the overlap but stays correct.
+     - To be covered.
+   * - R35
+     - vrgatherei16.vv, with the index pair at SEW 8. A (v8, v2, v4) at
+       SEW 8 reads lane l's slots 0 to 127 from v4 and 128 to 255 from v5.
+     - Holds
+     - Destination words, counts and entries are those of SEW 8. The
+       sequencer's record holds the pair flag, so B with vd = v5 waits as a
+       write of A's index, and B whose pair contains v8 waits as a read of
+       A's vd. At SEW 16, 32 and 64 the index group is vs1 alone.
+     - To be covered.
+   * - R36
+     - The last partial word. A at SEW 16 with vl = 1000 leaves lane 0 with
+       125 elements, so word 31 holds one element and three tail positions.
+       B at SEW 32 with vl = 290 ends lane 0 in word 18 with one element.
+     - Holds
+     - Each word carries its generation, and the destination write takes the
+       last word, tail bytes and old last word from that generation's set,
+       so A's merge applies to A's word 31 and B's to B's word 18. B's first
+       element of word 31 waits for A's one element there.
+     - To be covered.
+   * - R37
+     - Consecutive gathers of different SEW. A at SEW 8 and B at SEW 64, and
+       the reverse, both at vl = VLMAX.
+     - Holds
+     - The response crossbar takes the SEW, and with it the copies and byte
+       mask, from each response's generation, so an element of B at SEW 64
+       writes all 8 bytes of its entry while A's elements write one. With A
+       at SEW 64, B's word k waits only while A's one element of word k is
+       in flight.
+     - To be covered.
+   * - R38
+     - The vta = 0 tail read of B while A writes. B (v9, v3, v4) at SEW 8,
+       vl = 13 and vta = 0 reads word 0 of v9 in lane 0's start cycle.
+     - Holds
+     - A writes none of B's registers, because B with A's vd would be held
+       as a write after write. A's word writes rank above the tail read
+       (section 8) and can only delay it, and the old word is kept in B's
+       set.
+     - To be covered.
+   * - R39
+     - The vta = 1 tail fill with A's bytes in the entry. B at SEW 8, vl = 1
+       and vta = 1 follows A at SEW 64, which filled entry 0 of lane 0.
+     - Holds
+     - The destination write sets B's tail bytes to all ones from B's set,
+       whatever A left in the entry.
+     - To be covered. Run stale_tail checks the same entry between single
+       gathers (R12).
+   * - R40
+     - A core reset with two commands. rst_core_n falls while A runs and B
+       is dispatched, or while A's completion is shown and not taken.
+     - Holds
+     - Both commands are abandoned and issue_done_valid falls with the
+       reset, so the dispatcher sees neither completion, not even one that
+       it sampled, and treats both vd as lost (*Spadebill-VXB Interface*,
+       section 6.2). Slots, generation bits, word counts, the sequencer's
+       record, stages, queues, FIFOs and credit counts are cleared at both
+       levels, and credits restart after the alive signals. The buffer
+       macros keep data only, which are stale bytes as after any gather.
+       Both levels share rst_core_n, so only their releases differ, and
+       issue_ready waits for every level, which starts all at generation 0.
+     - To be covered. Run core_reset cuts one gather. A reset of one level
+       alone stays open (section 14.3).
+   * - R41
+     - A ring reset with two commands.
+     - Holds
+     - The core keeps running and neither command changes. Each level counts
+       with the sample of its last take, and events after a take with
+       COUNT_ENABLE = 0 are not counted. The ring domain holds no slot or
+       generation.
+     - To be covered. Run ring_reset cuts one gather.
+   * - R42
+     - A dependent gather behind A (v8, v2, v1). Read after write with B
+       (v9, v8, v3) or (v9, v2, v8), write after read with B (v2, v5, v6) or
+       (v1, v5, v6), and write after write with B (v8, v5, v6).
+     - Holds
+     - The record holds A's vd, vs2 and index registers, so B waits until
+       every lane has written A's last element and is dispatched at A's
+       completion D. Its first read is at D+2 at the earliest, after every
+       read and write of A, and with vta = 0 its tail read sees A's result.
+     - To be covered. Run dependent presents such pairs, but its recorded
+       results predate the change.
+   * - R43
+     - A shared source. A (v8, v2, v1) with B (v9, v2, v3) or (v9, v4, v2)
+       at the same SEW.
+     - Holds
+     - Neither writes what the other reads, so B overlaps, and nothing may
+       write v2 before B completes (*Spadebill-VXB Interface*, section 7).
+       Where v2 is needed at two widths, the dispatcher issues a reshuffle
+       between them, which waits for A.
+     - To be covered.
+   * - R44
+     - A reshuffle behind a gather, and a gather behind a reshuffle.
+     - Holds
+     - A reshuffle and any other command run one after the other, so the
+       buffers' collecting and draining never meet a gather's element, and
+       a chunk waits only for word credits returning from the command
+       before. A reshuffle to its own width is not dispatched and completes
+       after the gather.
+     - To be covered.
+   * - R45
+     - Credits with both gathers' elements interleaved.
+     - Holds
+     - Both commands share the request stage (6), request queue (12),
+       response stage (8) and word FIFO (8), and the depths and round trips
+       of section 7 do not change. A lane issues A's requests before B's,
+       the queue grants the oldest entry on a free bank and both crossbars
+       arbitrate round-robin, so B can delay A but not starve it. The
+       elements that a word count waits for reach vd without an index read
+       of the waiting lane, so the wait closes no cycle of credits, apart
+       from the bank of R20.
+     - To be covered, for deadlock by a model with two commands (R25).
+   * - R46
+     - Reuse of the generation bit. A (generation 0), B (1) and a third
+       command C (0).
+     - Holds
+     - C is accepted only after A's handover, when every element of A has
+       been written, so no request, response or word of generation 0
+       remains when C's fields enter slot 0 and the top's copy. R24 covers
+       the partition's port alone.
+     - To be covered.
+   * - R47
+     - Completion order and error flag behind a running gather. A runs, and
+       B with vd = vs2 (reserved) or with vl = 0 is accepted at N+3.
+     - Holds
+     - B is not dispatched. issue_ready stays low until A's handover at H,
+       and issue_done_valid falls at H and rises at H+1 for B, with
+       issue_done_error = 1 for the reserved encoding and 0 for vl = 0. A
+       third command can be accepted at H+1 and is dispatched at once. The
+       top's COUNTER0 counts both completions as they rise and COUNTER3
+       counts the reserved one.
+     - To be covered. Run reserved checks such commands alone.
+   * - R48
+     - issue_ready with two commands. A is accepted at N.
+     - Holds
+     - issue_ready rises at N+2 once every partition has taken A, B can be
+       accepted at N+3 and is taken at N+5, and issue_ready stays low until
+       A's handover and until B has been taken. Every partition then has a
+       free slot, because A's slot was freed at the edge after its lanes
+       reported. The ready stays registered and never depends on
+       issue_valid.
+     - To be covered.
