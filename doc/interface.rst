@@ -142,7 +142,7 @@ other fields.
 Port              Dir  Width  Clock     Meaning
 ================  ===  =====  ========  ==========================================================
 issue_valid       in   1      clk_core  Gather or reshuffle request
-issue_ready       out  1      clk_core  The block can accept a command
+issue_ready       out  1      clk_core  The holding slot is free (section 4.4)
 issue_vd          in   5      clk_core  Destination register
 issue_vs2         in   5      clk_core  Source data register
 issue_vs1         in   5      clk_core  Index register, the first of the group
@@ -152,7 +152,7 @@ issue_vta         in   1      clk_core  Tail agnostic
 issue_ei16        in   1      clk_core  1 for vrgatherei16.vv (16-bit indices), 0 for vrgather.vv
 issue_reshuffle   in   1      clk_core  1 for a reshuffle of register issue_vd, 0 for a gather
 issue_old_sew     in   2      clk_core  Layout width of issue_vd before a reshuffle, coded as issue_sew
-issue_done_valid  out  1      clk_core  Completion, held until taken
+issue_done_valid  out  1      clk_core  Completion of the oldest command, held until taken
 issue_done_ready  in   1      clk_core  The scalar core takes the completion
 issue_done_error  out  1      clk_core  1 when the encoding was reserved and nothing was written
 ================  ===  =====  ========  ==========================================================
@@ -338,20 +338,52 @@ SEW and for vrgatherei16.vv at SEW 16).
 4.4 Issue and completion
 ------------------------
 
-One command, a gather or a reshuffle, runs at a time. issue_ready is 1 when
-no command is running, the block is out of reset and every lane can take a
-command. It falls at the
-acceptance edge and stays low until the completion has been handed over
-(issue_done_valid and issue_done_ready both 1). It can rise at that handover
-edge, so the next gather can be accepted at the edge after it.
+The block holds up to two commands, gathers or reshuffles, and completes
+them in the order of acceptance. The older one runs, and the newer one is
+held until it can be dispatched to the lanes.
 
-issue_done_valid rises when every lane has written its last element to its
-bank. issue_done_error is valid with it. The issue ports see the gather path
-through registers with the fixed timing below, for a gather accepted at edge
-N. The first index read is at
-edge N + ISSUE_TO_INDEX when the last word is whole or vta = 1 and no operand
-or load-store access takes the bank. With vta = 0 and a partial last word,
-the lane first reads the old last word, which adds one cycle.
+issue_ready is 1 when the block is out of reset, every partition has a free
+command slot and the holding slot is free. The holding slot is free when the
+block holds no command, or holds one command that every partition has taken
+or that completes without dispatch (a reserved encoding, vl = 0 or a
+reshuffle to its own width). issue_ready is registered and never depends on
+issue_valid or the offered fields. It falls at the acceptance edge. For a
+command accepted at edge N while no other is held, it rises again at N+2
+when the command is dispatched, so that the next command can be accepted at
+N+3, and at N+1 when the command completes without dispatch. With two
+commands held it rises at the edge at which the older one's completion is
+handed over (issue_done_valid and issue_done_ready both 1), or later if the
+newer one has not yet been taken by every partition.
+
+A held gather is independent of the older command when neither of them is a
+reshuffle and no register written by one is read or written by the other.
+That is, its vd is not the older vd, vs2 or an index register, and the older
+vd is not its vs2 or an index register. Both registers of a two-register
+index group count. An independent gather is dispatched at the edge after
+its acceptance, as if it were alone. Any other command that needs the lanes
+waits until every lane has finished the older command, and is then
+dispatched at the edge at which the older command's issue_done_valid rises,
+whether or not the older completion has been handed over. It then runs as a
+command accepted one edge earlier. A held command that completes without
+dispatch does not wait. Its issue_done_valid rises at the edge after its
+acceptance when it is alone, and otherwise at the edge after the older
+command's handover.
+
+Each lane reads the indices of an independent gather after its own last
+index read of the older gather, one edge later at the earliest, and before
+it reads an index for word k of vd it waits until every element of word k of
+the older gather has been written in that lane. Every element keeps the
+latency of section 4.5 from its index read. The results of two commands in
+flight are those of running them one after the other.
+
+issue_done_valid rises when every lane has written its last element of the
+oldest command to its bank, and it falls for at least one cycle after every
+handover. issue_done_error is valid with it. The issue ports see the gather
+path through registers with the fixed timing below, for a gather accepted at
+edge N while no other command is held. The first index read is at edge
+N + ISSUE_TO_INDEX when the last word is whole or vta = 1 and no operand or
+load-store access takes the bank. With vta = 0 and a partial last word, the
+lane first reads the old last word, which adds one cycle.
 
 =========================  ===================================================
 Edge                       Event
@@ -370,8 +402,11 @@ W + WRITE_TO_DONE          issue_done_valid rises
 
 The latency figure and the rate figure are taken from the issue ports. Let
 C = D - N, where N is the acceptance edge and D the edge at which
-issue_done_valid rises (the testbench first samples it high at D+1). C does
-not depend on issue_done_ready, which only delays the handover.
+issue_done_valid rises (the testbench first samples it high at D+1). For a
+command accepted while no other is held, C does not depend on
+issue_done_ready, which only delays the handover. A command accepted while
+another is held may wait for the older command's handover, and its C then
+includes that wait.
 
 The latency figure is L = C - ISSUE_TO_INDEX - WRITE_TO_DONE. It is the
 largest L over runs with vl of at most 8 (one element per lane), vta = 1,
@@ -388,6 +423,16 @@ divided by the sum of their C, and the figure is the lower of the two. It
 includes the issue and completion overheads and the fill and drain of the
 pipeline. The specification's limit is at least 4.0 elements per cycle, so a
 2048-element gather must reach issue_done_valid with C of at most 512.
+
+The stream rate figure (gather_stream_rate) is taken over a stream of at
+least eight back-to-back gathers, each independent of the one before it, of
+one SEW and one index width. The runs use vl = VLMAX, vta = 1, indices drawn
+uniformly from 0 to min(VLMAX, 2^EEW) - 1, no operand or load-store traffic,
+and issue_valid and issue_done_ready held high. The rate of a stream is its
+number of elements divided by the cycles from its first acceptance edge to
+the edge at which issue_done_valid of its last gather rises. The figure is
+the lowest rate over SEW 8, 16, 32 and 64 and both index widths, and the
+specification's limit is at least 4.0 elements per cycle.
 
 4.6 Reshuffle
 -------------
@@ -485,8 +530,13 @@ A source read is a bank read granted to a queued gather or reshuffle
 request. A conflict cycle is a cycle in which the lane's queue may grant and at least one valid
 queue entry finds its bank asked for by higher-ranked traffic, whether or not
 another entry is granted. The queue may grant when a response credit is left
-after the zero element sent in that cycle, if any, and the cycle is not the
-first one after the partition took the command. Higher-ranked traffic is an
+after the zero element sent in that cycle, if any, and the cycle is not a
+start cycle of the lane. A start cycle is the first cycle of a command in
+the lane. It begins at the later of two edges, the edge at which the
+partition takes the command and the edge at which the lane's reads of the
+command before end. Those end with the bank's capture of the last index,
+tail or chunk read, or, for a command without elements in the lane, at the
+end of its own start cycle. Higher-ranked traffic is an
 arithmetic access accepted at the previous edge, the head of the load-store
 queue, a destination word write and the lane's next index or tail read.
 
@@ -495,10 +545,14 @@ head, or whose arrival when its stage is empty, asks for an owner (or
 destination) that holds a credit and is not granted. A head that waits
 because its owner or destination has no credit is not a loss.
 
-A level counts the events of a gather only when COUNT_ENABLE of its node was
-1 as the core saw it when that level took the gather. The top samples its
-synchronized copy at the issue acceptance edge, and each partition samples
-its own at the edge at which it takes the command.
+A level counts an event only when COUNT_ENABLE of its node was 1 as the
+core saw it when that level took its last command before the event. The top
+samples its synchronized copy at each issue acceptance edge, and each
+partition samples its own at each edge at which it takes a command. With
+two commands in flight, the events of the older command that fall after the
+newer one was taken are therefore counted by the newer command's sample.
+The top counts a completion (COUNTER0, and COUNTER3 with an error) at the
+edge at which its issue_done_valid rises.
 
 5.4 Snapshot
 ------------
@@ -538,8 +592,9 @@ the rising edges of its clock.
 
 While rst_core_n is low the following holds.
 
-* Every core-domain register of both levels is cleared. A running gather or
-  reshuffle is abandoned and never completes.
+* Every core-domain register of both levels is cleared, the command slots
+  and generation bits included. Both commands that the block holds are
+  abandoned and never complete.
 * arith_rd_ready, arith_wr_ready, lsu_req_ready and issue_ready are low.
   arith_rd_rvalid, lsu_rsp_valid and issue_done_valid are low.
 * Read data and load-store responses still in flight are lost.
@@ -583,10 +638,11 @@ While rst_ring_n is low the following holds.
 * Packets inside the ring are lost.
 * ring_in_ready and ring_out_valid are low. They stay low until every node is
   out of reset.
-* The core keeps running. A running gather is unaffected and is still counted
-  if its level took it with COUNT_ENABLE = 1. Gathers taken after
-  COUNT_ENABLE = 0 has reached the core are not counted. The counters keep
-  their values.
+* The core keeps running. The commands in flight are unaffected, and their
+  events are still counted while the last command that a level took was
+  taken with COUNT_ENABLE = 1 (section 5.3). Events after a level has taken
+  a command with COUNT_ENABLE = 0 are not counted. The counters keep their
+  values.
 * A snapshot cut by the reset is abandoned. A SNAPSHOT write after the reset
   starts its copy once the core has dropped the acknowledge of the cut
   handshake, and SNAPSHOT reads 1 until that copy is done.
@@ -688,8 +744,15 @@ a read when the read returns the written data.
        kept.
    * - Two destination elements with the same index
      - Both receive the source element. Their order is free.
-   * - A gather issued while another runs
-     - Not possible. issue_ready is low (section 4.4).
+   * - A command issued while another one is held
+     - Accepted into the holding slot when issue_ready is 1 (section 4.4).
+       Both commands act on the registers as if the older one ran to its
+       end before the newer one started. Independent gathers overlap in the
+       lanes, any other pair runs one after the other, and the completions
+       come in the order of acceptance.
+   * - A third command while two are held
+     - Not possible. issue_ready is low until the older completion is
+       handed over.
    * - Two ring packets for one register
      - They act in the order in which they entered the ring.
    * - CONTROL write of COUNT_ENABLE and a gather
@@ -773,7 +836,7 @@ Port               Dir  Width  Clock     Meaning
 seq_top_alive      in   1      clk_core  The top is out of core reset (registered)
 seq_pair_alive     out  1      clk_core  The partition is out of core reset (registered)
 seq_cmd_valid      in   1      clk_core  Gather or reshuffle command
-seq_cmd_ready      out  1      clk_core  The partition can take a command (registered)
+seq_cmd_ready      out  1      clk_core  The partition has a free command slot (registered)
 seq_cmd_vd         in   5      clk_core  As issue_vd
 seq_cmd_vs1        in   5      clk_core  As issue_vs1
 seq_cmd_vs2        in   5      clk_core  As issue_vs2
@@ -783,19 +846,33 @@ seq_cmd_vta        in   1      clk_core  As issue_vta
 seq_cmd_ei16       in   1      clk_core  As issue_ei16
 seq_cmd_reshuffle  in   1      clk_core  As issue_reshuffle
 seq_cmd_old_sew    in   2      clk_core  As issue_old_sew
-seq_done           out  2      clk_core  One-cycle pulse per lane when the lane has finished
+seq_done           out  2      clk_core  One cycle per lane and command when the lane has finished it
 =================  ===  =====  ========  ==========================================================
 
 The command is a valid and ready transfer. The top holds seq_cmd_valid to a
-partition until that partition has taken the command. Because issue_ready
-requires every seq_cmd_ready, all four normally take it at the same edge. A
-lane with elements raises seq_done at the edge at which its last element is
-written to its bank. A lane with n_l = 0 raises it at the edge after the
-partition takes the command. For a reshuffle the partition ignores
-seq_cmd_vs1, seq_cmd_vs2, seq_cmd_vl, seq_cmd_vta and seq_cmd_ei16, and each
-lane raises seq_done at the edge at which it writes its 32nd word. seq_cmd_ready falls at the edge at which the
-partition takes a command, and rises again at the edge after the later of
-its two lanes' seq_done pulses has risen.
+partition until that partition has taken the command, and it sends the
+commands in the order of acceptance. Because issue_ready requires every
+seq_cmd_ready, all four normally take a command at the same edge. The
+partition holds two commands in slots 0 and 1, and puts each command that
+it takes into the slot named by its generation bit, which is 0 after reset
+and toggles at every take. The sequencer keeps the same bit, so no pin
+carries it, and the requests, responses and words of a command carry it in
+their field gen. seq_cmd_ready is 1 while a slot is free. It falls at the
+edge at which the partition takes a command into its last free slot, and
+rises again at the edge after both lanes have raised seq_done for the older
+command. For a reshuffle the partition ignores seq_cmd_vs1, seq_cmd_vs2,
+seq_cmd_vl, seq_cmd_vta and seq_cmd_ei16.
+
+Each lane raises seq_done for one cycle per command, in the order in which
+the partition took the commands, so that two commands can give high
+seq_done in consecutive cycles. A lane with elements finishes a command at
+the edge at which its last element is written to its bank, and a lane with
+n_l = 0 at the edge after its start cycle (section 5.3), which is the edge
+after the partition takes the command when the lane holds no other. A lane
+finishes a reshuffle at the edge at which it writes its 32nd word. seq_done
+rises at the edge at which the lane finishes the command, or, when the
+lane has not yet reported the older command, at the edge after it reports
+it.
 
 8.4 Crossbar ports (``xbar_``)
 ------------------------------
@@ -812,25 +889,27 @@ listed below.
 Port                  Dir  Width  Clock     Meaning
 ====================  ===  =====  ========  =============================================================
 xbar_req_out_valid    out  2      clk_core  Request of a source lane toward the top
-xbar_req_out_payload  out  48     clk_core  Request payload, lane field = owner lane
+xbar_req_out_payload  out  50     clk_core  Request payload, lane field = owner lane
 xbar_req_out_credit   in   2      clk_core  Credit for the top request stage (REQ_STAGE_DEPTH entries)
 xbar_req_in_valid     in   2      clk_core  Request from the top to an owner lane
-xbar_req_in_payload   in   48     clk_core  Request payload, lane field = destination lane
+xbar_req_in_payload   in   50     clk_core  Request payload, lane field = destination lane
 xbar_req_in_credit    out  2      clk_core  Credit for the owner's request queue (REQUEST_QUEUE_DEPTH)
 xbar_rsp_out_valid    out  2      clk_core  Element from an owner lane toward the top
-xbar_rsp_out_payload  out  150    clk_core  Response payload
+xbar_rsp_out_payload  out  152    clk_core  Response payload
 xbar_rsp_out_credit   in   2      clk_core  Credit for the top response stage (RSP_STAGE_DEPTH entries)
 xbar_word_in_valid    in   2      clk_core  Accumulated word from the top to a destination lane
-xbar_word_in_payload  in   138    clk_core  Word payload
+xbar_word_in_payload  in   140    clk_core  Word payload
 xbar_word_in_credit   out  2      clk_core  Credit for the destination word FIFO (WORD_FIFO_DEPTH)
 ====================  ===  =====  ========  =============================================================
 
-A request payload is 24 bits per lane, laid out as below. Offsets count bytes
-within a 64-bit word.
+A request payload is 25 bits per lane, laid out as below. Offsets count bytes
+within a 64-bit word. The field gen of every payload is the generation of
+the command (section 8.3).
 
 =======  ===========  ===========================================================
 Bits     Field        Meaning
 =======  ===========  ===========================================================
+[24]     gen          Generation of the command
 [23:21]  lane         Owner lane (out), destination lane (in)
 [20:19]  bank         Bank of the source word in the owner lane
 [18:11]  row          Row of the source word in that bank
@@ -839,19 +918,20 @@ Bits     Field        Meaning
 [2:0]    dest_offset  Byte offset of the element in the destination word
 =======  ===========  ===========================================================
 
-A response payload is 75 bits per lane.
+A response payload is 76 bits per lane.
 
 =======  ===========  ===========================================================
 Bits     Field        Meaning
 =======  ===========  ===========================================================
+[75]     gen          Generation of the command
 [74:72]  lane         Destination lane
 [71:67]  dest_word    Word of vd in the destination lane
 [66:64]  dest_offset  Byte offset of the element in the destination word
 [63:0]   data         Element, right-aligned with the upper bits 0 (0 for an index at or above VLMAX)
 =======  ===========  ===========================================================
 
-A word payload is 69 bits per lane. Bits [68:64] give the word of vd and
-bits [63:0] the accumulated word. Bytes of the word whose elements have not
+A word payload is 70 bits per lane. Bit [69] gives the generation of the
+command, bits [68:64] the word of vd and bits [63:0] the accumulated word. Bytes of the word whose elements have not
 arrived yet hold any value, and a later word for the same destination word
 replaces them.
 

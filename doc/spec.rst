@@ -61,6 +61,7 @@ Static IR drop                  3% per rail (3 mW per bank, 1 mW per buffer macr
 Gather latency                  16 cycles at most from an element's index read to its destination bank write, absent conflicts
 Gather peak rate                8 elements per cycle
 Gather rate, random indices     4.0 elements per cycle at least over a whole gather at SEW 8, 8 queue entries, no operand traffic
+Gather rate, stream             4.0 elements per cycle at least over a stream of independent gathers at every SEW
 Size, partition                 14,322 cells at 12 queue entries and 8 bank macros (first synthesis)
 Size, top                       21,198 cells and 16 buffer macros (first synthesis)
 ECO                             400 cells added or moved per partition at most
@@ -109,8 +110,8 @@ and a destination write). Their order is set by the bank grant (section 8).
 ---------
 
 Each lane of ``vxb_lane_pair`` contains the units below. The partition adds
-one ring node, one reset synchronizer per clock and the command register that
-both lanes share.
+one ring node, one reset synchronizer per clock and the two command slots
+that both lanes share.
 
 ======================  ==========================================================================
 Unit                    Function
@@ -238,22 +239,28 @@ random indices lose rate to head-of-line blocking at both arbiters. The cycle
 model of section 14 must show the random-index rate of section 2 for this
 case.
 
-One gather runs at a time, so back-to-back gathers do not overlap and each
-pays the fill and drain of the pipeline. A gather whose index reads span S
-cycles takes C = S + 16 cycles from acceptance to the rise of
-issue_done_valid (ISSUE_TO_INDEX, S - 1 cycles of index reads, 12 cycles of
-path and WRITE_TO_DONE), and the next gather can be accepted 2 cycles later.
+A gather that runs alone pays the fill and drain of the pipeline. When its
+index reads span S cycles it takes C = S + 16 cycles from acceptance to the
+rise of issue_done_valid (ISSUE_TO_INDEX, S - 1 cycles of index reads, 12
+cycles of path and WRITE_TO_DONE). Two commands can be in flight (section
+6.5). An independent gather starts in each lane in the cycle after that
+lane's last index read of the gather before it, so a stream of independent
+gathers pays the fill and drain once and runs at the rate of the index reads
+within a gather. A gather that depends on the one before waits for it, and
+runs as one alone.
 
 The rate target applies to the whole-gather rate, which is the rate figure
 of *Spadebill-VXB Interface* (section 4.5). It is taken over C for gathers
 of 2048 elements at SEW 8, the case of the testbench's workload run. Such a
 gather meets 4.0 with C of at most 512, so its index reads must stream at
-about 4.13 elements per cycle (2048 in 496 cycles). In the cycle model the
-target also holds within a gather at every SEW. At SEW 32 and 64 the same
-fixed cost of about 17 cycles weighs on gathers of 512 and 256 elements, and
-the whole-gather rate stays below 4.0 at every queue and stage depth that the
-model ran. This follows from running one gather at a time and is an open
-point of the design. The model's figures are given in section 14.1 and the
+about 4.13 elements per cycle (2048 in 496 cycles). At SEW 32 and 64 the
+same fixed cost of about 17 cycles weighs on single gathers of 512 and 256
+elements, and their whole-gather rate stays below 4.0 at every queue and
+stage depth that the cycle model ran. The stream rate figure, defined in the
+same section of the interface, covers every SEW. Over a stream of independent gathers the
+fixed cost is paid once, and the rate approaches the steady rate within a
+gather, which the cycle model puts at 4.24 or more at every SEW with 8
+queue entries. The model's figures are given in section 14.1 and the
 testbench's in section 15.2.
 
 6.4 Reshuffle
@@ -343,6 +350,134 @@ cycles per lane, the same test measured C from 140 (t = 32, s = 64) to 478
 15.1) holds every pair to the table above, and the protocol models of
 section 14.2 include the reshuffle at their smallest size.
 
+6.5 Overlapped gathers
+----------------------
+
+The block holds up to two commands, the running one and the next. A gather
+that is independent of the running one is sent to the partitions at once,
+and each lane starts its index reads in the cycle after its own last index
+read of the running gather. The running gather drains while the next one
+fills the path, so a stream of independent gathers pays the fill and drain
+of section 6.3 once.
+
+The sequencer keeps the newest command in its issue register, which is also
+the broadcast payload, and a record of the older one with the fields that
+the dispatch rule compares (vd, vs1, the index pair flag, vs2 and the
+reshuffle flag). A command is accepted only when the sequencer holds at most
+one other command and that one has been taken by every partition or has
+completed without dispatch, so the issue register is never overwritten
+during a broadcast. Each partition holds two command slots, and slot g holds
+the command of generation g. The generation is one bit, kept by the
+sequencer and by each partition, 0 after reset and toggled by every command
+that the sequencer dispatches and that the partition takes. Both levels see
+the same commands in the same order, so their bits agree and no pin carries
+them. Each request, response and word carries the generation of its command
+in its field gen, and every unit that needs a field of the command reads it
+from the slot that gen names, as listed below.
+
+==================  =========================  ====================================================
+Unit                Generation taken from      Fields used
+==================  =========================  ====================================================
+Index unit, reads   The lane's read pointer    vs1, SEW, ei16, vl, vta, vd and the reshuffle fields
+Index unit, decode  The read being decoded     vs2, SEW, ei16
+Response output     The queued request         SEW, for the element's width
+Response crossbar   The response               SEW, for the element's copies and byte mask
+Destination write   The word                   vd, vta, last word, tail bytes and old last word
+==================  =========================  ====================================================
+
+The held command is dispatched when it is independent of the older one, and
+otherwise when every lane has finished the older one. The table below gives
+the rule. Both registers of an index pair (vrgatherei16.vv at SEW 8) count
+as read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Held command and older command
+     - Dispatch of the held command
+   * - No older command, or the older one completed without dispatch
+     - At once
+   * - Two gathers, and no register written by one is read or written by
+       the other
+     - At once
+   * - Two gathers, and the held vd is the older vd, vs2 or an index
+       register, or the older vd is the held vs2 or an index register
+     - When every lane has written its last element of the older gather
+   * - A reshuffle and any command
+     - When every lane has finished the older command
+   * - A held command that completes at once (reserved encoding, vl = 0,
+       reshuffle to its own width)
+     - Not dispatched. It completes after the older one.
+
+A lane reads the indices of one command at a time, in the order of
+dispatch. Its first read of a command is made in a start cycle, which
+begins at the later of the edge at which the partition takes the command
+and the edge that captures the lane's last index, tail or chunk read of the
+command before. In the start cycle the first read is decoded from the
+command slot rather than from the index unit's registered request, and the
+lane's request queue is held off (section 8). A command without elements in
+the lane ends its reads in its start cycle.
+
+The response buffer keeps one entry per destination word, and both commands
+share it. Each lane therefore counts, for each of its 32 words of vd, the
+elements whose index it has read and which it has not yet written to its
+bank. An index read for the first element of word k waits until the count
+of word k is 0. A lane enters word k of a command only after all its reads
+of the command before, so the count then holds elements of the command
+before alone, and the wait ends when that command's word k is complete in
+the lane. No element ever finds its buffer entry in use by the other
+command, and stale bytes of the command before reach vd only as they do
+between single gathers (section 5). Reshuffle words do not enter the
+counts, because a reshuffle runs alone.
+
+Each lane counts its written words per generation and raises seq_done once
+per command, for one cycle, in the order of dispatch. A command that
+finishes in a lane before the older one waits there for it. A partition
+frees slot g when both its lanes have reported generation g, and its command
+ready shows a free slot. The sequencer counts the done pulses of each lane
+for the dispatched commands that it holds, and reports the oldest command
+once every lane has reported it. issue_done_valid falls for at least one
+cycle after each handover, so two completions never merge into one.
+
+A core reset clears both slots, both generation bits, the word counts and
+the sequencer's records at both levels. The commands in flight are
+abandoned and never complete, and the credits restart as in section 7.
+
+The counters keep their events (*Spadebill-VXB Interface*, section 5.3).
+With two commands in flight, a level counts an event in a cycle when the
+last command that it took was taken with COUNT_ENABLE = 1. The top samples
+COUNT_ENABLE at each acceptance and each partition when it takes a command.
+The top counts a completion when it reports it.
+
+The change adds about the flip-flops below, counted from the design before
+its RTL was written. The word counts (4 bits for up to 8
+elements a word at SEW 8) and the second old last word are most of them.
+
+====================================================  =======================  =====
+Item                                                  Derivation               Flops
+====================================================  =======================  =====
+Word counts, per lane                                 32 x 4                   128
+Second set of the destination write, per lane         5 + 8 + 64 + 9 + 1 + 4   91
+gen in the FIFOs, queue and registers, per lane       7 + 13 + 4 + 4           28
+Read and decode pointers, start and wait, per lane    4                        4
+Second slot and slot state, per partition             34 + 7 - 4               37
+Partition                                             2 x 251 + 37             539
+gen in the stages and buffer pipelines, top           8 x (6 + 1 + 8 + 3)      144
+Sequencer record, state, widths and done counts       21 + 2 + 4 + 8           35
+Top                                                   144 + 35                 179
+====================================================  =======================  =====
+
+In the destination write the second set is the last word, tail bytes, old
+last word, word count and last flag, and four flags of the in-order done.
+The partition loses the registers of its single-command state (4). Each
+payload grows by one bit per lane, which adds 6 pins to the partition and 6
+wires per partition to the corridor.
+
+The protocol models of section 14.2 run one command at a time. They do not
+cover two commands in flight, the generation bit or the wait on the word
+counts.
+
 7 Credits
 =========
 
@@ -405,6 +540,10 @@ in a cycle in which the output register takes no bank response. It needs a
 response credit, and when a single credit is left it takes it ahead of the
 queue's next source read.
 
+The two commands in flight share every credited buffer. Their transfers
+carry the generation of section 6.5 and take no entries or credits of their
+own, so the depths above are unchanged.
+
 The sequencer command and the ring are valid and ready links with registered
 readies.
 
@@ -432,10 +571,11 @@ credit is left after the zero element sent in that cycle, if any (section 7).
 
 The queue has no bypass. A request written into the queue at edge 4 can be
 granted at the earliest in the following cycle, and its bank read is then
-captured at edge 5, as in the stage table. The queue is also held off in the
-first cycle after the partition takes a command, in which the index unit's
-first read is decoded from the command. It is empty then, because one gather
-runs at a time.
+captured at edge 5, as in the stage table. The queue is also held off in
+each start cycle of the lane's index unit (section 6.5), in which the first
+read of a command is decoded from its command slot and is not yet in the
+registered request that the queue sees. Requests of the command before may
+then be waiting in the queue, and they lose that cycle.
 
 The source request grant is a one-cycle loop. The queue's valid and bank
 fields select the oldest entry whose bank is free, the selection drives the
@@ -960,7 +1100,8 @@ at a time. With every stage 32 deep it is 3.89 at SEW 32 and 3.35 at SEW 64.
 The target of section 2 is therefore held at SEW 8, the case of the
 testbench's workload run, and within a gather at every SEW. The
 whole-gather rate at SEW 32 and 64 is a consequence of running one gather at
-a time, and it is an open point of the design.
+a time. For the stream target of section 2 the block overlaps independent
+gathers (section 6.5), which the cycle model does not do.
 
 The depth sweep at 8 queue entries found REQ_STAGE_DEPTH = 10,
 RSP_STAGE_DEPTH = 15 and WORD_FIFO_DEPTH = 7 as the smallest depths that keep
