@@ -14,6 +14,7 @@
     "rtl/lane/vxb_operand_ports.sv",
     "rtl/lane/vxb_request_queue.sv",
     "rtl/lane/vxb_response_out.sv",
+    "rtl/lane/vxb_word_pending.sv",
     "rtl/vxb_bank.sv",
     "rtl/vxb_clock_gate.sv",
     "rtl/vxb_fifo.sv",

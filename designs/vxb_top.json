@@ -14,6 +14,7 @@
     "rtl/lane/vxb_operand_ports.sv",
     "rtl/lane/vxb_request_queue.sv",
     "rtl/lane/vxb_response_out.sv",
+    "rtl/lane/vxb_word_pending.sv",
     "rtl/top/vxb_credit_counter.sv",
     "rtl/top/vxb_req_xbar.sv",
     "rtl/top/vxb_rr_arbiter.sv",

@@ -155,70 +155,100 @@ module vxb_lane_pair
   assign ring_alive     = ring_node_alive && ring_port_rst_n;
 
   // --------------------------------------------------------------------------
-  // Command port register
+  // Command slots
   // --------------------------------------------------------------------------
 
-  logic                      cmd_ready;
-  logic                      cmd_accept;
-  logic                      cmd_new;
-  logic                      cmd_clk;
-  logic [REG_W-1:0]          cmd_vd;
-  logic [REG_W-1:0]          cmd_vs1;
-  logic [REG_W-1:0]          cmd_vs2;
-  logic [SEW_W-1:0]          cmd_sew;
-  logic [VL_W-1:0]           cmd_vl;
-  logic                      cmd_vta;
-  logic                      cmd_ei16;
-  logic                      cmd_reshuffle;
-  logic [SEW_W-1:0]          cmd_old_sew;
-  logic [SEW_W-1:0]          cmd_chunk_sew;
-  logic [LANES_PER_PAIR-1:0] lane_done;
-  logic [LANES_PER_PAIR-1:0] done_seen;
-  logic                      busy;
-  logic                      busy_next;
+  // Slot g holds the command of generation g. The generation toggles with
+  // every command taken, as it does at the sequencer, so the two levels agree
+  // without a pin. A slot frees once both lanes have reported its command.
+  logic                                 cmd_ready;
+  logic                                 cmd_accept;
+  logic                                 take_gen;
+  logic [1:0]                           occupied;
+  logic [1:0]                           occupied_next;
+  logic [1:0][LANES_PER_PAIR-1:0]       reported;
+  logic [1:0][LANES_PER_PAIR-1:0]       reported_now;
+  logic [1:0]                           freed;
+  command_t [1:0]                       commands;
+  logic [LANES_PER_PAIR-1:0]            lane_done;
+  logic [LANES_PER_PAIR-1:0]            lane_done_gen;
 
   assign seq_cmd_ready = cmd_ready && port_rst_n;
   assign cmd_accept    = seq_cmd_valid && seq_cmd_ready;
-  assign busy_next     = cmd_accept || (busy && !(&(done_seen | lane_done)));
 
-  always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
-      cmd_new   <= 1'b0;
-      cmd_ready <= 1'b0;
-      busy      <= 1'b0;
-      done_seen <= '0;
-    end else begin
-      cmd_new   <= cmd_accept;
-      cmd_ready <= !busy_next;
-      busy      <= busy_next;
-      done_seen <= cmd_accept ? '0 : (done_seen | lane_done);
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      for (int lane = 0; lane < LANES_PER_PAIR; lane++) begin
+        reported_now[slot][lane] = reported[slot][lane] || (lane_done[lane] && (lane_done_gen[lane] == 1'(slot)));
+      end
+      freed[slot]         = &reported_now[slot];
+      occupied_next[slot] = (occupied[slot] && !freed[slot]) || (cmd_accept && (take_gen == 1'(slot)));
     end
   end
 
-  // The fields stay in place for the whole command. A reshuffle reads no
-  // index, so its vl is taken as 0 and every lane's plan has no elements.
-  vxb_clock_gate u_cmd_gate (
-    .clk         (clk_core),
-    .enable      (cmd_accept),
-    .test_enable (scan_en),
-    .gated_clk   (cmd_clk)
-  );
-
-  always_ff @(posedge cmd_clk) begin
-    cmd_vd        <= seq_cmd_vd;
-    cmd_vs1       <= seq_cmd_vs1;
-    cmd_vs2       <= seq_cmd_vs2;
-    cmd_sew       <= seq_cmd_sew;
-    cmd_vl        <= seq_cmd_reshuffle ? '0 : seq_cmd_vl;
-    cmd_vta       <= seq_cmd_vta;
-    cmd_ei16      <= seq_cmd_ei16;
-    cmd_reshuffle <= seq_cmd_reshuffle;
-    cmd_old_sew   <= seq_cmd_old_sew;
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      take_gen  <= 1'b0;
+      occupied  <= '0;
+      reported  <= '0;
+      cmd_ready <= 1'b0;
+    end else begin
+      take_gen  <= take_gen ^ cmd_accept;
+      occupied  <= occupied_next;
+      cmd_ready <= !occupied_next[take_gen ^ cmd_accept];
+      for (int slot = 0; slot < 2; slot++) begin
+        reported[slot] <= freed[slot] ? '0 : reported_now[slot];
+      end
+    end
   end
 
-  // A reshuffle moves chunks of the smaller layout width. The width is formed
-  // behind the registers, to keep the compare off the sequencer's long hop.
-  assign cmd_chunk_sew = (cmd_reshuffle && (cmd_old_sew < cmd_sew)) ? cmd_old_sew : cmd_sew;
+  // The fields stay in place while the command runs. A reshuffle reads no
+  // index, so its vl is taken as 0 and every lane's plan has no elements.
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    logic             slot_clk;
+    logic [REG_W-1:0] vd;
+    logic [REG_W-1:0] vs1;
+    logic [REG_W-1:0] vs2;
+    logic [SEW_W-1:0] sew;
+    logic [VL_W-1:0]  vl;
+    logic             vta;
+    logic             ei16;
+    logic             reshuffle;
+    logic [SEW_W-1:0] old_sew;
+
+    vxb_clock_gate u_gate (
+      .clk         (clk_core),
+      .enable      (cmd_accept && (take_gen == 1'(slot))),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      vd        <= seq_cmd_vd;
+      vs1       <= seq_cmd_vs1;
+      vs2       <= seq_cmd_vs2;
+      sew       <= seq_cmd_sew;
+      vl        <= seq_cmd_reshuffle ? '0 : seq_cmd_vl;
+      vta       <= seq_cmd_vta;
+      ei16      <= seq_cmd_ei16;
+      reshuffle <= seq_cmd_reshuffle;
+      old_sew   <= seq_cmd_old_sew;
+    end
+
+    // A reshuffle moves chunks of the smaller layout width. The width is
+    // formed behind the registers, to keep the compare off the sequencer's
+    // long hop.
+    assign commands[slot].vd        = vd;
+    assign commands[slot].vs1       = vs1;
+    assign commands[slot].vs2       = vs2;
+    assign commands[slot].sew       = sew;
+    assign commands[slot].vl        = vl;
+    assign commands[slot].vta       = vta;
+    assign commands[slot].ei16      = ei16;
+    assign commands[slot].reshuffle = reshuffle;
+    assign commands[slot].old_sew   = old_sew;
+    assign commands[slot].chunk_sew = (reshuffle && (old_sew < sew)) ? old_sew : sew;
+  end
 
   assign seq_done = lane_done & {LANES_PER_PAIR{port_rst_n}};
 
@@ -245,18 +275,10 @@ module vxb_lane_pair
     .scan_en         (scan_en),
     .lane_number     ({pair_number, 1'b0}),
     .top_alive       (top_alive),
-    .cmd_new         (cmd_new),
-    .cmd_vd          (cmd_vd),
-    .cmd_vs1         (cmd_vs1),
-    .cmd_vs2         (cmd_vs2),
-    .cmd_sew         (cmd_sew),
-    .cmd_vl          (cmd_vl),
-    .cmd_vta         (cmd_vta),
-    .cmd_ei16        (cmd_ei16),
-    .cmd_reshuffle   (cmd_reshuffle),
-    .cmd_old_sew     (cmd_old_sew),
-    .cmd_chunk_sew   (cmd_chunk_sew),
+    .cmd_take        (cmd_accept),
+    .commands        (commands),
     .done            (lane_done[0]),
+    .done_gen        (lane_done_gen[0]),
     .arith_rd_valid  (arith_rd_valid[0*READ_PORTS +: READ_PORTS]),
     .arith_rd_ready  (rd_ready[0*READ_PORTS +: READ_PORTS]),
     .arith_rd_addr   (arith_rd_addr[0*READ_PORTS*ADDR_W +: READ_PORTS*ADDR_W]),
@@ -297,18 +319,10 @@ module vxb_lane_pair
     .scan_en         (scan_en),
     .lane_number     ({pair_number, 1'b1}),
     .top_alive       (top_alive),
-    .cmd_new         (cmd_new),
-    .cmd_vd          (cmd_vd),
-    .cmd_vs1         (cmd_vs1),
-    .cmd_vs2         (cmd_vs2),
-    .cmd_sew         (cmd_sew),
-    .cmd_vl          (cmd_vl),
-    .cmd_vta         (cmd_vta),
-    .cmd_ei16        (cmd_ei16),
-    .cmd_reshuffle   (cmd_reshuffle),
-    .cmd_old_sew     (cmd_old_sew),
-    .cmd_chunk_sew   (cmd_chunk_sew),
+    .cmd_take        (cmd_accept),
+    .commands        (commands),
     .done            (lane_done[1]),
+    .done_gen        (lane_done_gen[1]),
     .arith_rd_valid  (arith_rd_valid[1*READ_PORTS +: READ_PORTS]),
     .arith_rd_ready  (rd_ready[1*READ_PORTS +: READ_PORTS]),
     .arith_rd_addr   (arith_rd_addr[1*READ_PORTS*ADDR_W +: READ_PORTS*ADDR_W]),

@@ -43,8 +43,23 @@ package vxb_pkg;
   localparam int RING_DATA_W    = 16;
   localparam int RING_TOP_NODE  = 4;
 
+  // Command held in a partition slot
+  typedef struct packed {
+    logic [REG_W-1:0] vd;
+    logic [REG_W-1:0] vs1;
+    logic [REG_W-1:0] vs2;
+    logic [SEW_W-1:0] sew;
+    logic [VL_W-1:0]  vl;
+    logic             vta;
+    logic             ei16;
+    logic             reshuffle;
+    logic [SEW_W-1:0] old_sew;
+    logic [SEW_W-1:0] chunk_sew;
+  } command_t;
+
   // Request toward an owner lane (lane = owner) or from the top (lane = destination)
   typedef struct packed {
+    logic                gen;
     logic [LANE_W-1:0]   lane;
     logic [BANK_W-1:0]   bank;
     logic [ROW_W-1:0]    row;
@@ -57,6 +72,7 @@ package vxb_pkg;
 
   // Element toward a destination lane, right-aligned in data
   typedef struct packed {
+    logic                gen;
     logic [LANE_W-1:0]   lane;
     logic [WORD_W-1:0]   dest_word;
     logic [OFFSET_W-1:0] dest_offset;
@@ -67,6 +83,7 @@ package vxb_pkg;
 
   // Accumulated word toward its destination lane
   typedef struct packed {
+    logic              gen;
     logic [WORD_W-1:0] word;
     logic [DATA_W-1:0] data;
   } xbar_word_t;

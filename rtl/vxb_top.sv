@@ -138,7 +138,9 @@ module vxb_top
   logic                 cmd_ei16;
   logic                 cmd_reshuffle;
   logic [SEW_W-1:0]     cmd_old_sew;
-  logic [SEW_W-1:0]     cmd_chunk_sew;
+  logic [1:0][SEW_W-1:0] gen_sew;
+  logic [SEW_W-1:0]     collect_sew;
+  logic                 collect_gen;
   logic [NUM_LANES-1:0] lane_done;
   logic                 count_enable;
   logic                 count_active;
@@ -178,8 +180,10 @@ module vxb_top
     .cmd_ei16         (cmd_ei16),
     .cmd_reshuffle    (cmd_reshuffle),
     .cmd_old_sew      (cmd_old_sew),
-    .cmd_chunk_sew    (cmd_chunk_sew),
     .lane_done        (lane_done),
+    .gen_sew          (gen_sew),
+    .collect_sew      (collect_sew),
+    .collect_gen      (collect_gen),
     .collected        (collected),
     .collecting       (collecting),
     .drain_start      (drain_start),
@@ -231,6 +235,7 @@ module vxb_top
   logic [NUM_LANES*XBAR_RSP_W-1:0]  owner_rsp_payload;
   logic [NUM_LANES-1:0]             owner_rsp_credit;
   logic [NUM_LANES-1:0]             buffer_write;
+  logic [NUM_LANES-1:0]             buffer_gen;
   logic [NUM_LANES*WORD_W-1:0]      buffer_word;
   logic [NUM_LANES*8-1:0]           buffer_mask;
   logic [NUM_LANES*DATA_W-1:0]      buffer_data;
@@ -247,7 +252,7 @@ module vxb_top
     .rst_n             (core_rst_n_sync),
     .port_rst_n        (core_port_rst_n),
     .scan_en           (scan_en),
-    .sew               (cmd_chunk_sew),
+    .gen_sew           (gen_sew),
     .collecting        (collecting),
     .owner_alive       (lane_alive),
     .owner_valid       (owner_rsp_valid),
@@ -257,6 +262,7 @@ module vxb_top
     .word_credit_ready (word_credit_ready),
     .drain_read        (drain_read),
     .write             (buffer_write),
+    .write_gen         (buffer_gen),
     .write_word        (buffer_word),
     .write_mask        (buffer_mask),
     .write_data        (buffer_data),
@@ -270,10 +276,12 @@ module vxb_top
       .port_rst_n        (core_port_rst_n),
       .scan_en           (scan_en),
       .write             (buffer_write[lane]),
+      .write_gen         (buffer_gen[lane]),
       .write_word        (buffer_word[lane*WORD_W +: WORD_W]),
       .write_mask        (buffer_mask[lane*8 +: 8]),
       .write_data        (buffer_data[lane*DATA_W +: DATA_W]),
-      .chunk_sew         (cmd_chunk_sew),
+      .chunk_sew         (collect_sew),
+      .chunk_gen         (collect_gen),
       .collecting        (collecting),
       .full              (buffer_full[lane]),
       .drain_start       (drain_start),

@@ -8,6 +8,7 @@ module vxb_chunk_address
 (
   input  logic [7:0]          chunk,
   input  logic [LANE_W-1:0]   lane_number,
+  input  logic                gen,
   input  logic [REG_W-1:0]    vd,
   input  logic [SEW_W-1:0]    sew,
   input  logic [SEW_W-1:0]    old_sew,
@@ -67,6 +68,7 @@ module vxb_chunk_address
   // Request fields
   // --------------------------------------------------------------------------
 
+  assign request.gen         = gen;
   assign request.bank        = source[4:3] + vd[BANK_W-1:0];
   assign request.row         = {vd, source[7:5]};
   assign request.src_offset  = source[2:0];

@@ -11,11 +11,12 @@ module vxb_dest_write
   input  logic                       scan_en,
   input  logic                       peer_alive,
 
-  // Command and its plan
-  input  logic                       cmd_new,
-  input  logic [REG_W-1:0]           cmd_vd,
-  input  logic                       cmd_vta,
-  input  logic                       cmd_reshuffle,
+  // Commands in the partition's slots
+  input  command_t [1:0]             commands,
+
+  // Start of a command in the lane, with its plan
+  input  logic                       start,
+  input  logic                       start_gen,
   input  logic                       plan_no_elements,
   input  logic                       plan_several_elements,
   input  logic [VL_W-LANE_W-1:0]     plan_last_slot,
@@ -24,6 +25,7 @@ module vxb_dest_write
 
   // Old last word, read by the index unit
   input  logic                       tail_valid,
+  input  logic                       tail_gen,
   input  logic [DATA_W-1:0]          read_word,
 
   // Accumulated words from the response buffer
@@ -37,48 +39,63 @@ module vxb_dest_write
   output logic [DATA_W-1:0]          dest_data,
   input  logic                       dest_grant,
 
-  output logic                       done
+  // Gather element written, for the word counts
+  output logic                       written,
+  output logic [WORD_W-1:0]          written_word,
+
+  // Commands finished, in order
+  output logic                       done,
+  output logic                       done_gen
 );
 
   localparam int SLOT_W     = VL_W - LANE_W;
   localparam int BYTES      = DATA_W / 8;
-  localparam int BUFFER_W   = WORD_W + DATA_W;
+  localparam int BUFFER_W   = 1 + WORD_W + DATA_W;
   localparam int WORDS      = 1 << WORD_W;
 
   // --------------------------------------------------------------------------
-  // Gather registers
+  // Registers of each generation
   // --------------------------------------------------------------------------
 
-  logic                 plan_clk;
-  logic [WORD_W-1:0]    last_word;
-  logic [BYTES-1:0]     tail_bytes;
+  logic [1:0][WORD_W-1:0] last_word;
+  logic [1:0][BYTES-1:0]  tail_bytes;
+  logic [1:0][DATA_W-1:0] tail_word;
 
-  vxb_clock_gate u_plan_gate (
-    .clk         (clk),
-    .enable      (cmd_new),
-    .test_enable (scan_en),
-    .gated_clk   (plan_clk)
-  );
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    logic              plan_clk;
+    logic              tail_clk;
+    logic [WORD_W-1:0] last_word_q;
+    logic [BYTES-1:0]  tail_bytes_q;
+    logic [DATA_W-1:0] tail_word_q;
 
-  // A reshuffle writes whole words and keeps no tail
-  always_ff @(posedge plan_clk) begin
-    last_word  <= plan_last_word;
-    tail_bytes <= cmd_reshuffle ? '0 : plan_tail_bytes;
-  end
+    vxb_clock_gate u_plan_gate (
+      .clk         (clk),
+      .enable      (start && (start_gen == 1'(slot))),
+      .test_enable (scan_en),
+      .gated_clk   (plan_clk)
+    );
 
-  // Old contents of the last word, for vta = 0
-  logic                 tail_clk;
-  logic [DATA_W-1:0]    tail_word;
+    // A reshuffle writes whole words and keeps no tail
+    always_ff @(posedge plan_clk) begin
+      last_word_q  <= plan_last_word;
+      tail_bytes_q <= commands[slot].reshuffle ? '0 : plan_tail_bytes;
+    end
 
-  vxb_clock_gate u_tail_gate (
-    .clk         (clk),
-    .enable      (tail_valid),
-    .test_enable (scan_en),
-    .gated_clk   (tail_clk)
-  );
+    // Old contents of the last word, for vta = 0
+    vxb_clock_gate u_tail_gate (
+      .clk         (clk),
+      .enable      (tail_valid && (tail_gen == 1'(slot))),
+      .test_enable (scan_en),
+      .gated_clk   (tail_clk)
+    );
 
-  always_ff @(posedge tail_clk) begin
-    tail_word <= read_word;
+    always_ff @(posedge tail_clk) begin
+      tail_word_q <= read_word;
+    end
+
+    assign last_word[slot]  = last_word_q;
+    assign tail_bytes[slot] = tail_bytes_q;
+    assign tail_word[slot]  = tail_word_q;
   end
 
   // --------------------------------------------------------------------------
@@ -105,11 +122,11 @@ module vxb_dest_write
 
   always_comb begin
     for (int index = 0; index < BYTES; index++) begin
-      byte_mask[index*8 +: 8] = (port_word.word == last_word && tail_bytes[index]) ? 8'hff : 8'h00;
+      byte_mask[index*8 +: 8] = (port_word.word == last_word[port_word.gen] && tail_bytes[port_word.gen][index]) ? 8'hff : 8'h00;
     end
   end
 
-  assign fill   = cmd_vta ? '1 : tail_word;
+  assign fill   = commands[port_word.gen].vta ? '1 : tail_word[port_word.gen];
   assign merged = (port_word.data & ~byte_mask) | (fill & byte_mask);
 
   // --------------------------------------------------------------------------
@@ -125,12 +142,16 @@ module vxb_dest_write
   logic                 buffer_pop;
   logic                 bypass;
   logic                 head_load;
+  logic                 buffer_gen;
   logic [WORD_W-1:0]    buffer_word;
   logic [DATA_W-1:0]    buffer_data;
+  logic                 head_gen;
   logic [WORD_W-1:0]    head_word;
   logic [DATA_W-1:0]    head_data;
+  logic [REG_W-1:0]     head_vd;
   logic [BANK_W-1:0]    head_bank_number;
   logic                 head_clk;
+  logic                 dest_gen;
 
   assign head_free   = (dest_bank == '0) || dest_grant;
   assign buffer_pop  = head_free && buffer_valid;
@@ -146,15 +167,17 @@ module vxb_dest_write
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .push      (buffer_push),
-    .in_data   ({port_word.word, merged}),
+    .in_data   ({port_word.gen, port_word.word, merged}),
     .pop       (buffer_pop),
     .out_valid (buffer_valid),
-    .out_data  ({buffer_word, buffer_data})
+    .out_data  ({buffer_gen, buffer_word, buffer_data})
   );
 
+  assign head_gen         = buffer_valid ? buffer_gen : port_word.gen;
   assign head_word        = buffer_valid ? buffer_word : port_word.word;
   assign head_data        = buffer_valid ? buffer_data : merged;
-  assign head_bank_number = head_word[BANK_W-1:0] + cmd_vd[BANK_W-1:0];
+  assign head_vd          = commands[head_gen].vd;
+  assign head_bank_number = head_word[BANK_W-1:0] + head_vd[BANK_W-1:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -174,9 +197,13 @@ module vxb_dest_write
   );
 
   always_ff @(posedge head_clk) begin
-    dest_row  <= {cmd_vd, head_word[WORD_W-1:BANK_W]};
-    dest_data <= head_data;
+    dest_row     <= {head_vd, head_word[WORD_W-1:BANK_W]};
+    dest_data    <= head_data;
+    dest_gen     <= head_gen;
+    written_word <= head_word;
   end
+
+  assign written = dest_grant && !commands[dest_gen].reshuffle;
 
   vxb_credit_source #(
     .CREDITS (WORD_FIFO_DEPTH)
@@ -193,29 +220,51 @@ module vxb_dest_write
   // --------------------------------------------------------------------------
 
   // Every arriving word of a gather carries one new element, so the lane is
-  // done when it has written as many words as it has elements. A reshuffle
-  // sends every word of vd once. words_after counts the writes that follow
-  // the next one, and both counts are prepared ahead of the bank grant, which
-  // then only selects.
-  logic [SLOT_W-1:0]    words_after;
-  logic                 last_left;
+  // done with a command when it has written as many of its words as it has
+  // elements. A reshuffle sends every word of vd once. words_after counts
+  // the writes that follow the next one, and both counts are prepared ahead
+  // of the bank grant, which then only selects.
+  logic [1:0][SLOT_W-1:0] words_after;
+  logic [1:0]             last_left;
+  logic [1:0]             finishing;
+  logic [1:0]             finished;
+  logic                   report_gen;
+  logic                   report;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      finishing[slot] = (start && (start_gen == 1'(slot)) && plan_no_elements && !commands[slot].reshuffle)
+                     || (dest_grant && (dest_gen == 1'(slot)) && last_left[slot]);
+    end
+  end
+
+  // A command that finishes ahead of the older one waits for its report
+  assign report = finishing[report_gen] || finished[report_gen];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       words_after <= '0;
-      last_left   <= 1'b0;
+      last_left   <= '0;
+      finished    <= '0;
+      report_gen  <= 1'b0;
       done        <= 1'b0;
+      done_gen    <= 1'b0;
     end else begin
-      done <= (cmd_new && plan_no_elements && !cmd_reshuffle) || (dest_grant && last_left);
-      if (cmd_new && cmd_reshuffle) begin
-        words_after <= SLOT_W'(WORDS - 1);
-        last_left   <= 1'b0;
-      end else if (cmd_new) begin
-        words_after <= plan_last_slot;
-        last_left   <= !plan_no_elements && !plan_several_elements;
-      end else if (dest_grant) begin
-        words_after <= words_after - 1'b1;
-        last_left   <= (words_after == SLOT_W'(1));
+      done       <= report;
+      done_gen   <= report_gen;
+      report_gen <= report_gen ^ report;
+      for (int slot = 0; slot < 2; slot++) begin
+        finished[slot] <= (finished[slot] || finishing[slot]) && !(report && (report_gen == 1'(slot)));
+        if (start && (start_gen == 1'(slot)) && commands[slot].reshuffle) begin
+          words_after[slot] <= SLOT_W'(WORDS - 1);
+          last_left[slot]   <= 1'b0;
+        end else if (start && (start_gen == 1'(slot))) begin
+          words_after[slot] <= plan_last_slot;
+          last_left[slot]   <= !plan_no_elements && !plan_several_elements;
+        end else if (dest_grant && (dest_gen == 1'(slot))) begin
+          words_after[slot] <= words_after[slot] - 1'b1;
+          last_left[slot]   <= (words_after[slot] == SLOT_W'(1));
+        end
       end
     end
   end

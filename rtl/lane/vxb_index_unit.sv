@@ -13,16 +13,13 @@ module vxb_index_unit
   input  logic                             scan_en,
   input  logic [LANE_W-1:0]                lane_number,
 
-  // Command and its plan
-  input  logic                             cmd_new,
-  input  logic [REG_W-1:0]                 cmd_vd,
-  input  logic [REG_W-1:0]                 cmd_vs1,
-  input  logic [REG_W-1:0]                 cmd_vs2,
-  input  logic [SEW_W-1:0]                 cmd_sew,
-  input  logic                             cmd_ei16,
-  input  logic                             cmd_reshuffle,
-  input  logic [SEW_W-1:0]                 cmd_old_sew,
-  input  logic [SEW_W-1:0]                 cmd_chunk_sew,
+  // Commands in the partition's slots and the plan of the one being read
+  input  logic                             cmd_take,
+  input  command_t                         read_command,
+  input  command_t                         decode_command,
+  output logic                             read_gen,
+  output logic                             decode_gen,
+  output logic                             start,
   input  logic                             plan_no_elements,
   input  logic                             plan_several_elements,
   input  logic [VL_W-LANE_W-1:0]           plan_last_slot,
@@ -41,6 +38,11 @@ module vxb_index_unit
   output logic [DATA_W-1:0]                read_word,
   output logic                             tail_valid,
 
+  // Destination words with elements still on their way
+  input  logic [(1<<WORD_W)-1:0]           word_busy,
+  output logic                             element_read,
+  output logic [WORD_W-1:0]                element_word,
+
   // Requests toward the owners
   output logic                             req_out_valid,
   output xbar_req_t                        req_out,
@@ -48,6 +50,7 @@ module vxb_index_unit
 
   // Zero elements
   output logic                             zero_push,
+  output logic                             zero_gen,
   output logic [WORD_W-1:0]                zero_word,
   output logic [OFFSET_W-1:0]              zero_offset,
   input  logic                             zero_release
@@ -64,10 +67,16 @@ module vxb_index_unit
 
   // Index width code: 16-bit indices for ei16, SEW-wide otherwise. With ei16
   // at SEW 8 the group is two registers and the word count passes 31.
+  logic [REG_W-1:0]  cmd_vd;
+  logic [REG_W-1:0]  cmd_vs1;
+  logic [SEW_W-1:0]  cmd_sew;
   logic [SEW_W-1:0]  index_code;
   logic [REG_W-1:0]  vs1_next;
 
-  assign index_code = cmd_ei16 ? SEW_W'(1) : cmd_sew;
+  assign cmd_vd     = read_command.vd;
+  assign cmd_vs1    = read_command.vs1;
+  assign cmd_sew    = read_command.sew;
+  assign index_code = read_command.ei16 ? SEW_W'(1) : cmd_sew;
   assign vs1_next   = cmd_vs1 + 1'b1;
 
   function automatic logic [OFFSET_W-1:0] byte_of(input logic [ELEMENT_W-1:0] element,
@@ -97,17 +106,18 @@ module vxb_index_unit
   logic                   index_read;
   logic                   tail_read;
 
-  // The first read of a gather is decoded from the command register in the
-  // cycle after it is taken: the tail word when one is needed, else the
-  // first index word (word 0 of vs1).
-  assign first_wanted = !plan_no_elements && (plan_tail_first || credits_ok);
+  // The first read of a command is decoded from its slot in the lane's start
+  // cycle: the tail word when one is needed, else the first index word
+  // (word 0 of vs1). Element 0 waits while word 0 of the command before is
+  // incomplete.
+  assign first_wanted = !plan_no_elements && (plan_tail_first || (credits_ok && !word_busy[0]));
   assign first_bank   = !first_wanted ? '0 : plan_tail_first ? plan_tail_bank : NUM_BANKS'(1) << cmd_vs1[BANK_W-1:0];
   assign first_row    = plan_tail_first ? plan_tail_row : {cmd_vs1, 3'b000};
 
-  assign index_bank      = cmd_new ? first_bank : request_bank;
-  assign index_row       = cmd_new ? first_row : request_row;
+  assign index_bank      = start ? first_bank : request_bank;
+  assign index_row       = start ? first_row : request_row;
   assign index_bank_held = request_bank;
-  assign reading_tail    = cmd_new ? plan_tail_first : tail_pending;
+  assign reading_tail    = start ? plan_tail_first : tail_pending;
   assign element         = next_element;
   assign tail_read       = index_grant && reading_tail;
 
@@ -117,9 +127,9 @@ module vxb_index_unit
   logic first_index_wanted;
   logic first_index_free;
 
-  assign first_index_wanted = !plan_no_elements && !plan_tail_first && credits_ok;
+  assign first_index_wanted = !plan_no_elements && !plan_tail_first && credits_ok && !word_busy[0];
   assign first_index_free   = !index_blocked[cmd_vs1[BANK_W-1:0]];
-  assign index_read         = cmd_new ? (first_index_wanted && first_index_free) : (index_grant && !tail_pending);
+  assign index_read         = start ? (first_index_wanted && first_index_free) : (index_grant && !tail_pending);
 
   // --------------------------------------------------------------------------
   // Credits
@@ -197,10 +207,10 @@ module vxb_index_unit
   assign position_last   = (position == (3'b111 >> index_code));
   // reads_after counts the reads that follow the next one, so that a new
   // gather loads the plan's last slot and needs no increment.
-  assign left_stay        = cmd_new ? !plan_no_elements : reading;
-  assign left_step        = cmd_new ? plan_several_elements : (reading && reads_after != '0);
-  assign reads_after_stay = cmd_new ? plan_last_slot : reads_after;
-  assign reads_after_step = cmd_new ? plan_last_slot_less : reads_after - 1'b1;
+  assign left_stay        = start ? !plan_no_elements : reading;
+  assign left_step        = start ? plan_several_elements : (reading && reads_after != '0);
+  assign reads_after_stay = start ? plan_last_slot : reads_after;
+  assign reads_after_step = start ? plan_last_slot_less : reads_after - 1'b1;
 
   vxb_index_address u_address_stay (
     .word_count (word_stay),
@@ -218,9 +228,29 @@ module vxb_index_unit
     .row        (row_after)
   );
 
+  // An element that opens a destination word waits until that word of the
+  // command before has every element written, because both commands share
+  // the word's response buffer entry.
+  logic [OFFSET_W-1:0]  dest_mask;
+  logic [OFFSET_W-1:0]  dest_position;
+  logic [ELEMENT_W-1:0] dest_word_wide;
+  logic [WORD_W-1:0]    dest_word;
+  logic                 blocked_stay;
+  logic                 blocked_step;
+
+  assign dest_mask      = 3'b111 >> cmd_sew;
+  assign dest_position  = element[OFFSET_W-1:0] & dest_mask;
+  assign dest_word_wide = element >> (3 - cmd_sew);
+  assign dest_word      = dest_word_wide[WORD_W-1:0];
+  assign blocked_stay   = (dest_position == '0) && word_busy[dest_word];
+  assign blocked_step   = (dest_position == dest_mask) && word_busy[dest_word + 1'b1];
+
+  assign element_read = index_read;
+  assign element_word = dest_word;
+
   // The next element shares the word unless this one is the word's last
-  assign bank_stay = (left_stay && ok_stay) ? word_bank : '0;
-  assign bank_step = !(left_step && ok_step) ? '0 : position_last ? after_bank : word_bank;
+  assign bank_stay = (left_stay && ok_stay && !blocked_stay) ? word_bank : '0;
+  assign bank_step = !(left_step && ok_step && !blocked_step) ? '0 : position_last ? after_bank : word_bank;
   assign row_step  = position_last ? row_after : row_stay;
 
   always_ff @(posedge clk) begin
@@ -281,9 +311,6 @@ module vxb_index_unit
   logic [OFFSET_W-1:0]    read_byte;
   logic [WORD_W-1:0]      read_dest_word;
   logic [OFFSET_W-1:0]    read_dest_offset;
-  logic [ELEMENT_W-1:0]   dest_word_wide;
-
-  assign dest_word_wide = element >> (3 - cmd_sew);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -298,8 +325,9 @@ module vxb_index_unit
   always_ff @(posedge clk) begin
     read_bank        <= index_bank;
     read_byte        <= position << index_code;
-    read_dest_word   <= dest_word_wide[WORD_W-1:0];
+    read_dest_word   <= dest_word;
     read_dest_offset <= byte_of(element, cmd_sew);
+    decode_gen       <= read_gen;
   end
 
   always_comb begin
@@ -317,6 +345,8 @@ module vxb_index_unit
   // up to the index width must be zero. VLMAX = 2^(11 - sew). The range
   // mask is moved to the element's place in the word instead of moving the
   // word, which keeps the shifter off the path from the macro output.
+  logic [SEW_W-1:0]       decode_sew;
+  logic [SEW_W-1:0]       decode_code;
   logic [DATA_W-1:0]      index_mask;
   logic [DATA_W-1:0]      range_mask;
   logic [DATA_W-1:0]      range_mask_placed;
@@ -328,10 +358,13 @@ module vxb_index_unit
   logic [BANK_W-1:0]      source_bank;
   xbar_req_t              request;
 
+  assign decode_sew  = decode_command.sew;
+  assign decode_code = decode_command.ei16 ? SEW_W'(1) : decode_sew;
+
   always_comb begin
     for (int bit_index = 0; bit_index < DATA_W; bit_index++) begin
-      index_mask[bit_index] = (bit_index < (8 << index_code));
-      range_mask[bit_index] = index_mask[bit_index] && (bit_index >= 11 - int'(cmd_sew));
+      index_mask[bit_index] = (bit_index < (8 << decode_code));
+      range_mask[bit_index] = index_mask[bit_index] && (bit_index >= 11 - int'(decode_sew));
     end
   end
 
@@ -341,7 +374,7 @@ module vxb_index_unit
   assign index_value       = index_shifted & index_mask[10:0];
 
   always_comb begin
-    case (cmd_sew)
+    case (decode_sew)
       2'd0:    source_word = index_value[10:6];
       2'd1:    source_word = index_value[9:5];
       2'd2:    source_word = index_value[8:4];
@@ -349,12 +382,13 @@ module vxb_index_unit
     endcase
   end
 
-  assign source_offset = (index_value[5:3] & (3'b111 >> cmd_sew)) << cmd_sew;
-  assign source_bank   = source_word[BANK_W-1:0] + cmd_vs2[BANK_W-1:0];
+  assign source_offset = (index_value[5:3] & (3'b111 >> decode_sew)) << decode_sew;
+  assign source_bank   = source_word[BANK_W-1:0] + decode_command.vs2[BANK_W-1:0];
 
+  assign request.gen         = decode_gen;
   assign request.lane        = index_value[LANE_W-1:0];
   assign request.bank        = source_bank;
-  assign request.row         = {cmd_vs2, source_word[WORD_W-1:BANK_W]};
+  assign request.row         = {decode_command.vs2, source_word[WORD_W-1:BANK_W]};
   assign request.src_offset  = source_offset;
   assign request.dest_word   = read_dest_word;
   assign request.dest_offset = read_dest_offset;
@@ -373,15 +407,15 @@ module vxb_index_unit
   logic [7:0]             chunk_last;
   xbar_req_t              chunk_request;
 
-  assign chunk_last = 8'hff >> cmd_chunk_sew;
+  assign chunk_last = 8'hff >> read_command.chunk_sew;
   assign chunk_send = moving && credits_ok;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       moving <= 1'b0;
       chunk  <= '0;
-    end else if (cmd_new) begin
-      moving <= cmd_reshuffle;
+    end else if (start) begin
+      moving <= read_command.reshuffle;
     end else if (chunk_send) begin
       if (chunk == chunk_last) begin
         moving <= 1'b0;
@@ -395,12 +429,44 @@ module vxb_index_unit
   vxb_chunk_address u_chunk_address (
     .chunk       (chunk),
     .lane_number (lane_number),
+    .gen         (read_gen),
     .vd          (cmd_vd),
     .sew         (cmd_sew),
-    .old_sew     (cmd_old_sew),
-    .chunk_sew   (cmd_chunk_sew),
+    .old_sew     (read_command.old_sew),
+    .chunk_sew   (read_command.chunk_sew),
     .request     (chunk_request)
   );
+
+  // --------------------------------------------------------------------------
+  // Command order
+  // --------------------------------------------------------------------------
+
+  // The lane reads one command at a time. The next one starts in the cycle
+  // after the last read of the one before, or after the partition takes it
+  // when the lane is idle. The read pointer moves on as the reads end, so
+  // that it already names the next slot in the start cycle.
+  logic waiting;
+  logic idle;
+  logic ending;
+  logic pending;
+
+  assign idle    = !start && !reading && !tail_pending && !moving;
+  assign ending  = (start && plan_no_elements && !read_command.reshuffle)
+                || (index_read && !left_step)
+                || (chunk_send && (chunk == chunk_last));
+  assign pending = waiting || cmd_take;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start    <= 1'b0;
+      waiting  <= 1'b0;
+      read_gen <= 1'b0;
+    end else begin
+      start    <= pending && (idle || ending);
+      waiting  <= pending && !(idle || ending);
+      read_gen <= read_gen ^ ending;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Request register and zero elements
@@ -430,6 +496,7 @@ module vxb_index_unit
   // A zero element enters the response path from the registers, one cycle
   // after its decode, which keeps the range check off the buffer's counters.
   assign zero_push   = zero_returned;
+  assign zero_gen    = req_out.gen;
   assign zero_word   = req_out.dest_word;
   assign zero_offset = req_out.dest_offset;
 

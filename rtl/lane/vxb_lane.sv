@@ -14,19 +14,11 @@ module vxb_lane
   input  logic [LANE_W-1:0]                 lane_number,
   input  logic                              top_alive,
 
-  // Command register of the partition
-  input  logic                              cmd_new,
-  input  logic [REG_W-1:0]                  cmd_vd,
-  input  logic [REG_W-1:0]                  cmd_vs1,
-  input  logic [REG_W-1:0]                  cmd_vs2,
-  input  logic [SEW_W-1:0]                  cmd_sew,
-  input  logic [VL_W-1:0]                   cmd_vl,
-  input  logic                              cmd_vta,
-  input  logic                              cmd_ei16,
-  input  logic                              cmd_reshuffle,
-  input  logic [SEW_W-1:0]                  cmd_old_sew,
-  input  logic [SEW_W-1:0]                  cmd_chunk_sew,
+  // Command slots of the partition
+  input  logic                              cmd_take,
+  input  command_t [1:0]                    commands,
   output logic                              done,
+  output logic                              done_gen,
 
   // Arithmetic ports
   input  logic [READ_PORTS-1:0]             arith_rd_valid,
@@ -171,6 +163,15 @@ module vxb_lane
   // Gather plan and index unit
   // --------------------------------------------------------------------------
 
+  logic                         read_gen;
+  logic                         decode_gen;
+  logic                         start;
+  command_t                     read_command;
+  command_t                     decode_command;
+
+  assign read_command   = commands[read_gen];
+  assign decode_command = commands[decode_gen];
+
   logic                         plan_no_elements;
   logic                         plan_several_elements;
   logic [VL_W-LANE_W-1:0]       plan_last_slot;
@@ -183,10 +184,10 @@ module vxb_lane
 
   vxb_gather_plan u_plan (
     .lane_number      (lane_number),
-    .vd               (cmd_vd),
-    .sew              (cmd_sew),
-    .vl               (cmd_vl),
-    .vta              (cmd_vta),
+    .vd               (read_command.vd),
+    .sew              (read_command.sew),
+    .vl               (read_command.vl),
+    .vta              (read_command.vta),
     .no_elements      (plan_no_elements),
     .several_elements (plan_several_elements),
     .last_slot        (plan_last_slot),
@@ -205,7 +206,11 @@ module vxb_lane
   logic [NUM_BANKS-1:0]         index_blocked;
   logic [DATA_W-1:0]            read_word;
   logic                         tail_valid;
+  logic [(1<<WORD_W)-1:0]       word_busy;
+  logic                         element_read;
+  logic [WORD_W-1:0]            element_word;
   logic                         zero_push;
+  logic                         zero_gen;
   logic [WORD_W-1:0]            zero_word;
   logic [OFFSET_W-1:0]          zero_offset;
   logic                         zero_release;
@@ -217,15 +222,12 @@ module vxb_lane
     .rst_n                 (rst_n),
     .scan_en               (scan_en),
     .lane_number           (lane_number),
-    .cmd_new               (cmd_new),
-    .cmd_vd                (cmd_vd),
-    .cmd_vs1               (cmd_vs1),
-    .cmd_vs2               (cmd_vs2),
-    .cmd_sew               (cmd_sew),
-    .cmd_ei16              (cmd_ei16),
-    .cmd_reshuffle         (cmd_reshuffle),
-    .cmd_old_sew           (cmd_old_sew),
-    .cmd_chunk_sew         (cmd_chunk_sew),
+    .cmd_take              (cmd_take),
+    .read_command          (read_command),
+    .decode_command        (decode_command),
+    .read_gen              (read_gen),
+    .decode_gen            (decode_gen),
+    .start                 (start),
     .plan_no_elements      (plan_no_elements),
     .plan_several_elements (plan_several_elements),
     .plan_last_slot        (plan_last_slot),
@@ -241,10 +243,14 @@ module vxb_lane
     .bank_rdata            (bank_rdata),
     .read_word             (read_word),
     .tail_valid            (tail_valid),
+    .word_busy             (word_busy),
+    .element_read          (element_read),
+    .element_word          (element_word),
     .req_out_valid         (req_out_valid),
     .req_out               (req_out),
     .req_out_credit        (req_out_credit),
     .zero_push             (zero_push),
+    .zero_gen              (zero_gen),
     .zero_word             (zero_word),
     .zero_offset           (zero_offset),
     .zero_release          (zero_release)
@@ -262,15 +268,16 @@ module vxb_lane
   logic [ROW_W-1:0]             grant_row;
   logic                         queue_conflict;
   logic                         source_valid;
+  logic                         source_gen;
   logic [NUM_BANKS-1:0]         source_bank;
   logic [OFFSET_W-1:0]          source_offset;
   logic [LANE_W-1:0]            source_dest_lane;
   logic [WORD_W-1:0]            source_dest_word;
   logic [OFFSET_W-1:0]          source_dest_offset;
 
-  // The queue is empty when a gather starts, and it stays off for the first
-  // cycle, in which the index unit's read is decoded from the command.
-  assign grant_allowed = queue_credit && !cmd_new;
+  // The queue stays off in each start cycle, in which the index unit's read
+  // is decoded from the command slot and missing from the registered request.
+  assign grant_allowed = queue_credit && !start;
 
   vxb_request_queue #(
     .DEPTH (REQUEST_QUEUE_DEPTH)
@@ -289,6 +296,7 @@ module vxb_lane
     .grant_row          (grant_row),
     .conflict           (queue_conflict),
     .source_valid       (source_valid),
+    .source_gen         (source_gen),
     .source_bank        (source_bank),
     .source_offset      (source_offset),
     .source_dest_lane   (source_dest_lane),
@@ -317,9 +325,10 @@ module vxb_lane
     .rst_n              (rst_n),
     .scan_en            (scan_en),
     .lane_number        (lane_number),
-    .cmd_sew            (cmd_chunk_sew),
+    .gen_sew            ({commands[1].chunk_sew, commands[0].chunk_sew}),
     .granted            (granted),
     .source_valid       (source_valid),
+    .source_gen         (source_gen),
     .source_bank        (source_bank),
     .source_offset      (source_offset),
     .source_dest_lane   (source_dest_lane),
@@ -327,6 +336,7 @@ module vxb_lane
     .source_dest_offset (source_dest_offset),
     .bank_rdata         (bank_rdata),
     .zero_push          (zero_push),
+    .zero_gen           (zero_gen),
     .zero_word          (zero_word),
     .zero_offset        (zero_offset),
     .zero_release       (zero_release),
@@ -345,21 +355,24 @@ module vxb_lane
   logic [DATA_W-1:0]            dest_data;
   logic                         dest_grant;
 
+  logic                         written;
+  logic [WORD_W-1:0]            written_word;
+
   vxb_dest_write u_dest (
     .clk                   (clk),
     .rst_n                 (rst_n),
     .scan_en               (scan_en),
     .peer_alive            (top_alive),
-    .cmd_new               (cmd_new),
-    .cmd_vd                (cmd_vd),
-    .cmd_vta               (cmd_vta),
-    .cmd_reshuffle         (cmd_reshuffle),
+    .commands              (commands),
+    .start                 (start),
+    .start_gen             (read_gen),
     .plan_no_elements      (plan_no_elements),
     .plan_several_elements (plan_several_elements),
     .plan_last_slot        (plan_last_slot),
     .plan_last_word        (plan_last_word),
     .plan_tail_bytes       (plan_tail_bytes),
     .tail_valid            (tail_valid),
+    .tail_gen              (decode_gen),
     .read_word             (read_word),
     .word_in_valid         (word_in_valid),
     .word_in               (word_in),
@@ -368,8 +381,22 @@ module vxb_lane
     .dest_row              (dest_row),
     .dest_data             (dest_data),
     .dest_grant            (dest_grant),
-    .done                  (done)
+    .written               (written),
+    .written_word          (written_word),
+    .done                  (done),
+    .done_gen              (done_gen)
   );
+
+  vxb_word_pending u_pending (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .read       (element_read),
+    .read_word  (element_word),
+    .write      (written),
+    .write_word (written_word),
+    .busy       (word_busy)
+  );
+
 
   // --------------------------------------------------------------------------
   // Bank grant

@@ -28,6 +28,7 @@ module vxb_request_queue
 
   // Entry read in the previous cycle
   output logic                 source_valid,
+  output logic                 source_gen,
   output logic [NUM_BANKS-1:0] source_bank,
   output logic [OFFSET_W-1:0]  source_offset,
   output logic [LANE_W-1:0]    source_dest_lane,
@@ -36,6 +37,7 @@ module vxb_request_queue
 );
 
   typedef struct packed {
+    logic                 gen;
     logic [NUM_BANKS-1:0] bank;
     logic [ROW_W-1:0]     row;
     logic [OFFSET_W-1:0]  src_offset;
@@ -82,6 +84,7 @@ module vxb_request_queue
     end
   end
 
+  assign new_entry.gen         = port_request.gen;
   assign new_entry.bank        = NUM_BANKS'(1) << port_request.bank;
   assign new_entry.row         = port_request.row;
   assign new_entry.src_offset  = port_request.src_offset;
@@ -213,12 +216,14 @@ module vxb_request_queue
   end
 
   always_comb begin
+    source_gen         = 1'b0;
     source_offset      = '0;
     source_dest_lane   = '0;
     source_dest_word   = '0;
     source_dest_offset = '0;
     for (int index = 0; index < DEPTH; index++) begin
       if (source_slot[index]) begin
+        source_gen         = source_gen | entries[index].gen;
         source_offset      = source_offset | entries[index].src_offset;
         source_dest_lane   = source_dest_lane | entries[index].dest_lane;
         source_dest_word   = source_dest_word | entries[index].dest_word;

@@ -12,11 +12,12 @@ module vxb_response_out
   input  logic                             rst_n,
   input  logic                             scan_en,
   input  logic [LANE_W-1:0]                lane_number,
-  input  logic [SEW_W-1:0]                 cmd_sew,
+  input  logic [1:0][SEW_W-1:0]            gen_sew,
 
   // Source read granted in this cycle, and the one of the previous cycle
   input  logic                             granted,
   input  logic                             source_valid,
+  input  logic                             source_gen,
   input  logic [NUM_BANKS-1:0]             source_bank,
   input  logic [OFFSET_W-1:0]              source_offset,
   input  logic [LANE_W-1:0]                source_dest_lane,
@@ -26,6 +27,7 @@ module vxb_response_out
 
   // Zero elements of this lane's index unit
   input  logic                             zero_push,
+  input  logic                             zero_gen,
   input  logic [WORD_W-1:0]                zero_word,
   input  logic [OFFSET_W-1:0]              zero_offset,
   output logic                             zero_release,
@@ -46,6 +48,9 @@ module vxb_response_out
   logic [DATA_W-1:0] source_word;
   logic [DATA_W-1:0] element_mask;
   logic [DATA_W-1:0] element;
+  logic [SEW_W-1:0]  source_sew;
+
+  assign source_sew = gen_sew[source_gen];
 
   always_comb begin
     source_word = '0;
@@ -56,7 +61,7 @@ module vxb_response_out
 
   always_comb begin
     for (int bit_index = 0; bit_index < DATA_W; bit_index++) begin
-      element_mask[bit_index] = (bit_index < (8 << cmd_sew));
+      element_mask[bit_index] = (bit_index < (8 << source_sew));
     end
   end
 
@@ -66,9 +71,10 @@ module vxb_response_out
   // Zero elements
   // --------------------------------------------------------------------------
 
-  localparam int ZERO_ENTRY_W = WORD_W + OFFSET_W;
+  localparam int ZERO_ENTRY_W = 1 + WORD_W + OFFSET_W;
 
   logic                    zero_valid;
+  logic                    zero_head_gen;
   logic [WORD_W-1:0]       zero_head_word;
   logic [OFFSET_W-1:0]     zero_head_offset;
   logic                    zero_send;
@@ -82,10 +88,10 @@ module vxb_response_out
     .rst_n     (rst_n),
     .in_valid  (zero_push),
     .in_ready  (),
-    .in_data   ({zero_word, zero_offset}),
+    .in_data   ({zero_gen, zero_word, zero_offset}),
     .out_valid (zero_valid),
     .out_ready (zero_send),
-    .out_data  ({zero_head_word, zero_head_offset}),
+    .out_data  ({zero_head_gen, zero_head_word, zero_head_offset}),
     .count     ()
   );
 
@@ -143,11 +149,13 @@ module vxb_response_out
 
   always_comb begin
     if (source_valid) begin
+      response.gen         = source_gen;
       response.lane        = source_dest_lane;
       response.dest_word   = source_dest_word;
       response.dest_offset = source_dest_offset;
       response.data        = element;
     end else begin
+      response.gen         = zero_head_gen;
       response.lane        = lane_number;
       response.dest_word   = zero_head_word;
       response.dest_offset = zero_head_offset;

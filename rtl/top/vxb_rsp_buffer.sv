@@ -13,12 +13,14 @@ module vxb_rsp_buffer
 
   // Winning element, copied across the word
   input  logic                   write,
+  input  logic                   write_gen,
   input  logic [WORD_W-1:0]      write_word,
   input  logic [7:0]             write_mask,
   input  logic [DATA_W-1:0]      write_data,
 
   // Reshuffle collection and drain
   input  logic [SEW_W-1:0]       chunk_sew,
+  input  logic                   chunk_gen,
   input  logic                   collecting,
   output logic                   full,
   input  logic                   drain_start,
@@ -130,6 +132,8 @@ module vxb_rsp_buffer
   // --------------------------------------------------------------------------
 
   logic              fetched;
+  logic              read_gen;
+  logic              fetched_gen;
   logic [WORD_W-1:0] fetched_word;
 
   always_ff @(posedge clk) begin
@@ -146,7 +150,9 @@ module vxb_rsp_buffer
   // entries drain, so the drain's word is ORed in behind the late winner.
   always_ff @(posedge clk) begin
     read_word    <= write_word | (drain_read ? drain_word : '0);
+    read_gen     <= write_gen | (drain_read && chunk_gen);
     fetched_word <= read_word;
+    fetched_gen  <= read_gen;
   end
 
   // --------------------------------------------------------------------------
@@ -173,6 +179,7 @@ module vxb_rsp_buffer
   end
 
   always_ff @(posedge word_clk) begin
+    word_q.gen  <= fetched_gen;
     word_q.word <= fetched_word;
     word_q.data <= {high_rdata[DATA_W-RAM_W-1:0], low_rdata};
   end

@@ -10,7 +10,7 @@ module vxb_rsp_xbar
   input  logic                            rst_n,
   input  logic                            port_rst_n,
   input  logic                            scan_en,
-  input  logic [SEW_W-1:0]                sew,
+  input  logic [1:0][SEW_W-1:0]           gen_sew,
   input  logic                            collecting,
 
   // Owner lanes
@@ -24,6 +24,7 @@ module vxb_rsp_xbar
   output logic [NUM_LANES-1:0]            word_credit_ready,
   input  logic [NUM_LANES-1:0]            drain_read,
   output logic [NUM_LANES-1:0]            write,
+  output logic [NUM_LANES-1:0]            write_gen,
   output logic [NUM_LANES*WORD_W-1:0]     write_word,
   output logic [NUM_LANES*8-1:0]          write_mask,
   output logic [NUM_LANES*DATA_W-1:0]     write_data,
@@ -51,11 +52,15 @@ module vxb_rsp_xbar
   for (genvar owner = 0; owner < NUM_LANES; owner++) begin : g_owner
     logic [XBAR_RSP_W-1:0] stored_bits;
 
+    logic [SEW_W-1:0] arrival_sew;
+    logic [SEW_W-1:0] head_sew;
+
     // The element is copied into every slot of its width on arrival, so
     // that the byte mask alone places it in the buffer entry.
     always_comb begin
       arrival[owner] = xbar_rsp_t'(owner_payload[owner*XBAR_RSP_W +: XBAR_RSP_W]);
-      case (sew)
+      arrival_sew    = gen_sew[arrival[owner].gen];
+      case (arrival_sew)
         2'd0:    arrival[owner].data = {8{arrival[owner].data[7:0]}};
         2'd1:    arrival[owner].data = {4{arrival[owner].data[15:0]}};
         2'd2:    arrival[owner].data = {2{arrival[owner].data[31:0]}};
@@ -84,8 +89,10 @@ module vxb_rsp_xbar
     assign head[owner]   = stored_valid[owner] ? stored[owner] : arrival[owner];
 
     // Formed beside the arbiters, ahead of the grant
+    assign head_sew = gen_sew[head[owner].gen];
+
     always_comb begin
-      case (sew)
+      case (head_sew)
         2'd0:    head_mask[owner] = 8'b0000_0001 << head[owner].dest_offset;
         2'd1:    head_mask[owner] = 8'b0000_0011 << {head[owner].dest_offset[2:1], 1'b0};
         2'd2:    head_mask[owner] = 8'b0000_1111 << {head[owner].dest_offset[2], 2'b00};
@@ -152,22 +159,26 @@ module vxb_rsp_xbar
   // Winner toward each response buffer
   // --------------------------------------------------------------------------
 
+  logic              winner_gen  [NUM_LANES];
   logic [WORD_W-1:0] winner_word [NUM_LANES];
   logic [7:0]        winner_mask [NUM_LANES];
   logic [DATA_W-1:0] winner_data [NUM_LANES];
 
   always_comb begin
     for (int destination = 0; destination < NUM_LANES; destination++) begin
+      winner_gen[destination]  = 1'b0;
       winner_word[destination] = '0;
       winner_mask[destination] = '0;
       winner_data[destination] = '0;
       for (int owner = 0; owner < NUM_LANES; owner++) begin
         if (grant[destination][owner]) begin
+          winner_gen[destination]  = winner_gen[destination] | head[owner].gen;
           winner_word[destination] = winner_word[destination] | head[owner].dest_word;
           winner_mask[destination] = winner_mask[destination] | head_mask[owner];
           winner_data[destination] = winner_data[destination] | head[owner].data;
         end
       end
+      write_gen[destination]                   = winner_gen[destination];
       write_word[destination*WORD_W +: WORD_W] = winner_word[destination];
       write_mask[destination*8 +: 8]           = winner_mask[destination];
       write_data[destination*DATA_W +: DATA_W] = winner_data[destination];
