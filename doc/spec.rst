@@ -450,33 +450,98 @@ last command that it took was taken with COUNT_ENABLE = 1. The top samples
 COUNT_ENABLE at each acceptance and each partition when it takes a command.
 The top counts a completion when it reports it.
 
-The change adds about the flip-flops below, counted from the design before
-its RTL was written. The word counts (4 bits for up to 8
+The change adds the flip-flops below. The word counts (4 bits for up to 8
 elements a word at SEW 8) and the second old last word are most of them.
 
-====================================================  =======================  =====
-Item                                                  Derivation               Flops
-====================================================  =======================  =====
-Word counts, per lane                                 32 x 4                   128
-Second set of the destination write, per lane         5 + 8 + 64 + 9 + 1 + 4   91
-gen in the FIFOs, queue and registers, per lane       7 + 13 + 4 + 4           28
-Read and decode pointers, start and wait, per lane    4                        4
-Second slot and slot state, per partition             34 + 7 - 4               37
-Partition                                             2 x 251 + 37             539
-gen in the stages and buffer pipelines, top           8 x (6 + 1 + 8 + 3)      144
-Sequencer record, state, widths and done counts       21 + 2 + 4 + 8           35
-Top                                                   144 + 35                 179
-====================================================  =======================  =====
+====================================================  ===========================  =====
+Item                                                  Derivation                   Flops
+====================================================  ===========================  =====
+Word counts, per lane                                 32 x 4                       128
+Second set of the destination write, per lane         5 + 8 + 64 + 9 + 1 + 4 + 5   96
+gen in the FIFOs, queue and registers, per lane       7 + 13 + 4 + 4               28
+Read and decode pointers, start and wait, per lane    4                            4
+Second slot and slot state, per partition             34 + 7 - 4                   37
+Partition                                             2 x 256 + 37                 549
+gen in the stages and buffer pipelines, top           8 x (6 + 1 + 8 + 3)          144
+Sequencer record, generation, widths, done counts     21 + 1 + 4 + 8               34
+Top                                                   144 + 34                     178
+====================================================  ===========================  =====
 
 In the destination write the second set is the last word, tail bytes, old
-last word, word count and last flag, and four flags of the in-order done.
-The partition loses the registers of its single-command state (4). Each
-payload grows by one bit per lane, which adds 6 pins to the partition and 6
-wires per partition to the corridor.
+last word, word count and last flag, four flags of the in-order done and
+the number of the word being written, which the word counts need. The
+partition loses the registers of its single-command state (4), and the
+sequencer's two state flags replace two of before. Synthesis (``make
+synth-vxb_lane_pair synth-vxb_top``) of commit 6d3483f found exactly these
+counts, as the table below shows against commit bd5a57a, the last one
+before the change.
 
-The protocol models of section 14.2 run one command at a time. They do not
-cover two commands in flight, the generation bit or the wait on the word
-counts.
+=================  ============  ===========  ============  ===========
+Level              Cells before  Cells after  Flops before  Flops after
+=================  ============  ===========  ============  ===========
+``vxb_lane_pair``  14,568        17,678       4,229         4,778
+``vxb_top``        22,151        23,274       7,710         7,888
+=================  ============  ===========  ============  ===========
+
+The partition grows by 3,110 cells, most of them the word counts' adders
+and the generation multiplexers of the destination write. Its synthesized
+area grows from 7,823.8 to 8,216.1 um2, which raises the utilization of the
+frozen outline (section 16) by about 2.5 points. The partition's CI flow
+(``make ci-equiv``) on the same commit started the frozen outline at 54.8%
+utilization, against the 52% of section 2, placed it at 57% with +28.8 ps
+of setup and +1.7 ps of hold on estimated wires, and proved its placed
+netlist equal to the RTL. The placed partition passed the floorplan check.
+
+Each payload grows by one bit per lane, which adds 8 pins to the partition
+(2 on each of the four ``xbar_`` payloads) and 16 wires to the corridor cut
+beside the center. Counted on the top's synthesized netlist of commit
+6d3483f by the rule of the top's floorplan stage, the cut carries 993 wires
+against 977 before, which is 60.4% of its M4 and M6 tracks. The top's
+floorplan stage stops above 60% (section 11.3), so the top cannot be laid
+out until the corridor or that limit is settled. The top's layout was not
+run on this commit.
+
+A smoke test kept outside the repository checked the change on the RTL of
+commit 6d3483f, in the bench's simulator and in the four-state simulator,
+with the same results in both. It wrote random contents through the
+arithmetic write ports, issued its commands back to back with issue_valid
+and issue_done_ready held high, checked the order and error flag of every
+completion and the fall of issue_done_valid after each handover, and read
+every register back against a model that runs the commands one after the
+other. Streams of eight independent gathers with uniform random in-range
+indices at vl = VLMAX gave the stream rates below, with seed 1 and 12 queue
+entries.
+
+=====  ===========  ===============
+SEW    vrgather.vv  vrgatherei16.vv
+=====  ===========  ===============
+8      4.630        4.613
+16     4.536        4.536
+32     4.506        4.385
+64     4.348        4.423
+=====  ===========  ===============
+
+Over seeds 1 to 5 at SEW 32 and 64 the lowest rate was 4.096 (SEW 64,
+vrgatherei16.vv). A copy with REQUEST_QUEUE_DEPTH set to 8 gave 4.088 at the
+lowest over seeds 1 to 3 at every SEW. Streams of 60 mixed commands, among
+them dependent gathers, gathers of up to 24 elements, reserved encodings,
+vl = 0 and reshuffles to their own width, passed with eight seeds. The test
+failed a copy of the RTL without the wait on the word counts in three of the
+eight seeds, and a copy whose dispatch rule ignored the registers in all
+four seeds that it ran.
+
+The testbench's runs still expect one command at a time. Each of the twelve
+runs fails on its check that issue_ready stays low while a command runs, and
+its driver then offers the next command, which its model does not expect.
+In a copy outside the repository with that check removed and a driver that
+holds each command until the one before has completed, all twelve runs
+passed in both simulators with the figures of section 15.2, and the
+late-release run of ``make reset-skew`` passed in both with the cycles
+given there. A stream run in the
+testbench, its model of two commands in flight and the protocol models'
+coverage of them are open. The protocol models of section 14.2 run one
+command at a time, and they do not cover two commands in flight, the
+generation bit or the wait on the word counts.
 
 7 Credits
 =========
