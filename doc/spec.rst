@@ -1166,7 +1166,8 @@ The target of section 2 is therefore held at SEW 8, the case of the
 testbench's workload run, and within a gather at every SEW. The
 whole-gather rate at SEW 32 and 64 is a consequence of running one gather at
 a time. For the stream target of section 2 the block overlaps independent
-gathers (section 6.5), which the cycle model does not do.
+gathers (section 6.5), and the cycle model runs such streams as given in
+section 14.1.1.
 
 The depth sweep at 8 queue entries found REQ_STAGE_DEPTH = 10,
 RSP_STAGE_DEPTH = 15 and WORD_FIFO_DEPTH = 7 as the smallest depths that keep
