@@ -320,6 +320,37 @@ reset-skew: $(RESET_SKEW)/verilator.passed $(RESET_SKEW)/simulator.passed
 -include flow/vxb_top/stages.mk
 
 # ----------------------------------------------------------------------------
+# Partition port budgets against the top
+# ----------------------------------------------------------------------------
+# The top's final layout and parasitics with the partition's view, one
+# session a corner: the top's share of the cycle at every partition pin,
+# worst at SS and least at FF, held to the partition's [[timing.port]]
+# budgets. The check is also run on the budgets of tests/cases/, which the
+# top exceeds, where it must fail.
+PORT_BUDGET := $(BUILD)/vxb_top/port_budget
+
+port_budget_run = BUDGET_CORNER=$(1) BUDGET_DIR=$(PORT_BUDGET) BUDGET_TOP_DB=$(TOP_FINAL)/vxb_top.odb \
+                  BUDGET_TOP_SPEF=$(TOP_FINAL)/vxb_top.spef BUDGET_INSERTION=$(PAIR_VIEWS)/insertion_$(2).rpt \
+                  BUDGET_LIBS="$(3) $(call macro_libs,vxb_top) $(PAIR_VIEWS)/vxb_lane_pair_$(2).lib" \
+                  $(call run_layout,scripts/port_budget.tcl,$(PORT_BUDGET)/port_budget_$(1).log)
+
+$(PORT_BUDGET)/passed: $(TOP_FINAL)/vxb_top.odb $(PAIR_LIBS) scripts/port_budget.tcl scripts/port_budget.py \
+                       signoff/vxb_lane_pair.toml tests/cases/port_budget_exceeded.toml
+	rm -f $@ && mkdir -p $(@D)
+	$(call port_budget_run,slow,SS,$(CELL_LIBS))
+	$(call port_budget_run,fast,FF,$(CELL_LIBS_FAST))
+	! python3 scripts/port_budget.py --slow $(@D)/pins_slow.tsv --fast $(@D)/pins_fast.tsv \
+	  --config tests/cases/port_budget_exceeded.toml --report $(@D)/exceeded.rpt > /dev/null
+	grep -q "top takes" $(@D)/exceeded.rpt
+	grep -q "ring_.*fast corner" $(@D)/exceeded.rpt
+	python3 scripts/port_budget.py --slow $(@D)/pins_slow.tsv --fast $(@D)/pins_fast.tsv \
+	  --config signoff/vxb_lane_pair.toml --report $(@D)/report.rpt
+	touch $@
+
+.PHONY: port-budgets
+port-budgets: $(PORT_BUDGET)/passed
+
+# ----------------------------------------------------------------------------
 # Targets that the sign-off command does not measure
 # ----------------------------------------------------------------------------
 # The SLVT share of both final netlists, the top's outline, channels and pin
@@ -395,7 +426,7 @@ handoff-folder: handoff-vxb_lane_pair gds-vxb_top views-vxb_top
 
 # Every level from its sources to GDS, the sign-off command on the partition
 # and then on the top, and the project's own checks.
-signoff: handoff reset-skew scan-flush-vxb_lane_pair scan-flush-vxb_top xcheck flat-timing
+signoff: handoff reset-skew scan-flush-vxb_lane_pair scan-flush-vxb_top xcheck flat-timing port-budgets
 	signoff run signoff/vxb_lane_pair.toml
 	signoff run signoff/vxb_top.toml
 	$(MAKE) --no-print-directory check-targets
