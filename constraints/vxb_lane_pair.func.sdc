@@ -46,33 +46,86 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 # ----------------------------------------------------------------------------
 set core [at_mean_arrival clk_core]
 
-# Arithmetic lanes, south edge, at the top's 350 ps plus 50 ps for its south
-# band buffer and wire
-set arith_in  [get_ports -filter "direction == input"  arith_*]
-set arith_out [get_ports -filter "direction == output" arith_*]
-set_input_delay  {*}$core -max 400 $arith_in
-set_input_delay  {*}$core -min 0   $arith_in
-set_output_delay {*}$core -max 400 $arith_out
-set_output_delay {*}$core -min 0   $arith_out
+# Each bus has its own largest delay: the top's worst share at SS over the
+# four instances, plus 20 ps, rounded up to 5 ps. The top's share differs
+# from bus to bus by more than the cycle leaves over, and one figure per
+# interface would not leave the partition its own paths. Least delays
+# stay at 0.
+set core_in  [get_ports -filter "direction == input"  {arith_* lsu_* seq_* xbar_* pair_id*}]
+set core_out [get_ports -filter "direction == output" {arith_* lsu_* seq_* xbar_*}]
+set_input_delay  {*}$core -min 0 $core_in
+set_output_delay {*}$core -min 0 $core_out
 
-# Load-store unit, north edge, at the top's 400 ps plus 50 ps for the wire
-# across the top's corridor
-set lsu_in  [get_ports -filter "direction == input"  lsu_*]
-set lsu_out [get_ports -filter "direction == output" lsu_*]
-set_input_delay  {*}$core -max 450 $lsu_in
-set_input_delay  {*}$core -min 0   $lsu_in
-set_output_delay {*}$core -max 450 $lsu_out
-set_output_delay {*}$core -min 0   $lsu_out
+# Arithmetic lanes, south edge, straight to the top's ports through its
+# south band buffers
+foreach {bus delay} {
+  arith_rd_valid  510
+  arith_rd_addr   510
+  arith_wr_valid  505
+  arith_wr_addr   525
+  arith_wr_wdata  530
+} { set_input_delay {*}$core -max $delay [get_ports $bus*] }
+foreach {bus delay} {
+  arith_rd_ready  550
+  arith_rd_rvalid 545
+  arith_rd_rdata  605
+  arith_wr_ready  540
+} { set_output_delay {*}$core -max $delay [get_ports $bus*] }
 
-# Sequencer, crossbars and pair number, north edge toward the center. Each
-# hop to the top's center is one cycle over up to 400 um, and the top keeps
-# 500 ps of it on the way in and 600 ps on the way out.
-set hop_in  [get_ports -filter "direction == input"  {seq_* xbar_* pair_id*}]
-set hop_out [get_ports -filter "direction == output" {seq_* xbar_*}]
-set_input_delay  {*}$core -max 500 $hop_in
-set_input_delay  {*}$core -min 0   $hop_in
-set_output_delay {*}$core -max 600 $hop_out
-set_output_delay {*}$core -min 0   $hop_out
+# Load-store unit, north edge, straight to the top's ports across the
+# corridor
+foreach {bus delay} {
+  lsu_req_valid   540
+  lsu_req_write   545
+  lsu_req_addr    570
+  lsu_req_wdata   580
+} { set_input_delay {*}$core -max $delay [get_ports $bus*] }
+foreach {bus delay} {
+  lsu_req_ready   500
+  lsu_rsp_valid   600
+  lsu_rsp_rdata   620
+} { set_output_delay {*}$core -max $delay [get_ports $bus*] }
+
+# Sequencer, north edge toward the center
+foreach {bus delay} {
+  seq_top_alive      730
+  seq_cmd_valid      525
+  seq_cmd_vd         715
+  seq_cmd_vs1        715
+  seq_cmd_vs2        740
+  seq_cmd_sew        685
+  seq_cmd_vl         700
+  seq_cmd_vta        675
+  seq_cmd_ei16       600
+  seq_cmd_reshuffle  655
+  seq_cmd_old_sew    740
+} { set_input_delay {*}$core -max $delay [get_ports $bus*] }
+foreach {bus delay} {
+  seq_pair_alive     500
+  seq_cmd_ready      590
+  seq_done           355
+} { set_output_delay {*}$core -max $delay [get_ports $bus*] }
+
+# Request and response crossbars, north edge toward the center
+foreach {bus delay} {
+  xbar_req_out_credit   690
+  xbar_req_in_valid     660
+  xbar_req_in_payload   720
+  xbar_rsp_out_credit   665
+  xbar_word_in_valid    615
+  xbar_word_in_payload  685
+} { set_input_delay {*}$core -max $delay [get_ports $bus*] }
+foreach {bus delay} {
+  xbar_req_out_valid    650
+  xbar_req_out_payload  705
+  xbar_req_in_credit    605
+  xbar_rsp_out_valid    710
+  xbar_rsp_out_payload  765
+  xbar_word_in_credit   650
+} { set_output_delay {*}$core -max $delay [get_ports $bus*] }
+
+# The pair number is tied at the top, so its delay is nominal.
+set_input_delay {*}$core -max 500 [get_ports pair_id*]
 
 # Scan chains 0 to 3
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
@@ -87,12 +140,14 @@ set_output_delay {*}$core -min 0   $core_scan_out
 # ----------------------------------------------------------------------------
 set ring [at_mean_arrival clk_ring]
 
-# Register ring, with 3000 ps on each side of the hop to the next node
+# Register ring, one delay each way: the top's worst share, which u_pair0
+# and u_pair3 see through the die's ring ports, plus 20 ps. The ring cycle
+# of 5 ns leaves the partition over 1 ns of it.
 set ring_in  [get_ports -filter "direction == input"  ring_*]
 set ring_out [get_ports -filter "direction == output" ring_*]
-set_input_delay  {*}$ring -max 3000 $ring_in
+set_input_delay  {*}$ring -max 3900 $ring_in
 set_input_delay  {*}$ring -min 0    $ring_in
-set_output_delay {*}$ring -max 3000 $ring_out
+set_output_delay {*}$ring -max 3925 $ring_out
 set_output_delay {*}$ring -min 0    $ring_out
 
 # Scan chain 4, with the same delays as the core chains
