@@ -105,8 +105,9 @@ proc point_arrival {path pin} {
 #   setup, input:  arrival at the pin - reference
 #   hold, output:  reference - (required at the pin - uncertainty)
 #   hold, input:   arrival at the pin - reference
-# The partition's own share is the rest of the same path: its arrival at an
-# output pin, and period - required at an input pin, from the reference.
+# The partition's own share is the rest of the same path, also without
+# the uncertainty: its arrival at an output pin, and what it needs of the
+# period behind an input pin.
 set side [expr {$corner eq "slow" ? "max" : "min"}]
 
 # The uncertainties of both levels' constraints
@@ -140,7 +141,7 @@ foreach pair $pairs {
           set own [expr {$arrival - $ref}]
         } else {
           set top [expr {$arrival - $ref}]
-          set own [expr {$period - ($required - $ref)}]
+          set own [expr {$period - ($required - $ref) - $setup_uncertainty}]
         }
         set worse [expr {$worst eq "" || $top > [lindex $worst 0]}]
       } else {
@@ -149,7 +150,7 @@ foreach pair $pairs {
           set own [expr {$arrival - $ref}]
         } else {
           set top [expr {$arrival - $ref}]
-          set own [expr {$required - $ref}]
+          set own [expr {$required - $ref - $hold_uncertainty}]
         }
         set worse [expr {$worst eq "" || $top < [lindex $worst 0]}]
       }
