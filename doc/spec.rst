@@ -1000,9 +1000,9 @@ The input and output delays of the partition's ports give the part of the
 cycle spent outside the partition: the top-level wire between the partition
 pin and its driver or receiver, the top's logic on that path and the
 neighbour's budget where the path leaves the die. The budgets in force are
-those of the first derivation below, which the partition's constraints and
-its sign-off runs use. Flat timing across the hierarchy checks the paths
-through both levels whole.
+those of section 12.3, measured on the top's final layout, which the
+partition's constraints and its sign-off configuration carry. Flat timing
+across the hierarchy checks the paths through both levels whole.
 
 12.1 First derivation
 ---------------------
@@ -1080,10 +1080,227 @@ deliver well inside the 400 ps of the cycle that an output budget of
 example, ``u_pair0/xbar_rsp_out_valid[1]`` arrived at its pin 226 ps after
 the clock (*Top floorplan, placement and global route*, section 4).
 
-The top's share in the final layout has not been measured pin by pin, and
-re-deriving the budgets from the final wire lengths is open. Until then a
-partition that meets its budgets can still fail across the boundary, so
-only flat timing shows that these paths meet.
+The budgets of section 12.1 were replaced by those of section 12.3, which
+are measured on the top's final layout.
+
+12.3 Derived from the final layout
+----------------------------------
+
+``make port-budgets`` reads the top's final layout with its extracted
+parasitics and the partition's timing view, in one session at SS and one at
+FF, and measures the top's share of the cycle at every functional pin of
+the four instances. The partition's port delays count from the mean clock
+arrival at its own registers. At the top that reference is the mean of the
+early and late arrival at the instance's clock pin plus the mean insertion
+delay that the partition's view session reports. On the worst path through
+each pin the top's share is the following, without the clock uncertainty,
+which each level's check adds once.
+
+=========  ==========  ===============================================================
+Corner     Pin         Top's share
+=========  ==========  ===============================================================
+SS         Output      period less the required time at the pin, from the reference
+SS         Input       arrival at the pin, from the reference
+FF         Output      reference less the hold required time at the pin
+FF         Input       arrival at the pin, from the reference
+=========  ==========  ===============================================================
+
+At SS every share must be at most the partition's largest delay, and at FF
+at least its least delay. The check fails otherwise, and on a pin without a
+budget or a clocked path. It is run with ``make signoff``, and it fails on
+the first budgets of section 12.1, which the top exceeds. The ``arith_``
+and ``lsu_`` pins reach the die's ports through buffers alone, so their
+share is the die budget of 350 or 400 ps plus the top's port and hold
+buffers and the offset between the top's and the partition's mean register
+arrival.
+
+One figure per interface cannot describe the top. On the ``seq_`` inputs,
+for example, the top takes 736.4 ps on ``seq_top_alive``, where the
+partition needs 162.8 ps, but 552.3 ps on ``seq_cmd_valid``, where the
+partition needs 410.5 ps. Each bus therefore has its own budget. The top's
+worst share of the bus over the four instances and the partition's worst
+share of the same bus are subtracted from the period and the 30 ps of setup
+uncertainty, and the budget gives the top its share and half of the rest,
+rounded to 5 ps, so that both levels keep the same margin. The ring buses
+are taken together in each direction. The least delays stay at 0.
+
+The budgets come from the top and partition rebuilt at commit 12e3d10 on
+first budgets of the top's share at commit fc2ec48 plus 20 ps, measured by
+the script of commit 324176d. They stand in the partition's
+functional constraints and in its sign-off configuration from commit
+8069337. The memories have typical timing views only, so every figure of
+this section is an estimate. The table below gives, for each pin group and
+instance, the bus with the least margin between the budget and the top's
+share.
+
+========================  ========  ========================  ========  ==============  ===========  ===========
+Pin group                 Instance  Bus of least margin       Top (ps)  Partition (ps)  Budget (ps)  Margin (ps)
+========================  ========  ========================  ========  ==============  ===========  ===========
+``xbar_req_out`` outputs  u_pair0   ``xbar_req_out_payload``     736.8           215.9          745         +8.2
+``xbar_req_out`` outputs  u_pair1   ``xbar_req_out_valid``       625.2           277.4          655        +29.8
+``xbar_req_out`` outputs  u_pair2   ``xbar_req_out_valid``       625.3           285.1          655        +29.7
+``xbar_req_out`` outputs  u_pair3   ``xbar_req_out_valid``       608.5           277.6          655        +46.5
+``xbar_req_out`` inputs   u_pair0   ``xbar_req_out_credit``      432.8           163.6          740       +307.2
+``xbar_req_out`` inputs   u_pair1   ``xbar_req_out_credit``      693.3           163.2          740        +46.7
+``xbar_req_out`` inputs   u_pair2   ``xbar_req_out_credit``      488.6           178.4          740       +251.4
+``xbar_req_out`` inputs   u_pair3   ``xbar_req_out_credit``      636.3           183.6          740       +103.7
+``xbar_rsp_out`` outputs  u_pair0   ``xbar_rsp_out_payload``     768.5           182.4          785        +16.5
+``xbar_rsp_out`` outputs  u_pair1   ``xbar_rsp_out_valid``       704.5           236.6          730        +25.5
+``xbar_rsp_out`` outputs  u_pair2   ``xbar_rsp_out_payload``     786.0           183.9          785         -1.0
+``xbar_rsp_out`` outputs  u_pair3   ``xbar_rsp_out_valid``       725.3           229.1          730         +4.7
+``xbar_rsp_out`` inputs   u_pair0   ``xbar_rsp_out_credit``      468.0           168.3          740       +272.0
+``xbar_rsp_out`` inputs   u_pair1   ``xbar_rsp_out_credit``      690.4           161.4          740        +49.6
+``xbar_rsp_out`` inputs   u_pair2   ``xbar_rsp_out_credit``      594.0           174.1          740       +146.0
+``xbar_rsp_out`` inputs   u_pair3   ``xbar_rsp_out_credit``      677.6           175.9          740        +62.4
+``xbar_req_in`` outputs   u_pair0   ``xbar_req_in_credit``       467.5           326.5          555        +87.5
+``xbar_req_in`` outputs   u_pair1   ``xbar_req_in_credit``       446.0           328.0          555       +109.0
+``xbar_req_in`` outputs   u_pair2   ``xbar_req_in_credit``       461.1           326.1          555        +93.9
+``xbar_req_in`` outputs   u_pair3   ``xbar_req_in_credit``       454.2           317.7          555       +100.8
+``xbar_req_in`` inputs    u_pair0   ``xbar_req_in_valid``        795.1           169.5          790         -5.1
+``xbar_req_in`` inputs    u_pair1   ``xbar_req_in_valid``        698.5           177.1          790        +91.5
+``xbar_req_in`` inputs    u_pair2   ``xbar_req_in_valid``        528.8           185.6          790       +261.2
+``xbar_req_in`` inputs    u_pair3   ``xbar_req_in_payload``      711.3           161.5          765        +53.7
+``xbar_word_in`` outputs  u_pair0   ``xbar_word_in_credit``      562.1           285.1          650        +87.9
+``xbar_word_in`` outputs  u_pair1   ``xbar_word_in_credit``      482.1           278.2          650       +167.9
+``xbar_word_in`` outputs  u_pair2   ``xbar_word_in_credit``      617.0           283.5          650        +33.0
+``xbar_word_in`` outputs  u_pair3   ``xbar_word_in_credit``      533.1           279.2          650       +116.9
+``xbar_word_in`` inputs   u_pair0   ``xbar_word_in_valid``       421.1           193.8          705       +283.9
+``xbar_word_in`` inputs   u_pair1   ``xbar_word_in_valid``       641.9           193.6          705        +63.1
+``xbar_word_in`` inputs   u_pair2   ``xbar_word_in_valid``       529.2           203.4          705       +175.8
+``xbar_word_in`` inputs   u_pair3   ``xbar_word_in_payload``     696.0           198.4          730        +34.0
+``seq_`` outputs          u_pair0   ``seq_done``                 305.4           331.4          465       +159.6
+``seq_`` outputs          u_pair1   ``seq_pair_alive``           330.9           349.1          560       +229.1
+``seq_`` outputs          u_pair2   ``seq_pair_alive``           503.0           336.9          560        +57.0
+``seq_`` outputs          u_pair3   ``seq_cmd_ready``            517.5           331.6          575        +57.5
+``seq_`` inputs           u_pair0   ``seq_top_alive``            736.4           151.8          770        +33.6
+``seq_`` inputs           u_pair1   ``seq_top_alive``            647.8           146.9          770       +122.2
+``seq_`` inputs           u_pair2   ``seq_cmd_valid``            485.4           410.5          555        +69.6
+``seq_`` inputs           u_pair3   ``seq_cmd_valid``            552.3           404.5          555         +2.7
+``ring_`` outputs         u_pair0   ``ring_in_ready``          2,740.3           450.7        4,230     +1,489.7
+``ring_`` outputs         u_pair1   ``ring_out_addr``            675.7           322.4        4,230     +3,554.3
+``ring_`` outputs         u_pair2   ``ring_out_addr``            888.2           320.9        4,230     +3,341.8
+``ring_`` outputs         u_pair3   ``ring_out_valid``         4,016.2           520.1        4,230       +213.8
+``ring_`` inputs          u_pair0   ``ring_in_addr``           2,723.5           543.5        4,165     +1,441.5
+``ring_`` inputs          u_pair1   ``ring_in_valid``            868.1           473.6        4,165     +3,296.9
+``ring_`` inputs          u_pair2   ``ring_in_addr``             808.8           530.3        4,165     +3,356.2
+``ring_`` inputs          u_pair3   ``ring_out_ready``         3,903.8           366.8        4,165       +261.2
+``arith_`` outputs        u_pair0   ``arith_wr_ready``           408.7           358.5          525       +116.3
+``arith_`` outputs        u_pair1   ``arith_wr_ready``           430.2           359.0          525        +94.8
+``arith_`` outputs        u_pair2   ``arith_wr_ready``           439.6           359.7          525        +85.4
+``arith_`` outputs        u_pair3   ``arith_rd_ready``           412.5           356.9          525       +112.5
+``arith_`` inputs         u_pair0   ``arith_rd_addr``            480.3           387.8          530        +49.7
+``arith_`` inputs         u_pair1   ``arith_rd_addr``            472.3           389.5          530        +57.7
+``arith_`` inputs         u_pair2   ``arith_rd_addr``            462.1           390.1          530        +67.9
+``arith_`` inputs         u_pair3   ``arith_wr_addr``            488.7           377.6          540        +51.3
+``lsu_`` outputs          u_pair0   ``lsu_req_ready``            474.3           333.8          565        +90.7
+``lsu_`` outputs          u_pair1   ``lsu_req_ready``            509.0           341.8          565        +56.0
+``lsu_`` outputs          u_pair2   ``lsu_req_ready``            500.9           345.5          565        +64.1
+``lsu_`` outputs          u_pair3   ``lsu_req_ready``            471.8           338.1          565        +93.2
+``lsu_`` inputs           u_pair0   ``lsu_req_addr``             507.6           341.2          575        +67.4
+``lsu_`` inputs           u_pair1   ``lsu_req_addr``             526.0           342.4          575        +49.0
+``lsu_`` inputs           u_pair2   ``lsu_req_wdata``            525.2           295.1          600        +74.8
+``lsu_`` inputs           u_pair3   ``lsu_req_addr``             516.9           341.1          575        +58.1
+========================  ========  ========================  ========  ==============  ===========  ===========
+
+The table below gives the derivation of each budget, with the rest of the
+period that both levels share.
+
+========================  =========  ========  ==============  =========  ===========
+Bus                       Direction  Top (ps)  Partition (ps)  Rest (ps)  Budget (ps)
+========================  =========  ========  ==============  =========  ===========
+``xbar_req_out_payload``  output        736.8           218.0      +15.2          745
+``xbar_req_out_valid``    output        629.4           285.1      +55.5          655
+``xbar_req_out_credit``   input         693.3           183.6      +93.1          740
+``xbar_rsp_out_payload``  output        786.0           188.0       -4.0          785
+``xbar_rsp_out_valid``    output        725.3           238.8       +5.9          730
+``xbar_rsp_out_credit``   input         690.4           175.9     +103.7          740
+``xbar_req_in_credit``    output        467.5           328.0     +174.5          555
+``xbar_req_in_payload``   input         723.7           162.2      +84.1          765
+``xbar_req_in_valid``     input         795.1           189.2      -14.3          790
+``xbar_word_in_credit``   output        617.0           285.1      +67.9          650
+``xbar_word_in_payload``  input         696.0           205.9      +68.1          730
+``xbar_word_in_valid``    input         641.9           204.3     +123.8          705
+``seq_cmd_ready``         output        517.5           335.9     +116.6          575
+``seq_done``              output        305.4           341.5     +323.1          465
+``seq_pair_alive``        output        503.0           349.1     +117.9          560
+``seq_cmd_ei16``          input         707.2           164.7      +98.1          755
+``seq_cmd_old_sew``       input         653.7           149.3     +167.0          735
+``seq_cmd_reshuffle``     input         692.4           206.6      +71.0          730
+``seq_cmd_sew``           input         655.7           163.5     +150.8          730
+``seq_cmd_valid``         input         552.3           410.5       +7.2          555
+``seq_cmd_vd``            input         735.4           160.6      +74.0          770
+``seq_cmd_vl``            input         748.4           184.8      +36.8          765
+``seq_cmd_vs1``           input         763.6           148.6      +57.8          790
+``seq_cmd_vs2``           input         715.6           166.9      +87.5          760
+``seq_cmd_vta``           input         576.7           135.5     +257.8          705
+``seq_top_alive``         input         736.4           162.8      +70.8          770
+``ring_`` outputs         output      4,016.2           525.4     +428.4        4,230
+``ring_`` inputs          input       3,903.8           543.5     +522.7        4,165
+``arith_rd_rdata``        output        482.7           213.8     +273.5          620
+``arith_rd_ready``        output        438.8           358.4     +172.8          525
+``arith_rd_rvalid``       output        411.7           357.9     +200.4          510
+``arith_wr_ready``        output        439.6           359.7     +170.7          525
+``arith_rd_addr``         input         480.3           390.1      +99.6          530
+``arith_rd_valid``        input         480.0           290.4     +199.6          580
+``arith_wr_addr``         input         488.7           380.6     +100.7          540
+``arith_wr_valid``        input         447.7           296.9     +225.4          560
+``arith_wr_wdata``        input         488.1           204.4     +277.5          625
+``lsu_req_ready``         output        509.0           345.5     +115.5          565
+``lsu_rsp_rdata``         output        550.7           274.9     +144.4          625
+``lsu_rsp_valid``         output        503.0           301.7     +165.3          585
+``lsu_req_addr``          input         526.0           342.9     +101.1          575
+``lsu_req_valid``         input         504.6           348.7     +116.7          565
+``lsu_req_wdata``         input         530.1           295.1     +144.8          600
+``lsu_req_write``         input         511.1           230.3     +228.6          625
+========================  =========  ========  ==============  =========  ===========
+
+Two buses have no rest. ``xbar_req_in_valid`` at u_pair0 is reached from
+the core reset synchronizer through the top's valid gating, and
+``xbar_rsp_out_payload`` at u_pair2 runs through the response arbitration
+to a buffer macro of the far column. Their budgets split the shortfall, so
+that the top exceeds them by 5.1 and 1.0 ps, and the partition must be
+faster than it was in that run by 9.2 and 3.0 ps.
+
+12.4 Holding the budgets
+------------------------
+
+The partition rebuilt on these budgets at commit 8069337 meets them, with
+7.0 ps of setup slack and 2.4 ps of hold slack in sign-off. The top's flow,
+however, times the boundary against the partition's view and not against
+the budgets, so each rebuild of the top spends what the partition leaves.
+The top rebuilt on the first budgets took up to 135 ps more than they
+allowed, and the top rebuilt on these budgets exceeds them on the 42 pins
+below. On the ``arith_`` outputs most of it is hold padding. The top's
+hold repair for the die's least output delay of 0 put six buffers, about
+200 ps at SS, on ``arith_rd_rvalid[5]`` of u_pair0.
+
+========================  ========  =========  ========  ===========  ===========
+Bus                       Instance  Pins over  Top (ps)  Budget (ps)  Excess (ps)
+========================  ========  =========  ========  ===========  ===========
+``arith_rd_rvalid``       u_pair0           6     588.3          510         78.3
+``arith_rd_rvalid``       u_pair1           6     582.7          510         72.7
+``arith_rd_ready``        u_pair0           6     588.0          525         63.0
+``arith_wr_ready``        u_pair0           2     584.4          525         59.4
+``arith_rd_ready``        u_pair1           6     580.9          525         55.9
+``arith_wr_ready``        u_pair1           2     577.6          525         52.6
+``xbar_req_out_payload``  u_pair1           1     758.3          745         13.3
+``xbar_rsp_out_payload``  u_pair1           1     796.8          785         11.8
+``arith_rd_rdata``        u_pair0           2     624.0          620          4.0
+``lsu_req_addr``          u_pair2           1     577.6          575          2.6
+``arith_rd_addr``         u_pair3           9     531.9          530          1.9
+========================  ========  =========  ========  ===========  ===========
+
+The budgets describe one top database, the one that an ECO of the
+partition keeps. A rebuilt top must be measured again and pass
+``make port-budgets`` before the partition's sign-off speaks for it. To
+hold a rebuilt top to the budgets, its layout must be timed against them
+at the partition pins rather than against the partition's view.
+
+At FF the top gives less than the least delay of 0 on some ``arith_`` and
+``lsu_`` inputs (down to -13.7 ps on ``arith_rd_addr``) and on
+``seq_done`` (-7.9 ps), 187 pins in all. The hold margin inside the
+partition covers these pins in flat timing, which holds at +6.8 ps, but the
+least delays do not yet describe the top.
 
 13 ECO provisions
 =================
