@@ -425,11 +425,12 @@ handoff-folder: handoff-vxb_lane_pair gds-vxb_top views-vxb_top
 	cd $(HANDOFF_DIR) && ls -l vxb_lane_pair vxb_top > contents.txt && sha256sum */* > sha256.txt
 
 # Every level from its sources to GDS, the sign-off command on the partition
-# and then on the top, and the project's own checks.
-signoff: handoff reset-skew scan-flush-vxb_lane_pair scan-flush-vxb_top xcheck flat-timing port-budgets
+# and then on the top, and the project's own checks, the port budgets last.
+signoff: handoff reset-skew scan-flush-vxb_lane_pair scan-flush-vxb_top xcheck flat-timing
 	signoff run signoff/vxb_lane_pair.toml
 	signoff run signoff/vxb_top.toml
 	$(MAKE) --no-print-directory check-targets
+	$(MAKE) --no-print-directory port-budgets
 
 floorplan: floorplan-vxb_lane_pair floorplan-vxb_top
 place: place-vxb_lane_pair place-vxb_top
