@@ -1124,11 +1124,11 @@ uncertainty, and the budget gives the top its share and half of the rest,
 rounded to 5 ps, so that both levels keep the same margin. The ring buses
 are taken together in each direction. The least delays stay at 0.
 
-The budgets come from the top and partition rebuilt at commit 12e3d10 on
+The budgets come from the top and partition rebuilt at commit c3fcd62 on
 first budgets of the top's share at commit fc2ec48 plus 20 ps, measured by
-the script of commit 324176d. They stand in the partition's
+the script of commit ad41887. They stand in the partition's
 functional constraints and in its sign-off configuration from commit
-8069337. The memories have typical timing views only, so every figure of
+1045f34. The memories have typical timing views only, so every figure of
 this section is an estimate. The table below gives, for each pin group and
 instance, the bus with the least margin between the budget and the top's
 share.
@@ -1264,7 +1264,7 @@ faster than it was in that run by 9.2 and 3.0 ps.
 12.4 Holding the budgets
 ------------------------
 
-The partition rebuilt on these budgets at commit 8069337 meets them, with
+The partition rebuilt on these budgets at commit 1045f34 meets them, with
 7.0 ps of setup slack and 2.4 ps of hold slack in sign-off. The top's flow,
 however, times the boundary against the partition's view and not against
 the budgets, so each rebuild of the top spends what the partition leaves.

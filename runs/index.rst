@@ -58,7 +58,7 @@ Record                      Level           Commit    Stage        WNS (ps)  TNS
 `model_registers`_          gather path     ede55fd   cycle model  \-        \-        \-         \-        \-     \-
 `model_reshuffle`_          link protocol   c576ac4   Murphi       \-        \-        \-         \-        \-     \-
 `model_stream`_             gather path     0c3cd13   cycle model  \-        \-        \-         \-        \-     \-
-`port_budgets`_             vxb_lane_pair   8069337   sign-off     +7.0      0.0       +2.4       \-        \-     \-
+`port_budgets`_             vxb_lane_pair   1045f34   sign-off     +7.0      0.0       +2.4       \-        \-     \-
 ==========================  ==============  ========  ===========  ========  ========  =========  ========  =====  ===========
 
 Area is the cell and macro area of the level: after the stage named for

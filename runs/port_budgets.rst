@@ -8,7 +8,9 @@ which the top did not honour. ``make port-budgets`` now measures the top's
 share of the cycle at every functional partition pin on the top's final
 layout, at SS and FF, and fails where a share lies outside the partition's
 budgets. The layouts of commit fc2ec48 were measured first, and both levels
-were then rebuilt twice with budgets derived from the measurement. All
+were then rebuilt twice with budgets derived from the measurement. These rebuilds ran on the RTL of
+commit fc2ec48, before the overlapped gathers, with the constraints of the
+commits named below. All
 timing rests on the typical-only views of both memories, so every figure
 here is an estimate. The derivation and its tables are in the
 specification (*Spadebill-VXB Specification*, section 12.3).
@@ -25,7 +27,7 @@ against 500 ps and 3,900.2 ps on the ring outputs of u_pair3 against
 buffers alone, and took up to 582.9 and 596.4 ps against 400 and 450 ps.
 The check's own test runs it on these budgets on every layout, with a
 least ring input delay of 0.3 ns added (``tests/cases/``), where it must
-fail. On the layouts of commit fc2ec48 and of commit 8069337 it read::
+fail. On the layouts of commit fc2ec48 and of commit 1045f34 it read::
 
   PORT BUDGET FAIL: 3517 pins
   PORT BUDGET FAIL: 4493 pins
@@ -34,7 +36,7 @@ fail. On the layouts of commit fc2ec48 and of commit 8069337 it read::
 ===============
 
 The first budgets gave each bus the top's worst share plus 20 ps
-(commit 12e3d10). The partition rebuilt on them met them in sign-off with
+(commit c3fcd62). The partition rebuilt on them met them in sign-off with
 49.3 ps of setup slack. The top rebuilt on that partition then took up to
 135 ps more on 39 pins. The worst was ``xbar_req_in_valid`` of u_pair0,
 reached from the core reset synchronizer through the valid gating::
@@ -51,7 +53,7 @@ same path. This top was not signed off.
 3 Second budgets
 ================
 
-The budgets of commit 8069337 come from the second top and its partition.
+The budgets of commit 1045f34 come from the second top and its partition.
 For each bus they give the top its worst share and half of what the period
 leaves after both levels' worst shares and the uncertainty. Two buses had
 nothing left (``xbar_req_in_valid``, -14.3 ps, and ``xbar_rsp_out_payload``,
@@ -76,7 +78,7 @@ rebuilt builds, and the whole command on commit fc2ec48 (*Top sign-off
 runs*).
 
 =====================================  =========  =========  =========
-Figure                                 fc2ec48    12e3d10    8069337
+Figure                                 fc2ec48    c3fcd62    1045f34
 =====================================  =========  =========  =========
 Partition setup slack, sign-off        +74.5 ps   +49.3 ps   +7.0 ps
 Partition hold slack, sign-off         +7.3 ps    +7.5 ps    +2.4 ps
@@ -89,7 +91,7 @@ Pins under the least delay at FF       61         393        187
 =====================================  =========  =========  =========
 
 Electrical passed at both levels in both rebuilt builds. Flat timing in
-shift mode read +767.6 ps of setup and +6.8 ps of hold at commit 8069337.
+shift mode read +767.6 ps of setup and +6.8 ps of hold at commit 1045f34.
 
 5 Open
 ======
