@@ -52,14 +52,24 @@ module vxb_rsp_xbar
   for (genvar owner = 0; owner < NUM_LANES; owner++) begin : g_owner
     logic [XBAR_RSP_W-1:0] stored_bits;
 
-    logic [SEW_W-1:0] arrival_sew;
-    logic [SEW_W-1:0] head_sew;
+    logic [1:0][SEW_W-1:0] owner_sew;
+    logic [SEW_W-1:0]      arrival_sew;
+    logic [SEW_W-1:0]      head_sew;
+
+    // Each owner keeps its own copy of both widths beside its stage, one
+    // edge behind the sequencer's, because the sequencer's pair would fan
+    // out across the whole center onto the late arrival path. A command's
+    // first response reaches the top several edges after its dispatch, so
+    // no response sees the copy before it has caught up.
+    always_ff @(posedge clk) begin
+      owner_sew <= gen_sew;
+    end
 
     // The element is copied into every slot of its width on arrival, so
     // that the byte mask alone places it in the buffer entry.
     always_comb begin
       arrival[owner] = xbar_rsp_t'(owner_payload[owner*XBAR_RSP_W +: XBAR_RSP_W]);
-      arrival_sew    = gen_sew[arrival[owner].gen];
+      arrival_sew    = owner_sew[arrival[owner].gen];
       case (arrival_sew)
         2'd0:    arrival[owner].data = {8{arrival[owner].data[7:0]}};
         2'd1:    arrival[owner].data = {4{arrival[owner].data[15:0]}};
@@ -89,7 +99,7 @@ module vxb_rsp_xbar
     assign head[owner]   = stored_valid[owner] ? stored[owner] : arrival[owner];
 
     // Formed beside the arbiters, ahead of the grant
-    assign head_sew = gen_sew[head[owner].gen];
+    assign head_sew = owner_sew[head[owner].gen];
 
     always_comb begin
       case (head_sew)
