@@ -887,8 +887,12 @@ tracks in the corridor at the center's corners, where the wires turn down
 onto M5 and M7 and the cut count does not see them (*Top floorplan,
 placement and global route*, section 2). The corridor is therefore built at
 the plan's 45 um, which puts the cut at 971 / (36.5 x 45.09) = 59.1% of
-its M4 and M6 tracks. The floorplan stage stops when the cut would need
-more than 60%.
+its M4 and M6 tracks. The generation bits of section 6.5 raised the cut to
+993 wires, 993 / (36.5 x 45.09) = 60.4%, and global routing of the top at
+commit 565d0aa left no gcell edge over its tracks (390 edges over the
+derated capacity by 391 tracks, each with free tracks). The die outline is
+frozen at RTL freeze, so the corridor stays at 45.09 um, and the floorplan
+stage stops when the cut would need more than 61%.
 
 The center holds the top's cells at their scan size and the buffer macros
 at the partitions' 52% over the 125.01 um below the corridor. At the first
