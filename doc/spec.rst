@@ -244,9 +244,10 @@ index reads span S cycles it takes C = S + 16 cycles from acceptance to the
 rise of issue_done_valid (ISSUE_TO_INDEX, S - 1 cycles of index reads, 12
 cycles of path and WRITE_TO_DONE). Two commands can be in flight (section
 6.5). An independent gather starts in each lane in the cycle after that
-lane's last index read of the gather before it, so a stream of independent
-gathers pays the fill and drain once and runs at the rate of the index reads
-within a gather. A gather that depends on the one before waits for it, and
+lane's last index read of the gather before it. A stream of independent
+gathers whose index reads span at least 18 cycles each therefore pays the
+fill and drain once and runs at the rate of the index reads within a gather
+(section 6.5). A gather that depends on the one before waits for it, and
 runs as one alone.
 
 The rate target applies to the whole-gather rate, which is the rate figure
@@ -358,7 +359,22 @@ that is independent of the running one is sent to the partitions at once,
 and each lane starts its index reads in the cycle after its own last index
 read of the running gather. The running gather drains while the next one
 fills the path, so a stream of independent gathers pays the fill and drain
-of section 6.3 once.
+of section 6.3 once, as long as each gather's index reads span at least 18
+cycles.
+
+A third command is accepted only after the first one has been handed over.
+With issue_done_ready held high, the first index read of a gather therefore
+comes at the earliest at R + S + 18, where R is the first index read of the
+gather two ahead of it, whose reads span S cycles. That gather's completion
+rises S + 13 edges after R (C = S + 16, less ISSUE_TO_INDEX), and the
+handover, acceptance, dispatch, take and start cycle add 5. The gather in
+between ends its reads at R + 2S - 1 at the earliest, so with gathers of
+equal S below 18 the lanes read no index for 18 - S cycles after every
+second gather. The stream rate figure is taken at vl = VLMAX, where S is at
+least 32. In a copy of the smoke test described below, run in the bench's
+simulator on commit b41b50b, eight independent gathers at SEW 64 with
+uniform random indices took 157 cycles at vl = 64 (3.26 elements per cycle)
+and 471 cycles at vl = 256 (4.35).
 
 The sequencer keeps the newest command in its issue register, which is also
 the broadcast payload, and a record of the older one with the fields that
@@ -380,10 +396,18 @@ Unit                Generation taken from      Fields used
 ==================  =========================  ====================================================
 Index unit, reads   The lane's read pointer    vs1, SEW, ei16, vl, vta, vd and the reshuffle fields
 Index unit, decode  The read being decoded     vs2, SEW, ei16
-Response output     The queued request         SEW, for the element's width
-Response crossbar   The response               SEW, for the element's copies and byte mask
+Zero element        The index read             None, the zero element buffer keeps the generation
+Response output     The queued request or the  SEW, or the chunk width u of a reshuffle
+                    zero element
+Response crossbar   The response               SEW or u, from the sequencer's copy
 Destination write   The word                   vd, vta, last word, tail bytes and old last word
 ==================  =========================  ====================================================
+
+The top has no command slots. The sequencer keeps the SEW of each
+generation, or u for a reshuffle, from the dispatch of its command until the
+next dispatch of the same generation, which comes after that command's
+handover. The response crossbar reads the width of each response from this
+copy.
 
 The held command is dispatched when it is independent of the older one, and
 otherwise when every lane has finished the older one. The table below gives
@@ -419,26 +443,50 @@ command slot rather than from the index unit's registered request, and the
 lane's request queue is held off (section 8). A command without elements in
 the lane ends its reads in its start cycle.
 
+A first read that is not made in the start cycle, because it waits for a
+request credit or for its word count or because its bank is taken, is
+loaded into the registered request at the end of the start cycle and made
+from there, where the queue sees it as any other index read. The queue is
+held off in the start cycle alone.
+
 The response buffer keeps one entry per destination word, and both commands
 share it. Each lane therefore counts, for each of its 32 words of vd, the
 elements whose index it has read and which it has not yet written to its
-bank. An index read for the first element of word k waits until the count
-of word k is 0. A lane enters word k of a command only after all its reads
-of the command before, so the count then holds elements of the command
-before alone, and the wait ends when that command's word k is complete in
-the lane. No element ever finds its buffer entry in use by the other
-command, and stale bytes of the command before reach vd only as they do
-between single gathers (section 5). Reshuffle words do not enter the
-counts, because a reshuffle runs alone.
+bank. An index read for the first element of word k waits until the count of
+word k is 0. While it waits, the read asks for no bank, so it is neither
+granted nor higher-ranked traffic for the queue and its conflict counter.
+The elements that the count waits for can therefore take every bank,
+including the one that the waiting read will use. A lane enters word k of a
+command only after all its reads of the command before, so the count then
+holds elements of the command before alone, and the wait ends when that
+command's word k is complete in the lane. No element ever finds its buffer
+entry in use by the other command, and stale bytes of the command before
+reach vd only as they do between single gathers (section 5). Reshuffle words
+do not enter the counts, because a reshuffle runs alone.
+
+The owner's start cycle can hold a queued request of the command before
+for one cycle. An element meets at most one such cycle, because a third
+command is accepted only after the first one's handover, so without
+conflicts an element of overlapped gathers reaches vd at most 13 cycles
+after its index read, within the bound of section 2. A single gather is
+not affected, because every lane's start cycle comes before its first
+request reaches an owner. The latency figure is taken on single gathers
+(*Spadebill-VXB Interface*, section 4.5), and the latency run of the
+testbench copy described at the end of this section gave 12 cycles at
+every SEW and both index widths on commit b41b50b, in both simulators.
 
 Each lane counts its written words per generation and raises seq_done once
 per command, for one cycle, in the order of dispatch. A command that
 finishes in a lane before the older one waits there for it. A partition
 frees slot g when both its lanes have reported generation g, and its command
-ready shows a free slot. The sequencer counts the done pulses of each lane
-for the dispatched commands that it holds, and reports the oldest command
-once every lane has reported it. issue_done_valid falls for at least one
-cycle after each handover, so two completions never merge into one.
+ready shows a free slot. Its lanes can still hold requests of generation g
+as owners at that point, and their responses take the element width from
+slot g, so the slot is written again only after every lane of the block has
+reported g (*Spadebill-VXB Interface*, section 8.3). The sequencer counts
+the done pulses of each lane for the dispatched commands that it holds, and
+reports the oldest command once every lane has reported it. issue_done_valid
+falls for at least one cycle after each handover, so two completions never
+merge into one.
 
 A core reset clears both slots, both generation bits, the word counts and
 the sequencer's records at both levels. The commands in flight are
@@ -463,18 +511,20 @@ Read and decode pointers, start and wait, per lane    4                         
 Second slot and slot state, per partition             34 + 7 - 4                   37
 Partition                                             2 x 256 + 37                 549
 gen in the stages and buffer pipelines, top           8 x (6 + 1 + 8 + 3)          144
-Sequencer record, generation, widths, done counts     21 + 1 + 4 + 8               34
+Sequencer record, generation, widths, done counts     21 + 1 + 4 + (16 - 8)        34
 Top                                                   144 + 34                     178
 ====================================================  ===========================  =====
 
 In the destination write the second set is the last word, tail bytes, old
-last word, word count and last flag, four flags of the in-order done and
-the number of the word being written, which the word counts need. The
-partition loses the registers of its single-command state (4), and the
-sequencer's two state flags replace two of before. Synthesis (``make
+last word, word count and last flag, four flags of the in-order done and the
+number of the word being written, which the word counts need. The partition
+loses the registers of its single-command state (4), and the sequencer's two
+state flags replace two of before. Each lane's done count at the sequencer
+takes 2 bits, for none, the older or both commands reported, and these 16
+bits replace the 8 done flags of before. Synthesis (``make
 synth-vxb_lane_pair synth-vxb_top``) of commit 6d3483f found exactly these
-counts, as the table below shows against commit bd5a57a, the last one
-before the change.
+counts, as the table below shows against commit bd5a57a, the last one before
+the change.
 
 =================  ============  ===========  ============  ===========
 Level              Cells before  Cells after  Flops before  Flops after
@@ -542,6 +592,37 @@ testbench, its model of two commands in flight and the protocol models'
 coverage of them are open. The protocol models of section 14.2 run one
 command at a time, and they do not cover two commands in flight, the
 generation bit or the wait on the word counts.
+
+The answers to the review of the overlap (*Spadebill-VXB Design Review*,
+section 6) changed no RTL. They were checked on commit b41b50b, whose RTL is
+that of commit 565d0aa, with two tests kept outside the repository. The
+first is the testbench copy above, whose twelve runs passed in the bench's
+simulator and whose latency run also passed in the four-state simulator.
+The second is the smoke test above with the review's cases added and a
+monitor that fails when a lane's queue is granted a bank that an access of
+ranks 1 to 5 takes in the same cycle. Its cases are listed below, and each
+passed in both simulators with the same cycle counts.
+
+==========  =====================================================  ====================================
+Row         Case                                                   Result
+==========  =====================================================  ====================================
+R20         (v8, v2, v1) then (v9, v3, v6), SEW 64, vl = 1,        Both complete. In lane 0 the first
+            index 0, accepted at N and N+3                         read of the second waits on word 0
+                                                                   and asks for no bank, and the queue
+                                                                   takes bank 2 for the element of the
+                                                                   first 2 cycles later
+R22         As R20 with the second's indices in v5                 Both complete, no bank taken twice
+R23         (v12, v2, v1) at SEW 64 and vl = 8, then (v13, v12,    C = 455, as when the first is handed
+            v3) at SEW 8 and vl = 2048, accepted 20 edges later,   over before the second is accepted.
+            issue_done_ready low for 30 cycles after each rise     The first rose 17 edges after its
+                                                                   acceptance
+R23         A gather as above, then a reshuffle of v15 from 64     C = 115, as in section 6.4
+            to 32 bits accepted 20 edges later
+==========  =====================================================  ====================================
+
+Every register was read back against a model that runs the commands one
+after the other. A copy of the RTL whose queue does not see the registered
+index request failed the monitor in these cases and in a stream at SEW 8.
 
 7 Credits
 =========
@@ -630,9 +711,12 @@ Rank  Access
 
 The arithmetic lanes present distinct banks, so ranks 1 and 2 never compete.
 A bank is free for the queue when no access of ranks 1 to 5 asks for it in
-that cycle. The index unit's read counts from its registered request. At most
-one source read is granted per lane and cycle, and only while a response
-credit is left after the zero element sent in that cycle, if any (section 7).
+that cycle. The index unit's read counts from its registered request. An
+index read that waits for a request credit or for its word count (section
+6.5) is not in that request and asks for no bank, so it is not a rank 5
+access for the queue or for the conflict counter. At most one source read is
+granted per lane and cycle, and only while a response credit is left after
+the zero element sent in that cycle, if any (section 7).
 
 The queue has no bypass. A request written into the queue at edge 4 can be
 granted at the earliest in the following cycle, and its bank read is then
@@ -640,7 +724,9 @@ captured at edge 5, as in the stage table. The queue is also held off in
 each start cycle of the lane's index unit (section 6.5), in which the first
 read of a command is decoded from its command slot and is not yet in the
 registered request that the queue sees. Requests of the command before may
-then be waiting in the queue, and they lose that cycle.
+then be waiting in the queue, and they lose that cycle. A first read that is
+not made in its start cycle is made from the registered request, which the
+queue sees, so no other cycle is held off.
 
 The source request grant is a one-cycle loop. The queue's valid and bank
 fields select the oldest entry whose bank is free, the selection drives the
