@@ -904,26 +904,27 @@ for the north and south bands. Each 70 um lane column holds a bank pair of
 The corridor is sized at its fullest cut, beside the center on the west side,
 where the wires of two partitions and the west-edge interfaces pass. The
 plan's 1,150 wires are an estimate made before the payloads were fixed. The
-final port lists give the counts below, where one partition sends 441 wires
-to the center (400 of ``xbar_``, 40 of ``seq_`` and ring_alive). The flow
+final port lists give the counts below, where one partition sends 449 wires
+to the center (408 of ``xbar_``, 40 of ``seq_`` and ring_alive). The
+generation bit of section 6.5 added 8 of the ``xbar_`` wires. The flow
 counts the nets at the cut itself and checks the corridor against that
 count (section 11.3).
 
 ====================================================  =====
 Wires                                                 Count
 ====================================================  =====
-One partition to the center                           441
-West cut: u_pair0 and u_pair1                         882
+One partition to the center                           449
+West cut: u_pair0 and u_pair1                         898
 West cut: ring from u_pair1 to the top node           27
 West cut: ring from u_pair3 to ring_out               27
 West cut: issue ports                                 39
 West cut: scan of the top, u_pair2 and u_pair3        30
 West cut: resets, scan_en, test_mode, ring gate       5
-West cut, total                                       1,010
-Center opening: four partitions                       1,764
+West cut, total                                       1,026
+Center opening: four partitions                       1,796
 Center opening: ring to and from the top node         54
 Center opening: issue, top scan, resets and test      54
-Center opening, total                                 1,872
+Center opening, total                                 1,904
 ====================================================  =====
 
 11.3 As built
@@ -1060,7 +1061,7 @@ Level           Edge   Pins   Ports
 ``vxb_top``     West   149    ``issue_`` 39, ``ring_`` 54, clocks, resets and test 56
 ``vxb_top``     East   0      none
 Partition       South  614    ``arith_``
-Partition       North  797    ``lsu_`` 284, ``xbar_`` 400, ``seq_`` 40, ``ring_`` 55, clocks, resets, test and ``pair_id`` 18
+Partition       North  805    ``lsu_`` 284, ``xbar_`` 408, ``seq_`` 40, ``ring_`` 55, clocks, resets, test and ``pair_id`` 18
 Partition       East   0      none
 Partition       West   0      none
 ==============  =====  =====  ==============================================================
@@ -1417,7 +1418,11 @@ The base revision keeps three things for it.
 Because ready is registered and never depends on valid, the ECO must lower
 ready one cycle ahead, before the addresses of the forced cycle are known.
 Which read ports it lowers (the one that will use the bank, or all three of
-the lane) is settled with the ECO's own design.
+the lane) is settled with the ECO's own design. In a start cycle of the
+lane's index unit (section 6.5) the base holds every queue grant off, and
+the forced grant must yield to that hold-off as well, because the first read
+decoded from the command slot is not seen by the queue and may use the same
+bank.
 
 14 Performance and protocol models
 ==================================
@@ -2083,9 +2088,9 @@ full ring (*Testbench, coverage and mutants on RTL*, sections 3 and 4).
 =============
 
 The RTL was frozen at commit 1386f39 (Drop the arbiters' constant priority
-bit), and it has been changed once since, for the reshuffle (below). The
-runs below stand on commit 1386f39, either on the RTL itself or on netlists
-synthesized from it.
+bit), and it has been changed twice since, for the reshuffle and for
+overlapped gathers (below). The runs below stand on commit 1386f39, either
+on the RTL itself or on netlists synthesized from it.
 
 .. list-table::
    :header-rows: 1
@@ -2178,6 +2183,16 @@ time scan_en on each domain's own clock (*Top rebuilt after the
 reshuffle*). The partition routed with no violation at +68.9 ps of setup at
 SS and +6.8 ps of hold at FF, the top at +21.8 ps and +7.4 ps, and flat
 timing across both levels read +22.7 ps and +7.6 ps in func mode.
+
+Commit 565d0aa changed the RTL of both levels again, to overlap independent
+gathers (section 6.5) for the stream rate target of section 2, and the
+change was reviewed (*Spadebill-VXB Design Review*, section 6). Synthesis of
+both levels, the partition's CI flow with its equivalence proof and the
+smoke test of section 6.5 were run on it. The testbench's twelve runs pass
+only in a copy that issues one command at a time. The top's floorplan stage
+was not run, because the corridor cut of 993 wires is above its limit, so
+no layout, flat timing or sign-off run stands on this RTL. The answers to
+the review's rows R20 to R33 left the RTL as it was.
 
 The outline joins the sign-off targets at freeze. It is that of the top as
 routed (section 11.3): die and core of ``vxb_top`` 635.256 x 170.100 um
