@@ -348,12 +348,12 @@ block holds no command, or holds one command that every partition has taken
 or that completes without dispatch (a reserved encoding, vl = 0 or a
 reshuffle to its own width). issue_ready is registered and never depends on
 issue_valid or the offered fields. It falls at the acceptance edge. For a
-command accepted at edge N while no other is held, it rises again at N+2
-when the command is dispatched, so that the next command can be accepted at
-N+3, and at N+1 when the command completes without dispatch. With two
-commands held it rises at the edge at which the older one's completion is
-handed over (issue_done_valid and issue_done_ready both 1), or later if the
-newer one has not yet been taken by every partition.
+command accepted at edge N while no other is held, it rises again at N+2,
+when every partition has taken the command, so that the next command can be
+accepted at N+3, and at N+1 when the command completes without dispatch.
+With two commands held it rises at the edge at which the older one's
+completion is handed over (issue_done_valid and issue_done_ready both 1), or
+later if the newer one has not yet been taken by every partition.
 
 A held gather is independent of the older command when neither of them is a
 reshuffle and no register written by one is read or written by the other.
@@ -361,10 +361,11 @@ That is, its vd is not the older vd, vs2 or an index register, and the older
 vd is not its vs2 or an index register. Both registers of a two-register
 index group count. An independent gather is dispatched at the edge after
 its acceptance, as if it were alone. Any other command that needs the lanes
-waits until every lane has finished the older command, and is then
-dispatched at the edge at which the older command's issue_done_valid rises,
-whether or not the older completion has been handed over. It then runs as a
-command accepted one edge earlier. A held command that completes without
+waits until every lane has finished the older command. It is dispatched at
+the later of two edges, the edge at which the older command's
+issue_done_valid rises, whether or not that completion has been handed over,
+and the edge after its own acceptance. It then runs as a command accepted
+one edge before its dispatch. A held command that completes without
 dispatch does not wait. Its issue_done_valid rises at the edge after its
 acceptance when it is alone, and otherwise at the edge after the older
 command's handover.
@@ -372,9 +373,11 @@ command's handover.
 Each lane reads the indices of an independent gather after its own last
 index read of the older gather, one edge later at the earliest, and before
 it reads an index for word k of vd it waits until every element of word k of
-the older gather has been written in that lane. Every element keeps the
-latency of section 4.5 from its index read. The results of two commands in
-flight are those of running them one after the other.
+the older gather has been written in that lane. Every element takes the path
+of a single gather from its index read, apart from at most one cycle that
+the owner's start of the newer command can add (*Spadebill-VXB
+Specification*, section 6.5). The results of two commands in flight are
+those of running them one after the other.
 
 issue_done_valid rises when every lane has written its last element of the
 oldest command to its bank, and it falls for at least one cycle after every
@@ -527,18 +530,21 @@ COUNTER3  Lane 2k+1 conflict cycles  Gathers completed with error
 ========  =========================  =============================================================
 
 A source read is a bank read granted to a queued gather or reshuffle
-request. A conflict cycle is a cycle in which the lane's queue may grant and at least one valid
-queue entry finds its bank asked for by higher-ranked traffic, whether or not
-another entry is granted. The queue may grant when a response credit is left
-after the zero element sent in that cycle, if any, and the cycle is not a
-start cycle of the lane. A start cycle is the first cycle of a command in
-the lane. It begins at the later of two edges, the edge at which the
-partition takes the command and the edge at which the lane's reads of the
-command before end. Those end with the bank's capture of the last index,
-tail or chunk read, or, for a command without elements in the lane, at the
-end of its own start cycle. Higher-ranked traffic is an
+request. A conflict cycle is a cycle in which the lane's queue may grant and
+at least one valid queue entry finds its bank asked for by higher-ranked
+traffic, whether or not another entry is granted. The queue may grant when a
+response credit is left after the zero element sent in that cycle, if any,
+and the cycle is not a start cycle of the lane. A start cycle is the first
+cycle of a command in the lane. It begins at the later of two edges, the
+edge at which the partition takes the command and the edge at which the
+lane's reads of the command before end. Those end with the bank's capture of
+the last index, tail or chunk read, or, for a command without elements in
+the lane, at the end of its own start cycle. Higher-ranked traffic is an
 arithmetic access accepted at the previous edge, the head of the load-store
-queue, a destination word write and the lane's next index or tail read.
+queue, a destination word write and the lane's next index or tail read. An
+index read that waits for a request credit, or for the elements of the older
+command in its word of vd (section 4.4), asks for no bank and is not
+higher-ranked traffic.
 
 A crossbar loss is counted for a source lane (or owner lane) whose stage
 head, or whose arrival when its stage is empty, asks for an owner (or
@@ -758,7 +764,12 @@ a read when the read returns the written data.
    * - CONTROL write of COUNT_ENABLE and a gather
      - A gather accepted after the edge at which ring_out_valid of the write
        is sampled uses the new value at every level. An earlier gather may
-       use either value.
+       use either value. While two commands are in flight, the events of the
+       older one after the newer one was taken, and its completion at the
+       top, are counted with the newer one's value (section 5.3), so the
+       older command's events can be split between the two values. Exact
+       counts of two commands in flight need COUNT_ENABLE steady from the
+       acceptance of the older one to the completion of the newer one.
    * - SNAPSHOT write and a COUNTERn read
      - A COUNTERn read that enters the node after a CONTROL read has
        returned SNAPSHOT = 0, both following a SNAPSHOT write made while
@@ -862,6 +873,16 @@ edge at which the partition takes a command into its last free slot, and
 rises again at the edge after both lanes have raised seq_done for the older
 command. For a reshuffle the partition ignores seq_cmd_vs1, seq_cmd_vs2,
 seq_cmd_vl, seq_cmd_vta and seq_cmd_ei16.
+
+A free slot does not mean that the partition holds nothing of its last
+command. Slot g frees once both lanes have reported generation g as
+destinations, while the lanes can still hold queued requests of generation g
+from other lanes as owners, and their responses take the element width from
+slot g. The top therefore sends a command of generation g only after every
+lane of the block has reported the command of generation g before it. The
+sequencer keeps this rule because it accepts no third command before the
+older command's handover. A testbench that drives the partition alone must
+keep the same rule.
 
 Each lane raises seq_done for one cycle per command, in the order in which
 the partition took the commands, so that two commands can give high
