@@ -142,9 +142,13 @@ The design answers six findings in its own way, as listed below.
        word's later writes, and the tail bytes are merged in the destination
        lane.
    * - R4
-     - One gather runs at a time. issue_ready stays low from acceptance until
-       the completion is handed over, so the case cannot arise for any pair
-       of gathers, and the response buffer needs no generation bit.
+     - The block holds up to two commands, and independent gathers overlap
+       (*Spadebill-VXB Specification*, section 6.5). Every request, response
+       and word carries the generation bit of its command, and a lane reads
+       no index of word k of vd until its elements of word k of the older
+       command are written, so no element finds its response buffer entry in
+       use by the other command. Any other pair of commands runs one after
+       the other.
    * - R7
      - Each level also reports that it is out of reset to the other
        (seq_pair_alive, seq_top_alive, ring_alive), and a receiver gives out
@@ -325,8 +329,10 @@ below is derived from the documents. A is the older and B the newer command,
 registers are given as (vd, vs2, vs1), and a section without a title is one
 of the specification. Rows R20 to R33 are faults, where the specification is
 wrong or silent, and rows R34 to R48 are cases that it handles, with the rule
-that answers each. No recorded run has two commands in flight, so most rows
-are still to be covered.
+that answers each. No recorded run has two commands in flight. The answers to
+R20 to R33 changed no RTL, and the runs named in their last column are those
+of tests kept outside the repository (*Spadebill-VXB Specification*, section
+6.5).
 
 .. list-table::
    :header-rows: 1
@@ -351,7 +357,11 @@ are still to be covered.
        never returns to 0 and both commands hang. Section 6.5 must state
        that a waiting read asks for no bank and is not higher-ranked traffic
        for the conflict count (*Spadebill-VXB Interface*, section 5.3).
-     - To be covered by a testbench run of this pair.
+     - The RTL already asks for no bank while the read waits, in the start
+       cycle and after it, and the queue's bank-free rule and conflict count
+       see only the registered request. Stated in sections 6.5 and 8 and in
+       the interface (section 5.3). The pair ran to completion in both
+       simulators, and the waiting read let the queue take bank 2.
    * - R21
      - The generation bit at the corridor cut. Four payloads grow by one bit
        per lane (``xbar_req_out``, ``xbar_req_in``, ``xbar_rsp_out`` and
@@ -382,7 +392,11 @@ are still to be covered.
        cycle. The specification must say that a waiting first read is taken
        from the registered request, or that the start cycle moves to the
        cycle of the first read. The conflict count depends on the same rule.
-     - To be covered.
+     - The RTL loads a first read that misses its start cycle into the
+       registered request, which the queue sees, so the queue is held off in
+       the start cycle alone. Stated in sections 6.5 and 8. The pair ran in
+       both simulators with a monitor of banks taken twice, which a copy of
+       the RTL whose queue ignores that request fails.
    * - R23
      - A dependent command accepted after the older completion has risen.
        A (v8, v2, v1) at SEW 64 and vl = 8 is accepted at N, and its
@@ -395,7 +409,10 @@ are still to be covered.
        if accepted at N+16. A reshuffle behind A meets the same rule. It
        should dispatch at the later of that edge and the edge after
        acceptance.
-     - To be covered.
+     - The RTL's sequencer already dispatches at the later of the two edges.
+       The interface (section 4.4) now says so. A dependent gather and a
+       reshuffle accepted after the older completion rose, with
+       issue_done_ready held low, gave the C of each alone (section 6.5).
    * - R24
      - A partition's free slot while its lanes still own requests of that
        generation. During A (generation 0, SEW 8, vl = 2048) lanes 0 and 1
@@ -411,8 +428,9 @@ are still to be covered.
        output would use for A's requests. Section 8.3 must add that a
        command for slot g is sent only after every lane of the block has
        reported generation g.
-     - To be covered by the partition-level testbench, which does not exist
-       yet.
+     - Rule added to the interface (section 8.3), with its reason in section
+       6.5. A partition-level testbench, which does not exist yet, must keep
+       it.
    * - R25
      - The link protocol of two commands in flight has no model. The
        generation bit, the shared buffer entries, the word counts and the
@@ -454,7 +472,11 @@ are still to be covered.
        (section 4.4) says every element keeps its latency. An element meets
        at most one start cycle, so the bound of 16 still holds. The
        specification should count the start cycle as a conflict or give 13.
-     - To be covered.
+     - Section 6.5 gives at most 13 cycles in overlap and 12 for a single
+       gather, and the interface (section 4.4) allows the one cycle. The
+       latency run of the testbench copy on commit b41b50b printed
+       gather_latency_cycles 12 in both simulators. The 13 cycles are
+       derived and not measured.
    * - R28
      - Streams of short gathers. A third command is accepted only after the
        first one's handover, so a gather's first read comes R + S + 18 after
@@ -466,7 +488,9 @@ are still to be covered.
        so it is not affected. Sections 6.3 and 6.5 say without condition
        that a stream pays the fill and drain once, and should give the
        condition S of at least 18.
-     - To be covered.
+     - Condition of 18 cycles and its derivation in sections 6.3 and 6.5.
+       A copy of the smoke test of section 6.5 gave 3.26 elements per cycle
+       at vl = 64 and 4.35 at vl = 256, both at SEW 64.
    * - R29
      - COUNT_ENABLE between two commands. A is accepted with COUNT_ENABLE =
        1, a CONTROL write of 0 is sampled at ring_out, and B is accepted
@@ -479,7 +503,7 @@ are still to be covered.
        (section 7) says an earlier gather uses either value. The row should
        say so, and exact counts hold only with COUNT_ENABLE steady over both
        commands.
-     - To be covered.
+     - Interface, section 7 (row of COUNT_ENABLE). Documents only.
    * - R30
      - Done counts at the sequencer. Lane 0 reports A at W and B at W+3, and
        lane 7 reports A at W+20. Between W+3 and W+20 the sequencer must
@@ -487,7 +511,10 @@ are still to be covered.
      - Low
      - Each lane needs three states (none, the older, both), 16 flip-flops
        for eight lanes, where the cost table of section 6.5 counts 8.
-     - To be covered by synthesis of the changed RTL.
+     - The RTL keeps 2 bits per lane (16 flip-flops), which replace the 8
+       done flags of before, so the table's net 8 stands. Its derivation now
+       shows both. Synthesis of commit 6d3483f found the table's 178
+       flip-flops at the top (section 6.5).
    * - R31
      - The ECO's forced grant in a start cycle. Lane 3's oldest queued
        request of A reaches 16 cycles of waiting in lane 3's start cycle of
@@ -499,7 +526,9 @@ are still to be covered.
        queue. If the hold-off wins, a read port has dropped ready for
        nothing. Section 13 should name the start cycle and the ECO's design
        choose between them.
-     - To be covered by the ECO's testbench patch.
+     - Section 13 now states the base's side, in which the start-cycle
+       hold-off wins over the forced grant. The ECO's design and its
+       testbench patch are open.
    * - R32
      - Generation sources that the unit table leaves out. Section 6.5 has
        every unit read a command's fields from the slot that gen names, but
@@ -512,7 +541,8 @@ are still to be covered.
        width of each generation from dispatch until that generation's
        handover, and that a zero element carries the generation of its index
        read through the zero element buffer.
-     - To be covered.
+     - Unit table and the sequencer's copy of each generation's width in
+       section 6.5, as the RTL keeps them. Documents only.
    * - R33
      - Text left from one command at a time. Section 2 of this document
        still answers R4 with one gather at a time and no generation bit.
@@ -523,7 +553,9 @@ are still to be covered.
      - Low
      - Update the answer to R4, record the change and its runs in section
        16, and say "taken" at N+2.
-     - Documents only.
+     - Answer to R4 in section 2, freeze record in the specification
+       (section 16) and "taken" in the interface (section 4.4). Documents
+       only.
    * - R34
      - Entry reuse by vrgather.vv at SEW 8, 16, 32 and 64. A (v8, v2, v1)
        and B (v12, v3, v4) at one SEW and vl = VLMAX. Lane 0 reads B's
