@@ -399,15 +399,20 @@ Index unit, decode  The read being decoded     vs2, SEW, ei16
 Zero element        The index read             None, the zero element buffer keeps the generation
 Response output     The queued request or the  SEW, or the chunk width u of a reshuffle
                     zero element
-Response crossbar   The response               SEW or u, from the sequencer's copy
+Response crossbar   The response               SEW or u, from the owner stage's copy
 Destination write   The word                   vd, vta, last word, tail bytes and old last word
 ==================  =========================  ====================================================
 
 The top has no command slots. The sequencer keeps the SEW of each
 generation, or u for a reshuffle, from the dispatch of its command until the
 next dispatch of the same generation, which comes after that command's
-handover. The response crossbar reads the width of each response from this
-copy.
+handover. Each owner stage of the response crossbar keeps its own copy of
+both widths, loaded one edge after the sequencer's, and reads the width of
+each response from it. The copies sit beside the stages, off the arrival
+path, which the sequencer's single pair reached across the center (-85.6 ps
+at the top's global route of commit 565d0aa). A command's first response
+reaches the top at least five edges after its dispatch, so no response sees
+a copy that has not caught up.
 
 The held command is dispatched when it is independent of the older one, and
 otherwise when every lane has finished the older one. The table below gives
