@@ -351,6 +351,31 @@ $(PORT_BUDGET)/passed: $(TOP_FINAL)/vxb_top.odb $(PAIR_LIBS) scripts/port_budget
 port-budgets: $(PORT_BUDGET)/passed
 
 # ----------------------------------------------------------------------------
+# Hold cells by endpoint group
+# ----------------------------------------------------------------------------
+# The hold cells of each level's final layout, grouped by the ends they
+# serve, with the slack of those ends before and after repair. HOLD_STAGE=groute
+# reads the global-routed layout instead, on its route estimates.
+HOLD_STAGE      ?= final
+hold_dir         = $(BUILD)/$(1)/hold$(if $(filter-out final,$(HOLD_STAGE)),_$(HOLD_STAGE))
+hold_parasitics  = $(if $(filter final,$(HOLD_STAGE)),$(BUILD)/$(1)/final/$(1).spef,global_routing)
+hold_env         = FLOW_STAGE=$(notdir $(call hold_dir,$(1))) FLOW_CORNERS="slow fast" FLOW_CLOCKED_STAGES=$(notdir $(call hold_dir,$(1))) \
+                   FLOW_INPUT=$(BUILD)/$(1)/$(HOLD_STAGE)/$(1).odb HOLD_PARASITICS=$(call hold_parasitics,$(1))
+
+$(call hold_dir,vxb_lane_pair)/hold_buffers.rpt: $(BUILD)/vxb_lane_pair/$(HOLD_STAGE)/vxb_lane_pair.odb scripts/hold_buffers.tcl
+	mkdir -p $(@D)
+	$(call layout_env,vxb_lane_pair,final) $(call hold_env,vxb_lane_pair) \
+	$(call run_layout,scripts/hold_buffers.tcl,$(@D)/hold.log)
+
+$(call hold_dir,vxb_top)/hold_buffers.rpt: $(BUILD)/vxb_top/$(HOLD_STAGE)/vxb_top.odb scripts/hold_buffers.tcl
+	mkdir -p $(@D)
+	$(call top_env,final) $(call hold_env,vxb_top) $(call run_layout,scripts/hold_buffers.tcl,$(@D)/hold.log)
+
+.PHONY: hold-report
+hold-report: $(call hold_dir,vxb_lane_pair)/hold_buffers.rpt $(call hold_dir,vxb_top)/hold_buffers.rpt
+	cat $^
+
+# ----------------------------------------------------------------------------
 # Targets that the sign-off command does not measure
 # ----------------------------------------------------------------------------
 # The SLVT share of both final netlists, the top's outline, channels and pin
