@@ -52,43 +52,88 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
 # register behind it (the view's max_clock_tree_path), which leaves the
 # partition's registers some 30 ps ahead of the top's on average, and flat
 # timing then reads every port budget that much early. Each partition pin
-# gets buffers in front of it, one at a time, until its registers' mean
-# (the pin's arrival plus the mean insertion that the partition's view
-# session reports) lies within 15 ps of the top's mean at the slow corner.
-# The buffer is a strong one, about 25 ps: a BUFx2 overshot by up to 15 ps,
-# and routing moved the partitions' pins a further 10 to 25 ps later, onto
-# the response paths that close by a few ps.
-# The late arrival is taken back to the nominal one through the 5% derate.
+# gets buffers in front of it, one at a time, for as long as its registers'
+# mean (the pin's arrival plus the mean insertion that the partition's view
+# session reports for that corner) lies before the top's mean at both
+# corners and a buffer brings the worse corner closer. Arrivals are the
+# midpoint of early and late, as the port budgets count them. The buffer is
+# a strong one, about 25 ps: a BUFx2 overshot by up to 15 ps, and routing
+# moved the partitions' pins a further 10 to 25 ps later, onto the response
+# paths that close by a few ps.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set dbu [$block getDbUnitsPerMicron]
+
+proc clock_midpoint {pin clock corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+    error "no $clock arrival at [get_full_name $pin] at the $corner corner"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# The top's mean less the partition registers' mean, at the slow and the
+# fast corner
+proc partition_gaps {pin clock} {
+  set gaps {}
+  foreach corner {slow fast} view {SS FF} {
+    lappend gaps [expr {[mean_clock_arrival $clock $corner] - [clock_midpoint $pin $clock $corner] \
+      - [partition_insertion $view $clock]}]
+  }
+  return $gaps
+}
+
+proc worst_gap {gaps} { tcl::mathfunc::max {*}[lmap gap $gaps { expr {abs($gap)} }] }
+
 foreach clock {clk_core clk_ring} {
-  set insertion [partition_insertion SS $clock]
-  set top_mean [mean_clock_arrival $clock slow]
   foreach k {0 1 2 3} {
     set pin [get_pins u_pair$k/$clock]
-    lassign [[[$block findInst u_pair$k] findITerm $clock] getAvgXY] found pin_x pin_y
-    for {set added 0} {$added < 6} {incr added} {
-      set gap [expr {$top_mean - [get_property $pin arrival_max_rise] / 1.05 - $insertion}]
-      if {$gap < 15} break
+    set iterm [[$block findInst u_pair$k] findITerm $clock]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set gaps [partition_gaps $pin $clock]
+    set added 0
+    while {$added < 6 && [tcl::mathfunc::min {*}$gaps] > 0} {
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin \
         -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu + 1.0}]] \
         -buffer_name u_pair${k}_${clock}_delay -net_name u_pair${k}_${clock}_delay
       estimate_parasitics -placement
+      set trial [partition_gaps $pin $clock]
+      if {[worst_gap $trial] < [worst_gap $gaps]} {
+        set gaps $trial
+        incr added
+        continue
+      }
+
+      # The buffer overshoots: it drives the partition pin and nothing else.
+      set driver ""
+      foreach other [[$iterm getNet] getITerms] { if {[$other isOutputSignal]} { set driver [$other getInst] } }
+      if {$driver eq "" || ![string match u_pair${k}_${clock}_delay* [$driver getName]]} {
+        error "no delay buffer in front of u_pair$k/$clock"
+      }
+      remove_buffers [get_cells [$driver getName]]
+      estimate_parasitics -placement
+      break
     }
-    puts [format "partition clock: u_pair%d/%s, %d delay buffers, %.1f ps from the top's mean" \
-      $k $clock $added $gap]
+    puts [format "partition clock: u_pair%d/%s, %d delay buffers, %+.1f ps slow, %+.1f ps fast from the top's mean" \
+      $k $clock $added {*}$gaps]
   }
 }
 
 # ----------------------------------------------------------------------------
 # Buffer macros onto the register tree
 # ----------------------------------------------------------------------------
-# Each macro gets a buffer of its own beside its clock pins, driven from the
+# Each macro clock pin gets a buffer of its own beside it, driven from the
 # net that feeds the nearest leaf buffer of the ungated clk_core register
 # tree, so that the macro is clocked one leaf stage below that net, as the
-# registers are.
+# registers are. The read clock's buffer is a BUFx12, which puts rclk at
+# the registers' arrival. One BUFx4 on both pins had clocked the read port
+# some 70 ps after the read pointer and enable registers at the fast
+# corner, and each of those inputs paid for it in hold on top of the
+# macro's 50 ps hold time. The write clock keeps that late arrival, which
+# the write data from the response crossbar, the top's longest paths, take
+# as margin: a BUFx2 into the one pin gives about the delay of the BUFx4
+# into both.
 proc drives_registers {net} {
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] ne "CLK"} continue
@@ -120,7 +165,7 @@ foreach inst [$block getInsts] {
 }
 if {![llength $leaves]} { error "no ungated clk_core leaf buffer found" }
 
-set macro_buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
+set macro_buffer_masters [list [$db findMaster BUFx12_ASAP7_75t_L] [$db findMaster BUFx2_ASAP7_75t_L]]
 foreach {macro pins old_net} $buffer_clocks {
   lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
   set best ""
@@ -134,20 +179,23 @@ foreach {macro pins old_net} $buffer_clocks {
     }
   }
 
-  # The buffer stands just clear of the macro's pin edge, in the channel.
+  # Each buffer stands just clear of the macro's pin edge, in the channel.
   set box [$macro getBBox]
-  set x [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - round(2.2 * $dbu) : [$box xMax] + round(1.2 * $dbu)}]
-  regsub -all {[^A-Za-z0-9_]} [$macro getName] _ name
-  append name _clock_buffer
-  set buffer [odb::dbInst_create $block $macro_buffer_master $name]
-  $buffer setLocation $x $pin_y
-  $buffer setPlacementStatus PLACED
   set parent [[$best findITerm A] getNet]
-  [$buffer findITerm A] connect $parent
-  set macro_net [odb::dbNet_create $block "${name}_net"]
-  $macro_net setSigType CLOCK
-  [$buffer findITerm Y] connect $macro_net
-  foreach pin $pins { $pin connect $macro_net }
+  regsub -all {[^A-Za-z0-9_]} [$macro getName] _ macro_name
+  foreach pin $pins port {read write} master $macro_buffer_masters {
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set x [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - round(2.2 * $dbu) : [$box xMax] + round(1.2 * $dbu)}]
+    set name ${macro_name}_${port}_clock_buffer
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $pin_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $parent
+    set macro_net [odb::dbNet_create $block "${name}_net"]
+    $macro_net setSigType CLOCK
+    [$buffer findITerm Y] connect $macro_net
+    $pin connect $macro_net
+  }
   puts [format "macro clock: %s from %s, beside leaf %s %.1f um away" [$macro getName] [$parent getName] \
     [$best getName] [expr {$best_distance / double($dbu)}]]
 }
@@ -168,7 +216,9 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Hold is repaired at both corners with a small margin, by buffers alone.
+# Hold is repaired at both corners with a small margin, by buffers alone,
+# and only at ends that miss it: left to itself the repair also keeps slack
+# in hand at ends that meet the margin.
 # The kit's delay cells stay barred here: the top's hold ends lie on port
 # and partition paths that are long at the slow corner too, and a delay
 # cell sized at the fast corner took about three times its delay there, so
@@ -181,7 +231,7 @@ set_effort high
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+repair_timing -hold -hold_margin 5 -hold_missed_only -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 

@@ -57,14 +57,19 @@ set overflow [route_globally]
 # ----------------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------------
-# Hold is padded by buffers alone, and repair runs at high effort, as
-# behind the tree.
+# Repair runs at high effort, as behind the tree, and hold is padded by
+# buffers alone at the ends that miss the margin. On global routes the
+# top's clock tree reads 75 to 115 ps later than on placement estimates or
+# extracted wires, while the partitions' clock pins move by 40 to 60 ps, so
+# the partitions' registers seem 25 to 50 ps ahead of the top's. With slack
+# kept in hand as well, this repair took 5,913 buffers, most of them on
+# paths out of the partitions whose hold is met once routed.
 set_effort high
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+repair_timing -hold -hold_margin 5 -hold_missed_only -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 if {[catch {global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt} message]} {
