@@ -789,6 +789,16 @@ Both modes use the uncertainty of section 2. In func mode scan_en and
 test_mode are 0, and in shift mode both are 1. No port runs on a divided
 clock.
 
+Each partition clock pin at the top takes delay buffers for as long as they
+bring its registers' mean arrival, the pin's arrival plus the view's mean
+insertion, closer to the top's mean at whichever corner lies further off. The
+read clock of each buffer macro has a buffer of its own and arrives with the
+registers, while the write clock arrives later, which the write data from
+the response crossbar use. Each bank clock in the partition arrives some
+35 ps after the registers at SS. The top repairs hold only at ends that miss
+the margin of 5 ps, which took it from 7,060 hold buffers to 2,267 (*Hold
+buffers by endpoint group*, section 4).
+
 10.2 Crossings
 --------------
 
