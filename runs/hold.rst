@@ -114,7 +114,8 @@ The partition's flow is unchanged (section 5).
 ========
 
 The top was rebuilt from its floorplan with ``make final-vxb_top`` on four
-threads, on the partition's views of commit fc2ec48. The table compares
+threads, with the RTL and the partition's views of commit fc2ec48 and the
+flow of commit 7293f05. The table compares
 the two final layouts. Flow figures
 are the route stage's own extraction, and the sign-off figures are
 ``signoff run signoff/vxb_top.toml --only slack,electrical`` (before: record

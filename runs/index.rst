@@ -59,7 +59,7 @@ Record                      Level           Commit    Stage        WNS (ps)  TNS
 `model_reshuffle`_          link protocol   c576ac4   Murphi       \-        \-        \-         \-        \-     \-
 `model_stream`_             gather path     0c3cd13   cycle model  \-        \-        \-         \-        \-     \-
 `port_budgets`_             vxb_lane_pair   1045f34   sign-off     +7.0      0.0       +2.4       \-        \-     \-
-`hold`_                     vxb_top         c84c1d4   routing      +17.4     0.0       +5.1       0         0      71,718
+`hold`_                     vxb_top         7293f05   routing      +17.4     0.0       +5.1       0         0      71,718
 ==========================  ==============  ========  ===========  ========  ========  =========  ========  =====  ===========
 
 Area is the cell and macro area of the level: after the stage named for
