@@ -15,6 +15,7 @@ package vxb_env_pkg;
   localparam int  GATHER_TIMEOUT  = 20000;
   localparam int  LATENCY_LIMIT   = 16;
   localparam real RATE_LIMIT      = 4.0;
+  localparam int  NEXT_DONE_EDGES = 1;
 
   // Operand requests and their expected responses
   typedef struct packed {
@@ -64,18 +65,18 @@ package vxb_env_pkg;
     bit [9:0] addr;
   } write_record_t;
 
-  // Gathers and reshuffles at the issue port
+  // Gathers and reshuffles at the issue port, with the edges of acceptance, of the rise of
+  // issue_done_valid and of the handover of the completion ahead of them
+  typedef command_t gather_t;
+
   typedef struct packed {
-    int vd;
-    int vs1;
-    int vs2;
-    int sew;
-    int vl;
-    bit vta;
-    bit ei16;
-    bit reshuffle;
-    int old_sew;
-  } gather_t;
+    gather_t command;
+    bit      error;
+    int      accepted;
+    int      rose;
+    int      taken;
+    int      ahead_taken;
+  } issued_t;
 
   // Ring packets
   typedef struct packed {
@@ -152,7 +153,6 @@ package vxb_env_pkg;
       rng            = new(64'(seed));
       registers      = new();
       counters       = new();
-      running        = '0;
       ring_held      = '0;
       for (int n = 0; n < NODE_COUNT; n++) control_enable[n] = 1'b0;
       for (int n = 0; n < NODE_COUNT; n++)
@@ -347,17 +347,18 @@ package vxb_env_pkg;
     // Layout width of each register as the dispatcher plans it, ahead of the commands still to run
     int      planned_layout [REGISTER_COUNT];
     int      reshuffles_issued = 0;
-    gather_t running;
-    bit      gather_running    = 1'b0;
-    bit      running_error     = 1'b0;
+
+    // Accepted commands whose completion has not been taken, oldest first, and every one taken
+    issued_t in_flight [$];
+    issued_t finished  [$];
     int      accept_edge       = 0;
-    int      done_seen         = -1;
-    bit      done_last_error   = 1'b0;
+    int      taken_edge        = -1;
     int      done_low_check    = -1;
     int      done_ready_percent = 100;
     bit      done_ready_drive  = 1'b0;
     int      completions       = 0;
     int      abandoned         = 0;
+    int      held_accepts      = 0;
 
     // Figures of the last completed gather
     int      last_accept_edge  = 0;
@@ -384,16 +385,17 @@ package vxb_env_pkg;
           registers.forget_word(reg_of(recent_writes[i].addr), recent_writes[i].lane,
                                 word_of(recent_writes[i].addr));
       end
-      if (gather_running) begin
-        if (running.reshuffle && dispatched(running, 1'b0)) begin
-          registers.forget_register(running.vd);
-        end else if (!running.reshuffle && dispatched(running, running_error)) begin
-          registers.forget_gather(running.vd, running.sew, running.vl);
+      foreach (in_flight[k]) begin
+        gather_t command = in_flight[k].command;
+        if (command.reshuffle && dispatched(command, 1'b0)) begin
+          registers.forget_register(command.vd);
+        end else if (!command.reshuffle && dispatched(command, in_flight[k].error)) begin
+          registers.forget_gather(command.vd, command.sew, command.vl);
         end
-        gather_running = 1'b0;
         abandoned++;
       end
-      done_seen      = -1;
+      in_flight.delete();
+      taken_edge     = -1;
       done_low_check = -1;
       arith_ready_up = 1'b0;
       counters.clear();
@@ -512,52 +514,83 @@ package vxb_env_pkg;
       return !error && command.vl > 0;
     endfunction
 
+    function string command_text(gather_t command);
+      if (command.reshuffle)
+        return $sformatf("reshuffle v%0d from %0d to %0d bits", command.vd, sew_bits(command.old_sew),
+                         sew_bits(command.sew));
+      return $sformatf("gather vd %0d vs1 %0d vs2 %0d sew %0d vl %0d ei16 %0d", command.vd, command.vs1,
+                       command.vs2, sew_bits(command.sew), command.vl, command.ei16);
+    endfunction
+
+    // Up to two commands in flight, the running one and the one in the holding slot. Completions come
+    // in issue order, one at a time on the same port.
     function void check_completion();
-      if (done_low_check == ports.cycle && ports.issue_done_valid !== 1'b0)
+      bit      valid = (ports.issue_done_valid === 1'b1);
+      issued_t head;
+
+      if (in_flight.size() >= 2 && ports.issue_ready !== 1'b0)
+        fail($sformatf("issue ready with the holding slot full (%0d commands in flight)", in_flight.size()));
+      if (in_flight.size() > 2) fail($sformatf("%0d commands in flight, two at most", in_flight.size()));
+      if (done_low_check == ports.cycle && in_flight.size() == 0 && ports.issue_done_valid !== 1'b0)
         fail("completion still valid after it was taken");
-      if (gather_running && ports.cycle >= accept_edge && ports.issue_ready !== 1'b0)
-        fail("issue ready while a gather runs");
+
       // A lost element leaves the gather running, so stop here rather than at the watchdog
-      if (gather_running && ports.cycle - accept_edge > GATHER_TIMEOUT) begin
-        $display("ERROR cycle %0d: gather vd %0d vs1 %0d vs2 %0d sew %0d vl %0d not complete %0d cycles after acceptance",
-                 ports.cycle, running.vd, running.vs1, running.vs2, sew_bits(running.sew), running.vl, GATHER_TIMEOUT);
+      if (in_flight.size() > 0 && ports.cycle - in_flight[0].accepted > GATHER_TIMEOUT) begin
+        $display("ERROR cycle %0d: %s not complete %0d cycles after acceptance", ports.cycle,
+                 command_text(in_flight[0].command), GATHER_TIMEOUT);
         $display("BENCH FAIL");
         $finish;
       end
+
       done_ready_drive = rng.chance(done_ready_percent);
-      if (ports.issue_done_valid === 1'b1) begin
-        if (!gather_running) begin
-          fail("completion without a running gather");
-          return;
-        end
-        if (done_seen < 0) begin
-          done_seen       = ports.cycle;
-          done_last_error = ports.issue_done_error;
-          if (!dispatched(running, running_error) && ports.cycle != accept_edge + 1)
-            fail($sformatf("completion without dispatch rose %0d edges after acceptance, specified 1", ports.cycle - accept_edge));
-          // Read vd from the first edge allowed, unless the next command is already waiting for it
-          if (dispatched(running, running_error) && !issue_pending) push_register_check(running.vd, 1'b1);
-          if (ports.issue_done_error !== running_error)
-            fail($sformatf("gather vd %0d vs1 %0d vs2 %0d sew %0d vl %0d ei16 %0d: error %b, expected %b",
-                           running.vd, running.vs1, running.vs2, sew_bits(running.sew), running.vl,
-                           running.ei16, ports.issue_done_error, running_error));
-        end else if (ports.issue_done_error !== done_last_error) begin
-          fail("completion error changed while held");
-        end
-        if (done_ready_drive) begin
-          gather_running   = 1'b0;
-          last_accept_edge = accept_edge;
-          last_done_edge   = done_seen;
-          last_error       = done_last_error;
-          done_low_check   = ports.cycle + 1;
-          done_seen        = -1;
-          completions++;
-        end
-      end else if (ports.issue_done_valid !== 1'b0) begin
+      if (ports.issue_done_valid !== 1'b0 && !valid) begin
         fail("completion valid unknown");
-      end else if (done_seen >= 0) begin
-        fail("completion dropped before it was taken");
-        done_seen = -1;
+        return;
+      end
+      if (!valid) begin
+        if (in_flight.size() > 0 && in_flight[0].rose >= 0) begin
+          fail("completion dropped before it was taken");
+          in_flight[0].rose = -1;
+        end
+        return;
+      end
+      if (in_flight.size() == 0) begin
+        fail("completion without a command in flight");
+        return;
+      end
+
+      head = in_flight[0];
+      if (head.rose < 0) begin
+        head.rose = ports.cycle;
+        if (completes_at_once(head.command)) begin
+          int expected = (head.ahead_taken < 0) ? head.accepted + 1 : head.ahead_taken + NEXT_DONE_EDGES;
+          if (head.rose != expected)
+            fail($sformatf("%s completing at once rose %0d edges after acceptance, expected %0d", command_text(head.command),
+                           head.rose - head.accepted, expected - head.accepted));
+        end
+        if (ports.issue_done_error !== head.error)
+          fail($sformatf("%s: error %b, expected %b", command_text(head.command), ports.issue_done_error, head.error));
+
+        // Read vd from the first edge allowed, unless another command may still need it
+        if (!completes_at_once(head.command) && in_flight.size() == 1 && !issue_pending)
+          push_register_check(head.command.vd, 1'b1);
+        in_flight[0] = head;
+      end else if (ports.issue_done_error !== head.error) begin
+        fail("completion error changed while held");
+      end
+
+      // Taken at the next edge
+      if (done_ready_drive) begin
+        head.taken       = ports.cycle + 1;
+        taken_edge       = head.taken;
+        last_accept_edge = head.accepted;
+        last_done_edge   = head.rose;
+        last_error       = head.error;
+        done_low_check   = head.taken;
+        finished.push_back(head);
+        void'(in_flight.pop_front());
+        if (in_flight.size() > 0) in_flight[0].ahead_taken = head.taken;
+        completions++;
       end
     endfunction
 
@@ -666,7 +699,8 @@ package vxb_env_pkg;
     function void accept_issue();
       if (ports.issue_valid && ports.issue_ready === 1'b1) begin
         gather_t g = issue_queue.pop_front();
-        bit      error = !g.reshuffle && gather_reserved(g.vd, g.vs1, g.vs2, g.sew, g.vl, g.ei16);
+        bit      error = command_reserved(g);
+        issued_t record;
         if (g.reshuffle) begin
           if (registers.layout[g.vd] != 0 && registers.layout[g.vd] != sew_bits(g.old_sew))
             fail($sformatf("reshuffle of v%0d from %0d bits, but the model holds it at %0d", g.vd,
@@ -677,12 +711,16 @@ package vxb_env_pkg;
           counters.count_gather(registers, g.vs1, g.sew, g.vl, g.ei16, error);
           if (!error && g.vl > 0) registers.gather(g.vd, g.vs1, g.vs2, g.sew, g.vl, g.vta, g.ei16);
         end
-        running        = g;
-        running_error  = error;
-        gather_running = 1'b1;
-        accept_edge    = ports.cycle + 1;
-        done_seen      = -1;
-        issue_pending  = (issue_queue.size() != 0);
+        record.command     = g;
+        record.error       = error;
+        record.accepted    = ports.cycle + 1;
+        record.rose        = -1;
+        record.taken       = -1;
+        record.ahead_taken = -1;
+        if (in_flight.size() > 0) held_accepts++;
+        in_flight.push_back(record);
+        accept_edge   = record.accepted;
+        issue_pending = (issue_queue.size() != 0);
       end
     endfunction
 
@@ -931,7 +969,7 @@ package vxb_env_pkg;
           return 0;
       for (int p = 0; p < READ_PORT_COUNT; p++)
         if (read_expect[p].size() != 0) return 0;
-      return !issue_pending && !gather_running;
+      return !issue_pending && in_flight.size() == 0;
     endfunction
 
     task drain();
@@ -941,7 +979,7 @@ package vxb_env_pkg;
 
     task wait_gather();
       @(negedge ports.clk_core);
-      while (issue_pending || gather_running) @(negedge ports.clk_core);
+      while (issue_pending || in_flight.size() != 0) @(negedge ports.clk_core);
     endtask
 
     function void push_write(int lane, int vreg, int word, bit [63:0] value);

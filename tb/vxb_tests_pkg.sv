@@ -1232,7 +1232,7 @@ package vxb_tests_pkg;
         while (issue_pending) @(negedge ports.clk_core);
         core_wait(cuts[k]);
         @(negedge ports.clk_core);
-        if (!gather_running) fail($sformatf("reshuffle complete before the core reset %0d cycles in", cuts[k]));
+        if (in_flight.size() == 0) fail($sformatf("reshuffle complete before the core reset %0d cycles in", cuts[k]));
         ports.rst_core_n = 1'b0;
         core_wait(3);
         @(negedge ports.clk_core);
