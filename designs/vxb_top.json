@@ -82,7 +82,7 @@
       "+test=core_reset+ring_reset",
       "+test=latency+identity64",
       "+test=workload",
-      "+test=phase_rate",
+      "+test=phase_rate+stream",
       "+test=layout+reshuffle",
       "+test=random +seed=1",
       "+test=random +seed=2"

@@ -1248,6 +1248,65 @@ package vxb_tests_pkg;
     endtask
 
     // ------------------------------------------------------------------------
+    // Streams of independent gathers
+    // ------------------------------------------------------------------------
+
+    localparam int STREAM_LENGTH = 8;
+
+    // Back-to-back gathers at VLMAX held on the issue port. vd turns over v8 to v15, the index group over
+    // four groups from v16 and vs2 over v24 and v25, so that each gather is independent of its neighbours.
+    // Every destination is read back once the stream has ended, to keep operand traffic out of it.
+    task stream_gathers(int sew, bit ei16, int pattern, output int first_accept, output int last_done);
+      int start      = finished.size();
+      int reshuffles = reshuffles_issued;
+      for (int g = 0; g < 4; g++) write_index_group(16 + 2 * g, sew, ei16, pattern);
+      for (int r = 24; r <= 25; r++) write_random(r);
+      for (int r = 8; r <= 15; r++) write_random(r);
+      for (int k = 0; k < STREAM_LENGTH; k++)
+        issue(8 + k, 16 + 2 * (k % 4), 24 + k % 2, sew, vlmax(sew), k[0], ei16);
+      if (reshuffles_issued != reshuffles) fail("the stream needs a reshuffle");
+      wait_gather();
+      first_accept = finished[start].accepted;
+      last_done    = finished[finished.size() - 1].rose;
+      for (int r = 8; r <= 15; r++) push_register_check(r);
+      drain();
+    endtask
+
+    // Elements per cycle from the first acceptance to the last rise of issue_done_valid, the lowest over
+    // every SEW and both index widths. The run fails only on data, protocol or a hang, not on the rate.
+    task test_stream();
+      real lowest = 1.0e9;
+      int  first_accept;
+      int  last_done;
+      int  accepts [$];
+      int  widest  = 0;
+      preload_all();
+      for (int sew = 0; sew < 4; sew++) begin
+        for (int ei16 = 0; ei16 < 2; ei16++) begin
+          real rate;
+          int  elements = STREAM_LENGTH * vlmax(sew);
+          stream_gathers(sew, ei16[0], 2, first_accept, last_done);
+          rate = real'(elements) / real'(last_done - first_accept);
+          $display("stream sew %0d %0s: %0d elements in %0d cycles, %0.2f per cycle", sew_bits(sew),
+                   ei16 ? "vrgatherei16.vv" : "vrgather.vv", elements, last_done - first_accept, rate);
+          if (rate < lowest) lowest = rate;
+        end
+      end
+      $display("FIGURE gather_stream_rate %0.2f", lowest);
+
+      // Identity gathers at SEW 64. The first interval only fills the holding slot, so the figure is the
+      // widest interval from the third acceptance on.
+      stream_gathers(3, 1'b0, 3, first_accept, last_done);
+      for (int k = finished.size() - STREAM_LENGTH; k < finished.size(); k++) accepts.push_back(finished[k].accepted);
+      for (int k = 1; k < STREAM_LENGTH; k++) begin
+        $display("identity stream sew 64: gather %0d accepted %0d edges after gather %0d", k, accepts[k] - accepts[k - 1],
+                 k - 1);
+        if (k >= 2 && accepts[k] - accepts[k - 1] > widest) widest = accepts[k] - accepts[k - 1];
+      end
+      $display("FIGURE identity64_interval_cycles %0d", widest);
+    endtask
+
+    // ------------------------------------------------------------------------
     // Identity gather at SEW 64
     // ------------------------------------------------------------------------
 
@@ -1357,6 +1416,7 @@ package vxb_tests_pkg;
         "workload":    test_workload();
         "phase_rate":  test_phase_rate();
         "identity64":  test_identity64();
+        "stream":      test_stream();
         "layout":      test_layout();
         "reshuffle":   test_reshuffle();
         "random":      test_random();
