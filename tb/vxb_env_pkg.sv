@@ -15,7 +15,6 @@ package vxb_env_pkg;
   localparam int  GATHER_TIMEOUT  = 20000;
   localparam int  LATENCY_LIMIT   = 16;
   localparam real RATE_LIMIT      = 4.0;
-  localparam int  NEXT_DONE_EDGES = 1;
 
   // Operand requests and their expected responses
   typedef struct packed {
@@ -65,16 +64,19 @@ package vxb_env_pkg;
     bit [9:0] addr;
   } write_record_t;
 
-  // Gathers and reshuffles at the issue port, with the edges of acceptance, of the rise of
-  // issue_done_valid and of the handover of the completion ahead of them
+  // Gathers and reshuffles at the issue port. A command records the edges of its acceptance, of the
+  // rise of its issue_done_valid and of its handover, and those of the command ahead of it.
   typedef command_t gather_t;
 
   typedef struct packed {
     gather_t command;
     bit      error;
+    bit      at_once;
+    bit      waits;
     int      accepted;
     int      rose;
     int      taken;
+    int      ahead_rose;
     int      ahead_taken;
   } issued_t;
 
@@ -359,6 +361,8 @@ package vxb_env_pkg;
     int      completions       = 0;
     int      abandoned         = 0;
     int      held_accepts      = 0;
+    bit      ready_rise_checked = 1'b0;
+    bit      top_count_sample  = 1'b0;
 
     // Figures of the last completed gather
     int      last_accept_edge  = 0;
@@ -395,8 +399,9 @@ package vxb_env_pkg;
         abandoned++;
       end
       in_flight.delete();
-      taken_edge     = -1;
-      done_low_check = -1;
+      taken_edge       = -1;
+      done_low_check   = -1;
+      top_count_sample = 1'b0;
       arith_ready_up = 1'b0;
       counters.clear();
     endfunction
@@ -522,17 +527,40 @@ package vxb_env_pkg;
                        command.vs2, sew_bits(command.sew), command.vl, command.ei16);
     endfunction
 
+    // Edge from which issue_ready is 1 while one command is held. A command that reaches the lanes frees
+    // the holding slot when every partition has taken it, two edges after an acceptance with nothing
+    // ahead and one edge after the rise of the completion ahead when it had to wait.
+    function int ready_rise_edge(issued_t held);
+      int rise = held.at_once ? held.accepted + 1 : held.accepted + 2;
+      if (held.waits && held.ahead_rose + 1 > rise) rise = held.ahead_rose + 1;
+      if (held.ahead_taken > rise) rise = held.ahead_taken;
+      return rise;
+    endfunction
+
+    // issue_ready falls at every acceptance edge and is 0 while the holding slot is full, which is always
+    // checked. That it rises as soon as the slot is free is checked where a test asks for it.
+    function void check_issue_ready();
+      bit expected;
+      if (in_flight.size() == 0)       expected = 1'b1;
+      else if (in_flight.size() >= 2)  expected = 1'b0;
+      else if (ports.cycle == in_flight[0].accepted) expected = 1'b0;
+      else                             expected = (ports.cycle >= ready_rise_edge(in_flight[0]));
+      if (ports.issue_ready === 1'b1 && !expected)
+        fail($sformatf("issue ready with the holding slot full (%0d commands held)", in_flight.size()));
+      if (ports.issue_ready !== 1'b1 && expected && ready_rise_checked && core_release < 0)
+        fail($sformatf("issue ready low with the holding slot free (%0d commands held)", in_flight.size()));
+    endfunction
+
     // Up to two commands in flight, the running one and the one in the holding slot. Completions come
     // in issue order, one at a time on the same port.
     function void check_completion();
       bit      valid = (ports.issue_done_valid === 1'b1);
       issued_t head;
 
-      if (in_flight.size() >= 2 && ports.issue_ready !== 1'b0)
-        fail($sformatf("issue ready with the holding slot full (%0d commands in flight)", in_flight.size()));
+      check_issue_ready();
       if (in_flight.size() > 2) fail($sformatf("%0d commands in flight, two at most", in_flight.size()));
-      if (done_low_check == ports.cycle && in_flight.size() == 0 && ports.issue_done_valid !== 1'b0)
-        fail("completion still valid after it was taken");
+      if (done_low_check == ports.cycle && ports.issue_done_valid !== 1'b0)
+        fail("completion still valid at the edge of its handover");
 
       // A lost element leaves the gather running, so stop here rather than at the watchdog
       if (in_flight.size() > 0 && ports.cycle - in_flight[0].accepted > GATHER_TIMEOUT) begin
@@ -562,19 +590,20 @@ package vxb_env_pkg;
       head = in_flight[0];
       if (head.rose < 0) begin
         head.rose = ports.cycle;
-        if (completes_at_once(head.command)) begin
-          int expected = (head.ahead_taken < 0) ? head.accepted + 1 : head.ahead_taken + NEXT_DONE_EDGES;
+        if (head.at_once) begin
+          int expected = (head.ahead_taken < 0) ? head.accepted + 1 : head.ahead_taken + 1;
           if (head.rose != expected)
             fail($sformatf("%s completing at once rose %0d edges after acceptance, expected %0d", command_text(head.command),
                            head.rose - head.accepted, expected - head.accepted));
         end
         if (ports.issue_done_error !== head.error)
           fail($sformatf("%s: error %b, expected %b", command_text(head.command), ports.issue_done_error, head.error));
+        counters.count_completion(top_count_sample, head.error);
 
         // Read vd from the first edge allowed, unless another command may still need it
-        if (!completes_at_once(head.command) && in_flight.size() == 1 && !issue_pending)
-          push_register_check(head.command.vd, 1'b1);
+        if (!head.at_once && in_flight.size() == 1 && !issue_pending) push_register_check(head.command.vd, 1'b1);
         in_flight[0] = head;
+        if (in_flight.size() > 1) in_flight[1].ahead_rose = head.rose;
       end else if (ports.issue_done_error !== head.error) begin
         fail("completion error changed while held");
       end
@@ -713,11 +742,20 @@ package vxb_env_pkg;
         end
         record.command     = g;
         record.error       = error;
+        record.at_once     = completes_at_once(g);
+        record.waits       = 1'b0;
         record.accepted    = ports.cycle + 1;
         record.rose        = -1;
         record.taken       = -1;
+        record.ahead_rose  = -1;
         record.ahead_taken = -1;
-        if (in_flight.size() > 0) held_accepts++;
+        if (in_flight.size() > 0) begin
+          issued_t ahead = in_flight[in_flight.size() - 1];
+          record.waits      = !record.at_once && !ahead.at_once && !may_overlap(ahead.command, g);
+          record.ahead_rose = ahead.rose;
+          held_accepts++;
+        end
+        top_count_sample = counters.enabled[TOP_NODE];
         in_flight.push_back(record);
         accept_edge   = record.accepted;
         issue_pending = (issue_queue.size() != 0);

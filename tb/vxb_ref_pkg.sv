@@ -356,7 +356,8 @@ package vxb_ref_pkg;
     return (node_number == TOP_NODE) ? 16'h000c : 16'(node_number);
   endfunction
 
-  // Core-domain counters, as the enables sampled at each gather's acceptance allow
+  // Core-domain counters. A partition counts with the enable that it sampled when it took its last
+  // command, and the top counts a completion with the enable that it sampled at its last acceptance.
   class vxb_counter_model;
     int unsigned value   [NODE_COUNT][COUNTER_COUNT];
     bit          enabled [NODE_COUNT];
@@ -371,8 +372,7 @@ package vxb_ref_pkg;
         for (int c = 0; c < COUNTER_COUNT; c++) value[n][c] = 0;
     endfunction
 
-    // Every owner lane reads its 256 bytes of vd once, in chunks of the smaller width, and the top
-    // counts the reshuffle as a command with no error
+    // Every owner lane reads its 256 bytes of vd once, in chunks of the smaller width
     function void count_reshuffle(int old_sew_code, int sew_code);
       int chunk_bytes = sew_bits((old_sew_code < sew_code) ? old_sew_code : sew_code) / 8;
       int reads       = (old_sew_code == sew_code) ? 0 : 256 / chunk_bytes;
@@ -382,14 +382,13 @@ package vxb_ref_pkg;
           value[pair][2] += reads;
         end
       end
-      if (enabled[TOP_NODE]) value[TOP_NODE][0]++;
     endfunction
 
     function bit [15:0] read(int node_number, int counter);
       return 16'(value[node_number][counter]);
     endfunction
 
-    // Source reads granted, per owner lane, and the completion itself
+    // Source reads granted, per owner lane
     function void count_gather(vxb_register_model registers, int vs1, int sew_code, int vl,
                                bit ei16, bit error);
       bit [63:0] index;
@@ -408,11 +407,13 @@ package vxb_ref_pkg;
           value[pair][2] += reads[2*pair + 1];
         end
       end
-      // Every completion counts, with error and with vl = 0 too
-      if (enabled[TOP_NODE]) begin
-        value[TOP_NODE][0]++;
-        if (error) value[TOP_NODE][3]++;
-      end
+    endfunction
+
+    // Every completion counts, reshuffles, errors and vl = 0 included
+    function void count_completion(bit sampled, bit error);
+      if (!sampled) return;
+      value[TOP_NODE][0]++;
+      if (error) value[TOP_NODE][3]++;
     endfunction
   endclass
 
