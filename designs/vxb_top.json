@@ -74,12 +74,12 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=gather+stale_tail",
-      "+test=reserved",
-      "+test=dependent",
+      "+test=gather+stale_tail+reuse",
+      "+test=reserved+immediate",
+      "+test=dependent+interlock",
       "+test=traffic",
-      "+test=ring",
-      "+test=core_reset+ring_reset",
+      "+test=ring+pair_count",
+      "+test=core_reset+ring_reset+pair_reset",
       "+test=latency+identity64",
       "+test=workload",
       "+test=phase_rate+stream",

@@ -1246,6 +1246,7 @@ package vxb_env_pkg;
             6: value = 64'((3 * i + 1) % NUM_LANES + NUM_LANES * rng.below(int'(random_span(sew, ei16)) / 8));
             7: value = (i % NUM_LANES == zero_lane) ? zero_index(sew, ei16)
                                                     : 64'(zero_lane + NUM_LANES * rng.below(int'(random_span(sew, ei16)) / 8));
+            8: value = 64'(vlmax(sew) - 1 - i % vlmax(sew));
             default: value = (rng.chance(15)) ? special_index(rng.below(10), sew, ei16) : random_in_range(sew, ei16);
           endcase
           scratch_element(e, eew, value);

@@ -1281,6 +1281,7 @@ package vxb_tests_pkg;
       int  accepts [$];
       int  widest  = 0;
       preload_all();
+      ready_rise_checked = 1'b1;
       for (int sew = 0; sew < 4; sew++) begin
         for (int ei16 = 0; ei16 < 2; ei16++) begin
           real rate;
@@ -1304,6 +1305,365 @@ package vxb_tests_pkg;
         if (k >= 2 && accepts[k] - accepts[k - 1] > widest) widest = accepts[k] - accepts[k - 1];
       end
       $display("FIGURE identity64_interval_cycles %0d", widest);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Two commands in flight
+    // ------------------------------------------------------------------------
+
+    // Completed commands, counted back from the newest
+    function issued_t completed(int back);
+      return finished[finished.size() - 1 - back];
+    endfunction
+
+    function void check_overlapped(issued_t ahead, issued_t behind, string name);
+      if (behind.accepted >= ahead.rose)
+        fail($sformatf("%s: the second command was accepted %0d edges after the first completed, not while it ran", name,
+                       behind.accepted - ahead.rose));
+    endfunction
+
+    // Each lane reads the indices of word k of the second gather only once word k of the first is written
+    // there, and an element takes 12 edges from index read to bank write. When the second gather has
+    // elements in every word that the first writes, it completes 12 edges or more after the first.
+    task reuse_pair(int sew, bit ei16, int vl, bit bound, string name);
+      issued_t first;
+      issued_t second;
+      write_random(8);
+      write_random(9);
+      issue(8, 16, 24, sew, vl, 1'b1, ei16);
+      issue(9, 16, 25, sew, (64 / sew_bits(sew) > 1) ? vl - 1 : vl, 1'b0, ei16);
+      wait_gather();
+      first  = completed(1);
+      second = completed(0);
+      $display("reuse %0s sew %0d vl %0d: second accepted %0d edges after the first, completed %0d edges after it", name,
+               sew_bits(sew), vl, second.accepted - first.accepted, second.rose - first.rose);
+      check_overlapped(first, second, name);
+      if (bound && second.rose - first.rose < 12)
+        fail($sformatf("reuse %0s sew %0d: second gather completed %0d edges after the first, 12 at least", name,
+                       sew_bits(sew), second.rose - first.rose));
+      push_register_check(8);
+      push_register_check(9);
+      drain();
+    endtask
+
+    // Buffer entries shared by two gathers in flight, tails with both tail policies, and a stale entry
+    task test_reuse();
+      preload_all();
+      ready_rise_checked = 1'b1;
+
+      // Identity gathers of one and of four words per lane
+      for (int sew = 0; sew < 4; sew++) begin
+        bit ei16     = sew[0];
+        int per_lane = NUM_LANES * 64 / sew_bits(sew);
+        write_index_group(16, sew, ei16, 3);
+        write_random(24);
+        write_random(25);
+        reuse_pair(sew, ei16, per_lane, 1'b1, "one word");
+        reuse_pair(sew, ei16, 4 * per_lane, 1'b1, "four words");
+      end
+
+      // Random gathers at two widths with partial last words, tails kept and set
+      for (int sew = 0; sew < 4; sew++) begin
+        int next = (sew + 1) % 4;
+        bit ei16 = (sew >= 2);
+        write_index_group(16, sew, ei16, 2);
+        write_index_group(20, next, !ei16, 2);
+        for (int r = 8; r <= 9; r++) write_random(r);
+        for (int r = 24; r <= 25; r++) write_random(r);
+        issue(8, 16, 24, sew, vlmax(sew) - 1, sew[0], ei16);
+        issue(9, 20, 25, next, vlmax(next) / 2 + 3, !sew[0], !ei16);
+        wait_gather();
+        check_overlapped(completed(1), completed(0), "tails");
+        push_register_check(8);
+        push_register_check(9);
+        drain();
+      end
+
+      // An entry left at 0x5A in every byte by a gather at SEW 64, with a gather of one element behind it
+      for (int sew = 0; sew < 3; sew++) begin
+        for (int vta = 0; vta < 2; vta++) begin
+          bit [63:0] element_value = 64'h0000_0000_c3b2_a1d0 & ((64'h1 << sew_bits(sew)) - 1);
+          bit [63:0] expected      = (vta != 0) ? {8{8'hff}} : {8{8'h3c}};
+          bit [63:0] value;
+          fill_scratch({8{8'h5a}});
+          write_scratch(6, 64);
+          write_index_group(4, 3, 1'b0, 3);
+          fill_scratch_random();
+          scratch_element(5, sew_bits(sew), element_value);
+          write_scratch(7, sew_bits(sew));
+          fill_scratch('0);
+          scratch_element(0, sew_bits(sew), 64'd5);
+          write_scratch(2, sew_bits(sew));
+          fill_scratch({8{8'h3c}});
+          write_scratch(8, sew_bits(sew));
+          write_random(10);
+          drain();
+          issue(10, 4, 6, 3, 8, 1'b1, 1'b0);
+          issue(8, 2, 7, sew, 1, vta[0], 1'b0);
+          wait_gather();
+          check_overlapped(completed(1), completed(0), "stale entry");
+          for (int b = 0; b < sew_bits(sew) / 8; b++) expected[8*b +: 8] = element_value[8*b +: 8];
+          read_word(0, 8, 0, value);
+          if (value !== expected)
+            fail($sformatf("v8 lane 0 word 0 after vl = 1 at SEW %0d, vta = %0d, behind a gather at SEW 64: %016h, expected %016h",
+                           sew_bits(sew), vta, value, expected));
+          check_register(8);
+          check_register(10);
+        end
+      end
+    endtask
+
+    // The command behind starts only when every lane has finished the one ahead, at the rise of its
+    // completion, and then runs as if accepted one edge earlier. Its C alone is taken by running it
+    // again by itself, which writes the same result.
+    task waiting_pair(string name, gather_t ahead, gather_t behind);
+      issued_t first;
+      issued_t second;
+      int      alone;
+      int      gap;
+      int      reshuffles = reshuffles_issued;
+      if (ahead.reshuffle) reshuffle(ahead.vd, sew_bits(ahead.sew));
+      else issue(ahead.vd, ahead.vs1, ahead.vs2, ahead.sew, ahead.vl, ahead.vta, ahead.ei16);
+      if (behind.reshuffle) reshuffle(behind.vd, sew_bits(behind.sew));
+      else issue(behind.vd, behind.vs1, behind.vs2, behind.sew, behind.vl, behind.vta, behind.ei16);
+      if (reshuffles_issued != reshuffles + ahead.reshuffle + behind.reshuffle)
+        fail($sformatf("interlock %0s: the dispatcher added a reshuffle", name));
+      wait_gather();
+      first  = completed(1);
+      second = completed(0);
+      gap    = second.rose - first.rose;
+      if (behind.reshuffle) begin
+        alone = reshuffle_cycles(second.command.old_sew, second.command.sew);
+      end else begin
+        run_gather(behind.vd, behind.vs1, behind.vs2, behind.sew, behind.vl, behind.vta, behind.ei16);
+        alone = last_done_edge - last_accept_edge;
+      end
+      $display("interlock %0s: second completed %0d edges after the first, C alone %0d", name, gap, alone);
+      if (gap != alone - 1)
+        fail($sformatf("interlock %0s: %s completed %0d edges after the command ahead, expected %0d", name,
+                       command_text(second.command), gap, alone - 1));
+    endtask
+
+    function gather_t gather_fields(int vd, int vs1, int vs2, int sew, int vl, bit ei16);
+      return '{vd: vd, vs1: vs1, vs2: vs2, sew: sew, vl: vl, vta: 1'b1, ei16: ei16, reshuffle: 1'b0, old_sew: 0};
+    endfunction
+
+    function gather_t reshuffle_fields(int vreg, int sew);
+      return '{vd: vreg, vs1: 0, vs2: 0, sew: sew, vl: 0, vta: 1'b0, ei16: 1'b0, reshuffle: 1'b1, old_sew: 0};
+    endfunction
+
+    // Identity (v2) and reversed (v3) indices at SEW 32, so that the command behind loses no arbitration
+    // and its C alone is exact. Every kind of register shared with the gather ahead, then reshuffles
+    // behind a gather and a gather behind a reshuffle.
+    task test_interlock();
+      gather_t ahead = gather_fields(8, 2, 4, 2, 512, 1'b0);
+      preload_all();
+      ready_rise_checked = 1'b1;
+      write_index_group(2, 2, 1'b0, 3);
+      write_index_group(3, 2, 1'b0, 8);
+      for (int r = 4; r <= 9; r++) write_random(r, 32);
+
+      waiting_pair("vd ahead read as vs2", ahead, gather_fields(9, 3, 8, 2, 512, 1'b0));
+      waiting_pair("vd ahead read as indices", gather_fields(8, 2, 2, 2, 512, 1'b0), gather_fields(9, 8, 4, 2, 512, 1'b0));
+      waiting_pair("vs2 ahead written", ahead, gather_fields(4, 3, 5, 2, 512, 1'b0));
+      waiting_pair("vd ahead written", ahead, gather_fields(8, 3, 5, 2, 512, 1'b0));
+      waiting_pair("index register ahead written", ahead, gather_fields(2, 3, 5, 2, 512, 1'b0));
+      check_all_registers();
+
+      // Index pair v10 and v11 of 16-bit indices at SEW 8. v13 holds 1024 + i at SEW 16, so that the gather
+      // ahead writes the second register of the pair with the indices that continue those in v10.
+      write_index_group(10, 1, 1'b0, 3);
+      write_index_group(12, 1, 1'b0, 3);
+      fill_scratch_random();
+      for (int i = 0; i < vlmax(1); i++) scratch_element(i, 16, 64'(1024 + i));
+      write_scratch(13, 16);
+      write_random(11, 16);
+      write_random(14, 8);
+      write_random(15, 8);
+      drain();
+      waiting_pair("second index register read", gather_fields(11, 12, 13, 1, 1024, 1'b0),
+                   gather_fields(14, 10, 15, 0, 2048, 1'b1));
+      waiting_pair("second index register written", gather_fields(14, 10, 15, 0, 2048, 1'b1),
+                   gather_fields(11, 12, 13, 1, 1024, 1'b0));
+      check_all_registers();
+
+      // Reshuffles behind a gather, and a gather behind a reshuffle
+      write_index_group(2, 2, 1'b0, 3);
+      write_random(20, 32);
+      waiting_pair("reshuffle of another register", ahead, reshuffle_fields(20, 0));
+      waiting_pair("reshuffle of vd", ahead, reshuffle_fields(8, 3));
+      write_random(8, 32);
+      waiting_pair("reshuffle of vs2", ahead, reshuffle_fields(4, 1));
+      write_random(4, 32);
+      write_random(8, 32);
+      write_random(20, 8);
+      waiting_pair("gather behind a reshuffle", reshuffle_fields(20, 3), gather_fields(9, 2, 5, 2, 512, 1'b0));
+      check_all_registers();
+    endtask
+
+    // Commands that complete at once, held behind a running gather. Each completes at the edge after the
+    // handover of the one ahead, with its own error flag, in issue order.
+    task test_immediate();
+      int start;
+      preload_all();
+      ready_rise_checked = 1'b1;
+      done_ready_percent = 50;
+      write_index_group(2, 0, 1'b1, 2);
+      write_index_group(12, 1, 1'b0, 2);
+      write_random(4);
+      write_random(5);
+      for (int r = 8; r <= 11; r++) write_random(r);
+      start = finished.size();
+
+      issue(8, 2, 4, 0, 2048, 1'b1, 1'b1);
+      issue(5, 12, 5, 1, 100, 1'b0, 1'b0);
+      wait_gather();
+      issue(9, 2, 4, 0, 2048, 1'b0, 1'b1);
+      issue(10, 12, 5, 1, 0, 1'b1, 1'b0);
+      wait_gather();
+      issue(8, 2, 4, 0, 2048, 1'b1, 1'b1);
+      reshuffle(9, 8);
+      wait_gather();
+      issue(10, 2, 4, 0, 2048, 1'b1, 1'b1);
+      issue(11, 2, 11, 0, 700, 1'b0, 1'b0);
+      issue(9, 12, 5, 1, 1024, 1'b1, 1'b0);
+      wait_gather();
+      issue(11, 11, 4, 2, 600, 1'b1, 1'b0);
+      issue(8, 12, 5, 1, 1024, 1'b0, 1'b0);
+      wait_gather();
+      for (int k = start; k < finished.size(); k++) begin
+        issued_t record = finished[k];
+        $display("immediate: %s error %0d, accepted %0d, completed %0d, taken %0d", command_text(record.command),
+                 record.error, record.accepted, record.rose, record.taken);
+      end
+      done_ready_percent = 100;
+      check_all_registers();
+    endtask
+
+    // Core reset, alone and with the ring reset, while two gathers are in flight: 10 edges after the
+    // second was accepted, and while the completion of the first is held and the second runs
+    task test_pair_reset();
+      int identity_before;
+      preload_all();
+      for (int node = 0; node < NODE_COUNT; node++) set_count_enable(node, 1'b1);
+      write_index_group(2, 0, 1'b1, 2);
+      write_index_group(12, 1, 1'b0, 2);
+      write_index_group(14, 3, 1'b0, 3);
+      write_random(4);
+      write_random(5);
+      write_random(6);
+      run_gather(13, 14, 6, 3, 256, 1'b1, 1'b0);
+      identity_before = last_done_edge - last_accept_edge;
+      for (int variant = 0; variant < 4; variant++) begin
+        bit with_ring = variant[1];
+        bit held      = variant[0];
+        int dropped   = abandoned;
+        for (int r = 8; r <= 11; r++) write_random(r);
+        issue(8, 2, 4, 0, 2048, 1'b1, 1'b1);
+        issue(9, 12, 5, 1, 1024, 1'b0, 1'b0);
+        while (issue_pending) @(negedge ports.clk_core);
+        if (held) begin
+          done_ready_percent = 0;
+          while (in_flight.size() == 0 || in_flight[0].rose < 0) @(negedge ports.clk_core);
+          core_wait(5);
+        end else begin
+          core_wait(10);
+        end
+        if (in_flight.size() != 2) fail($sformatf("reset variant %0d: %0d commands in flight, two expected", variant,
+                                                  in_flight.size()));
+        @(negedge ports.clk_core);
+        ports.rst_core_n = 1'b0;
+        if (with_ring) ports.rst_ring_n = 1'b0;
+        core_wait(4);
+        done_ready_percent = 100;
+        if (abandoned != dropped + 2)
+          fail($sformatf("reset variant %0d: %0d commands abandoned, two expected", variant, abandoned - dropped));
+        if (with_ring) begin
+          @(negedge ports.clk_ring);
+          ports.rst_ring_n = 1'b1;
+          ring_release     = ports.ring_cycle;
+          for (int node = 0; node < NODE_COUNT; node++) counters.enabled[node] = 1'b0;
+        end
+        @(negedge ports.clk_core);
+        ports.rst_core_n = 1'b1;
+        core_release     = ports.cycle;
+        core_wait(10);
+
+        // Both slots free again, credits whole, and the counters restart from 0
+        issue(10, 2, 4, 0, 2048, 1'b0, 1'b1);
+        issue(11, 12, 5, 1, 1024, 1'b1, 1'b0);
+        wait_gather();
+        check_overlapped(completed(1), completed(0), "after the reset");
+        run_gather(13, 14, 6, 3, 256, 1'b1, 1'b0);
+        if (last_done_edge - last_accept_edge != identity_before)
+          fail($sformatf("reset variant %0d: identity gather took %0d cycles, %0d before the reset", variant,
+                         last_done_edge - last_accept_edge, identity_before));
+        snapshot_all();
+        check_all_counters_exact();
+        check_all_registers();
+        if (with_ring) for (int node = 0; node < NODE_COUNT; node++) set_count_enable(node, 1'b1);
+      end
+    endtask
+
+    // Counters with two commands in flight: exact source reads and completions, a partition that takes a
+    // waiting gather after COUNT_ENABLE = 0 has reached it, and a top whose last acceptance before a
+    // completion was made with COUNT_ENABLE = 0
+    task test_pair_count();
+      int tags [$];
+      preload_all();
+      for (int node = 0; node < NODE_COUNT; node++) set_count_enable(node, 1'b1);
+      write_index_group(2, 0, 1'b1, 2);
+      write_index_group(12, 1, 1'b0, 2);
+      write_index_group(14, 2, 1'b0, 2);
+      write_index_group(16, 0, 1'b0, 2);
+      for (int r = 4; r <= 5; r++) write_random(r);
+      for (int r = 8; r <= 11; r++) write_random(r);
+
+      // Two independent gathers, a reserved one and vl = 0
+      issue(8, 12, 4, 1, 1024, 1'b1, 1'b0);
+      issue(9, 14, 5, 2, 512, 1'b0, 1'b0);
+      issue(5, 12, 5, 1, 10, 1'b1, 1'b0);
+      issue(10, 14, 4, 2, 0, 1'b1, 1'b0);
+      wait_gather();
+      check_overlapped(completed(3), completed(2), "counted pair");
+      snapshot_all();
+      check_all_counters_exact();
+
+      // The partitions take the gather behind only when the one ahead has finished, after their
+      // COUNT_ENABLE has gone to 0, so only the gather ahead is counted there
+      write_random(4);
+      write_random(8);
+      write_random(9);
+      issue(8, 2, 4, 0, 2048, 1'b1, 1'b1);
+      while (issue_pending) @(negedge ports.clk_core);
+      for (int pair = 0; pair < 4; pair++) counters.enabled[pair] = 1'b0;
+      issue(9, 16, 8, 0, 512, 1'b0, 1'b0);
+      for (int pair = 0; pair < 4; pair++) tags.push_back(ring_post(1'b1, ring_address(pair, 1), 16'h0000));
+      foreach (tags[k]) while (!ring_tag_done[tags[k]]) @(negedge ports.clk_ring);
+      core_wait(8);
+      if (in_flight.size() == 0 || in_flight[0].rose >= 0)
+        fail("the gather ahead completed before COUNT_ENABLE = 0 reached the partitions");
+      wait_gather();
+      snapshot_all();
+      check_all_counters_exact();
+      for (int pair = 0; pair < 4; pair++) set_count_enable(pair, 1'b1);
+
+      // The top accepts the second gather after its COUNT_ENABLE has gone to 0, so neither completion
+      // is counted there
+      write_random(8);
+      write_random(9);
+      issue(8, 2, 4, 0, 2048, 1'b0, 1'b1);
+      while (issue_pending) @(negedge ports.clk_core);
+      set_count_enable(TOP_NODE, 1'b0);
+      core_wait(8);
+      issue(9, 14, 5, 2, 512, 1'b1, 1'b0);
+      while (issue_pending) @(negedge ports.clk_core);
+      if (in_flight.size() != 2) fail("the gather ahead completed before the second was accepted");
+      wait_gather();
+      snapshot_all();
+      check_all_counters_exact();
+      for (int node = 0; node < NODE_COUNT; node++) set_count_enable(node, 1'b0);
+      check_all_registers();
     endtask
 
     // ------------------------------------------------------------------------
@@ -1417,6 +1777,11 @@ package vxb_tests_pkg;
         "phase_rate":  test_phase_rate();
         "identity64":  test_identity64();
         "stream":      test_stream();
+        "reuse":       test_reuse();
+        "interlock":   test_interlock();
+        "immediate":   test_immediate();
+        "pair_reset":  test_pair_reset();
+        "pair_count":  test_pair_count();
         "layout":      test_layout();
         "reshuffle":   test_reshuffle();
         "random":      test_random();
