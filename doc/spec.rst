@@ -1824,6 +1824,17 @@ register's first use, so it needs no reshuffle. Commands wait in issue
 order, and the fields that a reshuffle ignores are driven with random
 values.
 
+The scoreboard keeps the commands that the block holds in issue order, two
+at most, and applies each to the model at its acceptance edge, which gives
+the results of running them one after the other. Each command records its
+acceptance edge, the edge at which its issue_done_valid rises and the edge
+of its handover, and whether it completes without dispatch or has to wait
+for the command ahead under the dispatch rule of *Spadebill-VXB Interface*
+(section 4.4). A core reset abandons both. The model counts a partition's
+source reads at the acceptance of their command, and a completion at the
+top when it rises, with the COUNT_ENABLE that the top sampled at its last
+acceptance.
+
 Its monitors check the following in every cycle of every run.
 
 * Every arithmetic read returns its data exactly READ_LATENCY edges after
@@ -1834,10 +1845,19 @@ Its monitors check the following in every cycle of every run.
   low. After a core reset each lane's operand readies rise at R3 of its
   partition and issue_ready at R4, and after a ring reset ring_in_ready
   rises at R4.
-* issue_ready is low while a command runs. A completion is held until
-  taken, with a steady error flag that matches the reserved encodings, and
-  a command that is not dispatched (a reserved gather, vl = 0, or a
-  reshuffle to its own width) completes one edge after acceptance.
+* issue_ready is low at every acceptance edge and while the holding slot
+  is full, that is, while two commands are held or while the one held has
+  not yet been taken by every partition (two edges after an acceptance with
+  nothing ahead, or one edge after the rise of the completion ahead when it
+  had to wait). The runs with two commands in flight (stream, reuse,
+  interlock, immediate, pair_reset) also require it to be high on every
+  other edge out of reset.
+* Completions come in issue order. Each is held until taken, with a steady
+  error flag that matches the reserved encodings, and issue_done_valid is
+  low at the edge of every handover. A command that is not dispatched (a
+  reserved gather, vl = 0, or a reshuffle to its own width) completes one
+  edge after its acceptance, or one edge after the handover of the command
+  ahead of it.
 * Every ring packet leaves in order, no earlier than 4 ring edges after it
   entered, held while stalled and with the expected data.
 * arith_rd_ready and arith_wr_ready stay high once the lane is out of reset.
@@ -1846,10 +1866,12 @@ Its monitors check the following in every cycle of every run.
 
 The sign-off configuration of each level runs the tests below in twelve
 runs. The sign-off command takes twelve runs at most, so a run can hold
-several tests joined by ``+`` (``+test=gather+stale_tail``,
-``+test=core_reset+ring_reset``, ``+test=latency+identity64`` and
-``+test=layout+reshuffle``), which then follow one another after one
-reset.
+several tests joined by ``+``, which then follow one another after one
+reset. The joined runs are ``+test=gather+stale_tail+reuse``,
+``+test=reserved+immediate``, ``+test=dependent+interlock``,
+``+test=ring+pair_count``, ``+test=core_reset+ring_reset+pair_reset``,
+``+test=latency+identity64``, ``+test=phase_rate+stream`` and
+``+test=layout+reshuffle``.
 
 .. list-table::
    :header-rows: 1
@@ -1949,6 +1971,59 @@ reset.
        commands must be exact. Three core resets then cut a reshuffle from
        8 to 64 bits after 40, 150 and 260 cycles, and a reshuffle of another
        register must then run correctly.
+   * - stream
+     - Eight back-to-back gathers at VLMAX for every SEW and both index
+       widths, with uniform random in-range indices, vta = 1, no operand
+       traffic, and issue_valid and issue_done_ready held high. vd turns
+       over v8 to v15, the index group over four groups from v16 and vs2
+       over v24 and v25, so that each gather is independent of its
+       neighbours, and every vd is read back after the stream. Prints the
+       rate of each stream from its first acceptance to the rise of its last
+       completion, and the lowest as gather_stream_rate. Then eight identity
+       gathers at SEW 64, printing the widest interval between acceptances
+       from the third on as identity64_interval_cycles. The run does not
+       fail on either figure.
+   * - reuse
+     - At every SEW, two identity gathers back to back that write one word
+       per lane, then four. The second must be accepted while the first runs
+       and must complete 12 edges or more after it, because no lane may read
+       an index of word k before word k of the first is written there.
+       Random gathers at two widths with partial last words and opposite
+       tail policies, two in flight. A gather at SEW 64 that leaves 0x5A in
+       the buffer entry of word 0, with a gather of one element at SEW 8,
+       16 or 32 behind it, whose word 0 in lane 0 is compared with its
+       literal value as in stale_tail.
+   * - interlock
+     - A gather at SEW 32 followed by a command that shares a register with
+       it in each way that the dispatch rule names: its vd read as vs2 or
+       as indices, its vs2, vd or index register written, the second
+       register of a 16-bit index pair at SEW 8 read or written, a reshuffle
+       of another register, of its vd and of its vs2, and a gather behind a
+       reshuffle. The command behind uses identity or reversed indices, so
+       it loses no arbitration. It must complete C - 1 edges after the rise
+       of the completion ahead, where C is its count alone, measured by
+       running it again by itself, or the reshuffle count of section 6.4.
+       Every register is read back.
+   * - immediate
+     - A reserved gather, a gather with vl = 0 and a reshuffle to its own
+       width, each held behind a gather of 2048 elements, a reserved gather
+       between two gathers, and a gather behind a reserved one, with
+       issue_done_ready in half of the cycles. Each completes at the edge
+       after the handover ahead, with its error flag, in issue order.
+   * - pair_reset
+     - Two independent gathers in flight, cut by rst_core_n alone and by
+       rst_core_n with rst_ring_n, 10 edges after the second was accepted
+       and while the completion of the first is held and the second runs.
+       Both must be abandoned. Two gathers must then overlap again, an
+       identity gather at SEW 64 must take the C that it took before the
+       first reset, and every counter must match the model.
+   * - pair_count
+     - Exact source reads and completions of two independent gathers, a
+       reserved gather and one with vl = 0, all in flight in turn. A gather
+       held behind a dependent one while COUNT_ENABLE = 0 reaches the
+       partitions, so that only the gather ahead is counted there, and a
+       gather accepted after COUNT_ENABLE = 0 reaches the top, so that
+       neither completion is counted there.
    * - random, seeds 1 and 2
      - 24 gathers each of random SEW, index width, vl and registers, some of
        them reserved, with random traffic on the other registers, random
