@@ -547,7 +547,7 @@ package vxb_env_pkg;
       else                             expected = (ports.cycle >= ready_rise_edge(in_flight[0]));
       if (ports.issue_ready === 1'b1 && !expected)
         fail($sformatf("issue ready with the holding slot full (%0d commands held)", in_flight.size()));
-      if (ports.issue_ready !== 1'b1 && expected && ready_rise_checked && core_release < 0)
+      if (ports.issue_ready !== 1'b1 && expected && ready_rise_checked && !core_reset_active && core_release < 0)
         fail($sformatf("issue ready low with the holding slot free (%0d commands held)", in_flight.size()));
     endfunction
 

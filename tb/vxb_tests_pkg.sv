@@ -1545,6 +1545,7 @@ package vxb_tests_pkg;
     task test_pair_reset();
       int identity_before;
       preload_all();
+      ready_rise_checked = 1'b1;
       for (int node = 0; node < NODE_COUNT; node++) set_count_enable(node, 1'b1);
       write_index_group(2, 0, 1'b1, 2);
       write_index_group(12, 1, 1'b0, 2);
