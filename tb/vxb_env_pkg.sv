@@ -66,7 +66,7 @@ package vxb_env_pkg;
 
   // Gathers and reshuffles at the issue port. A command records the edges of its acceptance, of the
   // rise of its issue_done_valid and of its handover, and those of the command ahead of it.
-  typedef command_t gather_t;
+  typedef vxb_ref_pkg::model_command_t gather_t;
 
   typedef struct packed {
     gather_t command;

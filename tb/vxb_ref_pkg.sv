@@ -86,27 +86,27 @@ package vxb_ref_pkg;
     bit ei16;
     bit reshuffle;
     int old_sew;
-  } command_t;
+  } model_command_t;
 
-  function automatic bit command_reserved(command_t command);
+  function automatic bit command_reserved(model_command_t command);
     if (command.reshuffle) return 0;
     return gather_reserved(command.vd, command.vs1, command.vs2, command.sew, command.vl, command.ei16);
   endfunction
 
   // Reserved gathers, vl = 0 and reshuffles to their own width never reach the lanes
-  function automatic bit completes_at_once(command_t command);
+  function automatic bit completes_at_once(model_command_t command);
     if (command.reshuffle) return command.sew == command.old_sew;
     return command_reserved(command) || command.vl == 0;
   endfunction
 
-  function automatic bit [31:0] written_registers(command_t command);
+  function automatic bit [31:0] written_registers(model_command_t command);
     bit [31:0] set = '0;
     if (!completes_at_once(command)) set[command.vd] = 1'b1;
     return set;
   endfunction
 
   // Both registers of a two-register index group count, and a reshuffle reads its own vd
-  function automatic bit [31:0] read_registers(command_t command);
+  function automatic bit [31:0] read_registers(model_command_t command);
     bit [31:0] set = '0;
     if (completes_at_once(command)) return set;
     if (command.reshuffle) begin
@@ -121,7 +121,7 @@ package vxb_ref_pkg;
 
   // A dispatched gather may start while the one before it runs when neither is a reshuffle and neither
   // writes a register that the other reads or writes
-  function automatic bit may_overlap(command_t running, command_t next);
+  function automatic bit may_overlap(model_command_t running, model_command_t next);
     bit [31:0] running_used = read_registers(running) | written_registers(running);
     bit [31:0] next_used    = read_registers(next) | written_registers(next);
     if (running.reshuffle || next.reshuffle) return 0;
