@@ -1148,10 +1148,13 @@ package vxb_env_pkg;
     // it is laid out at another width. A register of random bytes takes the width as it is. A reserved
     // gather plans nothing, and every gather that needs one register at two widths is reserved, so the
     // conflict below means that gather_reserved has missed a case.
-    task issue(int vd, int vs1, int vs2, int sew, int vl, bit vta, bit ei16);
+    // With alone set, the gather waits for its reshuffles to complete, so that it is accepted with no
+    // command ahead and its C is its own.
+    task issue(int vd, int vs1, int vs2, int sew, int vl, bit vta, bit ei16, bit alone = 1'b0);
       gather_t command;
       int      operands [$];
       int      widths   [$];
+      int      reshuffles = reshuffles_issued;
       command = '{vd: vd, vs1: vs1, vs2: vs2, sew: sew, vl: vl, vta: vta, ei16: ei16, reshuffle: 1'b0, old_sew: 0};
       if (!gather_reserved(vd, vs1, vs2, sew, vl, ei16) && vl > 0) begin
         operands = '{vs2, vd};
@@ -1173,11 +1176,12 @@ package vxb_env_pkg;
         end
         planned_layout[vd] = sew_bits(sew);
       end
+      if (alone && reshuffles_issued != reshuffles) wait_gather();
       present(command);
     endtask
 
     task run_gather(int vd, int vs1, int vs2, int sew, int vl, bit vta, bit ei16);
-      issue(vd, vs1, vs2, sew, vl, vta, ei16);
+      issue(vd, vs1, vs2, sew, vl, vta, ei16, 1'b1);
       wait_gather();
     endtask
 

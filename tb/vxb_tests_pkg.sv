@@ -714,7 +714,7 @@ package vxb_tests_pkg;
       arith_percent   = 50;
       lsu_percent     = 50;
       traffic_on      = 1'b1;
-      issue(6, 2, 4, 0, 2048, 1'b0, 1'b1);
+      issue(6, 2, 4, 0, 2048, 1'b0, 1'b1, 1'b1);
       while (issue_pending) @(negedge ports.clk_core);
       core_wait(40);
       traffic_on = 1'b0;
@@ -1262,8 +1262,10 @@ package vxb_tests_pkg;
       for (int g = 0; g < 4; g++) write_index_group(16 + 2 * g, sew, ei16, pattern);
       for (int r = 24; r <= 25; r++) write_random(r);
       for (int r = 8; r <= 15; r++) write_random(r);
-      for (int k = 0; k < STREAM_LENGTH; k++)
-        issue(8 + k, 16 + 2 * (k % 4), 24 + k % 2, sew, vlmax(sew), k[0], ei16);
+      for (int k = 0; k < STREAM_LENGTH; k++) begin
+        if (pattern == 3) issue(8 + 4 * k[0], 16, 24, sew, vlmax(sew), 1'b1, ei16);
+        else              issue(8 + k, 16 + 2 * (k % 4), 24 + k % 2, sew, vlmax(sew), 1'b1, ei16);
+      end
       if (reshuffles_issued != reshuffles) fail("the stream needs a reshuffle");
       wait_gather();
       first_accept = finished[start].accepted;
@@ -1295,14 +1297,15 @@ package vxb_tests_pkg;
       end
       $display("FIGURE gather_stream_rate %0.2f", lowest);
 
-      // Identity gathers at SEW 64. The first interval only fills the holding slot, so the figure is the
-      // widest interval from the third acceptance on.
+      // Identity gathers at SEW 64 into v8 and v12 in turn, whose banks are in one phase, so that every
+      // gather meets the same banks. The first two intervals fill the holding slot and the path, and the
+      // figure is the widest of the later ones.
       stream_gathers(3, 1'b0, 3, first_accept, last_done);
       for (int k = finished.size() - STREAM_LENGTH; k < finished.size(); k++) accepts.push_back(finished[k].accepted);
       for (int k = 1; k < STREAM_LENGTH; k++) begin
         $display("identity stream sew 64: gather %0d accepted %0d edges after gather %0d", k, accepts[k] - accepts[k - 1],
                  k - 1);
-        if (k >= 2 && accepts[k] - accepts[k - 1] > widest) widest = accepts[k] - accepts[k - 1];
+        if (k >= 3 && accepts[k] - accepts[k - 1] > widest) widest = accepts[k] - accepts[k - 1];
       end
       $display("FIGURE identity64_interval_cycles %0d", widest);
     endtask
