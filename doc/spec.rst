@@ -1980,9 +1980,11 @@ reset. The joined runs are ``+test=gather+stale_tail+reuse``,
        neighbours, and every vd is read back after the stream. Prints the
        rate of each stream from its first acceptance to the rise of its last
        completion, and the lowest as gather_stream_rate. Then eight identity
-       gathers at SEW 64, printing the widest interval between acceptances
-       from the third on as identity64_interval_cycles. The run does not
-       fail on either figure.
+       gathers at SEW 64 into v8 and v12 in turn, whose banks are in one
+       phase. The first two intervals between acceptances fill the holding
+       slot and the path, and the widest of the five after them is printed
+       as identity64_interval_cycles. The run does not fail on either
+       figure.
    * - reuse
      - At every SEW, two identity gathers back to back that write one word
        per lane, then four. The second must be accepted while the first runs
@@ -2124,6 +2126,58 @@ The reset_order run gave the same cycles at every release order, in both
 simulators: the gather of 2048 elements took C = 457 from its acceptance at
 R5 (aligned), R7 and R10 (u_pair3 2 and 5 edges late) and R6 and R9 (the
 top 2 and 5 edges late), and the identity gather after it took 49.
+
+The overlap of independent gathers (section 6.5) was run on the RTL of
+commit 6d3483f, applied with its specification (commit 9e4960c) to the
+testbench of commit 4089cfa on a branch of its own. The bench check passed
+16 of 16 items at both levels, with 17.4 s of simulation for the twelve
+runs at the top, and every run gave the same result and figures in the
+simulator. ``make reset-skew`` passed in both simulators with the cycles
+given above. The figures of the table above did not change. The table
+below compares the two new figures with the RTL before the change (commit
+6d1f875), on which the overlap runs fail, as they must, on the rise of
+issue_ready and on the acceptance of a second command while the first
+runs.
+
+The two stream figures are given below for both commits.
+
+==========================  =======  =======  ==============================================
+Figure                      6d1f875  6d3483f  Detail on commit 6d3483f
+==========================  =======  =======  ==============================================
+gather_stream_rate          3.21     4.39     2,048 elements in 466 cycles at SEW 64 with
+                                              either index width, 4.56 to 4.72 at SEW 8 to 32
+identity64_interval_cycles  53       37       Intervals of 33 to 37 cycles from the fourth
+                                              acceptance on
+==========================  =======  =======  ==============================================
+
+In the interlock run every command that had to wait completed exactly C - 1
+edges after the command ahead, from 79 to 398 edges. In the reuse run the
+second identity gather completed 14 to 34 edges after the first, against the
+12 that the wait on word k requires. The mutant check of the top on the same
+branch caught 28 of 30 mutants over all modules and 19 of 20 in control
+logic. Its survivors are the following, with the reasons found by reading the RTL.
+
+* 2: the start term of a reshuffle's word count in lane 7 inverted. The
+  mutated branch loads the values that the start of a reshuffle loads, and
+  only while the lane's reads point at a reshuffle's slot. The reshuffle's
+  words are written after those reads have ended, and no other command
+  reads before it completes, so the change reaches no port.
+* 4: bit 1 of lane 6's done count stuck at 1 in the sequencer's test that
+  both held commands are done. That test is read only while the older
+  command is held, and the completion then follows the older command's own
+  test, so the term never reaches a port.
+* 101: u_pair3's record of the top's alive signal stuck at 1, which only the
+  reset_order run reaches (section 15.3).
+
+These runs leave the following unchecked. The rise of issue_ready is
+required only in the runs with two commands in flight, and the others check
+that it is low where it must be. The wait on word k shows at the ports only
+as the second gather's completion edge. A dependent command that starts
+early is found by its completion edge, since its data differ only where its
+reads or writes meet words that the command ahead has still to use. Conflict
+cycles and crossbar losses with two commands in flight are not counted
+exactly, and no COUNT_ENABLE change is run while two independent gathers are
+both in the partitions.
 
 15.3 Not covered
 ----------------
