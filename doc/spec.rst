@@ -2129,7 +2129,7 @@ top 2 and 5 edges late), and the identity gather after it took 49.
 
 The overlap of independent gathers (section 6.5) was run on the RTL of
 commit 6d3483f, applied with its specification (commit 9e4960c) to the
-testbench of commit 4089cfa on a branch of its own. The bench check passed
+testbench of commit e554553 on a branch of its own. The bench check passed
 16 of 16 items at both levels, with 17.4 s of simulation for the twelve
 runs at the top, and every run gave the same result and figures in the
 simulator. ``make reset-skew`` passed in both simulators with the cycles
@@ -2155,7 +2155,8 @@ edges after the command ahead, from 79 to 398 edges. In the reuse run the
 second identity gather completed 14 to 34 edges after the first, against the
 12 that the wait on word k requires. The mutant check of the top on the same
 branch caught 28 of 30 mutants over all modules and 19 of 20 in control
-logic. Its survivors are the following, with the reasons found by reading the RTL.
+logic. Its survivors are the following, with the reasons found by reading
+the RTL.
 
 * 2: the start term of a reshuffle's word count in lane 7 inverted. The
   mutated branch loads the values that the start of a reshuffle loads, and
