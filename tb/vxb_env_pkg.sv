@@ -354,13 +354,11 @@ package vxb_env_pkg;
     issued_t in_flight [$];
     issued_t finished  [$];
     int      accept_edge       = 0;
-    int      taken_edge        = -1;
     int      done_low_check    = -1;
     int      done_ready_percent = 100;
     bit      done_ready_drive  = 1'b0;
     int      completions       = 0;
     int      abandoned         = 0;
-    int      held_accepts      = 0;
     bit      ready_rise_checked = 1'b0;
     bit      top_count_sample  = 1'b0;
 
@@ -399,7 +397,6 @@ package vxb_env_pkg;
         abandoned++;
       end
       in_flight.delete();
-      taken_edge       = -1;
       done_low_check   = -1;
       top_count_sample = 1'b0;
       arith_ready_up = 1'b0;
@@ -611,7 +608,6 @@ package vxb_env_pkg;
       // Taken at the next edge
       if (done_ready_drive) begin
         head.taken       = ports.cycle + 1;
-        taken_edge       = head.taken;
         last_accept_edge = head.accepted;
         last_done_edge   = head.rose;
         last_error       = head.error;
@@ -753,7 +749,6 @@ package vxb_env_pkg;
           issued_t ahead = in_flight[in_flight.size() - 1];
           record.waits      = !record.at_once && !ahead.at_once && !may_overlap(ahead.command, g);
           record.ahead_rose = ahead.rose;
-          held_accepts++;
         end
         top_count_sample = counters.enabled[TOP_NODE];
         in_flight.push_back(record);
