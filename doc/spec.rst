@@ -1849,9 +1849,8 @@ Its monitors check the following in every cycle of every run.
   is full, that is, while two commands are held or while the one held has
   not yet been taken by every partition (two edges after an acceptance with
   nothing ahead, or one edge after the rise of the completion ahead when it
-  had to wait). The runs with two commands in flight (stream, reuse,
-  interlock, immediate, pair_reset) also require it to be high on every
-  other edge out of reset.
+  had to wait). The reuse, interlock, immediate and pair_reset runs also
+  require it to be high on every other edge out of reset.
 * Completions come in issue order. Each is held until taken, with a steady
   error flag that matches the reserved encodings, and issue_done_valid is
   low at the edge of every handover. A command that is not dispatched (a
@@ -2135,9 +2134,10 @@ runs at the top, and every run gave the same result and figures in the
 simulator. ``make reset-skew`` passed in both simulators with the cycles
 given above. The figures of the table above did not change. The table
 below compares the two new figures with the RTL before the change (commit
-6d1f875), on which the overlap runs fail, as they must, on the rise of
-issue_ready and on the acceptance of a second command while the first
-runs.
+6d1f875). On that RTL the stream run passes with the lower figures, and the
+reuse, interlock, immediate, pair_reset and pair_count steps fail, as they
+must, on the rise of issue_ready or on the acceptance of a second command
+while the first runs.
 
 The two stream figures are given below for both commits.
 

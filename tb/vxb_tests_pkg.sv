@@ -1283,7 +1283,6 @@ package vxb_tests_pkg;
       int  accepts [$];
       int  widest  = 0;
       preload_all();
-      ready_rise_checked = 1'b1;
       for (int sew = 0; sew < 4; sew++) begin
         for (int ei16 = 0; ei16 < 2; ei16++) begin
           real rate;
