@@ -2128,8 +2128,8 @@ top 2 and 5 edges late), and the identity gather after it took 49.
 
 The overlap of independent gathers (section 6.5) was run on the RTL of
 commit 6d3483f, applied with its specification (commit 9e4960c) to the
-testbench of commit e554553 on a branch of its own. The bench check passed
-16 of 16 items at both levels, with 17.4 s of simulation for the twelve
+testbench of commit 1ad8dcc on a branch of its own. The bench check passed
+16 of 16 items at both levels, with 12.4 s of simulation for the twelve
 runs at the top, and every run gave the same result and figures in the
 simulator. ``make reset-skew`` passed in both simulators with the cycles
 given above. The figures of the table above did not change. The table
