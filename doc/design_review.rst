@@ -323,7 +323,7 @@ Static drop of the partition                About 2 to 3 mV of about 10 mV
 
 Overlapped gathers change the architecture, so they were reviewed against
 the requirements, the *Spadebill-VXB Specification* and the
-*Spadebill-VXB Interface* of commit 9e4960c. The review read neither the RTL
+*Spadebill-VXB Interface* of commit e39ff2d. The review read neither the RTL
 nor the testbench nor the models, and it ran nothing, so every cycle count
 below is derived from the documents. A is the older and B the newer command,
 registers are given as (vd, vs2, vs1), and a section without a title is one
@@ -513,7 +513,7 @@ of tests kept outside the repository (*Spadebill-VXB Specification*, section
        for eight lanes, where the cost table of section 6.5 counts 8.
      - The RTL keeps 2 bits per lane (16 flip-flops), which replace the 8
        done flags of before, so the table's net 8 stands. Its derivation now
-       shows both. Synthesis of commit 6d3483f found the table's 178
+       shows both. Synthesis of commit 565d0aa found the table's 178
        flip-flops at the top (section 6.5).
    * - R31
      - The ECO's forced grant in a start cycle. Lane 3's oldest queued

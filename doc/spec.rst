@@ -527,7 +527,7 @@ loses the registers of its single-command state (4), and the sequencer's two
 state flags replace two of before. Each lane's done count at the sequencer
 takes 2 bits, for none, the older or both commands reported, and these 16
 bits replace the 8 done flags of before. Synthesis (``make
-synth-vxb_lane_pair synth-vxb_top``) of commit 6d3483f found exactly these
+synth-vxb_lane_pair synth-vxb_top``) of commit 565d0aa found exactly these
 counts, as the table below shows against commit bd5a57a, the last one before
 the change.
 
@@ -550,14 +550,14 @@ netlist equal to the RTL. The placed partition passed the floorplan check.
 Each payload grows by one bit per lane, which adds 8 pins to the partition
 (2 on each of the four ``xbar_`` payloads) and 16 wires to the corridor cut
 beside the center. Counted on the top's synthesized netlist of commit
-6d3483f by the rule of the top's floorplan stage, the cut carries 993 wires
+565d0aa by the rule of the top's floorplan stage, the cut carries 993 wires
 against 977 before, which is 60.4% of its M4 and M6 tracks. The top's
 floorplan stage stops above 60% (section 11.3), so the top cannot be laid
 out until the corridor or that limit is settled. The top's layout was not
 run on this commit.
 
 A smoke test kept outside the repository checked the change on the RTL of
-commit 6d3483f, in the bench's simulator and in the four-state simulator,
+commit 565d0aa, in the bench's simulator and in the four-state simulator,
 with the same results in both. It wrote random contents through the
 arithmetic write ports, issued its commands back to back with issue_valid
 and issue_done_ready held high, checked the order and error flag of every
@@ -2127,8 +2127,8 @@ R5 (aligned), R7 and R10 (u_pair3 2 and 5 edges late) and R6 and R9 (the
 top 2 and 5 edges late), and the identity gather after it took 49.
 
 The overlap of independent gathers (section 6.5) was run on the RTL of
-commit 6d3483f, applied with its specification (commit 9e4960c) to the
-testbench of commit 1ad8dcc on a branch of its own. The bench check passed
+commit 565d0aa, applied with its specification (commit e39ff2d) to the
+testbench of commit f622e56 on a branch of its own. The bench check passed
 16 of 16 items at both levels, with 12.4 s of simulation for the twelve
 runs at the top, and every run gave the same result and figures in the
 simulator. ``make reset-skew`` passed in both simulators with the cycles
@@ -2139,10 +2139,13 @@ reuse, interlock, immediate, pair_reset and pair_count steps fail, as they
 must, on the rise of issue_ready or on the acceptance of a second command
 while the first runs.
 
-The two stream figures are given below for both commits.
+On the main line at commit 08abcef, whose RTL adds the owner stages' width
+copies of section 6.5, the bench check of the top passed 16 of 16 items
+with the same figures. The two stream figures are given below for both
+commits.
 
 ==========================  =======  =======  ==============================================
-Figure                      6d1f875  6d3483f  Detail on commit 6d3483f
+Figure                      6d1f875  565d0aa  Detail on commit 565d0aa
 ==========================  =======  =======  ==============================================
 gather_stream_rate          3.21     4.39     2,048 elements in 466 cycles at SEW 64 with
                                               either index width, 4.56 to 4.72 at SEW 8 to 32
