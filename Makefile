@@ -315,6 +315,45 @@ $(RESET_SKEW)/simulator.passed: $(RESET_SKEW_SOURCES)
 .PHONY: reset-skew
 reset-skew: $(RESET_SKEW)/verilator.passed $(RESET_SKEW)/simulator.passed
 
+# ----------------------------------------------------------------------------
+# Partition testbench
+# ----------------------------------------------------------------------------
+# The partition alone, with the testbench playing the top. The sign-off
+# command runs it only in its coverage and mutant checks, so it is built here
+# with Verilator and run there and in the simulator, once per seed and pair
+# number. Each log must end with BENCH PASS.
+PAIR_BENCH         := $(BUILD)/pair_bench
+PAIR_BENCH_SOURCES := scripts/scan_flush_cells.sv $(PAIR_RTL) rtl/models/fakeram_256x64.sv \
+                      rtl/models/fakeregfile_32x46.sv tb/vxb_pair_tb.sv
+PAIR_BENCH_RUNS    := 1:3 2:0
+
+$(PAIR_BENCH)/verilator.passed: $(PAIR_BENCH_SOURCES)
+	rm -rf $(PAIR_BENCH)/obj && mkdir -p $(PAIR_BENCH)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+	  --Mdir $(PAIR_BENCH)/obj --top-module vxb_pair_tb -o bench $(PAIR_BENCH_SOURCES) \
+	  > $(PAIR_BENCH)/build.log 2>&1 || { tail -n 30 $(PAIR_BENCH)/build.log; exit 1; }
+	for run in $(PAIR_BENCH_RUNS); do \
+	  log=$(PAIR_BENCH)/verilator.seed$${run%:*}.log; \
+	  $(PAIR_BENCH)/obj/bench +seed=$${run%:*} +pair=$${run#*:} +period_ns=1.0 > $$log 2>&1; \
+	  grep -h "^ERROR" $$log; \
+	  grep -v "^- " $$log | tail -n 1 | grep -qx "BENCH PASS" || exit 1; \
+	done
+	touch $@
+
+$(PAIR_BENCH)/simulator.passed: $(PAIR_BENCH_SOURCES)
+	mkdir -p $(PAIR_BENCH)
+	printf '%s\n' $(PAIR_BENCH_SOURCES) > $(PAIR_BENCH)/files.f
+	for run in $(PAIR_BENCH_RUNS); do \
+	  log=$(PAIR_BENCH)/simulator.seed$${run%:*}.log; \
+	  $(call run_simulation,$(PAIR_BENCH)/files.f,vxb_pair_tb,+seed=$${run%:*} +pair=$${run#*:} +period_ns=1.0,$$log); \
+	  grep -h "^ERROR" $$log; \
+	  tail -n 1 $$log | grep -qx "BENCH PASS" || exit 1; \
+	done
+	touch $@
+
+.PHONY: pair-bench
+pair-bench: $(PAIR_BENCH)/verilator.passed $(PAIR_BENCH)/simulator.passed
+
 # The top's stages, which take the partition's abstract views, have rules of
 # their own.
 -include flow/vxb_top/stages.mk
@@ -451,7 +490,7 @@ handoff-folder: handoff-vxb_lane_pair gds-vxb_top views-vxb_top
 
 # Every level from its sources to GDS, the sign-off command on the partition
 # and then on the top, and the project's own checks, the port budgets last.
-signoff: handoff reset-skew scan-flush-vxb_lane_pair scan-flush-vxb_top xcheck flat-timing
+signoff: handoff reset-skew pair-bench scan-flush-vxb_lane_pair scan-flush-vxb_top xcheck flat-timing
 	signoff run signoff/vxb_lane_pair.toml
 	signoff run signoff/vxb_top.toml
 	$(MAKE) --no-print-directory check-targets
@@ -516,7 +555,7 @@ ci-function:
 
 # Every step runs even when an earlier one fails, and the last line counts
 # them.
-CI_STEPS := ci-function reset-skew ci-flow ci-equiv ci-floorplan ci-early
+CI_STEPS := ci-function reset-skew pair-bench ci-flow ci-equiv ci-floorplan ci-early
 
 ci:
 	@passed=0; failed=0; \

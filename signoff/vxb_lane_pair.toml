@@ -273,6 +273,13 @@ workload = "test=workload"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
 
+# Partition testbench, the top's side played by the bench
+[[extra_bench]]
+top       = "vxb_pair_tb"
+files     = ["tb/vxb_pair_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+seed=1 +pair=3", "+seed=2 +pair=0"]
+
 # Macros
 [[macro]]
 name  = "fakeram_256x64"
