@@ -1733,13 +1733,14 @@ become a test (*Gather Models*, section 2.6). The first resets the partition
 alone, with the testbench acting as the top, and checks that the partition
 clears its link state, sends its initial credits again and waits for new
 request credits. The second releases the partition two edges before the top
-and checks that no credit pulse leaves before seq_top_alive is seen. The
-top-level testbench cannot reset one level alone, so the first test needs a
-partition-level testbench, which does not exist yet, and is open. It would
-not show that the top keeps its link state over a reset of the partition,
-because it drives the top's side itself. The second is run at the top
-through its effect (run reset_order, section 15.1). The credit pulses are
-not seen there, but a lost credit makes the gathers after the release slower.
+and checks that no credit pulse leaves before seq_top_alive is seen. Both
+run in the partition's testbench (section 15.1), which plays the top,
+resets the partition alone and releases the top up to eight edges after the
+partition. It does not show what the top's RTL does over a reset of the
+partition, because it plays the top's side itself. The second is also run
+at the top through its effect (run reset_order, section 15.1). The credit
+pulses are not seen there, but a lost credit makes the gathers after the
+release slower.
 
 14.4 Not modelled
 -----------------
@@ -2054,6 +2055,81 @@ exist. Its one run is described below.
        of 256 elements at SEW 64 must take the same C as after the aligned
        release, so that no credit has been lost.
 
+The partition has a testbench of its own, ``vxb_pair_tb``, which drives
+the ports of ``vxb_lane_pair`` and plays the top: the sequencer, both
+crossbars, the response buffers and the six lanes of the other partitions.
+It keeps a model of all 32 registers in all eight lanes. A request from one
+of the pair's lanes to an owner elsewhere is answered from the model, and
+requests of destinations elsewhere are sent to the pair's owners, whose
+elements are compared with the model. Its crossbars and buffers stall at
+random, and its buffer entries start every gather with random bytes. Its
+runs are listed as a second bench of the partition's sign-off
+configuration, so they count in the coverage and mutant checks, and ``make
+pair-bench`` runs them in both simulators, in CI as well. Each run makes
+the sequence below, with seed 1 and pair_id 3 or with seed 2 and pair_id 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Step
+     - Checks
+   * - Both levels
+     - A core and ring reset of the partition, with seq_top_alive rising at
+       R3 as the top's does. Every register is written, twelve ring
+       packets are sent, and four gathers follow.
+   * - Gathers
+     - Random SEW, index width, registers and tail policy, with vl of 1 to
+       8, VLMAX or at random, and indices in range with a chance of 85%.
+       Reads on ports 1 and 2 and load-store reads of v24 to v31 run
+       alongside, and up to 35 requests come from other partitions. vd
+       is then read back in both lanes and compared with the model, and
+       every credit must be back where it started.
+   * - Late top
+     - Core resets in which seq_top_alive rises 2, 5 and 1 to 8 edges after
+       R3, as when the top leaves reset late, each with a gather.
+   * - Partition alone
+     - rst_core_n asserted alone 40 cycles, 5 to 204 cycles and 3 cycles
+       into a gather with traffic, for 2, 1 to 6 and 3 cycles. The
+       testbench follows the rule of section 14.3 as the top: while
+       seq_pair_alive is 0 it clears its credit state toward the
+       partition, drops the running gather and keeps everything else, and
+       it sends its initial credits again 16, 0 to 29 and 0 cycles after
+       seq_pair_alive rises. A gather, an arithmetic read and a load-store
+       read held on the ports through the reset must be taken at R4, and
+       the gather must complete correctly.
+   * - Ring reset
+     - rst_ring_n asserted while a gather runs and packets are in the
+       node, with a packet held on ring_in. The gather completes and the
+       packets sent after the release pass with the expected data.
+   * - Read back
+     - Every register that no reset cut is read through the arithmetic
+       ports and compared with the model.
+
+Its monitors check the following in every cycle.
+
+* While rst_core_n is low and until R3, every ready, output valid and
+  credit pulse, seq_pair_alive, seq_cmd_ready and seq_done is 0. The
+  operand readies and seq_pair_alive are 1 at R3. While rst_ring_n is low
+  and until R3 of clk_ring, ring_in_ready, ring_out_valid and ring_alive
+  are 0, and ring_alive is 1 at R3.
+* No credit pulse leaves before the second edge after the first edge, from
+  R3 on, at which the partition samples seq_top_alive high. That is R6
+  after a reset of both levels (*Spadebill-VXB Interface*, section 6.4),
+  R5 after a reset of the partition alone and later when the top is late.
+  From that edge the queue and word credits pulse in every cycle until 12
+  and 8 have been sent.
+* No request or response leaves without a credit, and the top never holds
+  more than 12 queue credits or 8 word credits of a lane.
+* Read data return READ_LATENCY edges after acceptance, and load-store
+  responses in order, both with the model's data.
+* Each lane raises seq_done once per command, at the edge after acceptance
+  when it has no elements, and seq_cmd_ready is low from the acceptance
+  edge to the edge after the later seq_done.
+* Elements for other partitions match the model, and no element has a bit
+  set above its SEW.
+* Ring packets leave in order, with the data that the node must give.
+
 15.2 Results
 ------------
 
@@ -2134,7 +2210,7 @@ copies of section 6.5, the bench check of the top passed 16 of 16 items
 with the same figures. The two stream figures are given below for both
 commits.
 
-==========================  =======  =======  ==============================================
+==========================  =======  =======  =======================================
 Figure                      6d1f875  565d0aa  Detail on commit 565d0aa
 ==========================  =======  =======  ==============================================
 gather_stream_rate          3.21     4.39     2,048 elements in 466 cycles at SEW 64 with
@@ -2172,6 +2248,35 @@ reads or writes meet words that the command ahead has still to use. Conflict
 cycles and crossbar losses with two commands in flight are not counted
 exactly, and no COUNT_ENABLE change is run while two independent gathers are
 both in the partitions.
+=======
+The partition's testbench passed both of its runs in both simulators with
+``make pair-bench`` on commit 659eba8, each in about 6,000 core cycles and
+under 0.1 s in Verilator. A copy of that RTL whose credit sources send
+their initial credits without waiting for the peer's alive signal failed
+both runs. At every reset the first credit left at R4, the three resets of
+the partition alone included, and with the top 2 and 5 edges late each
+lane's top ended the next gather with 11 and 8 of its 12 queue credits and
+7 and 4 of its 8 word credits. A copy with the partition's register of
+seq_top_alive stuck at 1 (mutant 99 of the top's draw, made in every
+partition) failed both runs, with the first credit at R5 after a reset of
+both levels and credits lost with the top 4 and 5 edges late. It passed
+the resets of the partition alone, in which the top is alive throughout.
+A copy with mutant 9 of the top's draw made in every lane failed at the
+first element sent with bits above its SEW.
+
+The mutant check of the partition's configuration (``signoff run
+signoff/vxb_lane_pair.toml --only coverage,mutants``) on commit 659eba8
+caught 28 of 30 mutants over all modules and 20 of 20 in control logic,
+with survivors 8 and 26. On commit bd5a57a, before the partition's
+testbench, it caught 27 of 30 and 20 of 20, with survivors 8, 10 and 26.
+Mutant 10, the second stage of u_ring_reset without its asynchronous
+clear, is caught in the run of seed 1, because ring_in_ready stays high
+after rst_ring_n falls until the next edge of clk_ring. The coverage check
+of the same run reached 100% of lines and 99.2% of branches, as the top's
+testbench does alone. The two branches left are the test_mode arms of the
+reset synchronizer. The top's configuration is unchanged, and its draw
+leaves 9 and 99 (``signoff run signoff/vxb_top.toml --only mutants`` on
+commit bd5a57a, 29 of 30 and 19 of 20).
 
 15.3 Not covered
 ----------------
@@ -2186,23 +2291,19 @@ full ring (*Testbench, coverage and mutants on RTL*, sections 3 and 4).
   traffic runs check counters as zero or as having grown. Only the
   request-loss counter is run through its wrap.
 * Credits, initial credit pulses and alive signals are not visible at the
-  top's ports, and are checked only through their effect on gathers. The
-  reset of one level alone (section 14.3) needs a partition-level testbench
-  and is open. A late release of one level is run at the top (reset_order),
-  where it shows only as lost rate or a wrong result.
+  top's ports, and the top's testbench checks them only through their effect
+  on gathers. The partition's testbench checks them at the partition's
+  ports, with the partition reset alone and with the top late. A reset of
+  the top alone is not run, because the RTL does not follow the rule of
+  section 14.3 for it and the block cannot reset one level alone.
 * Where the order is free, a result is checked against the set of allowed
   values, so the testbench does not show that each allowed outcome occurs.
 * A run fails when arith_rd_ready falls out of reset. The ECO lowers it, so
   the ECO's patch of the testbench must relax that check.
 * test_mode is never applied in a functional run.
-* Five mutants survive, with the reasons given in the record: 9 and 98 of
-  the top's draw change nothing at the top's ports, and 8, 9 and 25 of the
-  partition's draw change nothing at them or, for the ring synchronizer,
-  change a delay that this specification does not bound. On commits
-  f9ef5c9 and b410369 the top's draw leaves 9 and 99, the latter being
-  u_pair3's record of the top's alive signal stuck at 1. The reset_order
-  run catches 99 when it is forced by hand, with the top 5 edges late (C
-  467 and 61), but the mutant check cannot run that bench.
+* Four mutants survive, two in each level's draw, and no port of that
+  level shows them. They are listed in the table below (section 15.2 gives
+  the runs).
 * The random runs draw their encodings from a generator that also
   decides the traffic and the completion stalls in every cycle, so a
   change of the design's timing changes which gathers are drawn. On
@@ -2217,10 +2318,61 @@ full ring (*Testbench, coverage and mutants on RTL*, sections 3 and 4).
 * Only reshuffles of v8 to v23, and those that the dispatcher issues, are
   run. A reshuffle cut by a core reset is run at three points of one
   conversion, from 8 to 64 bits.
-* The late release is run for u_pair3 and for the top, each 2 and 5 edges
-  late. A partition that sends its initial credits before seeing the top
-  alive was caught by hand with the top 5 edges late, where both gathers
-  slowed (C 486 and 54), but not with 2, 3 or 4 edges.
+* At the top, the late release is run for u_pair3 and for the top, each 2
+  and 5 edges late. A partition that sends its initial credits before
+  seeing the top alive was caught there by hand with the top 5 edges late,
+  where both gathers slowed (C 486 and 54), but not with 2, 3 or 4 edges.
+  The partition's testbench catches it at every reset (section 15.2).
+* The partition's testbench runs no reshuffle, drives no load-store write
+  and no arithmetic traffic on the registers of a gather, and applies
+  test_mode only as 0. Its top answers requests for other partitions from
+  its model and sends no word to a lane without elements.
+
+The surviving mutants are listed below with the reason why no port of their
+level shows them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 30 48
+
+   * - Draw
+     - Mutant
+     - Change
+     - Reason
+   * - ``vxb_top``
+     - 9
+     - Bit 1 of the constant 8 in the element mask of u_pair1's lane 2
+       inverted, so that the mask is 10, 20 or 40 bits wide at SEW 8, 16
+       and 32
+     - The element then carries bits of the next element above its SEW.
+       The top's response buffer writes only the element's bytes, so they
+       never reach a port of ``vxb_top``. The partition's testbench checks
+       those bits at the partition's port, and it failed on the same change
+       made by hand in every lane.
+   * - ``vxb_top``
+     - 99
+     - u_pair3's register of seq_top_alive stuck at 1
+     - The partition's initial credits leave one edge early, which loses
+       nothing when both levels leave reset together. No port of
+       ``vxb_top`` can release one level later than another, because
+       every synchronizer takes the same reset pin and clock. The
+       reset_order run catches it when it is forced by hand with the top 5
+       edges late (C 467 and 61), and the partition's testbench failed on
+       the same change made by hand (section 15.2).
+   * - ``vxb_lane_pair``
+     - 8
+     - The synchronous reset of u_lane1's response valid register lost
+     - The register loads the source read and zero element valids, which
+       are cleared at the first reset edge, so it is cleared at the second.
+       Every reset acts on at least two edges (*Spadebill-VXB Interface*,
+       section 6.1), and the port gate hides the register until R3.
+   * - ``vxb_lane_pair``
+     - 26
+     - plan_no_elements stuck at 0 where u_lane0's destination write loads
+       last_left
+     - A lane without elements then loads last_left = 1, which would act
+       only on a word written to that lane. The top sends no word to a
+       lane without elements, and the next command loads last_left again.
 
 16 RTL freeze
 =============
