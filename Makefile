@@ -60,6 +60,7 @@ TOP_RTL     := $(PAIR_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/vxb_top.sv
 vxb_lane_pair_RTL        := $(PAIR_RTL)
 vxb_lane_pair_BLACKBOXES :=
 vxb_lane_pair_MACROS     := fakeram_256x64
+vxb_lane_pair_SDC_SOURCES := constraints/vxb_lane_pair.budgets.tcl
 
 # The partition is a black box at the top until its timing view exists.
 vxb_top_RTL              := $(TOP_RTL)
@@ -74,7 +75,7 @@ macro_lefs = $(foreach macro,$($(1)_MACROS),$(LEF_DIR)/$(macro).lef)
 # ----------------------------------------------------------------------------
 define synthesis_rules
 $(BUILD)/$(1)/synth/inputs.sha: FORCE
-	@scripts/input_hash.sh $$@ $$($(1)_RTL) tools/synth.tcl constraints/$(1).func.sdc \
+	@scripts/input_hash.sh $$@ $$($(1)_RTL) tools/synth.tcl constraints/$(1).func.sdc $$($(1)_SDC_SOURCES) \
 	  $(CELL_LIBS) $(call macro_libs,$(1)) -- "$(DONT_USE)" "$(SYNTH_EFFORT)" "$$($(1)_BLACKBOXES)"
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
@@ -138,7 +139,7 @@ layout_env = FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_BUILD=$(BUILD) PLATFORM_DIR=$(
 define layout_rules
 $(BUILD)/$(1)/$(2)/inputs.sha: $(call stage_input,$(1),$(2)) FORCE
 	@scripts/input_hash.sh $$@ $(call stage_input,$(1),$(2)) $(COMMON_FLOW) flow/$(1)/$(2).tcl \
-	  $($(2)_EXTRA) constraints/$(1).flow.sdc constraints/$(1).func.sdc \
+	  $($(2)_EXTRA) constraints/$(1).flow.sdc constraints/$(1).func.sdc $($(1)_SDC_SOURCES) \
 	  -- "$(DONT_USE)" "$(VTS)" "$(call stage_corners,$(2))" "$(CLOCKED_STAGES)"
 
 $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha
@@ -175,7 +176,8 @@ PAIR_VIEW_CORNERS := SS TT FF
 
 $(PAIR_VIEW_DIR)/views.sha: $(PAIR_FINAL)/vxb_lane_pair.odb FORCE
 	@scripts/input_hash.sh $@ $(PAIR_FINAL)/vxb_lane_pair.odb $(PAIR_FINAL)/vxb_lane_pair.spef \
-	  $(COMMON_FLOW) flow/vxb_lane_pair/abstract.tcl constraints/vxb_lane_pair.func.sdc
+	  $(COMMON_FLOW) flow/vxb_lane_pair/abstract.tcl constraints/vxb_lane_pair.func.sdc \
+	  $(vxb_lane_pair_SDC_SOURCES)
 
 $(PAIR_VIEW_DIR)/vxb_lane_pair.sdc: $(PAIR_VIEW_DIR)/views.sha
 	grep -v '^\s*set_driving_cell' constraints/vxb_lane_pair.func.sdc > $@

@@ -46,87 +46,29 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 # ----------------------------------------------------------------------------
 set core [at_mean_arrival clk_core]
 
-# Each bus has its own largest delay. The top's worst share of the bus at
-# SS over the four instances and the partition's own worst share leave
-# part of the cycle over, after the uncertainty, and the delay gives the
-# top its share and half of that rest, rounded to 5 ps. The shares differ
-# from bus to bus by more than the cycle leaves over, so one figure per
-# interface would not fit. Least delays stay at 0.
-set core_in  [get_ports -filter "direction == input"  {arith_* lsu_* seq_* xbar_* pair_id*}]
-set core_out [get_ports -filter "direction == output" {arith_* lsu_* seq_* xbar_*}]
-set_input_delay  {*}$core -min 0 $core_in
-set_output_delay {*}$core -min 0 $core_out
+# Each bus has its own delays, kept with the top's side of the same pins
+# in the budget table. A bus is matched by prefix and direction.
+source constraints/vxb_lane_pair.budgets.tcl
 
-# Arithmetic lanes, south edge, straight to the top's ports through its
-# south band buffers
-foreach {bus delay} {
-  arith_rd_valid  580
-  arith_rd_addr   530
-  arith_wr_valid  560
-  arith_wr_addr   540
-  arith_wr_wdata  625
-} { set_input_delay {*}$core -max $delay [get_ports $bus*] }
-foreach {bus delay} {
-  arith_rd_ready  525
-  arith_rd_rvalid 510
-  arith_rd_rdata  620
-  arith_wr_ready  525
-} { set_output_delay {*}$core -max $delay [get_ports $bus*] }
+proc budget_delays {clock reference} {
+  foreach {bus direction bus_clock least largest} $::pair_budgets {
+    if {$bus_clock ne $clock} continue
+    if {$direction eq "in"} {
+      set ports [get_ports -filter "direction == input" $bus*]
+      set_input_delay {*}$reference -max $largest $ports
+      set_input_delay {*}$reference -min $least   $ports
+    } else {
+      set ports [get_ports -filter "direction == output" $bus*]
+      set_output_delay {*}$reference -max $largest $ports
+      set_output_delay {*}$reference -min $least   $ports
+    }
+  }
+}
+budget_delays clk_core $core
 
-# Load-store unit, north edge, straight to the top's ports across the
-# corridor
-foreach {bus delay} {
-  lsu_req_valid   565
-  lsu_req_write   625
-  lsu_req_addr    575
-  lsu_req_wdata   600
-} { set_input_delay {*}$core -max $delay [get_ports $bus*] }
-foreach {bus delay} {
-  lsu_req_ready   565
-  lsu_rsp_valid   585
-  lsu_rsp_rdata   625
-} { set_output_delay {*}$core -max $delay [get_ports $bus*] }
-
-# Sequencer, north edge toward the center
-foreach {bus delay} {
-  seq_top_alive      770
-  seq_cmd_valid      555
-  seq_cmd_vd         770
-  seq_cmd_vs1        790
-  seq_cmd_vs2        760
-  seq_cmd_sew        730
-  seq_cmd_vl         765
-  seq_cmd_vta        705
-  seq_cmd_ei16       755
-  seq_cmd_reshuffle  730
-  seq_cmd_old_sew    735
-} { set_input_delay {*}$core -max $delay [get_ports $bus*] }
-foreach {bus delay} {
-  seq_pair_alive     560
-  seq_cmd_ready      575
-  seq_done           465
-} { set_output_delay {*}$core -max $delay [get_ports $bus*] }
-
-# Request and response crossbars, north edge toward the center
-foreach {bus delay} {
-  xbar_req_out_credit   740
-  xbar_req_in_valid     790
-  xbar_req_in_payload   765
-  xbar_rsp_out_credit   740
-  xbar_word_in_valid    705
-  xbar_word_in_payload  730
-} { set_input_delay {*}$core -max $delay [get_ports $bus*] }
-foreach {bus delay} {
-  xbar_req_out_valid    655
-  xbar_req_out_payload  745
-  xbar_req_in_credit    555
-  xbar_rsp_out_valid    730
-  xbar_rsp_out_payload  785
-  xbar_word_in_credit   650
-} { set_output_delay {*}$core -max $delay [get_ports $bus*] }
-
-# The pair number is tied at the top, so its delay is nominal.
+# The pair number is tied at the top, so its delays are nominal.
 set_input_delay {*}$core -max 500 [get_ports pair_id*]
+set_input_delay {*}$core -min 0   [get_ports pair_id*]
 
 # Scan chains 0 to 3
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
@@ -141,15 +83,8 @@ set_output_delay {*}$core -min 0   $core_scan_out
 # ----------------------------------------------------------------------------
 set ring [at_mean_arrival clk_ring]
 
-# Register ring, one delay each way by the same rule. The worst shares are
-# those of u_pair0 and u_pair3, whose ring pins reach the die's ring ports
-# on the west edge.
-set ring_in  [get_ports -filter "direction == input"  ring_*]
-set ring_out [get_ports -filter "direction == output" ring_*]
-set_input_delay  {*}$ring -max 4165 $ring_in
-set_input_delay  {*}$ring -min 0    $ring_in
-set_output_delay {*}$ring -max 4230 $ring_out
-set_output_delay {*}$ring -min 0    $ring_out
+# Register ring, one delay each way from the budget table
+budget_delays clk_ring $ring
 
 # Scan chain 4, with the same delays as the core chains
 set_input_delay  {*}$ring -max 500 [get_ports {scan_in[4]}]

@@ -39,3 +39,52 @@ set_false_path -from [get_clocks clk_ring] -through [get_ports scan_en] -to [get
 unset_path_exceptions -hold -from [get_ports {rst_core_n rst_ring_n}]
 set_input_delay {*}$core -min 0 [get_ports rst_core_n]
 set_input_delay {*}$ring -min 0 [get_ports rst_ring_n]
+
+# ----------------------------------------------------------------------------
+# Partition port budgets
+# ----------------------------------------------------------------------------
+# The layout holds the top's side of every functional partition pin to the
+# partition's largest delay for its bus. Without this the top's repair
+# spends whatever the partition's view leaves, and each rebuild of the top
+# moves its share of the cycle. A partition pin takes a delay of its own:
+# an output delay on the partition's inputs and an input delay on its
+# outputs. At an output the view's arcs stay timed beside the budget. At an
+# input the budget takes the place of the view's setup and hold checks
+# (STA-3442), which is sound while the partition meets its budgets, and
+# sign-off and flat timing still read the view and the netlists.
+#
+# The budget counts from the mean arrival at the partition's registers,
+# which is the arrival at the instance's clock pin plus the mean insertion
+# that the partition's view session reports at SS, the corner at which the
+# largest delay binds. The budget leaves out the uncertainty, which the
+# timer takes off once more, so it is added back here.
+#
+# The least delays are left to the view's arcs. One port delay serves both
+# corners, and counted from the FF insertion it put the arrival 83 ps early
+# at SS, where it asked for up to 170 ps of hold padding that the layout
+# does not need.
+source constraints/vxb_lane_pair.budgets.tcl
+
+set insertion_report $::env(FLOW_BUILD)/vxb_lane_pair/abstract/insertion_SS.rpt
+set channel [open $insertion_report]
+set insertion_text [read $channel]
+close $channel
+
+set setup_uncertainty 30
+foreach pair {u_pair0 u_pair1 u_pair2 u_pair3} {
+  foreach {bus direction clock least largest} $pair_budgets {
+    if {![regexp "$clock\\s+SS\\s+mean register arrival\\s+(\\S+) ps" $insertion_text -> insertion]} {
+      error "no $clock insertion in $insertion_report"
+    }
+    set period [get_property [get_clocks $clock] period]
+    set partition_share [expr {$period - $largest - $setup_uncertainty}]
+    set reference [list -clock $clock -reference_pin [get_pins $pair/$clock] -add_delay]
+    if {$direction eq "in"} {
+      set pins [get_pins -filter "direction == input" $pair/$bus*]
+      set_output_delay {*}$reference -max [expr {$partition_share - $insertion}] $pins
+    } else {
+      set pins [get_pins -filter "direction == output" $pair/$bus*]
+      set_input_delay {*}$reference -max [expr {$partition_share + $insertion}] $pins
+    }
+  }
+}

@@ -29,7 +29,7 @@ TOP_STAGES         := floorplan pdn place cts groute route final
 TOP_CORNER_STAGES  := cts groute route final
 TOP_FLOW           := $(COMMON_FLOW) flow/vxb_top/setup.tcl
 TOP_SDC            := constraints/vxb_top.flow.sdc
-TOP_SDC_SOURCES    := constraints/vxb_top.flow.sdc constraints/vxb_top.func.sdc
+TOP_SDC_SOURCES    := constraints/vxb_top.flow.sdc constraints/vxb_top.func.sdc $(vxb_lane_pair_SDC_SOURCES)
 
 vxb_top_pdn_FROM    := floorplan
 vxb_top_place_FROM  := pdn
@@ -60,7 +60,7 @@ top_env = FLOW_LEVEL=vxb_top FLOW_STAGE=$(1) FLOW_BUILD=$(BUILD) PLATFORM_DIR=$(
 define top_stage_rules
 $(BUILD)/vxb_top/$(1)/inputs.sha: $(call top_input,$(1)) $(PAIR_LEF) $(PAIR_LIBS) FORCE
 	@scripts/input_hash.sh $$@ $(call top_input,$(1)) $(TOP_FLOW) flow/vxb_top/$(1).tcl \
-	  $(vxb_top_$(1)_EXTRA) $(TOP_SDC_SOURCES) $(PAIR_LEF) $(PAIR_LIBS) \
+	  $(vxb_top_$(1)_EXTRA) $(TOP_SDC_SOURCES) $(PAIR_LEF) $(PAIR_LIBS) $(PAIR_VIEWS)/insertion_SS.rpt \
 	  -- "$(DONT_USE)" "$(VTS)" "$(call top_corners,$(1))" "$(CLOCKED_STAGES)"
 
 $(BUILD)/vxb_top/$(1)/vxb_top.odb: $(BUILD)/vxb_top/$(1)/inputs.sha

@@ -1,0 +1,72 @@
+# ============================================================================
+# vxb_lane_pair.budgets.tcl
+# Port budgets of the lane-pair partition by bus
+# ============================================================================
+# Times in ps, from the mean arrival at the partition's registers. The
+# partition's functional constraints take them as its port delays, and the
+# top's layout constraints hold the top's side of each partition pin to the
+# same figures.
+
+# ----------------------------------------------------------------------------
+# Budgets
+# ----------------------------------------------------------------------------
+# The largest delay is the top's share of the cycle at SS, the least its
+# share at FF. A bus is every port whose name starts with its name, in the
+# direction given.
+#
+# The arith_ and lsu_ outputs reach the die's ports through buffers alone,
+# and the die's least output delay there is 0. Their least delay of -65 ps
+# makes the partition deliver them late enough for the die's hold check
+# itself, where repair can pad the short paths alone. Padded at the top,
+# the same margin sits on the one wire from the partition pin to the port
+# buffer, which the longest path shares.
+set pair_budgets {
+  arith_rd_valid        in   clk_core     0   580
+  arith_rd_addr         in   clk_core     0   530
+  arith_wr_valid        in   clk_core     0   560
+  arith_wr_addr         in   clk_core     0   540
+  arith_wr_wdata        in   clk_core     0   625
+  arith_rd_ready        out  clk_core   -65   525
+  arith_rd_rvalid       out  clk_core   -65   510
+  arith_rd_rdata        out  clk_core   -65   620
+  arith_wr_ready        out  clk_core   -65   525
+
+  lsu_req_valid         in   clk_core     0   565
+  lsu_req_write         in   clk_core     0   625
+  lsu_req_addr          in   clk_core     0   575
+  lsu_req_wdata         in   clk_core     0   600
+  lsu_req_ready         out  clk_core   -65   565
+  lsu_rsp_valid         out  clk_core   -65   585
+  lsu_rsp_rdata         out  clk_core   -65   625
+
+  seq_top_alive         in   clk_core     0   770
+  seq_cmd_valid         in   clk_core     0   555
+  seq_cmd_vd            in   clk_core     0   770
+  seq_cmd_vs1           in   clk_core     0   790
+  seq_cmd_vs2           in   clk_core     0   760
+  seq_cmd_sew           in   clk_core     0   730
+  seq_cmd_vl            in   clk_core     0   765
+  seq_cmd_vta           in   clk_core     0   705
+  seq_cmd_ei16          in   clk_core     0   755
+  seq_cmd_reshuffle     in   clk_core     0   730
+  seq_cmd_old_sew       in   clk_core     0   735
+  seq_pair_alive        out  clk_core     0   560
+  seq_cmd_ready         out  clk_core     0   575
+  seq_done              out  clk_core     0   465
+
+  xbar_req_out_credit   in   clk_core     0   740
+  xbar_req_in_valid     in   clk_core     0   790
+  xbar_req_in_payload   in   clk_core     0   765
+  xbar_rsp_out_credit   in   clk_core     0   740
+  xbar_word_in_valid    in   clk_core     0   705
+  xbar_word_in_payload  in   clk_core     0   730
+  xbar_req_out_valid    out  clk_core     0   655
+  xbar_req_out_payload  out  clk_core     0   745
+  xbar_req_in_credit    out  clk_core     0   555
+  xbar_rsp_out_valid    out  clk_core     0   730
+  xbar_rsp_out_payload  out  clk_core     0   785
+  xbar_word_in_credit   out  clk_core     0   650
+
+  ring_                 in   clk_ring     0  4165
+  ring_                 out  clk_ring     0  4230
+}
