@@ -365,9 +365,10 @@ pair-bench: $(PAIR_BENCH)/verilator.passed $(PAIR_BENCH)/simulator.passed
 # ----------------------------------------------------------------------------
 # The top's final layout and parasitics with the partition's view, one
 # session a corner: the top's share of the cycle at every partition pin,
-# worst at SS and least at FF, held to the partition's [[timing.port]]
-# budgets. The check is also run on the budgets of tests/cases/, which the
-# top exceeds, where it must fail.
+# worst at SS and least at FF, held to the partition's budget table. The
+# sign-off configuration's copy of the table must match it, and a changed
+# copy must fail. The check is also run on the budgets of tests/cases/,
+# which the top exceeds, where it must fail.
 PORT_BUDGET := $(BUILD)/vxb_top/port_budget
 
 port_budget_run = BUDGET_CORNER=$(1) BUDGET_DIR=$(PORT_BUDGET) BUDGET_TOP_DB=$(TOP_FINAL)/vxb_top.odb \
@@ -375,9 +376,15 @@ port_budget_run = BUDGET_CORNER=$(1) BUDGET_DIR=$(PORT_BUDGET) BUDGET_TOP_DB=$(T
                   BUDGET_LIBS="$(3) $(call macro_libs,vxb_top) $(PAIR_VIEWS)/vxb_lane_pair_$(2).lib" \
                   $(call run_layout,scripts/port_budget.tcl,$(PORT_BUDGET)/port_budget_$(1).log)
 
+PAIR_BUDGETS        := constraints/vxb_lane_pair.budgets.tcl
+PAIR_BUDGET_CONFIG  := signoff/vxb_lane_pair.budgets.toml
+
 $(PORT_BUDGET)/passed: $(TOP_FINAL)/vxb_top.odb $(PAIR_LIBS) scripts/port_budget.tcl scripts/port_budget.py \
-                       signoff/vxb_lane_pair.toml tests/cases/port_budget_exceeded.toml
+                       $(PAIR_BUDGETS) $(PAIR_BUDGET_CONFIG) tests/cases/port_budget_exceeded.toml
 	rm -f $@ && mkdir -p $(@D)
+	python3 scripts/port_budget.py --budgets $(PAIR_BUDGETS) --same-config $(PAIR_BUDGET_CONFIG)
+	sed '0,/0\.[0-9]*\]/s//0.999]/' $(PAIR_BUDGET_CONFIG) > $(@D)/stale.toml
+	! python3 scripts/port_budget.py --budgets $(PAIR_BUDGETS) --same-config $(@D)/stale.toml 2> /dev/null
 	$(call port_budget_run,slow,SS,$(CELL_LIBS))
 	$(call port_budget_run,fast,FF,$(CELL_LIBS_FAST))
 	! python3 scripts/port_budget.py --slow $(@D)/pins_slow.tsv --fast $(@D)/pins_fast.tsv \
@@ -385,10 +392,15 @@ $(PORT_BUDGET)/passed: $(TOP_FINAL)/vxb_top.odb $(PAIR_LIBS) scripts/port_budget
 	grep -q "top takes" $(@D)/exceeded.rpt
 	grep -q "ring_.*fast corner" $(@D)/exceeded.rpt
 	python3 scripts/port_budget.py --slow $(@D)/pins_slow.tsv --fast $(@D)/pins_fast.tsv \
-	  --config signoff/vxb_lane_pair.toml --report $(@D)/report.rpt
+	  --budgets $(PAIR_BUDGETS) --report $(@D)/report.rpt
 	touch $@
 
-.PHONY: port-budgets
+# The sign-off configuration's copy of the budget table, which is committed
+# with this rule and scripts/port_budget.py, which write it.
+port-budget-config:
+	python3 scripts/port_budget.py --budgets $(PAIR_BUDGETS) --write-config $(PAIR_BUDGET_CONFIG)
+
+.PHONY: port-budgets port-budget-config
 port-budgets: $(PORT_BUDGET)/passed
 
 # ----------------------------------------------------------------------------

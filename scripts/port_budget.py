@@ -8,6 +8,7 @@ import argparse
 import csv
 import fnmatch
 import re
+import subprocess
 import sys
 import tomllib
 
@@ -37,6 +38,46 @@ def read_budgets(path):
     if not entries:
         sys.exit(f"port budget: {path} has no functional [[timing.port]] budget")
     return entries
+
+
+# The table of constraints/vxb_lane_pair.budgets.tcl, read by Tcl itself,
+# as [[timing.port]] entries: one per bus, name BUS*, in ns.
+def read_budget_table(path):
+    script = f"source {{{path}}}; puts [join $pair_budgets \\n]"
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.exit(f"port budget: {path} does not read: {result.stderr.strip()}")
+    words = result.stdout.split()
+    if not words or len(words) % 5:
+        sys.exit(f"port budget: {path} holds no table of five columns")
+    entries = []
+    for at in range(0, len(words), 5):
+        bus, direction, clock, least, largest = words[at:at + 5]
+        if direction not in ("in", "out") or clock not in ("clk_core", "clk_ring"):
+            sys.exit(f"port budget: {path} has an unreadable row for {bus}")
+        key = "input_ns" if direction == "in" else "output_ns"
+        entries.append({"name": bus + "*", "modes": ["func"], key: [float(least) / 1000.0, float(largest) / 1000.0],
+                        "direction": direction})
+    return entries
+
+
+def config_text(entries, source):
+    lines = ["# " + "=" * 76,
+             "# vxb_lane_pair.budgets.toml",
+             "# Port budgets of the lane-pair partition, generated",
+             "# " + "=" * 76,
+             f"# Written by scripts/port_budget.py --write-config from {source}",
+             "# (make port-budget-config). Edit the table there, not this file.",
+             ""]
+    for entry in entries:
+        key = "input_ns" if entry["direction"] == "in" else "output_ns"
+        least, largest = entry[key]
+        lines += ["[[timing.port]]",
+                  f'name      = "{entry["name"]}"',
+                  'modes     = ["func"]',
+                  f"{key:9} = [{least:.3f}, {largest:.3f}]",
+                  ""]
+    return "\n".join(lines)
 
 
 def budget_of(entries, port, direction):
@@ -72,13 +113,37 @@ def read_pins(path, corner):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--slow", required=True, help="pin shares at the slow corner")
-    parser.add_argument("--fast", required=True, help="pin shares at the fast corner")
-    parser.add_argument("--config", required=True, help="the partition's sign-off configuration")
-    parser.add_argument("--report", required=True)
+    parser.add_argument("--slow", help="pin shares at the slow corner")
+    parser.add_argument("--fast", help="pin shares at the fast corner")
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--config", help="a sign-off configuration with [[timing.port]] budgets")
+    source.add_argument("--budgets", help="the partition's budget table")
+    parser.add_argument("--report")
+    parser.add_argument("--write-config", help="write the budget table as [[timing.port]] entries")
+    parser.add_argument("--same-config", help="fail unless this file is what --write-config writes")
     args = parser.parse_args()
 
-    entries = read_budgets(args.config)
+    if args.budgets:
+        entries = read_budget_table(args.budgets)
+        text = config_text(entries, args.budgets)
+        if args.write_config:
+            with open(args.write_config, "w") as stream:
+                stream.write(text)
+            return 0
+        if args.same_config:
+            with open(args.same_config) as stream:
+                if stream.read() != text:
+                    sys.exit(f"port budget: {args.same_config} is not the table of {args.budgets}; "
+                             "run make port-budget-config")
+            if not args.slow:
+                return 0
+    else:
+        if args.write_config or args.same_config:
+            sys.exit("port budget: --write-config and --same-config need --budgets")
+        entries = read_budgets(args.config)
+    if not (args.slow and args.fast and args.report):
+        sys.exit("port budget: --slow, --fast and --report are needed for the check")
+    config_name = args.budgets or args.config
     slow = read_pins(args.slow, "slow")
     fast = read_pins(args.fast, "fast")
     pins = {(row["instance"], row["pin"]) for row in slow}
@@ -91,7 +156,7 @@ def main():
         port = re.sub(r"^.*/", "", row["pin"])
         budget = budget_of(entries, port, row["direction"])
         if budget is None:
-            failures.append(f"{row['instance']}/{port}: no budget in {args.config}")
+            failures.append(f"{row['instance']}/{port}: no budget in {config_name}")
             continue
         if row["far_kind"] == "none":
             failures.append(f"{row['instance']}/{port}: no clocked path at the {row['corner']} corner")
