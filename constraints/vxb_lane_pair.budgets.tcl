@@ -14,30 +14,30 @@
 # share at FF. A bus is every port whose name starts with its name, in the
 # direction given.
 #
-# The arith_ and lsu_ outputs reach the die's ports through buffers alone,
-# and the die's least output delay there is 0. Their least delay of -65 ps
-# makes the partition deliver them late enough for the die's hold check
-# itself, where repair can pad the short paths alone. Padded at the top,
-# the same margin sits on the one wire from the partition pin to the port
-# buffer, which the longest path shares.
+# The arith_ and lsu_ buses reach the die's ports through buffers alone,
+# where the die's least delays are 0, counted from the early arrival at the
+# top's reference register. Their least delays lie below 0 so that the
+# top's hold repair has nothing to pad on the one wire between the
+# partition pin and the port buffer, which the longest path through the
+# pin shares. The partition meets them on its own short paths.
 set pair_budgets {
-  arith_rd_valid        in   clk_core     0   580
-  arith_rd_addr         in   clk_core     0   530
-  arith_wr_valid        in   clk_core     0   560
-  arith_wr_addr         in   clk_core     0   540
-  arith_wr_wdata        in   clk_core     0   625
-  arith_rd_ready        out  clk_core   -65   525
-  arith_rd_rvalid       out  clk_core   -65   510
-  arith_rd_rdata        out  clk_core   -65   620
-  arith_wr_ready        out  clk_core   -65   525
+  arith_rd_valid        in   clk_core   -10   580
+  arith_rd_addr         in   clk_core   -10   530
+  arith_wr_valid        in   clk_core   -10   560
+  arith_wr_addr         in   clk_core   -10   540
+  arith_wr_wdata        in   clk_core   -10   625
+  arith_rd_ready        out  clk_core   -30   525
+  arith_rd_rvalid       out  clk_core   -30   510
+  arith_rd_rdata        out  clk_core   -30   620
+  arith_wr_ready        out  clk_core   -30   525
 
-  lsu_req_valid         in   clk_core     0   565
-  lsu_req_write         in   clk_core     0   625
-  lsu_req_addr          in   clk_core     0   575
-  lsu_req_wdata         in   clk_core     0   600
-  lsu_req_ready         out  clk_core   -65   565
-  lsu_rsp_valid         out  clk_core   -65   585
-  lsu_rsp_rdata         out  clk_core   -65   625
+  lsu_req_valid         in   clk_core   -10   565
+  lsu_req_write         in   clk_core   -10   625
+  lsu_req_addr          in   clk_core   -10   575
+  lsu_req_wdata         in   clk_core   -10   600
+  lsu_req_ready         out  clk_core   -30   565
+  lsu_rsp_valid         out  clk_core   -30   585
+  lsu_rsp_rdata         out  clk_core   -30   625
 
   seq_top_alive         in   clk_core     0   770
   seq_cmd_valid         in   clk_core     0   555

@@ -8,82 +8,82 @@
 [[timing.port]]
 name      = "arith_rd_valid*"
 modes     = ["func"]
-input_ns  = [0.000, 0.580]
+input_ns  = [-0.010, 0.580]
 
 [[timing.port]]
 name      = "arith_rd_addr*"
 modes     = ["func"]
-input_ns  = [0.000, 0.530]
+input_ns  = [-0.010, 0.530]
 
 [[timing.port]]
 name      = "arith_wr_valid*"
 modes     = ["func"]
-input_ns  = [0.000, 0.560]
+input_ns  = [-0.010, 0.560]
 
 [[timing.port]]
 name      = "arith_wr_addr*"
 modes     = ["func"]
-input_ns  = [0.000, 0.540]
+input_ns  = [-0.010, 0.540]
 
 [[timing.port]]
 name      = "arith_wr_wdata*"
 modes     = ["func"]
-input_ns  = [0.000, 0.625]
+input_ns  = [-0.010, 0.625]
 
 [[timing.port]]
 name      = "arith_rd_ready*"
 modes     = ["func"]
-output_ns = [-0.065, 0.525]
+output_ns = [-0.030, 0.525]
 
 [[timing.port]]
 name      = "arith_rd_rvalid*"
 modes     = ["func"]
-output_ns = [-0.065, 0.510]
+output_ns = [-0.030, 0.510]
 
 [[timing.port]]
 name      = "arith_rd_rdata*"
 modes     = ["func"]
-output_ns = [-0.065, 0.620]
+output_ns = [-0.030, 0.620]
 
 [[timing.port]]
 name      = "arith_wr_ready*"
 modes     = ["func"]
-output_ns = [-0.065, 0.525]
+output_ns = [-0.030, 0.525]
 
 [[timing.port]]
 name      = "lsu_req_valid*"
 modes     = ["func"]
-input_ns  = [0.000, 0.565]
+input_ns  = [-0.010, 0.565]
 
 [[timing.port]]
 name      = "lsu_req_write*"
 modes     = ["func"]
-input_ns  = [0.000, 0.625]
+input_ns  = [-0.010, 0.625]
 
 [[timing.port]]
 name      = "lsu_req_addr*"
 modes     = ["func"]
-input_ns  = [0.000, 0.575]
+input_ns  = [-0.010, 0.575]
 
 [[timing.port]]
 name      = "lsu_req_wdata*"
 modes     = ["func"]
-input_ns  = [0.000, 0.600]
+input_ns  = [-0.010, 0.600]
 
 [[timing.port]]
 name      = "lsu_req_ready*"
 modes     = ["func"]
-output_ns = [-0.065, 0.565]
+output_ns = [-0.030, 0.565]
 
 [[timing.port]]
 name      = "lsu_rsp_valid*"
 modes     = ["func"]
-output_ns = [-0.065, 0.585]
+output_ns = [-0.030, 0.585]
 
 [[timing.port]]
 name      = "lsu_rsp_rdata*"
 modes     = ["func"]
-output_ns = [-0.065, 0.625]
+output_ns = [-0.030, 0.625]
 
 [[timing.port]]
 name      = "seq_top_alive*"
