@@ -21,20 +21,20 @@
 # partition pin and the port buffer, which the longest path through the
 # pin shares. The partition meets them on its own short paths.
 set pair_budgets {
-  arith_rd_valid        in   clk_core   -10   580
-  arith_rd_addr         in   clk_core   -10   530
-  arith_wr_valid        in   clk_core   -10   560
-  arith_wr_addr         in   clk_core   -10   540
-  arith_wr_wdata        in   clk_core   -10   625
+  arith_rd_valid        in   clk_core   -25   580
+  arith_rd_addr         in   clk_core   -25   530
+  arith_wr_valid        in   clk_core   -25   560
+  arith_wr_addr         in   clk_core   -25   540
+  arith_wr_wdata        in   clk_core   -25   625
   arith_rd_ready        out  clk_core   -30   525
   arith_rd_rvalid       out  clk_core   -30   510
   arith_rd_rdata        out  clk_core   -30   620
   arith_wr_ready        out  clk_core   -30   525
 
-  lsu_req_valid         in   clk_core   -10   565
-  lsu_req_write         in   clk_core   -10   625
-  lsu_req_addr          in   clk_core   -10   575
-  lsu_req_wdata         in   clk_core   -10   600
+  lsu_req_valid         in   clk_core   -25   565
+  lsu_req_write         in   clk_core   -25   625
+  lsu_req_addr          in   clk_core   -25   575
+  lsu_req_wdata         in   clk_core   -25   600
   lsu_req_ready         out  clk_core   -30   565
   lsu_rsp_valid         out  clk_core   -30   585
   lsu_rsp_rdata         out  clk_core   -30   625

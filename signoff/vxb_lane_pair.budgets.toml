@@ -8,27 +8,27 @@
 [[timing.port]]
 name      = "arith_rd_valid*"
 modes     = ["func"]
-input_ns  = [-0.010, 0.580]
+input_ns  = [-0.025, 0.580]
 
 [[timing.port]]
 name      = "arith_rd_addr*"
 modes     = ["func"]
-input_ns  = [-0.010, 0.530]
+input_ns  = [-0.025, 0.530]
 
 [[timing.port]]
 name      = "arith_wr_valid*"
 modes     = ["func"]
-input_ns  = [-0.010, 0.560]
+input_ns  = [-0.025, 0.560]
 
 [[timing.port]]
 name      = "arith_wr_addr*"
 modes     = ["func"]
-input_ns  = [-0.010, 0.540]
+input_ns  = [-0.025, 0.540]
 
 [[timing.port]]
 name      = "arith_wr_wdata*"
 modes     = ["func"]
-input_ns  = [-0.010, 0.625]
+input_ns  = [-0.025, 0.625]
 
 [[timing.port]]
 name      = "arith_rd_ready*"
@@ -53,22 +53,22 @@ output_ns = [-0.030, 0.525]
 [[timing.port]]
 name      = "lsu_req_valid*"
 modes     = ["func"]
-input_ns  = [-0.010, 0.565]
+input_ns  = [-0.025, 0.565]
 
 [[timing.port]]
 name      = "lsu_req_write*"
 modes     = ["func"]
-input_ns  = [-0.010, 0.625]
+input_ns  = [-0.025, 0.625]
 
 [[timing.port]]
 name      = "lsu_req_addr*"
 modes     = ["func"]
-input_ns  = [-0.010, 0.575]
+input_ns  = [-0.025, 0.575]
 
 [[timing.port]]
 name      = "lsu_req_wdata*"
 modes     = ["func"]
-input_ns  = [-0.010, 0.600]
+input_ns  = [-0.025, 0.600]
 
 [[timing.port]]
 name      = "lsu_req_ready*"
