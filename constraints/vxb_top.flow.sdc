@@ -49,15 +49,16 @@ set_input_delay {*}$ring -min 0 [get_ports rst_ring_n]
 # moves its share of the cycle. A partition pin takes a delay of its own:
 # an output delay on the partition's inputs and an input delay on its
 # outputs. At an output the view's arcs stay timed beside the budget. At an
-# input the budget takes the place of the view's setup and hold checks
-# (STA-3442), which is sound while the partition meets its budgets, and
-# sign-off and flat timing still read the view and the netlists.
+# input the budget takes the place of the view's setup check (STA-3442),
+# which is sound while the partition meets its budgets, and the view's hold
+# check stays. Sign-off and flat timing read the view and the netlists.
 #
 # The budget counts from the mean arrival at the partition's registers,
 # which is the arrival at the instance's clock pin plus the mean insertion
 # that the partition's view session reports at SS, the corner at which the
-# largest delay binds. The budget leaves out the uncertainty, which the
-# timer takes off once more, so it is added back here.
+# largest delay binds. At FF it reads about 85 ps late. The budget leaves
+# out the uncertainty, which the timer takes off once more, so it is added
+# back here.
 #
 # The least delays are left to the view's arcs. One port delay serves both
 # corners, and counted from the FF insertion it put the arrival 83 ps early

@@ -1218,13 +1218,40 @@ worst share of the bus over the four instances and the partition's worst
 share of the same bus are subtracted from the period and the 30 ps of setup
 uncertainty, and the budget gives the top its share and half of the rest,
 rounded to 5 ps, so that both levels keep the same margin. The ring buses
-are taken together in each direction. The least delays stay at 0.
+are taken together in each direction.
+
+The least delays are 0, but on the ``arith_`` and ``lsu_`` buses. These
+reach the die's ports through buffers alone, and the die's least delays
+there are the specification's 0, counted from the early arrival at the
+top's reference register. The top's hold repair can pad such a path only
+on the wire from the partition pin to the port buffer, which the longest
+path through the pin shares, and on the rebuild of commit 1045f34 it put
+about 200 ps at SS there. The least delays of these buses therefore
+describe the top unpadded, and the partition meets them on its own short
+paths. The top's share at FF on them follows the offset between the
+partition's registers and the top's mean at FF, which the top's tree
+leaves at 0 to 50 ps, while the share at SS does not. The table below
+gives the least shares of three rebuilds.
+
+=======  ===================  =======================  ========================
+Commit   Offset at FF (ps)    Least share, inputs      Least share, outputs
+=======  ===================  =======================  ========================
+b59da76  -17.7 to -28.8       -6.9 ps                  -5.4 ps
+bbbab84  +0.2 to -14.5        -22.5 ps                 -0.9 ps
+7e0c81e  -41.2 to -49.2       +12.0 ps                 -26.5 ps
+=======  ===================  =======================  ========================
+
+The inputs take -25 ps and the outputs -30 ps, which cover the three. The
+die's ports keep the specification's least delay of 0.
 
 The budgets come from the top and partition rebuilt at commit c3fcd62 on
 first budgets of the top's share at commit fc2ec48 plus 20 ps, measured by
 the script of commit ad41887. They stand in the partition's
-functional constraints and in its sign-off configuration from commit
-1045f34. The memories have typical timing views only, so every figure of
+budget table (``constraints/vxb_lane_pair.budgets.tcl``), one row per bus,
+which the partition's functional constraints and the top's layout
+constraints both read. The partition's sign-off configuration includes a
+copy that ``make port-budget-config`` writes from the table, and
+``make port-budgets`` fails when the copy differs. The memories have typical timing views only, so every figure of
 this section is an estimate. The table below gives, for each pin group and
 instance, the bus with the least margin between the budget and the top's
 share.
@@ -1360,43 +1387,58 @@ faster than it was in that run by 9.2 and 3.0 ps.
 12.4 Holding the budgets
 ------------------------
 
-The partition rebuilt on these budgets at commit 1045f34 meets them, with
-7.0 ps of setup slack and 2.4 ps of hold slack in sign-off. The top's flow,
-however, times the boundary against the partition's view and not against
-the budgets, so each rebuild of the top spends what the partition leaves.
-The top rebuilt on the first budgets took up to 135 ps more than they
-allowed, and the top rebuilt on these budgets exceeds them on the 42 pins
-below. On the ``arith_`` outputs most of it is hold padding. The top's
-hold repair for the die's least output delay of 0 put six buffers, about
-200 ps at SS, on ``arith_rd_rvalid[5]`` of u_pair0.
+The partition signs off against the budget table, and the top's layout is
+held to the same table at every rebuild, so that the partition's sign-off
+speaks for the boundary of any top built since. The top's layout
+constraints give every functional pin of the four instances a delay from
+the largest delay of its bus: an output delay on the partition's inputs
+and an input delay on its outputs. The delay is the period less the budget
+and the setup uncertainty of 30 ps, which the timer takes off once more.
+It counts from the clock's arrival at the instance's clock pin plus the
+mean insertion at SS that the partition's view session reports, which is
+the partition's mean register arrival. Placement, the tree, global route
+and routing then repair against the budgets, and hold repair cannot take
+a path through a partition pin past its budget.
 
-========================  ========  =========  ========  ===========  ===========
-Bus                       Instance  Pins over  Top (ps)  Budget (ps)  Excess (ps)
-========================  ========  =========  ========  ===========  ===========
-``arith_rd_rvalid``       u_pair0           6     588.3          510         78.3
-``arith_rd_rvalid``       u_pair1           6     582.7          510         72.7
-``arith_rd_ready``        u_pair0           6     588.0          525         63.0
-``arith_wr_ready``        u_pair0           2     584.4          525         59.4
-``arith_rd_ready``        u_pair1           6     580.9          525         55.9
-``arith_wr_ready``        u_pair1           2     577.6          525         52.6
-``xbar_req_out_payload``  u_pair1           1     758.3          745         13.3
-``xbar_rsp_out_payload``  u_pair1           1     796.8          785         11.8
-``arith_rd_rdata``        u_pair0           2     624.0          620          4.0
-``lsu_req_addr``          u_pair2           1     577.6          575          2.6
-``arith_rd_addr``         u_pair3           9     531.9          530          1.9
-========================  ========  =========  ========  ===========  ===========
+At the partition's outputs the view's arcs are timed beside the budget. At
+its inputs the budget takes the place of the view's setup check (the
+timer's warning STA-3442), while the view's hold check stays. The
+functional constraints that sign-off reads leave the partition pins to the
+view alone. The layout reads the reference through the clock pin's derated
+arrival, so it is about 20 ps stricter than ``make port-budgets``.
 
-The budgets describe one top database, the one that an ECO of the
-partition keeps. A rebuilt top must be measured again and pass
-``make port-budgets`` before the partition's sign-off speaks for it. To
-hold a rebuilt top to the budgets, its layout must be timed against them
-at the partition pins rather than against the partition's view.
+The least delays are not held by the layout. One port delay serves both
+corners of a session, and counted from the partition's insertion at FF it
+put the reference 83 ps early at SS, where it asked for up to 170 ps of
+hold padding that the layout does not need. For the same reason the
+largest delay, counted from the insertion at SS, is about 85 ps late at FF,
+and the layout reports a few ps of setup misses at FF on ``arith_rd_rvalid``
+ports, which sign-off does not see. The view's hold arcs steer the top's
+hold repair, and the least delays of section 12.3 describe what the top
+gives unpadded.
 
-At FF the top gives less than the least delay of 0 on some ``arith_`` and
-``lsu_`` inputs (down to -13.7 ps on ``arith_rd_addr``) and on
-``seq_done`` (-7.9 ps), 187 pins in all. The hold margin inside the
-partition covers these pins in flat timing, which holds at +6.8 ps, but the
-least delays do not yet describe the top.
+The table below gives the top's largest share against the budgets, its
+least share against the least delays, and the slacks, before and after the
+top was held to the budgets. The figures of commit 1045f34 come from its
+rebuild (*Partition port budgets on the top*, section 4). Sign-off ran ``--only slack,electrical`` on commit 7e0c81e,
+and the memories have typical timing views only, so all are estimates.
+
+=========================================  ============  ============
+Figure                                     1045f34       7e0c81e
+=========================================  ============  ============
+Pins over the largest delay at SS          42            0
+Largest excess or least margin at SS       78.3 ps over  18.2 ps left
+Pins under the least delay at FF           187           0
+Partition setup slack, sign-off            +7.0 ps       +8.2 ps
+Partition hold slack, sign-off             +2.4 ps       +5.1 ps
+Top setup slack, sign-off                  +15.8 ps      -6.6 ps
+Top hold slack, sign-off                   +8.9 ps       +7.5 ps
+=========================================  ============  ============
+
+The least margin at SS is on ``seq_cmd_vs2`` of u_pair3, and at FF on
+``lsu_req_ready`` of u_pair2, which the top gives -26.5 ps against -30 ps.
+The top's setup miss lies on a path of the top alone, from ``issue_valid``
+to the sequencer's ready register, and crosses no partition pin.
 
 13 ECO provisions
 =================

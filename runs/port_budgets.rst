@@ -93,18 +93,95 @@ Pins under the least delay at FF       61         393        187
 Electrical passed at both levels in both rebuilt builds. Flat timing in
 shift mode read +767.6 ps of setup and +6.8 ps of hold at commit 1045f34.
 
-5 Open
+5 The top held to the budgets
+=============================
+
+The budgets now stand in one table per bus, which the partition's
+functional constraints and the top's layout constraints both read. The
+top's layout gives every functional partition pin a delay from its bus's
+largest delay, counted from the partition's mean register arrival, so that
+its repair works to the budget rather than to the partition's view
+(*Spadebill-VXB Specification*, section 12.4). A path through such a pin
+on the routed top of commit 7e0c81e reads::
+
+  Startpoint: u_pair2/lsu_rsp_rdata[60]
+   557.9  989.9 v input external delay
+  -400.0 1199.2   output external delay
+           21.2   slack (MET)
+
+The input delay is the period less the budget of 625 ps and the 30 ps of
+uncertainty, plus the partition's mean insertion of 212.9 ps at SS.
+
+The least delays of the ``arith_`` and ``lsu_`` buses went below 0, so
+that the top need not pad the wire between a partition pin and its port
+buffer for the die's least delay of 0. They were set three times, each
+time on a full rebuild of both levels from commit 331580d's RTL, with
+``LAYOUT_THREADS=4``:
+
+- Commit b59da76 gave the outputs -65 ps, an estimate from the global
+  route, and left the inputs at 0. The top passed at SS on every pin, and
+  its handshake outputs took 362 to 374 ps against up to 588.3 ps before,
+  with no hold buffer between pin and port. At FF it gave down to -6.9 ps
+  on 60 input pins::
+
+    u_pair3/lsu_req_wdata[71]: top gives -6.9 ps at the fast corner, least 0 ps (lsu_req_wdata*)
+
+- Commit bbbab84 took the inputs to -10 ps and the outputs to -30 ps,
+  from that layout. The rebuilt top moved its tree, so that u_pair1's
+  registers were clocked at the top's mean at FF, and gave down to
+  -22.5 ps on 266 input pins. This top also missed its own timing in the
+  layout, by -71.4 ps on the core reset bound to u_pair3 and -41.2 ps on a
+  buffer macro's write data, and took 570.3 ps on ``seq_cmd_valid`` of
+  u_pair3 against 555 ps.
+- Commit 7e0c81e took the inputs to -25 ps. The check passed::
+
+    PORT BUDGET PASS: 5604 pins within their budgets at SS and FF
+
+The table below compares the three rebuilds with the top of commit
+1045f34. Slacks in the layout are the final stage's report, with both
+corners loaded. Sign-off ran ``--only slack,electrical`` on commit 7e0c81e
+alone.
+
+=====================================  =========  =========  =========  =========
+Figure                                 1045f34    b59da76    bbbab84    7e0c81e
+=====================================  =========  =========  =========  =========
+Pins over the largest delay at SS      42         0          1          0
+Worst excess or least margin at SS     -78.3 ps   +2.5 ps    -15.3 ps   +18.2 ps
+Pins under the least delay at FF       187        60         266        0
+Least margin at FF                     -13.7 ps   -6.9 ps    -12.5 ps   +3.5 ps
+Partition setup slack, layout          not read   +0.8 ps    +1.3 ps    +3.3 ps
+Top setup slack, layout                not read   +3.2 ps    -71.4 ps   -10.3 ps
+Partition setup slack, sign-off        +7.0 ps    not run    not run    +8.2 ps
+Partition hold slack, sign-off         +2.4 ps    not run    not run    +5.1 ps
+Top setup slack, sign-off              +15.8 ps   not run    not run    -6.6 ps
+Top hold slack, sign-off               +8.9 ps    not run    not run    +7.5 ps
+Flat setup slack, func, SS             +17.9 ps   not run    not run    -16.6 ps
+Flat hold slack, func, FF              +6.8 ps    not run    not run    +0.6 ps
+=====================================  =========  =========  =========  =========
+
+6 Open
 ======
 
-- The top's flow does not hold its side to the budgets, so a rebuilt top
-  must pass ``make port-budgets`` again. Timing the top's layout against
-  the budgets at the partition pins needs a change to the top's stage
-  rules or constraints, which this work did not make.
-- At FF the top gives less than the least delay of 0 on 187 pins
-  (``arith_`` and ``lsu_`` inputs down to -13.7 ps, ``seq_done`` -7.9 ps).
-  The least delays and the hold repair at the die's ports were left as
-  they were.
-- The partition's hold slack fell to +2.4 ps, against the 4 to 6 ps by
-  which flat timing can read hold inside a block worse.
+- The top's share at FF on the ``arith_`` and ``lsu_`` buses follows the
+  offset between the partition's registers and the top's mean at FF,
+  which moved from +0.2 to -49.2 ps over three rebuilds, since the tree
+  aligns the partitions at SS alone. The least delays cover the three
+  rebuilds with 3.5 ps to spare on ``lsu_req_ready`` of u_pair2. A tree
+  that also aligns them at FF would settle both.
+- The layout does not hold the least delays, and reads the largest delays
+  about 85 ps late at FF, for the reasons given in the specification
+  (section 12.4).
+- The top of commit 7e0c81e fails sign-off's setup by -6.6 ps, on one
+  path of the top alone, from ``issue_valid`` to ``u_sequencer.ready_q``
+  (-10.3 ps in the layout). Flat timing in func mode fails setup by
+  -16.6 ps from ``u_core_reset_sync.stage3`` to ``issue_done_valid``, and
+  in shift mode fails hold by -1.8 ps at FF on the removal of the top's
+  core reset synchronizer from ``rst_core_n``. Neither path crosses a
+  partition pin. The rebuild of commit bbbab84 missed by far more, so a
+  rebuilt top still varies.
 - Neither the whole sign-off command nor ``make signoff`` was run on the
-  rebuilt layouts.
+  rebuilt layouts, and the sign-off record of the top was not updated.
+
+Flat timing in shift mode read +767.5 ps of setup at SS. A rebuild of the
+top after the comments of its layout constraints changed gave the same
+slack summary and the same port budget report.
