@@ -1236,9 +1236,9 @@ gives the least shares of three rebuilds.
 =======  ===================  =======================  ========================
 Commit   Offset at FF (ps)    Least share, inputs      Least share, outputs
 =======  ===================  =======================  ========================
-b59da76  -17.7 to -28.8       -6.9 ps                  -5.4 ps
-bbbab84  +0.2 to -14.5        -22.5 ps                 -0.9 ps
-7e0c81e  -41.2 to -49.2       +12.0 ps                 -26.5 ps
+dcf959f  -17.7 to -28.8       -6.9 ps                  -5.4 ps
+da3cdf8  +0.2 to -14.5        -22.5 ps                 -0.9 ps
+f80f700  -41.2 to -49.2       +12.0 ps                 -26.5 ps
 =======  ===================  =======================  ========================
 
 The inputs take -25 ps and the outputs -30 ps, which cover the three. The
@@ -1420,11 +1420,11 @@ gives unpadded.
 The table below gives the top's largest share against the budgets, its
 least share against the least delays, and the slacks, before and after the
 top was held to the budgets. The figures of commit 1045f34 come from its
-rebuild (*Partition port budgets on the top*, section 4). Sign-off ran ``--only slack,electrical`` on commit 7e0c81e,
+rebuild (*Partition port budgets on the top*, section 4). Sign-off ran ``--only slack,electrical`` on commit f80f700,
 and the memories have typical timing views only, so all are estimates.
 
 =========================================  ============  ============
-Figure                                     1045f34       7e0c81e
+Figure                                     1045f34       f80f700
 =========================================  ============  ============
 Pins over the largest delay at SS          42            0
 Largest excess or least margin at SS       78.3 ps over  18.2 ps left

@@ -60,8 +60,8 @@ Record                      Level           Commit    Stage        WNS (ps)  TNS
 `model_stream`_             gather path     0c3cd13   cycle model  \-        \-        \-         \-        \-     \-
 `port_budgets`_             vxb_lane_pair   1045f34   sign-off     +7.0      0.0       +2.4       \-        \-     \-
 `hold`_                     vxb_top         7293f05   routing      +17.4     0.0       +5.1       0         0      71,718
-`port_budgets`_             vxb_lane_pair   7e0c81e   sign-off     +8.2      0.0       +5.1       \-        \-     \-
-`port_budgets`_             vxb_top         7e0c81e   sign-off     -6.6      -6.6      +7.5       \-        \-     \-
+`port_budgets`_             vxb_lane_pair   f80f700   sign-off     +8.2      0.0       +5.1       \-        \-     \-
+`port_budgets`_             vxb_top         f80f700   sign-off     -6.6      -6.6      +7.5       \-        \-     \-
 ==========================  ==============  ========  ===========  ========  ========  =========  ========  =====  ===========
 
 Area is the cell and macro area of the level: after the stage named for

@@ -101,8 +101,11 @@ functional constraints and the top's layout constraints both read. The
 top's layout gives every functional partition pin a delay from its bus's
 largest delay, counted from the partition's mean register arrival, so that
 its repair works to the budget rather than to the partition's view
-(*Spadebill-VXB Specification*, section 12.4). A path through such a pin
-on the routed top of commit 7e0c81e reads::
+(*Spadebill-VXB Specification*, section 12.4). The rebuilds of this
+section ran on a branch that held these commits without the top's clock
+and hold changes of commit 7293f05, so their top figures differ from the
+main line's. A path through such a pin on the routed top of commit f80f700
+of that branch reads::
 
   Startpoint: u_pair2/lsu_rsp_rdata[60]
    557.9  989.9 v input external delay
@@ -118,7 +121,7 @@ buffer for the die's least delay of 0. They were set three times, each
 time on a full rebuild of both levels from commit 331580d's RTL, with
 ``LAYOUT_THREADS=4``:
 
-- Commit b59da76 gave the outputs -65 ps, an estimate from the global
+- Commit dcf959f gave the outputs -65 ps, an estimate from the global
   route, and left the inputs at 0. The top passed at SS on every pin, and
   its handshake outputs took 362 to 374 ps against up to 588.3 ps before,
   with no hold buffer between pin and port. At FF it gave down to -6.9 ps
@@ -126,24 +129,24 @@ time on a full rebuild of both levels from commit 331580d's RTL, with
 
     u_pair3/lsu_req_wdata[71]: top gives -6.9 ps at the fast corner, least 0 ps (lsu_req_wdata*)
 
-- Commit bbbab84 took the inputs to -10 ps and the outputs to -30 ps,
+- Commit da3cdf8 took the inputs to -10 ps and the outputs to -30 ps,
   from that layout. The rebuilt top moved its tree, so that u_pair1's
   registers were clocked at the top's mean at FF, and gave down to
   -22.5 ps on 266 input pins. This top also missed its own timing in the
   layout, by -71.4 ps on the core reset bound to u_pair3 and -41.2 ps on a
   buffer macro's write data, and took 570.3 ps on ``seq_cmd_valid`` of
   u_pair3 against 555 ps.
-- Commit 7e0c81e took the inputs to -25 ps. The check passed::
+- Commit f80f700 took the inputs to -25 ps. The check passed::
 
     PORT BUDGET PASS: 5604 pins within their budgets at SS and FF
 
 The table below compares the three rebuilds with the top of commit
 1045f34. Slacks in the layout are the final stage's report, with both
-corners loaded. Sign-off ran ``--only slack,electrical`` on commit 7e0c81e
+corners loaded. Sign-off ran ``--only slack,electrical`` on commit f80f700
 alone.
 
 =====================================  =========  =========  =========  =========
-Figure                                 1045f34    b59da76    bbbab84    7e0c81e
+Figure                                 1045f34    dcf959f    da3cdf8    f80f700
 =====================================  =========  =========  =========  =========
 Pins over the largest delay at SS      42         0          1          0
 Worst excess or least margin at SS     -78.3 ps   +2.5 ps    -15.3 ps   +18.2 ps
@@ -171,13 +174,13 @@ Flat hold slack, func, FF              +6.8 ps    not run    not run    +0.6 ps
 - The layout does not hold the least delays, and reads the largest delays
   about 85 ps late at FF, for the reasons given in the specification
   (section 12.4).
-- The top of commit 7e0c81e fails sign-off's setup by -6.6 ps, on one
+- The top of commit f80f700 fails sign-off's setup by -6.6 ps, on one
   path of the top alone, from ``issue_valid`` to ``u_sequencer.ready_q``
   (-10.3 ps in the layout). Flat timing in func mode fails setup by
   -16.6 ps from ``u_core_reset_sync.stage3`` to ``issue_done_valid``, and
   in shift mode fails hold by -1.8 ps at FF on the removal of the top's
   core reset synchronizer from ``rst_core_n``. Neither path crosses a
-  partition pin. The rebuild of commit bbbab84 missed by far more, so a
+  partition pin. The rebuild of commit da3cdf8 missed by far more, so a
   rebuilt top still varies.
 - Neither the whole sign-off command nor ``make signoff`` was run on the
   rebuilt layouts, and the sign-off record of the top was not updated.
