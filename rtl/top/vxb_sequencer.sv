@@ -244,7 +244,6 @@ module vxb_sequencer
   logic                 newest_valid_next;
   logic                 newest_dispatched_next;
   logic                 older_valid_next;
-  logic                 settled_next;
 
   // Completions leave in order of acceptance, and issue_done_valid stays low
   // for one cycle after each handover.
@@ -258,8 +257,17 @@ module vxb_sequencer
   assign newest_dispatched_next = !accept && (dispatch || (newest_dispatched && !retire_newest));
   assign older_valid_next       = shift || (older_valid && !retire_older);
 
-  // The holding slot frees once the newest command needs no more broadcast
-  assign settled_next = !accept && (trivial || (newest_dispatched_next && (cmd_valid_next == '0)));
+  // The holding slot frees once the newest command needs no more broadcast.
+  // An acceptance fills the holding slot, so ready falls whenever one is
+  // made. The rest is formed without it, and issue_valid, which arrives
+  // late from the port, meets ready's input through a single gate.
+  logic ready_unless_accept;
+
+  assign ready_unless_accept = !(older_valid && !retire_older)
+                            && (!(newest_valid && !retire_newest)
+                                || trivial
+                                || ((dispatch || (newest_dispatched && !retire_newest)) && (cmd_valid_next == '0)))
+                            && (&cmd_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -283,7 +291,7 @@ module vxb_sequencer
         older_dispatched <= newest_dispatched;
       end
       done_valid  <= done_valid ? !issue_done_ready : oldest_complete;
-      ready_q     <= !older_valid_next && (!newest_valid_next || settled_next) && (&cmd_ready);
+      ready_q     <= ready_unless_accept && !accept;
       gen         <= gen ^ dispatch;
       cmd_valid_q <= cmd_valid_next;
       lane_done_q <= lane_done;
