@@ -983,3 +983,72 @@ The top registers the AND of its own ring reset release and the four
 ring_alive inputs. It gates with it ring_in_ready and ring_out_valid at its
 own ports, the ring_in_valid into u_pair0 and the ring_out_ready into
 u_pair3.
+
+9 ECO revision
+==============
+
+The ECO revision of the block lowers arith_rd_ready for single cycles, so
+that a gather request that arithmetic reads keep off its bank is granted
+within a bound. Every other port behaves as in sections 2 to 8, and the
+top's ports, pins and register map are unchanged. The internal counter
+and the grant order behind the rules below are given in the
+*Spadebill-VXB Specification* (section 17).
+
+9.1 Read ready
+--------------
+
+In the ECO revision arith_rd_ready of a lane can fall out of reset under
+the rules below. arith_wr_ready, lsu_req_ready and issue_ready keep the
+behaviour of sections 3 and 4.
+
+* The three read ports of a lane (ports 3l to 3l+2) lower ready together,
+  at one edge, and raise it at the next edge. It is never low for two
+  cycles in a row.
+* A lane lowers its read readies at most once in any 17 consecutive
+  cycles, so at least 16 cycles with ready high separate two low cycles.
+* The readies fall only while a gather or reshuffle runs, between its
+  acceptance edge and the edge at which issue_done_valid rises.
+* A read whose valid is high while ready is low is not accepted. The
+  arithmetic lane presents it again, and it is accepted at the next edge at
+  which ready is high, with the usual READ_LATENCY.
+
+The lane lowers its read readies at the edge at which the oldest request
+in its queue has been held off its bank for 15 cycles in which the queue
+could grant, and the next cycle is the forced cycle. The table below gives
+the edges for a gather accepted at edge N that makes one request in lane
+l, queued at edge Q = N + ISSUE_TO_INDEX + 4, while one arithmetic read of
+lane l takes that request's bank at every edge from N to Q + c - 1.
+
+=============  ===========================================================
+Hold c         Outcome
+=============  ===========================================================
+14 or less     Readies stay high. The request waits c cycles.
+15             Readies low from Q+15 to Q+16. The request waits 15 cycles.
+16 or more     Readies low from Q+15 to Q+16. The request waits 16 cycles.
+=============  ===========================================================
+
+The wait of such a request adds to C of section 4.5 one for one, and the
+lane's conflict counter (section 5.3) counts min(c, 16) cycles for it.
+
+9.2 Forced cycle and ordering
+-----------------------------
+
+In the forced cycle the lane's load-store head, destination word write and
+index read wait one cycle. The load-store latency has no upper bound in any
+revision (section 3.4), and every rule of section 7 holds unchanged, because
+each of them is stated in acceptance and response edges. An arithmetic
+write accepted at the edge before the forced cycle is written as usual and
+can keep the request waiting until the next forced cycle.
+
+9.3 Gather wait figure
+----------------------
+
+The wait figure gather_wait_max_cycles is the difference between C of the
+held gather of section 9.1 and C of the same gather without the hold, with
+holds of 14, 15, 16, 17, 40 and 200 cycles on the eight lanes. The
+specification's limit in the ECO revision is 16 cycles. Where the queue
+can grant in every cycle and the arithmetic write keeps off the bank in
+the forced cycles, a request with k older requests in its lane's queue is
+granted within 17(k + 1) cycles of being queued, at most 204 cycles with
+REQUEST_QUEUE_DEPTH = 12, whatever the arithmetic reads, the load-store
+port and the gather itself ask for.

@@ -2531,7 +2531,226 @@ routed (section 11.3): die and core of ``vxb_top`` 635.256 x 170.100 um
 (108,057 um2, 3.73:1), with the partition ``vxb_lane_pair`` at 130.896 x
 120.960 um.
 
-17 References
+17 ECO revision
+===============
+
+The ECO revision bounds the wait of a queued source request. Each lane
+counts the cycles in which the oldest entry of its request queue is held off
+its bank, and once that entry has waited 16 cycles the lane gives the queue
+one forced cycle, in which the queue outranks every access but the
+arithmetic write. The lane's three arithmetic read readies are low in the
+cycle before it, so that no read takes a bank in the forced cycle. The
+frozen RTL and testbench stay as they are, and the revision is a patch
+applied to a copy of them (*Spadebill-VXB ECO Patch*).
+
+17.1 Wait counter
+-----------------
+
+Each lane adds the registers below beside its bank grant and changes the
+input of its read ready registers.
+
+=================  ====  =====  =====================================================
+Register           Bits  Reset  Function
+=================  ====  =====  =====================================================
+wait_count         4     0      Cycles the oldest queue entry has been held off its bank
+force_grant        1     0      The forced cycle
+rd_ready (three)   1     0      Loaded with 0 at the stall edge, with 1 otherwise
+=================  ====  =====  =====================================================
+
+The oldest entry is the valid entry that no other valid entry precedes in
+the age matrix. The queue may grant in a cycle under the rule of section 8:
+a response credit is left after the zero element sent in that cycle, and
+the cycle is not the first after the partition takes a command. At each
+edge wait_count takes the value below, the first row that applies.
+
+===========================================================  ==============
+Cycle before the edge                                        wait_count
+===========================================================  ==============
+force_grant is 1, or wait_count is 15                        0
+The queue may grant, and it is empty or its oldest entry     0
+finds its bank free of ranks 1 to 5
+The queue may grant, and its oldest entry finds its bank     wait_count + 1
+asked for by ranks 1 to 5
+The queue may not grant                                      unchanged
+===========================================================  ==============
+
+An oldest entry whose bank is free is granted, so the count restarts when
+the oldest entry leaves, and it holds the cycles that the present oldest
+entry has been held off its bank since it became the oldest. Younger
+entries that are granted meanwhile do not restart it. The count holds while
+the queue may not grant, because a forced cycle could grant nothing then.
+
+17.2 Read stall and forced cycle
+--------------------------------
+
+The edge at which wait_count steps from 14 to 15 is the stall edge S. At S
+the ready registers of the lane's three read ports load 0, and at S+1 they
+load 1 again, so arith_rd_ready of the three ports is low in the one cycle
+from S to S+1 and no read of the lane is accepted at S+1. force_grant is 1
+in the cycle from S+1 to S+2, the forced cycle, which follows every stall
+cycle whatever the queue does in between. All three read ports are lowered
+because ready is registered and never depends on valid, so it must fall
+before the addresses of the forced cycle are presented, and any of the three
+ports may then address the oldest entry's bank. The write port is not
+stalled.
+
+The table below follows a request written into an empty queue at edge Q
+(edge 4 of section 6.1) while an arithmetic read takes its bank in every
+cycle and the queue may grant throughout.
+
+=====  ==========================================================================
+Edge   Event
+=====  ==========================================================================
+Q      Request written into the queue, wait_count 0
+Q+k    wait_count is k, for k from 1 to 14
+Q+15   wait_count 15, arith_rd_ready of the lane's three read ports falls (S)
+Q+16   No read of the lane accepted, arith_rd_ready rises, force_grant rises, wait_count 0
+Q+17   The bank captures the forced source read (edge 5 of section 6.1)
+=====  ==========================================================================
+
+The reads accepted at Q+15 still take their banks in the stall cycle, so
+the request waits exactly 16 cycles and every later stage of its element
+comes 16 cycles after the stage table's edge. A request whose bank is freed
+in the stall cycle is granted there, and the forced cycle then grants the
+next oldest entry or nothing.
+
+17.3 Grant order in a forced cycle
+----------------------------------
+
+In a forced cycle the order of section 8 changes as below.
+
+====  =====================================================================
+Rank  Access in a forced cycle
+====  =====================================================================
+1     Arithmetic write
+2     The oldest queued source request whose bank the write leaves free
+\-    Arithmetic reads (none is accepted at the edge before)
+\-    Load-store access, destination word write, index and tail read
+====  =====================================================================
+
+The load-store head, the destination word write and the index or tail read
+are held off on all four banks for the cycle and wait one cycle. Holding
+them off on the granted bank alone would bring the queue's grant, the last
+signal of the grant loop, in front of their own selection. The queue takes
+every bank that the write leaves, so its oldest entry is granted unless the
+write takes that bank or the queue may not grant. At most one source read
+is granted, as in every cycle.
+
+17.4 Ring counters
+------------------
+
+The counters of section 9 count as before, and no counter is added. A
+forced grant counts as one source read. The stall cycle counts as a
+conflict cycle when an entry's bank is taken, as any cycle does. In the
+forced cycle only the arithmetic write ranks above the queue, so the cycle
+counts as a conflict cycle only when the write takes a valid entry's bank.
+The request of section 17.2 gives its lane 16 conflict cycles and one
+source read. The top, its ring node and the register map are unchanged.
+
+17.5 Bound
+----------
+
+An entry that becomes the oldest finds wait_count at 0, or a stall or forced
+cycle already under way, because the count restarts when the previous
+oldest entry leaves. Where the queue may grant in every cycle and the
+arithmetic write does not take the oldest entry's bank in a forced cycle,
+the oldest entry is therefore granted at the latest in the 17th cycle after
+it became the oldest (16 cycles of waiting and the forced cycle). An entry
+with k older entries at the edge at which it is written becomes the oldest
+within 17k cycles, since entries only leave. It is granted within 17(k + 1)
+cycles of that edge, whatever arithmetic read, load-store and gather
+traffic the lane sees. With REQUEST_QUEUE_DEPTH = 12, k is at most 11, and
+every queued request is granted within 204 cycles of being written.
+
+The read stall is rare by construction. After a stall cycle the count is 0
+through the forced cycle and needs 15 counted cycles to reach 15 again, so
+a lane's arith_rd_ready is low in at most one of any 17 consecutive cycles.
+It falls only while the lane's queue holds a request, so only while a
+gather or a reshuffle runs.
+
+The bound leaves out two cases, which the ECO does not change.
+
+* The arithmetic write keeps rank 1, because only the read ports take the
+  new stall. A write to the oldest entry's bank in the forced cycle defers
+  the entry to the next forced cycle, 17 cycles later.
+* Without a response credit the count holds and the queue grants nothing.
+  Credits return as the destination lanes write their words, and a
+  destination word write ranks below the arithmetic reads, so operand
+  traffic on a destination lane's banks can still hold up a gather there.
+
+17.6 Cells
+----------
+
+The change per lane is listed below. The counts were estimated from the
+logic before synthesis and are checked against the difference of the two
+revisions' synthesized netlists in section 17.8.
+
+==============================================  ===========
+Logic                                           Cells
+==============================================  ===========
+wait_count and force_grant flip-flops           5
+Next count, restart and stall                   12
+Oldest entry's conflict, 12 entries             30
+Read ready input, shared by three ports         1
+Forced-cycle terms of the bank grant, 4 banks   20
+Total per lane                                  68
+==============================================  ===========
+
+The partition adds about 136 cells and 10 flip-flops, with buffers and hold
+repair on top, against the 400 cells that the ECO may add or move. The
+existing read ready registers keep their names and change only their
+input.
+
+17.7 Physical ECO
+-----------------
+
+The ECO is made on the base revision's routed partition, and all four
+instances at the top take the new partition. The partition's pins, outline,
+macros, power grid layers and clock tree are frozen. The 10 new flip-flops
+join existing leaves of the core clock tree and existing core-clock scan
+chains, and they are the only exception to the frozen clock tree. The top
+database is not changed. Its GDS is streamed again with the new partition,
+and its timing reads the new partition's timing views. The sign-off
+configurations of the ECO revision hold the same limits as the base, with a
+table of what is frozen and the ECO's own targets (at most 400 cells added
+or moved in the partition, none at the top, and the wait figure of section
+17.8).
+
+17.8 Verification
+-----------------
+
+The patched testbench keeps every run of section 15.1. Its check that
+arith_rd_ready never falls is replaced by the rules of *Spadebill-VXB
+Interface*, section 9: a lane's three read readies fall together, for one
+cycle, at most once in 17 cycles and only while a command runs, and the
+write ready never falls. The new test starvation runs in the sign-off run
+``+test=traffic+starvation`` and is described below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Checks
+   * - starvation
+     - The gather of the ring run's exact conflict test (one element per
+       lane at SEW 64, each lane the owner of its own element on bank 2 or
+       3 of v6) runs once free and once while one arithmetic read a cycle
+       takes each lane's source bank for 14, 15, 16, 17, 40 or 200 cycles
+       after the request is queued. Lanes held for 15 cycles or more must
+       lower their three read readies in exactly the cycle of section 17.2
+       and no other, the others never. Each lane must count min(c, 16)
+       conflict cycles for a hold of c cycles, the source reads and
+       crossbar losses must be exact, and vd must match the model. The
+       difference of the two completion times is printed as
+       gather_wait_max_cycles and must be 16. A second gather queues three
+       requests on lane 0's held bank, which must be granted 17 cycles
+       apart, with 48 conflict cycles and three stall cycles 17 cycles
+       apart.
+
+Results are given in section 17.9.
+
+18 References
 =============
 
 * "Short reasons for long vectors in HPC CPUs: a study based on RISC-V",
