@@ -581,6 +581,92 @@ ci:
 	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
+# ECO revision
+# ----------------------------------------------------------------------------
+# The frozen sources stay as they are. eco-src copies rtl/, tb/ and designs/
+# to build/eco/src and applies the ECO's patch there, and the ECO's design
+# descriptions name that copy. The copy is a repository of its own, so that
+# git applies the patch relative to it wherever the build folder lies.
+ECO_BUILD := $(BUILD)/eco
+ECO_SRC   := $(ECO_BUILD)/src
+ECO_EDIT  := $(ECO_BUILD)/edit
+ECO_PATCH := eco/vxb_eco.patch
+ECO_TREES := rtl tb designs
+ECO_BASE  := $(shell find $(ECO_TREES) -type f)
+
+$(ECO_SRC)/applied: $(ECO_PATCH) $(ECO_BASE)
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r $(ECO_TREES) $(ECO_SRC)/
+	git -C $(ECO_SRC) init -q
+	git -C $(ECO_SRC) apply --whitespace=error-all $(abspath $(ECO_PATCH))
+	touch $@
+
+# An edited copy for a new patch. On a changed base the patch is applied
+# three-way against the base it was made on, which the repository's history
+# holds, and conflicts are left marked in the copy. eco-patch writes the
+# copy's difference from the present base back to the patch.
+eco-edit:
+	rm -rf $(ECO_EDIT) && mkdir -p $(ECO_EDIT)
+	cp -r $(ECO_TREES) $(ECO_EDIT)/
+	git -C $(ECO_EDIT) init -q
+	echo $(abspath $(shell git rev-parse --git-common-dir))/objects > $(ECO_EDIT)/.git/objects/info/alternates
+	git -C $(ECO_EDIT) add -A
+	git -C $(ECO_EDIT) write-tree > $(ECO_EDIT)/.git/eco-base
+	git -C $(ECO_EDIT) apply --3way $(abspath $(ECO_PATCH))
+
+eco-patch:
+	test -f $(ECO_EDIT)/.git/eco-base
+	git -C $(ECO_EDIT) add -A
+	git -C $(ECO_EDIT) diff --cached --no-color --no-ext-diff $$(cat $(ECO_EDIT)/.git/eco-base) > $(ECO_PATCH)
+	grep -c "^diff --git" $(ECO_PATCH)
+
+eco-src: $(ECO_SRC)/applied
+
+# Synthesis of the patched partition, the netlist from which the physical
+# ECO takes the changed cones. Its RTL list is the base list in the copy,
+# with the ECO's new module.
+ECO_PAIR_SYNTH := $(BUILD)/vxb_lane_pair_eco/synth
+ECO_PAIR_RTL    = $(addprefix $(ECO_SRC)/,$(filter-out rtl/vxb_lane_pair.sv,$(PAIR_RTL)) rtl/lane/vxb_queue_wait.sv rtl/vxb_lane_pair.sv)
+
+$(ECO_PAIR_SYNTH)/vxb_lane_pair.v: $(ECO_SRC)/applied tools/synth.tcl constraints/vxb_lane_pair.func.sdc
+	rm -rf $(ECO_PAIR_SYNTH) && mkdir -p $(ECO_PAIR_SYNTH)
+	SYNTH_TOP=vxb_lane_pair SYNTH_OUT=$(ECO_PAIR_SYNTH) SYNTH_THREADS=$(THREADS) \
+	SYNTH_CELL_LIBS="$(CELL_LIBS)" SYNTH_MACRO_LIBS="$(call macro_libs,vxb_lane_pair)" \
+	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEFS) $(call macro_lefs,vxb_lane_pair)" \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_BLACKBOXES="" \
+	SYNTH_RTL="$(ECO_PAIR_RTL)" SYNTH_SDC=constraints/vxb_lane_pair.func.sdc SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	$(call run_synthesis,$(ECO_PAIR_SYNTH)/synth.log)
+
+eco-synth: $(ECO_PAIR_SYNTH)/vxb_lane_pair.v
+
+# The patched testbench on the frozen RTL, with the starvation test alone.
+# The base revision has no forced grant, so the run must fail, and the log
+# must show the wait above the bound.
+ECO_STARVE_BASE := $(ECO_BUILD)/starvation_base
+ECO_BENCH        = $(addprefix $(ECO_SRC)/,tb/vxb_ref_pkg.sv tb/vxb_tb_if.sv tb/vxb_env_pkg.sv tb/vxb_tests_pkg.sv tb/vxb_tb.sv)
+
+$(ECO_STARVE_BASE)/failed: $(ECO_SRC)/applied $(TOP_RTL)
+	rm -rf $(ECO_STARVE_BASE) && mkdir -p $(ECO_STARVE_BASE)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+	  --Mdir $(ECO_STARVE_BASE)/obj --top-module vxb_tb -o bench scripts/scan_flush_cells.sv $(TOP_RTL) rtl/models/fakeram_256x64.sv \
+	  rtl/models/fakeregfile_32x46.sv $(ECO_BENCH) > $(ECO_STARVE_BASE)/build.log 2>&1 \
+	  || { tail -n 30 $(ECO_STARVE_BASE)/build.log; exit 1; }
+	$(ECO_STARVE_BASE)/obj/bench +test=starvation +period_ns=1.0 > $(ECO_STARVE_BASE)/run.log 2>&1 || true
+	grep -h "^FIGURE gather_wait_max_cycles\|wait of" $(ECO_STARVE_BASE)/run.log
+	grep -v "^- " $(ECO_STARVE_BASE)/run.log | tail -n 1 | grep -qx "BENCH FAIL"
+	grep -q "above the bound" $(ECO_STARVE_BASE)/run.log
+	touch $@
+
+eco-starvation-base: $(ECO_STARVE_BASE)/failed
+
+# The bench and the mutants of the ECO revision, by the sign-off command.
+eco-function: eco-src
+	signoff run signoff/vxb_lane_pair_eco.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_vxb_lane_pair_eco
+	signoff run signoff/vxb_top_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci_vxb_top_eco
+
+.PHONY: eco-src eco-edit eco-patch eco-synth eco-starvation-base eco-function
+
+# ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
 # The placed partition, without its supply straps, for the documents. Sixteen

@@ -1,0 +1,409 @@
+diff --git a/rtl/lane/vxb_bank_grant.sv b/rtl/lane/vxb_bank_grant.sv
+index 4ef4cac..a823187 100644
+--- a/rtl/lane/vxb_bank_grant.sv
++++ b/rtl/lane/vxb_bank_grant.sv
+@@ -34,7 +34,8 @@ module vxb_bank_grant
+   output logic                                  index_grant,
+   output logic [NUM_BANKS-1:0]                  index_blocked,
+ 
+-  // Request queue
++  // Request queue and its forced cycle
++  input  logic                                  force_grant,
+   output logic [NUM_BANKS-1:0]                  queue_taken,
+   input  logic [NUM_BANKS-1:0]                  queue_bank,
+   input  logic [ROW_W-1:0]                      queue_row,
+@@ -50,18 +51,27 @@ module vxb_bank_grant
+   // Priority per bank
+   // --------------------------------------------------------------------------
+ 
++  logic [NUM_BANKS-1:0] yield_bank;
++  logic [NUM_BANKS-1:0] lsu_ask;
++  logic [NUM_BANKS-1:0] dest_ask;
+   logic [NUM_BANKS-1:0] lsu_take;
+   logic [NUM_BANKS-1:0] dest_blocked;
+   logic [NUM_BANKS-1:0] dest_take;
+   logic [NUM_BANKS-1:0] index_take;
+   logic [NUM_BANKS-1:0] higher_bank;
+ 
+-  assign lsu_take      = lsu_bank & ~arith_bank;
+-  assign dest_blocked  = arith_bank | lsu_bank;
+-  assign dest_take     = dest_bank & ~dest_blocked;
+-  assign index_blocked = dest_blocked | dest_bank;
++  // A forced cycle has no arithmetic read, and ranks 3 to 5 leave every
++  // bank to the queue. The force is a register, so it enters the loop early.
++  assign yield_bank    = {NUM_BANKS{force_grant}};
++  assign lsu_ask       = lsu_bank & ~yield_bank;
++  assign dest_ask      = dest_bank & ~yield_bank;
++
++  assign lsu_take      = lsu_ask & ~arith_bank;
++  assign dest_blocked  = arith_bank | lsu_ask;
++  assign dest_take     = dest_ask & ~dest_blocked;
++  assign index_blocked = dest_blocked | dest_ask | yield_bank;
+   assign index_take    = index_bank & ~index_blocked;
+-  assign higher_bank   = index_blocked | index_bank;
++  assign higher_bank   = dest_blocked | dest_ask | (index_bank & ~yield_bank);
+ 
+   assign lsu_grant   = |lsu_take;
+   assign dest_grant  = |dest_take;
+@@ -70,7 +80,7 @@ module vxb_bank_grant
+   // The queue sees the registered index request only. In the first cycle of
+   // a gather the index unit may present a read that is decoded from the
+   // command there, and the queue is held off for that cycle instead.
+-  assign queue_taken = dest_blocked | dest_bank | index_bank_held;
++  assign queue_taken = dest_blocked | dest_ask | (index_bank_held & ~yield_bank);
+ 
+   // --------------------------------------------------------------------------
+   // Macro pins
+diff --git a/rtl/lane/vxb_lane.sv b/rtl/lane/vxb_lane.sv
+index 31153c1..71249bf 100644
+--- a/rtl/lane/vxb_lane.sv
++++ b/rtl/lane/vxb_lane.sv
+@@ -132,6 +132,7 @@ module vxb_lane
+   logic [ROW_W-1:0]                      lsu_row;
+   logic [DATA_W-1:0]                     lsu_data;
+   logic                                  lsu_grant;
++  logic                                  read_stall;
+ 
+   vxb_operand_ports u_operand (
+     .clk           (clk),
+@@ -142,6 +143,7 @@ module vxb_lane
+     .rd_addr       (arith_rd_addr),
+     .rd_rvalid     (arith_rd_rvalid),
+     .rd_rdata      (arith_rd_rdata),
++    .read_stall    (read_stall),
+     .wr_valid      (arith_wr_valid),
+     .wr_ready      (arith_wr_ready),
+     .wr_addr       (arith_wr_addr),
+@@ -261,6 +263,8 @@ module vxb_lane
+   logic [NUM_BANKS-1:0]         grant_bank;
+   logic [ROW_W-1:0]             grant_row;
+   logic                         queue_conflict;
++  logic                         oldest_blocked;
++  logic                         force_grant;
+   logic                         source_valid;
+   logic [NUM_BANKS-1:0]         source_bank;
+   logic [OFFSET_W-1:0]          source_offset;
+@@ -288,6 +292,7 @@ module vxb_lane
+     .grant_bank         (grant_bank),
+     .grant_row          (grant_row),
+     .conflict           (queue_conflict),
++    .oldest_blocked     (oldest_blocked),
+     .source_valid       (source_valid),
+     .source_bank        (source_bank),
+     .source_offset      (source_offset),
+@@ -296,6 +301,15 @@ module vxb_lane
+     .source_dest_offset (source_dest_offset)
+   );
+ 
++  vxb_queue_wait u_wait (
++    .clk            (clk),
++    .rst_n          (rst_n),
++    .grant_allowed  (grant_allowed),
++    .oldest_blocked (oldest_blocked),
++    .read_stall     (read_stall),
++    .force_grant    (force_grant)
++  );
++
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       source_read <= 1'b0;
+@@ -396,6 +410,7 @@ module vxb_lane
+     .index_row       (index_row),
+     .index_grant     (index_grant),
+     .index_blocked   (index_blocked),
++    .force_grant     (force_grant),
+     .queue_taken     (queue_taken),
+     .queue_bank      (grant_bank),
+     .queue_row       (grant_row),
+diff --git a/rtl/lane/vxb_operand_ports.sv b/rtl/lane/vxb_operand_ports.sv
+index 7e4dc9f..2348e77 100644
+--- a/rtl/lane/vxb_operand_ports.sv
++++ b/rtl/lane/vxb_operand_ports.sv
+@@ -16,6 +16,7 @@ module vxb_operand_ports
+   input  logic [READ_PORTS-1:0][ADDR_W-1:0]     rd_addr,
+   output logic [READ_PORTS-1:0]                 rd_rvalid,
+   output logic [READ_PORTS-1:0][DATA_W-1:0]     rd_rdata,
++  input  logic                                  read_stall,
+ 
+   // Arithmetic write
+   input  logic                                  wr_valid,
+@@ -70,8 +71,8 @@ module vxb_operand_ports
+   // Arithmetic reads
+   // --------------------------------------------------------------------------
+ 
+-  // The ready registers stay separate per port, so that a port can later be
+-  // stalled alone.
++  // The ready registers stay separate per port, and all three take the
++  // lane's read stall.
+   logic [READ_PORTS-1:0][NUM_BANKS-1:0] read_access;
+ 
+   for (genvar port = 0; port < READ_PORTS; port++) begin : g_read
+@@ -88,7 +89,7 @@ module vxb_operand_ports
+         read_access[port] <= '0;
+         rd_rvalid[port]   <= 1'b0;
+       end else begin
+-        rd_ready[port]    <= 1'b1;
++        rd_ready[port]    <= !read_stall;
+         read_bank[port]   <= accept ? bank_select(rd_addr[port]) : '0;
+         read_access[port] <= read_bank[port];
+         rd_rvalid[port]   <= |read_access[port];
+diff --git a/rtl/lane/vxb_queue_wait.sv b/rtl/lane/vxb_queue_wait.sv
+new file mode 100644
+index 0000000..17ddafd
+--- /dev/null
++++ b/rtl/lane/vxb_queue_wait.sv
+@@ -0,0 +1,48 @@
++// ============================================================================
++// vxb_queue_wait.sv
++// Wait counter and forced grant of the oldest request
++// ============================================================================
++
++module vxb_queue_wait (
++  input  logic clk,
++  input  logic rst_n,
++
++  // Queue state of this cycle
++  input  logic grant_allowed,
++  input  logic oldest_blocked,
++
++  // Read ready input and forced cycle
++  output logic read_stall,
++  output logic force_grant
++);
++
++  localparam int WAIT_W      = 4;
++  localparam int STALL_COUNT = 14;
++
++  logic [WAIT_W-1:0] wait_count;
++  logic              stall_cycle;
++  logic              restart;
++  logic              count;
++
++  // The count of 15 marks the stall cycle, and the forced cycle follows it
++  // whatever the queue does meanwhile.
++  assign stall_cycle = &wait_count;
++  assign count       = grant_allowed && oldest_blocked;
++  assign restart     = force_grant || stall_cycle || (grant_allowed && !oldest_blocked);
++  assign read_stall  = count && wait_count == WAIT_W'(STALL_COUNT);
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      wait_count  <= '0;
++      force_grant <= 1'b0;
++    end else begin
++      force_grant <= stall_cycle;
++      if (restart) begin
++        wait_count <= '0;
++      end else if (count) begin
++        wait_count <= wait_count + 1'b1;
++      end
++    end
++  end
++
++endmodule
+diff --git a/rtl/lane/vxb_request_queue.sv b/rtl/lane/vxb_request_queue.sv
+index 2fc3d90..dad117b 100644
+--- a/rtl/lane/vxb_request_queue.sv
++++ b/rtl/lane/vxb_request_queue.sv
+@@ -25,6 +25,7 @@ module vxb_request_queue
+   output logic [NUM_BANKS-1:0] grant_bank,
+   output logic [ROW_W-1:0]     grant_row,
+   output logic                 conflict,
++  output logic                 oldest_blocked,
+ 
+   // Entry read in the previous cycle
+   output logic                 source_valid,
+@@ -188,6 +189,14 @@ module vxb_request_queue
+   assign granted  = |grant;
+   assign conflict = grant_allowed && |(entry_valid & taken_hit);
+ 
++  // The oldest valid entry is the one without older valid entries
++  always_comb begin
++    oldest_blocked = 1'b0;
++    for (int index = 0; index < DEPTH; index++) begin
++      oldest_blocked = oldest_blocked || (entry_valid[index] && taken_hit[index] && older_banks[index] == '0);
++    end
++  end
++
+   // --------------------------------------------------------------------------
+   // Granted entry
+   // --------------------------------------------------------------------------
+diff --git a/tb/vxb_env_pkg.sv b/tb/vxb_env_pkg.sv
+index daacd85..0077e19 100644
+--- a/tb/vxb_env_pkg.sv
++++ b/tb/vxb_env_pkg.sv
+@@ -15,6 +15,7 @@ package vxb_env_pkg;
+   localparam int  GATHER_TIMEOUT  = 20000;
+   localparam int  LATENCY_LIMIT   = 16;
+   localparam real RATE_LIMIT      = 4.0;
++  localparam int  STALL_SPACING   = 17;
+ 
+   // Operand requests and their expected responses
+   typedef struct packed {
+@@ -445,11 +446,32 @@ package vxb_env_pkg;
+       end
+     endfunction
+ 
++    // Read stalls of the ECO revision: a lane's three read readies fall together for one cycle, at
++    // most once in STALL_SPACING cycles and only while a command runs. The write ready never falls.
++    int read_stall_last [NUM_LANES] = '{default: -STALL_SPACING};
++    int read_stalls     [NUM_LANES][$];
++
+     function void check_arith_ready();
+       bit all_up = (&ports.arith_rd_ready) && (&ports.arith_wr_ready);
+-      if (arith_ready_up && !all_up)
+-        fail($sformatf("arithmetic ready dropped out of reset: rd %h wr %h", ports.arith_rd_ready, ports.arith_wr_ready));
+-      if (all_up) arith_ready_up = 1'b1;
++      if (!arith_ready_up) begin
++        if (all_up) arith_ready_up = 1'b1;
++        return;
++      end
++      if (!(&ports.arith_wr_ready))
++        fail($sformatf("arithmetic write ready dropped out of reset: %h", ports.arith_wr_ready));
++      for (int lane = 0; lane < NUM_LANES; lane++) begin
++        bit [READ_PORTS-1:0] ready = ports.arith_rd_ready[READ_PORTS*lane +: READ_PORTS];
++        if (ready === '1) continue;
++        if (ready !== '0)
++          fail($sformatf("lane %0d read readies %b, not all low together", lane, ready));
++        else if (ports.cycle - read_stall_last[lane] < STALL_SPACING)
++          fail($sformatf("lane %0d read readies low again %0d cycles after the last stall", lane,
++                         ports.cycle - read_stall_last[lane]));
++        else if (!gather_running || ports.cycle <= accept_edge || done_seen >= 0)
++          fail($sformatf("lane %0d read readies low while no command runs", lane));
++        read_stall_last[lane] = ports.cycle;
++        read_stalls[lane].push_back(ports.cycle);
++      end
+     endfunction
+ 
+     function void check_read_data();
+@@ -1262,9 +1284,12 @@ package vxb_env_pkg;
+     endtask
+ 
+     task finish_bench();
++      int stalls = 0;
+       check_all_registers();
+       while (ring_queue.size() != 0 || ring_expected.size() != 0) @(negedge ports.clk_ring);
+       $display("FIGURE cycles %0d", ports.cycle);
++      foreach (read_stalls[lane]) stalls += read_stalls[lane].size();
++      $display("read stalls since the last mark: %0d", stalls);
+       $display("summary: %0d commands completed, %0d reshuffles issued, %0d abandoned, %0d reads, %0d writes, %0d load-store, %0d ring packets",
+                completions, reshuffles_issued, abandoned, arith_reads_done, arith_writes_done, lsu_done, ring_packets);
+       if (errors == 0) $display("BENCH PASS");
+diff --git a/tb/vxb_tests_pkg.sv b/tb/vxb_tests_pkg.sv
+index ef4146d..c8859e7 100644
+--- a/tb/vxb_tests_pkg.sv
++++ b/tb/vxb_tests_pkg.sv
+@@ -1342,6 +1342,105 @@ package vxb_tests_pkg;
+       join
+     endtask
+ 
++    // ------------------------------------------------------------------------
++    // Queued requests held off their banks by arithmetic reads
++    // ------------------------------------------------------------------------
++
++    localparam int WAIT_LIMIT = 16;
++
++    // Read stalls of a lane at the given edges and no others since the marks were cleared
++    function void check_read_stalls(int lane, int expected [$]);
++      string seen = "";
++      foreach (read_stalls[lane][k]) seen = {seen, $sformatf(" %0d", read_stalls[lane][k])};
++      if (read_stalls[lane].size() != expected.size()) begin
++        fail($sformatf("lane %0d: %0d read stalls (at%s), expected %0d", lane, read_stalls[lane].size(), seen,
++                       expected.size()));
++        return;
++      end
++      foreach (expected[k])
++        if (read_stalls[lane][k] != expected[k])
++          fail($sformatf("lane %0d: read stall at edge %0d, expected %0d", lane, read_stalls[lane][k], expected[k]));
++    endfunction
++
++    // One gather free and then with source banks held, returning the difference of the two C
++    task held_gather(int holds [NUM_LANES], output int wait_cycles, output int queued);
++      int free_cycles;
++      run_gather(17, 16, 6, 3, 8, 1'b1, 1'b0);
++      free_cycles = last_done_edge - last_accept_edge;
++      drain();
++      check_register(17);
++      mark_counters();
++      hold_registers = register_set(20, 29);
++      for (int lane = 0; lane < NUM_LANES; lane++) begin
++        read_stalls[lane].delete();
++        if (holds[lane] == 0) continue;
++        hold_bank[lane] = bank_of(6, 0);
++        hold_last[lane] = ISSUE_TO_INDEX + 3 + holds[lane];
++      end
++      run_gather(17, 16, 6, 3, 8, 1'b1, 1'b0);
++      wait_cycles = last_done_edge - last_accept_edge - free_cycles;
++      queued      = last_accept_edge + ISSUE_TO_INDEX + 4;
++      drain();
++      check_register(17);
++    endtask
++
++    // Each lane owns the element of its own lane in word 0 of v6, whose bank one arithmetic read a
++    // cycle then holds for a given number of cycles after the request is queued. A request held 16
++    // cycles or more is forced after exactly 16, and the readies fall at the edge before, counted
++    // from the queue write.
++    task test_starvation();
++      int holds [NUM_LANES] = '{200, 14, 15, 16, 17, 40, 200, 15};
++      int conflicts [NUM_LANES];
++      int wait_cycles;
++      int queued;
++      preload_all();
++      write_random(6);
++      for (int node = 0; node < NODE_COUNT; node++) set_count_enable(node, 1'b1);
++
++      fill_scratch_random();
++      for (int lane = 0; lane < NUM_LANES; lane++) scratch_element(lane, 64, 64'(lane));
++      write_scratch(16, 64);
++      drain();
++      held_gather(holds, wait_cycles, queued);
++      for (int lane = 0; lane < NUM_LANES; lane++) begin
++        int expected [$];
++        conflicts[lane] = (holds[lane] < WAIT_LIMIT) ? holds[lane] : WAIT_LIMIT;
++        if (holds[lane] >= WAIT_LIMIT - 1) expected.push_back(queued + WAIT_LIMIT - 1);
++        check_read_stalls(lane, expected);
++      end
++      check_event_changes(conflicts, 0, 0);
++      $display("FIGURE gather_wait_max_cycles %0d", wait_cycles);
++      if (wait_cycles > WAIT_LIMIT)
++        fail($sformatf("gather wait of %0d cycles above the bound of %0d", wait_cycles, WAIT_LIMIT));
++      else if (wait_cycles != WAIT_LIMIT)
++        fail($sformatf("gather wait of %0d cycles with sources held 200 cycles, expected %0d", wait_cycles, WAIT_LIMIT));
++
++      // Three requests on lane 0's held bank from lanes 1 to 3, each forced 17 cycles after the one
++      // before. Lane 0's own index is past VLMAX, and lanes 4 to 7 own their own elements.
++      fill_scratch_random();
++      scratch_element(0, 64, 64'(vlmax(3)));
++      for (int lane = 1; lane < 4; lane++) scratch_element(lane, 64, 64'(4 * NUM_LANES * (lane - 1)));
++      for (int lane = 4; lane < NUM_LANES; lane++) scratch_element(lane, 64, 64'(lane));
++      write_scratch(16, 64);
++      drain();
++      held_gather('{200, 0, 0, 0, 0, 0, 0, 0}, wait_cycles, queued);
++      for (int lane = 0; lane < NUM_LANES; lane++) begin
++        int expected [$];
++        conflicts[lane] = 0;
++        if (lane == 0)
++          for (int k = 0; k < 3; k++) expected.push_back(queued + WAIT_LIMIT - 1 + STALL_SPACING * k);
++        check_read_stalls(lane, expected);
++      end
++      conflicts[0] = 3 * WAIT_LIMIT;
++      check_event_changes(conflicts, 3, 0);
++      // The third request is queued two edges after the first and granted two forced cycles later
++      $display("starvation: the third request queued on one held bank waited %0d cycles", wait_cycles);
++      if (wait_cycles != WAIT_LIMIT + 2 * STALL_SPACING - 2)
++        fail($sformatf("wait of %0d cycles for the third request on a held bank, expected %0d", wait_cycles,
++                       WAIT_LIMIT + 2 * STALL_SPACING - 2));
++      for (int node = 0; node < NODE_COUNT; node++) set_count_enable(node, 1'b0);
++    endtask
++
+     task run_one(string name);
+       case (name)
+         "gather":      test_gather();
+@@ -1360,6 +1459,7 @@ package vxb_tests_pkg;
+         "layout":      test_layout();
+         "reshuffle":   test_reshuffle();
+         "random":      test_random();
++        "starvation":  test_starvation();
+         default:       fail($sformatf("unknown test %s", name));
+       endcase
+     endtask
