@@ -2682,8 +2682,8 @@ The bound leaves out two cases, which the ECO does not change.
 ----------
 
 The change per lane is listed below. The counts were estimated from the
-logic before synthesis and are checked against the difference of the two
-revisions' synthesized netlists in section 17.8.
+logic before synthesis, and section 17.9 compares them with the two
+revisions' synthesized netlists.
 
 ==============================================  ===========
 Logic                                           Cells
@@ -2733,10 +2733,9 @@ write ready never falls. The new test starvation runs in the sign-off run
    * - Run
      - Checks
    * - starvation
-     - The gather of the ring run's exact conflict test (one element per
-       lane at SEW 64, each lane the owner of its own element on bank 2 or
-       3 of v6) runs once free and once while one arithmetic read a cycle
-       takes each lane's source bank for 14, 15, 16, 17, 40 or 200 cycles
+     - A gather of one element per lane at SEW 64, each lane the owner of
+       its own element in word 0 of v6 (bank 2), runs once free and once
+       while one arithmetic read a cycle takes each lane's source bank for 14, 15, 16, 17, 40 or 200 cycles
        after the request is queued. Lanes held for 15 cycles or more must
        lower their three read readies in exactly the cycle of section 17.2
        and no other, the others never. Each lane must count min(c, 16)
@@ -2749,6 +2748,73 @@ write ready never falls. The new test starvation runs in the sign-off run
        apart.
 
 Results are given in section 17.9.
+
+17.9 Results
+------------
+
+The figures below come from commit feb8019, whose patch was applied by
+``make eco-src``. The bench and mutant checks were run by the sign-off
+command on the configurations of the ECO revision, and the base run by
+``make eco-starvation-base``.
+
+=============================  ==========================================================================
+Run                            Result
+=============================  ==========================================================================
+Bench, top and lane pair       All twelve runs BENCH PASS at both levels, 16 of 16 items each
+Coverage, lane pair            Lines 100%, branches 99.2%, passed
+Mutants, lane pair             27 of 30 over all modules, 19 of 20 in control logic, passed
+Starvation on the frozen RTL   BENCH FAIL as required: wait 200 cycles, no read stall, 200 conflict cycles
+Synthesis, lane pair           14,765 cells with 4,239 flip-flops, against 14,568 and 4,229 for the base
+=============================  ==========================================================================
+
+The bench figures are listed below. Every other figure of section 15.2 is
+unchanged.
+
+============================  ======  ============  =======================================================
+Figure                        Value   Run           Detail
+============================  ======  ============  =======================================================
+gather_wait_max_cycles        16      starvation    Limit 16. 200 on the frozen RTL with the same stimulus
+phase_gather_rate             4.40    phase_rate    4.43 in the base revision
+Read stall cycles             \-      all           146 and 70 in the random runs, 36 in core_reset, 9 in
+                                                    dependent, 4 in ring, 3 in phase_rate and in
+                                                    traffic+starvation, 1 in gather, none in the others
+============================  ======  ============  =======================================================
+
+In the starvation test each lane counted min(c, 16) conflict cycles, and
+the lanes held 15 cycles or more lowered their read readies at exactly Q+15
+and at no other edge. The three requests on one held bank were granted 17
+cycles apart, the last 48 cycles later than without the hold, with 48
+conflict cycles and three stalls 17 cycles apart. Runs without operand
+traffic also stall, because index reads and destination writes of the
+gather itself can hold the oldest entry off its bank for 16 cycles. Their
+forced cycles hold off the gather's own index reads and destination writes,
+which lowers the phase_rate figure by 0.03.
+
+Synthesis adds 197 cells and 10 flip-flops to the partition, against 136
+cells in the count of section 17.6. Synthesis of the whole partition also
+maps the bank grant and the queue's grant around the new terms afresh, so
+its difference is larger than the gates that an ECO inserts. Both counts
+are within the 400 cells that the ECO may add or move. The synthesis
+estimate, which is taken before any repair, puts the path from the
+load-store buffer's read pointer to a bank's row pins at -44 ps, and this
+path passes the new term. Its slack on the routed partition is not known
+until the physical ECO is made.
+
+The following is not covered.
+
+* Mutant 98 of the draw survives. It inverts a bit of the count in cycles
+  in which the queue may not grant, and such a cycle with a held oldest
+  entry needs the lane's response credits used up at a known edge, which
+  the testbench cannot bring about from the top's ports. Mutants 8, 10 and
+  27 lie in logic that the ECO does not change.
+* The bound's two exceptions, an arithmetic write to the oldest entry's
+  bank in the forced cycle and a forced cycle without a response credit,
+  are not run.
+* The one-cycle wait of the load-store head, the destination word write and
+  the index read in a forced cycle is checked only through the results of
+  the runs with read stalls.
+* Gate-level runs, equivalence, timing and every layout check wait for the
+  physical ECO, which has not been made.
 
 18 References
 =============
