@@ -58,8 +58,8 @@ When the frozen RTL or testbench changes, the patch is made again on it.
 
 1. ``make eco-edit`` copies the new base and applies the patch three-way.
    The copy borrows the repository's objects, so the files that the patch
-   was made on are found in its history, and a hunk that no longer fits is
-   left with conflict markers.
+   was made on are found in its history. A hunk that no longer fits is left
+   with conflict markers, and make stops after listing the files (``U``).
 2. The conflicts are resolved in ``build/eco/edit``, and the copy is
    compiled and run as in section 2.
 3. ``make eco-patch`` writes the patch again from the copy, and
