@@ -2563,16 +2563,14 @@ a response credit is left after the zero element sent in that cycle, and
 the cycle is not the first after the partition takes a command. At each
 edge wait_count takes the value below, the first row that applies.
 
-===========================================================  ==============
-Cycle before the edge                                        wait_count
-===========================================================  ==============
-force_grant is 1, or wait_count is 15                        0
-The queue may grant, and it is empty or its oldest entry     0
-finds its bank free of ranks 1 to 5
-The queue may grant, and its oldest entry finds its bank     wait_count + 1
-asked for by ranks 1 to 5
-The queue may not grant                                      unchanged
-===========================================================  ==============
+========================================================================  ==============
+Cycle before the edge                                                     wait_count
+========================================================================  ==============
+force_grant is 1, or wait_count is 15                                     0
+The queue may grant, and it is empty or its oldest entry's bank is free   0
+The queue may grant, and ranks 1 to 5 take its oldest entry's bank        wait_count + 1
+The queue may not grant                                                   unchanged
+========================================================================  ==============
 
 An oldest entry whose bank is free is granted, so the count restarts when
 the oldest entry leaves, and it holds the cycles that the present oldest

@@ -78,13 +78,13 @@ The sign-off configurations ``signoff/vxb_lane_pair_eco.toml`` and
 ECO writes. The base revision's databases stay where ``make`` builds them
 and serve as the start of the frozen check.
 
-================================================  ==================================================
-File                                              Content
-================================================  ==================================================
-``build/vxb_lane_pair_eco/synth/vxb_lane_pair.v``  Patched netlist (``make eco-synth``)
+===================================================  ===========================================
+File                                                 Content
+===================================================  ===========================================
+``build/vxb_lane_pair_eco/synth/vxb_lane_pair.v``    Patched netlist (``make eco-synth``)
 ``build/vxb_lane_pair_eco/final/vxb_lane_pair.def``  Routed partition after the ECO
 ``build/vxb_lane_pair_eco/final/vxb_lane_pair.gds``  Its GDS
-``build/vxb_lane_pair_eco/abstract/*``            LEF and SS, TT and FF timing views of it
-``build/vxb_top_eco/final/vxb_top.def``            The base top's DEF, unchanged
-``build/vxb_top_eco/final/vxb_top.gds``            The top's GDS merged with the new partition
-================================================  ==================================================
+``build/vxb_lane_pair_eco/abstract/*``               LEF and SS, TT and FF timing views of it
+``build/vxb_top_eco/final/vxb_top.def``              The base top's DEF, unchanged
+``build/vxb_top_eco/final/vxb_top.gds``              The top's GDS merged with the new partition
+===================================================  ===========================================
