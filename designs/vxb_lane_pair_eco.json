@@ -15,6 +15,7 @@
     "build/eco/src/rtl/lane/vxb_queue_wait.sv",
     "build/eco/src/rtl/lane/vxb_request_queue.sv",
     "build/eco/src/rtl/lane/vxb_response_out.sv",
+    "build/eco/src/rtl/lane/vxb_word_pending.sv",
     "build/eco/src/rtl/vxb_bank.sv",
     "build/eco/src/rtl/vxb_clock_gate.sv",
     "build/eco/src/rtl/vxb_fifo.sv",
@@ -75,15 +76,15 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_pair0",
     "plusargs": [
-      "+test=gather+stale_tail",
-      "+test=reserved",
-      "+test=dependent",
+      "+test=gather+stale_tail+reuse",
+      "+test=reserved+immediate",
+      "+test=dependent+interlock",
       "+test=traffic+starvation",
-      "+test=ring",
-      "+test=core_reset+ring_reset",
+      "+test=ring+pair_count",
+      "+test=core_reset+ring_reset+pair_reset",
       "+test=latency+identity64",
       "+test=workload",
-      "+test=phase_rate",
+      "+test=phase_rate+stream",
       "+test=layout+reshuffle",
       "+test=random +seed=1",
       "+test=random +seed=2"

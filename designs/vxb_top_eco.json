@@ -15,6 +15,7 @@
     "build/eco/src/rtl/lane/vxb_queue_wait.sv",
     "build/eco/src/rtl/lane/vxb_request_queue.sv",
     "build/eco/src/rtl/lane/vxb_response_out.sv",
+    "build/eco/src/rtl/lane/vxb_word_pending.sv",
     "build/eco/src/rtl/top/vxb_credit_counter.sv",
     "build/eco/src/rtl/top/vxb_req_xbar.sv",
     "build/eco/src/rtl/top/vxb_rr_arbiter.sv",
@@ -74,15 +75,15 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=gather+stale_tail",
-      "+test=reserved",
-      "+test=dependent",
+      "+test=gather+stale_tail+reuse",
+      "+test=reserved+immediate",
+      "+test=dependent+interlock",
       "+test=traffic+starvation",
-      "+test=ring",
-      "+test=core_reset+ring_reset",
+      "+test=ring+pair_count",
+      "+test=core_reset+ring_reset+pair_reset",
       "+test=latency+identity64",
       "+test=workload",
-      "+test=phase_rate",
+      "+test=phase_rate+stream",
       "+test=layout+reshuffle",
       "+test=random +seed=1",
       "+test=random +seed=2"
