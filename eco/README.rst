@@ -23,7 +23,7 @@ File                                Change
 ``rtl/lane/vxb_bank_grant.sv``      Input force_grant, which holds off ranks 3 to 5
 ``rtl/lane/vxb_operand_ports.sv``   Input read_stall into the three read ready registers
 ``rtl/lane/vxb_lane.sv``            Instance of ``vxb_queue_wait`` and its connections
-``tb/vxb_env_pkg.sv``               Read ready rules of the ECO revision, stall record
+``tb/vxb_env_pkg.sv``               Read ready rules of the ECO revision, stall record, issue edge
 ``tb/vxb_tests_pkg.sv``             Test starvation
 ==================================  ========================================================
 
@@ -66,9 +66,11 @@ When the frozen RTL or testbench changes, the patch is made again on it.
    ``make eco-src`` checks that it applies to a clean copy.
 
 The change touches the queue's oldest-entry term and the queue's hold-off
-in the bank grant, where the base's overlapped gathers also change these
-modules. The forced cycle holds the index read off on every bank, and this
-stays correct if the queue is no longer empty when a command is taken.
+in the bank grant, which the base's overlapped gathers also change. The
+wait counter takes the lane's grant_allowed, which is low in every start
+cycle of the index unit, so the start cycle's hold-off also wins over a
+forced cycle. The testbench's check of a running command reads the
+scoreboard's commands in flight, of which there can be two.
 
 4 Physical ECO
 ==============

@@ -55,10 +55,10 @@ index 4ef4cac..a823187 100644
    // --------------------------------------------------------------------------
    // Macro pins
 diff --git a/rtl/lane/vxb_lane.sv b/rtl/lane/vxb_lane.sv
-index 31153c1..71249bf 100644
+index 7a47b46..11dfeb8 100644
 --- a/rtl/lane/vxb_lane.sv
 +++ b/rtl/lane/vxb_lane.sv
-@@ -132,6 +132,7 @@ module vxb_lane
+@@ -124,6 +124,7 @@ module vxb_lane
    logic [ROW_W-1:0]                      lsu_row;
    logic [DATA_W-1:0]                     lsu_data;
    logic                                  lsu_grant;
@@ -66,7 +66,7 @@ index 31153c1..71249bf 100644
  
    vxb_operand_ports u_operand (
      .clk           (clk),
-@@ -142,6 +143,7 @@ module vxb_lane
+@@ -134,6 +135,7 @@ module vxb_lane
      .rd_addr       (arith_rd_addr),
      .rd_rvalid     (arith_rd_rvalid),
      .rd_rdata      (arith_rd_rdata),
@@ -74,24 +74,24 @@ index 31153c1..71249bf 100644
      .wr_valid      (arith_wr_valid),
      .wr_ready      (arith_wr_ready),
      .wr_addr       (arith_wr_addr),
-@@ -261,6 +263,8 @@ module vxb_lane
+@@ -267,6 +269,8 @@ module vxb_lane
    logic [NUM_BANKS-1:0]         grant_bank;
    logic [ROW_W-1:0]             grant_row;
    logic                         queue_conflict;
 +  logic                         oldest_blocked;
 +  logic                         force_grant;
    logic                         source_valid;
+   logic                         source_gen;
    logic [NUM_BANKS-1:0]         source_bank;
-   logic [OFFSET_W-1:0]          source_offset;
-@@ -288,6 +292,7 @@ module vxb_lane
+@@ -295,6 +299,7 @@ module vxb_lane
      .grant_bank         (grant_bank),
      .grant_row          (grant_row),
      .conflict           (queue_conflict),
 +    .oldest_blocked     (oldest_blocked),
      .source_valid       (source_valid),
+     .source_gen         (source_gen),
      .source_bank        (source_bank),
-     .source_offset      (source_offset),
-@@ -296,6 +301,15 @@ module vxb_lane
+@@ -304,6 +309,15 @@ module vxb_lane
      .source_dest_offset (source_dest_offset)
    );
  
@@ -107,7 +107,7 @@ index 31153c1..71249bf 100644
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        source_read <= 1'b0;
-@@ -396,6 +410,7 @@ module vxb_lane
+@@ -423,6 +437,7 @@ module vxb_lane
      .index_row       (index_row),
      .index_grant     (index_grant),
      .index_blocked   (index_blocked),
@@ -149,10 +149,10 @@ index 7e4dc9f..2348e77 100644
          rd_rvalid[port]   <= |read_access[port];
 diff --git a/rtl/lane/vxb_queue_wait.sv b/rtl/lane/vxb_queue_wait.sv
 new file mode 100644
-index 0000000..17ddafd
+index 0000000..97285a0
 --- /dev/null
 +++ b/rtl/lane/vxb_queue_wait.sv
-@@ -0,0 +1,48 @@
+@@ -0,0 +1,50 @@
 +// ============================================================================
 +// vxb_queue_wait.sv
 +// Wait counter and forced grant of the oldest request
@@ -180,7 +180,9 @@ index 0000000..17ddafd
 +  logic              count;
 +
 +  // The count of 15 marks the stall cycle, and the forced cycle follows it
-+  // whatever the queue does meanwhile.
++  // whatever the queue does meanwhile. grant_allowed is low in the index
++  // unit's start cycles, so a forced cycle that falls in one grants nothing.
++  // The count restarts all the same, to keep the read stalls 17 cycles apart.
 +  assign stall_cycle = &wait_count;
 +  assign count       = grant_allowed && oldest_blocked;
 +  assign restart     = force_grant || stall_cycle || (grant_allowed && !oldest_blocked);
@@ -202,7 +204,7 @@ index 0000000..17ddafd
 +
 +endmodule
 diff --git a/rtl/lane/vxb_request_queue.sv b/rtl/lane/vxb_request_queue.sv
-index 2fc3d90..dad117b 100644
+index 1bf9154..5895633 100644
 --- a/rtl/lane/vxb_request_queue.sv
 +++ b/rtl/lane/vxb_request_queue.sv
 @@ -25,6 +25,7 @@ module vxb_request_queue
@@ -213,7 +215,7 @@ index 2fc3d90..dad117b 100644
  
    // Entry read in the previous cycle
    output logic                 source_valid,
-@@ -188,6 +189,14 @@ module vxb_request_queue
+@@ -191,6 +192,14 @@ module vxb_request_queue
    assign granted  = |grant;
    assign conflict = grant_allowed && |(entry_valid & taken_hit);
  
@@ -229,7 +231,7 @@ index 2fc3d90..dad117b 100644
    // Granted entry
    // --------------------------------------------------------------------------
 diff --git a/tb/vxb_env_pkg.sv b/tb/vxb_env_pkg.sv
-index daacd85..0077e19 100644
+index d24124d..e30fac5 100644
 --- a/tb/vxb_env_pkg.sv
 +++ b/tb/vxb_env_pkg.sv
 @@ -15,6 +15,7 @@ package vxb_env_pkg;
@@ -240,7 +242,15 @@ index daacd85..0077e19 100644
  
    // Operand requests and their expected responses
    typedef struct packed {
-@@ -445,11 +446,32 @@ package vxb_env_pkg;
+@@ -345,6 +346,7 @@ package vxb_env_pkg;
+     // Commands in issue order, the head presented at the issue port
+     gather_t issue_queue [$];
+     bit      issue_pending     = 1'b0;
++    int      issue_edge_min    = 0;
+ 
+     // Layout width of each register as the dispatcher plans it, ahead of the commands still to run
+     int      planned_layout [REGISTER_COUNT];
+@@ -449,11 +451,39 @@ package vxb_env_pkg;
        end
      endfunction
  
@@ -248,6 +258,13 @@ index daacd85..0077e19 100644
 +    // most once in STALL_SPACING cycles and only while a command runs. The write ready never falls.
 +    int read_stall_last [NUM_LANES] = '{default: -STALL_SPACING};
 +    int read_stalls     [NUM_LANES][$];
++
++    // A dispatched command accepted before this edge whose completion has not yet risen
++    function bit command_running();
++      foreach (in_flight[k])
++        if (!in_flight[k].at_once && in_flight[k].accepted < ports.cycle && in_flight[k].rose < 0) return 1'b1;
++      return 1'b0;
++    endfunction
 +
      function void check_arith_ready();
        bit all_up = (&ports.arith_rd_ready) && (&ports.arith_wr_ready);
@@ -268,7 +285,7 @@ index daacd85..0077e19 100644
 +        else if (ports.cycle - read_stall_last[lane] < STALL_SPACING)
 +          fail($sformatf("lane %0d read readies low again %0d cycles after the last stall", lane,
 +                         ports.cycle - read_stall_last[lane]));
-+        else if (!gather_running || ports.cycle <= accept_edge || done_seen >= 0)
++        else if (!command_running())
 +          fail($sformatf("lane %0d read readies low while no command runs", lane));
 +        read_stall_last[lane] = ports.cycle;
 +        read_stalls[lane].push_back(ports.cycle);
@@ -276,7 +293,16 @@ index daacd85..0077e19 100644
      endfunction
  
      function void check_read_data();
-@@ -1262,9 +1284,12 @@ package vxb_env_pkg;
+@@ -783,7 +813,7 @@ package vxb_env_pkg;
+         end
+       end
+       // No gather while reads of the last one's vd are still to be accepted
+-      ports.issue_valid = issue_pending && probe_bundles == 0;
++      ports.issue_valid = issue_pending && probe_bundles == 0 && ports.cycle + 1 >= issue_edge_min;
+       if (issue_pending) begin
+         ports.issue_vd        = 5'(issue_queue[0].vd);
+         ports.issue_vs1       = 5'(issue_queue[0].vs1);
+@@ -1338,9 +1368,12 @@ package vxb_env_pkg;
      endtask
  
      task finish_bench();
@@ -290,10 +316,10 @@ index daacd85..0077e19 100644
                 completions, reshuffles_issued, abandoned, arith_reads_done, arith_writes_done, lsu_done, ring_packets);
        if (errors == 0) $display("BENCH PASS");
 diff --git a/tb/vxb_tests_pkg.sv b/tb/vxb_tests_pkg.sv
-index ef4146d..c8859e7 100644
+index 91a5ce7..d8fc6e5 100644
 --- a/tb/vxb_tests_pkg.sv
 +++ b/tb/vxb_tests_pkg.sv
-@@ -1342,6 +1342,105 @@ package vxb_tests_pkg;
+@@ -1764,6 +1764,160 @@ package vxb_tests_pkg;
        join
      endtask
  
@@ -393,13 +419,68 @@ index ef4146d..c8859e7 100644
 +      if (wait_cycles != WAIT_LIMIT + 2 * STALL_SPACING - 2)
 +        fail($sformatf("wait of %0d cycles for the third request on a held bank, expected %0d", wait_cycles,
 +                       WAIT_LIMIT + 2 * STALL_SPACING - 2));
++
++      // Two gathers in flight on lane 0's held bank. The second is accepted 21 edges after the first,
++      // so that lane 0 starts it in the forced cycle of the first one's request. The start cycle holds
++      // the queue off, and that request waits for the next forced cycle. The second gather's request
++      // from lane 1 then becomes the oldest and is forced 17 cycles later.
++      begin
++        int free_cycles;
++        int first_accepted;
++        fill_scratch_random();
++        for (int lane = 0; lane < NUM_LANES; lane++) scratch_element(lane, 64, 64'(lane));
++        write_scratch(16, 64);
++        fill_scratch_random();
++        scratch_element(0, 64, 64'(vlmax(3)));
++        scratch_element(1, 64, 64'(0));
++        for (int lane = 2; lane < NUM_LANES; lane++) scratch_element(lane, 64, 64'(lane));
++        write_scratch(13, 64);
++        drain();
++        run_gather(17, 16, 6, 3, 8, 1'b1, 1'b0);
++        free_cycles = last_done_edge - last_accept_edge;
++        drain();
++        mark_counters();
++        foreach (read_stalls[lane]) read_stalls[lane].delete();
++        hold_bank[0] = bank_of(6, 0);
++        hold_last[0] = ISSUE_TO_INDEX + 3 + 200;
++
++        issue(17, 16, 6, 3, 8, 1'b1, 1'b0, 1'b1);
++        while (in_flight.size() == 0) @(negedge ports.clk_core);
++        first_accepted = in_flight[0].accepted;
++        queued         = first_accepted + ISSUE_TO_INDEX + 4;
++        issue_edge_min = first_accepted + 21;
++        issue(19, 13, 6, 3, 8, 1'b1, 1'b0);
++        wait_gather();
++        issue_edge_min = 0;
++        drain();
++        check_register(17);
++        check_register(19);
++
++        if (finished[finished.size() - 1].accepted != first_accepted + 21)
++          fail($sformatf("second gather accepted %0d edges after the first, expected 21",
++                         finished[finished.size() - 1].accepted - first_accepted));
++        wait_cycles = finished[finished.size() - 2].rose - first_accepted - free_cycles;
++        $display("starvation: a request whose forced cycle met a start cycle waited %0d cycles", wait_cycles);
++        if (wait_cycles != WAIT_LIMIT + STALL_SPACING)
++          fail($sformatf("wait of %0d cycles for a request whose forced cycle met a start cycle, expected %0d",
++                         wait_cycles, WAIT_LIMIT + STALL_SPACING));
++        for (int lane = 0; lane < NUM_LANES; lane++) begin
++          int expected [$];
++          conflicts[lane] = 0;
++          if (lane == 0)
++            for (int k = 0; k < 3; k++) expected.push_back(queued + WAIT_LIMIT - 1 + STALL_SPACING * k);
++          check_read_stalls(lane, expected);
++        end
++        conflicts[0] = 3 * WAIT_LIMIT;
++        check_event_changes(conflicts, 0, 0);
++      end
 +      for (int node = 0; node < NODE_COUNT; node++) set_count_enable(node, 1'b0);
 +    endtask
 +
      task run_one(string name);
        case (name)
          "gather":      test_gather();
-@@ -1360,6 +1459,7 @@ package vxb_tests_pkg;
+@@ -1788,6 +1942,7 @@ package vxb_tests_pkg;
          "layout":      test_layout();
          "reshuffle":   test_reshuffle();
          "random":      test_random();
