@@ -1006,8 +1006,10 @@ behaviour of sections 3 and 4.
   cycles in a row.
 * A lane lowers its read readies at most once in any 17 consecutive
   cycles, so at least 16 cycles with ready high separate two low cycles.
-* The readies fall only while a gather or reshuffle runs, between its
-  acceptance edge and the edge at which issue_done_valid rises.
+* The readies fall only while a gather or reshuffle that has been
+  dispatched runs, after its acceptance edge and before the edge at which
+  its issue_done_valid rises. With two commands held, either one may be
+  the one that runs.
 * A read whose valid is high while ready is low is not accepted. The
   arithmetic lane presents it again, and it is accepted at the next edge at
   which ready is high, with the usual READ_LATENCY.
@@ -1030,6 +1032,15 @@ Hold c         Outcome
 The wait of such a request adds to C of section 4.5 one for one, and the
 lane's conflict counter (section 5.3) counts min(c, 16) cycles for it.
 
+The lane's start of its next command wins over the forced cycle. For an
+independent gather accepted at edge N2 while the lane has finished its
+index reads of the older one, the lane's start cycle ends at edge
+N2 + ISSUE_TO_INDEX. When that cycle is the forced cycle, the request is not
+granted in it. The readies fall again 17 edges after they first fell, and a
+request held for 33 cycles or more waits 33 cycles. A request of either
+command can be the one held, because the lane grants its requests in order
+of arrival whatever their command.
+
 9.2 Forced cycle and ordering
 -----------------------------
 
@@ -1049,6 +1060,7 @@ holds of 14, 15, 16, 17, 40 and 200 cycles on the eight lanes. The
 specification's limit in the ECO revision is 16 cycles. Where the queue
 can grant in every cycle and the arithmetic write keeps off the bank in
 the forced cycles, a request with k older requests in its lane's queue is
-granted within 17(k + 1) cycles of being queued, at most 204 cycles with
+granted within 17(k + 3) cycles of being queued, at most 238 cycles with
 REQUEST_QUEUE_DEPTH = 12, whatever the arithmetic reads, the load-store
-port and the gather itself ask for.
+port and the commands in flight ask for. Of these cycles, 34 allow for the
+lane's start of two commands while the request waits.

@@ -2558,10 +2558,13 @@ rd_ready (three)   1     0      Loaded with 0 at the stall edge, with 1 otherwis
 =================  ====  =====  =====================================================
 
 The oldest entry is the valid entry that no other valid entry precedes in
-the age matrix. The queue may grant in a cycle under the rule of section 8:
-a response credit is left after the zero element sent in that cycle, and
-the cycle is not the first after the partition takes a command. At each
-edge wait_count takes the value below, the first row that applies.
+the age matrix. The matrix orders the entries of both commands in flight
+(section 6.5) by their arrival, so the oldest entry may belong to either
+generation, and the counter does not read gen. The queue may grant in a
+cycle under the rule of section 8: a response credit is left after the zero
+element sent in that cycle, and the cycle is not a start cycle of the lane's
+index unit. At each edge wait_count takes the value below, the first row
+that applies.
 
 ========================================================================  ==============
 Cycle before the edge                                                     wait_count
@@ -2577,6 +2580,8 @@ the oldest entry leaves, and it holds the cycles that the present oldest
 entry has been held off its bank since it became the oldest. Younger
 entries that are granted meanwhile do not restart it. The count holds while
 the queue may not grant, because a forced cycle could grant nothing then.
+A start cycle therefore adds one cycle to the count's 16, as a cycle
+without a response credit does.
 
 17.2 Read stall and forced cycle
 --------------------------------
@@ -2634,6 +2639,17 @@ every bank that the write leaves, so its oldest entry is granted unless the
 write takes that bank or the queue may not grant. At most one source read
 is granted, as in every cycle.
 
+A start cycle of the lane's index unit holds the queue off in a forced
+cycle as well (section 13), because the first read that it decodes from the
+command slot is not seen by the queue and may use the oldest entry's bank.
+Such a forced cycle grants no source read. Ranks 3 to 5 are still held off,
+so the start cycle's first read is made from the registered request in a
+later cycle, as any first read whose bank is taken (section 6.5). The count
+restarts after the forced cycle as after any other, the readies fall again
+17 cycles after the stall edge, and the entry is forced in the cycle after
+that. A request of section 17.2 that meets this case waits 33 cycles
+instead of 16.
+
 17.4 Ring counters
 ------------------
 
@@ -2657,8 +2673,18 @@ it became the oldest (16 cycles of waiting and the forced cycle). An entry
 with k older entries at the edge at which it is written becomes the oldest
 within 17k cycles, since entries only leave. It is granted within 17(k + 1)
 cycles of that edge, whatever arithmetic read, load-store and gather
-traffic the lane sees. With REQUEST_QUEUE_DEPTH = 12, k is at most 11, and
-every queued request is granted within 204 cycles of being written.
+traffic the lane sees, as long as the lane starts no command meanwhile.
+
+A start cycle in which the count runs holds it for one cycle, and a start
+cycle that falls on a forced cycle costs 17 cycles (section 17.3). The lane
+starts commands in the order of dispatch. A command is accepted only after
+the command two ahead of it has been handed over, and the one just ahead
+has then been taken, so the lane has started every command older than a
+request's own before that request reaches its queue. While a request waits,
+its lane therefore starts at most two commands, the request's own and the
+next one. A request with k older entries is granted within 17(k + 3) cycles
+of being written. With REQUEST_QUEUE_DEPTH = 12, k is at most 11, and every
+queued request is granted within 238 cycles.
 
 The read stall is rare by construction. After a stall cycle the count is 0
 through the forced cycle and needs 15 counted cycles to reach 15 again, so
