@@ -316,10 +316,10 @@ index d24124d..e30fac5 100644
                 completions, reshuffles_issued, abandoned, arith_reads_done, arith_writes_done, lsu_done, ring_packets);
        if (errors == 0) $display("BENCH PASS");
 diff --git a/tb/vxb_tests_pkg.sv b/tb/vxb_tests_pkg.sv
-index 91a5ce7..d8fc6e5 100644
+index 91a5ce7..d676ded 100644
 --- a/tb/vxb_tests_pkg.sv
 +++ b/tb/vxb_tests_pkg.sv
-@@ -1764,6 +1764,160 @@ package vxb_tests_pkg;
+@@ -1764,6 +1764,176 @@ package vxb_tests_pkg;
        join
      endtask
  
@@ -363,6 +363,55 @@ index 91a5ce7..d8fc6e5 100644
 +      queued      = last_accept_edge + ISSUE_TO_INDEX + 4;
 +      drain();
 +      check_register(17);
++    endtask
++
++    // The gather of held_gather on v16 with lane 0's source bank held, and an independent gather on
++    // the index register v13 accepted a given number of edges after it. Returns the first gather's
++    // wait against its C alone and the edge at which its request in lane 0 is queued.
++    task overlapped_hold(int offset, output int wait_cycles, output int queued);
++      int free_cycles;
++      int first_accepted;
++      run_gather(17, 16, 6, 3, 8, 1'b1, 1'b0);
++      free_cycles = last_done_edge - last_accept_edge;
++      drain();
++      mark_counters();
++      foreach (read_stalls[lane]) read_stalls[lane].delete();
++      hold_registers = register_set(20, 29);
++      hold_bank[0]   = bank_of(6, 0);
++      hold_last[0]   = ISSUE_TO_INDEX + 3 + 200;
++
++      issue(17, 16, 6, 3, 8, 1'b1, 1'b0, 1'b1);
++      while (in_flight.size() == 0) @(negedge ports.clk_core);
++      first_accepted = in_flight[0].accepted;
++      queued         = first_accepted + ISSUE_TO_INDEX + 4;
++      issue_edge_min = first_accepted + offset;
++      issue(19, 13, 6, 3, 8, 1'b1, 1'b0);
++      wait_gather();
++      issue_edge_min = 0;
++      drain();
++      check_register(17);
++      check_register(19);
++
++      if (finished[finished.size() - 1].accepted != first_accepted + offset)
++        fail($sformatf("second gather accepted %0d edges after the first, expected %0d",
++                       finished[finished.size() - 1].accepted - first_accepted, offset));
++      wait_cycles = finished[finished.size() - 2].rose - first_accepted - free_cycles;
++      $display("starvation: second gather accepted %0d edges after the first, whose request waited %0d cycles",
++               offset, wait_cycles);
++    endtask
++
++    task check_overlapped_hold(int wait_cycles, int expected_wait, int stalls [$], int lane0_conflicts);
++      int conflicts [NUM_LANES];
++      if (wait_cycles != expected_wait)
++        fail($sformatf("wait of %0d cycles with two gathers in flight, expected %0d", wait_cycles, expected_wait));
++      for (int lane = 0; lane < NUM_LANES; lane++) begin
++        int expected [$];
++        conflicts[lane] = 0;
++        if (lane == 0) expected = stalls;
++        check_read_stalls(lane, expected);
++      end
++      conflicts[0] = lane0_conflicts;
++      check_event_changes(conflicts, 0, 0);
 +    endtask
 +
 +    // Each lane owns the element of its own lane in word 0 of v6, whose bank one arithmetic read a
@@ -420,67 +469,34 @@ index 91a5ce7..d8fc6e5 100644
 +        fail($sformatf("wait of %0d cycles for the third request on a held bank, expected %0d", wait_cycles,
 +                       WAIT_LIMIT + 2 * STALL_SPACING - 2));
 +
-+      // Two gathers in flight on lane 0's held bank. The second is accepted 21 edges after the first,
-+      // so that lane 0 starts it in the forced cycle of the first one's request. The start cycle holds
-+      // the queue off, and that request waits for the next forced cycle. The second gather's request
-+      // from lane 1 then becomes the oldest and is forced 17 cycles later.
-+      begin
-+        int free_cycles;
-+        int first_accepted;
-+        fill_scratch_random();
-+        for (int lane = 0; lane < NUM_LANES; lane++) scratch_element(lane, 64, 64'(lane));
-+        write_scratch(16, 64);
-+        fill_scratch_random();
-+        scratch_element(0, 64, 64'(vlmax(3)));
-+        scratch_element(1, 64, 64'(0));
-+        for (int lane = 2; lane < NUM_LANES; lane++) scratch_element(lane, 64, 64'(lane));
-+        write_scratch(13, 64);
-+        drain();
-+        run_gather(17, 16, 6, 3, 8, 1'b1, 1'b0);
-+        free_cycles = last_done_edge - last_accept_edge;
-+        drain();
-+        mark_counters();
-+        foreach (read_stalls[lane]) read_stalls[lane].delete();
-+        hold_bank[0] = bank_of(6, 0);
-+        hold_last[0] = ISSUE_TO_INDEX + 3 + 200;
-+
-+        issue(17, 16, 6, 3, 8, 1'b1, 1'b0, 1'b1);
-+        while (in_flight.size() == 0) @(negedge ports.clk_core);
-+        first_accepted = in_flight[0].accepted;
-+        queued         = first_accepted + ISSUE_TO_INDEX + 4;
-+        issue_edge_min = first_accepted + 21;
-+        issue(19, 13, 6, 3, 8, 1'b1, 1'b0);
-+        wait_gather();
-+        issue_edge_min = 0;
-+        drain();
-+        check_register(17);
-+        check_register(19);
-+
-+        if (finished[finished.size() - 1].accepted != first_accepted + 21)
-+          fail($sformatf("second gather accepted %0d edges after the first, expected 21",
-+                         finished[finished.size() - 1].accepted - first_accepted));
-+        wait_cycles = finished[finished.size() - 2].rose - first_accepted - free_cycles;
-+        $display("starvation: a request whose forced cycle met a start cycle waited %0d cycles", wait_cycles);
-+        if (wait_cycles != WAIT_LIMIT + STALL_SPACING)
-+          fail($sformatf("wait of %0d cycles for a request whose forced cycle met a start cycle, expected %0d",
-+                         wait_cycles, WAIT_LIMIT + STALL_SPACING));
-+        for (int lane = 0; lane < NUM_LANES; lane++) begin
-+          int expected [$];
-+          conflicts[lane] = 0;
-+          if (lane == 0)
-+            for (int k = 0; k < 3; k++) expected.push_back(queued + WAIT_LIMIT - 1 + STALL_SPACING * k);
-+          check_read_stalls(lane, expected);
-+        end
-+        conflicts[0] = 3 * WAIT_LIMIT;
-+        check_event_changes(conflicts, 0, 0);
-+      end
++      // Two gathers in flight on lane 0's held bank. With the second accepted 21 edges after the first,
++      // lane 0 starts it in the forced cycle of the first one's request. The start cycle holds the
++      // queue off, and that request waits for the next forced cycle. The second gather's request from
++      // lane 1 then becomes the oldest and is forced 17 cycles later. Accepted 10 edges after the
++      // first, the second is started while the count runs, which holds the count for one cycle.
++      fill_scratch_random();
++      for (int lane = 0; lane < NUM_LANES; lane++) scratch_element(lane, 64, 64'(lane));
++      write_scratch(16, 64);
++      fill_scratch_random();
++      scratch_element(0, 64, 64'(vlmax(3)));
++      scratch_element(1, 64, 64'(0));
++      for (int lane = 2; lane < NUM_LANES; lane++) scratch_element(lane, 64, 64'(lane));
++      write_scratch(13, 64);
++      drain();
++      overlapped_hold(21, wait_cycles, queued);
++      check_overlapped_hold(wait_cycles, WAIT_LIMIT + STALL_SPACING,
++                            '{queued + WAIT_LIMIT - 1, queued + WAIT_LIMIT - 1 + STALL_SPACING,
++                              queued + WAIT_LIMIT - 1 + 2 * STALL_SPACING}, 3 * WAIT_LIMIT);
++      overlapped_hold(10, wait_cycles, queued);
++      check_overlapped_hold(wait_cycles, WAIT_LIMIT + 1, '{queued + WAIT_LIMIT, queued + WAIT_LIMIT + STALL_SPACING},
++                            2 * WAIT_LIMIT);
 +      for (int node = 0; node < NODE_COUNT; node++) set_count_enable(node, 1'b0);
 +    endtask
 +
      task run_one(string name);
        case (name)
          "gather":      test_gather();
-@@ -1788,6 +1942,7 @@ package vxb_tests_pkg;
+@@ -1788,6 +1958,7 @@ package vxb_tests_pkg;
          "layout":      test_layout();
          "reshuffle":   test_reshuffle();
          "random":      test_random();
