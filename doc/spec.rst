@@ -2743,11 +2743,14 @@ or moved in the partition, none at the top, and the wait figure of section
 17.8 Verification
 -----------------
 
-The patched testbench keeps every run of section 15.1. Its check that
-arith_rd_ready never falls is replaced by the rules of *Spadebill-VXB
-Interface*, section 9: a lane's three read readies fall together, for one
-cycle, at most once in 17 cycles and only while a command runs, and the
-write ready never falls. The new test starvation runs in the sign-off run
+The patched testbench keeps every run of section 15.1, with the steps that
+hold two commands in flight. Its check that arith_rd_ready never falls is
+replaced by the rules of *Spadebill-VXB Interface*, section 9: a lane's
+three read readies fall together, for one cycle, at most once in 17 cycles
+and only while a dispatched command runs, and the write ready never falls.
+A command runs from the edge after its acceptance until its completion
+rises, and with two commands in flight either one may be the one that runs.
+The new test starvation runs in the sign-off run
 ``+test=traffic+starvation`` and is described below.
 
 .. list-table::
@@ -2759,84 +2762,124 @@ write ready never falls. The new test starvation runs in the sign-off run
    * - starvation
      - A gather of one element per lane at SEW 64, each lane the owner of
        its own element in word 0 of v6 (bank 2), runs once free and once
-       while one arithmetic read a cycle takes each lane's source bank for 14, 15, 16, 17, 40 or 200 cycles
-       after the request is queued. Lanes held for 15 cycles or more must
-       lower their three read readies in exactly the cycle of section 17.2
-       and no other, the others never. Each lane must count min(c, 16)
-       conflict cycles for a hold of c cycles, the source reads and
-       crossbar losses must be exact, and vd must match the model. The
-       difference of the two completion times is printed as
-       gather_wait_max_cycles and must be 16. A second gather queues three
-       requests on lane 0's held bank, which must be granted 17 cycles
-       apart, with 48 conflict cycles and three stall cycles 17 cycles
-       apart.
+       while one arithmetic read a cycle takes each lane's source bank for
+       14, 15, 16, 17, 40 or 200 cycles after the request is queued. Lanes
+       held for 15 cycles or more must lower their three read readies in
+       exactly the cycle of section 17.2 and no other, the others never.
+       Each lane must count min(c, 16) conflict cycles for a hold of c
+       cycles, the source reads and crossbar losses must be exact, and vd
+       must match the model. The difference of the two completion times is
+       printed as gather_wait_max_cycles and must be 16. A second gather
+       queues three requests on lane 0's held bank, which must be granted 17
+       cycles apart, with 48 conflict cycles and three stall cycles 17
+       cycles apart.
+   * - starvation, two in flight
+     - The first gather above runs with lane 0's source bank held for 200
+       cycles, and an independent gather (vd 19, indices in v13) is accepted
+       21 edges after it and again, in a second step, 10 edges after it.
+       Lane 1's index of the second gather names lane 0's held element, so
+       lane 0 queues a request of each generation on the held bank. At 21
+       edges lane 0 starts the second gather in the forced cycle, and it
+       must lower its readies at Q+15, Q+32 and Q+49, the first request must
+       wait 33 cycles and lane 0 must count 48 conflict cycles. At 10 edges
+       the start cycle falls while the count runs, and the readies must fall
+       at Q+16 and Q+33, with a wait of 17 cycles and 32 conflict cycles.
+       Both steps check the acceptance edge of the second gather, the other
+       lanes' readies and counters, and both destination registers.
 
 Results are given in section 17.9.
 
 17.9 Results
 ------------
 
-The figures below come from commit feb8019, whose patch was applied by
-``make eco-src``. The bench and mutant checks were run by the sign-off
-command on the configurations of the ECO revision, and the base run by
-``make eco-starvation-base``.
+The figures below come from the patch of commit 3d293cc, applied to the
+base of commit e694a1a by ``make eco-src``. The bench and mutant checks
+were run by the sign-off command on the configurations of the ECO revision,
+and the base run by ``make eco-starvation-base``. Both synthesis runs used 4
+threads (``make synth-vxb_lane_pair eco-synth``), the base on the RTL of
+commit e694a1a, which the later commits leave as it is, and the ECO revision
+on the patch of commit 7aa50b9, whose RTL is that of commit 3d293cc.
 
 =============================  ==========================================================================
 Run                            Result
 =============================  ==========================================================================
 Bench, top and lane pair       All twelve runs BENCH PASS at both levels, 16 of 16 items each
-Coverage, lane pair            Lines 100%, branches 99.2%, passed
-Mutants, lane pair             27 of 30 over all modules, 19 of 20 in control logic, passed
-Starvation on the frozen RTL   BENCH FAIL as required: wait 200 cycles, no read stall, 200 conflict cycles
-Synthesis, lane pair           14,765 cells with 4,239 flip-flops, against 14,568 and 4,229 for the base
+Mutants, lane pair             28 of 30 over all modules, 20 of 20 in control logic, passed
+Starvation on the frozen RTL   BENCH FAIL as required: first wait 200 cycles, no read stall, 200 conflicts
+Synthesis, lane pair           17,734 cells with 4,788 flip-flops, against 17,669 and 4,778 for the base
 =============================  ==========================================================================
 
-The bench figures are listed below. Every other figure of section 15.2 is
-unchanged.
+The twelve runs took 16.1 s of simulation at the top. The bench figures
+are listed below, against the base's figures of section 15.2. Every other
+figure of section 15.2 is unchanged.
 
-============================  ======  ============  =======================================================
-Figure                        Value   Run           Detail
-============================  ======  ============  =======================================================
-gather_wait_max_cycles        16      starvation    Limit 16. 200 on the frozen RTL with the same stimulus
-phase_gather_rate             4.40    phase_rate    4.43 in the base revision
-Read stall cycles             \-      all           146 and 70 in the random runs, 36 in core_reset, 9 in
-                                                    dependent, 4 in ring, 3 in phase_rate and in
-                                                    traffic+starvation, 1 in gather, none in the others
-============================  ======  ============  =======================================================
+==========================  ======  ======  ====================  =================================================
+Figure                      Base    ECO     Run                   Detail
+==========================  ======  ======  ====================  =================================================
+gather_wait_max_cycles      \-      16      starvation            Limit 16. 200 on the frozen RTL with the same
+                                                                  stimulus
+phase_gather_rate           4.43    4.40    phase_rate            8,192 elements in 1,860 cycles with 8-bit indices
+gather_stream_rate          4.39    4.39    stream                Unchanged
+identity64_interval_cycles  37      37      stream                Unchanged
+==========================  ======  ======  ====================  =================================================
+
+The table below gives the read stall cycles that each run saw, counted by
+the testbench over all lanes. The count of the starvation run covers its
+last step alone.
+
+=======================================  ============
+Run                                      Read stalls
+=======================================  ============
+``random``, seeds 1 and 2                79 and 75
+``core_reset+ring_reset+pair_reset``     32
+``dependent+interlock``                  9
+``phase_rate+stream``                    9
+``ring+pair_count``                      4
+``gather+stale_tail+reuse``              2
+``traffic+starvation``                   2
+Every other run                          0
+=======================================  ============
 
 In the starvation test each lane counted min(c, 16) conflict cycles, and
 the lanes held 15 cycles or more lowered their read readies at exactly Q+15
 and at no other edge. The three requests on one held bank were granted 17
-cycles apart, the last 48 cycles later than without the hold, with 48
-conflict cycles and three stalls 17 cycles apart. Runs without operand
-traffic also stall, because index reads and destination writes of the
-gather itself can hold the oldest entry off its bank for 16 cycles. Their
-forced cycles hold off the gather's own index reads and destination writes,
+cycles apart, the last 48 cycles later than without the hold. With two
+gathers in flight, the request whose forced cycle met lane 0's start cycle
+waited 33 cycles, and the one whose count was held by the start cycle
+waited 17. Runs without operand traffic also stall, because index reads and
+destination writes of the gathers themselves can hold the oldest entry off
+its bank for 16 cycles. Their forced cycles hold off those reads and writes,
 which lowers the phase_rate figure by 0.03.
 
-Synthesis adds 197 cells and 10 flip-flops to the partition, against 136
-cells in the count of section 17.6. Synthesis of the whole partition also
-maps the bank grant and the queue's grant around the new terms afresh, so
-its difference is larger than the gates that an ECO inserts. Both counts
-are within the 400 cells that the ECO may add or move. The synthesis
-estimate, which is taken before any repair, puts the path from the
-load-store buffer's read pointer to a bank's row pins at -44 ps, and this
-path passes the new term. Its slack on the routed partition is not known
-until the physical ECO is made.
+Synthesis adds 65 cells and 10 flip-flops to the partition, against 136
+cells in the count of section 17.6, and the area grows from 8,218.2 to
+8,225.4 um2. Synthesis of the whole partition maps the bank grant and the
+queue's grant around the new terms afresh, so its difference is not the
+count of gates that an ECO inserts. Both counts are within the 400 cells
+that the ECO may add or move. The synthesis estimate, taken before any
+repair with ideal clocks, puts the worst path of the ECO revision from the
+load-store buffer's read pointer to a bank's row pins at -227.8 ps, against
+-288.7 ps for the base on a path from the same register to the queue's
+credit count. These are estimates, and the slack of the routed partition
+is not known until the physical ECO is made.
 
 The following is not covered.
 
-* Mutant 98 of the draw survives. It inverts a bit of the count in cycles
-  in which the queue may not grant, and such a cycle with a held oldest
-  entry needs the lane's response credits used up at a known edge, which
-  the testbench cannot bring about from the top's ports. Mutants 8, 10 and
-  27 lie in logic that the ECO does not change.
+* Mutants 9 and 11 of the draw survive. Mutant 9 loses the reset of lane
+  1's response output valid and mutant 11 that of the ring reset
+  synchronizer's second stage. Both lie in logic that the ECO does not
+  change, and no test was added for them. Mutant 106, which inverts a bit
+  of the count in a cycle in which the queue may not grant, survived on
+  commit 7aa50b9 and is caught since commit 3d293cc by the step that
+  starts the second gather while the count runs.
 * The bound's two exceptions, an arithmetic write to the oldest entry's
   bank in the forced cycle and a forced cycle without a response credit,
-  are not run.
+  are not run. The bound of 238 cycles with start cycles rests on the
+  reasoning of section 17.5, and the runs give only its single cases.
 * The one-cycle wait of the load-store head, the destination word write and
   the index read in a forced cycle is checked only through the results of
   the runs with read stalls.
+* Coverage was not run on this patch.
 * Gate-level runs, equivalence, timing and every layout check wait for the
   physical ECO, which has not been made.
 

@@ -23,7 +23,7 @@ File                                Change
 ``rtl/lane/vxb_bank_grant.sv``      Input force_grant, which holds off ranks 3 to 5
 ``rtl/lane/vxb_operand_ports.sv``   Input read_stall into the three read ready registers
 ``rtl/lane/vxb_lane.sv``            Instance of ``vxb_queue_wait`` and its connections
-``tb/vxb_env_pkg.sv``               Read ready rules of the ECO revision, stall record, issue edge
+``tb/vxb_env_pkg.sv``               Read ready rules, stall record, earliest issue edge
 ``tb/vxb_tests_pkg.sv``             Test starvation
 ==================================  ========================================================
 
