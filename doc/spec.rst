@@ -2792,13 +2792,13 @@ Results are given in section 17.9.
 17.9 Results
 ------------
 
-The figures below come from the patch of commit 3d293cc, applied to the
+The figures below come from the patch of commit f25ad73, applied to the
 base of commit e694a1a by ``make eco-src``. The bench and mutant checks
 were run by the sign-off command on the configurations of the ECO revision,
 and the base run by ``make eco-starvation-base``. Both synthesis runs used 4
 threads (``make synth-vxb_lane_pair eco-synth``), the base on the RTL of
-commit e694a1a, which the later commits leave as it is, and the ECO revision
-on the patch of commit 7aa50b9, whose RTL is that of commit 3d293cc.
+commit e694a1a, and the ECO revision
+on the patch of commit a5040ec, whose RTL is that of commit f25ad73.
 
 =============================  ==========================================================================
 Run                            Result
@@ -2870,7 +2870,7 @@ The following is not covered.
   synchronizer's second stage. Both lie in logic that the ECO does not
   change, and no test was added for them. Mutant 106, which inverts a bit
   of the count in a cycle in which the queue may not grant, survived on
-  commit 7aa50b9 and is caught since commit 3d293cc by the step that
+  commit a5040ec and is caught since commit f25ad73 by the step that
   starts the second gather while the count runs.
 * The bound's two exceptions, an arithmetic write to the oldest entry's
   bank in the forced cycle and a forced cycle without a response credit,
