@@ -24,6 +24,9 @@ run_synthesis = gatesyn --run-record $(1).record tools/synth.tcl > $(1) 2>&1 \
 run_layout = laypnr -no_splash -threads $(LAYOUT_THREADS) -log $(2) -exit $(1) > /dev/null 2>&1 \
              || { tail -n 40 $(2); exit 1; }
 
+# The router's own netlist update, which the ECO stage sources.
+ECO_NETLIST_HOOK := tools/eco_netlist.tcl
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
