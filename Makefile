@@ -667,6 +667,135 @@ eco-function: eco-src
 .PHONY: eco-src eco-edit eco-patch eco-synth eco-starvation-base eco-function
 
 # ----------------------------------------------------------------------------
+# Physical ECO of the partition
+# ----------------------------------------------------------------------------
+# The routed base partition takes on the patched netlist. The target is the
+# patched synthesis with the base's scan flops, chains and scan outputs, so
+# that only the function changes. The layout stage places the new cells with
+# every base cell held, hangs the new flops on clock leaves and scan chains,
+# repairs, routes the changed nets and fills. The partition's LEF and timing
+# views then come from the base's own view script, one corner a session.
+ECO_PAIR        := $(BUILD)/vxb_lane_pair_eco
+ECO_PAIR_FINAL  := $(ECO_PAIR)/final
+ECO_PAIR_TARGET := $(ECO_PAIR)/target/vxb_lane_pair.v
+ECO_PAIR_VIEWS  := $(ECO_PAIR)/abstract
+ECO_REGISTERS   := 'u_lane\d+\.u_wait\..*'
+ECO_CELL_LIMIT  := 400
+
+$(ECO_PAIR_TARGET): $(PAIR_FINAL)/vxb_lane_pair.odb $(ECO_PAIR_SYNTH)/vxb_lane_pair.v scripts/eco_target.py
+	mkdir -p $(@D)
+	python3 scripts/eco_target.py $(PAIR_FINAL)/vxb_lane_pair.v $(ECO_PAIR_SYNTH)/vxb_lane_pair.v $@ \
+	  --liberty $(CELL_LIBS) $(call macro_libs,vxb_lane_pair) --registers $(ECO_REGISTERS)
+
+$(ECO_PAIR_FINAL)/vxb_lane_pair.odb: $(ECO_PAIR_TARGET) flow/vxb_lane_pair_eco/layout.tcl $(COMMON_FLOW) \
+                                     flow/vxb_lane_pair/reports.tcl constraints/vxb_lane_pair.flow.sdc $(ECO_NETLIST_HOOK)
+	mkdir -p $(@D)
+	$(call layout_env,vxb_lane_pair,final) FLOW_INPUT=$(PAIR_FINAL)/vxb_lane_pair.odb \
+	FLOW_BUILD=$(ECO_PAIR)/work ECO_FINAL=$(ECO_PAIR_FINAL) ECO_TARGET=$(ECO_PAIR_TARGET) \
+	ECO_NETLIST_HOOK=$(ECO_NETLIST_HOOK) \
+	$(call run_layout,flow/vxb_lane_pair_eco/layout.tcl,$(ECO_PAIR_FINAL)/layout.log)
+
+$(ECO_PAIR_FINAL)/vxb_lane_pair.gds: $(ECO_PAIR_FINAL)/vxb_lane_pair.odb flow/common/stream_gds.py
+	$(PYTHON_KLAYOUT) flow/common/stream_gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(ECO_PAIR_FINAL)/vxb_lane_pair.def vxb_lane_pair $@ \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,vxb_lane_pair) --gds $(CELL_GDS) \
+	  --black-box $(vxb_lane_pair_MACROS) > $(ECO_PAIR_FINAL)/gds.log 2>&1 \
+	  || { tail -n 20 $(ECO_PAIR_FINAL)/gds.log; exit 1; }
+
+$(ECO_PAIR_VIEWS)/vxb_lane_pair.sdc: $(ECO_PAIR_FINAL)/vxb_lane_pair.odb constraints/vxb_lane_pair.func.sdc
+	mkdir -p $(@D)
+	grep -v '^\s*set_driving_cell' constraints/vxb_lane_pair.func.sdc > $@
+
+define eco_view_rules
+$(ECO_PAIR_VIEWS)/vxb_lane_pair_$(1).lib: $(ECO_PAIR_VIEWS)/vxb_lane_pair.sdc flow/vxb_lane_pair/abstract.tcl
+	FLOW_LEVEL=vxb_lane_pair FLOW_STAGE=abstract FLOW_BUILD=$(ECO_PAIR)/views PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLOW_INPUT=$(ECO_PAIR_FINAL)/vxb_lane_pair.odb FLOW_SDC=$(ECO_PAIR_VIEWS)/vxb_lane_pair.sdc \
+	FLOW_CORNERS=$(1) FLOW_CLOCKED_STAGES=abstract FLOW_DONT_USE="$(DONT_USE)" \
+	FLOW_LIBS="$(call cell_libs,$(VTS),$(1)) $(call macro_libs,vxb_lane_pair)" \
+	VIEW_CORNER=$(1) VIEW_SPEF=$(ECO_PAIR_FINAL)/vxb_lane_pair.spef \
+	$$(call run_layout,flow/vxb_lane_pair/abstract.tcl,$(ECO_PAIR_VIEWS)/abstract_$(1).log)
+	cp $(ECO_PAIR)/views/vxb_lane_pair/abstract/vxb_lane_pair_$(1).lib \
+	   $(ECO_PAIR)/views/vxb_lane_pair/abstract/insertion_$(1).rpt $(ECO_PAIR_VIEWS)/
+	if [ $(1) = SS ]; then cp $(ECO_PAIR)/views/vxb_lane_pair/abstract/vxb_lane_pair.lef $(ECO_PAIR_VIEWS)/; fi
+endef
+
+$(foreach corner,$(PAIR_VIEW_CORNERS),$(eval $(call eco_view_rules,$(corner))))
+
+$(ECO_PAIR_VIEWS)/vxb_lane_pair.lef: $(ECO_PAIR_VIEWS)/vxb_lane_pair_SS.lib
+
+# Cells added and moved against the base, by name and place, under the
+# specification's limit. The count must also fail on the same layouts
+# under a limit of 10.
+eco-cell-check: $(ECO_PAIR_FINAL)/vxb_lane_pair.odb scripts/eco_cell_changes.py
+	python3 scripts/eco_cell_changes.py $(PAIR_FINAL)/vxb_lane_pair.def $(ECO_PAIR_FINAL)/vxb_lane_pair.def \
+	  --limit $(ECO_CELL_LIMIT) --report $(ECO_PAIR)/cell_changes.rpt
+
+eco-cell-check-fails: $(ECO_PAIR_FINAL)/vxb_lane_pair.odb scripts/eco_cell_changes.py
+	! python3 scripts/eco_cell_changes.py $(PAIR_FINAL)/vxb_lane_pair.def $(ECO_PAIR_FINAL)/vxb_lane_pair.def \
+	  --limit 10 --report $(ECO_PAIR)/cell_changes_limit10.rpt
+
+# The ECO netlist against the patched RTL in functional mode, as for the
+# base: scan_en held low, scan outputs left out of both sides.
+ECO_PAIR_EQUIV := $(ECO_PAIR)/equiv
+
+$(ECO_PAIR_EQUIV).passed: $(ECO_PAIR_FINAL)/vxb_lane_pair.odb $(ECO_SRC)/applied tools/equivalence/vxb_lane_pair.yaml
+	$(call run_equivalence,$(ECO_PAIR_EQUIV),vxb_lane_pair,$(ECO_PAIR_FINAL)/vxb_lane_pair_functional.v,\
+	  $(ECO_PAIR_SYNTH)/stages,$(CELL_LIBS) $(call macro_libs,vxb_lane_pair),$(ECO_PAIR_RTL),scan_out)
+	touch $@
+
+eco-equiv: $(ECO_PAIR_EQUIV).passed
+
+# Scan shift through every chain of the ECO netlist, and its four-state run
+# after reset, as for the base.
+ECO_SCAN_FLUSH := $(ECO_PAIR)/scan_flush
+ECO_XCHECK     := $(ECO_PAIR)/xcheck
+
+$(ECO_SCAN_FLUSH)/passed: $(ECO_PAIR_FINAL)/vxb_lane_pair.odb scripts/scan_flush_tb.sv scripts/scan_flush_cells.sv \
+                          scripts/scan_flush_prepare.py
+	python3 scripts/scan_flush_prepare.py $(ECO_SCAN_FLUSH) $(ECO_PAIR_FINAL)/scan_chains.txt \
+	  $(ECO_PAIR_FINAL)/vxb_lane_pair.v --models $(KIT_MODELS) \
+	  --sources scripts/scan_flush_cells.sv rtl/models/fakeram_256x64.sv scripts/scan_flush_tb.sv
+	$(call run_simulation,$(ECO_SCAN_FLUSH)/files.f,scan_flush_tb,$$(cat $(ECO_SCAN_FLUSH)/plusargs),$(ECO_SCAN_FLUSH)/sim.log)
+	grep -h "^chain [0-9]*:" $(ECO_SCAN_FLUSH)/sim.log
+	grep -q "SCAN FLUSH DONE" $(ECO_SCAN_FLUSH)/sim.log
+	touch $@
+
+$(ECO_XCHECK)/passed: $(ECO_PAIR_FINAL)/vxb_lane_pair.odb scripts/xcheck_tb.sv scripts/scan_flush_cells.sv \
+                      scripts/scan_flush_prepare.py
+	python3 scripts/scan_flush_prepare.py $(@D) $(ECO_PAIR_FINAL)/scan_chains.txt \
+	  $(ECO_PAIR_FINAL)/vxb_lane_pair.v --models $(KIT_MODELS) --sources $(XCHECK_SOURCES) scripts/xcheck_tb.sv
+	$(call run_simulation,$(@D)/files.f,xcheck_tb,,$(@D)/sim.log)
+	grep -h "^XCHECK PASS" $(@D)/sim.log
+	touch $@
+
+eco-scan-flush: $(ECO_SCAN_FLUSH)/passed
+eco-xcheck: $(ECO_XCHECK)/passed
+
+# The top is not rebuilt. Its base DEF and database are copied, and its GDS
+# is streamed again around the ECO partition's GDS and LEF.
+ECO_TOP_FINAL := $(BUILD)/vxb_top_eco/final
+
+$(ECO_TOP_FINAL)/vxb_top.gds: $(TOP_FINAL)/vxb_top.odb $(ECO_PAIR_FINAL)/vxb_lane_pair.gds \
+                              $(ECO_PAIR_VIEWS)/vxb_lane_pair.lef flow/common/stream_gds.py
+	mkdir -p $(@D)
+	cp $(TOP_FINAL)/vxb_top.def $(TOP_FINAL)/vxb_top.odb $(TOP_FINAL)/vxb_top.v $(@D)/
+	$(PYTHON_KLAYOUT) flow/common/stream_gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(@D)/vxb_top.def vxb_top $@ \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,vxb_top) $(abspath $(ECO_PAIR_VIEWS)/vxb_lane_pair.lef) \
+	  --gds $(CELL_GDS) $(ECO_PAIR_FINAL)/vxb_lane_pair.gds \
+	  --black-box $(vxb_top_MACROS) $(vxb_lane_pair_MACROS) > $(@D)/gds.log 2>&1 \
+	  || { tail -n 20 $(@D)/gds.log; exit 1; }
+
+eco-top: $(ECO_TOP_FINAL)/vxb_top.gds
+
+eco-checks: eco-cell-check-fails eco-equiv eco-scan-flush eco-xcheck eco-cell-check
+
+eco-layout: $(ECO_PAIR_FINAL)/vxb_lane_pair.odb $(ECO_PAIR_FINAL)/vxb_lane_pair.gds \
+            $(ECO_PAIR_VIEWS)/vxb_lane_pair.lef $(foreach corner,$(PAIR_VIEW_CORNERS),$(ECO_PAIR_VIEWS)/vxb_lane_pair_$(corner).lib)
+
+.PHONY: eco-layout eco-cell-check eco-cell-check-fails eco-equiv eco-scan-flush eco-xcheck eco-top eco-checks
+
+# ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
 # The placed partition, without its supply straps, for the documents. Sixteen
