@@ -6,16 +6,16 @@
 include = "signoff/vxb_lane_pair.limits.toml"
 design  = "designs/vxb_lane_pair_eco.json"
 
-# The patched RTL's netlist (make eco-synth) and the physical ECO's routed
-# partition
+# The patched RTL's netlist (make eco-synth) and the routed partition of the
+# physical ECO (make eco-layout)
 [files]
 synth = "build/vxb_lane_pair_eco/synth/vxb_lane_pair.v"
 def   = "build/vxb_lane_pair_eco/final/vxb_lane_pair.def"
 gds   = "build/vxb_lane_pair_eco/final/vxb_lane_pair.gds"
 
-# Frozen against the base revision's routed partition
+# Frozen against the base revision's routed partition, read as DEF
 [frozen]
-start  = "build/vxb_lane_pair/final/vxb_lane_pair.odb"
+start  = "build/vxb_lane_pair/final/vxb_lane_pair.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M5", "V5", "M6"]
 except = ["u_lane*.u_wait.wait_count*", "u_lane*.u_wait.force_grant*"]

@@ -6,8 +6,8 @@
 include = "signoff/vxb_top.limits.toml"
 design  = "designs/vxb_top_eco.json"
 
-# The base revision's top database, unchanged, with its GDS streamed again
-# around the ECO's partition
+# The base revision's top database, copied unchanged, with its GDS streamed
+# again around the ECO's partition (make eco-top)
 [files]
 synth = "build/vxb_top/synth/vxb_top.v"
 def   = "build/vxb_top_eco/final/vxb_top.def"
@@ -15,7 +15,7 @@ gds   = "build/vxb_top_eco/final/vxb_top.gds"
 
 # Nothing at the top may change
 [frozen]
-start  = "build/vxb_top/final/vxb_top.odb"
+start  = "build/vxb_top/final/vxb_top.def"
 keep   = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
 reason = "the ECO changes the partition alone, and the four instances take its new views"
