@@ -2740,6 +2740,33 @@ table of what is frozen and the ECO's own targets (at most 400 cells added
 or moved in the partition, none at the top, and the wait figure of section
 17.8).
 
+The layout stage (``make eco-layout``) starts from the base's final
+database and the patched netlist, to which the base's scan flops, scan
+inputs and scan outputs are first given by register name. The database
+takes on that netlist, so that the base cells that still serve stay and
+only the logic behind the changed registers and bank pins is replaced. The
+steps below follow, each with every base cell held in place.
+
+=====================  ==========================================================
+Step                   Rule
+=====================  ==========================================================
+Placement              New cells take free sites, first the two rooms of 9.72 by
+                       5.40 um that the floorplan kept in the grant channels
+Clock                  Each new flip-flop joins the nearest ungated clk_core leaf
+Scan                   New flip-flops join core chains in pairs, at the hop that
+                       each pair lengthens least. One without a partner within
+                       20 um gets an inverter behind it. Every chain keeps its
+                       inversion count.
+Repair                 New cells alone are buffered and sized, setup on global
+                       routes, hold on extracted wires where it misses
+Routing                Changed nets are routed again, then fill
+=====================  ==========================================================
+
+The first layout met timing at both corners (setup +60.1 ps, hold +6.8 ps)
+but added and moved 596 cells, and its router changed wiring on M5 and M6
+(*Spadebill-VXB Runs*, physical ECO of the lane pair). Both targets are
+open.
+
 17.8 Verification
 -----------------
 

@@ -62,6 +62,7 @@ Record                      Level           Commit    Stage        WNS (ps)  TNS
 `hold`_                     vxb_top         7293f05   routing      +17.4     0.0       +5.1       0         0      71,718
 `port_budgets`_             vxb_lane_pair   f80f700   sign-off     +8.2      0.0       +5.1       \-        \-     \-
 `port_budgets`_             vxb_top         f80f700   sign-off     -6.6      -6.6      +7.5       \-        \-     \-
+`eco_layout`_               vxb_lane_pair   2be97c3   ECO route    +60.1     0.0       +6.8       \-        0      8,739
 ==========================  ==============  ========  ===========  ========  ========  =========  ========  =====  ===========
 
 Area is the cell and macro area of the level: after the stage named for
@@ -100,3 +101,4 @@ among cells included, and sign-off's DRC deck at the sign-off row.
 .. _model_stream: model_stream.rst
 .. _port_budgets: port_budgets.rst
 .. _hold: hold.rst
+.. _eco_layout: eco_layout.rst
