@@ -104,8 +104,9 @@ Four-state run after reset  ``make eco-xcheck``                 Passed, every co
                                                                 280 cycles
 Sign-off, partition         ``signoff run ... --only ...``      placement, slack, electrical, drc, lvs
                                                                 passed; frozen failed
-Sign-off, top               ``signoff run ... --only ...``      placement passed; frozen could not run;
-                                                                the rest had not ended at this record
+Sign-off, top               ``signoff run ... --only ...``      placement, slack, electrical passed;
+                                                                frozen could not run; drc and lvs had
+                                                                not ended at this record
 ==========================  ==================================  =========================================
 
 The partition's run was given the groups frozen, placement, slack,
@@ -124,7 +125,8 @@ ECO held to M2 to M4 was tried once and left 46,735 violations. Holding
 the other wires of M5 and M6 needs the changed nets routed in a session
 of their own with the held nets made special, which was not done.
 
-The top's frozen check stopped with an error, since its start and final
+The top was timed by the ECO partition's timing views, not flat. The top's
+frozen check stopped with an error, since its start and final
 DEF are the same layout, as the ECO intends::
 
     ERROR frozen       0 of 1 items passed, 26 s
