@@ -9,8 +9,8 @@ Physical ECO of the lane pair
 
 The ECO revision was laid out by ``make eco-layout`` on the routed base
 partition of commit fc2ec48, with the patched netlist that ``make
-eco-synth`` made from the patch of commit c5bd411. The stage scripts are
-those of commit 2be97c3, which gave the same DEF as the run recorded here. The router's own lines are in
+eco-synth`` made from the patch of commit 052059b (the ECO patch on the base before the overlapped gathers). The stage scripts are
+those of commit 79b2e86, which gave the same DEF as the run recorded here. The router's own lines are in
 ``tools/logs/eco_layout.txt``.
 
 1 Stage

@@ -62,7 +62,7 @@ Record                      Level           Commit    Stage        WNS (ps)  TNS
 `hold`_                     vxb_top         7293f05   routing      +17.4     0.0       +5.1       0         0      71,718
 `port_budgets`_             vxb_lane_pair   f80f700   sign-off     +8.2      0.0       +5.1       \-        \-     \-
 `port_budgets`_             vxb_top         f80f700   sign-off     -6.6      -6.6      +7.5       \-        \-     \-
-`eco_layout`_               vxb_lane_pair   2be97c3   ECO route    +60.1     0.0       +6.8       \-        0      8,739
+`eco_layout`_               vxb_lane_pair   79b2e86   ECO route    +60.1     0.0       +6.8       \-        0      8,739
 ==========================  ==============  ========  ===========  ========  ========  =========  ========  =====  ===========
 
 Area is the cell and macro area of the level: after the stage named for
