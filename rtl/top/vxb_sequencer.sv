@@ -162,8 +162,16 @@ module vxb_sequencer
   assign retire_newest = handover && !older_valid;
   assign shift         = accept && newest_valid && !retire_newest;
 
+  // The older record loads on every acceptance behind a held command, also
+  // when the held command retires in the same cycle. older_valid then stays
+  // low and nothing reads the record, and issue_done_ready, which arrives
+  // late from the port, stays off these enables.
+  logic record_load;
+
+  assign record_load = accept && newest_valid;
+
   always_ff @(posedge clk) begin
-    if (shift) begin
+    if (record_load) begin
       older_vd        <= cmd_vd;
       older_vs1       <= cmd_vs1;
       older_vs2       <= cmd_vs2;
