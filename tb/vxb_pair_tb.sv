@@ -250,27 +250,27 @@ module vxb_pair_tb;
     return (vl > lane) ? (vl - lane + NUM_LANES - 1) / NUM_LANES : 0;
   endfunction
 
-  // vd of both lanes after the gather
-  logic [DATA_W-1:0] expected_vd [LANES][WORDS];
+  // vd of both lanes after the gather, per generation
+  logic [DATA_W-1:0] expected_vd [2][LANES][WORDS];
 
-  function automatic void predict(gather_t g);
+  function automatic void predict(gather_t g, bit gen);
     int          per   = 8 >> g.sew;
     int          vlmax = 2048 >> g.sew;
     logic [63:0] mask  = width_mask(g.sew);
     for (int j = 0; j < LANES; j++) begin
       int lane  = global_lane(j);
       int count = lane_elements(lane, g.vl);
-      for (int w = 0; w < WORDS; w++) expected_vd[j][w] = registers[lane][g.vd][w];
+      for (int w = 0; w < WORDS; w++) expected_vd[gen][j][w] = registers[lane][g.vd][w];
       for (int slot = 0; slot < count; slot++) begin
         logic [63:0] index = index_of(g, NUM_LANES * slot + lane);
         logic [63:0] value = '0;
         int          shift = 8 * ((slot % per) << g.sew);
         if (index < 64'(vlmax)) value = element_of(int'(index % NUM_LANES), g.vs2, int'(index / NUM_LANES), g.sew);
-        expected_vd[j][slot / per] = (expected_vd[j][slot / per] & ~(mask << shift)) | (value << shift);
+        expected_vd[gen][j][slot / per] = (expected_vd[gen][j][slot / per] & ~(mask << shift)) | (value << shift);
       end
       if (count > 0 && (count % per) != 0 && g.vta) begin
         int first_tail = (count % per) << g.sew;
-        expected_vd[j][(count - 1) / per] |= ~64'd0 << (8 * first_tail);
+        expected_vd[gen][j][(count - 1) / per] |= ~64'd0 << (8 * first_tail);
       end
     end
   endfunction
@@ -486,18 +486,43 @@ module vxb_pair_tb;
   bit          credit_fault   = 1'b0;
   bit          pair_in_reset  = 1'b1;
 
-  // Command
+  // Command on the port, then the commands in flight by generation. A
+  // command stays in flight until the top has handed it over, which needs
+  // both lanes' seq_done and every element for other partitions.
   gather_t     command;
   bit          command_pending = 1'b0;
-  bit          command_running = 1'b0;
-  int          accept_edge     = -1;
-  int          done_edge       [LANES];
-  int          injected        = 0;
-  int          inject_limit    = 0;
+  bit          top_gen         = 1'b0;
+  int          last_accept     = -1;
+
+  gather_t     flight_command  [2];
+  bit          in_flight       [2];
+  int          accept_at       [2];
+  int          done_at         [2][LANES];
+  int          injected        [2];
+  int          inject_limit    [2];
+
+  // Partition side: slots held, and each lane's next generation to report
+  bit          slot_taken      [2];
+  bit          report_gen      [LANES];
+  int          last_report     [LANES];
+
+  function automatic int flight_count();
+    return int'(in_flight[0]) + int'(in_flight[1]);
+  endfunction
 
   function automatic void link_down();
     link_up     = 1'b0;
     credits_due = -1;
+    top_gen     = 1'b0;
+    for (int gen = 0; gen < 2; gen++) begin
+      if (in_flight[gen]) lost[flight_command[gen].vd] = 1'b1;
+      in_flight[gen]  = 1'b0;
+      slot_taken[gen] = 1'b0;
+    end
+    for (int j = 0; j < LANES; j++) begin
+      report_gen[j]  = 1'b0;
+      last_report[j] = -1;
+    end
     for (int j = 0; j < LANES; j++) begin
       queue_credits[j] = 0;
       word_credits[j]  = 0;
@@ -511,8 +536,6 @@ module vxb_pair_tb;
     end
     outside_queue.delete();
     outside_expect.delete();
-    if (command_running) lost[command.vd] = 1'b1;
-    command_running = 1'b0;
   endfunction
 
   function automatic void drop_port_state();
@@ -524,8 +547,13 @@ module vxb_pair_tb;
 
   // Request from the top to an owner of this pair on behalf of a
   // destination lane in another partition
-  function automatic void inject_request();
-    int          code  = command.sew;
+  function automatic int outside_key(bit gen, int dest, int word, int offset);
+    return 2048 * int'(gen) + 256 * dest + 8 * word + offset;
+  endfunction
+
+  function automatic void inject_request(bit gen);
+    gather_t     g     = flight_command[gen];
+    int          code  = g.sew;
     int          per   = 8 >> code;
     int          owner = below(LANES);
     int          index = NUM_LANES * below((2048 >> code) / NUM_LANES) + global_lane(owner);
@@ -536,19 +564,20 @@ module vxb_pair_tb;
     pending_t    item;
     do dest = below(NUM_LANES); while (local_lane(dest) >= 0);
     item.request             = '0;
+    item.request.gen         = gen;
     item.request.lane        = LANE_W'(dest);
-    item.request.bank        = BANK_W'(word + command.vs2);
-    item.request.row         = ROW_W'(8 * command.vs2 + word / 4);
+    item.request.bank        = BANK_W'(word + g.vs2);
+    item.request.row         = ROW_W'(8 * g.vs2 + word / 4);
     item.request.src_offset  = OFFSET_W'((slot % per) << code);
     item.request.dest_word   = WORD_W'(below(WORDS));
     item.request.dest_offset = OFFSET_W'(below(per) << code);
     item.source              = -1;
     item.due                 = cycle + 1 + below(3);
-    key = 256 * dest + 8 * int'(item.request.dest_word) + int'(item.request.dest_offset);
+    key = outside_key(gen, dest, int'(item.request.dest_word), int'(item.request.dest_offset));
     if (outside_expect.exists(key)) return;
-    outside_expect[key] = element_of(global_lane(owner), command.vs2, slot, code);
+    outside_expect[key] = element_of(global_lane(owner), g.vs2, slot, code);
     owner_queue[lane_slot(owner)].push_back(item);
-    injected++;
+    injected[gen]++;
   endfunction
 
   // Element that an owner in another partition returns
@@ -558,10 +587,12 @@ module vxb_pair_tb;
     int          phase    = (int'(item.request.bank) - vreg) & (NUM_BANKS - 1);
     int          word     = 4 * (int'(item.request.row) % 8) + phase;
     logic [63:0] source   = registers[item.request.lane][vreg][word];
+    response.gen         = item.request.gen;
     response.lane        = LANE_W'(global_lane(item.source));
     response.dest_word   = item.request.dest_word;
     response.dest_offset = item.request.dest_offset;
-    response.data        = (source >> (8 * int'(item.request.src_offset))) & width_mask(command.sew);
+    response.data        = (source >> (8 * int'(item.request.src_offset))) &
+                           width_mask(flight_command[item.request.gen].sew);
     return response;
   endfunction
 
@@ -649,6 +680,50 @@ module vxb_pair_tb;
         fail($sformatf("lane %0d gave more than %0d word credits", global_lane(j), WORD_FIFO_DEPTH));
     end
 
+    // Completions: each lane reports its commands in the order taken, and a
+    // lane without elements reports at the edge after the take unless it
+    // still owes the older command
+    for (int j = 0; j < LANES; j++) begin
+      if (done[j]) begin
+        bit gen;
+        gen = report_gen[j];
+        if (!in_flight[gen] || cycle <= accept_at[gen] || done_at[gen][j] >= 0) begin
+          fail($sformatf("lane %0d raised seq_done with no command of its own running", global_lane(j)));
+        end else begin
+          if (lane_elements(global_lane(j), flight_command[gen].vl) == 0 && last_report[j] <= accept_at[gen] &&
+              cycle != accept_at[gen] + 1)
+            fail($sformatf("lane %0d without elements raised seq_done %0d edges after acceptance",
+                           global_lane(j), cycle - accept_at[gen]));
+          done_at[gen][j] = cycle;
+        end
+        report_gen[j]  = !gen;
+        last_report[j] = cycle;
+      end
+    end
+
+    // Command slots: one frees at the edge after its later seq_done, and
+    // seq_cmd_ready is high while one is free
+    for (int gen = 0; gen < 2; gen++) begin
+      if (slot_taken[gen] && done_at[gen][0] >= 0 && done_at[gen][1] >= 0 &&
+          done_at[gen][0] < cycle && done_at[gen][1] < cycle)
+        slot_taken[gen] = 1'b0;
+    end
+    if (rst_core_n && core_release >= 0 && since >= 3) begin
+      bit free;
+      free = !(slot_taken[0] && slot_taken[1]);
+      if (cmd_ready && !free)
+        fail("seq_cmd_ready high with both command slots held");
+      if (!cmd_ready && free)
+        fail("seq_cmd_ready low with a command slot free");
+    end
+    for (int gen = 0; gen < 2; gen++) begin
+      if (in_flight[gen] && cycle > accept_at[gen] + COMMAND_CYCLES) begin
+        fail($sformatf("the command of generation %0d did not complete", gen));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+
     check_read_data(rd_rvalid, rd_rdata, lsu_valid, lsu_data);
 
     // Drive the next edge: credits, requests, words and the command
@@ -705,9 +780,11 @@ module vxb_pair_tb;
         arrival = arrivals[lane_slot(j)].pop_front();
         word = '0;
         first = int'(arrival.response.dest_offset);
+        word.gen  = arrival.response.gen;
         word.word = arrival.response.dest_word;
         word.data = buffer[j][arrival.response.dest_word];
-        for (int b = 0; b < (1 << command.sew); b++) word.data[8*(first + b) +: 8] = arrival.response.data[8*b +: 8];
+        for (int b = 0; b < (1 << flight_command[arrival.response.gen].sew); b++)
+          word.data[8*(first + b) +: 8] = arrival.response.data[8*b +: 8];
         buffer[j][arrival.response.dest_word] = word.data;
         word_queue[lane_slot(j)].push_back(word);
         if (arrival.owner >= 0) response_owed[arrival.owner]++;
@@ -727,17 +804,38 @@ module vxb_pair_tb;
       seq_cmd_reshuffle = 1'b0;
       seq_cmd_old_sew   = SEW_W'(below(4));
       if (cmd_ready) begin
-        command_pending = 1'b0;
-        command_running = 1'b1;
-        accept_edge     = cycle + 1;
-        for (int j = 0; j < LANES; j++) done_edge[j] = -1;
-        for (int j = 0; j < LANES; j++) for (int w = 0; w < WORDS; w++) buffer[j][w] = next_random();
+        if (in_flight[top_gen]) fail($sformatf("the top sent generation %0d while it was still in flight", top_gen));
+
+        // Stale bytes are left in the shared buffer entries while another
+        // command is in flight, as the top's buffer leaves them.
+        if (flight_count() == 0)
+          for (int j = 0; j < LANES; j++) for (int w = 0; w < WORDS; w++) buffer[j][w] = next_random();
+        predict(command, top_gen);
+        command_pending         = 1'b0;
+        flight_command[top_gen] = command;
+        in_flight[top_gen]      = 1'b1;
+        slot_taken[top_gen]     = 1'b1;
+        accept_at[top_gen]      = cycle + 1;
+        injected[top_gen]       = 0;
+        inject_limit[top_gen]   = below(3 * QUEUE_DEPTH);
+        for (int j = 0; j < LANES; j++) done_at[top_gen][j] = -1;
+        last_accept = cycle + 1;
+        top_gen     = !top_gen;
       end
     end else begin
       seq_cmd_vd  = REG_W'(below(REGISTERS));
       seq_cmd_vl  = VL_W'(next_random());
     end
-    if (command_running && cycle >= accept_edge && injected < inject_limit && chance(20)) inject_request();
+
+    // Requests from destinations elsewhere, older command first
+    for (int index = 0; index < 2; index++) begin
+      bit gen;
+      gen = 1'(int'(top_gen) + index);
+      if (in_flight[gen] && cycle >= accept_at[gen] && injected[gen] < inject_limit[gen]) begin
+        if (chance(20)) inject_request(gen);
+        break;
+      end
+    end
 
     if (traffic_on) make_traffic();
     drive_operands(rd_ready, wr_ready, lsu_ready);
@@ -751,6 +849,9 @@ module vxb_pair_tb;
         request = req_payload[j*XBAR_REQ_W +: XBAR_REQ_W];
         owner = local_lane(int'(request.lane));
         if (request_held[j] == 0) fail($sformatf("lane %0d sent a request without a credit", global_lane(j)));
+        if (!in_flight[request.gen])
+          fail($sformatf("lane %0d sent a request of generation %0d, which has no command", global_lane(j),
+                         request.gen));
         request_held[j]--;
         item.request = request;
         item.source  = j;
@@ -770,7 +871,10 @@ module vxb_pair_tb;
         response = rsp_payload[j*XBAR_RSP_W +: XBAR_RSP_W];
         dest = local_lane(int'(response.lane));
         if (response_held[j] == 0) fail($sformatf("lane %0d sent a response without a credit", global_lane(j)));
-        if ((response.data & ~width_mask(command.sew)) != '0)
+        if (!in_flight[response.gen])
+          fail($sformatf("lane %0d sent a response of generation %0d, which has no command", global_lane(j),
+                         response.gen));
+        else if ((response.data & ~width_mask(flight_command[response.gen].sew)) != '0)
           fail($sformatf("lane %0d sent an element with upper bits set: %h", global_lane(j), response.data));
         response_held[j]--;
         if (dest >= 0) begin
@@ -781,10 +885,10 @@ module vxb_pair_tb;
           arrivals[lane_slot(dest)].push_back(arrival);
         end else begin
           int key;
-          key = 256 * int'(response.lane) + 8 * int'(response.dest_word) + int'(response.dest_offset);
+          key = outside_key(response.gen, int'(response.lane), int'(response.dest_word), int'(response.dest_offset));
           if (!outside_expect.exists(key)) begin
-            fail($sformatf("lane %0d answered a request that the top did not send (lane %0d word %0d offset %0d)",
-                           global_lane(j), response.lane, response.dest_word, response.dest_offset));
+            fail($sformatf("lane %0d answered a request that the top did not send (gen %0d lane %0d word %0d offset %0d)",
+                           global_lane(j), response.gen, response.lane, response.dest_word, response.dest_offset));
           end else begin
             if (response.data !== outside_expect[key])
               fail($sformatf("lane %0d returned %h for lane %0d, expected %h", global_lane(j), response.data,
@@ -793,34 +897,6 @@ module vxb_pair_tb;
           end
           response_owed[j]++;
         end
-      end
-    end
-
-    // Completion: one pulse per lane, and seq_cmd_ready low from the
-    // acceptance edge to the edge after the later pulse
-    for (int j = 0; j < LANES; j++) begin
-      if (done[j]) begin
-        if (!command_running || cycle < accept_edge || done_edge[j] >= 0)
-          fail($sformatf("lane %0d raised seq_done with no command of its own running", global_lane(j)));
-        done_edge[j] = cycle;
-        if (lane_elements(global_lane(j), command.vl) == 0 && cycle != accept_edge + 1)
-          fail($sformatf("lane %0d without elements raised seq_done %0d edges after acceptance",
-                         global_lane(j), cycle - accept_edge));
-      end
-    end
-    if (command_running && accept_edge >= 0 && cycle >= accept_edge) begin
-      bit both;
-      int last;
-      both = (done_edge[0] >= 0 && done_edge[1] >= 0);
-      last = (done_edge[0] > done_edge[1]) ? done_edge[0] : done_edge[1];
-      if (cmd_ready && !(both && cycle > last))
-        fail("seq_cmd_ready rose before the edge after the later seq_done");
-      if (!cmd_ready && both && cycle > last)
-        fail("seq_cmd_ready did not rise at the edge after the later seq_done");
-      if (cycle > accept_edge + COMMAND_CYCLES) begin
-        fail("the command did not complete");
-        $display("BENCH FAIL");
-        $finish;
       end
     end
   endtask
@@ -934,7 +1010,7 @@ module vxb_pair_tb;
     int start = cycle;
     forever begin
       bit busy;
-      busy = command_pending || command_running || credits_due >= 0;
+      busy = command_pending || flight_count() != 0 || credits_due >= 0;
       for (int j = 0; j < LANES; j++) begin
         busy |= write_queue[lane_slot(j)].size() != 0 || lsu_queue[lane_slot(j)].size() != 0;
         busy |= lsu_expect[lane_slot(j)].size() != 0;
@@ -1071,24 +1147,54 @@ module vxb_pair_tb;
   function automatic void start(gather_t g);
     command         = g;
     command_pending = 1'b1;
-    injected        = 0;
-    inject_limit    = below(3 * QUEUE_DEPTH);
-    predict(g);
   endfunction
 
-  // Wait for completion, then read vd back through read port 0
-  task automatic finish(gather_t g);
+  function automatic bit reads_register(gather_t g, int vreg);
+    return vreg == g.vs2 || vreg == g.vs1 || (g.ei16 && g.sew == 0 && vreg == g.vs1 + 1);
+  endfunction
+
+  // Neither writes a register that the other reads or writes
+  function automatic bit independent(gather_t older, gather_t newer);
+    return newer.vd != older.vd && !reads_register(older, newer.vd) && !reads_register(newer, older.vd);
+  endfunction
+
+  task automatic wait_taken();
     int start_cycle = cycle;
-    while (command_pending || command_running) begin
-      if (command_running && done_edge[0] >= 0 && done_edge[1] >= 0 && outside_expect.size() == 0 &&
-          injected >= inject_limit) begin
-        bit drained;
-        drained = outside_queue.size() == 0;
-        for (int j = 0; j < LANES; j++)
-          drained &= owner_queue[lane_slot(j)].size() == 0 && arrivals[lane_slot(j)].size() == 0 &&
-                     word_queue[lane_slot(j)].size() == 0;
-        if (drained) command_running = 1'b0;
+    while (command_pending) begin
+      if (cycle > start_cycle + COMMAND_CYCLES) begin
+        fail("the partition did not take the command");
+        $display("BENCH FAIL");
+        $finish;
       end
+      @(negedge clk_core);
+    end
+  endtask
+
+  // Nothing of the generation is left at the top
+  function automatic bit gen_drained(bit gen);
+    foreach (outside_expect[key]) if (key / 2048 == int'(gen)) return 1'b0;
+    foreach (outside_queue[index]) if (outside_queue[index].request.gen == gen) return 1'b0;
+    for (int j = 0; j < LANES; j++) begin
+      for (int index = 0; index < owner_queue[lane_slot(j)].size(); index++)
+        if (owner_queue[lane_slot(j)][index].request.gen == gen) return 1'b0;
+      for (int index = 0; index < arrivals[lane_slot(j)].size(); index++)
+        if (arrivals[lane_slot(j)][index].response.gen == gen) return 1'b0;
+      for (int index = 0; index < word_queue[lane_slot(j)].size(); index++)
+        if (word_queue[lane_slot(j)][index].gen == gen) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  int readback [$];
+
+  // Handover: both lanes have reported the command and every element of
+  // it has reached its destination, so the generation can be sent again
+  task automatic hand_over(bit gen);
+    int      start_cycle = cycle;
+    gather_t g           = flight_command[gen];
+    while (in_flight[gen]) begin
+      if (done_at[gen][0] >= 0 && done_at[gen][1] >= 0 && injected[gen] >= inject_limit[gen] && gen_drained(gen))
+        break;
       if (cycle > start_cycle + COMMAND_CYCLES + 100) begin
         fail("the gather did not finish");
         $display("BENCH FAIL");
@@ -1096,17 +1202,36 @@ module vxb_pair_tb;
       end
       @(negedge clk_core);
     end
+    if (!in_flight[gen]) return;
+    in_flight[gen] = 1'b0;
+    for (int j = 0; j < LANES; j++)
+      for (int w = 0; w < WORDS; w++) registers[global_lane(j)][g.vd][w] = expected_vd[gen][j][w];
+    readback.push_back(g.vd);
+    $display("gather vd=%0d vs1=%0d vs2=%0d sew=%0d vl=%0d vta=%0d ei16=%0d gen=%0d done at %0d and %0d after %0d",
+             g.vd, g.vs1, g.vs2, g.sew, g.vl, g.vta, g.ei16, gen, done_at[gen][0] - accept_at[gen],
+             done_at[gen][1] - accept_at[gen], accept_at[gen]);
+  endtask
+
+  // Hand over what is in flight, oldest first, then read every vd back
+  // through read port 0
+  task automatic finish();
+    wait_taken();
+    for (int index = 0; index < 2; index++) begin
+      bit gen;
+      gen = 1'(int'(top_gen) + index);
+      hand_over(gen);
+    end
     traffic_on = 1'b0;
     wait_idle();
-    for (int j = 0; j < LANES; j++)
-      for (int w = 0; w < WORDS; w++) registers[global_lane(j)][g.vd][w] = expected_vd[j][w];
-    for (int j = 0; j < LANES; j++)
-      for (int w = 0; w < WORDS; w++) queue_read(j, 0, g.vd, w);
+    while (readback.size() != 0) begin
+      int vreg;
+      vreg = readback.pop_front();
+      if (!lost[vreg])
+        for (int j = 0; j < LANES; j++)
+          for (int w = 0; w < WORDS; w++) queue_read(j, 0, vreg, w);
+    end
     wait_idle();
     check_credits_home();
-    $display("gather vd=%0d vs1=%0d vs2=%0d sew=%0d vl=%0d vta=%0d ei16=%0d done at %0d and %0d after %0d",
-             g.vd, g.vs1, g.vs2, g.sew, g.vl, g.vta, g.ei16, done_edge[0] - accept_edge,
-             done_edge[1] - accept_edge, accept_edge);
   endtask
 
   task automatic run_gathers(int count);
@@ -1115,26 +1240,64 @@ module vxb_pair_tb;
       prepare(g);
       start(g);
       traffic_on = 1'b1;
-      finish(g);
+      finish();
     end
   endtask
 
+  // Each gather independent of the one before, sent while that one runs.
+  // The second is short, so that lanes without elements report behind the
+  // older command, and a third command waits for the first one's handover.
+  task automatic run_overlapped(int count);
+    gather_t stream [$];
+    for (int index = 0; index < count; index++) begin
+      gather_t g;
+      do begin
+        g = draw_gather();
+        if (index == 1) g.vl = 1 + below(NUM_LANES);
+      end while (index > 0 && !independent(stream[index - 1], g));
+      stream.push_back(g);
+    end
+    foreach (stream[index]) prepare(stream[index]);
+    traffic_on = 1'b1;
+    foreach (stream[index]) begin
+      if (flight_count() == 2) hand_over(top_gen);
+      start(stream[index]);
+      wait_taken();
+      if (index + 1 < count) wait_cycles(below(24));
+    end
+    finish();
+  endtask
+
   // A gather cut by a reset of the partition alone, with a second gather,
-  // an arithmetic read and a load-store read held on the ports through it
-  task automatic cut_by_pair_reset(int after, int hold, int delay);
+  // an arithmetic read and a load-store read held on the ports through it.
+  // With overlap, an independent gather is in flight beside the first.
+  task automatic cut_by_pair_reset(int after, int hold, int delay, bit overlap);
     gather_t first  = draw_gather();
+    gather_t middle;
     gather_t second;
+    do middle = draw_gather();
+    while (!independent(first, middle));
     do second = draw_gather();
-    while (second.vd == first.vd || second.vs1 == first.vd || second.vs1 + 1 == first.vd || second.vs2 == first.vd);
+    while (second.vd == first.vd || reads_register(second, first.vd) ||
+           (overlap && (second.vd == middle.vd || reads_register(second, middle.vd))));
     prepare(first);
+    if (overlap) prepare(middle);
     prepare(second);
     start(first);
     traffic_on = 1'b1;
+    if (overlap) begin
+      wait_taken();
+      wait_cycles(below(8));
+      start(middle);
+      wait_taken();
+    end
     wait_cycles(after);
     traffic_on = 1'b0;
     pair_reset(hold, delay);
-    if (command_running) fail("the top did not see the partition's reset");
+    if (flight_count() != 0) fail("the top did not see the partition's reset");
     lost[first.vd] = 1'b1;
+    if (overlap) lost[middle.vd] = 1'b1;
+    readback.delete();
     for (int j = 0; j < LANES; j++) begin
       read_queue[port_slot(j, 1)].delete();
       read_queue[port_slot(j, 2)].delete();
@@ -1148,9 +1311,9 @@ module vxb_pair_tb;
       lsu_queue[lane_slot(1)].push_back(item);
     end
     start(second);
-    finish(second);
-    if (accept_edge != core_release + 4) fail($sformatf("command held through the reset taken at R%0d",
-                                                        accept_edge - core_release));
+    finish();
+    if (last_accept != core_release + 4) fail($sformatf("command held through the reset taken at R%0d",
+                                                        last_accept - core_release));
   endtask
 
   // --------------------------------------------------------------------------
@@ -1166,7 +1329,10 @@ module vxb_pair_tb;
     void'(next_random());
     pair_id       = 2'(pair);
     ring_phase_ns = 0.3 + 0.41 * (seed % 7);
-    for (int j = 0; j < LANES; j++) done_edge[j] = -1;
+    for (int gen = 0; gen < 2; gen++) begin
+      accept_at[gen] = -1;
+      for (int j = 0; j < LANES; j++) done_at[gen][j] = -1;
+    end
     $display("run pair seed=%0d pair=%0d period_ns=%0.3f", seed, pair, period_ns);
 
     fork
@@ -1197,10 +1363,14 @@ module vxb_pair_tb;
     run_gathers(1);
 
     // The partition alone, in mid-gather and in its first cycles
-    cut_by_pair_reset(40, 2, 16);
-    cut_by_pair_reset(5 + below(200), 1 + below(6), below(30));
-    cut_by_pair_reset(3, 3, 0);
+    cut_by_pair_reset(40, 2, 16, 1'b0);
+    cut_by_pair_reset(5 + below(200), 1 + below(6), below(30), 1'b0);
+    cut_by_pair_reset(3, 3, 0, 1'b0);
+    cut_by_pair_reset(10, 2, below(8), 1'b1);
     run_gathers(1);
+
+    // Two commands in flight, each behind an independent one
+    run_overlapped(6);
 
     // Ring reset while a gather runs, with a packet held through it
     begin
@@ -1213,7 +1383,7 @@ module vxb_pair_tb;
       wait_cycles(30);
       ring_reset(2 + below(3));
       queue_ring_packets(6);
-      finish(g);
+      finish();
     end
 
     // Every register that no reset cut is as written
