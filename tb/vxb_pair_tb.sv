@@ -350,7 +350,9 @@ module vxb_pair_tb;
       end
       if (lsu_queue[lane_slot(j)].size() == 0 && chance(10)) begin
         access_t item;
-        item.addr = address(TRAFFIC_FIRST + below(REGISTERS - TRAFFIC_FIRST), below(WORDS));
+        int      vreg;
+        vreg      = TRAFFIC_FIRST + below(REGISTERS - TRAFFIC_FIRST);
+        item.addr = address(vreg, below(WORDS));
         lsu_queue[lane_slot(j)].push_back(item);
       end
     end
@@ -973,9 +975,10 @@ module vxb_pair_tb;
   function automatic void queue_ring_packets(int count);
     for (int index = 0; index < count; index++) begin
       packet_t packet;
-      packet.write = chance(30);
-      packet.addr  = {chance(60) ? 3'(pair) : 3'(below(8)), chance(70) ? 5'(below(2)) : 5'(below(32))};
-      packet.data  = RING_DATA_W'(below(2));
+      packet.write      = chance(30);
+      packet.addr[7:5]  = chance(60) ? 3'(pair) : 3'(below(8));
+      packet.addr[4:0]  = chance(70) ? 5'(below(2)) : 5'(below(32));
+      packet.data       = RING_DATA_W'(below(2));
       ring_queue.push_back(packet);
     end
   endfunction
@@ -1236,7 +1239,8 @@ module vxb_pair_tb;
 
   task automatic run_gathers(int count);
     repeat (count) begin
-      gather_t g = draw_gather();
+      gather_t g;
+      g = draw_gather();
       prepare(g);
       start(g);
       traffic_on = 1'b1;
@@ -1245,15 +1249,16 @@ module vxb_pair_tb;
   endtask
 
   // Each gather independent of the one before, sent while that one runs.
-  // The second is short, so that lanes without elements report behind the
-  // older command, and a third command waits for the first one's handover.
+  // The second leaves the pair's upper lane without elements, so that it
+  // reports behind the older command, and a third command waits for the
+  // first one's handover.
   task automatic run_overlapped(int count);
     gather_t stream [$];
     for (int index = 0; index < count; index++) begin
       gather_t g;
       do begin
         g = draw_gather();
-        if (index == 1) g.vl = 1 + below(NUM_LANES);
+        if (index == 1) g.vl = 1 + below(global_lane(LANES - 1));
       end while (index > 0 && !independent(stream[index - 1], g));
       stream.push_back(g);
     end
@@ -1272,9 +1277,10 @@ module vxb_pair_tb;
   // an arithmetic read and a load-store read held on the ports through it.
   // With overlap, an independent gather is in flight beside the first.
   task automatic cut_by_pair_reset(int after, int hold, int delay, bit overlap);
-    gather_t first  = draw_gather();
+    gather_t first;
     gather_t middle;
     gather_t second;
+    first = draw_gather();
     do middle = draw_gather();
     while (!independent(first, middle));
     do second = draw_gather();
@@ -1322,6 +1328,9 @@ module vxb_pair_tb;
 
   initial begin
     real ring_phase_ns;
+    int  after;
+    int  hold;
+    int  delay;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("pair=%d", pair));
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -1363,10 +1372,18 @@ module vxb_pair_tb;
     run_gathers(1);
 
     // The partition alone, in mid-gather and in its first cycles
+    // Each draw is a statement of its own, so that both simulators take the
+    // random numbers in the same order.
+    // Arguments are drawn one statement at a time, because the two
+    // simulators evaluate a call's arguments in different orders.
     cut_by_pair_reset(40, 2, 16, 1'b0);
-    cut_by_pair_reset(5 + below(200), 1 + below(6), below(30), 1'b0);
+    after = 5 + below(200);
+    hold  = 1 + below(6);
+    delay = below(30);
+    cut_by_pair_reset(after, hold, delay, 1'b0);
     cut_by_pair_reset(3, 3, 0, 1'b0);
-    cut_by_pair_reset(10, 2, below(8), 1'b1);
+    delay = below(8);
+    cut_by_pair_reset(10, 2, delay, 1'b1);
     run_gathers(1);
 
     // Two commands in flight, each behind an independent one
