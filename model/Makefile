@@ -103,25 +103,43 @@ faults: $(GATHER_MODEL)
 # Link protocol models
 # ----------------------------------------------------------------------------
 
-RUMUR        ?= rumur
-MURPHI_CC    ?= gcc
-MURPHI_DIR   := $(BUILD_DIR)/murphi
-MURPHI_LIMIT ?= 300
-MODELS       := link_messages link_pipeline
+RUMUR          ?= rumur
+MURPHI_CC      ?= gcc
+MURPHI_DIR     := $(BUILD_DIR)/murphi
+MURPHI_LIMIT   ?= 300
+MURPHI_THREADS ?= 4
+MURPHI_JOBS    ?= 4
+MODELS         := link_messages link_pipeline
+RUNS           := $(foreach model,$(MODELS),$(model) $(model)_serial)
 
-# First error of a verifier log: an error trace or a violated liveness property
+# The serial run of a model takes reshuffles and one command at a time
+SERIAL_EDIT := -e 's/^\(  RESHUFFLES *: \)false;/\1true;/' -e 's/^\(  OVERLAP *: \)true;/\1false;/'
+
+# First error of a verifier log: an error trace, a violated liveness property
+# or a cover that was not hit
 murphi_reason = sed -n -e '/error trace for the error/{n;n;s/^[[:space:]]*//;p;q;}' \
-  -e '/liveness property .* violated/{s/^[[:space:]]*//;s/:$$//;p;q;}' $(1)
+  -e '/liveness property .* violated/{s/^[[:space:]]*//;s/:$$//;p;q;}' \
+  -e '/cover .* not hit/{s/^[[:space:]]*//;p;q;}' $(1)
 
-$(MURPHI_DIR)/%: %.m
+$(MURPHI_DIR)/%_serial.m: %.m
 	mkdir -p $(MURPHI_DIR)
-	$(RUMUR) --quiet --threads 2 --output $@.c $<
+	sed $(SERIAL_EDIT) $< > $@
+	grep -q '^  OVERLAP *: false;' $@ && grep -q '^  RESHUFFLES *: true;' $@
+
+$(MURPHI_DIR)/%.m: %.m
+	mkdir -p $(MURPHI_DIR)
+	cp $< $@
+
+$(MURPHI_DIR)/%: $(MURPHI_DIR)/%.m
+	$(RUMUR) --quiet --threads $(MURPHI_THREADS) --output $@.c $<
 	$(MURPHI_CC) -O2 -mcx16 -o $@ $@.c -lpthread
 
-# A time-out, an error or a missing verdict fails
-murphi: $(addprefix $(MURPHI_DIR)/,$(MODELS))
+.PRECIOUS: $(MURPHI_DIR)/%.m
+
+# A time-out, an error, a missed cover or a missing verdict fails
+murphi: $(addprefix $(MURPHI_DIR)/,$(RUNS))
 	@status=0; \
-	for model in $(MODELS); do \
+	for model in $(RUNS); do \
 	  start=$$(date +%s); \
 	  timeout $(MURPHI_LIMIT) $(MURPHI_DIR)/$$model > $(MURPHI_DIR)/$$model.txt 2>&1; \
 	  code=$$?; \
@@ -137,37 +155,64 @@ murphi: $(addprefix $(MURPHI_DIR)/,$(MODELS))
 	done; \
 	exit $$status
 
-# Each mutant must be rejected; an edit that does not apply fails too
+# Each mutant must be rejected; an edit that does not apply fails too. A
+# mutant of a reshuffle rule is taken from the serial run of its model.
 murphi-faults:
-	@mkdir -p $(MURPHI_DIR); \
-	status=0; \
+	@mkdir -p $(MURPHI_DIR)/faults; \
+	dir=$(MURPHI_DIR)/faults; \
+	rm -f $$dir/*.verdict; \
 	mutant() { \
-	  name=$$1; model=$$2; \
-	  sed "$$3" $$model.m > $(MURPHI_DIR)/$$name.m; \
-	  if cmp -s $$model.m $(MURPHI_DIR)/$$name.m; then echo "murphi-faults: $$name did not apply"; status=1; return; fi; \
-	  $(RUMUR) --quiet --threads 2 --output $(MURPHI_DIR)/$$name.c $(MURPHI_DIR)/$$name.m && \
-	  $(MURPHI_CC) -O2 -mcx16 -o $(MURPHI_DIR)/$$name $(MURPHI_DIR)/$$name.c -lpthread || { status=1; return; }; \
-	  timeout $(MURPHI_LIMIT) $(MURPHI_DIR)/$$name > $(MURPHI_DIR)/$$name.txt 2>&1; code=$$?; \
-	  if [ $$code -eq 1 ] && grep -q 'error(s) found' $(MURPHI_DIR)/$$name.txt; then \
-	    echo "murphi-faults: $$name rejected: $$($(call murphi_reason,$(MURPHI_DIR)/$$name.txt))"; \
+	  name=$$1; model=$$2; edit=$$3; run=$$4; \
+	  if [ "$$run" = serial ]; then sed $(SERIAL_EDIT) $$model.m > $$dir/$$name.base.m; else cp $$model.m $$dir/$$name.base.m; fi; \
+	  sed "$$edit" $$dir/$$name.base.m > $$dir/$$name.m; \
+	  if cmp -s $$dir/$$name.base.m $$dir/$$name.m; then echo "murphi-faults: $$name did not apply" > $$dir/$$name.verdict; return; fi; \
+	  if ! { $(RUMUR) --quiet --threads 1 --output $$dir/$$name.c $$dir/$$name.m && \
+	         $(MURPHI_CC) -O2 -mcx16 -o $$dir/$$name $$dir/$$name.c -lpthread; }; then \
+	    echo "murphi-faults: $$name did not build" > $$dir/$$name.verdict; return; fi; \
+	  timeout $(MURPHI_LIMIT) $$dir/$$name > $$dir/$$name.txt 2>&1; code=$$?; \
+	  if [ $$code -eq 1 ] && grep -q 'error(s) found' $$dir/$$name.txt; then \
+	    echo "murphi-faults: $$name rejected: $$($(call murphi_reason,$$dir/$$name.txt))" > $$dir/$$name.verdict; \
 	  else \
-	    echo "murphi-faults: $$name NOT rejected (exit $$code)"; status=1; \
+	    echo "murphi-faults: $$name NOT rejected (exit $$code)" > $$dir/$$name.verdict; \
 	  fi; \
 	}; \
-	mutant no_peer_rule link_messages 's/^  PEER_RULE      : true;/  PEER_RULE      : false;/'; \
-	mutant no_queue_credit link_messages 's/^  queue_credit\[owner\] := queue_credit\[owner\] - 1;//'; \
-	mutant no_buffer_write link_pipeline 's/^        top.buffer\[d\]\[top.buffer_write\[d\].word\]\[top.buffer_write\[d\].slot\] := top.buffer_write\[d\].value;//'; \
-	mutant credits_before_alive link_pipeline 's/if p\[l\].queue_init > 0 & top_alive_in & /if p[l].queue_init > 0 \& /'; \
-	mutant chunk_resent link_messages 's/^    lane\[l\].chunk := lane\[l\].chunk + 1;//'; \
-	mutant chunk_skipped link_messages 's/lane\[l\].chunk < CHUNKS \&/lane[l].chunk < CHUNKS - 1 \&/'; \
-	mutant source_at_new_width link_messages 's/unit_position(old_width(grow), j)/unit_position(new_width(grow), j)/g'; \
-	mutant drain_own_buffer link_messages 's/!top_reset \& draining\[d\] \& /!top_reset \& (draining[d] | chunk_count[d] = CHUNKS) \& /'; \
-	mutant chunks_short link_messages 's/lane\[l\].chunk < CHUNKS \&/lane[l].chunk < CHUNKS - 1 \&/; s/chunk_count\[l\] = CHUNKS endforall/chunk_count[l] = CHUNKS - 1 endforall/'; \
-	mutant chunk_not_written link_pipeline 's/^        top.buffer\[d\]\[chunk_write\[d\].word\]\[chunk_write\[d\].slot\] := chunk_write\[d\].value;//'; \
-	mutant drain_before_full link_pipeline 's/c.chunk_count\[l\] = CHUNKS endforall/c.chunk_count[l] = CHUNKS - 1 endforall/'; \
-	mutant chunk_takes_credit link_pipeline 's/^          chunk_write\[d\] := cand_rsp\[winner\];/&\n          top.word_credit[d] := c.word_credit[d] - 1;/'; \
-	mutant drain_reversed link_pipeline 's/top.drain_fetch\[d\].number := c.drain_word\[d\];/top.drain_fetch[d].number := WORDS - 1 - c.drain_word[d];/'; \
-	mutant drain_kept_by_reset link_pipeline 's/^    top.draining\[l\] := false;/    if isundefined(top.draining[l]) then top.draining[l] := false; end;/'; \
+	names=""; \
+	launch() { \
+	  names="$$names $$1"; \
+	  while [ $$(jobs -rp | wc -l) -ge $(MURPHI_JOBS) ]; do sleep 2; done; \
+	  mutant "$$@" & \
+	}; \
+	launch no_peer_rule link_messages 's/^  PEER_RULE      : true;/  PEER_RULE      : false;/'; \
+	launch no_queue_credit link_messages 's/^  queue_credit\[owner\] := queue_credit\[owner\] - 1;//'; \
+	launch no_buffer_write link_pipeline 's/^        top.buffer\[d\]\[word\]\[top.buffer_write\[d\].slot\] := top.buffer_write\[d\].value;//'; \
+	launch credits_before_alive link_pipeline 's/if p\[l\].queue_init > 0 & top_alive_in & /if p[l].queue_init > 0 \& /'; \
+	launch chunk_resent link_messages 's/^    lane\[l\].chunk := lane\[l\].chunk + 1;//' serial; \
+	launch chunk_skipped link_messages 's/lane\[l\].chunk < CHUNKS \&/lane[l].chunk < CHUNKS - 1 \&/' serial; \
+	launch source_at_new_width link_messages 's/unit_position(old_width(grow), j)/unit_position(new_width(grow), j)/g' serial; \
+	launch drain_own_buffer link_messages 's/!top_reset \& draining\[d\] \& /!top_reset \& (draining[d] | chunk_count[d] = CHUNKS) \& /' serial; \
+	launch chunks_short link_messages 's/lane\[l\].chunk < CHUNKS \&/lane[l].chunk < CHUNKS - 1 \&/; s/chunk_count\[l\] = CHUNKS endforall/chunk_count[l] = CHUNKS - 1 endforall/' serial; \
+	launch chunk_not_written link_pipeline 's/^        top.buffer\[d\]\[chunk_write\[d\].word\]\[chunk_write\[d\].slot\] := chunk_write\[d\].value;//' serial; \
+	launch drain_before_full link_pipeline 's/c.chunk_count\[l\] = CHUNKS endforall/c.chunk_count[l] = CHUNKS - 1 endforall/' serial; \
+	launch chunk_takes_credit link_pipeline 's/^          chunk_write\[d\] := cand_rsp\[winner\];/&\n          top.word_credit[d] := c.word_credit[d] - 1;/' serial; \
+	launch drain_reversed link_pipeline 's/top.drain_fetch\[d\].number := c.drain_word\[d\];/top.drain_fetch[d].number := WORDS - 1 - c.drain_word[d];/' serial; \
+	launch drain_kept_by_reset link_pipeline 's/^    top.draining\[l\] := false;/    if isundefined(top.draining[l]) then top.draining[l] := false; end;/' serial; \
+	launch gate_dropped link_messages 's/^  return word_complete(lane\[l\].slot\[1 - g\], word);/  return true;/'; \
+	launch gate_word_behind link_messages 's/^  return word_complete(lane\[l\].slot\[1 - g\], word);/  if word = 0 then return true; end; return word_complete(lane[l].slot[1 - g], word - 1);/'; \
+	launch owner_ignores_gen link_messages 's/^    g := r.gen;/    g := lane[o].oldest;/'; \
+	launch destination_ignores_gen link_messages 's/^    g := m.gen;/    g := lane[d].oldest;/'; \
+	launch completion_out_of_order link_messages 's/!top_reset \& e < entries \& e = 0 \&/!top_reset \& e < entries \&/'; \
+	launch gen_kept_by_reset link_messages '/^procedure clear_pair/,/^end;/{/^  pair_gen := 0;/d}'; \
+	launch pipeline_gate_dropped link_pipeline 's/^  return word_complete(running, word);/  return true;/'; \
+	launch pipeline_gate_word_behind link_pipeline 's/^  return word_complete(running, word);/  if word = 0 then return true; end; return word_complete(running, word - 1);/'; \
+	launch pipeline_owner_ignores_gen link_pipeline 's/^        g := p\[l\].queue\[grant\].gen;/        g := p[l].oldest;/'; \
+	launch pipeline_destination_ignores_gen link_pipeline 's/^        g := p\[l\].words\[0\].gen;/        g := p[l].oldest;/'; \
+	launch done_out_of_order link_pipeline 's/^      g := lane\[l\].oldest;/      g := lane[l].oldest; if lane[l].slot[1 - g].active then g := 1 - g; end;/'; \
+	wait; \
+	status=0; \
+	for name in $$names; do \
+	  if [ -f $$dir/$$name.verdict ]; then cat $$dir/$$name.verdict; else echo "murphi-faults: $$name gave no verdict"; status=1; fi; \
+	done; \
+	if grep -q -v ' rejected: ' $$dir/*.verdict; then status=1; fi; \
 	exit $$status
 
 clean:
