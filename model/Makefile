@@ -156,31 +156,27 @@ murphi: $(addprefix $(MURPHI_DIR)/,$(RUNS))
 	exit $$status
 
 # Each mutant must be rejected; an edit that does not apply fails too. A
-# mutant of a reshuffle rule is taken from the serial run of its model.
+# mutant of a reshuffle rule is taken from the serial run of its model. The
+# verifiers are built in parallel and run one at a time on all threads,
+# because an error deep in the search takes as long as a full run.
 murphi-faults:
 	@mkdir -p $(MURPHI_DIR)/faults; \
 	dir=$(MURPHI_DIR)/faults; \
 	rm -f $$dir/*.verdict; \
-	mutant() { \
+	build() { \
 	  name=$$1; model=$$2; edit=$$3; run=$$4; \
 	  if [ "$$run" = serial ]; then sed $(SERIAL_EDIT) $$model.m > $$dir/$$name.base.m; else cp $$model.m $$dir/$$name.base.m; fi; \
 	  sed "$$edit" $$dir/$$name.base.m > $$dir/$$name.m; \
 	  if cmp -s $$dir/$$name.base.m $$dir/$$name.m; then echo "murphi-faults: $$name did not apply" > $$dir/$$name.verdict; return; fi; \
-	  if ! { $(RUMUR) --quiet --threads 1 --output $$dir/$$name.c $$dir/$$name.m && \
+	  if ! { $(RUMUR) --quiet --threads $(MURPHI_THREADS) --output $$dir/$$name.c $$dir/$$name.m && \
 	         $(MURPHI_CC) -O2 -mcx16 -o $$dir/$$name $$dir/$$name.c -lpthread; }; then \
-	    echo "murphi-faults: $$name did not build" > $$dir/$$name.verdict; return; fi; \
-	  timeout $(MURPHI_LIMIT) $$dir/$$name > $$dir/$$name.txt 2>&1; code=$$?; \
-	  if [ $$code -eq 1 ] && grep -q 'error(s) found' $$dir/$$name.txt; then \
-	    echo "murphi-faults: $$name rejected: $$($(call murphi_reason,$$dir/$$name.txt))" > $$dir/$$name.verdict; \
-	  else \
-	    echo "murphi-faults: $$name NOT rejected (exit $$code)" > $$dir/$$name.verdict; \
-	  fi; \
+	    echo "murphi-faults: $$name did not build" > $$dir/$$name.verdict; fi; \
 	}; \
 	names=""; \
 	launch() { \
 	  names="$$names $$1"; \
 	  while [ $$(jobs -rp | wc -l) -ge $(MURPHI_JOBS) ]; do sleep 2; done; \
-	  mutant "$$@" & \
+	  build "$$@" & \
 	}; \
 	launch no_peer_rule link_messages 's/^  PEER_RULE      : true;/  PEER_RULE      : false;/'; \
 	launch no_queue_credit link_messages 's/^  queue_credit\[owner\] := queue_credit\[owner\] - 1;//'; \
@@ -210,7 +206,15 @@ murphi-faults:
 	wait; \
 	status=0; \
 	for name in $$names; do \
-	  if [ -f $$dir/$$name.verdict ]; then cat $$dir/$$name.verdict; else echo "murphi-faults: $$name gave no verdict"; status=1; fi; \
+	  if [ ! -f $$dir/$$name.verdict ]; then \
+	    timeout $(MURPHI_LIMIT) $$dir/$$name > $$dir/$$name.txt 2>&1; code=$$?; \
+	    if [ $$code -eq 1 ] && grep -q 'error(s) found' $$dir/$$name.txt; then \
+	      echo "murphi-faults: $$name rejected: $$($(call murphi_reason,$$dir/$$name.txt))" > $$dir/$$name.verdict; \
+	    else \
+	      echo "murphi-faults: $$name NOT rejected (exit $$code)" > $$dir/$$name.verdict; \
+	    fi; \
+	  fi; \
+	  cat $$dir/$$name.verdict; \
 	done; \
 	if grep -q -v ' rejected: ' $$dir/*.verdict; then status=1; fi; \
 	exit $$status
