@@ -109,6 +109,7 @@ MURPHI_DIR     := $(BUILD_DIR)/murphi
 MURPHI_LIMIT   ?= 300
 MURPHI_THREADS ?= 4
 MURPHI_JOBS    ?= 4
+MUTANTS        ?=
 MODELS         := link_messages link_pipeline
 RUNS           := $(foreach model,$(MODELS),$(model) $(model)_serial)
 
@@ -156,7 +157,8 @@ murphi: $(addprefix $(MURPHI_DIR)/,$(RUNS))
 	exit $$status
 
 # Each mutant must be rejected; an edit that does not apply fails too. A
-# mutant of a reshuffle rule is taken from the serial run of its model. The
+# mutant of a reshuffle rule is taken from the serial run of its model, and
+# MUTANTS, when given, names the mutants to run. The
 # verifiers are built in parallel and run one at a time on all threads,
 # because an error deep in the search takes as long as a full run.
 murphi-faults:
@@ -174,6 +176,7 @@ murphi-faults:
 	}; \
 	names=""; \
 	launch() { \
+	  if [ -n "$(MUTANTS)" ] && ! echo " $(MUTANTS) " | grep -q " $$1 "; then return; fi; \
 	  names="$$names $$1"; \
 	  while [ $$(jobs -rp | wc -l) -ge $(MURPHI_JOBS) ]; do sleep 2; done; \
 	  build "$$@" & \
@@ -197,7 +200,7 @@ murphi-faults:
 	launch owner_ignores_gen link_messages 's/^    g := r.gen;/    g := lane[o].oldest;/'; \
 	launch destination_ignores_gen link_messages 's/^    g := m.gen;/    g := lane[d].oldest;/'; \
 	launch completion_out_of_order link_messages 's/!top_reset \& e < entries \& e = 0 \&/!top_reset \& e < entries \&/'; \
-	launch gen_kept_by_reset link_messages '/^procedure clear_pair/,/^end;/{/^  pair_gen := 0;/d}'; \
+	launch gen_kept_by_reset link_messages 's/^  pair_gen := 0;/  if isundefined(pair_gen) then pair_gen := 0; end;/'; \
 	launch pipeline_gate_dropped link_pipeline 's/^  return word_complete(running, word);/  return true;/'; \
 	launch pipeline_gate_word_behind link_pipeline 's/^  return word_complete(running, word);/  if word = 0 then return true; end; return word_complete(running, word - 1);/'; \
 	launch pipeline_owner_ignores_gen link_pipeline 's/^        g := p\[l\].queue\[grant\].gen;/        g := p[l].oldest;/'; \
@@ -216,7 +219,9 @@ murphi-faults:
 	  fi; \
 	  cat $$dir/$$name.verdict; \
 	done; \
-	if grep -q -v ' rejected: ' $$dir/*.verdict; then status=1; fi; \
+	for name in $$names; do \
+	  if grep -q -v ' rejected: ' $$dir/$$name.verdict; then status=1; fi; \
+	done; \
 	exit $$status
 
 clean:
