@@ -1637,83 +1637,130 @@ the Cycle Model*.
 Both Murphi models have two lanes in one partition, a request queue of two
 entries per owner and one credit on every other link. Every lane is a
 source, an owner and a destination, and vd has two words of two units in
-each lane. A command is a gather or a reshuffle, and commands run one after
-another. A gather places both elements of a lane in word 0 (SEW 32), so that
-their response buffer entry is written twice. A reshuffle converts vd
-between a layout of one unit an element and one of two units, in either
-direction and in chunks of one unit, so that every word of vd gives a unit
-to the other lane and takes one from it. The buffer is never cleared
-between commands. The message model has one ordered channel per link and
-makes every arrival, arbitration and grant a step of its own, so that all
-interleavings are explored. A core reset of both levels, and a reset of
-either level alone, may each cut in once a run. The pipeline model takes
-one rule per clock edge and holds every register of the stage table, every
-credit register and the reshuffle's chunk counts and drain registers, with
-a bank stall in one lane per cycle. Its core reset may cut in at any edge,
-and each level leaves reset one to three edges after it. The reshuffle was
-added to both models after its RTL (section 16), and the pipeline model
-follows the RTL's registers for it.
+each lane. Up to two commands are in flight, the running one and the next,
+each lane has a command slot for each generation, and every request,
+response, zero element and word carries the generation bit. A gather is
+narrow (SEW 32, a lane's elements share word 0, so that their response
+buffer entry is written twice) or wide (SEW 64, one element a word, so that
+a lane with two elements uses two entries). Each generation writes its own
+vd, because two gathers in flight never share a register. A reshuffle
+converts vd between a layout of one unit an element and one of two units,
+in chunks of one unit, so that every word of vd gives a unit to the other
+lane and takes one from it. The buffer is never cleared between commands.
+
+Each model has an overlapped run, with two gathers in flight, and a serial
+run, with gathers and reshuffles one at a time, as a reshuffle runs alone.
+Both kinds of command in one run took longer than the time limit. The
+overlapped runs pair a gather of three elements with one of a single
+element (generation 0 and 1), with different tail policies. The message
+model has one ordered channel per link and makes every arrival, arbitration
+and grant a step of its own, so that all interleavings are explored. Its
+overlapped run also issues blank commands, which complete at once behind a
+running command. A core reset of both levels, and a reset of either level
+alone, may each cut in once a run, also with two gathers in flight. The
+pipeline model takes one rule per clock edge and holds every register of
+the stage table, every credit register, both command slots and the
+reshuffle's chunk counts and drain registers, with a bank stall in one
+lane per cycle. Its core reset may cut in at any edge, and each level
+leaves reset one to three edges after it.
 
 Both models check that every credit is held in exactly one place, that no
 credit or transfer finds its buffer full, that no message arrives in a
-state that does not expect it, that every element or chunk is written into
-the response buffer exactly once and ends in its own byte of vd, and that
-from every state a running command can complete and a new one be issued.
-For the reshuffle they also check that no word leaves a buffer and no word
-credit is spent while chunks are collected, that the words of a buffer
-reach vd in order, and that no word of vd is written before the edge of the
+state that does not expect it, and that a command reaches the partition
+with the generation that the top gave it. An element must find its buffer
+entry free of the other gather, which means that no word of the other
+generation that has had an index read and is not yet complete uses that
+entry. Every element or chunk must be written into the response buffer
+exactly once, each word of vd must hold its own gather's elements and tail
+when its last element is written, and completions must be reported in issue
+order, with each done pulse given to its own command. From every state a
+running command must be able to complete and a new one be issued. For the
+reshuffle they also check that no word leaves a buffer and no word credit
+is spent while chunks are collected, that the words of a buffer reach vd in
+order, and that no word of vd is written before the edge of the
 reshuffle's last source read. Between commands, after a completion or a
-reset, every stage, queue and FIFO must be empty and no buffer may hold a
-chunk count or a drain. The runs of ``make -C model murphi`` at commit
-c576ac4, on two threads, gave the results below.
+reset, every stage, queue and FIFO must be empty, no slot may be active, no
+buffer may hold a chunk count or a drain and both levels must hold the same
+generation. Covers make each overlapped run fail unless it reaches two
+gathers in one lane, the next gather reading a word that the running one
+has completed while the running one is still open, and a lane holding the
+next gather's completion. The runs of ``make -j4 -C model murphi`` at
+commit 285b3a5, on four threads, gave the results below.
 
-================  ==========  ===========  ======  ==========================
-Model             States      Rules fired  Time    Result
-================  ==========  ===========  ======  ==========================
-link_messages     3,567,440   24,897,396   173 s   No error, liveness proved
-link_pipeline     341,484     3,930,746    128 s   No error, liveness proved
-================  ==========  ===========  ======  ==========================
+=====================  ==========  ===========  ======  ==========================
+Run                    States      Rules fired  Time    Result
+=====================  ==========  ===========  ======  ==========================
+link_messages          3,636,918   25,447,275   165 s   No error, liveness proved
+link_messages_serial   3,662,836   24,991,246   179 s   No error, liveness proved
+link_pipeline          1,302,488   15,290,158   141 s   No error, no stuck state
+link_pipeline_serial   611,944     7,082,314    174 s   No error, liveness proved
+=====================  ==========  ===========  ======  ==========================
 
-Building the two verifiers takes about four minutes more. ``make -C model
-murphi-faults`` runs fourteen mutants of the models, and each was rejected,
-as listed below. The first four change gather rules and the others
-reshuffle rules.
+Building the four verifiers takes about three minutes more, side by side.
+``make -C model murphi-faults`` runs 25 mutants of the models, and each was
+rejected at commit b546bbd, as listed below, with gen_kept_by_reset run again
+alone after its first form was corrected. The first four change gather
+rules, the next ten reshuffle rules and the last eleven the overlap rules.
 
-====================  ==============================================  =====================================
-Mutant                Change                                          Rejected by
-====================  ==============================================  =====================================
-no_peer_rule          Surviving level keeps its link state            A credits conserved invariant
-no_queue_credit       Top forwards a request without a queue credit   Queue credits conserved
-no_buffer_write       Element not written into its buffer entry       Element misplaced or stale
-credits_before_alive  Partition sends credits before the top is       Queue credits conserved
-                      alive
-chunk_resent          Lane sends its first chunk again and again      Chunk delivered twice
-chunk_skipped         Lane never sends its last chunk                 Deadlock
-source_at_new_width   Owner reads the chunk where the new width       Chunk misplaced or stale
-                      places it
-drain_own_buffer      A full buffer drains while others collect       Nothing forwarded while collecting
-chunks_short          Lanes and buffers both stop one chunk short     vd written before the last source read
-chunk_not_written     Chunk not written into its buffer entry         Chunk misplaced or stale
-drain_before_full     Drain starts when every buffer lacks one chunk  Chunk arrived after the drain started
-chunk_takes_credit    Chunk write takes a word credit                 Word credits conserved
-drain_reversed        Buffer drains its last entry first              Word written out of order
-drain_kept_by_reset   Core reset leaves the drain flag as it was      Link idle between commands
-====================  ==============================================  =====================================
+================================  ============================================  ========================================
+Mutant                            Change                                        Rejected by
+================================  ============================================  ========================================
+no_peer_rule                      Surviving level keeps its link state          Request stage credits conserved
+no_queue_credit                   Top forwards a request without a queue        Queue credits conserved
+                                  credit
+no_buffer_write                   Element not written into its buffer entry     Element misplaced or stale in vd
+credits_before_alive              Partition sends credits before the top is     Queue credits conserved
+                                  alive
+chunk_resent                      Lane sends its first chunk again and again    Chunk delivered twice
+chunk_skipped                     Lane never sends its last chunk               Deadlock
+source_at_new_width               Owner reads the chunk where the new width     Chunk misplaced or stale in vd
+                                  places it
+drain_own_buffer                  A full buffer drains while others collect     Nothing forwarded while collecting
+chunks_short                      Lanes and buffers both stop one chunk short   vd written before the last source read
+chunk_not_written                 Chunk not written into its buffer entry       Chunk misplaced or stale in vd
+drain_before_full                 Drain starts when every buffer lacks one      Chunk arrived after the drain started
+                                  chunk
+chunk_takes_credit                Chunk write takes a word credit               Word credits conserved
+drain_reversed                    Buffer drains its last entry first            Word written out of order
+drain_kept_by_reset               Core reset leaves the drain flag as it was    Link idle between commands
+gate_dropped                      Next gather reads any word at once            Element arrived at an entry of the other
+                                                                                gather
+gate_word_behind                  Gate of word k waits for word k - 1, word 0   Element arrived at an entry of the other
+                                  ungated                                       gather
+owner_ignores_gen                 Owner reads vs2 of its own oldest command     Element misplaced or stale in vd
+destination_ignores_gen           Destination writes a word into its oldest     Word written after its last element
+                                  command
+completion_out_of_order           Sequencer reports any entry whose lanes are   Completion out of issue order
+                                  done
+gen_kept_by_reset                 Partition keeps its generation over a reset   Link idle between commands
+pipeline_gate_dropped             Next gather reads any word at once            Element arrived at an entry of the other
+                                                                                gather
+pipeline_gate_word_behind         Gate of word k waits for word k - 1, word 0   Element arrived at an entry of the other
+                                  ungated                                       gather
+pipeline_owner_ignores_gen        Owner reads vs2 of its own oldest command     Element misplaced or stale in vd
+pipeline_destination_ignores_gen  Destination writes a word into its oldest     Word written after its last element
+                                  command
+done_out_of_order                 Lane reports the next command first while it  Done out of command order
+                                  is active
+================================  ============================================  ========================================
 
 Normal operation showed no lost, duplicated or misplaced element or chunk,
-no credit beyond its depth, no early write of vd and no deadlock, for
-gathers and reshuffles alike. The one counterexample concerns a reset of one
-level alone (section 14.3). In its first form the reshuffle's placement
-check compared the kind of a unit but not its number, and the
-source_at_new_width mutant survived it. The check was corrected before the
-runs above (*Run Record: Reshuffle in the Link Protocol Models*).
+no element in an entry of the other gather, no credit beyond its depth, no
+completion out of order, no early write of vd and no deadlock, for
+overlapped gathers, gathers and reshuffles alike. The overlap rules gave no
+counterexample. The one counterexample concerns a reset of one level alone
+(section 14.3). In its first form the reshuffle's placement check compared
+the kind of a unit but not its number, and the source_at_new_width mutant
+survived it. The check was corrected before the reshuffle runs (*Run Record:
+Reshuffle in the Link Protocol Models*). The overlap runs are recorded in
+*Run Record: Overlapped Gathers in the Link Protocol Models*.
 
 14.3 Rules taken by the models
 ------------------------------
 
 The models had to take a rule on the points below, which the specification
 had left open. The rules are part of the specification. The table also gives
-what the RTL does.
+what the RTL does. The overlap rules come before their RTL.
 
 .. list-table::
    :header-rows: 1
@@ -1764,11 +1811,39 @@ what the RTL does.
      - As the rule. The buffers forward nothing until every chunk has
        arrived, so the first write of vd comes several edges after the last
        source read (section 6.4).
+   * - A gather owns the buffer entry of destination word k in a lane from
+       its first index read of that word to the write of the word's last
+       element to vd. The per-word gate keeps the two generations apart, so
+       no retry path is needed.
+     - Not written yet.
+   * - A zero element carries the generation, because it is written into
+       its buffer entry like any other element.
+     - Not written yet.
+   * - The next gather's tail read needs no gate, because it reads the next
+       gather's own vd, which the running gather does not write.
+     - Not written yet.
+   * - A lane reports at most one completion a cycle, in command order, and
+       holds the next gather's completion while the running one is open.
+       The done pulse carries no generation. The sequencer gives each pulse
+       to the oldest command that the lane has not reported.
+     - Not written yet.
+   * - A command that completes at once takes no generation and is reported
+       after the running command.
+     - Not written yet.
 
 Both levels leave reset through their own synchronizers, so their releases
 can fall on different edges. The pipeline model checked skews of up to two
 edges, and the credits_before_alive mutant shows that at two edges a credit
 sent before the peer's alive signal is lost.
+
+Because lanes report in order, the sequencer can never hold every lane's
+completion of the next gather before the running one's, and its own
+issue-order rule matters only for a command that completes at once. The
+gate of the pipeline model opens at the edge after the running word's last
+vd write. By the stage table it has slack, because the next gather's first
+element reaches the entry at least seven edges after its index read, while
+the running word's last entry read comes one edge after its last element.
+No mutant of the gate's timing was run.
 
 The counterexample and the trace of the credits_before_alive mutant each
 become a test (*Gather Models*, section 2.6). The first resets the partition
@@ -1782,7 +1857,10 @@ partition. It does not show what the top's RTL does over a reset of the
 partition, because it plays the top's side itself. The second is also run
 at the top through its effect (run reset_order, section 15.1). The credit
 pulses are not seen there, but a lost credit makes the gathers after the
-release slower.
+release slower. The mutant traces of the overlap rules
+give further testbench cases (*Gather Models*, section 2.6). The
+overlap steps of the top's testbench (section 15.1) run cases of the same
+kinds.
 
 14.4 Not modelled
 -----------------
@@ -1790,18 +1868,27 @@ release slower.
 The cycle model leaves out operand and load-store traffic, the register ring,
 reset and the initial credit pulses (every counter starts full), and the
 handshake between gathers, so back-to-back gathers are not measured. It
-carries the number of each source element instead of its data. The message
-model leaves out vl = 4, whose run grew past two minutes, and holds one
-source element per owner without banks or rows. The pipeline model leaves out
-the register phases in which vs1, vs2 or vd of a gather share a bank, stalls
-of more than one bank per cycle, more than one word per lane in a gather, the
-issue and completion handshake and a reset of one level alone. Neither Murphi
-model has the ring, the load-store port or more than one reset in a run, and
-their liveness checks show that completion is reachable, not that round-robin
-arbitration is fair.
+carries the number of each source element instead of its data. Both Murphi
+models leave out vl = 2 and vl = 4 to keep the runs within the time limit,
+and hold one source element per owner without banks or rows. In the
+overlapped runs a pair of gathers in flight is always one of three elements
+and one of a single element with different tail policies, so two wide
+gathers of two words a lane and an index at or above VLMAX in the larger
+gather are not checked there. The issue port, the holding slot and the
+dependence check of the sequencer are left out. A gather issued next to a
+running one stands for an independent gather, and a dependent one is the
+same gather issued when nothing runs. The pipeline model has no blank
+command, and its overlapped run checks for stuck states but does not prove
+liveness, because the proof ran past the time limit. The pipeline model also
+leaves out the register phases in which vs1, vs2 or vd of a gather share a
+bank, stalls of more than one bank per cycle and a reset of one level alone.
+Neither Murphi model has the ring, the load-store port or more than one
+reset in a run, and their liveness checks show that completion is
+reachable, not that round-robin arbitration is fair.
 
 Both Murphi models take the reshuffle with two layout widths, chunks of the
-narrower one and two words a lane. They do not check chunks wider than the
+narrower one and two words a lane, and the message model ties each
+direction to one generation. They do not check chunks wider than the
 narrowest width, widths four or eight times apart (where four or eight lanes
 ask one owner at once), a reshuffle with t = s, or the reshuffle's counter
 event. The contents of vd are numbered again at every reshuffle, so a gather
@@ -1829,6 +1916,11 @@ taken with the model's choices.
 The pipeline model's reshuffle follows the registers of the RTL of commit
 14ed633, at the model's size: two words a lane, two layout widths and chunks
 of one unit, where the RTL has 32 words, four widths and chunks of u bits.
+The overlap rules were modelled before their RTL, so the pipeline model's
+command slots, per-word completion and done pulses follow the decisions of
+the design, not registers that exist. Its two gathers' vd registers share
+one bank, where the RTL gives each register its own banks. The RTL must
+either match the rules of section 14.3 or the models must be run again.
 
 15 Verification
 ===============
