@@ -1685,7 +1685,7 @@ generation. Covers make each overlapped run fail unless it reaches two
 gathers in one lane, the next gather reading a word that the running one
 has completed while the running one is still open, and a lane holding the
 next gather's completion. The runs of ``make -j4 -C model murphi`` at
-commit 285b3a5, on four threads, gave the results below.
+commit 9fb462a, on four threads, gave the results below.
 
 =====================  ==========  ===========  ======  ==========================
 Run                    States      Rules fired  Time    Result
@@ -1698,7 +1698,7 @@ link_pipeline_serial   611,944     7,082,314    174 s   No error, liveness prove
 
 Building the four verifiers takes about three minutes more, side by side.
 ``make -C model murphi-faults`` runs 25 mutants of the models, and each was
-rejected at commit b546bbd, as listed below, with gen_kept_by_reset run again
+rejected at commit 58ceaec, as listed below, with gen_kept_by_reset run again
 alone after its first form was corrected. The first four change gather
 rules, the next ten reshuffle rules and the last eleven the overlap rules.
 

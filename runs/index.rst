@@ -63,7 +63,7 @@ Record                      Level           Commit    Stage        WNS (ps)  TNS
 `port_budgets`_             vxb_lane_pair   f80f700   sign-off     +8.2      0.0       +5.1       \-        \-     \-
 `port_budgets`_             vxb_top         f80f700   sign-off     -6.6      -6.6      +7.5       \-        \-     \-
 `eco_layout`_               vxb_lane_pair   79b2e86   ECO route    +60.1     0.0       +6.8       \-        0      8,739
-`model_overlap`_            link protocol   285b3a5   Murphi       \-        \-        \-         \-        \-     \-
+`model_overlap`_            link protocol   9fb462a   Murphi       \-        \-        \-         \-        \-     \-
 ==========================  ==============  ========  ===========  ========  ========  =========  ========  =====  ===========
 
 Area is the cell and macro area of the level: after the stage named for

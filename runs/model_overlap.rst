@@ -19,7 +19,7 @@ Models, section 2).
 2 Runs
 ======
 
-The models of commit 285b3a5 were run on that commit. ``make -j4 -C model
+The models of commit 9fb462a were run on that commit. ``make -j4 -C model
 murphi`` built the four verifiers with rumur and gcc (-O2 -mcx16), four at
 a time, and ran them one after another on four threads each. It took 14
 minutes 4 seconds, of which about three went to compiling the four
@@ -41,7 +41,7 @@ message model's log::
 In the pipeline model the first, second and fourth were hit 531,438,
 59,844 and 319,946 times. In the serial runs the covers hold trivially.
 
-``make -C model murphi-faults`` at commit b546bbd then built the 25
+``make -C model murphi-faults`` at commit 58ceaec then built the 25
 mutants four at a time with one compiler each, and ran each verifier alone
 on four threads. It took 27 minutes 21 seconds and exited 0::
 
@@ -83,7 +83,7 @@ after its first ten verdicts.
 gen_kept_by_reset was rejected for the wrong reason. Its first form deleted
 the clearing of the partition's generation, which also left it undefined at
 power-on, so the verifier stopped on an undefined read before any reset. The
-mutant now keeps the generation only once it is defined. At commit f6ad6f3,
+mutant now keeps the generation only once it is defined. At commit 460526c,
 ``make -C model murphi-faults MUTANTS=gen_kept_by_reset`` took 3 minutes 45
 seconds::
 
