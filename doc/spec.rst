@@ -1815,21 +1815,28 @@ what the RTL does. The overlap rules come before their RTL.
        its first index read of that word to the write of the word's last
        element to vd. The per-word gate keeps the two generations apart, so
        no retry path is needed.
-     - Not written yet.
+     - As the rule. A lane counts the elements of each destination word that
+       it has read and not yet written, and the first element of word k
+       waits until the count is 0 (section 6.5).
    * - A zero element carries the generation, because it is written into
        its buffer entry like any other element.
-     - Not written yet.
+     - As the rule. The zero element buffer keeps the generation of the
+       index read that filled the slot (section 6.5).
    * - The next gather's tail read needs no gate, because it reads the next
        gather's own vd, which the running gather does not write.
-     - Not written yet.
+     - As the rule. The tail read is the first read of a command and does
+       not wait on the word counts.
    * - A lane reports at most one completion a cycle, in command order, and
        holds the next gather's completion while the running one is open.
        The done pulse carries no generation. The sequencer gives each pulse
        to the oldest command that the lane has not reported.
-     - Not written yet.
+     - As the rule. seq_done carries no generation, and the sequencer keeps
+       a two-bit count per lane of the dispatched commands it has reported
+       (section 6.5, *Spadebill-VXB Interface*, section 8.3).
    * - A command that completes at once takes no generation and is reported
        after the running command.
-     - Not written yet.
+     - As the rule. The sequencer toggles its generation only on dispatch,
+       and such a command is never dispatched.
 
 Both levels leave reset through their own synchronizers, so their releases
 can fall on different edges. The pipeline model checked skews of up to two

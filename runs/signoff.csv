@@ -2,23 +2,25 @@ name,figure,value
 vxb_lane_pair,bench_cycles,5201
 vxb_lane_pair,bench_gather_latency_cycles,12
 vxb_lane_pair,bench_gather_rate,4.41
+vxb_lane_pair,bench_gather_stream_rate,4.39
 vxb_lane_pair,bench_identity64_cycles,50
+vxb_lane_pair,bench_identity64_interval_cycles,37
 vxb_lane_pair,bench_phase_gather_rate,4.43
 vxb_lane_pair,bench_workload_end_ns,4846
 vxb_lane_pair,bench_workload_start_ns,578
-vxb_lane_pair,cell_area_um2,3003.13
+vxb_lane_pair,cell_area_um2,3523.56
 vxb_lane_pair,core_area_um2,15762.5
 vxb_lane_pair,die_area_um2,15833.2
-vxb_lane_pair,excepted_endpoints,1624
+vxb_lane_pair,excepted_endpoints,2212
 vxb_lane_pair,exceptions,17
-vxb_lane_pair,hold_slack_ns,0.007297
+vxb_lane_pair,hold_slack_ns,0.005118
 vxb_lane_pair,max_delays_ns,16
 vxb_lane_pair,period_ns,1
-vxb_lane_pair,power_mw,51.5543
-vxb_lane_pair,setup_slack_ns,0.074468
-vxb_lane_pair,synth_cells,14560
-vxb_lane_pair,timed_endpoints,19760
-vxb_lane_pair,wire_length_um,202086
+vxb_lane_pair,power_mw,52.29
+vxb_lane_pair,setup_slack_ns,0.008161
+vxb_lane_pair,synth_cells,17661
+vxb_lane_pair,timed_endpoints,21970
+vxb_lane_pair,wire_length_um,219401
 vxb_top,bench_cycles,5201
 vxb_top,bench_gather_latency_cycles,12
 vxb_top,bench_gather_rate,4.41
