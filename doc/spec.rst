@@ -1831,7 +1831,7 @@ what the RTL does. The overlap rules come before their RTL.
        The done pulse carries no generation. The sequencer gives each pulse
        to the oldest command that the lane has not reported.
      - As the rule. seq_done carries no generation, and the sequencer keeps
-       a two-bit count per lane of the dispatched commands it has reported
+       a two-bit count per lane of the done pulses of the commands it holds
        (section 6.5, *Spadebill-VXB Interface*, section 8.3).
    * - A command that completes at once takes no generation and is reported
        after the running command.
