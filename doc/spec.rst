@@ -2203,11 +2203,29 @@ It keeps a model of all 32 registers in all eight lanes. A request from one
 of the pair's lanes to an owner elsewhere is answered from the model, and
 requests of destinations elsewhere are sent to the pair's owners, whose
 elements are compared with the model. Its crossbars and buffers stall at
-random, and its buffer entries start every gather with random bytes. Its
-runs are listed as a second bench of the partition's sign-off
-configuration, so they count in the coverage and mutant checks, and ``make
-pair-bench`` runs them in both simulators, in CI as well. Each run makes
-the sequence below, with seed 1 and pair_id 3 or with seed 2 and pair_id 0.
+random, and its buffer entries are filled with random bytes whenever a
+command is taken with no other in flight. Its runs are listed as a second
+bench of the partition's sign-off configuration, so they count in the
+coverage and mutant checks, and ``make pair-bench`` runs them in both
+simulators, in CI as well.
+
+The testbench keeps the sequencer's generation bit, which starts at 0 after
+each reset of the partition and toggles at every command that the partition
+takes. Every request that it sends to the pair's owners carries the
+generation of the command it belongs to, a request from the pair's lanes
+keeps its gen on the way to an owner, and every response and word that it
+builds takes the gen of the element that it carries. It takes the element
+width of a response or word from the command of that generation. A command
+stays in flight until both lanes have raised seq_done for it and every
+element of it for another partition has come back, and a command is sent
+only while at most one other is in flight. This keeps the rule of
+*Spadebill-VXB Interface* (section 8.3) that a generation is sent again only
+after every lane of the block has reported it. Two commands are put in
+flight together only when neither writes a register that the other reads
+or writes, as the sequencer's dispatch rule requires.
+
+Each run makes the sequence below, with seed 1 and pair_id 3 or with seed 2
+and pair_id 0.
 
 .. list-table::
    :header-rows: 1
@@ -2231,14 +2249,24 @@ the sequence below, with seed 1 and pair_id 3 or with seed 2 and pair_id 0.
        R3, as when the top leaves reset late, each with a gather.
    * - Partition alone
      - rst_core_n asserted alone 40 cycles, 5 to 204 cycles and 3 cycles
-       into a gather with traffic, for 2, 1 to 6 and 3 cycles. The
-       testbench follows the rule of section 14.3 as the top: while
-       seq_pair_alive is 0 it clears its credit state toward the
-       partition, drops the running gather and keeps everything else, and
-       it sends its initial credits again 16, 0 to 29 and 0 cycles after
-       seq_pair_alive rises. A gather, an arithmetic read and a load-store
-       read held on the ports through the reset must be taken at R4, and
-       the gather must complete correctly.
+       into a gather with traffic, for 2, 1 to 6 and 3 cycles, and 10
+       cycles after a second, independent gather was taken beside the
+       first, for 2 cycles. The testbench follows the rule of section 14.3
+       as the top: while seq_pair_alive is 0 it clears its credit state
+       toward the partition, drops the gathers in flight, restarts its
+       generation at 0 and keeps everything else, and it sends its initial
+       credits again 16, 0 to 29, 0 and 0 to 7 cycles after seq_pair_alive
+       rises. A gather, an arithmetic read and a load-store read held on
+       the ports through the reset must be taken at R4, and the gather
+       must complete correctly.
+   * - Two in flight
+     - Six gathers, each independent of the one before and sent 0 to 23
+       cycles after that one was taken, with traffic. The second has vl of
+       at most 2k+1 in pair k, so that lane 2k+1 has no elements and must
+       report it after the older command. From the third on, a gather
+       waits for the handover of the command two ahead, so that both slots
+       are held and seq_cmd_ready falls and rises again. Every vd is read
+       back after the last.
    * - Ring reset
      - rst_ring_n asserted while a gather runs and packets are in the
        node, with a packet held on ring_in. The gather completes and the
@@ -2264,9 +2292,14 @@ Its monitors check the following in every cycle.
   more than 12 queue credits or 8 word credits of a lane.
 * Read data return READ_LATENCY edges after acceptance, and load-store
   responses in order, both with the model's data.
-* Each lane raises seq_done once per command, at the edge after acceptance
-  when it has no elements, and seq_cmd_ready is low from the acceptance
-  edge to the edge after the later seq_done.
+* Each lane raises seq_done once per command, in the order in which the
+  partition took the commands. A lane without elements raises it at the
+  edge after acceptance when it had reported every older command by the
+  acceptance edge. A command holds its slot from its acceptance edge to
+  the edge after the later of its two seq_done pulses, and seq_cmd_ready
+  is 1 out of reset exactly while a slot is free.
+* Every request and response that leaves the partition carries the gen of
+  a command in flight.
 * Elements for other partitions match the model, and no element has a bit
   set above its SEW.
 * Ring packets leave in order, with the data that the node must give.
@@ -2351,7 +2384,7 @@ copies of section 6.5, the bench check of the top passed 16 of 16 items
 with the same figures. The two stream figures are given below for both
 commits.
 
-==========================  =======  =======  =======================================
+==========================  =======  =======  ==============================================
 Figure                      6d1f875  565d0aa  Detail on commit 565d0aa
 ==========================  =======  =======  ==============================================
 gather_stream_rate          3.21     4.39     2,048 elements in 466 cycles at SEW 64 with
@@ -2389,35 +2422,61 @@ reads or writes meet words that the command ahead has still to use. Conflict
 cycles and crossbar losses with two commands in flight are not counted
 exactly, and no COUNT_ENABLE change is run while two independent gathers are
 both in the partitions.
-=======
 The partition's testbench passed both of its runs in both simulators with
-``make pair-bench`` on commit 659eba8, each in about 6,000 core cycles and
-under 0.1 s in Verilator. A copy of that RTL whose credit sources send
-their initial credits without waiting for the peer's alive signal failed
-both runs. At every reset the first credit left at R4, the three resets of
-the partition alone included, and with the top 2 and 5 edges late each
-lane's top ended the next gather with 11 and 8 of its 12 queue credits and
-7 and 4 of its 8 word credits. A copy with the partition's register of
-seq_top_alive stuck at 1 (mutant 99 of the top's draw, made in every
-partition) failed both runs, with the first credit at R5 after a reset of
-both levels and credits lost with the top 4 and 5 edges late. It passed
-the resets of the partition alone, in which the top is alive throughout.
-A copy with mutant 9 of the top's draw made in every lane failed at the
-first element sent with bits above its SEW.
+``make pair-bench`` on commit 200bfd5, whose RTL is that of commit edf30e7
+with two command slots per partition. The runs took 6,328 core cycles (seed
+1, pair 3) and 6,760 (seed 2, pair 0), about 0.1 s each in Verilator and
+0.5 s in the simulator, and printed the same lines in both simulators. In
+the step with two commands in flight, the lanes without elements of a
+command taken behind another raised seq_done at the edge after their
+reports of the older command (edges 4482 and 4486, behind 4481 and 4485,
+in the run of seed 1).
 
-The mutant check of the partition's configuration (``signoff run
-signoff/vxb_lane_pair.toml --only coverage,mutants``) on commit 659eba8
-caught 28 of 30 mutants over all modules and 20 of 20 in control logic,
-with survivors 8 and 26. On commit bd5a57a, before the partition's
-testbench, it caught 27 of 30 and 20 of 20, with survivors 8, 10 and 26.
-Mutant 10, the second stage of u_ring_reset without its asynchronous
-clear, is caught in the run of seed 1, because ring_in_ready stays high
-after rst_ring_n falls until the next edge of clk_ring. The coverage check
-of the same run reached 100% of lines and 99.2% of branches, as the top's
-testbench does alone. The two branches left are the test_mode arms of the
-reset synchronizer. The top's configuration is unchanged, and its draw
-leaves 9 and 99 (``signoff run signoff/vxb_top.toml --only mutants`` on
-commit bd5a57a, 29 of 30 and 19 of 20).
+Copies of that RTL with the changes below were run by hand through the same
+testbench, in both simulators. Each failed both runs, with the same errors
+in both simulators up to the 40 at which the testbench stops. None of them
+is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Change, in every lane or partition
+     - Failure
+   * - Credit sources send their initial credits without waiting for the
+       peer's alive signal
+     - The first credit left at R4 after every reset, the resets of the
+       partition alone included. With the top 2 and 5 edges late, each
+       lane's top ended the next gather with 11 and 8 of its 12 queue
+       credits and 7 and 4 of its 8 word credits.
+   * - The partition's register of seq_top_alive loads 1 out of reset (the
+       change of mutant 101 of the top's draw, made in every partition)
+     - The first credit left at R5 after every reset of both levels, and
+       credits were lost with the top 5 and 7 edges late (9 and 7 of 12
+       queue credits). The resets of the partition alone passed, because
+       the top is alive throughout them. With the register also held at 1
+       in reset, both runs failed in the simulator with the lines of the
+       first row. That copy was not run in Verilator on this commit.
+   * - The response output sends every element with gen 0
+     - The first element of a command of generation 1 (edge 1461 and edge
+       1641) was flagged as a response of a generation with no command in
+       flight, and as an answer to a request that the top had not sent.
+
+The partition's configuration (``signoff run signoff/vxb_lane_pair.toml
+--only design,bench,coverage,mutants``) on commit 200bfd5 passed all four
+checks. Its mutant check caught 29 of 30 mutants over all modules and 20 of
+20 in control logic, where one mutant was proved equivalent and replaced.
+The design's own testbench alone catches 28 of 30. Mutant 11, the second
+stage of u_ring_reset without its asynchronous clear, is caught only by the
+partition's testbench (run of seed 2), because ring_in_ready stays high
+after rst_ring_n falls until the next edge of clk_ring. The survivor is
+mutant 9 (section 15.3). The coverage check of the same run reached 100% of
+lines and 99.2% of branches, as the top's testbench does alone. The two
+branches left are the test_mode arms of the reset synchronizer. The top's
+configuration has no second bench, and its draw (``signoff run
+signoff/vxb_top.toml --only mutants`` on the same commit) caught 28 of 30
+and 19 of 20, with survivors 2, 4 and 101, as on the overlap's branch.
+Mutant 101 is the change in the second row of the table above.
 
 15.3 Not covered
 ----------------
@@ -2442,9 +2501,9 @@ full ring (*Testbench, coverage and mutants on RTL*, sections 3 and 4).
 * A run fails when arith_rd_ready falls out of reset. The ECO lowers it, so
   the ECO's patch of the testbench must relax that check.
 * test_mode is never applied in a functional run.
-* Four mutants survive, two in each level's draw, and no port of that
-  level shows them. They are listed in the table below (section 15.2 gives
-  the runs).
+* Four mutants survive, 9 of the partition's draw and 2, 4 and 101 of the
+  top's, and no port of their level shows them. They are listed in the
+  table below (section 15.2 gives the runs).
 * The random runs draw their encodings from a generator that also
   decides the traffic and the completion stalls in every cycle, so a
   change of the design's timing changes which gathers are drawn. On
@@ -2468,6 +2527,14 @@ full ring (*Testbench, coverage and mutants on RTL*, sections 3 and 4).
   and no arithmetic traffic on the registers of a gather, and applies
   test_mode only as 0. Its top answers requests for other partitions from
   its model and sends no word to a lane without elements.
+* The partition's testbench puts two commands in flight only when they are
+  independent, and it presents no command while both slots are held, so a
+  take at the edge at which a slot frees is not run. It keeps the rule that
+  a generation is sent again only after every lane has reported it, and
+  does not test a top that breaks it. The wait on word k (section 6.5) is
+  checked only through the contents of vd, and the edge at which a lane
+  with elements reports a command behind an older one only through the
+  order of the reports.
 
 The surviving mutants are listed below with the reason why no port of their
 level shows them.
@@ -2481,39 +2548,41 @@ level shows them.
      - Change
      - Reason
    * - ``vxb_top``
-     - 9
-     - Bit 1 of the constant 8 in the element mask of u_pair1's lane 2
-       inverted, so that the mask is 10, 20 or 40 bits wide at SEW 8, 16
-       and 32
-     - The element then carries bits of the next element above its SEW.
-       The top's response buffer writes only the element's bytes, so they
-       never reach a port of ``vxb_top``. The partition's testbench checks
-       those bits at the partition's port, and it failed on the same change
-       made by hand in every lane.
+     - 2
+     - The start term of a reshuffle's word count in u_pair3's lane 7
+       inverted, in the destination write's load of last_left
+     - The mutated branch loads the values that the start of a reshuffle
+       loads, and only while the lane's reads point at a reshuffle's slot.
+       The reshuffle's words are written after those reads have ended, and
+       no other command reads before it completes, so the change reaches
+       no port. The partition's testbench runs no reshuffle.
    * - ``vxb_top``
-     - 99
+     - 4
+     - Bit 1 of lane 6's done count stuck at 1 in the sequencer's test that
+       both held commands are done
+     - That test is read only while the older command is held, and the
+       completion then follows the older command's own test, so the term
+       never reaches a port.
+   * - ``vxb_top``
+     - 101
      - u_pair3's register of seq_top_alive stuck at 1
      - The partition's initial credits leave one edge early, which loses
        nothing when both levels leave reset together. No port of
        ``vxb_top`` can release one level later than another, because
        every synchronizer takes the same reset pin and clock. The
-       reset_order run catches it when it is forced by hand with the top 5
-       edges late (C 467 and 61), and the partition's testbench failed on
-       the same change made by hand (section 15.2).
+       partition's testbench failed on the same change made by hand in
+       every partition, both with the register's reset kept and with it
+       lost (section 15.2).
    * - ``vxb_lane_pair``
-     - 8
+     - 9
      - The synchronous reset of u_lane1's response valid register lost
      - The register loads the source read and zero element valids, which
        are cleared at the first reset edge, so it is cleared at the second.
        Every reset acts on at least two edges (*Spadebill-VXB Interface*,
        section 6.1), and the port gate hides the register until R3.
-   * - ``vxb_lane_pair``
-     - 26
-     - plan_no_elements stuck at 0 where u_lane0's destination write loads
-       last_left
-     - A lane without elements then loads last_left = 1, which would act
-       only on a word written to that lane. The top sends no word to a
-       lane without elements, and the next command loads last_left again.
+
+The mutant numbers and verdicts above come from the runs of section 15.2
+on commit 200bfd5.
 
 16 RTL freeze
 =============
