@@ -2423,7 +2423,7 @@ cycles and crossbar losses with two commands in flight are not counted
 exactly, and no COUNT_ENABLE change is run while two independent gathers are
 both in the partitions.
 The partition's testbench passed both of its runs in both simulators with
-``make pair-bench`` on commit 200bfd5, whose RTL is that of commit edf30e7
+``make pair-bench`` on commit cee51a5, whose RTL is that of commit edf30e7
 with two command slots per partition. The runs took 6,328 core cycles (seed
 1, pair 3) and 6,760 (seed 2, pair 0), about 0.1 s each in Verilator and
 0.5 s in the simulator, and printed the same lines in both simulators. In
@@ -2463,7 +2463,7 @@ is committed.
        flight, and as an answer to a request that the top had not sent.
 
 The partition's configuration (``signoff run signoff/vxb_lane_pair.toml
---only design,bench,coverage,mutants``) on commit 200bfd5 passed all four
+--only design,bench,coverage,mutants``) on commit cee51a5 passed all four
 checks. Its mutant check caught 29 of 30 mutants over all modules and 20 of
 20 in control logic, where one mutant was proved equivalent and replaced.
 The design's own testbench alone catches 28 of 30. Mutant 11, the second
@@ -2582,7 +2582,7 @@ level shows them.
        section 6.1), and the port gate hides the register until R3.
 
 The mutant numbers and verdicts above come from the runs of section 15.2
-on commit 200bfd5.
+on commit cee51a5.
 
 16 RTL freeze
 =============
