@@ -2423,8 +2423,8 @@ cycles and crossbar losses with two commands in flight are not counted
 exactly, and no COUNT_ENABLE change is run while two independent gathers are
 both in the partitions.
 The partition's testbench passed both of its runs in both simulators with
-``make pair-bench`` on commit cee51a5, whose RTL is that of commit edf30e7
-with two command slots per partition. The runs took 6,328 core cycles (seed
+``make pair-bench`` with the testbench of commit cee51a5 and the RTL of
+commit edf30e7, which has two command slots per partition. The runs took 6,328 core cycles (seed
 1, pair 3) and 6,760 (seed 2, pair 0), about 0.1 s each in Verilator and
 0.5 s in the simulator, and printed the same lines in both simulators. In
 the step with two commands in flight, the lanes without elements of a
