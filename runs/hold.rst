@@ -191,3 +191,36 @@ global routes ended at -189 ps on the BUFx12 views.
   made.
 - Neither level was run through the whole sign-off or flat timing on the
   new top, and the scan flush and four-state runs were not repeated.
+
+7 Final layouts of the overlapped gathers
+=========================================
+
+``make hold-report`` on the final layouts of commit da327e4 (the RTL with
+overlapped gathers, the top held to the port budgets, and the least delays
+of -25 ps on the partition's ``arith_`` and ``lsu_`` inputs and -30 ps on
+its outputs) gave the counts below. The top lost most of its padding, and
+part of it moved into the partitions, whose ports now meet the negative
+least delays that the top's layout measured (*Spadebill-VXB
+Specification*, section 12.3).
+
+==============================  ==========  ==========
+Hold cells                      fc2ec48     da327e4
+==============================  ==========  ==========
+Top, partition pins             3,920       299
+Top, scan shift                 2,083       425
+Top, buffer macro inputs        848         116
+Top, issue ports                164         105
+Top, own registers              45          2
+Top, total                      7,060       947
+Partition, ports                587         1,304
+Partition, bank inputs          739         619
+Partition, scan                 455         465
+Partition, total                1,781       2,388
+Block, top and four partitions  14,184      10,499
+==============================  ==========  ==========
+
+The partition's port cells sit on the ``arith_`` and ``lsu_`` inputs, whose
+least delay of -25 ps asks the partition to hold its own registers 25 ps
+against data that arrives before its clock. Giving those ports the FF
+arrivals that the top measured instead of a single figure for every copy
+was not tried.
