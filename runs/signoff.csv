@@ -24,20 +24,22 @@ vxb_lane_pair,wire_length_um,219401
 vxb_top,bench_cycles,5201
 vxb_top,bench_gather_latency_cycles,12
 vxb_top,bench_gather_rate,4.41
+vxb_top,bench_gather_stream_rate,4.39
 vxb_top,bench_identity64_cycles,50
+vxb_top,bench_identity64_interval_cycles,37
 vxb_top,bench_phase_gather_rate,4.43
 vxb_top,bench_workload_end_ns,4846
 vxb_top,bench_workload_start_ns,578
-vxb_top,cell_area_um2,7175.47
+vxb_top,cell_area_um2,6783.14
 vxb_top,core_area_um2,108057
 vxb_top,die_area_um2,108057
 vxb_top,excepted_endpoints,296
 vxb_top,exceptions,15
-vxb_top,hold_slack_ns,0.005359
+vxb_top,hold_slack_ns,0.003431
 vxb_top,max_delays_ns,6
 vxb_top,period_ns,1
-vxb_top,power_mw,323.871
-vxb_top,setup_slack_ns,0.02013
-vxb_top,synth_cells,22131
-vxb_top,timed_endpoints,42932
-vxb_top,wire_length_um,667076
+vxb_top,power_mw,118.434
+vxb_top,setup_slack_ns,0.012941
+vxb_top,synth_cells,23248
+vxb_top,timed_endpoints,43804
+vxb_top,wire_length_um,685476
