@@ -105,16 +105,16 @@ module xcheck_tb;
   wire          ring_alive;
 
   logic [1:0]   xbar_req_in_valid   = '0;
-  logic [47:0]  xbar_req_in_payload = '0;
+  logic [49:0]  xbar_req_in_payload = '0;
   logic [1:0]   xbar_req_out_credit = '0;
   logic [1:0]   xbar_rsp_out_credit = '0;
   logic [1:0]   xbar_word_in_valid  = '0;
-  logic [137:0] xbar_word_in_payload = '0;
+  logic [139:0] xbar_word_in_payload = '0;
   wire  [1:0]   xbar_req_in_credit;
   wire  [1:0]   xbar_req_out_valid;
-  wire  [47:0]  xbar_req_out_payload;
+  wire  [49:0]  xbar_req_out_payload;
   wire  [1:0]   xbar_rsp_out_valid;
-  wire  [149:0] xbar_rsp_out_payload;
+  wire  [151:0] xbar_rsp_out_payload;
   wire  [1:0]   xbar_word_in_credit;
 
   vxb_lane_pair dut (.*);
