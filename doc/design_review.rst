@@ -329,10 +329,13 @@ below is derived from the documents. A is the older and B the newer command,
 registers are given as (vd, vs2, vs1), and a section without a title is one
 of the specification. Rows R20 to R33 are faults, where the specification is
 wrong or silent, and rows R34 to R48 are cases that it handles, with the rule
-that answers each. No recorded run has two commands in flight. The answers to
-R20 to R33 changed no RTL, and the runs named in their last column are those
-of tests kept outside the repository (*Spadebill-VXB Specification*, section
-6.5).
+that answers each. At that commit no recorded run had two commands in flight.
+The answers to R20 to R33 changed no RTL, and the simulations named for R20,
+R22, R23, R27 and R28 are those of tests kept outside the repository
+(*Spadebill-VXB Specification*, section 6.5). The testbench runs named for
+R25, R26 and R34 to R48 passed in the bench check of commit 08abcef, and the
+partition testbench's steps with the testbench of commit cee51a5 (section
+15.2).
 
 .. list-table::
    :header-rows: 1
@@ -377,7 +380,13 @@ of tests kept outside the repository (*Spadebill-VXB Specification*, section
        outline by 0.27 um, and a higher stop needs a written reason from the
        routed congestion. Sections 6.5, 11.2 and 11.4 need 8 pins, 449 wires
        per partition and 408 ``xbar_`` pins.
-     - To be covered by the top's floorplan stage on the changed netlists.
+     - The floorplan stage now stops above 61% (section 11.3). Counted by the
+       stage's rule on the top's synthesized netlist of commit 565d0aa, the cut
+       carries 993 wires, 60.4% of the corridor's M4 and M6 tracks at the
+       stage's 36.46 tracks per um. The top's global route of that commit left
+       no gcell edge over its tracks, which is the written reason for the
+       higher stop (sections 6.5 and 11.3). Sections 6.5, 11.2 and 11.4 give 8
+       pins, 449 wires and 408 ``xbar_`` pins per partition.
    * - R22
      - The first read of B after a wait. With A and B as in R20 but B's
        indices in v5 (bank 1), B's start cycle runs from N+5 to N+6, A's
@@ -442,7 +451,19 @@ of tests kept outside the repository (*Spadebill-VXB Specification*, section
        its RTL. A pipeline model with two commands, the word counts and an
        index read and a source read of one lane on one bank is the smallest
        that reaches R20. Each counterexample becomes a test.
-     - To be covered by ``make model`` with two commands.
+     - ``make -j4 -C model murphi`` at commit 9fb462a ran both link protocol
+       models with two gathers in flight, the generation bit, the per-word gate
+       and in-order completion. Both found no error and hit every cover, the
+       message model proved liveness and the pipeline model found no stuck
+       state, and ``make -C model murphi-faults`` rejected the eleven overlap
+       mutants at commit 58ceaec (*Run Record: Overlapped Gathers in the Link
+       Protocol Models*). No counterexample was found. The mutant traces give
+       tests 3 to 8 (*Gather Models*, section 2.6). Tests 6 to 8 are run in
+       kind by the partition testbench's step Two in flight and by runs
+       immediate and pair_reset, and tests 3 to 5 are not run as written. The
+       models were committed after the RTL and follow the specified rules, not
+       its registers. They keep a gather's index and source reads on different
+       banks, so the bank case of R20 is not in them.
    * - R26
      - The stream target and the testbench. Section 2 sets 4.0 elements per
        cycle over a stream of independent gathers at every SEW, but the
@@ -457,7 +478,14 @@ of tests kept outside the repository (*Spadebill-VXB Specification*, section
        correct design. The stream figure (gather_stream_rate) needs a run
        and a pending row until then. Section 15.1 needs the monitors of
        section 4.4 and runs with the cases of R34 to R48.
-     - To be covered.
+     - Testbench run stream issues eight independent gathers back to back at
+       VLMAX for every SEW and both index widths, and printed
+       gather_stream_rate 4.39 at commit 08abcef (section 15.2). The top's
+       sign-off limits hold that figure to 4.0 or more. The monitors of section
+       15.1 now follow the interface (section 4.4), and runs reuse, interlock,
+       immediate, pair_reset and pair_count carry the cases of R34 to R48 as
+       their rows give. The figure is taken at the built 12 queue entries, and
+       no testbench run measures the stream rate at 8.
    * - R27
      - Latency with a start cycle. A is at SEW 64 with vl = 16. An
        arithmetic read on another register holds lane 1's second index read
@@ -570,7 +598,12 @@ of tests kept outside the repository (*Spadebill-VXB Specification*, section
        to vd, which B's later elements replace, and at SEW 64 the element
        fills the word. The 4-bit count holds the 8 elements of a word at
        SEW 8. A short B gains nothing from the overlap but stays correct.
-     - To be covered.
+     - Testbench run reuse. At every SEW, two identity gathers of one word a
+       lane (vl = 8 at SEW 64) and then two of four must overlap, the second
+       must complete 12 edges or more after the first (14 to 34, section 15.2),
+       and both vd are read back. Run stream reads back every vd of its
+       independent gathers at VLMAX. The wait on word k shows at the ports only
+       as the second gather's completion edge.
    * - R35
      - vrgatherei16.vv, with the index pair at SEW 8. A (v8, v2, v4) at
        SEW 8 reads lane l's slots 0 to 127 from v4 and 128 to 255 from v5.
@@ -579,7 +612,13 @@ of tests kept outside the repository (*Spadebill-VXB Specification*, section
        sequencer's record holds the pair flag, so B with vd = v5 waits as a
        write of A's index, and B whose pair contains v8 waits as a read of
        A's vd. At SEW 16, 32 and 64 the index group is vs1 alone.
-     - To be covered.
+     - Testbench run interlock, with the index pair v10 and v11 at SEW 8. A
+       gather that writes v11 behind the pair's gather, and a pair gather
+       behind one that writes v11, must each complete exactly C - 1 edges after
+       the completion ahead, and every register is read back. Run stream
+       overlaps independent gathers at SEW 8 with 16-bit index pairs. No run
+       writes vs1 + 1 of a running gather at SEW 16, 32 or 64, which must
+       overlap.
    * - R36
      - The last partial word. A at SEW 16 with vl = 1000 leaves lane 0 with
        125 elements, so word 31 holds one element and three tail positions.
@@ -589,7 +628,12 @@ of tests kept outside the repository (*Spadebill-VXB Specification*, section
        last word, tail bytes and old last word from that generation's set,
        so A's merge applies to A's word 31 and B's to B's word 18. B's first
        element of word 31 waits for A's one element there.
-     - To be covered.
+     - Testbench run reuse overlaps random gathers at two widths, the first at
+       VLMAX - 1 and the second at VLMAX/2 + 3 with the other tail policy, so
+       that partial last words and tails of both are in flight together, and
+       reads both vd back. The partition testbench's step Two in flight draws
+       vl and tail policy at random. No run arranges for the second gather to
+       enter the word that holds the first one's partial last word.
    * - R37
      - Consecutive gathers of different SEW. A at SEW 8 and B at SEW 64, and
        the reverse, both at vl = VLMAX.
@@ -599,7 +643,12 @@ of tests kept outside the repository (*Spadebill-VXB Specification*, section
        writes all 8 bytes of its entry while A's elements write one. With A
        at SEW 64, B's word k waits only while A's one element of word k is
        in flight.
-     - To be covered.
+     - Testbench run reuse overlaps random gathers at SEW 8 then 16, 16 then
+       32, 32 then 64 and 64 then 8, and its stale-entry step puts gathers at
+       SEW 8, 16 and 32 behind one at SEW 64. Runs pair_reset and pair_count
+       hold gathers at VLMAX in flight at SEW 8 with 16 and 32, and at SEW 16
+       with 32. Every vd is read back. SEW 8 followed by SEW 64 is not run at
+       the top, and the partition testbench draws SEW at random.
    * - R38
      - The vta = 0 tail read of B while A writes. B (v9, v3, v4) at SEW 8,
        vl = 13 and vta = 0 reads word 0 of v9 in lane 0's start cycle.
@@ -608,15 +657,23 @@ of tests kept outside the repository (*Spadebill-VXB Specification*, section
        as a write after write. A's word writes rank above the tail read
        (section 8) and can only delay it, and the old word is kept in B's
        set.
-     - To be covered.
+     - Testbench run reuse. In its stale-entry step a gather of one element at
+       SEW 8, 16 or 32 with vta = 0 is accepted while a gather at SEW 64 runs,
+       and word 0 of its vd in lane 0 must keep the old bytes (0x3C) beside the
+       element. Its random pairs also put a gather with vta = 0 and a partial
+       last word behind a running one. Whether A's word writes delayed the tail
+       read is not seen at the ports.
    * - R39
      - The vta = 1 tail fill with A's bytes in the entry. B at SEW 8, vl = 1
        and vta = 1 follows A at SEW 64, which filled entry 0 of lane 0.
      - Holds
      - The destination write sets B's tail bytes to all ones from B's set,
        whatever A left in the entry.
-     - To be covered. Run stale_tail checks the same entry between single
-       gathers (R12).
+     - Testbench run reuse, stale-entry step. A gather at SEW 64 leaves 0x5A in
+       entry 0 of every lane, and a gather of one element at SEW 8, 16 or 32
+       with vta = 1 is accepted while it runs. Word 0 of its vd in lane 0 must
+       hold the element and 0xFF in every other byte, compared with that
+       literal value and with the model.
    * - R40
      - A core reset with two commands. rst_core_n falls while A runs and B
        is dispatched, or while A's completion is shown and not taken.
@@ -630,8 +687,15 @@ of tests kept outside the repository (*Spadebill-VXB Specification*, section
        macros keep data only, which are stale bytes as after any gather.
        Both levels share rst_core_n, so only their releases differ, and
        issue_ready waits for every level, which starts all at generation 0.
-     - To be covered. Run core_reset cuts one gather. A reset of one level
-       alone stays open (section 14.3).
+     - Testbench run pair_reset. Two independent gathers are cut by rst_core_n
+       alone and with rst_ring_n, 10 edges after the second was accepted and
+       while the first one's completion is held and the second runs. Both must
+       be abandoned without a completion, two gathers must then overlap again,
+       an identity gather at SEW 64 must take the C that it took before, and
+       every counter and register must match the model. The partition testbench
+       cuts two gathers in flight with a reset of the partition alone. A reset
+       of the top alone is not run (section 15.3), nor a late release of one
+       level with two commands in flight.
    * - R41
      - A ring reset with two commands.
      - Holds
@@ -639,7 +703,11 @@ of tests kept outside the repository (*Spadebill-VXB Specification*, section
        with the sample of its last take, and events after a take with
        COUNT_ENABLE = 0 are not counted. The ring domain holds no slot or
        generation.
-     - To be covered. Run ring_reset cuts one gather.
+     - Testbench run pair_count checks the counting rule, with COUNT_ENABLE = 0
+       reaching the partitions or the top between two commands in flight and
+       every counter exact afterwards. A ring reset alone with two commands in
+       flight is not run, because run ring_reset cuts one gather and pair_reset
+       asserts rst_ring_n only together with rst_core_n, which abandons both.
    * - R42
      - A dependent gather behind A (v8, v2, v1). Read after write with B
        (v9, v8, v3) or (v9, v2, v8), write after read with B (v2, v5, v6) or
@@ -649,8 +717,14 @@ of tests kept outside the repository (*Spadebill-VXB Specification*, section
        every lane has written A's last element and is dispatched at A's
        completion D. Its first read is at D+2 at the earliest, after every
        read and write of A, and with vta = 0 its tail read sees A's result.
-     - To be covered. Run dependent presents such pairs, but its recorded
-       results predate the change.
+     - Testbench run interlock. Behind a gather at SEW 32, a gather that reads
+       its vd as vs2 or as indices, or writes its vs2, index register or vd,
+       must complete exactly C - 1 edges after the completion ahead rises, and
+       every register is read back. Run dependent presents such pairs back to
+       back at every SEW, with issue_done_ready low in 40% of the cycles, and
+       reads both vd back. No run holds a gather with vta = 0 and a partial
+       last word behind one that writes its vd, so the tail read of A's result
+       is not checked.
    * - R43
      - A shared source. A (v8, v2, v1) with B (v9, v2, v3) or (v9, v4, v2)
        at the same SEW.
@@ -659,7 +733,15 @@ of tests kept outside the repository (*Spadebill-VXB Specification*, section
        write v2 before B completes (*Spadebill-VXB Interface*, section 7).
        Where v2 is needed at two widths, the dispatcher issues a reshuffle
        between them, which waits for A.
-     - To be covered.
+     - Testbench run stream. Its eight identity gathers at SEW 64 share vs2
+       (v24) and the index register (v16), with vd alternating between v8 and
+       v12, and were accepted 33 to 37 cycles apart from the fourth on (section
+       15.2), fewer than the 50 cycles of one identity gather (run identity64),
+       so each overlapped the one before. Both vd are read back. The two
+       gathers of each identity pair of run reuse share their index register,
+       and run interlock holds a reshuffle of the vs2 ahead until that gather
+       completes. No run uses the vs2 ahead as an index register, and run
+       stream does not fail when the overlap is lost.
    * - R44
      - A reshuffle behind a gather, and a gather behind a reshuffle.
      - Holds
@@ -668,7 +750,13 @@ of tests kept outside the repository (*Spadebill-VXB Specification*, section
        a chunk waits only for word credits returning from the command
        before. A reshuffle to its own width is not dispatched and completes
        after the gather.
-     - To be covered.
+     - Testbench run interlock. A reshuffle of another register, of the vd
+       ahead and of the vs2 ahead, each behind a gather at SEW 32, and a gather
+       behind a reshuffle must complete exactly C - 1 edges after the
+       completion ahead, with the C of section 6.4 for a reshuffle, and every
+       register is read back. Run immediate holds a reshuffle to its own width
+       behind a gather of 2,048 elements, which must complete at the edge after
+       the handover ahead.
    * - R45
      - Credits with both gathers' elements interleaved.
      - Holds
@@ -680,7 +768,15 @@ of tests kept outside the repository (*Spadebill-VXB Specification*, section
        elements that a word count waits for reach vd without an index read
        of the waiting lane, so the wait closes no cycle of credits, apart
        from the bank of R20.
-     - To be covered, for deadlock by a model with two commands (R25).
+     - ``make model`` (*Run Record: Overlapped Gathers in the Link Protocol
+       Models*). With two gathers in flight both link models hold every credit
+       in one place, the message model proves liveness and the pipeline model
+       finds no stuck state. In the testbench every command must complete
+       within the time-out, and the partition testbench's step Two in flight
+       requires every credit back at the top's counters after the last gather.
+       The models have queues of two entries and one credit on the other links,
+       their liveness shows that completion is reachable and not that
+       arbitration is fair, and they leave out the bank case of R20.
    * - R46
      - Reuse of the generation bit. A (generation 0), B (1) and a third
        command C (0).
@@ -689,7 +785,14 @@ of tests kept outside the repository (*Spadebill-VXB Specification*, section
        been written, so no request, response or word of generation 0
        remains when C's fields enter slot 0 and the top's copy. R24 covers
        the partition's port alone.
-     - To be covered.
+     - Testbench run stream. From the third gather on, each is accepted only
+       after the handover of the gather two ahead, so its generation is used
+       again, and every vd is read back. The monitor of section 15.1 fails
+       issue_ready while two commands are held. The partition testbench's step
+       Two in flight sends each third gather after that handover, so that
+       seq_cmd_ready falls and rises, and checks that every request and
+       response carries the generation of a command in flight. A take at the
+       edge at which a slot frees is not run (section 15.3).
    * - R47
      - Completion order and error flag behind a running gather. A runs, and
        B with vd = vs2 (reserved) or with vl = 0 is accepted at N+3.
@@ -700,7 +803,14 @@ of tests kept outside the repository (*Spadebill-VXB Specification*, section
        third command can be accepted at H+1 and is dispatched at once. The
        top's COUNTER0 counts both completions as they rise and COUNTER3
        counts the reserved one.
-     - To be covered. Run reserved checks such commands alone.
+     - Testbench run immediate. A reserved gather (vd = vs2), a gather with
+       vl = 0 and a reshuffle to its own width are each held behind a gather of
+       2,048 elements, a reserved gather sits between two gathers and a gather
+       follows a reserved one, with issue_done_ready in half of the cycles.
+       Each must complete at the edge after the handover ahead, in issue order
+       and with its error flag, and issue_ready must rise when the holding slot
+       frees. Run pair_count checks every counter exactly with a reserved
+       gather and one with vl = 0 accepted behind two gathers.
    * - R48
      - issue_ready with two commands. A is accepted at N.
      - Holds
@@ -710,4 +820,10 @@ of tests kept outside the repository (*Spadebill-VXB Specification*, section
        free slot, because A's slot was freed at the edge after its lanes
        reported. The ready stays registered and never depends on
        issue_valid.
-     - To be covered.
+     - The issue_ready monitor of section 15.1, in every run. It requires
+       issue_ready low at every acceptance edge and while two commands are held
+       or the one held has not been taken by every partition, and in runs
+       reuse, interlock, immediate and pair_reset high on every other edge out
+       of reset, whatever issue_valid does. These runs failed on the RTL before
+       the change, as they must (section 15.2). That issue_ready comes straight
+       from a register is not checked by a run.
