@@ -438,8 +438,8 @@ partition testbench's steps with the testbench of commit cee51a5 (section
        command for slot g is sent only after every lane of the block has
        reported generation g.
      - Rule added to the interface (section 8.3), with its reason in section
-       6.5. A partition-level testbench, which does not exist yet, must keep
-       it.
+       6.5. The partition testbench (*Spadebill-VXB Specification*, section
+       15.1) keeps it.
    * - R25
      - The link protocol of two commands in flight has no model. The
        generation bit, the shared buffer entries, the word counts and the

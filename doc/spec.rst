@@ -980,7 +980,7 @@ onto M5 and M7 and the cut count does not see them (*Top floorplan,
 placement and global route*, section 2). The corridor is therefore built at
 the plan's 45 um, which puts the cut at 971 / (36.5 x 45.09) = 59.1% of
 its M4 and M6 tracks. The generation bits of section 6.5 raised the cut to
-993 wires, 993 / (36.5 x 45.09) = 60.4%, and global routing of the top at
+993 wires, 60.4% of the 36.46 tracks per um that the floorplan stage counts, and global routing of the top at
 commit 565d0aa left no gcell edge over its tracks (390 edges over the
 derated capacity by 391 tracks, each with free tracks). The die outline is
 frozen at RTL freeze, so the corridor stays at 45.09 um, and the floorplan
@@ -1760,7 +1760,9 @@ Reshuffle in the Link Protocol Models*). The overlap runs are recorded in
 
 The models had to take a rule on the points below, which the specification
 had left open. The rules are part of the specification. The table also gives
-what the RTL does. The overlap rules come before their RTL.
+what the RTL does. The overlap rules were modelled after their RTL had
+been written, from the design decisions rather than the registers, and the
+RTL was then checked against them in this table.
 
 .. list-table::
    :header-rows: 1
@@ -1923,9 +1925,9 @@ taken with the model's choices.
 The pipeline model's reshuffle follows the registers of the RTL of commit
 14ed633, at the model's size: two words a lane, two layout widths and chunks
 of one unit, where the RTL has 32 words, four widths and chunks of u bits.
-The overlap rules were modelled before their RTL, so the pipeline model's
-command slots, per-word completion and done pulses follow the decisions of
-the design, not registers that exist. Its two gathers' vd registers share
+The overlap rules were modelled from the decisions of the design, not from
+the RTL's registers, so the pipeline model's command slots, per-word
+completion and done pulses are abstractions of them. Its two gathers' vd registers share
 one bank, where the RTL gives each register its own banks. The RTL must
 either match the rules of section 14.3 or the models must be run again.
 
@@ -2582,7 +2584,9 @@ level shows them.
        section 6.1), and the port gate hides the register until R3.
 
 The mutant numbers and verdicts above come from the runs of section 15.2
-on commit cee51a5.
+on commit cee51a5. The sign-off of commit 7721d65 drew the same mutants
+and left the same survivors at both levels (run record *Sign-off of the
+overlapped gathers*).
 
 16 RTL freeze
 =============

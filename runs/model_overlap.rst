@@ -12,7 +12,8 @@ response buffer keeps one entry per destination word, so that entry k is
 reused by the next gather once word k of the running one is complete in
 that lane. Lanes and the sequencer report completions in issue order, and a
 core reset clears both command slots. These rules were added to both link
-protocol models before their RTL, at the models' smallest size. The size,
+protocol models at the models' smallest size, from the design's decisions,
+while the RTL of the overlap was written in parallel. The size,
 properties and limits are described in the model folder's README (Gather
 Models, section 2).
 
@@ -188,7 +189,8 @@ reports a blank command before the gather in front of it.
 =========================
 
 No counterexample was found, so the tests below come from the mutant traces
-and from the reset case, and they wait for the overlap RTL. They are listed
+and from the reset case. The overlap steps of the testbench (*Spadebill-VXB
+Specification*, section 15.1) run cases of the same kinds. They are listed
 with the earlier ones in the model folder's README (Gather Models, section
 2.6) as items 3 to 8.
 
@@ -242,7 +244,7 @@ interlock of dependent gathers only removes cases. The overlapped pipeline
 run did not prove liveness, and no mutant of the gate's timing was run. The
 gate opens after the running word's vd write, and the next gather's first
 element reaches the entry at least seven edges after its index read, so a
-gate that opened an edge or two early would not be seen. The overlap RTL does not exist yet, so
-neither model follows its registers. The verifiers run on several threads,
+gate that opened an edge or two early would not be seen. Neither model
+follows the RTL's registers. The verifiers run on several threads,
 so a mutant that breaks more than one check can be reported through another
 of them in a later run.
