@@ -623,19 +623,22 @@ eco-patch:
 eco-src: $(ECO_SRC)/applied
 
 # Synthesis of the patched partition, the netlist from which the physical
-# ECO takes the changed cones. Its RTL list is the base list in the copy,
-# with the ECO's new module.
+# ECO takes its functions. Its RTL list is the base list in the copy, with
+# the ECO's new module. The bank grant's per-bank terms keep their nets, so
+# that the ECO can find their twins in the routed base.
 ECO_PAIR_SYNTH := $(BUILD)/vxb_lane_pair_eco/synth
 ECO_PAIR_RTL    = $(addprefix $(ECO_SRC)/,$(filter-out rtl/vxb_lane_pair.sv,$(PAIR_RTL)) rtl/lane/vxb_queue_wait.sv rtl/vxb_lane_pair.sv)
+ECO_TERMS      := lsu_take dest_take index_blocked index_take higher_bank queue_taken lsu_grant dest_grant index_grant
+ECO_KEPT_NETS  := $(foreach term,$(ECO_TERMS),u_lane*.u_grant.$(term)*)
 
-$(ECO_PAIR_SYNTH)/vxb_lane_pair.v: $(ECO_SRC)/applied tools/synth.tcl constraints/vxb_lane_pair.func.sdc
+$(ECO_PAIR_SYNTH)/vxb_lane_pair.v: $(ECO_SRC)/applied tools/synth.tcl tools/eco_synth.tcl constraints/vxb_lane_pair.func.sdc
 	rm -rf $(ECO_PAIR_SYNTH) && mkdir -p $(ECO_PAIR_SYNTH)
 	SYNTH_TOP=vxb_lane_pair SYNTH_OUT=$(ECO_PAIR_SYNTH) SYNTH_THREADS=$(THREADS) \
 	SYNTH_CELL_LIBS="$(CELL_LIBS)" SYNTH_MACRO_LIBS="$(call macro_libs,vxb_lane_pair)" \
 	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEFS) $(call macro_lefs,vxb_lane_pair)" \
-	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_BLACKBOXES="" \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_BLACKBOXES="" SYNTH_KEEP_NETS="$(ECO_KEPT_NETS)" \
 	SYNTH_RTL="$(ECO_PAIR_RTL)" SYNTH_SDC=constraints/vxb_lane_pair.func.sdc SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	$(call run_synthesis,$(ECO_PAIR_SYNTH)/synth.log)
+	$(call run_eco_synthesis,$(ECO_PAIR_SYNTH)/synth.log)
 
 eco-synth: $(ECO_PAIR_SYNTH)/vxb_lane_pair.v
 
@@ -669,30 +672,39 @@ eco-function: eco-src
 # ----------------------------------------------------------------------------
 # Physical ECO of the partition
 # ----------------------------------------------------------------------------
-# The routed base partition takes on the patched netlist. The target is the
-# patched synthesis with the base's scan flops, chains and scan outputs, so
-# that only the function changes. The layout stage places the new cells with
-# every base cell held, hangs the new flops on clock leaves and scan chains,
-# repairs, routes the changed nets and fills. The partition's LEF and timing
-# views then come from the base's own view script, one corner a session.
+# The routed base partition takes the smallest edit that gives it the
+# patched function. Each term of the bank grant gets one gate at its base
+# net that passes the old value unless the lane's forced cycle is on, gates
+# that merged a term get the force on one input, and the rest (wait counter,
+# oldest-entry conflict and read ready) is copied from the patched synthesis
+# and built anew for area. The layout stage places the new cells with every
+# base cell held, hangs the new flops on clock leaves and scan chains,
+# repairs the ECO's own nets, routes them and fills. The partition's LEF and
+# timing views then come from the base's own view script, one corner a
+# session.
 ECO_PAIR        := $(BUILD)/vxb_lane_pair_eco
 ECO_PAIR_FINAL  := $(ECO_PAIR)/final
-ECO_PAIR_TARGET := $(ECO_PAIR)/target/vxb_lane_pair.v
+ECO_PAIR_EDITS  := $(ECO_PAIR)/target/edits.txt
 ECO_PAIR_VIEWS  := $(ECO_PAIR)/abstract
-ECO_REGISTERS   := 'u_lane\d+\.u_wait\..*'
+ECO_FORCE       := 'u_lane\d+\.u_wait\.force_grant'
+ECO_POINTS      := $(foreach term,$(ECO_TERMS),'u_lane\d+\.u_grant\.$(term)(\[\d+\])?')
 ECO_CELL_LIMIT  := 400
+ECO_RECTIFY      = python3 scripts/eco_rectify.py $(PAIR_FINAL)/vxb_lane_pair.v $(ECO_PAIR_SYNTH)/vxb_lane_pair.v $@ \
+                   --liberty $(CELL_LIBS) $(call macro_libs,vxb_lane_pair) --force $(ECO_FORCE) --points $(ECO_POINTS)
 
-$(ECO_PAIR_TARGET): $(PAIR_FINAL)/vxb_lane_pair.odb $(ECO_PAIR_SYNTH)/vxb_lane_pair.v scripts/eco_target.py
+$(ECO_PAIR_EDITS): $(PAIR_FINAL)/vxb_lane_pair.odb $(ECO_PAIR_SYNTH)/vxb_lane_pair.v scripts/eco_rectify.py \
+                   tools/eco_cone.tcl
 	mkdir -p $(@D)
-	python3 scripts/eco_target.py $(PAIR_FINAL)/vxb_lane_pair.v $(ECO_PAIR_SYNTH)/vxb_lane_pair.v $@ \
-	  --liberty $(CELL_LIBS) $(call macro_libs,vxb_lane_pair) --registers $(ECO_REGISTERS)
+	$(ECO_RECTIFY) --cone-out $(@D)/cone.v > $(@D)/rectify_copied.log
+	SYNTH_THREADS=$(THREADS) SYNTH_CELL_LIBS="$(CELL_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" \
+	$(call run_cone_synthesis,$(@D)/cone.v,$(@D)/cone.synth.v,$(@D)/cone.log)
+	$(ECO_RECTIFY) --cone-in $(@D)/cone.synth.v | tee $(@D)/rectify.log | grep -v "^eco rectify: point"
 
-$(ECO_PAIR_FINAL)/vxb_lane_pair.odb: $(ECO_PAIR_TARGET) flow/vxb_lane_pair_eco/layout.tcl $(COMMON_FLOW) \
-                                     flow/vxb_lane_pair/reports.tcl constraints/vxb_lane_pair.flow.sdc $(ECO_NETLIST_HOOK)
+$(ECO_PAIR_FINAL)/vxb_lane_pair.odb: $(ECO_PAIR_EDITS) flow/vxb_lane_pair_eco/layout.tcl $(COMMON_FLOW) \
+                                     flow/vxb_lane_pair/reports.tcl constraints/vxb_lane_pair.flow.sdc
 	mkdir -p $(@D)
 	$(call layout_env,vxb_lane_pair,final) FLOW_INPUT=$(PAIR_FINAL)/vxb_lane_pair.odb \
-	FLOW_BUILD=$(ECO_PAIR)/work ECO_FINAL=$(ECO_PAIR_FINAL) ECO_TARGET=$(ECO_PAIR_TARGET) \
-	ECO_NETLIST_HOOK=$(ECO_NETLIST_HOOK) \
+	FLOW_BUILD=$(ECO_PAIR)/work ECO_FINAL=$(ECO_PAIR_FINAL) ECO_EDITS=$(ECO_PAIR_EDITS) \
 	$(call run_layout,flow/vxb_lane_pair_eco/layout.tcl,$(ECO_PAIR_FINAL)/layout.log)
 
 $(ECO_PAIR_FINAL)/vxb_lane_pair.gds: $(ECO_PAIR_FINAL)/vxb_lane_pair.odb flow/common/stream_gds.py
@@ -735,12 +747,13 @@ eco-cell-check-fails: $(ECO_PAIR_FINAL)/vxb_lane_pair.odb scripts/eco_cell_chang
 	  --limit 10 --report $(ECO_PAIR)/cell_changes_limit10.rpt
 
 # The ECO netlist against the patched RTL in functional mode, as for the
-# base: scan_en held low, scan outputs left out of both sides.
+# base (scan_en held low, scan outputs left out of both sides), with both
+# resets named.
 ECO_PAIR_EQUIV := $(ECO_PAIR)/equiv
 
-$(ECO_PAIR_EQUIV).passed: $(ECO_PAIR_FINAL)/vxb_lane_pair.odb $(ECO_SRC)/applied tools/equivalence/vxb_lane_pair.yaml
+$(ECO_PAIR_EQUIV).passed: $(ECO_PAIR_FINAL)/vxb_lane_pair.odb $(ECO_SRC)/applied tools/equivalence/vxb_lane_pair_eco.yaml
 	$(call run_equivalence,$(ECO_PAIR_EQUIV),vxb_lane_pair,$(ECO_PAIR_FINAL)/vxb_lane_pair_functional.v,\
-	  $(ECO_PAIR_SYNTH)/stages,$(CELL_LIBS) $(call macro_libs,vxb_lane_pair),$(ECO_PAIR_RTL),scan_out)
+	  $(ECO_PAIR_SYNTH)/stages,$(CELL_LIBS) $(call macro_libs,vxb_lane_pair),$(ECO_PAIR_RTL),scan_out,vxb_lane_pair_eco)
 	touch $@
 
 eco-equiv: $(ECO_PAIR_EQUIV).passed

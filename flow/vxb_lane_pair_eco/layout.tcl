@@ -69,21 +69,67 @@ foreach blockage [$block getBlockages] {
 puts "eco: $rooms blockages removed"
 
 # ----------------------------------------------------------------------------
-# New netlist
+# Netlist edit
 # ----------------------------------------------------------------------------
-# The database takes on the patched netlist: registers, banks and ports get
-# its signals, cells that still serve stay, and the new ones are put near
-# their loads. Their places are made legal below.
-source $::env(ECO_NETLIST_HOOK)
+# New cells and the pins that change net, from the edit list. A net that
+# loses a pin also loses its wires and is wired anew, while a net that only
+# gains one keeps them and is extended.
 global_route -start_incremental
-set touched_nets [take_netlist $::env(ECO_TARGET)]
-puts "eco: $touched_nets nets with other pins"
+set touched {}
+set new_nets {}
+set edits [open $::env(ECO_EDITS)]
+while {[gets $edits line] >= 0} {
+  if {[string match "#*" $line]} continue
+  lassign $line kind name item net_name
+  if {$kind eq "cell"} {
+    odb::dbInst_create $block [$db findMaster $item] $name
+    continue
+  }
+  set pin [[$block findInst $name] findITerm $item]
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $net_name]
+    lappend new_nets $net
+  }
+  if {[$pin getNet] ne "NULL"} {
+    lappend touched [$pin getNet]
+    $pin disconnect
+  }
+  $pin connect $net
+}
+close $edits
+
+# New cells start at the mean place of the placed cells that they share a
+# net with, the second pass taking in those of the first.
+for {set pass 0} {$pass < 2} {incr pass} {
+  foreach inst [new_cells] {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getName] eq "scan_en"} continue
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst || [$neighbour getPlacementStatus] eq "UNPLACED"} continue
+        lassign [$neighbour getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+    if {$count} {
+      $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
 
 set new_flops {}
 foreach inst [new_cells] {
   if {[string match SDFH* [[$inst getMaster] getName]]} { lappend new_flops $inst }
 }
-puts "eco: [llength [new_cells]] new cells, [llength $new_flops] of them flops"
+puts "eco: [llength [new_cells]] new cells, [llength $new_flops] of them flops, [llength [lsort -unique $touched]] nets lose a pin"
 
 # ----------------------------------------------------------------------------
 # Clock leaves
@@ -126,7 +172,6 @@ foreach net [$block getNets] {
 }
 if {![llength $leaves]} { error "no leaf buffer of clk_core found" }
 
-set touched {}
 foreach flop $new_flops {
   lassign [centre $flop] x y
   set best ""
@@ -143,7 +188,6 @@ foreach flop $new_flops {
   set old_net [$clock_pin getNet]
   $clock_pin disconnect
   $clock_pin connect $best
-  lappend touched $best
   if {$old_net ne "NULL"} { lappend touched $old_net }
   puts [format "eco: %s on %s, %.1f um away" [$flop getName] [$best getName] [expr {$best_distance / double($dbu)}]]
 }
@@ -241,23 +285,38 @@ global_route -end_incremental
 # ----------------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------------
-# Only new cells may be sized, and new buffers take free sites while the
-# base stays held, here and on the extracted wires below.
+# Repair keeps to the ECO's own nets: those of new cells and those that lost
+# a pin. Only new cells may be sized, and new buffers take free sites while
+# the base stays held, here and on the extracted wires below.
+set eco_nets [lsort -unique $touched]
+foreach inst [new_cells] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} { lappend eco_nets $net }
+  }
+}
+set eco_nets [lsort -unique $eco_nets]
+foreach net [$block getNets] {
+  if {$net ni $eco_nets} { $net setDoNotTouch 1 }
+}
 foreach inst [$block getInsts] {
   if {[dict exists $base_status [$inst getName]]} { $inst setDoNotTouch 1 }
 }
+puts "eco: repair and routing on [llength $eco_nets] nets"
 estimate_parasitics -global_routing
 set before_repair [corner_slacks]
 puts "eco: before repair\n$before_repair"
 report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $stage_dir/setup_before_repair.rpt
 
-# Hold is left to the repair on extracted wires, which pads only the ends
-# that miss. On global routes the estimate reads many untouched base paths
-# below the base's margin, and a repair here padded some 600 of them.
+# Setup is repaired by sizing and rebuilding the ECO's cells, without new
+# buffers, which took some 180 cells on the wait counter's paths and still
+# missed. Hold is left to the repair on extracted wires, which pads only the
+# ends that miss. On global routes the estimate reads many untouched base
+# paths below the base's margin, and a repair here padded some 600 of them.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning
 hold_base_cells
 detailed_placement
 free_base_cells
@@ -267,12 +326,21 @@ global_route -end_incremental
 # ----------------------------------------------------------------------------
 # Wires of changed nets
 # ----------------------------------------------------------------------------
-# The netlist update has taken the wires off the nets that it changed. Nets
-# rewired here for clocks and scan lose theirs too, and the router then
-# wires every net without wires and mends what they cross.
-foreach net [lsort -unique $touched] {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+# Nets that lost a pin lose their wires, and they and the new nets are
+# wired on M2 to M4, below the straps of M5 and M6. Nets that only gained a
+# pin keep their wires and are extended.
+set rewired {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+  if {$net in $touched} {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    lappend rewired [$net getName]
+  } elseif {[$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
+    lappend rewired [$net getName]
+  }
 }
+set_net_routing -layers M2-M4 $rewired
+puts "eco: [llength $rewired] nets wired anew on M2 to M4"
 detailed_route -output_drc $stage_dir/drc.rpt {*}$route_args -verbose 1
 
 # ----------------------------------------------------------------------------
@@ -282,9 +350,10 @@ set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 hold_base_cells
 repair_routed_timing -setup_margin 0 -hold_margin 2 -hold_args {-hold_missed_only} \
-  -extract_args $extract_args -route_args $route_args
+  -repair_args {-skip_buffering -skip_gate_cloning} -extract_args $extract_args -route_args $route_args
 free_base_cells
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+foreach net [$block getNets] { $net setDoNotTouch 0 }
 
 detailed_route -check_only -output_drc $stage_dir/drc_check.rpt
 set violations [drt::detailed_route_num_drvs]
