@@ -175,7 +175,7 @@ def register_key(name):
     return name.split("$")[0]
 
 
-WIDTH = 512
+WIDTH = 4096
 MASK = (1 << WIDTH) - 1
 
 # ----------------------------------------------------------------------------
@@ -304,13 +304,26 @@ class Simulation:
         return self.source(("cell", name, pin))
 
 
+# Each slice of the word draws its ones at another rate, so that wide AND
+# and OR terms (a count at 14, an oldest blocked entry) are seen both ways.
+SLICE = 512
+RATES = [(1, "and"), (2, "and"), (2, "or"), (3, "and"), (3, "or"), (5, "and"), (5, "or"), (1, "and")]
+
+
 def drawer(seed):
     cache = {}
 
     def draw(key):
         if key not in cache:
             generator = random.Random(f"{seed}:{key}")
-            cache[key] = generator.getrandbits(WIDTH)
+            value = 0
+            for index, (count, kind) in enumerate(RATES):
+                part = generator.getrandbits(SLICE)
+                for _ in range(count - 1):
+                    other = generator.getrandbits(SLICE)
+                    part = part & other if kind == "and" else part | other
+                value |= part << (index * SLICE)
+            cache[key] = value
         return cache[key]
     return draw
 

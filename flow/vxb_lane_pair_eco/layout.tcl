@@ -316,7 +316,7 @@ report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 5 -f
 # paths below the base's margin, and a repair here padded some 600 of them.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning
+repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning -skip_remap
 hold_base_cells
 detailed_placement
 free_base_cells
@@ -350,7 +350,7 @@ set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 hold_base_cells
 repair_routed_timing -setup_margin 0 -hold_margin 2 -hold_args {-hold_missed_only} \
-  -repair_args {-skip_buffering -skip_gate_cloning} -extract_args $extract_args -route_args $route_args
+  -repair_args {-skip_buffering -skip_gate_cloning -skip_remap} -extract_args $extract_args -route_args $route_args
 free_base_cells
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 foreach net [$block getNets] { $net setDoNotTouch 0 }
