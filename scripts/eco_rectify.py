@@ -627,19 +627,37 @@ def main():
     # ------------------------------------------------------------------------
     # Cones of the endpoints that still differ
     # ------------------------------------------------------------------------
+    # A net of the base that matches a patched net on one draw is taken only
+    # if it matches on a second, independent draw too. A single draw of
+    # 512 patterns once paired two nets that differ in a rare state, and the
+    # proof of the partition then failed at the read readies.
     simulation, index = base_index()
     patched_ends = endpoints(patched, options.scan_outputs)
     base_ends = endpoints(base, options.scan_outputs)
     copied = {}
+    second = drawer(options.seed + ":check")
+    base_check = Simulation(base, functions, second, held)
+    patched_check = Simulation(patched, functions, second, held)
+    origin = {}
+
+    def same(net, candidate, inverse):
+        want = patched_check.value(net) ^ (MASK if inverse else 0)
+        if candidate in origin:
+            source, flipped = origin[candidate]
+            return patched_check.value(source) ^ (MASK if flipped else 0) == want
+        return base_check.value(candidate) == want
 
     def copy(net):
         value = patched_full.value(net)
-        if value in index:
-            return index[value][0]
-        if (value ^ MASK) in index:
+        match = next((n for n in index.get(value, []) if same(net, n, False)), None)
+        if match:
+            return match
+        match = next((n for n in index.get(value ^ MASK, []) if same(net, n, True)), None)
+        if match:
             output = edit.net()
-            edit.add(f"{options.prefix}inv_{edit.count}", inverter, {"A": index[value ^ MASK][0], "Y": output})
-            index[value] = [output]
+            edit.add(f"{options.prefix}inv_{edit.count}", inverter, {"A": match, "Y": output})
+            index.setdefault(value, []).insert(0, output)
+            origin[output] = (net, False)
             return output
         if net in copied:
             return copied[net]
@@ -662,7 +680,8 @@ def main():
                 connections[pin] = output
         edit.add(options.prefix + name.strip("\\").replace(".", "_"), master, connections)
         copied[net] = output
-        index[value] = [output]
+        index.setdefault(value, []).insert(0, output)
+        origin[output] = (net, False)
         return output
 
     # An endpoint whose gate merged a point's logic is mended at that gate:
@@ -731,7 +750,7 @@ def main():
         base_end = base_ends[key]
         have = base.insts[base_end[0]][1].get(base_end[1]) if base_end[0] != "port" else base_end[1]
         if have is not None and have in base.drivers or (have in base.inputs):
-            if simulation.value(have) == want:
+            if simulation.value(have) == want and base_check.value(have) == patched_check.value(end_net(patched, end)):
                 continue
         owner = key[1]
         force = next((f for f in forces if lane(f) == lane(owner)), None)
@@ -772,11 +791,13 @@ def main():
     # Check and edit list
     # ------------------------------------------------------------------------
     simulation, index = base_index()
+    base_check = Simulation(base, functions, second, held)
     wrong = []
     for key, end in patched_ends.items():
         base_end = base_ends.get(key) or endpoints(base, options.scan_outputs)[key]
         have = end_net(base, base_end)
-        if simulation.value(have) != patched_full.value(end_net(patched, end)):
+        if simulation.value(have) != patched_full.value(end_net(patched, end)) or \
+           base_check.value(have) != patched_check.value(end_net(patched, end)):
             wrong.append(key)
     if wrong:
         raise SystemExit(f"{len(wrong)} endpoints still differ, such as {wrong[:5]}")
