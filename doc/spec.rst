@@ -2913,31 +2913,51 @@ or moved in the partition, none at the top, and the wait figure of section
 17.8).
 
 The layout stage (``make eco-layout``) starts from the base's final
-database and the patched netlist, to which the base's scan flops, scan
-inputs and scan outputs are first given by register name. The database
-takes on that netlist, so that the base cells that still serve stay and
-only the logic behind the changed registers and bank pins is replaced. The
-steps below follow, each with every base cell held in place.
+database and makes the smallest edit that gives it the function of the
+patched RTL. The patched partition is synthesized with the bank grant's
+per-bank terms (lsu_take, dest_take, index_blocked, index_take,
+higher_bank, queue_taken and the three grants) kept as nets. Every gate of
+the base and of the patched netlist is then simulated on two independent
+draws of 4,096 patterns, with registers paired by name, and the edit is
+built in three steps.
+
+1. Each kept term whose value with force_grant low matches a base net gets
+   one gate at that net's driver. The gate passes the old value while the
+   lane's force_grant is low and gives the term's forced value (0, 1 or
+   arith_bank) while it is high. A term that an earlier gate already mends
+   gets none.
+2. An endpoint whose gate merged a term (the write data of some banks) is
+   mended at that gate. One input takes force_grant as an AND or OR term,
+   which every such gate of the bank shares.
+3. The remaining endpoints (the wait counter, force_grant and the read
+   ready registers) take their cones from the patched netlist, down to the
+   base nets that match on both draws. These cones are built again for
+   depth, with the grant's terms arriving last.
+
+The edit is then placed and routed with every base cell held in place, as
+listed below.
 
 =====================  ==========================================================
 Step                   Rule
 =====================  ==========================================================
-Placement              New cells take free sites, first the two rooms of 9.72 by
-                       5.40 um that the floorplan kept in the grant channels
+Placement              New cells start at the mean place of the cells they share
+                       a net with and take free sites, first the two rooms of
+                       9.72 by 5.40 um that the floorplan kept in the grant
+                       channels
 Clock                  Each new flip-flop joins the nearest ungated clk_core leaf
 Scan                   New flip-flops join core chains in pairs, at the hop that
                        each pair lengthens least. One without a partner within
                        20 um gets an inverter behind it. Every chain keeps its
                        inversion count.
-Repair                 New cells alone are buffered and sized, setup on global
-                       routes, hold on extracted wires where it misses
-Routing                Changed nets are routed again, then fill
+Repair                 Only the ECO's own nets and cells, by sizing without new
+                       buffers, setup on global routes, hold on extracted wires
+                       where it misses
+Routing                Nets that lost a pin and new nets are routed on M2 to M4.
+                       Nets that only gained a pin keep their wires.
 =====================  ==========================================================
 
-The first layout met timing at both corners (setup +60.1 ps, hold +6.8 ps)
-but added and moved 596 cells, and its router changed wiring on M5 and M6
-(*Spadebill-VXB Runs*, physical ECO of the lane pair). Both targets are
-open.
+The results of the second layout and the targets that are still open are
+given in *Spadebill-VXB Runs*, physical ECO of the lane pair.
 
 17.8 Verification
 -----------------
