@@ -2932,7 +2932,7 @@ built in three steps.
 3. The remaining endpoints (the wait counter, force_grant and the read
    ready registers) take their cones from the patched netlist, down to the
    base nets that match on both draws. These cones are built again for
-   depth, with the grant's terms arriving last.
+   the least area.
 
 The edit is then placed and routed with every base cell held in place, as
 listed below.

@@ -309,9 +309,9 @@ puts "eco: before repair\n$before_repair"
 report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $stage_dir/setup_before_repair.rpt
 
-# Setup is repaired by sizing and rebuilding the ECO's cells, without new
-# buffers, which took some 180 cells on the wait counter's paths and still
-# missed. Hold is left to the repair on extracted wires, which pads only the
+# Setup is repaired by sizing the ECO's cells alone, because the cell count
+# is bounded: new buffers took some 180 cells on the wait counter's paths
+# and still missed, and rebuilt cones some 70 more. Hold is left to the repair on extracted wires, which pads only the
 # ends that miss. On global routes the estimate reads many untouched base
 # paths below the base's margin, and a repair here padded some 600 of them.
 global_route -start_incremental
