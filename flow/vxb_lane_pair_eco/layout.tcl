@@ -73,7 +73,8 @@ puts "eco: $rooms blockages removed"
 # ----------------------------------------------------------------------------
 # New cells and the pins that change net, from the edit list. A net that
 # loses a pin also loses its wires and is wired anew, while a net that only
-# gains one keeps them and is extended.
+# gains one keeps them and is extended. New names escape their brackets as
+# the base's do, or the DEF names pins that extraction cannot find.
 global_route -start_incremental
 set touched {}
 set new_nets {}
@@ -82,6 +83,7 @@ while {[gets $edits line] >= 0} {
   if {[string match "#*" $line]} continue
   lassign $line kind name item net_name
   if {$kind eq "cell"} {
+    regsub -all {([][])} $name {\\\1} name
     odb::dbInst_create $block [$db findMaster $item] $name
     continue
   }
