@@ -45,11 +45,12 @@ run_simulation = poppy sim -f $(1) --top $(2) --timescale 1ns/1ps -nospecify --t
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
-# $(call run_equivalence,FOLDER,TOP,NETLIST,STAGES,LIBS,SOURCES,REMOVED[,JOB]):
+# $(call run_equivalence,FOLDER,TOP,NETLIST,STAGES,LIBS,SOURCES,REMOVED[,JOB[,BASE_STAGES]]):
 # the RTL is written as a reference, with library cells and macros as boxes
 # and without the output ports REMOVED, which the netlist lacks, and the job
 # of tools/equivalence/JOB.yaml (TOP.yaml if JOB is empty) proves the netlist
-# against it. The checker refuses
+# against it. BASE_STAGES, the stages of another synthesis, go to
+# in/base_stages as further hints. The checker refuses
 # links and inputs beside its job, so it runs in the real folder with every
 # input copied one folder below, the Liberty files unpacked.
 define run_equivalence
@@ -62,6 +63,7 @@ gatesyn ref --top $(2) --threads $(THREADS) $$(for lib in $(1)/in/lib/*.lib; do 
   --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(6) > $(1)/ref.log 2>&1 || { tail -n 20 $(1)/ref.log; exit 1; }
 cp $(3) $(1)/in/$(2).v
 cp -r $(4) $(1)/in/stages
+$(if $(9),cp -r $(9) $(1)/in/base_stages)
 { cat tools/equivalence/$(or $(8),$(2)).yaml; \
   echo "liberty_files: [$$(cd $(1) && ls in/lib/*.lib | sed "s/.*/'&'/" | paste -sd, -)]"; \
   echo "threads: $(THREADS)"; } > $(1)/job.yaml
