@@ -753,7 +753,8 @@ ECO_PAIR_EQUIV := $(ECO_PAIR)/equiv
 
 $(ECO_PAIR_EQUIV).passed: $(ECO_PAIR_FINAL)/vxb_lane_pair.odb $(ECO_SRC)/applied tools/equivalence/vxb_lane_pair_eco.yaml
 	$(call run_equivalence,$(ECO_PAIR_EQUIV),vxb_lane_pair,$(ECO_PAIR_FINAL)/vxb_lane_pair_functional.v,\
-	  $(ECO_PAIR_SYNTH)/stages,$(CELL_LIBS) $(call macro_libs,vxb_lane_pair),$(ECO_PAIR_RTL),scan_out,vxb_lane_pair_eco)
+	  $(ECO_PAIR_SYNTH)/stages,$(CELL_LIBS) $(call macro_libs,vxb_lane_pair),$(ECO_PAIR_RTL),scan_out,vxb_lane_pair_eco,\
+	  $(BUILD)/vxb_lane_pair/synth/stages)
 	touch $@
 
 eco-equiv: $(ECO_PAIR_EQUIV).passed
