@@ -802,12 +802,20 @@ $(ECO_TOP_FINAL)/vxb_top.gds: $(TOP_FINAL)/vxb_top.odb $(ECO_PAIR_FINAL)/vxb_lan
 
 eco-top: $(ECO_TOP_FINAL)/vxb_top.gds
 
-eco-checks: eco-cell-check-fails eco-equiv eco-scan-flush eco-xcheck eco-cell-check
+# The top's DEF and netlist after the ECO against the base's, which the
+# sign-off command's frozen check cannot compare with themselves.
+ECO_TOP_START ?= $(TOP_FINAL)
+
+eco-top-unchanged: $(ECO_TOP_FINAL)/vxb_top.gds
+	cmp $(ECO_TOP_START)/vxb_top.def $(ECO_TOP_FINAL)/vxb_top.def
+	cmp $(ECO_TOP_START)/vxb_top.v $(ECO_TOP_FINAL)/vxb_top.v
+
+eco-checks: eco-cell-check-fails eco-equiv eco-scan-flush eco-xcheck eco-cell-check eco-top-unchanged
 
 eco-layout: $(ECO_PAIR_FINAL)/vxb_lane_pair.odb $(ECO_PAIR_FINAL)/vxb_lane_pair.gds \
             $(ECO_PAIR_VIEWS)/vxb_lane_pair.lef $(foreach corner,$(PAIR_VIEW_CORNERS),$(ECO_PAIR_VIEWS)/vxb_lane_pair_$(corner).lib)
 
-.PHONY: eco-layout eco-cell-check eco-cell-check-fails eco-equiv eco-scan-flush eco-xcheck eco-top eco-checks
+.PHONY: eco-layout eco-cell-check eco-cell-check-fails eco-equiv eco-scan-flush eco-xcheck eco-top eco-top-unchanged eco-checks
 
 # ----------------------------------------------------------------------------
 # Pictures
