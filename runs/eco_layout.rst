@@ -1,153 +1,187 @@
 ..  ===========================================================================
 ..  eco_layout.rst
-..  First physical ECO of the lane pair
+..  Physical ECO of the lane pair, first and second layout
 ..  ===========================================================================
 
 ===============================
 Physical ECO of the lane pair
 ===============================
 
-The ECO revision was laid out by ``make eco-layout`` on the routed base
-partition of commit fc2ec48, with the patched netlist that ``make
-eco-synth`` made from the patch of commit 052059b (the ECO patch on the base before the overlapped gathers). The stage scripts are
-those of commit 79b2e86, which gave the same DEF as the run recorded here. The router's own lines are in
-``tools/logs/eco_layout.txt``.
+The ECO revision was laid out twice. The first layout ran on the base
+before the overlapped gathers (routed partition of commit fc2ec48, patch of
+commit 052059b, stage scripts of commit 79b2e86). The second ran on the
+current base, whose partition and top were built from commit 2ac5039, with
+the patch of commit a5040ec and the stage scripts of commit 0c5a829. The
+tool lines of both layouts are in ``tools/logs/eco_layout.txt``.
 
 1 Stage
 =======
 
-The patched netlist is first given the base's scan structure by
-``scripts/eco_target.py``: every base flop keeps its cell, name and scan
-input, the ten new flops (``wait_count`` and ``force_grant`` of each lane)
-become SDFH flops, and the scan outputs read their chains' ends as in the
-base. The routed partition then takes on that netlist. Registers, banks and
-ports get its signals and the cells that still serve stay, so only the
-logic behind the changed endpoints is replaced.
+The first layout gave the routed partition the whole patched netlist and
+let the router's netlist update keep what it could. The update kept every
+net that it proved equal to a base net, but the patched synthesis had
+mapped the queue's oldest-first grant anew behind queue_taken, so 327 gates
+and 10 flops came in, and setup repair added about 145 buffers and sized
+copies. Every net whose pins changed lost its wires, 1,039 in all.
 
-The new cells are legalized with every base cell locked, in the free sites
-and the two rooms that the floorplan kept in the grant channels. Each new
-flop hangs on the nearest leaf buffer of the ungated clk_core tree. The
-flops join the core chains in pairs at the hop that each pair lengthens
-least, so that the inversion count of each chain is kept, and a flop with
-no partner within 20 um gets an inverter behind it. Two such flops
-remained, one a lane. Timing is repaired on global routes with the base
-cells held, the changed nets are routed, and the repair on extracted wires
-follows. Base fillers clear of every cell return under their own names.
+The second layout makes the smallest edit of the routed base instead
+(*Spadebill-VXB Specification*, section 17.7). The patched partition is
+synthesized with the bank grant's terms kept as nets, base and patched
+netlists are simulated with registers paired by name, and
+``scripts/eco_rectify.py`` writes the edit list. The stage places it with
+every base cell held, repairs only the ECO's nets by sizing, and routes the
+nets that lost a pin and the new nets on M2 to M4. The script's lines for
+the current base::
 
-2 Timing
-========
+    eco rectify: 41 points rectified, 16 endpoints given new cones,
+                 18 mended at their gates, 358 cells added
+    eco: 358 new cells, 10 of them flops, 61 nets lose a pin
 
-The new logic as mapped by synthesis put force_grant on inverters of
-fanout 19 and 34 and reached the read ready registers after 1.8 ns. The
-repair on global routes buffered and sized the new cells alone, and the
-routed partition closed as below. The slacks are read with the flow's own
-extraction at both corners.
+A draft of the script matched nets on one draw of 512 patterns. The
+equivalence checker then found the read readies of lane 0 different in
+frame 46 of a run from reset. A check of the edit's next-state functions
+against the patched synthesis, register by register, named the three
+rd_ready inputs of lane 0 at wait_count 14, so a net of the read stall's
+cone had been matched to a base net that differs in a rare state. The
+script now draws 4,096 patterns at several rates of ones and takes a match
+only if a second, independent draw agrees. The same register-by-register
+check of the final edit list against the patched synthesis passed.
 
-==============================  ========  ==========  ==========
-Figure                          Base      Before      After
-                                          repair      repair
-==============================  ========  ==========  ==========
-Setup, slow corner (ps)         +68.9     -642.3      +60.1
-Hold, slow corner (ps)          +25.7     +24.5       +25.7
-Setup, fast corner (ps)         +226.7    +191.4      +226.7
-Hold, fast corner (ps)          +6.8      +6.1        +6.8
-Design area (um2)               8,685     \-          8,739
-==============================  ========  ==========  ==========
-
-The "before repair" column is read on global routes, the others on
-extracted wires. The worst path before repair::
-
-    u_lane0.u_wait.force_grant$_SDFF_PP0_/QN  fanout 14, then 19, then 34
-    u_lane0.u_operand.rd_ready[2]$_DFF_P_/D   arrival 1808.2, slack -642.3
-
-A first attempt also repaired hold on global routes, with the margin of
-the base's stages. The estimate read many untouched base paths under that
-margin, and the repair added 602 delay cells. Hold is now repaired on
-extracted wires alone, and only where it misses.
-
-3 Cells
+2 Cells
 =======
 
-``make eco-cell-check`` compares the two DEF files by cell name and place.
-Fillers and taps are counted apart.
+``make eco-cell-check`` compares the DEF files by cell name and place.
+Fillers and taps are counted apart. The table gives both layouts.
 
-=========  ======  ========
-Change     Logic   Physical
-=========  ======  ========
-Added      593     4,030
-Moved      3       0
-Removed    55      2,002
-Resized    0       0
-=========  ======  ========
+=============================  ===========  ===========
+Figure                         First        Second
+=============================  ===========  ===========
+New cells of the edit          449          358
+Scan inverters                 2            2
+Added by repair                about 145    16
+Moved logic cells              3            0
+Added and moved, limit 400     596, FAIL    376, PASS
+=============================  ===========  ===========
 
 ::
 
-    added and moved logic cells 596, limit 400: FAIL
+    added and moved logic cells 376, limit 400: PASS
 
-The netlist update brings 449 cells (10 flops, the rest gates and
-inverters), and the repair adds about 145 buffers and sized copies. The
-three moved cells are base gates whose pins the update changed. The count
-also fails, as it must, under a limit of 10 (``make eco-cell-check-fails``).
+The edit's 358 cells are 10 flops, 41 gates at the grant's terms, 2
+inverters and 4 shared AND or OR terms of force_grant, 30 mended gates (18
+logic gates and 12 copies of the base's hold buffers in front of them), one
+inverter and 270 cells of the new cones. Repair added 16 cells, 7 slew
+buffers and 9 rebuffering cells. The count meets the specification's
+limit with 24 cells to spare, not the wide margin that was aimed at.
 
-4 Checks
+3 Timing
 ========
 
-The checks below were run on the ECO netlist.
+The current base has far less setup slack than the first: +3.3 ps at the
+slow corner against +68.9 ps. The slacks below are the flow's own, on
+extracted wires.
 
-==========================  ==================================  =========================================
-Check                       Target                              Result
-==========================  ==================================  =========================================
-Equivalence to patched RTL  ``make eco-equiv``                  Undecided after the 1,200 s budget, a fail
-Scan shift, five chains     ``make eco-scan-flush``             Passed, 0 wrong bits (1,024, 1,030, 1,029,
-                                                                1,025 and 125 flops)
-Four-state run after reset  ``make eco-xcheck``                 Passed, every control output known in
-                                                                280 cycles
-Sign-off, partition         ``signoff run ... --only ...``      placement, slack, electrical, drc, lvs
-                                                                passed; frozen failed
-Sign-off, top               ``signoff run ... --only ...``      placement, slack, electrical passed;
-                                                                frozen could not run; drc and lvs had
-                                                                not ended at this record
-==========================  ==================================  =========================================
+==============================  ========  ========  ==========  ==========
+Figure                          Base      First     Second,     Second,
+                                          ECO       global      extracted
+                                                    routes
+==============================  ========  ========  ==========  ==========
+Setup, slow corner (ps)         +3.3      +60.1     -968.3      -229.3
+Hold, slow corner (ps)          +17.6     +25.7     +17.2       +20.2
+Setup, fast corner (ps)         +89.0     +226.7    +56.9       +88.8
+Hold, fast corner (ps)          +5.1      +6.8      +5.7        +5.2
+Design area (um2)               9,205     8,739     \-          9,250
+==============================  ========  ========  ==========  ==========
 
-The partition's run was given the groups frozen, placement, slack,
-electrical, drc and lvs. It read a setup slack of +73.6 ps and a hold
-slack of +7.3 ps. DRC ran on 37 of the die's 182 windows, which the command
-draws, and LVS traced the metal to the cells' pins, since the kit has no
-LVS deck. The frozen check failed on the strap layers::
+The "Base" and "First ECO" columns are of different bases: the first ECO
+ran on the base of commit fc2ec48, whose slow setup slack was +68.9 ps.
+The worst path of the second layout runs through both gates that the edit
+puts on the grant loop and then through the new cone to the read ready::
 
-    fail layer/M5: 614 changes: _00537_ (VIA45 new at 34.044 70.908), ...
-    fail layer/V5: 358 changes: ...
-    fail layer/M6: 360 changes: ...
+    u_lane1.u_operand.arith_bank[1]$_SDFF_PP0_/QN          451.1
+    eco_u_lane1_u_grant_index_blocked_1_n_21/Y (AND2x6)     608.5
+    eco_u_lane1_u_grant_queue_taken_1_n_38/Y (AO22x2)       759.7
+    eco_cone_349/Y (OR5x1)                                 1197.2
+    u_lane1.u_operand.rd_ready[2]$_DFF_P_/D                1377.7, slack -229.3
 
-The nets whose pins the update changed lose their wires, and the router
-takes M5 and M6 for some of them again, beside the straps. A route of the
-ECO held to M2 to M4 was tried once and left 46,735 violations. Holding
-the other wires of M5 and M6 needs the changed nets routed in a session
-of their own with the held nets made special, which was not done.
+The cones were built for the least area, and setup repair may only size
+cells. A run whose repair could buffer added some 180 cells and still
+missed (-102.9 ps), and a run with the cones built for depth missed by
+198.2 ps with 404 cells. queue_taken is computed in the base from
+index_blocked, so both terms' gates stand in series on the loop.
 
-The top was timed by the ECO partition's timing views, not flat. The top's
-frozen check stopped with an error, since its start and final
-DEF are the same layout, as the ECO intends::
+4 Frozen layers
+===============
 
-    ERROR frozen       0 of 1 items passed, 26 s
-            error run: frozen.start is the final layout itself
+The nets that lost a pin and the new nets were routed on M2 to M4. The
+[frozen] check of ``signoff/vxb_lane_pair_eco.toml`` still fails::
 
-The equivalence check ran the base's job, with registers free and the
-patched synthesis's stages as hints, and ended undecided after its
-1,200 s budget. It named 3,295 points that differ, the load-store ready
-outputs first, and found no relation between the two designs' registers.
-The cause is not known. The read ready registers keep the base's names,
-whose suffix differs from that of the patched synthesis and its hints, but
-a fault in the patch is not excluded until the proof passes.
+    fail layer/M5: 598 changes: _00327_ (VIA45 gone from 33.372 70.524), ...
+    fail layer/V5: 310 changes: ...
+    fail layer/M6: 310 changes: ...
 
-5 Open
+A comparison of the two DEF files finds 667 nets whose wiring on M5
+changed. 478 of them keep their pins: the incremental global route took
+parts of the wires off 458 base nets where the new cells stand, and the
+router rewired them and moved neighbours on every layer. The other 189 are
+the ECO's own nets, some of which had M5 and M6 wiring in the base. Holding
+the wires of every unchanged net, as special wires in a session of their
+own, was not done.
+
+5 Checks
+========
+
+The table gives the checks of the second layout, on the netlist and DEF of
+commit 0c5a829, whose layout gave the same cell count and slacks as that
+of commit 132b781.
+
+==========================  ===========================  ===========================================
+Check                       Target                       Result
+==========================  ===========================  ===========================================
+Cells added and moved       ``make eco-cell-check``      376 of 400, passed
+Count under a limit of 10   ``make eco-cell-check-fails``  Failed, as it must
+Equivalence to patched RTL  ``make eco-equiv``           Proved, exit 0, in under a minute
+Scan shift, five chains     ``make eco-scan-flush``      Passed, 0 wrong bits (1,171, 1,162, 1,162,
+                                                         1,162 and 125 flops)
+Four-state run after reset  ``make eco-xcheck``          Did not compile: the bench's crossbar
+                                                         payloads are narrower than the ports
+Sign-off, partition         ``signoff run``              PAIR_RESULT
+Sign-off, top               ``signoff run``              TOP_RESULT
+==========================  ===========================  ===========================================
+
+The equivalence job is the base's, with both resets named (``rst_core_n``
+and ``rst_ring_n`` low for 4 cycles), a budget of 3,600 s, and the stages of
+both the patched and the base synthesis as hints. With the patched stages
+alone the search had not ended after 660 s. The verdict::
+
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate
+    of mode replace, with registers free (not paired one to one), ...
+    the run starts from a reset, no tick of any clock counted:
+    rst_core_n=0, rst_ring_n=0, all at once; ...
+
+The layout of commit 132b781 named the new flops with bare brackets
+(``wait_count[0]$_SDFFE_PP0P_``) where the base escapes them. The sign-off
+command's extraction then missed their pins, and its parasitics group
+failed on 21 nets (the three clock leaves, the new flops' outputs and scan
+inputs). Commit 0c5a829 escapes the new names as the base's are.
+
+SIGNOFF_DETAIL
+
+6 Open
 ======
 
-* 596 cells added and moved, against the specification's limit of 400.
-* Equivalence of the ECO netlist to the patched RTL is not proved.
-* Wiring on M5, V5 and M6 changed, which the frozen table forbids.
-* The top's frozen check cannot compare a layout with itself, so the top's
-  unchanged database is not judged by it.
-* The whole sign-off of either level was not run, nor the bench,
-  gate-level simulation, power, drop and crossings on the ECO layout.
-* The scan test shifts only. It was not run on a broken ECO netlist.
+The items below are open, each with a row in ``signoff/pending``.
+
+* Setup at the slow corner misses by 194.5 ps (sign-off command) or 229.3 ps (flow) on the grant loop and
+  the read ready inputs. The base itself has +3.3 ps there, so each term's
+  gate costs slack, and the two in series on queue_taken cost most.
+* Wiring on M5, V5 and M6 changed (598, 310 and 310 changes), which the
+  frozen table forbids. The unchanged nets' wires must be held, as special
+  wires in a session of their own, while the edit is routed.
+* The top's frozen check cannot compare the top's DEF with itself. ``cmp``
+  of the base's and the ECO's top DEF (``build/vxb_top/final/vxb_top.def``
+  and ``build/vxb_top_eco/final/vxb_top.def``) found them equal.
+
+The cell count meets the limit by 24 cells, not by the wide margin that was
+aimed at. The four-state run after reset was not run on the ECO netlist,
+since its bench does not compile against the current partition's ports.
