@@ -145,8 +145,8 @@ Scan shift, five chains     ``make eco-scan-flush``      Passed, 0 wrong bits (1
                                                          1,162 and 125 flops)
 Four-state run after reset  ``make eco-xcheck``          Did not compile: the bench's crossbar
                                                          payloads are narrower than the ports
-Sign-off, partition         ``signoff run``              PAIR_RESULT
-Sign-off, top               ``signoff run``              TOP_RESULT
+Sign-off, partition         ``signoff run``              Frozen and slack failed, see below
+Sign-off, top               ``signoff run``              Frozen could not run, see below
 ==========================  ===========================  ===========================================
 
 The equivalence job is the base's, with both resets named (``rst_core_n``
@@ -165,7 +165,36 @@ command's extraction then missed their pins, and its parasitics group
 failed on 21 nets (the three clock leaves, the new flops' outputs and scan
 inputs). Commit 0c5a829 escapes the new names as the base's are.
 
-SIGNOFF_DETAIL
+Both sign-off runs were started whole on the second layout
+(``signoff run signoff/vxb_lane_pair_eco.toml --out build/so_eco_pair -j 4``
+and the same for the top into ``build/so_eco_top``). The groups that had
+ended when this record was written are listed below. The others (for the
+partition mutants, coverage, gate-level simulation, power, drop, DRC,
+equivalence, goals and the verdict, for the top all groups after LVS) were
+still running and are not judged here. Lock, rebuilt and antenna do not
+apply (no lock beside the checkout, no rebuilt view, no antenna rules in
+the kit).
+
+=========  ======================================================  ===============================
+Level      Passed                                                  Failed
+=========  ======================================================  ===============================
+Partition  size, structure, placement, design, lvs, crossings,     frozen, slack
+           grid, electrical, parasitics, corners, routing,
+           macros, bench, rtl, clocks, constrained, exceptions,
+           sdc
+Top        size, structure, equiv, crossings, design, placement,   frozen (error)
+           bench, lvs
+=========  ======================================================  ===============================
+
+The failing lines::
+
+    FAIL  slack   fail setup/func/SS: -0.19447 ns (at least 0),
+          u_lane1.u_operand.u_lsu_buffer.read_ptr$_SDFFE_PP0P_/QN to
+          u_lane1.u_operand.rd_ready[2]$_DFF_P_/D; 104 of 10224 endpoints miss
+    ERROR frozen  error run: frozen.start is the final layout itself
+
+``make eco-top-unchanged`` compares the top's DEF and netlist with the
+base's and passed. It fails on a copy of the DEF with one changed line.
 
 6 Open
 ======
