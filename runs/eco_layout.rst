@@ -135,19 +135,19 @@ The table gives the checks of the second layout, on the netlist and DEF of
 commit 0c5a829, whose layout gave the same cell count and slacks as that
 of commit 132b781.
 
-==========================  ===========================  ===========================================
+==========================  =============================  ===========================================
 Check                       Target                       Result
-==========================  ===========================  ===========================================
-Cells added and moved       ``make eco-cell-check``      376 of 400, passed
+==========================  =============================  ===========================================
+Cells added and moved       ``make eco-cell-check``        376 of 400, passed
 Count under a limit of 10   ``make eco-cell-check-fails``  Failed, as it must
-Equivalence to patched RTL  ``make eco-equiv``           Proved, exit 0, in under a minute
-Scan shift, five chains     ``make eco-scan-flush``      Passed, 0 wrong bits (1,171, 1,162, 1,162,
-                                                         1,162 and 125 flops)
-Four-state run after reset  ``make eco-xcheck``          Did not compile: the bench's crossbar
-                                                         payloads are narrower than the ports
-Sign-off, partition         ``signoff run``              Frozen and slack failed, see below
-Sign-off, top               ``signoff run``              Frozen could not run, see below
-==========================  ===========================  ===========================================
+Equivalence to patched RTL  ``make eco-equiv``             Proved, exit 0, in under a minute
+Scan shift, five chains     ``make eco-scan-flush``        Passed, 0 wrong bits (1,171, 1,162, 1,162,
+                                                           1,162 and 125 flops)
+Four-state run after reset  ``make eco-xcheck``            Did not compile: the bench's crossbar
+                                                           payloads are narrower than the ports
+Sign-off, partition         ``signoff run``                Frozen and slack failed, see below
+Sign-off, top               ``signoff run``                Frozen could not run, see below
+==========================  =============================  ===========================================
 
 The equivalence job is the base's, with both resets named (``rst_core_n``
 and ``rst_ring_n`` low for 4 cycles), a budget of 3,600 s, and the stages of
