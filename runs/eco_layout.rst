@@ -169,9 +169,9 @@ Both sign-off runs were started whole on the second layout
 (``signoff run signoff/vxb_lane_pair_eco.toml --out build/so_eco_pair -j 4``
 and the same for the top into ``build/so_eco_top``). The groups that had
 ended when this record was written are listed below. The others (for the
-partition mutants, coverage, gate-level simulation, power, drop, DRC,
-equivalence, goals and the verdict, for the top all groups after LVS) were
-still running and are not judged here. Lock, rebuilt and antenna do not
+partition mutants, gate-level simulation, drop, DRC, goals and the
+verdict, for the top all groups after LVS) were still running and are not
+judged here. Lock, rebuilt and antenna do not
 apply (no lock beside the checkout, no rebuilt view, no antenna rules in
 the kit).
 
@@ -181,7 +181,7 @@ Level      Passed                                                  Failed
 Partition  size, structure, placement, design, lvs, crossings,     frozen, slack
            grid, electrical, parasitics, corners, routing,
            macros, bench, rtl, clocks, constrained, exceptions,
-           sdc
+           sdc, power, coverage, equiv
 Top        size, structure, equiv, crossings, design, placement,   frozen (error)
            bench, lvs
 =========  ======================================================  ===============================
