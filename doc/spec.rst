@@ -1471,6 +1471,15 @@ the forced grant must yield to that hold-off as well, because the first read
 decoded from the command slot is not seen by the queue and may use the same
 bank.
 
+The second provision holds with less margin than before. In the final
+partition of commit 7721d65 no bank macro pin is among the 200 worst
+clk_core endpoints of the layout's own timing at SS, which end at +25.8 ps,
+against +86.0 ps on the worst bank address pin in the build of commit
+fc2ec48. The worst paths now end at the ports, whose budgets leave the
+partition only its own share of each boundary cycle. The physical ECO of
+section 17.7 misses setup by 194.5 ps on the read ready inputs, behind two
+grant gates in series and new cones that were built for area.
+
 14 Performance and protocol models
 ==================================
 

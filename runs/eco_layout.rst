@@ -78,8 +78,9 @@ limit with 24 cells to spare, not the wide margin that was aimed at.
 ========
 
 The current base has far less setup slack than the first: +3.3 ps at the
-slow corner against +68.9 ps. The slacks below are the flow's own, on
-extracted wires.
+slow corner against +68.9 ps, on port paths that the new budgets bound. Its
+bank grant loop is not among its 200 worst clk_core endpoints, which end
+at +25.8 ps. The slacks below are the flow's own, on extracted wires.
 
 ==============================  ========  ========  ==========  ==========
 Figure                          Base      First     Second,     Second,
@@ -202,8 +203,8 @@ base's and passed. It fails on a copy of the DEF with one changed line.
 The items below are open, each with a row in ``signoff/pending``.
 
 * Setup at the slow corner misses by 194.5 ps (sign-off command) or 229.3 ps (flow) on the grant loop and
-  the read ready inputs. The base itself has +3.3 ps there, so each term's
-  gate costs slack, and the two in series on queue_taken cost most.
+  the read ready inputs. The base has more than +25.8 ps there, and each
+  term's gate costs slack, the two in series on queue_taken most.
 * Wiring on M5, V5 and M6 changed (598, 310 and 310 changes), which the
   frozen table forbids. The unchanged nets' wires must be held, as special
   wires in a session of their own, while the edit is routed.
