@@ -38,7 +38,7 @@ vxb_top,exceptions,15
 vxb_top,hold_slack_ns,0.003431
 vxb_top,max_delays_ns,6
 vxb_top,period_ns,1
-vxb_top,power_mw,118.434
+vxb_top,power_mw,327.594
 vxb_top,setup_slack_ns,0.012941
 vxb_top,synth_cells,23248
 vxb_top,timed_endpoints,43804
