@@ -17,8 +17,9 @@ both memories (section 8).
 1 Deliverables
 ==============
 
-``make handoff`` writes one folder per revision under ``build/handoff/``.
-The base revision's folder holds the files below for each level.
+``make handoff`` writes the base revision's folder, ``build/handoff/base/``,
+with the files below for each level. The ECO revision's folder is not built
+yet, because that revision is not signed off.
 
 =======================================  ==================================================
 File                                     Content
@@ -77,8 +78,9 @@ the README's targets table, and ``make check-targets`` adds them per rail.
 The block has two asynchronous clocks, clk_core at 1.0 GHz and clk_ring at
 200 MHz in func mode, both 100 MHz in shift mode. Each level has its own
 trees. The top balances its clk_core tree to the partitions' insertion
-delay at both corners. The mean register arrivals below are from the final
-layouts of the base revision, as the views' sessions report them.
+delay at both corners. The mean register arrivals below are those that the
+views' sessions reported in the clean ``make signoff`` of commit 7721d65
+(run record *Sign-off of the overlapped gathers*).
 
 =========  ======  =============  ============
 Clock      Corner  vxb_lane_pair  vxb_top
@@ -142,7 +144,8 @@ ports can then drop arith_rd_ready for one cycle, at most once in 17
 cycles and only while the lane's request queue holds a gather request that
 has waited 16 cycles. The write port never stalls. The arithmetic lanes
 must therefore honour arith_rd_ready on every read port, which the base
-revision already requires but never exercises. The rule and the resulting
+revision already requires but never exercises. The ECO revision is laid
+out but not yet signed off. The rule and the resulting
 bound on a queued request's wait are given in the *Spadebill-VXB
 Specification*, section 17, and *Spadebill-VXB Interface*, section 9. Its
 pins, outline, power grid and the top's database are the base revision's.
