@@ -11,7 +11,7 @@ The ECO revision was laid out twice. The first layout ran on the base
 before the overlapped gathers (routed partition of commit fc2ec48, patch of
 commit 052059b, stage scripts of commit 79b2e86). The second ran on the
 current base, whose partition and top were built from commit 2ac5039, with
-the patch of commit a5040ec and the stage scripts of commit 0c5a829. The
+the patch of commit a5040ec and the stage scripts of commit 52dc034. The
 tool lines of both layouts are in ``tools/logs/eco_layout.txt``.
 
 1 Stage
@@ -133,8 +133,8 @@ own, was not done.
 ========
 
 The table gives the checks of the second layout, on the netlist and DEF of
-commit 0c5a829, whose layout gave the same cell count and slacks as that
-of commit 132b781.
+commit 52dc034, whose layout gave the same cell count and slacks as that
+of commit feefe23.
 
 ==========================  =============================  ===========================================
 Check                       Target                       Result
@@ -160,11 +160,11 @@ alone the search had not ended after 660 s. The verdict::
     the run starts from a reset, no tick of any clock counted:
     rst_core_n=0, rst_ring_n=0, all at once; ...
 
-The layout of commit 132b781 named the new flops with bare brackets
+The layout of commit feefe23 named the new flops with bare brackets
 (``wait_count[0]$_SDFFE_PP0P_``) where the base escapes them. The sign-off
 command's extraction then missed their pins, and its parasitics group
 failed on 21 nets (the three clock leaves, the new flops' outputs and scan
-inputs). Commit 0c5a829 escapes the new names as the base's are.
+inputs). Commit 52dc034 escapes the new names as the base's are.
 
 Both sign-off runs were started whole on the second layout
 (``signoff run signoff/vxb_lane_pair_eco.toml --out build/so_eco_pair -j 4``

@@ -63,6 +63,7 @@ Record                      Level           Commit    Stage        WNS (ps)  TNS
 `port_budgets`_             vxb_lane_pair   f80f700   sign-off     +8.2      0.0       +5.1       \-        \-     \-
 `port_budgets`_             vxb_top         f80f700   sign-off     -6.6      -6.6      +7.5       \-        \-     \-
 `eco_layout`_               vxb_lane_pair   79b2e86   ECO route    +60.1     0.0       +6.8       \-        0      8,739
+`eco_layout`_               vxb_lane_pair   52dc034   ECO route    -229.3    \-        +5.2       \-        \-     9,250
 `model_overlap`_            link protocol   9fb462a   Murphi       \-        \-        \-         \-        \-     \-
 `signoff_overlap`_          vxb_lane_pair   7721d65   sign-off     +8.2      0.0       +5.1       \-        0      9,142
 `signoff_overlap`_          vxb_top         7721d65   sign-off     +12.9     0.0       +3.4       \-        0      71,750
