@@ -3,7 +3,7 @@
 # Sign-off configuration of the partition's ECO revision
 # ============================================================================
 
-include = "signoff/vxb_lane_pair.limits.toml"
+include = ["signoff/vxb_lane_pair.limits.toml", "signoff/vxb_lane_pair.budgets.toml"]
 design  = "designs/vxb_lane_pair_eco.json"
 
 # The patched RTL's netlist (make eco-synth) and the routed partition of the
@@ -40,230 +40,8 @@ sdc  = ["constraints/vxb_lane_pair.func.sdc"]
 name = "shift"
 sdc  = ["constraints/vxb_lane_pair.shift.sdc"]
 
-# Port budgets, each the top's worst measured share of the bus and half of
-# what the cycle leaves over. scripts/port_budget.py holds the top's final
-# layout to the same figures.
-
-# Arithmetic lanes, straight to the top's south ports
-[[timing.port]]
-name      = "arith_rd_valid*"
-modes     = ["func"]
-input_ns  = [0.0, 0.580]
-
-[[timing.port]]
-name      = "arith_rd_addr*"
-modes     = ["func"]
-input_ns  = [0.0, 0.530]
-
-[[timing.port]]
-name      = "arith_wr_valid*"
-modes     = ["func"]
-input_ns  = [0.0, 0.560]
-
-[[timing.port]]
-name      = "arith_wr_addr*"
-modes     = ["func"]
-input_ns  = [0.0, 0.540]
-
-[[timing.port]]
-name      = "arith_wr_wdata*"
-modes     = ["func"]
-input_ns  = [0.0, 0.625]
-
-[[timing.port]]
-name      = "arith_rd_ready*"
-modes     = ["func"]
-output_ns = [0.0, 0.525]
-
-[[timing.port]]
-name      = "arith_rd_rvalid*"
-modes     = ["func"]
-output_ns = [0.0, 0.510]
-
-[[timing.port]]
-name      = "arith_rd_rdata*"
-modes     = ["func"]
-output_ns = [0.0, 0.620]
-
-[[timing.port]]
-name      = "arith_wr_ready*"
-modes     = ["func"]
-output_ns = [0.0, 0.525]
-
-# Load-store unit, straight to the top's north ports
-[[timing.port]]
-name      = "lsu_req_valid*"
-modes     = ["func"]
-input_ns  = [0.0, 0.565]
-
-[[timing.port]]
-name      = "lsu_req_write*"
-modes     = ["func"]
-input_ns  = [0.0, 0.625]
-
-[[timing.port]]
-name      = "lsu_req_addr*"
-modes     = ["func"]
-input_ns  = [0.0, 0.575]
-
-[[timing.port]]
-name      = "lsu_req_wdata*"
-modes     = ["func"]
-input_ns  = [0.0, 0.600]
-
-[[timing.port]]
-name      = "lsu_req_ready*"
-modes     = ["func"]
-output_ns = [0.0, 0.565]
-
-[[timing.port]]
-name      = "lsu_rsp_valid*"
-modes     = ["func"]
-output_ns = [0.0, 0.585]
-
-[[timing.port]]
-name      = "lsu_rsp_rdata*"
-modes     = ["func"]
-output_ns = [0.0, 0.625]
-
-# Sequencer
-[[timing.port]]
-name      = "seq_top_alive*"
-modes     = ["func"]
-input_ns  = [0.0, 0.770]
-
-[[timing.port]]
-name      = "seq_cmd_valid*"
-modes     = ["func"]
-input_ns  = [0.0, 0.555]
-
-[[timing.port]]
-name      = "seq_cmd_vd*"
-modes     = ["func"]
-input_ns  = [0.0, 0.770]
-
-[[timing.port]]
-name      = "seq_cmd_vs1*"
-modes     = ["func"]
-input_ns  = [0.0, 0.790]
-
-[[timing.port]]
-name      = "seq_cmd_vs2*"
-modes     = ["func"]
-input_ns  = [0.0, 0.760]
-
-[[timing.port]]
-name      = "seq_cmd_sew*"
-modes     = ["func"]
-input_ns  = [0.0, 0.730]
-
-[[timing.port]]
-name      = "seq_cmd_vl*"
-modes     = ["func"]
-input_ns  = [0.0, 0.765]
-
-[[timing.port]]
-name      = "seq_cmd_vta*"
-modes     = ["func"]
-input_ns  = [0.0, 0.705]
-
-[[timing.port]]
-name      = "seq_cmd_ei16*"
-modes     = ["func"]
-input_ns  = [0.0, 0.755]
-
-[[timing.port]]
-name      = "seq_cmd_reshuffle*"
-modes     = ["func"]
-input_ns  = [0.0, 0.730]
-
-[[timing.port]]
-name      = "seq_cmd_old_sew*"
-modes     = ["func"]
-input_ns  = [0.0, 0.735]
-
-[[timing.port]]
-name      = "seq_pair_alive*"
-modes     = ["func"]
-output_ns = [0.0, 0.560]
-
-[[timing.port]]
-name      = "seq_cmd_ready*"
-modes     = ["func"]
-output_ns = [0.0, 0.575]
-
-[[timing.port]]
-name      = "seq_done*"
-modes     = ["func"]
-output_ns = [0.0, 0.465]
-
-# Crossbars
-[[timing.port]]
-name      = "xbar_req_out_credit*"
-modes     = ["func"]
-input_ns  = [0.0, 0.740]
-
-[[timing.port]]
-name      = "xbar_req_out_valid*"
-modes     = ["func"]
-output_ns = [0.0, 0.655]
-
-[[timing.port]]
-name      = "xbar_req_out_payload*"
-modes     = ["func"]
-output_ns = [0.0, 0.745]
-
-[[timing.port]]
-name      = "xbar_req_in_valid*"
-modes     = ["func"]
-input_ns  = [0.0, 0.790]
-
-[[timing.port]]
-name      = "xbar_req_in_payload*"
-modes     = ["func"]
-input_ns  = [0.0, 0.765]
-
-[[timing.port]]
-name      = "xbar_req_in_credit*"
-modes     = ["func"]
-output_ns = [0.0, 0.555]
-
-[[timing.port]]
-name      = "xbar_rsp_out_credit*"
-modes     = ["func"]
-input_ns  = [0.0, 0.740]
-
-[[timing.port]]
-name      = "xbar_rsp_out_valid*"
-modes     = ["func"]
-output_ns = [0.0, 0.730]
-
-[[timing.port]]
-name      = "xbar_rsp_out_payload*"
-modes     = ["func"]
-output_ns = [0.0, 0.785]
-
-[[timing.port]]
-name      = "xbar_word_in_valid*"
-modes     = ["func"]
-input_ns  = [0.0, 0.705]
-
-[[timing.port]]
-name      = "xbar_word_in_payload*"
-modes     = ["func"]
-input_ns  = [0.0, 0.730]
-
-[[timing.port]]
-name      = "xbar_word_in_credit*"
-modes     = ["func"]
-output_ns = [0.0, 0.650]
-
-# Register ring, one figure each way
-[[timing.port]]
-name      = "ring_*"
-modes     = ["func"]
-input_ns  = [0.0, 4.165]
-output_ns = [0.0, 4.230]
+# Port budgets of the functional buses, generated from the partition's
+# budget table into the included file
 
 [[timing.port]]
 name      = "pair_id*"
@@ -292,6 +70,13 @@ load_ff = 5.0
 workload = "test=workload"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
+
+# Partition testbench, the top's side played by the bench
+[[extra_bench]]
+top       = "vxb_pair_tb"
+files     = ["build/eco/src/tb/vxb_pair_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+seed=1 +pair=3", "+seed=2 +pair=0"]
 
 # Macros
 [[macro]]
