@@ -458,8 +458,10 @@ pin-order: $(PAIR_FINAL)/vxb_lane_pair.def $(TOP_FINAL)/vxb_top.def
 # Hand-off and sign-off
 # ----------------------------------------------------------------------------
 # GDS, netlist, DEF and SPEF of both levels, and the partition's LEF and
-# timing views; the SDC of each level is in constraints/.
-handoff: handoff-vxb_lane_pair final-vxb_top gds-vxb_top handoff-folder
+# timing views; the SDC of each level is in constraints/. The ECO revision's
+# hand-off folder is built beside the base's.
+handoff: handoff-base handoff-eco
+handoff-base: handoff-vxb_lane_pair final-vxb_top gds-vxb_top handoff-folder
 
 # The top's LEF and timing views, one corner a session, as the partition's
 TOP_VIEW_DIR := $(BUILD)/vxb_top/abstract
@@ -489,26 +491,52 @@ views-vxb_top: $(TOP_VIEW_DIR)/vxb_top.lef \
                $(foreach corner,$(PAIR_VIEW_CORNERS),$(TOP_VIEW_DIR)/vxb_top_$(corner).lib)
 
 # One folder per revision and level: GDS, LEF, Liberty by corner, netlist,
-# SPEF and SDC by mode.
-HANDOFF_DIR := $(BUILD)/handoff/base
+# SPEF and SDC by mode. The top's netlist and SPEF are the base's in both.
+HANDOFF := $(BUILD)/handoff
+
+define handoff_folder
+	rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)/vxb_lane_pair $(HANDOFF)/$(1)/vxb_top
+	cp $(2)/vxb_lane_pair.gds $(2)/vxb_lane_pair.v $(2)/vxb_lane_pair.spef \
+	   $(3)/vxb_lane_pair.lef $(3)/vxb_lane_pair_*.lib $(HANDOFF)/$(1)/vxb_lane_pair/
+	cp constraints/vxb_lane_pair.func.sdc constraints/vxb_lane_pair.shift.sdc $(HANDOFF)/$(1)/vxb_lane_pair/
+	cp $(4)/vxb_top.gds $(TOP_FINAL)/vxb_top.v $(TOP_FINAL)/vxb_top.spef \
+	   $(5)/vxb_top.lef $(5)/vxb_top_*.lib $(HANDOFF)/$(1)/vxb_top/
+	cp constraints/vxb_top.func.sdc constraints/vxb_top.shift.sdc $(HANDOFF)/$(1)/vxb_top/
+	cd $(HANDOFF)/$(1) && ls -l vxb_lane_pair vxb_top > contents.txt && sha256sum */* > sha256.txt
+endef
 
 handoff-folder: handoff-vxb_lane_pair gds-vxb_top views-vxb_top
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/vxb_lane_pair $(HANDOFF_DIR)/vxb_top
-	cp $(PAIR_FINAL)/vxb_lane_pair.gds $(PAIR_FINAL)/vxb_lane_pair.v $(PAIR_FINAL)/vxb_lane_pair.spef \
-	   $(PAIR_VIEW_DIR)/vxb_lane_pair.lef $(PAIR_VIEW_DIR)/vxb_lane_pair_*.lib $(HANDOFF_DIR)/vxb_lane_pair/
-	cp constraints/vxb_lane_pair.func.sdc constraints/vxb_lane_pair.shift.sdc $(HANDOFF_DIR)/vxb_lane_pair/
-	cp $(TOP_FINAL)/vxb_top.gds $(TOP_FINAL)/vxb_top.v $(TOP_FINAL)/vxb_top.spef \
-	   $(TOP_VIEW_DIR)/vxb_top.lef $(TOP_VIEW_DIR)/vxb_top_*.lib $(HANDOFF_DIR)/vxb_top/
-	cp constraints/vxb_top.func.sdc constraints/vxb_top.shift.sdc $(HANDOFF_DIR)/vxb_top/
-	cd $(HANDOFF_DIR) && ls -l vxb_lane_pair vxb_top > contents.txt && sha256sum */* > sha256.txt
+	$(call handoff_folder,base,$(PAIR_FINAL),$(PAIR_VIEW_DIR),$(TOP_FINAL),$(TOP_VIEW_DIR))
 
-# Every level from its sources to GDS, the sign-off command on the partition
-# and then on the top, and the project's own checks, the port budgets last.
-signoff: handoff reset-skew pair-bench scan-flush-vxb_lane_pair scan-flush-vxb_top xcheck flat-timing
+handoff-eco: eco-layout eco-top eco-views-vxb_top
+	$(call handoff_folder,eco,$(ECO_PAIR_FINAL),$(ECO_PAIR_VIEWS),$(ECO_TOP_FINAL),$(ECO_TOP_VIEWS))
+
+# Every level of both revisions from its sources to GDS, the sign-off
+# command on each configuration, a partition ahead of its top, and the
+# project's own checks, the port budgets last. With make -j 2 the two
+# revisions are signed off side by side.
+BASE_CHECKS := reset-skew pair-bench scan-flush-vxb_lane_pair scan-flush-vxb_top xcheck flat-timing
+ECO_CHECKS  := eco-starvation-base eco-checks eco-flat-timing
+
+signoff-vxb_lane_pair: handoff-base $(BASE_CHECKS)
 	signoff run signoff/vxb_lane_pair.toml
+
+signoff-vxb_top: signoff-vxb_lane_pair
 	signoff run signoff/vxb_top.toml
+
+signoff-vxb_lane_pair_eco: handoff-eco $(ECO_CHECKS)
+	signoff run signoff/vxb_lane_pair_eco.toml
+
+signoff-vxb_top_eco: signoff-vxb_lane_pair_eco
+	signoff run signoff/vxb_top_eco.toml
+
+signoff: signoff-vxb_top signoff-vxb_top_eco
 	$(MAKE) --no-print-directory check-targets
+	$(MAKE) --no-print-directory eco-check-targets
 	$(MAKE) --no-print-directory port-budgets
+
+.PHONY: handoff-base handoff-eco signoff-vxb_lane_pair signoff-vxb_top \
+        signoff-vxb_lane_pair_eco signoff-vxb_top_eco
 
 floorplan: floorplan-vxb_lane_pair floorplan-vxb_top
 place: place-vxb_lane_pair place-vxb_top
@@ -816,6 +844,62 @@ eco-layout: $(ECO_PAIR_FINAL)/vxb_lane_pair.odb $(ECO_PAIR_FINAL)/vxb_lane_pair.
             $(ECO_PAIR_VIEWS)/vxb_lane_pair.lef $(foreach corner,$(PAIR_VIEW_CORNERS),$(ECO_PAIR_VIEWS)/vxb_lane_pair_$(corner).lib)
 
 .PHONY: eco-layout eco-cell-check eco-cell-check-fails eco-equiv eco-scan-flush eco-xcheck eco-top eco-top-unchanged eco-checks
+
+# ----------------------------------------------------------------------------
+# Views, flat timing and project checks of the ECO revision
+# ----------------------------------------------------------------------------
+# The top's LEF and timing views of the ECO revision come from the base top
+# with the ECO partition's views, one corner a session, as for the base.
+ECO_TOP       := $(BUILD)/vxb_top_eco
+ECO_TOP_VIEWS := $(ECO_TOP)/abstract
+
+$(ECO_TOP_VIEWS)/vxb_top.sdc: $(ECO_TOP_FINAL)/vxb_top.gds constraints/vxb_top.func.sdc
+	mkdir -p $(@D)
+	grep -v '^\s*set_driving_cell' constraints/vxb_top.func.sdc > $@
+
+define eco_top_view_rules
+$(ECO_TOP_VIEWS)/vxb_top_$(1).lib: $(ECO_TOP_VIEWS)/vxb_top.sdc $(ECO_PAIR_VIEWS)/vxb_lane_pair_$(1).lib flow/vxb_top/abstract.tcl
+	FLOW_LEVEL=vxb_top FLOW_STAGE=abstract FLOW_BUILD=$(ECO_TOP)/views PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLOW_INPUT=$(ECO_TOP_FINAL)/vxb_top.odb FLOW_SDC=$(ECO_TOP_VIEWS)/vxb_top.sdc \
+	FLOW_CORNERS=$(1) FLOW_CLOCKED_STAGES=abstract FLOW_DONT_USE="$(DONT_USE)" \
+	FLOW_LIBS="$(call cell_libs,$(VTS),$(1)) $(call macro_libs,vxb_top) $(ECO_PAIR_VIEWS)/vxb_lane_pair_$(1).lib" \
+	VIEW_CORNER=$(1) VIEW_SPEF=$(TOP_FINAL)/vxb_top.spef \
+	$$(call run_layout,flow/vxb_top/abstract.tcl,$(ECO_TOP_VIEWS)/abstract_$(1).log)
+	cp $(ECO_TOP)/views/vxb_top/abstract/vxb_top_$(1).lib \
+	   $(ECO_TOP)/views/vxb_top/abstract/insertion_$(1).rpt $(ECO_TOP_VIEWS)/
+	if [ $(1) = SS ]; then cp $(ECO_TOP)/views/vxb_top/abstract/vxb_top.lef $(ECO_TOP_VIEWS)/; fi
+endef
+
+$(foreach corner,$(PAIR_VIEW_CORNERS),$(eval $(call eco_top_view_rules,$(corner))))
+
+$(ECO_TOP_VIEWS)/vxb_top.lef: $(ECO_TOP_VIEWS)/vxb_top_SS.lib
+
+eco-views-vxb_top: $(ECO_TOP_VIEWS)/vxb_top.lef \
+                   $(foreach corner,$(PAIR_VIEW_CORNERS),$(ECO_TOP_VIEWS)/vxb_top_$(corner).lib)
+
+# Both levels flat: the top's netlist and parasitics, which the ECO leaves as
+# they are, and the ECO partition's in each of the four instances
+ECO_FLAT_DIR := $(ECO_TOP)/flat
+
+eco-flat-timing-%: $(ECO_TOP_FINAL)/vxb_top.gds $(ECO_PAIR_FINAL)/vxb_lane_pair.odb
+	mkdir -p $(ECO_FLAT_DIR)
+	FLAT_MODE=$* FLAT_DIR=$(ECO_FLAT_DIR) FLAT_TOP=$(TOP_FINAL) FLAT_PAIR=$(ECO_PAIR_FINAL) \
+	FLAT_LEFS="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,vxb_top) $(call macro_lefs,vxb_lane_pair)" \
+	FLAT_LIBS_SLOW="$(CELL_LIBS) $(call macro_libs,vxb_top) $(call macro_libs,vxb_lane_pair)" \
+	FLAT_LIBS_FAST="$(CELL_LIBS_FAST) $(call macro_libs,vxb_top) $(call macro_libs,vxb_lane_pair)" \
+	$(call run_layout,scripts/flat_timing.tcl,$(ECO_FLAT_DIR)/flat_timing_$*.log)
+
+eco-flat-timing: eco-flat-timing-func eco-flat-timing-shift
+
+# The base's targets on the ECO revision: threshold-voltage share, drop
+# summed over both levels and the committed pin orders
+eco-check-targets: $(ECO_PAIR_FINAL)/vxb_lane_pair.odb $(ECO_TOP_FINAL)/vxb_top.gds
+	python3 scripts/check_vt_share.py $(ECO_PAIR_FINAL)/vxb_lane_pair.v $(ECO_TOP_FINAL)/vxb_top.v
+	python3 scripts/check_ir_sum.py $(BUILD)/signoff/vxb_lane_pair_eco/report.json $(BUILD)/signoff/vxb_top_eco/report.json
+	python3 scripts/pin_order.py check $(ECO_PAIR_FINAL)/vxb_lane_pair.def doc/pins/vxb_lane_pair.csv
+	python3 scripts/pin_order.py check $(ECO_TOP_FINAL)/vxb_top.def doc/pins/vxb_top.csv
+
+.PHONY: eco-views-vxb_top eco-flat-timing eco-check-targets
 
 # ----------------------------------------------------------------------------
 # Pictures
