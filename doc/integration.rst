@@ -17,9 +17,12 @@ both memories (section 8).
 1 Deliverables
 ==============
 
-``make handoff`` writes the base revision's folder, ``build/handoff/base/``,
-with the files below for each level. The ECO revision's folder is not built
-yet, because that revision is not signed off.
+``make handoff`` writes one folder for each revision, ``build/handoff/base/``
+and ``build/handoff/eco/``, with the files below for each level. In the ECO
+revision's folder the partition's files are the ECO layout's. The top's GDS
+holds the ECO partition, and its LEF and timing views are written from the
+base top with the ECO partition's views, while its netlist and SPEF are the
+base's, because the ECO leaves the top's database as it is.
 
 =======================================  ==================================================
 File                                     Content
