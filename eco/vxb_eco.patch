@@ -1,5 +1,5 @@
 diff --git a/rtl/lane/vxb_bank_grant.sv b/rtl/lane/vxb_bank_grant.sv
-index 4ef4cac..a823187 100644
+index 4ef4cac..549f191 100644
 --- a/rtl/lane/vxb_bank_grant.sv
 +++ b/rtl/lane/vxb_bank_grant.sv
 @@ -34,7 +34,8 @@ module vxb_bank_grant
@@ -12,13 +12,15 @@ index 4ef4cac..a823187 100644
    output logic [NUM_BANKS-1:0]                  queue_taken,
    input  logic [NUM_BANKS-1:0]                  queue_bank,
    input  logic [ROW_W-1:0]                      queue_row,
-@@ -50,18 +51,27 @@ module vxb_bank_grant
+@@ -50,18 +51,33 @@ module vxb_bank_grant
    // Priority per bank
    // --------------------------------------------------------------------------
  
 +  logic [NUM_BANKS-1:0] yield_bank;
 +  logic [NUM_BANKS-1:0] lsu_ask;
 +  logic [NUM_BANKS-1:0] dest_ask;
++  logic [NUM_BANKS-1:0] index_blocked_early;
++  logic [NUM_BANKS-1:0] queue_taken_early;
    logic [NUM_BANKS-1:0] lsu_take;
    logic [NUM_BANKS-1:0] dest_blocked;
    logic [NUM_BANKS-1:0] dest_take;
@@ -30,27 +32,31 @@ index 4ef4cac..a823187 100644
 -  assign dest_take     = dest_bank & ~dest_blocked;
 -  assign index_blocked = dest_blocked | dest_bank;
 +  // A forced cycle has no arithmetic read, and ranks 3 to 5 leave every
-+  // bank to the queue. The force is a register, so it enters the loop early.
-+  assign yield_bank    = {NUM_BANKS{force_grant}};
-+  assign lsu_ask       = lsu_bank & ~yield_bank;
-+  assign dest_ask      = dest_bank & ~yield_bank;
++  // bank to the queue. The force is a register and is combined with the
++  // other early terms first. arith_bank arrives late, so it enters
++  // index_blocked and queue_taken at their last OR.
++  assign yield_bank          = {NUM_BANKS{force_grant}};
++  assign lsu_ask             = lsu_bank & ~yield_bank;
++  assign dest_ask            = dest_bank & ~yield_bank;
++  assign index_blocked_early = lsu_bank | dest_bank | yield_bank;
++  assign queue_taken_early   = (lsu_bank | dest_bank | index_bank_held) & ~yield_bank;
 +
 +  assign lsu_take      = lsu_ask & ~arith_bank;
 +  assign dest_blocked  = arith_bank | lsu_ask;
 +  assign dest_take     = dest_ask & ~dest_blocked;
-+  assign index_blocked = dest_blocked | dest_ask | yield_bank;
++  assign index_blocked = arith_bank | index_blocked_early;
    assign index_take    = index_bank & ~index_blocked;
 -  assign higher_bank   = index_blocked | index_bank;
 +  assign higher_bank   = dest_blocked | dest_ask | (index_bank & ~yield_bank);
  
    assign lsu_grant   = |lsu_take;
    assign dest_grant  = |dest_take;
-@@ -70,7 +80,7 @@ module vxb_bank_grant
+@@ -70,7 +86,7 @@ module vxb_bank_grant
    // The queue sees the registered index request only. In the first cycle of
    // a gather the index unit may present a read that is decoded from the
    // command there, and the queue is held off for that cycle instead.
 -  assign queue_taken = dest_blocked | dest_bank | index_bank_held;
-+  assign queue_taken = dest_blocked | dest_ask | (index_bank_held & ~yield_bank);
++  assign queue_taken = arith_bank | queue_taken_early;
  
    // --------------------------------------------------------------------------
    // Macro pins
@@ -149,10 +155,10 @@ index 7e4dc9f..2348e77 100644
          rd_rvalid[port]   <= |read_access[port];
 diff --git a/rtl/lane/vxb_queue_wait.sv b/rtl/lane/vxb_queue_wait.sv
 new file mode 100644
-index 0000000..97285a0
+index 0000000..b0a3d34
 --- /dev/null
 +++ b/rtl/lane/vxb_queue_wait.sv
-@@ -0,0 +1,50 @@
+@@ -0,0 +1,53 @@
 +// ============================================================================
 +// vxb_queue_wait.sv
 +// Wait counter and forced grant of the oldest request
@@ -176,17 +182,24 @@ index 0000000..97285a0
 +
 +  logic [WAIT_W-1:0] wait_count;
 +  logic              stall_cycle;
-+  logic              restart;
-+  logic              count;
++  logic              clear;
++  logic              stall_due;
++  logic [WAIT_W-1:0] count_blocked;
++  logic [WAIT_W-1:0] count_free;
 +
 +  // The count of 15 marks the stall cycle, and the forced cycle follows it
 +  // whatever the queue does meanwhile. grant_allowed is low in the index
 +  // unit's start cycles, so a forced cycle that falls in one grants nothing.
 +  // The count restarts all the same, to keep the read stalls 17 cycles apart.
 +  assign stall_cycle = &wait_count;
-+  assign count       = grant_allowed && oldest_blocked;
-+  assign restart     = force_grant || stall_cycle || (grant_allowed && !oldest_blocked);
-+  assign read_stall  = count && wait_count == WAIT_W'(STALL_COUNT);
++  assign clear       = force_grant || stall_cycle;
++
++  // oldest_blocked comes late from the grant loop, so every term without it
++  // is formed first and it selects only at the last gate.
++  assign stall_due     = grant_allowed && wait_count == WAIT_W'(STALL_COUNT);
++  assign count_blocked = clear ? '0 : grant_allowed ? wait_count + 1'b1 : wait_count;
++  assign count_free    = (clear || grant_allowed) ? '0 : wait_count;
++  assign read_stall    = stall_due && oldest_blocked;
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
@@ -194,17 +207,13 @@ index 0000000..97285a0
 +      force_grant <= 1'b0;
 +    end else begin
 +      force_grant <= stall_cycle;
-+      if (restart) begin
-+        wait_count <= '0;
-+      end else if (count) begin
-+        wait_count <= wait_count + 1'b1;
-+      end
++      wait_count  <= oldest_blocked ? count_blocked : count_free;
 +    end
 +  end
 +
 +endmodule
 diff --git a/rtl/lane/vxb_request_queue.sv b/rtl/lane/vxb_request_queue.sv
-index 1bf9154..5895633 100644
+index 1bf9154..cf27727 100644
 --- a/rtl/lane/vxb_request_queue.sv
 +++ b/rtl/lane/vxb_request_queue.sv
 @@ -25,6 +25,7 @@ module vxb_request_queue
@@ -215,17 +224,25 @@ index 1bf9154..5895633 100644
  
    // Entry read in the previous cycle
    output logic                 source_valid,
-@@ -191,6 +192,14 @@ module vxb_request_queue
+@@ -191,6 +192,22 @@ module vxb_request_queue
    assign granted  = |grant;
    assign conflict = grant_allowed && |(entry_valid & taken_hit);
  
-+  // The oldest valid entry is the one without older valid entries
++  // The oldest valid entry is the one without older valid entries. Its bank
++  // is formed from registers alone, so that the late bank_taken reaches the
++  // wait counter through one AND and one OR.
++  logic [NUM_BANKS-1:0] oldest_bank;
++
 +  always_comb begin
-+    oldest_blocked = 1'b0;
++    oldest_bank = '0;
 +    for (int index = 0; index < DEPTH; index++) begin
-+      oldest_blocked = oldest_blocked || (entry_valid[index] && taken_hit[index] && older_banks[index] == '0);
++      if (entry_valid[index] && older_banks[index] == '0) begin
++        oldest_bank = oldest_bank | entries[index].bank;
++      end
 +    end
 +  end
++
++  assign oldest_blocked = |(oldest_bank & bank_taken);
 +
    // --------------------------------------------------------------------------
    // Granted entry
