@@ -695,7 +695,28 @@ eco-function: eco-src
 	signoff run signoff/vxb_lane_pair_eco.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_vxb_lane_pair_eco
 	signoff run signoff/vxb_top_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci_vxb_top_eco
 
-.PHONY: eco-src eco-edit eco-patch eco-synth eco-starvation-base eco-function
+# The patch's RTL proved against the RTL of the patch of ECO_PROOF_COMMIT,
+# applied to the same base. The equivalence checker takes only a netlist as
+# its candidate, so Yosys pairs the two RTL versions by name and proves them.
+ECO_PROOF        := $(ECO_BUILD)/proof
+ECO_PROOF_COMMIT := f25ad73157adb9c7a86666f3a75ef06e15b88835
+
+$(ECO_PROOF)/passed: $(ECO_SRC)/applied eco/equiv_patch.tcl
+	rm -rf $(ECO_PROOF) && mkdir -p $(ECO_PROOF)/reference
+	cp -r $(ECO_TREES) $(ECO_PROOF)/reference/
+	git -C $(ECO_PROOF)/reference init -q
+	git show $(ECO_PROOF_COMMIT):$(ECO_PATCH) | git -C $(ECO_PROOF)/reference apply -
+	EQUIV_TOP=vxb_lane_pair EQUIV_REFERENCE=$(ECO_PROOF)/reference EQUIV_REVISED=$(ECO_SRC) \
+	EQUIV_FILES="$(filter-out rtl/vxb_lane_pair.sv,$(PAIR_RTL)) rtl/lane/vxb_queue_wait.sv rtl/vxb_lane_pair.sv" \
+	EQUIV_LIBS="$(CELL_LIBS) $(call macro_libs,vxb_lane_pair)" \
+	yosys -q -l $(ECO_PROOF)/equiv.log -c eco/equiv_patch.tcl > /dev/null 2>&1 \
+	  || { grep -h "ERROR\|nproven" $(ECO_PROOF)/equiv.log | tail -n 20; exit 1; }
+	grep -h "are proven and\|Equivalence successfully" $(ECO_PROOF)/equiv.log | tail -n 2
+	touch $@
+
+eco-proof: $(ECO_PROOF)/passed
+
+.PHONY: eco-src eco-edit eco-patch eco-synth eco-starvation-base eco-function eco-proof
 
 # ----------------------------------------------------------------------------
 # Physical ECO of the partition
