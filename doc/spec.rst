@@ -2883,28 +2883,60 @@ The bound leaves out two cases, which the ECO does not change.
   destination word write ranks below the arithmetic reads, so operand
   traffic on a destination lane's banks can still hold up a gather there.
 
-17.6 Cells
-----------
+17.6 Logic and cells
+--------------------
+
+The new logic hangs off the grant loop of section 8, in which the queue's
+bank_taken (queue_taken of the bank grant) and the read ports' arith_bank
+arrive last. Every other input of the new logic is known early in the
+cycle, and the logic is arranged so that the two late nets pass as few gates
+as possible.
+
+* The request queue forms oldest_bank, the bank of its oldest valid entry,
+  from registers alone. It is the OR over the entries of the bank of each
+  valid entry whose older_banks is 0, so it is one-hot, or 0 when the queue
+  is empty. oldest_blocked is the OR over the four banks of oldest_bank and
+  bank_taken, two gates after bank_taken. The queue's taken_hit is not used
+  for it, because taken_hit already follows bank_taken and the OR over the
+  entries would then follow taken_hit.
+* The wait counter forms its stall condition (grant_allowed and wait_count
+  at 14) and its next count for either value of oldest_blocked ahead of
+  oldest_blocked. oldest_blocked then enters at the last gate before each
+  register, an AND for the read stall and a select for wait_count.
+* The bank grant combines force_grant, which is a register, with the
+  load-store, destination and held index requests first. arith_bank enters
+  index_blocked and queue_taken at their last OR.
+
+The table below counts the gates that each late net passes in the RTL, up
+to the input of a new register.
+
+==============  ==========================================================  =====
+Net             Path                                                        Gates
+==============  ==========================================================  =====
+bank_taken      AND with oldest_bank, OR of four banks, last gate           3
+arith_bank      Last OR of queue_taken, then the gates of bank_taken        4
+==============  ==========================================================  =====
 
 The change per lane is listed below. The counts were estimated from the
 logic before synthesis, and section 17.9 compares them with the two
-revisions' synthesized netlists.
+revisions' synthesized netlists and with the edit of the routed base.
 
-==============================================  ===========
-Logic                                           Cells
-==============================================  ===========
-wait_count and force_grant flip-flops           5
-Next count, restart and stall                   12
-Oldest entry's conflict, 12 entries             30
-Read ready input, shared by three ports         1
-Forced-cycle terms of the bank grant, 4 banks   20
-Total per lane                                  68
-==============================================  ===========
+================================================  ===========
+Logic                                             Cells
+================================================  ===========
+wait_count and force_grant flip-flops             5
+Next count, restart and stall                     12
+Oldest entry's bank and conflict, 12 entries      47
+Read ready input, shared by three ports           1
+Forced-cycle terms of the bank grant, 4 banks     20
+Total per lane                                    85
+================================================  ===========
 
-The partition adds about 136 cells and 10 flip-flops, with buffers and hold
-repair on top, against the 400 cells that the ECO may add or move. The
-existing read ready registers keep their names and change only their
-input.
+The partition adds about 170 cells and 10 flip-flops, with buffers and hold
+repair on top, against the 400 cells that the ECO may add or move. Forming
+the oldest entry's bank costs about 17 cells per lane more than taking the
+conflict from taken_hit. The existing read ready registers keep their names
+and change only their input.
 
 17.7 Physical ECO
 -----------------
@@ -3020,13 +3052,13 @@ Results are given in section 17.9.
 17.9 Results
 ------------
 
-The figures below come from the patch of commit f25ad73, applied to the
-base of commit e694a1a by ``make eco-src``. The bench and mutant checks
+The figures below come from the patch of commit 083ad03, applied by
+``make eco-src`` to the base of the same commit. The bench and mutant checks
 were run by the sign-off command on the configurations of the ECO revision,
-and the base run by ``make eco-starvation-base``. Both synthesis runs used 4
-threads (``make synth-vxb_lane_pair eco-synth``), the base on the RTL of
-commit e694a1a, and the ECO revision
-on the patch of commit a5040ec, whose RTL is that of commit f25ad73.
+the base run by ``make eco-starvation-base`` and the proof by
+``make eco-proof``. Both synthesis runs used 4 threads
+(``make synth-vxb_lane_pair eco-synth``), the base on the RTL of commit
+e694a1a, which the partition's RTL has kept since.
 
 =============================  ==========================================================================
 Run                            Result
@@ -3034,12 +3066,18 @@ Run                            Result
 Bench, top and lane pair       All twelve runs BENCH PASS at both levels, 16 of 16 items each
 Mutants, lane pair             28 of 30 over all modules, 20 of 20 in control logic, passed
 Starvation on the frozen RTL   BENCH FAIL as required: first wait 200 cycles, no read stall, 200 conflicts
-Synthesis, lane pair           17,734 cells with 4,788 flip-flops, against 17,669 and 4,778 for the base
+Proof against the last patch   22,064 of 22,064 paired bits proved equal (RTL of commit f25ad73's patch)
+Synthesis, lane pair           17,831 cells with 4,788 flip-flops, against 17,669 and 4,778 for the base
 =============================  ==========================================================================
 
-The twelve runs took 16.1 s of simulation at the top. The bench figures
-are listed below, against the base's figures of section 15.2. Every other
-figure of section 15.2 is unchanged.
+The proof pairs the registers and named nets of the two RTL versions by
+name and proves each pair from the pairs of the cycle before, which is
+exact here because the registers are the same. It ran in 98 s. On a copy
+whose count_free ignored grant_allowed it failed as it must, with the 8
+bits of wait_count in both lanes unproven. The bench figures, measured
+again, equal those of the previous patch. They are listed below, against the
+base's figures of section 15.2. Every other figure of section 15.2 is
+unchanged.
 
 ==========================  ======  ======  ====================  =================================================
 Figure                      Base    ECO     Run                   Detail
@@ -3079,27 +3117,48 @@ destination writes of the gathers themselves can hold the oldest entry off
 its bank for 16 cycles. Their forced cycles hold off those reads and writes,
 which lowers the phase_rate figure by 0.03.
 
-Synthesis adds 65 cells and 10 flip-flops to the partition, against 136
-cells in the count of section 17.6, and the area grows from 8,218.2 to
-8,225.4 um2. Synthesis of the whole partition maps the bank grant and the
-queue's grant around the new terms afresh, so its difference is not the
-count of gates that an ECO inserts. Both counts are within the 400 cells
-that the ECO may add or move. The synthesis estimate, taken before any
-repair with ideal clocks, puts the worst path of the ECO revision from the
-load-store buffer's read pointer to a bank's row pins at -227.8 ps, against
--288.7 ps for the base on a path from the same register to the queue's
-credit count. These are estimates, and the slack of the routed partition
-is not known until the physical ECO is made.
+Synthesis adds 162 cells and 10 flip-flops to the partition, and the area
+grows from 8,218.2 to 8,230.0 um2. The previous patch gives 17,697 cells in
+the same synthesis. Synthesis of the whole partition maps the bank grant
+and the queue's grant around the new terms afresh, so its difference is not
+the count of gates that an ECO inserts. The synthesis tool's timer, run on
+both patched netlists with ideal clocks and wires by fan-out, gives the
+slacks below for paths that pass queue_taken. These are estimates.
+
+===========================  ==============  ==============
+Endpoint                     Previous patch  This patch
+===========================  ==============  ==============
+rd_ready, via queue_taken    +28.0 ps        +356.0 ps
+wait_count, via queue_taken  -23.3 ps        +254.6 ps
+rd_ready, worst              +28.0 ps        +87.8 ps
+wait_count, worst            -23.3 ps        -43.7 ps
+===========================  ==============  ==============
+
+The worst path to wait_count now starts at entry_valid, whose flip-flop
+drives 47 loads unbuffered in this estimate, and passes the register-only
+cone of oldest_bank. In the previous patch queue_taken was followed by 11
+gates to rd_ready, in this one by 3.
+
+The edit of the routed base (section 17.7) was listed, without a layout, by
+``scripts/eco_rectify.py`` on the routed partition of the second layout,
+which gives 358 cells for the previous patch there. This patch gives 380
+cells, 41 rectified points and 16 endpoints with new cones, as before. With
+the 2 scan inverters and the 16 repair cells of the second layout, the
+partition would come to about 398 cells of the 400. Its cones are built
+for area, which leaves queue_taken 5 to 9 gates before the new registers,
+against 11 to 14 with the previous patch. A run that kept oldest_bank as a
+net in the patched synthesis gave 399 cells, with cones at most one gate
+shallower, so the net is not kept.
 
 The following is not covered.
 
-* Mutants 9 and 11 of the draw survive. Mutant 9 loses the reset of lane
-  1's response output valid and mutant 11 that of the ring reset
+* Mutants 10 and 12 of the draw survive. Mutant 10 loses the reset of lane
+  1's response output valid and mutant 12 that of the ring reset
   synchronizer's second stage. Both lie in logic that the ECO does not
-  change, and no test was added for them. Mutant 106, which inverts a bit
-  of the count in a cycle in which the queue may not grant, survived on
-  commit a5040ec and is caught since commit f25ad73 by the step that
-  starts the second gather while the count runs.
+  change, and no test was added for them. A mutant that inverted a bit of
+  the count in a cycle in which the queue may not grant survived on the
+  patch of commit a5040ec, and the step that starts the second gather
+  while the count runs was added for it.
 * The bound's two exceptions, an arithmetic write to the oldest entry's
   bank in the forced cycle and a forced cycle without a response credit,
   are not run. The bound of 238 cycles with start cycles rests on the
@@ -3108,8 +3167,8 @@ The following is not covered.
   the index read in a forced cycle is checked only through the results of
   the runs with read stalls.
 * Coverage was not run on this patch.
-* Gate-level runs, equivalence, timing and every layout check wait for the
-  physical ECO, which has not been made.
+* The physical ECO has not been made with this patch. Its gate-level runs,
+  equivalence, timing and layout checks, and its cell count, are open.
 
 18 References
 =============

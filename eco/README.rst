@@ -19,7 +19,7 @@ files that it changes are listed below.
 File                                Change
 ==================================  ========================================================
 ``rtl/lane/vxb_queue_wait.sv``      New: wait counter, read stall and forced cycle of a lane
-``rtl/lane/vxb_request_queue.sv``   New output oldest_blocked, the oldest entry's conflict
+``rtl/lane/vxb_request_queue.sv``   New output oldest_blocked, from the oldest entry's bank
 ``rtl/lane/vxb_bank_grant.sv``      Input force_grant, which holds off ranks 3 to 5
 ``rtl/lane/vxb_operand_ports.sv``   Input read_stall into the three read ready registers
 ``rtl/lane/vxb_lane.sv``            Instance of ``vxb_queue_wait`` and its connections
@@ -42,7 +42,14 @@ Target                   Action
 ``eco-function``         Bench and mutant checks of the ECO revision by the sign-off command
 ``eco-edit``             Makes an edited copy in ``build/eco/edit`` with the patch applied
 ``eco-patch``            Writes the edited copy's difference from the present base to the patch
+``eco-proof``            Proves the patched RTL equal to that of the patch of ``ECO_PROOF_COMMIT``
 =======================  ======================================================================
+
+``eco-proof`` applies the earlier patch to a copy of the same base and runs
+``equiv_patch.tcl``, which pairs the registers and named nets of the two
+versions by name. It serves a change of the patch that keeps every
+register, and ``ECO_PROOF_COMMIT`` names the patch that the change starts
+from.
 
 The design descriptions ``designs/vxb_lane_pair_eco.json`` and
 ``designs/vxb_top_eco.json`` name the files of ``build/eco/src``, so
