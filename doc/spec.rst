@@ -3052,7 +3052,7 @@ Results are given in section 17.9.
 17.9 Results
 ------------
 
-The figures below come from the patch of commit 083ad03, applied by
+The figures below come from the patch of commit 55523d7, applied by
 ``make eco-src`` to the base of the same commit. The bench and mutant checks
 were run by the sign-off command on the configurations of the ECO revision,
 the base run by ``make eco-starvation-base`` and the proof by
