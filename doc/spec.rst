@@ -3152,10 +3152,16 @@ shallower, so the net is not kept.
 
 The following is not covered.
 
-* Mutants 10 and 12 of the draw survive. Mutant 10 loses the reset of lane
-  1's response output valid and mutant 12 that of the ring reset
-  synchronizer's second stage. Both lie in logic that the ECO does not
-  change, and no test was added for them. A mutant that inverted a bit of
+* Mutants 10 and 12 of the draw survive the top's testbench alone. Mutant
+  10 loses the reset of lane 1's response output valid and mutant 12 that
+  of the ring reset synchronizer's second stage, both in logic that the ECO
+  does not change. With the partition's testbench as a further bench, as
+  the base revision's sign-off runs it, mutant 12 is caught and mutant 10
+  survives (28 of 30 and 20 of 20 by the top's testbench, 29 of 30 with
+  both, in ``signoff run signoff/vxb_lane_pair_eco.toml --only
+  design,bench,mutants`` on commit 9840db5). Mutant 10 is the change of
+  the base draw's mutant 9, which no port shows for the reason given in
+  section 15.3. A mutant that inverted a bit of
   the count in a cycle in which the queue may not grant survived on the
   patch of commit a5040ec, and the step that starts the second gather
   while the count runs was added for it.
