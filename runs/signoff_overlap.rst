@@ -34,8 +34,8 @@ the figure run against 327.6 mW in the whole run, in line with the
 ``vxb_lane_pair`` among the macros whose power is only what Liberty states,
 and the whole run's did not, so the partitions' own power appears to be
 counted only when the levels check runs, which ``--only`` left out. Commit 2e4b69d records 327.6 mW.
-Every other check of the top passed, and the top's ``SIGNOFF PASS`` waits on
-a clean run with that record.
+Every other check of the top passed. The clean run of section 5, with
+that record, ended ``SIGNOFF PASS`` at both levels.
 
 2 Before and after
 ==================
@@ -100,3 +100,35 @@ widths, which the generation bits had grown by one bit per lane. Commit
 7721d65 widened them, and the same checkout, brought to that commit, ran
 again from the build folder it had made, whose stages matched their
 inputs and were not repeated.
+
+5 Clean run of commit f6375ab
+=============================
+
+``make signoff`` ran again on a clean checkout of commit f6375ab, with an
+empty build folder and a copy of the locked limits beside the checkout. The
+commits after 7721d65 change documents, the recorded figures and the ECO
+revision's files only, so both levels were rebuilt from the same RTL,
+constraints and scripts. The run took 80 minutes and ended with both
+verdicts passing::
+
+  SIGNOFF PASS vxb_lane_pair: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  record       24 of 24 items passed, 0 s
+  SIGNOFF PASS vxb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every figure equals that of the run on commit 7721d65 in section 2, and
+the top's power record of 327.6 mW now holds. The project's checks, this
+time reached by ``make signoff`` itself, read::
+
+  check_vt_share: PASS SLVT share 0.0% of 69734 cells, limit 25%
+  check_floorplan: vxb_top PASS
+  check_ir_sum: VDD partition 0.34% + top 1.19% = 1.53% ok
+  check_ir_sum: VSS partition 0.34% + top 0.92% = 1.26% ok
+  pin_order: doc/pins/vxb_lane_pair.csv matches build/vxb_lane_pair/final/vxb_lane_pair.def
+  pin_order: doc/pins/vxb_top.csv matches build/vxb_top/final/vxb_top.def
+  PORT BUDGET PASS: 5604 pins within their budgets at SS and FF
+
+Flat timing gave +0.2 ps setup at SS and +5.4 ps hold at FF in func mode,
+and +748.0 ps and +5.4 ps in shift mode. The late-release bench, the scan
+flush of every chain of both levels and both four-state runs passed as in
+section 3.
+
