@@ -514,21 +514,24 @@ handoff-eco: eco-layout eco-top eco-views-vxb_top
 # Every level of both revisions from its sources to GDS, the sign-off
 # command on each configuration, a partition ahead of its top, and the
 # project's own checks, the port budgets last. With make -j 2 the two
-# revisions are signed off side by side.
-BASE_CHECKS := reset-skew pair-bench scan-flush-vxb_lane_pair scan-flush-vxb_top xcheck flat-timing
-ECO_CHECKS  := eco-starvation-base eco-checks eco-flat-timing
+# revisions are signed off side by side, and SIGNOFF_JOBS then shares the
+# cores between them.
+SIGNOFF_JOBS ?=
+SIGNOFF_RUN  := signoff run $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+BASE_CHECKS  := reset-skew pair-bench scan-flush-vxb_lane_pair scan-flush-vxb_top xcheck flat-timing
+ECO_CHECKS   := eco-starvation-base eco-checks eco-flat-timing
 
 signoff-vxb_lane_pair: handoff-base $(BASE_CHECKS)
-	signoff run signoff/vxb_lane_pair.toml
+	$(SIGNOFF_RUN) signoff/vxb_lane_pair.toml
 
 signoff-vxb_top: signoff-vxb_lane_pair
-	signoff run signoff/vxb_top.toml
+	$(SIGNOFF_RUN) signoff/vxb_top.toml
 
 signoff-vxb_lane_pair_eco: handoff-eco $(ECO_CHECKS)
-	signoff run signoff/vxb_lane_pair_eco.toml
+	$(SIGNOFF_RUN) signoff/vxb_lane_pair_eco.toml
 
 signoff-vxb_top_eco: signoff-vxb_lane_pair_eco
-	signoff run signoff/vxb_top_eco.toml
+	$(SIGNOFF_RUN) signoff/vxb_top_eco.toml
 
 signoff: signoff-vxb_top signoff-vxb_top_eco
 	$(MAKE) --no-print-directory check-targets
