@@ -67,6 +67,9 @@ Record                      Level           Commit    Stage        WNS (ps)  TNS
 `model_overlap`_            link protocol   9fb462a   Murphi       \-        \-        \-         \-        \-     \-
 `signoff_overlap`_          vxb_lane_pair   7721d65   sign-off     +8.2      0.0       +5.1       \-        0      9,142
 `signoff_overlap`_          vxb_top         7721d65   sign-off     +12.9     0.0       +3.4       \-        0      71,750
+`signoff_overlap`_          vxb_lane_pair   f6375ab   sign-off     +8.2      0.0       +5.1       \-        0      9,142
+`signoff_overlap`_          vxb_top         f6375ab   sign-off     +12.9     0.0       +3.4       \-        0      71,750
+`release`_                  both            f6375ab   release      +8.2      0.0       +3.4       \-        0      \-
 ==========================  ==============  ========  ===========  ========  ========  =========  ========  =====  ===========
 
 Area is the cell and macro area of the level: after the stage named for
@@ -108,3 +111,4 @@ among cells included, and sign-off's DRC deck at the sign-off row.
 .. _eco_layout: eco_layout.rst
 .. _model_overlap: model_overlap.rst
 .. _signoff_overlap: signoff_overlap.rst
+.. _release: release.rst

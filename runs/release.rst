@@ -1,0 +1,53 @@
+..  ===========================================================================
+..  release.rst
+..  Release bars of the sign-off configurations
+..  ===========================================================================
+
+=====================
+Release sign-off runs
+=====================
+
+The sign-off command's release mode judges a configuration against the
+release bars, under which nothing may be open, and counts mutants caught by
+the design's own testbench alone. It was run on the build of the clean
+``make signoff`` of commit f6375ab (run record *Sign-off of the overlapped
+gathers*, section 5), each configuration into a folder of its own::
+
+  signoff run signoff/vxb_lane_pair.toml --release --out build/release/vxb_lane_pair
+  signoff run signoff/vxb_top.toml --release --out build/release/vxb_top
+
+Both memories have typical-only timing views, so the slack, power and drop
+figures behind these verdicts are estimates.
+
+1 Base revision
+===============
+
+Both configurations passed the release bars::
+
+  SIGNOFF PASS vxb_lane_pair: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS vxb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The table gives the mutant scores of the release runs. Without the
+partition testbench, which the partition's configuration runs as a further
+bench, the partition's draw keeps two survivors.
+
+===============  ==================  ======================  ===================================
+Configuration    All mutants         Control mutants         Survivors
+===============  ==================  ======================  ===================================
+vxb_lane_pair    28 of 30 (93.3%)    20 of 20 (100%)         9 (response valid reset), 11 (ring
+                                                             reset synchronizer's second stage)
+vxb_top          28 of 30 (93.3%)    19 of 20 (95%)          2, 4 and 101 (Block Specification,
+                                                             section 15.3)
+===============  ==================  ======================  ===================================
+
+Every other check gave the verdict and figures of the ordinary run (all but
+the simulation time were compared in the two reports), and the
+record check passed at both levels.
+
+2 ECO revision
+==============
+
+The ECO revision's configurations have not been run in release mode. Its
+partition does not yet pass its own sign-off (run record *Physical ECO of
+the lane pair*), and the top's configuration holds two pending rows whose
+reason starts with 'tool:', which the release bars do not admit.
