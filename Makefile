@@ -725,16 +725,24 @@ eco-proof: $(ECO_PROOF)/passed
 # Physical ECO of the partition
 # ----------------------------------------------------------------------------
 # The routed base partition takes the smallest edit that gives it the
-# patched function. Each term of the bank grant gets one gate at its base
-# net that passes the old value unless the lane's forced cycle is on, gates
-# that merged a term get the force on one input, and the rest (wait counter,
-# oldest-entry conflict and read ready) is copied from the patched synthesis
-# and built anew for area. The layout stage places the new cells with every
-# base cell held, hangs the new flops on clock leaves and scan chains,
-# repairs the ECO's own nets, routes them and fills. The partition's LEF and
-# timing views then come from the base's own view script, one corner a
-# session.
+# patched function. Each term of the bank grant takes the force at the gate
+# that drives it, on its earliest input where that serves, or gets one gate
+# behind it. Gates that merged a term get the force on one input, and the
+# rest (wait counter, oldest-entry conflict and read ready) is copied from
+# the patched synthesis and built anew for delay, from the times at which
+# its inputs arrive in the routed base.
+#
+# The layout runs in four stages. place edits the netlist and places the new
+# cells with every base cell held. route holds the wires of every net that
+# did not change as special wires in a session of its own, read from DEF,
+# and routes the changed and new nets on M2 to M4, and the splice takes
+# their wires into the placed DEF. finish mends where new and old wires
+# meet, and puts back any net whose wires on M5 or M6 changed. final fills,
+# checks and extracts. The partition's LEF and timing views then come from
+# the base's own view script, one corner a session.
 ECO_PAIR        := $(BUILD)/vxb_lane_pair_eco
+ECO_PAIR_PLACE  := $(ECO_PAIR)/place
+ECO_PAIR_ROUTE  := $(ECO_PAIR)/route
 ECO_PAIR_FINAL  := $(ECO_PAIR)/final
 ECO_PAIR_EDITS  := $(ECO_PAIR)/target/edits.txt
 ECO_PAIR_VIEWS  := $(ECO_PAIR)/abstract
@@ -742,22 +750,50 @@ ECO_FORCE       := 'u_lane\d+\.u_wait\.force_grant'
 ECO_POINTS      := $(foreach term,$(ECO_TERMS),'u_lane\d+\.u_grant\.$(term)(\[\d+\])?')
 ECO_CELL_LIMIT  := 400
 ECO_RECTIFY      = python3 scripts/eco_rectify.py $(PAIR_FINAL)/vxb_lane_pair.v $(ECO_PAIR_SYNTH)/vxb_lane_pair.v $@ \
-                   --liberty $(CELL_LIBS) $(call macro_libs,vxb_lane_pair) --force $(ECO_FORCE) --points $(ECO_POINTS)
+                   --liberty $(CELL_LIBS) $(call macro_libs,vxb_lane_pair) --force $(ECO_FORCE) --points $(ECO_POINTS) \
+                   --base-def $(PAIR_FINAL)/vxb_lane_pair.def
+ECO_LEFS        := FLOW_LEFS="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,vxb_lane_pair)"
+
+# The ECO's layout steps run on four threads, pinned so that they repeat.
+$(ECO_PAIR_EDITS) $(ECO_PAIR_PLACE)/vxb_lane_pair.def $(ECO_PAIR_ROUTE)/spliced.def $(ECO_PAIR_ROUTE)/kept.def \
+$(ECO_PAIR_FINAL)/vxb_lane_pair.odb: private LAYOUT_THREADS := 4
 
 $(ECO_PAIR_EDITS): $(PAIR_FINAL)/vxb_lane_pair.odb $(ECO_PAIR_SYNTH)/vxb_lane_pair.v scripts/eco_rectify.py \
-                   tools/eco_cone.tcl
+                   flow/vxb_lane_pair_eco/cone_timing.tcl tools/eco_cone.tcl
 	mkdir -p $(@D)
 	$(ECO_RECTIFY) --cone-out $(@D)/cone.v > $(@D)/rectify_copied.log
-	SYNTH_THREADS=$(THREADS) SYNTH_CELL_LIBS="$(CELL_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" \
+	$(call layout_env,vxb_lane_pair,final) FLOW_INPUT=$(PAIR_FINAL)/vxb_lane_pair.odb FLOW_BUILD=$(ECO_PAIR)/work \
+	FLOW_SPEF=$(PAIR_FINAL)/vxb_lane_pair.spef CONE_IN=$(@D)/cone.v CONE_SDC=$(@D)/cone.sdc \
+	$(call run_layout,flow/vxb_lane_pair_eco/cone_timing.tcl,$(@D)/cone_timing.log)
+	SYNTH_THREADS=$(THREADS) SYNTH_CELL_LIBS="$(CELL_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" CONE_SDC=$(@D)/cone.sdc \
 	$(call run_cone_synthesis,$(@D)/cone.v,$(@D)/cone.synth.v,$(@D)/cone.log)
 	$(ECO_RECTIFY) --cone-in $(@D)/cone.synth.v | tee $(@D)/rectify.log | grep -v "^eco rectify: point"
 
-$(ECO_PAIR_FINAL)/vxb_lane_pair.odb: $(ECO_PAIR_EDITS) flow/vxb_lane_pair_eco/layout.tcl $(COMMON_FLOW) \
+$(ECO_PAIR_PLACE)/vxb_lane_pair.def: $(ECO_PAIR_EDITS) flow/vxb_lane_pair_eco/place.tcl $(COMMON_FLOW) \
                                      flow/vxb_lane_pair/reports.tcl constraints/vxb_lane_pair.flow.sdc
 	mkdir -p $(@D)
 	$(call layout_env,vxb_lane_pair,final) FLOW_INPUT=$(PAIR_FINAL)/vxb_lane_pair.odb \
-	FLOW_BUILD=$(ECO_PAIR)/work ECO_FINAL=$(ECO_PAIR_FINAL) ECO_EDITS=$(ECO_PAIR_EDITS) \
-	$(call run_layout,flow/vxb_lane_pair_eco/layout.tcl,$(ECO_PAIR_FINAL)/layout.log)
+	FLOW_BUILD=$(ECO_PAIR)/work ECO_OUT=$(@D) ECO_EDITS=$(ECO_PAIR_EDITS) \
+	$(call run_layout,flow/vxb_lane_pair_eco/place.tcl,$(@D)/place.log)
+
+$(ECO_PAIR_ROUTE)/spliced.def: $(ECO_PAIR_PLACE)/vxb_lane_pair.def flow/vxb_lane_pair_eco/route.tcl \
+                               flow/vxb_lane_pair_eco/wires.tcl scripts/eco_splice.py
+	mkdir -p $(@D)
+	$(ECO_LEFS) ECO_OUT=$(@D) ECO_PLACED=$< ECO_NETS=$(ECO_PAIR_PLACE)/nets.txt \
+	$(call run_layout,flow/vxb_lane_pair_eco/route.tcl,$(@D)/route.log)
+	python3 scripts/eco_splice.py $< $(@D) $(ECO_PAIR_PLACE)/nets.txt $@
+
+$(ECO_PAIR_ROUTE)/kept.def: $(ECO_PAIR_ROUTE)/spliced.def flow/vxb_lane_pair_eco/finish.tcl \
+                            flow/vxb_lane_pair_eco/wires.tcl scripts/eco_splice.py
+	$(ECO_LEFS) ECO_OUT=$(@D) ECO_SPLICED=$< ECO_NETS=$(ECO_PAIR_PLACE)/nets.txt \
+	$(call run_layout,flow/vxb_lane_pair_eco/finish.tcl,$(@D)/finish.log)
+	python3 scripts/eco_splice.py restore $(PAIR_FINAL)/vxb_lane_pair.def $< $(@D)/mended.def $@
+
+$(ECO_PAIR_FINAL)/vxb_lane_pair.odb: $(ECO_PAIR_ROUTE)/kept.def flow/vxb_lane_pair_eco/final.tcl $(COMMON_FLOW) \
+                                     flow/vxb_lane_pair/reports.tcl constraints/vxb_lane_pair.flow.sdc
+	mkdir -p $(@D)
+	$(call layout_env,vxb_lane_pair,final) ECO_OUT=$(@D) ECO_SPLICED=$< ECO_FILLERS=$(ECO_PAIR_PLACE)/fillers.txt \
+	$(call run_layout,flow/vxb_lane_pair_eco/final.tcl,$(@D)/final.log)
 
 $(ECO_PAIR_FINAL)/vxb_lane_pair.gds: $(ECO_PAIR_FINAL)/vxb_lane_pair.odb flow/common/stream_gds.py
 	$(PYTHON_KLAYOUT) flow/common/stream_gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt \
