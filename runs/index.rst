@@ -70,6 +70,8 @@ Record                      Level           Commit    Stage        WNS (ps)  TNS
 `signoff_overlap`_          vxb_lane_pair   f6375ab   sign-off     +8.2      0.0       +5.1       \-        0      9,142
 `signoff_overlap`_          vxb_top         f6375ab   sign-off     +12.9     0.0       +3.4       \-        0      71,750
 `release`_                  both            f6375ab   release      +8.2      0.0       +3.4       \-        0      \-
+`eco_layout`_               vxb_lane_pair   bb5ce49   ECO route    -166.6    -9,704    +6.2       \-        0      9,251
+`eco_layout`_               vxb_lane_pair   bb5ce49   sign-off     -135.9    \-        \-         \-        0      \-
 ==========================  ==============  ========  ===========  ========  ========  =========  ========  =====  ===========
 
 Area is the cell and macro area of the level: after the stage named for
