@@ -1477,8 +1477,8 @@ clk_core endpoints of the layout's own timing at SS, which end at +25.8 ps,
 against +86.0 ps on the worst bank address pin in the build of commit
 fc2ec48. The worst paths now end at the ports, whose budgets leave the
 partition only its own share of each boundary cycle. The physical ECO of
-section 17.7 misses setup by 194.5 ps on the read ready inputs, behind two
-grant gates in series and new cones that were built for area.
+section 17.7 misses setup by 135.9 ps in sign-off, on base paths of the
+grant loop whose nets the new cones load.
 
 14 Performance and protocol models
 ==================================
@@ -2973,7 +2973,7 @@ built in three steps.
 3. The remaining endpoints (the wait counter, force_grant and the read
    ready registers) take their cones from the patched netlist, down to the
    base nets that match on both draws. These cones are built again for
-   the least area.
+   delay, from the times at which their inputs arrive in the routed base.
 
 The edit is then placed and routed with every base cell held in place, as
 listed below.
@@ -2993,11 +2993,16 @@ Scan                   New flip-flops join core chains in pairs, at the hop that
 Repair                 Only the ECO's own nets and cells, by sizing without new
                        buffers, setup on global routes, hold on extracted wires
                        where it misses
-Routing                Nets that lost a pin and new nets are routed on M2 to M4.
-                       Nets that only gained a pin keep their wires.
+Routing                Nets that lost a pin and new nets are routed on M2 to M4,
+                       in a session of their own in which every other net's
+                       wires are held as special wires, and their wires are
+                       spliced into the placed layout. Nets that only gained a
+                       pin keep their wires.
 =====================  ==========================================================
 
-The results of the second layout and the targets that are still open are
+The third layout leaves M5, V5 and M6 as the base has them and adds 387
+cells, but misses setup by 135.9 ps at SS, because the cones load base nets
+of the grant loop. Its results and the targets that are still open are
 given in *Spadebill-VXB Runs*, physical ECO of the lane pair.
 
 17.8 Verification
