@@ -271,7 +271,11 @@ Flat timing of the ECO revision (``make eco-flat-timing``, the base top with
 the ECO partition in all four instances) gave the same -166.6 ps at SS in
 func mode, +5.4 ps hold at FF, and +748.0 ps setup in shift mode.
 
-The other groups of the sign-off run passed: size, structure, design,
+The run's record check failed because ``runs/signoff.csv`` had no row for
+the ECO partition. A second whole run of the same layout with ``--record``
+wrote its figures there (setup -135.9 ps, hold +5.5 ps, 387 changed cells,
+52.4 mW) and gave the same verdicts. The other groups of the sign-off run
+passed: size, structure, design,
 parasitics, placement, corners, grid, lvs, crossings, macros, bench,
 routing, clocks, constrained, exceptions, sdc, rtl, coverage, equiv, power,
 drc, gatesim and ir.
