@@ -713,6 +713,10 @@ def main():
     for net in list(base.drivers):
         depth(net)
 
+    # Gates that push the same force onto the same input serve every gate
+    # that needs them
+    pushed_terms = {}
+
     def push(net, target, value, force):
         """Moves the force in front of the AND or OR gate that drives net,
         onto its earliest input where the forced value allows, and returns
@@ -754,13 +758,16 @@ def main():
             if not within:
                 return False
             chosen = within[0]
-            term = edit.net()
-            name = f"{options.prefix}push_{edit.count}"
-            if kind == "and":
-                edit.add(name, ao21, {"A1": force_net(force, True), "A2": existing(target), "B": inputs[chosen], "Y": term})
-            else:
-                edit.add(name, oa21, {"A1": force_net(force, False), "A2": existing(target), "B": inputs[chosen], "Y": term})
-            plan[chosen] = term
+            key = (kind, force, target, inputs[chosen])
+            if key not in pushed_terms:
+                term = edit.net()
+                name = f"{options.prefix}push_{edit.count}"
+                if kind == "and":
+                    edit.add(name, ao21, {"A1": force_net(force, True), "A2": existing(target), "B": inputs[chosen], "Y": term})
+                else:
+                    edit.add(name, oa21, {"A1": force_net(force, False), "A2": existing(target), "B": inputs[chosen], "Y": term})
+                pushed_terms[key] = term
+            plan[chosen] = pushed_terms[key]
             for p in inputs:
                 if p != chosen:
                     plan[p] = forced_term(inputs[p], "or" if kind == "and" else "and", force)
