@@ -773,7 +773,7 @@ $(ECO_PAIR_PLACE)/vxb_lane_pair.def: $(ECO_PAIR_EDITS) flow/vxb_lane_pair_eco/pl
                                      flow/vxb_lane_pair/reports.tcl constraints/vxb_lane_pair.flow.sdc
 	mkdir -p $(@D)
 	$(call layout_env,vxb_lane_pair,final) FLOW_INPUT=$(PAIR_FINAL)/vxb_lane_pair.odb \
-	FLOW_BUILD=$(ECO_PAIR)/work ECO_OUT=$(@D) ECO_EDITS=$(ECO_PAIR_EDITS) \
+	FLOW_BUILD=$(ECO_PAIR)/work ECO_OUT=$(@D) ECO_EDITS=$(ECO_PAIR_EDITS) ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) \
 	$(call run_layout,flow/vxb_lane_pair_eco/place.tcl,$(@D)/place.log)
 
 $(ECO_PAIR_ROUTE)/spliced.def: $(ECO_PAIR_PLACE)/vxb_lane_pair.def flow/vxb_lane_pair_eco/route.tcl \

@@ -62,6 +62,11 @@ proc free_base_cells {} {
   }
 }
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
+  return ""
+}
+
 proc new_cells {} {
   global block base_status
   set cells {}
@@ -137,12 +142,21 @@ close $edits
 # shares a net with, pass after pass, so that cells which meet only new
 # cells settle between the base cells at either end of their cone. A net
 # of n pins weighs 1 / (n - 1), so that the force and other wide nets do
-# not draw the gates on the grant loop away from it. The clock, scan
+# not draw the gates on the grant loop away from it, and a base net weighs
+# four times as much, because the new cells load the base's weak drivers
+# on the grant loop, where a new net's driver can be sized. The clock, scan
 # enable and supplies do not pull.
+set base_weight 4.0
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 proc pull_to_neighbours {passes} {
   for {set pass 0} {$pass < $passes} {incr pass} {
     set moved 0
     foreach inst [new_cells] {
+      if {[dict exists $::in_line [$inst getName]]} continue
       set sum_x 0.0
       set sum_y 0.0
       set weights 0.0
@@ -151,7 +165,7 @@ proc pull_to_neighbours {passes} {
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getName] eq "scan_en"} continue
         set pins [$net getITerms]
         if {[llength $pins] < 2} continue
-        set weight [expr {1.0 / ([llength $pins] - 1)}]
+        set weight [expr {([dict exists $::base_pins [$net getName]] ? $::base_weight : 1.0) / ([llength $pins] - 1)}]
         foreach other $pins {
           set neighbour [$other getInst]
           if {$neighbour eq $inst || [$neighbour getPlacementStatus] eq "UNPLACED"} continue
@@ -176,18 +190,57 @@ proc pull_to_neighbours {passes} {
   if {$unplaced} { error "$unplaced new cells share no net with a placed cell" }
 }
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+# A new gate cut into a base net whose driver lies 10 um or more from the
+# loads that it took over sits halfway between them, and stays there while
+# the others are pulled. Pulled towards its cone, such a gate on the grant
+# loop doubled the base net's long wire.
+set in_line [dict create]
+set in_line_reach [expr {10 * $dbu}]
+foreach inst [new_cells] {
+  set outputs [lmap iterm [$inst getITerms] { if {![$iterm isOutputSignal]} continue; $iterm getNet }]
+  if {[llength $outputs] != 1 || [lindex $outputs 0] eq "NULL"} continue
+  set output [lindex $outputs 0]
+  set loads [lmap iterm [$output getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+  if {![llength $loads]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] || $net eq "NULL" || ![dict exists $base_pins [$net getName]]} continue
+    set driver [driver_of $net]
+    if {$driver eq "" || ![dict exists $base_status [$driver getName]]} continue
+    set taken 0
+    foreach load $loads {
+      if {[list [[$load getInst] getName] [[$load getMTerm] getName]] in [dict get $base_pins [$net getName]]} { incr taken }
+    }
+    if {$taken != [llength $loads]} continue
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign [centre [$load getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    lassign [centre $driver] driver_x driver_y
+    set load_x [expr {$sum_x / [llength $loads]}]
+    set load_y [expr {$sum_y / [llength $loads]}]
+    if {abs($load_x - $driver_x) + abs($load_y - $driver_y) < $in_line_reach} break
+    set box [$inst getBBox]
+    $inst setLocation [expr {($driver_x + $load_x) / 2 - ([$box xMax] - [$box xMin]) / 2}] \
+      [expr {($driver_y + $load_y) / 2 - ([$box yMax] - [$box yMin]) / 2}]
+    $inst setPlacementStatus PLACED
+    dict set in_line [$inst getName] 1
+    break
+  }
 }
+puts "eco: [dict size $in_line] new gates in line with base nets"
 
 pull_to_neighbours 50
 
 # The held base wires leave the new nets few tracks, so the new cells are
 # spread before they are made legal: each takes the nearest bin of 2.16 by
-# 1.08 um whose free area new cells fill to under a tenth, in the order of
-# their names so that runs repeat. Denser, the router left faults among the
-# new nets in the queues' corner of each lane.
+# 1.08 um whose free area new cells fill to under a tenth, the cells with
+# the least slack first, so that they stay closest to their pulled places.
+# Denser, the router left faults among the new nets in the queues' corner
+# of each lane.
 proc area_in {areas bin} {
   expr {[dict exists $areas $bin] ? [dict get $areas $bin] : 0.0}
 }
@@ -212,7 +265,7 @@ proc spread {bin_width bin_height share} {
   set first_y [expr {([$core yMin] + $bin_height - 1) / $bin_height}]
   set bin_area [expr {double($bin_width) * $bin_height}]
   set filled [dict create]
-  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [new_cells]] {
+  foreach inst [critical_first] {
     lassign [centre $inst] x y
     set home_x [expr {min(max($x / $bin_width, 0), $last_x)}]
     set home_y [expr {min(max($y / $bin_height, $first_y), $last_y)}]
@@ -245,6 +298,20 @@ proc spread {bin_width bin_height share} {
   }
 }
 
+proc critical_first {} {
+  estimate_parasitics -placement
+  set cells {}
+  foreach inst [new_cells] {
+    set slack 1e30
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+      set pin_slack [get_property $pin slack_max]
+      if {$pin_slack ne "INF" && $pin_slack < $slack} { set slack $pin_slack }
+    }
+    lappend cells [list $slack [$inst getName] $inst]
+  }
+  lmap cell [lsort -real -index 0 [lsort -index 1 $cells]] { lindex $cell 2 }
+}
+
 spread [expr {round(2.16 * $dbu)}] [expr {round(1.08 * $dbu)}] 0.1
 
 set new_flops {}
@@ -258,11 +325,6 @@ puts "eco: [llength [new_cells]] new cells, [llength $new_flops] of them flops"
 # ----------------------------------------------------------------------------
 # Each new flop hangs on the nearest leaf buffer of the ungated core tree
 # that already drives scan flops, so that the tree keeps its buffers.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
-  return ""
-}
-
 proc clock_port {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     foreach bterm [$net getBTerms] { return [$bterm getName] }
@@ -438,7 +500,8 @@ global_connect
 # The route stage holds the wires of nets that reach M5 or M6, and their
 # wires on M1 and M2 can shut in the pins of a new cell below them. A new
 # cell that lands under one is moved off it: the stretch of its row under
-# the wire is blocked, and the cells are made legal again, a few rounds.
+# the wire is blocked, and the cells are made legal again, until none is
+# left under one.
 set low_shapes [dict create]
 set bin [expr {4 * $dbu}]
 foreach net [$block getNets] {
@@ -473,28 +536,35 @@ proc under_frozen_wire {inst} {
 
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set row_base [[$block getCoreArea] yMin]
-set keep_outs {}
-for {set round 0} {$round < 6} {incr round} {
-  hold_base_cells
-  detailed_placement
-  free_base_cells
-  set moved 0
-  foreach inst [new_cells] {
-    set shapes [under_frozen_wire $inst]
-    if {![llength $shapes]} continue
-    incr moved
-    foreach shape $shapes {
-      lassign $shape x1 y1 x2 y2
-      set row [expr {(($y1 + $y2) / 2 - $row_base) / $row_height}]
-      set bottom [expr {$row_base + $row * $row_height}]
-      lappend keep_outs [odb::dbBlockage_create $block $x1 $bottom $x2 [expr {$bottom + $row_height}]]
+
+proc legalize_new_cells {} {
+  global block row_height row_base
+  set keep_outs {}
+  for {set round 0} {$round < 12} {incr round} {
+    hold_base_cells
+    detailed_placement
+    free_base_cells
+    set moved 0
+    foreach inst [new_cells] {
+      set shapes [under_frozen_wire $inst]
+      if {![llength $shapes]} continue
+      incr moved
+      foreach shape $shapes {
+        lassign $shape x1 y1 x2 y2
+        set row [expr {(($y1 + $y2) / 2 - $row_base) / $row_height}]
+        set bottom [expr {$row_base + $row * $row_height}]
+        lappend keep_outs [odb::dbBlockage_create $block $x1 $bottom $x2 [expr {$bottom + $row_height}]]
+      }
     }
+    puts "eco: placement round $round, $moved new cells under frozen wires"
+    if {!$moved} break
   }
-  puts "eco: placement round $round, $moved new cells under frozen wires"
-  if {!$moved} break
+  if {$moved} { error "$moved new cells stay under frozen wires" }
+  foreach keep_out $keep_outs { odb::dbBlockage_destroy $keep_out }
+  check_placement -verbose
 }
-foreach keep_out $keep_outs { odb::dbBlockage_destroy $keep_out }
-check_placement -verbose
+
+legalize_new_cells
 
 # ----------------------------------------------------------------------------
 # Repair on estimated wires
@@ -521,6 +591,15 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $eco_nets] nets changed"
 
+# The new wires run around the held ones, longer and closer to their
+# neighbours than the estimate assumes, and extraction gave some of them
+# twice the estimated capacitance. Repair and the steps after it see the
+# wires 1.5 times as heavy, and the stage's reports the plain estimate.
+set wire_scale 1.5
+set corner [sta::cmd_corner]
+set signal_resistance [expr {[rsz::wire_signal_resistance $corner] * 1e-9}]
+set signal_capacitance [expr {[rsz::wire_signal_capacitance $corner] * 1e9}]
+set_wire_rc -signal -resistance [expr {$signal_resistance * $wire_scale}] -capacitance [expr {$signal_capacitance * $wire_scale}]
 estimate_parasitics -placement
 set before_repair [corner_slacks]
 puts "eco: before repair\n$before_repair"
@@ -531,13 +610,155 @@ report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 5 -f
 # frozen ones too. The new flops may take stronger scan flops, which the
 # synthesis keeps for the flow's own scan swap.
 unset_dont_use [get_lib_cells SDFH*]
-repair_timing -setup -setup_margin 10 -sequence {size vt_swap}
-hold_base_cells
-detailed_placement
-free_base_cells
-check_placement -verbose
+set margin 10
+repair_timing -setup -setup_margin $margin -sequence {size vt_swap}
+legalize_new_cells
+
+# ----------------------------------------------------------------------------
+# Buffers at busy taps
+# ----------------------------------------------------------------------------
+# The cones read the queue's registers, whose scan flops are weak, and some
+# of their outputs feed new gates across the channel. A buffer at the
+# driver of such a base net can take over its new loads off the net's worst
+# path. Each is tried on the thirty worst nets short of the margin, and the
+# one that gains most is kept, again and again while the ECO's cell limit
+# leaves room and a buffer gains at least 2 ps.
+set tap_buffers [expr {$::env(ECO_CELL_LIMIT) - [llength [new_cells]]}]
+set buffer_master [$db findMaster BUFx3_ASAP7_75t_L]
+
+proc driver_slack {net} {
+  get_property [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"] slack_max
+}
+
+proc tap_candidates {} {
+  global block base_status margin
+  set taps {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getName] eq "scan_en"} continue
+    set driver [driver_of $net]
+    if {$driver eq "" || ![dict exists $base_status [$driver getName]]} continue
+    set slack [driver_slack $net]
+    if {$slack >= $margin} continue
+    set new_loads {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [dict exists $base_status [$inst getName]]} continue
+      set pin [get_pins "[get_full_name [get_cells [$inst getName]]]/[[$iterm getMTerm] getName]"]
+      if {[get_property $pin slack_max] > $slack + 5} { lappend new_loads $iterm }
+    }
+    if {[llength $new_loads]} { lappend taps [list $slack $net $driver $new_loads] }
+  }
+  lrange [lsort -real -index 0 $taps] 0 29
+}
+
+proc buffer_tap {name net driver new_loads} {
+  global block buffer_master
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  lassign [$driver getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create $block "${name}_net"]
+  [$buffer findITerm Y] connect $output
+  foreach iterm $new_loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return $buffer
+}
+
+proc unbuffer_tap {buffer net new_loads} {
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm $new_loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+set index 0
+while {$index < $tap_buffers} {
+  estimate_parasitics -placement
+  set best ""
+  set best_gain 2.0
+  foreach tap [tap_candidates] {
+    lassign $tap slack net driver new_loads
+    set buffer [buffer_tap eco_tap_trial $net $driver $new_loads]
+    estimate_parasitics -placement
+    set gain [expr {[driver_slack $net] - $slack}]
+    unbuffer_tap $buffer $net $new_loads
+    if {$gain > $best_gain} {
+      set best_gain $gain
+      set best $tap
+    }
+  }
+  if {$best eq ""} break
+  lassign $best slack net driver new_loads
+  set buffer [buffer_tap "eco_tap_buffer_[incr index]" $net $driver $new_loads]
+  puts [format "eco: %s takes %d new loads of %s at %.1f ps, %.1f ps gained" [$buffer getName] \
+    [llength $new_loads] [$net getName] $slack $best_gain]
+}
+global_connect
+if {$index} {
+  legalize_new_cells
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $margin -sequence {size vt_swap}
+  legalize_new_cells
+}
+
+# ----------------------------------------------------------------------------
+# Threshold of the base drivers
+# ----------------------------------------------------------------------------
+# A base cell that drives new loads on a net short of the margin takes the
+# low threshold version of its cell, which has the same footprint and pins,
+# so that its place and wires stay.
+estimate_parasitics -placement
+set swapped 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getName] eq "scan_en"} continue
+  set driver [driver_of $net]
+  if {$driver eq "" || ![dict exists $base_status [$driver getName]]} continue
+  set master [[$driver getMaster] getName]
+  if {![string match *_ASAP7_75t_R $master]} continue
+  set new_loads [lmap iterm [$net getITerms] { if {[dict exists $base_status [[$iterm getInst] getName]]} continue; set iterm }]
+  if {![llength $new_loads] || [driver_slack $net] >= $margin} continue
+  set low [$db findMaster [string range $master 0 end-1]L]
+  if {$low eq "NULL"} continue
+  $driver setDoNotTouch 0
+  $driver swapMaster $low
+  incr swapped
+}
+puts "eco: $swapped base drivers of new loads take the low threshold"
+
+# So do the base cells along the paths that still fall short, flops too,
+# but no cell with less than 20 ps of hold slack, nor a hold buffer with
+# less than 40 ps.
+for {set pass 0} {$pass < 3} {incr pass} {
+  set swapped 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $margin] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL" || ![dict exists $base_status [$inst getName]]} continue
+      set master [[$inst getMaster] getName]
+      if {![string match *_ASAP7_75t_R $master]} continue
+      if {[get_property $pin slack_min] < ([string match HB* $master] ? 40 : 20)} continue
+      set low [$db findMaster [string range $master 0 end-1]L]
+      if {$low eq "NULL"} continue
+      $inst setDoNotTouch 0
+      $inst swapMaster $low
+      incr swapped
+    }
+  }
+  puts "eco: $swapped base cells on short paths take the low threshold"
+  if {!$swapped} break
+}
+
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 foreach net [$block getNets] { $net setDoNotTouch 0 }
+set_wire_rc -signal -resistance $signal_resistance -capacitance $signal_capacitance
 
 estimate_parasitics -placement
 stage_reports
