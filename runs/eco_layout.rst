@@ -1,18 +1,19 @@
 ..  ===========================================================================
 ..  eco_layout.rst
-..  Physical ECO of the lane pair, first and second layout
+..  Physical ECO of the lane pair, its four layouts
 ..  ===========================================================================
 
 ===============================
 Physical ECO of the lane pair
 ===============================
 
-The ECO revision was laid out twice. The first layout ran on the base
+The ECO revision was laid out four times. The first layout ran on the base
 before the overlapped gathers (routed partition of commit fc2ec48, patch of
 commit 052059b, stage scripts of commit 79b2e86). The second ran on the
 current base, whose partition and top were built from commit 2ac5039, with
 the patch of commit a5040ec and the stage scripts of commit 52dc034. The
-tool lines of both layouts are in ``tools/logs/eco_layout.txt``.
+third and fourth layouts, on the clean base build, are given in sections
+7 and 8. The tool lines of the layouts are in ``tools/logs/eco_layout.txt``.
 
 1 Stage
 =======
@@ -279,3 +280,110 @@ passed: size, structure, design,
 parasitics, placement, corners, grid, lvs, crossings, macros, bench,
 routing, clocks, constrained, exceptions, sdc, rtl, coverage, equiv, power,
 drc, gatesim and ir.
+
+8 Fourth layout
+===============
+
+The fourth layout runs on the same base and patch as the third, with the
+stage scripts of commit 2bf3634. It was made by ``make eco-layout
+eco-checks`` on the reused base build and signed off at commit 4d85a8d with ``signoff
+run signoff/vxb_lane_pair_eco.toml -j 4``, then once more with
+``--record``.
+
+The third layout's misses came from the load that the new cones put on
+the base nets of the grant loop, and the placement estimate hid most of
+it. On lane 1 the path from ``g_entry[4].stored[23]`` to ``wait_count[3]``
+was timed at +36.3 ps after placement and at -98.7 ps on extracted wires.
+Its inverter ``_19996_`` (INVx1) drove 7.6 fF in the estimate and 11.2 fF
+extracted, because one new load took its wire from 11.3 um to 29.6 um.
+The new wires run around the held ones on M2 to M4, longer than their
+Steiner trees and closer to their neighbours. The place stage now works
+as follows.
+
+- Repair and the steps after it see the signal wires 1.5 times as heavy
+  as the estimate, and the stage's reports the plain estimate.
+- A buffer (BUFx3, then sized by repair) at the driver of a tapped base
+  net takes over the new loads off the net's worst path. Each buffer is
+  tried on the thirty worst tapped nets, and the one that gains most is
+  kept, until the cell limit is reached. The layout has 19.
+- A new gate cut into a base net whose driver lies 10 um or more from its
+  loads sits halfway between them (15 gates). Pulled towards its cone,
+  such a gate on lane 0's loop had added some 14 um to a 28 um base wire.
+- The cells with the least slack are spread first, so that they stay
+  closest to their pulled places.
+- 1,118 base cells take the low-threshold version of their cell, with the
+  same footprint and pins, so no base cell moves and no wire changes.
+  These are the drivers of tapped nets short of time (219) and the cells
+  on paths still short of time (899), flops included. A cell with less
+  than 20 ps of hold slack is skipped, and a hold buffer with less than
+  40 ps.
+- The new cells are made legal again until none sits under a wire of a
+  frozen net. The earlier limit of six rounds could leave one there.
+
+The edit shares one push gate among grant gates that take the same force
+on the same input, which saves six duplicate push gates, so it has 379
+cells instead of 385. Repair gives the forced-cycle flops SDFHx4, which
+the scan flush's cell models now cover.
+
+The table compares the third and fourth layouts. Resized cells are not
+counted against the limit of 400.
+
+=================================  ==============  ==============
+Figure                             Third           Fourth
+=================================  ==============  ==============
+Cells of the edit                  385             379
+Scan inverters, tap buffers        2, 0            2, 19
+Cells added and moved (limit 400)  387             400
+Base cells resized                 0               1,118
+Changes on M5, V5 and M6           0, 0, 0         0, 0, 0
+Setup, SS, layout's own timing     -166.6 ps       +6.4 ps
+Setup, FF, layout's own timing     +89.0 ps        +91.3 ps
+Hold, SS, layout's own timing      +20.4 ps        +14.9 ps
+Hold, FF, layout's own timing      +6.2 ps         +3.4 ps
+Setup, SS, sign-off                -135.9 ps       +13.8 ps
+Hold, sign-off                     +5.5 ps         +2.0 ps
+Slew over the limit, SS            41 pins         none
+Router's faults after the check    0               0
+Equivalence to the patched RTL     proved          proved
+Scan flush, five chains            passed          passed
+Four-state run after reset         passed          passed
+Sign-off verdict                   FAIL            PASS
+=================================  ==============  ==============
+
+The router's check leaves 4 dead-end markers, which the final stage does
+not count, as for the third layout. The worst path of the layout's own
+timing ends at lane 0's read readies::
+
+    u_lane0.u_operand.rd_ready[2]$_DFF_P_/D  1143.5  1137.2  6.4 (MET)
+
+The sign-off run passed every check that applies. Its worst setup and
+hold paths are port paths of the partition's budgets, and the frozen check
+found no change on M5, V5 and M6::
+
+    pass setup/func/SS: 0.013808 ns (at least 0), xbar_req_in_payload[6]
+         to u_lane0.u_queue.port_request[6]$_DFF_P_/D
+    pass hold/func/FF: 0.00195 ns (at least 0), xbar_word_in_payload[11]
+         to u_lane0.u_dest.port_word[11]$_DFF_P_/D
+    pass slew/func/SS: 0 pins over; worst eco_cone_0390/B1 0.2674 ns (at most 0.32)
+    SIGNOFF PASS vxb_lane_pair_eco: 28 passed; not applicable: lock,
+         antenna, rebuilt, levels, faults, record
+
+The run with ``--record`` wrote its figures to ``runs/signoff.csv``
+(setup +13.8 ps, hold +2.0 ps, 400 changed cells, 52.4 mW). The whole run
+before it, on the same layout, failed only its record check, against the
+third layout's figures, and the two pending rows under which nothing
+failed any more.
+
+The setup and slew rows of ``signoff/pending`` were removed.
+
+The margins are thin. Hold at FF is +3.4 ps in the layout's own timing,
+against +6.2 ps in the third layout, and +2.0 ps in sign-off, against
++5.1 ps for the base, because the low-threshold cells are faster on short
+paths too. The cell count is at the limit, so a further change of the edit
+leaves no room for tap buffers. The route stage ran for about 18 minutes.
+A trial that put all 58 cut-in gates halfway along their nets left 11
+faults where a released base net met the held pin access of a frozen one,
+and only gates on nets of 10 um or more are moved now. The flat timing of
+the ECO revision and the top's sign-off were not run again on this layout.
+Section 17.7 of the specification does not yet describe the tap buffers
+and the low-threshold swaps.

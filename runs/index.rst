@@ -72,6 +72,8 @@ Record                      Level           Commit    Stage        WNS (ps)  TNS
 `release`_                  both            f6375ab   release      +8.2      0.0       +3.4       \-        0      \-
 `eco_layout`_               vxb_lane_pair   bb5ce49   ECO route    -166.6    -9,704    +6.2       \-        0      9,251
 `eco_layout`_               vxb_lane_pair   bb5ce49   sign-off     -135.9    \-        \-         \-        0      \-
+`eco_layout`_               vxb_lane_pair   2bf3634   ECO route    +6.4      0.0       +3.4       \-        0      9,253
+`eco_layout`_               vxb_lane_pair   4d85a8d   sign-off     +13.8     \-        +2.0       \-        0      \-
 ==========================  ==============  ========  ===========  ========  ========  =========  ========  =====  ===========
 
 Area is the cell and macro area of the level: after the stage named for

@@ -31,20 +31,20 @@ vxb_lane_pair_eco,bench_identity64_interval_cycles,37
 vxb_lane_pair_eco,bench_phase_gather_rate,4.4
 vxb_lane_pair_eco,bench_workload_end_ns,4846
 vxb_lane_pair_eco,bench_workload_start_ns,578
-vxb_lane_pair_eco,cell_area_um2,3568.89
+vxb_lane_pair_eco,cell_area_um2,3570.88
 vxb_lane_pair_eco,core_area_um2,15762.5
 vxb_lane_pair_eco,die_area_um2,15833.2
-vxb_lane_pair_eco,eco_cells_changed,387
+vxb_lane_pair_eco,eco_cells_changed,400
 vxb_lane_pair_eco,excepted_endpoints,2232
 vxb_lane_pair_eco,exceptions,17
-vxb_lane_pair_eco,hold_slack_ns,0.005458
+vxb_lane_pair_eco,hold_slack_ns,0.00195
 vxb_lane_pair_eco,max_delays_ns,16
 vxb_lane_pair_eco,period_ns,1
-vxb_lane_pair_eco,power_mw,52.3601
-vxb_lane_pair_eco,setup_slack_ns,-0.135901
+vxb_lane_pair_eco,power_mw,52.3666
+vxb_lane_pair_eco,setup_slack_ns,0.013808
 vxb_lane_pair_eco,synth_cells,17823
 vxb_lane_pair_eco,timed_endpoints,22010
-vxb_lane_pair_eco,wire_length_um,230574
+vxb_lane_pair_eco,wire_length_um,230794
 vxb_top,bench_cycles,5201
 vxb_top,bench_gather_latency_cycles,12
 vxb_top,bench_gather_rate,4.41
