@@ -67,3 +67,26 @@ vxb_top,setup_slack_ns,0.012941
 vxb_top,synth_cells,23248
 vxb_top,timed_endpoints,43804
 vxb_top,wire_length_um,685476
+vxb_top_eco,bench_cycles,5201
+vxb_top_eco,bench_gather_latency_cycles,12
+vxb_top_eco,bench_gather_rate,4.41
+vxb_top_eco,bench_gather_stream_rate,4.39
+vxb_top_eco,bench_gather_wait_max_cycles,16
+vxb_top_eco,bench_identity64_cycles,50
+vxb_top_eco,bench_identity64_interval_cycles,37
+vxb_top_eco,bench_phase_gather_rate,4.4
+vxb_top_eco,bench_workload_end_ns,4846
+vxb_top_eco,bench_workload_start_ns,578
+vxb_top_eco,cell_area_um2,6783.14
+vxb_top_eco,core_area_um2,108057
+vxb_top_eco,die_area_um2,108057
+vxb_top_eco,excepted_endpoints,296
+vxb_top_eco,exceptions,15
+vxb_top_eco,hold_slack_ns,0.003378
+vxb_top_eco,max_delays_ns,6
+vxb_top_eco,period_ns,1
+vxb_top_eco,power_mw,327.901
+vxb_top_eco,setup_slack_ns,0.012941
+vxb_top_eco,synth_cells,23248
+vxb_top_eco,timed_endpoints,43804
+vxb_top_eco,wire_length_um,685476
