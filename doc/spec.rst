@@ -1477,8 +1477,9 @@ clk_core endpoints of the layout's own timing at SS, which end at +25.8 ps,
 against +86.0 ps on the worst bank address pin in the build of commit
 fc2ec48. The worst paths now end at the ports, whose budgets leave the
 partition only its own share of each boundary cycle. The physical ECO of
-section 17.7 misses setup by 135.9 ps in sign-off, on base paths of the
-grant loop whose nets the new cones load.
+section 17.7 meets setup by 13.8 ps in sign-off only with buffers at the
+taps of the grant loop's base nets and low-threshold base cells on the
+paths that the new cones load.
 
 14 Performance and protocol models
 ==================================
@@ -2981,18 +2982,33 @@ listed below.
 =====================  ==========================================================
 Step                   Rule
 =====================  ==========================================================
-Placement              New cells start at the mean place of the cells they share
-                       a net with and take free sites, first the two rooms of
-                       9.72 by 5.40 um that the floorplan kept in the grant
-                       channels
+Placement              New cells start at the weighted mean place of the cells
+                       they share a net with, a base net weighing four times a
+                       new one. A gate cut into a base net whose driver lies
+                       10 um or more from its loads sits halfway between them.
+                       The cells are spread, least slack first, into bins that
+                       new cells fill to under a tenth, and take free sites,
+                       first the two rooms of 9.72 by 5.40 um that the
+                       floorplan kept in the grant channels. No new cell may sit
+                       under a wire of a net that reaches M5 or M6.
 Clock                  Each new flip-flop joins the nearest ungated clk_core leaf
 Scan                   New flip-flops join core chains in pairs, at the hop that
                        each pair lengthens least. One without a partner within
                        20 um gets an inverter behind it. Every chain keeps its
                        inversion count.
-Repair                 Only the ECO's own nets and cells, by sizing without new
-                       buffers, setup on global routes, hold on extracted wires
-                       where it misses
+Repair                 Only the ECO's own cells, by sizing and threshold swaps,
+                       for setup after placement, against signal wires 1.5
+                       times as heavy as the estimate. Hold is not repaired,
+                       and the final stage and sign-off report it.
+Tap buffers            While the cell limit leaves room, a buffer at the driver
+                       of a base net that the edit taps takes over the new
+                       loads off the net's worst path, the buffer that gains
+                       most first
+Threshold              Base cells that drive new loads on a net short of 10 ps,
+                       and base cells on paths still short of it, take the
+                       low-threshold version of their cell. Cells with less
+                       than 20 ps of hold slack keep theirs, hold buffers with
+                       less than 40 ps too.
 Routing                Nets that lost a pin and new nets are routed on M2 to M4,
                        in a session of their own in which every other net's
                        wires are held as special wires, and their wires are
@@ -3000,10 +3016,18 @@ Routing                Nets that lost a pin and new nets are routed on M2 to M4,
                        pin keep their wires.
 =====================  ==========================================================
 
-The third layout leaves M5, V5 and M6 as the base has them and adds 387
-cells, but misses setup by 135.9 ps at SS, because the cones load base nets
-of the grant loop. Its results and the targets that are still open are
-given in *Spadebill-VXB Runs*, physical ECO of the lane pair.
+A threshold swap keeps the cell's footprint, pins and place, so no base
+cell moves and no wire changes. Sign-off counts such a cell as resized,
+and the limit of 400 of section 13 applies to cells added or moved. The
+swap changes the cells' threshold implant layers in the GDS,
+so the ECO is not a metal-only change, which is not asked for.
+
+The fourth layout leaves M5, V5 and M6 as the base has them and adds
+exactly 400 cells (379 of the edit, 2 scan inverters and 19 tap buffers),
+with 1,118 base cells swapped to the low threshold. It meets setup by
+13.8 ps and hold by 2.0 ps in sign-off. At 400 cells it leaves no room for
+a further change of the edit. Its results are given in
+*Spadebill-VXB Runs*, physical ECO of the lane pair.
 
 17.8 Verification
 -----------------
@@ -3177,9 +3201,8 @@ The following is not covered.
 * The one-cycle wait of the load-store head, the destination word write and
   the index read in a forced cycle is checked only through the results of
   the runs with read stalls.
-* Coverage was not run on this patch.
-* The physical ECO has not been made with this patch. Its gate-level runs,
-  equivalence, timing and layout checks, and its cell count, are open.
+* Coverage was not part of these runs. The sign-off runs of the ECO
+  revision judge it (*Spadebill-VXB Runs*, physical ECO of the lane pair).
 
 18 References
 =============
