@@ -384,6 +384,7 @@ leaves no room for tap buffers. The route stage ran for about 18 minutes.
 A trial that put all 58 cut-in gates halfway along their nets left 11
 faults where a released base net met the held pin access of a frozen one,
 and only gates on nets of 10 um or more are moved now. The flat timing of
-the ECO revision and the top's sign-off were not run again on this layout.
-Section 17.7 of the specification does not yet describe the tap buffers
-and the low-threshold swaps.
+the ECO revision and the top's sign-off were not run on this layout here.
+A clean ``make signoff`` of both revisions later rebuilt this layout from
+the committed files with the same figures, and ran both (run record
+*Sign-off of both revisions*).

@@ -74,6 +74,8 @@ Record                      Level           Commit    Stage        WNS (ps)  TNS
 `eco_layout`_               vxb_lane_pair   bb5ce49   sign-off     -135.9    \-        \-         \-        0      \-
 `eco_layout`_               vxb_lane_pair   2bf3634   ECO route    +6.4      0.0       +3.4       \-        0      9,253
 `eco_layout`_               vxb_lane_pair   4d85a8d   sign-off     +13.8     \-        +2.0       \-        0      \-
+`eco_signoff`_              vxb_lane_pair   3cd726b   sign-off     +13.8     0.0       +2.0       \-        0      9,189
+`eco_signoff`_              vxb_top         3cd726b   sign-off     +12.9     0.0       +3.4       \-        0      71,750
 ==========================  ==============  ========  ===========  ========  ========  =========  ========  =====  ===========
 
 Area is the cell and macro area of the level: after the stage named for
@@ -116,3 +118,4 @@ among cells included, and sign-off's DRC deck at the sign-off row.
 .. _model_overlap: model_overlap.rst
 .. _signoff_overlap: signoff_overlap.rst
 .. _release: release.rst
+.. _eco_signoff: eco_signoff.rst
