@@ -47,7 +47,34 @@ record check passed at both levels.
 2 ECO revision
 ==============
 
-The ECO revision's configurations have not been run in release mode. Its
-partition does not yet pass its own sign-off (run record *Physical ECO of
-the lane pair*), and the top's configuration holds two pending rows whose
-reason starts with 'tool:', which the release bars do not admit.
+The ECO revision's configurations were run in release mode on the build of
+the clean ``make signoff`` of commit 3cd726b (run record *Sign-off of both
+revisions*), each into a folder of its own::
+
+  signoff run signoff/vxb_lane_pair_eco.toml --release -j 7 --out build/release/vxb_lane_pair_eco
+  signoff run signoff/vxb_top_eco.toml --release -j 7 --out build/release/vxb_top_eco
+
+The partition passed the release bars, with its record check comparing
+26 of 26 figures. The top failed them, as expected, on the two checks that
+its rows of ``signoff/pending`` leave open in an ordinary run, because the
+release bars admit no open item::
+
+  SIGNOFF PASS vxb_lane_pair_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF FAIL vxb_top_eco (not signed off): 29 passed; failed: frozen, goals; not applicable: antenna, rebuilt, faults
+
+Every other check of the top passed, its record check included (25 of 25
+figures). The frozen check stopped with 'frozen.start is the final layout
+itself' and the goal eco_cells_changed had no figure, as in the ordinary
+run. The mutant scores by the design's own testbench alone are those of
+the base revision.
+
+===================  ==================  ======================  ===================================
+Configuration        All mutants         Control mutants         Survivors
+===================  ==================  ======================  ===================================
+vxb_lane_pair_eco    28 of 30 (93.3%)    20 of 20 (100%)         10 (response valid reset), 12 (ring
+                                                                 reset synchronizer's second stage)
+vxb_top_eco          28 of 30 (93.3%)    19 of 20 (95%)          2, 4 and 101 (Block Specification,
+                                                                 section 15.3)
+===================  ==================  ======================  ===================================
+
+Release 1.0 is not marked, because the ECO top does not pass.
