@@ -76,6 +76,7 @@ Record                      Level           Commit    Stage        WNS (ps)  TNS
 `eco_layout`_               vxb_lane_pair   4d85a8d   sign-off     +13.8     \-        +2.0       \-        0      \-
 `eco_signoff`_              vxb_lane_pair   3cd726b   sign-off     +13.8     0.0       +2.0       \-        0      9,189
 `eco_signoff`_              vxb_top         3cd726b   sign-off     +12.9     0.0       +3.4       \-        0      71,750
+`release`_                  both            3cd726b   release      +8.2      0.0       +2.0       \-        0      \-
 ==========================  ==============  ========  ===========  ========  ========  =========  ========  =====  ===========
 
 Area is the cell and macro area of the level: after the stage named for

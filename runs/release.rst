@@ -44,6 +44,14 @@ Every other check gave the verdict and figures of the ordinary run (all but
 the simulation time were compared in the two reports), and the
 record check passed at both levels.
 
+Both base configurations were run in release mode again, on the build of
+the clean ``make signoff`` of commit 3cd726b (section 2), and gave the same
+verdicts, record checks (24 of 24 figures each) and mutant
+survivors::
+
+  SIGNOFF PASS vxb_lane_pair: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS vxb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 2 ECO revision
 ==============
 
