@@ -158,8 +158,9 @@ its 10 new flip-flops hang on existing leaves. Its power at TT is 52.4 mW
 against 52.3 mW, and the top's slacks are the same in both revisions. The
 low-threshold share of one partition's and the top's cells rises from
 35.1% to 37.0%, because 1,118 cells of each partition were swapped in
-place. The
-ECO partition is signed off. The ECO top passes every check of the
+place.
+
+The ECO partition is signed off. The ECO top passes every check of the
 sign-off command except its comparison with the base top, which the
 command does not make on a top DEF that is unchanged byte for byte, so the
 ECO revision is not signed off at every level (run record *Sign-off of
