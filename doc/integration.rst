@@ -152,13 +152,14 @@ bound on a queued request's wait are given in the *Spadebill-VXB
 Specification*, section 17, and *Spadebill-VXB Interface*, section 9. Its
 pins, outline, power grid and the top's database are the base revision's.
 
-The ECO partition's clock arrives 0.3 to 0.6 ps later than the base's on
-average (213.5, 158.1 and 126.2 ps for clk_core at SS, TT and FF), because
-its 10 new flip-flops hang on existing leaves. Its power at TT is 52.4 mW
-against 52.3 mW, and the top's slacks are the same in both revisions. The
-low-threshold share of one partition's and the top's cells rises from
-35.1% to 37.0%, because 1,118 cells of each partition were swapped in
-place.
+In the views of the clean build of both revisions (run record *Sign-off
+of both revisions*), the ECO partition's mean clock arrival at its
+registers is 0.3 to 0.6 ps later than the base's (213.5, 158.1 and
+126.2 ps for clk_core at SS, TT and FF), with its 10 new flip-flops on
+existing leaves. Its power at TT is 52.4 mW against 52.3 mW, and the top's
+slacks are the same in both revisions. The low-threshold share of one
+partition's and the top's cells rises from 35.1% to 37.0%, because 1,118
+cells of each partition were swapped in place.
 
 The ECO partition is signed off. The ECO top passes every check of the
 sign-off command except its comparison with the base top, which the

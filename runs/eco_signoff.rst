@@ -111,9 +111,10 @@ instances, read::
 
 Its worst setup path is the base's, from the input ``issue_valid`` to
 ``u_sequencer.count_active`` at the top (+0.2 ps in the base). Its input
-delay is referred to a register of u_pair2, whose clock leaf now also
-drives new flip-flops, and the path has lost 0.2 ps with it. The ECO
-partition's own worst paths come next at +6.4 ps.
+delay is referred to the clock of a register inside u_pair2, which now
+arrives 0.2 ps later (619.6 ps against 619.4 ps at SS). None of the new
+flip-flops hangs on that register's leaves, and the difference was not
+traced further. The ECO partition's own worst paths come next at +6.4 ps.
 
 4 Not covered
 =============
