@@ -57,6 +57,17 @@ top reads the ECO partition's timing views and counts each instance with
 the ECO partition's own power (52.37 mW). Its setup and hold slacks equal
 the base top's to a tenth of a picosecond.
 
+The partition views' insertion reports give the mean clk_core arrival at
+the registers below. The ring clock's arrival is the same in both
+revisions (58.1, 43.8 and 35.6 ps).
+
+==========  ==========  ==========  ==========
+Revision    SS          TT          FF
+==========  ==========  ==========  ==========
+Base        212.9 ps    157.8 ps    125.9 ps
+ECO         213.5 ps    158.1 ps    126.2 ps
+==========  ==========  ==========  ==========
+
 2 Frozen top
 ============
 
