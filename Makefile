@@ -530,7 +530,7 @@ signoff-vxb_top: signoff-vxb_lane_pair
 signoff-vxb_lane_pair_eco: handoff-eco $(ECO_CHECKS)
 	$(SIGNOFF_RUN) signoff/vxb_lane_pair_eco.toml
 
-signoff-vxb_top_eco: signoff-vxb_lane_pair_eco
+signoff-vxb_top_eco: signoff-vxb_lane_pair_eco eco-top-start
 	$(SIGNOFF_RUN) signoff/vxb_top_eco.toml
 
 signoff: signoff-vxb_top signoff-vxb_top_eco
@@ -890,20 +890,37 @@ $(ECO_TOP_FINAL)/vxb_top.gds: $(TOP_FINAL)/vxb_top.odb $(ECO_PAIR_FINAL)/vxb_lan
 
 eco-top: $(ECO_TOP_FINAL)/vxb_top.gds
 
-# The top's DEF and netlist after the ECO against the base's, which the
-# sign-off command's frozen check cannot compare with themselves.
+# The top's DEF and netlist after the ECO against the base's, byte for byte,
+# beside the sign-off command's frozen check.
 ECO_TOP_START ?= $(TOP_FINAL)
 
 eco-top-unchanged: $(ECO_TOP_FINAL)/vxb_top.gds
 	cmp $(ECO_TOP_START)/vxb_top.def $(ECO_TOP_FINAL)/vxb_top.def
 	cmp $(ECO_TOP_START)/vxb_top.v $(ECO_TOP_FINAL)/vxb_top.v
 
+# The frozen check's start: the base top's database, written again by OpenROAD
+# from its routed DEF and the base partition's LEF (scripts/frozen_start.tcl
+# says why).
+ECO_TOP_START_ODB := $(BUILD)/vxb_top_eco/frozen/vxb_top_base.odb
+
+$(ECO_TOP_START_ODB): $(TOP_FINAL)/vxb_top.odb $(PAIR_VIEW_DIR)/vxb_lane_pair.lef scripts/frozen_start.tcl
+	mkdir -p $(@D)
+	rm -f $@
+	START_DEF=$(TOP_FINAL)/vxb_top.def START_ODB=$@ \
+	START_LEFS="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,vxb_top) $(abspath $(PAIR_VIEW_DIR)/vxb_lane_pair.lef)" \
+	openroad -no_splash -no_init -threads 4 -exit scripts/frozen_start.tcl > $(@D)/frozen_start.log 2>&1 \
+	  || { tail -n 20 $(@D)/frozen_start.log; exit 1; }
+	grep -h "^START vxb_top" $(@D)/frozen_start.log
+	test -s $@
+
+eco-top-start: $(ECO_TOP_START_ODB)
+
 eco-checks: eco-cell-check-fails eco-equiv eco-scan-flush eco-xcheck eco-cell-check eco-top-unchanged
 
 eco-layout: $(ECO_PAIR_FINAL)/vxb_lane_pair.odb $(ECO_PAIR_FINAL)/vxb_lane_pair.gds \
             $(ECO_PAIR_VIEWS)/vxb_lane_pair.lef $(foreach corner,$(PAIR_VIEW_CORNERS),$(ECO_PAIR_VIEWS)/vxb_lane_pair_$(corner).lib)
 
-.PHONY: eco-layout eco-cell-check eco-cell-check-fails eco-equiv eco-scan-flush eco-xcheck eco-top eco-top-unchanged eco-checks
+.PHONY: eco-layout eco-cell-check eco-cell-check-fails eco-equiv eco-scan-flush eco-xcheck eco-top eco-top-start eco-top-unchanged eco-checks
 
 # ----------------------------------------------------------------------------
 # Views, flat timing and project checks of the ECO revision

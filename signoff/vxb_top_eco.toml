@@ -15,7 +15,7 @@ gds   = "build/vxb_top_eco/final/vxb_top.gds"
 
 # Nothing at the top may change
 [frozen]
-start  = "build/vxb_top/final/vxb_top.def"
+start  = "build/vxb_top_eco/frozen/vxb_top_base.odb"
 keep   = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
 reason = "the ECO changes the partition alone, and the four instances take its new views"
