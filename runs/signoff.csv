@@ -80,6 +80,7 @@ vxb_top_eco,bench_workload_start_ns,578
 vxb_top_eco,cell_area_um2,6783.14
 vxb_top_eco,core_area_um2,108057
 vxb_top_eco,die_area_um2,108057
+vxb_top_eco,eco_cells_changed,0
 vxb_top_eco,excepted_endpoints,296
 vxb_top_eco,exceptions,15
 vxb_top_eco,hold_slack_ns,0.003378
