@@ -161,11 +161,11 @@ slacks are the same in both revisions. The low-threshold share of one
 partition's and the top's cells rises from 35.1% to 37.0%, because 1,118
 cells of each partition were swapped in place.
 
-The ECO partition is signed off. The ECO top passes every check of the
-sign-off command except its comparison with the base top, which the
-command does not make on a top DEF that is unchanged byte for byte, so the
-ECO revision is not signed off at every level (run record *Sign-off of
-both revisions*).
+Both revisions are signed off at both levels, in one clean ``make
+signoff`` of commit 000830c, and pass the sign-off command's release bars
+on its build. The ECO top's frozen check compared its DEF with the base
+top's database and found no change (run record *Sign-off of release
+1.0*).
 
 8 Estimates
 ===========

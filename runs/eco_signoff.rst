@@ -91,6 +91,11 @@ revision 0.139 > 0.129). Both rows stay in ``signoff/pending``. ``make
 eco-top-unchanged`` stands in; it compared the two DEFs and netlists with
 ``cmp`` in this run and found them equal.
 
+From commit 000830c on, the check's start is the base top's database
+written again by OpenROAD from the base DEF, which the command reads; it
+then passed every item with no change (run record *Sign-off of release
+1.0*, section 2).
+
 3 Project's checks
 ==================
 
@@ -130,8 +135,9 @@ traced further. The ECO partition's own worst paths come next at +6.4 ps.
 4 Not covered
 =============
 
-* The ECO top is not signed off while its frozen check cannot run, so the
-  ECO revision is not signed off at every level.
+* In this run the ECO top was not signed off, because its frozen check
+  could not run (signed off in the run of commit 000830c, run record
+  *Sign-off of release 1.0*).
 * The release runs of the ECO configurations are given in run record
   *Release sign-off runs*, section 2.
 * Hold of the ECO partition is +2.0 ps at FF in sign-off, against +5.1 ps

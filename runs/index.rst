@@ -77,6 +77,9 @@ Record                      Level           Commit    Stage        WNS (ps)  TNS
 `eco_signoff`_              vxb_lane_pair   3cd726b   sign-off     +13.8     0.0       +2.0       \-        0      9,189
 `eco_signoff`_              vxb_top         3cd726b   sign-off     +12.9     0.0       +3.4       \-        0      71,750
 `release`_                  both            3cd726b   release      +8.2      0.0       +2.0       \-        0      \-
+`release_1_0`_              vxb_lane_pair   000830c   sign-off     +13.8     0.0       +2.0       \-        0      9,189
+`release_1_0`_              vxb_top         000830c   sign-off     +12.9     0.0       +3.4       \-        0      71,750
+`release_1_0`_              all four        000830c   release      +8.2      0.0       +2.0       \-        0      \-
 ==========================  ==============  ========  ===========  ========  ========  =========  ========  =====  ===========
 
 Area is the cell and macro area of the level: after the stage named for
@@ -85,6 +88,10 @@ partitions. The sign-off row leaves out taps and fillers, the others count
 taps. Up to placement, hold is read on ideal clocks before any hold repair.
 The partition's clock tree rows are the first and third runs of their
 record, on a scratch build of the files that commit 4ad236c then took.
+The sign-off rows of ``eco_signoff`` and ``release_1_0`` give the ECO
+revision's levels; the base levels of those runs gave the figures of the
+last ``signoff_overlap`` rows again. A release row gives the worst slacks
+of the configurations it names.
 Overflow counts gcell edges over capacity with no free track after global
 routing. DRC counts the router's markers after detailed routing, those
 among cells included, and sign-off's DRC deck at the sign-off row.
@@ -120,3 +127,4 @@ among cells included, and sign-off's DRC deck at the sign-off row.
 .. _signoff_overlap: signoff_overlap.rst
 .. _release: release.rst
 .. _eco_signoff: eco_signoff.rst
+.. _release_1_0: release_1_0.rst

@@ -85,4 +85,6 @@ vxb_top_eco          28 of 30 (93.3%)    19 of 20 (95%)          2, 4 and 101 (B
                                                                  section 15.3)
 ===================  ==================  ======================  ===================================
 
-Release 1.0 is not marked, because the ECO top does not pass.
+Release 1.0 was not marked on this build, because the ECO top did not
+pass. The release runs of all four configurations on the build of commit
+000830c are given in run record *Sign-off of release 1.0*, section 4.
