@@ -555,8 +555,10 @@ partition testbench's steps with the testbench of commit cee51a5 (section
        nothing. Section 13 should name the start cycle and the ECO's design
        choose between them.
      - Section 13 now states the base's side, in which the start-cycle
-       hold-off wins over the forced grant. The ECO's design and its
-       testbench patch are open.
+       hold-off wins over the forced grant. The ECO's design keeps that
+       order: such a forced cycle grants no source read, and a request that
+       meets it waits 33 cycles instead of 16 (section 17.3). Its testbench
+       patch is in ``eco/`` (section 17.8).
    * - R32
      - Generation sources that the unit table leaves out. Section 6.5 has
        every unit read a command's fields from the slot that gen names, but
