@@ -371,37 +371,46 @@ pair-bench: $(PAIR_BENCH)/verilator.passed $(PAIR_BENCH)/simulator.passed
 # which the top exceeds, where it must fail.
 PORT_BUDGET := $(BUILD)/vxb_top/port_budget
 
-port_budget_run = BUDGET_CORNER=$(1) BUDGET_DIR=$(PORT_BUDGET) BUDGET_TOP_DB=$(TOP_FINAL)/vxb_top.odb \
+port_budget_run = BUDGET_CORNER=$(1) BUDGET_DIR=$(4) BUDGET_SDC=$(5) BUDGET_TOP_DB=$(TOP_FINAL)/vxb_top.odb \
                   BUDGET_TOP_SPEF=$(TOP_FINAL)/vxb_top.spef BUDGET_INSERTION=$(PAIR_VIEWS)/insertion_$(2).rpt \
                   BUDGET_LIBS="$(3) $(call macro_libs,vxb_top) $(PAIR_VIEWS)/vxb_lane_pair_$(2).lib" \
-                  $(call run_layout,scripts/port_budget.tcl,$(PORT_BUDGET)/port_budget_$(1).log)
+                  $(call run_layout,scripts/port_budget.tcl,$(4)/port_budget_$(1).log)
 
 PAIR_BUDGETS        := constraints/vxb_lane_pair.budgets.tcl
 PAIR_BUDGET_CONFIG  := signoff/vxb_lane_pair.budgets.toml
 
-$(PORT_BUDGET)/passed: $(TOP_FINAL)/vxb_top.odb $(PAIR_LIBS) scripts/port_budget.tcl scripts/port_budget.py \
-                       $(PAIR_BUDGETS) $(PAIR_BUDGET_CONFIG) tests/cases/port_budget_exceeded.toml
-	rm -f $@ && mkdir -p $(@D)
+# One run at each grade, the top's functional constraints of that grade
+# read in each: the top's share at a pin does not move with the period, but
+# both grades' sessions are run and held to the same table.
+define port_budget_rules
+$(1)/passed: $(TOP_FINAL)/vxb_top.odb $(PAIR_LIBS) scripts/port_budget.tcl scripts/port_budget.py \
+             $(PAIR_BUDGETS) $(PAIR_BUDGET_CONFIG) tests/cases/port_budget_exceeded.toml $(2)
+	rm -f $$@ && mkdir -p $$(@D)
 	python3 scripts/port_budget.py --budgets $(PAIR_BUDGETS) --same-config $(PAIR_BUDGET_CONFIG)
-	sed '0,/0\.[0-9]*\]/s//0.999]/' $(PAIR_BUDGET_CONFIG) > $(@D)/stale.toml
-	! python3 scripts/port_budget.py --budgets $(PAIR_BUDGETS) --same-config $(@D)/stale.toml 2> /dev/null
-	$(call port_budget_run,slow,SS,$(CELL_LIBS))
-	$(call port_budget_run,fast,FF,$(CELL_LIBS_FAST))
-	! python3 scripts/port_budget.py --slow $(@D)/pins_slow.tsv --fast $(@D)/pins_fast.tsv \
-	  --config tests/cases/port_budget_exceeded.toml --report $(@D)/exceeded.rpt > /dev/null
-	grep -q "top takes" $(@D)/exceeded.rpt
-	grep -q "ring_.*fast corner" $(@D)/exceeded.rpt
-	python3 scripts/port_budget.py --slow $(@D)/pins_slow.tsv --fast $(@D)/pins_fast.tsv \
-	  --budgets $(PAIR_BUDGETS) --report $(@D)/report.rpt
-	touch $@
+	sed '0,/0\.[0-9]*\]/s//0.999]/' $(PAIR_BUDGET_CONFIG) > $$(@D)/stale.toml
+	! python3 scripts/port_budget.py --budgets $(PAIR_BUDGETS) --same-config $$(@D)/stale.toml 2> /dev/null
+	$$(call port_budget_run,slow,SS,$(CELL_LIBS),$(1),$(2))
+	$$(call port_budget_run,fast,FF,$(CELL_LIBS_FAST),$(1),$(2))
+	! python3 scripts/port_budget.py --slow $$(@D)/pins_slow.tsv --fast $$(@D)/pins_fast.tsv \
+	  --config tests/cases/port_budget_exceeded.toml --report $$(@D)/exceeded.rpt > /dev/null
+	grep -q "top takes" $$(@D)/exceeded.rpt
+	grep -q "ring_.*fast corner" $$(@D)/exceeded.rpt
+	python3 scripts/port_budget.py --slow $$(@D)/pins_slow.tsv --fast $$(@D)/pins_fast.tsv \
+	  --budgets $(PAIR_BUDGETS) --report $$(@D)/report.rpt
+	touch $$@
+endef
+
+$(eval $(call port_budget_rules,$(PORT_BUDGET),constraints/vxb_top.func.sdc))
+$(eval $(call port_budget_rules,$(PORT_BUDGET)_fast,constraints/vxb_top.func_fast.sdc))
 
 # The sign-off configuration's copy of the budget table, which is committed
 # with this rule and scripts/port_budget.py, which write it.
 port-budget-config:
 	python3 scripts/port_budget.py --budgets $(PAIR_BUDGETS) --write-config $(PAIR_BUDGET_CONFIG)
 
-.PHONY: port-budgets port-budget-config
+.PHONY: port-budgets port-budgets-fast port-budget-config
 port-budgets: $(PORT_BUDGET)/passed
+port-budgets-fast: $(PORT_BUDGET)_fast/passed
 
 # ----------------------------------------------------------------------------
 # Hold cells by endpoint group
@@ -431,6 +440,9 @@ hold-report: $(call hold_dir,vxb_lane_pair)/hold_buffers.rpt $(call hold_dir,vxb
 # ----------------------------------------------------------------------------
 # Targets that the sign-off command does not measure
 # ----------------------------------------------------------------------------
+# GRADE=_fast reads the 1.1 GHz grade's sign-off reports for the drop.
+GRADE ?=
+
 # The SLVT share of both final netlists, the top's outline, channels and pin
 # sides, the static drop of the two levels added per rail, and the committed
 # pin orders against the final layouts. Each check is also run on a broken
@@ -442,8 +454,8 @@ check-targets: $(BUILD)/vxb_lane_pair/final/vxb_lane_pair.v $(TOP_FINAL)/vxb_top
 	python3 scripts/check_vt_share.py $(BUILD)/vxb_lane_pair/final/vxb_lane_pair.v $(TOP_FINAL)/vxb_top.v
 	! python3 scripts/check_vt_share.py tests/cases/vt_share_slvt_heavy.v > /dev/null
 	python3 scripts/check_floorplan.py vxb_top $(TOP_FINAL)/vxb_top.def $(TOP_FLOORPLAN_ARGS)
-	python3 scripts/check_ir_sum.py $(BUILD)/signoff/vxb_lane_pair/report.json $(BUILD)/signoff/vxb_top/report.json
-	! python3 scripts/check_ir_sum.py $(BUILD)/signoff/vxb_lane_pair/report.json tests/cases/ir_report_high.json > /dev/null
+	python3 scripts/check_ir_sum.py $(BUILD)/signoff/vxb_lane_pair$(GRADE)/report.json $(BUILD)/signoff/vxb_top$(GRADE)/report.json
+	! python3 scripts/check_ir_sum.py $(BUILD)/signoff/vxb_lane_pair$(GRADE)/report.json tests/cases/ir_report_high.json > /dev/null
 	python3 scripts/pin_order.py check $(PAIR_FINAL)/vxb_lane_pair.def doc/pins/vxb_lane_pair.csv
 	python3 scripts/pin_order.py check $(TOP_FINAL)/vxb_top.def doc/pins/vxb_top.csv
 	sed '3d' doc/pins/vxb_top.csv > $(BUILD)/pins_one_missing.csv
@@ -540,6 +552,46 @@ signoff: signoff-vxb_top signoff-vxb_top_eco
 
 .PHONY: handoff-base handoff-eco signoff-vxb_lane_pair signoff-vxb_top \
         signoff-vxb_lane_pair_eco signoff-vxb_top_eco
+
+# The 1.1 GHz grade: the same build files, judged by the configurations
+# that scripts/grade_files.py writes from the 1.0 GHz ones, with flat timing
+# and the port budgets under the grade's constraints, and the project's
+# checks on the grade's sign-off reports.
+FAST_CHECKS     := $(BASE_CHECKS) flat-timing-func_fast grade-files-check
+ECO_FAST_CHECKS := $(ECO_CHECKS) eco-flat-timing-func_fast
+
+signoff-vxb_lane_pair_fast: handoff-base $(FAST_CHECKS)
+	$(SIGNOFF_RUN) signoff/vxb_lane_pair_fast.toml
+
+signoff-vxb_top_fast: signoff-vxb_lane_pair_fast
+	$(SIGNOFF_RUN) signoff/vxb_top_fast.toml
+
+signoff-vxb_lane_pair_eco_fast: handoff-eco $(ECO_FAST_CHECKS)
+	$(SIGNOFF_RUN) signoff/vxb_lane_pair_eco_fast.toml
+
+signoff-vxb_top_eco_fast: signoff-vxb_lane_pair_eco_fast eco-top-start
+	$(SIGNOFF_RUN) signoff/vxb_top_eco_fast.toml
+
+signoff-fast: signoff-vxb_top_fast signoff-vxb_top_eco_fast
+	$(MAKE) --no-print-directory check-targets GRADE=_fast
+	$(MAKE) --no-print-directory eco-check-targets GRADE=_fast
+	$(MAKE) --no-print-directory port-budgets-fast
+
+# The 1.1 GHz grade's design descriptions and configurations, written from
+# the 1.0 GHz ones, and the check that the committed copies match. The check
+# must also fail on a copy with one changed period.
+grade-files:
+	python3 scripts/grade_files.py
+
+grade-files-check:
+	python3 scripts/grade_files.py --check
+	rm -rf $(BUILD)/grade_stale && mkdir -p $(BUILD)/grade_stale
+	cp -r designs signoff $(BUILD)/grade_stale/
+	sed -i 's/0\.909/0.91/' $(BUILD)/grade_stale/designs/vxb_top_fast.json
+	! python3 scripts/grade_files.py --check --root $(BUILD)/grade_stale 2> /dev/null
+
+.PHONY: signoff-fast signoff-vxb_lane_pair_fast signoff-vxb_top_fast signoff-vxb_lane_pair_eco_fast \
+        signoff-vxb_top_eco_fast grade-files grade-files-check
 
 floorplan: floorplan-vxb_lane_pair floorplan-vxb_top
 place: place-vxb_lane_pair place-vxb_top
@@ -972,7 +1024,7 @@ eco-flat-timing: eco-flat-timing-func eco-flat-timing-shift
 # summed over both levels and the committed pin orders
 eco-check-targets: $(ECO_PAIR_FINAL)/vxb_lane_pair.odb $(ECO_TOP_FINAL)/vxb_top.gds
 	python3 scripts/check_vt_share.py $(ECO_PAIR_FINAL)/vxb_lane_pair.v $(ECO_TOP_FINAL)/vxb_top.v
-	python3 scripts/check_ir_sum.py $(BUILD)/signoff/vxb_lane_pair_eco/report.json $(BUILD)/signoff/vxb_top_eco/report.json
+	python3 scripts/check_ir_sum.py $(BUILD)/signoff/vxb_lane_pair_eco$(GRADE)/report.json $(BUILD)/signoff/vxb_top_eco$(GRADE)/report.json
 	python3 scripts/pin_order.py check $(ECO_PAIR_FINAL)/vxb_lane_pair.def doc/pins/vxb_lane_pair.csv
 	python3 scripts/pin_order.py check $(ECO_TOP_FINAL)/vxb_top.def doc/pins/vxb_top.csv
 

@@ -9,7 +9,11 @@ source /opt/signoff/sdc.tcl
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-create_clock -name clk_core -period 1000 [get_ports clk_core]
+# clk_core's period: 1000 ps at the 1.0 GHz grade. The 1.1 GHz grade's
+# constraints (vxb_top.func_fast.sdc) set it to 909 ps and then read this
+# file, which is otherwise the same for both grades.
+if {![info exists ::vxb_core_period]} { set ::vxb_core_period 1000 }
+create_clock -name clk_core -period $::vxb_core_period [get_ports clk_core]
 create_clock -name clk_ring -period 5000 [get_ports clk_ring]
 
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -119,7 +123,7 @@ set_output_delay {*}$ring -min 0   $ring_scan_out
 # synchronizers' clocks, is timed. The partitions bound their own reset
 # wiring.
 set core_reset_ends [get_pins {u_core_reset_sync.stage*/RESETN u_pair*/rst_core_n}]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n] -to $core_reset_ends
+set_max_delay $::vxb_core_period -ignore_clock_latency -from [get_ports rst_core_n] -to $core_reset_ends
 # The ring reset alike, to one ring cycle.
 set ring_reset_ends [get_pins {u_ring_reset_sync.stage*/RESETN u_pair*/rst_ring_n}]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_ring_n] -to $ring_reset_ends
@@ -132,13 +136,13 @@ set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 # Counter snapshots cross from core to ring held stable while the synchronized
 # acknowledge captures them, and handshake bits enter two-flop synchronizers,
 # so the path is bounded to one core cycle and hold does not apply.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_max_delay $::vxb_core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # Hold is not checked across the asynchronous clocks, for the reason above.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
 # Mode bits and the snapshot request cross from ring to core into two-flop
 # synchronizers, so the path is bounded to one core cycle and hold does not
 # apply.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay $::vxb_core_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # Hold is not checked across the asynchronous clocks, for the reason above.
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]

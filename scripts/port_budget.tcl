@@ -7,7 +7,8 @@ set corner  $::env(BUDGET_CORNER)
 set out_dir $::env(BUDGET_DIR)
 set top_db  $::env(BUDGET_TOP_DB)
 set top_spef $::env(BUDGET_TOP_SPEF)
-set sdc     constraints/vxb_top.func.sdc
+# The top's functional constraints of the grade, the 1.0 GHz ones unless named
+set sdc     [expr {[info exists ::env(BUDGET_SDC)] ? $::env(BUDGET_SDC) : "constraints/vxb_top.func.sdc"}]
 set pairs   {u_pair0 u_pair1 u_pair2 u_pair3}
 
 # ----------------------------------------------------------------------------
