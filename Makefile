@@ -443,16 +443,25 @@ hold-report: $(call hold_dir,vxb_lane_pair)/hold_buffers.rpt $(call hold_dir,vxb
 # GRADE=_fast reads the 1.1 GHz grade's sign-off reports for the drop.
 GRADE ?=
 
-# The SLVT share of both final netlists, the top's outline, channels and pin
+# The SLVT share of the block as placed, the top's outline, channels and pin
 # sides, the static drop of the two levels added per rail, and the committed
 # pin orders against the final layouts. Each check is also run on a broken
 # input, from tests/cases/ or made here, where it must fail.
 TOP_FLOORPLAN_ARGS = $(foreach lef,$(CELL_LEFS) $(call macro_lefs,vxb_top) $(PAIR_LEF),--lef $(lef)) \
                      --flow flow/vxb_top/setup.tcl
 
+# The SLVT-heavy partition is the final one with every second cell renamed
+# to its SLVT flavor, because a hand-written one is too small to outweigh the
+# top's cells. Half SLVT in each copy puts the block near 33%, where one copy
+# beside the top would give about 17%. The failing cases must exit with 1,
+# the share over the limit, rather than 2, a netlist left uncounted.
+slvt_heavy = awk '/^ *[A-Za-z0-9_]+_ASAP7_75t_[RL] / && ++cells % 2 { sub(/_75t_[RL] /, "_75t_SL ") } 1' $(1) > $(2)
+
 check-targets: $(BUILD)/vxb_lane_pair/final/vxb_lane_pair.v $(TOP_FINAL)/vxb_top.def
-	python3 scripts/check_vt_share.py $(BUILD)/vxb_lane_pair/final/vxb_lane_pair.v $(TOP_FINAL)/vxb_top.v
-	! python3 scripts/check_vt_share.py tests/cases/vt_share_slvt_heavy.v > /dev/null
+	python3 scripts/check_vt_share.py $(BUILD)/vxb_lane_pair/final/vxb_lane_pair.v:4 $(TOP_FINAL)/vxb_top.v
+	python3 scripts/check_vt_share.py tests/cases/vt_share_slvt_heavy.v > /dev/null; test $$? -eq 1
+	$(call slvt_heavy,$(BUILD)/vxb_lane_pair/final/vxb_lane_pair.v,$(BUILD)/vt_share_pair_heavy.v)
+	python3 scripts/check_vt_share.py $(BUILD)/vt_share_pair_heavy.v:4 $(TOP_FINAL)/vxb_top.v > /dev/null; test $$? -eq 1
 	python3 scripts/check_floorplan.py vxb_top $(TOP_FINAL)/vxb_top.def $(TOP_FLOORPLAN_ARGS)
 	python3 scripts/check_ir_sum.py $(BUILD)/signoff/vxb_lane_pair$(GRADE)/report.json $(BUILD)/signoff/vxb_top$(GRADE)/report.json
 	! python3 scripts/check_ir_sum.py $(BUILD)/signoff/vxb_lane_pair$(GRADE)/report.json tests/cases/ir_report_high.json > /dev/null
@@ -1023,7 +1032,7 @@ eco-flat-timing: eco-flat-timing-func eco-flat-timing-shift
 # The base's targets on the ECO revision: threshold-voltage share, drop
 # summed over both levels and the committed pin orders
 eco-check-targets: $(ECO_PAIR_FINAL)/vxb_lane_pair.odb $(ECO_TOP_FINAL)/vxb_top.gds
-	python3 scripts/check_vt_share.py $(ECO_PAIR_FINAL)/vxb_lane_pair.v $(ECO_TOP_FINAL)/vxb_top.v
+	python3 scripts/check_vt_share.py $(ECO_PAIR_FINAL)/vxb_lane_pair.v:4 $(ECO_TOP_FINAL)/vxb_top.v
 	python3 scripts/check_ir_sum.py $(BUILD)/signoff/vxb_lane_pair_eco$(GRADE)/report.json $(BUILD)/signoff/vxb_top_eco$(GRADE)/report.json
 	python3 scripts/pin_order.py check $(ECO_PAIR_FINAL)/vxb_lane_pair.def doc/pins/vxb_lane_pair.csv
 	python3 scripts/pin_order.py check $(ECO_TOP_FINAL)/vxb_top.def doc/pins/vxb_top.csv
