@@ -15,7 +15,7 @@ SYNTH_EFFORT ?= medium
 
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: all synth floorplan place model handoff handoff-folder views-vxb_top signoff check-targets pin-order ci ci-function ci-flow ci-equiv ci-floorplan ci-early picture clean FORCE \
+.PHONY: all synth floorplan place model handoff handoff-folder views-vxb_top signoff check-targets start-utilization pin-order ci ci-function ci-flow ci-equiv ci-floorplan ci-early picture clean FORCE \
         equiv-vxb_lane_pair gds-vxb_lane_pair views-vxb_lane_pair handoff-vxb_lane_pair scan-flush-vxb_lane_pair \
         synth-vxb_lane_pair synth-vxb_top floorplan-vxb_lane_pair floorplan-vxb_top \
         pdn-vxb_lane_pair pdn-vxb_top place-vxb_lane_pair place-vxb_top \
@@ -469,6 +469,17 @@ check-targets: $(BUILD)/vxb_lane_pair/final/vxb_lane_pair.v $(TOP_FINAL)/vxb_top
 	python3 scripts/pin_order.py check $(TOP_FINAL)/vxb_top.def doc/pins/vxb_top.csv
 	sed '3d' doc/pins/vxb_top.csv > $(BUILD)/pins_one_missing.csv
 	! python3 scripts/pin_order.py check $(TOP_FINAL)/vxb_top.def $(BUILD)/pins_one_missing.csv > /dev/null 2>&1
+
+# Start utilization of the partition and the center, as each floorplan
+# stage printed it. The report must not be written from a partition log
+# that lacks its line.
+PAIR_FLOORPLAN_LOG := $(BUILD)/vxb_lane_pair/floorplan/floorplan.log
+TOP_FLOORPLAN_LOG  := $(BUILD)/vxb_top/floorplan/floorplan.log
+
+start-utilization: $(BUILD)/vxb_lane_pair/floorplan/vxb_lane_pair.odb $(BUILD)/vxb_top/floorplan/vxb_top.odb
+	python3 scripts/start_utilization.py $(PAIR_FLOORPLAN_LOG) $(TOP_FLOORPLAN_LOG) --report $(BUILD)/start_utilization.rpt
+	grep -v '^floorplan: cells ' $(PAIR_FLOORPLAN_LOG) > $(BUILD)/floorplan_without_utilization.log
+	! python3 scripts/start_utilization.py $(BUILD)/floorplan_without_utilization.log $(TOP_FLOORPLAN_LOG) > /dev/null 2>&1
 
 # The committed edge pin orders, written again from the final layouts
 pin-order: $(PAIR_FINAL)/vxb_lane_pair.def $(TOP_FINAL)/vxb_top.def
