@@ -110,6 +110,61 @@ flat-timing-%: $(TOP_FINAL)/vxb_top.odb $(BUILD)/vxb_lane_pair/final/vxb_lane_pa
 flat-timing: flat-timing-func flat-timing-shift
 
 # ----------------------------------------------------------------------------
+# Failing endpoints by class
+# ----------------------------------------------------------------------------
+# Every failing setup end of the flat design at SS, one worst path each,
+# with the shares of the cycle on it, sorted into classes by the names of
+# its ends, and the top's clk_core tree. CLASS_TOP and CLASS_PAIR may point
+# at the final layouts of another build, which are only read. The SLVT
+# views let the endpoint script time the failing paths with SLVT cells.
+CLASS_TOP  ?= $(TOP_FINAL)
+CLASS_PAIR ?= $(BUILD)/vxb_lane_pair/final
+
+class_env = FLAT_MODE=$(1) FLAT_DIR=$(FLAT_DIR) FLAT_TOP=$(CLASS_TOP) FLAT_PAIR=$(CLASS_PAIR) \
+  FLAT_LEFS="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,vxb_top) $(call macro_lefs,vxb_lane_pair)" \
+  FLAT_LIBS_SLOW="$(CELL_LIBS) $(call macro_libs,vxb_top) $(call macro_libs,vxb_lane_pair)" \
+  FLAT_LIBS_FAST="$(CELL_LIBS_FAST) $(call macro_libs,vxb_top) $(call macro_libs,vxb_lane_pair)" \
+  FLAT_SLVT_LEF="$(call cell_lefs,SLVT)" \
+  FLAT_SLVT_LIBS_SLOW="$(call cell_libs,SLVT,SS)" FLAT_SLVT_LIBS_FAST="$(call cell_libs,SLVT,FF)"
+
+timing-classes-%:
+	mkdir -p $(FLAT_DIR)
+	$(call class_env,$*) $(call run_layout,scripts/endpoint_timing.tcl,$(FLAT_DIR)/endpoint_timing_$*.log)
+	python3 scripts/endpoint_classes.py --flat $(FLAT_DIR)/endpoints_$*.tsv --title "Flat design, $*, SS" \
+	  --table $(FLAT_DIR)/classes_$*.tsv --summary $(FLAT_DIR)/classes_$*.rpt
+
+clock-tree-%:
+	mkdir -p $(FLAT_DIR)
+	$(call class_env,$*) $(call run_layout,scripts/clock_tree.tcl,$(FLAT_DIR)/clock_tree_$*.log)
+
+# The same classes for the failing ends of each level alone, from the
+# sign-off runs of the 1.1 GHz grade (or the folders given). The reader
+# must also stop on a slack table that lacks one of the failing ends that
+# the run's report counts.
+SIGNOFF_PAIR_FAST ?= $(BUILD)/signoff/vxb_lane_pair_fast
+SIGNOFF_TOP_FAST  ?= $(BUILD)/signoff/vxb_top_fast
+STALE_SIGNOFF     := $(FLAT_DIR)/stale_signoff
+
+timing-classes-signoff-fast:
+	mkdir -p $(FLAT_DIR)
+	python3 scripts/endpoint_classes.py --signoff $(SIGNOFF_PAIR_FAST) --level pair \
+	  --title "Partition alone, sign-off, func_fast, SS" \
+	  --table $(FLAT_DIR)/classes_pair_signoff_fast.tsv --summary $(FLAT_DIR)/classes_pair_signoff_fast.rpt
+	python3 scripts/endpoint_classes.py --signoff $(SIGNOFF_TOP_FAST) --level top \
+	  --title "Top alone, sign-off, func_fast, SS" \
+	  --table $(FLAT_DIR)/classes_top_signoff_fast.tsv --summary $(FLAT_DIR)/classes_top_signoff_fast.rpt
+	rm -rf $(STALE_SIGNOFF) && mkdir -p $(STALE_SIGNOFF)/timing/func/SS
+	cp $(SIGNOFF_PAIR_FAST)/report.json $(STALE_SIGNOFF)/
+	awk -F'\t' '$$1 != "slack" { next } !dropped && $$2 == "max" && $$5 < 0 { dropped = 1; next } { print }' \
+	  $(SIGNOFF_PAIR_FAST)/timing/func/SS/sta.tsv > $(STALE_SIGNOFF)/timing/func/SS/sta.tsv
+	! python3 scripts/endpoint_classes.py --signoff $(STALE_SIGNOFF) --level pair \
+	  --table $(STALE_SIGNOFF)/classes.tsv --summary $(STALE_SIGNOFF)/classes.rpt 2> /dev/null
+
+timing-classes-fast: timing-classes-func_fast timing-classes-signoff-fast clock-tree-func_fast
+
+.PHONY: timing-classes-fast timing-classes-signoff-fast
+
+# ----------------------------------------------------------------------------
 # Layout picture
 # ----------------------------------------------------------------------------
 # The routed top, from the final DEF with the partitions as outlines, for
