@@ -80,6 +80,9 @@ Record                      Level           Commit    Stage        WNS (ps)  TNS
 `release_1_0`_              vxb_lane_pair   000830c   sign-off     +13.8     0.0       +2.0       \-        0      9,189
 `release_1_0`_              vxb_top         000830c   sign-off     +12.9     0.0       +3.4       \-        0      71,750
 `release_1_0`_              all four        000830c   release      +8.2      0.0       +2.0       \-        0      \-
+`fast_trial`_               vxb_lane_pair   c367d54   sign-off     -82.8     -30,477   +5.1       \-        \-     \-
+`fast_trial`_               vxb_top         c367d54   sign-off     -78.1     -44,409   +3.4       \-        \-     \-
+`fast_trial`_               both            c367d54   flat timing  -90.8     -58,167   +5.4       \-        \-     \-
 ==========================  ==============  ========  ===========  ========  ========  =========  ========  =====  ===========
 
 Area is the cell and macro area of the level: after the stage named for
@@ -91,7 +94,9 @@ record, on a scratch build of the files that commit 4ad236c then took.
 The sign-off rows of ``eco_signoff`` and ``release_1_0`` give the ECO
 revision's levels; the base levels of those runs gave the figures of the
 last ``signoff_overlap`` rows again. A release row gives the worst slacks
-of the configurations it names.
+of the configurations it names. The ``fast_trial`` rows time the layouts of
+release 1.0 with clk_core at the 1.1 GHz grade's 909 ps, and their TNS
+sums setup and output setup over the failing ends.
 Overflow counts gcell edges over capacity with no free track after global
 routing. DRC counts the router's markers after detailed routing, those
 among cells included, and sign-off's DRC deck at the sign-off row.
@@ -128,3 +133,4 @@ among cells included, and sign-off's DRC deck at the sign-off row.
 .. _release: release.rst
 .. _eco_signoff: eco_signoff.rst
 .. _release_1_0: release_1_0.rst
+.. _fast_trial: fast_trial.rst
