@@ -356,6 +356,35 @@ $(PAIR_BENCH)/simulator.passed: $(PAIR_BENCH_SOURCES)
 .PHONY: pair-bench
 pair-bench: $(PAIR_BENCH)/verilator.passed $(PAIR_BENCH)/simulator.passed
 
+# ----------------------------------------------------------------------------
+# Testbench at the 1.1 GHz grade's period
+# ----------------------------------------------------------------------------
+# The sign-off command builds the bench with its Verilator, which at a
+# 909 ps clock loses a clk_core rise whenever one falls 5 ps after a clk_ring
+# fall: the bench's reset copy, woken by either clock's fall, waits again in
+# that time step and its hook overwrites the rise. The bench is locked, so
+# every run of the grade's configurations fails there. Here each run of the
+# design description runs in the simulator instead, which loses no edge, and
+# each log must end with BENCH PASS. An unknown test must fail.
+FAST_BENCH := $(BUILD)/fast_bench
+
+$(FAST_BENCH)/passed: designs/vxb_top_fast.json scripts/bench_runs.py scripts/scan_flush_cells.sv $(TOP_RTL) \
+                      rtl/models/fakeram_256x64.sv rtl/models/fakeregfile_32x46.sv $(RESET_SKEW_BENCH)
+	rm -rf $(@D) && mkdir -p $(@D)
+	python3 scripts/bench_runs.py designs/vxb_top_fast.json $(@D) --models scripts/scan_flush_cells.sv
+	while read -r name plusargs; do \
+	  $(call run_simulation,$(@D)/files.f,vxb_tb,$$plusargs,$(@D)/$$name.log); \
+	  grep -h "^ERROR" $(@D)/$$name.log | head -n 5; \
+	  tail -n 1 $(@D)/$$name.log | grep -qx "BENCH PASS" || { echo "fast bench: $$name failed"; exit 1; }; \
+	done < $(@D)/runs.txt
+	$(call run_simulation,$(@D)/files.f,vxb_tb,+test=no_such_test +period_ns=0.909,$(@D)/unknown.log)
+	tail -n 1 $(@D)/unknown.log | grep -qx "BENCH FAIL"
+	echo "fast bench: $$(wc -l < $(@D)/runs.txt) runs passed at 0.909 ns in the simulator"
+	touch $@
+
+.PHONY: fast-bench
+fast-bench: $(FAST_BENCH)/passed
+
 # The top's stages, which take the partition's abstract views, have rules of
 # their own.
 -include flow/vxb_top/stages.mk
@@ -577,7 +606,7 @@ signoff: signoff-vxb_top signoff-vxb_top_eco
 # that scripts/grade_files.py writes from the 1.0 GHz ones, with flat timing
 # and the port budgets under the grade's constraints, and the project's
 # checks on the grade's sign-off reports.
-FAST_CHECKS     := $(BASE_CHECKS) flat-timing-func_fast grade-files-check
+FAST_CHECKS     := $(BASE_CHECKS) flat-timing-func_fast grade-files-check fast-bench
 ECO_FAST_CHECKS := $(ECO_CHECKS) eco-flat-timing-func_fast
 
 signoff-vxb_lane_pair_fast: handoff-base $(FAST_CHECKS)
@@ -672,7 +701,7 @@ ci-function:
 
 # Every step runs even when an earlier one fails, and the last line counts
 # them.
-CI_STEPS := ci-function reset-skew pair-bench ci-flow ci-equiv ci-floorplan ci-early
+CI_STEPS := ci-function reset-skew pair-bench fast-bench grade-files-check ci-flow ci-equiv ci-floorplan ci-early
 
 ci:
 	@passed=0; failed=0; \
