@@ -31,6 +31,7 @@ set rtl_options [list -top $top]
 foreach box $::env(SYNTH_BLACKBOXES) { lappend rtl_options -blackbox $box }
 read_rtl {*}$rtl_options {*}$::env(SYNTH_RTL)
 
+
 # ----------------------------------------------------------------------------
 # Registers
 # ----------------------------------------------------------------------------
@@ -45,6 +46,11 @@ set_design_rules -same_polarity
 # Constraints and synthesis
 # ----------------------------------------------------------------------------
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# Nets that the level's logic must keep, named by the Makefile
+if {[info exists ::env(SYNTH_KEEP_NETS)] && $::env(SYNTH_KEEP_NETS) ne ""} {
+  set_dont_touch [get_nets $::env(SYNTH_KEEP_NETS)]
+}
 
 file mkdir $out_dir
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
