@@ -10,7 +10,7 @@ include tools/tools.mk
 
 BUILD        ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-VTS          ?= RVT LVT
+VTS          ?= RVT LVT SLVT
 SYNTH_EFFORT ?= medium
 
 .DELETE_ON_ERROR:
@@ -49,6 +49,10 @@ CELL_GDS       := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call 
 # itself.
 DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL* SDF* ICG*
 
+# Synthesis maps to RVT and LVT. SLVT is left to the layout's timing repair,
+# which swaps it in on the paths that placement and sizing cannot close.
+SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+
 # ----------------------------------------------------------------------------
 # Levels
 # ----------------------------------------------------------------------------
@@ -67,6 +71,11 @@ vxb_top_RTL              := $(TOP_RTL)
 vxb_top_BLACKBOXES       := vxb_lane_pair
 vxb_top_MACROS           := fakeregfile_32x46
 
+# The sequencer's ready keeps its term without the acceptance, so that
+# issue_valid, which arrives late from the port, meets ready's input through
+# one gate: synthesis had folded it four gates deep.
+vxb_top_KEEP_NETS        := u_sequencer.ready_unless_accept
+
 macro_libs = $(foreach macro,$($(1)_MACROS),$(LIB_DIR)/$(macro).lib)
 macro_lefs = $(foreach macro,$($(1)_MACROS),$(LEF_DIR)/$(macro).lef)
 
@@ -75,16 +84,17 @@ macro_lefs = $(foreach macro,$($(1)_MACROS),$(LEF_DIR)/$(macro).lef)
 # ----------------------------------------------------------------------------
 define synthesis_rules
 $(BUILD)/$(1)/synth/inputs.sha: FORCE
-	@scripts/input_hash.sh $$@ $$($(1)_RTL) tools/synth.tcl constraints/$(1).func.sdc $$($(1)_SDC_SOURCES) \
-	  $(CELL_LIBS) $(call macro_libs,$(1)) -- "$(DONT_USE)" "$(SYNTH_EFFORT)" "$$($(1)_BLACKBOXES)"
+	@scripts/input_hash.sh $$@ $$($(1)_RTL) tools/synth.tcl constraints/$(1).func.sdc constraints/$(1).func_fast.sdc \
+	  $$($(1)_SDC_SOURCES) $(CELL_LIBS) $(call macro_libs,$(1)) -- "$(SYNTH_DONT_USE)" "$(SYNTH_EFFORT)" "$$($(1)_BLACKBOXES)" \
+	  "$(1).func_fast.sdc" "$$($(1)_KEEP_NETS)"
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
 	rm -rf $(BUILD)/$(1)/synth/stages
 	SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1)/synth SYNTH_THREADS=$(THREADS) \
 	SYNTH_CELL_LIBS="$(CELL_LIBS)" SYNTH_MACRO_LIBS="$(call macro_libs,$(1))" \
 	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEFS) $(call macro_lefs,$(1))" \
-	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" \
-	SYNTH_RTL="$$($(1)_RTL)" SYNTH_SDC=constraints/$(1).func.sdc SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" SYNTH_KEEP_NETS="$$($(1)_KEEP_NETS)" \
+	SYNTH_RTL="$$($(1)_RTL)" SYNTH_SDC=constraints/$(1).func_fast.sdc SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	$$(call run_synthesis,$(BUILD)/$(1)/synth/synth.log)
 
 synth-$(1): $(BUILD)/$(1)/synth/$(1).v
@@ -139,7 +149,7 @@ layout_env = FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_BUILD=$(BUILD) PLATFORM_DIR=$(
 define layout_rules
 $(BUILD)/$(1)/$(2)/inputs.sha: $(call stage_input,$(1),$(2)) FORCE
 	@scripts/input_hash.sh $$@ $(call stage_input,$(1),$(2)) $(COMMON_FLOW) flow/$(1)/$(2).tcl \
-	  $($(2)_EXTRA) constraints/$(1).flow.sdc constraints/$(1).func.sdc $($(1)_SDC_SOURCES) \
+	  $($(2)_EXTRA) constraints/$(1).flow.sdc constraints/$(1).func.sdc constraints/$(1).func_fast.sdc $($(1)_SDC_SOURCES) \
 	  -- "$(DONT_USE)" "$(VTS)" "$(call stage_corners,$(2))" "$(CLOCKED_STAGES)"
 
 $(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha
@@ -437,7 +447,14 @@ $(eval $(call port_budget_rules,$(PORT_BUDGET)_fast,constraints/vxb_top.func_fas
 port-budget-config:
 	python3 scripts/port_budget.py --budgets $(PAIR_BUDGETS) --write-config $(PAIR_BUDGET_CONFIG)
 
-.PHONY: port-budgets port-budgets-fast port-budget-config
+# The table's clk_core figures derived again from the top's shares at the
+# 1.1 GHz grade, and the configuration's copy written from it
+port-budget-derive: $(PORT_BUDGET)_fast/passed scripts/derive_budgets.py
+	python3 scripts/derive_budgets.py --budgets $(PAIR_BUDGETS) --slow $(PORT_BUDGET)_fast/pins_slow.tsv \
+	  --period 909 --write
+	$(MAKE) --no-print-directory port-budget-config
+
+.PHONY: port-budgets port-budgets-fast port-budget-config port-budget-derive
 port-budgets: $(PORT_BUDGET)/passed
 port-budgets-fast: $(PORT_BUDGET)_fast/passed
 

@@ -4,7 +4,7 @@
 # ============================================================================
 # Times in ps, capacitances in fF.
 
-source constraints/vxb_lane_pair.func.sdc
+source constraints/vxb_lane_pair.func_fast.sdc
 
 # ----------------------------------------------------------------------------
 # Scan enable

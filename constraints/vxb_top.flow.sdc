@@ -4,7 +4,7 @@
 # ============================================================================
 # Times in ps, capacitances in fF.
 
-source constraints/vxb_top.func.sdc
+source constraints/vxb_top.func_fast.sdc
 
 # ----------------------------------------------------------------------------
 # Scan enable

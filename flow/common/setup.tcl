@@ -58,6 +58,11 @@ set block [ord::get_db_block]
 source $platform/setRC.tcl
 set_dont_use $::env(FLOW_DONT_USE)
 
+# Scan flops are barred from synthesis, which maps plain flops that the
+# floorplan swaps, but timing repair may size them and change their
+# threshold voltage, which it cannot do to a barred cell.
+unset_dont_use [get_lib_cells */SDFH*]
+
 set clocked_stages [expr {[info exists ::env(FLOW_CLOCKED_STAGES)] ? $::env(FLOW_CLOCKED_STAGES) : ""}]
 set ::clock_tree_built [expr {$stage in $clocked_stages}]
 if {$::clock_tree_built} {

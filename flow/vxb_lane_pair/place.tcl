@@ -31,6 +31,34 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+# The top takes most of the cycle at the budgeted core pins, so every
+# register that captures such an input or launches such an output is an
+# SLVT flop, whose shorter clock-to-output and setup time make up much of
+# the partition's share.
+set port_registers {}
+foreach {bus direction clock least largest} $::pair_budgets {
+  if {$clock ne "clk_core"} continue
+  if {$direction eq "in"} {
+    set ends [get_fanout -from [get_ports -filter "direction == input" $bus*] -endpoints_only -only_cells]
+  } else {
+    set ends [get_fanin -to [get_ports -filter "direction == output" $bus*] -startpoints_only -only_cells]
+  }
+  foreach cell $ends {
+    if {[get_full_name $cell] ne "" && [string match SDFH* [get_property [get_property $cell liberty_cell] name]]} {
+      dict set port_registers [get_full_name $cell] 1
+    }
+  }
+}
+foreach name [dict keys $port_registers] {
+  set inst [$block findInst $name]
+  set master [regsub {_ASAP7_75t_[RL]$} [[$inst getMaster] getName] _ASAP7_75t_SL]
+  $inst swapMaster [$db findMaster $master]
+}
+puts "port registers: [dict size $port_registers] flops in SLVT"
+
+# ----------------------------------------------------------------------------
 # Electrical repair and legalization
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement

@@ -214,6 +214,68 @@ read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
+# Issue input registers behind the mean
+# ----------------------------------------------------------------------------
+# An issue input counts its 550 ps from the late arrival at the reference
+# register and is captured at the early arrival of its own register, so the
+# derates on some 600 ps of insertion take about 60 ps of its cycle. The
+# registers that capture issue inputs are clocked 20 ps after the
+# registers' mean instead, well inside the window that port registers must
+# keep: the clock pins on each leaf net get a buffer of their own in front,
+# one at a time, while their midpoint lies short of that at the slow corner
+# and a buffer brings it closer. What they launch (issue readies and
+# completions, the sequencer's commands to the partitions) has the slack.
+set issue_leaves {}
+foreach cell [get_fanout -from [get_ports -filter "direction == input" issue_*] -endpoints_only -only_cells] {
+  set name [get_full_name $cell]
+  if {$name eq "" || ![string match SDFH* [get_property [get_property $cell liberty_cell] name]]} continue
+  set net [[[$block findInst $name] findITerm CLK] getNet]
+  if {![dict exists $issue_leaves [$net getName]] || $name ni [dict get $issue_leaves [$net getName]]} {
+    dict lappend issue_leaves [$net getName] $name
+  }
+}
+
+proc pins_midpoint {pins clock corner} {
+  set total 0.0
+  foreach pin $pins { set total [expr {$total + [clock_midpoint $pin $clock $corner]}] }
+  return [expr {$total / [llength $pins]}]
+}
+
+set issue_skew 20.0
+set leaf_count 0
+foreach {net_name registers} $issue_leaves {
+  set pins [lmap register $registers { get_pins $register/CLK }]
+  set x 0.0
+  set y 0.0
+  foreach register $registers {
+    lassign [[$block findInst $register] getLocation] rx ry
+    set x [expr {$x + double($rx) / $dbu / [llength $registers]}]
+    set y [expr {$y + double($ry) / $dbu / [llength $registers]}]
+  }
+  set short [expr {[mean_clock_arrival clk_core slow] + $issue_skew - [pins_midpoint $pins clk_core slow]}]
+  set added 0
+  while {$added < 3 && $short > 5.0} {
+    set buffer_name issue_clock_delay_${leaf_count}_$added
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net
+    estimate_parasitics -placement
+    set trial [expr {[mean_clock_arrival clk_core slow] + $issue_skew - [pins_midpoint $pins clk_core slow]}]
+    if {abs($trial) < abs($short)} {
+      set short $trial
+      incr added
+      continue
+    }
+    remove_buffers [get_cells $buffer_name]
+    estimate_parasitics -placement
+    break
+  }
+  puts [format "issue clock: %d registers on %s, %d delay buffers, %+.1f ps after the mean" \
+    [llength $registers] $net_name $added [expr {$issue_skew - $short}]]
+  incr leaf_count
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # Hold is repaired at both corners with a small margin, by buffers alone,

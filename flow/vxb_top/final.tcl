@@ -12,7 +12,8 @@ source flow/vxb_top/reports.tcl
 # Every row is filled, each gap with fillers of its neighbours' threshold
 # voltage. Plain fillers only: decap cells placed after routing can break
 # spacing to the wires above them.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 check_supplies VDD VSS

@@ -35,6 +35,27 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
+# Issue port registers
+# ----------------------------------------------------------------------------
+# The issue ports leave the sequencer what the neighbour's 550 ps do not
+# take, so every register that captures an issue input or launches an issue
+# output is an SLVT flop, for its shorter clock-to-output and setup time.
+set port_registers {}
+foreach cell [concat \
+    [get_fanout -from [get_ports -filter "direction == input" issue_*] -endpoints_only -only_cells] \
+    [get_fanin -to [get_ports -filter "direction == output" issue_*] -startpoints_only -only_cells]] {
+  if {[get_full_name $cell] ne "" && [string match SDFH* [get_property [get_property $cell liberty_cell] name]]} {
+    dict set port_registers [get_full_name $cell] 1
+  }
+}
+foreach name [dict keys $port_registers] {
+  set inst [$block findInst $name]
+  set master [regsub {_ASAP7_75t_[RL]$} [[$inst getMaster] getName] _ASAP7_75t_SL]
+  $inst swapMaster [$db findMaster $master]
+}
+puts "issue port registers: [dict size $port_registers] flops in SLVT"
+
+# ----------------------------------------------------------------------------
 # Electrical repair and legalization
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement

@@ -29,7 +29,8 @@ TOP_STAGES         := floorplan pdn place cts groute route final
 TOP_CORNER_STAGES  := cts groute route final
 TOP_FLOW           := $(COMMON_FLOW) flow/vxb_top/setup.tcl
 TOP_SDC            := constraints/vxb_top.flow.sdc
-TOP_SDC_SOURCES    := constraints/vxb_top.flow.sdc constraints/vxb_top.func.sdc $(vxb_lane_pair_SDC_SOURCES)
+TOP_SDC_SOURCES    := constraints/vxb_top.flow.sdc constraints/vxb_top.func.sdc constraints/vxb_top.func_fast.sdc \
+                      $(vxb_lane_pair_SDC_SOURCES)
 
 vxb_top_pdn_FROM    := floorplan
 vxb_top_place_FROM  := pdn
