@@ -27,10 +27,11 @@ traffic leaves free to the oldest queued request that does not conflict,
 which is the packing of non-conflicting requests into one cycle that
 Tarantula applies to gathers (section Gathers and Scatters).
 
-The block is built in ASAP7 at 1.0 GHz from four copies of the partition
+The block is built in ASAP7 from four copies of the partition
 ``vxb_lane_pair`` (two lanes and eight banks each) and the top level
 ``vxb_top``, which holds the sequencer, the two 8x8 crossbars, the response
-buffers and one ring node. The ports, transfer rules and registers are given
+buffers and one ring node. It comes in two grades, 1.0 GHz and 1.1 GHz, from
+one layout of each level. The ports, transfer rules and registers are given
 in *Spadebill-VXB Interface*.
 
 2 Targets
@@ -42,7 +43,7 @@ The block is designed to the targets below, at the SS corner (0.63 V,
 ==============================  ===========================================================
 Target                          Value
 ==============================  ===========================================================
-Core clock                      1.0 GHz
+Core clock                      1.0 GHz (1000 ps), or 1.1 GHz (909 ps) in the 1.1 GHz grade
 Ring clock                      200 MHz, asynchronous to the core clock
 Scan shift                      100 MHz, full scan and clock gating
 Clock uncertainty               30 ps setup, 8 ps hold
@@ -66,6 +67,13 @@ Size, partition                 14,322 cells at 12 queue entries and 8 bank macr
 Size, top                       21,198 cells and 16 buffer macros (first synthesis)
 ECO                             400 cells added or moved per partition at most
 ==============================  ===========================================================
+
+The two grades differ only in the period of clk_core and in the bounds of
+one core cycle that follow it, on the core reset and on the crossings
+between clk_core and clk_ring. Every other target of the table holds at both
+grades, and the port delays keep their values in ps, so the 1.1 GHz grade
+leaves the block 91 ps less of each core cycle. One layout of each level is
+closed at 909 ps and is judged at both grades (section 12.5).
 
 The plan estimated 22,000 cells for the partition and 16,000 for the top.
 The sizes in the table are those of the flow's first synthesis at full size
@@ -775,9 +783,10 @@ clk_core  1.0 GHz   100 MHz   Register file, crossbars, sequencer, counters
 clk_ring  200 MHz   100 MHz   Ring nodes, holding registers, snapshot request
 ========  ========  ========  ===================================================
 
-Both modes use the uncertainty of section 2. In func mode scan_en and
-test_mode are 0, and in shift mode both are 1. No port runs on a divided
-clock.
+In the 1.1 GHz grade clk_core runs at 1.1 GHz (909 ps) in func mode, and
+shift mode is the same. Both modes use the uncertainty of section 2. In func
+mode scan_en and test_mode are 0, and in shift mode both are 1. No port runs
+on a divided clock.
 
 Each partition clock pin at the top takes delay buffers for as long as they
 bring its registers' mean arrival, the pin's arrival plus the view's mean
@@ -1096,9 +1105,9 @@ The input and output delays of the partition's ports give the part of the
 cycle spent outside the partition: the top-level wire between the partition
 pin and its driver or receiver, the top's logic on that path and the
 neighbour's budget where the path leaves the die. The budgets in force are
-those of section 12.3, measured on the top's final layout, which the
-partition's constraints and its sign-off configuration carry. Flat timing
-across the hierarchy checks the paths through both levels whole.
+those of section 12.5, derived on the top's layout at 909 ps, which the
+partition's constraints and its sign-off configuration carry at both grades.
+Flat timing across the hierarchy checks the paths through both levels whole.
 
 12.1 First derivation
 ---------------------
@@ -1181,6 +1190,10 @@ are measured on the top's final layout.
 
 12.3 Derived from the final layout
 ----------------------------------
+
+This section records the derivation of release 1.0 at 1000 ps. The table in
+force is now that of section 12.5, derived again by the same rule from the
+top's shares at 909 ps and rounded down to 5 ps.
 
 ``make port-budgets`` reads the top's final layout with its extracted
 parasitics and the partition's timing view, in one session at SS and one at
@@ -1439,6 +1452,185 @@ The least margin at SS is on ``seq_cmd_vs2`` of u_pair3, and at FF on
 ``lsu_req_ready`` of u_pair2, which the top gives -26.5 ps against -30 ps.
 The top's setup miss lies on a path of the top alone, from ``issue_valid``
 to the sequencer's ready register, and crosses no partition pin.
+
+12.5 The 1.1 GHz grade
+----------------------
+
+At the 1.1 GHz grade clk_core runs at 909 ps, and the partition pins keep
+the budgets of this section at both grades. Release 1.0's layouts, timed
+unchanged at 909 ps, missed setup at SS on each level by up to the 91 ps
+that the period lost, on the paths that were critical at 1.0 GHz, and met
+hold (*Trial of release 1.0 at 0.909 ns*, section 2). The failing ends of the
+flat design were sorted into classes by the names of their start and end
+points (same record, section 3).
+
+The table below gives each class with its failing ends, its worst slack and
+the shares of the cycle on its worst path in ps. With the 30 ps of setup
+uncertainty the shares add up to the period less the slack. Skew is the
+tree's own, derate what the 5% derates cost below the branch point, launch
+the clock-to-output delay or a die port's input delay, and repeaters the
+buffers and inverters. The last row is the partition's own sign-off run,
+which sees its pins against release 1.0's budgets and reports no shares.
+The last column names the levers that the closing layouts apply to the
+class, and the table after it describes them.
+
+=========================  =====  ======  =====  ======  ======  =====  =========  ====  =====  ====================================
+Class                      Ends   Worst   Skew   Derate  Launch  Logic  Repeaters  Wire  Setup  Levers
+=========================  =====  ======  =====  ======  ======  =====  =========  ====  =====  ====================================
+``port_issue``             43     -90.8   40.1   57.0    556.3   96.0   163.6      21.7  35.1   SLVT port flops, issue capture clock,
+                                                                                                ready term, SLVT repair
+``rsp_top``                184    -80.6   8.8    41.1    103.4   522.8  210.9      42.6  30.0   SLVT repair, flop sizing
+``buffer_macro`` (est.)    1042   -74.1   -50.5  28.0    93.3    296.7  509.5      26.1  50.0   SLVT repair, flop sizing
+``bank_grant`` (est.)      196    -62.6   -29.3  13.7    125.2   598.4  156.3      27.4  50.0   SLVT repair
+``other``                  283    -52.1   8.9    16.7    118.9   626.3  107.9      20.8  31.5   SLVT repair
+``port_lsu``               71     -40.4   19.8   58.0    402.8   112.2  282.6      10.8  33.1   SLVT repair
+``req_to_top_far``         145    -27.9   32.8   42.1    157.3   430.5  170.1      41.6  32.6   SLVT repair
+``sequencer``              5      -24.9   2.7    20.5    85.3    559.8  178.1      25.7  32.0   SLVT repair
+``partition_pins``         831    -82.8   \-     \-      \-      \-     \-         \-    \-     Budgets, SLVT port flops
+=========================  =====  ======  =====  ======  ======  =====  =========  ====  =====  ====================================
+
+The classes marked (est.) rest directly on a memory's typical-only timing
+view. The levers are listed below.
+
+=====================  =========  ====================================================================
+Lever                  Level      Change
+=====================  =========  ====================================================================
+SLVT repair            Both       Synthesis maps to RVT and LVT only. The layout's timing repair may
+                                  swap any cell to SLVT on the paths that placement and sizing
+                                  leave short. The final netlists hold 17.7% SLVT cells over the
+                                  block as placed, counted by the share rule of ``make
+                                  check-targets``, within the 25% of section 2.
+SLVT port flops        Both       Every flop that captures a budgeted clk_core input of the partition
+                                  or launches a budgeted output starts as an SLVT flop at placement
+                                  (1,565 per partition), and so does every issue port flop of the
+                                  top (79).
+Flop sizing            Both       Timing repair may size the scan flops and change their threshold
+                                  voltage. They had been on the don't-use list with the other scan
+                                  cells, which synthesis must not map, so repair never touched them.
+Issue capture clock    Top        The 78 registers that capture issue inputs get one delay buffer in
+                                  front of each of their 10 clock leaves, which puts them 16.7 to
+                                  30.1 ps after the top's mean register arrival at SS, as the tree
+                                  stage measured them.
+Ready term             Top        Synthesis keeps the sequencer's ready term without the acceptance
+                                  (``u_sequencer.ready_unless_accept``), so that issue_valid reaches
+                                  the ready register through one gate. It had been folded four gates
+                                  deep.
+Budgets                Partition  The port budgets are derived again at 909 ps, as given below.
+=====================  =========  ====================================================================
+
+The issue capture clock is the one lever that moves a register's clock. An
+issue input counts its 550 ps from the late arrival at the reference
+register and is captured at the early arrival of its own register, so the
+5% derates on some 600 ps of insertion took about 60 ps of every issue
+input's cycle. Clocking the capture registers about 20 ps late gives part of
+that back. What they launch (issue readies and completions, the
+sequencer's commands to the partitions) keeps positive slack in the closing
+runs. The counts and offsets of this section are those of the closing runs
+at 909 ps (run record *Closing at 909 ps*).
+
+Each clk_core bus gets its budget from two figures: the top's worst share of
+the bus at SS over the four instances, measured on the top's final layout at
+909 ps (``make port-budgets-fast``), and the partition's worst share of the
+same bus. Both are taken from 879 ps, the period less the 30 ps of setup
+uncertainty. The budget gives the top its share and half of what is left,
+rounded down to a multiple of 5 ps, and the partition keeps the other half.
+``make port-budget-derive`` writes the table's largest delays and the
+sign-off configuration's copy. The top's share counts from the mean register
+arrival to the partition pin and does not change with the period. The two
+port-budget runs of the closing layouts, one under each grade's
+constraints, measure the same share at every pin. One table therefore
+serves both grades, and at 1.0 GHz the partition has 91 ps more behind
+every pin. The least delays and the ring budgets are those of section 12.3.
+
+The table was derived on a layout of both levels at 909 ps that preceded the
+closing runs, and the shares that it read are not recorded. The closing
+layouts were then built to it. Every clk_core budget lies 10 to 120 ps
+below release 1.0's. The rule alone takes half of the 91 ps that the period
+lost off every budget, and the rest of the change follows the new shares.
+The table below gives the budgets of release 1.0 and those in force, the top's worst
+share over the four instances in the closing runs at 909 ps with its
+margin, and the least rest on one pin of the bus once both levels' shares
+and the uncertainty are taken from the period.
+
+========================  =========  ===========  ===========  ========  ===========  ===========
+Bus                       Direction  Release 1.0  In force     Top (ps)  Margin (ps)  Rest (ps)
+========================  =========  ===========  ===========  ========  ===========  ===========
+``arith_rd_valid``        input      580          520          434.5     +85.5        +114.7
+``arith_rd_addr``         input      530          490          434.9     +55.1        +84.3
+``arith_wr_valid``        input      560          510          434.4     +75.6        +101.4
+``arith_wr_addr``         input      540          485          428.8     +56.2        +76.2
+``arith_wr_wdata``        input      625          540          434.8     +105.2       +180.4
+``arith_rd_ready``        output     525          480          394.6     +85.4        +130.2
+``arith_rd_rvalid``       output     510          465          390.9     +74.1        +141.9
+``arith_rd_rdata``        output     620          540          417.4     +122.6       +222.1
+``arith_wr_ready``        output     525          485          392.6     +92.4        +136.0
+``lsu_req_valid``         input      565          535          474.4     +60.6        +84.1
+``lsu_req_write``         input      625          575          498.9     +76.1        +117.4
+``lsu_req_addr``          input      575          550          492.9     +57.1        +79.0
+``lsu_req_wdata``         input      600          555          501.6     +53.4        +86.6
+``lsu_req_ready``         output     565          515          441.3     +73.7        +110.9
+``lsu_rsp_valid``         output     585          535          447.8     +87.2        +110.7
+``lsu_rsp_rdata``         output     625          580          519.4     +60.6        +161.1
+``seq_top_alive``         input      770          685          585.8     +99.2        +146.8
+``seq_cmd_valid``         input      555          530          475.8     +54.2        +152.4
+``seq_cmd_vd``            input      770          705          572.6     +132.4       +175.5
+``seq_cmd_vs1``           input      790          680          584.4     +95.6        +165.1
+``seq_cmd_vs2``           input      760          690          596.7     +93.3        +159.5
+``seq_cmd_sew``           input      730          640          542.7     +97.3        +177.4
+``seq_cmd_vl``            input      765          695          630.1     +64.9        +93.9
+``seq_cmd_vta``           input      705          640          453.9     +186.1       +258.7
+``seq_cmd_ei16``          input      755          675          498.0     +177.0       +233.4
+``seq_cmd_reshuffle``     input      730          645          512.3     +132.7       +190.6
+``seq_cmd_old_sew``       input      735          655          492.8     +162.2       +231.5
+``seq_pair_alive``        output     560          475          362.1     +112.9       +250.5
+``seq_cmd_ready``         output     575          510          374.9     +135.1       +237.1
+``seq_done``              output     465          455          332.8     +122.2       +275.8
+``xbar_req_out_credit``   input      740          650          558.6     +91.4        +155.8
+``xbar_req_in_valid``     input      790          670          551.2     +118.8       +168.2
+``xbar_req_in_payload``   input      765          685          600.3     +84.7        +150.0
+``xbar_rsp_out_credit``   input      740          650          561.8     +88.2        +180.9
+``xbar_word_in_valid``    input      705          640          533.5     +106.5       +203.3
+``xbar_word_in_payload``  input      730          665          562.5     +102.5       +165.5
+``xbar_req_out_valid``    output     655          575          500.8     +74.2        +90.7
+``xbar_req_out_payload``  output     745          660          558.3     +101.7       +140.5
+``xbar_req_in_credit``    output     555          485          368.8     +116.2       +219.2
+``xbar_rsp_out_valid``    output     730          670          613.9     +56.1        +68.0
+``xbar_rsp_out_payload``  output     785          720          682.4     +37.6        +26.6
+``xbar_word_in_credit``   output     650          560          418.4     +141.6       +178.7
+``ring_``                 input      4,165        4,165        3,650.9   +514.1       +1,025.9
+``ring_``                 output     4,230        4,230        3,962.3   +267.7       +749.5
+========================  =========  ===========  ===========  ========  ===========  ===========
+
+Every pin of the four instances meets its budgets at both grades in the
+closing runs (``make port-budgets`` and ``make port-budgets-fast``, 5,604
+pins each). The least margin at SS is 37.6 ps on ``xbar_rsp_out_payload`` of
+u_pair2, whose path runs through the response arbitration to a buffer
+macro, and at FF 3.5 ps on ``seq_done`` of u_pair1 against its least delay
+of 0. The rest of a ring bus is taken from the 5 ns ring cycle. Both
+memories have typical timing views only, so every figure of this section is
+an estimate.
+
+Section 6.2 allows one extra register on each of the four long hops between
+a partition and the top, within the 4 cycles that the gather latency bound
+leaves. It was held back for a class that the layout levers could not
+close, and the trial found none that needed it (*Trial of release 1.0 at
+0.909 ns*, section 6). None was added, and the RTL is that of release 1.0.
+
+The table below gives the slacks of release 1.0's layouts at 909 ps and of
+the closing layouts at both grades. The sign-off figures come from the
+command's slack check on each level and grade, with its clock check on the
+partition at 909 ps, and the other checks were not part of these runs.
+
+=====================================  =====================  =================  ==================
+Slack                                  Release 1.0 at 909 ps  Closing at 909 ps  Closing at 1000 ps
+=====================================  =====================  =================  ==================
+Partition setup at SS, sign-off        -82.8 ps               +4.4 ps            +95.4 ps
+Partition hold at FF, sign-off         +5.1 ps                +5.8 ps            +5.8 ps
+Top setup at SS, sign-off              -78.1 ps               +9.8 ps            +100.8 ps
+Top hold at FF, sign-off               +3.4 ps                +4.0 ps            +4.0 ps
+Flat setup at SS                       -90.8 ps               +12.5 ps           +103.5 ps
+Flat hold at FF                        +5.4 ps                +5.1 ps            +5.1 ps
+=====================================  =====================  =================  ==================
 
 13 ECO provisions
 =================
