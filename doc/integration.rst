@@ -78,27 +78,38 @@ the README's targets table, and ``make check-targets`` adds them per rail.
 4 Clocks
 ========
 
-The block has two asynchronous clocks, clk_core at 1.0 GHz and clk_ring at
-200 MHz in func mode, both 100 MHz in shift mode. Each level has its own
-trees. The top balances its clk_core tree to the partitions' insertion
-delay at both corners. The mean register arrivals below are those that the
-views' sessions reported in the clean ``make signoff`` of commit 7721d65
-(run record *Sign-off of the overlapped gathers*).
+The block has two asynchronous clocks. In func mode clk_core runs at
+1.0 GHz, or at 1.1 GHz (909 ps) in the 1.1 GHz grade, and clk_ring at
+200 MHz. Both run at 100 MHz in shift mode at either grade. One layout of
+each level serves both grades. Each level has its own trees, and the top
+balances its clk_core tree to the partitions' insertion delay at both
+corners.
 
-=========  ======  =============  ============
+The mean register arrivals below are those of the layouts closed at 909 ps,
+in the closing runs at 909 ps (run record *Closing at 909 ps*). The
+partition's come from its views' sessions (``insertion_SS.rpt``,
+``insertion_TT.rpt`` and ``insertion_FF.rpt``). The top's views were not
+written in those runs, so the top's figures are those of its final layout
+stage's clock balance report, which times SS and FF only.
+
+=========  ======  =============  =============
 Clock      Corner  vxb_lane_pair  vxb_top
-=========  ======  =============  ============
-clk_core   SS      212.9 ps       558.6 ps
-clk_core   TT      157.8 ps       420.6 ps
-clk_core   FF      125.9 ps       341.1 ps
-clk_ring   SS      58.1 ps        406.7 ps
-clk_ring   TT      43.8 ps        302.6 ps
-clk_ring   FF      35.6 ps        242.6 ps
-=========  ======  =============  ============
+=========  ======  =============  =============
+clk_core   SS      208.7 ps       559.8 ps
+clk_core   TT      155.7 ps       not written
+clk_core   FF      125.0 ps       332.8 ps
+clk_ring   SS      63.8 ps        426.0 ps
+clk_ring   TT      49.0 ps        not written
+clk_ring   FF      40.5 ps        264.2 ps
+=========  ======  =============  =============
 
-The top's figures count from its clock ports and include the partitions'
-own insertion for the partitions' registers. Both clocks must run while
-either reset is asserted.
+The top's figures count from its clock ports to its own registers. The
+partitions' registers, the pin's arrival plus the partition's mean, land
+9.9 to 16.3 ps after the top's mean on clk_core at SS and 9.4 to 15.0 ps
+before it at FF. The 78 registers that capture issue inputs are clocked
+16.7 to 30.1 ps after the top's mean at SS, which gives the issue inputs
+back part of what the derates take (*Spadebill-VXB Specification*, section
+12.5). Both clocks must run while either reset is asserted.
 
 5 Resets
 ========
@@ -118,7 +129,9 @@ pins straight to the logic for scan.
 ================
 
 The top-level ports have the budgets of the specification's limits, which
-give the outside of the block this share of each cycle.
+give the outside of the block this share of each cycle. The budgets are the
+same in ns at both grades, so at 1.1 GHz the block keeps 91 ps less of each
+core cycle.
 
 =====================  ============  ============
 Ports                  Input delay   Output delay
@@ -132,12 +145,43 @@ Ports                  Input delay   Output delay
 Every input is driven by a BUFx4 and every output loads 5 fF in sign-off.
 Inside the block, each partition pin has a budget per bus that both levels
 honour: the partition's constraints read it as its port delays, and the
-top's layout holds its own side of every partition pin to it. The table of
-budgets and its derivation are in the *Spadebill-VXB Specification*,
-section 12, and ``make port-budgets`` measures the top's share at every
-pin of the final layout against it. Flat timing of both levels, with each
-partition copy annotated by its own parasitics, is run by ``make
-flat-timing`` as the cross-check.
+top's layout holds its own side of every partition pin to it. One table
+serves both grades, because the top's share at a partition pin does not
+change with the period. The table and its derivation are in the
+*Spadebill-VXB Specification*, section 12.5. ``make port-budgets`` and
+``make port-budgets-fast`` measure the top's share at every pin of the
+final layout against it, under each grade's constraints. Flat timing of
+both levels, with each partition copy annotated by its own parasitics, is
+run by ``make flat-timing`` as the cross-check, and by ``make
+flat-timing-func_fast`` at 909 ps.
+
+Each level has its constraint files by grade and mode, listed below.
+
+======  ===================================  ========================================
+Mode    1.0 GHz                              1.1 GHz
+======  ===================================  ========================================
+func    ``constraints/<level>.func.sdc``     ``constraints/<level>.func_fast.sdc``
+shift   ``constraints/<level>.shift.sdc``    ``constraints/<level>.shift.sdc``
+======  ===================================  ========================================
+
+The 1.1 GHz file sets the period of clk_core to 909 ps and reads the
+1.0 GHz file, whose one-cycle bounds on the core reset and the clock
+crossings follow the period. The hand-off folders of section 1 carry the
+1.0 GHz files only. A chip flow at 1.1 GHz sets ``::vxb_core_period`` to
+909 before it reads ``<level>.func.sdc``, which is all that the grade's
+file does.
+
+The sign-off configurations of the 1.1 GHz grade (``signoff/*_fast.toml``)
+run the locked testbench in the sign-off command's Verilator, and every
+run fails there on a defect of that simulator. At a 909 ps clock it loses a
+clk_core rise that falls 5 ps after a clk_ring fall, because the bench's
+reset copy, woken by either clock's fall, waits again in that time step
+and the simulator's hook then overwrites the rise. ``make fast-bench``
+stands in for those runs. It runs every bench run of the grade's design
+description in the project's simulator at 0.909 ns, where no edge is lost,
+and fails unless each log ends with BENCH PASS (commit a4c57c0, "Run the
+testbench at the 1.1 GHz grade's period in the simulator, where the
+sign-off command's Verilator loses clock edges", and its Makefile rule).
 
 7 ECO revision
 ==============
