@@ -33,7 +33,10 @@ File                                     Content
 ``_FF.lib``                              session of their own
 ``<level>.v``                            Final netlist, scan stitched
 ``<level>.spef``                         Extracted parasitics of the final layout
-``<level>.func.sdc``, ``.shift.sdc``     Constraints by mode
+``<level>.func.sdc``, ``.shift.sdc``     Constraints by mode, functional at 1.0 GHz
+``<level>.func_fast.sdc``                Functional constraints at 1.1 GHz
+``vxb_lane_pair.budgets.tcl``            The partition's budget table, which its
+                                         functional constraints read
 ``sha256.txt``, ``contents.txt``         Checksums and listing of the folder
 =======================================  ==================================================
 
@@ -167,9 +170,7 @@ shift   ``constraints/<level>.shift.sdc``    ``constraints/<level>.shift.sdc``
 The 1.1 GHz file sets the period of clk_core to 909 ps and reads the
 1.0 GHz file, whose one-cycle bounds on the core reset and the clock
 crossings follow the period. The hand-off folders of section 1 carry the
-1.0 GHz files only. A chip flow at 1.1 GHz sets ``::vxb_core_period`` to
-909 before it reads ``<level>.func.sdc``, which is all that the grade's
-file does.
+files of both grades, and the partition's budget table.
 
 The sign-off configurations of the 1.1 GHz grade (``signoff/*_fast.toml``)
 run the locked testbench in the sign-off command's Verilator, and every
