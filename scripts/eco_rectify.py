@@ -935,35 +935,47 @@ def main():
 
     # A gate whose output reaches the endpoint alone is changed in place.
     # Others are copied, so that their other loads keep the base value.
-    def mend(net, want, force, depth, private):
-        """A net of value want made from the gate that drives net, or None."""
+    # A change is taken only if it gives the wanted value on both draws,
+    # because one draw can lack the few patterns in which the force on the
+    # wrong input of a wide gate shows.
+    draws = [(simulation, draw), (base_check, second)]
+
+    def mend(net, wants, force, depth, private):
+        """A net of the wanted values made from the gate that drives net, or None."""
         driver = base.drivers.get(net)
         if driver is None or base.sequential(driver[0]):
             return None
         name, output = driver
         master, pins = base.insts[name]
         inputs = {p: n for p, n in pins.items() if base.direction(master, p) != "output"}
-        values = {p: simulation.value(n) for p, n in inputs.items()}
-        force_value = draw(("register", force))
+        values = [{p: run.value(n) for p, n in inputs.items()} for run, _ in draws]
+        forced = [pick(("register", force)) for _, pick in draws]
         for pin, source in inputs.items():
-            for kind, value in (("and", values[pin] & ~force_value & MASK), ("or", values[pin] | force_value)):
-                if gate_value(master, pins, output, {**values, pin: value}) == want:
+            for kind in ("and", "or"):
+                if all(gate_value(master, pins, output, {**value, pin: value[pin] & ~force_value & MASK
+                                                         if kind == "and" else value[pin] | force_value}) == want
+                       for value, force_value, want in zip(values, forced, wants)):
                     return rebuild(name, master, pins, output, pin, forced_term(source, kind, force), private)
         if depth == 0:
             return None
         for pin, source in inputs.items():
-            low = gate_value(master, pins, output, {**values, pin: 0})
-            high = gate_value(master, pins, output, {**values, pin: MASK})
-            neither = ~((low ^ want ^ MASK) | (high ^ want ^ MASK)) & MASK
-            if neither:
-                continue
-            only_high = (high ^ want ^ MASK) & (low ^ want) & MASK
-            free = (high ^ want ^ MASK) & (low ^ want ^ MASK) & MASK
-            required = (values[pin] & free) | only_high
-            if required == values[pin]:
+            required = []
+            care = []
+            for value, want in zip(values, wants):
+                low = gate_value(master, pins, output, {**value, pin: 0})
+                high = gate_value(master, pins, output, {**value, pin: MASK})
+                if ~((low ^ want ^ MASK) | (high ^ want ^ MASK)) & MASK:
+                    break
+                only_high = (high ^ want ^ MASK) & (low ^ want) & MASK
+                free = (high ^ want ^ MASK) & (low ^ want ^ MASK) & MASK
+                required.append((value[pin] & free) | only_high)
+                care.append(~free & MASK)
+            if len(required) < len(draws) or all(need == value[pin] for need, value in zip(required, values)):
                 continue
             inner = private and len(base.loads[source]) == 1
-            mended = preferred(index.get(required, [None]))[0] or mend(source, required, force, depth - 1, inner)
+            found = next((n for n in preferred(index.get(required[0], []))
+                          if (base_check.value(n) ^ required[1]) & care[1] == 0), None)
+            mended = found or mend(source, required, force, depth - 1, inner)
             if mended:
                 return rebuild(name, master, pins, output, pin, mended, private)
         return None
@@ -997,7 +1009,8 @@ def main():
         owner = key[1]
         force = next((f for f in forces if lane(f) == lane(owner)), None)
         private = base_end[0] != "port" and len(base.loads.get(have, [])) == 1
-        net = mend(have, want, force, 2, private) if force and have in base.drivers else None
+        wants = [want, patched_check.value(end_net(patched, end))]
+        net = mend(have, wants, force, 2, private) if force and have in base.drivers else None
         if net:
             mended_ends.append(key)
             if net != have:
