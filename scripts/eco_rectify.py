@@ -357,6 +357,29 @@ def end_net(netlist, end):
     return netlist.insts[name][1].get(pin)
 
 
+def behind_buffers(netlist, net, new_cells):
+    """The net in front of the base buffers that lead to net alone, as far
+    as a base gate that drives only the first of them."""
+    while True:
+        driver = netlist.drivers.get(net)
+        if driver is None or driver[0] in new_cells or netlist.sequential(driver[0]):
+            return None
+        master, pins = netlist.insts[driver[0]]
+        inputs = netlist.inputs_of(driver[0])
+        functions = netlist.cells[master]["functions"]
+        if len(inputs) != 1 or list(functions.values()) != [input_pin(pins, inputs[0])]:
+            return net
+        source = netlist.drivers.get(inputs[0])
+        if len(netlist.loads.get(inputs[0], [])) != 1 or source is None or source[0] in new_cells \
+                or netlist.sequential(source[0]):
+            return net
+        net = inputs[0]
+
+
+def input_pin(pins, net):
+    return next(pin for pin, other in pins.items() if other == net)
+
+
 def fanout(netlist, nets):
     """Nets that the given nets reach through gates, the given ones included."""
     reached = set()
@@ -1033,8 +1056,31 @@ def main():
         del edit.cells[first_cone_cell:]
         replaced = read_cone(options.cone_in, cells, edit, options.prefix + "cone_")
         cone_ends = [(key, base_end, replaced.get(net, net)) for key, base_end, net in cone_ends]
+
+    # An endpoint that its base net reaches alone keeps that net, behind any
+    # buffers of its own, and the cone's last gate drives it in place of the
+    # base gate, whose output is left open. A macro pin needs this, because
+    # its base wire comes down from the frozen layers onto the pin, which
+    # then has no room for a new net's wire. The hold buffers stay in line.
+    edit.reindex()
+    new_cells = set(edit.cells)
+    uses = defaultdict(int)
+    for _, _, net in cone_ends:
+        uses[net] += 1
+    redriven = 0
     for key, base_end, net in cone_ends:
-        edit.move(*base_end, net)
+        have = behind_buffers(base, end_net(base, base_end), new_cells) if base_end[0] != "port" else None
+        old = base.drivers.get(have) if have else None
+        new = base.drivers.get(net)
+        if uses[net] == 1 and old and new and new[0] in new_cells and not base.sequential(new[0]) \
+                and len(base.loads.get(have, [])) == 1:
+            for load, pin in list(base.loads.get(net, [])):
+                edit.move(load, pin, have)
+            edit.move(*new, have)
+            edit.move(*old, None)
+            redriven += 1
+        else:
+            edit.move(*base_end, net)
     edit.reindex()
     for name in new_registers:
         pins = base.insts[name][1]
@@ -1065,12 +1111,12 @@ def main():
                     handle.write(f"pin {name} {pin} {net}\n")
         for inst, pin, net in edit.moves:
             if inst not in edit.cells:
-                handle.write(f"pin {inst} {pin} {net}\n")
+                handle.write(f"pin {inst} {pin} {net or '-'}\n")
     kinds = defaultdict(int)
     for name in edit.cells:
         kinds[re.sub(r"x[\dp]+_ASAP7.*", "", base.insts[name][0])] += 1
     print(f"eco rectify: {len(rectified)} points rectified, {returned} loads kept on the base value, "
-          f"{len(differing)} endpoints given new cones, "
+          f"{len(differing)} endpoints given new cones ({redriven} of them on their base nets), "
           f"{len(mended_ends)} mended at their gates, {len(edit.cells)} cells added ({', '.join(f'{k} {v}' for k, v in sorted(kinds.items()))})")
     for point, net, polarity in rectified:
         print(f"eco rectify: point {point} at base net {net} ({polarity})")

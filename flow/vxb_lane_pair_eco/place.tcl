@@ -118,9 +118,9 @@ puts "eco: $rooms rooms opened"
 # ----------------------------------------------------------------------------
 # Netlist edit
 # ----------------------------------------------------------------------------
-# New cells and the pins that change net, from the edit list. New names
-# escape their brackets as the base's do, or the DEF names pins that
-# extraction cannot find.
+# New cells and the pins that change net, from the edit list, where "-"
+# leaves a base gate's output open. New names escape their brackets as the
+# base's do, or the DEF names pins that extraction cannot find.
 set edits [open $::env(ECO_EDITS)]
 while {[gets $edits line] >= 0} {
   if {[string match "#*" $line]} continue
@@ -131,9 +131,10 @@ while {[gets $edits line] >= 0} {
     continue
   }
   set pin [[$block findInst $name] findITerm $item]
+  if {[$pin getNet] ne "NULL"} { $pin disconnect }
+  if {$net_name eq "-"} continue
   set net [$block findNet $net_name]
   if {$net eq "NULL"} { set net [odb::dbNet_create $block $net_name] }
-  if {[$pin getNet] ne "NULL"} { $pin disconnect }
   $pin connect $net
 }
 close $edits
