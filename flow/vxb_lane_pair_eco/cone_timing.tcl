@@ -46,9 +46,10 @@ proc arrival {net_name} {
 # Constraints of the cone
 # ----------------------------------------------------------------------------
 # A gate of the edit in front of an input costs 45 ps. The outputs are due
-# at the period less the uncertainty, a register's setup and 100 ps for the
-# wires of the placed cone, which the build cannot see.
-set period     1000.0
+# at clk_core's period in the layout's constraints less the uncertainty, a
+# register's setup and 100 ps for the wires of the placed cone, which the
+# build cannot see.
+set period     [get_property [get_clocks clk_core] period]
 set gate_delay 45.0
 set setup      170.0
 
@@ -86,4 +87,5 @@ foreach {port net} $ports {
 }
 puts $sdc [format "set_output_delay -clock cone %.1f \[all_outputs\]" $setup]
 close $sdc
-puts [format "eco cone: latest input at %.1f ps after the clock, outputs due at %.1f ps" $late [expr {$period - $setup}]]
+puts [format "eco cone: latest input at %.1f ps after the clock, outputs due at %.1f ps of %.1f ps" $late \
+  [expr {$period - $setup}] $period]
