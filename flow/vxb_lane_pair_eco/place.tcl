@@ -541,7 +541,7 @@ set row_base [[$block getCoreArea] yMin]
 proc legalize_new_cells {} {
   global block row_height row_base
   set keep_outs {}
-  for {set round 0} {$round < 12} {incr round} {
+  for {set round 0} {$round < 40} {incr round} {
     hold_base_cells
     detailed_placement
     free_base_cells
