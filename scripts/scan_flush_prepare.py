@@ -28,8 +28,8 @@ out.mkdir(parents=True, exist_ok=True)
 # ----------------------------------------------------------------------------
 # The kit's model files each repeat the same primitives, which may be
 # defined once only, and cover the RVT cells alone. Each module is kept
-# once, and a copy of it is added for the LVT flavour, whose cells have the
-# same function. Sequential cells come from the test's own models.
+# once, and a copy of it is added for the LVT and SLVT flavours, whose cells
+# have the same function. Sequential cells come from the test's own models.
 block = re.compile(r"^(module|primitive)\s+(\w+)(.*?)^end\1\b", re.S | re.M)
 kept = {}
 for model in args.models:
@@ -46,9 +46,10 @@ with open(out / "cells.v", "w") as cells:
     for name, body in kept.items():
         cells.write(body + "\n")
         if name.endswith("_ASAP7_75t_R"):
-            lvt = name[:-1] + "L"
-            if lvt not in kept:
-                cells.write(re.sub(rf"\b{name}\b", lvt, body, count=1) + "\n")
+            for flavour in ("L", "SL"):
+                twin = name[:-1] + flavour
+                if twin not in kept:
+                    cells.write(re.sub(rf"\b{name}\b", twin, body, count=1) + "\n")
 
 # ----------------------------------------------------------------------------
 # Chain lengths and file list
