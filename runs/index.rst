@@ -83,6 +83,9 @@ Record                      Level           Commit    Stage        WNS (ps)  TNS
 `fast_trial`_               vxb_lane_pair   c367d54   sign-off     -82.8     -30,477   +5.1       \-        \-     \-
 `fast_trial`_               vxb_top         c367d54   sign-off     -78.1     -44,409   +3.4       \-        \-     \-
 `fast_trial`_               both            c367d54   flat timing  -90.8     -58,167   +5.4       \-        \-     \-
+`fast_closure`_             vxb_lane_pair   ae655ea   sign-off     +4.4      0.0       +5.8       \-        \-     9,239
+`fast_closure`_             vxb_top         ae655ea   sign-off     +9.8      0.0       +4.0       \-        \-     71,958
+`fast_closure`_             both            ae655ea   flat timing  +12.5     0.0       +5.1       \-        \-     \-
 ==========================  ==============  ========  ===========  ========  ========  =========  ========  =====  ===========
 
 Area is the cell and macro area of the level: after the stage named for
@@ -96,7 +99,8 @@ revision's levels; the base levels of those runs gave the figures of the
 last ``signoff_overlap`` rows again. A release row gives the worst slacks
 of the configurations it names. The ``fast_trial`` rows time the layouts of
 release 1.0 with clk_core at the 1.1 GHz grade's 909 ps, and their TNS
-sums setup and output setup over the failing ends.
+sums setup and output setup over the failing ends. The ``fast_closure``
+rows give the layouts closed for that grade, timed at 909 ps.
 Overflow counts gcell edges over capacity with no free track after global
 routing. DRC counts the router's markers after detailed routing, those
 among cells included, and sign-off's DRC deck at the sign-off row.
@@ -134,3 +138,4 @@ among cells included, and sign-off's DRC deck at the sign-off row.
 .. _eco_signoff: eco_signoff.rst
 .. _release_1_0: release_1_0.rst
 .. _fast_trial: fast_trial.rst
+.. _fast_closure: fast_closure.rst
