@@ -3159,14 +3159,25 @@ built in three steps.
    one gate at that net's driver. The gate passes the old value while the
    lane's force_grant is low and gives the term's forced value (0, 1 or
    arith_bank) while it is high. A term that an earlier gate already mends
-   gets none.
+   gets none. A term that synthesis merged into the gates of its loads has
+   no base net and is left to the next two steps.
 2. An endpoint whose gate merged a term (the write data of some banks) is
    mended at that gate. One input takes force_grant as an AND or OR term,
-   which every such gate of the bank shares.
-3. The remaining endpoints (the wait counter, force_grant and the read
-   ready registers) take their cones from the patched netlist, down to the
-   base nets that match on both draws. These cones are built again for
-   delay, from the times at which their inputs arrive in the routed base.
+   which every such gate of the bank shares, or an input up to two gates
+   deeper is mended the same way. A mend, and any base net that it takes
+   for a deeper input, must give the patched value on both draws, because
+   one draw can lack the few patterns that show a force on the wrong input
+   of a wide gate. An endpoint without such a mend goes to step 3.
+3. The remaining endpoints (the wait counter, force_grant, the read ready
+   registers and any endpoint left by step 2) take their cones from the
+   patched netlist, down to the base nets that match on both draws. These
+   cones are built again for delay at clk_core's period in the layout's
+   constraints, from the times at which their inputs arrive in the routed
+   base. Where an endpoint's base net reaches that endpoint alone, behind
+   its own hold buffers if any, the cone's last gate drives that net and
+   the base gate's output is left open. A macro pin needs this, because
+   its base wire comes down from M5 onto the pin and leaves no access
+   point for the wire of a new net.
 
 The edit is then placed and routed with every base cell held in place, as
 listed below.
@@ -3182,7 +3193,9 @@ Placement              New cells start at the weighted mean place of the cells
                        new cells fill to under a tenth, and take free sites,
                        first the two rooms of 9.72 by 5.40 um that the
                        floorplan kept in the grant channels. No new cell may sit
-                       under a wire of a net that reaches M5 or M6.
+                       under a wire of a net that reaches M5 or M6, and the new
+                       cells are made legal again, up to 40 rounds, until none
+                       does.
 Clock                  Each new flip-flop joins the nearest ungated clk_core leaf
 Scan                   New flip-flops join core chains in pairs, at the hop that
                        each pair lengthens least. One without a partner within
@@ -3206,6 +3219,15 @@ Routing                Nets that lost a pin and new nets are routed on M2 to M4,
                        wires are held as special wires, and their wires are
                        spliced into the placed layout. Nets that only gained a
                        pin keep their wires.
+Mending                The router mends the faults where new and held wires
+                       meet, with every unchanged net that has frozen wires
+                       held, except one that meets an ECO wire in a fault,
+                       which may move below M5. A net that lost frozen wires
+                       in the mending, or is still in a fault, gets its
+                       spliced wires back, held, and the rest is mended around
+                       it again, in up to four rounds. Any base net whose wires
+                       on M5 or M6 still differ is then put back as the base
+                       has it.
 =====================  ==========================================================
 
 A threshold swap keeps the cell's footprint, pins and place, so no base
@@ -3214,12 +3236,23 @@ and the limit of 400 of section 13 applies to cells added or moved. The
 swap changes the cells' threshold implant layers in the GDS,
 so the ECO is not a metal-only change, which is not asked for.
 
-The fourth layout leaves M5, V5 and M6 as the base has them and adds
+The ECO has been laid out on two bases, and both layouts leave M5, V5 and
+M6 as their base has them. On release 1.0's base the fourth layout adds
 exactly 400 cells (379 of the edit, 2 scan inverters and 19 tap buffers),
-with 1,118 base cells swapped to the low threshold. It meets setup by
-13.8 ps and hold by 2.0 ps in sign-off. At 400 cells it leaves no room for
-a further change of the edit. Its results are given in
+with 1,118 base cells swapped to the low threshold, and meets setup by
+13.8 ps and hold by 2.0 ps in sign-off at 1.0 GHz. At 400 cells it leaves
+no room for a further change of the edit. Its results are given in
 *Spadebill-VXB Runs*, physical ECO of the lane pair.
+
+The base laid out for 909 ps gives a different edit, because its synthesis
+merged higher_bank of banks 0 and 3 into the gates of those banks' enable
+and row pins. The layout on that base adds 385 cells (339 of the edit,
+2 scan inverters and 44 tap buffers), with 528 base cells swapped to the
+low threshold. In sign-off it meets setup at 1.0 GHz by 82.8 ps and hold
+by 0.8 ps. At 909 ps it misses setup by 8.2 ps on two ends, the worst at
+a row address pin of lane 0's bank 0, so the ECO revision is not closed at
+the 1.1 GHz grade.
+Its results are given in run record *Physical ECO on the 909 ps base*.
 
 17.8 Verification
 -----------------
@@ -3370,6 +3403,14 @@ for area, which leaves queue_taken 5 to 9 gates before the new registers,
 against 11 to 14 with the previous patch. A run that kept oldest_bank as a
 net in the patched synthesis gave 399 cells, with cones at most one gate
 shallower, so the net is not kept.
+
+The second layout's routed partition preceded release 1.0. With the
+scripts of section 17.7 the same patch gives an edit of 379 cells on
+release 1.0's base, with 41 rectified points, 16 endpoints with new cones
+and 18 mended at their gates. On the base laid out for 909 ps it gives
+339 cells, with 36 rectified points, 41 endpoints with new cones (25 of
+them driving their base nets) and 129 mended at their gates. The layouts
+on both bases are given at the end of section 17.7.
 
 The following is not covered.
 
