@@ -86,6 +86,7 @@ Record                      Level           Commit    Stage        WNS (ps)  TNS
 `fast_closure`_             vxb_lane_pair   ae655ea   sign-off     +4.4      0.0       +5.8       \-        \-     9,239
 `fast_closure`_             vxb_top         ae655ea   sign-off     +9.8      0.0       +4.0       \-        \-     71,958
 `fast_closure`_             both            ae655ea   flat timing  +12.5     0.0       +5.1       \-        \-     \-
+`eco_fast_base`_            vxb_lane_pair   b215ed5   sign-off     +82.8     0.0       +0.8       \-        \-     \-
 ==========================  ==============  ========  ===========  ========  ========  =========  ========  =====  ===========
 
 Area is the cell and macro area of the level: after the stage named for
@@ -100,7 +101,10 @@ last ``signoff_overlap`` rows again. A release row gives the worst slacks
 of the configurations it names. The ``fast_trial`` rows time the layouts of
 release 1.0 with clk_core at the 1.1 GHz grade's 909 ps, and their TNS
 sums setup and output setup over the failing ends. The ``fast_closure``
-rows give the layouts closed for that grade, timed at 909 ps.
+rows give the layouts closed for that grade, timed at 909 ps. The
+``eco_fast_base`` row gives the ECO partition on the base laid out for
+909 ps, timed at 1.0 GHz, in a sign-off run of the frozen and slack checks
+alone.
 Overflow counts gcell edges over capacity with no free track after global
 routing. DRC counts the router's markers after detailed routing, those
 among cells included, and sign-off's DRC deck at the sign-off row.
@@ -139,3 +143,4 @@ among cells included, and sign-off's DRC deck at the sign-off row.
 .. _release_1_0: release_1_0.rst
 .. _fast_trial: fast_trial.rst
 .. _fast_closure: fast_closure.rst
+.. _eco_fast_base: eco_fast_base.rst
