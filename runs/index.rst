@@ -87,6 +87,9 @@ Record                      Level           Commit    Stage        WNS (ps)  TNS
 `fast_closure`_             vxb_top         ae655ea   sign-off     +9.8      0.0       +4.0       \-        \-     71,958
 `fast_closure`_             both            ae655ea   flat timing  +12.5     0.0       +5.1       \-        \-     \-
 `eco_fast_base`_            vxb_lane_pair   b215ed5   sign-off     +82.8     0.0       +0.8       \-        \-     \-
+`signoff_grades`_           vxb_lane_pair   b215ed5   sign-off     +95.4     0.0       +5.8       \-        0      9,175
+`signoff_grades`_           vxb_lane_pair   b215ed5   sign-off     +4.4      0.0       +5.8       \-        0      9,175
+`signoff_grades`_           vxb_top         b215ed5   sign-off     +9.8      0.0       +4.0       \-        0      \-
 ==========================  ==============  ========  ===========  ========  ========  =========  ========  =====  ===========
 
 Area is the cell and macro area of the level: after the stage named for
@@ -143,4 +146,5 @@ among cells included, and sign-off's DRC deck at the sign-off row.
 .. _release_1_0: release_1_0.rst
 .. _fast_trial: fast_trial.rst
 .. _fast_closure: fast_closure.rst
+.. _signoff_grades: signoff_grades.rst
 .. _eco_fast_base: eco_fast_base.rst
