@@ -187,11 +187,12 @@ to the patched RTL proved. Sign-off was not run again on that layout.
   plain don't-use list, so it maps 958 SLVT cells where the base's
   synthesis maps RVT and LVT only. The cones take 25 of them into the
   layout. This was not changed.
-* Only the frozen and slack checks of sign-off ran on these layouts, the
-  frozen check at 1.0 GHz alone. The ECO top at 1.0 GHz, the other
-  sign-off groups of the ECO configurations and flat timing in shift mode
-  were not run, so the ECO revision on this base is not signed off at
-  either grade.
+* Only the frozen and slack checks of sign-off ran on the closing runs'
+  layouts, the frozen check at 1.0 GHz alone. The clean run of b215ed5
+  then gave the ECO partition ``SIGNOFF PASS`` at 1.0 GHz and
+  ``SIGNOFF OPEN`` at 1.1 GHz, and passed the ECO revision's flat timing
+  at 1.0 GHz in both modes (run record *Sign-off of both grades*); the
+  ECO tops had no verdict when that record was written.
 * The cell count depends on how the base's synthesis maps the grant. A
   trial base synthesized at 1.0 GHz during the port, which was not kept,
   gave an edit of 583 cells, over the limit of 400.
