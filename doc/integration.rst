@@ -88,28 +88,27 @@ each level serves both grades. Each level has its own trees, and the top
 balances its clk_core tree to the partitions' insertion delay at both
 corners.
 
-The mean register arrivals below are those of the layouts closed at 909 ps,
-in the closing runs at 909 ps (run record *Closing at 909 ps*). The
-partition's come from its views' sessions (``insertion_SS.rpt``,
-``insertion_TT.rpt`` and ``insertion_FF.rpt``). The top's views were not
-written in those runs, so the top's figures are those of its final layout
-stage's clock balance report, which times SS and FF only.
+The mean register arrivals below are those that the views' sessions
+(``insertion_SS.rpt``, ``insertion_TT.rpt`` and ``insertion_FF.rpt``)
+reported for the layouts closed at 909 ps, in the clean ``make signoff``
+of commit b215ed5 (run record *Sign-off of both grades*).
 
 =========  ======  =============  =============
 Clock      Corner  vxb_lane_pair  vxb_top
 =========  ======  =============  =============
-clk_core   SS      208.7 ps       559.8 ps
-clk_core   TT      155.7 ps       not written
-clk_core   FF      125.0 ps       332.8 ps
-clk_ring   SS      63.8 ps        426.0 ps
-clk_ring   TT      49.0 ps        not written
-clk_ring   FF      40.5 ps        264.2 ps
+clk_core   SS      208.7 ps       553.5 ps
+clk_core   TT      155.7 ps       410.9 ps
+clk_core   FF      125.0 ps       329.9 ps
+clk_ring   SS      63.8 ps        411.3 ps
+clk_ring   TT      49.0 ps        314.4 ps
+clk_ring   FF      40.5 ps        258.2 ps
 =========  ======  =============  =============
 
-The top's figures count from its clock ports to its own registers. The
-partitions' registers, the pin's arrival plus the partition's mean, land
-9.9 to 16.3 ps after the top's mean on clk_core at SS and 9.4 to 15.0 ps
-before it at FF. The 78 registers that capture issue inputs are clocked
+The top's figures count from its clock ports and include the partitions'
+own insertion for the partitions' registers. In the closing runs' final
+top the partitions' registers, the pin's arrival plus the partition's mean,
+landed 9.9 to 16.3 ps after the top's mean on clk_core at SS and 9.4 to
+15.0 ps before it at FF. The 78 registers that capture issue inputs are clocked
 16.7 to 30.1 ps after the top's mean at SS, which gives the issue inputs
 back part of what the derates take (*Spadebill-VXB Specification*, section
 12.5). Both clocks must run while either reset is asserted.

@@ -124,8 +124,8 @@ Flat setup SS, 1.0 / 1.1 GHz          +0.2 / -90.8 ps                   +103.5 /
 Flat hold FF                          +5.4 ps                           +5.1 ps
 clk_core insertion SS / FF,           212.9 / 125.9 ps                  208.7 / 125.0 ps
 partition registers
-clk_core insertion, top (sign-off     558.6 ps (SS view)                570.0 ps
-clock latency)
+clk_core insertion SS / TT / FF,      558.6 / 420.6 / 341.1 ps          553.5 / 410.9 / 329.9 ps
+top registers (views)
 Hold cells, partition                 2,388 (1,304 on the               2,415 (975 on the ``arith_``
                                       ``arith_`` and ``lsu_`` ports)    and ``lsu_`` ports, 1,289 on
                                                                         all ports)
@@ -139,7 +139,8 @@ Stream rate                           4.39                              4.39 at 
 ====================================  ================================  ================================
 
 The hold cells are those of ``make hold-report`` on the closing runs'
-layouts. The top's insertion was not shortened: the trial found a later
+layouts. The top's insertions are those that its views' sessions
+reported in the clean run. It was not shortened: the trial found a later
 branch point worth about 5 ps, and the levers taken were elsewhere. The
 1.1 GHz rates are those of ``make fast-bench`` in the project's simulator;
 the stream rate depends on how the 200 MHz ring clock falls against the
