@@ -24,7 +24,7 @@ drop figure below is an estimate.
 ===================
 
 The two runs together used more memory than the machine has, and the
-kernel's out-of-memory killer stopped two steps. In the 1.1 GHz run it
+kernel's out-of-memory killer stopped steps of both. In the 1.1 GHz run it
 stopped the ECO revision's flat timing in shift mode, so make held back
 both of that revision's sign-off runs. That step and what followed were
 run again in the same build once the base partition's sign-off had ended
@@ -49,11 +49,17 @@ At the time of this record the runs had given these verdicts::
 Every open check is one that ``signoff/pending`` lists: the bench-based
 checks that the command's Verilator cannot run at 909 ps, and the ECO
 revision's miss of its 1.1 GHz goal. The top's levels check is open
-because the partition's report is. ``vxb_top`` at 1.0 GHz was still in
-its DRC windows when this record was written, and both ECO tops were being
-run again after the interruptions of section 1, so this record gives no
-verdict for them. Without a verdict of ``vxb_top``, neither the drop
-summed over both levels at 1.0 GHz nor the top's power is given here.
+because the partition's report is.
+
+``vxb_top`` at 1.0 GHz has no verdict: the out-of-memory killer stopped
+its run too, at 19:53, while the two ECO tops were being run again beside
+it. Every check line it had printed by then read PASS (among them slack,
+clocks, power, ir, gatesim, routing and lvs), and its DRC had finished 114
+of its 231 windows. The second attempts at both ECO tops were stopped the
+same way or had not ended, so this record gives no verdict for
+``vxb_top``, ``vxb_top_eco`` or ``vxb_top_eco_fast``. Without the top's
+report, neither the drop summed over both levels at 1.0 GHz nor the top's
+power is given here.
 
 3 Figures
 =========
