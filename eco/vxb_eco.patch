@@ -61,7 +61,7 @@ index 4ef4cac..549f191 100644
    // --------------------------------------------------------------------------
    // Macro pins
 diff --git a/rtl/lane/vxb_lane.sv b/rtl/lane/vxb_lane.sv
-index 7a47b46..11dfeb8 100644
+index 7a47b46..677404d 100644
 --- a/rtl/lane/vxb_lane.sv
 +++ b/rtl/lane/vxb_lane.sv
 @@ -124,6 +124,7 @@ module vxb_lane
@@ -80,24 +80,40 @@ index 7a47b46..11dfeb8 100644
      .wr_valid      (arith_wr_valid),
      .wr_ready      (arith_wr_ready),
      .wr_addr       (arith_wr_addr),
-@@ -267,6 +269,8 @@ module vxb_lane
+@@ -267,6 +269,9 @@ module vxb_lane
    logic [NUM_BANKS-1:0]         grant_bank;
    logic [ROW_W-1:0]             grant_row;
    logic                         queue_conflict;
++  logic                         queue_occupied;
 +  logic                         oldest_blocked;
 +  logic                         force_grant;
    logic                         source_valid;
    logic                         source_gen;
    logic [NUM_BANKS-1:0]         source_bank;
-@@ -295,6 +299,7 @@ module vxb_lane
+@@ -275,9 +280,10 @@ module vxb_lane
+   logic [WORD_W-1:0]            source_dest_word;
+   logic [OFFSET_W-1:0]          source_dest_offset;
+ 
+-  // The queue stays off in each start cycle, in which the index unit's read
+-  // is decoded from the command slot and missing from the registered request.
+-  assign grant_allowed = queue_credit && !start;
++  // The queue stays off in a start cycle, in which the index unit's read is
++  // decoded from the command slot and missing from the registered request.
++  // A forced cycle blocks that read, so the queue may grant in it.
++  assign grant_allowed = queue_credit && (!start || force_grant);
+ 
+   vxb_request_queue #(
+     .DEPTH (REQUEST_QUEUE_DEPTH)
+@@ -295,6 +301,8 @@ module vxb_lane
      .grant_bank         (grant_bank),
      .grant_row          (grant_row),
      .conflict           (queue_conflict),
++    .occupied           (queue_occupied),
 +    .oldest_blocked     (oldest_blocked),
      .source_valid       (source_valid),
      .source_gen         (source_gen),
      .source_bank        (source_bank),
-@@ -304,6 +309,15 @@ module vxb_lane
+@@ -304,6 +312,17 @@ module vxb_lane
      .source_dest_offset (source_dest_offset)
    );
  
@@ -105,6 +121,8 @@ index 7a47b46..11dfeb8 100644
 +    .clk            (clk),
 +    .rst_n          (rst_n),
 +    .grant_allowed  (grant_allowed),
++    .queue_credit   (queue_credit),
++    .queue_occupied (queue_occupied),
 +    .oldest_blocked (oldest_blocked),
 +    .read_stall     (read_stall),
 +    .force_grant    (force_grant)
@@ -113,7 +131,7 @@ index 7a47b46..11dfeb8 100644
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        source_read <= 1'b0;
-@@ -423,6 +437,7 @@ module vxb_lane
+@@ -423,6 +442,7 @@ module vxb_lane
      .index_row       (index_row),
      .index_grant     (index_grant),
      .index_blocked   (index_blocked),
@@ -155,10 +173,10 @@ index 7e4dc9f..2348e77 100644
          rd_rvalid[port]   <= |read_access[port];
 diff --git a/rtl/lane/vxb_queue_wait.sv b/rtl/lane/vxb_queue_wait.sv
 new file mode 100644
-index 0000000..b0a3d34
+index 0000000..ffdb47e
 --- /dev/null
 +++ b/rtl/lane/vxb_queue_wait.sv
-@@ -0,0 +1,53 @@
+@@ -0,0 +1,62 @@
 +// ============================================================================
 +// vxb_queue_wait.sv
 +// Wait counter and forced grant of the oldest request
@@ -170,6 +188,8 @@ index 0000000..b0a3d34
 +
 +  // Queue state of this cycle
 +  input  logic grant_allowed,
++  input  logic queue_credit,
++  input  logic queue_occupied,
 +  input  logic oldest_blocked,
 +
 +  // Read ready input and forced cycle
@@ -183,23 +203,30 @@ index 0000000..b0a3d34
 +  logic [WAIT_W-1:0] wait_count;
 +  logic              stall_cycle;
 +  logic              clear;
-+  logic              stall_due;
++  logic              start_wait;
++  logic              at_stall;
++  logic [WAIT_W-1:0] count_next;
 +  logic [WAIT_W-1:0] count_blocked;
 +  logic [WAIT_W-1:0] count_free;
 +
 +  // The count of 15 marks the stall cycle, and the forced cycle follows it
-+  // whatever the queue does meanwhile. grant_allowed is low in the index
-+  // unit's start cycles, so a forced cycle that falls in one grants nothing.
-+  // The count restarts all the same, to keep the read stalls 17 cycles apart.
++  // whatever the queue does meanwhile. The count restarts after it, which
++  // keeps the read stalls 17 cycles apart.
 +  assign stall_cycle = &wait_count;
 +  assign clear       = force_grant || stall_cycle;
 +
++  // In a start cycle outside a forced cycle the queue grants nothing, so a
++  // queued oldest request waits there even with its bank free. Without a
++  // response credit nothing can be granted, and the count holds.
++  assign start_wait = queue_credit && !grant_allowed && queue_occupied;
++
 +  // oldest_blocked comes late from the grant loop, so every term without it
 +  // is formed first and it selects only at the last gate.
-+  assign stall_due     = grant_allowed && wait_count == WAIT_W'(STALL_COUNT);
-+  assign count_blocked = clear ? '0 : grant_allowed ? wait_count + 1'b1 : wait_count;
-+  assign count_free    = (clear || grant_allowed) ? '0 : wait_count;
-+  assign read_stall    = stall_due && oldest_blocked;
++  assign at_stall      = wait_count == WAIT_W'(STALL_COUNT);
++  assign count_next    = wait_count + 1'b1;
++  assign count_blocked = clear ? '0 : queue_credit ? count_next : wait_count;
++  assign count_free    = (clear || grant_allowed) ? '0 : start_wait ? count_next : wait_count;
++  assign read_stall    = at_stall && (oldest_blocked ? queue_credit : start_wait);
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
@@ -213,18 +240,19 @@ index 0000000..b0a3d34
 +
 +endmodule
 diff --git a/rtl/lane/vxb_request_queue.sv b/rtl/lane/vxb_request_queue.sv
-index 1bf9154..cf27727 100644
+index 1bf9154..f3914ee 100644
 --- a/rtl/lane/vxb_request_queue.sv
 +++ b/rtl/lane/vxb_request_queue.sv
-@@ -25,6 +25,7 @@ module vxb_request_queue
+@@ -25,6 +25,8 @@ module vxb_request_queue
    output logic [NUM_BANKS-1:0] grant_bank,
    output logic [ROW_W-1:0]     grant_row,
    output logic                 conflict,
++  output logic                 occupied,
 +  output logic                 oldest_blocked,
  
    // Entry read in the previous cycle
    output logic                 source_valid,
-@@ -191,6 +192,22 @@ module vxb_request_queue
+@@ -191,6 +193,23 @@ module vxb_request_queue
    assign granted  = |grant;
    assign conflict = grant_allowed && |(entry_valid & taken_hit);
  
@@ -242,6 +270,7 @@ index 1bf9154..cf27727 100644
 +    end
 +  end
 +
++  assign occupied       = |entry_valid;
 +  assign oldest_blocked = |(oldest_bank & bank_taken);
 +
    // --------------------------------------------------------------------------
