@@ -234,9 +234,13 @@ and arith_rd_rvalid stays high between them.
 3.4 Load-store access
 ---------------------
 
-An access is accepted into a two-entry queue per lane, and lsu_req_ready is
-registered as not full. The head of the queue takes its bank in a cycle in
-which no arithmetic access accepted at the previous edge uses that bank. When
+An access is accepted into a two-entry queue per lane. lsu_req_ready loaded
+at an edge is 1 when the queue holds fewer than two accesses after that
+edge, an access whose bank is accessed at that edge having left. The head of
+the queue takes its bank in the first cycle, after its acceptance and after
+the access before it, in which no arithmetic access accepted at the previous
+edge uses that bank and, in the ECO revision, which is not a forced cycle
+(section 9.2). When
 the bank is accessed at edge G, lsu_rsp_valid (and lsu_rsp_rdata for a read)
 rise at edge G+1, as for an arithmetic read. The latency from acceptance to
 the rise of lsu_rsp_valid is READ_LATENCY at least, and it has no upper bound
@@ -557,8 +561,11 @@ samples its synchronized copy at each issue acceptance edge, and each
 partition samples its own at each edge at which it takes a command. With
 two commands in flight, the events of the older command that fall after the
 newer one was taken are therefore counted by the newer command's sample.
-The top counts a completion (COUNTER0, and COUNTER3 with an error) at the
-edge at which its issue_done_valid rises.
+A level counts a source read one edge after the bank captures it, a
+conflict cycle or crossbar loss one edge after the edge that ends it, and a
+completion (COUNTER0, and COUNTER3 with an error) at the edge at which
+issue_done_valid rises. Each is counted with the sample of the last take
+before the edge at which it is counted.
 
 5.4 Snapshot
 ------------
@@ -610,8 +617,8 @@ While rst_core_n is low the following holds.
   again before reading it. All other register contents are kept.
 * The ring keeps running. Reads of the holding registers return the last
   snapshot. CONTROL keeps its value and reaches the core again through its
-  synchronizer after the reset. The synchronizer is cleared by the reset, so
-  a gather accepted at R4 may or may not be counted.
+  synchronizer after the reset. It carries CONTROL's value again from R4,
+  before the first gather can be accepted.
 * After the reset, the core keeps its snapshot acknowledge low for 31 core
   cycles, so it can rise at edge R34 (section 6.4) at the earliest. The
   core's snapshot register has no reset.
@@ -730,7 +737,7 @@ a read when the read returns the written data.
        first sampled high, and no load-store access to vd is outstanding at
        the acceptance edge. Inside the window the words of vd may hold either
        layout.
-   * - Operand or load-store access to vd, vs1 or vs2 while a gather runs
+   * - Operand or load-store access to vd, vs2 or a register of the index group while a gather runs
      - Not allowed. No arithmetic or load-store access to these registers is
        accepted after the issue acceptance edge and before the edge at which
        issue_done_valid is first sampled high, and no load-store access to
@@ -1015,11 +1022,15 @@ behaviour of sections 3 and 4.
   which ready is high, with the usual READ_LATENCY.
 
 The lane lowers its read readies at the edge at which the oldest request
-in its queue has been held off its bank for 15 cycles in which the queue
-could grant, and the next cycle is the forced cycle. The table below gives
-the edges for a gather accepted at edge N that makes one request in lane
-l, queued at edge Q = N + ISSUE_TO_INDEX + 4, while one arithmetic read of
-lane l takes that request's bank at every edge from N to Q + c - 1.
+in its queue has waited 15 cycles with a response credit left, and the
+next cycle is the forced cycle, in which that request is granted. A cycle
+of waiting is one in which the request is held off its bank, or a start
+cycle of the lane (section 5.3), in which the queue grants nothing outside
+a forced cycle. A forced cycle that is also a start cycle grants the
+request as any forced cycle does. The table below gives the edges for a
+gather accepted at edge N that makes one request in lane l, queued at edge
+Q = N + ISSUE_TO_INDEX + 4, while one arithmetic read of lane l takes that
+request's bank at every edge from N to Q + c - 1.
 
 =============  ===========================================================
 Hold c         Outcome
@@ -1030,15 +1041,14 @@ Hold c         Outcome
 =============  ===========================================================
 
 The wait of such a request adds to C of section 4.5 one for one, and the
-lane's conflict counter (section 5.3) counts min(c, 16) cycles for it.
-
-The lane's start of its next command wins over the forced cycle. For an
-independent gather accepted at edge N2 while the lane has finished its
-index reads of the older one, the lane's start cycle ends at edge
-N2 + ISSUE_TO_INDEX. When that cycle is the forced cycle, the request is not
-granted in it. The readies fall again 17 edges after they first fell, and a
-request held for 33 cycles or more waits 33 cycles. A request of either
-command can be the one held, because the lane grants its requests in order
+lane's conflict counter (section 5.3) counts min(c, 16) cycles for it. The
+table holds unchanged when the lane starts another command while the
+request waits, the forced cycle included. For an independent gather
+accepted at edge N2 while the lane has finished its index reads of the
+older one, the lane's start cycle ends at edge N2 + ISSUE_TO_INDEX. Such a
+start cycle before Q + 15 is a cycle of waiting but not a conflict cycle,
+and the conflict counter then counts one cycle less. A request of either
+command can be the oldest, because the lane grants its requests in order
 of arrival whatever their command.
 
 9.2 Forced cycle and ordering
@@ -1054,13 +1064,15 @@ can keep the request waiting until the next forced cycle.
 9.3 Gather wait figure
 ----------------------
 
-The wait figure gather_wait_max_cycles is the difference between C of the
-held gather of section 9.1 and C of the same gather without the hold, with
-holds of 14, 15, 16, 17, 40 and 200 cycles on the eight lanes. The
-specification's limit in the ECO revision is 16 cycles. Where the queue
-can grant in every cycle and the arithmetic write keeps off the bank in
-the forced cycles, a request with k older requests in its lane's queue is
-granted within 17(k + 3) cycles of being queued, at most 238 cycles with
+The wait of a held gather is the difference between its C and C of the
+same gather without the hold. The wait figure gather_wait_max_cycles is the
+longest such wait of a request that is its lane's oldest from the edge at
+which it is queued, over every step of the starvation test: holds of 14,
+15, 16, 17, 40 and 200 cycles on the eight lanes, and holds with the lane's
+start of a second gather on the forced cycle or inside the count. The
+specification's limit in the ECO revision is 16 cycles. Where a response
+credit is left in every cycle and the arithmetic write keeps off the bank
+in the forced cycles, a request with k older requests in its lane's queue
+is granted within 17(k + 1) cycles of being queued, at most 204 cycles with
 REQUEST_QUEUE_DEPTH = 12, whatever the arithmetic reads, the load-store
-port and the commands in flight ask for. Of these cycles, 34 allow for the
-lane's start of two commands while the request waits.
+port and the commands in flight ask for.

@@ -1658,10 +1658,10 @@ Because ready is registered and never depends on valid, the ECO must lower
 ready one cycle ahead, before the addresses of the forced cycle are known.
 Which read ports it lowers (the one that will use the bank, or all three of
 the lane) is settled with the ECO's own design. In a start cycle of the
-lane's index unit (section 6.5) the base holds every queue grant off, and
-the forced grant must yield to that hold-off as well, because the first read
-decoded from the command slot is not seen by the queue and may use the same
-bank.
+lane's index unit (section 6.5) the base holds every queue grant off,
+because the first read decoded from the command slot is not seen by the
+queue and may use the same bank. A forced cycle holds that read off every
+bank, so the forced grant does not yield to the hold-off.
 
 The second provision holds with less margin than before. In the final
 partition of commit 7721d65 no bank macro pin is among the 200 worst
@@ -2926,7 +2926,7 @@ input of its read ready registers.
 =================  ====  =====  =====================================================
 Register           Bits  Reset  Function
 =================  ====  =====  =====================================================
-wait_count         4     0      Cycles the oldest queue entry has been held off its bank
+wait_count         4     0      Cycles the oldest queue entry has waited
 force_grant        1     0      The forced cycle
 rd_ready (three)   1     0      Loaded with 0 at the stall edge, with 1 otherwise
 =================  ====  =====  =====================================================
@@ -2935,27 +2935,29 @@ The oldest entry is the valid entry that no other valid entry precedes in
 the age matrix. The matrix orders the entries of both commands in flight
 (section 6.5) by their arrival, so the oldest entry may belong to either
 generation, and the counter does not read gen. The queue may grant in a
-cycle under the rule of section 8: a response credit is left after the zero
-element sent in that cycle, and the cycle is not a start cycle of the lane's
-index unit. At each edge wait_count takes the value below, the first row
-that applies.
+cycle when a response credit is left after the zero element sent in that
+cycle, and the cycle is either not a start cycle of the lane's index unit
+(the rule of section 8) or a forced cycle. At each edge wait_count takes
+the value below, the first row that applies.
 
 ========================================================================  ==============
 Cycle before the edge                                                     wait_count
 ========================================================================  ==============
 force_grant is 1, or wait_count is 15                                     0
+No response credit is left                                                unchanged
 The queue may grant, and it is empty or its oldest entry's bank is free   0
 The queue may grant, and ranks 1 to 5 take its oldest entry's bank        wait_count + 1
-The queue may not grant                                                   unchanged
+A start cycle, with at least one valid entry                              wait_count + 1
+A start cycle, with the queue empty                                       unchanged
 ========================================================================  ==============
 
 An oldest entry whose bank is free is granted, so the count restarts when
 the oldest entry leaves, and it holds the cycles that the present oldest
-entry has been held off its bank since it became the oldest. Younger
-entries that are granted meanwhile do not restart it. The count holds while
-the queue may not grant, because a forced cycle could grant nothing then.
-A start cycle therefore adds one cycle to the count's 16, as a cycle
-without a response credit does.
+entry has waited since it became the oldest. Younger entries that are
+granted meanwhile do not restart it. A start cycle outside a forced cycle
+grants nothing, so the oldest entry waits in it whatever its bank, and the
+cycle is counted. The count holds while no response credit is left,
+because a forced cycle could grant nothing then.
 
 17.2 Read stall and forced cycle
 --------------------------------
@@ -2973,7 +2975,8 @@ stalled.
 
 The table below follows a request written into an empty queue at edge Q
 (edge 4 of section 6.1) while an arithmetic read takes its bank in every
-cycle and the queue may grant throughout.
+cycle and a response credit is left throughout. Start cycles of the lane
+during these cycles, the forced cycle included, move none of the edges.
 
 =====  ==========================================================================
 Edge   Event
@@ -3013,16 +3016,11 @@ every bank that the write leaves, so its oldest entry is granted unless the
 write takes that bank or the queue may not grant. At most one source read
 is granted, as in every cycle.
 
-A start cycle of the lane's index unit holds the queue off in a forced
-cycle as well (section 13), because the first read that it decodes from the
-command slot is not seen by the queue and may use the oldest entry's bank.
-Such a forced cycle grants no source read. Ranks 3 to 5 are still held off,
-so the start cycle's first read is made from the registered request in a
-later cycle, as any first read whose bank is taken (section 6.5). The count
-restarts after the forced cycle as after any other, the readies fall again
-17 cycles after the stall edge, and the entry is forced in the cycle after
-that. A request of section 17.2 that meets this case waits 33 cycles
-instead of 16.
+A forced cycle that is also a start cycle of the lane's index unit grants
+as any other forced cycle (section 13). The first read that the start cycle
+decodes from the command slot is held off with ranks 3 to 5, so it cannot
+meet the forced read on a bank, and it is made from the registered request
+in a later cycle, as any first read whose bank is taken (section 6.5).
 
 17.4 Ring counters
 ------------------
@@ -3032,8 +3030,11 @@ forced grant counts as one source read. The stall cycle counts as a
 conflict cycle when an entry's bank is taken, as any cycle does. In the
 forced cycle only the arithmetic write ranks above the queue, so the cycle
 counts as a conflict cycle only when the write takes a valid entry's bank.
-The request of section 17.2 gives its lane 16 conflict cycles and one
-source read. The top, its ring node and the register map are unchanged.
+A start cycle outside a forced cycle is a cycle of waiting (section 17.1)
+but not a conflict cycle, because the queue may not grant in it. The
+request of section 17.2 gives its lane 16 conflict cycles and one source
+read, less one conflict cycle for each start cycle of the lane among its
+first 15 cycles of waiting. The top, its ring node and the register map are unchanged.
 
 17.5 Bound
 ----------
@@ -3047,18 +3048,10 @@ it became the oldest (16 cycles of waiting and the forced cycle). An entry
 with k older entries at the edge at which it is written becomes the oldest
 within 17k cycles, since entries only leave. It is granted within 17(k + 1)
 cycles of that edge, whatever arithmetic read, load-store and gather
-traffic the lane sees, as long as the lane starts no command meanwhile.
-
-A start cycle in which the count runs holds it for one cycle, and a start
-cycle that falls on a forced cycle costs 17 cycles (section 17.3). The lane
-starts commands in the order of dispatch. A command is accepted only after
-the command two ahead of it has been handed over, and the one just ahead
-has then been taken, so the lane has started every command older than a
-request's own before that request reaches its queue. While a request waits,
-its lane therefore starts at most two commands, the request's own and the
-next one. A request with k older entries is granted within 17(k + 3) cycles
-of being written. With REQUEST_QUEUE_DEPTH = 12, k is at most 11, and every
-queued request is granted within 238 cycles.
+traffic the lane sees and whatever commands the lane starts meanwhile,
+because a start cycle is counted and a forced start cycle grants. With
+REQUEST_QUEUE_DEPTH = 12, k is at most 11, and every queued request is
+granted within 204 cycles.
 
 The read stall is rare by construction. After a stall cycle the count is 0
 through the forced cycle and needs 15 counted cycles to reach 15 again, so
