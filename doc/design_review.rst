@@ -554,11 +554,13 @@ partition testbench's steps with the testbench of commit cee51a5 (section
        queue. If the hold-off wins, a read port has dropped ready for
        nothing. Section 13 should name the start cycle and the ECO's design
        choose between them.
-     - Section 13 now states the base's side, in which the start-cycle
-       hold-off wins over the forced grant. The ECO's design keeps that
-       order: such a forced cycle grants no source read, and a request that
-       meets it waits 33 cycles instead of 16 (section 17.3). Its testbench
-       patch is in ``eco/`` (section 17.8).
+     - Section 13 states the base's side, in which the start-cycle hold-off
+       keeps the queue off. In the ECO revision the forced grant wins: the
+       forced cycle holds the index read off every bank, so the first read
+       from the command slot cannot take the forced read's bank, and a start
+       cycle with a request queued counts as a cycle of waiting. The request
+       waits 16 cycles (section 17.3). The starvation test starts a second
+       gather on the forced cycle and inside the count (section 17.8).
    * - R32
      - Generation sources that the unit table leaves out. Section 6.5 has
        every unit read a command's fields from the slot that gen names, but
