@@ -793,7 +793,13 @@ ECO_PAIR_RTL    = $(addprefix $(ECO_SRC)/,$(filter-out rtl/vxb_lane_pair.sv,$(PA
 ECO_TERMS      := lsu_take dest_take index_blocked index_take higher_bank queue_taken lsu_grant dest_grant index_grant
 ECO_KEPT_NETS  := $(foreach term,$(ECO_TERMS),u_lane*.u_grant.$(term)*)
 
-$(ECO_PAIR_SYNTH)/vxb_lane_pair.v: $(ECO_SRC)/applied tools/synth.tcl tools/eco_synth.tcl constraints/vxb_lane_pair.func.sdc
+# The stamp follows the patched RTL's content, so a patch that changes only
+# the testbench leaves the ECO's netlist and layout as they are.
+$(ECO_BUILD)/synth_inputs.sha: $(ECO_SRC)/applied FORCE
+	@scripts/input_hash.sh $@ $(ECO_PAIR_RTL) tools/synth.tcl tools/eco_synth.tcl constraints/vxb_lane_pair.func.sdc $(vxb_lane_pair_SDC_SOURCES) \
+	  $(CELL_LIBS) $(call macro_libs,vxb_lane_pair) -- "$(DONT_USE)" "$(ECO_KEPT_NETS)" "$(SYNTH_EFFORT)"
+
+$(ECO_PAIR_SYNTH)/vxb_lane_pair.v: $(ECO_BUILD)/synth_inputs.sha
 	rm -rf $(ECO_PAIR_SYNTH) && mkdir -p $(ECO_PAIR_SYNTH)
 	SYNTH_TOP=vxb_lane_pair SYNTH_OUT=$(ECO_PAIR_SYNTH) SYNTH_THREADS=$(THREADS) \
 	SYNTH_CELL_LIBS="$(CELL_LIBS)" SYNTH_MACRO_LIBS="$(call macro_libs,vxb_lane_pair)" \
@@ -833,7 +839,7 @@ eco-function: eco-src
 # applied to the same base. The equivalence checker takes only a netlist as
 # its candidate, so Yosys pairs the two RTL versions by name and proves them.
 ECO_PROOF        := $(ECO_BUILD)/proof
-ECO_PROOF_COMMIT := f25ad73157adb9c7a86666f3a75ef06e15b88835
+ECO_PROOF_COMMIT ?= d2f9c395b70b9cebcad30d35f7062de92a870840
 
 $(ECO_PROOF)/passed: $(ECO_SRC)/applied eco/equiv_patch.tcl
 	rm -rf $(ECO_PROOF) && mkdir -p $(ECO_PROOF)/reference

@@ -19,10 +19,10 @@ files that it changes are listed below.
 File                                Change
 ==================================  ========================================================
 ``rtl/lane/vxb_queue_wait.sv``      New: wait counter, read stall and forced cycle of a lane
-``rtl/lane/vxb_request_queue.sv``   New output oldest_blocked, from the oldest entry's bank
+``rtl/lane/vxb_request_queue.sv``   New outputs oldest_blocked, from the oldest entry's bank, and occupied
 ``rtl/lane/vxb_bank_grant.sv``      Input force_grant, which holds off ranks 3 to 5
 ``rtl/lane/vxb_operand_ports.sv``   Input read_stall into the three read ready registers
-``rtl/lane/vxb_lane.sv``            Instance of ``vxb_queue_wait`` and its connections
+``rtl/lane/vxb_lane.sv``            Instance of ``vxb_queue_wait``, its connections, queue grant in a forced cycle
 ``tb/vxb_env_pkg.sv``               Read ready rules, stall record, earliest issue edge
 ``tb/vxb_tests_pkg.sv``             Test starvation
 ==================================  ========================================================
@@ -74,10 +74,11 @@ When the frozen RTL or testbench changes, the patch is made again on it.
 
 The change touches the queue's oldest-entry term and the queue's hold-off
 in the bank grant, which the base's overlapped gathers also change. The
-wait counter takes the lane's grant_allowed, which is low in every start
-cycle of the index unit, so the start cycle's hold-off also wins over a
-forced cycle. The testbench's check of a running command reads the
-scoreboard's commands in flight, of which there can be two.
+lane's grant_allowed is high in a forced cycle even when it is a start
+cycle of the index unit, and the wait counter also counts a start cycle in
+which a request is queued and a response credit is left. The testbench's
+check of a running command reads the scoreboard's commands in flight, of
+which there can be two.
 
 4 Physical ECO
 ==============
