@@ -791,7 +791,7 @@ eco-src: $(ECO_SRC)/applied
 ECO_PAIR_SYNTH := $(BUILD)/vxb_lane_pair_eco/synth
 ECO_PAIR_RTL    = $(addprefix $(ECO_SRC)/,$(filter-out rtl/vxb_lane_pair.sv,$(PAIR_RTL)) rtl/lane/vxb_queue_wait.sv rtl/vxb_lane_pair.sv)
 ECO_TERMS      := lsu_take dest_take index_blocked index_take higher_bank queue_taken lsu_grant dest_grant index_grant
-ECO_KEPT_NETS  := $(foreach term,$(ECO_TERMS),u_lane*.u_grant.$(term)*)
+ECO_KEPT_NETS  := $(foreach term,$(ECO_TERMS),u_lane*.u_grant.$(term)*) u_lane*.grant_allowed
 
 # The stamp follows the patched RTL's content, so a patch that changes only
 # the testbench leaves the ECO's netlist and layout as they are.
@@ -884,7 +884,7 @@ ECO_PAIR_FINAL  := $(ECO_PAIR)/final
 ECO_PAIR_EDITS  := $(ECO_PAIR)/target/edits.txt
 ECO_PAIR_VIEWS  := $(ECO_PAIR)/abstract
 ECO_FORCE       := 'u_lane\d+\.u_wait\.force_grant'
-ECO_POINTS      := $(foreach term,$(ECO_TERMS),'u_lane\d+\.u_grant\.$(term)(\[\d+\])?')
+ECO_POINTS      := $(foreach term,$(ECO_TERMS),'u_lane\d+\.u_grant\.$(term)(\[\d+\])?') 'u_lane\d+\.grant_allowed'
 ECO_CELL_LIMIT  := 400
 ECO_RECTIFY      = python3 scripts/eco_rectify.py $(PAIR_FINAL)/vxb_lane_pair.v $(ECO_PAIR_SYNTH)/vxb_lane_pair.v $@ \
                    --liberty $(CELL_LIBS) $(call macro_libs,vxb_lane_pair) --force $(ECO_FORCE) --points $(ECO_POINTS) \

@@ -6,6 +6,7 @@
 
 import argparse
 import gzip
+import itertools
 import random
 import re
 from collections import defaultdict
@@ -741,6 +742,28 @@ def main():
     pushed_terms = {}
 
     def push(net, target, value, force):
+        """Moves the force in front of the gate that drives net and returns
+        whether it did: an AND or OR gate as push_plain does, any other
+        gate on one input that the force holds at 0 or 1."""
+        if push_plain(net, target, value, force):
+            return True
+        driver, _ = base.drivers[net]
+        if base.sequential(driver):
+            return False
+        master, pins = base.insts[driver]
+        outputs = [p for p in pins if base.direction(master, p) == "output"]
+        inputs = {p: n for p, n in pins.items() if base.direction(master, p) != "output"}
+        if len(outputs) != 1 or not inputs or any(n not in base.drivers and n not in base.inputs for n in inputs.values()):
+            return False
+        values = {p: current.value(n) for p, n in inputs.items()}
+        for pin in sorted(inputs, key=lambda p: (inputs[p] in frozen, depth(inputs[p]))):
+            for constant, kind in ((0, "and"), (MASK, "or")):
+                if functions[master][outputs[0]]({**values, pin: constant}, MASK) == target:
+                    edit.move(driver, pin, forced_term(inputs[pin], kind, force))
+                    return True
+        return False
+
+    def push_plain(net, target, value, force):
         """Moves the force in front of the AND or OR gate that drives net,
         onto its earliest input where the forced value allows, and returns
         whether it did."""
@@ -773,7 +796,7 @@ def main():
             plan[order[0]] = forced_term(inputs[order[0]], "and", force)
         elif target == MASK and kind == "or":
             plan[order[0]] = forced_term(inputs[order[0]], "or", force)
-        elif target not in (0, MASK) and len(inputs) == 2:
+        elif target not in (0, MASK) and len(inputs) == 2 and (target in index or target ^ MASK in index):
             if kind == "and":
                 within = [p for p in order if values[p] & ~target & MASK == 0]
             else:
@@ -793,6 +816,26 @@ def main():
             plan[chosen] = pushed_terms[key]
             for p in inputs:
                 if p != chosen:
+                    plan[p] = forced_term(inputs[p], "or" if kind == "and" else "and", force)
+        elif target not in (0, MASK):
+            # The forced value is the AND (or OR) of some of the gate's own
+            # inputs, and no base net carries it. The others take the force
+            # as an OR (or AND) term, the fewest that serve.
+            subset = None
+            for size in range(len(order) - 1, 0, -1):
+                for candidate in itertools.combinations(order, size):
+                    combined = MASK if kind == "and" else 0
+                    for p in candidate:
+                        combined = combined & values[p] if kind == "and" else combined | values[p]
+                    if combined == target:
+                        subset = candidate
+                        break
+                if subset:
+                    break
+            if subset is None:
+                return False
+            for p in inputs:
+                if p not in subset:
                     plan[p] = forced_term(inputs[p], "or" if kind == "and" else "and", force)
         else:
             return False
