@@ -831,3 +831,96 @@ partition testbench's steps with the testbench of commit cee51a5 (section
        of reset, whatever issue_valid does. These runs failed on the RTL before
        the change, as they must (section 15.2). That issue_ready comes straight
        from a register is not checked by a run.
+
+7 Review of the ECO's forced grant in a start cycle
+===================================================
+
+The ECO's rule for a start cycle changes the architecture of the ECO
+revision, so it was reviewed against the requirements, the *Spadebill-VXB
+Specification* (sections 6.5, 8, 9, 13 and 17) and the *Spadebill-VXB
+Interface* (sections 3.4, 4.4, 4.5, 5.3, 7 and 9) of commit 8c170f2. The
+review read neither the RTL nor the patch nor the testbench, and it ran
+nothing. It recomputed the bound of 17(k + 1) cycles and found it to hold
+where a response credit is left in every cycle. Q is the edge at which the
+first gather's request is queued in lane 0, N2 the acceptance edge of the
+second gather, whose start cycle in lane 0 runs from N2+2 to N2+3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 25 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R49
+     - Stall in a start cycle. With N2 = N+19 the start cycle runs from Q+14
+       to Q+15 with wait_count at 14. Section 17.6 gave the stall as
+       grant_allowed and wait_count at 14, which is low in a start cycle, so
+       the readies would stay high and the forced cycle would meet a read.
+     - High
+     - Section 17.6 was stale. The stall takes, without oldest_blocked, a
+       start cycle with wait_count at 14, a credit and a queued entry, as
+       section 17.1's count requires.
+     - The starvation test's steps at 10 and 21 edges do not reach this
+       cycle. Steps at N2 = N+19 and N+20 are not run.
+   * - R50
+     - Section 17.8 still asked for the old waits (33 and 17 cycles) and
+       section 17.9 gave figures of the patch before the change.
+     - High
+     - Sections 17.8 and 17.9 are written again from the runs of the
+       changed patch.
+     - Starvation test of the changed patch (section 17.8)
+   * - R51
+     - Short holds. With c = 14 and the start cycle from Q+14 to Q+15, the
+       request is not granted in it and the readies fall at Q+15. With
+       c = 16 and the start cycle in the stall cycle, the lane counts 15
+       conflict cycles. Interface 9.1 said the table holds whatever the
+       lane starts, and counted a start cycle before Q+15 only.
+     - Medium
+     - Interface 9.1 limits the table to holds of 16 or more and subtracts a
+       conflict cycle for each start cycle that ends at an edge from Q+1 to
+       Q+16, as section 17.4 does.
+     - Not run
+   * - R52
+     - Credit lost after the stall edge. With one response credit left at
+       wait_count 14, a younger entry granted in the stall cycle, or a zero
+       element in the forced cycle, takes it. The forced cycle grants
+       nothing, the count restarts, and the request waits 17 more cycles
+       once credits return.
+     - Medium
+     - Not changed, because keeping a credit back for the forced cycle
+       adds logic to the partition's 400 cells. Section 17.5 lists it with
+       the bound's exceptions, and interface 9.1 grants in the forced cycle
+       only if a credit is left.
+     - Not run
+   * - R53
+     - Interface 5.3 counts no conflict cycle in a start cycle and counts
+       the load-store head as higher-ranked traffic, while section 17.4
+       counts a forced cycle as a conflict cycle only when the arithmetic
+       write takes an entry's bank.
+     - Medium
+     - Interface 9.2 states section 17.4's rule for forced cycles.
+     - Starvation test, conflict counters of every step
+   * - R54
+     - The 400-cell limit was shown only for the edit of the patch before
+       the change.
+     - Medium
+     - The edit of the changed patch is counted on the routed base
+       (section 17.7).
+     - ``make eco-cell-check``
+   * - R55
+     - Readings left open: the credit "after the zero element" in the count
+       table, "waited 15 cycles" since queued or since oldest, the bound's
+       premise that "the queue may grant in every cycle", which a start cycle
+       breaks, the reference run of the two-gather wait, the tail and chunk
+       reads in a forced cycle, and interface 9.2's claim that section 7
+       holds unchanged.
+     - Low
+     - Each is now stated: the credit after the zero element, since the
+       request became the oldest, a credit in every cycle, the first
+       gather run alone, index and tail reads held while chunk reads are
+       source reads, and the forced source read ahead of load-store and
+       destination traffic.
+     - Not applicable

@@ -1022,12 +1022,13 @@ behaviour of sections 3 and 4.
   which ready is high, with the usual READ_LATENCY.
 
 The lane lowers its read readies at the edge at which the oldest request
-in its queue has waited 15 cycles with a response credit left, and the
-next cycle is the forced cycle, in which that request is granted. A cycle
-of waiting is one in which the request is held off its bank, or a start
-cycle of the lane (section 5.3), in which the queue grants nothing outside
-a forced cycle. A forced cycle that is also a start cycle grants the
-request as any forced cycle does. The table below gives the edges for a
+in its queue has waited 15 cycles since it became the oldest, and the next
+cycle is the forced cycle, in which that request is granted if a response
+credit is left. A cycle of waiting is one with a response credit left
+after the zero element sent in it, in which the request is held off its
+bank or which is a start cycle of the lane (section 5.3), in which the
+queue grants nothing outside a forced cycle. A forced cycle that is also a
+start cycle grants the request as any forced cycle does. The table below gives the edges for a
 gather accepted at edge N that makes one request in lane l, queued at edge
 Q = N + ISSUE_TO_INDEX + 4, while one arithmetic read of lane l takes that
 request's bank at every edge from N to Q + c - 1.
@@ -1041,13 +1042,16 @@ Hold c         Outcome
 =============  ===========================================================
 
 The wait of such a request adds to C of section 4.5 one for one, and the
-lane's conflict counter (section 5.3) counts min(c, 16) cycles for it. The
-table holds unchanged when the lane starts another command while the
-request waits, the forced cycle included. For an independent gather
-accepted at edge N2 while the lane has finished its index reads of the
-older one, the lane's start cycle ends at edge N2 + ISSUE_TO_INDEX. Such a
-start cycle before Q + 15 is a cycle of waiting but not a conflict cycle,
-and the conflict counter then counts one cycle less. A request of either
+lane's conflict counter (section 5.3) counts min(c, 16) cycles for it.
+
+For an independent gather accepted at edge N2 while the lane has finished
+its index reads of the older one, the lane's start cycle ends at edge
+N2 + ISSUE_TO_INDEX. With a hold of 16 cycles or more, the table holds
+whenever the lane starts such a command, the forced cycle included, and
+the conflict counter counts one cycle less for each start cycle that ends
+at an edge from Q+1 to Q+16. With a shorter hold, a start cycle in the
+first cycle in which the bank is free adds one cycle of waiting, so a hold
+of 14 cycles can then lower the readies at Q+15. A request of either
 command can be the oldest, because the lane grants its requests in order
 of arrival whatever their command.
 
@@ -1055,17 +1059,24 @@ of arrival whatever their command.
 -----------------------------
 
 In the forced cycle the lane's load-store head, destination word write and
-index read wait one cycle. The load-store latency has no upper bound in any
-revision (section 3.4), and every rule of section 7 holds unchanged, because
-each of them is stated in acceptance and response edges. An arithmetic
-write accepted at the edge before the forced cycle is written as usual and
-can keep the request waiting until the next forced cycle.
+index or tail read wait one cycle, and the queue's source read takes its
+bank ahead of them. A reshuffle's chunk reads are source reads of the
+queue. The load-store latency has no upper bound in any revision (section
+3.4), and the outcomes of section 7 hold, because each of them is stated in
+acceptance and response edges. An arithmetic write accepted at the edge
+before the forced cycle is written as usual and can keep the request
+waiting until the next forced cycle.
+
+The queue may grant in a forced cycle even when it is a start cycle, and
+only the arithmetic write is higher-ranked traffic in it. A forced cycle
+is therefore a conflict cycle (section 5.3) only when the arithmetic write
+takes a valid entry's bank.
 
 9.3 Gather wait figure
 ----------------------
 
 The wait of a held gather is the difference between its C and C of the
-same gather without the hold. The wait figure gather_wait_max_cycles is the
+same gather run alone, without the hold and without a second gather. The wait figure gather_wait_max_cycles is the
 longest such wait of a request that is its lane's oldest from the edge at
 which it is queued, over every step of the starvation test: holds of 14,
 15, 16, 17, 40 and 200 cycles on the eight lanes, and holds with the lane's

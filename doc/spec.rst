@@ -2944,7 +2944,7 @@ the value below, the first row that applies.
 Cycle before the edge                                                     wait_count
 ========================================================================  ==============
 force_grant is 1, or wait_count is 15                                     0
-No response credit is left                                                unchanged
+No response credit is left after the zero element sent in the cycle     unchanged
 The queue may grant, and it is empty or its oldest entry's bank is free   0
 The queue may grant, and ranks 1 to 5 take its oldest entry's bank        wait_count + 1
 A start cycle, with at least one valid entry                              wait_count + 1
@@ -3033,16 +3033,17 @@ counts as a conflict cycle only when the write takes a valid entry's bank.
 A start cycle outside a forced cycle is a cycle of waiting (section 17.1)
 but not a conflict cycle, because the queue may not grant in it. The
 request of section 17.2 gives its lane 16 conflict cycles and one source
-read, less one conflict cycle for each start cycle of the lane among its
-first 15 cycles of waiting. The top, its ring node and the register map are unchanged.
+read, less one conflict cycle for each start cycle of the lane that ends
+at an edge from Q+1 to Q+16. The top, its ring node and the register map are unchanged.
 
 17.5 Bound
 ----------
 
 An entry that becomes the oldest finds wait_count at 0, or a stall or forced
 cycle already under way, because the count restarts when the previous
-oldest entry leaves. Where the queue may grant in every cycle and the
-arithmetic write does not take the oldest entry's bank in a forced cycle,
+oldest entry leaves. Where a response credit is left after the zero
+element in every cycle and the arithmetic write does not take the oldest
+entry's bank in a forced cycle,
 the oldest entry is therefore granted at the latest in the 17th cycle after
 it became the oldest (16 cycles of waiting and the forced cycle). An entry
 with k older entries at the edge at which it is written becomes the oldest
@@ -3068,6 +3069,11 @@ The bound leaves out two cases, which the ECO does not change.
   Credits return as the destination lanes write their words, and a
   destination word write ranks below the arithmetic reads, so operand
   traffic on a destination lane's banks can still hold up a gather there.
+  The last credit can also go after the stall edge, to a younger entry
+  granted in the stall cycle or to a zero element, which takes it ahead of
+  the queue. The forced cycle then grants nothing, the count restarts
+  after it as after any forced cycle, and the read stall was spent for
+  nothing. No credit is kept back for the forced cycle.
 
 17.6 Logic and cells
 --------------------
@@ -3085,10 +3091,14 @@ as possible.
   bank_taken, two gates after bank_taken. The queue's taken_hit is not used
   for it, because taken_hit already follows bank_taken and the OR over the
   entries would then follow taken_hit.
-* The wait counter forms its stall condition (grant_allowed and wait_count
-  at 14) and its next count for either value of oldest_blocked ahead of
-  oldest_blocked. oldest_blocked then enters at the last gate before each
-  register, an AND for the read stall and a select for wait_count.
+* The wait counter forms its stall condition and its next count for either
+  value of oldest_blocked ahead of oldest_blocked. With oldest_blocked the
+  stall needs wait_count at 14 and a response credit, without it a start
+  cycle with wait_count at 14, a credit and a queued entry. oldest_blocked
+  then enters at the last gate before each register, a select for the
+  read stall and for wait_count.
+* grant_allowed takes force_grant, a register, as an OR term beside the
+  start cycle, ahead of the response credit.
 * The bank grant combines force_grant, which is a register, with the
   load-store, destination and held index requests first. arith_bank enters
   index_blocked and queue_taken at their last OR.
