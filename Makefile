@@ -1135,7 +1135,15 @@ runs/vxb_lane_pair_routed.png: $(PAIR_FINAL)/vxb_lane_pair.odb scripts/layout_pi
 	openroad -no_splash -exit scripts/layout_picture.tcl > $(PAIR_FINAL)/picture.log 2>&1
 	convert $(PAIR_FINAL)/routed.png -colors 16 PNG8:$@
 
-picture: runs/vxb_lane_pair_placed.png runs/vxb_lane_pair_routed.png
+# The routed top, with the partitions drawn from their abstract LEF.
+runs/vxb_top_routed.png: $(TOP_FINAL)/vxb_top.def $(PAIR_VIEW_DIR)/vxb_lane_pair.lef scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_FINAL)/vxb_top.def \
+	PICTURE_PNG=$(TOP_FINAL)/routed.png \
+	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,vxb_top) $(PAIR_VIEW_DIR)/vxb_lane_pair.lef" \
+	openroad -no_splash -exit scripts/layout_picture.tcl > $(TOP_FINAL)/picture.log 2>&1
+	convert $(TOP_FINAL)/routed.png -colors 16 PNG8:$@
+
+picture: runs/vxb_lane_pair_placed.png runs/vxb_lane_pair_routed.png runs/vxb_top_routed.png
 
 # ----------------------------------------------------------------------------
 # Models and cleaning
