@@ -15,7 +15,7 @@ SYNTH_EFFORT ?= medium
 
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: all synth floorplan place model handoff handoff-folder views-vxb_top signoff check-targets start-utilization pin-order ci ci-function ci-flow ci-equiv ci-floorplan ci-early picture clean FORCE \
+.PHONY: all synth floorplan place model handoff handoff-folder views-vxb_top signoff check-targets start-utilization pin-order ci ci-function ci-function-vxb_lane_pair ci-function-vxb_top ci-eco-vxb_lane_pair ci-eco-vxb_top ci-flow ci-equiv ci-floorplan ci-early picture clean FORCE \
         equiv-vxb_lane_pair gds-vxb_lane_pair views-vxb_lane_pair handoff-vxb_lane_pair scan-flush-vxb_lane_pair \
         synth-vxb_lane_pair synth-vxb_top floorplan-vxb_lane_pair floorplan-vxb_top \
         pdn-vxb_lane_pair pdn-vxb_top place-vxb_lane_pair place-vxb_top \
@@ -699,6 +699,11 @@ equiv-vxb_lane_pair: $(PAIR_EQUIV).passed
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
+# The sign-off runs take every core of the machine. Give CI_JOBS a smaller
+# count when the machine is shared with other runs.
+CI_JOBS    ?= $(shell nproc)
+CI_SIGNOFF := signoff run -j $(CI_JOBS)
+
 # The partition through global placement. Its stages stop on an unconstrained
 # endpoint, a constraint that matches nothing, an illegal macro or an
 # unconnected supply pin. Its last netlist is then proved equal to the RTL.
@@ -709,8 +714,8 @@ ci-equiv: equiv-vxb_lane_pair
 # The sign-off command's early checks, on the partition's placed DEF and on
 # the top's synthesized netlist.
 ci-early: $(PAIR_PLACED) $(BUILD)/vxb_top/synth/vxb_top.v
-	signoff run signoff/vxb_lane_pair.toml --early $(BUILD)/vxb_lane_pair/place/vxb_lane_pair.def
-	signoff run signoff/vxb_top.toml --early $(BUILD)/vxb_top/synth/vxb_top.v
+	$(CI_SIGNOFF) signoff/vxb_lane_pair.toml --early $(BUILD)/vxb_lane_pair/place/vxb_lane_pair.def
+	$(CI_SIGNOFF) signoff/vxb_top.toml --early $(BUILD)/vxb_top/synth/vxb_top.v
 
 # The placed partition held to the floorplan and scan targets, with the
 # check's own test on broken copies of the same DEF.
@@ -723,15 +728,29 @@ ci-floorplan: $(PAIR_PLACED)
 	scripts/check_floorplan_selftest.sh $(BUILD)/vxb_lane_pair/place/vxb_lane_pair.def \
 	  $(BUILD)/vxb_lane_pair/floorplan_check -- $(FLOORPLAN_CHECK_ARGS)
 
-# The bench on the RTL and its mutants, with the lock and the design files,
-# by the sign-off command; each level writes to a folder of its own.
-ci-function:
-	signoff run signoff/vxb_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_vxb_top
-	signoff run signoff/vxb_lane_pair.toml --only lock,design,bench --out $(BUILD)/signoff/ci_vxb_lane_pair
+# Lock, design files, bench on the RTL, coverage and mutants of each level,
+# by the sign-off command, each into a folder of its own.
+ci-function-vxb_lane_pair:
+	$(CI_SIGNOFF) signoff/vxb_lane_pair.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_vxb_lane_pair
+
+ci-function-vxb_top:
+	$(CI_SIGNOFF) signoff/vxb_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_vxb_top
+
+ci-function: ci-function-vxb_lane_pair ci-function-vxb_top
+
+# The ECO revision's lock, design files and bench, on the patched copy.
+# Its mutants stay in eco-function, outside CI, to keep CI near its time.
+ci-eco-vxb_lane_pair: eco-src
+	$(CI_SIGNOFF) signoff/vxb_lane_pair_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci_vxb_lane_pair_eco
+
+ci-eco-vxb_top: eco-src
+	$(CI_SIGNOFF) signoff/vxb_top_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci_vxb_top_eco
 
 # Every step runs even when an earlier one fails, and the last line counts
-# them.
-CI_STEPS := ci-function reset-skew pair-bench fast-bench grade-files-check ci-flow ci-equiv ci-floorplan ci-early
+# them. A level's steps are separate, so that a failure at one still lets
+# the other run.
+CI_STEPS := ci-function-vxb_lane_pair ci-function-vxb_top eco-src ci-eco-vxb_lane_pair ci-eco-vxb_top \
+            reset-skew pair-bench fast-bench grade-files-check ci-flow ci-equiv ci-floorplan ci-early
 
 ci:
 	@passed=0; failed=0; \
@@ -832,8 +851,8 @@ eco-starvation-base: $(ECO_STARVE_BASE)/failed
 
 # The bench and the mutants of the ECO revision, by the sign-off command.
 eco-function: eco-src
-	signoff run signoff/vxb_lane_pair_eco.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_vxb_lane_pair_eco
-	signoff run signoff/vxb_top_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci_vxb_top_eco
+	signoff run signoff/vxb_lane_pair_eco.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function_vxb_lane_pair_eco
+	signoff run signoff/vxb_top_eco.toml --only lock,design,bench --out $(BUILD)/signoff/function_vxb_top_eco
 
 # The patch's RTL proved against the RTL of the patch of ECO_PROOF_COMMIT,
 # applied to the same base. The equivalence checker takes only a netlist as
