@@ -362,10 +362,10 @@ index d24124d..e30fac5 100644
                 completions, reshuffles_issued, abandoned, arith_reads_done, arith_writes_done, lsu_done, ring_packets);
        if (errors == 0) $display("BENCH PASS");
 diff --git a/tb/vxb_tests_pkg.sv b/tb/vxb_tests_pkg.sv
-index 91a5ce7..d676ded 100644
+index 91a5ce7..04ae7ad 100644
 --- a/tb/vxb_tests_pkg.sv
 +++ b/tb/vxb_tests_pkg.sv
-@@ -1764,6 +1764,176 @@ package vxb_tests_pkg;
+@@ -1764,6 +1764,215 @@ package vxb_tests_pkg;
        join
      endtask
  
@@ -374,6 +374,9 @@ index 91a5ce7..d676ded 100644
 +    // ------------------------------------------------------------------------
 +
 +    localparam int WAIT_LIMIT = 16;
++
++    // Waits of requests that are their lane's oldest from the edge at which they are queued
++    int oldest_waits [$];
 +
 +    // Read stalls of a lane at the given edges and no others since the marks were cleared
 +    function void check_read_stalls(int lane, int expected [$]);
@@ -387,6 +390,26 @@ index 91a5ce7..d676ded 100644
 +      foreach (expected[k])
 +        if (read_stalls[lane][k] != expected[k])
 +          fail($sformatf("lane %0d: read stall at edge %0d, expected %0d", lane, read_stalls[lane][k], expected[k]));
++    endfunction
++
++    // The bound is checked at each step, so that a run stopped by its errors still reports it
++    function void record_wait(string step, int wait_cycles);
++      $display("starvation: %s: wait of %0d cycles", step, wait_cycles);
++      oldest_waits.push_back(wait_cycles);
++      if (wait_cycles > WAIT_LIMIT)
++        fail($sformatf("%s: gather wait of %0d cycles above the bound of %0d", step, wait_cycles, WAIT_LIMIT));
++      else if (wait_cycles != WAIT_LIMIT)
++        fail($sformatf("%s: gather wait of %0d cycles, expected %0d", step, wait_cycles, WAIT_LIMIT));
++    endfunction
++
++    // Edge at which a lane starts a gather accepted at edge accepted, when it has no other to read
++    function int start_edge(int accepted);
++      return accepted + ISSUE_TO_INDEX - 1;
++    endfunction
++
++    // Cycles from edge first to edge last - 1 that a start cycle at edge start falls in
++    function int start_inside(int start, int first, int last);
++      return (start >= first && start < last) ? 1 : 0;
 +    endfunction
 +
 +    // One gather free and then with source banks held, returning the difference of the two C
@@ -413,9 +436,8 @@ index 91a5ce7..d676ded 100644
 +
 +    // The gather of held_gather on v16 with lane 0's source bank held, and an independent gather on
 +    // the index register v13 accepted a given number of edges after it. Returns the first gather's
-+    // wait against its C alone and the edge at which its request in lane 0 is queued.
-+    task overlapped_hold(int offset, output int wait_cycles, output int queued);
-+      int free_cycles;
++    // wait against its C alone, the edge at which its request in lane 0 is queued and its C alone.
++    task overlapped_hold(int offset, output int wait_cycles, output int queued, output int free_cycles);
 +      int first_accepted;
 +      run_gather(17, 16, 6, 3, 8, 1'b1, 1'b0);
 +      free_cycles = last_done_edge - last_accept_edge;
@@ -442,37 +464,57 @@ index 91a5ce7..d676ded 100644
 +        fail($sformatf("second gather accepted %0d edges after the first, expected %0d",
 +                       finished[finished.size() - 1].accepted - first_accepted, offset));
 +      wait_cycles = finished[finished.size() - 2].rose - first_accepted - free_cycles;
-+      $display("starvation: second gather accepted %0d edges after the first, whose request waited %0d cycles",
-+               offset, wait_cycles);
 +    endtask
 +
-+    task check_overlapped_hold(int wait_cycles, int expected_wait, int stalls [$], int lane0_conflicts);
++    // Lane 0's first request, queued at Q, is forced at Q + 16 whether or not lane 0 starts the second
++    // gather then. Lane 1 reads the second gather's index at its first index edge, or at the edge after
++    // it has written its element of word 0 of the first gather if that is later, and the request
++    // reaches lane 0's queue four edges after the read. It is the oldest from the later of that edge
++    // and Q + 17, when the count restarts after the forced cycle.
++    task check_overlapped_hold(int offset, int wait_cycles, int queued, int free_cycles);
 +      int conflicts [NUM_LANES];
-+      if (wait_cycles != expected_wait)
-+        fail($sformatf("wait of %0d cycles with two gathers in flight, expected %0d", wait_cycles, expected_wait));
++      int first_accepted = queued - ISSUE_TO_INDEX - 4;
++      int start          = start_edge(first_accepted + offset);
++      int index_read     = first_accepted + offset + ISSUE_TO_INDEX;
++      int written        = first_accepted + free_cycles - WRITE_TO_DONE;
++      int second_queued;
++      int second_oldest;
++      if (index_read < written + 1) index_read = written + 1;
++      second_queued = index_read + 4;
++      second_oldest = second_queued;
++      if (second_oldest < queued + WAIT_LIMIT + 1) second_oldest = queued + WAIT_LIMIT + 1;
++      $display("starvation: second gather accepted %0d edges after the first, started at Q+%0d, request queued at Q+%0d",
++               offset, start - queued, second_queued - queued);
++      record_wait($sformatf("two in flight, second accepted %0d edges after", offset), wait_cycles);
++
 +      for (int lane = 0; lane < NUM_LANES; lane++) begin
 +        int expected [$];
 +        conflicts[lane] = 0;
-+        if (lane == 0) expected = stalls;
++        if (lane == 0) expected = '{queued + WAIT_LIMIT - 1, second_oldest + WAIT_LIMIT - 1};
 +        check_read_stalls(lane, expected);
 +      end
-+      conflicts[0] = lane0_conflicts;
++      conflicts[0] = 2 * WAIT_LIMIT - start_inside(start, queued, queued + WAIT_LIMIT) -
++                     start_inside(start, second_oldest, second_oldest + WAIT_LIMIT);
 +      check_event_changes(conflicts, 0, 0);
 +    endtask
 +
-+    // Each lane owns the element of its own lane in word 0 of v6, whose bank one arithmetic read a
-+    // cycle then holds for a given number of cycles after the request is queued. A request held 16
-+    // cycles or more is forced after exactly 16, and the readies fall at the edge before, counted
-+    // from the queue write.
++    // A lane's oldest request held off its bank is forced after exactly 16 cycles of waiting, and the
++    // lane's readies fall at the edge before, counted from the queue write. A start cycle of the lane
++    // counts as a cycle of waiting, and the forced cycle grants the request even when it is also a
++    // start cycle.
 +    task test_starvation();
 +      int holds [NUM_LANES] = '{200, 14, 15, 16, 17, 40, 200, 15};
 +      int conflicts [NUM_LANES];
 +      int wait_cycles;
 +      int queued;
++      int free_cycles;
++      int longest;
 +      preload_all();
-+      write_random(6);
 +      for (int node = 0; node < NODE_COUNT; node++) set_count_enable(node, 1'b1);
 +
++      // One gather, each lane owning its own element in word 0 of v6 and held for its own count of
++      // cycles after the request is queued
++      write_random(6);
 +      fill_scratch_random();
 +      for (int lane = 0; lane < NUM_LANES; lane++) scratch_element(lane, 64, 64'(lane));
 +      write_scratch(16, 64);
@@ -485,11 +527,7 @@ index 91a5ce7..d676ded 100644
 +        check_read_stalls(lane, expected);
 +      end
 +      check_event_changes(conflicts, 0, 0);
-+      $display("FIGURE gather_wait_max_cycles %0d", wait_cycles);
-+      if (wait_cycles > WAIT_LIMIT)
-+        fail($sformatf("gather wait of %0d cycles above the bound of %0d", wait_cycles, WAIT_LIMIT));
-+      else if (wait_cycles != WAIT_LIMIT)
-+        fail($sformatf("gather wait of %0d cycles with sources held 200 cycles, expected %0d", wait_cycles, WAIT_LIMIT));
++      record_wait("one gather, sources held up to 200 cycles", wait_cycles);
 +
 +      // Three requests on lane 0's held bank from lanes 1 to 3, each forced 17 cycles after the one
 +      // before. Lane 0's own index is past VLMAX, and lanes 4 to 7 own their own elements.
@@ -509,17 +547,17 @@ index 91a5ce7..d676ded 100644
 +      end
 +      conflicts[0] = 3 * WAIT_LIMIT;
 +      check_event_changes(conflicts, 3, 0);
-+      // The third request is queued two edges after the first and granted two forced cycles later
-+      $display("starvation: the third request queued on one held bank waited %0d cycles", wait_cycles);
++
++      // The third request waits behind two older ones, so its wait measures the spacing of the forced
++      // cycles and stays out of the wait figure. It is queued two edges after the first.
++      $display("starvation: third of three requests on one held bank: wait of %0d cycles", wait_cycles);
 +      if (wait_cycles != WAIT_LIMIT + 2 * STALL_SPACING - 2)
 +        fail($sformatf("wait of %0d cycles for the third request on a held bank, expected %0d", wait_cycles,
 +                       WAIT_LIMIT + 2 * STALL_SPACING - 2));
 +
-+      // Two gathers in flight on lane 0's held bank. With the second accepted 21 edges after the first,
-+      // lane 0 starts it in the forced cycle of the first one's request. The start cycle holds the
-+      // queue off, and that request waits for the next forced cycle. The second gather's request from
-+      // lane 1 then becomes the oldest and is forced 17 cycles later. Accepted 10 edges after the
-+      // first, the second is started while the count runs, which holds the count for one cycle.
++      // Two gathers in flight on lane 0's held bank. Accepted 21 edges after the first, the second
++      // gather is started by lane 0 in the forced cycle of the first one's request, and accepted 10
++      // edges after, while that request's count runs.
 +      fill_scratch_random();
 +      for (int lane = 0; lane < NUM_LANES; lane++) scratch_element(lane, 64, 64'(lane));
 +      write_scratch(16, 64);
@@ -529,20 +567,21 @@ index 91a5ce7..d676ded 100644
 +      for (int lane = 2; lane < NUM_LANES; lane++) scratch_element(lane, 64, 64'(lane));
 +      write_scratch(13, 64);
 +      drain();
-+      overlapped_hold(21, wait_cycles, queued);
-+      check_overlapped_hold(wait_cycles, WAIT_LIMIT + STALL_SPACING,
-+                            '{queued + WAIT_LIMIT - 1, queued + WAIT_LIMIT - 1 + STALL_SPACING,
-+                              queued + WAIT_LIMIT - 1 + 2 * STALL_SPACING}, 3 * WAIT_LIMIT);
-+      overlapped_hold(10, wait_cycles, queued);
-+      check_overlapped_hold(wait_cycles, WAIT_LIMIT + 1, '{queued + WAIT_LIMIT, queued + WAIT_LIMIT + STALL_SPACING},
-+                            2 * WAIT_LIMIT);
++      overlapped_hold(21, wait_cycles, queued, free_cycles);
++      check_overlapped_hold(21, wait_cycles, queued, free_cycles);
++      overlapped_hold(10, wait_cycles, queued, free_cycles);
++      check_overlapped_hold(10, wait_cycles, queued, free_cycles);
 +      for (int node = 0; node < NODE_COUNT; node++) set_count_enable(node, 1'b0);
++
++      longest = 0;
++      foreach (oldest_waits[k]) if (oldest_waits[k] > longest) longest = oldest_waits[k];
++      $display("FIGURE gather_wait_max_cycles %0d", longest);
 +    endtask
 +
      task run_one(string name);
        case (name)
          "gather":      test_gather();
-@@ -1788,6 +1958,7 @@ package vxb_tests_pkg;
+@@ -1788,6 +1997,7 @@ package vxb_tests_pkg;
          "layout":      test_layout();
          "reshuffle":   test_reshuffle();
          "random":      test_random();
