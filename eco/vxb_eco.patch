@@ -277,7 +277,7 @@ index 1bf9154..f3914ee 100644
    // Granted entry
    // --------------------------------------------------------------------------
 diff --git a/tb/vxb_env_pkg.sv b/tb/vxb_env_pkg.sv
-index d24124d..e30fac5 100644
+index d24124d..3097cfb 100644
 --- a/tb/vxb_env_pkg.sv
 +++ b/tb/vxb_env_pkg.sv
 @@ -15,6 +15,7 @@ package vxb_env_pkg;
@@ -288,7 +288,42 @@ index d24124d..e30fac5 100644
  
    // Operand requests and their expected responses
    typedef struct packed {
-@@ -345,6 +346,7 @@ package vxb_env_pkg;
+@@ -315,23 +316,30 @@ package vxb_env_pkg;
+ 
+     // One arithmetic read a cycle on a held bank of each lane, while the next gather waits and then up
+     // to the edge hold_last after its acceptance. A queued request on that bank then waits a known
+-    // number of cycles.
++    // number of cycles. hold_end, when set, is the last edge instead, so that a later acceptance does
++    // not move it, hold_word fixes the word of the held register, and no read is accepted at the edge
++    // hold_gap.
+     int        hold_bank [NUM_LANES];
+     int        hold_last [NUM_LANES];
++    int        hold_end       = -1;
++    int        hold_word      = -1;
++    int        hold_gap       = -1;
+     bit [31:0] hold_registers = '0;
+ 
+     function void generate_holds();
+       for (int lane = 0; lane < NUM_LANES; lane++) begin
++        int last = (hold_end >= 0) ? hold_end : accept_edge + hold_last[lane];
+         if (hold_bank[lane] < 0) continue;
+-        if (!issue_pending && ports.cycle + 1 > accept_edge + hold_last[lane]) begin
++        if (!issue_pending && ports.cycle + 1 > last) begin
+           hold_bank[lane] = -1;
+           continue;
+         end
+-        if (arith_queue[lane].size() == 0) begin
++        if (arith_queue[lane].size() == 0 && ports.cycle + 1 != hold_gap) begin
+           arith_bundle_t bundle = '0;
+           bundle.rd_tag      = {32'hffffffff, 32'hffffffff, 32'hffffffff};
+           bundle.rd_valid[0] = 1'b1;
+-          bundle.rd_addr[0]  = pick_address_in_bank(hold_registers, hold_bank[lane]);
++          if (hold_word >= 0) bundle.rd_addr[0] = word_address(pick_register(hold_registers), hold_word);
++          else                bundle.rd_addr[0] = pick_address_in_bank(hold_registers, hold_bank[lane]);
+           arith_queue[lane].push_back(bundle);
+         end
+       end
+@@ -345,6 +353,7 @@ package vxb_env_pkg;
      // Commands in issue order, the head presented at the issue port
      gather_t issue_queue [$];
      bit      issue_pending     = 1'b0;
@@ -296,7 +331,7 @@ index d24124d..e30fac5 100644
  
      // Layout width of each register as the dispatcher plans it, ahead of the commands still to run
      int      planned_layout [REGISTER_COUNT];
-@@ -449,11 +451,39 @@ package vxb_env_pkg;
+@@ -449,11 +458,39 @@ package vxb_env_pkg;
        end
      endfunction
  
@@ -339,7 +374,7 @@ index d24124d..e30fac5 100644
      endfunction
  
      function void check_read_data();
-@@ -783,7 +813,7 @@ package vxb_env_pkg;
+@@ -783,7 +820,7 @@ package vxb_env_pkg;
          end
        end
        // No gather while reads of the last one's vd are still to be accepted
@@ -348,7 +383,7 @@ index d24124d..e30fac5 100644
        if (issue_pending) begin
          ports.issue_vd        = 5'(issue_queue[0].vd);
          ports.issue_vs1       = 5'(issue_queue[0].vs1);
-@@ -1338,9 +1368,12 @@ package vxb_env_pkg;
+@@ -1338,9 +1375,12 @@ package vxb_env_pkg;
      endtask
  
      task finish_bench();
@@ -362,10 +397,10 @@ index d24124d..e30fac5 100644
                 completions, reshuffles_issued, abandoned, arith_reads_done, arith_writes_done, lsu_done, ring_packets);
        if (errors == 0) $display("BENCH PASS");
 diff --git a/tb/vxb_tests_pkg.sv b/tb/vxb_tests_pkg.sv
-index 91a5ce7..04ae7ad 100644
+index 91a5ce7..d8d56c4 100644
 --- a/tb/vxb_tests_pkg.sv
 +++ b/tb/vxb_tests_pkg.sv
-@@ -1764,6 +1764,215 @@ package vxb_tests_pkg;
+@@ -1764,6 +1764,298 @@ package vxb_tests_pkg;
        join
      endtask
  
@@ -411,6 +446,67 @@ index 91a5ce7..04ae7ad 100644
 +    function int start_inside(int start, int first, int last);
 +      return (start >= first && start < last) ? 1 : 0;
 +    endfunction
++
++    // Gather A writes v7 from v5 at SEW 64, with one element per lane that names word 0 of its own lane
++    // in bank 1. Every lane's bank 1 is held by one read of v9 word 0 a cycle up to the edge Q + hold - 1.
++    // An independent gather B (v19 from v18 by v16, SEW 16, vl = 1) is accepted offset edges after A.
++    // With gap set, no read takes bank 1 in B's start cycle.
++    task start_in_hold(int hold, int offset, bit gap, output int accepted, output int cycles);
++      int second_accepted;
++      mark_counters();
++      foreach (read_stalls[lane]) read_stalls[lane].delete();
++      hold_registers = register_set(9, 9);
++      hold_word      = 0;
++      for (int lane = 0; lane < NUM_LANES; lane++) begin
++        hold_bank[lane] = bank_of(9, 0);
++        hold_last[lane] = ISSUE_TO_INDEX + 3 + hold;
++      end
++
++      issue(7, 2, 5, 3, 8, 1'b1, 1'b0, 1'b1);
++      while (in_flight.size() == 0) @(negedge ports.clk_core);
++      accepted       = in_flight[0].accepted;
++      hold_end       = accepted + ISSUE_TO_INDEX + 3 + hold;
++      hold_gap       = gap ? start_edge(accepted + offset) : -1;
++      issue_edge_min = accepted + offset;
++      issue(19, 16, 18, 1, 1, 1'b1, 1'b0);
++      wait_gather();
++      issue_edge_min = 0;
++      drain();
++      hold_end  = -1;
++      hold_word = -1;
++      hold_gap  = -1;
++      check_register(7);
++      check_register(19);
++
++      second_accepted = finished[finished.size() - 1].accepted;
++      if (second_accepted != accepted + offset)
++        fail($sformatf("gather B accepted %0d edges after A, expected %0d", second_accepted - accepted, offset));
++      cycles = finished[finished.size() - 2].rose - accepted;
++    endtask
++
++    // Every lane lowers its readies once, at Q + 15, and the forced cycle grants A whether or not it is
++    // also the start cycle of B. A start cycle before the forced cycle is a cycle of waiting but not a
++    // conflict cycle, whether or not a read takes the bank in it.
++    task check_start_in_hold(string step, int hold, int offset, bit gap, int free_cycles);
++      int conflicts [NUM_LANES];
++      int accepted;
++      int cycles;
++      int queued;
++      int start;
++      start_in_hold(hold, offset, gap, accepted, cycles);
++      queued = accepted + ISSUE_TO_INDEX + 4;
++      start  = start_edge(accepted + offset);
++      $display("starvation: %s: A queued at Q = %0d, B started at Q+%0d, A completed with C = %0d", step, queued,
++               start - queued, cycles);
++      record_wait(step, cycles - free_cycles);
++      for (int lane = 0; lane < NUM_LANES; lane++) begin
++        int expected [$];
++        expected.push_back(queued + WAIT_LIMIT - 1);
++        check_read_stalls(lane, expected);
++        conflicts[lane] = WAIT_LIMIT - start_inside(start, queued, queued + WAIT_LIMIT);
++      end
++      check_event_changes(conflicts, 0, 0);
++    endtask
 +
 +    // One gather free and then with source banks held, returning the difference of the two C
 +    task held_gather(int holds [NUM_LANES], output int wait_cycles, output int queued);
@@ -512,6 +608,28 @@ index 91a5ce7..04ae7ad 100644
 +      preload_all();
 +      for (int node = 0; node < NODE_COUNT; node++) set_count_enable(node, 1'b1);
 +
++      // Start cycle of another gather inside the count and on the forced cycle
++      fill_scratch_random();
++      for (int lane = 0; lane < NUM_LANES; lane++) scratch_element(lane, 64, 64'(lane));
++      write_scratch(2, 64);
++      fill_scratch_random();
++      scratch_element(0, 16, 64'(0));
++      write_scratch(16, 16);
++      drain();
++      run_gather(7, 2, 5, 3, 8, 1'b1, 1'b0);
++      free_cycles = last_done_edge - last_accept_edge;
++      drain();
++      check_register(7);
++      $display("starvation: gather A alone completed with C = %0d", free_cycles);
++      check_start_in_hold("B accepted at N+21, held 25", 25, 21, 1'b0, free_cycles);
++      check_start_in_hold("B accepted at N+21, held 40", 40, 21, 1'b0, free_cycles);
++      check_start_in_hold("B accepted at N+7, held 40", 40, 7, 1'b0, free_cycles);
++      check_start_in_hold("B accepted at N+14, held 40", 40, 14, 1'b0, free_cycles);
++      check_start_in_hold("B accepted at N+10, held 40 but for its start cycle", 40, 10, 1'b1, free_cycles);
++
++      // v19 back to random bytes, so that the second gathers below need no reshuffle of it
++      write_random(19);
++
 +      // One gather, each lane owning its own element in word 0 of v6 and held for its own count of
 +      // cycles after the request is queued
 +      write_random(6);
@@ -581,7 +699,7 @@ index 91a5ce7..04ae7ad 100644
      task run_one(string name);
        case (name)
          "gather":      test_gather();
-@@ -1788,6 +1997,7 @@ package vxb_tests_pkg;
+@@ -1788,6 +2080,7 @@ package vxb_tests_pkg;
          "layout":      test_layout();
          "reshuffle":   test_reshuffle();
          "random":      test_random();
