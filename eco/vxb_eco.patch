@@ -396,6 +396,210 @@ index d24124d..3097cfb 100644
        $display("summary: %0d commands completed, %0d reshuffles issued, %0d abandoned, %0d reads, %0d writes, %0d load-store, %0d ring packets",
                 completions, reshuffles_issued, abandoned, arith_reads_done, arith_writes_done, lsu_done, ring_packets);
        if (errors == 0) $display("BENCH PASS");
+diff --git a/tb/vxb_pair_tb.sv b/tb/vxb_pair_tb.sv
+index b5771a8..144fcfe 100644
+--- a/tb/vxb_pair_tb.sv
++++ b/tb/vxb_pair_tb.sv
+@@ -453,6 +453,7 @@ module vxb_pair_tb;
+     xbar_req_t request;
+     int        source;
+     int        due;
++    bit        probe;
+   } pending_t;
+ 
+   typedef struct {
+@@ -502,6 +503,15 @@ module vxb_pair_tb;
+   int          done_at         [2][LANES];
+   int          injected        [2];
+   int          inject_limit    [2];
++  bit          inject_on       = 1'b1;
++
++  // Edges of the probe request of probe_in_hold, and the cycles with a
++  // lane's read readies low while they are watched
++  int          probe_sent      = -1;
++  int          probe_answer    = -1;
++  int          probe_key       = -1;
++  bit          stall_watch     = 1'b0;
++  int          stall_cycles    [LANES][$];
+ 
+   // Partition side: slots held, and each lane's next generation to report
+   bit          slot_taken      [2];
+@@ -727,6 +737,9 @@ module vxb_pair_tb;
+     end
+ 
+     check_read_data(rd_rvalid, rd_rdata, lsu_valid, lsu_data);
++    if (stall_watch)
++      for (int j = 0; j < LANES; j++)
++        if (rd_ready[READ_PORTS*j +: READ_PORTS] != '1) stall_cycles[lane_slot(j)].push_back(cycle);
+ 
+     // Drive the next edge: credits, requests, words and the command
+     for (int j = 0; j < LANES; j++) begin
+@@ -751,6 +764,7 @@ module vxb_pair_tb;
+         queue_credits[j]--;
+         xbar_req_in_valid[j]                           = 1'b1;
+         xbar_req_in_payload[j*XBAR_REQ_W +: XBAR_REQ_W] = item.request;
++        if (item.probe) probe_sent = cycle;
+         if (item.source >= 0) request_owed[item.source]++;
+       end
+       if (word_queue[lane_slot(j)].size() != 0 && word_credits[j] > 0 && chance(85)) begin
+@@ -819,7 +833,7 @@ module vxb_pair_tb;
+         slot_taken[top_gen]     = 1'b1;
+         accept_at[top_gen]      = cycle + 1;
+         injected[top_gen]       = 0;
+-        inject_limit[top_gen]   = below(3 * QUEUE_DEPTH);
++        inject_limit[top_gen]   = inject_on ? below(3 * QUEUE_DEPTH) : 0;
+         for (int j = 0; j < LANES; j++) done_at[top_gen][j] = -1;
+         last_accept = cycle + 1;
+         top_gen     = !top_gen;
+@@ -896,6 +910,7 @@ module vxb_pair_tb;
+               fail($sformatf("lane %0d returned %h for lane %0d, expected %h", global_lane(j), response.data,
+                              response.lane, outside_expect[key]));
+             outside_expect.delete(key);
++            if (key == probe_key) probe_answer = cycle;
+           end
+           response_owed[j]++;
+         end
+@@ -1322,6 +1337,121 @@ module vxb_pair_tb;
+                                                         last_accept - core_release));
+   endtask
+ 
++  // --------------------------------------------------------------------------
++  // Start cycle while a request waits (ECO revision)
++  // --------------------------------------------------------------------------
++
++  localparam int WAIT_LIMIT = 16;
++  localparam int HOLD_READS = 48;
++
++  // Word of a register in any lane, through the write port in this pair
++  function automatic void set_word(int lane, int vreg, int word, logic [DATA_W-1:0] value);
++    if (local_lane(lane) >= 0) queue_write(local_lane(lane), vreg, word, value);
++    else                      registers[lane][vreg][word] = value;
++  endfunction
++
++  // A request for lane 1's word 0 of v6 (bank 2) from a destination in
++  // another partition, on behalf of gather A (vl = 1). With offset set, port
++  // 0 of lane 1 reads v26 word 0 (also bank 2) in every cycle around it, and
++  // the pair takes gather B (vl = 1), which has no element in lane 1, at the
++  // edge Q + offset. With gap set, no read is accepted at that edge, so the
++  // bank is free in B's start cycle. Returns the queue edge Q and the cycle
++  // in which the partition presents its answer.
++  task automatic probe_in_hold(int offset, bit gap, output int queued, output int answer);
++    gather_t  first  = '{vd: 4, vs1: 2, vs2: 6, sew: 3, vl: 1, vta: 1'b1, ei16: 1'b0};
++    gather_t  second = '{vd: 8, vs1: 10, vs2: 12, sew: 1, vl: 1, vta: 1'b1, ei16: 1'b0};
++    bit       gen;
++    int       dest;
++    int       start_cycle;
++    access_t  held [$];
++    pending_t item;
++
++    // Both indices name element 0, owned by lane 0
++    prepare(first);
++    prepare(second);
++    set_word(0, first.vs1, 0, '0);
++    set_word(0, second.vs1, 0, '0);
++    wait_idle();
++
++    inject_on = 1'b0;
++    gen       = top_gen;
++    start(first);
++    wait_taken();
++    for (int j = 0; j < LANES; j++) stall_cycles[lane_slot(j)].delete();
++    stall_watch = 1'b1;
++    if (offset >= 0) begin
++      for (int k = 0; k < HOLD_READS; k++) queue_read(1, 0, 26, 0);
++      wait_cycles(2);
++    end
++
++    dest = (global_lane(1) + 2) % NUM_LANES;
++    item                      = '{default: '0};
++    item.request.gen          = gen;
++    item.request.lane         = LANE_W'(dest);
++    item.request.bank         = BANK_W'(first.vs2);
++    item.request.row          = ROW_W'(8 * first.vs2);
++    item.source               = -1;
++    item.due                  = cycle + 1;
++    item.probe                = 1'b1;
++    probe_key                 = outside_key(gen, dest, 0, 0);
++    probe_sent                = -1;
++    probe_answer              = -1;
++    outside_expect[probe_key] = element_of(global_lane(1), first.vs2, 0, first.sew);
++    owner_queue[lane_slot(1)].push_back(item);
++
++    start_cycle = cycle;
++    // The owner's port register takes the request at the next edge, and
++    // the queue at the one after
++    while (probe_sent < 0 && cycle < start_cycle + 20) @(negedge clk_core);
++    queued = probe_sent + 2;
++    if (offset >= 0) begin
++      while (cycle < queued + offset - 1) @(negedge clk_core);
++      start(second);
++      if (gap) begin
++        held = read_queue[port_slot(1, 0)];
++        read_queue[port_slot(1, 0)].delete();
++        @(negedge clk_core);
++        read_queue[port_slot(1, 0)] = held;
++      end
++      wait_taken();
++      if (accept_at[!gen] != queued + offset)
++        fail($sformatf("gather B taken at Q+%0d, expected Q+%0d", accept_at[!gen] - queued, offset));
++    end
++    while (probe_answer < 0 && cycle < start_cycle + 200) @(negedge clk_core);
++    answer      = probe_answer;
++    stall_watch = 1'b0;
++    if (probe_sent < 0 || probe_answer < 0) fail("the probe request was not sent or not answered");
++    finish();
++    inject_on = 1'b1;
++  endtask
++
++  // Lane 1's readies fall once, at Q + 15, and the request waits 16 cycles,
++  // whether B's start cycle falls inside the count or on the forced cycle,
++  // and whether or not a read takes the bank in it
++  task automatic check_probe_in_hold(int offset, bit gap, int free_edges);
++    int    queued;
++    int    answer;
++    int    wait_edges;
++    string bank = "";
++    string seen = "";
++    probe_in_hold(offset, gap, queued, answer);
++    wait_edges = answer - queued - free_edges;
++    if (gap) bank = " with the bank free";
++    for (int k = 0; k < stall_cycles[lane_slot(1)].size(); k++)
++      seen = {seen, $sformatf(" Q+%0d", stall_cycles[lane_slot(1)][k] - queued)};
++    $display("start cycle at Q+%0d%s: request queued at %0d, wait of %0d cycles, lane %0d read stalls at%s", offset,
++             bank, queued, wait_edges, global_lane(1), seen);
++
++    if (wait_edges != WAIT_LIMIT)
++      fail($sformatf("start cycle at Q+%0d%s: wait of %0d cycles, expected %0d", offset, bank, wait_edges, WAIT_LIMIT));
++    if (stall_cycles[lane_slot(1)].size() != 1 || stall_cycles[lane_slot(1)][0] != queued + WAIT_LIMIT - 1)
++      fail($sformatf("start cycle at Q+%0d%s: lane %0d read stalls at%s, expected at Q+%0d alone", offset, bank,
++                     global_lane(1), seen, WAIT_LIMIT - 1));
++    if (stall_cycles[lane_slot(0)].size() != 0)
++      fail($sformatf("lane %0d lowered its read readies at %0d edges with no request waiting", global_lane(0),
++                     stall_cycles[lane_slot(0)].size()));
++  endtask
++
+   // --------------------------------------------------------------------------
+   // Run
+   // --------------------------------------------------------------------------
+@@ -1403,6 +1533,18 @@ module vxb_pair_tb;
+       finish();
+     end
+ 
++    // A request held off its bank while lane 1 starts a gather without
++    // elements there, inside the wait count and on the forced cycle
++    begin
++      int queued;
++      int answer;
++      probe_in_hold(-1, 1'b0, queued, answer);
++      $display("free request queued at %0d answered %0d edges later", queued, answer - queued);
++      check_probe_in_hold(5, 1'b0, answer - queued);
++      check_probe_in_hold(WAIT_LIMIT, 1'b0, answer - queued);
++      check_probe_in_hold(8, 1'b1, answer - queued);
++    end
++
+     // Every register that no reset cut is as written
+     for (int vreg = 0; vreg < REGISTERS; vreg++)
+       if (!lost[vreg])
 diff --git a/tb/vxb_tests_pkg.sv b/tb/vxb_tests_pkg.sv
 index 91a5ce7..d8d56c4 100644
 --- a/tb/vxb_tests_pkg.sv
