@@ -601,10 +601,10 @@ index b5771a8..144fcfe 100644
      for (int vreg = 0; vreg < REGISTERS; vreg++)
        if (!lost[vreg])
 diff --git a/tb/vxb_tests_pkg.sv b/tb/vxb_tests_pkg.sv
-index 91a5ce7..d8d56c4 100644
+index 91a5ce7..63124d8 100644
 --- a/tb/vxb_tests_pkg.sv
 +++ b/tb/vxb_tests_pkg.sv
-@@ -1764,6 +1764,298 @@ package vxb_tests_pkg;
+@@ -1764,6 +1764,363 @@ package vxb_tests_pkg;
        join
      endtask
  
@@ -639,6 +639,12 @@ index 91a5ce7..d8d56c4 100644
 +        fail($sformatf("%s: gather wait of %0d cycles above the bound of %0d", step, wait_cycles, WAIT_LIMIT));
 +      else if (wait_cycles != WAIT_LIMIT)
 +        fail($sformatf("%s: gather wait of %0d cycles, expected %0d", step, wait_cycles, WAIT_LIMIT));
++    endfunction
++
++    // An edge as an offset from the queue edge Q
++    function string from_queued(int edge_number, int queued);
++      if (edge_number < queued) return $sformatf("Q-%0d", queued - edge_number);
++      return $sformatf("Q+%0d", edge_number - queued);
 +    endfunction
 +
 +    // Edge at which a lane starts a gather accepted at edge accepted, when it has no other to read
@@ -700,8 +706,8 @@ index 91a5ce7..d8d56c4 100644
 +      start_in_hold(hold, offset, gap, accepted, cycles);
 +      queued = accepted + ISSUE_TO_INDEX + 4;
 +      start  = start_edge(accepted + offset);
-+      $display("starvation: %s: A queued at Q = %0d, B started at Q+%0d, A completed with C = %0d", step, queued,
-+               start - queued, cycles);
++      $display("starvation: %s: A queued at Q = %0d, B started at %s, A completed with C = %0d", step, queued,
++               from_queued(start, queued), cycles);
 +      record_wait(step, cycles - free_cycles);
 +      for (int lane = 0; lane < NUM_LANES; lane++) begin
 +        int expected [$];
@@ -798,6 +804,55 @@ index 91a5ce7..d8d56c4 100644
 +      check_event_changes(conflicts, 0, 0);
 +    endtask
 +
++    // Lane 1's request of the gather indexed by v13 waits in lane 0 on its held bank 2, and a gather
++    // indexed by v10 is accepted 21 edges after it, so that lane 0 starts it in the forced cycle. Lane
++    // 0's own element of the first gather is a zero, so the first index read of the second is ready in
++    // its start cycle, and word 0 of v10 lies in bank 2 as well. The forced cycle must hold that read
++    // off, and it is made in a later cycle.
++    task forced_start_read(int offset);
++      int conflicts [NUM_LANES];
++      int free_cycles;
++      int accepted;
++      int queued;
++      int wait_cycles;
++      run_gather(17, 13, 6, 3, 8, 1'b1, 1'b0);
++      free_cycles = last_done_edge - last_accept_edge;
++      drain();
++      mark_counters();
++      foreach (read_stalls[lane]) read_stalls[lane].delete();
++      hold_registers = register_set(20, 29);
++      hold_bank[0]   = bank_of(6, 0);
++      hold_last[0]   = ISSUE_TO_INDEX + 3 + 200;
++
++      issue(17, 13, 6, 3, 8, 1'b1, 1'b0, 1'b1);
++      while (in_flight.size() == 0) @(negedge ports.clk_core);
++      accepted       = in_flight[0].accepted;
++      queued         = accepted + ISSUE_TO_INDEX + 4;
++      issue_edge_min = accepted + offset;
++      issue(19, 10, 6, 3, 8, 1'b1, 1'b0);
++      wait_gather();
++      issue_edge_min = 0;
++      drain();
++      check_register(17);
++      check_register(19);
++
++      if (finished[finished.size() - 1].accepted != accepted + offset)
++        fail($sformatf("gather on v10 accepted %0d edges after the first, expected %0d",
++                       finished[finished.size() - 1].accepted - accepted, offset));
++      wait_cycles = finished[finished.size() - 2].rose - accepted - free_cycles;
++      $display("starvation: first index read ready in a forced start cycle: started at Q+%0d",
++               start_edge(accepted + offset) - queued);
++      record_wait("first index read ready in a forced start cycle", wait_cycles);
++      for (int lane = 0; lane < NUM_LANES; lane++) begin
++        int expected [$];
++        conflicts[lane] = 0;
++        if (lane == 0) expected.push_back(queued + WAIT_LIMIT - 1);
++        check_read_stalls(lane, expected);
++      end
++      conflicts[0] = WAIT_LIMIT;
++      check_event_changes(conflicts, 0, 0);
++    endtask
++
 +    // A lane's oldest request held off its bank is forced after exactly 16 cycles of waiting, and the
 +    // lane's readies fall at the edge before, counted from the queue write. A start cycle of the lane
 +    // counts as a cycle of waiting, and the forced cycle grants the request even when it is also a
@@ -812,7 +867,8 @@ index 91a5ce7..d8d56c4 100644
 +      preload_all();
 +      for (int node = 0; node < NODE_COUNT; node++) set_count_enable(node, 1'b1);
 +
-+      // Start cycle of another gather inside the count and on the forced cycle
++      // Start cycle of another gather inside the count, on the forced cycle and in the cycle before
++      // the request is queued
 +      fill_scratch_random();
 +      for (int lane = 0; lane < NUM_LANES; lane++) scratch_element(lane, 64, 64'(lane));
 +      write_scratch(2, 64);
@@ -830,6 +886,7 @@ index 91a5ce7..d8d56c4 100644
 +      check_start_in_hold("B accepted at N+7, held 40", 40, 7, 1'b0, free_cycles);
 +      check_start_in_hold("B accepted at N+14, held 40", 40, 14, 1'b0, free_cycles);
 +      check_start_in_hold("B accepted at N+10, held 40 but for its start cycle", 40, 10, 1'b1, free_cycles);
++      check_start_in_hold("B accepted at N+4, held 40", 40, 4, 1'b0, free_cycles);
 +
 +      // v19 back to random bytes, so that the second gathers below need no reshuffle of it
 +      write_random(19);
@@ -893,6 +950,14 @@ index 91a5ce7..d8d56c4 100644
 +      check_overlapped_hold(21, wait_cycles, queued, free_cycles);
 +      overlapped_hold(10, wait_cycles, queued, free_cycles);
 +      check_overlapped_hold(10, wait_cycles, queued, free_cycles);
++
++      // Forced start cycle with its first index read on the forced bank
++      fill_scratch_random();
++      scratch_element(0, 64, 64'(NUM_LANES));
++      for (int lane = 1; lane < NUM_LANES; lane++) scratch_element(lane, 64, 64'(lane));
++      write_scratch(10, 64);
++      drain();
++      forced_start_read(21);
 +      for (int node = 0; node < NODE_COUNT; node++) set_count_enable(node, 1'b0);
 +
 +      longest = 0;
@@ -903,7 +968,7 @@ index 91a5ce7..d8d56c4 100644
      task run_one(string name);
        case (name)
          "gather":      test_gather();
-@@ -1788,6 +2080,7 @@ package vxb_tests_pkg;
+@@ -1788,6 +2145,7 @@ package vxb_tests_pkg;
          "layout":      test_layout();
          "reshuffle":   test_reshuffle();
          "random":      test_random();
