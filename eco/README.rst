@@ -23,8 +23,9 @@ File                                Change
 ``rtl/lane/vxb_bank_grant.sv``      Input force_grant, which holds off ranks 3 to 5
 ``rtl/lane/vxb_operand_ports.sv``   Input read_stall into the three read ready registers
 ``rtl/lane/vxb_lane.sv``            Instance of ``vxb_queue_wait``, its connections, queue grant in a forced cycle
-``tb/vxb_env_pkg.sv``               Read ready rules, stall record, earliest issue edge
+``tb/vxb_env_pkg.sv``               Read ready rules, stall record, earliest issue edge, the hold's last edge, word and gap
 ``tb/vxb_tests_pkg.sv``             Test starvation
+``tb/vxb_pair_tb.sv``               Partition bench: a request held while its lane starts a command without elements there
 ==================================  ========================================================
 
 2 Use
