@@ -601,10 +601,10 @@ index b5771a8..144fcfe 100644
      for (int vreg = 0; vreg < REGISTERS; vreg++)
        if (!lost[vreg])
 diff --git a/tb/vxb_tests_pkg.sv b/tb/vxb_tests_pkg.sv
-index 91a5ce7..63124d8 100644
+index 91a5ce7..198609f 100644
 --- a/tb/vxb_tests_pkg.sv
 +++ b/tb/vxb_tests_pkg.sv
-@@ -1764,6 +1764,363 @@ package vxb_tests_pkg;
+@@ -1764,6 +1764,370 @@ package vxb_tests_pkg;
        join
      endtask
  
@@ -632,13 +632,13 @@ index 91a5ce7..63124d8 100644
 +    endfunction
 +
 +    // The bound is checked at each step, so that a run stopped by its errors still reports it
-+    function void record_wait(string step, int wait_cycles);
++    function void record_wait(string step, int wait_cycles, int expected = WAIT_LIMIT);
 +      $display("starvation: %s: wait of %0d cycles", step, wait_cycles);
 +      oldest_waits.push_back(wait_cycles);
 +      if (wait_cycles > WAIT_LIMIT)
 +        fail($sformatf("%s: gather wait of %0d cycles above the bound of %0d", step, wait_cycles, WAIT_LIMIT));
-+      else if (wait_cycles != WAIT_LIMIT)
-+        fail($sformatf("%s: gather wait of %0d cycles, expected %0d", step, wait_cycles, WAIT_LIMIT));
++      else if (wait_cycles != expected)
++        fail($sformatf("%s: gather wait of %0d cycles, expected %0d", step, wait_cycles, expected));
 +    endfunction
 +
 +    // An edge as an offset from the queue edge Q
@@ -694,26 +694,30 @@ index 91a5ce7..63124d8 100644
 +      cycles = finished[finished.size() - 2].rose - accepted;
 +    endtask
 +
-+    // Every lane lowers its readies once, at Q + 15, and the forced cycle grants A whether or not it is
-+    // also the start cycle of B. A start cycle before the forced cycle is a cycle of waiting but not a
-+    // conflict cycle, whether or not a read takes the bank in it.
-+    task check_start_in_hold(string step, int hold, int offset, bit gap, int free_cycles);
++    // With a wait of 15 or 16, every lane lowers its readies once, at Q + 15, and the forced cycle
++    // grants A whether or not it is also the start cycle of B. A start cycle before the grant is a cycle
++    // of waiting but not a conflict cycle, whether or not a read takes the bank in it. A hold of 14 with
++    // B started in the first free cycle still reaches the count of 15, and A is granted in the stall
++    // cycle, so its wait is 15.
++    task check_start_in_hold(string step, int hold, int offset, bit gap, int free_cycles, int expected_wait);
 +      int conflicts [NUM_LANES];
 +      int accepted;
 +      int cycles;
 +      int queued;
 +      int start;
++      int held;
 +      start_in_hold(hold, offset, gap, accepted, cycles);
 +      queued = accepted + ISSUE_TO_INDEX + 4;
 +      start  = start_edge(accepted + offset);
++      held   = (hold < expected_wait) ? hold : expected_wait;
 +      $display("starvation: %s: A queued at Q = %0d, B started at %s, A completed with C = %0d", step, queued,
 +               from_queued(start, queued), cycles);
-+      record_wait(step, cycles - free_cycles);
++      record_wait(step, cycles - free_cycles, expected_wait);
 +      for (int lane = 0; lane < NUM_LANES; lane++) begin
 +        int expected [$];
-+        expected.push_back(queued + WAIT_LIMIT - 1);
++        if (expected_wait >= WAIT_LIMIT - 1) expected.push_back(queued + WAIT_LIMIT - 1);
 +        check_read_stalls(lane, expected);
-+        conflicts[lane] = WAIT_LIMIT - start_inside(start, queued, queued + WAIT_LIMIT);
++        conflicts[lane] = held - start_inside(start, queued, queued + held);
 +      end
 +      check_event_changes(conflicts, 0, 0);
 +    endtask
@@ -867,8 +871,8 @@ index 91a5ce7..63124d8 100644
 +      preload_all();
 +      for (int node = 0; node < NODE_COUNT; node++) set_count_enable(node, 1'b1);
 +
-+      // Start cycle of another gather inside the count, on the forced cycle and in the cycle before
-+      // the request is queued
++      // Start cycle of another gather inside the count, at the stall edge, in the stall cycle, on the
++      // forced cycle, in the cycle before the request is queued and after a hold of 14
 +      fill_scratch_random();
 +      for (int lane = 0; lane < NUM_LANES; lane++) scratch_element(lane, 64, 64'(lane));
 +      write_scratch(2, 64);
@@ -881,12 +885,15 @@ index 91a5ce7..63124d8 100644
 +      drain();
 +      check_register(7);
 +      $display("starvation: gather A alone completed with C = %0d", free_cycles);
-+      check_start_in_hold("B accepted at N+21, held 25", 25, 21, 1'b0, free_cycles);
-+      check_start_in_hold("B accepted at N+21, held 40", 40, 21, 1'b0, free_cycles);
-+      check_start_in_hold("B accepted at N+7, held 40", 40, 7, 1'b0, free_cycles);
-+      check_start_in_hold("B accepted at N+14, held 40", 40, 14, 1'b0, free_cycles);
-+      check_start_in_hold("B accepted at N+10, held 40 but for its start cycle", 40, 10, 1'b1, free_cycles);
-+      check_start_in_hold("B accepted at N+4, held 40", 40, 4, 1'b0, free_cycles);
++      check_start_in_hold("B accepted at N+21, held 25", 25, 21, 1'b0, free_cycles, WAIT_LIMIT);
++      check_start_in_hold("B accepted at N+21, held 40", 40, 21, 1'b0, free_cycles, WAIT_LIMIT);
++      check_start_in_hold("B accepted at N+7, held 40", 40, 7, 1'b0, free_cycles, WAIT_LIMIT);
++      check_start_in_hold("B accepted at N+14, held 40", 40, 14, 1'b0, free_cycles, WAIT_LIMIT);
++      check_start_in_hold("B accepted at N+10, held 40 but for its start cycle", 40, 10, 1'b1, free_cycles, WAIT_LIMIT);
++      check_start_in_hold("B accepted at N+4, held 40", 40, 4, 1'b0, free_cycles, WAIT_LIMIT);
++      check_start_in_hold("B accepted at N+19, held 40", 40, 19, 1'b0, free_cycles, WAIT_LIMIT);
++      check_start_in_hold("B accepted at N+20, held 40", 40, 20, 1'b0, free_cycles, WAIT_LIMIT);
++      check_start_in_hold("B accepted at N+19, held 14", 14, 19, 1'b0, free_cycles, WAIT_LIMIT - 1);
 +
 +      // v19 back to random bytes, so that the second gathers below need no reshuffle of it
 +      write_random(19);
@@ -968,7 +975,7 @@ index 91a5ce7..63124d8 100644
      task run_one(string name);
        case (name)
          "gather":      test_gather();
-@@ -1788,6 +2145,7 @@ package vxb_tests_pkg;
+@@ -1788,6 +2152,7 @@ package vxb_tests_pkg;
          "layout":      test_layout();
          "reshuffle":   test_reshuffle();
          "random":      test_random();
