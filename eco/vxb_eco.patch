@@ -601,10 +601,10 @@ index b5771a8..144fcfe 100644
      for (int vreg = 0; vreg < REGISTERS; vreg++)
        if (!lost[vreg])
 diff --git a/tb/vxb_tests_pkg.sv b/tb/vxb_tests_pkg.sv
-index 91a5ce7..198609f 100644
+index 91a5ce7..ad06666 100644
 --- a/tb/vxb_tests_pkg.sv
 +++ b/tb/vxb_tests_pkg.sv
-@@ -1764,6 +1764,370 @@ package vxb_tests_pkg;
+@@ -1764,6 +1764,377 @@ package vxb_tests_pkg;
        join
      endtask
  
@@ -809,16 +809,20 @@ index 91a5ce7..198609f 100644
 +    endtask
 +
 +    // Lane 1's request of the gather indexed by v13 waits in lane 0 on its held bank 2, and a gather
-+    // indexed by v10 is accepted 21 edges after it, so that lane 0 starts it in the forced cycle. Lane
-+    // 0's own element of the first gather is a zero, so the first index read of the second is ready in
-+    // its start cycle, and word 0 of v10 lies in bank 2 as well. The forced cycle must hold that read
-+    // off, and it is made in a later cycle.
++    // indexed by v10 is accepted 21 edges after it, so that lane 0 starts it in the forced cycle, or 20
++    // edges after, so that it starts in the stall cycle. Lane 0's own element of the first gather is a
++    // zero, so the first index read of the second is ready in its start cycle, and word 0 of v10 lies
++    // in bank 2 as well. The forced cycle must hold that read off, and it is made in a later cycle.
++    // Started in the stall cycle, the read is blocked there by the last held read and asks for bank 2
++    // again in the forced cycle, which must follow although the stall cycle could grant nothing.
 +    task forced_start_read(int offset);
 +      int conflicts [NUM_LANES];
 +      int free_cycles;
 +      int accepted;
 +      int queued;
++      int start;
 +      int wait_cycles;
++      string step;
 +      run_gather(17, 13, 6, 3, 8, 1'b1, 1'b0);
 +      free_cycles = last_done_edge - last_accept_edge;
 +      drain();
@@ -844,16 +848,18 @@ index 91a5ce7..198609f 100644
 +        fail($sformatf("gather on v10 accepted %0d edges after the first, expected %0d",
 +                       finished[finished.size() - 1].accepted - accepted, offset));
 +      wait_cycles = finished[finished.size() - 2].rose - accepted - free_cycles;
-+      $display("starvation: first index read ready in a forced start cycle: started at Q+%0d",
-+               start_edge(accepted + offset) - queued);
-+      record_wait("first index read ready in a forced start cycle", wait_cycles);
++      start       = start_edge(accepted + offset);
++      step        = $sformatf("first index read ready in a start cycle, second gather accepted %0d edges after",
++                              offset);
++      $display("starvation: %s: started at %s", step, from_queued(start, queued));
++      record_wait(step, wait_cycles);
 +      for (int lane = 0; lane < NUM_LANES; lane++) begin
 +        int expected [$];
 +        conflicts[lane] = 0;
 +        if (lane == 0) expected.push_back(queued + WAIT_LIMIT - 1);
 +        check_read_stalls(lane, expected);
 +      end
-+      conflicts[0] = WAIT_LIMIT;
++      conflicts[0] = WAIT_LIMIT - start_inside(start, queued, queued + WAIT_LIMIT);
 +      check_event_changes(conflicts, 0, 0);
 +    endtask
 +
@@ -958,13 +964,14 @@ index 91a5ce7..198609f 100644
 +      overlapped_hold(10, wait_cycles, queued, free_cycles);
 +      check_overlapped_hold(10, wait_cycles, queued, free_cycles);
 +
-+      // Forced start cycle with its first index read on the forced bank
++      // Forced and stall start cycles with their first index read on the forced bank
 +      fill_scratch_random();
 +      scratch_element(0, 64, 64'(NUM_LANES));
 +      for (int lane = 1; lane < NUM_LANES; lane++) scratch_element(lane, 64, 64'(lane));
 +      write_scratch(10, 64);
 +      drain();
 +      forced_start_read(21);
++      forced_start_read(20);
 +      for (int node = 0; node < NODE_COUNT; node++) set_count_enable(node, 1'b0);
 +
 +      longest = 0;
@@ -975,7 +982,7 @@ index 91a5ce7..198609f 100644
      task run_one(string name);
        case (name)
          "gather":      test_gather();
-@@ -1788,6 +2152,7 @@ package vxb_tests_pkg;
+@@ -1788,6 +2159,7 @@ package vxb_tests_pkg;
          "layout":      test_layout();
          "reshuffle":   test_reshuffle();
          "random":      test_random();
