@@ -863,8 +863,8 @@ second gather, whose start cycle in lane 0 runs from N2+2 to N2+3.
      - Section 17.6 was stale. The stall takes, without oldest_blocked, a
        start cycle with wait_count at 14, a credit and a queued entry, as
        section 17.1's count requires.
-     - The starvation test's steps at 10 and 21 edges do not reach this
-       cycle. Steps at N2 = N+19 and N+20 are not run.
+     - Starvation test, second gather at N+19 (start cycle from Q+14 to
+       Q+15) and N+20 (start cycle in the stall cycle)
    * - R50
      - Section 17.8 still asked for the old waits (33 and 17 cycles) and
        section 17.9 gave figures of the patch before the change.
@@ -882,7 +882,9 @@ second gather, whose start cycle in lane 0 runs from N2+2 to N2+3.
      - Interface 9.1 limits the table to holds of 16 or more and subtracts a
        conflict cycle for each start cycle that ends at an edge from Q+1 to
        Q+16, as section 17.4 does.
-     - Not run
+     - Starvation test, hold of 14 with the second gather at N+19 (wait
+       15, readies low at Q+15, 14 conflict cycles), and holds of 40 with
+       start cycles from Q+2 to Q+16
    * - R52
      - Credit lost after the stall edge. With one response credit left at
        wait_count 14, a younger entry granted in the stall cycle, or a zero

@@ -1080,7 +1080,8 @@ same gather run alone, without the hold and without a second gather. The wait fi
 longest such wait of a request that is its lane's oldest from the edge at
 which it is queued, over every step of the starvation test: holds of 14,
 15, 16, 17, 40 and 200 cycles on the eight lanes, and holds with the lane's
-start of a second gather on the forced cycle or inside the count. The
+start of a second gather inside the count, in the cycle in which the count
+reaches 15, in the stall cycle and on the forced cycle. The
 specification's limit in the ECO revision is 16 cycles. Where a response
 credit is left in every cycle and the arithmetic write keeps off the bank
 in the forced cycles, a request with k older requests in its lane's queue
