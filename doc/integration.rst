@@ -189,27 +189,25 @@ sign-off command's Verilator loses clock edges", and its Makefile rule).
 The ECO revision changes the partition only. Each lane's arithmetic read
 ports can then drop arith_rd_ready for one cycle, at most once in 17
 cycles and only while the lane's request queue holds a gather request that
-has waited 16 cycles. The write port never stalls. The arithmetic lanes
-must therefore honour arith_rd_ready on every read port, which the base
-revision already requires but never exercises. The rule and the resulting
-bound on a queued request's wait are given in the *Spadebill-VXB
-Specification*, section 17, and *Spadebill-VXB Interface*, section 9. Its
-pins, outline, power grid and the top's database are the base revision's.
+has waited 16 cycles, a start cycle of the lane counting as a cycle of
+waiting. The write port never stalls. The arithmetic lanes must therefore
+honour arith_rd_ready on every read port, which the base revision already
+requires but never exercises. The rule and the resulting bound on a queued
+request's wait are given in the *Spadebill-VXB Specification*, section 17,
+and *Spadebill-VXB Interface*, section 9. Its pins, outline, power grid and
+the top's database are the base revision's.
 
-In the views of the clean build of both revisions (run record *Sign-off
-of both revisions*), the ECO partition's mean clock arrival at its
-registers is 0.3 to 0.6 ps later than the base's (213.5, 158.1 and
-126.2 ps for clk_core at SS, TT and FF), with its 10 new flip-flops on
-existing leaves. Its power at TT is 52.4 mW against 52.3 mW, and the top's
-slacks are the same in both revisions. The low-threshold share of one
-partition's and the top's cells rises from 35.1% to 37.0%, because 1,118
-cells of each partition were swapped in place.
+The hand-off folder ``build/handoff/eco/`` holds the ECO laid out on the
+base of ``build/handoff/base/``, with 400 cells added and 529 base cells
+swapped to a lower threshold in place (run record *ECO start cycle
+mended*, clean build of commit 89a0886). In its views the ECO partition's
+mean clock arrival at its registers is 0.3 to 0.4 ps later than the
+base's (209.1, 156.0 and 125.3 ps for clk_core at SS, TT and FF), with its
+10 new flip-flops on existing leaves. Its power at TT is 52.5 mW against
+52.3 mW. ECOTOPLINE
 
-Both revisions are signed off at both levels, in one clean ``make
-signoff`` of commit 000830c, and pass the sign-off command's release bars
-on its build. The ECO top's frozen check compared its DEF with the base
-top's database and found no change (run record *Sign-off of release
-1.0*).
+Release 1.0's ECO, laid out on release 1.0's base, is described in run
+record *Sign-off of release 1.0* (commit 0623049).
 
 8 Estimates
 ===========

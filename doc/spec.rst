@@ -3153,17 +3153,23 @@ The layout stage (``make eco-layout``) starts from the base's final
 database and makes the smallest edit that gives it the function of the
 patched RTL. The patched partition is synthesized with the bank grant's
 per-bank terms (lsu_take, dest_take, index_blocked, index_take,
-higher_bank, queue_taken and the three grants) kept as nets. Every gate of
+higher_bank, queue_taken and the three grants) and each lane's
+grant_allowed kept as nets. Every gate of
 the base and of the patched netlist is then simulated on two independent
 draws of 4,096 patterns, with registers paired by name, and the edit is
 built in three steps.
 
 1. Each kept term whose value with force_grant low matches a base net gets
    one gate at that net's driver. The gate passes the old value while the
-   lane's force_grant is low and gives the term's forced value (0, 1 or
-   arith_bank) while it is high. A term that an earlier gate already mends
-   gets none. A term that synthesis merged into the gates of its loads has
-   no base net and is left to the next two steps.
+   lane's force_grant is low and gives the term's forced value (0, 1,
+   arith_bank or the response credit) while it is high. Where no base net
+   carries the forced value, the force goes onto one input of the base
+   gate instead, as an AND or OR term that holds that input at 0 or 1. The
+   base synthesis merged grant_allowed into an AO331 gate that drives its
+   complement, whose C input is the start cycle, so that input takes the
+   inverted force as an AND term. A term that an earlier gate already
+   mends gets none. A term that synthesis merged into the gates of its
+   loads has no base net and is left to the next two steps.
 2. An endpoint whose gate merged a term (the write data of some banks) is
    mended at that gate. One input takes force_grant as an AND or OR term,
    which every such gate of the bank shares, or an input up to two gates
@@ -3249,13 +3255,16 @@ no room for a further change of the edit. Its results are given in
 
 The base laid out for 909 ps gives a different edit, because its synthesis
 merged higher_bank of banks 0 and 3 into the gates of those banks' enable
-and row pins. The layout on that base adds 385 cells (339 of the edit,
-2 scan inverters and 44 tap buffers), with 528 base cells swapped to the
-low threshold. In sign-off it meets setup at 1.0 GHz by 82.8 ps and hold
-by 0.8 ps. At 909 ps it misses setup by 8.2 ps on two ends, the worst at
-a row address pin of lane 0's bank 0, so the ECO revision is not closed at
-the 1.1 GHz grade.
-Its results are given in run record *Physical ECO on the 909 ps base*.
+and row pins. The present patch, in which a forced cycle also grants in a
+start cycle, changes grant_allowed as well. Without a point at its gate the
+edit came to 770 cells, with new cones for 171 endpoints (the queue's
+entries, its source slot and every bank pin). With that point it has 370
+cells (38 points, 57 endpoints with new cones, 129 mended at their gates),
+and the layout adds exactly 400 cells (370 of the edit, 2 scan inverters
+and 28 tap buffers), with 529 base cells swapped to the low threshold.
+Its results are given in run record *ECO start cycle mended*. The layout
+of the previous patch on the same base added 385 cells (run record
+*Physical ECO on the 909 ps base*).
 
 17.8 Verification
 -----------------
@@ -3276,6 +3285,21 @@ The new test starvation runs in the sign-off run
 
    * - Run
      - Checks
+   * - starvation, start cycles
+     - Gather A (vd 7, vs2 5, indices in v2, SEW 64, vl = 8) makes one
+       request in each lane on bank 1, queued at Q = N + 7, while one
+       arithmetic read a cycle on port 0 of every lane takes bank 1 (word 0
+       of v9). An independent gather B (vd 19, SEW 16, vl = 1) is accepted
+       at N+4, N+7, N+10, N+14, N+19, N+20 or N+21, so that each lane's
+       start cycle falls before Q, inside the count, in the cycle in which
+       the count reaches 15, in the stall cycle or on the forced cycle. With
+       the bank held for 25 or 40 cycles every lane must lower its readies
+       at Q+15 only, A's wait must be 16 cycles (C = 33 against 17 alone),
+       and each lane must count 16 conflict cycles less one for a start
+       cycle that ends at an edge from Q+1 to Q+16. One step leaves B's
+       start cycle free of the read, and one holds the bank for 14 cycles
+       with the start cycle in the first free cycle, which must give a
+       wait of 15 cycles with the readies low at Q+15.
    * - starvation
      - A gather of one element per lane at SEW 64, each lane the owner of
        its own element in word 0 of v6 (bank 2), runs once free and once
@@ -3285,24 +3309,42 @@ The new test starvation runs in the sign-off run
        exactly the cycle of section 17.2 and no other, the others never.
        Each lane must count min(c, 16) conflict cycles for a hold of c
        cycles, the source reads and crossbar losses must be exact, and vd
-       must match the model. The difference of the two completion times is
-       printed as gather_wait_max_cycles and must be 16. A second gather
+       must match the model. The wait must be 16 cycles. A second gather
        queues three requests on lane 0's held bank, which must be granted 17
        cycles apart, with 48 conflict cycles and three stall cycles 17
-       cycles apart.
+       cycles apart. Its third request waits 48 cycles behind the two older
+       ones, which checks the spacing of the forced cycles and is kept out
+       of the wait figure.
    * - starvation, two in flight
-     - The first gather above runs with lane 0's source bank held for 200
-       cycles, and an independent gather (vd 19, indices in v13) is accepted
-       21 edges after it and again, in a second step, 10 edges after it.
+     - The gather above runs with lane 0's source bank held for 200 cycles,
+       and an independent gather (vd 19, indices in v13) is accepted 21
+       edges after it and again, in a second step, 10 edges after it.
        Lane 1's index of the second gather names lane 0's held element, so
        lane 0 queues a request of each generation on the held bank. At 21
        edges lane 0 starts the second gather in the forced cycle, and it
-       must lower its readies at Q+15, Q+32 and Q+49, the first request must
-       wait 33 cycles and lane 0 must count 48 conflict cycles. At 10 edges
-       the start cycle falls while the count runs, and the readies must fall
-       at Q+16 and Q+33, with a wait of 17 cycles and 32 conflict cycles.
-       Both steps check the acceptance edge of the second gather, the other
-       lanes' readies and counters, and both destination registers.
+       must lower its readies at Q+15 and at Q+36, 15 edges after the second
+       request is queued, with a wait of 16 cycles and 32 conflict cycles.
+       At 10 edges the start cycle falls while the count runs, and the
+       readies must fall at Q+15 and Q+32, with a wait of 16 cycles and 31
+       conflict cycles. Both steps check the acceptance edge of the second
+       gather, the other lanes' readies and counters, and both destination
+       registers.
+   * - starvation, first read on the forced bank
+     - Lane 0 starts the second gather in the forced cycle and, in a second
+       step, in the stall cycle, with the first index read of its start
+       cycle on the forced bank. The forced cycle must grant the request,
+       the index read must follow it, and both destination registers and
+       the source read counts must match the model.
+   * - partition testbench
+     - The testbench that plays the top sends lane 1 one request on bank 2,
+       held by reads on port 0, and the partition takes a gather without
+       elements in lane 1 at Q+5, on the forced cycle, or at Q+8 with the
+       bank left free in its start cycle. Lane 1 must lower its readies at
+       Q+15 only, lane 0 never, and the wait must be 16 cycles.
+
+The wait figure gather_wait_max_cycles is the longest wait over the steps
+whose request is its lane's oldest from the edge at which it is queued
+(*Spadebill-VXB Interface*, section 9.3).
 
 Results are given in section 17.9.
 
