@@ -2944,7 +2944,7 @@ the value below, the first row that applies.
 Cycle before the edge                                                     wait_count
 ========================================================================  ==============
 force_grant is 1, or wait_count is 15                                     0
-No response credit is left after the zero element sent in the cycle     unchanged
+No response credit is left after the cycle's zero element                 unchanged
 The queue may grant, and it is empty or its oldest entry's bank is free   0
 The queue may grant, and ranks 1 to 5 take its oldest entry's bank        wait_count + 1
 A start cycle, with at least one valid entry                              wait_count + 1
@@ -3114,8 +3114,8 @@ arith_bank      Last OR of queue_taken, then the gates of bank_taken        4
 ==============  ==========================================================  =====
 
 The change per lane is listed below. The counts were estimated from the
-logic before synthesis, and section 17.9 compares them with the two
-revisions' synthesized netlists and with the edit of the routed base.
+logic before synthesis. Section 17.9 gives the two revisions' synthesized
+netlists, and section 17.7 the edit of the routed base.
 
 ================================================  ===========
 Logic                                             Cells
@@ -3351,46 +3351,43 @@ Results are given in section 17.9.
 17.9 Results
 ------------
 
-The figures below come from the patch of commit 55523d7, applied by
-``make eco-src`` to the base of the same commit. The bench and mutant checks
-were run by the sign-off command on the configurations of the ECO revision,
-the base run by ``make eco-starvation-base`` and the proof by
-``make eco-proof``. Both synthesis runs used 4 threads
-(``make synth-vxb_lane_pair eco-synth``), the base on the RTL of commit
-e694a1a, which the partition's RTL has kept since.
+The figures below come from the patch of commit 89a0886, applied by
+``make eco-src``, in the clean build of run record *ECO start cycle
+mended*. The bench, coverage and mutant checks were run by the sign-off
+command on the configurations of the ECO revision, the base run by
+``make eco-starvation-base`` and the proof by ``make eco-proof``. The
+partition's synthesis used 4 threads, the base under the 909 ps
+constraints and the ECO under the 1.0 GHz ones.
 
 =============================  ==========================================================================
 Run                            Result
 =============================  ==========================================================================
 Bench, top and lane pair       All twelve runs BENCH PASS at both levels, 16 of 16 items each
-Mutants, lane pair             28 of 30 over all modules, 20 of 20 in control logic, passed
-Starvation on the frozen RTL   BENCH FAIL as required: first wait 200 cycles, no read stall, 200 conflicts
-Proof against the last patch   22,064 of 22,064 paired bits proved equal (RTL of commit f25ad73's patch)
-Synthesis, lane pair           17,831 cells with 4,788 flip-flops, against 17,669 and 4,778 for the base
+Partition testbench            Both runs pass, with the held request of section 17.8
+Coverage, lane pair            100% of lines, 99.2% of branches
+Mutants, lane pair             29 of 30 over all modules with both benches (28 by the top's alone), 20 of
+                               20 in control logic
+Starvation on the frozen RTL   BENCH FAIL as required: first wait 25 cycles with a hold of 25, no read stall
+Proof, earlier patch          Fails as it must against the patch of commit eed2735, with 28 unproven
+                               points, every one in the wait counter, the read stall or grant_allowed
+Synthesis, lane pair           17,771 cells with 4,788 flip-flops, against 17,652 and 4,778 for the base
 =============================  ==========================================================================
 
-The proof pairs the registers and named nets of the two RTL versions by
-name and proves each pair from the pairs of the cycle before, which is
-exact here because the registers are the same. It ran in 98 s. On a copy
-whose count_free ignored grant_allowed it failed as it must, with the 8
-bits of wait_count in both lanes unproven. The bench figures, measured
-again, equal those of the previous patch. They are listed below, against the
-base's figures of section 15.2. Every other figure of section 15.2 is
-unchanged.
+The bench figures are listed below against the base's figures of section
+15.2. Every other figure of section 15.2 is unchanged.
 
 ==========================  ======  ======  ====================  =================================================
 Figure                      Base    ECO     Run                   Detail
 ==========================  ======  ======  ====================  =================================================
-gather_wait_max_cycles      \-      16      starvation            Limit 16. 200 on the frozen RTL with the same
-                                                                  stimulus
-phase_gather_rate           4.43    4.40    phase_rate            8,192 elements in 1,860 cycles with 8-bit indices
-gather_stream_rate          4.39    4.39    stream                Unchanged
+gather_wait_max_cycles      \-      16      starvation            Limit 16, over every step with an oldest request
+phase_gather_rate           4.43    4.40    phase_rate            8,192 elements with 8-bit indices
+gather_stream_rate          4.39    4.40    stream                Lowest of SEW 8 to 64, both instructions
 identity64_interval_cycles  37      37      stream                Unchanged
 ==========================  ======  ======  ====================  =================================================
 
 The table below gives the read stall cycles that each run saw, counted by
-the testbench over all lanes. The count of the starvation run covers its
-last step alone.
+the testbench over all lanes, in the sign-off run of the ECO partition. The
+count of the starvation run covers its last step alone.
 
 =======================================  ============
 Run                                      Read stalls
@@ -3398,89 +3395,30 @@ Run                                      Read stalls
 ``random``, seeds 1 and 2                79 and 75
 ``core_reset+ring_reset+pair_reset``     32
 ``dependent+interlock``                  9
-``phase_rate+stream``                    9
+``phase_rate+stream``                    6
 ``ring+pair_count``                      4
 ``gather+stale_tail+reuse``              2
-``traffic+starvation``                   2
+``traffic+starvation``                   1
 Every other run                          0
 =======================================  ============
 
-In the starvation test each lane counted min(c, 16) conflict cycles, and
-the lanes held 15 cycles or more lowered their read readies at exactly Q+15
-and at no other edge. The three requests on one held bank were granted 17
-cycles apart, the last 48 cycles later than without the hold. With two
-gathers in flight, the request whose forced cycle met lane 0's start cycle
-waited 33 cycles, and the one whose count was held by the start cycle
-waited 17. Runs without operand traffic also stall, because index reads and
+Runs without operand traffic also stall, because index reads and
 destination writes of the gathers themselves can hold the oldest entry off
-its bank for 16 cycles. Their forced cycles hold off those reads and writes,
-which lowers the phase_rate figure by 0.03.
-
-Synthesis adds 162 cells and 10 flip-flops to the partition, and the area
-grows from 8,218.2 to 8,230.0 um2. The previous patch gives 17,697 cells in
-the same synthesis. Synthesis of the whole partition maps the bank grant
-and the queue's grant around the new terms afresh, so its difference is not
-the count of gates that an ECO inserts. The synthesis tool's timer, run on
-both patched netlists with ideal clocks and wires by fan-out, gives the
-slacks below for paths that pass queue_taken. These are estimates.
-
-===========================  ==============  ==============
-Endpoint                     Previous patch  This patch
-===========================  ==============  ==============
-rd_ready, via queue_taken    +28.0 ps        +356.0 ps
-wait_count, via queue_taken  -23.3 ps        +254.6 ps
-rd_ready, worst              +28.0 ps        +87.8 ps
-wait_count, worst            -23.3 ps        -43.7 ps
-===========================  ==============  ==============
-
-The worst path to wait_count now starts at entry_valid, whose flip-flop
-drives 47 loads unbuffered in this estimate, and passes the register-only
-cone of oldest_bank. In the previous patch queue_taken was followed by 11
-gates to rd_ready, in this one by 3.
-
-The edit of the routed base (section 17.7) was listed, without a layout, by
-``scripts/eco_rectify.py`` on the routed partition of the second layout,
-which gives 358 cells for the previous patch there. This patch gives 380
-cells, 41 rectified points and 16 endpoints with new cones, as before. With
-the 2 scan inverters and the 16 repair cells of the second layout, the
-partition would come to about 398 cells of the 400. Its cones are built
-for area, which leaves queue_taken 5 to 9 gates before the new registers,
-against 11 to 14 with the previous patch. A run that kept oldest_bank as a
-net in the patched synthesis gave 399 cells, with cones at most one gate
-shallower, so the net is not kept.
-
-The second layout's routed partition preceded release 1.0. With the
-scripts of section 17.7 the same patch gives an edit of 379 cells on
-release 1.0's base, with 41 rectified points, 16 endpoints with new cones
-and 18 mended at their gates. On the base laid out for 909 ps it gives
-339 cells, with 36 rectified points, 41 endpoints with new cones (25 of
-them driving their base nets) and 129 mended at their gates. The layouts
-on both bases are given at the end of section 17.7.
+its bank for 16 cycles. Their forced cycles hold off those reads and
+writes, which lowers the phase_rate figure by 0.03.
 
 The following is not covered.
 
-* Mutants 10 and 12 of the draw survive the top's testbench alone. Mutant
-  10 loses the reset of lane 1's response output valid and mutant 12 that
-  of the ring reset synchronizer's second stage, both in logic that the ECO
-  does not change. With the partition's testbench as a further bench, as
-  the base revision's sign-off runs it, mutant 12 is caught and mutant 10
-  survives (28 of 30 and 20 of 20 by the top's testbench, 29 of 30 with
-  both, in ``signoff run signoff/vxb_lane_pair_eco.toml --only
-  design,bench,mutants`` on commit 9840db5). Mutant 10 is the change of
-  the base draw's mutant 9, which no port shows for the reason given in
-  section 15.3. A mutant that inverted a bit of
-  the count in a cycle in which the queue may not grant survived on the
-  patch of commit a5040ec, and the step that starts the second gather
-  while the count runs was added for it.
-* The bound's two exceptions, an arithmetic write to the oldest entry's
-  bank in the forced cycle and a forced cycle without a response credit,
-  are not run. The bound of 238 cycles with start cycles rests on the
-  reasoning of section 17.5, and the runs give only its single cases.
+* Mutant 9 of the partition's draw survives the top's testbench alone and
+  both benches: it loses the reset of lane 1's response output valid,
+  which no port shows for the reason given in section 15.3.
+* The bound's exceptions, an arithmetic write to the oldest entry's bank in
+  the forced cycle and a response credit taken after the stall edge, are
+  not run. The bound of 204 cycles rests on the reasoning of section 17.5,
+  and the runs give only its single cases.
 * The one-cycle wait of the load-store head, the destination word write and
   the index read in a forced cycle is checked only through the results of
   the runs with read stalls.
-* Coverage was not part of these runs. The sign-off runs of the ECO
-  revision judge it (*Spadebill-VXB Runs*, physical ECO of the lane pair).
 
 18 References
 =============
