@@ -3368,7 +3368,7 @@ Coverage, lane pair            100% of lines, 99.2% of branches
 Mutants, lane pair             29 of 30 over all modules with both benches (28 by the top's alone), 20 of
                                20 in control logic
 Starvation on the frozen RTL   BENCH FAIL as required: first wait 25 cycles with a hold of 25, no read stall
-Proof, earlier patch          Fails as it must against the patch of commit eed2735, with 28 unproven
+Proof, earlier patch           Fails as it must against the patch of commit eed2735, with 28 unproven
                                points, every one in the wait counter, the read stall or grant_allowed
 Synthesis, lane pair           17,771 cells with 4,788 flip-flops, against 17,652 and 4,778 for the base
 =============================  ==========================================================================
