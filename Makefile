@@ -860,7 +860,8 @@ eco-function: eco-src
 ECO_PROOF        := $(ECO_BUILD)/proof
 ECO_PROOF_COMMIT ?= d2f9c395b70b9cebcad30d35f7062de92a870840
 
-$(ECO_PROOF)/passed: $(ECO_SRC)/applied eco/equiv_patch.tcl
+# The stamp names the commit, so that another ECO_PROOF_COMMIT runs the proof again.
+$(ECO_PROOF)/passed-$(ECO_PROOF_COMMIT): $(ECO_SRC)/applied eco/equiv_patch.tcl
 	rm -rf $(ECO_PROOF) && mkdir -p $(ECO_PROOF)/reference
 	cp -r $(ECO_TREES) $(ECO_PROOF)/reference/
 	git -C $(ECO_PROOF)/reference init -q
@@ -873,7 +874,7 @@ $(ECO_PROOF)/passed: $(ECO_SRC)/applied eco/equiv_patch.tcl
 	grep -h "are proven and\|Equivalence successfully" $(ECO_PROOF)/equiv.log | tail -n 2
 	touch $@
 
-eco-proof: $(ECO_PROOF)/passed
+eco-proof: $(ECO_PROOF)/passed-$(ECO_PROOF_COMMIT)
 
 .PHONY: eco-src eco-edit eco-patch eco-synth eco-starvation-base eco-function eco-proof
 

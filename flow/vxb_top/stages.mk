@@ -168,15 +168,5 @@ timing-classes-fast: timing-classes-func_fast timing-classes-signoff-fast clock-
 # ----------------------------------------------------------------------------
 # Layout picture
 # ----------------------------------------------------------------------------
-# The routed top, from the final DEF with the partitions as outlines, for
-# the documents. The PNG is committed with this rule and
-# flow/vxb_top/picture.tcl, which make it.
-runs/vxb_top_routed.png: $(TOP_FINAL)/vxb_top.odb flow/vxb_top/picture.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) \
-	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,vxb_top) $(PAIR_LEF)" \
-	PICTURE_DEF=$(TOP_FINAL)/vxb_top.def PICTURE_PNG=$(TOP_FINAL)/routed.png PICTURE_WIDTH=1200 \
-	openroad -no_splash -exit flow/vxb_top/picture.tcl > $(TOP_FINAL)/picture.log 2>&1 \
-	|| { tail -n 20 $(TOP_FINAL)/picture.log; exit 1; }
-	convert $(TOP_FINAL)/routed.png -colors 16 PNG8:$@
-
+# The routed top's picture is drawn by the rule in the Makefile.
 picture-vxb_top: runs/vxb_top_routed.png
