@@ -48,11 +48,14 @@ model = ["rtl/models/fakeregfile_32x46.sv"]
 name  = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
 
+# The partition's run of the same grade is named, since its run of the
+# other grade judges the same GDS and RTL and would otherwise serve as well.
 [[macro]]
-name = "vxb_lane_pair"
-lef  = "build/vxb_lane_pair/abstract/vxb_lane_pair.lef"
-gds  = "build/vxb_lane_pair/final/vxb_lane_pair.gds"
-lib  = { slow = "build/vxb_lane_pair/abstract/vxb_lane_pair_SS.lib", typical = "build/vxb_lane_pair/abstract/vxb_lane_pair_TT.lib", fast = "build/vxb_lane_pair/abstract/vxb_lane_pair_FF.lib" }
+name   = "vxb_lane_pair"
+lef    = "build/vxb_lane_pair/abstract/vxb_lane_pair.lef"
+gds    = "build/vxb_lane_pair/final/vxb_lane_pair.gds"
+lib    = { slow = "build/vxb_lane_pair/abstract/vxb_lane_pair_SS.lib", typical = "build/vxb_lane_pair/abstract/vxb_lane_pair_TT.lib", fast = "build/vxb_lane_pair/abstract/vxb_lane_pair_FF.lib" }
+report = "build/signoff/vxb_lane_pair/report.json"
 
 # Scan
 [[inserted]]
