@@ -90,6 +90,10 @@ Record                      Level           Commit    Stage        WNS (ps)  TNS
 `signoff_grades`_           vxb_lane_pair   b215ed5   sign-off     +95.4     0.0       +5.8       \-        0      9,175
 `signoff_grades`_           vxb_lane_pair   b215ed5   sign-off     +4.4      0.0       +5.8       \-        0      9,175
 `signoff_grades`_           vxb_top         b215ed5   sign-off     +9.8      0.0       +4.0       \-        0      \-
+`eco_start_cycle`_          vxb_lane_pair   a976450   sign-off     +95.4     0.0       +5.8       \-        0      9,175
+`eco_start_cycle`_          vxb_top         a976450   sign-off     +100.8    0.0       +4.0       \-        0      71,825
+`eco_start_cycle`_          vxb_lane_pair   a976450   sign-off     +68.4     0.0       +0.8       \-        0      9,220
+`eco_start_cycle`_          vxb_top         a976450   sign-off     +100.8    0.0       +4.0       \-        0      71,825
 ==========================  ==============  ========  ===========  ========  ========  =========  ========  =====  ===========
 
 Area is the cell and macro area of the level: after the stage named for
@@ -105,6 +109,8 @@ of the configurations it names. The ``fast_trial`` rows time the layouts of
 release 1.0 with clk_core at the 1.1 GHz grade's 909 ps, and their TNS
 sums setup and output setup over the failing ends. The ``fast_closure``
 rows give the layouts closed for that grade, timed at 909 ps. The
+``eco_start_cycle`` rows give one clean build at 1.0 GHz: the base levels
+first, then the ECO revision's levels with the mended patch. The
 ``eco_fast_base`` row gives the ECO partition on the base laid out for
 909 ps, timed at 1.0 GHz, in a sign-off run of the frozen and slack checks
 alone.
@@ -147,4 +153,5 @@ among cells included, and sign-off's DRC deck at the sign-off row.
 .. _fast_trial: fast_trial.rst
 .. _fast_closure: fast_closure.rst
 .. _signoff_grades: signoff_grades.rst
+.. _eco_start_cycle: eco_start_cycle.rst
 .. _eco_fast_base: eco_fast_base.rst
