@@ -73,13 +73,14 @@ hold of 25 and of 40 cycles at a hold of 40.
 =======
 
 The runs below come from one clean build of commit a976450, in a fresh
-clone with an empty build folder and a copy of the locked limits beside
-it. That commit holds the base stages of commit eed2735 and the patch of
+clone with an empty build folder; a copy of the locked limits was put
+beside it after the base levels' first runs (section 4). That commit holds the base stages of commit eed2735 and the patch of
 commit 89a0886, so both revisions' inputs are those of the earlier runs
 in *Spadebill-VXB Specification*, section 17.9. The stages ran with
 ``make -j 2`` and the sign-off command was given ``--record -j 14`` on
-each configuration in turn, the partition ahead of its top and never two
-configurations at once::
+each configuration in turn, the partition ahead of its top. The second
+run of the base partition (``-j 6``, no ``--record``) ran beside the ECO
+partition's run; no two tops ran at once::
 
   make -j 2 handoff-base reset-skew pair-bench scan-flush-vxb_lane_pair \
        scan-flush-vxb_top xcheck flat-timing
@@ -144,6 +145,16 @@ the rows just written. The verdicts at 1.0 GHz::
   SIGNOFF PASS vxb_lane_pair_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
   SIGNOFF PASS vxb_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
   SIGNOFF PASS vxb_lane_pair: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A third run of ``vxb_top``, made after the 1.1 GHz runs to judge the
+lock, ended ``SIGNOFF FAIL``: with no report named for its partition, the
+levels check took the run of ``vxb_lane_pair_fast`` on the same GDS and
+RTL, which is OPEN, and the record check found the top's power at 119.2
+mW against 328.5 mW recorded, since that run measures no partition power.
+Commit f9c13e3 names each top's partition report of its own grade. The
+run of ``vxb_top`` with that change and the lock was started and had not
+ended when these figures were written, so the lock stays unjudged for the
+base top.
 
 The ECO partition's frozen check passed 9 of 9 items, with the 10 new
 flip-flops allowed as clock-tree changes under its exception list. The
