@@ -632,11 +632,8 @@ signoff: signoff-vxb_top signoff-vxb_top_eco
 # that scripts/grade_files.py writes from the 1.0 GHz ones, with flat timing
 # and the port budgets under the grade's constraints, and the project's
 # checks on the grade's sign-off reports.
-# The ECO revision's flat timing at 909 ps is that revision's goal at this
-# grade, not a limit (signoff/pending gives its miss), so it runs last and
-# holds no sign-off run back.
 FAST_CHECKS     := $(BASE_CHECKS) flat-timing-func_fast grade-files-check fast-bench
-ECO_FAST_CHECKS := $(ECO_CHECKS)
+ECO_FAST_CHECKS := $(ECO_CHECKS) eco-flat-timing-func_fast
 
 signoff-vxb_lane_pair_fast: handoff-base $(FAST_CHECKS)
 	$(SIGNOFF_RUN) signoff/vxb_lane_pair_fast.toml
@@ -654,7 +651,6 @@ signoff-fast: signoff-vxb_top_fast signoff-vxb_top_eco_fast
 	$(MAKE) --no-print-directory check-targets GRADE=_fast
 	$(MAKE) --no-print-directory eco-check-targets GRADE=_fast
 	$(MAKE) --no-print-directory port-budgets-fast
-	$(MAKE) --no-print-directory eco-flat-timing-func_fast
 
 # The 1.1 GHz grade's design descriptions and configurations, written from
 # the 1.0 GHz ones, and the check that the committed copies match. The check
@@ -884,10 +880,12 @@ eco-proof: $(ECO_PROOF)/passed-$(ECO_PROOF_COMMIT)
 # The routed base partition takes the smallest edit that gives it the
 # patched function. Each term of the bank grant takes the force at the gate
 # that drives it, on its earliest input where that serves, or gets one gate
-# behind it. Gates that merged a term get the force on one input, and the
-# rest (wait counter, oldest-entry conflict and read ready) is copied from
-# the patched synthesis and built anew for delay, from the times at which
-# its inputs arrive in the routed base.
+# behind it. Gates that merged a term get the force on one input. A bank
+# pin's last gate, which takes the queue's row behind a mask, keeps its
+# place and takes a new mask from the patched synthesis on that input. The
+# rest (wait counter, oldest-entry conflict, read ready and the enables of
+# some banks) is copied from the patched synthesis and built anew for
+# delay, from the times at which its inputs arrive in the routed base.
 #
 # The layout runs in four stages. place edits the netlist and places the new
 # cells with every base cell held. route holds the wires of every net that

@@ -1006,6 +1006,8 @@ def main():
     # wrong input of a wide gate shows.
     draws = [(simulation, draw), (base_check, second)]
 
+    depth_of = depth
+
     def mend(net, wants, force, depth, private):
         """A net of the wanted values made from the gate that drives net, or None."""
         driver = base.drivers.get(net)
@@ -1024,6 +1026,7 @@ def main():
                     return rebuild(name, master, pins, output, pin, forced_term(source, kind, force), private)
         if depth == 0:
             return None
+        needs = []
         for pin, source in inputs.items():
             required = []
             care = []
@@ -1044,6 +1047,59 @@ def main():
             mended = found or mend(source, required, force, depth - 1, inner)
             if mended:
                 return rebuild(name, master, pins, output, pin, mended, private)
+            needs.append((pin, source, required, care))
+        if len(inputs) > 1:
+            for pin, source, required, care in sorted(needs, key=lambda item: depth_of(item[1])):
+                mended = patched_source(required, care)
+                if mended:
+                    return rebuild(name, master, pins, output, pin, mended, private)
+        return None
+
+    # A gate of the base whose one input, given a new value, makes the
+    # wanted function keeps its place at the endpoint, and that input takes
+    # a net of the patched netlist from the fan-in of the endpoint's patched
+    # twin, which is copied. The late nets that the gate takes then reach
+    # the endpoint as in the base, with no new gate behind them. The net
+    # must match where the input matters on both draws, in at least 32
+    # patterns of each. The queue's row is rarely set in a draw, so the
+    # mask in front of it matters in about 45 of 4,096, and the proof of
+    # the result settles what the draws leave open.
+    endpoint_sources = []
+
+    def patched_fanin(net, levels=8):
+        order = []
+        seen = {net}
+        frontier = [net]
+        for _ in range(levels):
+            following = []
+            for item in frontier:
+                driver = patched.drivers.get(item)
+                if driver is None or patched.sequential(driver[0]):
+                    continue
+                master, pins = patched.insts[driver[0]]
+                for pin, other in pins.items():
+                    if other is None or other in seen or patched.direction(master, pin) == "output":
+                        continue
+                    seen.add(other)
+                    order.append(other)
+                    following.append(other)
+            frontier = following
+        return order
+
+    def patched_source(required, care):
+        if min(bin(item).count("1") for item in care) < 32:
+            return None
+        for candidate in endpoint_sources:
+            values = (patched_full.value(candidate), patched_check.value(candidate))
+            for inverse in (False, True):
+                flip = MASK if inverse else 0
+                if all((value ^ flip ^ need) & mask == 0 for value, need, mask in zip(values, required, care)):
+                    net = copy(candidate)
+                    if not inverse:
+                        return net
+                    output = edit.net()
+                    edit.add(f"{options.prefix}inv_{edit.count}", inverter, {"A": net, "Y": output})
+                    return output
         return None
 
     def rebuild(name, master, pins, output, pin, net, private):
@@ -1076,6 +1132,7 @@ def main():
         force = next((f for f in forces if lane(f) == lane(owner)), None)
         private = base_end[0] != "port" and len(base.loads.get(have, [])) == 1
         wants = [want, patched_check.value(end_net(patched, end))]
+        endpoint_sources[:] = patched_fanin(end_net(patched, end))
         net = mend(have, wants, force, 2, private) if force and have in base.drivers else None
         if net:
             mended_ends.append(key)

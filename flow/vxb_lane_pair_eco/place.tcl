@@ -734,27 +734,36 @@ puts "eco: $swapped base drivers of new loads take the low threshold"
 
 # So do the base cells along the paths that still fall short, flops too,
 # but no cell with less than 20 ps of hold slack, nor a hold buffer with
-# less than 40 ps.
-for {set pass 0} {$pass < 3} {incr pass} {
+# less than 40 ps. Cells that are already low threshold on paths that still
+# fall short after that take the super-low threshold, by the same rules.
+proc swap_short_paths {from to} {
+  global block db margin
   set swapped 0
   foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $margin] {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "output"} continue
       set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-      if {$inst eq "NULL" || ![dict exists $base_status [$inst getName]]} continue
+      if {$inst eq "NULL" || ![dict exists $::base_status [$inst getName]]} continue
       set master [[$inst getMaster] getName]
-      if {![string match *_ASAP7_75t_R $master]} continue
+      if {![string match *_ASAP7_75t_$from $master]} continue
       if {[get_property $pin slack_min] < ([string match HB* $master] ? 40 : 20)} continue
-      set low [$db findMaster [string range $master 0 end-1]L]
+      set low [$db findMaster [string range $master 0 end-[string length $from]]$to]
       if {$low eq "NULL"} continue
       $inst setDoNotTouch 0
       $inst swapMaster $low
       incr swapped
     }
   }
-  puts "eco: $swapped base cells on short paths take the low threshold"
-  if {!$swapped} break
+  return $swapped
+}
+
+foreach {from to name} {R L "low" L SL "super-low"} {
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set swapped [swap_short_paths $from $to]
+    puts "eco: $swapped base cells on short paths take the $name threshold"
+    if {!$swapped} break
+  }
 }
 
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
