@@ -198,16 +198,20 @@ and *Spadebill-VXB Interface*, section 9. Its pins, outline, power grid and
 the top's database are the base revision's.
 
 The hand-off folder ``build/handoff/eco/`` holds the ECO laid out on the
-base of ``build/handoff/base/``, with 400 cells added and 529 base cells
-swapped to a lower threshold in place (run record *ECO start cycle
-mended*, clean build of commit a976450). In its views the ECO partition's
-mean clock arrival at its registers is 0.3 to 0.4 ps later than the
-base's (209.1, 156.0 and 125.3 ps for clk_core at SS, TT and FF), with its
-10 new flip-flops on existing leaves. Its power at TT is 52.5 mW against
-52.3 mW. The ECO top's setup and hold slacks equal the base top's (+100.8
-ps at SS, +4.0 ps at FF), its power at TT is 329.0 mW against 328.5 mW,
-and its SLVT share is 18.2% of 141,844 cells (``make eco-check-targets``).
-Both revisions are signed off at 1.0 GHz on that build.
+base of ``build/handoff/base/``, with 372 cells added, 455 base cells
+swapped to the low threshold and 149 to the super-low one in place (run
+record *ECO revision closed at 909 ps*, clean build of commit 4310b83). In
+its views the ECO partition's mean clock arrival at its registers is 0.2
+to 0.4 ps later than the base's (209.1, 155.9 and 125.2 ps for clk_core
+at SS, TT and FF), with its 10 new flip-flops on existing leaves, and its
+SS view allows a clk_core period of 893.1 ps against 876.0 ps for the
+base's. Its power at TT is 52.4 mW against 52.3 mW. The ECO top's setup
+and hold slacks equal the base top's (+100.8 ps at SS, +4.0 ps at FF),
+its power at TT is 329.0 mW against 328.5 mW, and its SLVT share is
+18.6% of 141,732 cells (``make eco-check-targets``). Both revisions
+are signed off at 1.0 GHz on that build, and the ECO revision meets setup
+at 909 ps as well: the partition by 11.2 ps in sign-off, both levels flat
+by 12.2 ps.
 
 Release 1.0's ECO, laid out on release 1.0's base, is described in run
 record *Sign-off of release 1.0* (commit 0623049).

@@ -3173,10 +3173,17 @@ built in three steps.
 2. An endpoint whose gate merged a term (the write data of some banks) is
    mended at that gate. One input takes force_grant as an AND or OR term,
    which every such gate of the bank shares, or an input up to two gates
-   deeper is mended the same way. A mend, and any base net that it takes
-   for a deeper input, must give the patched value on both draws, because
-   one draw can lack the few patterns that show a force on the wrong input
-   of a wide gate. An endpoint without such a mend goes to step 3.
+   deeper is mended the same way. Where neither serves, one input of the
+   gate, the earliest first, takes a net of the patched netlist from the
+   fan-in of the endpoint's patched twin, copied, that gives the input's
+   required value wherever the input matters, in at least 32 patterns of
+   each draw. So a bank's row pin keeps its last gate, an AO221 that takes
+   the queue's row behind a mask, and the gate takes a new mask shared by
+   the bank's row pins. A mend, and any base net that it takes for a
+   deeper input, must give the patched value on both draws, because one
+   draw can lack the few patterns that show a force on the wrong input of
+   a wide gate, and the proof of the edited netlist settles the rest. An
+   endpoint without such a mend goes to step 3.
 3. The remaining endpoints (the wait counter, force_grant, the read ready
    registers and any endpoint left by step 2) take their cones from the
    patched netlist, down to the base nets that match on both draws. These
@@ -3220,7 +3227,9 @@ Tap buffers            While the cell limit leaves room, a buffer at the driver
                        most first
 Threshold              Base cells that drive new loads on a net short of 10 ps,
                        and base cells on paths still short of it, take the
-                       low-threshold version of their cell. Cells with less
+                       low-threshold version of their cell. Low-threshold
+                       base cells on paths still short after that take the
+                       super-low-threshold version. On paths, cells with less
                        than 20 ps of hold slack keep theirs, hold buffers with
                        less than 40 ps too.
 Routing                Nets that lost a pin and new nets are routed on M2 to M4,
@@ -3258,13 +3267,13 @@ merged higher_bank of banks 0 and 3 into the gates of those banks' enable
 and row pins. The present patch, in which a forced cycle also grants in a
 start cycle, changes grant_allowed as well. Without a point at its gate the
 edit came to 770 cells, with new cones for 171 endpoints (the queue's
-entries, its source slot and every bank pin). With that point it has 370
-cells (38 points, 57 endpoints with new cones, 129 mended at their gates),
-and the layout adds exactly 400 cells (370 of the edit, 2 scan inverters
-and 28 tap buffers), with 529 base cells swapped to the low threshold.
-Its results are given in run record *ECO start cycle mended*. The layout
-of the previous patch on the same base added 385 cells (run record
-*Physical ECO on the 909 ps base*).
+entries, its source slot and every bank pin). With that point, and each
+bank's row pins mended at their last gates with a new mask, it has 319
+cells (38 points, 24 endpoints with new cones, 162 mended at their gates).
+The layout adds 372 cells (319 of the edit, 2 scan inverters and 51 tap
+buffers), with 455 base cells swapped to the low threshold and 149 to the
+super-low one, and meets setup at 909 ps as well as at 1.0 GHz. Its
+results are given in run record *ECO revision closed at 909 ps*.
 
 17.8 Verification
 -----------------
@@ -3351,11 +3360,12 @@ Results are given in section 17.9.
 17.9 Results
 ------------
 
-The figures below come from the patch of commit 89a0886, applied by
-``make eco-src``, in the clean build of run record *ECO start cycle
-mended*. The bench, coverage and mutant checks were run by the sign-off
-command on the configurations of the ECO revision, the base run by
-``make eco-starvation-base`` and the proof by ``make eco-proof``. The
+The figures below come from the patch of commit 89a0886, unchanged up to
+commit 4310b83, applied by ``make eco-src``, in the clean build of run
+record *ECO revision closed at 909 ps*. The bench, coverage and mutant
+checks were run by the sign-off command on the configurations of the ECO
+revision, the base run by ``make eco-starvation-base`` and the proof by
+``make eco-proof``. The
 partition's synthesis used 4 threads, the base under the 909 ps
 constraints and the ECO under the 1.0 GHz ones.
 

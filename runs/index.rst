@@ -94,6 +94,13 @@ Record                      Level           Commit    Stage        WNS (ps)  TNS
 `eco_start_cycle`_          vxb_top         a976450   sign-off     +100.8    0.0       +4.0       \-        0      71,825
 `eco_start_cycle`_          vxb_lane_pair   a976450   sign-off     +68.4     0.0       +0.8       \-        0      9,220
 `eco_start_cycle`_          vxb_top         a976450   sign-off     +100.8    0.0       +4.0       \-        0      71,825
+`eco_fast_closure`_         vxb_lane_pair   4310b83   sign-off     +95.4     0.0       +5.8       \-        0      9,175
+`eco_fast_closure`_         vxb_top         4310b83   sign-off     +100.8    0.0       +4.0       \-        0      71,825
+`eco_fast_closure`_         vxb_lane_pair   4310b83   sign-off     +102.2    0.0       +0.5       \-        0      9,217
+`eco_fast_closure`_         vxb_top         4310b83   sign-off     +100.8    0.0       +4.0       \-        0      71,825
+`eco_fast_closure`_         vxb_lane_pair   4310b83   sign-off     +11.2     0.0       +0.5       \-        0      9,217
+`eco_fast_closure`_         vxb_top         4310b83   sign-off     +9.8      0.0       +4.0       \-        0      71,825
+`eco_fast_closure`_         both            4310b83   flat timing  +12.2     0.0       +5.1       \-        \-     \-
 ==========================  ==============  ========  ===========  ========  ========  =========  ========  =====  ===========
 
 Area is the cell and macro area of the level: after the stage named for
@@ -111,6 +118,10 @@ sums setup and output setup over the failing ends. The ``fast_closure``
 rows give the layouts closed for that grade, timed at 909 ps. The
 ``eco_start_cycle`` rows give one clean build at 1.0 GHz: the base levels
 first, then the ECO revision's levels with the mended patch. The
+``eco_fast_closure`` rows give one clean build with the ECO's bank pins
+mended at their last gates: the base levels and the ECO revision's
+levels at 1.0 GHz, then the ECO partition and top in the 1.1 GHz
+configurations and both ECO levels flat, timed at 909 ps. The
 ``eco_fast_base`` row gives the ECO partition on the base laid out for
 909 ps, timed at 1.0 GHz, in a sign-off run of the frozen and slack checks
 alone.
@@ -155,3 +166,4 @@ among cells included, and sign-off's DRC deck at the sign-off row.
 .. _signoff_grades: signoff_grades.rst
 .. _eco_start_cycle: eco_start_cycle.rst
 .. _eco_fast_base: eco_fast_base.rst
+.. _eco_fast_closure: eco_fast_closure.rst

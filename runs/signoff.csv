@@ -31,33 +31,33 @@ vxb_lane_pair_eco,bench_identity64_interval_cycles,37
 vxb_lane_pair_eco,bench_phase_gather_rate,4.4
 vxb_lane_pair_eco,bench_workload_end_ns,4846
 vxb_lane_pair_eco,bench_workload_start_ns,578
-vxb_lane_pair_eco,cell_area_um2,3602.5
+vxb_lane_pair_eco,cell_area_um2,3598.83
 vxb_lane_pair_eco,core_area_um2,15762.5
 vxb_lane_pair_eco,die_area_um2,15833.2
-vxb_lane_pair_eco,eco_cells_changed,400
+vxb_lane_pair_eco,eco_cells_changed,372
 vxb_lane_pair_eco,excepted_endpoints,2232
 vxb_lane_pair_eco,exceptions,17
-vxb_lane_pair_eco,hold_slack_ns,0.000841
+vxb_lane_pair_eco,hold_slack_ns,0.000458
 vxb_lane_pair_eco,max_delays_ns,16
 vxb_lane_pair_eco,period_ns,1
-vxb_lane_pair_eco,power_mw,52.4573
-vxb_lane_pair_eco,setup_slack_ns,0.068358
+vxb_lane_pair_eco,power_mw,52.4467
+vxb_lane_pair_eco,setup_slack_ns,0.102246
 vxb_lane_pair_eco,synth_cells,17763
 vxb_lane_pair_eco,timed_endpoints,22010
-vxb_lane_pair_eco,wire_length_um,232586
-vxb_lane_pair_eco_fast,cell_area_um2,3602.5
+vxb_lane_pair_eco,wire_length_um,231518
+vxb_lane_pair_eco_fast,cell_area_um2,3598.83
 vxb_lane_pair_eco_fast,core_area_um2,15762.5
 vxb_lane_pair_eco_fast,die_area_um2,15833.2
-vxb_lane_pair_eco_fast,eco_cells_changed,400
+vxb_lane_pair_eco_fast,eco_cells_changed,372
 vxb_lane_pair_eco_fast,excepted_endpoints,2232
 vxb_lane_pair_eco_fast,exceptions,17
-vxb_lane_pair_eco_fast,hold_slack_ns,0.000841
+vxb_lane_pair_eco_fast,hold_slack_ns,0.000458
 vxb_lane_pair_eco_fast,max_delays_ns,16.909
 vxb_lane_pair_eco_fast,period_ns,0.909
-vxb_lane_pair_eco_fast,setup_slack_ns,-0.022642
+vxb_lane_pair_eco_fast,setup_slack_ns,0.011246
 vxb_lane_pair_eco_fast,synth_cells,17763
 vxb_lane_pair_eco_fast,timed_endpoints,22010
-vxb_lane_pair_eco_fast,wire_length_um,232586
+vxb_lane_pair_eco_fast,wire_length_um,231518
 vxb_lane_pair_fast,cell_area_um2,3556.89
 vxb_lane_pair_fast,core_area_um2,15762.5
 vxb_lane_pair_fast,die_area_um2,15833.2
@@ -111,7 +111,7 @@ vxb_top_eco,exceptions,15
 vxb_top_eco,hold_slack_ns,0.003956
 vxb_top_eco,max_delays_ns,6
 vxb_top_eco,period_ns,1
-vxb_top_eco,power_mw,329.012
+vxb_top_eco,power_mw,328.969
 vxb_top_eco,setup_slack_ns,0.100795
 vxb_top_eco,synth_cells,23574
 vxb_top_eco,timed_endpoints,43804
