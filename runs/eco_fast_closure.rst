@@ -167,9 +167,17 @@ is +0.46 ps, on the input xbar_word_in_payload[14] into lane 0's
 destination word register, which the base partition meets by 8.1 ps. The
 ECO's threshold passes swapped that input's buffer and its hold buffer
 from RVT to LVT (both are listed as resized by ``make eco-cell-check``),
-under guards that read the hold slack in the layout's own timing. The
-hold is met with no margin. The ECO top's minimum period check reads a clk_core period of
-893.1 ps from the ECO partition's SS view (876.0 ps from the base's).
+under guards that read the hold slack in the layout's own timing: at
+least 20 ps at the buffer and 40 ps at the hold buffer, where sign-off
+reads 8.1 ps on that path in the base. So the layout's timing of that
+input's hold is more hopeful than sign-off's; the cause was not looked
+for. The hold is met with no margin.
+
+The ECO top's minimum period check reads a clk_core period of 893.1 ps
+from the ECO partition's SS view (876.0 ps from the base's). The views'
+own reports give the mean clk_core arrival at the partition's registers
+as 209.1, 155.9 and 125.2 ps at SS, TT and FF for the ECO partition,
+against 208.7, 155.7 and 125.0 ps for the base.
 
 The project's checks on the same build::
 
@@ -178,6 +186,8 @@ The project's checks on the same build::
   make eco-check-targets   SLVT share 18.6% of 141732 cells, limit 25%;
                            VDD 1.53%, VSS 1.26%
   make port-budgets        PORT BUDGET PASS: 5604 pins within their budgets at SS and FF
+  make flat-timing         base, func: setup +103.5 ps at SS, hold +5.1 ps at FF,
+                           0 failing ends; shift: setup +747.7 ps, hold +5.1 ps
 
 ``make eco-proof`` proves the patched RTL equal to that of commit d2f9c39
 (22,126 points proven, none unproven), and against the patch of commit
